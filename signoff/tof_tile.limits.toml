@@ -1,0 +1,23 @@
+# Evaluator tile, hardened and placed four times in tof_top.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                     # ceiling: twice the planned 16,000 cells of one tile
+
+[limits]
+ir_drop_pct = 1.0                 # the tile's share of the 3% static drop
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.316                 # 120.24 MHz, three cycles per bunch crossing
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0                  # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.25]
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
