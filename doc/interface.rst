@@ -1,0 +1,726 @@
+Amboseli-TOF interface
+======================
+
+The macro ``tof_top`` has two clock domains. The core domain (``clk``, 8.316 ns)
+takes the cluster and vertex streams at the west edge and sends one result per bunch
+crossing at the east edge. The configuration domain (``cfg_clk``, 50 ns, asynchronous
+to ``clk``) serves the register port at the north edge. Each input and output is
+registered right at its pin, except clocks, resets, scan and ``test_mode``. All flops
+use the rising edge. This page gives everything that can be seen at the ports and
+registers. The specification describes how the design produces it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 9 7 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - south
+     - core reset, active low
+   * - ``cl_valid``
+     - in
+     - 3
+     - clk
+     - west
+     - bit w qualifies cluster word w
+   * - ``cl_data``
+     - in
+     - 192
+     - clk
+     - west
+     - cluster word w in ``cl_data[64w+63:64w]``
+   * - ``cl_first``
+     - in
+     - 1
+     - clk
+     - west
+     - first cycle of a cluster crossing
+   * - ``vx_valid``
+     - in
+     - 4
+     - clk
+     - west
+     - bit w qualifies vertex word w
+   * - ``vx_data``
+     - in
+     - 128
+     - clk
+     - west
+     - vertex word w in ``vx_data[32w+31:32w]``
+   * - ``vx_first``
+     - in
+     - 1
+     - clk
+     - west
+     - first cycle of a vertex crossing
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - high for one cycle per vertex crossing
+   * - ``res_data``
+     - out
+     - 120
+     - clk
+     - east
+     - result word, held until the next result
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - configuration clock
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - configuration reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - north
+     - request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - cfg_clk
+     - north
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - cfg_clk
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - north
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - north
+     - read data, valid while ``reg_ack`` is high, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - bypasses the reset synchronizers and enables every clock gate
+   * - ``scan_in``
+     - in
+     - 5
+     -
+     - south
+     - chains 0 to 3 on ``clk``, chain 4 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 5
+     -
+     - south
+     - chains 0 to 3 on ``clk``, chain 4 on ``cfg_clk``
+
+The widths of ``res_data`` and of the lane fields follow ``N_LANES``, the number of
+photon lanes, which is 3 in this design. ``res_data`` is ``36*N_LANES+12`` bits wide.
+Port timing budgets are given in the specification's timing section.
+
+Input words
+-----------
+
+Times and lengths are 14-bit two's complement. The time LSB is 10 ps and the length
+LSB is the distance light travels in 10 ps.
+
+.. list-table:: Cluster word (64 bits)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Format
+   * - [15:0]
+     - energy
+     - unsigned
+   * - [24:16]
+     - cell index
+     - unsigned, 0 to 511, addresses the lane's geometry table
+   * - [38:25]
+     - time
+     - signed
+   * - [52:39]
+     - pointing z
+     - signed, z of the shower's direction at the beam line
+   * - [63:53]
+     - reserved
+     - ignored
+
+.. list-table:: Vertex word (32 bits)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Format
+   * - [13:0]
+     - z
+     - signed
+   * - [27:14]
+     - time
+     - signed
+   * - [31:28]
+     - reserved
+     - ignored
+
+A crossing lasts three cycles on each stream, its phases 0, 1 and 2. A cluster
+crossing brings up to nine cluster words. A vertex crossing brings up to twelve
+vertices, and the vertex in word w of the cycle in phase ``slot`` has index
+``v = 4*slot + w``. Vertex 0 is the primary vertex. A word whose valid bit is 0 is
+ignored.
+
+Framing
+-------
+
+Each stream has its own phase counter (0, 1, 2), and the cluster stream also has an
+8-bit crossing counter. The rules below count cycles at the pins. The macro applies them
+one cycle later, after the input registers, which changes nothing but the latency.
+
+After a core reset both streams are unframed and the crossing counter holds 0. The
+first cycle with ``first`` high frames its stream at once. That cycle becomes phase 0,
+and for the cluster stream it starts crossing 0. From then on the phase counter runs
+freely, 0, 1, 2, 0, and the crossing counter increments at every cluster phase 0,
+wrapping from 255 to 0.
+
+A framed stream disagrees in a cycle where ``first`` is high outside phase 0, or low
+in phase 0. A disagreement sets the stream's sticky bit in STATUS and status bit 0 of
+the result of the vertex crossing that contains the cycle. It changes neither counter.
+A single missing or extra ``first`` therefore costs nothing but these two bits.
+
+A stream is re-aligned when ``first`` is high in phase q (q not 0) and was also high
+exactly three cycles earlier. That cycle disagrees and becomes phase 0, and the
+stream's re-aligned bit in STATUS is set. On the cluster stream the cycle starts a new
+crossing and the crossing counter increments. The other effects differ.
+
+* Cluster stream. The crossing cut short and the crossing before it are not written.
+  Their results will show status bit 3.
+* Vertex stream. The vertex crossing cut short and the one before it are sent with
+  every lane invalid and status bits 0 and 3 set. Each result keeps its own latency,
+  so two results can arrive one or two cycles apart at a re-alignment.
+
+For example, a cluster stream framed with phase 0 in cycles 0, 3, 6 and so on receives
+``cl_first`` in cycles 4 and 7 instead. Cycles 3, 4, 6 and 7 disagree. Cycle 7
+re-aligns the stream and starts a crossing, and the crossings that began in cycles 3
+and 6 are not written.
+
+Clusters, pairing and the buffer offset
+---------------------------------------
+
+The cluster words of a crossing are merged into three photon lanes. Of the valid words
+of the crossing's three cycles, lane 0 takes the one of highest energy, lane 1 the
+next and lane 2 the third. Equal energies go to the earlier cycle and then to the lower
+word index. A lane with no cluster is invalid. The merge follows the phase counter,
+never the raw ``cl_first`` input.
+
+Cluster crossing c is written to the buffer if all three of its cycles were framed,
+the run enable (CTRL[0]) is 1 in its write cycle, and no re-alignment marked it. The
+write cycle is cluster phase 0 of crossing c+2. A crossing with no clusters is still
+written, with every lane invalid. Core reset marks all crossings as not written.
+
+The vertex crossing whose phase 0 falls in cluster crossing n is paired with cluster
+crossing m = (n - D) mod 256, where D is the buffer offset in use (register OFFSET).
+The vertex framing can lie 0, 1 or 2 cycles after the cluster framing, and pairing and
+latency are the same for all three offsets. The result carries m, with n taken as 0
+while the cluster stream is unframed. The result is sent as not written (every lane
+invalid, status bit 3) in three cases:
+
+* crossing m was not written,
+* it is the first result read with a new D (an accepted OFFSET write of the value
+  already in use is not a new D),
+* its bank read was not made in time. The read for a vertex crossing whose phase 0 is
+  cycle T of cluster crossing n is made in phase 1 of crossing n-3, and it must come
+  at least 8 cycles before T. Put another way, the cluster crossing in progress at
+  cycle T-9 must be n-3, and it must have had a phase 1.
+
+With steady framing the read comes 8 to 10 cycles before T, for all three offsets.
+The read is missing for the vertex crossings in cluster crossings 0 to 2 after the
+cluster stream is framed, and for the one three crossings after a crossing cut short
+in its phase 1. A cluster re-alignment in phase q also starts the next crossings 3-q
+cycles early. If the first vertex phase 0 at or after the re-aligned cycle lies fewer
+than 3 cycles after the start of the crossing cut short, the vertex crossings in the
+next three cluster crossings, starting with the re-aligned one, are sent as not
+written.
+
+Result word
+-----------
+
+``res_valid`` is high for one cycle in every vertex crossing once the vertex stream
+has been framed after a core reset, whatever the data, and low before that. Results
+then keep coming every three cycles even if ``vx_first`` stops.
+``res_data`` is held from one result to the next, and its value before the first result
+after a core reset is not specified.
+
+If vertex word 0 of a crossing (with ``vx_first``) is at the west pins in cycle V,
+``res_valid`` of its result is high at the east pins in cycle V+20. The latency is the
+same for all crossings and framing offsets. The specification's limit is 23.
+
+.. list-table:: ``res_data``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [36l+35:36l]
+     - lane l (l = 0, 1, 2), see the next table
+   * - [115:108]
+     - cluster crossing number m used for this result
+   * - [116]
+     - status 0, framing disagreement. Either stream disagreed in a cycle from this
+       vertex crossing's phase 0 up to the next vertex phase 0, or the crossing was cut
+       short by a vertex re-alignment or precedes one.
+   * - [117]
+     - status 1, a single-bit error was corrected in a bank or table word read for
+       this result
+   * - [118]
+     - status 2, a double-bit error was found in a bank or table word read for this
+       result (that lane is invalid)
+   * - [119]
+     - status 3, not written (every lane invalid)
+
+.. list-table:: Lane field (36 bits)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Value
+   * - [13:0]
+     - residual
+     - time residual to the primary vertex, signed, saturated to -8191 to 8191.
+       The code -8192 (0x2000) means that the photon or vertex 0 is invalid.
+   * - [29:14]
+     - chi2
+     - best chi2, unsigned
+   * - [33:30]
+     - index
+     - vertex index of the best chi2, 15 if the photon has no valid vertex
+   * - [34]
+     - delayed
+     - delayed photon flag
+   * - [35]
+     - valid
+     - the photon is valid
+
+An invalid lane reads valid 0, delayed 0, index 15, chi2 0xFFFF and residual -8192,
+so its 36 bits are ``0x3FFFFE000``. A photon is valid when its crossing was written,
+its bank word holds a cluster (lane valid bit 1), and neither its bank word nor its
+table word has a double-bit error.
+
+Status bits 1 and 2 look at the bank words of all lanes of a written crossing and at
+the table word of each lane whose bank word holds a cluster and is correctable. For a
+result sent as not written, bits 1 and 2 are 0.
+
+Evaluation
+----------
+
+For a valid photon the lane's geometry table gives, at its cell index, the radius
+squared ``r2`` (unsigned), the cell's z ``zcell`` and its time offset ``toff``. The
+photon's pointing z is ``zpnt`` and its time ``tcl`` is the cluster time minus
+``toff`` (15 bits, signed). For each valid vertex (``zvtx``, ``tvtx``) the macro
+computes, bit exactly, at full width:
+
+* ``dz = zcell - zvtx`` and ``l = floor(sqrt(r2 + dz*dz))``, the flight path. The
+  radicand fits in 29 bits and ``l`` in 15 bits.
+* ``dt = tcl - tvtx - l``, 17 bits signed, which cannot overflow.
+* ``dzp = zpnt - zvtx``.
+* ``chi2 = min(0xFFFF, (w_t*dt*dt + w_z*dzp*dzp) >> shift)``, with the 8-bit unsigned
+  weights ``w_t`` and ``w_z`` and the 5-bit ``shift`` of register WEIGHTS. The sum is
+  formed at full precision (42 bits) and the shift truncates.
+
+The best vertex of a lane is the valid vertex with the lowest chi2, with equal values
+going to the lower index. A valid vertex always beats no vertex, even at chi2 0xFFFF.
+The residual is ``dt`` to vertex 0, saturated. The lane is flagged delayed when the
+photon and vertex 0 are valid, the best chi2 is greater than THR_CHI2 (unsigned), and
+the residual is greater than THR_DT (signed, 14 bits).
+
+Memory words and the SECDED code
+--------------------------------
+
+Each lane has a 256-word cluster bank and a 512-word geometry table. Both store 57 data
+bits as a 64-bit SECDED codeword. Software sees the code through the raw table write and
+the read back, so it is given exactly.
+
+.. list-table:: Table word
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Data bits
+     - Field
+     - Format
+   * - d[23:0]
+     - ``r2``
+     - unsigned
+   * - d[37:24]
+     - ``zcell``
+     - signed
+   * - d[51:38]
+     - ``toff``
+     - signed
+   * - d[56:52]
+     - reserved
+     - written as 0, ignored by the lookup
+
+A bank word holds the cluster word's bits [52:0] in d[52:0], the lane valid bit in
+d[53], and 0 in d[56:54].
+
+The codeword c[63:0] is a Hamming code over positions 1 to 63 with an overall parity
+bit c[0]. The check bits sit at the positions that are powers of two (1, 2, 4, 8, 16
+and 32). The data bits fill the other positions in increasing order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data bits
+     - d[0]
+     - d[3:1]
+     - d[10:4]
+     - d[25:11]
+     - d[56:26]
+   * - Positions
+     - 3
+     - 7 to 5
+     - 15 to 9
+     - 31 to 17
+     - 63 to 33
+
+The check bit at position 2^k is the XOR of the data-holding positions p whose bit k
+is 1. c[0] is the XOR of c[63:1], so the XOR of all 64 bits is 0. For example, d = 1
+encodes as c = 0x000000000000000F.
+
+To decode, the syndrome s is the XOR of the positions p (1 to 63) where c[p] is 1, and
+P is the XOR of all 64 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome and parity
+     - Outcome
+   * - s = 0, P = 0
+     - clean
+   * - P = 1
+     - single-bit error at position s (c[0] when s = 0), corrected
+   * - s not 0, P = 0
+     - double-bit error, uncorrectable
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``cfg_clk``.
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The macro performs the access in the core domain and raises ``reg_ack``, with
+   ``reg_rdata`` valid for a read.
+3. The host drops ``reg_req``.
+4. The macro drops ``reg_ack``.
+
+The host may raise ``reg_req`` again once ``reg_ack`` is low. A write has taken effect
+in the core before ``reg_ack`` rises, and ``reg_rdata`` stays 0 while a write is
+acknowledged. Reads have no side effects. The bridge accepts a
+request only when it is idle, out of reset, and sees the core out of reset and the
+previous access complete. Until then ``reg_req`` simply waits, and ``reg_ack`` stays
+low.
+
+Registers are 32 bits at word addresses. Unused bits read 0 and ignore writes. Other
+addresses read 0 and ignore writes. Reset values are those set by the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 16 50
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x544F4613
+     - [31:8] 0x544F46, [7:4] version 1, [3:0] ``N_LANES``
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x00000000
+     - [0] run enable, [1] scrub enable
+   * - 0x02
+     - WEIGHTS
+     - RW
+     - 0x00000101
+     - [7:0] ``w_t``, [15:8] ``w_z``, [20:16] ``shift``
+   * - 0x03
+     - THR_CHI2
+     - RW
+     - 0x0000FFFF
+     - [15:0] chi2 threshold, unsigned
+   * - 0x04
+     - THR_DT
+     - RW
+     - 0x00001FFF
+     - [13:0] residual threshold, signed
+   * - 0x05
+     - OFFSET
+     - RW
+     - 0x000000A0
+     - [7:0] buffer offset D, 5 to 160. Writes request a new D, reads return the D in
+       use.
+   * - 0x06
+     - STATUS
+     - W1C
+     - 0x00000000
+     - sticky events, see below
+   * - 0x07
+     - ERR_CORR
+     - RO, any write clears
+     - 0x00000000
+     - [15:0] corrected words, saturating at 0xFFFF
+   * - 0x08
+     - ERR_UNCORR
+     - RO, any write clears
+     - 0x00000000
+     - [15:0] uncorrectable words, saturating at 0xFFFF
+   * - 0x10
+     - TBL_SEL
+     - RW
+     - 0x00000000
+     - [1:0] lane
+   * - 0x11
+     - TBL_ADDR
+     - RW
+     - 0x00000000
+     - [8:0] table address
+   * - 0x12
+     - TBL_DATA0
+     - RW
+     - 0x00000000
+     - [31:0] d[31:0], or c[31:0] for a raw write
+   * - 0x13
+     - TBL_DATA1
+     - RW
+     - 0x00000000
+     - [24:0] d[56:32], or [31:0] c[63:32] for a raw write
+   * - 0x14
+     - TBL_CMD
+     - WO, reads 0
+     - 
+     - [0] write, [1] raw write, [2] read back
+   * - 0x15
+     - TBL_RDATA0
+     - RO
+     - 0x00000000
+     - c[31:0] of the last read back
+   * - 0x16
+     - TBL_RDATA1
+     - RO
+     - 0x00000000
+     - c[63:32] of the last read back
+
+.. list-table:: STATUS bits (sticky, write 1 to clear)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Set by
+   * - 0
+     - a cluster stream disagreement
+   * - 1
+     - a vertex stream disagreement
+   * - 2
+     - a cluster stream re-alignment
+   * - 3
+     - a vertex stream re-alignment
+   * - 4
+     - an OFFSET write outside 5 to 160 (D is left unchanged)
+   * - 5
+     - a rejected table command
+   * - 6
+     - a corrected word, counted in ERR_CORR
+   * - 7
+     - an uncorrectable word, counted in ERR_UNCORR
+
+The error counters count every word that sets status bit 1 or 2 of a result (a result
+with two corrected words counts two), and every scrub read that finds an error.
+
+Table commands
+~~~~~~~~~~~~~~
+
+A table is loaded by writing TBL_SEL, TBL_ADDR, TBL_DATA0 and TBL_DATA1 and then
+TBL_CMD. The staging registers keep their values, so a further command needs only the
+registers that change. TBL_CMD takes exactly one of its bits [2:0].
+
+* Write (1) encodes d[56:0] and stores the codeword.
+* Raw write (2) stores TBL_DATA1:TBL_DATA0 as the codeword unchanged, which is how
+  software injects errors.
+* Read back (4) copies the stored codeword of the lane and address, uncorrected, into
+  TBL_RDATA0 and TBL_RDATA1.
+
+``reg_ack`` of a TBL_CMD write comes after the table operation is complete. A command
+is rejected when it names a lane of 3 or more, when its staging registers have not each
+been written since the last core reset (all four for a write or raw write, TBL_SEL and
+TBL_ADDR for a read back), or when TBL_CMD has more than one of bits [2:0] set. A
+rejected command touches no table and no TBL_RDATA register, sets STATUS[5] and is
+still acknowledged. A TBL_CMD write with bits [2:0] all 0 does nothing.
+
+Scrubbing
+~~~~~~~~~
+
+While the scrub enable (CTRL[1]) is 1, each lane's table is scrubbed at one address per
+cluster crossing. The scrub address starts at 0 after a core reset, steps through 0 to
+511 and wraps, and holds while the scrub enable is 0. If a scrub read finds a
+single-bit error, the next crossing writes the corrected word back to that address
+instead of reading the next one. A double-bit error is counted and left in place.
+Software should set the scrub enable once the tables are loaded.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released synchronously inside
+the macro. In ``test_mode`` both follow their pins directly.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` is released inside through three two-flop synchronizers whose majority drives
+the core, so the core leaves reset after the second rising ``clk`` edge at which
+``rst_n`` is seen high. The core reset:
+
+* returns the core registers to their reset values, so the run and scrub enables are 0,
+  D is 160, and STATUS and both counters are 0,
+* forgets which table staging registers were written,
+* marks all buffered crossings as not written,
+* unframes both streams, clears the crossing counter and the scrub address, and
+  discards the crossings in flight, so ``res_valid`` stays low until the vertex stream
+  is framed again.
+
+It keeps the contents of the banks and tables and never changes an SRAM input except
+at a ``clk`` edge, so a reset during an access cannot corrupt a table word. It does not
+touch the configuration domain.
+
+The streams are ignored while the core is in reset. The first input cycle that counts
+is the one sampled at the first rising ``clk`` edge after the core leaves reset.
+
+While the core is in reset, the register port accepts no request and ``reg_ack`` stays
+low. A request that had already reached the core when ``rst_n`` fell is performed after
+the core reset ends, and then acknowledged. A table command performed that way is
+rejected, because the staging was forgotten.
+
+After a core reset, software must set WEIGHTS, THR_CHI2, THR_DT and OFFSET again if
+they differ from the reset values, and then set CTRL. The tables keep their contents.
+
+Configuration reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` is released like the core reset, through three voted two-flop
+synchronizers on ``cfg_clk``, so the register port leaves reset after the second
+rising ``cfg_clk`` edge at which ``cfg_rst_n`` is seen high. It clears only the
+handshake state of the register port, so ``reg_ack`` goes low, ``reg_rdata`` goes to 0
+and a request in progress is dropped. The registers, the tables and the
+traffic are not affected, and neither are the bridge's held copies of ``reg_we``,
+``reg_addr`` and ``reg_wdata``. A request cut short by the configuration reset
+therefore takes effect fully or not at all. After the reset the bridge accepts nothing
+until the core has finished any request it was still performing. While the
+configuration reset is asserted no request is accepted.
+
+A host that cut a write short should read the register back, or repeat the write.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Bank write and bank read of a lane
+     - Never in one cycle. The write is in cluster phase 0 and the read in cluster
+       phase 1, whatever the vertex framing offset. At D = 5 the read of a crossing
+       comes one cycle after its write and returns the new word.
+   * - Bank write and a later crossing at the same address
+     - An address is rewritten 256 crossings later, and D is at most 160, so every
+       read comes before the overwrite.
+   * - Table lookup, register-port table access and scrub of a lane
+     - Never in one cycle. In each cluster crossing, phase 0 is for the register port,
+       phase 1 for the lookup and phase 2 for the scrub. A lookup in a later cycle than
+       a register-port write reads the new word. Each lookup reads one whole word, old
+       or new.
+   * - Register-port write or raw write to the address of a pending scrub write-back
+     - The write-back is cancelled and the register-port word stays.
+   * - Read back of an address with a pending write-back
+     - Returns the codeword stored at that time, still holding its error.
+   * - Lookup of a word with a single-bit error, before its write-back
+     - Corrected on the fly, counted, and shown in status bit 1 of the result.
+   * - Write of WEIGHTS, THR_CHI2, THR_DT or a table word during traffic
+     - Each result is computed with one consistent setting, old or new. Results of
+       vertex crossings framed at the pins after ``reg_ack`` rose use the new one.
+   * - Write of OFFSET during traffic
+     - The new D is taken at the bank read of a crossing. The first result read with it
+       is sent as not written, and carries m computed with the new D. Results of
+       vertex crossings framed after ``reg_ack`` rose use the new D. A rejected write
+       changes nothing.
+   * - Write of CTRL during traffic
+     - A cluster crossing is written when the run enable is 1 in its write cycle.
+       Cluster crossings that begin at the pins after ``reg_ack`` rose use the new value.
+   * - Table command after a core reset, staging not written again
+     - Rejected, STATUS[5] set, acknowledged.
+   * - Register request and core reset
+     - Not accepted during the reset. A request already in the core is performed after
+       the reset, then acknowledged.
+   * - Register request and configuration reset
+     - Takes effect fully or not at all.
+   * - STATUS write of 1 and an event on the same bit in one cycle
+     - The bit stays set.
+   * - Counter clear and a counted word in one cycle
+     - The word is counted after the clear.
+
+Scan
+----
+
+The macro has five scan chains. Chains 0 to 3 hold ``clk`` flops, each passing through
+a share of the top's flops and then through one tile, and chain 4 holds the
+``cfg_clk`` flops, so no chain mixes clocks. Shifting takes ``scan_en`` at 1, both
+resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
+synchronizers and enables every clock gate. In functional operation ``scan_en`` and
+``test_mode`` must be 0.
