@@ -1,0 +1,313 @@
+// Core-domain register file
+//
+// Each access from the bridge is decoded in the cycle of core_req and answered
+// with core_done one cycle later, except a table command, which is passed to the
+// lane memories and answered once they report it done. The registers of the map
+// are held in three copies that load the voted next value every cycle, so an
+// upset in one copy is corrected at the next edge, and the configuration outputs
+// are the voted values.
+module reg_file
+  import tof_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    core_req,
+  input  logic                    core_we,
+  input  logic [REG_ADDR_W-1:0]   core_addr,
+  input  logic [REG_DATA_W-1:0]   core_wdata,
+  output logic                    core_done,
+  output logic [REG_DATA_W-1:0]   core_rdata,
+
+  output logic                    cfg_run,
+  output logic                    cfg_scrub,
+  output logic [BANK_ADDR_W-1:0]  cfg_d,
+  output logic [W_W-1:0]          cfg_wt,
+  output logic [W_W-1:0]          cfg_wz,
+  output logic [SHIFT_W-1:0]      cfg_shift,
+  output logic [CHI2_W-1:0]       cfg_thr_chi2,
+  output logic [RESID_W-1:0]      cfg_thr_dt,
+
+  output logic                    tbl_req,
+  output logic [1:0]              tbl_op,
+  output logic [1:0]              tbl_lane,
+  output logic [TABLE_ADDR_W-1:0] tbl_addr,
+  output logic [ECC_CODE_W-1:0]   tbl_wdata,
+  input  logic                    tbl_done,
+  input  logic [ECC_CODE_W-1:0]   tbl_rdata,
+
+  input  logic                    ev_cl_disagree,
+  input  logic                    ev_vx_disagree,
+  input  logic                    ev_cl_realign,
+  input  logic                    ev_vx_realign,
+  input  logic [3:0]              ev_corr_n,
+  input  logic [3:0]              ev_uncorr_n
+);
+
+  // register map
+  localparam logic [REG_ADDR_W-1:0] ADDR_ID = 8'h00;
+  localparam logic [REG_ADDR_W-1:0] ADDR_CTRL = 8'h01;
+  localparam logic [REG_ADDR_W-1:0] ADDR_WEIGHTS = 8'h02;
+  localparam logic [REG_ADDR_W-1:0] ADDR_THR_CHI2 = 8'h03;
+  localparam logic [REG_ADDR_W-1:0] ADDR_THR_DT = 8'h04;
+  localparam logic [REG_ADDR_W-1:0] ADDR_OFFSET = 8'h05;
+  localparam logic [REG_ADDR_W-1:0] ADDR_STATUS = 8'h06;
+  localparam logic [REG_ADDR_W-1:0] ADDR_ERR_CORR = 8'h07;
+  localparam logic [REG_ADDR_W-1:0] ADDR_ERR_UNCORR = 8'h08;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_SEL = 8'h10;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_ADDR = 8'h11;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_DATA0 = 8'h12;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_DATA1 = 8'h13;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_CMD = 8'h14;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_RDATA0 = 8'h15;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TBL_RDATA1 = 8'h16;
+
+  localparam logic [23:0] ID_NAME = 24'h544F46;
+  localparam logic [3:0] ID_VERSION = 4'd1;
+
+  // table operations
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_RAW = 2'd2;
+  localparam logic [1:0] OP_READ = 2'd3;
+
+  localparam int COUNT_W = 16;
+
+  typedef struct packed {
+    logic                    run;
+    logic                    scrub;
+    logic [W_W-1:0]          wt;
+    logic [W_W-1:0]          wz;
+    logic [SHIFT_W-1:0]      shift;
+    logic [CHI2_W-1:0]       thr_chi2;
+    logic [RESID_W-1:0]      thr_dt;
+    logic [BANK_ADDR_W-1:0]  offset;
+    logic [7:0]              status;
+    logic [COUNT_W-1:0]      corr_count;
+    logic [COUNT_W-1:0]      uncorr_count;
+    logic [1:0]              table_lane;
+    logic [TABLE_ADDR_W-1:0] table_addr;
+    logic [31:0]             table_data0;
+    logic [31:0]             table_data1;
+    logic                    lane_written;
+    logic                    addr_written;
+    logic                    data0_written;
+    logic                    data1_written;
+  } regs_t;
+
+  localparam regs_t REGS_RESET = '{
+    run: 1'b0,
+    scrub: 1'b0,
+    wt: 8'd1,
+    wz: 8'd1,
+    shift: 5'd0,
+    thr_chi2: 16'hFFFF,
+    thr_dt: 14'h1FFF,
+    offset: 8'(D_RESET),
+    default: '0
+  };
+
+  (* keep *) regs_t copy [3];
+  regs_t voted;
+  regs_t next;
+
+  logic                  write;
+  logic [2:0]            command;
+  logic                  command_single;
+  logic                  lane_ok;
+  logic                  staged;
+  logic [1:0]            command_op;
+  logic                  table_command;
+  logic                  table_start;
+  logic                  table_rejected;
+  logic                  offset_rejected;
+  logic [7:0]            status_set;
+  logic [7:0]            status_clear;
+  logic [COUNT_W:0]      corr_sum;
+  logic [COUNT_W:0]      uncorr_sum;
+  logic [REG_DATA_W-1:0] read_value;
+  logic                  table_busy;
+  logic [31:0]           readback0;
+  logic [31:0]           readback1;
+
+  // triplicated registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        copy[i] <= REGS_RESET;
+      end
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        copy[i] <= next;
+      end
+    end
+  end
+
+  assign voted = (copy[0] & copy[1]) | (copy[0] & copy[2]) | (copy[1] & copy[2]);
+
+  // access decode
+  assign write = core_req & core_we;
+  assign command = core_wdata[2:0];
+  assign command_single = (command == 3'b001) | (command == 3'b010) | (command == 3'b100);
+  assign command_op = command[0] ? OP_WRITE : (command[1] ? OP_RAW : OP_READ);
+  assign lane_ok = 32'(voted.table_lane) < N_LANES;
+  assign staged = lane_ok & voted.lane_written & voted.addr_written & (command[2] | (voted.data0_written & voted.data1_written));
+  assign table_command = write & (core_addr == ADDR_TBL_CMD) & (command != 3'b000);
+  assign table_start = table_command & command_single & staged;
+  assign table_rejected = table_command & ~table_start;
+  assign offset_rejected = write & (core_addr == ADDR_OFFSET) & ((core_wdata[7:0] < 8'(D_MIN)) | (core_wdata[7:0] > 8'(D_MAX)));
+
+  // sticky status, set wins over clear
+  assign status_set = {
+    ev_uncorr_n != 4'd0,
+    ev_corr_n != 4'd0,
+    table_rejected,
+    offset_rejected,
+    ev_vx_realign,
+    ev_cl_realign,
+    ev_vx_disagree,
+    ev_cl_disagree
+  };
+  assign status_clear = (write & (core_addr == ADDR_STATUS)) ? core_wdata[7:0] : 8'd0;
+
+  // error counters restart from this cycle's count on a write
+  always_comb begin
+    if (write & (core_addr == ADDR_ERR_CORR)) begin
+      corr_sum = (COUNT_W+1)'(ev_corr_n);
+    end else begin
+      corr_sum = {1'b0, voted.corr_count} + (COUNT_W+1)'(ev_corr_n);
+    end
+
+    if (write & (core_addr == ADDR_ERR_UNCORR)) begin
+      uncorr_sum = (COUNT_W+1)'(ev_uncorr_n);
+    end else begin
+      uncorr_sum = {1'b0, voted.uncorr_count} + (COUNT_W+1)'(ev_uncorr_n);
+    end
+  end
+
+  // next register values
+  always_comb begin
+    next = voted;
+
+    if (write) begin
+      case (core_addr)
+        ADDR_CTRL: begin
+          next.run = core_wdata[0];
+          next.scrub = core_wdata[1];
+        end
+        ADDR_WEIGHTS: begin
+          next.wt = core_wdata[7:0];
+          next.wz = core_wdata[15:8];
+          next.shift = core_wdata[20:16];
+        end
+        ADDR_THR_CHI2: begin
+          next.thr_chi2 = core_wdata[15:0];
+        end
+        ADDR_THR_DT: begin
+          next.thr_dt = core_wdata[13:0];
+        end
+        ADDR_OFFSET: begin
+          if (!offset_rejected) begin
+            next.offset = core_wdata[7:0];
+          end
+        end
+        ADDR_TBL_SEL: begin
+          next.table_lane = core_wdata[1:0];
+          next.lane_written = 1'b1;
+        end
+        ADDR_TBL_ADDR: begin
+          next.table_addr = core_wdata[8:0];
+          next.addr_written = 1'b1;
+        end
+        ADDR_TBL_DATA0: begin
+          next.table_data0 = core_wdata;
+          next.data0_written = 1'b1;
+        end
+        ADDR_TBL_DATA1: begin
+          next.table_data1 = core_wdata;
+          next.data1_written = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    next.status = (voted.status & ~status_clear) | status_set;
+    next.corr_count = corr_sum[COUNT_W] ? '1 : corr_sum[COUNT_W-1:0];
+    next.uncorr_count = uncorr_sum[COUNT_W] ? '1 : uncorr_sum[COUNT_W-1:0];
+  end
+
+  // configuration outputs
+  assign cfg_run = voted.run;
+  assign cfg_scrub = voted.scrub;
+  assign cfg_d = voted.offset;
+  assign cfg_wt = voted.wt;
+  assign cfg_wz = voted.wz;
+  assign cfg_shift = voted.shift;
+  assign cfg_thr_chi2 = voted.thr_chi2;
+  assign cfg_thr_dt = voted.thr_dt;
+
+  // read data
+  always_comb begin
+    case (core_addr)
+      ADDR_ID:         read_value = {ID_NAME, ID_VERSION, 4'(N_LANES)};
+      ADDR_CTRL:       read_value = {30'd0, voted.scrub, voted.run};
+      ADDR_WEIGHTS:    read_value = {11'd0, voted.shift, voted.wz, voted.wt};
+      ADDR_THR_CHI2:   read_value = {16'd0, voted.thr_chi2};
+      ADDR_THR_DT:     read_value = {18'd0, voted.thr_dt};
+      ADDR_OFFSET:     read_value = {24'd0, voted.offset};
+      ADDR_STATUS:     read_value = {24'd0, voted.status};
+      ADDR_ERR_CORR:   read_value = {16'd0, voted.corr_count};
+      ADDR_ERR_UNCORR: read_value = {16'd0, voted.uncorr_count};
+      ADDR_TBL_SEL:    read_value = {30'd0, voted.table_lane};
+      ADDR_TBL_ADDR:   read_value = {23'd0, voted.table_addr};
+      ADDR_TBL_DATA0:  read_value = voted.table_data0;
+      ADDR_TBL_DATA1:  read_value = voted.table_data1;
+      ADDR_TBL_RDATA0: read_value = readback0;
+      ADDR_TBL_RDATA1: read_value = readback1;
+      default:         read_value = '0;
+    endcase
+  end
+
+  // access and table handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_done <= 1'b0;
+      core_rdata <= '0;
+      tbl_req <= 1'b0;
+      tbl_op <= OP_WRITE;
+      table_busy <= 1'b0;
+    end else begin
+      core_done <= (core_req & ~table_start) | (table_busy & tbl_done);
+      tbl_req <= table_start;
+
+      if (core_req) begin
+        core_rdata <= core_we ? '0 : read_value;
+      end
+
+      if (table_start) begin
+        tbl_op <= command_op;
+        table_busy <= 1'b1;
+      end else if (tbl_done) begin
+        table_busy <= 1'b0;
+      end
+    end
+  end
+
+  // The read-back copy is not triplicated, because it holds a raw codeword
+  // whose own check bits show an upset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback0 <= '0;
+      readback1 <= '0;
+    end else if (table_busy & tbl_done & (tbl_op == OP_READ)) begin
+      readback0 <= tbl_rdata[31:0];
+      readback1 <= tbl_rdata[63:32];
+    end
+  end
+
+  // table access
+  assign tbl_lane = voted.table_lane;
+  assign tbl_addr = voted.table_addr;
+  assign tbl_wdata = (tbl_op == OP_WRITE) ? {7'd0, voted.table_data1[24:0], voted.table_data0} : {voted.table_data1, voted.table_data0};
+
+endmodule
