@@ -1,8 +1,9 @@
 // Sizes and formats shared by every unit
 package tof_pkg;
 
-  // photon lanes, planned 3, accepted 2 to 4
-  localparam int N_LANES = 3;
+  // Photon lanes, 2 to 4 accepted. Two lanes come nearest the planned 76,000
+  // cells in all, as counted in the first-synthesis record in runs/.
+  localparam int N_LANES = 2;
 
   // words per cycle on the input streams
   localparam int CL_WORDS = 3;
@@ -23,6 +24,10 @@ package tof_pkg;
   localparam int ROOT_W = 15;
   localparam int DT_W = 17;
   localparam int DZ_W = 15;
+  localparam int TDIFF_W = 16;
+  localparam int DZ_SQ_W = 28;
+  localparam int DT_SQ_W = 32;
+  localparam int SUM_W = 42;
   localparam int W_W = 8;
   localparam int SHIFT_W = 5;
   localparam int CHI2_W = 16;
