@@ -1,0 +1,40 @@
+# Commands and options of the synthesis, layout, simulation and equivalence tools
+
+THREADS ?= 4
+export THREADS
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Versions, hashed into every stage stamp so that a new tool reruns the flow
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version)
+
+# synthesis
+# $(call synthesize,LOG)
+synthesize = $(SYNTHESIS) --run-record $(1:.log=.record.json) tools/synth.tcl > $(1) 2>&1 \
+  || { tail -30 $(1); exit 1; }
+
+# reference netlist of the RTL for the equivalence check
+# $(call reference,OUT,REMOVED_PORTS)
+reference = $(SYNTHESIS) ref --top $(TOP) --lib $(STDCELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+  $(foreach port,$(2),--remove-port $(port)) --findings $(1).findings -o $(1) $(RTL_FILES)
+
+# layout: every stage is a plain Tcl script of OpenROAD commands
+# $(call layout_stage,SCRIPT,LOG)
+layout_stage = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+  || { tail -30 $(2); exit 1; }
+
+# simulation
+# $(call simulate,FILELIST,TOP,SEED,LOG)
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+
+# equivalence of the last layout netlist against the RTL
+# $(call equivalence,FOLDER,REFERENCE,NETLIST,CLOCK,REMOVED_PORTS,CONSTANTS,LOG)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(TOP) $(4) '$(5)' '$(6)' $(STDCELL_LIB) $(MACRO_LIBS) > $(7) 2>&1 \
+  || { tail -30 $(7); exit 1; }
+
+# the equivalence step under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence
