@@ -1,0 +1,165 @@
+# Amboseli-TOF build: synthesis and layout of the evaluator tile
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN ?= tof_tile
+OUT ?= build/$(DESIGN)
+STAMPS := $(OUT)/stamps
+REPORTS := $(OUT)/reports
+LOGS := $(OUT)/logs
+
+# design
+design_key = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open("designs/$(DESIGN).json"))$(1)))')
+TOP ?= $(DESIGN)
+RTL_FILES ?= $(call design_key,["files"])
+FLOW_SDC := constraints/$(DESIGN).flow.sdc
+MODE_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+SDC_FILES := $(FLOW_SDC) $(MODE_SDC) constraints/$(DESIGN).common.sdc
+export TOP RTL_FILES OUT MODE_SDC
+export FLOW_CONFIG := flow/$(DESIGN).tcl
+
+# kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+export TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
+export STDCELL_LIB := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_slow := $(STDCELL_LIB)
+LIB_typ := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_fast := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS ?=
+export MACRO_LEFS ?=
+export BLACKBOXES ?=
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_FILES := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_LIB) $(MACRO_LIBS) $(MACRO_LEFS) $(PLATFORM_DIR)/setRC.tcl
+
+# The RTL has no scan chain, so the equivalence check removes the scan output and
+# holds the scan enable low.
+SCAN_REMOVED_PORTS := scan_out
+SCAN_CONSTANTS := scan_en=0
+
+# Cells that synthesis must not choose: scan flops come from the scan stage, clock
+# gates only by instantiation, and no latch, three-state or delay cell is wanted.
+export DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_antennanp
+export SDC := $(FLOW_SDC)
+export REPORTS
+export NETLIST := $(OUT)/synth.v
+export STAGES := $(OUT)/synth_stages
+
+include tools/tools.mk
+
+STAGE_COMMON := flow/load.tcl $(FLOW_CONFIG) $(SDC_FILES) $(KIT_FILES) tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn place views check check-floorplan equivalence ci-flow picture clean FORCE
+all: views
+
+# Each stage reruns only when the content of its inputs changes. A stamp holds the
+# hash of the inputs and is rewritten only when that hash differs, so make's date
+# comparison against the stamp follows content and not file dates.
+# $(call stamp,NAME,FILES)
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(TOOL_VERSIONS) $(THREADS) $(DONT_USE)'; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
+endef
+
+$(OUT) $(REPORTS) $(LOGS):
+	mkdir -p $@
+
+# synthesis
+synth: $(NETLIST)
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(KIT_FILES) tools/synth.tcl tools/tools.mk)
+$(NETLIST): $(STAMPS)/synth.sha | $(REPORTS) $(LOGS)
+	rm -rf $(STAGES)
+	$(call synthesize,$(LOGS)/synth.log)
+
+# floorplan
+floorplan: $(OUT)/floorplan.odb
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(STAGE_COMMON))
+$(OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call layout_stage,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+
+# scan
+scan: $(OUT)/scan.odb
+$(STAMPS)/scan.sha: $(OUT)/floorplan.odb FORCE
+	$(call stamp,scan,$(OUT)/floorplan.odb flow/scan.tcl $(STAGE_COMMON))
+$(OUT)/scan.odb: $(STAMPS)/scan.sha
+	$(call layout_stage,flow/scan.tcl,$(LOGS)/scan.log)
+
+# power grid
+pdn: $(OUT)/pdn.odb
+$(STAMPS)/pdn.sha: $(OUT)/scan.odb FORCE
+	$(call stamp,pdn,$(OUT)/scan.odb flow/pdn.tcl $(STAGE_COMMON))
+$(OUT)/pdn.odb: $(STAMPS)/pdn.sha
+	$(call layout_stage,flow/pdn.tcl,$(LOGS)/pdn.log)
+
+# placement
+place: $(OUT)/place.odb
+$(STAMPS)/place.sha: $(OUT)/pdn.odb FORCE
+	$(call stamp,place,$(OUT)/pdn.odb flow/place.tcl $(STAGE_COMMON))
+$(OUT)/place.odb: $(STAMPS)/place.sha
+	$(call layout_stage,flow/place.tcl,$(LOGS)/place.log)
+
+# hand-off views of the placed tile, one session per corner
+VIEW_CORNERS := slow typ fast
+VIEWS := $(OUT)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(TOP)_$(corner).lib)
+views: $(VIEWS)
+$(STAMPS)/views.sha: $(OUT)/place.odb FORCE
+	$(call stamp,views,$(OUT)/place.odb flow/views.tcl $(LIB_typ) $(LIB_fast) $(STAGE_COMMON))
+$(OUT)/views/$(TOP).lef: $(STAMPS)/views.sha
+	mkdir -p $(@D)
+	VIEW=lef $(call layout_stage,flow/views.tcl,$(LOGS)/views_lef.log)
+$(OUT)/views/$(TOP)_%.lib: $(STAMPS)/views.sha
+	mkdir -p $(@D)
+	VIEW=$* VIEW_LIB=$(LIB_$*) $(call layout_stage,flow/views.tcl,$(LOGS)/views_$*.log)
+
+# checks of the placed design: constraints in every mode, then placement, supplies and scan
+CHECK_MODES := flow func shift
+check: $(foreach mode,$(CHECK_MODES),$(REPORTS)/check_$(mode).txt)
+$(STAMPS)/check.sha: $(OUT)/place.odb FORCE
+	$(call stamp,check,$(OUT)/place.odb flow/check.tcl $(STAGE_COMMON))
+$(REPORTS)/check_%.txt: $(STAMPS)/check.sha
+	CHECK_SDC=constraints/$(DESIGN).$*.sdc $(call layout_stage,flow/check.tcl,$(LOGS)/check_$*.log)
+
+# floorplan and scan targets, from the placed DEF and the flow's settings
+check-floorplan: $(REPORTS)/floorplan_check.txt
+$(STAMPS)/floorplan_check.sha: $(OUT)/place.odb FORCE
+	$(call stamp,floorplan_check,$(OUT)/place.odb scripts/check_floorplan.py $(FLOW_CONFIG) signoff/$(DESIGN).limits.toml)
+$(REPORTS)/floorplan_check.txt: $(STAMPS)/floorplan_check.sha
+	python3 scripts/check_floorplan.py --placed $(OUT)/place.def --start $(OUT)/scan.def \
+	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --settings $(FLOW_CONFIG) --limits signoff/$(DESIGN).limits.toml | tee $@.new
+	mv $@.new $@
+
+# equivalence of the placed netlist with the RTL
+equivalence: $(REPORTS)/equivalence.txt
+$(OUT)/reference.v: $(STAMPS)/synth.sha
+	$(call reference,$@,$(SCAN_REMOVED_PORTS))
+$(STAMPS)/equivalence.sha: $(OUT)/reference.v $(OUT)/place.odb FORCE
+	$(call stamp,equivalence,$(OUT)/reference.v $(OUT)/place.v tools/equivalence.sh)
+$(REPORTS)/equivalence.txt: $(STAMPS)/equivalence.sha
+	$(call equivalence,$(OUT)/equivalence,$(OUT)/reference.v,$(OUT)/place.v,clk,$(SCAN_REMOVED_PORTS),$(SCAN_CONSTANTS),$(LOGS)/equivalence.log)
+	tail -5 $(LOGS)/equivalence.log > $@
+
+# continuous integration: synthesis through placement, its checks and the proof
+ci-flow: check check-floorplan equivalence
+
+# picture of the placed tile
+picture: $(OUT)/$(TOP).png
+$(STAMPS)/picture.sha: $(OUT)/place.odb FORCE
+	$(call stamp,picture,$(OUT)/place.odb flow/picture.tcl)
+$(OUT)/$(TOP).png: $(STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:
+-include flow/top.mk

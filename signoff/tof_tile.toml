@@ -1,0 +1,45 @@
+# Evaluator tile, as the flow builds it
+include = "signoff/tof_tile.limits.toml"
+design = "designs/tof_tile.json"
+
+[files]
+synth = "build/tof_tile/synth.v"
+def = "build/tof_tile/final.def"
+gds = "build/tof_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tof_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tof_tile.shift.sdc"]
+
+# The reset leaves the top 4.5 ns and the tile the rest for its own buffer tree.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+
+# Every other port is registered at the tile edge: 6.0 ns for the top's wire.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[timing]
+max_fanout = 8
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops become scan flops and are stitched into one chain after the floorplan"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
