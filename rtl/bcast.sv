@@ -1,10 +1,4 @@
-// Photon broadcast register
-//
-// The lanes deliver the photons of each bank read 9 cycles after the read was
-// formed, and they stay here for three cycles, until the next read. The vertex
-// crossing paired with them starts 0 to 2 cycles after they arrive, because the
-// bank read phase is fixed and the vertex framing lies 0, 1 or 2 cycles after
-// the cluster framing, so the tiles find them in the cycle of their vx_first.
+// Photon broadcast register, loaded once per bank read
 module bcast
   import tof_pkg::*;
 (
@@ -28,6 +22,9 @@ module bcast
 
   logic photon_clk;
 
+  // The vertex crossing paired with these photons starts 0 to 2 cycles after
+  // they arrive, since the bank read phase is fixed, and they stay until the
+  // photons of the next read come 3 cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= '0;

@@ -1,13 +1,11 @@
 // Cluster bank and geometry table of one photon lane
 //
 // The bank is written with the lane's merged cluster in cluster phase 0 and read
-// in phase 1 for the crossing whose vertices come three crossings later. A read
-// returns through a fixed pipeline: bank word corrected, cell looked up in the
-// table, table word corrected, and the photon formed for the broadcast register
-// 8 cycles after the read was formed. The table also serves the register port in
-// phase 0 and the scrub in phase 2, with the lookup taking any cycle they share.
-// Every SRAM input comes straight from a flop without reset, and every SRAM
-// output is captured by a flop before any logic.
+// in phase 1 for the vertex crossing three crossings later. The read returns
+// through a fixed pipeline (bank word corrected, cell looked up in the table,
+// table word corrected, photon formed) in 8 cycles. The table serves the register
+// port in phase 0 and the scrub in phase 2, and the lookup takes any cycle they
+// share.
 module lane_mem
   import tof_pkg::*;
 (
@@ -57,7 +55,8 @@ module lane_mem
   localparam int FIRST_STAGE = 4;
   localparam int LAST_STAGE = 7;
 
-  // bank port
+  // The SRAM inputs come straight from flops without reset, so an asynchronous
+  // core reset changes them only at a clock edge, never inside the hold window.
   logic                   bank_read_enable;
   logic [ECC_DATA_W-1:0]  bank_data;
   logic [ECC_CODE_W-1:0]  bank_code;

@@ -1,14 +1,12 @@
 // Framing, crossing count and memory schedule of the core
 //
-// Each stream has a phase counter (and the cluster stream a crossing counter),
-// held in three copies that reload the majority every cycle. A first input
-// aligns an unframed stream at once and re-aligns a framed one when it comes
-// outside phase 0 twice, three cycles apart. The cluster phase sets the bank
-// write (phase 2 forms the write of the crossing before last), the bank read for
-// the vertex crossing three crossings ahead (phase 0) and the table slots. Each
-// read travels with its crossing tags to the broadcast register, and each vertex
+// Each stream has a phase counter, and the cluster stream a crossing counter,
+// kept in three copies that reload their majority every cycle. A first input
+// frames an unframed stream at once and re-aligns a framed one when it comes
+// outside phase 0 twice, three cycles apart. The cluster phase places the bank
+// write, the bank read three crossings ahead and the table slots, and each vertex
 // crossing sends its crossing number and status to the reduction 6 cycles after
-// its photons are broadcast.
+// its photons reach the tiles.
 module xing_ctrl
   import tof_pkg::*;
 (
@@ -121,13 +119,17 @@ module xing_ctrl
   logic              cl_disagree;
   logic [1:0]        cl_phase_now;
   logic              cl_framed_now;
+  logic [XING_W-1:0] cc_start;
   logic [XING_W-1:0] cc_now;
 
   assign cl_realign = cl_first_q & cl_framed & (cl_phase != 2'd0) & cl_first_history[2];
   assign cl_disagree = cl_framed & (cl_first_q ? (cl_phase != 2'd0) : (cl_phase == 2'd0));
   assign cl_phase_now = ((cl_first_q & ~cl_framed) | cl_realign) ? 2'd0 : cl_phase;
   assign cl_framed_now = cl_framed | cl_first_q;
-  assign cc_now = (cl_framed & (cl_phase_now == 2'd0)) ? cc + 1'b1 : cc;
+
+  // number of a crossing starting in this cycle, from flops alone
+  assign cc_start = cl_framed ? cc + 1'b1 : cc;
+  assign cc_now = (cl_phase_now == 2'd0) ? cc_start : cc;
 
   // vertex framing of this cycle
   logic       vx_realign;
@@ -206,7 +208,7 @@ module xing_ctrl
   logic                   read_written;
 
   assign bank_read = cl_phase_now == 2'd0;
-  assign bank_read_addr = cc_now + BANK_ADDR_W'(READ_AHEAD) - cfg_d;
+  assign bank_read_addr = cc_start + BANK_ADDR_W'(READ_AHEAD) - cfg_d;
   assign new_d = cfg_d != last_d;
 
   // At D = 5 a re-aligning cycle reads the crossing whose flag it clears.
@@ -240,7 +242,7 @@ module xing_ctrl
     end else begin
       read_valid[1] <= bank_read;
       read_not_written[1] <= ~bank_read_valid;
-      read_target[1] <= cc_now + XING_W'(READ_AHEAD);
+      read_target[1] <= cc_start + XING_W'(READ_AHEAD);
       read_d[1] <= cfg_d;
       read_valid[2] <= read_valid[1];
       read_not_written[2] <= read_not_written[1] | (cl_phase_now == 2'd0);
