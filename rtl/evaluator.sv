@@ -229,15 +229,15 @@ module evaluator
   end
 
   // E10 weighted tree and the low half of the final adder
-  logic [SUM_W-1:0]           sum_row;
-  logic [SUM_W-1:0]           carry_row;
-  logic [LOW_W:0]             low_total;
-  logic [LOW_W-1:0]           low_e10;
-  logic                       low_carry_e10;
-  logic [SUM_W-LOW_W-1:0]     sum_high_e10;
-  logic [SUM_W-LOW_W-1:0]     carry_high_e10;
-  logic [RESID_W-1:0]         resid_e10;
-  logic [SHIFT_W-1:0]         shift_copy;
+  logic [SUM_W-1:0]       sum_row;
+  logic [SUM_W-1:0]       carry_row;
+  logic [LOW_W:0]         low_total;
+  logic [LOW_W-1:0]       low_e10;
+  logic                   low_carry_e10;
+  logic [SUM_W-LOW_W-1:0] sum_high_e10;
+  logic [SUM_W-LOW_W-1:0] carry_high_e10;
+  logic [RESID_W-1:0]     resid_e10;
+  logic [SHIFT_W-1:0]     shift_copy;
 
   weighted_sum u_weighted (
     .weight_t  (weight_t_copy),

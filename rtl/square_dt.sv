@@ -48,24 +48,24 @@ module square_dt
   logic [W-1:0] single [N];
 
   for (genvar k = 0; k < N; k++) begin : g_single
-    logic [N-k:0] bits;
-
-    // a row that starts above the kept bits adds nothing
     if (2 * k < W) begin : g_kept
+      logic [N-k:0] bits;
+
+      assign bits[0] = dt[k];
+      assign bits[1] = 1'b0;
+
+      for (genvar j = k + 1; j < N; j++) begin : g_product
+        if (j == N - 1) begin : g_sign
+          assign bits[j-k+1] = ~(dt[k] & dt[j]);
+        end else begin : g_plain
+          assign bits[j-k+1] = dt[k] & dt[j];
+        end
+      end
+
       assign single[k] = W'(bits) << (2 * k);
     end else begin : g_dropped
+      // the row starts above the kept bits
       assign single[k] = '0;
-    end
-
-    assign bits[0] = dt[k];
-    assign bits[1] = 1'b0;
-
-    for (genvar j = k + 1; j < N; j++) begin : g_product
-      if (j == N - 1) begin : g_sign
-        assign bits[j-k+1] = ~(dt[k] & dt[j]);
-      end else begin : g_plain
-        assign bits[j-k+1] = dt[k] & dt[j];
-      end
     end
   end
 
