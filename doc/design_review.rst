@@ -1,12 +1,17 @@
 Amboseli-TOF design review
 ==========================
 
-The plan was reviewed against the requirements by reviewers who had no part in it,
-and a second review of the plan followed. Each fault was shown with a worked case, and
-the plan was changed as stated. Rows R1 to R13 come from the plan review and rows S1 to S6 from the second
-review. The test of each row is the testbench run named by its plusarg or the
-synthesis, placement, global-route or sign-off run named, and the results of all of
-them are recorded in ``runs/``.
+The plan was reviewed against the requirements by reviewers who had no part in it, and
+a second review of the plan followed. Each fault was shown with a worked case, and the
+plan was changed as stated. Rows R1 to R13 come from the plan review and rows S1 to S6
+from the second review. The test of each row is the testbench run named by its plusarg
+or the synthesis, placement, global-route or sign-off run named, and the results of
+all of them are recorded in ``runs/``.
+
+Both reviews worked their cases with the three photon lanes of the plan. The first
+synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11.
+Every fix stands at two lanes, and the specification's floorplan section derives the
+sizes again.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +80,9 @@ them are recorded in ``runs/``.
      - Five root bits per stage need about 9.5 ns at the slow corner, against about
        7 ns of logic per stage.
      - serious
-     - Three root bits per stage over E3 to E7. The evaluator has 11 stages and the
-       latency is 20 of 23 cycles.
+     - The root is spread over E3 to E8, with 5, 3, 2, 2 and 2 bits in E3 to E7 and
+       the last bit in E8 with dt. The early bits work on short remainders, so only
+       E3 takes five. The evaluator has 11 stages and the latency is 20 of 23 cycles.
      - placement run, slow-corner timing per evaluator stage
    * - R10
      - About 370 lane strip signals could leave the SRAM column only at its ends,
@@ -89,8 +95,8 @@ them are recorded in ``runs/``.
      - A 160 um spine gives 762 horizontal tracks on Metal3 and Metal5, and the cut
        east of the reduction needs about 660 signals before logic and power.
      - serious
-     - Spine of about 220 um set from global-route congestion, the photon time sent
-       as one field, and a die of 2.35 mm by 1.81 mm.
+     - Spine of at least 220 um set from global-route congestion, the photon time
+       sent as one field (68 bits a lane), and a die sized from the blocks.
      - global-route run of the top, outline recorded at RTL freeze
    * - R12
      - With a 0.3 ns SRAM clock advance, A_DIN hold slack was -0.45 ns at the slow
@@ -111,7 +117,8 @@ them are recorded in ``runs/``.
        an access in every crossing.
      - serious
      - Fixed in the plan. The bank read has its own cluster phase, never the write
-       phase, and the photon is held 0 to 2 cycles for the vertex framing.
+       phase, and the photons wait 0 to 2 cycles in the broadcast register for the
+       vertex framing.
      - ``test=workload``, ``test=offset1``, ``test=offset2``
    * - S2
      - A table commit cut short by a core reset was performed afterwards with the

@@ -13,8 +13,8 @@ Outline and pins
 ----------------
 
 The outline is a rectangle of aspect 1.3:1 with the long side running west to east.
-The first estimate is 2.35 mm by 1.81 mm. The outline is fixed at RTL freeze, and the
-LEF of the hand-off is the reference for it.
+The estimate for the present RTL is 2.26 mm by 1.74 mm. The outline is fixed at RTL
+freeze, and the LEF of the hand-off is the reference for it.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ LEF of the hand-off is the reference for it.
        ``vx_first`` (329 pins)
      - sector deserializer, track receiver
    * - east
-     - ``res_valid``, ``res_data`` (121 pins)
+     - ``res_valid``, ``res_data`` (85 pins)
      - global-trigger formatter
    * - north
      - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
@@ -40,11 +40,11 @@ LEF of the hand-off is the reference for it.
      - clock and reset distribution, test controller
 
 The pin order is not kept by hand. The floorplan script places the pins from the rules
-above, and the flow writes the resulting order as one of the hand-off views. The stream
-inputs sit on the west edge at mid-height, the results on the east edge at mid-height,
-the register port on the north edge between about 0.8 mm and 1.0 mm from the west
-corner, and ``clk`` in the middle of its group on the south edge. Horizontal pins are on Metal3 and Metal5 and vertical pins on
-Metal2 and Metal4.
+above, and the flow writes the resulting order as one of the hand-off views. The
+stream inputs sit on the west edge at mid-height, the results on the east edge at
+mid-height, the register port on the north edge between about 0.8 mm and 1.0 mm from
+the west corner, and ``clk`` in the middle of its group on the south edge. Horizontal
+pins are on Metal3 and Metal5 and vertical pins on Metal2 and Metal4.
 
 The macro uses Metal1 to Metal5 for its signals and TopMetal1 and TopMetal2 for its
 power mesh, so chip signals must be routed around it.
@@ -87,7 +87,7 @@ Software after reset
 After power-up, or after any core reset, software programs the macro through the
 register port in this order:
 
-1. Read ID to check the port. It reads 0x544F4613 for three photon lanes.
+1. Read ID to check the port. It reads 0x544F4612, for two photon lanes.
 2. Load each lane's geometry table. For each entry write TBL_SEL (lane), TBL_ADDR
    (cell), TBL_DATA0 and TBL_DATA1 (the table word), then write 1 to TBL_CMD. The
    staging registers keep their values, so consecutive entries of one lane need only
@@ -108,8 +108,8 @@ software watches STATUS, ERR_CORR and ERR_UNCORR, and clears them by writing.
 
 A register access, from raising ``reg_req`` to the port being ready for the next one,
 takes up to about ten ``cfg_clk`` cycles (500 ns), an estimate from the handshake's
-synchronizers. Loading all 512 entries of the three tables with four accesses each
-therefore takes about 3 ms.
+synchronizers. Loading all 512 entries of both tables with four accesses each
+therefore takes about 2 ms.
 
 Scan and test
 -------------

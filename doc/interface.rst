@@ -78,7 +78,7 @@ Ports
      - high for one cycle per vertex crossing
    * - ``res_data``
      - out
-     - 120
+     - 84
      - clk
      - east
      - result word, held until the next result
@@ -155,8 +155,8 @@ Ports
      - south
      - chains 0 to 3 on ``clk``, chain 4 on ``cfg_clk``
 
-The widths of ``res_data`` and of the lane fields follow ``N_LANES``, the number of
-photon lanes, which is 3 in this design. ``res_data`` is ``36*N_LANES+12`` bits wide.
+The width of ``res_data`` follows ``N_LANES``, the number of photon lanes, which is 2
+in this design. ``res_data`` is ``36*N_LANES+12`` = 84 bits wide.
 Port timing budgets are given in the specification's timing section.
 
 Input words
@@ -248,27 +248,35 @@ and 6 are not written.
 Clusters, pairing and the buffer offset
 ---------------------------------------
 
-The cluster words of a crossing are merged into three photon lanes. Of the valid words
-of the crossing's three cycles, lane 0 takes the one of highest energy, lane 1 the
-next and lane 2 the third. Equal energies go to the earlier cycle and then to the lower
-word index. A lane with no cluster is invalid. The merge follows the phase counter,
-never the raw ``cl_first`` input.
+The cluster words of a crossing are merged into two photon lanes. Of the valid words
+of the crossing's three cycles, lane 0 takes the one of highest energy and lane 1 the
+next, and the others are dropped. Equal energies go to the earlier cycle and then to
+the lower word index. For example, with energies 900 (cycle 0, word 2), 900 (cycle 1,
+word 0) and 900 (cycle 2, word 0), lane 0 takes the first, lane 1 the second and the
+third is dropped. A lane with no cluster is invalid. The merge follows the phase
+counter, never the raw ``cl_first`` input.
 
 Cluster crossing c is written to the buffer if all three of its cycles were framed,
-the run enable (CTRL[0]) is 1 in its write cycle, and no re-alignment marked it. The
-write cycle is cluster phase 0 of crossing c+2. A crossing with no clusters is still
-written, with every lane invalid. Core reset marks all crossings as not written.
+the run enable (CTRL[0]) is 1 in cluster phase 2 of crossing c+1, and no re-alignment
+marked it. The write itself is made in cluster phase 0 of crossing c+2. A crossing
+with no clusters is still written, with every lane invalid. Core reset marks all
+crossings as not written.
 
 The vertex crossing whose phase 0 falls in cluster crossing n is paired with cluster
-crossing m = (n - D) mod 256, where D is the buffer offset in use (register OFFSET).
-The vertex framing can lie 0, 1 or 2 cycles after the cluster framing, and pairing and
-latency are the same for all three offsets. The result carries m, with n taken as 0
-while the cluster stream is unframed. The result is sent as not written (every lane
-invalid, status bit 3) in three cases:
+crossing m = (n - D) mod 256, where D is the buffer offset in use (set through
+register OFFSET). The vertex framing can lie 0, 1 or 2 cycles after the cluster
+framing, and pairing and latency are the same for all three offsets. The result
+carries m, with n taken as 0 while the cluster stream is unframed and with the D of
+the latest bank read made at least 8 cycles before the vertex phase 0. Before the
+first such read after a core reset D is taken as 160, so the vertex crossings in
+cluster crossings 0 to 2, and any before the cluster stream is framed, carry
+m = (n - 160) mod 256 whatever OFFSET holds (98 for n = 2). The result is sent as not
+written (every lane invalid, status bit 3) in three cases:
 
 * crossing m was not written,
-* it is the first result read with a new D (an accepted OFFSET write of the value
-  already in use is not a new D),
+* it is the first result read with a new D, that is, a D that differs from the D of
+  the previous bank read, which a core reset sets to 160 (so an accepted OFFSET write
+  of the value already in use is not a new D),
 * its bank read was not made in time. The read for a vertex crossing whose phase 0 is
   cycle T of cluster crossing n is made in phase 1 of crossing n-3, and it must come
   at least 8 cycles before T. Put another way, the cluster crossing in progress at
@@ -303,20 +311,20 @@ same for all crossings and framing offsets. The specification's limit is 23.
    * - Bits
      - Field
    * - [36l+35:36l]
-     - lane l (l = 0, 1, 2), see the next table
-   * - [115:108]
+     - lane l (l = 0, 1), see the next table
+   * - [79:72]
      - cluster crossing number m used for this result
-   * - [116]
+   * - [80]
      - status 0, framing disagreement. Either stream disagreed in a cycle from this
        vertex crossing's phase 0 up to the next vertex phase 0, or the crossing was cut
        short by a vertex re-alignment or precedes one.
-   * - [117]
+   * - [81]
      - status 1, a single-bit error was corrected in a bank or table word read for
        this result
-   * - [118]
+   * - [82]
      - status 2, a double-bit error was found in a bank or table word read for this
        result (that lane is invalid)
-   * - [119]
+   * - [83]
      - status 3, not written (every lane invalid)
 
 .. list-table:: Lane field (36 bits)
@@ -343,10 +351,11 @@ same for all crossings and framing offsets. The specification's limit is 23.
      - valid
      - the photon is valid
 
-An invalid lane reads valid 0, delayed 0, index 15, chi2 0xFFFF and residual -8192,
-so its 36 bits are ``0x3FFFFE000``. A photon is valid when its crossing was written,
-its bank word holds a cluster (lane valid bit 1), and neither its bank word nor its
-table word has a double-bit error.
+An invalid lane reads valid 0, delayed 0, index 15, chi2 0xFFFF and residual -8192, so
+its 36 bits are ``0x3FFFFE000``. A result sent as not written for crossing m = 0xAB is
+therefore ``0x8AB3FFFFE0003FFFFE000``. A photon is valid when its crossing was
+written, its bank word holds a cluster (lane valid bit 1), and neither its bank word
+nor its table word has a double-bit error.
 
 Status bits 1 and 2 look at the bank words of all lanes of a written crossing and at
 the table word of each lane whose bank word holds a cluster and is correctable. For a
@@ -403,7 +412,7 @@ the read back, so it is given exactly.
      - written as 0, ignored by the lookup
 
 A bank word holds the cluster word's bits [52:0] in d[52:0], the lane valid bit in
-d[53], and 0 in d[56:54].
+d[53], and 0 in d[56:54]. A lane with no cluster stores d = 0.
 
 The codeword c[63:0] is a Hamming code over positions 1 to 63 with an overall parity
 bit c[0]. The check bits sit at the positions that are powers of two (1, 2, 4, 8, 16
@@ -458,10 +467,11 @@ The port uses a four-phase handshake on ``cfg_clk``.
 
 The host may raise ``reg_req`` again once ``reg_ack`` is low. A write has taken effect
 in the core before ``reg_ack`` rises, and ``reg_rdata`` stays 0 while a write is
-acknowledged. Reads have no side effects. The bridge accepts a
-request only when it is idle, out of reset, and sees the core out of reset and the
-previous access complete. Until then ``reg_req`` simply waits, and ``reg_ack`` stays
-low.
+acknowledged. Reads have no side effects. ``reg_req`` is registered at its pin, so a
+request is accepted at the earliest at the second ``cfg_clk`` edge at which it is
+high. The bridge accepts a request only when it is idle, out of reset, and sees the
+core out of reset and the previous access complete. Until then ``reg_req`` simply
+waits.
 
 Registers are 32 bits at word addresses. Unused bits read 0 and ignore writes. Other
 addresses read 0 and ignore writes. Reset values are those set by the core reset.
@@ -478,7 +488,7 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
    * - 0x00
      - ID
      - RO
-     - 0x544F4613
+     - 0x544F4612
      - [31:8] 0x544F46, [7:4] version 1, [3:0] ``N_LANES``
    * - 0x01
      - CTRL
@@ -499,13 +509,14 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
      - THR_DT
      - RW
      - 0x00001FFF
-     - [13:0] residual threshold, signed
+     - [13:0] residual threshold, signed, read back without sign extension
    * - 0x05
      - OFFSET
      - RW
      - 0x000000A0
-     - [7:0] buffer offset D, 5 to 160. Writes request a new D, reads return the D in
-       use.
+     - [7:0] buffer offset D, 5 to 160. A write requests a new D, and a read returns
+       the last D accepted, which the datapath takes at its next bank read, within
+       one crossing.
    * - 0x06
      - STATUS
      - W1C
@@ -540,7 +551,8 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
      - TBL_DATA1
      - RW
      - 0x00000000
-     - [24:0] d[56:32], or [31:0] c[63:32] for a raw write
+     - [31:0] as written. A write uses [24:0] as d[56:32] and ignores [31:25], and a
+       raw write uses [31:0] as c[63:32].
    * - 0x14
      - TBL_CMD
      - WO, reads 0
@@ -581,7 +593,8 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
      - an uncorrectable word, counted in ERR_UNCORR
 
 The error counters count every word that sets status bit 1 or 2 of a result (a result
-with two corrected words counts two), and every scrub read that finds an error.
+with two corrected words counts two), and every scrub read that finds an error. A
+result sent as not written counts nothing.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -597,20 +610,25 @@ registers that change. TBL_CMD takes exactly one of its bits [2:0].
   TBL_RDATA0 and TBL_RDATA1.
 
 ``reg_ack`` of a TBL_CMD write comes after the table operation is complete. A command
-is rejected when it names a lane of 3 or more, when its staging registers have not each
-been written since the last core reset (all four for a write or raw write, TBL_SEL and
-TBL_ADDR for a read back), or when TBL_CMD has more than one of bits [2:0] set. A
-rejected command touches no table and no TBL_RDATA register, sets STATUS[5] and is
-still acknowledged. A TBL_CMD write with bits [2:0] all 0 does nothing.
+is rejected when it names a lane of 2 (``N_LANES``) or more, when its staging
+registers have not each been written since the last core reset (all four for a write
+or raw write, TBL_SEL and TBL_ADDR for a read back), or when TBL_CMD has more than one
+of bits [2:0] set. A rejected command touches no table and no TBL_RDATA register, sets
+STATUS[5] and is still acknowledged. A TBL_CMD write with bits [2:0] all 0 does
+nothing.
 
 Scrubbing
 ~~~~~~~~~
 
 While the scrub enable (CTRL[1]) is 1, each lane's table is scrubbed at one address per
 cluster crossing. The scrub address starts at 0 after a core reset, steps through 0 to
-511 and wraps, and holds while the scrub enable is 0. If a scrub read finds a
-single-bit error, the next crossing writes the corrected word back to that address
-instead of reading the next one. A double-bit error is counted and left in place.
+511 and wraps, and holds while the scrub enable is 0. The address advances once its
+word is found clean or uncorrectable. If a scrub read finds a single-bit error, the
+next crossing writes the corrected word back to that address instead of reading the
+next one, and the address advances with the write-back. A double-bit error is counted
+and left in place. After a cluster re-alignment or a change of the scrub enable the
+next crossing's scrub cycle can be lost, and the write-back is then dropped and the
+address read, and its error counted, again.
 Software should set the scrub enable once the tables are loaded.
 
 Resets
@@ -641,10 +659,32 @@ touch the configuration domain.
 The streams are ignored while the core is in reset. The first input cycle that counts
 is the one sampled at the first rising ``clk`` edge after the core leaves reset.
 
-While the core is in reset, the register port accepts no request and ``reg_ack`` stays
-low. A request that had already reached the core when ``rst_n`` fell is performed after
-the core reset ends, and then acknowledged. A table command performed that way is
-rejected, because the staging was forgotten.
+The register port sees the core reset through a two-flop synchronizer on ``cfg_clk``,
+so it stops accepting requests at most two ``cfg_clk`` cycles after ``rst_n`` falls,
+and accepts none until the core is out of reset. A request accepted in those two
+cycles waits and is performed after the core reset ends. A table command performed
+that way is rejected, because the staging was forgotten. The core reset also erases
+the core's record of an access in progress, so for a write the outcome depends on
+when ``reg_ack`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - ``reg_ack`` of a write rises
+     - Outcome
+   * - before the core reset is asserted, or while it is asserted
+     - The write was performed before the reset, and the reset has cleared it.
+   * - within two ``cfg_clk`` cycles after the core reset ends
+     - Either outcome.
+   * - more than two ``cfg_clk`` cycles after the core reset ends
+     - The write is in effect. It was performed after the reset and may also have
+       been performed once before it, which matters only for STATUS, the counters
+       and TBL_CMD.
+
+A write acknowledged before or during a core reset, or within two ``cfg_clk`` cycles
+after it ends, may therefore have been cleared by that reset, so software reads such a
+register back.
 
 After a core reset, software must set WEIGHTS, THR_CHI2, THR_DT and OFFSET again if
 they differ from the reset values, and then set CTRL. The tables keep their contents.
@@ -659,9 +699,11 @@ handshake state of the register port, so ``reg_ack`` goes low, ``reg_rdata`` goe
 and a request in progress is dropped. The registers, the tables and the
 traffic are not affected, and neither are the bridge's held copies of ``reg_we``,
 ``reg_addr`` and ``reg_wdata``. A request cut short by the configuration reset
-therefore takes effect fully or not at all. After the reset the bridge accepts nothing
-until the core has finished any request it was still performing. While the
-configuration reset is asserted no request is accepted.
+therefore takes effect fully or not at all. While the configuration reset is
+asserted no request is accepted. After it the bridge accepts nothing until it sees the
+core idle, through the core's own synchronizer, which is at the earliest at the second
+``cfg_clk`` edge after the port leaves reset. A ``reg_req`` still high when the
+configuration reset ends is taken as a new request.
 
 A host that cut a write short should read the register back, or repeat the write.
 
@@ -682,10 +724,13 @@ Requests that meet
      - An address is rewritten 256 crossings later, and D is at most 160, so every
        read comes before the overwrite.
    * - Table lookup, register-port table access and scrub of a lane
-     - Never in one cycle. In each cluster crossing, phase 0 is for the register port,
-       phase 1 for the lookup and phase 2 for the scrub. A lookup in a later cycle than
-       a register-port write reads the new word. Each lookup reads one whole word, old
-       or new.
+     - Never in one cycle. While the framing is steady, phase 0 is for the register
+       port, phase 1 for the lookup and phase 2 for the scrub. The lookup always comes
+       3 cycles after its bank read, so after a cluster re-alignment it can fall in
+       another phase, and it then wins the cycle. A register-port access that meets it
+       waits for the next phase 2, and a scrub that meets it skips that crossing. A
+       lookup in a later cycle than a register-port write reads the new word. Each
+       lookup reads one whole word, old or new.
    * - Register-port write or raw write to the address of a pending scrub write-back
      - The write-back is cancelled and the register-port word stays.
    * - Read back of an address with a pending write-back
@@ -701,13 +746,14 @@ Requests that meet
        vertex crossings framed after ``reg_ack`` rose use the new D. A rejected write
        changes nothing.
    * - Write of CTRL during traffic
-     - A cluster crossing is written when the run enable is 1 in its write cycle.
-       Cluster crossings that begin at the pins after ``reg_ack`` rose use the new value.
+     - The run enable counts when the write of a crossing is formed, as given under
+       clusters and pairing above. Cluster crossings that begin at the pins after
+       ``reg_ack`` rose use the new value.
    * - Table command after a core reset, staging not written again
      - Rejected, STATUS[5] set, acknowledged.
    * - Register request and core reset
-     - Not accepted during the reset. A request already in the core is performed after
-       the reset, then acknowledged.
+     - Not accepted during the reset. A write acknowledged near the reset has the
+       outcome given under the core reset above.
    * - Register request and configuration reset
      - Takes effect fully or not at all.
    * - STATUS write of 1 and an event on the same bit in one cycle

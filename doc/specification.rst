@@ -5,9 +5,9 @@ Amboseli-TOF is a hard macro in IHP SG13G2 for the Level-1 trigger ASIC of the
 detector's precision timing layer. Each ASIC serves one sector, and 36 of them cover
 the layer. The macro matches the sector's photon clusters to the vertices found by the
 track trigger and flags photons that arrive later than a flight from the primary vertex
-allows. For each bunch crossing it keeps the three most energetic clusters, holds them
+allows. For each bunch crossing it keeps the two most energetic clusters, holds them
 until that crossing's vertices arrive, tests each photon against each of up to twelve
-vertices by time of flight, and sends one 120-bit result east. The core clock runs at
+vertices by time of flight, and sends one 84-bit result east. The core clock runs at
 120.24 MHz, three cycles per 40.08 MHz crossing, and the configuration clock at 20 MHz.
 
 The ports, word formats, register map and the rules seen from outside are in the
@@ -23,16 +23,44 @@ up to twelve 32-bit vertices, four per cycle. The vertex stream arrives long aft
 cluster stream, up to 160 crossings later, so the clusters wait in a buffer.
 
 In the top level the input stage registers both streams. A merge network keeps the
-three most energetic clusters of a crossing, one per photon lane, and each lane writes
+two most energetic clusters of a crossing, one per photon lane, and each lane writes
 its cluster into its own 256-word bank. When a crossing's vertices start to arrive, each
 lane reads the paired crossing back from its bank, looks the cluster's cell up in its
 own 512-word geometry table, and presents the photon to the broadcast. The broadcast
-sends the three photons to four evaluator tiles. Tile t owns vertex word t of each
+sends the two photons to four evaluator tiles. Tile t owns vertex word t of each
 cycle, so it sees vertices t, t+4 and t+8 of a crossing, one per cycle, and runs one
 evaluator per lane. That gives four hypotheses per lane per cycle and one full
 decision per crossing. Each tile keeps the best vertex of each lane over its three
 cycles, and a central reduction picks the best of the four tiles, applies the delayed
 test and sends the result to the east pins.
+
+The number of photon lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane count ``N_LANES`` is a constant of the package ``tof_pkg`` and is 2. The
+design accepts 2 to 4 lanes, and the count was chosen at the first synthesis as the
+one that brings the four tiles and the top nearest the 76,000 cells planned for the
+block. The first-synthesis run counted these cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_LANES``
+     - Tile
+     - Top
+     - Four tiles and the top
+   * - 2
+     - 15,371
+     - 12,434
+     - 73,918
+   * - 3
+     - 23,077
+     - 15,975
+     - 108,283
+
+Two lanes come nearest, so the block holds four SRAMs (a 256x64 bank and a 512x64
+table in each lane), each tile runs two evaluators, and the result word is
+36 x 2 + 12 = 84 bits. Four lanes would be larger still.
 
 One crossing, worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -43,7 +71,7 @@ Take cluster crossing 41 with D = 8, WEIGHTS = 0x00040210 (``w_t`` 16, ``w_z`` 2
 1. In the crossing's first cycle the cluster words carry energies 300 and 1200 (cell
    37, time 540, pointing z 30), and in its second cycle 650 and another 1200. The
    merge puts the first 1200 in lane 0, because an energy tie goes to the earlier
-   cycle, the second 1200 in lane 1 and 650 in lane 2. The 300 is dropped.
+   cycle, and the second 1200 in lane 1. The 650 and the 300 are dropped.
 2. In phase 0 of crossing 43 each lane writes its cluster, with the lane valid bit and
    its SECDED code, to address 41 of its bank.
 3. The vertex crossing whose phase 0 falls in cluster crossing 49 is paired with
@@ -80,11 +108,12 @@ begins.
    * - 2
      - tile input register, after the spine
    * - 3 to 13
-     - evaluator stages E1 to E11
-   * - 13, 14, 15
-     - running best of slots 0, 1 and 2, in E11
+     - evaluator stages E1 to E11 for slot 0, with slots 1 and 2 one and two edges
+       later
+   * - 14, 15
+     - running best, loaded with slot 0 and then taking slot 1
    * - 16
-     - tile best, the ``pr_`` output flops
+     - tile best, the ``pr_`` output flops, into which slot 2 is compared
    * - 17
      - gather register in ``reduce``
    * - 18, 19
@@ -97,13 +126,14 @@ are kept for repeater stages that the layout may need on the spine. The latency 
 fixed by the pipeline and counted from the vertex framing, so it is the same in all
 crossings and for all three framing offsets.
 
-The photon must be at the tile inputs in the cycle in which ``vx_first`` reaches them.
-The bank read for the vertex crossing in cluster crossing n is formed in cluster phase
-0 of crossing n-3 and made by the bank in phase 1, and its photons reach the broadcast
-register 9 cycles after the read was formed. With steady framing that is early
-enough for each offset of 0, 1 or 2 cycles between the two framings, and the
-broadcast register holds the photons for 0 to 2 cycles until the vertex framing takes
-them. Because the read has a fixed phase, it never meets the bank write, which is
+The photons must be in the broadcast register in the cycle in which ``vx_first``
+reaches the tiles. The bank read for the vertex crossing in cluster crossing n is
+formed in cluster phase 0 of crossing n-3 and made by the bank in phase 1, and its
+photons reach the broadcast register 9 cycles after the read was formed. With steady
+framing that is early enough for each offset of 0, 1 or 2 cycles between the two
+framings. The photons then wait in the broadcast register for 0 to 2 cycles, until the
+vertex framing comes, and the register loads the next read three cycles after the
+last. Because the read has a fixed phase, it never meets the bank write, which is
 always in phase 0. A cluster re-alignment shortens a crossing, and a vertex crossing
 whose photons cannot arrive in time is sent as not written.
 
@@ -123,7 +153,7 @@ Units
        framing checks and re-alignment, written flags of the 256 bank addresses,
        pairing and the buffer offset in use
    * - ``merge``
-     - keeps the three most energetic clusters of a crossing, over two stages if
+     - keeps the two most energetic clusters of a crossing, over two stages if
        timing asks for it
    * - ``lane_mem``
      - one per lane. The bank and the table with their SECDED encoders and decoders,
@@ -152,7 +182,7 @@ Units
    * - ``tile_in``
      - the tile's input registers
    * - ``evaluator``
-     - three, one per lane, stages E1 to E11 with the running best
+     - two, one per lane, stages E1 to E11 with the running best
    * - ``tile_best``
      - the best chi2 and slot of each lane over the tile's three vertices and the
        slot-0 residual, registered at the tile outputs
@@ -191,23 +221,23 @@ Lane l of a bus occupies bits [W*l+W-1 : W*l], with W the field width.
      - the tile's scan chain, inserted after synthesis
    * - ``bc_valid``
      - in
-     - 3
+     - 2
      - photon valid
    * - ``bc_tcl``
      - in
-     - 15 x 3
+     - 15 x 2
      - cluster time minus the cell's time offset, signed
    * - ``bc_r2``
      - in
-     - 24 x 3
+     - 24 x 2
      - radius squared
    * - ``bc_zcell``
      - in
-     - 14 x 3
+     - 14 x 2
      - cell z
    * - ``bc_zpnt``
      - in
-     - 14 x 3
+     - 14 x 2
      - pointing z
    * - ``vx_first``
      - in
@@ -235,32 +265,38 @@ Lane l of a bus occupies bits [W*l+W-1 : W*l], with W the field width.
      - the partial results of one crossing, for one cycle
    * - ``pr_hit``
      - out
-     - 3
+     - 2
      - the lane had a valid hypothesis in this tile
    * - ``pr_chi2``
      - out
-     - 16 x 3
+     - 16 x 2
      - best chi2, 0xFFFF without a hit
    * - ``pr_slot``
      - out
-     - 2 x 3
+     - 2 x 2
      - slot of the best, ties to the lower slot, 3 without a hit
    * - ``pr_resid``
      - out
-     - 14 x 3
+     - 14 x 2
      - slot-0 residual, saturated, -8192 if the slot-0 hypothesis is invalid
 
-The broadcast photon is presented in the cycle in which ``vx_first`` is presented and
-held for the next two cycles. If the tile samples ``vx_first`` at edge k, ``pr_valid``
-is high after edge k+15, so the top's gather register samples it at its edge 17. The
-reduction ranks a tile's best by chi2 and then by the index 4*slot + tile, and takes
-the residual from tile 0.
+The tile captures the broadcast photons in the cycle in which ``vx_first`` is
+presented, so the ``bc_`` inputs need to be valid in that cycle only. A photon takes
+68 bits a lane on the broadcast, and a tile returns 66 bits of partial results
+besides ``pr_valid``. If the tile samples ``vx_first`` at edge k,
+the ``pr_`` flops load at edge k+14 and the top's gather register samples them at
+edge k+15, which is the top's edge 17. After reset the ``pr_`` outputs read valid 0,
+hit 0, chi2 0xFFFF, slot 3 and residual 0x2000. A vertex crossing cut short by a
+re-alignment still gives one ``pr_valid`` at its own edge k+14, with meaningless
+contents, and the top sends that result as not written. The reduction ranks a tile's
+best by chi2 and then by the index 4*slot + tile, and takes the residual from tile 0.
 
 Memories and their schedule
 ---------------------------
 
 Each lane has one bank (``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind ``sram_256x64``) and
-one table (``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``). The SRAM
+one table (``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``), four SRAMs in
+all. The SRAM
 samples its inputs at the rising clock edge, and its output changes after it. The
 slow-corner Liberty gives a clock-to-output of about 5.2 ns for the bank and 6.4 to
 6.6 ns for the table at the loads and slews expected here, out of 8.07 ns that the
@@ -289,19 +325,25 @@ The three cycles of a cluster crossing are shared out as follows.
      - photon lookup
      - scrub read or write-back
 
-The write of crossing c comes in phase 0 of crossing c+2, after the merge has seen all
-of the crossing's words and the encoder and the SRAM input flops have had their
-cycles. The read for the vertex crossing in crossing n comes in phase 1 of crossing
-n-3. The read of crossing n-D must follow its write, so n-D+2 must be at most n-3,
-which gives D_MIN = 5. At D = 5 the read follows the write by one cycle. The upper
-end, 160 crossings, is the specification's buffer depth, and it stays below the 256
-addresses, so an address is not rewritten before it has been read.
+The write of crossing c is formed in phase 2 of crossing c+1, when the run enable is
+sampled, and made in phase 0 of crossing c+2, after the merge has seen all of the
+crossing's words and the encoder and the SRAM input flops have had their cycles. The
+read for the vertex crossing in crossing n is formed in phase 0 of crossing n-3, at
+address (n - D) mod 256, and made in phase 1. The table lookup follows the bank read
+by a fixed 3 cycles, so it falls in phase 1 while the framing is steady. After a
+cluster re-alignment it can fall in another phase, and the interface document gives
+the order of the accesses that it then meets. The read of crossing n-D must follow its
+write, so n-D+2 must be at most n-3, which gives D_MIN = 5. At D = 5 the read follows
+the write by one cycle. The upper end, 160 crossings, is the specification's buffer
+depth, and it stays below the 256 addresses, so an address is not rewritten before it
+has been read.
 
 The scrub reads one table address per crossing and steps through all 512 in
 512 x 3 x 8.316 ns = 12.8 us, longer only by the crossings spent on write-backs. A
 word that a scrub read finds correctable is written back, corrected, in the next
-crossing's phase 2. A register-port write to that address in the phase 0 between them
-cancels the write-back, so the newer word is kept.
+crossing's phase 2, so one scrub read at most is in flight. A register-port write to
+that address in the phase 0 between them cancels the write-back, so the newer word is
+kept.
 
 The evaluator
 -------------
@@ -328,7 +370,9 @@ Our trees use 3:2 counters, which take three rows to two per level, and a final
 carry-propagate adder. The weights and squares are unsigned, so they enter the signed
 array with a zero sign bit on top (9-bit weights, a 33-bit ``dt*dt`` and a 29-bit
 ``dzp*dzp``). Without that bit a weight of 200 would count as -56. Both weight
-products share one tree.
+products share one tree. The three squarers are folded on the symmetry of a square:
+each product a_i*a_j with i < j is formed once and placed one column higher, and
+a_i*a_i is a_i, which halves their trees.
 
 .. list-table:: Stage plan
    :header-rows: 1
@@ -342,29 +386,38 @@ products share one tree.
      - radicand ``r2 + dz*dz``, with ``r2`` entering as one more row of the squarer's
        tree, and ``dzp*dzp``
    * - E3 to E7
-     - square root, three root bits per stage, restoring digit by digit
+     - square root, restoring digit by digit, 5, 3, 2, 2 and 2 root bits
    * - E8
-     - ``dt``
+     - the last root bit and ``dt``
    * - E9
-     - ``dt*dt``
+     - ``dt*dt``. Copies ``w_t``, ``w_z`` and ``shift`` as slot 0 of a crossing
+       enters.
    * - E10
-     - weighted tree, down to two rows. Copies ``w_t`` and ``w_z`` when slot 0 of a
-       crossing arrives.
+     - weighted tree and the low 21 bits of the 42-bit final add. The shift copy
+       moves on with slot 0.
    * - E11
-     - 42-bit final add, shift, saturation and the running best. Copies ``shift``
-       when slot 0 of a crossing arrives.
+     - the high 21 bits of the final add, shift, saturation and the chi2 register
 
 We estimate the root at about 2 ns per bit at the slow corner, against about 7 ns of
 logic per stage once the uncertainty, the flop overheads and the 5% OCV are taken from
-the 8.316 ns period. Three bits per stage fit, so the fifteen root bits take five
-stages. The placed timing of each stage is checked at the first placement, and a
-stage that misses is split while the RTL is cheap to change, using a spare cycle of
+the 8.316 ns period. Each root bit compares a remainder that is one bit wider than the
+last, so the early bits are cheap and the late ones dear. The fifteen bits are
+therefore spread as 5, 3, 2, 2 and 2 over E3 to E7, and the last bit has no register
+of its own but feeds the subtraction of E8. The latency is the same as with three
+bits a stage. The placed timing of each stage is checked at the first placement, and
+a stage that misses is split while the RTL is cheap to change, using a spare cycle of
 the latency budget.
 
-The running best is loaded at slot 0 of every crossing, with the no-hit value when
-that hypothesis is invalid, and then keeps the lower chi2, the earlier slot winning a
-tie. An invalid hypothesis never wins. The slot-0 residual is kept beside it, saturated,
-or -8192 when the slot-0 hypothesis is invalid.
+A crossing whose ``vx_first`` the tile samples at edge k uses the ``w_t``, ``w_z``
+and ``shift`` that the tile's input registers held at edge k+8, all three from that
+one edge, so a WEIGHTS write never splits a crossing between two settings.
+
+E11 registers the chi2 of slots 0, 1 and 2 at edges k+11, k+12 and k+13. The running
+best loads slot 0 at k+12, whatever its value and with the no-hit value when that
+hypothesis is invalid, takes slot 1 at k+13 only if its chi2 is strictly lower, and
+slot 2 is compared straight into the ``pr_`` flops at k+14. The earlier slot
+therefore wins a tie, and an invalid hypothesis never wins. The slot-0 residual is
+kept beside it, saturated, or -8192 when the slot-0 hypothesis is invalid.
 
 Framing and its corner cases
 ----------------------------
@@ -391,8 +444,15 @@ partial results reach ``reduce``, so each result uses one consistent setting. Th
 register port acknowledges a write at least two ``cfg_clk`` periods (100 ns, 12
 ``clk`` cycles) after the core has performed it, through the acknowledge synchronizer.
 The earliest use of a setting, the forming of the bank read, comes at most 10 cycles
-before its vertex crossing is framed at the pins. Results of vertex crossings framed after ``reg_ack``
-rose therefore always use the new setting.
+before its vertex crossing is framed at the pins. Results of vertex crossings framed
+after ``reg_ack`` rose therefore always use the new setting.
+
+A result that the top sends as not written, after a pairing mismatch or a vertex
+re-alignment, is blanked in ``reduce`` through status bit 3, although the tiles may
+have seen valid photons for it. The lane valid bits of a result are those of the
+broadcast. The memory errors of a result are counted when its side information
+reaches ``reduce``, 6 cycles after the tiles' ``vx_first``, and scrub finds are
+counted as they happen.
 
 After a core reset nothing in the bank is trusted. The written flags are cleared, so
 results are sent as not written until crossings have been written again. The staging
@@ -405,9 +465,9 @@ Radiation tolerance
 The macro sits in a radiation-tolerant ASIC, so state that lives for many crossings is
 protected.
 
-* The framing counters and the registers of the map are held in three copies. Each
-  copy loads the voted value every cycle on an ungated clock, so an upset is corrected
-  at the next edge and does not accumulate.
+* The framing counters and the registers of the map, all but TBL_RDATA0 and
+  TBL_RDATA1, are held in three copies. Each copy loads the voted value every cycle on
+  an ungated clock, so an upset is corrected at the next edge and does not accumulate.
 * Each reset tree is driven by the majority of three two-flop synchronizers, each
   cleared by its reset pin. One upset synchronizer flop cannot reset the core and
   clear all three copies of the registers. The synchronizers carry keep attributes,
@@ -429,30 +489,34 @@ The floorplan follows the data flow, which runs west to east.
 
             north: reg_*, cfg_clk, cfg_rst_n (above the channel)
     +----------------------+---------+-----------+----+-----------+---+
-    | bank 2 (R0)          |         |           |    |           |   |
-    | lane 2 strip         |         |  u_tile0  |    |  u_tile1  |   |
-    | table 2 (MX)         | channel |   (R0)    |    |   (R0)    |   |
-    | bank 1, strip, tbl 1 |         |           |    |           |   |
-  W |==== spine: in_stage, merge ==== bcast, reduce ==== out_stage ===| E
-    | bank 0, strip, tbl 0 |         |  u_tile2  |    |  u_tile3  |   |
-    |                      |         |   (MX)    |    |   (MX)    |   |
+    | (no macro)           |         |           |    |           |   |
+    | bank 1 (R0)          |         |  u_tile0  |    |  u_tile1  |   |
+    | lane 1 strip         | channel |   (R0)    |    |   (R0)    |   |
+    | table 1 (MX)         |         |           |    |           |   |
+  W |== in_stage, merge == spine: bcast, reduce ========== out_stage ==| E
+    | bank 0 (R0)          |         |  u_tile2  |    |  u_tile3  |   |
+    | lane 0 strip         |         |   (MX)    |    |   (MX)    |   |
+    | table 0 (MX)         |         |           |    |           |   |
     | reg_file, reg_bridge |         |           |    |           |   |
     +----------------------+---------+-----------+----+-----------+---+
             south: clk, rst_n, scan_en, test_mode, scan_in, scan_out
 
-The west column holds the six SRAMs, unrotated. Each SRAM has all its pins on one
-784.48 um edge, on the bottom edge in R0. In each lane the bank (R0, pins down) faces
-its table (MX, pins up) across a lane strip that holds the lane's capture flops, codes
-and schedule. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs east to west,
-so the strips reach the spine through a vertical channel east of the column. The
-register file and bridge sit below lane 0, and the register port's wires come down the
-channel from the north pins.
+The west column holds the four SRAMs, unrotated, one lane in each tile row. Each SRAM
+has all its pins on one 784.48 um edge, on the bottom edge in R0. In each lane the bank
+(R0, pins down) faces its table (MX, pins up) across a lane strip that holds the lane's
+capture flops, codes and schedule. Metal1 to Metal4 are blocked over the SRAMs and
+Metal5 runs east to west, so the strips reach the spine through a vertical channel
+east of the column. The register file and bridge sit below lane 0, and the register
+port's wires come down the channel from the north pins.
 
 The four tiles form a 2 by 2 quad east of the channel. A spine runs west to east at
 mid-height between the tile rows. It holds the input stage and the merge at its west
 end, the broadcast and the reduction in the middle and the output stage at its east
-end. The north tiles are placed R0 and the south tiles MX, so the signal pins of all four
-tiles face the spine. The broadcast and the gather therefore never run between SRAM strips.
+end. The north tiles are placed R0 and the south tiles MX, so the signal pins of all
+four tiles face the spine. The broadcast and the gather therefore never run between
+SRAM strips. The spine carries the vertices (29 bits for each tile and ``vx_first``),
+the broadcast (136 bits), the gather (66 bits from each tile and ``pr_valid`` of tile
+0) and the result (85 bits).
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -473,45 +537,51 @@ tiles face the spine. The broadcast and the gather therefore never run between S
        cells, and a 70 um strip to about 57%. The floorplan script uses 72 um.
    * - Lane
      - 382 um high
-     - 118.78 + 72 + 191.34 um. Two lanes and the gap between them take 772 um,
-       about the height of one tile row.
+     - 118.78 + 72 + 191.34 um, so one lane fits in each tile row of 725.76 um
+       with room to spare
    * - Vertical channel
      - 150 um
-     - about 370 strip signals on the vertical Metal2 and Metal4, which offer 625
-       tracks at a 0.48 um pitch, so 59% are used before power
+     - about 250 strip signals (54 bits from the merge and 68 photon bits to the
+       broadcast in each lane, and a few controls) on the vertical Metal2 and Metal4,
+       which offer 625 tracks at a 0.48 um pitch, so 40% are used before power
    * - Tile
-     - 620 x 760 um
-     - 16,000 cells at about 17 um2 each (a scan flop with reset is about 69 um2)
-       give about 270,000 um2. At 58% that needs 0.466 mm2, for example 620 um wide
-       and 760 um high (0.471 mm2).
+     - 601.44 x 725.76 um
+     - the tile's flow sizes its core from the synthesized cell area with every flop
+       counted as a scan flop (248,464 um2 at the first placement). At 58% that is
+       428,400 um2, which at a height 1.2 times the width gives 190 rows of 1243 sites
+       (596.64 x 718.20 um). The tile adds one row at the top and bottom and 2.4 um
+       at each side.
    * - Channel between tiles
      - 40 um
      - plain channel, the specification's maximum
    * - Spine
-     - 220 um high
-     - 1047 horizontal tracks on Metal3 and Metal5 at 0.42 um. The cut east of the
-       reduction needs about 660 signals, 63% of them, before logic and power.
+     - 226.8 um high
+     - the core height less two tile rows, at least 220 um. Metal3 and Metal5 give
+       1080 horizontal tracks at 0.42 um. The cut east of the reduction carries the
+       broadcast to the east tiles (136), their vertices, ``vx_first``, weights and
+       reset (81), their partial results (132) and the result (85), about 434
+       signals or 40% of the tracks, before logic and power.
    * - Margin
-     - about 35 um
-     - power ring and pin access on each side
+     - 30.24 um
+     - eight rows, for the power ring and pin access on each side
    * - Die
-     - 2.35 x 1.81 mm
-     - height 35 + 760 + 220 + 760 + 35 = 1810 um. At 1.3:1 the width is 2353 um,
-       against 35 + 784.48 + 150 + 620 + 40 + 620 + 35 = 2284 um of blocks, which
-       leaves about 70 um east of the quad for the output stage.
+     - 2260.44 x 1738.80 um
+     - the blocks set the width, 30.24 + 784.48 + 150 + 601.44 + 40 + 601.44 + 20
+       + 30.24 = 2257.84 um with at least 20 um east of the quad for the output
+       stage. At 1.3:1 that asks for a height of 1736.8 um, so a core of 1676.3 um,
+       rounded up to 444 rows (1678.32 um). The die is then 1738.80 um high and
+       2260.44 um wide, which leaves 22.5 um east of the quad, and the core height
+       less the two tile rows (2 x 725.76 um) is the spine.
 
-The die is a first estimate. The tile's flow sizes its core from the cell area of the
-first synthesis, with all flops counted as scan flops, at 58% utilization and a
-height 1.2 times its width. The top's floorplan script then builds the outline from
-the tile's LEF by the same rules as the table, with margins of eight rows (30.24 um).
-``N_LANES`` is also fixed at the first synthesis, within 2 to 4, to come nearest the
-planned 76,000 cells, and the outline is fixed at RTL freeze. The spine's height is
-then set from the global-route congestion of the top, not guessed.
+The top's floorplan script builds the outline from the tile's LEF and the SRAMs' by
+the rules of this table, so the die follows the tile until the outline is fixed at
+RTL freeze. The spine's height is then checked against the global-route congestion of
+the top.
 
-Lanes 2 and 1 stack down from the top of the core and lane 0 down from the lower edge
-of the spine. The gap of about 200 um left between lane 1 and the spine's lower edge
-holds the input stage and the merge beside the west pins, and the space below lane 0
-holds the register file and bridge.
+Lane 1 stands on the spine's upper edge and lane 0 hangs from its lower edge, each
+with its bank above its table. Between them, at the west end of the spine, about
+234 um hold the input stage and the merge beside the west pins. The register file
+and bridge fill the 340 um below lane 0, and the 332 um above lane 1 hold no macro.
 
 The spine is not a plain channel, because it holds the broadcast and reduction logic.
 The only plain channel is the 40 um gap between the west and east tiles of each row.
@@ -519,11 +589,11 @@ The only plain channel is the 40 um gap between the west and east tiles of each 
 Pins
 ~~~~
 
-Cluster and vertex inputs (329 pins) are on the west edge in the gap between lane 1
-and the spine's lower edge, next to ``in_stage``. Results (121 pins) are on the east
-edge within the spine. The register port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are
-on the north edge above the vertical channel. ``clk`` is on the south edge below the centre of the quad, with
-``rst_n``, ``scan_en``, ``test_mode`` and the scan ports beside it. The flow writes the
+Cluster and vertex inputs (329 pins) are on the west edge between the two lanes, next
+to ``in_stage``. Results (85 pins) are on the east edge within the spine. The register
+port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are on the north edge above the vertical
+channel. ``clk`` is on the south edge below the centre of the quad, with ``rst_n``,
+``scan_en``, ``test_mode`` and the scan ports beside it. The flow writes the
 pin order from these rules, with horizontal pins on Metal3 and Metal5 and vertical pins
 on Metal2 and Metal4. A tile has all its signal pins on its bottom edge in R0.
 
@@ -642,11 +712,14 @@ Verification
 ------------
 
 The bit-exact reference model in ``model/`` is written in Python from the interface
-document. It writes the stimulus, configuration, table entries and expected results of
-the stream-driven testbench runs into ``tests/cases/``, and its generator reproduces
-them exactly. The self-checking testbench in ``tb/`` is written from the interface
-document by someone other than the RTL's author. It loads the configuration and the
-tables through the register port, sets CTRL to 3, drives the streams, compares the results and checks the latency of each crossing.
+document. It reads ``N_LANES`` from ``tof_pkg`` and stops if it cannot, so the model
+and the RTL always have the same lanes. It writes the stimulus, configuration, table
+entries and expected results of the stream-driven testbench runs into
+``tests/cases/``, and its generator reproduces them exactly. The self-checking
+testbench in ``tb/`` is written from the interface document by someone other than the
+RTL's author. It loads the configuration and the tables through the register port,
+sets CTRL to 3, drives the streams, compares the results and checks the latency of
+each crossing.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -689,8 +762,9 @@ the testbench.
 Sign-off runs the testbench on the RTL and on the netlists, measures coverage and
 mutants, checks equivalence and clock-domain crossings, and does the timing, layout
 and power checks. The gate-level runs start from unknown SRAM contents, so each run
-loads all table cells that it uses. In CI the equivalence checker also proves the last
-netlist of the flow equal to the RTL. Our own scripts cover the rest:
+loads every table cell that its clusters use, in both lanes. In CI the equivalence
+checker also proves the last netlist of the flow equal to the RTL. Our own scripts
+cover the rest:
 
 * a scan shift simulation that passes a pattern through each chain,
 * a short four-state simulation in which no control output (``res_valid`` and

@@ -173,8 +173,8 @@ def vertex_slots(vertices, rng=None, present=None):
     return slots
 
 
-def realistic_run(name, seed, config, vertex_offset, results, lead, cells=24):
-    run = Run(name, seed, config, vertex_offset, config.offset - lead)
+def realistic_run(name, seed, config, vertex_offset, results, unpaired, cells=24):
+    run = Run(name, seed, config, vertex_offset, config.offset - unpaired)
     realistic_cells(run, cells)
     total = run.first_vertex + results
     events = [realistic_vertices(run.rng) for _ in range(total + config.offset)]

@@ -1,10 +1,29 @@
 """Bit-exact reference model of the Amboseli-TOF trigger block."""
 
+import re
 from collections import deque
 from dataclasses import dataclass, field
 from math import isqrt
+from pathlib import Path
 
-N_LANES = 3
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "tof_pkg.sv"
+LANE_RANGE = range(2, 5)
+
+
+def read_lane_count(text):
+    """Return N_LANES as the package text sets it."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\blocalparam\s+(?:int\s+(?:unsigned\s+)?)?N_LANES\s*=\s*(\d+)\s*;", text)
+    if len(found) != 1:
+        raise RuntimeError(f"tof_pkg: expected one plain N_LANES localparam, found {len(found)}")
+    lanes = int(found[0])
+    if lanes not in LANE_RANGE:
+        raise RuntimeError(f"tof_pkg: N_LANES = {lanes} outside {LANE_RANGE.start}..{LANE_RANGE.stop - 1}")
+    return lanes
+
+
+N_LANES = read_lane_count(PACKAGE.read_text())
 CL_WORDS = 3
 VX_WORDS = 4
 SLOTS = 3
@@ -13,6 +32,7 @@ BANK_DEPTH = 256
 TABLE_DEPTH = 512
 D_MIN = 5
 D_MAX = 160
+D_RESET = 160
 READ_LEAD = 8
 
 CHI2_MAX = 0xFFFF
@@ -178,7 +198,7 @@ def unpack_cycle(line):
 # merge
 
 def merge(candidates):
-    """Keep the three most energetic cluster words, given in arrival order.
+    """Keep the N_LANES most energetic cluster words, given in arrival order.
 
     The sort is stable, so an energy tie goes to the earlier word (cycle, then
     word index).
@@ -342,7 +362,7 @@ class VertexCrossing:
 
 
 def run(stimulus, config, tables):
-    """Run the block on per-cycle pin values and return the 120-bit results.
+    """Run the block on per-cycle pin values and return the RESULT_BITS-wide results.
 
     tables maps (lane, address) to a 64-bit codeword. The cycles after the
     stimulus are all zero. One result comes for each vertex crossing whose
@@ -397,6 +417,7 @@ def run(stimulus, config, tables):
             address = (target - config.offset) % BANK_DEPTH
             reads[target] = {
                 "cycle": number,
+                "offset": config.offset,
                 "written": written[address],
                 "codes": [bank[lane][address] for lane in range(N_LANES)],
             }
@@ -425,12 +446,16 @@ def run(stimulus, config, tables):
         # A cluster re-alignment can bring a vertex phase 0 too close to its bank read.
         if read is not None and entry.start - read["cycle"] < READ_LEAD:
             read = None
-        results.append(crossing_result(entry, read, config, tables))
+
+        # The crossing number uses the D of the last read to arrive, 160 before the first.
+        arrived = [earlier for earlier in reads.values() if entry.start - earlier["cycle"] >= READ_LEAD]
+        offset = max(arrived, key=lambda earlier: earlier["cycle"])["offset"] if arrived else D_RESET
+        results.append(crossing_result(entry, read, offset, config, tables))
     return results
 
 
-def crossing_result(entry, read, config, tables):
-    number = entry.cluster_crossing - config.offset
+def crossing_result(entry, read, offset, config, tables):
+    number = entry.cluster_crossing - offset
     framing = STATUS_FRAMING if entry.framing else 0
     if entry.cut:
         read = None

@@ -134,11 +134,17 @@ def test_delayed_at_chi2_threshold():
 # merge
 
 def test_energy_tie():
-    # arrival order: c0w1 500, c0w2 900, c1w0 500, c2w0 900
-    # lanes: c0w2 (900, earlier), c2w0 (900), c0w1 (500, earlier than c1w0)
+    # arrival order: c0w1 500, c0w2 900, c1w0 900, c2w0 900
+    # lanes: c0w2 (900, earliest), c1w0 (900, next); c2w0 ties them and is dropped
     words = [tm.cluster_word(500, 1, 0, 0), tm.cluster_word(900, 2, 0, 0),
-             tm.cluster_word(500, 3, 0, 0), tm.cluster_word(900, 4, 0, 0)]
-    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [2, 4, 1]
+             tm.cluster_word(900, 3, 0, 0), tm.cluster_word(900, 4, 0, 0)]
+    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [2, 3]
+
+
+def test_energy_tie_for_lane_1():
+    # arrival order: c0w0 700, c1w1 300, c1w2 300: lane 1 goes to c1w1, c1w2 is dropped
+    words = [tm.cluster_word(700, 5, 0, 0), tm.cluster_word(300, 6, 0, 0), tm.cluster_word(300, 7, 0, 0)]
+    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [5, 6]
 
 
 # SECDED
@@ -173,10 +179,23 @@ def test_secded_clean():
 
 # formats
 
+def test_lane_count_from_package():
+    assert tm.N_LANES == tm.read_lane_count(tm.PACKAGE.read_text())
+    assert tm.read_lane_count("localparam int N_LANES = 4; // was 3") == 4
+    for text in ["localparam int N_LANES = 1;", "// localparam int N_LANES = 2;",
+                 "localparam int N_LANES = VX_WORDS - 2;",
+                 "localparam int N_LANES = 2;\nlocalparam int N_LANES = 3;"]:
+        with pytest.raises(RuntimeError):
+            tm.read_lane_count(text)
+
+
 def test_result_word_layout():
-    # status 8 and crossing 0xAB on top, three invalid lanes of 9 digits each
-    word = tm.pack_result([INVALID_LANE] * 3, 0xAB, tm.STATUS_NOT_WRITTEN)
-    assert tm.hex_line(word, tm.RESULT_BITS) == "8ab" + "3ffffe000" * 3
+    # two lanes: 36 * 2 + 12 = 84 bits, status [83:80] = 8, crossing [79:72] = 0xAB,
+    # then two invalid lanes of 9 digits each
+    assert tm.N_LANES == 2 and tm.RESULT_BITS == 84
+    word = tm.pack_result([INVALID_LANE] * 2, 0xAB, tm.STATUS_NOT_WRITTEN)
+    assert word >> 80 == 8 and word >> 72 & 0xFF == 0xAB
+    assert tm.hex_line(word, tm.RESULT_BITS) == "8ab" + "3ffffe000" * 2
 
 
 def test_stimulus_layout():
@@ -231,7 +250,7 @@ def summary(results):
 
 
 def test_crossing_without_clusters():
-    # crossing 0: nine clusters k = 0..8 with energy 100 (k + 1), the top three are k = 8, 7, 6
+    # crossing 0: nine clusters k = 0..8 with energy 100 (k + 1), the top two are k = 8, 7
     # crossing 1: none, with junk in the invalid words; crossing 2: one cluster k = 3
     clusters = {0: [cluster(0, 100), cluster(1, 200), cluster(2, 300)],
                 1: [cluster(3, 400), cluster(4, 500), cluster(5, 600)],
@@ -242,15 +261,15 @@ def test_crossing_without_clusters():
     results = tm.run(cycles, tm.Config(offset=5), cell_tables())
 
     # vertex crossing at 15 is in cluster crossing 5 and uses crossing 0
-    lanes = [tm.unpack_lane(tm.field_of(results[0], 36 * lane, 36)) for lane in range(3)]
-    assert [lane["residual"] for lane in lanes] == [8, 7, 6]
-    assert [lane["chi2"] for lane in lanes] == [64, 49, 36]
+    lanes = [tm.unpack_lane(tm.field_of(results[0], 36 * lane, 36)) for lane in range(2)]
+    assert [lane["residual"] for lane in lanes] == [8, 7]
+    assert [lane["chi2"] for lane in lanes] == [64, 49]
 
-    # crossing 1 was written empty: three invalid lanes, status 0
-    assert tm.hex_line(results[1], 120) == "001" + "3ffffe000" * 3
+    # crossing 1 was written empty: two invalid lanes, status 0
+    assert tm.hex_line(results[1], 84) == "001" + "3ffffe000" * 2
 
     # crossing 2: lane 0 has dt 3, chi2 9 = 0x24000 >> 14, valid at bit 35
-    assert tm.hex_line(results[2], 120) == "002" + "3ffffe000" * 2 + "800024003"
+    assert tm.hex_line(results[2], 84) == "002" + "3ffffe000" + "800024003"
 
 
 def test_single_missing_first():
@@ -273,6 +292,10 @@ def test_single_missing_first_vertex_crossing():
     clusters = {line: [cluster(line)] for line in range(0, 24, 3)}
     results = tm.run(stimulus(24, cl_firsts, clusters, range(6, 24, 3)), tm.Config(offset=5), cell_tables())
     assert [tm.unpack_result(word)["status"] for word in results] == [8, 9, 8, 0, 0, 0]
+    # The first read (phase 1 at line 1) arrives 8 cycles later, at line 9, so the
+    # crossing at 6 (cluster crossing 2) still counts with D = 160: 2 - 160 = 98 mod 256.
+    # From line 9 on D = 5: 3 - 5 = 254, then 255, 0, 1, 2.
+    assert [tm.unpack_result(word)["crossing"] for word in results] == [98, 254, 255, 0, 1, 2]
 
 
 def test_cluster_realignment():
@@ -334,9 +357,9 @@ def test_memory_error_status():
     results = tm.run(stimulus(21, range(0, 21, 3), clusters, [15, 18]), tm.Config(offset=5), tables)
     first = tm.unpack_result(results[0])
     assert first["status"] == 0b0110
-    assert [lane["valid"] for lane in first["lanes"]] == [1, 0, 0]
+    assert [lane["valid"] for lane in first["lanes"]] == [1, 0]
     assert first["lanes"][0]["residual"] == 4
-    # crossing 1 has one cluster in lane 0 only: corrected again, no double error
+    # crossing 1 has one cluster in lane 0 only, lane 1's table is not read: corrected again
     assert tm.unpack_result(results[1])["status"] == 0b0010
 
 
@@ -385,13 +408,13 @@ def test_case_files_direct(name):
                 if cycle.vx_valid >> index & 1:
                     vertices[4 * slot + index] = tm.vertex_fields(cycle.vx_data[index])
         if crossing < 0:
-            lanes, status = [INVALID_LANE] * 3, tm.STATUS_NOT_WRITTEN
+            lanes, status = [INVALID_LANE] * tm.N_LANES, tm.STATUS_NOT_WRITTEN
         else:
             gathered = [stim[3 * crossing + slot].cl_data[index] for slot in range(3) for index in range(3)
                         if stim[3 * crossing + slot].cl_valid >> index & 1]
             words = tm.merge(gathered)
             lanes = []
-            for lane in range(3):
+            for lane in range(tm.N_LANES):
                 if lane >= len(words):
                     lanes.append(INVALID_LANE)
                     continue
