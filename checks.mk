@@ -1,0 +1,118 @@
+# Checks of our own on the netlists: scan shift through every chain, and control
+# outputs known after reset. Outputs go to build/checks.
+
+CHECKS_OUT := build/checks
+CHECK_TIMEOUT := 900
+CHECK_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_CELLS = $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v
+CHECK_SRAMS = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_core_behavioral_bm_bist,$(CHECK_SRAM_MODELS)/$(name).v)
+
+# RTL of the top, with and without the tile's own units
+check_design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+CHECK_TOP_RTL = $(call check_design_files,tof_top)
+CHECK_TOP_OWN_RTL = $(filter-out $(filter-out rtl/tof_pkg.sv rtl/clock_gate.sv,$(call check_design_files,tof_tile)),$(CHECK_TOP_RTL))
+
+.PHONY: scan-shift scan-shift-faults reset-x reset-x-faults checks-force
+checks-force:
+
+# scan shift
+# The level is a setting, so the same target runs the tile now and the top once its
+# chains are stitched (make scan-shift SCAN_LEVEL=top).
+SCAN_LEVEL ?= tile
+ifeq ($(SCAN_LEVEL),top)
+SCAN_TOP ?= tof_top
+SCAN_NETLIST ?= build/tof_top/place.v
+SCAN_CHAINS ?= 5
+SCAN_REPORT ?= build/tof_top/logs/place.log
+SCAN_TILE_NETLIST ?= build/tof_tile/place.v
+SCAN_MACROS ?= tof_tile=$(SCAN_TILE_NETLIST)
+SCAN_CLOCKS ?= 4=cfg_clk
+SCAN_MODELS ?= $(CHECK_SRAMS) $(SCAN_TILE_NETLIST)
+SCAN_WRAPPER ?= tests/scan_dut_top.sv
+else
+SCAN_TOP ?= tof_tile
+SCAN_NETLIST ?= build/tof_tile/place.v
+SCAN_CHAINS ?= 1
+SCAN_REPORT ?= build/tof_tile/logs/scan.log
+SCAN_MACROS ?=
+SCAN_CLOCKS ?= 0=clk
+SCAN_MODELS ?=
+SCAN_WRAPPER ?= tests/scan_dut_tile.sv
+endif
+SCAN_OUT = $(CHECKS_OUT)/scan_$(SCAN_LEVEL)_$(basename $(notdir $(SCAN_NETLIST)))
+# The check reads the netlist as it is. SCAN_STAGE=build/tof_tile/place.odb makes it
+# rebuild the layout first.
+SCAN_STAGE ?= $(SCAN_NETLIST)
+SCAN_FAULTS := cut invert skip extra open
+
+scan-shift: $(SCAN_STAGE)
+	mkdir -p $(SCAN_OUT)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(SCAN_TOP) --chains $(SCAN_CHAINS) \
+	  --report $(SCAN_REPORT) $(foreach macro,$(SCAN_MACROS),--macro $(macro)) \
+	  $(foreach clock,$(SCAN_CLOCKS),--clock $(clock)) --package $(SCAN_OUT)/scan_chains_pkg.sv \
+	  | tee $(SCAN_OUT)/chains.txt
+	printf '%s\n' $(SCAN_OUT)/scan_chains_pkg.sv $(CHECK_CELLS) $(SCAN_MODELS) $(SCAN_NETLIST) \
+	  $(SCAN_WRAPPER) tests/scan_shift_tb.sv > $(SCAN_OUT)/scan.f
+	timeout $(CHECK_TIMEOUT) $(call simulate_models,$(SCAN_OUT)/scan.f,scan_shift_tb,1,$(SCAN_OUT)/scan.log)
+	grep -E '^(chain|SCAN SHIFT)' $(SCAN_OUT)/scan.log | tee $(SCAN_OUT)/summary.txt
+	grep -q '^SCAN SHIFT PASS' $(SCAN_OUT)/scan.log
+
+# Each broken copy of the netlist must make the scan shift fail, and fail in the
+# testbench rather than in the build.
+scan-shift-faults: scan-shift
+	mkdir -p $(SCAN_OUT)/faults
+	rm -f $(SCAN_OUT)/faults/summary.txt
+	for kind in $(SCAN_FAULTS); do \
+	  fault=$(SCAN_OUT)/faults/$$kind; \
+	  python3 scripts/scan_fault.py $(SCAN_NETLIST) --top $(SCAN_TOP) --kind $$kind --output $$fault.v \
+	    | tee -a $(SCAN_OUT)/faults/summary.txt; \
+	  sed 's#^$(SCAN_NETLIST)$$#'$$fault.v'#' $(SCAN_OUT)/scan.f > $$fault.f; \
+	  ( timeout $(CHECK_TIMEOUT) $(call simulate_models,$$fault.f,scan_shift_tb,1,$$fault.log) ) > /dev/null || true; \
+	  grep -E '^(chain [0-9]+:|SCAN SHIFT)' $$fault.log | tee -a $(SCAN_OUT)/faults/summary.txt; \
+	done
+	test $$(grep -c '^SCAN SHIFT FAIL' $(SCAN_OUT)/faults/summary.txt) -eq $(words $(SCAN_FAULTS))
+
+# four-state runs from reset
+# The top's netlists join RESET_X_RUNS once the top flow writes them.
+RESET_X_RUNS ?= rtl tile_synth tile_place tile_final
+RESET_X_FAULT_RUNS ?= rtl tile_synth
+RESET_X_BENCHES := reset_x_tb reset_x_data_tb
+RESET_X_OUT := $(CHECKS_OUT)/reset_x
+reset_x_files_rtl = $(CHECK_TOP_RTL)
+reset_x_files_tile_synth = $(CHECK_TOP_OWN_RTL) build/tof_tile/synth.v
+reset_x_files_tile_place = $(CHECK_TOP_OWN_RTL) build/tof_tile/place.v
+reset_x_files_tile_final = $(CHECK_TOP_OWN_RTL) build/tof_tile/final.v
+reset_x_files_top_synth = rtl/tof_pkg.sv build/tof_top/synth.v build/tof_tile/synth.v
+reset_x_files_top_place = rtl/tof_pkg.sv build/tof_top/place.v build/tof_tile/place.v
+reset_x_files_top_final = rtl/tof_pkg.sv build/tof_top/final.v build/tof_tile/final.v
+
+# $(call reset_x_list,RUN) and $(call reset_x_bench,RUN,BENCH)
+reset_x_list = mkdir -p $(RESET_X_OUT) && ls $(reset_x_files_$(1)) > /dev/null && \
+  printf '%s\n' $(reset_x_files_$(1)) $(CHECK_SRAMS) $(CHECK_CELLS) tests/reset_x_tb.sv > $(RESET_X_OUT)/$(1).f
+reset_x_bench = timeout $(CHECK_TIMEOUT) $(call simulate_models,$(RESET_X_OUT)/$(1).f,$(2),1,$(RESET_X_OUT)/$(1)_$(2).log)
+
+reset-x: $(foreach run,$(RESET_X_RUNS),$(RESET_X_OUT)/$(run).txt)
+	cat $^
+
+$(RESET_X_OUT)/%.txt: checks-force
+	$(call reset_x_list,$*)
+	echo "run $*: $(reset_x_files_$*)" > $@.new
+	$(foreach bench,$(RESET_X_BENCHES),$(call reset_x_bench,$*,$(bench)) ;) true
+	$(foreach bench,$(RESET_X_BENCHES),grep -E 'released|ID read|unknown|control|data |RESET X' \
+	  $(RESET_X_OUT)/$*_$(bench).log >> $@.new ;) true
+	test $$(grep -c '^RESET X PASS' $@.new) -eq $(words $(RESET_X_BENCHES))
+	mv $@.new $@
+
+# The bench variants that never assert or never release the resets must fail.
+RESET_X_FAULTS := reset_x_no_reset_tb reset_x_stuck_tb
+reset-x-faults:
+	rm -f $(RESET_X_OUT)/faults.txt
+	$(foreach run,$(RESET_X_FAULT_RUNS),$(call reset_x_list,$(run)) ; $(foreach bench,$(RESET_X_FAULTS),\
+	  ( $(call reset_x_bench,$(run),$(bench)) ) > /dev/null || true ; \
+	  { echo "run $(run), $(bench)"; grep -E 'released|ID read|unknown|RESET X' \
+	    $(RESET_X_OUT)/$(run)_$(bench).log; } >> $(RESET_X_OUT)/faults.txt ;)) true
+	cat $(RESET_X_OUT)/faults.txt
+	test $$(grep -c '^RESET X FAIL' $(RESET_X_OUT)/faults.txt) -eq \
+	  $(words $(foreach run,$(RESET_X_FAULT_RUNS),$(RESET_X_FAULTS)))
