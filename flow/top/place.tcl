@@ -1,0 +1,43 @@
+# tof_top placement with scan
+
+set stage_input $::env(OUT)/pdn.odb
+source flow/top/load.tcl
+source flow/top/scan.tcl
+source flow/top/regions.tcl
+set_routing_layers -signal Metal2-Metal5
+set_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+}
+
+# scan flops
+puts "scan flops swapped: [swap_scan_flops]"
+read_constraints
+
+# first placement, then chains by location
+global_placement -timing_driven -density 0.5
+puts "scan chain lengths (chain:flops): [stitch_scan_chains 40.0]"
+global_placement -timing_driven -density 0.5 -incremental
+
+# repair on legal places, so that its buffers move little when legalized again
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# slow corner at placement, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/place_timing.txt
+report_tns -digits 3 >> $reports/place_timing.txt
+report_worst_slack -min -digits 3 >> $reports/place_timing.txt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/place_paths.txt
+report_checks -path_delay max -fields {slew cap fanout} >> $reports/place_paths.txt
+report_design_area
+report_regions $reports/place_regions.txt
+
+save_stage place
+write_verilog $out/place.v
