@@ -1,0 +1,1352 @@
+// Test procedures of the testbench
+`timescale 1ns/1ps
+
+package tof_bench_pkg;
+  import tof_ref_pkg::*;
+
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CTRL = 8'h01;
+  localparam bit [7:0] ADDR_WEIGHTS = 8'h02;
+  localparam bit [7:0] ADDR_THR_CHI2 = 8'h03;
+  localparam bit [7:0] ADDR_THR_DT = 8'h04;
+  localparam bit [7:0] ADDR_OFFSET = 8'h05;
+  localparam bit [7:0] ADDR_STATUS = 8'h06;
+  localparam bit [7:0] ADDR_ERR_CORR = 8'h07;
+  localparam bit [7:0] ADDR_ERR_UNCORR = 8'h08;
+  localparam bit [7:0] ADDR_TBL_SEL = 8'h10;
+  localparam bit [7:0] ADDR_TBL_ADDR = 8'h11;
+  localparam bit [7:0] ADDR_TBL_DATA0 = 8'h12;
+  localparam bit [7:0] ADDR_TBL_DATA1 = 8'h13;
+  localparam bit [7:0] ADDR_TBL_CMD = 8'h14;
+  localparam bit [7:0] ADDR_TBL_RDATA0 = 8'h15;
+  localparam bit [7:0] ADDR_TBL_RDATA1 = 8'h16;
+  localparam bit [31:0] ID_VALUE = {24'h544F46, 4'd1, 4'(LANES)};
+
+  localparam int STIM_MAX = 16384;
+  localparam int EXPECT_MAX = 8192;
+  localparam int TABLE_MAX = 1536;
+
+  class tof_bench;
+    virtual tof_pins pins;
+    string test_name;
+    real period_ns;
+
+    function new(virtual tof_pins pins_handle);
+      pins = pins_handle;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 8.316;
+      error_count = 0;
+      init_state();
+    endfunction
+
+    // errors
+    int error_count;
+
+    function void fail(string message);
+      error_count++;
+      if (error_count <= 40)
+        $display("[%0t] cycle %0d ERROR %s", $time, pins.cycle, message);
+    endfunction
+
+    // reference model and stimulus state
+    tof_ref model;
+    prng random;
+
+    bit [335:0]     stim_mem [0:STIM_MAX-1];
+    bit [RES_W-1:0] expect_mem [0:EXPECT_MAX-1];
+    bit [79:0]      table_mem [0:TABLE_MAX-1];
+    int  stim_length;
+    int  stim_index;
+    bit  stim_active;
+    bit  stim_request;
+    int  expect_count;
+    int  results_seen;
+    int  expect_matched;
+    bit  results_after_start;
+
+    // generated traffic
+    bit     gen_on;
+    longint cl_next;
+    longint vx_next;
+    longint cl_skip;
+    longint cl_extra;
+    longint vx_skip;
+    longint vx_extra;
+    int     cl_percent;
+    int     vx_percent;
+    int     cells[$];
+    int     wide_percent;
+    int     gen_offset;
+
+    // core reset control, applied by the cycle process
+    int     core_reset_request;
+    int     core_reset_left;
+    int     holdoff;
+    int     core_resets;
+    longint core_reset_release;
+
+    // results
+    logic [RES_W-1:0] last_res_data;
+    bit     checking;
+    bit     hold_check;
+    int     latencies[$];
+    longint result_cycles[$];
+    bit     print_latency;
+    bit     show_results;
+
+    function void init_state();
+      model = new();
+      random = new(64'h5eed_0f_70f_2024);
+      stim_length = 0;
+      stim_index = 0;
+      stim_active = 1'b0;
+      stim_request = 1'b0;
+      expect_count = 0;
+      results_seen = 0;
+      expect_matched = 0;
+      results_after_start = 1'b0;
+      gen_on = 1'b0;
+      cl_next = -1;
+      vx_next = -1;
+      cl_skip = -1;
+      cl_extra = -1;
+      vx_skip = -1;
+      vx_extra = -1;
+      cl_percent = 85;
+      vx_percent = 85;
+      wide_percent = 5;
+      gen_offset = 0;
+      core_reset_request = 0;
+      core_reset_left = 0;
+      holdoff = 0;
+      core_resets = 0;
+      core_reset_release = 0;
+      checking = 1'b0;
+      hold_check = 1'b0;
+      print_latency = 1'b0;
+      show_results = $test$plusargs("show_results");
+      last_res_data = '0;
+      prev_ack = 1'b0;
+      port_checking = 1'b0;
+      access_now = 1'b0;
+      prev_cfg_rst_n = 1'b0;
+      staged_resets = 0;
+      forget_staging();
+    endfunction
+
+    // stimulus words
+    function bit [63:0] cluster_word();
+      bit [63:0] w;
+      int energy;
+      int time_value;
+      int z;
+      w = {random.next(), random.next()};
+      case (random.range(0, 3))
+        0: energy = 1000;
+        1: energy = random.range(0, 15) * 16;
+        2: energy = random.range(0, 65535);
+        default: energy = random.range(900, 1100);
+      endcase
+      if (random.chance(wide_percent)) begin
+        time_value = random.chance(50) ? -8192 : 8191;
+        z = random.chance(50) ? -8192 : 8191;
+      end else begin
+        time_value = random.range(-500, 500);
+        z = random.range(-400, 400);
+      end
+      w[15:0] = 16'(energy);
+      w[24:16] = 9'(cells[random.range(0, cells.size() - 1)]);
+      w[38:25] = 14'(time_value);
+      w[52:39] = 14'(z);
+      return w;
+    endfunction
+
+    function bit [31:0] vertex_word(bit [31:0] earlier);
+      bit [31:0] w;
+      w = random.next();
+      if (random.chance(10))
+        w[27:0] = earlier[27:0];
+      else if (random.chance(wide_percent)) begin
+        w[13:0] = random.chance(50) ? 14'h2000 : 14'h1fff;
+        w[27:14] = random.chance(50) ? 14'h2000 : 14'h1fff;
+      end else begin
+        w[13:0] = 14'(random.range(-300, 300));
+        w[27:14] = 14'(random.range(-300, 300));
+      end
+      return w;
+    endfunction
+
+    function bit [56:0] cell_geometry(int cell_index);
+      bit [56:0] d;
+      d = '0;
+      if (cell_index == 511) begin
+        d[23:0] = 24'hffffff;
+        d[37:24] = 14'h2000;
+        d[51:38] = 14'h1fff;
+      end else begin
+        d[23:0] = 24'(random.range(0, 131071));
+        d[37:24] = 14'(random.range(-300, 300));
+        d[51:38] = 14'(random.range(-200, 200));
+      end
+      return d;
+    endfunction
+
+    // One cycle of generated traffic
+    function void generate_cycle(output bit [335:0] line);
+      bit cf;
+      bit vf;
+      bit [31:0] earlier;
+      line = '0;
+      cf = (pins.cycle == cl_next) || (pins.cycle == cl_extra);
+      if (pins.cycle == cl_next)
+        cl_next += 3;
+      if (pins.cycle == cl_skip)
+        cf = 1'b0;
+      vf = (pins.cycle == vx_next) || (pins.cycle == vx_extra);
+      if (pins.cycle == vx_next)
+        vx_next += 3;
+      if (pins.cycle == vx_skip)
+        vf = 1'b0;
+      line[195] = cf;
+      line[328] = vf;
+      for (int w = 0; w < 3; w++) begin
+        line[192 + w] = random.chance(cl_percent);
+        line[64 * w +: 64] = cluster_word();
+      end
+      earlier = random.next();
+      for (int w = 0; w < 4; w++) begin
+        line[324 + w] = random.chance(vx_percent);
+        line[196 + 32 * w +: 32] = vertex_word(earlier);
+        earlier = line[196 + 32 * w +: 32];
+      end
+    endfunction
+
+    function void start_traffic(int offset);
+      gen_offset = offset;
+      cl_next = pins.cycle + 2;
+      vx_next = pins.cycle + 2 + offset;
+      gen_on = 1'b1;
+    endfunction
+
+    // results at the east pins
+    function void check_results();
+      vertex_crossing r;
+      bit [RES_W-1:0] expected;
+      int latency;
+
+      if (pins.res_valid !== 1'b1 && pins.res_valid !== 1'b0) begin
+        fail("res_valid unknown");
+        return;
+      end
+      if (pins.rst_n !== 1'b1) begin
+        if (pins.res_valid === 1'b1)
+          fail("res_valid high during core reset");
+        hold_check = 1'b0;
+        return;
+      end
+
+      while (model.pending.size() > 0 && model.pending[0].due < pins.cycle - 3) begin
+        r = model.pending.pop_front();
+        fail($sformatf("no result for the vertex crossing framed in cycle %0d", r.start));
+      end
+
+      if (pins.res_valid === 1'b1) begin
+        if (model.pending.size() == 0 || model.pending[0].due > pins.cycle + 3) begin
+          fail($sformatf("res_valid with no vertex crossing due: %s", result_text(pins.res_data)));
+        end else begin
+          r = model.pending.pop_front();
+          latency = int'(pins.cycle - r.start);
+          if (latency != LATENCY)
+            fail($sformatf("latency %0d for the vertex crossing framed in cycle %0d", latency, r.start));
+          if (r.in_stimulus) begin
+            latencies.push_back(latency);
+            result_cycles.push_back(pins.cycle);
+            if (print_latency)
+              $display("LATENCY crossing %0d cycles %0d", latencies.size() - 1, latency);
+          end
+          if (show_results)
+            $display("RESULT %0d %s", r.start, result_text(pins.res_data));
+          if ($isunknown(pins.res_data))
+            fail($sformatf("res_data unknown: %h", pins.res_data));
+          else if (!model.check(r, pins.res_data, expected))
+            fail($sformatf("result of the vertex crossing framed in cycle %0d (cluster crossing %0d)\n    seen     %s\n    expected %s",
+                           r.start, r.cluster_crossing, result_text(pins.res_data), result_text(expected)));
+          if (results_after_start) begin
+            if (results_seen < expect_count) begin
+              if (pins.res_data !== expect_mem[results_seen])
+                fail($sformatf("result %0d differs from the expected file\n    seen     %s\n    file     %s",
+                               results_seen, result_text(pins.res_data), result_text(expect_mem[results_seen])));
+              else
+                expect_matched++;
+            end
+            results_seen++;
+          end
+        end
+      end else if (hold_check && pins.res_data !== last_res_data)
+        fail("res_data changed between results");
+      last_res_data = pins.res_data;
+      hold_check = 1'b1;
+    endfunction
+
+    // Called at every falling edge of clk: outputs are sampled, then this
+    // cycle's inputs are driven and given to the model.
+    function void cycle_step();
+      bit [335:0] line;
+      bit in_stimulus;
+      bit cl_disagree;
+
+      if (checking)
+        check_results();
+
+      if (core_reset_request > 0) begin
+        pins.rst_n = 1'b0;
+        model.core_reset(pins.cycle);
+        core_reset_left = core_reset_request;
+        core_reset_request = 0;
+        core_resets++;
+      end else if (core_reset_left > 0) begin
+        core_reset_left--;
+        if (core_reset_left == 0) begin
+          pins.rst_n = 1'b1;
+          core_reset_release = pins.cycle;
+          holdoff = 8;
+        end
+      end else if (holdoff > 0)
+        holdoff--;
+
+      line = '0;
+      in_stimulus = 1'b0;
+      if (stim_request && !stim_active && pins.rst_n === 1'b1) begin
+        stim_active = 1'b1;
+        stim_request = 1'b0;
+        stim_index = 0;
+        results_after_start = 1'b1;
+      end
+      if (stim_active) begin
+        line = stim_mem[stim_index];
+        in_stimulus = 1'b1;
+        stim_index++;
+        if (stim_index >= stim_length)
+          stim_active = 1'b0;
+      end else if (gen_on && pins.rst_n === 1'b1) begin
+        if (holdoff > 0) begin
+          cl_next = pins.cycle + 1;
+          vx_next = pins.cycle + 1 + gen_offset;
+        end else begin
+          generate_cycle(line);
+          in_stimulus = 1'b1;
+        end
+      end
+
+      pins.vx_first = line[328];
+      pins.vx_valid = line[327:324];
+      pins.vx_data = line[323:196];
+      pins.cl_first = line[195];
+      pins.cl_valid = line[194:192];
+      pins.cl_data = line[191:0];
+
+      if (pins.rst_n === 1'b1) begin
+        cl_disagree = model.cluster_step(pins.cycle, line[195], line[194:192], line[191:0]);
+        model.vertex_step(pins.cycle, line[328], line[327:324], line[323:196], cl_disagree, in_stimulus);
+      end
+    endfunction
+
+    // register port
+    bit     prev_ack;
+    bit     port_checking;
+    bit     access_now;
+    bit     prev_cfg_rst_n;
+
+    // Called at every falling edge of cfg_clk
+    function void port_step();
+      if (port_checking) begin
+        if (pins.reg_ack !== 1'b0 && pins.reg_ack !== 1'b1)
+          fail("reg_ack unknown");
+        else if (pins.reg_ack === 1'b0 && pins.reg_rdata !== 32'h0)
+          fail($sformatf("reg_rdata %h while reg_ack is low", pins.reg_rdata));
+        if (pins.reg_ack === 1'b1 && !prev_ack && pins.reg_req !== 1'b1)
+          fail("reg_ack rose without a request");
+        if (pins.reg_ack === 1'b0 && prev_ack && pins.reg_req === 1'b1 && prev_cfg_rst_n)
+          fail("reg_ack fell while reg_req was high");
+        if (!prev_cfg_rst_n && pins.reg_ack !== 1'b0)
+          fail("reg_ack high during configuration reset");
+      end
+      prev_ack = (pins.reg_ack === 1'b1);
+      prev_cfg_rst_n = (pins.cfg_rst_n === 1'b1);
+    endfunction
+
+    task wait_ack(bit level, output bit ok);
+      int count;
+      count = 0;
+      ok = 1'b1;
+      while (pins.reg_ack !== level) begin
+        @(negedge pins.cfg_clk);
+        count++;
+        if (count > 400) begin
+          fail($sformatf("no reg_ack %0d for address %h", level, pins.reg_addr));
+          ok = 1'b0;
+          return;
+        end
+      end
+    endtask
+
+    // One four-phase access. A register that sets the trigger up opens an epoch
+    // in the model when the request rises and closes it when reg_ack rises.
+    task reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata);
+      settings_t s;
+      bit changes;
+      int epoch;
+      int resets_before;
+      bit ok;
+
+      changes = 1'b0;
+      epoch = 0;
+      if (write)
+        apply_write(model.latest(), address, data, s, changes);
+      if (access_now)
+        access_now = 1'b0;
+      else
+        @(negedge pins.cfg_clk);
+      pins.reg_we = write;
+      pins.reg_addr = address;
+      pins.reg_wdata = data;
+      pins.reg_req = 1'b1;
+      resets_before = core_resets;
+      if (changes)
+        epoch = model.push_epoch(s, pins.cycle);
+      wait_ack(1'b1, ok);
+      rdata = pins.reg_rdata;
+      if (changes)
+        model.ack_epoch(epoch, pins.ack_cycle);
+      // a request held across a core reset is performed after it
+      if (write && core_resets != resets_before) begin
+        apply_write(model.latest(), address, data, s, changes);
+        if (changes) begin
+          epoch = model.push_epoch(s, core_reset_release);
+          model.ack_epoch(epoch, pins.ack_cycle);
+        end
+      end
+      if (write)
+        after_write(address, data);
+      @(negedge pins.cfg_clk);
+      pins.reg_req = 1'b0;
+      wait_ack(1'b0, ok);
+    endtask
+
+    // settings that a write changes, as the model sees them
+    function void apply_write(settings_t base, bit [7:0] address, bit [31:0] data,
+                              output settings_t s, output bit changes);
+      s = base;
+      changes = 1'b1;
+      case (address)
+        ADDR_CTRL: begin
+          s.run = data[0];
+          s.scrub = data[1];
+        end
+        ADDR_WEIGHTS: begin
+          s.wt = data[7:0];
+          s.wz = data[15:8];
+          s.shift = data[20:16];
+        end
+        ADDR_THR_CHI2: s.thr_chi2 = data[15:0];
+        ADDR_THR_DT: s.thr_dt = data[13:0];
+        ADDR_OFFSET: begin
+          if (data[7:0] >= 5 && data[7:0] <= 160 && data[7:0] != base.d)
+            s.d = data[7:0];
+          else
+            changes = 1'b0;
+        end
+        default: changes = 1'b0;
+      endcase
+    endfunction
+
+    // staged table registers (TBL_SEL to TBL_DATA1), cleared by a core reset
+    bit        staged[4];
+    bit [31:0] shadow[4];
+    int        staged_resets;
+
+    function void forget_staging();
+      for (int i = 0; i < 4; i++) begin
+        staged[i] = 1'b0;
+        shadow[i] = '0;
+      end
+    endfunction
+
+    function void after_write(bit [7:0] address, bit [31:0] data);
+      if (staged_resets != core_resets) begin
+        forget_staging();
+        staged_resets = core_resets;
+      end
+      case (address)
+        ADDR_OFFSET:
+          if (data[7:0] < 5 || data[7:0] > 160)
+            model.sticky[4] = 1'b1;
+        ADDR_STATUS: model.sticky = model.sticky & ~data[7:0];
+        ADDR_ERR_CORR: model.corrected_count = 0;
+        ADDR_ERR_UNCORR: model.uncorrectable_count = 0;
+        ADDR_TBL_SEL: begin
+          staged[0] = 1'b1;
+          shadow[0] = {30'b0, data[1:0]};
+        end
+        ADDR_TBL_ADDR: begin
+          staged[1] = 1'b1;
+          shadow[1] = {23'b0, data[8:0]};
+        end
+        ADDR_TBL_DATA0: begin
+          staged[2] = 1'b1;
+          shadow[2] = data;
+        end
+        ADDR_TBL_DATA1: begin
+          staged[3] = 1'b1;
+          shadow[3] = data;
+        end
+        ADDR_TBL_CMD: begin
+          if ($countones(data[2:0]) > 1)
+            model.sticky[5] = 1'b1;
+          else if (data[0] || data[1]) begin
+            if (!(staged[0] && staged[1] && staged[2] && staged[3]) || shadow[0] >= LANES)
+              model.sticky[5] = 1'b1;
+            else if (data[0])
+              model.table_write(int'(shadow[0]), int'(shadow[1]),
+                                secded_encode({shadow[3][24:0], shadow[2]}));
+            else
+              model.table_write(int'(shadow[0]), int'(shadow[1]), {shadow[3], shadow[2]});
+          end else if (data[2] && (!(staged[0] && staged[1]) || shadow[0] >= LANES))
+            model.sticky[5] = 1'b1;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    task reg_write(bit [7:0] address, bit [31:0] data);
+      bit [31:0] ignored;
+      reg_access(1'b1, address, data, ignored);
+    endtask
+
+    task reg_read(bit [7:0] address, output bit [31:0] data);
+      reg_access(1'b0, address, 32'h0, data);
+    endtask
+
+    task expect_read(bit [7:0] address, bit [31:0] expected, string what);
+      bit [31:0] seen;
+      reg_read(address, seen);
+      if (seen !== expected)
+        fail($sformatf("%s: read %h from address %h, expected %h", what, seen, address, expected));
+    endtask
+
+    // value of a configuration register as the core should hold it now
+    function bit [31:0] setting_value(bit [7:0] address);
+      settings_t s;
+      s = model.latest();
+      case (address)
+        ADDR_CTRL: return {30'b0, s.scrub, s.run};
+        ADDR_WEIGHTS: return {11'b0, s.shift, s.wz, s.wt};
+        ADDR_THR_CHI2: return {16'b0, s.thr_chi2};
+        ADDR_THR_DT: return {18'b0, s.thr_dt};
+        ADDR_OFFSET: return {24'b0, s.d};
+        default: return 32'h0;
+      endcase
+    endfunction
+
+    task expect_settings(string what);
+      expect_read(ADDR_CTRL, setting_value(ADDR_CTRL), what);
+      expect_read(ADDR_WEIGHTS, setting_value(ADDR_WEIGHTS), what);
+      expect_read(ADDR_THR_CHI2, setting_value(ADDR_THR_CHI2), what);
+      expect_read(ADDR_THR_DT, setting_value(ADDR_THR_DT), what);
+      expect_read(ADDR_OFFSET, setting_value(ADDR_OFFSET), what);
+    endtask
+
+    // STATUS and the counters move with the traffic, so the value read must lie
+    // between the model's value at the request and at the acknowledge.
+    task expect_status(bit [7:0] mask, string what);
+      bit [7:0] at_request;
+      bit [7:0] at_ack;
+      bit [31:0] seen;
+      at_request = model.sticky;
+      reg_read(ADDR_STATUS, seen);
+      at_ack = model.sticky;
+      if (seen[31:8] !== 24'h0)
+        fail($sformatf("%s: STATUS upper bits %h", what, seen));
+      for (int b = 0; b < 8; b++)
+        if (mask[b] && at_request[b] == at_ack[b] && seen[b] !== at_request[b])
+          fail($sformatf("%s: STATUS %h, expected bit %0d = %0d (model %h)", what, seen, b, at_request[b], at_request));
+    endtask
+
+    task expect_counters(int scrub_corrected, int scrub_uncorrectable, string what);
+      int at_request;
+      int at_ack;
+      bit [31:0] seen;
+      at_request = model.corrected_count + scrub_corrected;
+      reg_read(ADDR_ERR_CORR, seen);
+      at_ack = model.corrected_count + scrub_corrected;
+      if (seen > 65535 || seen < at_request || seen > at_ack)
+        fail($sformatf("%s: ERR_CORR %0d, expected %0d", what, seen, at_ack));
+      at_request = model.uncorrectable_count + scrub_uncorrectable;
+      reg_read(ADDR_ERR_UNCORR, seen);
+      at_ack = model.uncorrectable_count + scrub_uncorrectable;
+      if (seen > 65535 || seen < at_request || seen > at_ack)
+        fail($sformatf("%s: ERR_UNCORR %0d, expected %0d", what, seen, at_ack));
+    endtask
+
+    // table access
+    task stage(bit [7:0] address, bit [31:0] data);
+      int i;
+      i = int'(address - ADDR_TBL_SEL);
+      if (staged_resets != core_resets) begin
+        forget_staging();
+        staged_resets = core_resets;
+      end
+      if (!staged[i] || shadow[i] != data)
+        reg_write(address, data);
+    endtask
+
+    task table_write(int lane, int address, bit [56:0] d);
+      stage(ADDR_TBL_SEL, lane);
+      stage(ADDR_TBL_ADDR, address);
+      stage(ADDR_TBL_DATA0, d[31:0]);
+      stage(ADDR_TBL_DATA1, {7'b0, d[56:32]});
+      reg_write(ADDR_TBL_CMD, 32'h1);
+    endtask
+
+    task table_write_raw(int lane, int address, bit [63:0] c);
+      stage(ADDR_TBL_SEL, lane);
+      stage(ADDR_TBL_ADDR, address);
+      stage(ADDR_TBL_DATA0, c[31:0]);
+      stage(ADDR_TBL_DATA1, c[63:32]);
+      reg_write(ADDR_TBL_CMD, 32'h2);
+    endtask
+
+    task table_read(int lane, int address, output bit [63:0] c);
+      bit [31:0] low;
+      bit [31:0] high;
+      stage(ADDR_TBL_SEL, lane);
+      stage(ADDR_TBL_ADDR, address);
+      reg_write(ADDR_TBL_CMD, 32'h4);
+      reg_read(ADDR_TBL_RDATA0, low);
+      reg_read(ADDR_TBL_RDATA1, high);
+      c = {high, low};
+    endtask
+
+    task expect_table(int lane, int address, string what);
+      bit [63:0] c;
+      table_read(lane, address, c);
+      if (c !== model.table_word[lane][address])
+        fail($sformatf("%s: lane %0d address %0d reads %h, expected %h", what, lane, address, c,
+                       model.table_word[lane][address]));
+    endtask
+
+    task load_cells(int list[$]);
+      bit [56:0] d;
+      foreach (list[i]) begin
+        d = cell_geometry(list[i]);
+        for (int l = 0; l < LANES; l++)
+          table_write(l, list[i], d);
+      end
+    endtask
+
+    task configure(bit [31:0] weights, bit [31:0] thr_chi2, bit [31:0] thr_dt, bit [31:0] d,
+                             bit [31:0] ctrl);
+      reg_write(ADDR_WEIGHTS, weights);
+      reg_write(ADDR_THR_CHI2, thr_chi2);
+      reg_write(ADDR_THR_DT, thr_dt);
+      reg_write(ADDR_OFFSET, d);
+      reg_write(ADDR_CTRL, ctrl);
+    endtask
+
+    function bit listed(int list[$], int value);
+      foreach (list[i])
+        if (list[i] == value)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task wait_crossings(int n);
+      repeat (3 * n) @(posedge pins.clk);
+    endtask
+
+    task core_reset(int cycles);
+      @(posedge pins.clk);
+      core_reset_request = cycles;
+      wait (core_reset_left == 0 && core_reset_request == 0 && pins.rst_n === 1'b1);
+    endtask
+
+    // start of every run
+    task power_up();
+      pins.rst_n = 1'b0;
+      pins.cfg_rst_n = 1'b0;
+      pins.reg_req = 1'b0;
+      pins.reg_we = 1'b0;
+      pins.reg_addr = 8'h0;
+      pins.reg_wdata = 32'h0;
+      pins.scan_en = 1'b0;
+      pins.test_mode = 1'b0;
+      pins.scan_in = 5'h0;
+      pins.cl_first = 1'b0;
+      pins.cl_valid = 3'h0;
+      pins.cl_data = '0;
+      pins.vx_first = 1'b0;
+      pins.vx_valid = 4'h0;
+      pins.vx_data = '0;
+      repeat (6) @(negedge pins.cfg_clk);
+      @(negedge pins.clk);
+      pins.rst_n = 1'b1;
+      @(negedge pins.cfg_clk);
+      pins.cfg_rst_n = 1'b1;
+      repeat (4) @(negedge pins.cfg_clk);
+      checking = 1'b1;
+      port_checking = 1'b1;
+    endtask
+
+    // vector runs from the reference model's files
+    task run_vectors(string name);
+      bit [31:0] config_words [0:7];
+      string base;
+      int lane;
+      int address;
+      int wait_cycles;
+
+      base = {"tests/cases/", name};
+      foreach (config_words[i])
+        config_words[i] = '0;
+      $readmemh({base, "_config.hex"}, config_words);
+      stim_length = int'(config_words[6]);
+      expect_count = int'(config_words[7]);
+      if (config_words[5] > TABLE_MAX || stim_length > STIM_MAX || stim_length == 0 || expect_count > EXPECT_MAX) begin
+        fail($sformatf("%s: sizes out of range %0d %0d %0d", name, config_words[5], stim_length, expect_count));
+        return;
+      end
+      if (config_words[5] > 0)
+        $readmemh({base, "_tables.hex"}, table_mem, 0, int'(config_words[5]) - 1);
+      $readmemh({base, "_stim.hex"}, stim_mem, 0, stim_length - 1);
+      if (expect_count > 0)
+        $readmemh({base, "_expect.hex"}, expect_mem, 0, expect_count - 1);
+
+      reg_write(ADDR_WEIGHTS, config_words[0]);
+      reg_write(ADDR_THR_CHI2, config_words[1]);
+      reg_write(ADDR_THR_DT, config_words[2]);
+      reg_write(ADDR_OFFSET, config_words[3]);
+      for (int i = 0; i < int'(config_words[5]); i++) begin
+        lane = int'(table_mem[i][79:76]);
+        address = int'(table_mem[i][75:64]);
+        table_write(lane, address, table_mem[i][56:0]);
+      end
+      reg_write(ADDR_CTRL, 32'h3);
+      expect_settings({name, " configuration"});
+
+      print_latency = (name == "workload");
+      @(posedge pins.clk);
+      stim_request = 1'b1;
+      wait (stim_active);
+      wait_cycles = stim_length - 160;
+      if (wait_cycles > 0) begin
+        repeat (wait_cycles) @(posedge pins.clk);
+        expect_status(8'h3f, {name, " status"});
+      end
+      wait (!stim_active);
+      repeat (LATENCY + 6) @(posedge pins.clk);
+      if (results_seen < expect_count)
+        fail($sformatf("%s: %0d results seen, the expected file holds %0d", name, results_seen, expect_count));
+      $display("%s: %0d results, %0d equal to the expected file", name, results_seen, expect_matched);
+    endtask
+
+    // framing moved, a single missing and a single extra first on each stream
+    task run_reframe();
+      cells = '{3, 40, 77, 130, 260, 300, 450, 500};
+      load_cells(cells);
+      configure(32'h000a_0c20, 32'd15000, 32'h3f00, 32'd6, 32'h3);
+      start_traffic(1);
+      wait_crossings(12);
+      expect_status(8'h3f, "clean start");
+
+      // single missing and extra firsts
+      @(posedge pins.clk);
+      cl_skip = cl_next + 3;
+      wait_crossings(12);
+      expect_status(8'h3f, "missing cl_first");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      cl_extra = cl_next + 1;
+      wait_crossings(12);
+      expect_status(8'h3f, "extra cl_first at phase 1");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      cl_extra = cl_next + 2;
+      wait_crossings(12);
+      expect_status(8'h3f, "extra cl_first at phase 2");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      vx_skip = vx_next + 3;
+      wait_crossings(12);
+      expect_status(8'h3f, "missing vx_first");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      vx_extra = vx_next + 2;
+      wait_crossings(12);
+      expect_status(8'h3f, "extra vx_first");
+      reg_write(ADDR_STATUS, 32'hff);
+      expect_status(8'h3f, "after clearing");
+
+      // framing moved on each stream
+      @(posedge pins.clk);
+      cl_next += 1;
+      wait_crossings(12);
+      expect_status(8'h3f, "cluster framing one cycle later");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      cl_next += 2;
+      wait_crossings(12);
+      expect_status(8'h3f, "cluster framing two cycles later");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      vx_next += 1;
+      wait_crossings(12);
+      expect_status(8'h3f, "vertex framing one cycle later");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      vx_next += 2;
+      wait_crossings(12);
+      expect_status(8'h3f, "vertex framing two cycles later");
+      reg_write(ADDR_STATUS, 32'hff);
+      @(posedge pins.clk);
+      cl_next -= 1;
+      vx_next -= 2;
+      wait_crossings(20);
+      expect_status(8'h3f, "both streams moved earlier");
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // raw table writes, scrub and error counters
+    task run_ecc();
+      bit [56:0] d;
+      bit [63:0] c;
+      bit [63:0] seen;
+      int scrub_corrected;
+      int scrub_uncorrectable;
+      int traffic_cells[$];
+      int single_flip[4];
+      bit [31:0] last_low;
+      bit [31:0] last_high;
+      longint race_start;
+      int target;
+      int raced[$];
+
+      single_flip = '{13, 0, 32, 63};
+
+      // Addresses 0 to 31 of every lane hold known words, so that the scrub
+      // never meets a word that the SRAM held from power-up.
+      traffic_cells = '{1, 2, 6, 11, 20, 25, 28, 31};
+      cells = '{6, 11, 20, 25, 28, 31};
+      configure(32'h0008_0610, 32'd12000, 32'h3f80, 32'd5, 32'h1);
+      load_cells(traffic_cells);
+      for (int a = 0; a < 32; a++)
+        if (!listed(traffic_cells, a))
+          for (int l = 0; l < LANES; l++)
+            table_write(l, a, 57'h0);
+      expect_table(0, 6, "encoded write");
+      expect_table(LANES - 1, 31, "encoded write");
+
+      start_traffic(0);
+      wait_crossings(10);
+      expect_counters(0, 0, "clean traffic");
+      expect_status(8'hff, "clean traffic");
+
+      // Single errors at address 1 of every lane (a data bit, the overall
+      // parity bit, a check bit, the top bit) and at address 3 of lane 0,
+      // double errors at address 2 of the first and the last lane.
+      for (int l = 0; l < LANES; l++) begin
+        c = model.table_word[l][1];
+        table_write_raw(l, 1, c ^ (64'h1 << single_flip[l]));
+      end
+      c = model.table_word[0][3];
+      table_write_raw(0, 3, c ^ (64'h1 << 16));
+      c = model.table_word[0][2];
+      table_write_raw(0, 2, c ^ (64'h1 << 5) ^ (64'h1 << 60));
+      c = model.table_word[LANES - 1][2];
+      table_write_raw(LANES - 1, 2, c ^ 64'h1 ^ (64'h1 << 7));
+      expect_table(0, 1, "raw write, one flipped bit");
+      expect_table(1, 1, "raw write, overall parity flipped");
+      expect_table(0, 2, "raw write, two flipped bits");
+
+      // photons on the damaged cells, scrub off
+      cells = '{1, 2, 6};
+      wait_crossings(25);
+      cells = '{6, 11, 20, 25, 28, 31};
+      wait_crossings(12);
+      expect_counters(0, 0, "lookups of damaged words");
+      expect_status(8'hff, "lookups of damaged words");
+      if (model.corrected_count == 0 || model.uncorrectable_count == 0)
+        fail("the damaged cells were not looked up");
+
+      // counters clear on any write, STATUS on writing ones
+      reg_write(ADDR_ERR_CORR, 32'h0);
+      reg_write(ADDR_ERR_UNCORR, 32'h1234);
+      reg_write(ADDR_STATUS, 32'hc0);
+      expect_counters(0, 0, "counters cleared");
+      expect_status(8'hff, "status cleared");
+
+      // One scrub pass over the low addresses: the single errors are corrected
+      // and written back, the double errors are counted and stay as they are.
+      reg_write(ADDR_CTRL, 32'h3);
+      reg_write(ADDR_CTRL, 32'h1);
+      scrub_corrected = LANES + 1;
+      scrub_uncorrectable = 2;
+      model.sticky[7:6] = 2'b11;
+      expect_counters(scrub_corrected, scrub_uncorrectable, "scrub of addresses 0 to 31");
+      expect_status(8'hff, "scrub");
+      for (int l = 0; l < LANES; l++) begin
+        void'(secded_decode(model.table_word[l][1], d));
+        model.table_write(l, 1, secded_encode(d));
+        expect_table(l, 1, "scrub write-back");
+      end
+      void'(secded_decode(model.table_word[0][3], d));
+      model.table_write(0, 3, secded_encode(d));
+      expect_table(0, 3, "scrub write-back of a check bit");
+      expect_table(0, 2, "double error left in place");
+      expect_table(LANES - 1, 2, "double error left in place");
+
+      // repaired cells give clean photons again
+      cells = '{1, 6};
+      wait_crossings(20);
+      cells = '{6, 11, 20, 25, 28, 31};
+      wait_crossings(10);
+      expect_counters(scrub_corrected, scrub_uncorrectable, "lookups after the scrub");
+
+      // table commands rejected after a core reset until restaged
+      core_reset(6);
+      expect_read(ADDR_CTRL, 32'h0, "CTRL after core reset");
+      reg_write(ADDR_TBL_CMD, 32'h1);
+      expect_status(8'hff, "commit without staging");
+      reg_write(ADDR_STATUS, 32'hff);
+      reg_write(ADDR_TBL_SEL, 32'h1);
+      reg_write(ADDR_TBL_ADDR, 32'd20);
+      reg_write(ADDR_TBL_DATA0, 32'hdead_beef);
+      reg_write(ADDR_TBL_CMD, 32'h2);
+      expect_status(8'hff, "raw write with DATA1 not staged");
+      reg_write(ADDR_STATUS, 32'hff);
+      expect_table(1, 20, "table kept after rejected commands");
+      reg_write(ADDR_TBL_SEL, 32'h3);
+      reg_write(ADDR_TBL_DATA1, 32'h0000_0001);
+      reg_write(ADDR_TBL_CMD, 32'h1);
+      expect_status(8'hff, "lane 3 rejected");
+      reg_write(ADDR_STATUS, 32'hff);
+      reg_read(ADDR_TBL_RDATA0, last_low);
+      reg_read(ADDR_TBL_RDATA1, last_high);
+      reg_write(ADDR_TBL_CMD, 32'h4);
+      expect_status(8'hff, "read back of lane 3 rejected");
+      reg_write(ADDR_STATUS, 32'hff);
+      if (LANES < 4) begin
+        expect_read(ADDR_TBL_RDATA0, last_low, "TBL_RDATA0 after a rejected read back");
+        expect_read(ADDR_TBL_RDATA1, last_high, "TBL_RDATA1 after a rejected read back");
+      end
+      reg_write(ADDR_TBL_SEL, 32'h1);
+      reg_write(ADDR_TBL_CMD, 32'h3);
+      expect_status(8'hff, "two command bits rejected");
+      reg_write(ADDR_STATUS, 32'hff);
+      reg_write(ADDR_TBL_CMD, 32'h8);
+      expect_status(8'hff, "no command bit");
+      expect_table(1, 20, "table kept after commands without effect");
+      reg_write(ADDR_TBL_SEL, 32'h3);
+      expect_read(ADDR_TBL_DATA0, 32'hdead_beef, "TBL_DATA0");
+      expect_read(ADDR_TBL_DATA1, 32'h0000_0001, "TBL_DATA1");
+      expect_read(ADDR_TBL_SEL, 32'h3, "TBL_SEL");
+      expect_read(ADDR_TBL_ADDR, 32'd20, "TBL_ADDR");
+      expect_read(ADDR_TBL_CMD, 32'h0, "TBL_CMD");
+      d = cell_geometry(20);
+      table_write(1, 20, d);
+      expect_status(8'hff, "restaged commit");
+      expect_table(1, 20, "restaged commit");
+
+      // Register-port writes racing the scrub's write-backs. The scrub starts
+      // again at address 0 after the core reset, and every word of lane 0 up to
+      // address 63 holds a single error, so the scrub takes two crossings (six
+      // cycles) per address. Each port write aims at the address the scrub should
+      // be writing back when the command lands, about 90 cycles after it is aimed.
+      // Whether or not it meets the pending write-back, the port's word must stay.
+      c = secded_encode(57'h0_1234_5678_9abc) ^ (64'h1 << 40);
+      for (int a = 0; a < 64; a++)
+        table_write_raw(0, a, c);
+      reg_write(ADDR_CTRL, 32'h2);
+      race_start = pins.ack_cycle;
+      for (int i = 0; i < 8; i++) begin
+        target = int'((pins.cycle - race_start + 88) / 6) + (i % 3) - 1;
+        if (target > 63)
+          break;
+        stage(ADDR_TBL_ADDR, target);
+        reg_write(ADDR_TBL_CMD, 32'h1);
+        raced.push_back(target);
+      end
+      reg_write(ADDR_CTRL, 32'h0);
+      void'(secded_decode(c, d));
+      for (int a = 0; a < 64; a++) begin
+        if (!listed(raced, a) && !listed(raced, a - 1) && !listed(raced, a + 1) && a % 32 != 0)
+          continue;
+        table_read(0, a, seen);
+        if (listed(raced, a)) begin
+          if (seen !== secded_encode({shadow[3][24:0], shadow[2]}))
+            fail($sformatf("lane 0 address %0d lost the register-port word to the scrub: %h", a, seen));
+        end else if (seen !== c && seen !== secded_encode(d))
+          fail($sformatf("lane 0 address %0d holds %h after the scrub", a, seen));
+        model.table_write(0, a, seen);
+      end
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // every setting and D changed in mid-traffic
+    task run_settings();
+      bit [31:0] seen;
+      bit [7:0] unmapped[$];
+      unmapped = '{8'h09, 8'h0f, 8'h17, 8'h20, 8'h7f, 8'h80, 8'hff};
+      cells = '{0, 9, 64, 129, 222, 300, 388, 511};
+      load_cells(cells);
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd10, 32'h3);
+      start_traffic(2);
+      wait_crossings(20);
+
+      reg_write(ADDR_WEIGHTS, 32'h000b_07c8);
+      wait_crossings(8);
+      reg_write(ADDR_WEIGHTS, 32'h001f_ffff);
+      wait_crossings(8);
+      reg_write(ADDR_WEIGHTS, 32'h0000_8001);
+      wait_crossings(8);
+      reg_write(ADDR_WEIGHTS, 32'h0008_80ff);
+      wait_crossings(8);
+      reg_write(ADDR_THR_CHI2, 32'd3000);
+      wait_crossings(8);
+      reg_write(ADDR_THR_DT, 32'h0000_2100);
+      wait_crossings(8);
+      reg_write(ADDR_THR_DT, 32'd40);
+      wait_crossings(8);
+      reg_write(ADDR_OFFSET, 32'd5);
+      wait_crossings(8);
+      expect_read(ADDR_OFFSET, 32'd5, "D at its lower end");
+      reg_write(ADDR_OFFSET, 32'd4);
+      expect_read(ADDR_OFFSET, 32'd5, "D below its range");
+      expect_status(8'h3f, "D below its range");
+      reg_write(ADDR_STATUS, 32'h10);
+      reg_write(ADDR_OFFSET, 32'd161);
+      expect_status(8'h3f, "D above its range");
+      reg_write(ADDR_STATUS, 32'h10);
+      reg_write(ADDR_OFFSET, 32'd0);
+      reg_write(ADDR_OFFSET, 32'hffff_ff05);
+      expect_read(ADDR_OFFSET, 32'd5, "D with upper bits set");
+      reg_write(ADDR_STATUS, 32'h10);
+      reg_write(ADDR_OFFSET, 32'd9);
+      wait_crossings(12);
+      reg_write(ADDR_CTRL, 32'h2);
+      wait_crossings(6);
+      reg_write(ADDR_CTRL, 32'h3);
+      wait_crossings(20);
+      reg_write(ADDR_OFFSET, 32'd160);
+      wait_crossings(8);
+      expect_read(ADDR_OFFSET, 32'd160, "D at its upper end");
+      while (model.cl_serial < 180)
+        @(posedge pins.clk);
+      wait_crossings(10);
+      reg_write(ADDR_OFFSET, 32'd23);
+      reg_write(ADDR_WEIGHTS, 32'h0004_1020);
+      wait_crossings(30);
+      expect_settings("settings at the end");
+      reg_read(ADDR_STATUS, seen);
+
+      // unused bits and unmapped addresses
+      reg_write(ADDR_WEIGHTS, 32'hffff_ffff);
+      reg_write(ADDR_THR_CHI2, 32'hffff_ffff);
+      reg_write(ADDR_THR_DT, 32'hffff_ffff);
+      expect_settings("settings written with all ones");
+      reg_write(ADDR_TBL_SEL, 32'hffff_ffff);
+      reg_write(ADDR_TBL_ADDR, 32'hffff_ffff);
+      expect_read(ADDR_TBL_SEL, 32'h3, "TBL_SEL written with all ones");
+      expect_read(ADDR_TBL_ADDR, 32'h1ff, "TBL_ADDR written with all ones");
+      reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_TBL_RDATA0, 32'hffff_ffff);
+      reg_write(ADDR_TBL_RDATA1, 32'hffff_ffff);
+      expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+      expect_read(ADDR_TBL_RDATA0, 32'h0, "TBL_RDATA0 after a write");
+      expect_read(ADDR_TBL_RDATA1, 32'h0, "TBL_RDATA1 after a write");
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'hffff_ffff);
+        expect_read(unmapped[i], 32'h0, "unmapped address");
+      end
+      expect_settings("settings after writes to other addresses");
+      wait_crossings(10);
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // cfg_rst_n in each phase of the handshake
+    task cfg_reset_pulse();
+      @(negedge pins.cfg_clk);
+      pins.cfg_rst_n = 1'b0;
+      pins.reg_req = 1'b0;
+      repeat (3) @(negedge pins.cfg_clk);
+      if (pins.reg_ack !== 1'b0)
+        fail("reg_ack high in configuration reset");
+      pins.cfg_rst_n = 1'b1;
+      access_now = 1'b1;
+    endtask
+
+    // A write cut short takes effect fully or not at all: read it back and tell the model.
+    task settle_cut_write(int epoch, bit [7:0] address, bit [31:0] old_value, bit [31:0] written);
+      bit [31:0] seen;
+      reg_read(address, seen);
+      if (seen == written)
+        model.ack_epoch(epoch, pins.ack_cycle);
+      else if (seen == old_value)
+        model.cancel_epoch(epoch, pins.ack_cycle);
+      else
+        fail($sformatf("write cut by configuration reset left %h at %h (before %h, written %h)",
+                       seen, address, old_value, written));
+    endtask
+
+    task cut_write(bit [7:0] address, bit [31:0] data, int phase);
+      settings_t s;
+      bit changes;
+      int epoch;
+      bit [31:0] old_value;
+      bit ok;
+
+      old_value = setting_value(address);
+      apply_write(model.latest(), address, data, s, changes);
+      @(negedge pins.cfg_clk);
+      pins.reg_we = 1'b1;
+      pins.reg_addr = address;
+      pins.reg_wdata = data;
+      pins.reg_req = 1'b1;
+      epoch = model.push_epoch(s, pins.cycle);
+      case (phase)
+        0: ;
+        1: repeat (2) @(negedge pins.cfg_clk);
+        2: wait_ack(1'b1, ok);
+        default: begin
+          wait_ack(1'b1, ok);
+          @(negedge pins.cfg_clk);
+          pins.reg_req = 1'b0;
+        end
+      endcase
+      cfg_reset_pulse();
+      if (phase >= 2) begin
+        model.ack_epoch(epoch, pins.ack_cycle);
+        expect_read(address, data, "write acknowledged before configuration reset");
+      end else
+        settle_cut_write(epoch, address, old_value, data);
+    endtask
+
+    task run_cfg_reset();
+      bit [31:0] seen;
+      bit [63:0] c;
+      cells = '{5, 50, 99, 150, 201, 333, 444, 511};
+      load_cells(cells);
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd8, 32'h3);
+      start_traffic(1);
+      wait_crossings(10);
+
+      // idle, then an access in the first cycle after
+      cfg_reset_pulse();
+      expect_read(ADDR_ID, ID_VALUE, "first access after configuration reset");
+
+      cut_write(ADDR_WEIGHTS, 32'h000a_0b30, 0);
+      reg_write(ADDR_THR_CHI2, 32'd9000);
+      expect_read(ADDR_THR_CHI2, 32'd9000, "access after a request cut at once");
+      cut_write(ADDR_WEIGHTS, 32'h000c_0d40, 1);
+      expect_read(ADDR_ID, ID_VALUE, "access after a request cut in flight");
+      cut_write(ADDR_THR_DT, 32'h0000_3f00, 2);
+      cut_write(ADDR_THR_CHI2, 32'd14000, 3);
+      wait_crossings(10);
+
+      // a table write cut in flight is done fully or not at all
+      table_write(0, 98, cell_geometry(98));
+      stage(ADDR_TBL_DATA0, 32'h1357_9bdf);
+      @(negedge pins.cfg_clk);
+      pins.reg_we = 1'b1;
+      pins.reg_addr = ADDR_TBL_CMD;
+      pins.reg_wdata = 32'h2;
+      pins.reg_req = 1'b1;
+      repeat (2) @(negedge pins.cfg_clk);
+      cfg_reset_pulse();
+      table_read(0, 98, c);
+      if (c[31:0] == 32'h1357_9bdf)
+        model.table_write(0, 98, c);
+      if (c !== model.table_word[0][98])
+        fail($sformatf("table write cut by configuration reset left %h", c));
+      table_write(0, 98, cell_geometry(98));
+
+      // a read cut while reg_ack is high
+      @(negedge pins.cfg_clk);
+      pins.reg_we = 1'b0;
+      pins.reg_addr = ADDR_ID;
+      pins.reg_req = 1'b1;
+      wait_ack(1'b1, seen[0]);
+      cfg_reset_pulse();
+      reg_read(ADDR_ID, seen);
+      if (seen !== ID_VALUE)
+        fail($sformatf("ID read %h after a cut read", seen));
+      wait_crossings(10);
+      expect_settings("settings after configuration resets");
+      expect_status(8'h3f, "status after configuration resets");
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // rst_n alone in mid-traffic
+    task run_core_reset();
+      bit [31:0] seen;
+      bit [63:0] c;
+      bit ok;
+      cells = '{7, 70, 140, 210, 280, 350, 420, 490};
+      load_cells(cells);
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h3);
+      start_traffic(0);
+      wait_crossings(15);
+
+      // reset in mid-traffic, an access in the first cycle after it
+      core_reset(5);
+      expect_read(ADDR_WEIGHTS, 32'h0000_0101, "first access after core reset");
+      expect_settings("reset values");
+      expect_status(8'h3f, "status after core reset");
+      expect_counters(0, 0, "counters after core reset");
+      expect_read(ADDR_ID, ID_VALUE, "ID after core reset");
+      wait_crossings(8);
+      configure(32'h000a_0320, 32'd18000, 32'h3fa0, 32'd7, 32'h3);
+      wait_crossings(20);
+
+      // tables keep their contents
+      expect_table(1, 140, "table after core reset");
+
+      // requests during a core reset wait for its end
+      @(posedge pins.clk);
+      core_reset_request = 60;
+      repeat (3) @(negedge pins.cfg_clk);
+      fork
+        reg_write(ADDR_THR_CHI2, 32'h1234);
+        begin
+          while (pins.rst_n !== 1'b1) begin
+            @(negedge pins.cfg_clk);
+            if (pins.reg_ack !== 1'b0 && pins.rst_n !== 1'b1)
+              fail("reg_ack during core reset");
+          end
+        end
+      join
+      expect_read(ADDR_THR_CHI2, 32'h1234, "write requested during core reset");
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h3);
+      wait_crossings(12);
+
+      // A write whose request rose just before the core reset is performed
+      // after it, and its reg_ack comes more than two cfg_clk cycles later.
+      fork
+        reg_write(ADDR_THR_CHI2, 32'h4321);
+        begin
+          wait (pins.reg_req === 1'b1);
+          @(posedge pins.clk);
+          core_reset_request = 12;
+        end
+      join
+      if (pins.ack_cycle - core_reset_release <= 12)
+        fail($sformatf("reg_ack %0d cycles after the core reset ended", pins.ack_cycle - core_reset_release));
+      expect_read(ADDR_THR_CHI2, 32'h4321, "write across a core reset");
+
+      // a table commit in flight across a core reset is rejected
+      expect_status(8'h3f, "before commit across core reset");
+      reg_write(ADDR_TBL_SEL, LANES - 1);
+      reg_write(ADDR_TBL_ADDR, 32'd210);
+      reg_write(ADDR_TBL_DATA0, 32'h0bad_cafe);
+      reg_write(ADDR_TBL_DATA1, 32'h0000_0077);
+      fork
+        begin
+          @(negedge pins.cfg_clk);
+          pins.reg_we = 1'b1;
+          pins.reg_addr = ADDR_TBL_CMD;
+          pins.reg_wdata = 32'h1;
+          pins.reg_req = 1'b1;
+          wait_ack(1'b1, ok);
+          @(negedge pins.cfg_clk);
+          pins.reg_req = 1'b0;
+          wait_ack(1'b0, ok);
+        end
+        begin
+          wait (pins.reg_req === 1'b1);
+          @(posedge pins.clk);
+          core_reset_request = 20;
+        end
+      join
+      if (pins.ack_cycle - core_reset_release <= 12)
+        fail($sformatf("commit acknowledged %0d cycles after the core reset ended",
+                       pins.ack_cycle - core_reset_release));
+      forget_staging();
+      staged_resets = core_resets;
+      model.sticky[5] = 1'b1;
+      expect_status(8'h3f, "commit across a core reset");
+      expect_table(LANES - 1, 210, "table after a rejected commit");
+
+      // traffic again after the last reset
+      configure(32'h000b_0520, 32'd25000, 32'h3f90, 32'd5, 32'h3);
+      wait_crossings(25);
+      expect_settings("settings at the end");
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // figures of the sustained run
+    task report_figures();
+      int largest;
+      int smallest;
+      real per_decision;
+      if (latencies.size() < 2) begin
+        fail("too few results for the figures");
+        return;
+      end
+      largest = latencies[0];
+      smallest = latencies[0];
+      foreach (latencies[i]) begin
+        if (latencies[i] > largest)
+          largest = latencies[i];
+        if (latencies[i] < smallest)
+          smallest = latencies[i];
+      end
+      per_decision = real'(result_cycles[result_cycles.size() - 1] - result_cycles[0])
+                     / real'(result_cycles.size() - 1);
+      $display("crossings measured: %0d", latencies.size());
+      $display("FIGURE latency_cycles %0d", largest);
+      $display("FIGURE latency_spread_cycles %0d", largest - smallest);
+      $display("FIGURE cycles_per_decision %0.3f", per_decision);
+      if (latencies.size() < 1000)
+        fail($sformatf("workload measured only %0d crossings", latencies.size()));
+    endtask
+
+
+    task run();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      $display("test %s, clk period %0.3f ns", test_name, period_ns);
+      power_up();
+      expect_read(ADDR_ID, ID_VALUE, "ID");
+      expect_settings("reset values");
+
+      case (test_name)
+        "workload", "offset1", "offset2", "sparse", "weights", "extremes":
+          run_vectors(test_name);
+        "reframe": run_reframe();
+        "ecc": run_ecc();
+        "settings": run_settings();
+        "cfg_reset": run_cfg_reset();
+        "core_reset": run_core_reset();
+        default: fail({"unknown test ", test_name});
+      endcase
+
+      if (test_name == "workload")
+        report_figures();
+      if (model.unknown_cells > 0)
+        fail($sformatf("%0d results used table cells that were never loaded", model.unknown_cells));
+      $display("%0d results checked against the reference model", model.checked);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else begin
+        $display("BENCH FAIL (%0d errors)", error_count);
+        $fatal(1, "%0d errors", error_count);
+      end
+    endtask
+
+  endclass
+
+endpackage

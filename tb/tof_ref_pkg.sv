@@ -1,0 +1,711 @@
+// Reference model of the trigger as seen at its pins
+`timescale 1ns/1ps
+
+package tof_ref_pkg;
+
+  localparam int LANES = tof_pkg::N_LANES;
+  localparam int RES_W = 36 * LANES + 12;
+  localparam int LATENCY = 20;
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  // Results whose vertex crossing starts this many cycles before a register
+  // request may already use the new value (thresholds are taken at the gather,
+  // 17 cycles after the vertex framing).
+  localparam int WINDOW_BEFORE = 24;
+
+  typedef struct packed {
+    bit        run;
+    bit        scrub;
+    bit [7:0]  wt;
+    bit [7:0]  wz;
+    bit [4:0]  shift;
+    bit [15:0] thr_chi2;
+    bit [13:0] thr_dt;
+    bit [7:0]  d;
+  } settings_t;
+
+  function automatic settings_t reset_settings();
+    settings_t s;
+    s.run = 1'b0;
+    s.scrub = 1'b0;
+    s.wt = 8'd1;
+    s.wz = 8'd1;
+    s.shift = 5'd0;
+    s.thr_chi2 = 16'hffff;
+    s.thr_dt = 14'h1fff;
+    s.d = 8'd160;
+    return s;
+  endfunction
+
+  // SECDED (64,57)
+  function automatic bit is_check_position(int p);
+    return (p & (p - 1)) == 0;
+  endfunction
+
+  function automatic bit [63:0] secded_encode(bit [56:0] d);
+    bit [63:0] c;
+    int j;
+    bit x;
+    c = '0;
+    j = 0;
+    for (int p = 1; p < 64; p++) begin
+      if (!is_check_position(p)) begin
+        c[p] = d[j];
+        j++;
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      x = 1'b0;
+      for (int p = 1; p < 64; p++)
+        if (!is_check_position(p) && ((p >> k) & 1) == 1)
+          x ^= c[p];
+      c[1 << k] = x;
+    end
+    c[0] = ^c[63:1];
+    return c;
+  endfunction
+
+  // Returns 0 clean, 1 corrected, 2 uncorrectable.
+  function automatic int secded_decode(bit [63:0] c, output bit [56:0] d);
+    int s;
+    int j;
+    bit parity;
+    int verdict;
+    s = 0;
+    parity = ^c;
+    for (int p = 1; p < 64; p++)
+      if (c[p])
+        s ^= p;
+    if (s == 0 && !parity)
+      verdict = 0;
+    else if (parity) begin
+      verdict = 1;
+      c[s] = ~c[s];
+    end else
+      verdict = 2;
+    d = '0;
+    j = 0;
+    for (int p = 1; p < 64; p++) begin
+      if (!is_check_position(p)) begin
+        d[j] = c[p];
+        j++;
+      end
+    end
+    return verdict;
+  endfunction
+
+  function automatic longint sext14(bit [13:0] x);
+    return longint'($signed(x));
+  endfunction
+
+  function automatic longint isqrt(longint x);
+    longint r;
+    longint t;
+    r = 0;
+    for (int b = 15; b >= 0; b--) begin
+      t = r | (64'sd1 << b);
+      if (t * t <= x)
+        r = t;
+    end
+    return r;
+  endfunction
+
+  typedef struct {
+    bit     valid;
+    longint tcl;
+    longint r2;
+    longint zcell;
+    longint zpnt;
+  } photon_t;
+
+  // One hypothesis: dt and chi2 of a photon against a vertex
+  function automatic void hypothesis(photon_t p, longint zv, longint tv, settings_t s,
+                                     output longint dt, output longint chi2);
+    longint dz;
+    longint l;
+    longint dzp;
+    longint sum;
+    dz = p.zcell - zv;
+    l = isqrt(p.r2 + dz * dz);
+    dt = p.tcl - tv - l;
+    dzp = p.zpnt - zv;
+    sum = longint'(s.wt) * dt * dt + longint'(s.wz) * dzp * dzp;
+    sum = sum >>> s.shift;
+    chi2 = (sum > 65535) ? 65535 : sum;
+  endfunction
+
+  function automatic bit [35:0] invalid_lane();
+    return {1'b0, 1'b0, 4'd15, 16'hffff, 14'h2000};
+  endfunction
+
+  // Simple repeatable generator, independent of the simulator's seed
+  class prng;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = (seed == 0) ? 64'h9e37_79b9_7f4a_7c15 : seed;
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[31:0] ^ state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < percent;
+    endfunction
+  endclass
+
+  // One vertex crossing, from its phase-0 cycle to its result
+  class vertex_crossing;
+    longint    start;
+    longint    due;
+    bit [7:0]  cluster_crossing;
+    longint    cluster_serial;
+    bit        vertex_valid[12];
+    bit [13:0] vertex_z[12];
+    bit [13:0] vertex_t[12];
+    bit        framing;
+    bit        forced;
+    bit        no_read;
+    bit        in_stimulus;
+  endclass
+
+  class tof_ref;
+
+    // register history: each write is an epoch with its request and ack cycles
+    settings_t epoch_settings[$];
+    longint    epoch_request[$];
+    longint    epoch_ack[$];
+    int        epoch_used;
+    bit [7:0]  last_d;
+    longint    last_serial;
+
+    // cluster stream
+    bit        cl_framed;
+    int        cl_phase;
+    bit [7:0]  cc;
+    longint    cl_serial;
+    bit [2:0]  cl_history;
+    bit [15:0] merge_energy[$];
+    bit [52:0] merge_word[$];
+    bit        crossing_live[256];
+    bit        crossing_lane_valid[256][LANES];
+    bit [52:0] crossing_word[256][LANES];
+    longint    serial_phase1[longint];
+
+    // banks and tables
+    int        bank_flag[256];
+    bit        bank_lane_valid[256][LANES];
+    bit [52:0] bank_word[256][LANES];
+    bit [63:0] table_word[LANES][512];
+    bit        table_known[LANES][512];
+
+    // vertex stream
+    bit        vx_framed;
+    int        vx_phase;
+    bit [2:0]  vx_history;
+    vertex_crossing current;
+    vertex_crossing previous;
+    vertex_crossing pending[$];
+
+    // observable state
+    bit [7:0]  sticky;
+    int        corrected_count;
+    int        uncorrectable_count;
+    int        unknown_cells;
+    int        checked;
+
+    function new();
+      for (int l = 0; l < LANES; l++)
+        for (int a = 0; a < 512; a++) begin
+          table_word[l][a] = '0;
+          table_known[l][a] = 1'b0;
+        end
+      epoch_settings.push_back(reset_settings());
+      epoch_request.push_back(-NEVER);
+      epoch_ack.push_back(-NEVER);
+      epoch_used = 0;
+      last_d = 8'd160;
+      cl_serial = 0;
+      clear(0);
+    endfunction
+
+    // core reset: everything but the tables
+    function void clear(longint cycle);
+      cl_framed = 1'b0;
+      cl_phase = 0;
+      cc = 8'd0;
+      cl_history = 3'b000;
+      merge_energy.delete();
+      merge_word.delete();
+      vx_framed = 1'b0;
+      vx_phase = 0;
+      vx_history = 3'b000;
+      current = null;
+      previous = null;
+      for (int a = 0; a < 256; a++) begin
+        crossing_live[a] = 1'b0;
+        bank_flag[a] = 0;
+        for (int l = 0; l < LANES; l++) begin
+          crossing_lane_valid[a][l] = 1'b0;
+          crossing_word[a][l] = '0;
+          bank_lane_valid[a][l] = 1'b0;
+          bank_word[a][l] = '0;
+        end
+      end
+      sticky = 8'h00;
+      corrected_count = 0;
+      uncorrectable_count = 0;
+      last_serial = -10;
+    endfunction
+
+    function void core_reset(longint cycle);
+      while (pending.size() > 0 && pending[pending.size() - 1].due > cycle)
+        void'(pending.pop_back());
+      clear(cycle);
+      epoch_settings.push_back(reset_settings());
+      epoch_request.push_back(cycle);
+      epoch_ack.push_back(cycle);
+      epoch_used = epoch_settings.size() - 1;
+      last_d = 8'd160;
+      cl_serial += 10;
+    endfunction
+
+    // settings epochs
+    function settings_t latest();
+      return epoch_settings[epoch_settings.size() - 1];
+    endfunction
+
+    function int push_epoch(settings_t s, longint request);
+      epoch_settings.push_back(s);
+      epoch_request.push_back(request);
+      epoch_ack.push_back(NEVER);
+      return epoch_settings.size() - 1;
+    endfunction
+
+    function void ack_epoch(int index, longint cycle);
+      epoch_ack[index] = cycle;
+    endfunction
+
+    // A write cut short that never took effect becomes a copy of the epoch before it.
+    function void cancel_epoch(int index, longint cycle);
+      epoch_settings[index] = epoch_settings[index - 1];
+      epoch_ack[index] = cycle;
+    endfunction
+
+    function int epoch_low(longint cycle);
+      int index;
+      index = 0;
+      for (int i = 0; i < epoch_settings.size(); i++)
+        if (epoch_ack[i] < cycle)
+          index = i;
+      return index;
+    endfunction
+
+    function int epoch_high(longint cycle);
+      int index;
+      index = 0;
+      for (int i = 0; i < epoch_settings.size(); i++)
+        if (epoch_request[i] - WINDOW_BEFORE <= cycle)
+          index = i;
+      return index;
+    endfunction
+
+    // tables
+    function void table_write(int lane, int address, bit [63:0] codeword);
+      table_word[lane][address] = codeword;
+      table_known[lane][address] = 1'b1;
+    endfunction
+
+    // cluster stream, one pin cycle
+    function bit cluster_step(longint cycle, bit first, bit [2:0] valid, bit [191:0] data);
+      bit start;
+      bit disagree;
+      bit realign;
+      bit [7:0] old;
+      start = 1'b0;
+      disagree = 1'b0;
+      realign = 1'b0;
+      if (!cl_framed) begin
+        if (first) begin
+          cl_framed = 1'b1;
+          cl_phase = 0;
+          cc = 8'd0;
+          start = 1'b1;
+        end
+      end else begin
+        cl_phase = (cl_phase == 2) ? 0 : cl_phase + 1;
+        if (first && cl_phase != 0) begin
+          disagree = 1'b1;
+          realign = cl_history[2];
+        end else if (!first && cl_phase == 0)
+          disagree = 1'b1;
+        if (realign) begin
+          old = cc;
+          crossing_live[old] = 1'b0;
+          crossing_live[old - 8'd1] = 1'b0;
+          bank_flag[old] = 0;
+          bank_flag[old - 8'd1] = 0;
+          sticky[2] = 1'b1;
+          cl_phase = 0;
+          cc = cc + 8'd1;
+          start = 1'b1;
+        end else if (cl_phase == 0) begin
+          finish_crossing();
+          cc = cc + 8'd1;
+          start = 1'b1;
+        end
+      end
+      cl_history = {cl_history[1:0], first};
+      if (disagree)
+        sticky[0] = 1'b1;
+
+      if (start) begin
+        bank_write(cycle, cc - 8'd2);
+        merge_energy.delete();
+        merge_word.delete();
+        cl_serial++;
+      end
+      if (cl_framed && cl_phase == 1)
+        serial_phase1[cl_serial] = cycle;
+      if (cl_framed)
+        for (int w = 0; w < 3; w++)
+          if (valid[w]) begin
+            merge_energy.push_back(data[64 * w +: 16]);
+            merge_word.push_back(data[64 * w +: 53]);
+          end
+      return disagree;
+    endfunction
+
+    // three most energetic, ties to the earlier word
+    function void finish_crossing();
+      bit used[$];
+      int best;
+      for (int i = 0; i < merge_energy.size(); i++)
+        used.push_back(1'b0);
+      for (int l = 0; l < LANES; l++) begin
+        best = -1;
+        for (int i = 0; i < merge_energy.size(); i++)
+          if (!used[i] && (best < 0 || merge_energy[i] > merge_energy[best]))
+            best = i;
+        if (best >= 0) begin
+          used[best] = 1'b1;
+          crossing_lane_valid[cc][l] = 1'b1;
+          crossing_word[cc][l] = merge_word[best];
+        end else begin
+          crossing_lane_valid[cc][l] = 1'b0;
+          crossing_word[cc][l] = '0;
+        end
+      end
+      crossing_live[cc] = 1'b1;
+    endfunction
+
+    function void bank_write(longint cycle, bit [7:0] crossing);
+      int low;
+      int high;
+      bit any_on;
+      bit any_off;
+      if (!crossing_live[crossing])
+        return;
+      crossing_live[crossing] = 1'b0;
+      low = epoch_low(cycle);
+      high = epoch_high(cycle);
+      any_on = 1'b0;
+      any_off = 1'b0;
+      for (int i = low; i <= high; i++)
+        if (epoch_settings[i].run)
+          any_on = 1'b1;
+        else
+          any_off = 1'b1;
+      // with the run enable off the crossing reads as not written, whatever
+      // the address held 256 crossings before
+      if (!any_on) begin
+        bank_flag[crossing] = 0;
+        return;
+      end
+      bank_flag[crossing] = any_off ? 2 : 1;
+      for (int l = 0; l < LANES; l++) begin
+        bank_lane_valid[crossing][l] = crossing_lane_valid[crossing][l];
+        bank_word[crossing][l] = crossing_word[crossing][l];
+      end
+    endfunction
+
+    // vertex stream, one pin cycle, after the cluster stream of the same cycle
+    function void vertex_step(longint cycle, bit first, bit [3:0] valid, bit [127:0] data,
+                              bit cluster_disagree, bit in_stimulus);
+      bit start;
+      bit disagree;
+      bit realign;
+      int slot;
+      start = 1'b0;
+      disagree = 1'b0;
+      realign = 1'b0;
+      if (!vx_framed) begin
+        if (first) begin
+          vx_framed = 1'b1;
+          vx_phase = 0;
+          start = 1'b1;
+        end
+      end else begin
+        vx_phase = (vx_phase == 2) ? 0 : vx_phase + 1;
+        if (first && vx_phase != 0) begin
+          disagree = 1'b1;
+          realign = vx_history[2];
+        end else if (!first && vx_phase == 0)
+          disagree = 1'b1;
+        if (realign) begin
+          current.forced = 1'b1;
+          if (previous != null)
+            previous.forced = 1'b1;
+          sticky[3] = 1'b1;
+          vx_phase = 0;
+          start = 1'b1;
+        end else if (vx_phase == 0)
+          start = 1'b1;
+      end
+      vx_history = {vx_history[1:0], first};
+      if (disagree)
+        sticky[1] = 1'b1;
+
+      if (start) begin
+        previous = current;
+        current = new();
+        current.start = cycle;
+        current.due = cycle + LATENCY;
+        current.cluster_crossing = cc;
+        current.cluster_serial = cl_serial;
+        current.framing = 1'b0;
+        current.forced = 1'b0;
+        current.in_stimulus = in_stimulus;
+        // the photons of the bank read made in phase 1 of crossing n-3 reach
+        // the broadcast 8 cycles later, so a crossing started earlier has none
+        current.no_read = !serial_phase1.exists(cl_serial - 3)
+                          || (cycle - serial_phase1[cl_serial - 3] < 8);
+        for (int v = 0; v < 12; v++) begin
+          current.vertex_valid[v] = 1'b0;
+          current.vertex_z[v] = '0;
+          current.vertex_t[v] = '0;
+        end
+        pending.push_back(current);
+      end
+      if (vx_framed) begin
+        slot = vx_phase;
+        for (int w = 0; w < 4; w++) begin
+          current.vertex_valid[4 * slot + w] = valid[w];
+          current.vertex_z[4 * slot + w] = data[32 * w +: 14];
+          current.vertex_t[4 * slot + w] = data[32 * w + 14 +: 14];
+        end
+        if (disagree || cluster_disagree)
+          current.framing = 1'b1;
+      end
+    endfunction
+
+    // Result of crossing r under epoch j. written: 0 not written, 1 written.
+    function bit [RES_W-1:0] result(vertex_crossing r, int j, bit not_written, bit written,
+                                    output int corrected, output int uncorrectable,
+                                    output bit unknown);
+      settings_t s;
+      bit [7:0] address;
+      bit [3:0] status;
+      bit [35:0] lanes[LANES];
+      photon_t p;
+      bit [56:0] geometry;
+      bit [52:0] word;
+      int verdict;
+      int cell_index;
+      longint dt;
+      longint chi2;
+      longint best_chi2;
+      int best_index;
+      longint residual;
+      bit delayed;
+      bit [RES_W-1:0] packed_result;
+
+      s = epoch_settings[j];
+      address = r.cluster_crossing - s.d;
+      status = {3'b000, r.framing};
+      corrected = 0;
+      uncorrectable = 0;
+      unknown = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        lanes[l] = invalid_lane();
+
+      if (r.forced)
+        status = 4'b1001;
+      else if (r.no_read || not_written || !written)
+        status[3] = 1'b1;
+      else begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!bank_lane_valid[address][l])
+            continue;
+          word = bank_word[address][l];
+          cell_index = word[24:16];
+          if (!table_known[l][cell_index])
+            unknown = 1'b1;
+          verdict = secded_decode(table_word[l][cell_index], geometry);
+          if (verdict == 2) begin
+            status[2] = 1'b1;
+            uncorrectable++;
+            continue;
+          end
+          if (verdict == 1) begin
+            status[1] = 1'b1;
+            corrected++;
+          end
+          p.valid = 1'b1;
+          p.tcl = sext14(word[38:25]) - sext14(geometry[51:38]);
+          p.r2 = longint'(geometry[23:0]);
+          p.zcell = sext14(geometry[37:24]);
+          p.zpnt = sext14(word[52:39]);
+
+          best_chi2 = 65535;
+          best_index = 15;
+          for (int v = 0; v < 12; v++) begin
+            if (!r.vertex_valid[v])
+              continue;
+            hypothesis(p, sext14(r.vertex_z[v]), sext14(r.vertex_t[v]), s, dt, chi2);
+            if (best_index == 15 || chi2 < best_chi2) begin
+              best_chi2 = chi2;
+              best_index = v;
+            end
+          end
+          if (r.vertex_valid[0]) begin
+            hypothesis(p, sext14(r.vertex_z[0]), sext14(r.vertex_t[0]), s, dt, chi2);
+            residual = (dt > 8191) ? 8191 : (dt < -8191) ? -8191 : dt;
+          end else
+            residual = -8192;
+          delayed = r.vertex_valid[0] && (best_chi2 > longint'(s.thr_chi2))
+                    && (residual > sext14(s.thr_dt));
+          lanes[l] = {1'b1, delayed, 4'(best_index), 16'(best_chi2), 14'(residual)};
+        end
+      end
+      packed_result = '0;
+      for (int l = 0; l < LANES; l++)
+        packed_result[36 * l +: 36] = lanes[l];
+      packed_result[36 * LANES +: 8] = address;
+      packed_result[36 * LANES + 8 +: 4] = status;
+      return packed_result;
+    endfunction
+
+    // Checks one result against every setting the window allows, and keeps
+    // the choice so that later results never go back to an older setting.
+    function bit check(vertex_crossing r, bit [RES_W-1:0] seen, output bit [RES_W-1:0] expected);
+      int low;
+      int high;
+      int first_j;
+      bit consecutive;
+      bit [7:0] d_before;
+      bit d_known;
+      bit allow_nw;
+      bit allow_normal;
+      int flag;
+      bit [RES_W-1:0] candidate;
+      int corrected;
+      int uncorrectable;
+      bit unknown;
+      bit found;
+      bit have_expected;
+      longint read_cycle;
+
+      low = epoch_low(r.start);
+      high = epoch_high(r.start);
+      first_j = (low > epoch_used) ? low : epoch_used;
+      if (high < first_j)
+        high = first_j;
+      consecutive = (r.cluster_serial == last_serial + 1);
+      read_cycle = r.start - 9;
+      found = 1'b0;
+      have_expected = 1'b0;
+      expected = '0;
+
+      // With no photons of its own, the result carries the crossing number
+      // of the latest read whose photons did arrive, made with the D in use then.
+      if (r.no_read) begin
+        for (int j = epoch_low(r.start - 12); j <= epoch_high(r.start - 8) && !found; j++) begin
+          candidate = result(r, j, 1'b1, 1'b0, corrected, uncorrectable, unknown);
+          if (!have_expected) begin
+            expected = candidate;
+            have_expected = 1'b1;
+          end
+          found = (candidate == seen);
+        end
+        last_serial = r.cluster_serial;
+        checked++;
+        return found;
+      end
+
+      for (int j = first_j; j <= high && !found; j++) begin
+        // D of the read before this one
+        d_known = 1'b1;
+        if (consecutive)
+          d_before = last_d;
+        else begin
+          d_before = epoch_settings[epoch_low(read_cycle - 3)].d;
+          for (int i = epoch_low(read_cycle - 3); i <= epoch_high(read_cycle - 3) && i <= j; i++)
+            if (epoch_settings[i].d != d_before)
+              d_known = 1'b0;
+        end
+        allow_nw = !d_known || (d_before != epoch_settings[j].d);
+        allow_normal = !d_known || (d_before == epoch_settings[j].d);
+        flag = bank_flag[8'(r.cluster_crossing - epoch_settings[j].d)];
+
+        for (int variant = 0; variant < 3 && !found; variant++) begin
+          if (variant == 0 && !allow_normal)
+            continue;
+          if (variant == 1 && !(allow_normal && flag == 2))
+            continue;
+          if (variant == 2 && !allow_nw)
+            continue;
+          candidate = result(r, j, variant == 2, (variant == 0) ? (flag != 0) : 1'b0,
+                             corrected, uncorrectable, unknown);
+          if (!have_expected) begin
+            expected = candidate;
+            have_expected = 1'b1;
+          end
+          if (unknown) begin
+            unknown_cells++;
+            found = 1'b1;
+          end else if (candidate == seen) begin
+            found = 1'b1;
+            expected = candidate;
+            corrected_count += corrected;
+            uncorrectable_count += uncorrectable;
+            if (corrected > 0)
+              sticky[6] = 1'b1;
+            if (uncorrectable > 0)
+              sticky[7] = 1'b1;
+          end
+          if (found) begin
+            epoch_used = j;
+            last_d = epoch_settings[j].d;
+          end
+        end
+      end
+      last_serial = r.cluster_serial;
+      checked++;
+      return found;
+    endfunction
+
+  endclass
+
+  function automatic string lane_text(bit [35:0] lane);
+    return $sformatf("v%0d d%0d i%0d chi2=%04h res=%0d", lane[35], lane[34], lane[33:30],
+                     lane[29:14], $signed(lane[13:0]));
+  endfunction
+
+  function automatic string result_text(bit [RES_W-1:0] r);
+    string text;
+    text = $sformatf("status=%04b xing=%0d", r[36 * LANES + 8 +: 4], r[36 * LANES +: 8]);
+    for (int l = 0; l < LANES; l++)
+      text = {text, " | ", lane_text(r[36 * l +: 36])};
+    return text;
+  endfunction
+
+endpackage
