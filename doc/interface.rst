@@ -267,11 +267,11 @@ crossing m = (n - D) mod 256, where D is the buffer offset in use (set through
 register OFFSET). The vertex framing can lie 0, 1 or 2 cycles after the cluster
 framing, and pairing and latency are the same for all three offsets. The result
 carries m, with n taken as 0 while the cluster stream is unframed and with the D of
-the latest bank read made at least 8 cycles before the vertex phase 0. Before the
-first such read after a core reset D is taken as 160, so the vertex crossings in
-cluster crossings 0 to 2, and any before the cluster stream is framed, carry
-m = (n - 160) mod 256 whatever OFFSET holds (98 for n = 2). The result is sent as not
-written (every lane invalid, status bit 3) in three cases:
+the latest bank read made at least 8 cycles before the vertex phase 0. Bank reads go
+on in their phase whether or not the cluster stream is framed, so this is the D in
+use at that read. A core reset sets D to 160, and an OFFSET write changes it (with
+D = 6, the vertex crossings in cluster crossings 0 to 2 carry m = 250, 251 and 252).
+The result is sent as not written (every lane invalid, status bit 3) in three cases:
 
 * crossing m was not written,
 * it is the first result read with a new D, that is, a D that differs from the D of

@@ -447,9 +447,10 @@ def run(stimulus, config, tables):
         if read is not None and entry.start - read["cycle"] < READ_LEAD:
             read = None
 
-        # The crossing number uses the D of the last read to arrive, 160 before the first.
+        # The crossing number uses the D of the last read to arrive. Reads go on while the
+        # cluster stream is unframed, so before the first framed read that is the D in use.
         arrived = [earlier for earlier in reads.values() if entry.start - earlier["cycle"] >= READ_LEAD]
-        offset = max(arrived, key=lambda earlier: earlier["cycle"])["offset"] if arrived else D_RESET
+        offset = max(arrived, key=lambda earlier: earlier["cycle"])["offset"] if arrived else config.offset
         results.append(crossing_result(entry, read, offset, config, tables))
     return results
 

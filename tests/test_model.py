@@ -292,10 +292,10 @@ def test_single_missing_first_vertex_crossing():
     clusters = {line: [cluster(line)] for line in range(0, 24, 3)}
     results = tm.run(stimulus(24, cl_firsts, clusters, range(6, 24, 3)), tm.Config(offset=5), cell_tables())
     assert [tm.unpack_result(word)["status"] for word in results] == [8, 9, 8, 0, 0, 0]
-    # The first read (phase 1 at line 1) arrives 8 cycles later, at line 9, so the
-    # crossing at 6 (cluster crossing 2) still counts with D = 160: 2 - 160 = 98 mod 256.
-    # From line 9 on D = 5: 3 - 5 = 254, then 255, 0, 1, 2.
-    assert [tm.unpack_result(word)["crossing"] for word in results] == [98, 254, 255, 0, 1, 2]
+    # No framed read has arrived for the crossing at 6 (cluster crossing 2), but the
+    # reads made before framing carry the configured D = 5: 2 - 5 = 253 mod 256.
+    # From line 9 on the framed reads give 3 - 5 = 254, then 255, 0, 1, 2.
+    assert [tm.unpack_result(word)["crossing"] for word in results] == [253, 254, 255, 0, 1, 2]
 
 
 def test_cluster_realignment():
