@@ -30,6 +30,11 @@ layout_stage = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(
 # $(call simulate,FILELIST,TOP,SEED,LOG)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
+# simulation with the kit's cell and SRAM models: functional SRAMs, no specify blocks
+# $(call simulate_models,FILELIST,TOP,SEED,LOG)
+simulate_models = $(SIMULATOR) sim -DFUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
+  || { tail -30 $(4); exit 1; }
+
 # equivalence of the last layout netlist against the RTL
 # $(call equivalence,FOLDER,REFERENCE,NETLIST,CLOCK,REMOVED_PORTS,CONSTANTS,LOG)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(TOP) $(4) '$(5)' '$(6)' $(STDCELL_LIB) $(MACRO_LIBS) > $(7) 2>&1 \
@@ -38,3 +43,6 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(TOP) $(4) '$(5)' '$(6)' $(ST
 # the equivalence step under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# steps of the layout that need the tool's own commands
+export LAYOUT_HOOKS := tools/layout.tcl

@@ -1,0 +1,22 @@
+# Steps that need the layout tool's own commands or options, called from the flow's stage scripts
+
+# The tree builder spends skew on data paths unless -max_skew bounds it.
+proc build_clock_tree {leaf_size max_skew} {
+  clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew
+}
+
+# opens, dead ends and rings in the routed metal
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
+
+# router markers that remain after detailed routing, cured where the router can
+proc finish_routing {} {
+  return [finish_route]
+}
+
+# Abstract of a block whose layers below the supply straps are closed, but for the
+# real shapes within the edge band, where the pins are reached.
+proc write_block_abstract {file edge} {
+  write_abstract_lef -edge_detail $edge $file
+}
