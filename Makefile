@@ -24,17 +24,19 @@ export FLOW_CONFIG := flow/$(DESIGN).tcl
 # kit
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-export TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
-export STDCELL_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
-export STDCELL_LIB := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells come from the flow platform's copy of the kit, which sign-off reads too.
+# Its technology LEF names other via rules than the kit's own, and its Liberty is an
+# earlier revision, so a layout made from the kit's own files times differently there.
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_slow := $(STDCELL_LIB)
-LIB_typ := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-LIB_fast := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export MACRO_LIBS ?=
 export MACRO_LEFS ?=
 export BLACKBOXES ?=
-export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_FILES := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_LIB) $(MACRO_LIBS) $(MACRO_LEFS) $(PLATFORM_DIR)/setRC.tcl
 
 # The RTL has no scan chain, so the equivalence check removes the scan output and
@@ -52,6 +54,9 @@ export NETLIST := $(OUT)/synth.v
 export STAGES := $(OUT)/synth_stages
 
 include tools/tools.mk
+include checks.mk
+include em.mk
+include ci.mk
 
 STAGE_COMMON := flow/load.tcl $(FLOW_CONFIG) $(SDC_FILES) $(KIT_FILES) tools/tools.mk
 
@@ -119,6 +124,72 @@ $(OUT)/views/$(TOP).lef: $(STAMPS)/views.sha
 $(OUT)/views/$(TOP)_%.lib: $(STAMPS)/views.sha
 	mkdir -p $(@D)
 	VIEW=$* VIEW_LIB=$(LIB_$*) $(call layout_stage,flow/views.tcl,$(LOGS)/views_$*.log)
+
+# stages after placement, timed at the slow and fast corners
+export ROUTE_CONFIG := flow/$(DESIGN)_route.tcl
+export FAST_LIB := $(LIB_fast)
+export MACRO_LIBS_FAST ?=
+ROUTE_COMMON := flow/load_corners.tcl $(FLOW_CONFIG) $(ROUTE_CONFIG) $(LAYOUT_HOOKS) $(SDC_FILES) \
+  $(KIT_FILES) $(FAST_LIB) $(MACRO_LIBS_FAST) tools/tools.mk
+
+# $(call route_stage,NAME,INPUT,SCRIPT,OUTPUT)
+define route_stage
+$(STAMPS)/$(1).sha: $(OUT)/$(2).odb FORCE
+	$$(call stamp,$(1),$(OUT)/$(2).odb $(3) $$(ROUTE_COMMON))
+$(OUT)/$(4).odb: $(STAMPS)/$(1).sha
+	$$(call layout_stage,$(3),$(LOGS)/$(1).log)
+endef
+
+.PHONY: cts groute antenna droute fill final gds handoff routed
+cts: $(OUT)/cts.odb
+groute: $(OUT)/groute.odb
+antenna: $(OUT)/antenna.odb
+droute: $(OUT)/route.odb
+fill: $(OUT)/fill.odb
+final: $(OUT)/final.odb
+$(eval $(call route_stage,cts,place,flow/cts.tcl,cts))
+$(eval $(call route_stage,groute,cts,flow/groute.tcl,groute))
+$(eval $(call route_stage,antenna,groute,flow/antenna.tcl,antenna))
+$(eval $(call route_stage,droute,antenna,flow/droute.tcl,route))
+$(eval $(call route_stage,fill,route,flow/fill.tcl,fill))
+$(eval $(call route_stage,final,fill,flow/final.tcl,final))
+
+# GDS: the routed DEF merged with the kit's cell layouts
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS ?=
+gds: $(OUT)/final.gds
+$(STAMPS)/gds.sha: $(OUT)/final.odb FORCE
+	$(call stamp,gds,$(OUT)/final.def flow/gds.py $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
+	  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map)
+$(OUT)/final.gds: $(STAMPS)/gds.sha
+	klayout -b -zz -r flow/gds.py -rd source=$(OUT)/final.def -rd gds=$@ -rd top=$(TOP) \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(MACRO_GDS)" > $(LOGS)/gds.log 2>&1 \
+	  || { tail -30 $(LOGS)/gds.log; exit 1; }
+
+# hand-off views of the routed tile, one session per corner
+HANDOFF := $(OUT)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+  $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).spef
+handoff: $(HANDOFF_VIEWS)
+routed: handoff
+$(STAMPS)/handoff.sha: $(OUT)/final.odb FORCE
+	$(call stamp,handoff,$(OUT)/final.odb $(OUT)/final.spef flow/handoff.tcl $(LIB_typ) $(LIB_fast) $(ROUTE_COMMON))
+$(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.sha
+	mkdir -p $(@D)
+	VIEW=lef $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_lef.log)
+$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff.sha
+	mkdir -p $(@D)
+	VIEW=$* VIEW_LIB=$(LIB_$*) VIEW_MACRO_LIBS='$(MACRO_LIBS_$*)' $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
+$(HANDOFF)/$(TOP).v: $(STAMPS)/handoff.sha
+	mkdir -p $(@D)
+	cp $(OUT)/final.v $@
+$(HANDOFF)/$(TOP).spef: $(STAMPS)/handoff.sha
+	mkdir -p $(@D)
+	cp $(OUT)/final.spef $@
+$(HANDOFF)/$(TOP).gds: $(OUT)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 # checks of the placed design: constraints in every mode, then placement, supplies and scan
 CHECK_MODES := flow func shift

@@ -45,7 +45,9 @@
       "rtl/reduce.sv",
       "rtl/out_stage.sv",
       "rtl/tof_top.sv",
+      "tb/tof_pins.sv",
       "tb/tof_ref_pkg.sv",
+      "tb/tof_bench_pkg.sv",
       "tb/tof_tb.sv"
     ],
     "inc": [],

@@ -2,10 +2,14 @@
 include = "signoff/tof_tile.limits.toml"
 design = "designs/tof_tile.json"
 
+# A trial layout is judged with -D build=FOLDER.
+[vars]
+build = "build/tof_tile"
+
 [files]
-synth = "build/tof_tile/synth.v"
-def = "build/tof_tile/final.def"
-gds = "build/tof_tile/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -38,8 +42,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into one chain after the floorplan"
 
+# The kit's SRAMs stand only in the bench's top level, around the tile.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Activity of the tile comes from the project bench's sustained run, through tile 0.
+[power]
+workload = "test=workload"

@@ -1,0 +1,28 @@
+# Landing checks: the test command of the README. Every step must pass; the sign-off
+# runs are partial (--only, --early) and each writes to a folder of its own.
+
+CI_OUT := build/ci
+CI_FUNCTION := lock,design,bench
+
+.PHONY: ci ci-model ci-function ci-tile ci-top ci-early
+ci: ci-model ci-function ci-tile ci-top ci-early
+
+# reference model and the project's own scripts
+ci-model:
+	python3 -m pytest -q tests/
+
+# bench of each level on the RTL
+ci-function:
+	signoff run signoff/tof_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
+	signoff run signoff/tof_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
+
+# tile through global placement, its checks and the equivalence proof
+ci-tile: ci-flow
+
+# top synthesis on the tile's placed views
+ci-top: top-synth
+
+# constraints and taps of each level before routing
+ci-early: ci-tile ci-top
+	signoff run signoff/tof_tile.toml --early build/tof_tile/place.def --out $(CI_OUT)/tile_early
+	signoff run signoff/tof_top.toml --early build/tof_top/synth.v --out $(CI_OUT)/top_early
