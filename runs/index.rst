@@ -28,3 +28,33 @@ unless a column says otherwise; area is standard-cell area without macros.
      - n/a
      - n/a
      - 220,704 (tile)
+   * - tile_placement
+     - 5d8291b
+     - tile
+     - placement
+     - +0.38
+     - 0
+     - +0.23 (ideal clock)
+     - n/a
+     - n/a
+     - 248,464 (start)
+   * - top_placement
+     - eff77fb
+     - top
+     - global route
+     - +0.855
+     - 0
+     - -0.658 (before the tree)
+     - 19 tracks
+     - n/a
+     - n/a
+   * - tile_signoff
+     - 9a28b84
+     - tile
+     - sign-off
+     - +0.386
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 266,002
