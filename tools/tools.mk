@@ -28,11 +28,11 @@ layout_stage = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(
 
 # simulation
 # $(call simulate,FILELIST,TOP,SEED,LOG)
-simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
 # simulation with the kit's cell and SRAM models: functional SRAMs, no specify blocks
 # $(call simulate_models,FILELIST,TOP,SEED,LOG)
-simulate_models = $(SIMULATOR) sim -DFUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
+simulate_models = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -DFUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
   || { tail -30 $(4); exit 1; }
 
 # equivalence of the last layout netlist against the RTL
