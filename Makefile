@@ -56,6 +56,7 @@ export STAGES := $(OUT)/synth_stages
 include tools/tools.mk
 include checks.mk
 include em.mk
+include unit.mk
 include ci.mk
 
 STAGE_COMMON := flow/load.tcl $(FLOW_CONFIG) $(SDC_FILES) $(KIT_FILES) tools/tools.mk

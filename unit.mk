@@ -1,0 +1,59 @@
+# Directed unit tests that reach inside tof_top. Outputs go to build/unit.
+
+UNIT_OUT := build/unit
+UNIT_TIMEOUT := 300
+UNIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+UNIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcell.v \
+  $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_core_behavioral_bm_bist,$(UNIT_SRAM_MODELS)/$(name).v)
+UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_top.json"))["files"]))')
+
+.PHONY: unit unit-reset-upset unit-sram-reset unit-faults unit-reset-upset-fault unit-sram-reset-fault
+
+unit: unit-reset-upset unit-sram-reset
+
+# $(call unit_run,NAME,BENCH,RTL)
+# The file list names the RTL given, so a fault run swaps in its patched copy.
+# The simulator starts a thread per core, so the run is held to the first
+# $(THREADS) cores.
+UNIT_CORES = 0-$(shell echo $$(( $(or $(THREADS),4) - 1 )))
+unit_run = mkdir -p $(UNIT_OUT) && ls $(3) > /dev/null && \
+  printf '%s\n' $(3) $(UNIT_MODELS) tests/unit/reg_host.sv tests/unit/$(2).sv > $(UNIT_OUT)/$(1).f && \
+  taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/$(1).f,$(2),1,$(UNIT_OUT)/$(1).log)
+
+unit-reset-upset:
+	$(call unit_run,reset_upset,reset_upset_tb,$(UNIT_RTL))
+	grep -E 'voted output|test mode|function mode|limit|reads 0x|RESET UPSET' $(UNIT_OUT)/reset_upset.log \
+	  | tee $(UNIT_OUT)/reset_upset.txt
+	grep -q '^RESET UPSET PASS' $(UNIT_OUT)/reset_upset.log
+
+unit-sram-reset:
+	$(call unit_run,sram_reset,sram_reset_tb,$(UNIT_RTL))
+	grep -E '^(reset|pins|tables|port|read back|SRAM RESET)' $(UNIT_OUT)/sram_reset.log | tee $(UNIT_OUT)/sram_reset.txt
+	grep -q '^SRAM RESET PASS' $(UNIT_OUT)/sram_reset.log
+
+# Each test must fail on a patched copy of the RTL: the vote replaced by copy 0
+# alone, and the table address flop of lane_mem given an asynchronous reset.
+UNIT_FAULTS := $(UNIT_OUT)/faults
+
+unit-faults: unit-reset-upset-fault unit-sram-reset-fault
+
+unit-reset-upset-fault:
+	mkdir -p $(UNIT_FAULTS)
+	python3 tests/unit/patch_rtl.py single_vote rtl/reset_sync.sv $(UNIT_FAULTS)/reset_sync.sv
+	( $(call unit_run,reset_upset_fault,reset_upset_tb,$(subst rtl/reset_sync.sv,$(UNIT_FAULTS)/reset_sync.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E 'WRONG|reads 0x|RESET UPSET' $(UNIT_OUT)/reset_upset_fault.log | tee $(UNIT_FAULTS)/reset_upset.txt
+	grep -q '^RESET UPSET FAIL' $(UNIT_OUT)/reset_upset_fault.log
+
+unit-sram-reset-fault:
+	mkdir -p $(UNIT_FAULTS)
+	python3 tests/unit/patch_rtl.py reset_table_addr rtl/lane_mem.sv $(UNIT_FAULTS)/lane_mem.sv
+	( $(call unit_run,sram_reset_fault,sram_reset_tb,$(subst rtl/lane_mem.sv,$(UNIT_FAULTS)/lane_mem.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E '^(reset|pins|tables|port|read back|SRAM RESET)|changed at|holds' $(UNIT_OUT)/sram_reset_fault.log \
+	  > $(UNIT_FAULTS)/sram_reset.txt || true
+	grep -v holds $(UNIT_FAULTS)/sram_reset.txt
+	grep -m 8 holds $(UNIT_FAULTS)/sram_reset.txt || true
+	grep -q '^SRAM RESET FAIL' $(UNIT_OUT)/sram_reset_fault.log
