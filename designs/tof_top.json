@@ -57,7 +57,9 @@
   "bench": {
     "top": "tof_tb",
     "files": [
+      "tb/tof_pins.sv",
       "tb/tof_ref_pkg.sv",
+      "tb/tof_bench_pkg.sv",
       "tb/tof_tb.sv"
     ],
     "inc": [],
