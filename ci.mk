@@ -19,8 +19,10 @@ ci-function:
 # tile through global placement, its checks and the equivalence proof
 ci-tile: ci-flow
 
-# top synthesis on the tile's placed views
-ci-top: top-synth
+# top synthesis on the tile's views, placed and routed, which the top's sign-off names
+ci-top: ci-tile
+	$(MAKE) views handoff
+	$(MAKE) top-synth
 
 # constraints and taps of each level before routing
 ci-early: ci-tile ci-top
