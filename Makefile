@@ -57,6 +57,8 @@ include tools/tools.mk
 include checks.mk
 include em.mk
 include unit.mk
+include flat.mk
+include signoff.mk
 include ci.mk
 
 STAGE_COMMON := flow/load.tcl $(FLOW_CONFIG) $(SDC_FILES) $(KIT_FILES) tools/tools.mk

@@ -2,38 +2,93 @@
 """Hold a placed block and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
 
+COMPASS = {"bottom": "south", "top": "north", "left": "west", "right": "east",
+           "south": "south", "north": "north", "west": "west", "east": "east"}
+ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E",
+                "MXR90": "FW", "MYR90": "FE"}
 
-def tcl_settings(path):
-    """Plain `set name value` lines of a flow settings file."""
+# Where an edge of the master lands under each DEF orientation
+TURNS = {
+    "N": {},
+    "FS": {"south": "north", "north": "south"},
+    "FN": {"west": "east", "east": "west"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    "W": {"south": "east", "east": "north", "north": "west", "west": "south"},
+    "E": {"south": "west", "west": "north", "north": "east", "east": "south"},
+}
+
+
+def tcl_settings(paths):
+    """Plain `set name value` lines of the flow's settings files, and the signal layers it routes on."""
     settings = {}
-    text = open(path).read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+        routing = re.search(r"^set_routing_layers\s.*-signal\s+(\S+-\S+)", text, re.M)
+        if routing and "signal_layers" not in settings:
+            settings["signal_layers"] = routing.group(1)
+        if re.search(r"dbBlockage_create|create_blockage", text):
+            settings.setdefault("keep_outs", "floorplan")
     return settings
 
 
-def lef_sizes(paths):
-    """Cell sizes in um and the class of each macro."""
-    sizes, classes = {}, {}
+def read_lef(paths):
+    """Cell sizes in um, classes, signal pin boxes, routing layers in order and the layers of each via."""
+    lef = {"sizes": {}, "classes": {}, "pins": {}, "layers": [], "directions": {}, "vias": {}}
     for path in paths:
-        name = None
+        macro = pin = layer = via = None
         for line in open(path):
-            words = line.split()
-            if words[:1] in (["MACRO"], ["SITE"]) and len(words) == 2:
-                name = words[1]
-                classes[name] = "SITE" if words[0] == "SITE" else None
-            elif name and words[:1] == ["CLASS"]:
-                classes[name] = words[1]
-            elif name and words[:1] == ["SIZE"]:
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif name and words[:2] == ["END", name]:
-                name = None
-    return sizes, classes
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            key = words[0].upper()
+            if macro:
+                if key == "END" and words[1:2] == [macro]:
+                    macro = None
+                elif pin:
+                    if key == "END" and words[1:2] == [pin]:
+                        if use not in ("POWER", "GROUND") and boxes:
+                            lef["pins"].setdefault(macro, []).extend(boxes)
+                        pin = None
+                    elif key == "USE":
+                        use = words[1]
+                    elif key == "RECT":
+                        numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+                        boxes.append(tuple(numbers[-4:]))
+                elif key == "PIN":
+                    pin, use, boxes = words[1], None, []
+                elif key == "CLASS":
+                    lef["classes"][macro] = " ".join(words[1:words.index(";")])
+                elif key == "SIZE":
+                    lef["sizes"][macro] = (float(words[1]), float(words[3]))
+            elif via:
+                if key == "END" and words[1:2] == [via]:
+                    via = None
+                elif key == "LAYER":
+                    lef["vias"][via].add(words[1])
+            elif layer:
+                if key == "END" and words[1:2] == [layer]:
+                    layer = None
+                elif key == "TYPE" and words[1] == "ROUTING":
+                    lef["layers"].append(layer)
+                elif key == "DIRECTION":
+                    lef["directions"][layer] = words[1]
+            elif key in ("MACRO", "SITE") and len(words) == 2:
+                macro = words[1]
+                lef["classes"][macro] = "SITE" if key == "SITE" else None
+            elif key == "VIA" and len(words) >= 2:
+                via = words[1]
+                lef["vias"][via] = set()
+            elif key == "LAYER" and len(words) == 2:
+                layer = words[1]
+    return lef
 
 
 def sections(path):
@@ -64,9 +119,10 @@ def sections(path):
     return found
 
 
-def read_def(path):
+def read_def(path, lef_vias=None):
     parts = sections(path)
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "blockages": parts.get("BLOCKAGES", [])}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "wires": {},
+              "blockages": parts.get("BLOCKAGES", [])}
     for words in parts["header"]:
         if words[0] == "UNITS":
             design["dbu"] = float(words[3])
@@ -90,18 +146,68 @@ def read_def(path):
             place = (float(words[at + 2]), float(words[at + 3]))
         special = "SPECIAL" in words
         design["pins"].setdefault(name, []).append((layers, place, special))
+
+    # vias of the DEF itself, beside those of the LEF
+    vias = dict(lef_vias or {})
+    for words in parts.get("VIAS", []):
+        layers = set()
+        for i, word in enumerate(words):
+            if word == "LAYERS":
+                layers.update(words[i + 1:i + 4])
+            elif word in ("RECT", "POLYGON") and i + 1 < len(words):
+                layers.add(words[i + 1])
+        vias[words[1]] = layers
+
+    # members up to the first option, then the layers that the wiring uses
     for words in parts.get("NETS", []):
         name = words[1]
         members = []
-        for i, word in enumerate(words):
-            if word == "(" and i + 3 < len(words) and words[i + 3] == ")":
-                members.append((words[i + 1], words[i + 2]))
+        at = 2
+        while at < len(words) and words[at] != "+":
+            if words[at] == "(" and at + 3 < len(words) and words[at + 3] == ")":
+                members.append((words[at + 1], words[at + 2]))
+                at += 4
+            else:
+                at += 1
+        layers = set()
+        for i in range(at, len(words)):
+            if words[i] in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words):
+                layers.add(words[i + 1])
+            elif words[i] in vias:
+                layers.update(vias[words[i]])
         design["nets"][name] = members
+        if layers:
+            design["wires"][name] = layers
     return design
 
 
-def scan_chains(design, scan_in, scan_out):
-    """Flops of the chain from scan_in, following buffers and inverter pairs."""
+def facing(lef, master, orientation):
+    """The die side that a macro's signal pins face once placed, or None."""
+    width, height = lef["sizes"][master]
+    boxes = lef["pins"].get(master, [])
+    if not boxes:
+        return None
+    low_x = min(box[0] for box in boxes)
+    low_y = min(box[1] for box in boxes)
+    high_x = max(box[2] for box in boxes)
+    high_y = max(box[3] for box in boxes)
+    band = 0.05
+    sides = [side for side, inside in (("south", high_y <= band * height), ("north", low_y >= (1 - band) * height),
+                                       ("west", high_x <= band * width), ("east", low_x >= (1 - band) * width)) if inside]
+    if len(sides) != 1 or orientation not in TURNS:
+        return None
+    return TURNS[orientation].get(sides[0], sides[0])
+
+
+def placed_box(lef, master, place, dbu):
+    width, height = lef["sizes"][master]
+    if place[2] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return place[0], place[1], place[0] + width * dbu, place[1] + height * dbu
+
+
+def scan_chains(design, scan_in, scan_out, through):
+    """Flops of the chain from scan_in, following buffers, inverter pairs and the chains of hardened blocks."""
     net_of = {}
     for net, members in design["nets"].items():
         for instance, pin in members:
@@ -117,55 +223,81 @@ def scan_chains(design, scan_in, scan_out):
             master = design["components"][instance][0]
             if pin == "SCD" and not inverted:
                 found.append(instance)
-            elif master.startswith("sg13g2_buf_") and pin == "A":
+            elif master in through and pin == through[master][0] and not inverted:
+                found.append(instance)
+            elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
                 found += loads(net_of.get((instance, "X")), inverted)
             elif master.startswith("sg13g2_inv_") and pin == "A":
                 found += loads(net_of.get((instance, "Y")), not inverted)
         return found
+
+    def output(instance):
+        master = design["components"][instance][0]
+        return through[master][1] if master in through else "Q"
 
     start = net_of.get(("PIN", scan_in))
     chain = []
     following = loads(start) if start else []
     while len(following) == 1 and following[0] != "PIN" and len(chain) <= len(design["components"]):
         chain.append(following[0])
-        following = loads(net_of.get((following[0], "Q")))
+        following = loads(net_of.get((following[0], output(following[0]))))
     return chain, following == ["PIN"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True, help="DEF of the placed block")
-    parser.add_argument("--start", required=True, help="DEF after the scan swap, before any repair")
+    parser.add_argument("--start", help="DEF after the scan swap, before any repair")
+    parser.add_argument("--routed", help="routed DEF, for the layers of the signal wires")
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF files")
-    parser.add_argument("--settings", required=True, help="the flow's settings of the block")
+    parser.add_argument("--settings", action="append", required=True, help="the flow's settings of the block")
     parser.add_argument("--limits", required=True, help="the block's locked limits")
     parser.add_argument("--max-utilization", type=float, default=0.70, help="highest placed utilization")
     parser.add_argument("--chains", type=int, default=1, help="scan chains of the block")
+    parser.add_argument("--scan-through", action="append", default=[],
+                        help="MASTER whose own chain runs from its scan input to its scan output")
+    parser.add_argument("--never-last", action="append", default=[], help="flops that may not end a chain")
+    parser.add_argument("--pin-side", action="append", default=[], help="PORTS=SIDE, ports by glob pattern")
+    parser.add_argument("--orientation", action="append", default=[], help="MASTER=ORIENTATION of every instance")
+    parser.add_argument("--pins-facing", action="append", default=[], help="MASTER=SIDE that its pins face")
+    parser.add_argument("--tiles", help="master of the tile quad, north pair R0 and south pair MX")
+    parser.add_argument("--max-channel", type=float, default=40.0, help="widest plain channel between tiles, um")
+    parser.add_argument("--aspect", type=float, help="die width over height, the long side west to east")
     options = parser.parse_args()
 
     settings = tcl_settings(options.settings)
     limits = tomllib.load(open(options.limits, "rb"))
-    sizes, classes = lef_sizes(options.lef)
+    lef = read_lef(options.lef)
+    sizes, classes = lef["sizes"], lef["classes"]
     failures = []
     figures = []
 
+    def counted(master):
+        kind = classes.get(master) or ""
+        return kind.startswith("CORE") and "SPACER" not in kind
+
     def cell_area(design):
         return sum(sizes[master][0] * sizes[master][1]
-                   for master, _ in design["components"].values() if classes.get(master) == "CORE")
+                   for master, _ in design["components"].values() if counted(master))
 
-    placed = read_def(options.placed)
-    start = read_def(options.start)
+    placed = read_def(options.placed, lef["vias"])
     dbu = placed["dbu"]
     row_height = {site: sizes[site][1] for *_, site in placed["rows"]}
     core_area = sum(count * step / dbu * row_height[site] for _, _, count, step, site in placed["rows"])
 
     # utilization at the start and after placement
-    target = float(settings["core_utilization"])
-    start_utilization = cell_area(start) / core_area
     placed_utilization = cell_area(placed) / core_area
-    figures.append(f"core {core_area:.0f} um2, start utilization {start_utilization:.3f}, placed {placed_utilization:.3f}")
-    if abs(start_utilization - target) > 0.01:
-        failures.append(f"start utilization {start_utilization:.3f} is not the target {target}")
+    if "core_utilization" in settings:
+        if not options.start:
+            failures.append("the settings give a start utilization, and no --start DEF was given")
+        else:
+            target = float(settings["core_utilization"])
+            start_utilization = cell_area(read_def(options.start)) / core_area
+            figures.append(f"core {core_area:.0f} um2, start utilization {start_utilization:.3f}, placed {placed_utilization:.3f}")
+            if abs(start_utilization - target) > 0.01:
+                failures.append(f"start utilization {start_utilization:.3f} is not the target {target}")
+    else:
+        figures.append(f"core rows {core_area:.0f} um2, placed utilization {placed_utilization:.3f}")
     if placed_utilization > options.max_utilization:
         failures.append(f"placed utilization {placed_utilization:.3f} is over {options.max_utilization}")
 
@@ -193,55 +325,200 @@ def main():
         elif place[2] not in allowed:
             failures.append(f"macro {name} has orientation {place[2]}")
 
-    # pin sides and layers
+    # macro orientations and the sides their pins face
+    for rule in options.orientation:
+        master, orientation = rule.split("=")
+        found = [(name, place) for name, (each, place) in placed["components"].items() if each == master]
+        wrong = [name for name, place in found if place is None or place[2] != ORIENTATIONS.get(orientation, orientation)]
+        figures.append(f"{len(found)} {master}, {len(found) - len(wrong)} in {orientation}")
+        if not found:
+            failures.append(f"no instance of {master}")
+        for name in wrong:
+            failures.append(f"{name} ({master}) is placed {placed['components'][name][1][2]}, not {orientation}")
+    for rule in options.pins_facing:
+        master, side = rule.split("=")
+        for name, (each, place) in placed["components"].items():
+            if each == master and facing(lef, master, place[2]) != COMPASS[side]:
+                failures.append(f"the pins of {name} face {facing(lef, master, place[2])}, not {COMPASS[side]}")
+
+    # tile quad: north pair upright, south pair mirrored, plain channels narrow
+    if options.tiles:
+        tiles = {name: placed_box(lef, master, place, dbu) for name, (master, place) in placed["components"].items()
+                 if master == options.tiles and place}
+        if len(tiles) != 4:
+            failures.append(f"{len(tiles)} placed {options.tiles} instances, not 4")
+        by_height = sorted(tiles, key=lambda name: (tiles[name][1], tiles[name][0]))
+        for rank, name in enumerate(by_height):
+            want = "N" if rank >= len(by_height) // 2 else "FS"
+            orientation = placed["components"][name][1][2]
+            if orientation != want:
+                failures.append(f"tile {name} in the {'north' if want == 'N' else 'south'} pair is placed {orientation}, "
+                                f"not {'R0' if want == 'N' else 'MX'}")
+        pin_side = {name: facing(lef, options.tiles, placed["components"][name][1][2]) for name in tiles}
+        channels = []
+        for first in tiles:
+            for second in tiles:
+                a, b = tiles[first], tiles[second]
+                if a[2] <= b[0] and min(a[3], b[3]) > max(a[1], b[1]):
+                    axis, edges, gap = "west-east", ("east", "west"), b[0] - a[2]
+                    between = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
+                elif a[3] <= b[1] and min(a[2], b[2]) > max(a[0], b[0]):
+                    axis, edges, gap = "south-north", ("north", "south"), b[1] - a[3]
+                    between = (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])
+                else:
+                    continue
+                if any(other not in (first, second) and box[0] < between[2] and between[0] < box[2]
+                       and box[1] < between[3] and between[1] < box[3] for other, box in tiles.items()):
+                    continue
+                spine = pin_side[first] == edges[0] and pin_side[second] == edges[1]
+                channels.append((first, second, axis, gap / dbu, spine))
+        for first, second, axis, gap, spine in channels:
+            kind = "spine" if spine else "plain channel"
+            figures.append(f"{kind} {first}-{second} ({axis}) {gap:.2f} um")
+            if not spine and gap > options.max_channel:
+                failures.append(f"plain channel {first}-{second} ({axis}) is {gap:.2f} um, over {options.max_channel} um")
+        for name in tiles:
+            for other in tiles:
+                a, b = tiles[name], tiles[other]
+                if name < other and a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                    failures.append(f"tiles {name} and {other} overlap")
+        if len(tiles) == 4 and not any(spine for *_, spine in channels):
+            failures.append("no two tiles face each other with their pins across a spine")
+        if len(tiles) == 4 and sum(1 for *_, spine in channels if not spine) != 2:
+            failures.append(f"{sum(1 for *_, spine in channels if not spine)} plain channels in the quad, not 2")
+
+    # die outline
     die = placed["die"]
-    edge = settings["pin_edge"]
-    signal_layers = settings["pin_layers_vertical"] if edge in ("bottom", "top") else settings["pin_layers_horizontal"]
-    wrong_side, wrong_layer, supply_layers = [], [], set()
+    die_width, die_height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+    figures.append(f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_width / die_height:.4f}")
+    if options.aspect:
+        if die_width <= die_height:
+            failures.append(f"the long side of the die runs south to north ({die_width:.2f} x {die_height:.2f} um)")
+        if abs(die_width / die_height - options.aspect) > 0.001 * options.aspect:
+            failures.append(f"die aspect {die_width / die_height:.4f}, not {options.aspect}")
+
+    # pin sides and layers
+    rank = {layer: index for index, layer in enumerate(lef["layers"])}
+    top_layer = limits["routing"]["top_layer"]
+    top_supply = limits["routing"]["top_supply_layer"]
+    groups = [rule.rsplit("=", 1) for rule in options.pin_side]
+    edge = settings.get("pin_edge")
+    if not groups and edge:
+        signal_layers = settings["pin_layers_vertical"] if edge in ("bottom", "top") else settings["pin_layers_horizontal"]
+    else:
+        signal_layers = [layer for layer in lef["layers"] if rank[layer] <= rank[top_layer]]
+
+    def side_of(x, y):
+        near = {"south": y - die[1], "north": die[3] - y, "west": x - die[0], "east": die[2] - x}
+        side = min(near, key=near.get)
+        return side if near[side] <= dbu else None
+
+    wrong_side, wrong_layer, unplaced, ungrouped, supply_layers = [], [], [], [], set()
+    signal_pins = 0
     for name, shapes in placed["pins"].items():
         for layers, place, special in shapes:
             if special:
                 supply_layers.update(layers)
                 continue
-            x, y = place
-            on_edge = {"bottom": y <= die[1] + 1000, "top": y >= die[3] - 1000,
-                       "left": x <= die[0] + 1000, "right": x >= die[2] - 1000}[edge]
-            if not on_edge:
-                wrong_side.append(name)
-            if any(layer not in signal_layers for layer in layers):
-                wrong_layer.append(name)
-    figures.append(f"signal pins {len(placed['pins']) - 2}, supply pin layers {sorted(supply_layers)}")
+            signal_pins += 1
+            if place is None:
+                unplaced.append(name)
+                continue
+            side = side_of(*place)
+            if groups:
+                wanted = [COMPASS[want] for pattern, want in groups if fnmatch.fnmatchcase(name, pattern)]
+                if not wanted:
+                    ungrouped.append(name)
+                    continue
+                if side != wanted[0]:
+                    wrong_side.append(f"{name} ({side or 'inside'}, not {wanted[0]})")
+                across = "HORIZONTAL" if side in ("west", "east") else "VERTICAL"
+                if any(layer not in signal_layers or lef["directions"].get(layer) != across for layer in layers):
+                    wrong_layer.append(f"{name} on {' '.join(layers)}")
+            else:
+                if side != COMPASS[edge]:
+                    wrong_side.append(name)
+                if any(layer not in signal_layers for layer in layers):
+                    wrong_layer.append(name)
+    figures.append(f"signal pins {signal_pins}, supply pin layers {sorted(supply_layers)}")
+    if unplaced:
+        failures.append(f"{len(unplaced)} signal pins are unplaced, such as {unplaced[0]}")
+    if ungrouped:
+        failures.append(f"{len(ungrouped)} signal pins have no side given, such as {ungrouped[0]}")
     if wrong_side:
-        failures.append(f"{len(wrong_side)} signal pins are not on the {edge} edge, such as {wrong_side[0]}")
+        failures.append(f"{len(wrong_side)} signal pins are on the wrong side, such as {wrong_side[0]}")
     if wrong_layer:
-        failures.append(f"{len(wrong_layer)} signal pins are off {signal_layers}, such as {wrong_layer[0]}")
+        failures.append(f"{len(wrong_layer)} signal pins are off the layers {signal_layers} across their edge, "
+                        f"such as {wrong_layer[0]}")
 
     # routing layers against the limits
-    top_layer = limits["routing"]["top_layer"]
-    top_supply = limits["routing"]["top_supply_layer"]
     highest = settings["signal_layers"].split("-")[1]
-    number = lambda layer: int(re.sub(r"\D", "", layer) or 0)
-    if number(highest) > number(top_layer):
+    if rank[highest] > rank[top_layer]:
         failures.append(f"signal layers reach {highest}, over the limit {top_layer}")
-    if any(number(layer) > number(top_layer) for layer in signal_layers):
+    if any(rank[layer] > rank[top_layer] for layer in signal_layers):
         failures.append(f"pin layers {signal_layers} reach over {top_layer}")
-    if supply_layers != {top_supply} or settings["supply_layer"] != top_supply:
-        failures.append(f"supply pins on {sorted(supply_layers)}, not on {top_supply}")
+    if "supply_layer" in settings:
+        if supply_layers != {top_supply} or settings["supply_layer"] != top_supply:
+            failures.append(f"supply pins on {sorted(supply_layers)}, not on {top_supply}")
+    elif not supply_layers or max(supply_layers, key=rank.get) != top_supply:
+        failures.append(f"supply pins on {sorted(supply_layers)}, not up to {top_supply}")
+
+    # signal wires of the routed block
+    if options.routed:
+        routed = read_def(options.routed, lef["vias"])
+        over = {net: layers for net, layers in routed["wires"].items()
+                if any(rank.get(layer, -1) > rank[top_layer] for layer in layers)}
+        used = set().union(*routed["wires"].values()) if routed["wires"] else set()
+        figures.append(f"routed nets {len(routed['wires'])} of {len(routed['nets'])}, "
+                       f"wire layers {sorted((layer for layer in used if layer in rank), key=rank.get)}")
+        if not routed["wires"]:
+            failures.append(f"{options.routed} holds no signal wires")
+        if over:
+            name = next(iter(over))
+            failures.append(f"{len(over)} signal nets are routed over {top_layer}, "
+                            f"such as {name} on {sorted(over[name] & set(rank), key=rank.get)}")
 
     # scan
-    plain = [name for name, (master, _) in placed["components"].items()
-             if master in dict(zip(settings["scan_twins"][::2], settings["scan_twins"][1::2]))]
-    scan_flops = [name for name, (master, _) in placed["components"].items() if master.startswith("sg13g2_sdf")]
-    chain, closed = scan_chains(placed, settings["scan_in_port"], settings["scan_out_port"])
-    figures.append(f"scan flops {len(scan_flops)}, chain of {len(chain)}")
+    through = {}
+    for master in options.scan_through:
+        through[master] = (settings.get("scan_in_port", "scan_in"), settings.get("scan_out_port", "scan_out"))
+    twins = dict(zip(settings["scan_twins"][::2], settings["scan_twins"][1::2]))
+    plain = [name for name, (master, _) in placed["components"].items() if master in twins]
+    scan_flops = {name for name, (master, _) in placed["components"].items() if master.startswith("sg13g2_sdf")}
+    scan_in = settings.get("scan_in_port", "scan_in")
+    scan_out = settings.get("scan_out_port", "scan_out")
+    starts = sorted((name for name, shapes in placed["pins"].items()
+                     if re.fullmatch(re.escape(scan_in) + r"(\[\d+\])?", name)),
+                    key=lambda name: int(re.sub(r"\D", "", name) or 0))
+    whole, lengths, seen = 0, [], {}
+    never_last = settings.get("scan_never_last", []) + options.never_last
+    for start in starts:
+        chain, closed = scan_chains(placed, start, scan_out + start[len(scan_in):], through)
+        flops = [name for name in chain if name in scan_flops]
+        lengths.append(f"{start}:{len(flops)}" + ("+" + "+".join(name for name in chain if name not in scan_flops)
+                                                  if len(flops) != len(chain) else ""))
+        for name in flops if closed else []:
+            seen[name] = seen.get(name, 0) + 1
+        whole += closed
+        if not closed:
+            failures.append(f"the chain from {start} does not reach {scan_out + start[len(scan_in):]} "
+                            f"({len(flops)} flops followed)")
+        for index, name in enumerate(chain):
+            ends_run = index + 1 == len(chain) or chain[index + 1] not in scan_flops
+            if name in scan_flops and ends_run and any(
+                    fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in never_last):
+                failures.append(f"the chain from {start} ends a run on the synchronizer stage {name}")
+    figures.append(f"scan flops {len(scan_flops)}, chains {' '.join(lengths) or 'none'}")
     if plain:
         failures.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
-    chains = 1 if closed and len(chain) == len(scan_flops) else 0
-    if chains != options.chains:
-        failures.append(f"{chains} whole scan chains, not {options.chains} ({len(chain)} of {len(scan_flops)} flops)")
-    if chain and any(re.fullmatch(pattern.replace("*", ".*"), chain[-1].replace("\\", ""))
-                     for pattern in settings["scan_never_last"]):
-        failures.append(f"the chain ends on the synchronizer stage {chain[-1]}")
+    missing = sorted(scan_flops - set(seen))
+    twice = sorted(name for name, count in seen.items() if count > 1)
+    if missing:
+        failures.append(f"{len(missing)} scan flops are on no whole chain, such as {missing[0]}")
+    if twice:
+        failures.append(f"{len(twice)} scan flops are on more than one chain, such as {twice[0]}")
+    if whole != options.chains:
+        failures.append(f"{whole} whole scan chains, not {options.chains}")
 
     for line in figures:
         print(line)

@@ -1,0 +1,73 @@
+# Checks of the whole macro: flat timing with the tiles expanded, and the top's floorplan and scan targets
+
+FLAT_OUT := build/flat
+
+.PHONY: top-check-floorplan tile-check-floorplan-routed flat-timing
+
+# floorplan and scan targets of the top
+# TOP_CHECK_DEF may name final.def instead of the placed one. The routed DEF gives the signal wires.
+TOP_CHECK_DEF ?= build/tof_top/place.def
+TOP_CHECK_ROUTED ?= build/tof_top/final.def
+TOP_CHECK_TILE_LEF ?= build/tof_tile/handoff/tof_tile.lef
+TOP_CHECK_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_CHECK_TABLE := RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/$(TOP_CHECK_BANK).lef $(PLATFORM_DIR)/lef/$(TOP_CHECK_TABLE).lef $(TOP_CHECK_TILE_LEF)
+TOP_CHECK_SETTINGS := flow/top/floorplan.tcl flow/top/scan.tcl flow/top/place.tcl
+TOP_PIN_SIDES := cl_*=west vx_*=west res_*=east reg_*=north cfg_clk=north cfg_rst_n=north \
+  clk=south rst_n=south scan_*=south test_mode=south
+TOP_CHECK_RULES := --chains 5 --scan-through tof_tile --never-last '*stage1*' \
+  $(foreach rule,$(TOP_PIN_SIDES),--pin-side '$(rule)') \
+  --orientation $(TOP_CHECK_BANK)=R0 --pins-facing $(TOP_CHECK_BANK)=south \
+  --orientation $(TOP_CHECK_TABLE)=MX --pins-facing $(TOP_CHECK_TABLE)=north \
+  --tiles tof_tile --max-channel 40 --aspect 1.3
+
+top-check-floorplan:
+	mkdir -p $(FLAT_OUT)
+	python3 scripts/check_floorplan.py --placed $(TOP_CHECK_DEF) \
+	  $(if $(TOP_CHECK_ROUTED),--routed $(TOP_CHECK_ROUTED)) \
+	  $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef)) $(foreach file,$(TOP_CHECK_SETTINGS),--settings $(file)) \
+	  --limits signoff/tof_top.limits.toml $(TOP_CHECK_RULES) | tee $(FLAT_OUT)/floorplan_check.txt
+
+# the tile's targets again, with the routed tile's signal wires
+TILE_CHECK_ROUTED ?= build/tof_tile/final.def
+
+tile-check-floorplan-routed:
+	mkdir -p $(FLAT_OUT)
+	python3 scripts/check_floorplan.py --placed $(OUT)/place.def --start $(OUT)/scan.def --routed $(TILE_CHECK_ROUTED) \
+	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --settings $(FLOW_CONFIG) --limits signoff/$(DESIGN).limits.toml | tee $(FLAT_OUT)/tile_floorplan_check.txt
+
+# flat timing, one session for each corner
+# The top is read from its sign-off run and every tile from the tile's, each with the netlist and
+# parasitics that the sign-off exported. FLAT_NETLIST and FLAT_SPEF may name the top's own flow
+# outputs while its sign-off run is missing. FLAT_LEVEL=tile times the tile alone against its own
+# constraints, which must give the tile's sign-off slack.
+FLAT_CORNERS := slow fast
+FLAT_LEVEL ?= top
+FLAT_TILE_RUN ?= build/signoff_tile_full
+FLAT_NETLIST ?=
+FLAT_SPEF ?=
+ifeq ($(FLAT_LEVEL),tile)
+FLAT_TIMING_OUT ?= $(FLAT_OUT)/tile
+flat_design = FLAT_DESIGN=tof_tile FLAT_BLOCKS= FLAT_RUN=$(FLAT_TILE_RUN) FLAT_SDC=constraints/tof_tile.func.sdc
+else
+FLAT_TIMING_OUT ?= $(FLAT_OUT)
+FLAT_TOP_RUN ?= build/signoff_top_full
+FLAT_SDC ?= constraints/tof_top.func.sdc
+flat_design = FLAT_DESIGN=tof_top FLAT_RUN=$(FLAT_TOP_RUN) FLAT_BLOCK_RUN=$(FLAT_TILE_RUN) FLAT_SDC=$(FLAT_SDC)
+endif
+
+flat-timing:
+	mkdir -p $(FLAT_TIMING_OUT)/logs
+	rm -f $(FLAT_TIMING_OUT)/summary.txt $(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING_OUT)/$(corner)/summary.txt)
+	failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  ( FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_TIMING_OUT) $(flat_design) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_stage,scripts/flat_timing.tcl,$(FLAT_TIMING_OUT)/logs/$$corner.log) ) \
+	    || failed=1; \
+	  cat $(FLAT_TIMING_OUT)/$$corner/summary.txt >> $(FLAT_TIMING_OUT)/summary.txt \
+	    || echo "$$corner FAIL no summary" >> $(FLAT_TIMING_OUT)/summary.txt; \
+	done; \
+	cat $(FLAT_TIMING_OUT)/summary.txt; \
+	exit $$failed
