@@ -6,7 +6,7 @@ SIGNOFF_TOP_RUN := build/signoff_top_full
 
 # The top's current reaches into the SRAMs' and the tile's supply pins, which are
 # held to those pins' own widths.
-TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(SRAMS)/lef/$(name).lef) build/tof_tile/handoff/tof_tile.lef
+TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) build/tof_tile/handoff/tof_tile.lef
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
