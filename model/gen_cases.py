@@ -331,10 +331,13 @@ def extremes_run():
 
 def all_runs():
     traffic = dict(weight_t=100, weight_z=1, shift=4, thr_chi2=1000, thr_dt=20)
+    # The offset runs weigh dzp heavily, so that the pointing z of every photon counts.
+    offset1 = dict(traffic, weight_t=37, weight_z=45, shift=5)
+    offset2 = dict(traffic, weight_t=150, weight_z=90, shift=6)
     return [
         realistic_run("workload", 1, tm.Config(offset=8, **traffic), 0, 1024, 0),
-        realistic_run("offset1", 2, tm.Config(offset=5, **traffic), 1, 150, 2, cells=16),
-        realistic_run("offset2", 3, tm.Config(offset=160, **traffic), 2, 150, 10, cells=16),
+        realistic_run("offset1", 2, tm.Config(offset=5, **offset1), 1, 150, 2, cells=16),
+        realistic_run("offset2", 3, tm.Config(offset=160, **offset2), 2, 150, 10, cells=16),
         sparse_run(),
         weights_run(),
         extremes_run(),

@@ -130,6 +130,9 @@ package tof_bench_pkg;
       port_checking = 1'b0;
       access_now = 1'b0;
       prev_cfg_rst_n = 1'b0;
+      core_up_cycles = 0;
+      port_up_cycles = 0;
+      port_random = new(64'h0ac0_e97e_d5ca_3b1e);
       staged_resets = 0;
       forget_staging();
     endfunction
@@ -356,6 +359,9 @@ package tof_bench_pkg;
     bit     port_checking;
     bit     access_now;
     bit     prev_cfg_rst_n;
+    int     core_up_cycles;
+    int     port_up_cycles;
+    prng    port_random;
 
     // Called at every falling edge of cfg_clk
     function void port_step();
@@ -373,6 +379,8 @@ package tof_bench_pkg;
       end
       prev_ack = (pins.reg_ack === 1'b1);
       prev_cfg_rst_n = (pins.cfg_rst_n === 1'b1);
+      core_up_cycles = (pins.rst_n === 1'b1) ? core_up_cycles + 1 : 0;
+      port_up_cycles = (pins.cfg_rst_n === 1'b1) ? port_up_cycles + 1 : 0;
     endfunction
 
     task wait_ack(bit level, output bit ok);
@@ -397,16 +405,19 @@ package tof_bench_pkg;
       bit changes;
       int epoch;
       int resets_before;
+      bit known_accept;
       bit ok;
 
       changes = 1'b0;
       epoch = 0;
       if (write)
         apply_write(model.latest(), address, data, s, changes);
+      known_accept = !access_now;
       if (access_now)
         access_now = 1'b0;
       else
         @(negedge pins.cfg_clk);
+      known_accept = known_accept && core_up_cycles > 4 && port_up_cycles > 4;
       pins.reg_we = write;
       pins.reg_addr = address;
       pins.reg_wdata = data;
@@ -414,8 +425,21 @@ package tof_bench_pkg;
       resets_before = core_resets;
       if (changes)
         epoch = model.push_epoch(s, pins.cycle);
+
+      // A request raised to an idle port is accepted at the second rising
+      // cfg_clk edge at which reg_req is high, even when the core reset starts
+      // after the raise. The access then uses the port's own copies, so we
+      // change the fields right after that edge.
+      if (known_accept) begin
+        repeat (2) @(negedge pins.cfg_clk);
+        pins.reg_we = !write;
+        pins.reg_addr = 8'(port_random.next());
+        pins.reg_wdata = ~data;
+      end
       wait_ack(1'b1, ok);
       rdata = pins.reg_rdata;
+      if (write && ok && rdata !== 32'h0)
+        fail($sformatf("reg_rdata %h with the acknowledge of a write to %h", rdata, address));
       if (changes)
         model.ack_epoch(epoch, pins.ack_cycle);
       // a request held across a core reset is performed after it
@@ -997,6 +1021,10 @@ package tof_bench_pkg;
     task run_settings();
       bit [31:0] seen;
       bit [7:0] unmapped[$];
+      bit [7:0] weight_t;
+      bit [7:0] weight_z;
+      int time_bit;
+      int shift;
       unmapped = '{8'h09, 8'h0f, 8'h17, 8'h20, 8'h7f, 8'h80, 8'hff};
       cells = '{0, 9, 64, 129, 222, 300, 388, 511};
       load_cells(cells);
@@ -1012,6 +1040,23 @@ package tof_bench_pkg;
       wait_crossings(8);
       reg_write(ADDR_WEIGHTS, 32'h0008_80ff);
       wait_crossings(8);
+
+      // walking and random weights over the carry-save tree
+      for (int k = 0; k < 8; k++) begin
+        time_bit = (k + 3) % 8;
+        weight_t = 8'(1 << time_bit);
+        weight_z = 8'(1 << k);
+        shift = 2 + ((k > time_bit) ? k : time_bit);
+        reg_write(ADDR_WEIGHTS, {11'b0, 5'(shift), weight_z, weight_t});
+        wait_crossings(4);
+      end
+      for (int i = 0; i < 8; i++) begin
+        weight_t = 8'(random.next());
+        weight_z = 8'(random.next());
+        shift = random.range(6, 11);
+        reg_write(ADDR_WEIGHTS, {11'b0, 5'(shift), weight_z, weight_t});
+        wait_crossings(4);
+      end
       reg_write(ADDR_THR_CHI2, 32'd3000);
       wait_crossings(8);
       reg_write(ADDR_THR_DT, 32'h0000_2100);
