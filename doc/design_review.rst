@@ -4,9 +4,11 @@ Amboseli-TOF design review
 The plan was reviewed against the requirements by reviewers who had no part in it, and
 a second review of the plan followed. Each fault was shown with a worked case, and the
 plan was changed as stated. Rows R1 to R13 come from the plan review and rows S1 to S6
-from the second review. The test of each row is the testbench run named by its plusarg
-or the synthesis, placement, global-route or sign-off run named, and the results of
-all of them are recorded in ``runs/``.
+from the second review. The last column names what covers each row: testbench runs by
+their plusarg, the unit tests in ``tests/unit``, our scan shift and four-state reset
+checks, or a layout run by the title of its record in ``runs/``. The top sign-off run,
+which takes the routed top through sign-off, is still in progress and has no record
+yet.
 
 Both reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11.
@@ -80,37 +82,46 @@ sizes again.
      - Five root bits per stage need about 9.5 ns at the slow corner, against about
        7 ns of logic per stage.
      - serious
-     - The root is spread over E3 to E8, with 5, 3, 2, 2 and 2 bits in E3 to E7 and
-       the last bit in E8 with dt. The early bits work on short remainders, so only
-       E3 takes five. The evaluator has 11 stages and the latency is 20 of 23 cycles.
-     - placement run, slow-corner timing per evaluator stage
+     - The plan's three bits a stage were rebalanced to 5, 3, 2, 2 and 2 bits over E3
+       to E7, with the last bit in E8 beside dt, because the early bits work on short
+       remainders and the late ones on wide ones. The evaluator keeps 11 stages and
+       the latency is 20 of 23 cycles.
+     - the tile placement run (slack of every stage), the tile sign-off run (setup
+       met with +0.386 ns)
    * - R10
      - About 370 lane strip signals could leave the SRAM column only at its ends,
        with no vertical channel, and the register file had under 20 um at the north.
      - serious
-     - A 150 um vertical channel east of the memory column, and the register file
-       and bridge below lane 0.
-     - global-route run of the top, overflow and congestion map
+     - A vertical channel east of the memory column (179.2 um as built) and a 40 um
+       gap west of it. Below lane 0 the register file and bridge sent about 290 more
+       wires through the lane's band, so they sit in the input section between the
+       lanes, which reaches 30 um past the spine at both ends.
+     - the top placement run (19 tracks of overflow), the top sign-off run (no
+       global-route overflow after the input-section change)
    * - R11
      - A 160 um spine gives 762 horizontal tracks on Metal3 and Metal5, and the cut
        east of the reduction needs about 660 signals before logic and power.
      - serious
-     - Spine of at least 220 um set from global-route congestion, the photon time
-       sent as one field (68 bits a lane), and a die sized from the blocks.
-     - global-route run of the top, outline recorded at RTL freeze
+     - A spine of at least 250 um (253.26 um as built), the photon time sent as one
+       field (68 bits a lane), and a die whose height the tiles and the spine set,
+       2294.84 by 1765.26 um, fixed at RTL freeze.
+     - the top placement run (outline), the top sign-off run (no global-route
+       overflow after the input-section change)
    * - R12
      - With a 0.3 ns SRAM clock advance, A_DIN hold slack was -0.45 ns at the slow
        corner on about 450 pins.
      - moderate
-     - The SRAMs are clocked about 0.7 ns early at the slow corner, and hold repair
-       covers the rest.
-     - sign-off timing, routed hold at both corners on every SRAM pin
+     - The SRAM clock pins hang on a branch of their own, 0.64 ns (lane 0) and
+       0.69 ns (lane 1) ahead of their strip's flops at the slow corner. Hold repair
+       covers the rest with a margin of 0.1 ns at the SRAM pins.
+     - the top sign-off run, routed hold at both corners on every SRAM pin
    * - R13
      - A 60 um lane strip with 263 scan flops and the SECDED logic was at 66%
        utilization before hold cells.
      - moderate
-     - Lane strips about 70 um high.
-     - placement run, strip utilization in the floorplan check
+     - Lane strips of 86 um. The planned 70 um (72 um in the first floorplan) left
+       the strips' east ends short of tracks once the clock tree was in.
+     - the top placement run (strip utilization), the top sign-off run
    * - S1
      - The bank read sat a fixed number of cycles before the vertex framing, so for
        one of the three framing offsets it fell in the write cycle and each bank lost
@@ -127,20 +138,22 @@ sizes again.
      - serious
      - Fixed. A table command needs its staging registers written since the last
        core reset, and is otherwise rejected with STATUS[5] and still acknowledged.
-     - ``test=ecc``, ``test=core_reset``
+     - ``test=ecc``, ``test=core_reset``, the SRAM-reset unit test
    * - S3
      - One upset in the last flop of the core reset synchronizer reset the whole
        core, clearing all three copies of every register.
      - serious
      - Fixed. Three synchronizers kept through synthesis, and the reset tree follows
        their majority.
-     - ``test=core_reset``, synthesis run with the three synchronizers kept
+     - the reset-upset unit test, ``test=core_reset``, the first synthesis run (the
+       keep-register policy)
    * - S4
      - A core reset asserted just after an SRAM clock edge changed the SRAM's address
        and enables inside its hold window and could corrupt a table word.
      - moderate
      - Fixed. The SRAM-facing flops have no reset and change only at clock edges.
-     - ``test=core_reset``, four-state reset simulation
+     - the SRAM-reset unit test, the four-state reset check, the scan shift check
+       (the reset-less SRAM-facing flops are on the chains)
    * - S5
      - The merge restarted at every ``cl_first``, so one missing ``first`` wrote the
        previous crossing's clusters again, and one extra ``first`` dropped a cycle.

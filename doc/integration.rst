@@ -12,9 +12,9 @@ timing budgets in the specification.
 Outline and pins
 ----------------
 
-The outline is a rectangle of aspect 1.3:1 with the long side running west to east.
-The estimate for the present RTL is 2.26 mm by 1.74 mm. The outline is fixed at RTL
-freeze, and the LEF of the hand-off is the reference for it.
+The outline is a rectangle of 2294.84 um by 1765.26 um (4.051 mm2, 1.300:1) with the
+long side running west to east. It was fixed at RTL freeze, and the LEF of the
+hand-off is the reference for it.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +41,12 @@ freeze, and the LEF of the hand-off is the reference for it.
 
 The pin order is not kept by hand. The floorplan script places the pins from the rules
 above, and the flow writes the resulting order as one of the hand-off views. The
-stream inputs sit on the west edge at mid-height, the results on the east edge at
-mid-height, the register port on the north edge between about 0.8 mm and 1.0 mm from
-the west corner, and ``clk`` in the middle of its group on the south edge. Horizontal
-pins are on Metal3 and Metal5 and vertical pins on Metal2 and Metal4.
+stream inputs sit on the west edge between about 0.73 mm and 1.04 mm from the south
+corner, the results on the east edge between about 0.86 mm and 0.97 mm, and the
+register port on the north edge between about 0.86 mm and 1.03 mm from the west
+corner. ``clk`` is on the south edge 1644.0 um from the west corner, on Metal4, with
+the other south pins within 150 um of it. Horizontal pins are on Metal3 and Metal5 and
+vertical pins on Metal2 and Metal4.
 
 The macro uses Metal1 to Metal5 for its signals and TopMetal1 and TopMetal2 for its
 power mesh, so chip signals must be routed around it.
@@ -54,10 +56,11 @@ Supply
 
 The macro has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM arrays
 (``VDD!`` and ``VDDARRAY!`` of every SRAM are on ``VDD``). Its supply pins are the ring
-and the mesh of vertical TopMetal1 and horizontal TopMetal2 straps, and the chip's grid
-connects to them from above or at the ring. The macro keeps its static drop within 3%
-per rail from its pins, so the chip must budget the drop of its own grid up to those
-pins separately. The macro's current at the sustained workload comes from the power
+of TopMetal1 and TopMetal2, 5 um wide with 2 um spacing, and the mesh of vertical
+TopMetal1 and horizontal TopMetal2 straps, 2.2 um wide at a 75.6 um pitch. The chip's
+grid connects to them from above or at the ring. The macro keeps its static drop
+within 3% per rail from its pins, so the chip must budget the drop of its own grid up
+to those pins separately. The macro's current at the sustained workload comes from the power
 analysis recorded in ``runs/``.
 
 Clocks and resets
@@ -119,8 +122,9 @@ The macro has five scan chains with their own ports on the south edge. Chains 0 
 chain mixes clocks. During shift ``scan_en`` and ``test_mode`` are 1, both resets are
 held high and both clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers,
 so that the tester controls the resets from the pins, and enables every clock gate. In
-functional operation ``scan_en`` and ``test_mode`` are tied to 0. Chain lengths are
-given in the scan insertion run record in ``runs/``.
+functional operation ``scan_en`` and ``test_mode`` are tied to 0, and ``scan_out`` is
+then undefined. Each of chains 0 to 3 holds 921 or 922 of the top's flops and the
+1,910 flops of one tile, and chain 4 holds 88 flops.
 
 The SRAMs' BIST ports are tied off inside the macro. The tables can be tested from the
 register port with raw writes and read backs, and the SECDED counters report errors in
@@ -150,5 +154,8 @@ Hand-off views
    * - Pin order
      - the pin order written by the flow
 
-``make handoff`` builds all views from a clean checkout and the installed tools and
-writes them under ``build/handoff/``. None of them is kept in the repository.
+The Makefile builds the views from a clean checkout and the installed tools, and
+none of them is kept in the repository. ``make top-routed`` writes the routed top's
+GDS, netlist, DEF and SPEF under ``build/tof_top/``. The top's LEF and Liberty views
+are not built yet. The tile's views, which the top reads, come from ``make handoff``
+under ``build/tof_tile/handoff/``.

@@ -259,8 +259,9 @@ counter, never the raw ``cl_first`` input.
 Cluster crossing c is written to the buffer if all three of its cycles were framed,
 the run enable (CTRL[0]) is 1 in cluster phase 2 of crossing c+1, and no re-alignment
 marked it. The write itself is made in cluster phase 0 of crossing c+2. A crossing
-with no clusters is still written, with every lane invalid. Core reset marks all
-crossings as not written.
+with no clusters is still written, with every lane invalid. A crossing for which the
+run enable was 0 reads as not written, even though its bank address may still hold the
+crossing of 256 crossings earlier. Core reset marks all crossings as not written.
 
 The vertex crossing whose phase 0 falls in cluster crossing n is paired with cluster
 crossing m = (n - D) mod 256, where D is the buffer offset in use (set through
@@ -459,7 +460,7 @@ Register port
 
 The port uses a four-phase handshake on ``cfg_clk``.
 
-1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid.
 2. The macro performs the access in the core domain and raises ``reg_ack``, with
    ``reg_rdata`` valid for a read.
 3. The host drops ``reg_req``.
@@ -472,6 +473,15 @@ request is accepted at the earliest at the second ``cfg_clk`` edge at which it i
 high. The bridge accepts a request only when it is idle, out of reset, and sees the
 core out of reset and the previous access complete. Until then ``reg_req`` simply
 waits.
+
+The bridge copies ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the ``cfg_clk`` edge at
+which it accepts the request, and the access uses only these copies. A request raised
+after the previous access has completed, with ``rst_n`` and ``cfg_rst_n`` high for more
+than four ``cfg_clk`` cycles, is accepted at the second rising ``cfg_clk`` edge at which
+``reg_req`` is high. This holds also when ``rst_n`` falls after ``reg_req`` has risen,
+and the access is then performed after the core reset. From that edge on the host may
+change the three fields without changing the access. A host that cannot tell when its
+request was accepted holds them until ``reg_ack`` rises.
 
 Registers are 32 bits at word addresses. Unused bits read 0 and ignore writes. Other
 addresses read 0 and ignore writes. Reset values are those set by the core reset.
@@ -653,8 +663,10 @@ the core, so the core leaves reset after the second rising ``clk`` edge at which
   is framed again.
 
 It keeps the contents of the banks and tables and never changes an SRAM input except
-at a ``clk`` edge, so a reset during an access cannot corrupt a table word. It does not
-touch the configuration domain.
+at a ``clk`` edge, so a reset during an access cannot corrupt a table word. An SRAM
+access formed at the ``clk`` edge before ``rst_n`` falls is still made at the next
+edge, so a table write or scrub write-back formed there is completed during the reset.
+It does not touch the configuration domain.
 
 The streams are ignored while the core is in reset. The first input cycle that counts
 is the one sampled at the first rising ``clk`` edge after the core leaves reset.
@@ -663,7 +675,10 @@ The register port sees the core reset through a two-flop synchronizer on ``cfg_c
 so it stops accepting requests at most two ``cfg_clk`` cycles after ``rst_n`` falls,
 and accepts none until the core is out of reset. A request accepted in those two
 cycles waits and is performed after the core reset ends. A table command performed
-that way is rejected, because the staging was forgotten. The core reset also erases
+that way is rejected, because the staging was forgotten. The same happens to a write
+or raw write command (TBL_CMD 1 or 2) whose table write was already made before the
+reset. It is performed again after the reset and rejected, so it is acknowledged with STATUS[5] set although the table
+word was written, and software reads such a word back rather than trust STATUS[5]. The core reset also erases
 the core's record of an access in progress, so for a write the outcome depends on
 when ``reg_ack`` rises.
 
@@ -739,11 +754,14 @@ Requests that meet
      - Corrected on the fly, counted, and shown in status bit 1 of the result.
    * - Write of WEIGHTS, THR_CHI2, THR_DT or a table word during traffic
      - Each result is computed with one consistent setting, old or new. Results of
-       vertex crossings framed at the pins after ``reg_ack`` rose use the new one.
+       vertex crossings framed at the pins more than 24 cycles before ``reg_req``
+       rose use the old one, and those framed after ``reg_ack`` rose use the new
+       one.
    * - Write of OFFSET during traffic
      - The new D is taken at the bank read of a crossing. The first result read with it
        is sent as not written, and carries m computed with the new D. Results of
-       vertex crossings framed after ``reg_ack`` rose use the new D. A rejected write
+       vertex crossings framed more than 24 cycles before ``reg_req`` rose use the
+       old D, and those framed after ``reg_ack`` rose use the new D. A rejected write
        changes nothing.
    * - Write of CTRL during traffic
      - The run enable counts when the write of a crossing is formed, as given under
@@ -769,4 +787,6 @@ a share of the top's flops and then through one tile, and chain 4 holds the
 ``cfg_clk`` flops, so no chain mixes clocks. Shifting takes ``scan_en`` at 1, both
 resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
 synchronizers and enables every clock gate. In functional operation ``scan_en`` and
-``test_mode`` must be 0.
+``test_mode`` must be 0. With ``test_mode`` at 1 and ``scan_en`` at 0 the macro has no
+defined function. ``scan_out`` has no defined value in functional operation, because
+the last flop of each chain has no reset.

@@ -404,9 +404,9 @@ the 8.316 ns period. Each root bit compares a remainder that is one bit wider th
 last, so the early bits are cheap and the late ones dear. The fifteen bits are
 therefore spread as 5, 3, 2, 2 and 2 over E3 to E7, and the last bit has no register
 of its own but feeds the subtraction of E8. The latency is the same as with three
-bits a stage. The placed timing of each stage is checked at the first placement, and
-a stage that misses is split while the RTL is cheap to change, using a spare cycle of
-the latency budget.
+bits a stage. In the tile placement run every stage met the period at the slow corner,
+the tightest being the E10 weighted tree with +0.38 ns, so no stage was split and the
+three spare cycles of the latency budget are still unused.
 
 A crossing whose ``vx_first`` the tile samples at edge k uses the ``w_t``, ``w_z``
 and ``shift`` that the tile's input registers held at edge k+8, all three from that
@@ -483,44 +483,66 @@ An upset in the datapath registers can spoil the crossings in flight and no more
 Floorplan
 ---------
 
-The floorplan follows the data flow, which runs west to east.
+The floorplan follows the data flow, which runs west to east. The outline below is
+that of the top placement run. The places are those of the top sign-off run, which
+kept that outline.
 
 ::
 
-            north: reg_*, cfg_clk, cfg_rst_n (above the channel)
-    +----------------------+---------+-----------+----+-----------+---+
-    | (no macro)           |         |           |    |           |   |
-    | bank 1 (R0)          |         |  u_tile0  |    |  u_tile1  |   |
-    | lane 1 strip         | channel |   (R0)    |    |   (R0)    |   |
-    | table 1 (MX)         |         |           |    |           |   |
-  W |== in_stage, merge == spine: bcast, reduce ========== out_stage ==| E
-    | bank 0 (R0)          |         |  u_tile2  |    |  u_tile3  |   |
-    | lane 0 strip         |         |   (MX)    |    |   (MX)    |   |
-    | table 0 (MX)         |         |           |    |           |   |
-    | reg_file, reg_bridge |         |           |    |           |   |
-    +----------------------+---------+-----------+----+-----------+---+
-            south: clk, rst_n, scan_en, test_mode, scan_in, scan_out
+             north: reg_*, cfg_clk, cfg_rst_n (above the channel)
+    +--+-----------------------+---------+-----------+--+-----------+--+
+    |  | (no cells)            |         |           |  |           |  |
+    |  | bank 1 (R0)           |         |  u_tile0  |  |  u_tile1  |  |
+    |  | lane 1 strip          | channel |   (R0)    |  |   (R0)    |  |
+    |  | table 1 (MX)          |         |           |  |           |  |
+    |  | input section:        |---------+-----------+--+-----------+--|
+  W |  | in_stage, merge,      |  spine: bcast, reduce, out_stage      | E
+    |  | reg_file, reg_bridge  |---------+-----------+--+-----------+--|
+    |  | bank 0 (R0)           |         |           |  |           |  |
+    |  | lane 0 strip          |         |  u_tile2  |  |  u_tile3  |  |
+    |  | table 0 (MX)          |         |   (MX)    |  |   (MX)    |  |
+    |  | (no cells)            |         |           |  |           |  |
+    +--+-----------------------+---------+-----------+--+-----------+--+
+             south: clk, rst_n, scan_en, test_mode, scan_in, scan_out
 
-The west column holds the four SRAMs, unrotated, one lane in each tile row. Each SRAM
-has all its pins on one 784.48 um edge, on the bottom edge in R0. In each lane the bank
-(R0, pins down) faces its table (MX, pins up) across a lane strip that holds the lane's
-capture flops, codes and schedule. Metal1 to Metal4 are blocked over the SRAMs and
-Metal5 runs east to west, so the strips reach the spine through a vertical channel
-east of the column. The register file and bridge sit below lane 0, and the register
-port's wires come down the channel from the north pins.
+The west column holds the four SRAMs, one lane above the spine and one below it. Each
+SRAM has all its pins on one 784.48 um edge, the bottom edge in R0. In each lane the
+bank (R0, pins down) stands above its table (MX, pins up), and the lane strip between
+them holds the lane's capture flops, codes and schedule. Lane 1's table sits right
+above the input section and lane 0's bank right below it. Metal1 to Metal4 are closed
+over every SRAM and tile except 1 um along its pin edge, and Metal5 runs east to west,
+so every wire of a strip leaves through its east end into the channel east of the
+column. A 40 um gap west of the column lets the wires of the strips' west ends go round
+it, which the margin alone was too narrow for.
 
-The four tiles form a 2 by 2 quad east of the channel. A spine runs west to east at
-mid-height between the tile rows. It holds the input stage and the merge at its west
-end, the broadcast and the reduction in the middle and the output stage at its east
-end. The north tiles are placed R0 and the south tiles MX, so the signal pins of all
-four tiles face the spine. The broadcast and the gather therefore never run between
-SRAM strips. The spine carries the vertices (29 bits for each tile and ``vx_first``),
-the broadcast (136 bits), the gather (66 bits from each tile and ``pr_valid`` of tile
-0) and the result (85 bits).
+The input section between the two lanes holds the input stage, the merge, the register
+file and the bridge, beside the west pins. The plan put the register file and bridge
+below lane 0, but there they sent about 290 more wires through lane 0's band (the top
+placement run), so they moved into the input section, and the column above and below
+the lanes is now a placement blockage. The input section reaches 30 um past the spine
+at both ends, and no cell is placed in a 70 by 70 um square at each of its east
+corners. The strips' wires to the input stage, merge and register file must turn round
+the banks' east ends, and at the spine's height they turned on top of the section's own
+traffic east and overflowed the global route there (19 tracks in the top placement
+run). With the longer section, the free corners and wider strips, the top's global
+route has no overflow (the top sign-off run).
+
+The four tiles form a 2 by 2 quad east of the channel. The spine runs west to east at
+mid-height between the tile rows. It holds the broadcast and the reduction, and the
+output stage at its east end. The north tiles are placed R0 and the south tiles MX, so
+the signal pins of all four tiles face the spine, and the broadcast and the gather
+never run between SRAM strips. The spine carries the vertices (29 bits for each tile
+and ``vx_first``), the broadcast (136 bits), the gather (66 bits from each tile and
+``pr_valid`` of tile 0) and the result (85 bits). Outside the spine, the channel, the
+gap between the tiles and the strip east of the quad are soft placement blockages, so
+only repair buffers land there. The rows stop 4 um short of every macro on each side,
+which keeps the strips' capture flops close to the SRAM pins. A row only 2 um above or
+below an SRAM, when flipped, brings its n-well within 1.8 um of the SRAM's own well,
+which the kit's rule NW.b1 forbids.
 
 .. list-table:: Main sizes
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 20 20 60
 
    * - Item
      - Size
@@ -532,70 +554,116 @@ the broadcast (136 bits), the gather (66 bits from each tile and ``pr_valid`` of
      - 784.48 x 191.34 um
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, from the kit's LEF
    * - Lane strip
-     - about 70 um high
-     - 263 scan flops and the SECDED logic fill a 60 um strip to 66% before hold
-       cells, and a 70 um strip to about 57%. The floorplan script uses 72 um.
+     - 86 um
+     - The plan asked for about 70 um, where 263 scan flops and the SECDED logic fill
+       about 57% of the rows before hold cells. Every wire of a strip leaves through
+       its east end, and at 72 um that end overflowed once the clock tree was in, so
+       the strips were widened to 86 um. On the row grid the table then lies
+       88.38 um below its bank.
    * - Lane
-     - 382 um high
-     - 118.78 + 72 + 191.34 um, so one lane fits in each tile row of 725.76 um
-       with room to spare
-   * - Vertical channel
-     - 150 um
-     - about 250 strip signals (54 bits from the merge and 68 photon bits to the
-       broadcast in each lane, and a few controls) on the vertical Metal2 and Metal4,
-       which offer 625 tracks at a 0.48 um pitch, so 40% are used before power
-   * - Tile
-     - 601.44 x 725.76 um
-     - the tile's flow sizes its core from the synthesized cell area with every flop
-       counted as a scan flop (248,464 um2 at the first placement). At 58% that is
-       428,400 um2, which at a height 1.2 times the width gives 190 rows of 1243 sites
-       (596.64 x 718.20 um). The tile adds one row at the top and bottom and 2.4 um
-       at each side.
-   * - Channel between tiles
+     - 398.50 um high
+     - 118.78 + 88.38 + 191.34 um
+   * - Input section
+     - 321.06 um high
+     - the spine, 30 um below it and 37.8 um above it, where lane 1's table lands on
+       the row grid
+   * - West gap
      - 40 um
-     - plain channel, the specification's maximum
+     - room for the wires of the strips' west ends
+   * - East channel
+     - 179.2 um
+     - the width that the rest leaves, at least 150 um. About 250 strip signals (54
+       bits from the merge and 68 photon bits to the broadcast in each lane, and a
+       few controls) and the 77 register-port wires run on the vertical Metal2 and
+       Metal4, which offer 746 tracks at a 0.48 um pitch, so 44% are used before
+       power.
+   * - Tile
+     - 600.00 x 725.76 um
+     - the tile's flow sizes its core at 58% of the synthesized cell area with every
+       flop counted as a scan flop (247,909 um2), which asks for 427,430 um2. At a
+       height 1.2 times the width that is 190 rows of 1240 sites (595.20 x
+       718.20 um). The tile adds 3.78 um at the top and bottom and 2.4 um at each
+       side.
+   * - Channel between tiles
+     - 20.16 um
+     - 20 um on the site grid, a plain channel within the specification's 40 um
+   * - East strip
+     - 10.08 um
+     - 10 um on the site grid, east of the quad
    * - Spine
-     - 226.8 um high
-     - the core height less two tile rows, at least 220 um. Metal3 and Metal5 give
-       1080 horizontal tracks at 0.42 um. The cut east of the reduction carries the
+     - 253.26 um high
+     - the core height less two tile rows, at least 250 um. Metal3 and Metal5 give
+       1206 horizontal tracks at 0.42 um. The cut east of the reduction carries the
        broadcast to the east tiles (136), their vertices, ``vx_first``, weights and
        reset (81), their partial results (132) and the result (85), about 434
-       signals or 40% of the tracks, before logic and power.
+       signals or 36% of the tracks, before logic and power.
    * - Margin
      - 30.24 um
      - eight rows, for the power ring and pin access on each side
    * - Die
-     - 2260.44 x 1738.80 um
-     - the blocks set the width, 30.24 + 784.48 + 150 + 601.44 + 40 + 601.44 + 20
-       + 30.24 = 2257.84 um with at least 20 um east of the quad for the output
-       stage. At 1.3:1 that asks for a height of 1736.8 um, so a core of 1676.3 um,
-       rounded up to 444 rows (1678.32 um). The die is then 1738.80 um high and
-       2260.44 um wide, which leaves 22.5 um east of the quad, and the core height
-       less the two tile rows (2 x 725.76 um) is the spine.
+     - 2294.84 x 1765.26 um
+     - 1.300:1, 4.051 mm2, derived below
 
-The top's floorplan script builds the outline from the tile's LEF and the SRAMs' by
-the rules of this table, so the die follows the tile until the outline is fixed at
-RTL freeze. The spine's height is then checked against the global-route congestion of
-the top.
+The height is set by the tiles and the spine. Two tile rows of 725.76 um and a spine
+of at least 250 um need 1701.52 um, which rounds up to 451 rows of 3.78 um
+(1704.78 um, so the spine is 253.26 um), and the two margins of 30.24 um make the die
+1765.26 um high.
 
-Lane 1 stands on the spine's upper edge and lane 0 hangs from its lower edge, each
-with its bank above its table. Between them, at the west end of the spine, about
-234 um hold the input stage and the merge beside the west pins. The register file
-and bridge fill the 340 um below lane 0, and the 332 um above lane 1 hold no macro.
+The width is 1.3 times the height, 2294.84 um. From west to east it holds the 30.24 um
+margin, the 40 um gap, the 784.48 um column, the 179.2 um channel, two tiles of
+600.00 um with 20.16 um between them, the 10.08 um strip and a 30.68 um margin, where
+the core width is rounded down to whole sites of 0.48 um. The blocks with the least
+channel of 150 um would need about 2265 um, so the aspect ratio sets the width and the
+channel takes the rest.
 
 The spine is not a plain channel, because it holds the broadcast and reduction logic.
-The only plain channel is the 40 um gap between the west and east tiles of each row.
+A plain channel is a gap between two tiles whose facing edges are not both pin edges,
+so the only plain channels are the gaps between the west and east tiles of each row.
 
 Pins
 ~~~~
 
-Cluster and vertex inputs (329 pins) are on the west edge between the two lanes, next
-to ``in_stage``. Results (85 pins) are on the east edge within the spine. The register
-port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are on the north edge above the vertical
-channel. ``clk`` is on the south edge below the centre of the quad, with ``rst_n``,
-``scan_en``, ``test_mode`` and the scan ports beside it. The flow writes the
-pin order from these rules, with horizontal pins on Metal3 and Metal5 and vertical pins
-on Metal2 and Metal4. A tile has all its signal pins on its bottom edge in R0.
+Cluster and vertex inputs (329 pins) are on the west edge within the height of the
+input section, next to ``in_stage``. Results (85 pins) are on the east edge within the
+spine. The register port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are on the north edge
+above the east channel. ``clk`` is on the south edge at the middle of the quad
+(x = 1644.0 um, on Metal4), and ``rst_n``, ``scan_en``, ``test_mode`` and the scan
+ports lie within 150 um of it. The floorplan script places the pins by these rules,
+horizontal pins on Metal3 and Metal5 and vertical pins on Metal2 and Metal4, and the
+flow writes the pin order. A tile has all its signal pins on its bottom edge in R0, on
+Metal2 and Metal4. Tile signals route on Metal2 to Metal4 and the top's on Metal2 to
+Metal5, on tracks of 0.48 um in x and 0.42 um in y from Metal1 to Metal5.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit e7a3b49, the last change to ``rtl/``, which every later
+commit leaves unchanged. At the freeze the testbench runs cover 100% of the lines and
+97.7% of the branches of the macro's RTL, by the coverage check of the sign-off
+command. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test.
+
+The freeze also fixes both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Level
+     - Outline
+     - Run
+   * - top
+     - 2294.84 x 1765.26 um, 4.051 mm2, 1.300:1, core 30.24 um inside the die
+     - the top placement run
+   * - tile
+     - 600.00 x 725.76 um, 58% starting utilization
+     - the tile sign-off run
+
+The tile die was 601.44 um wide in the tile placement run (248,464 um2 of cells with
+scan flops). It moved to 600.00 um when every stage of the tile's flow took the flow
+platform's copy of the kit, which sign-off reads, because synthesis against that copy's
+Liberty gives a slightly smaller netlist. The top's outline did not move, because the
+tile's height sets it.
 
 Clocks
 ------
@@ -614,14 +682,24 @@ Clocks
      - 50 ns
      - asynchronous to ``clk``, 40 ns in scan shift
 
-The ``clk`` tree starts at the south pin and feeds the four tile clock pins, the top's
-flops and the SRAMs. Each tile's own clock latency comes from its timing view, and the
-top's tree is balanced so that the tiles' internal flops and the top's flops see the
-same arrival. The SRAM inputs need about 1.05 ns of hold at the slow corner and 0.41 ns
-at the fast corner, so the SRAMs are clocked about 0.7 ns (slow corner) ahead of the
-lane strip's flops. That also gives the SRAM read path the same 0.7 ns. Hold repair
-covers the rest. ``cfg_clk`` enters at the north edge and has a small tree over the
-bridge.
+Inside a tile the ``clk`` tree starts at the tile's clock pin. Its leaves drive at most
+8 sinks and the skew is held to 150 ps. The tile sign-off run gives a latency of
+1.06 ns at the slow corner and a skew of 83 ps.
+
+The top's ``clk`` tree starts at the south pin and feeds the four tile clock pins, the
+top's flops and the SRAMs, with leaves of at most 8 sinks. It balances the tiles'
+internal flops against the top's flops, so the tile clock pins are reached earlier by
+the latency of the tile's timing view (about 1.0 ns). The SRAM inputs need about
+1.05 ns of hold at the slow corner and 0.41 ns at the fast corner. The tree builder
+would balance the SRAM clock pins against their strip's flops, so they are taken off
+the tree while it is built and hung on a branch of their own, aimed 0.7 ns ahead of
+the strip's flops at the slow corner. That also gives the SRAM read path the same time.
+In the top sign-off run the SRAM clocks lead by 0.64 ns in lane 0 and 0.69 ns in
+lane 1. Hold repair covers the rest, with a margin of 0.1 ns above the usual one at the
+SRAM pins, because their hold time is over a nanosecond and moves with their branch.
+``cfg_clk`` enters at the north edge and has a small tree of its own over its 88
+flops. ``scan_en`` holds still in both modes, so only its loads and slews count,
+and it is built as a buffer tree by location with a branch for each lane strip.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) switch the evaluators' datapath
 registers when they carry no hypothesis, the photon registers between crossings and
@@ -633,37 +711,108 @@ every crossing even when no data arrive.
 Power
 -----
 
-A tile has Metal1 rails tied through vertical Metal4 straps to horizontal Metal5
-straps, and the Metal5 straps are its supply pins. The top has a ring and a mesh of
-vertical TopMetal1 and horizontal TopMetal2 straps, and drops to the tiles' Metal5
-straps and to Metal5 straps that cross the SRAMs' Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``). The top's own cells have Metal1 rails that drop straight
-to the TopMetal1 straps through stacked vias.
+A tile has Metal1 rails (0.44 um) tied through vertical Metal4 straps (1.6 um at a
+50.4 um pitch, offset 12.0 um) to horizontal Metal5 straps (2.2 um at a 75.6 um pitch,
+offset 18.9 um) that run the full width of the tile. The Metal5 straps are the tile's
+``VDD`` and ``VSS`` pins.
+
+The top has a ring of TopMetal1 and TopMetal2, 5 um wide with 2 um spacing, and a mesh
+of vertical TopMetal1 and horizontal TopMetal2 straps, 2.2 um wide at a 75.6 um pitch
+on both layers. Horizontal Metal5 straps, 2 um at a 20 um pitch, cross the SRAMs'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and meet the TopMetal1 straps.
+The tiles are joined where the TopMetal1 straps cross their Metal5 straps, and the
+top's own cells drop from their Metal1 rails to the TopMetal1 straps through stacked
+vias.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops
 add. A tile may drop 1% (12 mV at 1.2 V) from its pins, and the top 2% (24 mV) from its
 ring to the tile pins and its own cells. The top is judged with its feed points on the
-ring. The currents come from the activity of the sustained testbench run. A script of
-ours checks the current of each power-grid segment against the technology LEF's DC
-current-density limits.
+ring. The currents come from the activity of the sustained testbench run. The tile
+sign-off run gives 6.29 mW and a drop of 0.054%.
+
+Our electromigration check holds the average current of every supply segment and via,
+taken from the static IR analysis at the workload power, to the DC limits of the
+technology LEF (``DCCURRENTDENSITY AVERAGE``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um of width
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA per um of width
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1, TopVia2
+     - 1.4 and 10 mA per cut
+
+A segment fails when its current exceeds the limit times its width. A via array fails
+when its current exceeds the limit per cut times its cut count, with the current shared
+evenly by the cuts. A segment that lies in no single supply shape is taken at the
+layer's minimum width. The tile's own IR analysis feeds its Metal5 straps over their
+whole length as pins, so they carry no current there, and they are judged in the top's
+analysis.
 
 Scan
 ----
 
 All flops are scan flops, the SRAM-facing flops included, and scan is inserted after
-synthesis. Chain t (0 to 3) runs on ``clk`` from ``scan_in[t]`` through a share of the
-top's ``clk`` flops and then through tile t's own chain to ``scan_out[t]``. Chain 4
-holds the ``cfg_clk`` flops. No chain mixes clocks. In ``test_mode`` both reset
-synchronizers are bypassed, so the reset trees follow their pins, and all clock gates
-are enabled. Chain lengths are those of the scan insertion run.
+synthesis and stitched by location. A tile has one chain of all its 1,910 flops from
+``scan_in`` to ``scan_out``, which runs up and down an even number of columns about
+40 um wide. Chain t (0 to 3) of the top runs from ``scan_in[t]`` through about a
+quarter of the top's ``clk`` flops, picked by location (921 or 922 in the top
+placement run), and then through tile t's chain to ``scan_out[t]``. Chain 4 holds the
+88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. In ``test_mode`` both reset synchronizers are bypassed, so the reset
+trees follow their pins, and all clock gates are enabled.
+
+Layout
+------
+
+Every layout stage at both levels reads the flow platform's copy of the kit
+(technology LEF, cell LEF, Liberty and cell GDS), which is the copy that sign-off
+reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Settings
+   * - Synthesis
+     - Every register keeps its own name and polarity, and the instantiated clock
+       gates are kept. Scan flops, ``sg13g2_dfrbp_2``, ``sg13g2_lgcp_1``,
+       ``sg13g2_slgcp_1`` (except where instantiated), ``sg13g2_sighold``, three-state
+       cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
+   * - Placement
+     - Every switching port gets a buffer of its own at the edge.
+   * - Clock tree and repair
+     - Timing is repaired at the slow and fast corners in one session after the tree
+       and again after global routing, with 0.05 ns of setup and hold margin. The top
+       adds antenna diodes at the tile ports before global routing.
+   * - Global routing
+     - The tile keeps 35% of the Metal2 tracks and 85% of those on Metal3 and Metal4.
+       The top keeps 50% on Metal2, 70% on Metal3 and 85% on Metal4 and Metal5.
+   * - Fill
+     - ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, never decoupling cells.
+   * - Views
+     - The tile's abstract closes Metal1 to Metal4 but for a 2 um band along its
+       edges, where the real shapes are kept for pin access, and its ``VDD`` and
+       ``VSS`` pins are the Metal5 straps. Its Liberty views are written one corner a
+       session, with propagated clocks and no port drivers.
 
 Timing budgets
 --------------
 
 Both modes are analysed at the slow (1.08 V, 125 C) and fast corners, with 250 ps of
 setup uncertainty, 50 ps of hold uncertainty and 5% OCV. Budgets count from the mean
-clock arrival at the registers. Inputs are driven by ``sg13g2_buf_4`` and outputs load
-10 fF.
+clock arrival at the registers, and every minimum delay is 0.0 ns. Inputs are driven by
+``sg13g2_buf_4``, outputs load 10 fF and the fanout limit is 8.
 
 .. list-table::
    :header-rows: 1
@@ -684,6 +833,10 @@ clock arrival at the registers. Inputs are driven by ``sg13g2_buf_4`` and output
      - ``scan_in`` input and ``scan_out`` output 2.0 ns on their chain's clock. The
        stream and register ports are idle.
 
+The layout flow uses the func constraints with ``scan_en`` left free (and
+``test_mode`` at 0 in the top), so that the shift paths and the scan-enable tree are
+timed at the core period and repaired too.
+
 The cluster inputs leave 8.316 - 3.3 - 0.25 = 4.77 ns to reach ``in_stage``, and the
 vertex inputs 3.57 ns. The results leave 4.37 ns from ``out_stage`` to the pin.
 
@@ -693,20 +846,25 @@ long spine wires, 6.0 ns of the period. A tile data input has an input delay of 
 and a tile output an output delay of 6.0 ns, which leaves the tile 8.316 - 6.0 - 0.25
 = 2.07 ns for its port buffer, wire and flop. The tile's ``rst_n`` fans out through
 the tile's own buffer tree, so it leaves the top 4.5 ns and the tile 3.57 ns for that
-tree and the recovery check. The top is timed against the tiles' timing views, and the
-broadcast and gather paths must also meet setup and hold in the flat run with the
-tiles expanded.
+tree and the recovery check. The tile keeps the same delays in shift mode at 40 ns.
+The top is timed against the tiles' timing views, and the broadcast and gather paths
+must also meet setup and hold in the flat run with the tiles expanded.
 
 The raw resets reach only the clear pins of their synchronizers. They are bounded by
 one ``clk`` period (8.316 ns) and have no hold check, because they are asserted
 asynchronously. In shift mode they are held released, because in ``test_mode`` they
 would reach the clear pins directly.
 
-The crossings between ``clk`` and ``cfg_clk`` are the bridge's synchronizers and its
-held data. The held request fields and the held read data are stable for at least two
-cycles of the receiving clock before they are sampled, so those paths get a maximum
-delay of one ``clk`` period (8.316 ns) instead of a false path. The two clocks are
-otherwise asynchronous.
+The two clocks are asynchronous, and the bridge's crossings each get a maximum delay of
+one ``clk`` period (8.316 ns) with no hold check instead of a false path:
+
+* the request into its synchronizer on ``clk``,
+* the acknowledge, the idle flag and the core reset into their synchronizers on
+  ``cfg_clk``,
+* the held write enable, address and data into the core, which samples them two
+  ``clk`` edges after the synchronized request rises,
+* the held read data into ``reg_rdata``, which copies it only after the synchronized
+  acknowledge.
 
 Verification
 ------------
@@ -757,25 +915,81 @@ each crossing.
        requests during the core reset
 
 The first six runs use vectors from the model. The other five are directed runs of
-the testbench.
+the testbench. In every access that meets the acceptance rule of the interface
+document, the testbench changes ``reg_we``, ``reg_addr`` and ``reg_wdata`` right after
+the request is accepted, and it checks that ``reg_rdata`` is 0 with the acknowledge of
+every write.
 
 Sign-off runs the testbench on the RTL and on the netlists, measures coverage and
 mutants, checks equivalence and clock-domain crossings, and does the timing, layout
 and power checks. The gate-level runs start from unknown SRAM contents, so each run
 loads every table cell that its clusters use, in both lanes. In CI the equivalence
-checker also proves the last netlist of the flow equal to the RTL. Our own scripts
-cover the rest:
+checker also proves the last netlist of the flow equal to the RTL.
 
-* a scan shift simulation that passes a pattern through each chain,
-* a short four-state simulation in which no control output (``res_valid`` and
-  ``reg_ack``) is unknown after reset,
-* a flat timing run of the whole macro with the tiles expanded, at both corners,
-* the IR-drop current-density check of the power grid,
-* a floorplan check that holds the placed design and the flow's settings to the
-  targets for utilization, keep-outs, pin sides, macro orientation, scan chains and
-  routing layers,
-* the targets that sign-off does not measure, among them the latency (at most 23
-  cycles), its spread (0) and the cycles per decision (at most 3), taken from the
-  sustained run.
+Checks of our own
+~~~~~~~~~~~~~~~~~
+
+Our own scripts cover what sign-off does not, and each fails when it cannot run. The
+unit tests, the scan shift check and the four-state check also come with broken copies
+of their input (patched RTL, a netlist with a cut or misrouted chain, a testbench that
+never releases the reset), and each copy must make its check fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Passes when
+   * - reset-upset unit test (``make unit-reset-upset``)
+     - no single upset copy of a voted reset synchronizer resets the core, every
+       upset of two copies does, and ``test_mode`` makes the reset follow its pin
+   * - SRAM-reset unit test (``make unit-sram-reset``)
+     - with core resets placed from 0.1 to 8.2 ns before and after bank writes, bank
+       reads, lookups, scrub reads, write-backs and register-port table writes, no
+       SRAM input changes except within 50 ps after ``A_CLK``, and no table word is
+       wrong
+   * - scan shift (``make scan-shift``)
+     - on every chain of length L, from cycle L on every output bit equals the input
+       bit L cycles earlier with no X, and the single one and the single zero come
+       out after exactly L cycles
+   * - four-state reset (``make reset-x``)
+     - ID reads 0x544F4612, and ``res_valid``, ``reg_ack`` and every tile's
+       ``pr_valid`` and ``pr_hit`` are 0 or 1 at every falling ``clk`` edge from the
+       first after the release
+   * - flat timing (``make flat-timing``)
+     - every path group meets setup and hold at both corners with the tiles expanded
+   * - floorplan (``make top-check-floorplan``)
+     - the placed and routed top keep the targets for utilization, keep-outs, pin
+       sides, macro orientation, scan chains and routing layers
+   * - electromigration (``make em-check``)
+     - every segment and via of both supply grids is within the limits of the power
+       section
+   * - sustained-run targets
+     - latency at most 23 cycles, latency spread 0 and at most 3 cycles per decision,
+       taken from ``test=workload``
+
+The scan shift check holds ``scan_en``, ``test_mode``, ``rst_n`` and ``cfg_rst_n`` at 1
+and clocks both clocks at 40 ns. It shifts zeros, a single one, ones, a single zero and
+then pseudo-random bits, at least twice the chain length in all. L is the number of
+scan flops on the chain, which must equal the count in the scan insertion report.
+
+The four-state check starts with all state unknown, asserts both resets 17 ns in and
+releases them together at 385 ns, then runs 400 ``clk`` cycles with idle inputs. The
+data outputs are reported but not checked. Note that ``scan_out`` stays unknown in
+functional mode, because the last flop of a chain has no reset.
+
+The flat timing run puts each path in one of four groups: broadcast (from the
+``u_bcast`` flops and the ``vx_`` flops of ``u_in_stage`` to the tile registers fed by
+the ``bc_`` and ``vx_`` pins), gather (from the flops that drive the tiles' ``pr_`` pins
+to the ``gather_`` registers of ``u_reduce``), tile (tile register to tile register) and
+top (top register to top register). Every other path stays in its clock's group. The
+slow corner is 1.08 V and 125 C for cells and SRAMs alike. The fast corner is 1.32 V
+and -40 C for the cells, with the SRAMs at -55 C, because the kit ships the SRAMs'
+fast view only at that temperature.
+
+The floorplan check takes a pin to be on a side when it lies within 1 um of that die
+edge, and holds the die's width over its height to 1.3 within 0.1%. A chain is whole
+when it runs from ``scan_in[k]`` to ``scan_out[k]``, the tile chains counting as part
+of it, and every scan flop must be on exactly one whole chain.
 
 Each run's figures are recorded in ``runs/``.
