@@ -2,7 +2,7 @@
 # runs are partial (--only, --early) and each writes to a folder of its own.
 
 CI_OUT := build/ci
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-tile ci-top ci-early
 ci: ci-model ci-function ci-tile ci-top ci-early
