@@ -75,8 +75,8 @@ scan-shift-faults: scan-shift
 	test $$(grep -c '^SCAN SHIFT FAIL' $(SCAN_OUT)/faults/summary.txt) -eq $(words $(SCAN_FAULTS))
 
 # four-state runs from reset
-# The top's netlists join RESET_X_RUNS once the top flow writes them.
-RESET_X_RUNS ?= rtl tile_synth tile_place tile_final
+# The top's netlists, with the tiles' netlists inside them
+RESET_X_RUNS ?= rtl tile_synth tile_place tile_final top_synth top_final
 RESET_X_FAULT_RUNS ?= rtl tile_synth
 RESET_X_BENCHES := reset_x_tb reset_x_data_tb
 RESET_X_OUT := $(CHECKS_OUT)/reset_x
