@@ -8,7 +8,7 @@ EM_LEF ?= $(EM_KIT_LEF)/sg13g2_tech.lef
 # The top also needs the SRAM and tile LEFs here, so that current inside their supply
 # pins is held to the pins' own width.
 EM_CELLS ?= $(EM_KIT_LEF)/sg13g2_stdcell.lef
-EM_OUT := build/em_check
+EM_OUT ?= build/em_check
 EM_REPORT = $(EM_OUT)/$(notdir $(EM_RUN)).txt
 
 .PHONY: em-check
