@@ -237,3 +237,4 @@ clean:
 
 FORCE:
 -include flow/top.mk
+-include handoff.mk

@@ -1,5 +1,5 @@
-# Top level: synthesis with the tiles and SRAMs as black boxes, floorplan, power grid,
-# placement with scan, global route and a picture
+# Top level: synthesis with the tiles and SRAMs as black boxes, then floorplan, power grid,
+# placement with scan, clock trees, routing, fill, final checks and the GDS
 
 TOP_OUT := build/tof_top
 TOP_STAMPS := $(TOP_OUT)/stamps
@@ -21,29 +21,44 @@ TOP_SYNTH_RTL := $(filter-out $(filter-out $(TOP_SHARED_RTL),$(TILE_RTL)),$(TOP_
 TOP_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 TOP_STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 TOP_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_STDCELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-# macros: the kit's SRAMs and the placed tile
+# macros: the kit's SRAMs and the routed tile
+# The tile's views are named by their full path, so that no rule of the tile's own flow runs
+# from here. The tile must have been built (make handoff) first.
 SRAM_NAMES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-TILE_VIEWS ?= build/tof_tile/views
+TILE_VIEWS ?= $(CURDIR)/build/tof_tile/handoff
 TILE_LEF := $(TILE_VIEWS)/tof_tile.lef
 TILE_LIB_slow := $(TILE_VIEWS)/tof_tile_slow.lib
+TILE_LIB_fast := $(TILE_VIEWS)/tof_tile_fast.lib
+TILE_GDS := $(TILE_VIEWS)/tof_tile.gds
 TOP_MACRO_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(TILE_LEF)
 TOP_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_slow_1p08V_125C.lib) $(TILE_LIB_slow)
+TOP_MACRO_LIBS_FAST := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) $(TILE_LIB_fast)
+TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(name).gds) $(TILE_GDS)
 
 # Settings that every top stage gets in its environment, in place of the tile's.
 top_env = OUT=$(TOP_OUT) TOP=tof_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) \
   REPORTS=$(TOP_REPORTS) STAGES=$(TOP_OUT)/synth_stages \
   TECH_LEF=$(TOP_TECH_LEF) STDCELL_LEF=$(TOP_STDCELL_LEF) STDCELL_LIB=$(TOP_STDCELL_LIB) \
-  MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)'
+  MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+  FAST_LIB=$(TOP_STDCELL_LIB_FAST) MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
 TOP_KIT_FILES := $(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_STDCELL_LIB) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(PLATFORM_DIR)/setRC.tcl
 TOP_STAGE_COMMON := flow/top/load.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) tools/tools.mk
+TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
+  $(TOP_STDCELL_LIB_FAST) $(TOP_MACRO_LIBS_FAST) $(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_HOOKS) tools/tools.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-picture top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-antenna top-droute top-fill \
+  top-final top-gds top-picture top-routed top-clean
 
 # The stamps follow the tile's scheme in a folder of their own. The setting is private, so the
 # tile's views, which these stages need, keep their own stamps.
-TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place groute,$(TOP_STAMPS)/$(stage).sha)
+TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place cts groute antenna droute fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
 $(TOP_STAMP_FILES): private STAMPS := $(TOP_STAMPS)
+
+# Every top stage runs on four threads, whatever the tile's stages are given.
+TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place cts groute antenna route fill final,$(TOP_OUT)/$(stage).odb)
+$(TOP_STAMP_FILES) $(TOP_STAGE_OUTPUTS) $(TOP_NETLIST): private THREADS := 4
 
 $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
 	mkdir -p $@
@@ -77,17 +92,56 @@ $(TOP_STAMPS)/place.sha: $(TOP_OUT)/pdn.odb FORCE
 $(TOP_OUT)/place.odb: $(TOP_STAMPS)/place.sha
 	$(top_env) $(call layout_stage,flow/top/place.tcl,$(TOP_LOGS)/place.log)
 
-# global route, for congestion
-top-groute: $(TOP_OUT)/groute.odb
-$(TOP_STAMPS)/groute.sha: $(TOP_OUT)/place.odb FORCE
-	$(call stamp,groute,$(TOP_OUT)/place.odb flow/top/groute.tcl flow/top/regions.tcl $(TOP_STAGE_COMMON))
-$(TOP_OUT)/groute.odb: $(TOP_STAMPS)/groute.sha
-	$(top_env) $(call layout_stage,flow/top/groute.tcl,$(TOP_LOGS)/groute.log)
+# Stages after placement are timed at the slow and fast corners.
+# $(call top_route_stage,NAME,INPUT,SCRIPT,OUTPUT,MORE_FILES)
+define top_route_stage
+$(TOP_STAMPS)/$(1).sha: $(TOP_OUT)/$(2).odb FORCE
+	$$(call stamp,$(1),$(TOP_OUT)/$(2).odb $(3) $(5) $$(TOP_ROUTE_COMMON))
+$(TOP_OUT)/$(4).odb: $(TOP_STAMPS)/$(1).sha
+	$$(top_env) $$(call layout_stage,$(3),$(TOP_LOGS)/$(1).log)
+endef
 
-# picture of the placed top
-top-picture: $(TOP_OUT)/tof_top.png
-$(TOP_OUT)/tof_top.png: $(TOP_OUT)/place.odb flow/top/picture.tcl
-	$(top_env) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+top-cts: $(TOP_OUT)/cts.odb
+top-groute: $(TOP_OUT)/groute.odb
+top-antenna: $(TOP_OUT)/antenna.odb
+top-droute: $(TOP_OUT)/route.odb
+top-fill: $(TOP_OUT)/fill.odb
+top-final: $(TOP_OUT)/final.odb
+$(eval $(call top_route_stage,cts,place,flow/top/cts.tcl,cts,flow/top/trees.tcl))
+$(eval $(call top_route_stage,groute,cts,flow/top/groute.tcl,groute))
+$(eval $(call top_route_stage,antenna,groute,flow/top/antenna.tcl,antenna))
+$(eval $(call top_route_stage,droute,antenna,flow/top/droute.tcl,route))
+$(eval $(call top_route_stage,fill,route,flow/top/fill.tcl,fill))
+$(eval $(call top_route_stage,final,fill,flow/top/final.tcl,final))
+
+# GDS: the routed DEF merged with the layouts of the cells, the SRAMs and the tile
+top-gds: $(TOP_OUT)/final.gds
+$(TOP_STAMPS)/gds.sha: $(TOP_OUT)/final.odb FORCE
+	$(call stamp,gds,$(TOP_OUT)/final.def flow/top/gds.py $(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_MACRO_LEFS) \
+	  $(TOP_GDS_CELLS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map)
+$(TOP_OUT)/final.gds: $(TOP_STAMPS)/gds.sha
+	klayout -b -zz -r flow/top/gds.py -rd source=$(TOP_OUT)/final.def -rd gds=$@ -rd top=tof_top \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_MACRO_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { grep -v 'No mapping' $(TOP_LOGS)/gds.log | tail -30; exit 1; }
+
+# pictures of the routed top and of its global routes' congestion, with copies for the documents
+DOC_IMAGES := doc/images
+top-picture: $(TOP_OUT)/tof_top.png $(TOP_OUT)/congestion.png
+$(TOP_STAMPS)/picture.sha: $(TOP_OUT)/final.odb FORCE
+	$(call stamp,picture,$(TOP_OUT)/final.def $(TOP_OUT)/groute.guide flow/top/picture.tcl flow/top/congestion.py)
+$(TOP_OUT)/tof_top.png: $(TOP_STAMPS)/picture.sha
+	mkdir -p $(DOC_IMAGES)
+	$(top_env) DOC_IMAGE=$(DOC_IMAGES)/tof_top.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+$(TOP_OUT)/congestion.png: $(TOP_STAMPS)/picture.sha
+	mkdir -p $(DOC_IMAGES)
+	python3 flow/top/congestion.py --guides $(TOP_OUT)/groute.guide --floorplan $(TOP_REPORTS)/floorplan.txt \
+	  --die $(TOP_OUT)/final.def -o $@ > $(TOP_LOGS)/congestion.log
+	python3 flow/top/congestion.py --guides $(TOP_OUT)/groute.guide --floorplan $(TOP_REPORTS)/floorplan.txt \
+	  --die $(TOP_OUT)/final.def --scale 2 -o $(DOC_IMAGES)/tof_top_congestion.png >> $(TOP_LOGS)/congestion.log
+
+top-routed: top-gds top-picture
 
 top-clean:
 	rm -rf $(TOP_OUT)

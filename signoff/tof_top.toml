@@ -2,10 +2,13 @@
 include = "signoff/tof_top.limits.toml"
 design = "designs/tof_top.json"
 
+# The top has about 38,000 instances besides the tiles, and its die is over 4 mm2.
+patience = 3
+
 # A trial layout is judged with -D build=FOLDER.
 [vars]
 build = "build/tof_top"
-tile = "build/tof_tile"
+tile = "build/tof_tile/handoff"
 
 [files]
 synth = "$build/synth.v"
@@ -71,6 +74,10 @@ load_ff = 10
 [timing]
 max_fanout = 8
 
+[[timing.macro_pin]]
+name = ["g_lane*.u_lane_mem.u_*.u_macro/A_DOUT*"]
+reason = "the kit's SRAM views limit A_DOUT to 6.4e-14 pF, the 64 fF of the datasheet written in farads, which no load meets; each output drives one capture flop beside its pin"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -79,15 +86,31 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "tof_tile"
-lef = "$tile/views/tof_tile.lef"
-gds = "$tile/final.gds"
-lib = { slow = "$tile/views/tof_tile_slow.lib", typical = "$tile/views/tof_tile_typ.lib", fast = "$tile/views/tof_tile_fast.lib" }
+lef = "$tile/tof_tile.lef"
+gds = "$tile/tof_tile.gds"
+lib = { slow = "$tile/tof_tile_slow.lib", typical = "$tile/tof_tile_typ.lib", fast = "$tile/tof_tile_fast.lib" }
+
+# reserved bits of the input words
+[[allow]]
+what = "unread_input"
+names = [
+  "cl_data[53]", "cl_data[54]", "cl_data[55]", "cl_data[56]", "cl_data[57]", "cl_data[58]",
+  "cl_data[59]", "cl_data[60]", "cl_data[61]", "cl_data[62]", "cl_data[63]", "cl_data[117]",
+  "cl_data[118]", "cl_data[119]", "cl_data[120]", "cl_data[121]", "cl_data[122]", "cl_data[123]",
+  "cl_data[124]", "cl_data[125]", "cl_data[126]", "cl_data[127]", "cl_data[181]", "cl_data[182]",
+  "cl_data[183]", "cl_data[184]", "cl_data[185]", "cl_data[186]", "cl_data[187]", "cl_data[188]",
+  "cl_data[189]", "cl_data[190]", "cl_data[191]", "vx_data[28]", "vx_data[29]", "vx_data[30]",
+  "vx_data[31]", "vx_data[60]", "vx_data[61]", "vx_data[62]", "vx_data[63]", "vx_data[92]",
+  "vx_data[93]", "vx_data[94]", "vx_data[95]", "vx_data[124]", "vx_data[125]", "vx_data[126]",
+  "vx_data[127]",
+]
+reason = "reserved bits [63:53] of each cluster word and [31:28] of each vertex word, which the interface defines as ignored"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched into the five chains after the first placement"
+reason = "flops become scan flops after the floorplan and are stitched into the five chains after the first placement; each tile's scan_in then follows the last top flop of its chain, which the tile reads only while scan_en is 1"
 
 # register bridge
 [[crossing]]
@@ -126,12 +149,21 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through the synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the synchronizers, and the tester holds both resets released while shifting"
+# Shift mode holds both resets released by case analysis, so they cross nothing there.
 
-# Activity of the top comes from the project bench's sustained run.
+# Activity of the top comes from the project bench's sustained run. The supplies are fed on the
+# TopMetal ring, VDD outside and VSS inside, at three points on each side as pads would feed them.
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 574.0, 16.24], ["TopMetal2", 1147.0, 16.24], ["TopMetal2", 1721.0, 16.24],
+  ["TopMetal2", 574.0, 1749.02], ["TopMetal2", 1147.0, 1749.02], ["TopMetal2", 1721.0, 1749.02],
+  ["TopMetal1", 16.24, 441.0], ["TopMetal1", 16.24, 883.0], ["TopMetal1", 16.24, 1324.0],
+  ["TopMetal1", 2278.16, 441.0], ["TopMetal1", 2278.16, 883.0], ["TopMetal1", 2278.16, 1324.0],
+]
+sources.VSS = [
+  ["TopMetal2", 574.0, 23.24], ["TopMetal2", 1147.0, 23.24], ["TopMetal2", 1721.0, 23.24],
+  ["TopMetal2", 574.0, 1742.02], ["TopMetal2", 1147.0, 1742.02], ["TopMetal2", 1721.0, 1742.02],
+  ["TopMetal1", 23.24, 441.0], ["TopMetal1", 23.24, 883.0], ["TopMetal1", 23.24, 1324.0],
+  ["TopMetal1", 2271.16, 441.0], ["TopMetal1", 2271.16, 883.0], ["TopMetal1", 2271.16, 1324.0],
+]

@@ -108,8 +108,14 @@ set quad_right [expr {$east_left + $tile_width}]
 # Each lane is a bank with its pins down, a strip for the lane's capture flops and codes, and a
 # table mirrored so that its pins face up into the same strip. The upper lanes stack up from the
 # spine, or down from the core's top edge where they would not fit, and the lower lanes stack down
-# from the spine. Between them, in the spine, lie the input stage and the merge.
-set strip 72.0
+# from the spine. Between them lie the input stage and the merge.
+# The input section reaches past the spine at both ends. It is the only way east for its own wires
+# and for those of the lane strips to the input stage, merge and register file, which must turn
+# round the banks' east ends, and at the spine's height it overflowed there. The column has room to
+# spare above and below the lanes.
+set input_extra 30.0
+# Every wire of a strip leaves through its east end, which at 72 um overflowed once the tree was in.
+set strip 86.0
 set lane_gap [expr {2 * $row_height}]
 set lane_height [expr {$bank_height + $strip + $table_height}]
 proc place_lane {lane top} {
@@ -123,28 +129,31 @@ proc place_lane {lane top} {
 set upper_first [expr {$lanes / 2}]
 set upper_lanes [expr {$lanes - $upper_first}]
 set upper_height [expr {$upper_lanes * ($lane_height + $lane_gap) + $row_height}]
-set cursor [expr {min($spine_top + $upper_height, $core_top)}]
+set cursor [expr {min($spine_top + $input_extra + $upper_height, $core_top)}]
 set upper_top $cursor
 for {set lane [expr {$lanes - 1}]} {$lane >= $upper_first} {incr lane -1} {
     set cursor [expr {[place_lane $lane $cursor] - $lane_gap}]
 }
 set input_top [expr {$cursor + $lane_gap}]
-set cursor $spine_bottom
+set input_bottom [expr {$spine_bottom - $input_extra}]
+set cursor $input_bottom
 for {set lane [expr {$upper_first - 1}]} {$lane >= 0} {incr lane -1} {
     set cursor [expr {[place_lane $lane $cursor] - $lane_gap}]
 }
 set lower_bottom [expr {$cursor + $lane_gap}]
 set column_right [expr {$column_left + $column_width}]
-if {$input_top - $spine_bottom < 150.0} {
-    error "floorplan: only [expr {$input_top - $spine_bottom}] um between the lanes for the input stage and merge"
+if {$input_top - $input_bottom < 150.0} {
+    error "floorplan: only [expr {$input_top - $input_bottom}] um between the lanes for the input stage and merge"
 }
 foreach name [concat $tiles $banks $tables] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
 # rows around the macros
-# A small halo keeps the strips' capture flops right beside the SRAM pins.
-cut_rows -halo_width_x 4.0 -halo_width_y 2.0
+# A small halo keeps the strips' capture flops right beside the SRAM pins. It is 4 um above and
+# below, because the n-well of a flipped row 2 um from an SRAM's edge comes within 1.8 um of the
+# SRAM's own well (NW.b1), and filler cells go into those rows too.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
 # Metal2 to Metal4 over the macros
 # The SRAMs' own obstructions leave gaps on these layers, and the tile's view shows only its
@@ -179,7 +188,7 @@ proc soft_blockage {x1 y1 x2 y2} {
     $blockage setSoft
 }
 
-soft_blockage $core_left $lower_bottom $column_left $spine_bottom
+soft_blockage $core_left $lower_bottom $column_left $input_bottom
 soft_blockage $core_left $input_top $column_left $upper_top
 soft_blockage $column_right $core_bottom $quad_left $spine_bottom
 soft_blockage $column_right $spine_top $quad_left $core_top
@@ -187,6 +196,14 @@ soft_blockage [expr {$quad_left + $tile_width}] $core_bottom $east_left $spine_b
 soft_blockage [expr {$quad_left + $tile_width}] $spine_top $east_left $core_top
 soft_blockage $quad_right $core_bottom $core_right $spine_bottom
 soft_blockage $quad_right $spine_top $core_right $core_top
+
+# The strips' wires turn into the channel at the input section's east corners. Cells are kept out
+# of a square at each corner, so that the tracks that their own wires would take stay free.
+set corner_bay 70.0
+foreach {y1 y2} [list $input_bottom [expr {$input_bottom + $corner_bay}] [expr {$input_top - $corner_bay}] $input_top] {
+    odb::dbBlockage_create $block [to_dbu [expr {$column_right - $corner_bay}]] [to_dbu $y1] \
+        [to_dbu $column_right] [to_dbu $y2]
+}
 
 # pins
 # Inputs enter the west edge between the lanes, where the input stage sits, and results leave the
@@ -200,7 +217,7 @@ set south_pins [get_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}]
 proc port_names {ports} { lmap port $ports { get_full_name $port } }
 set quad_middle [expr {($quad_left + $quad_right) / 2}]
 set_io_pin_constraint -pin_names [port_names $west_pins] \
-    -region left:[expr {$spine_bottom + $pin_clearance}]-[expr {$input_top - $pin_clearance}]
+    -region left:[expr {$input_bottom + $pin_clearance}]-[expr {$input_top - $pin_clearance}]
 set_io_pin_constraint -pin_names [port_names $east_pins] \
     -region right:[expr {$spine_bottom + $pin_clearance}]-[expr {$spine_top - $pin_clearance}]
 set_io_pin_constraint -pin_names [port_names $north_pins] \
@@ -218,7 +235,7 @@ puts $figures "quad_um $quad_left $quad_right"
 puts $figures "spine_um $spine_bottom $spine_top"
 puts $figures "channel_um $column_right $quad_left"
 puts $figures "east_room_um [expr {$core_right - $quad_right}]"
-puts $figures "input_section_um $spine_bottom $input_top"
+puts $figures "input_section_um $input_bottom $input_top"
 puts $figures "empty_below_um $core_bottom $lower_bottom"
 puts $figures "empty_above_um $upper_top $core_top"
 foreach name [concat $tiles $banks $tables] {

@@ -1,10 +1,42 @@
-# tof_top global route, for congestion in the strips, channel and spine
+# tof_top global route with antenna diodes at the tiles' ports, then repair on the routes
 
-set stage_input $::env(OUT)/place.odb
-source flow/top/load.tcl
-read_constraints
+set stage_input $::env(OUT)/cts.odb
+source flow/top/corners.tcl
 source flow/top/regions.tcl
-set_routing_layers -signal Metal2-Metal5
+read_constraints
+
+# antenna diodes at the tiles
+# The tile's view gives the antenna area of its own wires, not whether its gates are safe from the
+# top's. Each tile input and each gate that a tile output drives gets a diode beside its pin.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {iterm} {
+    global block diode diodes
+    lassign [$iterm getAvgXY] found x y
+    set inst [odb::dbInst_create $block $diode tile_diode_$diodes]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    incr diodes
+}
+foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+    foreach iterm [[$block findInst $tile] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            add_diode $iterm
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { add_diode $load }
+        }
+    }
+}
+puts "antenna diodes at the tiles: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # Capacity held back for the detailed router, more on the lower layers where the cells' pins are.
 # The top's cells fill a sixth of its area, so less is held back than in a tile.
@@ -12,15 +44,37 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+global_route -verbose -congestion_report_file $reports/groute_congestion.rpt
 
-global_route -allow_congestion -verbose \
-    -congestion_report_file $reports/groute_congestion.rpt
-
-# timing on the routes, slow corner, ideal clocks
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $reports/groute_timing.txt
-report_tns -digits 3 >> $reports/groute_timing.txt
-report_worst_slack -min -digits 3 >> $reports/groute_timing.txt
+write_summary $reports/groute_before_repair.txt [report_corners groute-before-repair]
+
+# repair, then the routes again for the guides that the detailed router follows
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -verbose -congestion_report_file $reports/groute_congestion.rpt
+
+# Hold is mended once more on the new routes, which move the short paths into the SRAMs most.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# figures
+estimate_parasitics -global_routing
+report_design_area
+write_summary $reports/groute_summary.txt [report_corners groute]
+report_sram_clocks $reports/groute_sram_clocks.txt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -fields {slew cap fanout} > $reports/groute_setup_slow.txt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 5 -fields {slew cap fanout} > $reports/groute_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.txt
 report_regions $reports/groute_regions.txt
 
 write_guides $out/groute.guide

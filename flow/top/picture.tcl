@@ -1,15 +1,19 @@
-# Picture of the placed tof_top, drawn from its DEF
+# Picture of the routed tof_top, drawn from its DEF
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_def $::env(OUT)/place.def
+read_def $::env(OUT)/final.def
 
-# cells and macros without the supply mesh
-save_image -width 1600 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} \
-    $::env(OUT)/tof_top.png
+# cells, macros and signal wires without the supply mesh and the fill, full size and for the
+# documents
+foreach {width file} [list 1600 $::env(OUT)/tof_top.png 800 $::env(DOC_IMAGE)] {
+    save_image -width $width \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {Misc/Instances/Names false} \
+        -display_option {{Instances/Physical/Fill cell} false} \
+        $file
+}

@@ -19,11 +19,15 @@ global_placement -timing_driven -density 0.5
 puts "scan chain lengths (chain:flops): [stitch_scan_chains 40.0]"
 global_placement -timing_driven -density 0.5 -incremental
 
+# Every port gets a buffer of its own, which sign-off asks for at each port that switches. Setup
+# repair here and later is kept from taking them out again.
+buffer_ports -inputs -outputs
+
 # repair on legal places, so that its buffers move little when legalized again
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 
 detailed_placement
 optimize_mirroring

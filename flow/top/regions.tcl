@@ -28,11 +28,14 @@ proc region_boxes {} {
         incr lane
     }
     set above {}
-    foreach box $tables {
+    set below {}
+    foreach box [concat $tables $banks] {
         if {[$box yMin] > [$south yMax]} { lappend above [$box yMin] }
+        if {[$box yMax] <= [$south yMax]} { lappend below [$box yMax] }
     }
     set above [lsort -integer $above]
-    lappend boxes [list "input section" [$core xMin] [$south yMax] $column_right [lindex $above 0]]
+    set below [lsort -integer $below]
+    lappend boxes [list "input section" [$core xMin] [lindex $below end] $column_right [lindex $above 0]]
     lappend boxes [list "channel" $column_right [$core yMin] [$north xMin] [$core yMax]]
     lappend boxes [list "spine" [$north xMin] [$south yMax] [$core xMax] [$north yMin]]
     return $boxes

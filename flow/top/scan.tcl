@@ -82,6 +82,32 @@ proc avoid_synchronizer_end {chain} {
     return $chain
 }
 
+# A net that nothing reads goes, with the cells that drive only it. The tie that held scan_out[4]
+# low sits behind a buffer whose net keeps the port's name, which would read as a second driver.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    foreach iterm [$net getITerms] {
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getId] != [$net getId]} return
+        }
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead_net $input
+    }
+}
+
 proc link_chain {chain first_net} {
     set previous $first_net
     foreach inst $chain {
@@ -131,15 +157,7 @@ proc stitch_scan_chains {band} {
     set tied [$output getNet]
     set last [link_chain $chain [port_net scan_in\[4\]]]
     $output connect $last
-    foreach iterm [$tied getITerms] {
-        set inst [$iterm getInst]
-        if {[llength [[$iterm getNet] getITerms]] == 1 && [[$inst getMaster] getName] eq "sg13g2_tielo"} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-        odb::dbNet_destroy $tied
-    }
+    remove_dead_net $tied
     lappend lengths "4:[llength $chain]"
     return $lengths
 }

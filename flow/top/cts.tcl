@@ -1,0 +1,65 @@
+# tof_top clock trees, scan enable tree, then setup and hold repair at both corners
+
+set stage_input $::env(OUT)/place.odb
+source flow/top/corners.tcl
+source flow/top/regions.tcl
+source flow/top/trees.tcl
+read_constraints
+estimate_parasitics -placement
+
+# scan enable
+# It holds still in both modes, so only its loads and slews count. Each lane strip gets a branch
+# of its own.
+set ::strip_boxes {}
+foreach box [region_boxes] {
+    if {[string match "lane * strip" [lindex $box 0]]} { lappend ::strip_boxes $box }
+}
+puts "scan enable tree: [build_buffer_tree scan_en scan_enable] buffers"
+
+# clock trees
+# The SRAMs must be clocked well ahead of their strips' flops, which the tree builder would balance
+# them against, so their clock pins are taken off the tree while it is built. The tiles' clock pins
+# come early by the latency that their views give.
+set ::sram_pins [sram_clock_pins]
+foreach iterm $::sram_pins {
+    $iterm disconnect
+}
+build_clock_tree 8 0.15
+
+# Each lane's SRAMs are clocked 0.7 ns (slow corner) ahead of the strip's flops, for their input
+# hold of 1.05 ns. This also gives the read path that time.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+foreach line [hang_sram_clocks clk 0.7 0.05] {
+    puts "sram clock branch, $line"
+}
+
+# The port delays are set again against the mean arrival at the registers.
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_sram_clocks $reports/cts_sram_clocks_before_repair.txt
+write_summary $reports/cts_before_repair.txt [report_corners cts-before-repair]
+
+# repair
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+
+# figures
+estimate_parasitics -placement
+report_design_area
+write_summary $reports/cts_summary.txt [report_corners cts]
+report_sram_clocks $reports/cts_sram_clocks.txt
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency > $reports/cts_latency.txt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -fields {slew cap fanout} > $reports/cts_setup_slow.txt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 5 -fields {slew cap fanout} > $reports/cts_hold_fast.txt
+report_checks -path_delay min -corner slow -sort_by_slack -group_path_count 5 > $reports/cts_hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+report_regions $reports/cts_regions.txt
+
+save_stage cts

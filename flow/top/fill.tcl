@@ -1,0 +1,11 @@
+# tof_top filler cells in every gap of the rows
+
+set stage_input $::env(OUT)/route.odb
+source flow/top/corners.tcl
+
+# Decap cells are left out, because they break the kit's Metal1 spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+save_stage fill

@@ -1,0 +1,98 @@
+# Hand-off views of the routed tof_top: abstract, parasitics, timing models and constraints
+
+set out $::env(OUT)
+set handoff $::env(HANDOFF)
+set view $::env(VIEW)
+set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# abstract
+# Metal1 to Metal5 are closed over the macro but for a band of 2 um along the edge, where the pins
+# are reached. TopMetal1 and TopMetal2 hold nothing but the supply ring and mesh, which are the VDD
+# and VSS pins, so their obstructions are dropped again: closed over the die, they would cover the
+# supply pins that the chip's grid must reach.
+if {$view eq "lef"} {
+    read_db $out/final.odb
+    write_block_abstract $handoff/tof_top.lef 2.0
+    set channel [open $handoff/tof_top.lef]
+    set lines [split [read -nonewline $channel] "\n"]
+    close $channel
+    set kept {}
+    set section ""
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*(OBS|PIN|END)\M} $line -> word]} { set section $word; set layer "" }
+        if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
+        if {$section eq "OBS" && [string match TopMetal* $layer]} continue
+        lappend kept $line
+    }
+    set channel [open $handoff/tof_top.lef w]
+    puts $channel [join $kept "\n"]
+    close $channel
+    exit
+}
+
+# parasitics
+# One extraction gives the typical file. The corner files scale its capacitance by 1.12 (slow) and
+# 0.88 (fast) through the unit line, with resistance as extracted.
+if {$view eq "spef"} {
+    read_db $out/final.odb
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $handoff/tof_top_typ.spef
+    set channel [open $handoff/tof_top_typ.spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "handoff: no capacitance unit line in tof_top_typ.spef"
+        }
+        set channel [open $handoff/tof_top_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+    }
+    exit
+}
+
+# Timing sessions load one corner alone, since a session with several gives every view the slow
+# corner's clock-to-output.
+read_liberty $::env(VIEW_LIB)
+foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty $lib
+}
+read_db $out/final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set clock_tree_built 1
+
+# constraints of each mode, at the slow corner
+# The port budgets take their reference register from the clock arrivals, so the parasitics are
+# read before the constraints.
+if {$view in {func shift}} {
+    read_spef $handoff/tof_top_slow.spef
+    read_sdc constraints/tof_top.$view.sdc
+    write_sdc -digits 6 $handoff/tof_top_$view.sdc
+    exit
+}
+
+# timing model of one corner
+# The model would count the port drivers into every arc, so the constraints are read from a copy
+# of the flow's files without set_driving_cell. The parasitics follow the constraints, because a
+# load set after them is timed wrongly until they are read again.
+set constraints $handoff/constraints_$view
+file mkdir $constraints
+file copy -force constraints/tof_top.flow.sdc $constraints/tof_top.flow.sdc
+set channel [open constraints/tof_top.common.sdc]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $constraints/tof_top.common.sdc w]
+puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+close $channel
+read_sdc $constraints/tof_top.flow.sdc
+file delete -force $constraints
+read_spef $handoff/tof_top_$view.spef
+write_timing_model -library_name tof_top_$view $handoff/tof_top_$view.lib
