@@ -111,8 +111,8 @@ sizes again.
      - With a 0.3 ns SRAM clock advance, A_DIN hold slack was -0.45 ns at the slow
        corner on about 450 pins.
      - moderate
-     - The SRAM clock pins hang on a branch of their own, 0.64 ns (lane 0) and
-       0.69 ns (lane 1) ahead of their strip's flops at the slow corner. Hold repair
+     - The SRAM clock pins hang on a branch of their own, 0.705 ns (lane 0) and
+       0.743 ns (lane 1) ahead of their strip's flops at the slow corner. Hold repair
        covers the rest with a margin of 0.1 ns at the SRAM pins.
      - the top sign-off run, routed hold at both corners on every SRAM pin
    * - R13

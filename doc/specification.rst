@@ -694,7 +694,7 @@ the latency of the tile's timing view (about 1.0 ns). The SRAM inputs need about
 would balance the SRAM clock pins against their strip's flops, so they are taken off
 the tree while it is built and hung on a branch of their own, aimed 0.7 ns ahead of
 the strip's flops at the slow corner. That also gives the SRAM read path the same time.
-In the top sign-off run the SRAM clocks lead by 0.64 ns in lane 0 and 0.69 ns in
+In the top sign-off run the SRAM clocks lead by 0.705 ns in lane 0 and 0.743 ns in
 lane 1. Hold repair covers the rest, with a margin of 0.1 ns above the usual one at the
 SRAM pins, because their hold time is over a nanosecond and moves with their branch.
 ``cfg_clk`` enters at the north edge and has a small tree of its own over its 88

@@ -14,3 +14,19 @@ tof_tile,setup_slack_ns,0.385631
 tof_tile,synth_cells,15300
 tof_tile,timed_endpoints,8007
 tof_tile,wire_length_um,510969
+tof_top,bench_cycles_per_decision,3
+tof_top,bench_latency_cycles,20
+tof_top,bench_latency_spread_cycles,0
+tof_top,cell_area_um2,397990
+tof_top,core_area_um2,3.80834e+06
+tof_top,die_area_um2,4.05099e+06
+tof_top,excepted_endpoints,2478
+tof_top,exceptions,12
+tof_top,hold_slack_ns,0.08036
+tof_top,max_delays_ns,8.316
+tof_top,period_ns,8.316
+tof_top,power_mw,48.7493
+tof_top,setup_slack_ns,1.04367
+tof_top,synth_cells,12510
+tof_top,timed_endpoints,19001
+tof_top,wire_length_um,1.95506e+06

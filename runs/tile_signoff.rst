@@ -6,7 +6,13 @@ after placement (``make handoff gds``, 4 threads) and judged by
 ``signoff run signoff/tof_tile.toml --record`` into build/signoff_tile_record.
 
 Every check that applies passed but ``record``, which had no earlier row to compare
-with. That run wrote runs/signoff.csv, so the next whole run compares against it.
+with. That run wrote runs/signoff.csv. A second whole run on the same layout, at
+commit 51a6a24 (no change to the tile's RTL, constraints or flow), compared its
+figures with that file and passed::
+
+   SIGNOFF PASS tof_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The first run's lines:
 
 ::
 
