@@ -58,3 +58,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 0
      - 0
      - 266,002
+   * - top_signoff
+     - 2859739
+     - top
+     - sign-off
+     - +1.044
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - n/a

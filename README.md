@@ -21,21 +21,21 @@ Figures come from the runs named, each recorded in `runs/` with its commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV | 8.316 ns | tile +0.386 ns slack, top +1.10 ns | tile sign-off (9a28b84), top sign-off (see below) |
-| Hold at fast corner | 0 ns or more | tile +0.069 ns, top +0.09 ns | same |
+| Core clock, setup at slow corner with OCV | 8.316 ns | tile +0.386 ns slack, top +1.044 ns | tile sign-off (51a6a24), top sign-off (2859739) |
+| Hold at fast corner | 0 ns or more | tile +0.069 ns, top +0.080 ns | same |
 | Latency, first vertex word to result | 23 cycles at most, equal every crossing | 20 cycles on all 1,024 crossings, spread 0 | bench `test=workload` in the tile sign-off (9a28b84) |
 | Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | same |
-| Cells | tile about 16,000, top about 12,000 | tile 15,300, top 12,510 (synthesis) | tile sign-off (9a28b84), top sign-off |
+| Cells | tile about 16,000, top about 12,000 | tile 15,300, top 12,510 (synthesis), 72,452 in all | tile and top sign-off |
 | Photon lanes | 2 to 4, nearest 76,000 cells | 2 lanes, 73,918 cells at first synthesis | first synthesis (dfc056f) |
 | Tile starting utilization | 58% | 58.0% | tile placement (5d8291b) |
 | Outline | rectangle, 1.3:1, long side west to east | 2294.84 um by 1765.26 um (1.300:1) | top placement (eff77fb) |
 | Plain channels between tiles | 40 um at most | 20.16 um | top floorplan check |
-| Static IR drop | tile 1%, top 2% | tile 0.054%, top 0.26% | tile sign-off, top sign-off |
+| Static IR drop | tile 1%, top 2% | tile 0.054%, top 0.28% | tile sign-off, top sign-off |
 | Tile signals / supply | Metal1 to Metal4, Metal5 grid | Metal2 to Metal4, Metal5 straps | tile sign-off |
 | Top signals / supply | to Metal5, TopMetal1 and 2 for power | to Metal5, TopMetal ring and mesh | top sign-off |
-| Flat timing, broadcast and gather | setup and hold met at both corners | broadcast +3.36 / +0.18 ns, gather +2.46 / +0.29 ns (worst setup slow / hold fast) | flat timing on the first top sign-off output |
-| Sign-off of the tile | SIGNOFF PASS | every check passes; `record` open until a run compares with runs/signoff.csv | tile sign-off (9a28b84) |
-| Sign-off of the top | SIGNOFF PASS | open, see below | top sign-off |
+| Flat timing, broadcast and gather | setup and hold met at both corners | broadcast +3.41 / +0.23 ns, gather +3.19 / +0.24 ns (worst setup slow / hold fast) | flat timing (2859739) |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile sign-off (51a6a24) |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top sign-off (2859739) |
 
 ## What is closed and what is open
 
@@ -47,10 +47,14 @@ the project's own checks (scan shift, four-state reset, unit tests of the voted
 reset synchronizer and of SRAM inputs under reset, current density, floorplan and
 scan targets).
 
-Open: the top's whole sign-off, whose failing items stand in `signoff/pending`;
-the top's own hand-off views (LEF and Liberty) are not built yet. Neither level is
-signed off until one `make signoff` run gives SIGNOFF PASS at both levels and the
-project's checks pass.
+Both levels pass the sign-off command on layouts built from commit 2859739, and the
+project's own checks pass on them. The release is not yet signed off in the sense
+of the requirements: that needs one `make signoff` run from a clean checkout that
+gives SIGNOFF PASS at both levels, and that full rebuild has not been run yet.
+Known weaknesses: a double error in a bank word cannot be injected from the ports,
+so its detection is covered only by the shared decoder's table path; the error
+counters' saturation is not reached by the bench; the top's hand-off SPEF scales
+one extraction for the slow and fast corners.
 
 ## Building and testing
 
