@@ -1,7 +1,7 @@
-# Amboseli-TOF macro: the top level, with four tof_tile instances and six SRAMs.
+# Amboseli-TOF macro: the top level, with four tof_tile instances and one bank and one table per photon lane.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000                     # ceiling: twice the planned 12,000 top-level cells
+cells = 24000                     # twice the planned 12,000 top-level cells, as a ceiling
 
 [limits]
 ir_drop_pct = 2.0                 # the top's share of the 3% static drop
@@ -73,3 +73,7 @@ max = 0
 [[goal]]
 figure = "bench_cycles_per_decision"     # sustained throughput: one full decision per crossing
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 2294.84 x 1765.26 um, 1.3:1
+max = 4051000
