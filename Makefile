@@ -63,7 +63,7 @@ include ci.mk
 
 STAGE_COMMON := flow/load.tcl $(FLOW_CONFIG) $(SDC_FILES) $(KIT_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place views check check-floorplan equivalence ci-flow picture clean FORCE
+.PHONY: all synth floorplan scan pdn place spares views check check-floorplan equivalence ci-flow picture clean FORCE
 all: views
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds the
@@ -115,6 +115,13 @@ $(STAMPS)/place.sha: $(OUT)/pdn.odb FORCE
 $(OUT)/place.odb: $(STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl,$(LOGS)/place.log)
 
+# spare cells
+spares: $(OUT)/spares.odb
+$(STAMPS)/spares.sha: $(OUT)/place.odb FORCE
+	$(call stamp,spares,$(OUT)/place.odb flow/spares.tcl flow/spare_cells.tcl $(STAGE_COMMON))
+$(OUT)/spares.odb: $(STAMPS)/spares.sha
+	$(call layout_stage,flow/spares.tcl,$(LOGS)/spares.log)
+
 # hand-off views of the placed tile, one session per corner
 VIEW_CORNERS := slow typ fast
 VIEWS := $(OUT)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(TOP)_$(corner).lib)
@@ -150,7 +157,7 @@ antenna: $(OUT)/antenna.odb
 droute: $(OUT)/route.odb
 fill: $(OUT)/fill.odb
 final: $(OUT)/final.odb
-$(eval $(call route_stage,cts,place,flow/cts.tcl,cts))
+$(eval $(call route_stage,cts,spares,flow/cts.tcl,cts))
 $(eval $(call route_stage,groute,cts,flow/groute.tcl,groute))
 $(eval $(call route_stage,antenna,groute,flow/antenna.tcl,antenna))
 $(eval $(call route_stage,droute,antenna,flow/droute.tcl,route))
@@ -204,10 +211,14 @@ $(REPORTS)/check_%.txt: $(STAMPS)/check.sha
 
 # floorplan and scan targets, from the placed DEF and the flow's settings
 check-floorplan: $(REPORTS)/floorplan_check.txt
-$(STAMPS)/floorplan_check.sha: $(OUT)/place.odb FORCE
-	$(call stamp,floorplan_check,$(OUT)/place.odb scripts/check_floorplan.py $(FLOW_CONFIG) signoff/$(DESIGN).limits.toml)
+# Every logic cell must have a spare of each kind within SPARE_REACH um, Manhattan. The 4 x 4 grid
+# of groups leaves at most about 165 um from a cell to the centre of its grid square.
+SPARE_REACH := 200
+$(STAMPS)/floorplan_check.sha: $(OUT)/spares.odb FORCE
+	$(call stamp,floorplan_check,$(OUT)/place.odb $(OUT)/spares.odb scripts/check_floorplan.py $(FLOW_CONFIG) signoff/$(DESIGN).limits.toml)
 $(REPORTS)/floorplan_check.txt: $(STAMPS)/floorplan_check.sha
 	python3 scripts/check_floorplan.py --placed $(OUT)/place.def --start $(OUT)/scan.def \
+	  --spares $(OUT)/spares.def --spare-reach $(SPARE_REACH) \
 	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	  --settings $(FLOW_CONFIG) --limits signoff/$(DESIGN).limits.toml | tee $@.new
 	mv $@.new $@

@@ -13,7 +13,7 @@ TOP_CHECK_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_CHECK_TABLE := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/$(TOP_CHECK_BANK).lef $(PLATFORM_DIR)/lef/$(TOP_CHECK_TABLE).lef $(TOP_CHECK_TILE_LEF)
-TOP_CHECK_SETTINGS := flow/top/floorplan.tcl flow/top/scan.tcl flow/top/place.tcl
+TOP_CHECK_SETTINGS := flow/top/floorplan.tcl flow/top/scan.tcl flow/top/place.tcl flow/top/spares.tcl
 TOP_PIN_SIDES := cl_*=west vx_*=west res_*=east reg_*=north cfg_clk=north cfg_rst_n=north \
   clk=south rst_n=south scan_*=south test_mode=south
 TOP_CHECK_RULES := --chains 5 --scan-through tof_tile --never-last '*stage1*' \
@@ -22,10 +22,15 @@ TOP_CHECK_RULES := --chains 5 --scan-through tof_tile --never-last '*stage1*' \
   --orientation $(TOP_CHECK_TABLE)=MX --pins-facing $(TOP_CHECK_TABLE)=north \
   --tiles tof_tile --max-channel 40 --aspect 1.3
 
+# The top's spares lie in its logic regions. The plain channel between the south tiles and the
+# register port's corner hold only repeaters and port buffers, about 800 um from the nearest group,
+# so the bound is 850 um, Manhattan.
+TOP_SPARE_REACH := 850
+
 top-check-floorplan:
 	mkdir -p $(FLAT_OUT)
 	python3 scripts/check_floorplan.py --placed $(TOP_CHECK_DEF) \
-	  $(if $(TOP_CHECK_ROUTED),--routed $(TOP_CHECK_ROUTED)) \
+	  $(if $(TOP_CHECK_ROUTED),--routed $(TOP_CHECK_ROUTED) --spares $(TOP_CHECK_ROUTED) --spare-reach $(TOP_SPARE_REACH)) \
 	  $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef)) $(foreach file,$(TOP_CHECK_SETTINGS),--settings $(file)) \
 	  --limits signoff/tof_top.limits.toml $(TOP_CHECK_RULES) | tee $(FLAT_OUT)/floorplan_check.txt
 
@@ -35,6 +40,7 @@ TILE_CHECK_ROUTED ?= build/tof_tile/final.def
 tile-check-floorplan-routed:
 	mkdir -p $(FLAT_OUT)
 	python3 scripts/check_floorplan.py --placed $(OUT)/place.def --start $(OUT)/scan.def --routed $(TILE_CHECK_ROUTED) \
+	  --spares $(TILE_CHECK_ROUTED) --spare-reach $(SPARE_REACH) \
 	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	  --settings $(FLOW_CONFIG) --limits signoff/$(DESIGN).limits.toml | tee $(FLAT_OUT)/tile_floorplan_check.txt
 

@@ -1,5 +1,5 @@
 # Clock tree, then setup and hold repair at both corners on the propagated clock
-set stage_input $::env(OUT)/place.odb
+set stage_input $::env(OUT)/spares.odb
 set clock_tree_built 0
 source flow/load_corners.tcl
 set reports $out/reports

@@ -48,3 +48,19 @@ set dont_use_cells {
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
 }
 set report_paths 20
+
+# spare cells
+# Sixteen groups of twelve on a 4 x 4 grid over the core, 192 cells or 1.25% of the tile's
+# synthesized cells, in the tile's own mix of adder gates.
+set spare_grid {4 4}
+set spare_kinds {
+  {inv sg13g2_inv_2 2}
+  {nand2 sg13g2_nand2_1 2}
+  {nor2 sg13g2_nor2_1 2}
+  {aoi21 sg13g2_a21oi_1 1}
+  {oai21 sg13g2_o21ai_1 1}
+  {xor2 sg13g2_xor2_1 1}
+  {mux2 sg13g2_mux2_1 1}
+  {buf sg13g2_buf_2 1}
+  {sdff sg13g2_sdfrbp_1 1}
+}

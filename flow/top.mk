@@ -48,16 +48,16 @@ TOP_STAGE_COMMON := flow/top/load.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) tools/to
 TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
   $(TOP_STDCELL_LIB_FAST) $(TOP_MACRO_LIBS_FAST) $(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_HOOKS) tools/tools.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-antenna top-droute top-fill \
+.PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-fill \
   top-final top-gds top-picture top-routed top-clean
 
 # The stamps follow the tile's scheme in a folder of their own. The setting is private, so the
 # tile's views, which these stages need, keep their own stamps.
-TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place cts groute antenna droute fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
+TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place spares cts groute antenna droute fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
 $(TOP_STAMP_FILES): private STAMPS := $(TOP_STAMPS)
 
 # Every top stage runs on four threads, whatever the tile's stages are given.
-TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place cts groute antenna route fill final,$(TOP_OUT)/$(stage).odb)
+TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place spares cts groute antenna route fill final,$(TOP_OUT)/$(stage).odb)
 $(TOP_STAMP_FILES) $(TOP_STAGE_OUTPUTS) $(TOP_NETLIST): private THREADS := 4
 
 $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
@@ -92,6 +92,13 @@ $(TOP_STAMPS)/place.sha: $(TOP_OUT)/pdn.odb FORCE
 $(TOP_OUT)/place.odb: $(TOP_STAMPS)/place.sha
 	$(top_env) $(call layout_stage,flow/top/place.tcl,$(TOP_LOGS)/place.log)
 
+# spare cells
+top-spares: $(TOP_OUT)/spares.odb
+$(TOP_STAMPS)/spares.sha: $(TOP_OUT)/place.odb FORCE
+	$(call stamp,spares,$(TOP_OUT)/place.odb flow/top/spares.tcl flow/spare_cells.tcl flow/top/regions.tcl $(TOP_STAGE_COMMON))
+$(TOP_OUT)/spares.odb: $(TOP_STAMPS)/spares.sha
+	$(top_env) $(call layout_stage,flow/top/spares.tcl,$(TOP_LOGS)/spares.log)
+
 # Stages after placement are timed at the slow and fast corners.
 # $(call top_route_stage,NAME,INPUT,SCRIPT,OUTPUT,MORE_FILES)
 define top_route_stage
@@ -107,7 +114,7 @@ top-antenna: $(TOP_OUT)/antenna.odb
 top-droute: $(TOP_OUT)/route.odb
 top-fill: $(TOP_OUT)/fill.odb
 top-final: $(TOP_OUT)/final.odb
-$(eval $(call top_route_stage,cts,place,flow/top/cts.tcl,cts,flow/top/trees.tcl))
+$(eval $(call top_route_stage,cts,spares,flow/top/cts.tcl,cts,flow/top/trees.tcl))
 $(eval $(call top_route_stage,groute,cts,flow/top/groute.tcl,groute))
 $(eval $(call top_route_stage,antenna,groute,flow/top/antenna.tcl,antenna))
 $(eval $(call top_route_stage,droute,antenna,flow/top/droute.tcl,route))

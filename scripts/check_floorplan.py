@@ -41,7 +41,7 @@ def tcl_settings(paths):
 
 def read_lef(paths):
     """Cell sizes in um, classes, signal pin boxes, routing layers in order and the layers of each via."""
-    lef = {"sizes": {}, "classes": {}, "pins": {}, "layers": [], "directions": {}, "vias": {}}
+    lef = {"sizes": {}, "classes": {}, "pins": {}, "layers": [], "directions": {}, "vias": {}, "pin_io": {}, "clock_pins": set()}
     for path in paths:
         macro = pin = layer = via = None
         for line in open(path):
@@ -54,11 +54,16 @@ def read_lef(paths):
                     macro = None
                 elif pin:
                     if key == "END" and words[1:2] == [pin]:
+                        lef["pin_io"].setdefault(macro, {}).setdefault(pin, None)
+                        if use == "CLOCK":
+                            lef["clock_pins"].add((macro, pin))
                         if use not in ("POWER", "GROUND") and boxes:
                             lef["pins"].setdefault(macro, []).extend(boxes)
                         pin = None
                     elif key == "USE":
                         use = words[1]
+                    elif key == "DIRECTION":
+                        lef["pin_io"].setdefault(macro, {})[pin] = words[1]
                     elif key == "RECT":
                         numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
                         boxes.append(tuple(numbers[-4:]))
@@ -181,6 +186,112 @@ def read_def(path, lef_vias=None):
     return design
 
 
+def spare_plan(paths):
+    """Spare cells that the settings ask for, as a count by kind and master."""
+    text = "".join(open(path).read() for path in paths)
+    kinds = re.search(r"^set\s+spare_kinds\s+\{(.*?)^\s*\}", text, re.M | re.S)
+    if not kinds:
+        return None
+    group = [(kind, master, int(count)) for kind, master, count
+             in re.findall(r"\{(\w+)\s+(\w+)\s+(\d+)\}", kinds.group(1))]
+    grid = re.search(r"^set\s+spare_grid\s+\{(\d+)\s+(\d+)\}", text, re.M)
+    grids = re.search(r"^set\s+spare_grids\s+\{(.*?)^\s*\}", text, re.M | re.S)
+    if grid:
+        groups = int(grid.group(1)) * int(grid.group(2))
+    elif grids:
+        groups = sum(int(a) * int(b) for a, b in re.findall(r"\{(\d+)\s+(\d+)\}", grids.group(1)))
+    else:
+        return None
+    return groups, {(kind, master): count * groups for kind, master, count in group}
+
+
+def check_spares(design, lef, plan, reach, counted):
+    """Count, spread, tied inputs, open outputs and keep-outs of the spare cells."""
+    failures, figures = [], []
+    dbu = design["dbu"]
+    sizes = lef["sizes"]
+    groups, wanted = plan
+    spares = {name: (master, place) for name, (master, place) in design["components"].items()
+              if re.fullmatch(r"spare_[a-z0-9]+_\d+", name) and not name.startswith("spare_tie")}
+    found = {}
+    for name, (master, _) in spares.items():
+        key = (name.split("_")[1], master)
+        found[key] = found.get(key, 0) + 1
+    for key in sorted(set(wanted) | set(found)):
+        if found.get(key, 0) != wanted.get(key, 0):
+            failures.append(f"{found.get(key, 0)} spare {key[0]} cells ({key[1]}), not {wanted.get(key, 0)}")
+    figures.append(f"spare cells {len(spares)} in {groups} groups: "
+                   + ", ".join(f"{kind} {count}" for (kind, _), count in sorted(found.items())))
+
+    # inputs on tie cells, outputs open
+    driver = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            driver[member] = members
+    ties = {name for name, (master, _) in design["components"].items() if master in ("sg13g2_tielo", "sg13g2_tiehi")}
+    loose, driven = [], []
+    for name, (master, _) in spares.items():
+        for pin, direction in lef["pin_io"].get(master, {}).items():
+            members = driver.get((name, pin))
+            if direction == "INPUT" and ((master, pin) in lef["clock_pins"] or pin == "CLK"):
+                if not members or len(members) < 2:
+                    loose.append(f"{name}/{pin} (clock)")
+            elif direction == "INPUT" and pin not in ("VDD", "VSS"):
+                if not members or not any(member[0] in ties for member in members):
+                    loose.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and members and len(members) > 1:
+                driven.append(f"{name}/{pin}")
+    if loose:
+        failures.append(f"{len(loose)} spare inputs are not tied or clocked, such as {loose[0]}")
+    if driven:
+        failures.append(f"{len(driven)} spare outputs drive a net, such as {driven[0]}")
+
+    # outside hard blockages and macros
+    keep_outs = []
+    for words in design["blockages"]:
+        if "PLACEMENT" in words and "SOFT" not in words and "RECT" in words:
+            at = words.index("RECT")
+            numbers = [float(word) for word in words[at + 1:] if re.fullmatch(r"-?[\d.]+", word)]
+            keep_outs.append(tuple(numbers[:4]))
+    for name, (master, place) in design["components"].items():
+        if lef["classes"].get(master) == "BLOCK" and place:
+            keep_outs.append(placed_box(lef, master, place, dbu))
+    inside = []
+    for name, (master, place) in spares.items():
+        if place is None:
+            inside.append(f"{name} (unplaced)")
+            continue
+        box = placed_box(lef, master, place, dbu)
+        if any(box[0] < k[2] and k[0] < box[2] and box[1] < k[3] and k[1] < box[3] for k in keep_outs):
+            inside.append(name)
+    if inside:
+        failures.append(f"{len(inside)} spare cells lie in a keep-out or are unplaced, such as {inside[0]}")
+
+    # spread: every logic cell has a spare of each kind within reach, port buffers at the die edge aside
+    at_ports = {member[0] for members in design["nets"].values() if any(m[0] == "PIN" for m in members)
+                for member in members}
+    by_kind = {}
+    for name, (master, place) in spares.items():
+        if place:
+            width, height = sizes[master]
+            by_kind.setdefault(name.split("_")[1], []).append(
+                (place[0] / dbu + width / 2, place[1] / dbu + height / 2))
+    worst, where = 0.0, None
+    for name, (master, place) in design["components"].items():
+        if not place or name in at_ports or not counted(master) or name.startswith("spare_"):
+            continue
+        x, y = place[0] / dbu, place[1] / dbu
+        for kind, points in by_kind.items():
+            distance = min(abs(x - px) + abs(y - py) for px, py in points)
+            if distance > worst:
+                worst, where = distance, (name, kind)
+    figures.append(f"farthest spare of a kind from a logic cell {worst:.0f} um (Manhattan)"
+                   + (f", {where[1]} from {where[0]}" if where else ""))
+    if reach is not None and worst > reach:
+        failures.append(f"a logic cell ({where[0]}) has no spare {where[1]} within {reach:.0f} um")
+    return failures, figures
+
+
 def facing(lef, master, orientation):
     """The die side that a macro's signal pins face once placed, or None."""
     width, height = lef["sizes"][master]
@@ -263,6 +374,8 @@ def main():
     parser.add_argument("--tiles", help="master of the tile quad, north pair R0 and south pair MX")
     parser.add_argument("--max-channel", type=float, default=40.0, help="widest plain channel between tiles, um")
     parser.add_argument("--aspect", type=float, help="die width over height, the long side west to east")
+    parser.add_argument("--spares", help="DEF with the spare cells in place")
+    parser.add_argument("--spare-reach", type=float, help="farthest that a logic cell may be from a spare of each kind, um")
     options = parser.parse_args()
 
     settings = tcl_settings(options.settings)
@@ -484,7 +597,8 @@ def main():
         through[master] = (settings.get("scan_in_port", "scan_in"), settings.get("scan_out_port", "scan_out"))
     twins = dict(zip(settings["scan_twins"][::2], settings["scan_twins"][1::2]))
     plain = [name for name, (master, _) in placed["components"].items() if master in twins]
-    scan_flops = {name for name, (master, _) in placed["components"].items() if master.startswith("sg13g2_sdf")}
+    scan_flops = {name for name, (master, _) in placed["components"].items()
+                  if master.startswith("sg13g2_sdf") and not name.startswith("spare_")}
     scan_in = settings.get("scan_in_port", "scan_in")
     scan_out = settings.get("scan_out_port", "scan_out")
     starts = sorted((name for name, shapes in placed["pins"].items()
@@ -519,6 +633,19 @@ def main():
         failures.append(f"{len(twice)} scan flops are on more than one chain, such as {twice[0]}")
     if whole != options.chains:
         failures.append(f"{whole} whole scan chains, not {options.chains}")
+
+    # spare cells
+    plan = spare_plan(options.settings)
+    if options.spares:
+        if not plan:
+            failures.append("spare cells were given, and the settings plan none")
+        else:
+            more_failures, more_figures = check_spares(read_def(options.spares, lef["vias"]), lef, plan,
+                                                       options.spare_reach, counted)
+            failures += more_failures
+            figures += more_figures
+    elif plan:
+        failures.append("the settings plan spare cells, and no --spares DEF was given")
 
     for line in figures:
         print(line)

@@ -32,7 +32,7 @@ set_dont_use {
 
 # Port delays count from the mean arrival at the registers once the tree exists.
 proc read_constraints {} {
-    set ::clock_tree_built [expr {$::stage_input ne "$::out/place.odb"}]
+    set ::clock_tree_built [expr {[file tail $::stage_input] ni {place.odb spares.odb}}]
     read_sdc $::env(SDC)
 }
 

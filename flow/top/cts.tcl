@@ -1,6 +1,6 @@
 # tof_top clock trees, scan enable tree, then setup and hold repair at both corners
 
-set stage_input $::env(OUT)/place.odb
+set stage_input $::env(OUT)/spares.odb
 source flow/top/corners.tcl
 source flow/top/regions.tcl
 source flow/top/trees.tcl
