@@ -20,3 +20,20 @@ proc finish_routing {} {
 proc write_block_abstract {file edge} {
   write_abstract_lef -edge_detail $edge $file
 }
+
+# The view writers put the tool's version on the first line. It is dropped, so that the
+# committed copies of the views change only with the layout.
+proc version_line {line} {
+  return [string match *generated-by:* $line]
+}
+
+proc drop_version_line {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[regsub {^[^\n]*generated-by:[^\n]*\n} $text {} text]} {
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+}

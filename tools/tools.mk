@@ -46,3 +46,6 @@ eqcheck: equivalence
 
 # steps of the layout that need the tool's own commands
 export LAYOUT_HOOKS := tools/layout.tcl
+
+# the version line that the layout tool writes into every view
+VIEW_VERSION_TRACE := generated-by
