@@ -193,7 +193,7 @@ $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff.sha
 	VIEW=$* VIEW_LIB=$(LIB_$*) VIEW_MACRO_LIBS='$(MACRO_LIBS_$*)' $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
 $(HANDOFF)/$(TOP).v: $(STAMPS)/handoff.sha
 	mkdir -p $(@D)
-	cp $(OUT)/final.v $@
+	VIEW=netlist $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_netlist.log)
 $(HANDOFF)/$(TOP).spef: $(STAMPS)/handoff.sha
 	mkdir -p $(@D)
 	cp $(OUT)/final.spef $@
@@ -249,3 +249,4 @@ clean:
 FORCE:
 -include flow/top.mk
 -include handoff.mk
+-include eco.mk

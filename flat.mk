@@ -46,14 +46,17 @@ tile-check-floorplan-routed:
 
 # flat timing, one session for each corner
 # The top is read from its sign-off run and every tile from the tile's, each with the netlist and
-# parasitics that the sign-off exported. FLAT_NETLIST and FLAT_SPEF may name the top's own flow
-# outputs while its sign-off run is missing. FLAT_LEVEL=tile times the tile alone against its own
-# constraints, which must give the tile's sign-off slack.
+# parasitics that the sign-off exported. FLAT_NETLIST and FLAT_SPEF, and FLAT_BLOCK_NETLIST and
+# FLAT_BLOCK_SPEF for the tile, may name the flow's own outputs or the hand-off views while a sign-off
+# run is missing. FLAT_LEVEL=tile times the tile alone against its own constraints, which must give
+# the tile's sign-off slack.
 FLAT_CORNERS := slow fast
 FLAT_LEVEL ?= top
 FLAT_TILE_RUN ?= build/signoff_tile_full
 FLAT_NETLIST ?=
 FLAT_SPEF ?=
+FLAT_BLOCK_NETLIST ?=
+FLAT_BLOCK_SPEF ?=
 ifeq ($(FLAT_LEVEL),tile)
 FLAT_TIMING_OUT ?= $(FLAT_OUT)/tile
 flat_design = FLAT_DESIGN=tof_tile FLAT_BLOCKS= FLAT_RUN=$(FLAT_TILE_RUN) FLAT_SDC=constraints/tof_tile.func.sdc
@@ -70,6 +73,7 @@ flat-timing:
 	failed=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  ( FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_TIMING_OUT) $(flat_design) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) \
+	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_stage,scripts/flat_timing.tcl,$(FLAT_TIMING_OUT)/logs/$$corner.log) ) \
 	    || failed=1; \
 	  cat $(FLAT_TIMING_OUT)/$$corner/summary.txt >> $(FLAT_TIMING_OUT)/summary.txt \

@@ -84,7 +84,8 @@ puts $channel $annotation
 close $channel
 if {[regexp -all {Found \d+} $annotation] != 2} { error "cannot read report_parasitic_annotation" }
 
-# A driver whose net has no load carries nothing, and the sign-off leaves such nets out too.
+# A driver whose net has no load carries nothing, and the sign-off leaves such nets out too. So does
+# an output on no net at all, such as that of a spare cell.
 set section ""
 set unloaded {}
 set unannotated {}
@@ -94,13 +95,16 @@ foreach line [split $annotation \n] {
     } elseif {[regexp {^ (\S+)$} $line -> name]} {
         set pin [get_pins -quiet [list $name]]
         if {[llength $pin]} {
-            set net [get_nets -quiet -of_objects $pin]
+            # A pin on no net gives a null object here, not an empty list.
+            set net [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
             set own 1
         } else {
             set net [get_nets -quiet [list $name]]
             set own 0
         }
-        if {$section eq "bare" && [llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == $own} {
+        if {$section eq "bare" && $own && ![llength $net]} {
+            lappend unloaded $name
+        } elseif {$section eq "bare" && [llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == $own} {
             lappend unloaded $name
         } else {
             lappend unannotated $name
@@ -113,13 +117,17 @@ if {[llength $unannotated]} {
 }
 
 # path groups
-# Each group is named by its start and end registers, so that they stay apart. Paths from and to
-# ports, and other crossings between the top and the tiles, stay in their clock's group.
+# Paths from and to the ports, the SRAMs, the tiles and the clock gates get groups of their own, and
+# so do the registers of each level. A path that none of them takes stays in its clock's group,
+# which is reported after them.
 set own_registers {}
 set block_registers {}
+set memories {}
 foreach cell [all_registers -cells] {
     if {[lindex [split [get_full_name $cell] /] 0] in $blocks} {
         lappend block_registers $cell
+    } elseif {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        lappend memories $cell
     } else {
         lappend own_registers $cell
     }
@@ -131,6 +139,45 @@ proc cells_named {cells patterns} {
         set cell
     }
 }
+proc ports_named {ports patterns} {
+    lmap port $ports {
+        set name [get_full_name $port]
+        if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+        set port
+    }
+}
+
+# ports: the data and scan inputs, the data and scan outputs, the raw resets, and at the top the
+# register port on cfg_clk
+set reset_ports [get_ports -quiet {rst_n cfg_rst_n}]
+set register_inputs [ports_named [all_inputs -no_clocks] {reg_*}]
+set register_outputs [ports_named [all_outputs] {reg_*}]
+set data_inputs [lmap port [all_inputs -no_clocks] {
+    if {$port in $register_inputs || $port in $reset_ports} continue; set port
+}]
+set data_outputs [lmap port [all_outputs] { if {$port in $register_outputs} continue; set port }]
+set groups [dict create \
+    input [list -from $data_inputs] \
+    output [list -to $data_outputs] \
+    reset [list -from $reset_ports]]
+if {[llength $blocks]} {
+    dict set groups register_port_in [list -from $register_inputs]
+    dict set groups register_port_out [list -to $register_outputs]
+}
+
+# SRAMs: from the top's registers into the macros' inputs, and out of the macros
+if {[llength $memories]} {
+    set memory_inputs [get_pins -of_objects $memories -filter "direction == input"]
+    dict set groups sram_write [list -from $own_registers -to $memory_inputs]
+    dict set groups sram_read [list -from $memories]
+}
+
+# between the top and the tiles, and inside each level
+# The broadcast starts at the top's broadcast and vertex registers and ends at the tiles' registers
+# that the tiles' inputs reach. The gather starts at the tiles' registers behind their outputs and
+# ends at the top's gather registers. The tiles' reset and any other path from the top's registers
+# into the tiles fall to tile_in. The tiles' scan outputs are the only other way out of a tile, and
+# no mode timed here shifts, so there is no group for them.
 if {[llength $blocks]} {
     set block_inputs [get_pins [concat {*}[lmap instance $blocks { list $instance/bc_* $instance/vx_* }]]]
     set block_outputs [get_pins [lmap instance $blocks { string cat $instance/pr_* }]]
@@ -141,22 +188,33 @@ if {[llength $blocks]} {
     }]
     set gather_from [get_fanin -to $block_outputs -startpoints_only -only_cells -flat]
     set gather_to [cells_named $own_registers {u_reduce.gather_*}]
-    set groups [dict create \
-        broadcast [list $broadcast_from $broadcast_to] \
-        gather [list $gather_from $gather_to] \
-        tile [list $block_registers $block_registers] \
-        top [list $own_registers $own_registers]]
+    set other_from [lmap cell $own_registers { if {$cell in $broadcast_from} continue; set cell }]
+    dict set groups broadcast [list -from $broadcast_from -to $broadcast_to]
+    dict set groups gather [list -from $gather_from -to $gather_to]
+    dict set groups tile_in [list -from $other_from -to $block_registers]
+    dict set groups tile [list -from $block_registers -to $block_registers]
+    dict set groups top [list -from $own_registers -to $own_registers]
 } else {
-    set groups [dict create internal [list $own_registers $own_registers]]
+    dict set groups internal [list -from $own_registers -to $own_registers]
 }
-dict for {name ends} $groups {
-    lassign $ends from to
-    if {![llength $from] || ![llength $to]} {
-        lappend failures "group $name has no [expr {[llength $from] ? {end} : {start}}] registers"
+
+# clock gates, whose enables are checked against the clock at both levels
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]
+if {[llength $clock_gates]} {
+    dict set groups clock_gate [list -to $clock_gates]
+}
+foreach {name ends} $groups {
+    set empty [lmap {key points} $ends { if {[llength $points]} continue; set key }]
+    if {[llength $empty]} {
+        lappend failures "group $name has nothing to take as [join $empty { and }]"
+        dict unset groups $name
         continue
     }
-    group_path -name $name -from $from -to $to
+    group_path -name $name {*}$ends
 }
+
+# The raw resets have a bound and no hold check, so their group has setup and recovery paths alone.
+set setup_only {reset}
 
 # slack by group
 set names [concat [dict keys $groups] [lsort [lmap group [sta::path_group_names] {
@@ -173,7 +231,9 @@ foreach group $names {
         }
         if {$worst eq ""} {
             lappend figures "$check none"
-            if {[dict exists $groups $group]} { lappend failures "group $group: no $check paths" }
+            if {[dict exists $groups $group] && !($check eq "hold" && $group in $setup_only)} {
+                lappend failures "group $group: no $check paths"
+            }
             continue
         }
         set worst [expr {$worst * 1e9}]
@@ -183,7 +243,7 @@ foreach group $names {
             -fields {slew cap fanout} -digits 3 > $out/[string map {" " _} $group]_$check.rpt
     }
     if {![dict exists $groups $group] && $figures eq {{setup none} {hold none}}} continue
-    lappend summary [format "%-5s %-12s %s" $corner $group [join $figures ", "]]
+    lappend summary [format "%-5s %-17s %s" $corner $group [join $figures ", "]]
 }
 
 report_worst_slack -max -digits 3

@@ -52,3 +52,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Activity of the tile comes from the project bench's sustained run, through tile 0.
 [power]
 workload = "test=workload"
+
+# hand-off views committed under handoff/, as make handoff writes them
+[[rebuilt]]
+committed = "handoff/tof_tile/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tof_tile/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tof_tile/*.sdc"
+built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tof_tile/*_pins.txt"
+built = "$build/handoff/*_pins.txt"

@@ -167,3 +167,20 @@ sources.VSS = [
   ["TopMetal1", 23.24, 441.0], ["TopMetal1", 23.24, 883.0], ["TopMetal1", 23.24, 1324.0],
   ["TopMetal1", 2271.16, 441.0], ["TopMetal1", 2271.16, 883.0], ["TopMetal1", 2271.16, 1324.0],
 ]
+
+# hand-off views committed under handoff/, as make top-handoff writes them
+[[rebuilt]]
+committed = "handoff/tof_top/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tof_top/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tof_top/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tof_top/*_pins.txt"
+built = "build/handoff/*_pins.txt"

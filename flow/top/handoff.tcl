@@ -1,4 +1,4 @@
-# Hand-off views of the routed tof_top: abstract, parasitics, timing models and constraints
+# Hand-off views of the routed tof_top: abstract, netlists, timing models and constraints
 
 set out $::env(OUT)
 set handoff $::env(HANDOFF)
@@ -27,6 +27,7 @@ if {$view eq "lef"} {
     set section ""
     set layer ""
     foreach line $lines {
+        if {[version_line $line]} continue
         if {[regexp {^\s*(OBS|PIN|END)\M} $line -> word]} { set section $word; set layer "" }
         if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
         if {$section eq "OBS" && [string match TopMetal* $layer]} continue
@@ -38,24 +39,23 @@ if {$view eq "lef"} {
     exit
 }
 
-# parasitics
-# One extraction gives the typical file. The corner files scale its capacitance by 1.12 (slow) and
-# 0.88 (fast) through the unit line, with resistance as extracted.
-if {$view eq "spef"} {
+# netlists
+# The logical netlist leaves out the cells that carry no logic: fill, decap, tap and antenna diodes.
+# Tie cells drive constant nets and stay. The physical netlist keeps every cell and the supplies.
+if {$view eq "netlist"} {
+    read_liberty $::env(STDCELL_LIB)
     read_db $out/final.odb
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $handoff/tof_top_typ.spef
-    set channel [open $handoff/tof_top_typ.spef]
-    set text [read $channel]
-    close $channel
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-            error "handoff: no capacitance unit line in tof_top_typ.spef"
+    set physical_masters {}
+    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+        set type [[[ord::get_db] findMaster $master] getType]
+        if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+            || [string match sg13g2_decap_* $master]} {
+            lappend physical_masters $master
         }
-        set channel [open $handoff/tof_top_$corner.spef w]
-        puts -nonewline $channel $scaled
-        close $channel
     }
+    puts "physical cells: $physical_masters"
+    write_verilog -remove_cells $physical_masters $handoff/tof_top.v
+    write_verilog -include_pwr_gnd $handoff/tof_top_physical.v
     exit
 }
 
@@ -73,9 +73,10 @@ set clock_tree_built 1
 # The port budgets take their reference register from the clock arrivals, so the parasitics are
 # read before the constraints.
 if {$view in {func shift}} {
-    read_spef $handoff/tof_top_slow.spef
+    read_spef $out/final.spef
     read_sdc constraints/tof_top.$view.sdc
     write_sdc -digits 6 $handoff/tof_top_$view.sdc
+    drop_version_line $handoff/tof_top_$view.sdc
     exit
 }
 
@@ -89,10 +90,15 @@ file copy -force constraints/tof_top.flow.sdc $constraints/tof_top.flow.sdc
 set channel [open constraints/tof_top.common.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+    error "handoff: no set_driving_cell line to leave out of constraints/tof_top.common.sdc"
+}
 set channel [open $constraints/tof_top.common.sdc w]
-puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+puts -nonewline $channel [join $kept "\n"]
 close $channel
 read_sdc $constraints/tof_top.flow.sdc
 file delete -force $constraints
-read_spef $handoff/tof_top_$view.spef
+read_spef $out/final.spef
 write_timing_model -library_name tof_top_$view $handoff/tof_top_$view.lib
+drop_version_line $handoff/tof_top_$view.lib
