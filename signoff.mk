@@ -8,16 +8,30 @@ SIGNOFF_TOP_RUN := build/signoff_top_full
 # held to those pins' own widths.
 TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) build/tof_tile/handoff/tof_tile.lef
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 
-signoff: signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells
+
+# The macro's sign-off, the changes in eco/ and the stricter antenna deck read only
+# finished layouts, so make -j3 signoff runs them side by side.
+signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
-	signoff run signoff/tof_tile.toml --out $(SIGNOFF_TILE_RUN)
+	signoff run signoff/tof_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_RUN)
 
 signoff-top: signoff-tile top-routed
-	signoff run signoff/tof_top.toml --out $(SIGNOFF_TOP_RUN)
+	signoff run signoff/tof_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_RUN)
+
+top-antenna-strict: top-routed
+
+# placed cells of each level by kind
+CELLS_OUT := build/cells
+signoff-cells: gds top-routed
+	mkdir -p $(CELLS_OUT)
+	python3 scripts/cell_kinds.py build/tof_tile/final.def | tee $(CELLS_OUT)/tof_tile.txt
+	python3 scripts/cell_kinds.py build/tof_top/final.def | tee $(CELLS_OUT)/tof_top.txt
 
 # scan chains, known control outputs, directed unit tests, current density and
 # flat timing

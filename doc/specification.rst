@@ -771,6 +771,74 @@ placement run), and then through tile t's chain to ``scan_out[t]``. Chain 4 hold
 synchronizer. In ``test_mode`` both reset synchronizers are bypassed, so the reset
 trees follow their pins, and all clock gates are enabled.
 
+Spare cells
+-----------
+
+A change after release should need new metal only, so both levels carry spare gates
+and scan flops, placed and routed to tie cells before the clock tree. We size them at
+about 1.5% of each level's synthesized cells and take the mix from what synthesis made
+of the logic. The tile is mostly adder logic (NAND2, NOR2, AOI21, OAI21, XOR2 and XNOR2
+are 68% of its cells, flops 12%), so a tile group is mostly gates. The top is 30% flops,
+15% inverters and 12% AND-OR selects, so a top group has two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Cell
+     - Tile group
+     - Top group
+   * - ``sg13g2_inv_2``
+     - 2
+     - 2
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1
+   * - ``sg13g2_a21oi_1`` (AOI21)
+     - 1
+     - 1
+   * - ``sg13g2_o21ai_1`` (OAI21)
+     - 1
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
+   * - ``sg13g2_sdfrbp_1`` (scan flop with reset)
+     - 1
+     - 2
+   * - Groups
+     - 16, on a 4 x 4 grid over the core
+     - 18: three in each lane strip, four in the input section, six in the spine,
+       two in the channel
+   * - Spare cells
+     - 192 (1.25% of 15,300)
+     - 216 (1.7% of 12,510)
+
+Each group is placed as one row from its grid point and legalized among the placed
+logic. Every gate and flop input is tied low through a ``sg13g2_tielo`` of its own
+group, at most eight inputs to a tie cell because of the kit's fanout limit of 8, and
+every output is left open. The flops' clock pins are on the core clock ``clk``, so the
+tree reaches them and a change that uses one needs no new clock branch. Their reset
+and scan pins are tied low, so they hold 0. They are in no scan chain. The gates and
+the tie cells are marked so that repair and resizing leave them alone. The flops are
+not, because the tree builder stops on a flop that it may not touch.
+
+Spare cells are named ``spare_<kind>_<index>`` and their tie cells
+``spare_tielo_<index>`` on nets ``spare_tie_<index>``, so that an ECO script finds
+them by name, kind and place. The floorplan check counts them by kind and holds their
+ties, open outputs and keep-outs, and the distance from every logic cell to the
+nearest spare of each kind (at most 200 um in the tile and 850 um at the top, port
+buffers aside).
+
 Layout
 ------
 
@@ -791,6 +859,9 @@ reads.
        cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
    * - Placement
      - Every switching port gets a buffer of its own at the edge.
+   * - Spare cells
+     - The spare groups above are added and legalized after placement, before the
+       clock tree.
    * - Clock tree and repair
      - Timing is repaired at the slow and fast corners in one session after the tree
        and again after global routing, with 0.05 ns of setup and hold margin. The top

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Placed cells of a routed DEF by kind, with fill and macros apart."""
+
+import argparse
+import re
+import sys
+
+# kind, then a test on instance name and master, first match wins
+KINDS = [
+    ("fill and decap", lambda name, master: re.match(r"sg13g2_(fill|decap)", master)),
+    ("macros", lambda name, master: master.startswith("RM_") or master == "tof_tile"),
+    ("spares and their ties", lambda name, master: name.startswith("spare_")),
+    ("antenna diodes", lambda name, master: master == "sg13g2_antennanp"),
+    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|cts)", name)),
+    ("scan enable tree", lambda name, master: name.startswith("scan_enable")),
+    ("port buffers", lambda name, master: re.fullmatch(r"(input|output)\d+", name)),
+    ("repair and hold buffers", lambda name, master: re.match(
+        r"(rebuffer|hold|fanout|load_slew|max_length|max_cap|wire|split|buffer)\d", name)),
+    ("tie cells", lambda name, master: master in ("sg13g2_tielo", "sg13g2_tiehi")),
+    ("flops and latches", lambda name, master: re.match(r"sg13g2_(s?df|dl)", master)),
+    ("logic", lambda name, master: master.startswith("sg13g2_")),
+]
+
+
+def components(path):
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS", start)
+    for statement in text[start:end].split(";")[1:]:
+        words = statement.split()
+        if len(words) >= 3 and words[0] == "-":
+            yield words[1], words[2]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="routed DEF")
+    options = parser.parse_args()
+
+    counts = {kind: 0 for kind, _ in KINDS}
+    unknown = []
+    for name, master in components(options.def_file):
+        for kind, test in KINDS:
+            if test(name, master):
+                counts[kind] += 1
+                break
+        else:
+            unknown.append(f"{name} ({master})")
+    if unknown:
+        print(f"FAIL {len(unknown)} cells of no kind, such as {unknown[0]}")
+        return 1
+    placed = sum(count for kind, count in counts.items() if kind not in ("fill and decap", "macros"))
+    for kind, count in counts.items():
+        print(f"{kind:26s} {count:8d}")
+    print(f"{'placed cells, fill apart':26s} {placed:8d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
