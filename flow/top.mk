@@ -24,14 +24,15 @@ TOP_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TOP_STDCELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # macros: the kit's SRAMs and the routed tile
-# The tile's views are named by their full path, so that no rule of the tile's own flow runs
-# from here. The tile must have been built (make handoff) first.
+# The tile's views are named by their full path, so that the top can read another tile's views
+# (TILE_VIEWS). The top's synthesis waits for the tile's hand-off, which make -j needs.
 SRAM_NAMES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 TILE_VIEWS ?= $(CURDIR)/build/tof_tile/handoff
 TILE_LEF := $(TILE_VIEWS)/tof_tile.lef
 TILE_LIB_slow := $(TILE_VIEWS)/tof_tile_slow.lib
 TILE_LIB_fast := $(TILE_VIEWS)/tof_tile_fast.lib
 TILE_GDS := $(TILE_VIEWS)/tof_tile.gds
+$(TILE_LEF) $(TILE_LIB_slow) $(TILE_LIB_fast) $(TILE_GDS): handoff
 TOP_MACRO_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(TILE_LEF)
 TOP_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_slow_1p08V_125C.lib) $(TILE_LIB_slow)
 TOP_MACRO_LIBS_FAST := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) $(TILE_LIB_fast)
