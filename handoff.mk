@@ -102,9 +102,9 @@ $(HANDOFF_STAMPS)/pins.sha: $(HANDOFF_SOURCE)/final.odb FORCE
 $(HANDOFF_OUT)/tof_top_pins.txt: $(HANDOFF_STAMPS)/pins.sha | $(HANDOFF_LOGS)
 	python3 scripts/pin_order.py $(HANDOFF_SOURCE)/final.def -o $@ > $(HANDOFF_LOGS)/pins.log
 
-# The tile's views are named by their full path, as the top's stages read them, so that no rule of
-# the tile's own flow runs from here.
-$(HANDOFF_STAMPS)/tile.sha: FORCE
+# The tile's views are named by their full path, as the top's stages read them, and copied once the
+# tile's hand-off is built.
+$(HANDOFF_STAMPS)/tile.sha: handoff FORCE
 	$(call stamp,tile,$(foreach file,$(TILE_HANDOFF_FILES),$(TILE_VIEWS)/$(file)))
 $(foreach file,$(TILE_HANDOFF_FILES),$(HANDOFF_TILE)/$(file)): $(HANDOFF_STAMPS)/tile.sha | $(HANDOFF_TILE)
 	cp $(TILE_VIEWS)/$(@F) $@
