@@ -121,6 +121,8 @@ reset-x-faults:
 # Sign-off reads each tile through its abstract, and the kit's deck takes a driver that only a
 # higher metal joins as a diode. A run-time copy of the deck counts only diodes over 0.16 um2, so
 # a top net that reaches a tile's gate without a diode of its own shows. The copy is never kept.
+# The deck takes a relative report path from the GDS's folder, and ends with 0 when it cannot
+# write the report, so the paths are absolute and the report's absence fails the summary.
 ANTENNA_OUT := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= build/tof_top/final.gds
@@ -131,8 +133,9 @@ $(ANTENNA_OUT)/summary.txt: $(ANTENNA_GDS) scripts/antenna_report.py
 	mkdir -p $(ANTENNA_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=tof_top \
-	  -rd report=$(ANTENNA_OUT)/tof_top.lyrdb -rd threads=4 > $(ANTENNA_OUT)/klayout.log 2>&1 \
+	rm -f $(ANTENNA_OUT)/tof_top.lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=tof_top \
+	  -rd report=$(abspath $(ANTENNA_OUT))/tof_top.lyrdb -rd threads=4 > $(ANTENNA_OUT)/klayout.log 2>&1 \
 	  || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
 	python3 scripts/antenna_report.py $(ANTENNA_OUT)/tof_top.lyrdb | tee $@.new
 	mv $@.new $@
