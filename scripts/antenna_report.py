@@ -12,7 +12,7 @@ def main():
     options = parser.parse_args()
 
     root = ElementTree.parse(options.report).getroot()
-    rules = [category.findtext("name") for category in root.iter("category")]
+    rules = [category.findtext("name") for category in root.iter("category") if category.find("name") is not None]
     if not rules:
         print(f"FAIL {options.report} names no rule, so the deck did not run to its end")
         return 1
