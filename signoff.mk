@@ -11,11 +11,11 @@ TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(na
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency
 
 # The macro's sign-off, the changes in eco/ and the stricter antenna deck read only
 # finished layouts, so make -j3 signoff runs them side by side.
-signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells
+signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
@@ -25,6 +25,10 @@ signoff-top: signoff-tile top-routed
 	signoff run signoff/tof_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_RUN)
 
 top-antenna-strict: top-routed
+
+# latency of every crossing of the sustained run, from the macro's sign-off bench
+signoff-latency: signoff-top
+	python3 scripts/latency_list.py $(SIGNOFF_TOP_RUN)/bench/run.test=workload.log
 
 # placed cells of each level by kind
 CELLS_OUT := build/cells

@@ -9,9 +9,10 @@ UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcel
   RM_IHPSG13_1P_core_behavioral_bm_bist,$(UNIT_SRAM_MODELS)/$(name).v)
 UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_top.json"))["files"]))')
 
-.PHONY: unit unit-reset-upset unit-sram-reset unit-faults unit-reset-upset-fault unit-sram-reset-fault
+.PHONY: unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-faults unit-reset-upset-fault \
+  unit-sram-reset-fault
 
-unit: unit-reset-upset unit-sram-reset
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -32,6 +33,24 @@ unit-sram-reset:
 	$(call unit_run,sram_reset,sram_reset_tb,$(UNIT_RTL))
 	grep -E '^(reset|pins|tables|port|read back|SRAM RESET)' $(UNIT_OUT)/sram_reset.log | tee $(UNIT_OUT)/sram_reset.txt
 	grep -q '^SRAM RESET PASS' $(UNIT_OUT)/sram_reset.log
+
+# Bit flips in the bank SRAM model's array, through the top-level bench's bank_upset test. The
+# simulator reads a +word line of the file list as a plusarg.
+UNIT_BENCH = tb/tof_pins.sv tb/tof_ref_pkg.sv tb/tof_bench_pkg.sv tb/tof_tb.sv
+unit-bank-upset:
+	mkdir -p $(UNIT_OUT)
+	printf '%s\n' $(UNIT_RTL) $(UNIT_MODELS) $(UNIT_BENCH) tests/unit/bank_upset_tb.sv +test=bank_upset > $(UNIT_OUT)/bank_upset.f
+	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/bank_upset.f,bank_upset_tb,1,$(UNIT_OUT)/bank_upset.log)
+	grep -q '^BENCH PASS' $(UNIT_OUT)/bank_upset.log
+
+# the tile alone at its own ports, every output checked every cycle
+UNIT_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_tile.json"))["files"]))')
+unit-tile:
+	mkdir -p $(UNIT_OUT)
+	printf '%s\n' $(UNIT_TILE_RTL) $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcell.v tb/tof_ref_pkg.sv \
+	  tests/unit/tof_tile_tb.sv +seed=1 > $(UNIT_OUT)/tile.f
+	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/tile.f,tof_tile_tb,1,$(UNIT_OUT)/tile.log)
+	grep -q '^BENCH PASS' $(UNIT_OUT)/tile.log
 
 # Each test must fail on a patched copy of the RTL: the vote replaced by copy 0
 # alone, and the table address flop of lane_mem given an asynchronous reset.

@@ -78,7 +78,8 @@
       "+test=ecc",
       "+test=settings",
       "+test=cfg_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

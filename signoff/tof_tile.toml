@@ -42,6 +42,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into one chain after the floorplan"
 
+# The tile alone at its own ports, with every output checked every cycle: the top samples the
+# tile's outputs only in their valid cycle, so a few tile faults show only here.
+[[extra_bench]]
+top = "tof_tile_tb"
+files = ["tb/tof_ref_pkg.sv", "tests/unit/tof_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # The kit's SRAMs stand only in the bench's top level, around the tile.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -25,6 +25,15 @@ package tof_bench_pkg;
   localparam int STIM_MAX = 16384;
   localparam int EXPECT_MAX = 8192;
   localparam int TABLE_MAX = 1536;
+  localparam int COUNT_MAX = 65535;
+
+  // Bank word upsets. A harness that reaches the bank SRAM model applies each
+  // request and counts it in upsets_done, and the run fails if one is missing.
+  int        upset_serial = 0;
+  int        upset_lane = 0;
+  bit [7:0]  upset_address = '0;
+  bit [63:0] upset_mask = '0;
+  int        upsets_done = 0;
 
   class tof_bench;
     virtual tof_pins pins;
@@ -596,19 +605,23 @@ package tof_bench_pkg;
           fail($sformatf("%s: STATUS %h, expected bit %0d = %0d (model %h)", what, seen, b, at_request[b], at_request));
     endtask
 
+    function int saturated(int count);
+      return (count > COUNT_MAX) ? COUNT_MAX : count;
+    endfunction
+
     task expect_counters(int scrub_corrected, int scrub_uncorrectable, string what);
       int at_request;
       int at_ack;
       bit [31:0] seen;
-      at_request = model.corrected_count + scrub_corrected;
+      at_request = saturated(model.corrected_count + scrub_corrected);
       reg_read(ADDR_ERR_CORR, seen);
-      at_ack = model.corrected_count + scrub_corrected;
-      if (seen > 65535 || seen < at_request || seen > at_ack)
+      at_ack = saturated(model.corrected_count + scrub_corrected);
+      if (seen > COUNT_MAX || seen < at_request || seen > at_ack)
         fail($sformatf("%s: ERR_CORR %0d, expected %0d", what, seen, at_ack));
-      at_request = model.uncorrectable_count + scrub_uncorrectable;
+      at_request = saturated(model.uncorrectable_count + scrub_uncorrectable);
       reg_read(ADDR_ERR_UNCORR, seen);
-      at_ack = model.uncorrectable_count + scrub_uncorrectable;
-      if (seen > 65535 || seen < at_request || seen > at_ack)
+      at_ack = saturated(model.uncorrectable_count + scrub_uncorrectable);
+      if (seen > COUNT_MAX || seen < at_request || seen > at_ack)
         fail($sformatf("%s: ERR_UNCORR %0d, expected %0d", what, seen, at_ack));
     endtask
 
@@ -1017,6 +1030,139 @@ package tof_bench_pkg;
       repeat (LATENCY + 6) @(posedge pins.clk);
     endtask
 
+    // Bank words upset after their write and before their read. Single errors
+    // hit a data bit, the overall parity bit, a check bit and the top bit, and
+    // double errors hit valid and empty lanes alike.
+    function void upset(int lane, bit [7:0] address, bit [63:0] mask);
+      model.bank_flip[address][lane] ^= mask;
+      upset_lane = lane;
+      upset_address = address;
+      upset_mask = mask;
+      upset_serial++;
+    endfunction
+
+    task run_bank_upset();
+      int lane_of[$];
+      bit [63:0] mask_of[$];
+      int corrected_before;
+      int uncorrectable_before;
+
+      // The scrub stays off, because it would count the table words that the
+      // SRAM held from power-up.
+      cells = '{3, 40, 77, 130, 260, 300, 450, 500};
+      load_cells(cells);
+      configure(32'h000a_0c20, 32'd15000, 32'h3f00, 32'd24, 32'h1);
+      start_traffic(1);
+      wait_crossings(40);
+      expect_counters(0, 0, "clean traffic");
+      expect_status(8'hff, "clean traffic");
+
+      lane_of = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+      mask_of = '{64'h1 << 13, 64'h1, 64'h1 << 32, 64'h1 << 63,
+                  (64'h1 << 5) | (64'h1 << 60), (64'h1 << 5) | (64'h1 << 60),
+                  64'h3, (64'h1 << 16) | (64'h1 << 40),
+                  (64'h1 << 53) | (64'h1 << 54), 64'h1 << 61,
+                  64'h1 << 2, (64'h1 << 1) | (64'h1 << 33)};
+      foreach (lane_of[i]) begin
+        @(negedge pins.clk);
+        upset(lane_of[i], model.cc - 8'd4, mask_of[i]);
+        // both lanes of one crossing too
+        if (i % 4 == 3) begin
+          @(negedge pins.clk);
+          upset(1 - lane_of[i], model.cc - 8'd4, mask_of[i - 1]);
+        end
+        wait_crossings(2);
+      end
+      wait_crossings(40);
+      expect_counters(0, 0, "bank upsets");
+      expect_status(8'hff, "bank upsets");
+      if (upsets_done != upset_serial)
+        fail($sformatf("%0d of %0d bank upsets applied", upsets_done, upset_serial));
+      if (model.corrected_count == 0 || model.uncorrectable_count == 0)
+        fail("no upset bank word was read");
+
+      // nothing more is counted once every upset word has been read
+      corrected_before = model.corrected_count;
+      uncorrectable_before = model.uncorrectable_count;
+      reg_write(ADDR_STATUS, 32'hc0);
+      wait_crossings(30);
+      expect_counters(0, 0, "after the upset words");
+      expect_status(8'hff, "after the upset words");
+      if (model.corrected_count != corrected_before || model.uncorrectable_count != uncorrectable_before)
+        fail("errors counted after the upset words were read");
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // Both error counters driven to 0xFFFF by lookups of damaged table words,
+    // first single errors in both lanes, then double errors. Each counter must
+    // hold at its maximum, clear on a write and count again from 0.
+    task run_saturate();
+      int single_cells[$];
+      int double_cells[$];
+      bit [63:0] c;
+
+      single_cells = '{4, 9};
+      double_cells = '{33, 71};
+      cells = '{4, 9, 33, 71};
+      load_cells(cells);
+      configure(32'h0008_0610, 32'd12000, 32'h3f80, 32'd5, 32'h1);
+      foreach (single_cells[i])
+        for (int l = 0; l < LANES; l++) begin
+          c = model.table_word[l][single_cells[i]];
+          table_write_raw(l, single_cells[i], c ^ (64'h1 << (17 + 9 * i + l)));
+        end
+      foreach (double_cells[i])
+        for (int l = 0; l < LANES; l++) begin
+          c = model.table_word[l][double_cells[i]];
+          table_write_raw(l, double_cells[i], c ^ (64'h1 << (3 + i)) ^ (64'h1 << (50 - l)));
+        end
+
+      // No vertex is valid, which makes the 65,600 crossings about a tenth faster.
+      cl_percent = 100;
+      vx_percent = 0;
+      cells = single_cells;
+      start_traffic(2);
+      wait_crossings(12);
+      expect_counters(0, 0, "first corrected words");
+      while (model.corrected_count < COUNT_MAX - 1000)
+        wait_crossings(200);
+      while (model.corrected_count < COUNT_MAX - 40)
+        wait_crossings(5);
+      expect_counters(0, 0, "ERR_CORR near its maximum");
+      while (model.corrected_count < COUNT_MAX + 40)
+        wait_crossings(5);
+      expect_read(ADDR_ERR_CORR, COUNT_MAX, "ERR_CORR saturated");
+      wait_crossings(20);
+      expect_read(ADDR_ERR_CORR, COUNT_MAX, "ERR_CORR held");
+      expect_read(ADDR_ERR_UNCORR, 32'h0, "ERR_UNCORR with single errors only");
+      expect_status(8'hff, "ERR_CORR saturated");
+      reg_write(ADDR_STATUS, 32'h40);
+      expect_status(8'hff, "STATUS[6] set again by the next corrected word");
+      reg_write(ADDR_ERR_CORR, 32'hffff_ffff);
+      expect_counters(0, 0, "ERR_CORR cleared at its maximum");
+
+      cells = double_cells;
+      wait_crossings(12);
+      reg_write(ADDR_ERR_CORR, 32'h0);
+      while (model.uncorrectable_count < COUNT_MAX - 1000)
+        wait_crossings(200);
+      while (model.uncorrectable_count < COUNT_MAX + 40)
+        wait_crossings(5);
+      expect_read(ADDR_ERR_UNCORR, COUNT_MAX, "ERR_UNCORR saturated");
+      wait_crossings(20);
+      expect_read(ADDR_ERR_UNCORR, COUNT_MAX, "ERR_UNCORR held");
+      expect_read(ADDR_ERR_CORR, 32'h0, "ERR_CORR with double errors only");
+      expect_status(8'hff, "ERR_UNCORR saturated");
+      reg_write(ADDR_ERR_UNCORR, 32'h0);
+      wait_crossings(4);
+      expect_counters(0, 0, "ERR_UNCORR counting again");
+      if (model.uncorrectable_count == 0)
+        fail("ERR_UNCORR did not count after it was cleared");
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
     // every setting and D changed in mid-traffic
     task run_settings();
       bit [31:0] seen;
@@ -1373,6 +1519,8 @@ package tof_bench_pkg;
           run_vectors(test_name);
         "reframe": run_reframe();
         "ecc": run_ecc();
+        "bank_upset": run_bank_upset();
+        "saturate": run_saturate();
         "settings": run_settings();
         "cfg_reset": run_cfg_reset();
         "core_reset": run_core_reset();

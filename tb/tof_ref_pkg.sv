@@ -204,6 +204,7 @@ package tof_ref_pkg;
     int        bank_flag[256];
     bit        bank_lane_valid[256][LANES];
     bit [52:0] bank_word[256][LANES];
+    bit [63:0] bank_flip[256][LANES];
     bit [63:0] table_word[LANES][512];
     bit        table_known[LANES][512];
 
@@ -258,6 +259,7 @@ package tof_ref_pkg;
           crossing_word[a][l] = '0;
           bank_lane_valid[a][l] = 1'b0;
           bank_word[a][l] = '0;
+          bank_flip[a][l] = '0;
         end
       end
       sticky = 8'h00;
@@ -434,6 +436,7 @@ package tof_ref_pkg;
       for (int l = 0; l < LANES; l++) begin
         bank_lane_valid[crossing][l] = crossing_lane_valid[crossing][l];
         bank_word[crossing][l] = crossing_word[crossing][l];
+        bank_flip[crossing][l] = '0;
       end
     endfunction
 
@@ -507,6 +510,13 @@ package tof_ref_pkg;
       end
     endfunction
 
+    // stored codeword of a bank word
+    function bit [63:0] bank_code(bit [7:0] address, int l);
+      if (!bank_lane_valid[address][l])
+        return secded_encode(57'h0);
+      return secded_encode({3'b000, 1'b1, bank_word[address][l]});
+    endfunction
+
     // Result of crossing r under epoch j. written: 0 not written, 1 written.
     function bit [RES_W-1:0] result(vertex_crossing r, int j, bit not_written, bit written,
                                     output int corrected, output int uncorrectable,
@@ -543,6 +553,19 @@ package tof_ref_pkg;
         status[3] = 1'b1;
       else begin
         for (int l = 0; l < LANES; l++) begin
+          // upset bank word, empty lanes included
+          if (bank_flip[address][l] != '0) begin
+            verdict = secded_decode(bank_code(address, l) ^ bank_flip[address][l], geometry);
+            if (verdict == 2) begin
+              status[2] = 1'b1;
+              uncorrectable++;
+              continue;
+            end
+            if (verdict == 1) begin
+              status[1] = 1'b1;
+              corrected++;
+            end
+          end
           if (!bank_lane_valid[address][l])
             continue;
           word = bank_word[address][l];

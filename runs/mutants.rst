@@ -1,0 +1,236 @@
+Mutant survivors of the function checks
+=======================================
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic at each level, and the benches must catch 85% and 70% of them. The top is
+tested by the project bench (``tof_tb``) at its pins. The tile has no bench of its
+own in sign-off and is tested where it stands, as the four tiles inside that same
+bench. We ran ``signoff run CONFIG --only bench,mutants,coverage`` at both levels on
+the working tree of commit c7f6cdb (RTL unchanged), before and after the bench
+changes below.
+
+========================================  ============================  ============  ============
+Run                                       Folder                        All           Control
+========================================  ============================  ============  ============
+top, before                               build/bench_helper_top0       93.3% 28/30   75% 15/20
+top, after                                build/bench_helper_top3       93.3% 28/30   75% 15/20
+tile, before                              build/bench_helper_tile0      96.7% 29/30   90% 18/20
+tile, after                               build/bench_helper_tile2      96.7% 29/30   90% 18/20
+tile, after, with the tile bench (trial)  build/bench_helper_tile2x     96.7% 29/30   100% 20/20
+========================================  ============================  ============  ============
+
+The trial row came from a scratch copy of the tile's configuration with the tile
+bench added as an extra bench (see below). The tile's sign-off configuration now
+names that bench, and ``signoff run signoff/tof_tile.toml --only
+lock,design,bench,mutants,coverage`` (build/ci_check_tile) gives 100% of the
+control mutants with it. The command notes that an extra bench does not count at
+a release, where the bars are judged by the project bench alone: 96.7% of all
+mutants and 90.0% of the control mutants, both over the bars of 85% and 70%. The
+top's run in the same state of the bench (build/ci_check_top) gives 93.3% and 75%,
+with the seven top survivors below.
+
+Survivors
+---------
+
+The draw did not move between the runs, so the same mutants survived before and
+after at both levels, except the two that the tile bench catches.
+
+=====  =======  ====================  ==============================================  ===========================
+No.    Level    Place                 Change                                          After
+=====  =======  ====================  ==============================================  ===========================
+20     top      clock_gate.sv:9       clock inverted at the ``CLK`` pin of the        survives, not reachable
+                                      stage-6 gate of ``lane_mem`` lane 0
+25     top      tof_tile.sv:45        tile 0 test enable stuck at 1                   survives, not reachable
+92     top      secded_decode.sv:56   bank decoder of lane 1 never flags a double     survives, caught by the
+                                      error (``syndrome != 0`` stuck at 0)            bank upset unit bench
+95     top      lane_mem.sv:273       table ``A_REN`` stuck at 1 in lane 0            survives, not reachable
+105    top      tile_in.sv:73         tile 1 lane 0 ``zpnt`` loads without            survives, not reachable
+                                      ``vx_first``
+109    top      tile_in.sv:73         tile 1 lane 1 ``zcell`` loads without           survives, not reachable
+                                      ``vx_first``
+112    top      tof_tile.sv:45        tile 0 ``scan_en`` stuck at 0 in the test       survives, not reachable
+                                      enable
+9      tile     tof_tile.sv:45        ``scan_en`` inverted in the test enable         survives, not reachable
+92     tile     tile_best.sv:89       ``pr_valid`` has no reset                       caught by the tile bench
+109    tile     tile_best.sv:75       output flops load in every cycle                caught by the tile bench
+                                      (``slot_two`` stuck at 1)
+=====  =======  ====================  ==============================================  ===========================
+
+Bank double errors
+------------------
+
+A bank word is written only by the datapath, with its own SECDED code, so no
+port can put an error into it. The table words can be damaged through the raw
+table write, and the ``ecc`` run already tests single and double errors there.
+The sign-off bench may not reach inside the design, so the bank test lives in a
+unit bench, ``tests/unit/bank_upset_tb.sv``. It binds a small module into every
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` instance, which finds its lane in its instance
+path and flips bits of ``i_SRAM_1P_behavioral_bm_bist.memory`` on request. The
+bind works on the RTL hierarchy and on a flattened netlist alike.
+
+The requests come from the bench procedure ``+test=bank_upset``. Four crossings
+after a bank word is written, and long before its read at D = 24, it flips one
+bit (a data bit, the overall parity bit, a check bit, the top bit) or two bits,
+in valid and in empty lanes, and once in both lanes of one crossing. The
+reference model keeps each flip beside its bank word and decodes the damaged
+code, so every result is checked for status bits 1 and 2 and for the invalid lane
+of a double error, and ERR_CORR, ERR_UNCORR and STATUS[7:6] are read back. The
+run fails if any request was not applied, so it fails in the sign-off bench,
+where nothing serves the requests. The scrub stays off in this run, because it
+would count the never-written table words, which start random in Verilator and X
+in the simulator.
+
+It passes under Verilator and under the project's simulator (15 upsets, 312
+results). Built on the top's mutated netlist of build/bench_helper_top0 it passes
+with no mutant and fails with mutant 92:
+
+::
+
+   ERROR result of the vertex crossing framed in cycle 4155 (cluster crossing 121)
+   ERROR bank upsets: ERR_CORR 8, expected 7
+   BENCH FAIL
+
+The double error is decoded as a single one and counted as corrected. Under the
+simulator, a copy of ``secded_decode.sv`` whose double-error flag is held at 0
+fails the same way. Mutant 92 stays a survivor in sign-off, since the unit bench
+does not count there.
+
+Test mode and the clock-gate test enable
+----------------------------------------
+
+Mutants 25, 112 and 9 change only the test enable of the tile's clock gates, and
+105 and 109 remove the ``vx_first`` condition from photon registers whose clock
+gate already has ``vx_first`` in its enable. None of them changes anything while
+``scan_en`` and ``test_mode`` are 0, which the interface requires in functional
+operation. With the gates forced open, as 25 and 9 do in functional operation,
+the tile still works: its photon and weight registers repeat the load condition
+as an enable, and every evaluator stage is qualified by its valid bit. The
+proofs did not finish in the minute they are given, so these stay as survivors.
+
+We tried to expose them in test mode and found that this cannot give a check.
+The interface says that with ``test_mode`` at 1 and ``scan_en`` at 0 the macro has
+no defined function, and indeed the unchanged RTL then gives wrong results at
+once, because the open gates of ``lane_mem`` and ``bcast`` let the photon follow
+every table access. In ``reframe`` the results differ from the model within a few
+crossings of entering test mode. We removed that trial from the bench.
+
+Note that the first trial seemed to pass in Verilator, because a change of
+``test_mode`` written by the procedures through the virtual interface did not
+re-evaluate the gates' combinational test enable (``u_tile1.test_mode`` read 1 and
+``u_tile1.test_enable`` read 0). The bench never changes ``test_mode`` or
+``scan_en`` after power-up, so no run depends on this. A future run that does
+should drive the pin from a flop in ``tof_tb``.
+
+The inverted gate clock of lane_mem stage 6
+-------------------------------------------
+
+With ``CLK`` inverted, the stage-6 flops take the stage-5 word at the falling
+edge after it was loaded, half a cycle early, and hold it until stage 7 takes it.
+Stage 7 sees a different word only when two bank reads pass in consecutive
+cycles. In every run that happens once, at a cluster re-alignment, and the first
+read of such a pair belongs to a vertex crossing that the top sends as not
+written. Runs of ``reframe`` with vertex offsets 0, 1 and 2 on the mutated
+netlist all passed. This is our reading of the schedule, not a proof.
+
+The table read enable
+---------------------
+
+Mutant 95 holds the table's ``A_REN`` high. The kit model ignores it while
+``A_MEN`` is low. During a write it also copies the written word to ``A_DOUT``,
+but the table port takes one access a cycle, so that word reaches the output flop
+only after the data of the access before it has been used. Reads and lookups see
+the same words as before.
+
+The tile's output flops
+-----------------------
+
+The top's gather register takes the tiles' partial results only in the cycle in
+which tile 0's ``pr_valid`` is high, right after the ``pr_`` flops load, and it is
+reset together with the tiles. Mutant 109, whose output flops also load in
+every other cycle, and mutant 92, whose ``pr_valid`` holds its value from an
+asynchronous reset until the next clock edge, therefore change no pin of the top.
+
+The tile bench ``tests/unit/tof_tile_tb.sv`` drives the tile's own ports and
+checks ``pr_valid``, ``pr_hit``, ``pr_chi2``, ``pr_slot`` and ``pr_resid`` at every
+falling edge against the last crossing loaded (or the reset values). Its
+reference uses the model's ``hypothesis`` function. Vertices are drawn from four
+per crossing, so equal chi2 values are common (about 570 of 1,280 lane results
+hold a tie), and fixed patterns cover one vertex in all slots, slot 0 invalid
+with slots 1 and 2 equal, slot 2 alone, no valid slot, chi2 saturated in every
+slot, and slots 0 and 2 equal. The photon inputs are changed in slots 1 and 2,
+and ``rst_n`` is asserted twice in the middle of the ``pr_valid`` cycle, with every
+output checked before the next edge. It catches both mutants (run
+``tof_tile_tb.seed=2`` in build/bench_helper_tile2x) and, built on the tile's
+mutated netlist, fails with them:
+
+::
+
+   mutant 92:  ERROR at reset: pr_valid 1, expected 0
+   mutant 109: ERROR hit 01 chi2 ffffffff slot 1111 resid 8002000, expected hit 00 ...
+
+It passes under Verilator and the simulator with seeds 1 and 2. To count in
+sign-off it needs these lines in the tile's configuration. An extra bench counts
+for coverage and mutants but not at a release, where the tile's control figure
+would be the 90% of the project bench.
+
+::
+
+   [[extra_bench]]
+   top = "tof_tile_tb"
+   files = ["tb/tof_ref_pkg.sv", "tests/unit/tof_tile_tb.sv"]
+   plusargs = ["+seed=1", "+seed=2"]
+
+Error counter saturation
+------------------------
+
+ERR_CORR and ERR_UNCORR are 16 bits and saturate at 0xFFFF. The run
+``+test=saturate``, added to the top's run list, reaches both from the ports.
+Raw table writes damage cells 4 and 9 with single errors and cells 33 and 71
+with double errors in both lanes, the scrub stays off, and every crossing
+carries a cluster in each lane. Lookups of the single-error cells count two
+corrected words a crossing, until ERR_CORR has seen 65,575 events. The run then
+checks that ERR_CORR reads 0xFFFF and still does 20 crossings later, that
+ERR_UNCORR is 0, that STATUS[6] is set again at once after a write of 1 clears
+it, and that a write clears the counter. Lookups of the double-error cells then
+drive ERR_UNCORR the same way, and the run checks that it holds at 0xFFFF, that
+ERR_CORR stays 0, and that after a clear it counts from 0 again. The bench's
+counter check now clamps the model's count at 0xFFFF.
+
+The run takes about 65,600 crossings (1.64 ms of simulated time, within the 3 ms
+watchdog). With a copy of ``reg_file.sv`` whose ERR_CORR wraps instead of
+saturating, it fails::
+
+   ERROR ERR_CORR saturated: read 0000003a from address 07, expected 0000ffff
+   ERROR ERR_CORR held: read 00000082 from address 07, expected 0000ffff
+
+The counters sit in the top, so the run is not in the tile's list.
+
+Bench time
+----------
+
+The machine was shared with other jobs during these runs (load average 8 to 23),
+so the check times below vary by a factor of two between repeats of the same
+work. The bench's own simulation time is steadier.
+
+==========================================  ==============  ==============
+Top, ``--only bench,mutants,coverage``      before (top0)   after (top3)
+==========================================  ==============  ==============
+bench runs, sum of simulation wall times    2.6 s           9.3 s
+bench check                                 33 s            66 s
+coverage check                              73 s            144 s
+mutants check                               199 s           324 s
+==========================================  ==============  ==============
+
+The saturate run took 4 to 11 s in the bench and 29 to 48 s in the coverage
+build, and it runs again for every survivor and for each mutant that reaches it. It
+is the dearest run by far. It cannot be much shorter from the ports, because a
+table lookup adds at most one word a lane to a counter in each crossing, and
+each counter needs 65,535 of them.
+
+Not done
+--------
+
+Gate-level simulation (gatesim) was not run. The saturate run there repeats
+about 197,000 cycles for each start and netlist, and its time is unknown. No
+survivor of the top level was answered inside sign-off. The bank upset and tile
+benches have no make target yet.
