@@ -115,8 +115,9 @@ ifeq ($(ECO_KIND)$(wildcard $(ECO_DIR)/edits.tcl),metal-only)
 eco: eco-unchanged
 endif
 
+# A change keeps its tool rows in signoff/pending, so it is never run with --release.
 eco-signoff: eco
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(filter --record,$(SIGNOFF_FLAGS)) $(ECO_SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
 else
 eco eco-signoff:
 	$(error name the change: make $@ ECO=NAME, one of: $(ECOS))

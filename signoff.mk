@@ -8,7 +8,8 @@ SIGNOFF_TOP_RUN := build/signoff_top_full
 # held to those pins' own widths.
 TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) build/tof_tile/handoff/tof_tile.lef
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and SIGNOFF_FLAGS=--release
+# judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency
