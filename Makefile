@@ -241,7 +241,17 @@ picture: $(OUT)/$(TOP).png
 $(STAMPS)/picture.sha: $(OUT)/place.odb FORCE
 	$(call stamp,picture,$(OUT)/place.odb flow/picture.tcl)
 $(OUT)/$(TOP).png: $(STAMPS)/picture.sha
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# picture of the routed tile, with a copy for the documents
+.PHONY: routed-picture
+routed-picture: $(OUT)/$(TOP)_routed.png
+$(STAMPS)/routed_picture.sha: $(OUT)/final.odb FORCE
+	$(call stamp,routed_picture,$(OUT)/final.def flow/picture.tcl)
+$(OUT)/$(TOP)_routed.png: $(STAMPS)/routed_picture.sha
+	mkdir -p doc/images
+	PICTURE_STAGE=final DOC_IMAGE=doc/images/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 clean:
 	rm -rf $(OUT)

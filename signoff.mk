@@ -16,7 +16,8 @@ SIGNOFF_FLAGS ?=
 
 # The macro's sign-off, the changes in eco/ and the stricter antenna deck read only
 # finished layouts, so make -j3 signoff runs them side by side.
-signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency
+signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
+  routed-picture top-picture
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
