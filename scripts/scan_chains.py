@@ -12,8 +12,13 @@ CELL_OUTPUTS = ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO")
 
 
 def scan_flops(module, macros):
+    """Scan flops of the design's own logic. Spare flops (spare_*) are on no chain."""
     return [name for name, (cell, pins) in module.instances.items()
-            if "SCD" in pins and cell not in macros]
+            if "SCD" in pins and cell not in macros and not name.startswith("spare_")]
+
+
+def spare_flops(module):
+    return [name for name, (cell, pins) in module.instances.items() if "SCD" in pins and name.startswith("spare_")]
 
 
 def output_pins(module, macros):
@@ -84,6 +89,7 @@ def main():
         root, net = source(module, driven, module.instances[name][1]["CLK"])
         clock = net if root is None and net in module.ports else "unknown"
         by_clock[clock] = by_clock.get(clock, 0) + 1
+    print(f"{args.top}: {len(spare_flops(module))} spare scan flops, on no chain")
     print(f"{args.top}: {len(flops)} own scan flops, by clock: "
           + ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items())))
 
