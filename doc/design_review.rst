@@ -6,9 +6,9 @@ a second review of the plan followed. Each fault was shown with a worked case, a
 plan was changed as stated. Rows R1 to R13 come from the plan review and rows S1 to S6
 from the second review. The last column names what covers each row: testbench runs by
 their plusarg, the unit tests in ``tests/unit``, our scan shift and four-state reset
-checks, or a layout run by the title of its record in ``runs/``. The top sign-off run,
-which takes the routed top through sign-off, is still in progress and has no record
-yet.
+checks, or a layout run by the title of its record in ``runs/``. Rows C1 to C7 are
+faults of the hand-off found after both levels first passed sign-off, each shown by the
+case in its row.
 
 Both reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11.
@@ -167,3 +167,51 @@ sizes again.
      - Fixed. The residual code -8192 is reserved for a missing vertex 0 or an
        invalid photon, and real residuals saturate at -8191 and 8191.
      - ``test=sparse``, ``test=extremes``
+   * - C1
+     - A change after release needed new cells, so even a one-gate fix meant new
+       placement and a new base-layer mask set.
+     - serious
+     - Spare gates and scan flops at both levels (192 in each tile, 216 at the top),
+       tied low, outputs open, placed before the clock tree.
+     - the floorplan check, "Closure layouts" and "Release 1.0 build" records
+   * - C2
+     - A bank double error, counter saturation and the tile's own reset and slot
+       faults were reached by no test, so mutants there survived unanswered.
+     - moderate
+     - ``test=saturate``, the bank upset and tile unit benches, and a reason for
+       every survivor that no legal stimulus reaches.
+     - "Mutant survivors" record, ``make unit``
+   * - C3
+     - Sign-off reads each tile through its abstract, so a top net reaching a tile
+       gate could break the antenna rule unseen.
+     - moderate
+     - The kit's deck in its stricter reading runs on the macro's GDS, with and
+       without the tile-port diodes. Both gave no marker.
+     - ``make top-antenna-strict``, "Closure layouts" record
+   * - C4
+     - The hand-off's slow and fast SPEF scaled one extraction by 1.12 and 0.88,
+       factors that no kit document gives.
+     - minor
+     - The one extraction is delivered unscaled, and every view is written from it.
+     - "Closure layouts" record, the integration notes
+   * - C5
+     - The two levels had passed sign-off on layouts of three commits, none rebuilt
+       from a clean checkout, and the text views were not held to the layouts.
+     - serious
+     - One ``make signoff`` from a clean checkout at one commit, with the text views
+       committed in ``handoff/`` and held equal by the rebuilt check.
+     - "Release 1.0 build" record
+   * - C6
+     - There was no way to make a change on a released database while the RTL and
+       scripts stay frozen.
+     - moderate
+     - The ECO stage (``eco/``, ``make eco``, ``make eco-signoff``), shown on the
+       tile with an empty change.
+     - "Closure layouts" and "Release 1.0 build" records
+   * - C7
+     - The top grew from 12,510 synthesized to over 21,000 placed cells with no
+       account of where the cells came from.
+     - minor
+     - ``scripts/cell_kinds.py`` counts each level's placed cells by kind in the
+       release build.
+     - "Release 1.0 build" record

@@ -8,4 +8,6 @@ SG13G2 for the Level-1 trigger ASIC of the precision timing layer. Its documents
   verification plan,
 * `Interface <interface.html>`_, everything seen at the ports and registers,
 * `Integration notes <integration.html>`_, for placing the macro on the chip,
-* `Design review <design_review.html>`_, the faults found in the plan and their fixes.
+* `Design review <design_review.html>`_, the faults found in the plan and their fixes,
+* `Release notes <release_notes.html>`_, what each release holds, its figures and the
+  checksums of its views.

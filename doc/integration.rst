@@ -1,76 +1,358 @@
 Amboseli-TOF integration notes
 ==============================
 
-Amboseli-TOF (``tof_top``) is delivered as a hard macro for the sector's Level-1 trigger
-ASIC in IHP SG13G2. It takes the cluster stream from the sector deserializer and the
-vertex stream from the track receiver at its west edge, sends one result per bunch
-crossing to the global-trigger formatter from its east edge, and is configured through
-a register port on its north edge. It has one supply pair, two clocks and two resets.
-Its ports and registers are specified in the Amboseli-TOF interface document, and its
-timing budgets in the specification.
+Amboseli-TOF (``tof_top``) is the photon time-of-flight vertex trigger of the sector's
+Level-1 trigger ASIC, delivered as a hard macro in IHP SG13G2. In every bunch crossing
+it keeps the two most energetic photon clusters of the sector, holds them until the
+crossing's vertices arrive from the track trigger, tests each photon against up to
+twelve vertices and sends one 84-bit result east. The cluster and vertex streams enter
+at the west edge, the results leave at the east edge, and a register port on the north
+edge configures it. It has one supply pair, two clocks and two resets. Inside it holds
+four evaluator tiles (``tof_tile``), four SRAMs and the top-level logic. The ports and
+registers are specified in the Amboseli-TOF interface document, and the design and its
+timing budgets in the Amboseli-TOF specification.
+
+Figures of the layout in these notes are those of the release run, which is recorded in
+``runs/``.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 2294.84 um by 1765.26 um (4.051 mm2, 1.300:1) with the
-long side running west to east. It was fixed at RTL freeze, and the LEF of the
-hand-off is the reference for it.
+long side running west to east. It was fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 50 12 28
 
    * - Edge
      - Ports
+     - Pins
      - Neighbour on the chip
    * - west
      - ``cl_valid``, ``cl_data``, ``cl_first``, ``vx_valid``, ``vx_data``,
-       ``vx_first`` (329 pins)
+       ``vx_first``
+     - 329
      - sector deserializer, track receiver
    * - east
-     - ``res_valid``, ``res_data`` (85 pins)
+     - ``res_valid``, ``res_data``
+     - 85
      - global-trigger formatter
    * - north
      - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
-       ``reg_wdata``, ``reg_ack``, ``reg_rdata`` (77 pins)
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 77
      - configuration controller
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-       (14 pins)
+     - 14
      - clock and reset distribution, test controller
 
-The pin order is not kept by hand. The floorplan script places the pins from the rules
-above, and the flow writes the resulting order as one of the hand-off views. The
-stream inputs sit on the west edge between about 0.73 mm and 1.04 mm from the south
-corner, the results on the east edge between about 0.86 mm and 0.97 mm, and the
-register port on the north edge between about 0.86 mm and 1.03 mm from the west
-corner. ``clk`` is on the south edge 1644.0 um from the west corner, on Metal4, with
-the other south pins within 150 um of it. Horizontal pins are on Metal3 and Metal5 and
-vertical pins on Metal2 and Metal4.
+The floorplan script places the pins by these edge rules, and the flow writes the
+resulting order as a view (``tof_top_pins.txt``). The order is not kept by hand. In the
+release layout the stream inputs lie on the west edge between 731.2 um and 1042.0 um
+from the south corner, the results on the east edge between 834.5 um and 979.0 um, the
+register port on the north edge between 860.6 um and 1028.6 um from the west corner, and
+the south pins between 1494.2 um and 1793.8 um. Horizontal pins are on Metal3 and
+Metal5, vertical pins on Metal2 and Metal4. The pin order file lists every signal pin
+with its edge, its order along the edge, its layer and its centre, running south to
+north on the west and east edges and west to east on the north and south edges.
 
-The macro uses Metal1 to Metal5 for its signals and TopMetal1 and TopMetal2 for its
-power mesh, so chip signals must be routed around it.
+Views and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``tof_top.gds``
+     - the macro's layout with the tiles' and SRAMs' layouts merged in
+   * - LEF abstract
+     - ``tof_top.lef``
+     - outline, signal pins with antenna data, supply pins, obstructions
+   * - Logical netlist
+     - ``tof_top.v``
+     - routed gate-level Verilog without fill, decap and antenna cells (tie cells
+       stay in)
+   * - Physical netlist
+     - ``tof_top_physical.v``
+     - every cell, with the supply connections
+   * - Liberty
+     - ``tof_top_slow.lib``, ``tof_top_typ.lib``, ``tof_top_fast.lib``
+     - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C)
+   * - SPEF
+     - ``tof_top.spef``
+     - parasitics of the routed macro
+   * - SDC
+     - ``tof_top_func.sdc``, ``tof_top_shift.sdc``
+     - the functional and scan shift constraints as read on the routed layout
+   * - Pin order
+     - ``tof_top_pins.txt``
+     - every signal pin with edge, order, layer and centre
+
+The text views (LEF, Liberty, SDC and pin order) are committed in ``handoff/tof_top/``,
+beside the tile's own in ``handoff/tof_tile/``, which are needed only for flat analysis.
+The sign-off of each level rebuilds them and requires them to equal the committed
+copies. The GDS, both netlists and the SPEF are not committed. ``make handoff-all``
+rebuilds them from a clean checkout into ``build/handoff/`` (the tile's into
+``build/handoff/tof_tile/``), and ``scripts/view_checksums.py`` prints their SHA-256.
+The release notes give those checksums, so a rebuilt view can be checked against the
+released one.
+
+Each Liberty view is written in a session of its own with only its corner loaded, with
+propagated clocks, from the layout flow's functional constraints (``scan_en`` left free,
+``test_mode`` at 0) without port drivers, so the chip's own drivers decide the input
+transitions. The SDC views keep the drivers and loads of the constraints, which are
+given with the port budgets below.
+
+The kit has one extraction rule set, that of the flow platform. The SPEF is that one
+extraction, unscaled, and the Liberty and SDC views are timed with it and with the
+constraints' on-chip variation derates of 5%, early and late, on both cell and net
+delays (0.95 and 1.05). The SG13G2 Process Specification
+(Rev. 1.2, sections 2.13 and 2.17) gives the spread of each metal's sheet resistance and
+plate capacitance on test structures, but no interconnect corners to extract with, so no
+scale factor is applied to the delivered SPEF. The sign-off command times the macro at
+its own corners instead, where it scales the capacitance of the same extraction by 1.12
+at the slow corner and by 0.88 at the fast corner. The release figures below are
+sign-off's reading, with that scaling.
 
 Supply
 ------
 
 The macro has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM arrays
-(``VDD!`` and ``VDDARRAY!`` of every SRAM are on ``VDD``). Its supply pins are the ring
-of TopMetal1 and TopMetal2, 5 um wide with 2 um spacing, and the mesh of vertical
-TopMetal1 and horizontal TopMetal2 straps, 2.2 um wide at a 75.6 um pitch. The chip's
-grid connects to them from above or at the ring. The macro keeps its static drop
-within 3% per rail from its pins, so the chip must budget the drop of its own grid up
-to those pins separately. The macro's current at the sustained workload comes from the power
-analysis recorded in ``runs/``.
+(``VDD!`` and ``VDDARRAY!`` of every SRAM are on ``VDD``). Both pins are on TopMetal1
+and TopMetal2 only.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
 
-``clk`` runs at 120.24 MHz (8.316 ns), three cycles per bunch crossing, and its
-crossing phase is set by the streams, not by the clock. ``cfg_clk`` runs at 20 MHz
-(50 ns) and needs no phase relation to ``clk``. Both run at 25 MHz (40 ns) in scan
-shift. The macro's Liberty views give the clock latency of each clock pin, and the
-chip's clock tree balances against it.
+   * - Shape
+     - Layer
+     - Size and place
+   * - ring, north and south sides
+     - TopMetal2
+     - 5 um wide with 2 um spacing, ``VDD`` outside and ``VSS`` inside, at the
+       centres given with the feed points below
+   * - ring, west and east sides
+     - TopMetal1
+     - as above
+   * - vertical straps
+     - TopMetal1
+     - 2.2 um wide, 75.6 um pitch for each net, ``VDD`` and ``VSS`` alternating
+       37.8 um apart
+   * - horizontal straps
+     - TopMetal2
+     - 2.2 um wide, 75.6 um pitch for each net, alternating as above
+   * - short straps between the tile columns
+     - TopMetal1
+     - one ``VDD`` and one ``VSS`` strap at x = 1643.06 and 1647.62 um, over each
+       tile row
+
+Below the mesh, Metal5 straps join the SRAMs' Metal4 supply pins, the tiles' Metal5
+straps meet the TopMetal1 straps, and the top's own cells drop from their Metal1 rails
+to the TopMetal1 straps through stacked vias. None of these is a pin.
+
+The static IR figure of the release run is taken with the supplies fed at twelve points
+on the ring for each net, three on each side, as pads would feed them. ``VDD`` is fed on
+its outer ring and ``VSS`` on its inner ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Side
+     - Layer
+     - ``VDD`` feed points (um)
+     - ``VSS`` feed points (um)
+   * - south
+     - TopMetal2
+     - y = 16.24, x = 574, 1147, 1721
+     - y = 23.24, x = 574, 1147, 1721
+   * - north
+     - TopMetal2
+     - y = 1749.02, x = 574, 1147, 1721
+     - y = 1742.02, x = 574, 1147, 1721
+   * - west
+     - TopMetal1
+     - x = 16.24, y = 441, 883, 1324
+     - x = 23.24, y = 441, 883, 1324
+   * - east
+     - TopMetal1
+     - x = 2278.16, y = 441, 883, 1324
+     - x = 2271.16, y = 441, 883, 1324
+
+The chip may connect to the ring at these points or elsewhere, and to the straps from
+above. The macro's static drop limit is 3% per rail from its ring to the cells, shared
+between its two levels because their drops add. The top may drop 2% from its ring to
+the tile pins and its own cells, and each tile 1% from its own pins. The macro's
+static drop in the release run is at most 0.249% (the worse rail), measured from the feed points above,
+and the tiles' own drop (0.047% in the tile's run) adds to it. The chip must budget the drop of its own grid up to
+the macro's ring separately, within what is left of its limit.
+
+Layers over the macro
+---------------------
+
+The LEF closes Metal1 to Metal5 over the macro. Metal1 is closed over the whole area
+but for 2 um along each edge. Metal2 to Metal5 are closed the same way, and in the 2 um
+band along the edges the LEF keeps the real shapes of the pins and their wires, so the
+chip's router can reach every pin. The chip must not route on Metal1 to Metal5 over the
+macro.
+
+TopMetal1 and TopMetal2 carry the macro's supply ring and mesh and have no obstruction.
+Only the ring and strap shapes of the ``VDD`` and ``VSS`` pins occupy them, so the gaps
+between the straps (about 35.6 um between neighbouring straps on each layer) and the
+area outside the ring are open. The chip may route its own supply and signals over the
+macro on TopMetal1 and TopMetal2 in those gaps, keeping the kit's spacing to the straps.
+No via can be dropped from TopMetal1 into the macro, because Metal5 is closed. Note that
+the macro's timing was analysed with nothing above Metal5 but its own mesh, so coupling
+from chip signals routed over it is not covered by the hand-off views.
+
+Port budgets
+------------
+
+Every port budget counts from the mean arrival of the port's clock at the macro's
+registers. A chip whose registers are clocked at that time, as they are when its tree
+balances against the insertion delay of the Liberty views, can read the budgets from
+its own clock edge. Every minimum delay is 0.0 ns. The macro was timed with every
+input, clocks and resets included, driven by ``sg13g2_buf_4``, with 10 fF on every
+output and a fanout limit of 8. The clock uncertainty is 0.25 ns for setup and
+0.05 ns for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 46
+
+   * - Port group
+     - Clock
+     - Budget
+     - What the chip must meet
+   * - ``cl_valid``, ``cl_data``, ``cl_first``
+     - ``clk``
+     - input 3.3 ns
+     - the data reach the pin at most 3.3 ns after the clock edge and change no
+       earlier than the edge
+   * - ``vx_valid``, ``vx_data``, ``vx_first``
+     - ``clk``
+     - input 4.5 ns
+     - as above, within 4.5 ns
+   * - ``res_valid``, ``res_data``
+     - ``clk``
+     - output 3.7 ns
+     - the path from the pin to the chip's capturing register, with its setup, takes
+       at most 3.7 ns, and its hold is met with the output changing at the edge
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - input 20 ns
+     - as for the stream inputs, within 20 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - output 20 ns
+     - as for the results, within 20 ns
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - input and output 2.0 ns
+     - as above, within 2.0 ns, in both modes
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - input and output 2.0 ns
+     - as above, within 2.0 ns, in both modes
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - none at the pin
+     - assertion and release need no relation to the clocks. Both are held at 1 in
+       shift mode. The macro bounds its own path to the synchronizers by 8.316 ns.
+   * - ``scan_en``, ``test_mode``
+     - none
+     - none at the pin
+     - 0 in functional operation, 1 in scan shift. The hand-off constraints hold both
+       constant in each mode.
+
+The stream and register ports keep their budgets in shift mode, where they are idle.
+Inside the macro the cluster inputs leave 4.77 ns to reach their registers, the vertex
+inputs 3.57 ns, and the results leave 4.37 ns from their registers to the pins. These
+are the macro's shares of the period after 0.25 ns of setup uncertainty.
+
+Clocks
+------
+
+``clk`` runs at 120.24 MHz (8.316 ns), three cycles per bunch crossing, and its crossing
+phase is set by the streams, not by the clock. ``cfg_clk`` runs at 20 MHz (50 ns) and
+needs no phase relation to ``clk``. Both run at 25 MHz (40 ns) in scan shift. The macro
+samples and launches on the rising edge of each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 30 32
+
+   * - Pin
+     - Side
+     - Layer
+     - Centre
+     - Pin capacitance (slow, typical, fast)
+   * - ``clk``
+     - south
+     - Metal4
+     - x = 1644.0 um
+     - 81.7, 81.9, 82.1 fF
+   * - ``cfg_clk``
+     - north
+     - Metal2
+     - x = 934.56 um
+     - 19.5, 20.6, 21.9 fF
+
+The chip balances its clock tree against the insertion delay in the Liberty views. The
+views give the earliest and latest path from each clock pin to the macro's registers as
+a table over the input transition. For a rising clock with 0.097 ns of input
+transition they read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Slow (min, max)
+     - Typical (min, max)
+     - Fast (min, max)
+   * - ``clk``
+     - 0.92, 1.71 ns
+     - 0.62, 1.12 ns
+     - 0.44, 0.78 ns
+   * - ``cfg_clk``
+     - 0.64, 0.65 ns
+     - 0.43, 0.44 ns
+     - 0.30, 0.31 ns
+
+The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
+about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of
+the flops of their lane strips, because the SRAM inputs need about 1.05 ns of hold at
+the slow corner. The routed top of the release run gives these figures, with the early
+and late derates applied:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release layout
+   * - ``clk`` network latency from the pin, earliest and latest
+     - 0.35 ns (a tile clock pin) to 1.92 ns (a flop of lane 1's memory logic)
+   * - ``clk`` arrival at the tile clock pins, latest
+     - 0.905 ns at each of the four tiles
+   * - SRAM clock lead over the lane strip's mean arrival
+     - 0.700 ns in lane 0 and 0.764 ns in lane 1, the same for bank and table
+   * - ``cfg_clk`` network latency, earliest and latest
+     - 0.27 ns to 0.69 ns
+
+These are figures of the layout of the release run and move with any new layout.
+
+Resets and the register port
+----------------------------
 
 Both resets are active low. They are asserted asynchronously and released synchronously
 inside the macro, so they need no timing relation to the clocks. A clock need not run
@@ -80,9 +362,21 @@ the register port at the second ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 
 At power-up both resets are asserted and can be released in either order. The register
 port accepts requests once both domains are out of reset, and a request raised earlier
-simply waits. A configuration reset alone clears only the register port's handshake.
-A core reset alone returns the registers to their reset values, forgets the table
-staging and unframes the streams, but keeps the table contents.
+simply waits. A configuration reset alone clears only the register port's handshake. A
+core reset alone returns the registers to their reset values, forgets the table staging
+and unframes the streams, but keeps the table contents.
+
+The register port uses a four-phase handshake on ``cfg_clk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid, the macro performs
+the access and raises ``reg_ack`` (with ``reg_rdata`` valid for a read), the host drops
+``reg_req`` and the macro drops ``reg_ack``. A write has taken effect in the core before
+``reg_ack`` rises. The interface document gives the exact acceptance rule and the
+behaviour of an access around a core reset.
+
+A register access, from raising ``reg_req`` to the port being ready for the next one,
+takes up to about ten ``cfg_clk`` cycles (500 ns), an estimate from the handshake's
+synchronizers. Loading all 512 entries of both tables with four accesses each
+therefore takes about 2 ms.
 
 Software after reset
 --------------------
@@ -109,53 +403,176 @@ The streams may run at any time. Crossings are buffered only while the run enabl
 set, and results are valid once the paired crossings have been buffered. During the run
 software watches STATUS, ERR_CORR and ERR_UNCORR, and clears them by writing.
 
-A register access, from raising ``reg_req`` to the port being ready for the next one,
-takes up to about ten ``cfg_clk`` cycles (500 ns), an estimate from the handshake's
-synchronizers. Loading all 512 entries of both tables with four accesses each
-therefore takes about 2 ms.
-
 Scan and test
 -------------
 
 The macro has five scan chains with their own ports on the south edge. Chains 0 to 3
 (``scan_in[3:0]``, ``scan_out[3:0]``) are on ``clk`` and chain 4 on ``cfg_clk``, so no
-chain mixes clocks. During shift ``scan_en`` and ``test_mode`` are 1, both resets are
-held high and both clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers,
-so that the tester controls the resets from the pins, and enables every clock gate. In
-functional operation ``scan_en`` and ``test_mode`` are tied to 0, and ``scan_out`` is
-then undefined. Each of chains 0 to 3 holds 921 or 922 of the top's flops and the
-1,910 flops of one tile, and chain 4 holds 88 flops.
+chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``clk``
+     - 2,831 or 2,832 each: 921 or 922 of the top's flops, picked by location, then
+       the 1,910 flops of tile t
+   * - 4
+     - ``cfg_clk``
+     - 88, the register port's flops
+
+During shift ``scan_en`` and ``test_mode`` are 1, both resets are held high and both
+clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so that the tester
+controls the resets from the pins, and enables every clock gate. In functional
+operation ``scan_en`` and ``test_mode`` are tied to 0, and ``scan_out`` is then
+undefined, because the last flop of a chain has no reset.
 
 The SRAMs' BIST ports are tied off inside the macro. The tables can be tested from the
 register port with raw writes and read backs, and the SECDED counters report errors in
 the banks and tables during operation.
 
-Hand-off views
---------------
+Engineering changes and spare cells
+-----------------------------------
+
+A change after release is made on the routed database of its level, while the RTL and
+the layout scripts stay frozen and make can always rebuild the released layout. Each
+change has a folder ``eco/NAME`` and a sign-off configuration
+``signoff/eco/NAME.toml``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 80
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the macro's layout, with the tiles and SRAMs merged in
-   * - LEF
-     - outline, pins and obstructions
-   * - Liberty
-     - timing views at the slow (1.08 V, 125 C) and fast corners
-   * - Netlist
-     - the routed gate-level Verilog netlist
-   * - SPEF
-     - extracted parasitics of the routed macro
-   * - SDC
-     - the constraints of the functional and scan shift modes
-   * - Pin order
-     - the pin order written by the flow
+   * - ``change.patch``
+     - the change to ``rtl/``, ``tb/`` and ``tests/``, applied with ``patch -p1`` to a
+       copy in ``build/eco/NAME/src``, never to the project's own files
+   * - ``settings.mk``
+     - the level (``ECO_LEVEL``, ``tile`` or ``top``) and the kind (``ECO_KIND``,
+       ``metal-only`` or ``cells``)
+   * - ``edits.tcl``
+     - the netlist edits on the database, written from the new synthesis, because no
+       tool derives them
 
-The Makefile builds the views from a clean checkout and the installed tools, and
-none of them is kept in the repository. ``make top-routed`` writes the routed top's
-GDS, netlist, DEF and SPEF under ``build/tof_top/``. The top's LEF and Liberty views
-are not built yet. The tile's views, which the top reads, come from ``make handoff``
-under ``build/tof_tile/handoff/``.
+``make eco ECO=NAME`` synthesizes the patched RTL if the patch touches ``rtl/`` (and
+otherwise keeps the level's netlist), copies the level's routed database, applies the
+edits and routes the touched nets again. A metal-only change reconnects spare cells and
+leaves every cell where it was. A change of kind ``cells`` places its new cells among
+the locked ones and fills the rows again. The level's own final stage and GDS merge then
+write ``build/eco/NAME/final.*``. ``make eco-signoff ECO=NAME`` runs the sign-off
+command on them, and its ``[frozen]`` table compares the result with the released DEF.
+Spare cells that a change uses and the cells that it reconnects are listed under the
+table's ``except`` key.
+
+Both levels carry spare gates and scan flops for metal-only changes, added after
+placement and before the clock tree, at about 1.5% of each level's synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Cell (kind)
+     - Tile group
+     - Top group
+   * - ``sg13g2_inv_2`` (``inv``)
+     - 2
+     - 2
+   * - ``sg13g2_nand2_1`` (``nand2``)
+     - 2
+     - 2
+   * - ``sg13g2_nor2_1`` (``nor2``)
+     - 2
+     - 1
+   * - ``sg13g2_a21oi_1`` (``aoi21``)
+     - 1
+     - 1
+   * - ``sg13g2_o21ai_1`` (``oai21``)
+     - 1
+     - 1
+   * - ``sg13g2_xor2_1`` (``xor2``)
+     - 1
+     - 1
+   * - ``sg13g2_mux2_1`` (``mux2``)
+     - 1
+     - 1
+   * - ``sg13g2_buf_2`` (``buf``)
+     - 1
+     - 1
+   * - ``sg13g2_sdfrbp_1`` (``sdff``)
+     - 1
+     - 2
+   * - Groups
+     - 16, on a 4 x 4 grid over the tile
+     - 18, over the lane strips, the input section, the spine and the channel
+   * - Spare cells
+     - 192 in each tile
+     - 216
+   * - Tie cells (``sg13g2_tielo``)
+     - 64 in each tile
+     - 72
+
+Spare cells are named ``spare_<kind>_<index>``, their tie cells
+``spare_tielo_<index>`` and the tie nets ``spare_tie_<index>``. Every input is tied low
+through a tie cell of its own group, at most eight inputs to a tie cell, and every output
+is left open. The flops' clock pins are on ``clk``, so a change that uses one needs no
+new clock branch. Their reset and scan pins are tied low, so they hold 0, and they are
+in no scan chain.
+The gates and tie cells are protected from repair and resizing in the flow.
+
+The change ``eco/empty`` is a metal-only change on the tile with an empty patch and no
+edits.
+It must give back the released DEF byte for byte. The sign-off command refuses to run
+``[frozen]`` on a DEF that equals its start, so ``make eco`` compares the two files
+itself (``cmp``) for a metal-only change without edits. The sign-off items that depend
+on ``[frozen]`` (the check itself, the goals for cells added, cells moved and nets
+rerouted, and the fault of a moved cell) stand as tool rows in ``signoff/pending``.
+
+Release figures
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release
+   * - Worst setup slack at the slow corner, 8.316 ns period (ns)
+     - +1.002 (tile +0.373)
+   * - Worst hold slack at the fast corner (ns)
+     - +0.081 (tile +0.057)
+   * - Static IR drop per rail, from the ring feed points
+     - 0.249% (tile 0.047%)
+   * - Cells
+     - 91,571 placed without fill (tile 17,422 each, top 21,883)
+   * - Commit
+     - 8087a90
+
+The figures come from the release run, which is recorded in ``runs/`` with its
+commit.
+
+Known weaknesses and open items
+-------------------------------
+
+* A double error in a bank word cannot be made through the ports, because the datapath
+  writes every bank word with a fresh code. The testbench reaches the double-error
+  detection by injecting errors into the SRAM model arrays. On silicon it shows only as
+  ERR_UNCORR counts.
+* The parasitics come from one extraction. The kit has one rule set and no interconnect
+  corners, so the delivered SPEF and every hand-off view use it unscaled.
+* The hand-off Liberty at nominal RC is optimistic against sign-off's slow corner, which
+  scales the capacitance by 1.12. The slow Liberty gives a minimum period of 7.009 ns
+  for ``clk``, and the same view written from the extraction scaled by 1.12 gave
+  7.315 ns, about 0.3 ns more. Both lie inside the 8.316 ns period.
+* The pin order is written by the flow, not fixed by hand, and it has moved between
+  layouts, so the chip must take its pins from the released views.
+* ``N_LANES`` is 2, so the result is 84 bits wide and the macro holds four SRAMs. The
+  requirements ask for 120 bits and six SRAMs.
+* The register access time of about 500 ns is an estimate from the handshake's
+  synchronizers and has not been measured.
+* The empty change's ``[frozen]`` items stand as tool rows in ``signoff/pending``,
+  because the sign-off command does not compare a DEF with itself.

@@ -68,3 +68,33 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 0
      - 0
      - n/a
+   * - closure_layouts
+     - 28cf025
+     - tile, top
+     - routing, strict antenna deck
+     - +0.451 / +1.187 (flow)
+     - 0
+     - +0.064 / +0.069 (fast, flow)
+     - 0
+     - 0 router markers
+     - 267,730 (tile)
+   * - mutants
+     - e2d3cfa
+     - tile, top
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release
+     - 8087a90
+     - tile, top
+     - sign-off, release bars
+     - +0.373 / +1.002
+     - 0
+     - +0.057 / +0.081 (fast)
+     - 0
+     - 0
+     - 268,279 / 402,528

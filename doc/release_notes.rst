@@ -1,0 +1,120 @@
+Amboseli-TOF release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 of the Amboseli-TOF macro (``tof_top``) is commit 8087a90. It holds the
+frozen RTL at two photon lanes, four evaluator tiles hardened as ``tof_tile``, four
+SRAMs and the top-level logic, routed in IHP SG13G2 on an outline of 2294.84 um by
+1765.26 um. A clean checkout of that commit rebuilds every view with
+``make -j3 signoff SIGNOFF_FLAGS=--release``, which ran from an empty build folder in
+24 minutes 27 seconds and gave SIGNOFF PASS at both levels with the release bars. The run is recorded
+in ``runs/release.rst``.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, testbench, reference model
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/``
+   * - Constraints of the functional and scan shift modes
+     - ``constraints/``
+   * - Layout scripts of both levels, spare cells and the ECO stage
+     - ``flow/``, ``eco/``, the Makefile and its includes
+   * - Sign-off configurations and open items
+     - ``signoff/``
+   * - LEF, Liberty (slow, typical, fast), SDC (func, shift) and pin order of each
+       level
+     - ``handoff/``, committed and held equal to the rebuilt ones by sign-off
+   * - GDS, logical and physical netlists and SPEF of each level
+     - rebuilt by ``make handoff-all`` under ``build/handoff``, with the checksums below
+
+Figures
+~~~~~~~
+
+All figures come from the release run of commit 8087a90.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``tof_tile``
+     - ``tof_top``
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.373 ns
+     - +1.002 ns
+   * - Hold slack, fast corner
+     - +0.057 ns
+     - +0.081 ns
+   * - Static IR drop, worst rail
+     - 0.047%
+     - 0.249%
+   * - Power, sustained workload
+     - 6.35 mW
+     - 49.28 mW
+   * - Synthesized / placed cells
+     - 15,300 / 17,422
+     - 12,278 / 21,883
+   * - Spare cells
+     - 192
+     - 216
+   * - Flat timing, broadcast and gather (setup slow / hold fast)
+     - n/a
+     - +3.420 / +0.247 ns, +2.795 / +0.244 ns
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+
+The own checks passed on the same layouts: scan shift through all six chains, the
+four-state reset runs, the unit tests, current density (worst 47.6% of the limit),
+floorplan, scan and spare targets, and the stricter antenna deck (0 markers).
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as
+``scripts/view_checksums.py`` printed them after the release run. The flow repeats
+exactly at its pinned thread count, so a rebuild of the same commit gives the same
+files.
+
+::
+
+   afa3f28d15a73b6bc6cc31c9d4f2e4d5b7c682ff77482b6ee5c14e8a35acd1e7  build/handoff/tof_tile/tof_tile.gds
+   562ebc89166511023e55e186719d69e86d2368659e6865c94d1f14a82562c724  build/handoff/tof_tile/tof_tile.v
+   65cd149388ebb5a908ca547bd3e3a9042e90d4094afd72a5e630790b741b851c  build/handoff/tof_tile/tof_tile_physical.v
+   174d992eef7c7021e99d346cf5747ed76284b4965d1ed22c373e114e013327fe  build/handoff/tof_tile/tof_tile.spef
+   2bcc0fc133a04395a6d11fbf0bf8a1946b1b5ef8028575aa1bfdcc02d8820109  build/handoff/tof_top.gds
+   44a59acffa6d302040a5da75e45e7be59005a09d9edfd20b40558d6b622e0f81  build/handoff/tof_top.v
+   44587791df80022827207f201415a158535e64ff465135e5c3485189fc9b46be  build/handoff/tof_top_physical.v
+   7539276d5513f178fdb3e0291b4dd419e08868c393b1b8ba8e1b2e3a1e4ca17d  build/handoff/tof_top.spef
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The empty change in ``eco/`` gives back the released DEF byte for byte. The sign-off
+  command does not run ``[frozen]`` on a DEF equal to its start, so those items stand as
+  tool rows in ``signoff/pending`` and ``make eco`` compares the files instead.
+* Seven top mutants and one tile mutant survive, each with its reason in
+  ``runs/mutants.rst``. The bank double-error mutant is caught only by the bank upset
+  unit bench, which the sign-off command does not count.
+* The parasitics come from the kit's one extraction rule set. The hand-off SPEF and
+  views are at nominal RC, and the slow Liberty is about 0.3 ns more optimistic in
+  minimum period than the same view written with the capacitance scaled by 1.12.
+* ``N_LANES`` is 2, so the result word is 84 bits and the macro has four SRAMs, where
+  the requirements name 120 bits and six SRAMs.
+* The whole macro has 91,571 placed cells, about a fifth over the requirements'
+  estimate of 76,000, mostly repair buffers, antenna diodes and tie cells at the top.
+* The pin order is written by the flow from the floorplan's rules and has moved between
+  layouts, so the chip must take its pins from this release's views.
+* The register access time of about 500 ns is an estimate from the handshake's
+  synchronizers.
