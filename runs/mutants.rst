@@ -12,11 +12,11 @@ changes below.
 ========================================  ============================  ============  ============
 Run                                       Folder                        All           Control
 ========================================  ============================  ============  ============
-top, before                               build/bench_helper_top0       93.3% 28/30   75% 15/20
-top, after                                build/bench_helper_top3       93.3% 28/30   75% 15/20
-tile, before                              build/bench_helper_tile0      96.7% 29/30   90% 18/20
-tile, after                               build/bench_helper_tile2      96.7% 29/30   90% 18/20
-tile, after, with the tile bench (trial)  build/bench_helper_tile2x     96.7% 29/30   100% 20/20
+top, before                               build/mutants_top0       93.3% 28/30   75% 15/20
+top, after                                build/mutants_top3       93.3% 28/30   75% 15/20
+tile, before                              build/mutants_tile0      96.7% 29/30   90% 18/20
+tile, after                               build/mutants_tile2      96.7% 29/30   90% 18/20
+tile, after, with the tile bench (trial)  build/mutants_tile2x     96.7% 29/30   100% 20/20
 ========================================  ============================  ============  ============
 
 The trial row came from a scratch copy of the tile's configuration with the tile
@@ -81,7 +81,7 @@ would count the never-written table words, which start random in Verilator and X
 in the simulator.
 
 It passes under Verilator and under the project's simulator (15 upsets, 312
-results). Built on the top's mutated netlist of build/bench_helper_top0 it passes
+results). Built on the top's mutated netlist of build/mutants_top0 it passes
 with no mutant and fails with mutant 92:
 
 ::
@@ -160,7 +160,7 @@ with slots 1 and 2 equal, slot 2 alone, no valid slot, chi2 saturated in every
 slot, and slots 0 and 2 equal. The photon inputs are changed in slots 1 and 2,
 and ``rst_n`` is asserted twice in the middle of the ``pr_valid`` cycle, with every
 output checked before the next edge. It catches both mutants (run
-``tof_tile_tb.seed=2`` in build/bench_helper_tile2x) and, built on the tile's
+``tof_tile_tb.seed=2`` in build/mutants_tile2x) and, built on the tile's
 mutated netlist, fails with them:
 
 ::
