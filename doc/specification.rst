@@ -1035,9 +1035,20 @@ never releases the reset), and each copy must make its check fail.
    * - electromigration (``make em-check``)
      - every segment and via of both supply grids is within the limits of the power
        section
+   * - bank-upset and tile unit benches (``make unit-bank-upset``, ``make unit-tile``)
+     - single and double bit flips in the bank SRAM model's array give the flags,
+       counters and results of the reference model, and the tile alone at its ports
+       matches the model on every output in every cycle
+   * - floorplan of the tile (``make check-floorplan``)
+     - the targets above, and the spare cells by count, kind, ties, open outputs,
+       keep-outs and reach
+   * - stricter antenna deck (``make top-antenna-strict``)
+     - the kit's antenna deck, reading only real diodes, finds no marker on the macro's
+       GDS with the tiles merged in
    * - sustained-run targets
      - latency at most 23 cycles, latency spread 0 and at most 3 cycles per decision,
-       taken from ``test=workload``
+       taken from ``test=workload``, with the latency of every crossing listed by
+       ``scripts/latency_list.py``
 
 The scan shift check holds ``scan_en``, ``test_mode``, ``rst_n`` and ``cfg_rst_n`` at 1
 and clocks both clocks at 40 ns. It shifts zeros, a single one, ones, a single zero and
@@ -1049,11 +1060,13 @@ releases them together at 385 ns, then runs 400 ``clk`` cycles with idle inputs.
 data outputs are reported but not checked. Note that ``scan_out`` stays unknown in
 functional mode, because the last flop of a chain has no reset.
 
-The flat timing run puts each path in one of four groups: broadcast (from the
-``u_bcast`` flops and the ``vx_`` flops of ``u_in_stage`` to the tile registers fed by
-the ``bc_`` and ``vx_`` pins), gather (from the flops that drive the tiles' ``pr_`` pins
-to the ``gather_`` registers of ``u_reduce``), tile (tile register to tile register) and
-top (top register to top register). Every other path stays in its clock's group. The
+The flat timing run puts each path in a group: broadcast (from the ``u_bcast`` flops
+and the ``vx_`` flops of ``u_in_stage`` to the tile registers fed by the ``bc_`` and
+``vx_`` pins), gather (from the flops that drive the tiles' ``pr_`` pins to the
+``gather_`` registers of ``u_reduce``), tile inputs, tile (tile register to tile
+register), top (top register to top register), inputs, outputs, reset, the register
+port in and out, SRAM writes and reads, and clock gates. No path is left in its
+clock's own group. The
 slow corner is 1.08 V and 125 C for cells and SRAMs alike. The fast corner is 1.32 V
 and -40 C for the cells, with the SRAMs at -55 C, because the kit ships the SRAMs'
 fast view only at that temperature.
