@@ -22,7 +22,7 @@ export TOP RTL_FILES OUT MODE_SDC
 export FLOW_CONFIG := flow/$(DESIGN).tcl
 
 # kit
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 # The cells come from the flow platform's copy of the kit, which sign-off reads too.
 # Its technology LEF names other via rules than the kit's own, and its Liberty is an
