@@ -93,8 +93,8 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's tests, the sign-off command's function groups (lock, design, bench,
 mutants, coverage) at both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of
-both levels. It took 11.6 minutes from a clean checkout of commit 8087a90 while
-the release build ran beside it.
+both levels. It took 7.2 minutes from a clean checkout with an empty environment,
+and 11.6 minutes at commit 8087a90 with the release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then the top, the changes in `eco/`, the stricter antenna deck, and the
