@@ -50,6 +50,12 @@ STATUS_NOT_WRITTEN = 8
 STIM_BITS = 336
 TABLE_LINE_BITS = 80
 
+DELAYED_BIT = 34
+CTRL_RUN = 1
+CTRL_SCRUB = 2
+CTRL_VETO = 4
+RELEASES = ("1.0", "1.1")
+
 
 def field_of(word, low, width):
     return (word >> low) & ((1 << width) - 1)
@@ -155,6 +161,7 @@ class Config:
     thr_dt: int = 0x1FFF
     offset: int = 160
     run_enable: bool = True
+    veto: bool = False
 
     def __post_init__(self):
         if not D_MIN <= self.offset <= D_MAX:
@@ -284,6 +291,42 @@ def unpack_result(word):
         "crossing": field_of(word, LANE_BITS * N_LANES, 8),
         "status": field_of(word, LANE_BITS * N_LANES + 8, 4),
     }
+
+
+def apply_veto(word, veto):
+    """Clear every lane's delayed bit of a result with status bit 0, if the veto is on."""
+    if not veto or not (word >> (LANE_BITS * N_LANES + 8)) & STATUS_FRAMING:
+        return word
+    for lane in range(N_LANES):
+        word &= ~(1 << (LANE_BITS * lane + DELAYED_BIT))
+    return word
+
+
+# register port
+
+def ctrl_read(written, release="1.1"):
+    """CTRL as read back after a write of the given word."""
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
+    mask = CTRL_RUN | CTRL_SCRUB
+    if release != "1.0":
+        mask |= CTRL_VETO
+    return written & mask
+
+
+def veto_choices(arrival, request, ack, old, new):
+    """CTRL[2] values that a result at the pins in cycle arrival may use across one write.
+
+    request and ack are the clk cycles in which reg_req and reg_ack of the write
+    rose. The veto is applied as the result enters the output register, so a
+    result that left by the request uses the old value and one after the
+    acknowledge the new value.
+    """
+    if arrival <= request:
+        return {old}
+    if arrival > ack:
+        return {new}
+    return {old, new}
 
 
 def fetch_photons(read, tables):
@@ -463,7 +506,7 @@ def crossing_result(entry, read, offset, config, tables):
         framing = STATUS_FRAMING
     photons, status = fetch_photons(read, tables)
     lanes = [lane_result(photon, entry.vertices, config) for photon in photons]
-    return pack_result(lanes, number, status | framing)
+    return apply_veto(pack_result(lanes, number, status | framing), config.veto)
 
 
 # vector files

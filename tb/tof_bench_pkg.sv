@@ -86,6 +86,9 @@ package tof_bench_pkg;
     int     cells[$];
     int     wide_percent;
     int     gen_offset;
+    int     glitch_percent;
+    longint cl_glitch;
+    longint vx_glitch;
 
     // core reset control, applied by the cycle process
     int     core_reset_request;
@@ -125,6 +128,9 @@ package tof_bench_pkg;
       vx_percent = 85;
       wide_percent = 5;
       gen_offset = 0;
+      glitch_percent = 0;
+      cl_glitch = -10;
+      vx_glitch = -10;
       core_reset_request = 0;
       core_reset_left = 0;
       holdoff = 0;
@@ -219,6 +225,20 @@ package tof_bench_pkg;
         vx_next += 3;
       if (pins.cycle == vx_skip)
         vf = 1'b0;
+
+      // Single missing or extra firsts. Two extra firsts three cycles apart
+      // would re-align the stream, so the glitches of a stream are kept at
+      // least four cycles apart.
+      if (glitch_percent > 0) begin
+        if (pins.cycle - cl_glitch > 3 && random.chance(glitch_percent)) begin
+          cf = !cf;
+          cl_glitch = pins.cycle;
+        end
+        if (pins.cycle - vx_glitch > 3 && random.chance(glitch_percent)) begin
+          vf = !vf;
+          vx_glitch = pins.cycle;
+        end
+      end
       line[195] = cf;
       line[328] = vf;
       for (int w = 0; w < 3; w++) begin
@@ -278,6 +298,7 @@ package tof_bench_pkg;
           end
           if (show_results)
             $display("RESULT %0d %s", r.start, result_text(pins.res_data));
+          r.arrival = pins.cycle;
           if ($isunknown(pins.res_data))
             fail($sformatf("res_data unknown: %h", pins.res_data));
           else if (!model.check(r, pins.res_data, expected))
@@ -475,6 +496,7 @@ package tof_bench_pkg;
         ADDR_CTRL: begin
           s.run = data[0];
           s.scrub = data[1];
+          s.veto = VETO_PRESENT && data[2];
         end
         ADDR_WEIGHTS: begin
           s.wt = data[7:0];
@@ -572,7 +594,7 @@ package tof_bench_pkg;
       settings_t s;
       s = model.latest();
       case (address)
-        ADDR_CTRL: return {30'b0, s.scrub, s.run};
+        ADDR_CTRL: return {29'b0, s.veto, s.scrub, s.run};
         ADDR_WEIGHTS: return {11'b0, s.shift, s.wz, s.wt};
         ADDR_THR_CHI2: return {16'b0, s.thr_chi2};
         ADDR_THR_DT: return {18'b0, s.thr_dt};
@@ -767,7 +789,9 @@ package tof_bench_pkg;
         address = int'(table_mem[i][75:64]);
         table_write(lane, address, table_mem[i][56:0]);
       end
-      reg_write(ADDR_CTRL, 32'h3);
+      // The vector files hold no framing disagreement, so they stand with the
+      // veto on. The sustained run keeps it off.
+      reg_write(ADDR_CTRL, (name == "workload") ? 32'h3 : 32'h7);
       expect_settings({name, " configuration"});
 
       print_latency = (name == "workload");
@@ -849,9 +873,73 @@ package tof_bench_pkg;
       vx_next -= 2;
       wait_crossings(20);
       expect_status(8'h3f, "both streams moved earlier");
+      reg_write(ADDR_STATUS, 32'hff);
+      veto_traffic();
       gen_on = 1'b0;
       repeat (LATENCY + 6) @(posedge pins.clk);
+      require_veto_cases(8);
     endtask
+
+    // Delayed veto in traffic. Single disagreements on both streams mark many
+    // results with status 0, low thresholds flag many lanes delayed, and
+    // CTRL[2] is toggled with the other bits and unused bits set.
+    task veto_traffic();
+      bit [31:0] words[$];
+      words = '{32'h7, 32'h3, 32'hffff_ffff, 32'hffff_fffb, 32'h8000_0007, 32'h7fff_fffb,
+                32'h0000_0f07, 32'h3, 32'h7, 32'hffff_fff3};
+      reg_write(ADDR_THR_CHI2, 32'd60);
+      reg_write(ADDR_THR_DT, 32'h3ea0);
+      glitch_percent = 20;
+      wait_crossings(4);
+      for (int round = 0; round < 5; round++)
+        foreach (words[i]) begin
+          reg_write(ADDR_CTRL, words[i]);
+          wait_crossings(random.range(0, 6));
+        end
+      expect_settings("CTRL written in traffic");
+
+      // each value held over a longer stretch
+      reg_write(ADDR_CTRL, 32'h7);
+      wait_crossings(40);
+      reg_write(ADDR_CTRL, 32'h3);
+      wait_crossings(40);
+      glitch_percent = 0;
+      wait_crossings(8);
+      expect_status(8'h3f, "single disagreements with CTRL[2] toggled");
+    endtask
+
+    // A run that carries the veto checks fails if it did not meet their cases.
+    function void require_veto_cases(int least);
+      for (int v = 0; v <= int'(VETO_PRESENT); v++) begin
+        for (int l = 0; l < LANES; l++)
+          if (model.framing_delayed[v][l] < least)
+            fail($sformatf("%0d results with status 0 and lane %0d delayed under CTRL[2] = %0d, expected at least %0d",
+                           model.framing_delayed[v][l], l, v, least));
+        if (model.framing_delayed_all[v] < least)
+          fail($sformatf("%0d results with status 0 and every lane delayed under CTRL[2] = %0d, expected at least %0d",
+                         model.framing_delayed_all[v], v, least));
+        if (model.clear_delayed[v] < least)
+          fail($sformatf("%0d results with status 0 clear and a lane delayed under CTRL[2] = %0d, expected at least %0d",
+                         model.clear_delayed[v], v, least));
+      end
+      if (VETO_PRESENT && model.veto_edges < least)
+        fail($sformatf("%0d results decided by CTRL[2] right after reg_ack of its change, expected at least %0d",
+                       model.veto_edges, least));
+    endfunction
+
+    function void report_veto_cases();
+      string text;
+      text = "delayed veto, results under CTRL[2] = 0 / 1:";
+      for (int l = 0; l < LANES; l++)
+        text = {text, $sformatf(" status 0 and lane %0d delayed %0d / %0d,", l,
+                                model.framing_delayed[0][l], model.framing_delayed[1][l])};
+      text = {text, $sformatf(" status 0 and all lanes delayed %0d / %0d,", model.framing_delayed_all[0],
+                              model.framing_delayed_all[1])};
+      text = {text, $sformatf(" status 0 clear and a lane delayed %0d / %0d;", model.clear_delayed[0],
+                              model.clear_delayed[1])};
+      text = {text, $sformatf(" decided right after reg_ack of a change %0d", model.veto_edges)};
+      $display("%s", text);
+    endfunction
 
     // raw table writes, scrub and error counters
     task run_ecc();
@@ -1225,7 +1313,7 @@ package tof_bench_pkg;
       reg_write(ADDR_STATUS, 32'h10);
       reg_write(ADDR_OFFSET, 32'd9);
       wait_crossings(12);
-      reg_write(ADDR_CTRL, 32'h2);
+      reg_write(ADDR_CTRL, 32'h6);
       wait_crossings(6);
       reg_write(ADDR_CTRL, 32'h3);
       wait_crossings(20);
@@ -1246,6 +1334,16 @@ package tof_bench_pkg;
       reg_write(ADDR_THR_CHI2, 32'hffff_ffff);
       reg_write(ADDR_THR_DT, 32'hffff_ffff);
       expect_settings("settings written with all ones");
+      reg_write(ADDR_CTRL, 32'hffff_ffff);
+      expect_settings("CTRL written with all ones");
+      reg_write(ADDR_CTRL, 32'hffff_fffb);
+      expect_settings("CTRL written with all ones but bit 2");
+      reg_write(ADDR_CTRL, 32'h0000_0004);
+      expect_settings("CTRL written with bit 2 alone");
+      reg_write(ADDR_CTRL, 32'hffff_fff8);
+      expect_settings("CTRL written with unused bits alone");
+      reg_write(ADDR_CTRL, 32'h0000_0007);
+      expect_settings("CTRL written with 7");
       reg_write(ADDR_TBL_SEL, 32'hffff_ffff);
       reg_write(ADDR_TBL_ADDR, 32'hffff_ffff);
       expect_read(ADDR_TBL_SEL, 32'h3, "TBL_SEL written with all ones");
@@ -1344,6 +1442,10 @@ package tof_bench_pkg;
       expect_read(ADDR_ID, ID_VALUE, "access after a request cut in flight");
       cut_write(ADDR_THR_DT, 32'h0000_3f00, 2);
       cut_write(ADDR_THR_CHI2, 32'd14000, 3);
+      cut_write(ADDR_CTRL, 32'h7, 1);
+      reg_write(ADDR_CTRL, 32'h7);
+      expect_read(ADDR_CTRL, setting_value(ADDR_CTRL), "CTRL before a write cut at once");
+      cut_write(ADDR_CTRL, 32'h3, 0);
       wait_crossings(10);
 
       // a table write cut in flight is done fully or not at all
@@ -1387,7 +1489,8 @@ package tof_bench_pkg;
       bit ok;
       cells = '{7, 70, 140, 210, 280, 350, 420, 490};
       load_cells(cells);
-      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h3);
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h7);
+      expect_settings("settings before core reset");
       start_traffic(0);
       wait_crossings(15);
 
@@ -1532,6 +1635,7 @@ package tof_bench_pkg;
       if (model.unknown_cells > 0)
         fail($sformatf("%0d results used table cells that were never loaded", model.unknown_cells));
       $display("%0d results checked against the reference model", model.checked);
+      report_veto_cases();
       if (error_count == 0)
         $display("BENCH PASS");
       else begin

@@ -13,9 +13,25 @@ package tof_ref_pkg;
   // 17 cycles after the vertex framing).
   localparam int WINDOW_BEFORE = 24;
 
+  // Release 1.0 has no delayed veto, and its CTRL[2] reads 0.
+`ifdef TOF_RELEASE_1_0
+  localparam bit VETO_PRESENT = 1'b0;
+`else
+  localparam bit VETO_PRESENT = 1'b1;
+`endif
+
+  // bits of the result word
+  localparam int DELAYED_BIT = 34;
+  localparam int FRAMING_BIT = 36 * LANES + 8;
+
+  // Results that leave at most this many cycles after reg_ack of a CTRL[2]
+  // change are counted as reaching the edge of the write's window.
+  localparam int VETO_EDGE = 6;
+
   typedef struct packed {
     bit        run;
     bit        scrub;
+    bit        veto;
     bit [7:0]  wt;
     bit [7:0]  wz;
     bit [4:0]  shift;
@@ -28,6 +44,7 @@ package tof_ref_pkg;
     settings_t s;
     s.run = 1'b0;
     s.scrub = 1'b0;
+    s.veto = 1'b0;
     s.wt = 8'd1;
     s.wz = 8'd1;
     s.shift = 5'd0;
@@ -138,6 +155,22 @@ package tof_ref_pkg;
     return {1'b0, 1'b0, 4'd15, 16'hffff, 14'h2000};
   endfunction
 
+  // delayed veto on framing disagreement
+  function automatic bit [RES_W-1:0] vetoed(bit [RES_W-1:0] r, bit veto);
+    if (veto && r[FRAMING_BIT])
+      for (int l = 0; l < LANES; l++)
+        r[36 * l + DELAYED_BIT] = 1'b0;
+    return r;
+  endfunction
+
+  function automatic int delayed_lanes(bit [RES_W-1:0] r);
+    int count;
+    count = 0;
+    for (int l = 0; l < LANES; l++)
+      count += int'(r[36 * l + DELAYED_BIT]);
+    return count;
+  endfunction
+
   // Simple repeatable generator, independent of the simulator's seed
   class prng;
     bit [63:0] state;
@@ -175,6 +208,7 @@ package tof_ref_pkg;
     bit        forced;
     bit        no_read;
     bit        in_stimulus;
+    longint    arrival;
   endclass
 
   class tof_ref;
@@ -222,6 +256,15 @@ package tof_ref_pkg;
     int        uncorrectable_count;
     int        unknown_cells;
     int        checked;
+
+    // delayed veto: CTRL[2] values allowed for the result being checked, and
+    // counts of the results that the veto decides, by the value in use
+    bit        veto_allowed[2];
+    bit        veto_edge;
+    int        framing_delayed[2][LANES];
+    int        framing_delayed_all[2];
+    int        clear_delayed[2];
+    int        veto_edges;
 
     function new();
       for (int l = 0; l < LANES; l++)
@@ -318,6 +361,60 @@ package tof_ref_pkg;
         if (epoch_request[i] - WINDOW_BEFORE <= cycle)
           index = i;
       return index;
+    endfunction
+
+    // The veto is applied as a result enters the output register, so a result
+    // that leaves before the request rose cannot use the epoch.
+    function int epoch_high_at_pins(longint cycle);
+      int index;
+      index = 0;
+      for (int i = 0; i < epoch_settings.size(); i++)
+        if (epoch_request[i] < cycle)
+          index = i;
+      return index;
+    endfunction
+
+    function void veto_window(longint arrival);
+      int low;
+      int high;
+      low = epoch_low(arrival);
+      high = epoch_high_at_pins(arrival);
+      if (high < low)
+        high = low;
+      veto_allowed[0] = 1'b0;
+      veto_allowed[1] = 1'b0;
+      for (int i = low; i <= high; i++)
+        veto_allowed[epoch_settings[i].veto] = 1'b1;
+      veto_edge = 1'b0;
+      for (int i = 1; i < epoch_settings.size(); i++)
+        if (epoch_ack[i] < arrival && arrival - epoch_ack[i] <= VETO_EDGE
+            && epoch_settings[i].veto != epoch_settings[i - 1].veto)
+          veto_edge = 1'b1;
+    endfunction
+
+    // Compares a result with each veto value allowed, one value for all lanes.
+    function bit veto_match(bit [RES_W-1:0] plain, bit [RES_W-1:0] seen, output bit [RES_W-1:0] shown);
+      bit framing;
+      for (int v = 0; v < 2; v++) begin
+        if (!veto_allowed[v])
+          continue;
+        shown = vetoed(plain, v);
+        if (shown != seen)
+          continue;
+        framing = plain[FRAMING_BIT];
+        if (framing) begin
+          for (int l = 0; l < LANES; l++)
+            framing_delayed[v][l] += int'(plain[36 * l + DELAYED_BIT]);
+          if (delayed_lanes(plain) == LANES)
+            framing_delayed_all[v]++;
+        end else if (delayed_lanes(plain) > 0)
+          clear_delayed[v]++;
+        if (framing && delayed_lanes(plain) > 0 && veto_edge && !(veto_allowed[0] && veto_allowed[1]))
+          veto_edges++;
+        return 1'b1;
+      end
+      shown = vetoed(plain, !veto_allowed[0]);
+      return 1'b0;
     endfunction
 
     // tables
@@ -629,6 +726,7 @@ package tof_ref_pkg;
       bit allow_nw;
       bit allow_normal;
       int flag;
+      bit [RES_W-1:0] plain;
       bit [RES_W-1:0] candidate;
       int corrected;
       int uncorrectable;
@@ -647,17 +745,18 @@ package tof_ref_pkg;
       found = 1'b0;
       have_expected = 1'b0;
       expected = '0;
+      veto_window(r.arrival);
 
       // With no photons of its own, the result carries the crossing number
       // of the latest read whose photons did arrive, made with the D in use then.
       if (r.no_read) begin
         for (int j = epoch_low(r.start - 12); j <= epoch_high(r.start - 8) && !found; j++) begin
-          candidate = result(r, j, 1'b1, 1'b0, corrected, uncorrectable, unknown);
-          if (!have_expected) begin
+          plain = result(r, j, 1'b1, 1'b0, corrected, uncorrectable, unknown);
+          found = veto_match(plain, seen, candidate);
+          if (!have_expected || found) begin
             expected = candidate;
             have_expected = 1'b1;
           end
-          found = (candidate == seen);
         end
         last_serial = r.cluster_serial;
         checked++;
@@ -686,24 +785,24 @@ package tof_ref_pkg;
             continue;
           if (variant == 2 && !allow_nw)
             continue;
-          candidate = result(r, j, variant == 2, (variant == 0) ? (flag != 0) : 1'b0,
-                             corrected, uncorrectable, unknown);
-          if (!have_expected) begin
-            expected = candidate;
-            have_expected = 1'b1;
-          end
+          plain = result(r, j, variant == 2, (variant == 0) ? (flag != 0) : 1'b0,
+                         corrected, uncorrectable, unknown);
           if (unknown) begin
             unknown_cells++;
             found = 1'b1;
-          end else if (candidate == seen) begin
+            candidate = plain;
+          end else if (veto_match(plain, seen, candidate)) begin
             found = 1'b1;
-            expected = candidate;
             corrected_count += corrected;
             uncorrectable_count += uncorrectable;
             if (corrected > 0)
               sticky[6] = 1'b1;
             if (uncorrectable > 0)
               sticky[7] = 1'b1;
+          end
+          if (!have_expected || found) begin
+            expected = candidate;
+            have_expected = 1'b1;
           end
           if (found) begin
             epoch_used = j;

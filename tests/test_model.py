@@ -2,6 +2,7 @@
 
 import subprocess
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -363,6 +364,66 @@ def test_memory_error_status():
     assert tm.unpack_result(results[1])["status"] == 0b0010
 
 
+def two_lane_run(veto):
+    # Every cluster crossing n holds k = n + 1 in lane 0 and k = n + 2 in lane 1, so
+    # with both thresholds at 0 every lane with vertex 0 is delayed. cl_first is
+    # missing at line 21, which marks the vertex crossing at 21 (cluster crossing 7,
+    # paired with 2) alone.
+    cl_firsts = [line for line in range(0, 33, 3) if line != 21]
+    clusters = {line: [cluster(line // 3 + 1, 1000), cluster(line // 3 + 2, 900)] for line in range(0, 33, 3)}
+    config = tm.Config(offset=5, thr_chi2=0, thr_dt=0, veto=veto)
+    return tm.run(stimulus(33, cl_firsts, clusters, range(15, 33, 3)), config, cell_tables())
+
+
+def test_veto_off_keeps_delayed():
+    results = [tm.unpack_result(word) for word in two_lane_run(False)]
+    assert [fields["status"] for fields in results] == [0, 0, 1, 0, 0, 0]
+    assert all(lane["delayed"] for fields in results for lane in fields["lanes"])
+
+
+def test_veto_clears_delayed_on_framing_only():
+    plain, vetoed = two_lane_run(False), two_lane_run(True)
+    # result 2: dt 3 and 4 in the lanes, status 1; bits 34 and 70 cleared, nothing else
+    assert [a ^ b for a, b in zip(plain, vetoed)] == [0, 0, 1 << 34 | 1 << 70, 0, 0, 0]
+    fields = tm.unpack_result(vetoed[2])
+    assert fields["status"] == tm.STATUS_FRAMING and fields["crossing"] == 2
+    assert [(lane["valid"], lane["delayed"], lane["residual"]) for lane in fields["lanes"]] == [(1, 0, 3), (1, 0, 4)]
+
+
+@pytest.mark.parametrize("status", range(16))
+def test_apply_veto_by_status(status):
+    # both lanes valid and delayed
+    lane = tm.pack_lane(True, True, 2, 500, 30)
+    word = tm.pack_result([lane] * tm.N_LANES, 0x5A, status)
+    assert tm.apply_veto(word, False) == word
+    expected = word & ~(1 << 34 | 1 << 70) if status & tm.STATUS_FRAMING else word
+    assert tm.apply_veto(word, True) == expected
+
+
+def test_apply_veto_leaves_undelayed_lanes():
+    lanes = [tm.pack_lane(True, False, 1, 20, -4), tm.pack_lane(True, True, 3, 900, 44)]
+    word = tm.pack_result(lanes, 7, tm.STATUS_FRAMING | tm.STATUS_CORRECTED)
+    assert tm.apply_veto(word, True) == tm.pack_result([lanes[0], lanes[1] & ~(1 << 34)], 7, 3)
+
+
+def test_ctrl_read_back():
+    assert tm.Config().veto is False
+    assert [tm.ctrl_read(word) for word in (0xFFFFFFFF, 0xFFFFFFFB, 4, 0xFFFFFFF8)] == [7, 3, 4, 0]
+    # release 1.0 has no CTRL[2]
+    assert [tm.ctrl_read(word, "1.0") for word in (0xFFFFFFFF, 0xFFFFFFFB, 4, 7)] == [3, 3, 0, 3]
+    with pytest.raises(ValueError):
+        tm.ctrl_read(7, "1.2")
+
+
+def test_veto_choices_around_a_write():
+    # reg_req rose in cycle 100 and reg_ack in cycle 140
+    assert tm.veto_choices(100, 100, 140, 0, 1) == {0}
+    assert tm.veto_choices(101, 100, 140, 0, 1) == {0, 1}
+    assert tm.veto_choices(140, 100, 140, 0, 1) == {0, 1}
+    assert tm.veto_choices(141, 100, 140, 0, 1) == {1}
+    assert tm.veto_choices(120, 100, 140, 1, 1) == {1}
+
+
 def test_stimulus_must_start_with_first():
     with pytest.raises(ValueError):
         tm.run([tm.Cycle()], tm.Config(offset=5), {})
@@ -390,6 +451,13 @@ def test_case_files_match_model(name):
     assert tm.run(stim, config, tables) == expect
     assert all(len(stim) and line.startswith(tm.HEADER) for line in
                [(CASES / f"{name}_{kind}.hex").read_text() for kind in ("config", "tables", "stim", "expect")])
+
+
+@pytest.mark.parametrize("name", RUNS)
+def test_case_files_stand_with_veto(name):
+    # No vector run has a framing disagreement, so the testbench may load any with CTRL[2] set.
+    config, _, tables, stim, expect = load_case(name)
+    assert tm.run(stim, replace(config, veto=True), tables) == expect
 
 
 @pytest.mark.parametrize("name", RUNS)
