@@ -30,7 +30,12 @@ set boxes {}
 foreach module [setting BLACKBOXES] {
   lappend boxes -blackbox $module
 }
-read_rtl -top [setting TOP] -unit_per_file {*}$boxes {*}[setting RTL_FILES]
+# Macros of the sources, such as the one that selects the release that a level is built as.
+set defines {}
+foreach name [setting SYNTH_DEFINES] {
+  lappend defines -define $name
+}
+read_rtl -top [setting TOP] -unit_per_file {*}$boxes {*}$defines {*}[setting RTL_FILES]
 link_design
 
 # Instantiated clock gates stay, even where the enable is constant.
