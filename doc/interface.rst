@@ -504,7 +504,8 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
      - CTRL
      - RW
      - 0x00000000
-     - [0] run enable, [1] scrub enable
+     - [0] run enable, [1] scrub enable, [2] delayed veto on framing disagreement
+       (release 1.1; reads 0 and ignores writes in release 1.0)
    * - 0x02
      - WEIGHTS
      - RW
@@ -605,6 +606,21 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
 The error counters count every word that sets status bit 1 or 2 of a result (a result
 with two corrected words counts two), and every scrub read that finds an error. A
 result sent as not written counts nothing.
+
+Delayed veto
+~~~~~~~~~~~~
+
+While the delayed veto (CTRL[2], release 1.1) is 1, a result whose status bit 0 is set
+has the delayed bit of every lane (``res_data[34]`` and ``res_data[70]``) at 0. All other
+bits of the result, ``res_valid``, STATUS and the error counters are the same as with the
+veto at 0. A result whose ``res_valid`` is high after ``reg_ack`` of a CTRL write rose
+uses the written value, and a result that left before ``reg_req`` of the write rose uses
+the previous one. A result between the two uses one of them for both lanes. In core
+cycles, a write that the core performs in cycle C applies from the result at the pins in
+cycle C+2 on.
+
+Software tells the releases apart by CTRL[2]. ID is 0x544F4612 in both. Writing CTRL
+with bit 2 set and reading it back gives bit 2 = 1 in release 1.1 and 0 in release 1.0.
 
 Table commands
 ~~~~~~~~~~~~~~

@@ -839,6 +839,133 @@ ties, open outputs and keep-outs, and the distance from every logic cell to the
 nearest spare of each kind (at most 200 um in the tile and 850 um at the top, port
 buffers aside).
 
+Release 1.1: the delayed veto
+-----------------------------
+
+Release 1.1 adds one control bit, CTRL[2], the delayed veto on framing disagreement.
+The global-trigger formatter asked for it because a result with status bit 0 set may
+pair photons and vertices of different crossings, and a delayed flag there is more
+often a pairing artefact than a delayed photon. With the bit set, every lane's delayed
+bit of such a result reads 0, and every other field, the status bits, STATUS and the
+error counters stay as they were. With the bit at its reset value 0 the macro behaves
+exactly as release 1.0.
+
+The change is metal-only. Release 1.0's routed top keeps its cells, their places and
+the fill, and the new logic is made of spare cells of the spine, which lose their tie
+connections and are wired into the design. The tile, the SRAMs, the outline, the pins
+and the pin order do not change.
+
+Logic
+~~~~~
+
+``reg_file`` keeps the bit in three copies, like the registers of the map, each
+loading the voted value every cycle. A write to CTRL loads ``reg_wdata[2]`` of the
+bridge's held copy, and a read of CTRL returns the voted value in bit 2. The copies
+are reset to 0 by the core reset. ``out_stage`` clears each lane's delayed bit (bits
+34 and 70) on its way into the output register when the voted bit is 1 and bit 80 of
+the same result, status bit 0, is 1.
+
+A write that the core performs in cycle C loads the copies at the end of cycle C.
+A result whose ``res_valid`` is high at the east pins in cycle R was taken into the
+output register at the end of cycle R-1 with the voted value of that cycle, so the
+new value applies from the result at the pins in cycle C+2 on. Both lanes of a result
+always see the same value. The register port acknowledges a write at least 12 cycles
+after the core performed it, so every result that leaves after ``reg_ack`` rose uses
+the new value, and a result that left before ``reg_req`` rose uses the old one.
+
+The RTL selects the change with the parameter ``DELAYED_VETO`` of ``tof_top``, passed
+to ``reg_file`` and ``out_stage``. Its default is 1 unless the macro
+``TOF_RELEASE_1_0`` is defined, which builds release 1.0. The top's flow synthesizes
+the base with that macro, and the netlist is then byte for byte the one of release 1.0,
+so the base layout rebuilds from the committed files. The ECO stage synthesizes the
+RTL without it, and that netlist is the reference of the change's equivalence check.
+
+Spares used
+~~~~~~~~~~~
+
+The register, its vote, its write select and its read term use the spine group east
+of the register file, one flop comes from the group below it, and each lane's gate
+uses the group nearest the output register. The cells of the base that the change
+reads are the write select of CTRL (low for a write to address 0x01), the decode of
+address 0x01, the bridge's held copy of ``reg_wdata[2]``, two buffers of the core
+reset tree, and the result register's bits 34, 70 and 80.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 36
+
+   * - Spare
+     - Cell
+     - Place (um)
+     - Function
+   * - ``spare_sdff_32``
+     - ``sg13g2_sdfrbp_1``
+     - 1654.56, 945.00
+     - copy 0 of CTRL[2]
+   * - ``spare_sdff_33``
+     - ``sg13g2_sdfrbp_1``
+     - 1672.80, 945.00
+     - copy 1
+   * - ``spare_sdff_26``
+     - ``sg13g2_sdfrbp_1``
+     - 1654.08, 820.26
+     - copy 2
+   * - ``spare_oai21_16``
+     - ``sg13g2_o21ai_1``
+     - 1643.04, 945.00
+     - vote, (copy 0 or copy 1) and copy 2, inverted
+   * - ``spare_nand2_32``
+     - ``sg13g2_nand2_1``
+     - 1631.04, 945.00
+     - vote, copy 0 and copy 1, inverted
+   * - ``spare_nand2_33``
+     - ``sg13g2_nand2_1``
+     - 1632.96, 945.00
+     - vote, majority of the three copies
+   * - ``spare_mux2_16``
+     - ``sg13g2_mux2_1``
+     - 1647.36, 945.00
+     - next value, write data on a write to CTRL, else the vote
+   * - ``spare_aoi21_16``
+     - ``sg13g2_a21oi_1``
+     - 1636.80, 945.00
+     - read term of CTRL[2] joined to bit 2's read term, inverted
+   * - ``spare_inv_32``
+     - ``sg13g2_inv_2``
+     - 1627.20, 945.00
+     - read term to the ``core_rdata[2]`` select
+   * - ``spare_buf_16``
+     - ``sg13g2_buf_2``
+     - 1652.16, 948.78
+     - the vote east to the output register, about 400 um
+   * - ``spare_inv_34``, ``spare_aoi21_17``
+     - ``sg13g2_inv_2``, ``sg13g2_a21oi_1``
+     - 2033.28, 945.00 and 2048.64, 948.78
+     - lane 0's delayed bit, cleared on veto and status bit 0
+   * - ``spare_inv_28``, ``spare_aoi21_14``
+     - ``sg13g2_inv_2``, ``sg13g2_a21oi_1``
+     - 2039.04, 820.26 and 2048.64, 820.26
+     - lane 1's delayed bit, the same
+
+The spare flops keep their scan pins tied low and stay out of the scan chains, so
+the three copies, the vote and the write select are not covered by a scan test, and a
+stuck-at fault there is seen only by a functional test that writes and reads CTRL[2].
+The gates on the delayed bits sit ahead of the output register's hold multiplexer, while
+the chain still takes bits 34 and 70 from the result register, so shift is unchanged and
+a capture after shift sees them only through the functional path.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco ECO=delayed_veto`` copies the routed base, checks every spare's cell and
+place and every base connection that the change reads or cuts, moves the spares'
+pins off their tie nets onto the new nets, removes the wires of every touched net, and
+routes those nets again by incremental global and detailed routing. The top's final
+stage then checks and extracts the changed layout, and the GDS is merged as for the
+base. The sign-off configuration of the change holds the base's ports, pins, pin order,
+outline, placement, cells and fill, the clock tree and the TopMetal layers equal to
+the base, with no cell added or moved.
+
 Layout
 ------
 

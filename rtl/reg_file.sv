@@ -8,6 +8,9 @@
 // are the voted values.
 module reg_file
   import tof_pkg::*;
+#(
+  parameter bit DELAYED_VETO = DELAYED_VETO_DEFAULT
+)
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -21,6 +24,7 @@ module reg_file
 
   output logic                    cfg_run,
   output logic                    cfg_scrub,
+  output logic                    cfg_veto,
   output logic [BANK_ADDR_W-1:0]  cfg_d,
   output logic [W_W-1:0]          cfg_wt,
   output logic [W_W-1:0]          cfg_wz,
@@ -144,6 +148,32 @@ module reg_file
 
   assign voted = (copy[0] & copy[1]) | (copy[0] & copy[2]) | (copy[1] & copy[2]);
 
+  // delayed veto, in three copies like the map
+  // It is kept apart from the map so that release 1.0, built without it, keeps its netlist.
+  if (DELAYED_VETO) begin : g_veto
+    (* keep *) logic veto_copy [3];
+    logic veto_voted;
+    logic veto_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < 3; i++) begin
+          veto_copy[i] <= 1'b0;
+        end
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          veto_copy[i] <= veto_next;
+        end
+      end
+    end
+
+    assign veto_voted = (veto_copy[0] & veto_copy[1]) | (veto_copy[0] & veto_copy[2]) | (veto_copy[1] & veto_copy[2]);
+    assign veto_next = (write & (core_addr == ADDR_CTRL)) ? core_wdata[2] : veto_voted;
+    assign cfg_veto = veto_voted;
+  end else begin : g_no_veto
+    assign cfg_veto = 1'b0;
+  end
+
   // access decode
   assign write = core_req & core_we;
   assign command = core_wdata[2:0];
@@ -250,7 +280,7 @@ module reg_file
   always_comb begin
     case (core_addr)
       ADDR_ID:         read_value = {ID_NAME, ID_VERSION, 4'(N_LANES)};
-      ADDR_CTRL:       read_value = {30'd0, voted.scrub, voted.run};
+      ADDR_CTRL:       read_value = {29'd0, cfg_veto, voted.scrub, voted.run};
       ADDR_WEIGHTS:    read_value = {11'd0, voted.shift, voted.wz, voted.wt};
       ADDR_THR_CHI2:   read_value = {16'd0, voted.thr_chi2};
       ADDR_THR_DT:     read_value = {18'd0, voted.thr_dt};

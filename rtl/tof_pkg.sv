@@ -72,6 +72,16 @@ package tof_pkg;
   // result word
   localparam int LANE_RES_W = 36;
   localparam int RES_W = LANE_RES_W * N_LANES + XING_W + STATUS_W;
+  localparam int LANE_DELAYED_BIT = 34;
+  localparam int RES_STATUS_LSB = LANE_RES_W * N_LANES + XING_W;
+
+  // Release 1.1 adds the delayed veto (CTRL[2]) as a metal-only change of release 1.0.
+  // TOF_RELEASE_1_0 builds the release 1.0 design, which is the base of that change.
+`ifdef TOF_RELEASE_1_0
+  localparam bit DELAYED_VETO_DEFAULT = 1'b0;
+`else
+  localparam bit DELAYED_VETO_DEFAULT = 1'b1;
+`endif
 
   // photon as broadcast to the tiles
   localparam int PHOTON_W = 1 + TCL_W + R2_W + Z_W + Z_W;

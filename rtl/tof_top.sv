@@ -1,6 +1,9 @@
 // Amboseli-TOF photon time-of-flight vertex trigger
 module tof_top
   import tof_pkg::*;
+#(
+  parameter bit DELAYED_VETO = DELAYED_VETO_DEFAULT
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -84,6 +87,7 @@ module tof_top
 
   logic                    cfg_run;
   logic                    cfg_scrub;
+  logic                    cfg_veto;
   logic [BANK_ADDR_W-1:0]  cfg_d;
   logic [W_W-1:0]          cfg_wt;
   logic [W_W-1:0]          cfg_wz;
@@ -104,7 +108,9 @@ module tof_top
   logic [3:0]              ev_corr_n;
   logic [3:0]              ev_uncorr_n;
 
-  reg_file u_reg_file (
+  reg_file #(
+    .DELAYED_VETO(DELAYED_VETO)
+  ) u_reg_file (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .core_req      (core_req),
@@ -115,6 +121,7 @@ module tof_top
     .core_rdata    (core_rdata),
     .cfg_run       (cfg_run),
     .cfg_scrub     (cfg_scrub),
+    .cfg_veto      (cfg_veto),
     .cfg_d         (cfg_d),
     .cfg_wt        (cfg_wt),
     .cfg_wz        (cfg_wz),
@@ -450,11 +457,14 @@ module tof_top
     .result_data    (result_data)
   );
 
-  out_stage u_out_stage (
+  out_stage #(
+    .DELAYED_VETO(DELAYED_VETO)
+  ) u_out_stage (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .result_valid(result_valid),
     .result_data (result_data),
+    .cfg_veto    (cfg_veto),
     .res_valid   (res_valid),
     .res_data    (res_data)
   );
