@@ -89,8 +89,10 @@ $(NETLIST): $(STAMPS)/synth.sha | $(REPORTS) $(LOGS)
 
 # floorplan
 floorplan: $(OUT)/floorplan.odb
+# The pins come from the committed assignment of release 1.0.
+PIN_ASSIGNMENT := flow/$(DESIGN).pins
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(STAGE_COMMON))
+	$(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl flow/pin_assignment.tcl $(PIN_ASSIGNMENT) $(STAGE_COMMON))
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
@@ -215,10 +217,11 @@ check-floorplan: $(REPORTS)/floorplan_check.txt
 # of groups leaves at most about 165 um from a cell to the centre of its grid square.
 SPARE_REACH := 200
 $(STAMPS)/floorplan_check.sha: $(OUT)/spares.odb FORCE
-	$(call stamp,floorplan_check,$(OUT)/place.odb $(OUT)/spares.odb scripts/check_floorplan.py $(FLOW_CONFIG) signoff/$(DESIGN).limits.toml)
+	$(call stamp,floorplan_check,$(OUT)/place.odb $(OUT)/spares.odb scripts/check_floorplan.py scripts/pin_assignment.py \
+	  scripts/pin_order.py $(PIN_ASSIGNMENT) $(FLOW_CONFIG) signoff/$(DESIGN).limits.toml)
 $(REPORTS)/floorplan_check.txt: $(STAMPS)/floorplan_check.sha
 	python3 scripts/check_floorplan.py --placed $(OUT)/place.def --start $(OUT)/scan.def \
-	  --spares $(OUT)/spares.def --spare-reach $(SPARE_REACH) \
+	  --spares $(OUT)/spares.def --spare-reach $(SPARE_REACH) --pins $(PIN_ASSIGNMENT) \
 	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	  --settings $(FLOW_CONFIG) --limits signoff/$(DESIGN).limits.toml | tee $@.new
 	mv $@.new $@

@@ -32,7 +32,7 @@ top-check-floorplan:
 	python3 scripts/check_floorplan.py --placed $(TOP_CHECK_DEF) \
 	  $(if $(TOP_CHECK_ROUTED),--routed $(TOP_CHECK_ROUTED) --spares $(TOP_CHECK_ROUTED) --spare-reach $(TOP_SPARE_REACH)) \
 	  $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef)) $(foreach file,$(TOP_CHECK_SETTINGS),--settings $(file)) \
-	  --limits signoff/tof_top.limits.toml $(TOP_CHECK_RULES) | tee $(FLAT_OUT)/floorplan_check.txt
+	  --limits signoff/tof_top.limits.toml $(TOP_CHECK_RULES) --pins $(TOP_PIN_ASSIGNMENT) | tee $(FLAT_OUT)/floorplan_check.txt
 
 # the tile's targets again, with the routed tile's signal wires
 TILE_CHECK_ROUTED ?= build/tof_tile/final.def
@@ -40,7 +40,7 @@ TILE_CHECK_ROUTED ?= build/tof_tile/final.def
 tile-check-floorplan-routed:
 	mkdir -p $(FLAT_OUT)
 	python3 scripts/check_floorplan.py --placed $(OUT)/place.def --start $(OUT)/scan.def --routed $(TILE_CHECK_ROUTED) \
-	  --spares $(TILE_CHECK_ROUTED) --spare-reach $(SPARE_REACH) \
+	  --spares $(TILE_CHECK_ROUTED) --spare-reach $(SPARE_REACH) --pins $(PIN_ASSIGNMENT) \
 	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	  --settings $(FLOW_CONFIG) --limits signoff/$(DESIGN).limits.toml | tee $(FLAT_OUT)/tile_floorplan_check.txt
 

@@ -34,12 +34,11 @@ foreach layer $track_layers {
 }
 set_routing_layers -signal $signal_layers
 
-# signal pins on the edge that faces the spine
-set signal_ports {}
-foreach port [get_ports *] {
-  lappend signal_ports [get_name $port]
-}
-set_io_pin_constraint -pin_names $signal_ports -region $pin_edge:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# signal pins
+# Release 1.0 placed every port by rule on the edge that faces the spine (pin_edge), on the pin
+# layers of the settings. The tile has shipped, so the pins now come from the assignment taken from
+# that layout and must stay where they are.
+source flow/pin_assignment.tcl
+place_assigned_pins flow/$design.pins
 
 save_stage floorplan

@@ -72,10 +72,11 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha | $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_OUT)/synth_stages
 	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' $(call synthesize,$(TOP_LOGS)/synth.log)
 
-# floorplan: macros, rows, blockages and pins
+# floorplan: macros, rows, blockages and the pins of release 1.0
 top-floorplan: $(TOP_OUT)/floorplan.odb
+TOP_PIN_ASSIGNMENT := flow/top/tof_top.pins
 $(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) FORCE
-	$(call stamp,floorplan,$(TOP_NETLIST) flow/top/floorplan.tcl $(TOP_STAGE_COMMON))
+	$(call stamp,floorplan,$(TOP_NETLIST) flow/top/floorplan.tcl flow/pin_assignment.tcl $(TOP_PIN_ASSIGNMENT) $(TOP_STAGE_COMMON))
 $(TOP_OUT)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(top_env) $(call layout_stage,flow/top/floorplan.tcl,$(TOP_LOGS)/floorplan.log)
 

@@ -7,6 +7,8 @@ import re
 import sys
 import tomllib
 
+from pin_assignment import EDGES, differences, layout_pins, read_assignment
+
 COMPASS = {"bottom": "south", "top": "north", "left": "west", "right": "east",
            "south": "south", "north": "north", "west": "west", "east": "east"}
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E",
@@ -376,6 +378,7 @@ def main():
     parser.add_argument("--aspect", type=float, help="die width over height, the long side west to east")
     parser.add_argument("--spares", help="DEF with the spare cells in place")
     parser.add_argument("--spare-reach", type=float, help="farthest that a logic cell may be from a spare of each kind, um")
+    parser.add_argument("--pins", help="committed pin assignment, which every signal pin of the placed and routed DEF must match")
     options = parser.parse_args()
 
     settings = tcl_settings(options.settings)
@@ -563,6 +566,30 @@ def main():
     if wrong_layer:
         failures.append(f"{len(wrong_layer)} signal pins are off the layers {signal_layers} across their edge, "
                         f"such as {wrong_layer[0]}")
+
+    # pins against the committed assignment
+    if options.pins:
+        assigned = read_assignment(options.pins)
+        edge_rank = {edge: index for index, edge in enumerate(EDGES)}
+        ranked = sorted(assigned, key=lambda name: (edge_rank.get(assigned[name]["edge"], len(EDGES)),
+                                                    assigned[name]["order"]))
+        for path in [options.placed] + ([options.routed] if options.routed else []):
+            layout = layout_pins(path)
+            found, faults = layout["pins"], layout["faults"]
+            matched = 0
+            for name in ranked + sorted((set(found) | set(faults)) - set(assigned)):
+                if name in faults:
+                    failures.append(f"pin {name} of {path}: {faults[name]}")
+                elif name not in found:
+                    failures.append(f"pin {name} of {options.pins} is missing from {path}")
+                elif name not in assigned:
+                    failures.append(f"pin {name} of {path} has no entry in {options.pins}")
+                elif phrases := differences(found[name], assigned[name], layout["dbu"]):
+                    failures.append(f"pin {name} of {path} differs from {options.pins}: {', '.join(phrases)}")
+                else:
+                    matched += 1
+            figures.append(f"signal pins of {path}: {len(found) + len(faults)}, "
+                           f"{matched} of the {len(assigned)} in {options.pins} as assigned")
 
     # routing layers against the limits
     highest = settings["signal_layers"].split("-")[1]

@@ -206,26 +206,13 @@ foreach {y1 y2} [list $input_bottom [expr {$input_bottom + $corner_bay}] [expr {
 }
 
 # pins
-# Inputs enter the west edge between the lanes, where the input stage sits, and results leave the
-# east edge at the spine. The register port comes down the east channel from the north edge. Clock,
-# resets and scan are on the south edge below the centre of the quad, and clk in the middle.
-set pin_clearance 5.0
-set west_pins [get_ports {cl_valid[*] cl_data[*] cl_first vx_valid[*] vx_data[*] vx_first}]
-set east_pins [get_ports {res_valid res_data[*]}]
-set north_pins [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] cfg_clk cfg_rst_n}]
-set south_pins [get_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-proc port_names {ports} { lmap port $ports { get_full_name $port } }
-set quad_middle [expr {($quad_left + $quad_right) / 2}]
-set_io_pin_constraint -pin_names [port_names $west_pins] \
-    -region left:[expr {$input_bottom + $pin_clearance}]-[expr {$input_top - $pin_clearance}]
-set_io_pin_constraint -pin_names [port_names $east_pins] \
-    -region right:[expr {$spine_bottom + $pin_clearance}]-[expr {$spine_top - $pin_clearance}]
-set_io_pin_constraint -pin_names [port_names $north_pins] \
-    -region top:[expr {$column_right + $pin_clearance}]-[expr {$quad_left - $pin_clearance}]
-set_io_pin_constraint -pin_names [port_names $south_pins] \
-    -region bottom:[expr {$quad_middle - 150.0}]-[expr {$quad_middle + 150.0}]
-place_pin -pin_name clk -layer Metal4 -location [list $quad_middle 0.5] -pin_size {0.4 1.0} -force_to_die_boundary
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
+# Release 1.0 placed them by edge rules. Inputs enter the west edge between the lanes, where the
+# input stage sits, and results leave the east edge at the spine. The register port comes down the
+# east channel from the north edge. Clock, resets and scan are on the south edge below the centre
+# of the quad, with clk in the middle. The macro has shipped, so the pins now come from the
+# assignment taken from that layout and must stay where they are.
+source flow/pin_assignment.tcl
+place_assigned_pins flow/top/tof_top.pins
 
 # figures for the floorplan record
 set figures [open $reports/floorplan.txt w]
