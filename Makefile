@@ -53,6 +53,13 @@ export REPORTS
 export NETLIST := $(OUT)/synth.v
 export STAGES := $(OUT)/synth_stages
 
+# The released top is release 1.0's routed top with the change of release 1.1 in eco/. Its
+# sign-off, hand-off views and own checks read it.
+RELEASE_ECO := delayed_veto
+RELEASE_TOP := build/eco/$(RELEASE_ECO)
+RELEASE_EDITS := eco/$(RELEASE_ECO)/edits.tcl
+RELEASE_SIGNOFF := signoff/eco/$(RELEASE_ECO).toml
+
 include tools/tools.mk
 include checks.mk
 include em.mk
@@ -69,10 +76,11 @@ all: views
 # Each stage reruns only when the content of its inputs changes. A stamp holds the
 # hash of the inputs and is rewritten only when that hash differs, so make's date
 # comparison against the stamp follows content and not file dates.
+# STAMP_EXTRA adds settings that are not files, such as the macros of a synthesis.
 # $(call stamp,NAME,FILES)
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(TOOL_VERSIONS) $(THREADS) $(DONT_USE)'; } | sha256sum > $(STAMPS)/$(1).new
+	@{ sha256sum $(2); echo '$(TOOL_VERSIONS) $(THREADS) $(DONT_USE)$(if $(STAMP_EXTRA), $(STAMP_EXTRA))'; } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
 endef
 

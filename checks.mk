@@ -86,7 +86,7 @@ reset_x_files_tile_place = $(CHECK_TOP_OWN_RTL) build/tof_tile/place.v
 reset_x_files_tile_final = $(CHECK_TOP_OWN_RTL) build/tof_tile/final.v
 reset_x_files_top_synth = rtl/tof_pkg.sv build/tof_top/synth.v build/tof_tile/synth.v
 reset_x_files_top_place = rtl/tof_pkg.sv build/tof_top/place.v build/tof_tile/place.v
-reset_x_files_top_final = rtl/tof_pkg.sv build/tof_top/final.v build/tof_tile/final.v
+reset_x_files_top_final = rtl/tof_pkg.sv $(RELEASE_TOP)/final.v build/tof_tile/final.v
 
 # $(call reset_x_list,RUN) and $(call reset_x_bench,RUN,BENCH)
 reset_x_list = mkdir -p $(RESET_X_OUT) && ls $(reset_x_files_$(1)) > /dev/null && \
@@ -125,7 +125,7 @@ reset-x-faults:
 # write the report, so the paths are absolute and the report's absence fails the summary.
 ANTENNA_OUT := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS ?= build/tof_top/final.gds
+ANTENNA_GDS ?= $(RELEASE_TOP)/final.gds
 
 .PHONY: top-antenna-strict
 top-antenna-strict: $(ANTENNA_OUT)/summary.txt

@@ -11,10 +11,11 @@ ci: ci-model ci-function ci-tile ci-top ci-early
 ci-model:
 	python3 -m pytest -q tests/
 
-# bench of each level on the RTL
+# bench of each level on the RTL, the top as release 1.1 and as its base, release 1.0
 ci-function:
 	signoff run signoff/tof_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
-	signoff run signoff/tof_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
+	signoff run $(RELEASE_SIGNOFF) --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
+	signoff run signoff/tof_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/base_function
 
 # tile through global placement, its checks and the equivalence proof
 ci-tile: ci-flow

@@ -29,7 +29,9 @@ ECO_ENV_top = $(top_env)
 ECO_RTL_tile = $(RTL_FILES)
 ECO_RTL_top = $(TOP_SYNTH_RTL)
 ECO_DESIGN_tile := designs/tof_tile.json
-ECO_DESIGN_top := designs/tof_top.json
+ECO_DESIGN_top := designs/tof_top_1_0.json
+ECO_DEFINES_tile :=
+ECO_DEFINES_top = $(TOP_DEFINES)
 ECO_FINAL_tile := flow/final.tcl
 ECO_FINAL_top := flow/top/final.tcl
 ECO_COMMON_tile = $(ROUTE_COMMON)
@@ -42,6 +44,11 @@ ECO_GDS_LEFS_tile = $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
 ECO_GDS_LEFS_top = $(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_MACRO_LEFS)
 ECO_GDS_CELLS_tile = $(CELL_GDS) $(MACRO_GDS)
 ECO_GDS_CELLS_top = $(TOP_GDS_CELLS)
+
+# A change may build its level from other macros of the sources, and describe it by another
+# design file, in its settings.
+ECO_DESIGN ?= $(ECO_DESIGN_$(ECO_LEVEL))
+ECO_SYNTH_DEFINES ?= $(ECO_DEFINES_$(ECO_LEVEL))
 
 ifeq ($(filter $(ECO_LEVEL),tile top),)
 $(error $(ECO_DIR)/settings.mk: ECO_LEVEL is '$(ECO_LEVEL)', expected tile or top)
@@ -59,21 +66,22 @@ $(ECO_STAMP_FILES) $(ECO_OUT)/synth.v $(ECO_OUT)/final.odb eco-signoff: private 
 # sources with the change applied
 # The list of RTL files that the patch changed decides whether synthesis runs again.
 $(ECO_OUT)/stamps/source.sha: FORCE
-	$(call stamp,source,$(ECO_PATCH) $(ECO_DIR)/settings.mk $(sort $(shell find rtl tb tests -type f)) \
-	  $(ECO_DESIGN_$(ECO_LEVEL)) scripts/eco_design.py)
+	$(call stamp,source,$(wildcard $(ECO_PATCH)) $(ECO_DIR)/settings.mk $(sort $(shell find rtl tb tests -type f)) \
+	  $(ECO_DESIGN) scripts/eco_design.py)
 $(ECO_OUT)/changed_rtl.txt: $(ECO_OUT)/stamps/source.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC) $(ECO_OUT)/logs $(ECO_OUT)/reports
 	cp -r rtl tb tests $(ECO_SRC)/
-	if [ -s $(ECO_PATCH) ]; then patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH); fi
-	python3 scripts/eco_design.py $(ECO_DESIGN_$(ECO_LEVEL)) $(ECO_SRC) > $(ECO_OUT)/design.json
+	if [ -s "$(wildcard $(ECO_PATCH))" ]; then patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH); fi
+	python3 scripts/eco_design.py $(ECO_DESIGN) $(ECO_SRC) > $(ECO_OUT)/design.json
 	{ diff -rq rtl $(ECO_SRC)/rtl || [ $$? -eq 1 ]; } > $@
 
-# synthesis of the changed RTL, or the level's own netlist when the RTL is unchanged
+# synthesis of the changed RTL, or the level's own netlist when neither the RTL nor its macros
+# changed
 $(ECO_OUT)/synth.v: $(ECO_OUT)/changed_rtl.txt $(ECO_BASE_NETLIST)
-	if [ -s $(ECO_OUT)/changed_rtl.txt ]; then \
+	if [ -s $(ECO_OUT)/changed_rtl.txt ] || [ '$(strip $(ECO_SYNTH_DEFINES))' != '$(strip $(ECO_DEFINES_$(ECO_LEVEL)))' ]; then \
 	  rm -rf $(ECO_OUT)/synth_stages; \
-	  $(eco_env) NETLIST=$@ STAGES=$(ECO_OUT)/synth_stages \
+	  $(eco_env) NETLIST=$@ STAGES=$(ECO_OUT)/synth_stages SYNTH_DEFINES='$(ECO_SYNTH_DEFINES)' \
 	    RTL_FILES='$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(ECO_RTL_$(ECO_LEVEL)))' \
 	    $(call synthesize,$(ECO_OUT)/logs/synth.log); \
 	else \
@@ -115,14 +123,27 @@ ifeq ($(ECO_KIND)$(wildcard $(ECO_DIR)/edits.tcl),metal-only)
 eco: eco-unchanged
 endif
 
-# A change keeps its tool rows in signoff/pending, so it is never run with --release.
+# A trial of a change is judged without the release bars. The released change is signed off by
+# make signoff-top, with the macro's own flags.
 eco-signoff: eco
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(filter --record,$(SIGNOFF_FLAGS)) $(ECO_SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
 else
 eco eco-signoff:
 	$(error name the change: make $@ ECO=NAME, one of: $(ECOS))
 endif
 
-# Every change is signed off on its level's release layout, beside the macro's own sign-off.
+# The released change is built from the base whenever another target reads it.
+ifneq ($(ECO),$(RELEASE_ECO))
+$(addprefix $(RELEASE_TOP)/,final.odb final.def final.v final.gds final.spef): release-top
+endif
+
+# Every other change is signed off on its level's release layout, beside the macro's own sign-off.
 signoff-ecos: signoff-tile top-routed
-	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco; done
+	for eco in $(filter-out $(RELEASE_ECO),$(ECOS)); do $(MAKE) eco-signoff ECO=$$eco; done
+
+# picture of the released change's nets over the top, with a copy for the documents
+.PHONY: release-picture
+release-picture: release-top
+	mkdir -p doc/images
+	python3 flow/eco/picture.py --def $(RELEASE_TOP)/final.def --summary $(RELEASE_TOP)/reports/eco_summary.txt \
+	  --floorplan $(TOP_REPORTS)/floorplan.txt --edits $(RELEASE_EDITS) --width 1200 -o doc/images/tof_top_$(RELEASE_ECO).png

@@ -6,8 +6,10 @@ FLAT_OUT := build/flat
 
 # floorplan and scan targets of the top
 # TOP_CHECK_DEF may name final.def instead of the placed one. The routed DEF gives the signal wires.
+# The routed layout is the released top, with the spares that its change uses.
 TOP_CHECK_DEF ?= build/tof_top/place.def
-TOP_CHECK_ROUTED ?= build/tof_top/final.def
+TOP_CHECK_ROUTED ?= $(RELEASE_TOP)/final.def
+TOP_CHECK_SPARE_CHANGES ?= $(RELEASE_EDITS)
 TOP_CHECK_TILE_LEF ?= build/tof_tile/handoff/tof_tile.lef
 TOP_CHECK_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_CHECK_TABLE := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -31,6 +33,7 @@ top-check-floorplan:
 	mkdir -p $(FLAT_OUT)
 	python3 scripts/check_floorplan.py --placed $(TOP_CHECK_DEF) \
 	  $(if $(TOP_CHECK_ROUTED),--routed $(TOP_CHECK_ROUTED) --spares $(TOP_CHECK_ROUTED) --spare-reach $(TOP_SPARE_REACH)) \
+	  $(foreach edits,$(TOP_CHECK_SPARE_CHANGES),--spare-changes $(edits)) \
 	  $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef)) $(foreach file,$(TOP_CHECK_SETTINGS),--settings $(file)) \
 	  --limits signoff/tof_top.limits.toml $(TOP_CHECK_RULES) --pins $(TOP_PIN_ASSIGNMENT) | tee $(FLAT_OUT)/floorplan_check.txt
 
@@ -62,7 +65,7 @@ FLAT_TIMING_OUT ?= $(FLAT_OUT)/tile
 flat_design = FLAT_DESIGN=tof_tile FLAT_BLOCKS= FLAT_RUN=$(FLAT_TILE_RUN) FLAT_SDC=constraints/tof_tile.func.sdc
 else
 FLAT_TIMING_OUT ?= $(FLAT_OUT)
-FLAT_TOP_RUN ?= build/signoff_top_full
+FLAT_TOP_RUN ?= $(SIGNOFF_TOP_RUN)
 FLAT_SDC ?= constraints/tof_top.func.sdc
 flat_design = FLAT_DESIGN=tof_top FLAT_RUN=$(FLAT_TOP_RUN) FLAT_BLOCK_RUN=$(FLAT_TILE_RUN) FLAT_SDC=$(FLAT_SDC)
 endif

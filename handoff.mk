@@ -34,9 +34,10 @@ $(HANDOFF)/$(TOP)_pins.txt: $(STAMPS)/handoff_pins.sha
 	python3 scripts/pin_order.py $(OUT)/final.def -o $@ > $(LOGS)/handoff_pins.log
 
 # top
-# HANDOFF_SOURCE may name a copy of the routed top, which is then read as it stands.
+# The views are the released top's. HANDOFF_SOURCE may name a copy of a routed top, which is
+# then read as it stands.
 HANDOFF_OUT := build/handoff
-HANDOFF_SOURCE ?= $(TOP_OUT)
+HANDOFF_SOURCE ?= $(RELEASE_TOP)
 HANDOFF_STAMPS := $(HANDOFF_OUT)/stamps
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_TILE := $(HANDOFF_OUT)/tof_tile

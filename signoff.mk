@@ -12,21 +12,30 @@ TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(na
 # judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency
+.PHONY: signoff signoff-tile signoff-top signoff-base signoff-checks signoff-cells signoff-latency release-top
 
-# The macro's sign-off, the changes in eco/ and the stricter antenna deck read only
-# finished layouts, so make -j3 signoff runs them side by side.
+# The macro's sign-off, the stricter antenna deck and the own checks read only finished
+# layouts, so make -j3 signoff runs them side by side.
 signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
-  routed-picture top-picture
+  routed-picture top-picture release-picture
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
 	signoff run signoff/tof_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_RUN)
 
-signoff-top: signoff-tile top-routed
-	signoff run signoff/tof_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_RUN)
+# The released top is release 1.0's top with the change of release 1.1 applied by the ECO stage.
+release-top: top-routed
+	$(MAKE) eco ECO=$(RELEASE_ECO)
 
-top-antenna-strict: top-routed
+signoff-top: signoff-tile release-top top-handoff
+	signoff run $(RELEASE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_RUN)
+
+# release 1.0's top as it stands, the base of the change
+SIGNOFF_BASE_RUN := build/signoff_base_full
+signoff-base: signoff-tile top-routed
+	signoff run signoff/tof_top.toml $(filter-out --record,$(SIGNOFF_FLAGS)) --out $(SIGNOFF_BASE_RUN)
+
+top-antenna-strict: release-top
 
 # latency of every crossing of the sustained run, from the macro's sign-off bench
 signoff-latency: signoff-top
@@ -34,20 +43,20 @@ signoff-latency: signoff-top
 
 # placed cells of each level by kind
 CELLS_OUT := build/cells
-signoff-cells: gds top-routed
+signoff-cells: gds release-top
 	mkdir -p $(CELLS_OUT)
 	python3 scripts/cell_kinds.py build/tof_tile/final.def | tee $(CELLS_OUT)/tof_tile.txt
-	python3 scripts/cell_kinds.py build/tof_top/final.def | tee $(CELLS_OUT)/tof_top.txt
+	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def | tee $(CELLS_OUT)/tof_top.txt
 
 # scan chains, known control outputs, directed unit tests, current density and
 # flat timing
 signoff-checks: signoff-top
 	$(MAKE) scan-shift SCAN_NETLIST=build/tof_tile/final.v
-	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=build/tof_top/final.v SCAN_TILE_NETLIST=build/tof_tile/final.v
+	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof_tile/final.v
 	$(MAKE) reset-x
 	$(MAKE) unit
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TILE_RUN)
-	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=build/tof_top/final.def EM_CELLS="$(TOP_EM_CELLS)"
+	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
 	$(MAKE) flat-timing
 	$(MAKE) check-floorplan tile-check-floorplan-routed
 	$(MAKE) top-check-floorplan

@@ -38,6 +38,9 @@ TOP_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_slow_
 TOP_MACRO_LIBS_FAST := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) $(TILE_LIB_fast)
 TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(name).gds) $(TILE_GDS)
 
+# The top is built as release 1.0, the base of the metal-only change of release 1.1 (eco/).
+TOP_DEFINES := TOF_RELEASE_1_0
+
 # Settings that every top stage gets in its environment, in place of the tile's.
 top_env = OUT=$(TOP_OUT) TOP=tof_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) \
   REPORTS=$(TOP_REPORTS) STAGES=$(TOP_OUT)/synth_stages \
@@ -66,11 +69,12 @@ $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
 
 # synthesis
 top-synth: $(TOP_NETLIST)
+$(TOP_STAMPS)/synth.sha: private STAMP_EXTRA := $(TOP_DEFINES)
 $(TOP_STAMPS)/synth.sha: $(TILE_LEF) $(TILE_LIB_slow) FORCE
 	$(call stamp,synth,$(TOP_SYNTH_RTL) $(TOP_SDC_FILES) $(TOP_KIT_FILES) tools/synth.tcl tools/tools.mk)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha | $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_OUT)/synth_stages
-	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' $(call synthesize,$(TOP_LOGS)/synth.log)
+	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' SYNTH_DEFINES='$(TOP_DEFINES)' $(call synthesize,$(TOP_LOGS)/synth.log)
 
 # floorplan: macros, rows, blockages and the pins of release 1.0
 top-floorplan: $(TOP_OUT)/floorplan.odb

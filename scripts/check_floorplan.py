@@ -207,8 +207,19 @@ def spare_plan(paths):
     return groups, {(kind, master): count * groups for kind, master, count in group}
 
 
-def check_spares(design, lef, plan, reach, counted):
-    """Count, spread, tied inputs, open outputs and keep-outs of the spare cells."""
+def changed_spares(paths):
+    """Spares that the changes use, from the eco_spare lines of their edit scripts."""
+    used = set()
+    for path in paths:
+        with open(path) as handle:
+            used.update(re.findall(r"^\s*eco_spare\s+(\S+)", handle.read(), re.M))
+    return used
+
+
+def check_spares(design, lef, plan, reach, counted, used=()):
+    """Count, spread, tied inputs, open outputs and keep-outs of the spare cells.
+
+    A spare that a change uses must drive a net, and every other spare must still be tied."""
     failures, figures = [], []
     dbu = design["dbu"]
     sizes = lef["sizes"]
@@ -231,8 +242,23 @@ def check_spares(design, lef, plan, reach, counted):
         for member in members:
             driver[member] = members
     ties = {name for name, (master, _) in design["components"].items() if master in ("sg13g2_tielo", "sg13g2_tiehi")}
+    unknown = sorted(set(used) - set(spares))
+    if unknown:
+        failures.append(f"{len(unknown)} spares that a change uses are not in the layout, such as {unknown[0]}")
+    idle = []
+    for name in sorted(set(used) & set(spares)):
+        master = spares[name][0]
+        outputs = [pin for pin, direction in lef["pin_io"].get(master, {}).items() if direction == "OUTPUT"]
+        if not any(len(driver.get((name, pin)) or ()) > 1 for pin in outputs):
+            idle.append(name)
+    if idle:
+        failures.append(f"{len(idle)} spares that a change uses drive nothing, such as {idle[0]}")
+    if used:
+        figures.append(f"spares used by changes {len(set(used) & set(spares))}: " + ", ".join(sorted(set(used) & set(spares))))
     loose, driven = [], []
     for name, (master, _) in spares.items():
+        if name in used:
+            continue
         for pin, direction in lef["pin_io"].get(master, {}).items():
             members = driver.get((name, pin))
             if direction == "INPUT" and ((master, pin) in lef["clock_pins"] or pin == "CLK"):
@@ -274,7 +300,7 @@ def check_spares(design, lef, plan, reach, counted):
                 for member in members}
     by_kind = {}
     for name, (master, place) in spares.items():
-        if place:
+        if place and name not in used:
             width, height = sizes[master]
             by_kind.setdefault(name.split("_")[1], []).append(
                 (place[0] / dbu + width / 2, place[1] / dbu + height / 2))
@@ -378,6 +404,8 @@ def main():
     parser.add_argument("--aspect", type=float, help="die width over height, the long side west to east")
     parser.add_argument("--spares", help="DEF with the spare cells in place")
     parser.add_argument("--spare-reach", type=float, help="farthest that a logic cell may be from a spare of each kind, um")
+    parser.add_argument("--spare-changes", action="append", default=[],
+                        help="edit script of a change on this layout, whose eco_spare lines name the spares it uses")
     parser.add_argument("--pins", help="committed pin assignment, which every signal pin of the placed and routed DEF must match")
     options = parser.parse_args()
 
@@ -668,7 +696,8 @@ def main():
             failures.append("spare cells were given, and the settings plan none")
         else:
             more_failures, more_figures = check_spares(read_def(options.spares, lef["vias"]), lef, plan,
-                                                       options.spare_reach, counted)
+                                                       options.spare_reach, counted,
+                                                       changed_spares(options.spare_changes))
             failures += more_failures
             figures += more_figures
     elif plan:

@@ -1,6 +1,7 @@
-# Top level with four tiles and four SRAMs, as the flow builds it
+# Release 1.0 of the top, with four tiles and four SRAMs, as the flow builds it. It is the base
+# of release 1.1 (signoff/eco/delayed_veto.toml), which holds the hand-off views.
 include = "signoff/tof_top.limits.toml"
-design = "designs/tof_top.json"
+design = "designs/tof_top_1_0.json"
 
 # The top has about 38,000 instances besides the tiles, and its die is over 4 mm2.
 patience = 3
@@ -167,20 +168,3 @@ sources.VSS = [
   ["TopMetal1", 23.24, 441.0], ["TopMetal1", 23.24, 883.0], ["TopMetal1", 23.24, 1324.0],
   ["TopMetal1", 2271.16, 441.0], ["TopMetal1", 2271.16, 883.0], ["TopMetal1", 2271.16, 1324.0],
 ]
-
-# hand-off views committed under handoff/, as make top-handoff writes them
-[[rebuilt]]
-committed = "handoff/tof_top/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "handoff/tof_top/*.lib"
-built = "build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "handoff/tof_top/*.sdc"
-built = "build/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/tof_top/*_pins.txt"
-built = "build/handoff/*_pins.txt"

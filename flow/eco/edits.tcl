@@ -25,6 +25,31 @@ proc eco_pin {instance pin} {
   return $iterm
 }
 
+# A change names each spare it uses by name, cell and place, so that it stops on a base that
+# differs from the one it was written for.
+proc eco_spare {name master x y} {
+  set inst [eco_instance $name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] inst_x inst_y
+  set found [list [[$inst getMaster] getName] [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}]]
+  if {[[$inst getMaster] getName] ne $master || $inst_x != round($x * $dbu) || $inst_y != round($y * $dbu)} {
+    error "ECO: spare $name is $found, expected $master at $x $y"
+  }
+  if {![string match spare_* $name]} {
+    error "ECO: $name is not a spare cell"
+  }
+  return $inst
+}
+
+# The same for a connection of the base that the change reads or cuts.
+proc eco_expect {instance pin net_name} {
+  set net [[eco_pin $instance $pin] getNet]
+  set found [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+  if {$found ne $net_name} {
+    error "ECO: $instance/$pin is on $found, expected $net_name"
+  }
+}
+
 # A net that the change names is made if it does not exist yet.
 proc eco_net {name} {
   set block [ord::get_db_block]
