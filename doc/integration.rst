@@ -15,6 +15,32 @@ timing budgets in the Amboseli-TOF specification.
 Figures of the layout in these notes are those of the release run, which is recorded in
 ``runs/``.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - 8087a90
+     - the macro as first signed off
+   * - 1.1
+     - see the release notes
+     - release 1.0's layout with the delayed veto (CTRL[2]) added in metal only, on
+       spare cells of the top. The tile, the SRAMs, the outline, the pins and every
+       cell and its place are those of release 1.0.
+
+With CTRL[2] at its reset value 0, release 1.1 behaves exactly as release 1.0. With it
+set, every lane's delayed bit of a result whose status bit 0 (framing disagreement) is
+set reads 0. A result that leaves after ``reg_ack`` of the CTRL write rose uses the new
+value. ID is 0x544F4612 in both releases, so software tells them apart by CTRL[2]:
+write CTRL with bit 2 set and read it back. Release 1.1 returns bit 2 as written, and
+release 1.0 returns 0, because its unused bits read 0.
+
 Outline and pins
 ----------------
 
@@ -48,9 +74,12 @@ long side running west to east. It was fixed at RTL freeze.
      - 14
      - clock and reset distribution, test controller
 
-The floorplan script places the pins by these edge rules, and the flow writes the
-resulting order as a view (``tof_top_pins.txt``). The order is not kept by hand. In the
-release layout the stream inputs lie on the west edge between 731.2 um and 1042.0 um
+Release 1.0's floorplan placed the pins by these edge rules. Since then every pin is
+placed from a committed assignment (``flow/top/tof_top.pins``, with the tile's in
+``flow/tof_tile.pins``) taken from that layout, which gives each pin's edge, order,
+layer, centre and shape, and the floorplan check fails on any pin that differs from it.
+Release 1.1 has the same pins. The flow also writes the order as a view
+(``tof_top_pins.txt``). The stream inputs lie on the west edge between 731.2 um and 1042.0 um
 from the south corner, the results on the east edge between 834.5 um and 979.0 um, the
 register port on the north edge between 860.6 um and 1028.6 um from the west corner, and
 the south pins between 1494.2 um and 1793.8 um. Horizontal pins are on Metal3 and
@@ -397,7 +426,8 @@ register port in this order:
    vertex phase 0 that follows it 0 to 2 cycles later. It must lie within 5 to 160.
 4. Read STATUS. Bits 4 and 5 show a rejected OFFSET value or table command. Write
    0xFF to clear it.
-5. Write 3 to CTRL to set the run and scrub enables.
+5. Write 3 to CTRL to set the run and scrub enables, or 7 to set the delayed veto as
+   well (release 1.1).
 
 The streams may run at any time. Crossings are buffered only while the run enable is
 set, and results are valid once the paired crossings have been buffered. During the run
@@ -438,10 +468,9 @@ the banks and tables during operation.
 Engineering changes and spare cells
 -----------------------------------
 
-A change after release is made on the routed database of its level, while the RTL and
-the layout scripts stay frozen and make can always rebuild the released layout. Each
-change has a folder ``eco/NAME`` and a sign-off configuration
-``signoff/eco/NAME.toml``.
+A change after release is made on the routed database of its level, while the layout
+scripts stay frozen and make can always rebuild the released layout. Each change has a
+folder ``eco/NAME`` and a sign-off configuration ``signoff/eco/NAME.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -449,25 +478,36 @@ change has a folder ``eco/NAME`` and a sign-off configuration
 
    * - File
      - Content
-   * - ``change.patch``
-     - the change to ``rtl/``, ``tb/`` and ``tests/``, applied with ``patch -p1`` to a
-       copy in ``build/eco/NAME/src``, never to the project's own files
    * - ``settings.mk``
-     - the level (``ECO_LEVEL``, ``tile`` or ``top``) and the kind (``ECO_KIND``,
-       ``metal-only`` or ``cells``)
+     - the level (``ECO_LEVEL``, ``tile`` or ``top``), the kind (``ECO_KIND``,
+       ``metal-only`` or ``cells``), and the macros and design file that the changed
+       RTL is built with (``ECO_SYNTH_DEFINES``, ``ECO_DESIGN``)
    * - ``edits.tcl``
      - the netlist edits on the database, written from the new synthesis, because no
-       tool derives them
+       tool derives them. Each spare is named with its cell and place (``eco_spare``),
+       and each base connection that the change reads or cuts is checked
+       (``eco_expect``) before it is used.
+   * - ``change.patch``
+     - optional, a change to ``rtl/``, ``tb/`` and ``tests/`` applied to a copy in
+       ``build/eco/NAME/src``
 
-``make eco ECO=NAME`` synthesizes the patched RTL if the patch touches ``rtl/`` (and
-otherwise keeps the level's netlist), copies the level's routed database, applies the
-edits and routes the touched nets again. A metal-only change reconnects spare cells and
-leaves every cell where it was. A change of kind ``cells`` places its new cells among
-the locked ones and fills the rows again. The level's own final stage and GDS merge then
-write ``build/eco/NAME/final.*``. ``make eco-signoff ECO=NAME`` runs the sign-off
-command on them, and its ``[frozen]`` table compares the result with the released DEF.
-Spare cells that a change uses and the cells that it reconnects are listed under the
-table's ``except`` key.
+``make eco ECO=NAME`` synthesizes the changed RTL, copies the level's routed database,
+applies the edits and routes the touched nets again by incremental global and detailed
+routing. A metal-only change reconnects spare cells and leaves every cell where it was. A
+change of kind ``cells`` places its new cells among the locked ones and fills the rows
+again. The level's own final stage and GDS merge then write ``build/eco/NAME/final.*``,
+and ``make eco-signoff ECO=NAME`` runs the sign-off command on them, whose ``[frozen]``
+table compares the result with the released DEF.
+
+Release 1.1 is the change ``eco/delayed_veto`` on the top. Its RTL is the committed RTL
+without ``TOF_RELEASE_1_0``, the macro that the top's flow builds release 1.0 with, and
+``make signoff`` signs it off as the released top. It uses 14 of the top's 216 spares,
+listed with their places in the specification: three flops for the voted copies, three
+gates for the vote, a multiplexer for the write, an AOI21 and an inverter for the read,
+a buffer towards the output register and an inverter and an AOI21 for each lane. It
+reads the write select and address decode of CTRL, the held copy of ``reg_wdata[2]``,
+two buffers of the core reset tree and the result register, and touches 32 nets. The
+base keeps every cell, place, pin and supply shape, and the clock tree.
 
 Both levels carry spare gates and scan flops for metal-only changes, added after
 placement and before the clock tree, at about 1.5% of each level's synthesized cells.
@@ -524,13 +564,28 @@ new clock branch. Their reset and scan pins are tied low, so they hold 0, and th
 in no scan chain.
 The gates and tie cells are protected from repair and resizing in the flow.
 
-The change ``eco/empty`` is a metal-only change on the tile with an empty patch and no
-edits.
-It must give back the released DEF byte for byte. The sign-off command refuses to run
-``[frozen]`` on a DEF that equals its start, so ``make eco`` compares the two files
-itself (``cmp``) for a metal-only change without edits. The sign-off items that depend
-on ``[frozen]`` (the check itself, the goals for cells added, cells moved and nets
-rerouted, and the fault of a moved cell) stand as tool rows in ``signoff/pending``.
+A spare that a change uses drives its net, and every other spare keeps its inputs on its
+tie net. The floorplan check holds both, taking the used spares from the change's
+``edits.tcl``. The spare flops of release 1.1 stay outside the scan chains, so the
+delayed veto's copies, vote and write select are not covered by a scan test.
+
+What the chip provides
+----------------------
+
+The macro is delivered without some things that only the chip can do.
+
+* Metal fill. The macro carries no metal fill on any layer, and the density rules of
+  Metal1 to TopMetal2 were not checked on the macro alone (the sign-off reports density
+  as not checked at the top). The chip's fill must bring every layer over the macro to
+  the kit's density, keeping the kit's spacing to the macro's shapes. The hand-off views
+  were timed without fill, so the coupling that fill adds is not in them.
+* Supply. The pads or bumps and the chip's grid up to the macro's ring, within what is
+  left of the 3% drop limit (see Supply).
+* Clocks. A tree to ``clk`` and ``cfg_clk`` balanced against the insertion delay of the
+  Liberty views, and the ports' drivers and loads within the budgets above.
+* Antennas on the chip's nets to the macro's pins, from the antenna data in the LEF.
+* Test. A controller for ``scan_en``, ``test_mode`` and the five chains, and the
+  patterns. The project flushes the chains but generates no ATPG patterns.
 
 Release figures
 ---------------
@@ -568,11 +623,14 @@ Known weaknesses and open items
   scales the capacitance by 1.12. The slow Liberty gives a minimum period of 7.009 ns
   for ``clk``, and the same view written from the extraction scaled by 1.12 gave
   7.315 ns, about 0.3 ns more. Both lie inside the 8.316 ns period.
-* The pin order is written by the flow, not fixed by hand, and it has moved between
-  layouts, so the chip must take its pins from the released views.
 * ``N_LANES`` is 2, so the result is 84 bits wide and the macro holds four SRAMs. The
   requirements ask for 120 bits and six SRAMs.
 * The register access time of about 500 ns is an estimate from the handshake's
   synchronizers and has not been measured.
-* The empty change's ``[frozen]`` items stand as tool rows in ``signoff/pending``,
-  because the sign-off command does not compare a DEF with itself.
+* The delayed veto's three flops are spare flops outside the scan chains, so a stuck-at
+  fault in them, their vote or their write select is found only by writing and reading
+  CTRL[2] and watching the results.
+* The bench checks the delayed veto's take-effect from the pins, where a write is seen
+  only between ``reg_req`` and ``reg_ack``. A veto that took effect up to about 12
+  cycles late would still pass it. The specification's C+2 comes from the RTL and the
+  equivalence of the changed netlist with it.

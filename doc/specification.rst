@@ -164,7 +164,7 @@ Units
      - gathers the four tiles' partial results, picks the best of four and applies
        the delayed test
    * - ``out_stage``
-     - registers the result at the east pins
+     - registers the result at the east pins, with the delayed veto of release 1.1
    * - ``reg_bridge``
      - the register port on ``cfg_clk`` and its handshake into the core domain
    * - ``reg_file``
@@ -628,9 +628,12 @@ input section, next to ``in_stage``. Results (85 pins) are on the east edge with
 spine. The register port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are on the north edge
 above the east channel. ``clk`` is on the south edge at the middle of the quad
 (x = 1644.0 um, on Metal4), and ``rst_n``, ``scan_en``, ``test_mode`` and the scan
-ports lie within 150 um of it. The floorplan script places the pins by these rules,
-horizontal pins on Metal3 and Metal5 and vertical pins on Metal2 and Metal4, and the
-flow writes the pin order. A tile has all its signal pins on its bottom edge in R0, on
+ports lie within 150 um of it. Release 1.0's floorplan placed the pins by these
+rules, horizontal pins on Metal3 and Metal5 and vertical pins on Metal2 and Metal4.
+Each level's pins are now placed from a committed assignment taken from that layout
+(``flow/top/tof_top.pins`` and ``flow/tof_tile.pins``, written by
+``scripts/pin_assignment.py``), so a rebuild or a later release keeps every pin where
+release 1.0 has it. A tile has all its signal pins on its bottom edge in R0, on
 Metal2 and Metal4. Tile signals route on Metal2 to Metal4 and the top's on Metal2 to
 Metal5, on tracks of 0.48 um in x and 0.42 um in y from Metal1 to Metal5.
 
@@ -641,7 +644,9 @@ The RTL was frozen at commit e7a3b49, the last change to ``rtl/``, which every l
 commit leaves unchanged. At the freeze the testbench runs cover 100% of the lines and
 97.7% of the branches of the macro's RTL, by the coverage check of the sign-off
 command. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test.
+on, an RTL change needs a reason from a report, a review or a failing test. The one
+change since, the delayed veto of release 1.1, came with bench checks that failed on
+the frozen RTL, and it leaves release 1.0's netlist unchanged under ``TOF_RELEASE_1_0``.
 
 The freeze also fixes both outlines.
 
@@ -1158,7 +1163,9 @@ never releases the reset), and each copy must make its check fail.
      - every path group meets setup and hold at both corners with the tiles expanded
    * - floorplan (``make top-check-floorplan``)
      - the placed and routed top keep the targets for utilization, keep-outs, pin
-       sides, macro orientation, scan chains and routing layers
+       sides, macro orientation, scan chains and routing layers, every signal pin
+       equals the committed pin assignment, the spares that the released change names
+       drive a net and every other spare is still tied
    * - electromigration (``make em-check``)
      - every segment and via of both supply grids is within the limits of the power
        section
@@ -1167,8 +1174,8 @@ never releases the reset), and each copy must make its check fail.
        counters and results of the reference model, and the tile alone at its ports
        matches the model on every output in every cycle
    * - floorplan of the tile (``make check-floorplan``)
-     - the targets above, and the spare cells by count, kind, ties, open outputs,
-       keep-outs and reach
+     - the targets above, the committed pin assignment, and the spare cells by count,
+       kind, ties, open outputs, keep-outs and reach
    * - stricter antenna deck (``make top-antenna-strict``)
      - the kit's antenna deck, reading only real diodes, finds no marker on the macro's
        GDS with the tiles merged in
@@ -1197,6 +1204,10 @@ clock's own group. The
 slow corner is 1.08 V and 125 C for cells and SRAMs alike. The fast corner is 1.32 V
 and -40 C for the cells, with the SRAMs at -55 C, because the kit ships the SRAMs'
 fast view only at that temperature.
+
+The own checks of the top read the released top, release 1.0's layout with the change
+of release 1.1. The floorplan check compares each pin's edge, order along the edge,
+layer, status, centre and shape with the assignment file.
 
 The floorplan check takes a pin to be on a side when it lies within 1 um of that die
 edge, and holds the die's width over its height to 1.3 within 0.1%. A chain is whole

@@ -14,21 +14,6 @@ tof_tile,setup_slack_ns,0.373269
 tof_tile,synth_cells,15300
 tof_tile,timed_endpoints,8007
 tof_tile,wire_length_um,517374
-tof_tile-eco-empty,bench_cycles_per_decision,3
-tof_tile-eco-empty,bench_latency_cycles,20
-tof_tile-eco-empty,bench_latency_spread_cycles,0
-tof_tile-eco-empty,cell_area_um2,268279
-tof_tile-eco-empty,core_area_um2,427473
-tof_tile-eco-empty,die_area_um2,435456
-tof_tile-eco-empty,excepted_endpoints,0
-tof_tile-eco-empty,exceptions,5
-tof_tile-eco-empty,hold_slack_ns,0.057462
-tof_tile-eco-empty,period_ns,8.316
-tof_tile-eco-empty,power_mw,6.35353
-tof_tile-eco-empty,setup_slack_ns,0.373269
-tof_tile-eco-empty,synth_cells,15300
-tof_tile-eco-empty,timed_endpoints,8007
-tof_tile-eco-empty,wire_length_um,517374
 tof_top,bench_cycles_per_decision,3
 tof_top,bench_latency_cycles,20
 tof_top,bench_latency_spread_cycles,0
