@@ -109,7 +109,17 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/stamps/gds.sha
 	  -rd lefs="$(ECO_GDS_LEFS_$(ECO_LEVEL))" -rd cells="$(ECO_GDS_CELLS_$(ECO_LEVEL))" \
 	  > $(ECO_OUT)/logs/gds.log 2>&1 || { grep -v 'No mapping' $(ECO_OUT)/logs/gds.log | tail -30; exit 1; }
 
-eco: $(ECO_OUT)/synth.v $(ECO_OUT)/final.gds
+# timing of the paths through the change's nets, at the top
+$(ECO_OUT)/reports/eco_paths.txt: $(ECO_OUT)/final.odb flow/eco/paths.tcl
+	$(eco_env) $(call layout_stage,flow/eco/paths.tcl,$(ECO_OUT)/logs/paths.log)
+
+# every net whose wiring differs from the start, with those that the router moved on its own
+$(ECO_OUT)/reports/eco_nets.txt: $(ECO_OUT)/final.odb scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(ECO_START:.odb=.def) $(ECO_OUT)/final.def \
+	  --summary $(ECO_OUT)/reports/eco_summary.txt > $@
+
+eco: $(ECO_OUT)/synth.v $(ECO_OUT)/final.gds $(ECO_OUT)/reports/eco_nets.txt \
+  $(if $(filter top,$(ECO_LEVEL)),$(ECO_OUT)/reports/eco_paths.txt)
 
 # A metal-only change without edits must give back its start byte for byte. The sign-off
 # command refuses to run [frozen] on a DEF that equals its start, so this comparison stands

@@ -26,9 +26,12 @@ eco_spare spare_aoi21_14 sg13g2_a21oi_1 2048.64 820.26
 eco_expect _12127_ A2 _03632_
 eco_expect _12119_ Y _03631_
 eco_expect {u_reg_bridge.held_wdata\[2\]$_DFFE_PP_} Q {u_reg_bridge.held_wdata\[2\]}
-eco_expect {u_reg_file.copy\[0\]\[179\]$_DFF_PP0_} RESET_B net6005
+# The copies take the core reset from two branches that already reset register and framing
+# copies, so each branch is checked by a flop on it.
 eco_expect rebuffer6198 X net6198
 eco_expect rebuffer6169 X net6169
+eco_expect {u_reg_file.copy\[0\]\[106\]$_DFF_PP0_} RESET_B net6198
+eco_expect {u_xing_ctrl.vx_first_history\[0\]$_DFF_PP0_} RESET_B net6169
 
 # base connections that the change cuts
 # The read term of core_rdata[2] enters _15931_ on A1. The output register takes each lane's

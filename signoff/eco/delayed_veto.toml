@@ -186,8 +186,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The 32 nets that the change touches and one base net (net3394) beside spare_oai21_16, whose
+# Metal2 jog the router moved to clear a spacing marker. Any further reroute must be looked at.
 [[goal]]
 figure = "nets_rerouted"
+max = 33
 
 # One used spare moved by a site after the change, which [frozen] must catch.
 [[fault]]
