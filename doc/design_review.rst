@@ -8,7 +8,9 @@ from the second review. The last column names what covers each row: testbench ru
 their plusarg, the unit tests in ``tests/unit``, our scan shift and four-state reset
 checks, or a layout run by the title of its record in ``runs/``. Rows C1 to C7 are
 faults of the hand-off found after both levels first passed sign-off, each shown by the
-case in its row.
+case in its row. Rows V1 to V7 come from a fresh review of release 1.1, the delayed veto
+as a metal-only change, made on its plan, RTL, patch and first layout before its
+sign-off, looking for faults between the parts.
 
 Both reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11.
@@ -215,3 +217,62 @@ sizes again.
      - ``scripts/cell_kinds.py`` counts each level's placed cells by kind in the
        release build.
      - "Release 1.0 build" record
+   * - V1
+     - The three copies of CTRL[2] are spare flops with their scan pins tied, and in
+       operation they always agree. A fault simulation of the change's 14 cells, cut out
+       of the changed netlist, with a test that writes, reads and uses CTRL[2] over
+       every combination of bits 34, 70 and 80, saw 54 of the 86 single stuck-at faults
+       on their pins and none of the other 32 (the copies' D, Q and reset, the vote's
+       first stage). With ``spare_sdff_26/Q`` stuck at 0 a write of 7 reads back 7 and
+       the veto works, until one upset in another copy clears it for good. The
+       specification said such a fault was seen by a functional test.
+     - moderate
+     - The change keeps the scan chains as release 1.0 has them, so the copies stay out
+       of them. The specification, interface and integration notes now say that these
+       faults escape every test and leave CTRL[2] without upset protection.
+     - the review's fault simulation; documents
+   * - V2
+     - The interface told software to write CTRL with bit 2 set and read it back to
+       tell the releases apart. A write of 0x4 also clears the run and scrub enables,
+       so crossings stop being written and results come back as not written.
+     - minor
+     - The probe reads CTRL first, writes the same run and scrub bits with bit 2 set,
+       reads back and restores the first value.
+     - ``test=settings`` (probe during traffic)
+   * - V3
+     - The patch checked a reset net (``net6005``) that it does not use, and the two
+       branches it does use only by their drivers' names. A rebuild that renumbered the
+       buffers could hang the copies on another tree without stopping ``make eco``.
+     - minor
+     - Each reset branch is checked by a register copy and a framing flop already on it.
+     - ``make eco`` on a copy of the change with a wrong expectation stops ("Release
+       1.1 change" record)
+   * - V4
+     - The stage listed 32 touched nets while sign-off counted 33 rerouted. The router
+       moved a Metal2 jog of ``net3394``, a base net beside ``spare_oai21_16``. The goal
+       on ``nets_rerouted`` had no bound, so more such reroutes would pass unseen.
+     - minor
+     - ``scripts/eco_nets.py`` lists every net whose wiring differs from the base and
+       marks those the change did not touch, and the goal is bounded at 33.
+     - release sign-off, goals; "Release 1.1 change" record
+   * - V5
+     - The top's final stage records its slack but does not stop on a miss, and no
+       repair runs after the edits, so a bad edit would pass ``make eco``.
+     - minor
+     - ``flow/eco/paths.tcl`` times every path through the change's nets and stops
+       the stage on any setup or hold miss at either corner.
+     - seen to stop on a copy of the constraints with the period cut ("Release 1.1
+       change" record)
+   * - V6
+     - The interface's row for a CTRL write during traffic named only the run enable,
+       and the scan sections and the floorplan check's rule said every flop is on a
+       chain, which the three new flops are not.
+     - minor
+     - Each of those places now states the veto's rule or the spare flops' exception.
+     - documents
+   * - V7
+     - The change had passed the logic and layout groups but not the bench, coverage,
+       mutants, gate-level simulation, rebuilt views, levels, goals and faults.
+     - serious
+     - The whole sign-off, tile first, by ``make signoff`` from a clean checkout.
+     - "Release 1.1 build" record

@@ -37,9 +37,11 @@ Releases
 With CTRL[2] at its reset value 0, release 1.1 behaves exactly as release 1.0. With it
 set, every lane's delayed bit of a result whose status bit 0 (framing disagreement) is
 set reads 0. A result that leaves after ``reg_ack`` of the CTRL write rose uses the new
-value. ID is 0x544F4612 in both releases, so software tells them apart by CTRL[2]:
-write CTRL with bit 2 set and read it back. Release 1.1 returns bit 2 as written, and
-release 1.0 returns 0, because its unused bits read 0.
+value. ID is 0x544F4612 in both releases, so software tells them apart by CTRL[2]. It
+reads CTRL, writes the same run and scrub bits back with bit 2 set, reads CTRL again and
+restores the first value. Release 1.1 returns bit 2 as written, and release 1.0 returns
+0, because its unused bits read 0. Writing bits 0 and 1 unchanged keeps the run and scrub
+enables on during the probe.
 
 Outline and pins
 ----------------
@@ -455,6 +457,8 @@ chain mixes clocks.
      - ``cfg_clk``
      - 88, the register port's flops
 
+The spare flops are in no chain, the three copies of CTRL[2] among them.
+
 During shift ``scan_en`` and ``test_mode`` are 1, both resets are held high and both
 clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so that the tester
 controls the resets from the pins, and enables every clock gate. In functional
@@ -567,7 +571,8 @@ The gates and tie cells are protected from repair and resizing in the flow.
 A spare that a change uses drives its net, and every other spare keeps its inputs on its
 tie net. The floorplan check holds both, taking the used spares from the change's
 ``edits.tcl``. The spare flops of release 1.1 stay outside the scan chains, so the
-delayed veto's copies, vote and write select are not covered by a scan test.
+delayed veto's copies and vote are not covered by a scan test (see the weaknesses
+below).
 
 What the chip provides
 ----------------------
@@ -627,9 +632,12 @@ Known weaknesses and open items
   requirements ask for 120 bits and six SRAMs.
 * The register access time of about 500 ns is an estimate from the handshake's
   synchronizers and has not been measured.
-* The delayed veto's three flops are spare flops outside the scan chains, so a stuck-at
-  fault in them, their vote or their write select is found only by writing and reading
-  CTRL[2] and watching the results.
+* The delayed veto's three flops are spare flops outside the scan chains. A stuck-at
+  fault on one copy, its reset or the vote's first stage is seen by no test, because the
+  copies always agree in operation, and it removes the upset protection of CTRL[2]. A
+  fault simulation of the change's 14 cells saw 54 of their 86 single stuck-at faults
+  with a functional test of CTRL[2], and none of the other 32 (row V1 of the design
+  review).
 * The bench checks the delayed veto's take-effect from the pins, where a write is seen
   only between ``reg_req`` and ``reg_ack``. A veto that took effect up to about 12
   cycles late would still pass it. The specification's C+2 comes from the RTL and the

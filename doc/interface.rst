@@ -619,8 +619,11 @@ the previous one. A result between the two uses one of them for both lanes. In c
 cycles, a write that the core performs in cycle C applies from the result at the pins in
 cycle C+2 on.
 
-Software tells the releases apart by CTRL[2]. ID is 0x544F4612 in both. Writing CTRL
-with bit 2 set and reading it back gives bit 2 = 1 in release 1.1 and 0 in release 1.0.
+Software tells the releases apart by CTRL[2], since ID is 0x544F4612 in both. It reads
+CTRL, writes it back with the same run and scrub bits and bit 2 set, reads it again, and
+then writes the first value back. The second read gives bit 2 = 1 in release 1.1 and 0
+in release 1.0. Because bits 0 and 1 are written unchanged, the probe can run during
+traffic, and only results that leave while the veto is set can lose delayed bits.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -782,7 +785,9 @@ Requests that meet
    * - Write of CTRL during traffic
      - The run enable counts when the write of a crossing is formed, as given under
        clusters and pairing above. Cluster crossings that begin at the pins after
-       ``reg_ack`` rose use the new value.
+       ``reg_ack`` rose use the new value. The delayed veto (release 1.1) follows its
+       own rule under Delayed veto: each result uses one value for both lanes, the new
+       one after ``reg_ack`` rose.
    * - Table command after a core reset, staging not written again
      - Rejected, STATUS[5] set, acknowledged.
    * - Register request and core reset
@@ -800,7 +805,8 @@ Scan
 
 The macro has five scan chains. Chains 0 to 3 hold ``clk`` flops, each passing through
 a share of the top's flops and then through one tile, and chain 4 holds the
-``cfg_clk`` flops, so no chain mixes clocks. Shifting takes ``scan_en`` at 1, both
+``cfg_clk`` flops, so no chain mixes clocks. The three flops of the delayed veto
+(release 1.1) are in no chain. Shifting takes ``scan_en`` at 1, both
 resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
 synchronizers and enables every clock gate. In functional operation ``scan_en`` and
 ``test_mode`` must be 0. With ``test_mode`` at 1 and ``scan_en`` at 0 the macro has no

@@ -773,7 +773,8 @@ synthesis and stitched by location. A tile has one chain of all its 1,910 flops 
 quarter of the top's ``clk`` flops, picked by location (921 or 922 in the top
 placement run), and then through tile t's chain to ``scan_out[t]``. Chain 4 holds the
 88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. In ``test_mode`` both reset synchronizers are bypassed, so the reset
+synchronizer. The spare flops are in no chain, the three that release 1.1 uses among
+them. In ``test_mode`` both reset synchronizers are bypassed, so the reset
 trees follow their pins, and all clock gates are enabled.
 
 Spare cells
@@ -952,12 +953,20 @@ reset tree, and the result register's bits 34, 70 and 80.
      - 2039.04, 820.26 and 2048.64, 820.26
      - lane 1's delayed bit, the same
 
-The spare flops keep their scan pins tied low and stay out of the scan chains, so
-the three copies, the vote and the write select are not covered by a scan test, and a
-stuck-at fault there is seen only by a functional test that writes and reads CTRL[2].
-The gates on the delayed bits sit ahead of the output register's hold multiplexer, while
-the chain still takes bits 34 and 70 from the result register, so shift is unchanged and
-a capture after shift sees them only through the functional path.
+The scan chains stay as release 1.0 has them. The spare flops keep their scan pins tied
+low and are in no chain, so scan neither loads nor observes the three copies, and the
+veto's value is unknown to a scan test. Because the copies always agree in operation, a
+stuck-at fault on one copy, on its reset, or in the vote's first stage (``spare_oai21_16``
+and ``spare_nand2_32``) changes nothing that any test can see until an upset hits another
+copy. A fault simulation of the 14 cells cut out of the changed netlist, with a test that
+writes, reads and uses CTRL[2] over every combination of bits 34, 70 and 80, saw 54 of
+the 86 single stuck-at faults on their pins and none of the other 32, which sit on those
+cells (row V1 of the design review). Such a fault removes the upset protection of CTRL[2]
+and is not screened. The
+other faults of the change, the buffer east, the read term and the lane gates among them,
+are seen only by a functional test with traffic. The gates on the delayed bits sit ahead
+of the output register's hold multiplexer, while the chain still takes bits 34 and 70
+from the result register, so shift is unchanged.
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -1212,6 +1221,6 @@ layer, status, centre and shape with the assignment file.
 The floorplan check takes a pin to be on a side when it lies within 1 um of that die
 edge, and holds the die's width over its height to 1.3 within 0.1%. A chain is whole
 when it runs from ``scan_in[k]`` to ``scan_out[k]``, the tile chains counting as part
-of it, and every scan flop must be on exactly one whole chain.
+of it, and every scan flop but the spares must be on exactly one whole chain.
 
 Each run's figures are recorded in ``runs/``.

@@ -30,3 +30,19 @@ tof_top,setup_slack_ns,1.00186
 tof_top,synth_cells,12278
 tof_top,timed_endpoints,19001
 tof_top,wire_length_um,1.98845e+06
+tof_top-delayed-veto,bench_cycles_per_decision,3
+tof_top-delayed-veto,bench_latency_cycles,20
+tof_top-delayed-veto,bench_latency_spread_cycles,0
+tof_top-delayed-veto,cell_area_um2,402528
+tof_top-delayed-veto,core_area_um2,3.80834e+06
+tof_top-delayed-veto,die_area_um2,4.05099e+06
+tof_top-delayed-veto,excepted_endpoints,2490
+tof_top-delayed-veto,exceptions,12
+tof_top-delayed-veto,hold_slack_ns,0.081067
+tof_top-delayed-veto,max_delays_ns,8.316
+tof_top-delayed-veto,period_ns,8.316
+tof_top-delayed-veto,power_mw,49.2826
+tof_top-delayed-veto,setup_slack_ns,1.00207
+tof_top-delayed-veto,synth_cells,12313
+tof_top-delayed-veto,timed_endpoints,19010
+tof_top-delayed-veto,wire_length_um,1.99143e+06
