@@ -106,6 +106,11 @@ package tof_bench_pkg;
     bit     print_latency;
     bit     show_results;
 
+    // results while the release probe runs
+    bit     probe_window;
+    int     probe_results;
+    int     probe_not_written;
+
     function void init_state();
       model = new();
       random = new(64'h5eed_0f_70f_2024);
@@ -140,6 +145,9 @@ package tof_bench_pkg;
       hold_check = 1'b0;
       print_latency = 1'b0;
       show_results = $test$plusargs("show_results");
+      probe_window = 1'b0;
+      probe_results = 0;
+      probe_not_written = 0;
       last_res_data = '0;
       prev_ack = 1'b0;
       port_checking = 1'b0;
@@ -304,6 +312,14 @@ package tof_bench_pkg;
           else if (!model.check(r, pins.res_data, expected))
             fail($sformatf("result of the vertex crossing framed in cycle %0d (cluster crossing %0d)\n    seen     %s\n    expected %s",
                            r.start, r.cluster_crossing, result_text(pins.res_data), result_text(expected)));
+          if (probe_window) begin
+            probe_results++;
+            if (pins.res_data[NOT_WRITTEN_BIT] === 1'b1 && !r.forced && !r.no_read) begin
+              probe_not_written++;
+              fail($sformatf("result of the vertex crossing framed in cycle %0d sent as not written during the release probe: %s",
+                             r.start, result_text(pins.res_data)));
+            end
+          end
           if (results_after_start) begin
             if (results_seen < expect_count) begin
               if (pins.res_data !== expect_mem[results_seen])
@@ -897,6 +913,7 @@ package tof_bench_pkg;
           wait_crossings(random.range(0, 6));
         end
       expect_settings("CTRL written in traffic");
+      release_probe("reframe");
 
       // each value held over a longer stretch
       reg_write(ADDR_CTRL, 32'h7);
@@ -926,6 +943,57 @@ package tof_bench_pkg;
         fail($sformatf("%0d results decided by CTRL[2] right after reg_ack of its change, expected at least %0d",
                        model.veto_edges, least));
     endfunction
+
+    // Release probe as software runs it in traffic: CTRL written back with its run
+    // and scrub bits and bit 2 set, read again, then restored.
+    task release_probe(string what);
+      bit [31:0] original;
+      bit [31:0] probed;
+      bit [31:0] restored;
+      bit [31:0] expected;
+      longint restore_ack;
+      longint window_end;
+      int vetoed;
+
+      reg_read(ADDR_CTRL, original);
+      if (original !== setting_value(ADDR_CTRL) || original[0] !== 1'b1 || !gen_on)
+        fail($sformatf("%s: release probe started with CTRL %h (model %h), traffic %0d",
+                       what, original, setting_value(ADDR_CTRL), gen_on));
+
+      probe_window = 1'b1;
+      probe_results = 0;
+      probe_not_written = 0;
+      vetoed = 0;
+      for (int l = 0; l < LANES; l++)
+        vetoed -= model.framing_delayed[1][l];
+
+      // probe
+      reg_write(ADDR_CTRL, {29'b0, 1'b1, original[1:0]});
+      reg_read(ADDR_CTRL, probed);
+      expected = {29'b0, VETO_PRESENT, original[1:0]};
+      if (probed[2] !== VETO_PRESENT)
+        fail($sformatf("%s: release probe read CTRL[2] = %b, expected %b", what, probed[2], VETO_PRESENT));
+      if (probed !== expected)
+        fail($sformatf("%s: release probe read CTRL %h, expected %h", what, probed, expected));
+      reg_write(ADDR_CTRL, original);
+      restore_ack = pins.ack_cycle;
+      reg_read(ADDR_CTRL, restored);
+      if (restored !== original)
+        fail($sformatf("%s: CTRL %h after the release probe, %h before it", what, restored, original));
+
+      // A run enable lost during the probe leaves crossings unwritten, which show
+      // only when they are read D crossings later.
+      window_end = restore_ack + 3 * (longint'(model.latest().d) + 3) + LATENCY + 12;
+      while (pins.cycle < window_end)
+        @(posedge pins.clk);
+      probe_window = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        vetoed += model.framing_delayed[1][l];
+      if (probe_results < 20)
+        fail($sformatf("%s: only %0d results during the release probe", what, probe_results));
+      $display("%s: release probe read CTRL %h, %h with bit 2 written, %h after; %0d results, %0d not written, %0d delayed bits cleared by the veto",
+               what, original, probed, restored, probe_results, probe_not_written, vetoed);
+    endtask
 
     function void report_veto_cases();
       string text;
@@ -1317,6 +1385,8 @@ package tof_bench_pkg;
       wait_crossings(6);
       reg_write(ADDR_CTRL, 32'h3);
       wait_crossings(20);
+      release_probe("settings");
+      wait_crossings(4);
       reg_write(ADDR_OFFSET, 32'd160);
       wait_crossings(8);
       expect_read(ADDR_OFFSET, 32'd160, "D at its upper end");

@@ -23,6 +23,7 @@ package tof_ref_pkg;
   // bits of the result word
   localparam int DELAYED_BIT = 34;
   localparam int FRAMING_BIT = 36 * LANES + 8;
+  localparam int NOT_WRITTEN_BIT = 36 * LANES + 11;
 
   // Results that leave at most this many cycles after reg_ack of a CTRL[2]
   // change are counted as reaching the edge of the write's window.
