@@ -31,5 +31,8 @@ tops = [cell.name for cell in layout.top_cells()]
 if tops != [top]:
     raise RuntimeError("top cells %s, expected %s" % (tops, top))
 
-layout.write(gds)
+# No build date in the headers, so that the same layout gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print("wrote %s: %d cells, top %s" % (gds, layout.cells(), top))

@@ -38,6 +38,9 @@ empty = sorted(name for name in placed
 if empty:
     fail("cells without a layout: " + " ".join(empty[:20]))
 
-layout.write(gds)
+# No build date in the headers, so that the same layout gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print("wrote %s: %d cells, %d placed by the top, top %s" % (gds, layout.cells(), len(placed), top))
 sys.stdout.flush()
