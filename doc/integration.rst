@@ -600,7 +600,7 @@ Release figures
    :widths: 50 50
 
    * - Figure
-     - Release
+     - Release 1.1
    * - Worst setup slack at the slow corner, 8.316 ns period (ns)
      - +1.002 (tile +0.373)
    * - Worst hold slack at the fast corner (ns)
@@ -609,11 +609,13 @@ Release figures
      - 0.249% (tile 0.047%)
    * - Cells
      - 91,571 placed without fill (tile 17,422 each, top 21,883)
+   * - Change against release 1.0
+     - 0 cells added or moved, 33 nets rerouted, 14 spares used
    * - Commit
-     - 8087a90
+     - 45112ba
 
-The figures come from the release run, which is recorded in ``runs/`` with its
-commit.
+The figures come from the release run of release 1.1, which is recorded in ``runs/``
+with its commit. Release 1.0's were the same but for the change.
 
 Known weaknesses and open items
 -------------------------------

@@ -1,6 +1,129 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 of the Amboseli-TOF macro is commit 45112ba. It adds the delayed veto
+on framing disagreement, CTRL[2]: while it is 1, every lane's delayed bit of a result
+with status bit 0 set reads 0. With CTRL[2] at its reset value 0 the macro behaves as
+release 1.0. The change is metal-only. Release 1.0's routed top keeps every cell, place,
+pin and supply shape and its clock tree, and 14 of its spare cells are wired in, with 33
+nets routed again. The tile, the SRAMs, the outline, the pins and the pin order are
+release 1.0's, and so are the LEF abstract and the pin order view.
+
+A clean checkout of that commit rebuilds release 1.0's layout and then release 1.1 with
+``make -j3 signoff SIGNOFF_FLAGS=--release``, which ran from an empty build folder in
+21 minutes 11 seconds and gave SIGNOFF PASS for the tile and for the changed macro with the
+release bars. The run is recorded in ``runs/release_1_1.rst`` and the change in
+``runs/release_1_1_change.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Register map
+     - CTRL[2], delayed veto, read and written like CTRL[1:0], reset 0. ID is
+       unchanged (0x544F4612). Software tells the releases apart by writing CTRL with
+       bit 2 set and reading it back, as the interface document describes.
+   * - Result
+     - bits 34 and 70 read 0 when CTRL[2] is 1 and bit 80 is 1. A CTRL write applies to
+       every result that leaves after ``reg_ack`` rose.
+   * - Layout
+     - 14 spare cells of the top wired in, 14 nets added and 19 rewired or rerouted, 0
+       cells added or moved (``[frozen]``)
+   * - Views
+     - the top's Liberty and SDC views are release 1.1's. Liberty arcs moved by at most
+       0.03 ps. The LEF and pin order equal release 1.0's. The tile's views are
+       unchanged.
+   * - Test
+     - the scan chains are unchanged. The veto's three flops are in no chain.
+
+Figures
+~~~~~~~
+
+All figures come from the release run of commit 45112ba.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``tof_tile``
+     - ``tof_top`` (release 1.1)
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 34 checks
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.373 ns
+     - +1.002 ns
+   * - Hold slack, fast corner
+     - +0.057 ns
+     - +0.081 ns
+   * - Static IR drop, worst rail
+     - 0.047%
+     - 0.249%
+   * - Power, sustained workload (veto off)
+     - 6.35 mW
+     - 49.28 mW
+   * - Synthesized / placed cells
+     - 15,300 / 17,422
+     - 12,313 / 21,883
+   * - ``[frozen]`` against release 1.0
+     - n/a
+     - 0 cells added, moved, removed or resized, 33 nets rerouted
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+
+The own checks passed on the same layouts: scan shift through all six chains on the
+changed netlist, the four-state reset runs with the new flops, the unit tests, current
+density (worst 47.6% of the limit), floorplan, pin, scan and spare targets (14 spares
+used, 202 still tied), the stricter antenna deck (0 markers), flat timing of every group
+at both corners, and the timing of the change's nets (worst setup +2.324 ns, hold
++0.228 ns).
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as
+``scripts/view_checksums.py`` printed them after the release run. An independent
+rebuild of the same commit in the working checkout gave the same eight checksums. The
+tile's netlists and SPEF equal release 1.0's. Release 1.0's GDS carried the date of its
+merge in its headers, so its GDS checksums cannot be repeated, and its GDS is compared
+with a rebuild by content instead.
+
+::
+
+   182642595b2a8b0764fd32e8e89edef727c76a009be5e3de408c201330ab219e  build/handoff/tof_tile/tof_tile.gds
+   562ebc89166511023e55e186719d69e86d2368659e6865c94d1f14a82562c724  build/handoff/tof_tile/tof_tile.v
+   65cd149388ebb5a908ca547bd3e3a9042e90d4094afd72a5e630790b741b851c  build/handoff/tof_tile/tof_tile_physical.v
+   174d992eef7c7021e99d346cf5747ed76284b4965d1ed22c373e114e013327fe  build/handoff/tof_tile/tof_tile.spef
+   25f35f1447314e84b825bc9841a8406b814582c181d78107d5fafc7998e9f65d  build/handoff/tof_top.gds
+   eb753c5995a7e76a30f48ce5e579d609a43b93fac11944987aae7e90aa5cd36f  build/handoff/tof_top.v
+   1dbbf70e987bda185ab7b2a18c3310684636f33b8dac0d45f9c63cbc080ae4b4  build/handoff/tof_top_physical.v
+   abab14d30b55ff93ca4db73af9c85d048b0f76cd8a77b94959eb64d71386e27b  build/handoff/tof_top.spef
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The delayed veto's three flops are outside the scan chains. A stuck-at fault on one
+  copy, its reset or the vote's first stage is seen by no test and removes the upset
+  protection of CTRL[2] (design review row V1).
+* The bench checks the take-effect of a CTRL[2] write from the pins, so a veto that
+  came up to about 12 cycles late would pass it.
+* Six top mutants survive, and one tile mutant with the tile bench (three by the project
+  bench alone), with their reasons in ``runs/mutants.rst``. No mutant was drawn on the
+  new lines of the change.
+* The points of release 1.0 below still hold, but for the empty change, which is
+  retired, and the pin order, which is now committed and held by the floorplan check.
+
+
 Release 1.0
 -----------
 

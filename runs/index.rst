@@ -98,3 +98,23 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 0
      - 0
      - 268,279 / 402,528
+   * - release_1_1_change
+     - 898805f
+     - top
+     - ECO on the routed top, final stage
+     - +1.187 (flow)
+     - 0
+     - +0.069 (fast, flow)
+     - 0
+     - 0 router markers
+     - 402,528 (top, unchanged)
+   * - release_1_1
+     - 45112ba
+     - tile, top
+     - sign-off, release bars
+     - +0.373 / +1.002
+     - 0
+     - +0.057 / +0.081 (fast)
+     - 0
+     - 0
+     - 268,279 / 402,528

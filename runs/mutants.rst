@@ -12,11 +12,11 @@ changes below.
 ========================================  ============================  ============  ============
 Run                                       Folder                        All           Control
 ========================================  ============================  ============  ============
-top, before                               build/mutants_top0       93.3% 28/30   75% 15/20
-top, after                                build/mutants_top3       93.3% 28/30   75% 15/20
-tile, before                              build/mutants_tile0      96.7% 29/30   90% 18/20
-tile, after                               build/mutants_tile2      96.7% 29/30   90% 18/20
-tile, after, with the tile bench (trial)  build/mutants_tile2x     96.7% 29/30   100% 20/20
+top, before                               build/mutants_top0            93.3% 28/30   75% 15/20
+top, after                                build/mutants_top3            93.3% 28/30   75% 15/20
+tile, before                              build/mutants_tile0           96.7% 29/30   90% 18/20
+tile, after                               build/mutants_tile2           96.7% 29/30   90% 18/20
+tile, after, with the tile bench (trial)  build/mutants_tile2x          96.7% 29/30   100% 20/20
 ========================================  ============================  ============  ============
 
 The trial row came from a scratch copy of the tile's configuration with the tile
@@ -234,3 +234,41 @@ Gate-level simulation (gatesim) was not run. The saturate run there repeats
 about 197,000 cycles for each start and netlist, and its time is unknown. No
 survivor of the top level was answered inside sign-off. The bank upset and tile
 benches have no make target yet.
+
+Release 1.1
+-----------
+
+With the delayed veto in the RTL, ``signoff run signoff/eco/delayed_veto.toml --only
+function`` (build/so_dv/function, working tree of commit ba4c33f) caught 93.3% of all top
+mutants (28 of 30) and 75% of the control mutants (15 of 20), with survivors 20, 92, 95,
+105, 109 and 112 of the table above. Mutant 25 is now set aside by the command's rule
+for scan-mode changes. The release 1.1 sign-off (commit 45112ba) caught 96.7% (29 of
+30) and 75% (15 of 20), with survivors 20, 92, 95, 105, 109 and a new control mutant,
+116, in place of 112. Mutant 116 holds ``test_mode`` at 1 in the test enable of tile
+1's evaluator clock gates, which, like 25 and 112, changes nothing while ``scan_en``
+and ``test_mode`` are 0 as the interface requires, and its proof did not finish in the
+time given. No mutant was drawn on the new lines of ``reg_file`` or ``out_stage``, so the
+bench's checks of CTRL[2] were tried against broken copies of the RTL instead, each in a
+scratch folder.
+
+==============================================  ==========================================
+Copy                                            Caught by
+==============================================  ==========================================
+veto on lane 0 only                             ``reframe``
+veto ignores status bit 0                       ``reframe``, ``settings``, ``cfg_reset``,
+                                                ``sparse``
+veto keyed on status bit 3                      ``reframe``
+CTRL[2] not readable                            ``settings``, ``core_reset``,
+                                                ``cfg_reset``, ``sparse``
+veto not cleared by the core reset              ``core_reset``
+veto 20 or 28 cycles late                       caught
+veto 12 cycles late                             not caught
+CTRL write with bit 2 also clears the run       nine runs, the release probe of
+enable                                          ``settings`` among them
+CTRL[2] can no longer be cleared                ``settings``, ``reframe``
+==============================================  ==========================================
+
+The late veto passes because the pins show a write only between ``reg_req`` and
+``reg_ack``, about 13 core cycles apart, and the bench lets each result in that window
+use either value. The C+2 of the specification rests on the RTL and on the equivalence
+of the changed netlist with it.
