@@ -109,9 +109,9 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's tests, the sign-off command's function groups (lock, design, bench,
 mutants, coverage) on the tile and on release 1.1's top, the bench on release 1.0's
 top, the tile's flow through placement with its checks and the equivalence proof, the
-top's synthesis, and the early sign-off of both levels. It took 11.1 minutes from a
-clean checkout of commit ed2b400 with an empty environment, with the release build
-running beside it.
+top's synthesis, and the early sign-off of both levels. It took 7.9 minutes from a
+clean checkout of commit 4eff018 with an empty environment, and 11.1 minutes at commit
+ed2b400 with a release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS as release 1.0, applies
 release 1.1's change by the ECO stage (`eco/delayed_veto`), runs the sign-off command on
