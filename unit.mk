@@ -9,10 +9,10 @@ UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcel
   RM_IHPSG13_1P_core_behavioral_bm_bist,$(UNIT_SRAM_MODELS)/$(name).v)
 UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_top.json"))["files"]))')
 
-.PHONY: unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-faults unit-reset-upset-fault \
-  unit-sram-reset-fault
+.PHONY: unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
+  unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault
 
-unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -52,11 +52,18 @@ unit-tile:
 	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/tile.f,tof_tile_tb,1,$(UNIT_OUT)/tile.log)
 	grep -q '^BENCH PASS' $(UNIT_OUT)/tile.log
 
+# the delayed veto's first result at the pins, against the core's CTRL write
+unit-veto-timing:
+	$(call unit_run,veto_timing,veto_timing_tb,$(UNIT_RTL))
+	grep -E '^(writes|results|VETO TIMING)' $(UNIT_OUT)/veto_timing.log | tee $(UNIT_OUT)/veto_timing.txt
+	grep -q '^VETO TIMING PASS' $(UNIT_OUT)/veto_timing.log
+
 # Each test must fail on a patched copy of the RTL: the vote replaced by copy 0
-# alone, and the table address flop of lane_mem given an asynchronous reset.
+# alone, the table address flop of lane_mem given an asynchronous reset, and
+# the veto taken one cycle late through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
-unit-faults: unit-reset-upset-fault unit-sram-reset-fault
+unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
@@ -76,3 +83,13 @@ unit-sram-reset-fault:
 	grep -v holds $(UNIT_FAULTS)/sram_reset.txt
 	grep -m 8 holds $(UNIT_FAULTS)/sram_reset.txt || true
 	grep -q '^SRAM RESET FAIL' $(UNIT_OUT)/sram_reset_fault.log
+
+unit-veto-timing-fault:
+	mkdir -p $(UNIT_FAULTS)
+	python3 tests/unit/patch_rtl.py late_veto rtl/reg_file.sv $(UNIT_FAULTS)/reg_file.sv
+	( $(call unit_run,veto_timing_fault,veto_timing_tb,$(subst rtl/reg_file.sv,$(UNIT_FAULTS)/reg_file.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E '^(writes|results|VETO TIMING)|expected' $(UNIT_OUT)/veto_timing_fault.log > $(UNIT_FAULTS)/veto_timing.txt || true
+	grep -v expected $(UNIT_FAULTS)/veto_timing.txt
+	grep -m 6 'expected' $(UNIT_FAULTS)/veto_timing.txt || true
+	grep -q '^VETO TIMING FAIL' $(UNIT_OUT)/veto_timing_fault.log

@@ -30,7 +30,24 @@ def reset_table_addr(text):
     return text[:anchor] + block + text[anchor:]
 
 
-PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr}
+def late_veto(text):
+    # One more flop between the voted veto and cfg_veto, cleared by the core reset.
+    old = "    assign cfg_veto = veto_voted;\n"
+    if old not in text:
+        raise ValueError(old)
+    new = ("    logic veto_late;\n\n"
+           "    always_ff @(posedge clk or negedge rst_n) begin\n"
+           "      if (!rst_n) begin\n"
+           "        veto_late <= 1'b0;\n"
+           "      end else begin\n"
+           "        veto_late <= veto_voted;\n"
+           "      end\n"
+           "    end\n\n"
+           "    assign cfg_veto = veto_late;\n")
+    return text.replace(old, new)
+
+
+PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "late_veto": late_veto}
 
 
 def main():
