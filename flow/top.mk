@@ -158,3 +158,18 @@ top-routed: top-gds top-picture
 
 top-clean:
 	rm -rf $(TOP_OUT)
+
+# repair buffers, diodes and ties of the released top by cause, with the setup slack that each
+# buffered driver has once the buffers are taken out again
+CAUSES_FINAL ?= $(RELEASE_TOP)
+CAUSES_BASE ?= $(TOP_OUT)
+CAUSES_OUT := build/causes
+CAUSES_STAGES := $(foreach stage,place spares cts groute antenna,--stage $(stage)=$(CAUSES_BASE)/$(stage).def)
+.PHONY: top-causes
+top-causes:
+	mkdir -p $(CAUSES_OUT)/reports
+	python3 scripts/cell_causes.py $(CAUSES_FINAL)/final.def $(CAUSES_STAGES) --rows $(CAUSES_OUT)/repair_rows.tsv > /dev/null
+	$(top_env) OUT=$(CAUSES_OUT) CAUSES_DB=$(CAUSES_FINAL)/final.odb CAUSES_ROWS=$(CAUSES_OUT)/repair_rows.tsv \
+	  CAUSES_SLACK=$(CAUSES_OUT)/repair_slack.tsv $(call layout_stage,flow/top/causes.tcl,$(CAUSES_OUT)/causes.log)
+	python3 scripts/cell_causes.py $(CAUSES_FINAL)/final.def $(CAUSES_STAGES) --slack $(CAUSES_OUT)/repair_slack.tsv \
+	  | tee $(CAUSES_OUT)/causes.txt
