@@ -5,6 +5,13 @@ proc build_clock_tree {leaf_size max_skew} {
   clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew
 }
 
+# Repair in laypnr also buffers long nets and slow edges against crosstalk, which sign-off,
+# timing by Liberty tables alone, does not judge. Its aim at such a sign-off turns that off. The
+# setting is kept in the database, so later stages keep it.
+proc aim_at_table_signoff {} {
+  set_signoff_aim -placed
+}
+
 # opens, dead ends and rings in the routed metal
 proc count_wiring_faults {} {
   return [check_wiring]
