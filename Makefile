@@ -53,12 +53,9 @@ export REPORTS
 export NETLIST := $(OUT)/synth.v
 export STAGES := $(OUT)/synth_stages
 
-# The released top is release 1.0's routed top with the change of release 1.1 in eco/. Its
-# sign-off, hand-off views and own checks read it.
-RELEASE_ECO := delayed_veto
-RELEASE_TOP := build/eco/$(RELEASE_ECO)
-RELEASE_EDITS := eco/$(RELEASE_ECO)/edits.tcl
-RELEASE_SIGNOFF := signoff/eco/$(RELEASE_ECO).toml
+# The released top is the flow's routed top. Its sign-off, hand-off views and own checks read it.
+RELEASE_TOP := build/tof_top
+RELEASE_SIGNOFF := signoff/tof_top.toml
 
 include tools/tools.mk
 include checks.mk
@@ -188,11 +185,17 @@ $(OUT)/final.gds: $(STAMPS)/gds.sha
 	  || { tail -30 $(LOGS)/gds.log; exit 1; }
 
 # hand-off views of the routed tile, one session per corner
+# Sign-off times the slow corner with 12% more wire capacitance than the extraction gives and the
+# fast corner with 12% less, so each timing model reads the parasitics at its corner's scale.
+CAP_SCALE_slow := 1.12
+CAP_SCALE_typ := 1.0
+CAP_SCALE_fast := 0.88
 HANDOFF := $(OUT)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
   $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).spef
 handoff: $(HANDOFF_VIEWS)
 routed: handoff
+$(STAMPS)/handoff.sha: private STAMP_EXTRA := $(foreach corner,$(VIEW_CORNERS),$(CAP_SCALE_$(corner)))
 $(STAMPS)/handoff.sha: $(OUT)/final.odb FORCE
 	$(call stamp,handoff,$(OUT)/final.odb $(OUT)/final.spef flow/handoff.tcl $(LIB_typ) $(LIB_fast) $(ROUTE_COMMON))
 $(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.sha
@@ -200,7 +203,8 @@ $(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.sha
 	VIEW=lef $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_lef.log)
 $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff.sha
 	mkdir -p $(@D)
-	VIEW=$* VIEW_LIB=$(LIB_$*) VIEW_MACRO_LIBS='$(MACRO_LIBS_$*)' $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
+	VIEW=$* VIEW_LIB=$(LIB_$*) VIEW_MACRO_LIBS='$(MACRO_LIBS_$*)' VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
+	  $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
 $(HANDOFF)/$(TOP).v: $(STAMPS)/handoff.sha
 	mkdir -p $(@D)
 	VIEW=netlist $(call layout_stage,flow/handoff.tcl,$(LOGS)/handoff_netlist.log)

@@ -11,12 +11,10 @@ ci: ci-model ci-function ci-tile ci-top ci-early
 ci-model:
 	python3 -m pytest -q tests/
 
-# bench of each level on the RTL, the top as release 1.1, and the bench of its base, release 1.0,
-# whose mutants and coverage are those of the same modules with the veto switched off
+# bench, coverage and mutants of each level on the RTL
 ci-function:
 	signoff run signoff/tof_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
 	signoff run $(RELEASE_SIGNOFF) --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
-	signoff run signoff/tof_top.toml --only lock,design,bench --out $(CI_OUT)/base_function
 
 # tile through global placement, its checks and the equivalence proof
 ci-tile: ci-flow

@@ -29,9 +29,9 @@ ECO_ENV_top = $(top_env)
 ECO_RTL_tile = $(RTL_FILES)
 ECO_RTL_top = $(TOP_SYNTH_RTL)
 ECO_DESIGN_tile := designs/tof_tile.json
-ECO_DESIGN_top := designs/tof_top_1_0.json
+ECO_DESIGN_top := designs/tof_top.json
 ECO_DEFINES_tile :=
-ECO_DEFINES_top = $(TOP_DEFINES)
+ECO_DEFINES_top :=
 ECO_FINAL_tile := flow/final.tcl
 ECO_FINAL_top := flow/top/final.tcl
 ECO_COMMON_tile = $(ROUTE_COMMON)
@@ -137,23 +137,17 @@ endif
 # make signoff-top, with the macro's own flags.
 eco-signoff: eco
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
+
+# the change's nets over its level
+.PHONY: eco-picture
+eco-picture: eco
+	python3 flow/eco/picture.py --def $(ECO_OUT)/final.def --summary $(ECO_OUT)/reports/eco_summary.txt \
+	  --floorplan $(TOP_REPORTS)/floorplan.txt --edits $(ECO_DIR)/edits.tcl --width 1200 -o $(ECO_OUT)/picture.png
 else
-eco eco-signoff:
+eco eco-signoff eco-picture:
 	$(error name the change: make $@ ECO=NAME, one of: $(ECOS))
 endif
 
-# The released change is built from the base whenever another target reads it.
-ifneq ($(ECO),$(RELEASE_ECO))
-$(addprefix $(RELEASE_TOP)/,final.odb final.def final.v final.gds final.spef): release-top
-endif
-
-# Every other change is signed off on its level's release layout, beside the macro's own sign-off.
+# Every change is signed off on its level's release layout, beside the macro's own sign-off.
 signoff-ecos: signoff-tile top-routed
-	for eco in $(filter-out $(RELEASE_ECO),$(ECOS)); do $(MAKE) eco-signoff ECO=$$eco; done
-
-# picture of the released change's nets over the top, with a copy for the documents
-.PHONY: release-picture
-release-picture: release-top
-	mkdir -p doc/images
-	python3 flow/eco/picture.py --def $(RELEASE_TOP)/final.def --summary $(RELEASE_TOP)/reports/eco_summary.txt \
-	  --floorplan $(TOP_REPORTS)/floorplan.txt --edits $(RELEASE_EDITS) --width 1200 -o doc/images/tof_top_$(RELEASE_ECO).png
+	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco; done

@@ -6,10 +6,10 @@ FLAT_OUT := build/flat
 
 # floorplan and scan targets of the top
 # TOP_CHECK_DEF may name final.def instead of the placed one. The routed DEF gives the signal wires.
-# The routed layout is the released top, with the spares that its change uses.
+# TOP_CHECK_SPARE_CHANGES names the edits of a change whose spares are in use.
 TOP_CHECK_DEF ?= build/tof_top/place.def
 TOP_CHECK_ROUTED ?= $(RELEASE_TOP)/final.def
-TOP_CHECK_SPARE_CHANGES ?= $(RELEASE_EDITS)
+TOP_CHECK_SPARE_CHANGES ?=
 TOP_CHECK_TILE_LEF ?= build/tof_tile/handoff/tof_tile.lef
 TOP_CHECK_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_CHECK_TABLE := RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -12,28 +12,21 @@ TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(na
 # judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top signoff-base signoff-checks signoff-cells signoff-latency release-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency release-top
 
 # The macro's sign-off, the stricter antenna deck and the own checks read only finished
 # layouts, so make -j3 signoff runs them side by side.
 signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
-  routed-picture top-picture release-picture
+  routed-picture top-picture
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
 	signoff run signoff/tof_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_RUN)
 
-# The released top is release 1.0's top with the change of release 1.1 applied by the ECO stage.
 release-top: top-routed
-	$(MAKE) eco ECO=$(RELEASE_ECO)
 
 signoff-top: signoff-tile release-top top-handoff
 	signoff run $(RELEASE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_RUN)
-
-# release 1.0's top as it stands, the base of the change
-SIGNOFF_BASE_RUN := build/signoff_base_full
-signoff-base: signoff-tile top-routed
-	signoff run signoff/tof_top.toml $(filter-out --record,$(SIGNOFF_FLAGS)) --out $(SIGNOFF_BASE_RUN)
 
 top-antenna-strict: release-top
 
@@ -41,12 +34,14 @@ top-antenna-strict: release-top
 signoff-latency: signoff-top
 	python3 scripts/latency_list.py $(SIGNOFF_TOP_RUN)/bench/run.test=workload.log
 
-# placed cells of each level by kind
+# placed cells of each level by kind, the top's held to release 1.2's bound
 CELLS_OUT := build/cells
+TOP_CELL_BOUND := 17500
 signoff-cells: gds release-top
 	mkdir -p $(CELLS_OUT)
 	python3 scripts/cell_kinds.py build/tof_tile/final.def | tee $(CELLS_OUT)/tof_tile.txt
-	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def | tee $(CELLS_OUT)/tof_top.txt
+	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def --max $(TOP_CELL_BOUND) > $(CELLS_OUT)/tof_top.txt; \
+	  status=$$?; cat $(CELLS_OUT)/tof_top.txt; exit $$status
 
 # scan chains, known control outputs, directed unit tests, current density and
 # flat timing

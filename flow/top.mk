@@ -38,9 +38,6 @@ TOP_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_slow_
 TOP_MACRO_LIBS_FAST := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) $(TILE_LIB_fast)
 TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(name).gds) $(TILE_GDS)
 
-# The top is built as release 1.0, the base of the metal-only change of release 1.1 (eco/).
-TOP_DEFINES := TOF_RELEASE_1_0
-
 # Settings that every top stage gets in its environment, in place of the tile's.
 top_env = OUT=$(TOP_OUT) TOP=tof_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) \
   REPORTS=$(TOP_REPORTS) STAGES=$(TOP_OUT)/synth_stages \
@@ -48,8 +45,8 @@ top_env = OUT=$(TOP_OUT) TOP=tof_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) 
   MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
   FAST_LIB=$(TOP_STDCELL_LIB_FAST) MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
 TOP_KIT_FILES := $(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_STDCELL_LIB) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(PLATFORM_DIR)/setRC.tcl
-TOP_STAGE_COMMON := flow/top/load.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) tools/tools.mk
-TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
+TOP_STAGE_COMMON := flow/top/load.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) $(LAYOUT_HOOKS) tools/tools.mk
+TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl flow/top/ties.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
   $(TOP_STDCELL_LIB_FAST) $(TOP_MACRO_LIBS_FAST) $(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_HOOKS) tools/tools.mk
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-fill \
@@ -69,12 +66,11 @@ $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
 
 # synthesis
 top-synth: $(TOP_NETLIST)
-$(TOP_STAMPS)/synth.sha: private STAMP_EXTRA := $(TOP_DEFINES)
 $(TOP_STAMPS)/synth.sha: $(TILE_LEF) $(TILE_LIB_slow) FORCE
 	$(call stamp,synth,$(TOP_SYNTH_RTL) $(TOP_SDC_FILES) $(TOP_KIT_FILES) tools/synth.tcl tools/tools.mk)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha | $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_OUT)/synth_stages
-	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' SYNTH_DEFINES='$(TOP_DEFINES)' $(call synthesize,$(TOP_LOGS)/synth.log)
+	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' $(call synthesize,$(TOP_LOGS)/synth.log)
 
 # floorplan: macros, rows, blockages and the pins of release 1.0
 top-floorplan: $(TOP_OUT)/floorplan.odb

@@ -35,6 +35,7 @@ def components(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF")
+    parser.add_argument("--max", type=int, metavar="N", help="fail if the placed cells, fill apart, exceed N")
     options = parser.parse_args()
 
     counts = {kind: 0 for kind, _ in KINDS}
@@ -53,6 +54,11 @@ def main():
     for kind, count in counts.items():
         print(f"{kind:26s} {count:8d}")
     print(f"{'placed cells, fill apart':26s} {placed:8d}")
+    if options.max is not None:
+        if placed > options.max:
+            print(f"FAIL {placed} placed cells, over the bound of {options.max}")
+            return 1
+        print(f"PASS {placed} placed cells, within the bound of {options.max}")
     return 0
 
 

@@ -1,7 +1,6 @@
-# Release 1.0 of the top, with four tiles and four SRAMs, as the flow builds it. It is the base
-# of release 1.1 (signoff/eco/delayed_veto.toml), which holds the hand-off views.
+# The top, with four tiles and four SRAMs, as the flow builds it
 include = "signoff/tof_top.limits.toml"
-design = "designs/tof_top_1_0.json"
+design = "designs/tof_top.json"
 
 # The top has about 38,000 instances besides the tiles, and its die is over 4 mm2.
 patience = 3
@@ -168,3 +167,26 @@ sources.VSS = [
   ["TopMetal1", 23.24, 441.0], ["TopMetal1", 23.24, 883.0], ["TopMetal1", 23.24, 1324.0],
   ["TopMetal1", 2271.16, 441.0], ["TopMetal1", 2271.16, 883.0], ["TopMetal1", 2271.16, 1324.0],
 ]
+
+# Release 1.2's bar on the macro's power: the sustained workload (CTRL[2] at 0) at the power
+# check's corner, 5% under release 1.1's 49.28 mW.
+[[goal]]
+figure = "power_mw"
+max = 46.8
+
+# hand-off views committed under handoff/, as make top-handoff writes them
+[[rebuilt]]
+committed = "handoff/tof_top/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tof_top/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tof_top/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tof_top/*_pins.txt"
+built = "build/handoff/*_pins.txt"

@@ -1,42 +1,14 @@
-# tof_top global route with antenna diodes at the tiles' ports, then repair on the routes
+# tof_top global route, then repair on the routes
 
 set stage_input $::env(OUT)/cts.odb
 source flow/top/corners.tcl
 source flow/top/regions.tcl
+source flow/top/ties.tcl
 read_constraints
 
-# antenna diodes at the tiles
-# The tile's view gives the antenna area of its own wires, not whether its gates are safe from the
-# top's. Each tile input and each gate that a tile output drives gets a diode beside its pin.
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {iterm} {
-    global block diode diodes
-    lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block $diode tile_diode_$diodes]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$iterm getNet]
-    incr diodes
-}
-foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
-    foreach iterm [[$block findInst $tile] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            add_diode $iterm
-            continue
-        }
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { add_diode $load }
-        }
-    }
-}
-puts "antenna diodes at the tiles: $diodes"
-global_connect
-detailed_placement
-check_placement -verbose
+# The tile's abstract carries the antenna areas of its pins, so the router's antenna check sees
+# the nets into the tiles whole. Diodes go only where antenna repair finds a net over the ratio,
+# after global and after detailed routing.
 
 # Capacity held back for the detailed router, more on the lower layers where the cells' pins are.
 # The top's cells fill a sixth of its area, so less is held back than in a tile.
@@ -62,6 +34,8 @@ global_route -verbose -congestion_report_file $reports/groute_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
+# Hold repair splits shared ties again, so they are shared after it.
+puts "shared tie cells: [share_tie_cells 8 40.0]"
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -3,6 +3,7 @@
 set out $::env(OUT)
 set reports $out/reports
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)

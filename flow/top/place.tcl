@@ -13,15 +13,37 @@ set_dont_use {
 # scan flops
 puts "scan flops swapped: [swap_scan_flops]"
 read_constraints
+aim_at_table_signoff
 
 # first placement, then chains by location
-global_placement -timing_driven -density 0.5
+# Placement weights nets by timing but leaves the netlist alone. The buffers of its own repair
+# rounds would stay where the early spread of the cells put them.
+global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
 puts "scan chain lengths (chain:flops): [stitch_scan_chains 40.0]"
-global_placement -timing_driven -density 0.5 -incremental
+global_placement -timing_driven -density 0.5 -incremental -keep_resize_below_overflow 0
 
 # Every port gets a buffer of its own, which sign-off asks for at each port that switches. Setup
 # repair here and later is kept from taking them out again.
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves out inputs under case analysis in some mode (test_mode); clocks get their
+# trees later.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isClocked]} {
+            set bare 0
+            break
+        }
+        if {![regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare && [llength [$net getITerms]] > 0} {
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name input -net_name [$bterm getName]_buffered
+        puts "port buffer added: [$bterm getName]"
+    }
+}
 
 # repair on legal places, so that its buffers move little when legalized again
 detailed_placement
