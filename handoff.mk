@@ -72,6 +72,7 @@ $(HANDOFF_LOGS) $(HANDOFF_TILE):
 	mkdir -p $@
 
 # abstract, netlists, timing models and constraints
+$(HANDOFF_STAMPS)/views.sha: private STAMP_EXTRA := $(foreach corner,$(HANDOFF_CORNERS),$(CAP_SCALE_$(corner)))
 $(HANDOFF_STAMPS)/views.sha: $(HANDOFF_SOURCE)/final.odb FORCE
 	$(call stamp,views,$(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.spef flow/top/handoff.tcl \
 	  $(TOP_SDC_FILES) $(HANDOFF_KIT_FILES) $(LAYOUT_HOOKS) tools/tools.mk)
@@ -81,13 +82,13 @@ $(HANDOFF_OUT)/tof_top.v $(HANDOFF_OUT)/tof_top_physical.v &: $(HANDOFF_STAMPS)/
 	$(handoff_env) VIEW=netlist $(call layout_stage,flow/top/handoff.tcl,$(HANDOFF_LOGS)/netlist.log)
 $(HANDOFF_OUT)/tof_top_%.lib: $(HANDOFF_STAMPS)/views.sha | $(HANDOFF_LOGS)
 	$(handoff_env) VIEW=$* VIEW_LIB=$(HANDOFF_LIB_$*) VIEW_MACRO_LIBS='$(HANDOFF_MACRO_LIBS_$*)' \
-	  $(call layout_stage,flow/top/handoff.tcl,$(HANDOFF_LOGS)/lib_$*.log)
+	  VIEW_CAP_SCALE=$(CAP_SCALE_$*) $(call layout_stage,flow/top/handoff.tcl,$(HANDOFF_LOGS)/lib_$*.log)
 $(HANDOFF_OUT)/tof_top_%.sdc: $(HANDOFF_STAMPS)/views.sha | $(HANDOFF_LOGS)
 	$(handoff_env) VIEW=$* VIEW_LIB=$(HANDOFF_LIB_slow) VIEW_MACRO_LIBS='$(HANDOFF_MACRO_LIBS_slow)' \
 	  $(call layout_stage,flow/top/handoff.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
 
-# The SPEF is the one extraction of the final stage, which the flow's last timing read, at every
-# corner. The kit gives one set of extraction rules and no interconnect corners.
+# The SPEF is the one extraction of the final stage, unscaled. The kit gives one set of extraction
+# rules and no interconnect corners; the timing models scale its capacitance as sign-off does.
 $(HANDOFF_OUT)/tof_top.spef: $(HANDOFF_STAMPS)/views.sha
 	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/tof_top_$(corner).spef)
 	cp $(HANDOFF_SOURCE)/final.spef $@

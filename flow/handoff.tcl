@@ -73,6 +73,19 @@ if {$view in {func shift}} {
 set port_drivers 0
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $out/final.spef
+# Sign-off scales the extracted wire capacitance at each corner (VIEW_CAP_SCALE), so the model
+# reads a copy of the SPEF with that scale in its unit. The SPEF handed off stays the extraction.
+set channel [open $out/final.spef]
+set parasitics [read $channel]
+close $channel
+if {![regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT $::env(VIEW_CAP_SCALE) PF" parasitics]} {
+  error "handoff: no *C_UNIT 1 PF line in $out/final.spef"
+}
+set scaled $handoff/parasitics_$view.spef
+set channel [open $scaled w]
+puts -nonewline $channel $parasitics
+close $channel
+read_spef $scaled
+file delete $scaled
 write_timing_model -library_name ${design}_$view $handoff/${design}_$view.lib
 drop_version_line $handoff/${design}_$view.lib
