@@ -65,6 +65,7 @@ module lane_mem
   logic                   bank_ren;
   logic [BANK_ADDR_W-1:0] bank_addr;
   logic [ECC_CODE_W-1:0]  bank_din;
+  logic                   bank_clk;
   logic [ECC_CODE_W-1:0]  bank_dout;
   logic [ECC_CODE_W-1:0]  bank_q;
 
@@ -85,9 +86,17 @@ module lane_mem
     if (bank_write | bank_read_enable) begin
       bank_addr <= bank_write ? bank_write_addr : bank_read_addr;
     end
-    if (bank_write) begin
-      bank_din <= bank_code;
-    end
+  end
+
+  clock_gate u_bank_gate (
+    .clk        (clk),
+    .enable     (bank_write),
+    .test_enable(test_enable),
+    .gated_clk  (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    bank_din <= bank_code;
   end
 
   sram_256x64 u_bank (
@@ -199,6 +208,7 @@ module lane_mem
   logic                    table_ren;
   logic [TABLE_ADDR_W-1:0] table_addr;
   logic [ECC_CODE_W-1:0]   table_din;
+  logic                    table_clk;
   logic [ECC_CODE_W-1:0]   table_dout;
   logic [ECC_CODE_W-1:0]   table_q;
 
@@ -280,9 +290,19 @@ module lane_mem
     end else if (scrub_read_now) begin
       table_addr <= scrub_read_addr;
     end
+  end
+
+  clock_gate u_table_gate (
+    .clk        (clk),
+    .enable     (access_write | writeback_now),
+    .test_enable(test_enable),
+    .gated_clk  (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (access_write) begin
       table_din <= (tbl_op == OP_RAW) ? tbl_wdata : access_code;
-    end else if (writeback_now) begin
+    end else begin
       table_din <= table_corrected;
     end
   end

@@ -10,6 +10,7 @@ module reduce
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_enable,
 
   input  logic [N_TILES*N_LANES-1:0]         pr_hit,
   input  logic [N_TILES*N_LANES*CHI2_W-1:0]  pr_chi2,
@@ -62,6 +63,8 @@ module reduce
   side_t                             gather_side;
   logic [CHI2_W-1:0]                 gather_thr_chi2;
   logic [RESID_W-1:0]                gather_thr_dt;
+  logic                              gather_clk;
+  logic                              side_clk;
 
   // best of four, edge 18
   logic                       best_valid;
@@ -111,18 +114,31 @@ module reduce
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pr_valid[0]) begin
-      gather_hit <= pr_hit;
-      gather_chi2 <= pr_chi2;
-      gather_slot <= pr_slot;
-      gather_resid <= pr_resid[N_LANES*RESID_W-1:0];
-      gather_thr_chi2 <= cfg_thr_chi2;
-      gather_thr_dt <= cfg_thr_dt;
-    end
-    if (side_valid_pipe[SIDE_DELAY-1]) begin
-      gather_side <= side_pipe[SIDE_DELAY-1];
-    end
+  clock_gate u_gather_gate (
+    .clk        (clk),
+    .enable     (pr_valid[0]),
+    .test_enable(test_enable),
+    .gated_clk  (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_hit <= pr_hit;
+    gather_chi2 <= pr_chi2;
+    gather_slot <= pr_slot;
+    gather_resid <= pr_resid[N_LANES*RESID_W-1:0];
+    gather_thr_chi2 <= cfg_thr_chi2;
+    gather_thr_dt <= cfg_thr_dt;
+  end
+
+  clock_gate u_side_gate (
+    .clk        (clk),
+    .enable     (side_valid_pipe[SIDE_DELAY-1]),
+    .test_enable(test_enable),
+    .gated_clk  (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    gather_side <= side_pipe[SIDE_DELAY-1];
   end
 
   // best of four per lane

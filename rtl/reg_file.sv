@@ -14,6 +14,7 @@ module reg_file
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic                    core_req,
   input  logic                    core_we,
@@ -132,6 +133,8 @@ module reg_file
   logic                  table_busy;
   logic [31:0]           readback0;
   logic [31:0]           readback1;
+  logic                  rdata_clk;
+  logic                  readback_clk;
 
   // triplicated registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,17 +305,12 @@ module reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_done <= 1'b0;
-      core_rdata <= '0;
       tbl_req <= 1'b0;
       tbl_op <= OP_WRITE;
       table_busy <= 1'b0;
     end else begin
       core_done <= (core_req & ~table_start) | (table_busy & tbl_done);
       tbl_req <= table_start;
-
-      if (core_req) begin
-        core_rdata <= core_we ? '0 : read_value;
-      end
 
       if (table_start) begin
         tbl_op <= command_op;
@@ -323,13 +321,36 @@ module reg_file
     end
   end
 
+  // read data of the access
+  clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (core_req),
+    .test_enable(test_enable),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rdata <= '0;
+    end else begin
+      core_rdata <= core_we ? '0 : read_value;
+    end
+  end
+
   // The read-back copy is not triplicated, because it holds a raw codeword
   // whose own check bits show an upset.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_readback_gate (
+    .clk        (clk),
+    .enable     (table_busy & tbl_done & (tbl_op == OP_READ)),
+    .test_enable(test_enable),
+    .gated_clk  (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk or negedge rst_n) begin
     if (!rst_n) begin
       readback0 <= '0;
       readback1 <= '0;
-    end else if (table_busy & tbl_done & (tbl_op == OP_READ)) begin
+    end else begin
       readback0 <= tbl_rdata[31:0];
       readback1 <= tbl_rdata[63:32];
     end

@@ -113,6 +113,7 @@ module tof_top
   ) u_reg_file (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .core_req      (core_req),
     .core_we       (core_we),
     .core_addr     (core_addr),
@@ -201,6 +202,7 @@ module tof_top
   xing_ctrl u_xing_ctrl (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (test_enable),
     .cl_first_q         (cl_first_q),
     .vx_first_q         (vx_first_q),
     .cfg_run            (cfg_run),
@@ -442,6 +444,7 @@ module tof_top
   reduce u_reduce (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .pr_valid       (pr_valid),
     .pr_hit         (pr_hit),
     .pr_chi2        (pr_chi2),

@@ -12,6 +12,7 @@ module xing_ctrl
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic                    cl_first_q,
   input  logic                    vx_first_q,
@@ -66,6 +67,10 @@ module xing_ctrl
   localparam int READ_STAGES = 8;
   localparam int SIDE_STAGES = 6;
   localparam int READ_AHEAD = 3;
+  localparam int FLAG_GROUP = 8;
+  localparam int FLAG_BITS = $clog2(FLAG_GROUP);
+  localparam int FLAG_GROUPS = BANK_DEPTH / FLAG_GROUP;
+  localparam int GROUP_W = XING_W - FLAG_BITS;
 
   function automatic logic [3:0] count_ones(logic [N_LANES-1:0] bits);
     logic [3:0] total;
@@ -182,7 +187,10 @@ module xing_ctrl
   end
 
   // bank write of the crossing before last, and written flags
+  // The flags are clocked in groups of eight, one clock gate per group.
+  /* verilator lint_off MULTIDRIVEN */
   logic [BANK_DEPTH-1:0] written;
+  /* verilator lint_on MULTIDRIVEN */
   logic [XING_W-1:0]     flag_addr;
   logic                  flag_update;
 
@@ -194,11 +202,28 @@ module xing_ctrl
   assign bank_write = (cl_phase_now == 2'd2) & prior_whole & cfg_run;
   assign bank_write_addr = flag_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else if (flag_update) begin
-      written[flag_addr] <= bank_write;
+  for (genvar g = 0; g < FLAG_GROUPS; g++) begin : g_flag_group
+    logic                  flag_clk;
+    logic [FLAG_GROUP-1:0] flag_next;
+
+    always_comb begin
+      flag_next = written[FLAG_GROUP*g +: FLAG_GROUP];
+      flag_next[flag_addr[FLAG_BITS-1:0]] = bank_write;
+    end
+
+    clock_gate u_flag_gate (
+      .clk        (clk),
+      .enable     (flag_update & (flag_addr[XING_W-1:FLAG_BITS] == GROUP_W'(g))),
+      .test_enable(test_enable),
+      .gated_clk  (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written[FLAG_GROUP*g +: FLAG_GROUP] <= '0;
+      end else begin
+        written[FLAG_GROUP*g +: FLAG_GROUP] <= flag_next;
+      end
     end
   end
 
