@@ -1,8 +1,14 @@
 # Steps that need the layout tool's own commands or options, called from the flow's stage scripts
 
-# The tree builder spends skew on data paths unless -max_skew bounds it.
-proc build_clock_tree {leaf_size max_skew} {
-  clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew
+# The tree builder spends skew on data paths unless -max_skew bounds it. With buffers_only, it
+# builds of buffers alone, so that a clock port keeps a buffer for its first cell, and it copies
+# no gate of the clock network.
+proc build_clock_tree {leaf_size max_skew {buffers_only 0}} {
+  if {$buffers_only} {
+    clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew -no_inverters -no_gate_clones
+  } else {
+    clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew
+  }
 }
 
 # Repair in laypnr also buffers long nets and slow edges against crosstalk, which sign-off,
