@@ -24,7 +24,7 @@ set ::sram_pins [sram_clock_pins]
 foreach iterm $::sram_pins {
     $iterm disconnect
 }
-build_clock_tree 8 0.15
+build_clock_tree 8 0.15 1
 
 # Each lane's SRAMs are clocked 0.7 ns (slow corner) ahead of the strip's flops, for their input
 # hold of 1.05 ns. This also gives the read path that time.

@@ -49,7 +49,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering
 
 detailed_placement
 optimize_mirroring
