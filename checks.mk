@@ -31,6 +31,8 @@ SCAN_MACROS ?= tof_tile=$(SCAN_TILE_NETLIST)
 SCAN_CLOCKS ?= 4=cfg_clk
 SCAN_MODELS ?= $(CHECK_SRAMS) $(SCAN_TILE_NETLIST)
 SCAN_WRAPPER ?= tests/scan_dut_top.sv
+# the delayed veto's copies, on the chains since release 1.2
+SCAN_NAMED ?= u_reg_file.g_veto.veto_copy*
 else
 SCAN_TOP ?= tof_tile
 SCAN_NETLIST ?= build/tof_tile/place.v
@@ -51,7 +53,8 @@ scan-shift: $(SCAN_STAGE)
 	mkdir -p $(SCAN_OUT)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(SCAN_TOP) --chains $(SCAN_CHAINS) \
 	  --report $(SCAN_REPORT) $(foreach macro,$(SCAN_MACROS),--macro $(macro)) \
-	  $(foreach clock,$(SCAN_CLOCKS),--clock $(clock)) --package $(SCAN_OUT)/scan_chains_pkg.sv \
+	  $(foreach clock,$(SCAN_CLOCKS),--clock $(clock)) $(foreach pattern,$(SCAN_NAMED),--named '$(pattern)') \
+	  --package $(SCAN_OUT)/scan_chains_pkg.sv \
 	  | tee $(SCAN_OUT)/chains.txt
 	printf '%s\n' $(SCAN_OUT)/scan_chains_pkg.sv $(CHECK_CELLS) $(SCAN_MODELS) $(SCAN_NETLIST) \
 	  $(SCAN_WRAPPER) tests/scan_shift_tb.sv > $(SCAN_OUT)/scan.f

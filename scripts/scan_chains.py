@@ -2,6 +2,7 @@
 """Expected scan chain lengths of a netlist, written as a package for the scan shift testbench."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -68,6 +69,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[], metavar="MODULE=NETLIST")
     parser.add_argument("--clock", action="append", default=[], metavar="CHAIN=PORT",
                         help="a chain that holds exactly the own flops of this clock")
+    parser.add_argument("--named", action="append", default=[], metavar="PATTERN",
+                        help="own flops that must be scan flops, and so on a chain once the lengths agree")
     parser.add_argument("--package", required=True)
     args = parser.parse_args()
 
@@ -93,9 +96,16 @@ def main():
     print(f"{args.top}: {len(flops)} own scan flops, by clock: "
           + ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items())))
 
+    errors = []
+    for pattern in args.named:
+        named = sorted(name for name in flops if fnmatch.fnmatchcase(name.lstrip("\\").replace("\\", ""), pattern))
+        if not named:
+            errors.append(f"no own scan flop matches {pattern}")
+        for name in named:
+            print(f"{args.top}: {name.lstrip(chr(92))} is an own scan flop")
+
     shares = flow_report(args.report)
     print(f"flow report {args.report}: " + ", ".join(f"{c}:{n}" for c, n in sorted(shares.items())))
-    errors = []
     if sorted(shares) != list(range(args.chains)):
         errors.append(f"report names chains {sorted(shares)}, expected 0..{args.chains - 1}")
     if sum(shares.values()) != len(flops):
