@@ -49,16 +49,16 @@ TOP_STAGE_COMMON := flow/top/load.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) $(LAYOUT
 TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl flow/top/ties.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
   $(TOP_STDCELL_LIB_FAST) $(TOP_MACRO_LIBS_FAST) $(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_HOOKS) tools/tools.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-fill \
-  top-final top-gds top-picture top-routed top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-antfix top-fill \
+  top-final top-gds top-picture top-antenna-check top-routed top-clean
 
 # The stamps follow the tile's scheme in a folder of their own. The setting is private, so the
 # tile's views, which these stages need, keep their own stamps.
-TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place spares cts groute antenna droute fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
+TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place spares cts groute antenna droute antfix fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
 $(TOP_STAMP_FILES): private STAMPS := $(TOP_STAMPS)
 
 # Every top stage runs on four threads, whatever the tile's stages are given.
-TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place spares cts groute antenna route fill final,$(TOP_OUT)/$(stage).odb)
+TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place spares cts groute antenna route route_fixed fill final,$(TOP_OUT)/$(stage).odb)
 $(TOP_STAMP_FILES) $(TOP_STAGE_OUTPUTS) $(TOP_NETLIST): private THREADS := 4
 
 $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
@@ -120,7 +120,22 @@ $(eval $(call top_route_stage,cts,spares,flow/top/cts.tcl,cts,flow/top/trees.tcl
 $(eval $(call top_route_stage,groute,cts,flow/top/groute.tcl,groute))
 $(eval $(call top_route_stage,antenna,groute,flow/top/antenna.tcl,antenna))
 $(eval $(call top_route_stage,droute,antenna,flow/top/droute.tcl,route))
-$(eval $(call top_route_stage,fill,route,flow/top/fill.tcl,fill))
+
+# The layout tool's antenna check passes nets into the tiles that OpenROAD's, which sign-off runs,
+# fails. OpenROAD checks the routed top, and the pins that it names get diodes.
+# $(call antenna_check,DEF,REPORT,LOG)
+antenna_check = $(top_env) ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) openroad -no_init -no_splash -exit \
+  flow/top/antenna_check.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+top-antfix: $(TOP_OUT)/route_fixed.odb
+$(TOP_STAMPS)/antfix.sha: $(TOP_OUT)/route.odb FORCE
+	$(call stamp,antfix,$(TOP_OUT)/route.odb flow/top/antenna_check.tcl scripts/antenna_pins.py \
+	  flow/top/antenna_fix.tcl $(TOP_ROUTE_COMMON))
+$(TOP_OUT)/route_fixed.odb: $(TOP_STAMPS)/antfix.sha
+	$(call antenna_check,$(TOP_OUT)/route.def,$(TOP_REPORTS)/antenna_openroad_route.txt,$(TOP_LOGS)/antenna_check_route.log)
+	python3 scripts/antenna_pins.py $(TOP_REPORTS)/antenna_openroad_route.txt -o $(TOP_OUT)/antenna_pins.txt
+	$(top_env) ANTENNA_PINS=$(TOP_OUT)/antenna_pins.txt $(call layout_stage,flow/top/antenna_fix.tcl,$(TOP_LOGS)/antfix.log)
+
+$(eval $(call top_route_stage,fill,route_fixed,flow/top/fill.tcl,fill))
 $(eval $(call top_route_stage,final,fill,flow/top/final.tcl,final))
 
 # GDS: the routed DEF merged with the layouts of the cells, the SRAMs and the tile
@@ -150,7 +165,14 @@ $(TOP_OUT)/congestion.png: $(TOP_STAMPS)/picture.sha
 	python3 flow/top/congestion.py --guides $(TOP_OUT)/groute.guide --floorplan $(TOP_REPORTS)/floorplan.txt \
 	  --die $(TOP_OUT)/final.def --scale 2 -o $(DOC_IMAGES)/tof_top_congestion.png >> $(TOP_LOGS)/congestion.log
 
-top-routed: top-gds top-picture
+# OpenROAD's antenna check of the final top, which must find nothing
+top-antenna-check: $(TOP_REPORTS)/antenna_openroad_final.txt
+$(TOP_REPORTS)/antenna_openroad_final.txt: $(TOP_OUT)/final.odb flow/top/antenna_check.tcl scripts/antenna_pins.py
+	$(call antenna_check,$(TOP_OUT)/final.def,$@.new,$(TOP_LOGS)/antenna_check_final.log)
+	python3 scripts/antenna_pins.py $@.new -o $(TOP_OUT)/antenna_pins_final.txt --none
+	mv $@.new $@
+
+top-routed: top-gds top-picture top-antenna-check
 
 top-clean:
 	rm -rf $(TOP_OUT)

@@ -1,6 +1,6 @@
 # tof_top filler cells in every gap of the rows
 
-set stage_input $::env(OUT)/route.odb
+set stage_input $::env(OUT)/route_fixed.odb
 source flow/top/corners.tcl
 
 # Decap cells are left out, because they break the kit's Metal1 spacing rule.
