@@ -149,10 +149,10 @@ export MACRO_LIBS_FAST ?=
 ROUTE_COMMON := flow/load_corners.tcl $(FLOW_CONFIG) $(ROUTE_CONFIG) $(LAYOUT_HOOKS) $(SDC_FILES) \
   $(KIT_FILES) $(FAST_LIB) $(MACRO_LIBS_FAST) tools/tools.mk
 
-# $(call route_stage,NAME,INPUT,SCRIPT,OUTPUT)
+# $(call route_stage,NAME,INPUT,SCRIPT,OUTPUT,MORE_FILES)
 define route_stage
 $(STAMPS)/$(1).sha: $(OUT)/$(2).odb FORCE
-	$$(call stamp,$(1),$(OUT)/$(2).odb $(3) $$(ROUTE_COMMON))
+	$$(call stamp,$(1),$(OUT)/$(2).odb $(3) $(5) $$(ROUTE_COMMON))
 $(OUT)/$(4).odb: $(STAMPS)/$(1).sha
 	$$(call layout_stage,$(3),$(LOGS)/$(1).log)
 endef
@@ -169,7 +169,7 @@ $(eval $(call route_stage,groute,cts,flow/groute.tcl,groute))
 $(eval $(call route_stage,antenna,groute,flow/antenna.tcl,antenna))
 $(eval $(call route_stage,droute,antenna,flow/droute.tcl,route))
 $(eval $(call route_stage,fill,route,flow/fill.tcl,fill))
-$(eval $(call route_stage,final,fill,flow/final.tcl,final))
+$(eval $(call route_stage,final,fill,flow/final.tcl,final,flow/extraction.tcl))
 
 # GDS: the routed DEF merged with the kit's cell layouts
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds

@@ -91,7 +91,7 @@ $(ECO_OUT)/synth.v: $(ECO_OUT)/changed_rtl.txt $(ECO_BASE_NETLIST)
 # layout: the change on a copy of the routed database, then the level's final stage
 $(ECO_OUT)/stamps/layout.sha: $(ECO_START) FORCE
 	$(call stamp,layout,$(ECO_START) $(ECO_DIR)/settings.mk $(wildcard $(ECO_DIR)/edits.tcl) \
-	  flow/eco/eco.tcl flow/eco/edits.tcl $(ECO_FINAL_$(ECO_LEVEL)) $(ECO_COMMON_$(ECO_LEVEL)))
+	  flow/eco/eco.tcl flow/eco/edits.tcl $(ECO_FINAL_$(ECO_LEVEL)) flow/extraction.tcl $(ECO_COMMON_$(ECO_LEVEL)))
 $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/layout.sha
 	mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	cp $(ECO_START) $(ECO_OUT)/start.odb

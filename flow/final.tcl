@@ -30,9 +30,9 @@ save_stage final
 write_verilog $out/final.v
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+source flow/extraction.tcl
+extract_routed $rcx_rules $out/final.spef
+read_corner_parasitics $out/final.spef {slow 1.12 fast 0.88}
 report_design_area
 set summary [open $reports/final_summary.txt w]
 puts $summary "wiring faults $wiring_faults, router markers $markers, antenna violations $antennas"

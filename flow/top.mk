@@ -45,8 +45,8 @@ top_env = OUT=$(TOP_OUT) TOP=tof_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) 
   MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
   FAST_LIB=$(TOP_STDCELL_LIB_FAST) MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
 TOP_KIT_FILES := $(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_STDCELL_LIB) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(PLATFORM_DIR)/setRC.tcl
-TOP_STAGE_COMMON := flow/top/load.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) $(LAYOUT_HOOKS) tools/tools.mk
-TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl flow/top/ties.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
+TOP_STAGE_COMMON := flow/top/load.tcl flow/extraction.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) $(LAYOUT_HOOKS) tools/tools.mk
+TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl flow/top/ties.tcl flow/extraction.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
   $(TOP_STDCELL_LIB_FAST) $(TOP_MACRO_LIBS_FAST) $(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_HOOKS) tools/tools.mk
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-antfix top-fill \
@@ -136,7 +136,7 @@ $(TOP_OUT)/route_fixed.odb: $(TOP_STAMPS)/antfix.sha
 	$(top_env) ANTENNA_PINS=$(TOP_OUT)/antenna_pins.txt $(call layout_stage,flow/top/antenna_fix.tcl,$(TOP_LOGS)/antfix.log)
 
 $(eval $(call top_route_stage,fill,route_fixed,flow/top/fill.tcl,fill))
-$(eval $(call top_route_stage,final,fill,flow/top/final.tcl,final))
+$(eval $(call top_route_stage,final,fill,flow/top/final.tcl,final,flow/extraction.tcl))
 
 # GDS: the routed DEF merged with the layouts of the cells, the SRAMs and the tile
 top-gds: $(TOP_OUT)/final.gds

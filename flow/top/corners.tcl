@@ -24,6 +24,14 @@ foreach lib $::env(MACRO_LIBS_FAST) {
 
 read_db $stage_input
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The estimates take the cuts' resistance from the technology LEF, as sign-off's extraction does,
+# in place of the platform's 2 ohms, and each corner's wire capacitance as sign-off scales it.
+source flow/extraction.tcl
+dict for {name ohms} [kit_cut_resistances] {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+}
+scale_estimates {slow 1.12 fast 0.88}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -34,6 +42,9 @@ set_dont_use {
 proc read_constraints {} {
     set ::clock_tree_built [expr {[file tail $::stage_input] ni {place.odb spares.odb}}]
     read_sdc $::env(SDC)
+    # Repair holds slews to 1 ns, under Liberty's 2.5 ns: a weak gate on a long wire near that
+    # limit timed up to 2 ns slower at sign-off's slow corner than the estimates showed.
+    set_max_transition 1.0 [current_design]
 }
 
 proc save_stage {name} {

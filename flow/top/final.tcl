@@ -48,9 +48,9 @@ write_verilog -remove_cells $fillers $out/final.v
 write_verilog -include_pwr_gnd -remove_cells $fillers $out/final_pg.v
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+source flow/extraction.tcl
+extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules $out/final.spef
+read_corner_parasitics $out/final.spef {slow 1.12 fast 0.88}
 report_design_area
 write_summary $reports/final_summary.txt [concat \
     [list "wiring faults $wiring_faults, router markers $markers, antenna violations $antennas"] \

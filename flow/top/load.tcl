@@ -24,10 +24,21 @@ if {[info exists stage_input]} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The estimates take the cuts' resistance from the technology LEF, as sign-off's extraction does,
+# in place of the platform's 2 ohms, and the slow corner's wire capacitance as sign-off scales it.
+source flow/extraction.tcl
+dict for {name ohms} [kit_cut_resistances] {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+}
+scale_estimates {"" 1.12}
+
 # Constraints are read after any step that makes instances anew, such as the scan swap, because
 # exceptions hold on to the instances that they found.
 proc read_constraints {} {
     read_sdc $::env(SDC)
+    # Repair holds slews to 1 ns, under Liberty's 2.5 ns: a weak gate on a long wire near that
+    # limit timed up to 2 ns slower at sign-off's slow corner than the estimates showed.
+    set_max_transition 1.0 [current_design]
 }
 
 proc save_stage {name} {
