@@ -10,7 +10,10 @@ checks, or a layout run by the title of its record in ``runs/``. Rows C1 to C7 a
 faults of the hand-off found after both levels first passed sign-off, each shown by the
 case in its row. Rows V1 to V7 come from a fresh review of release 1.1, the delayed veto
 as a metal-only change, made on its plan, RTL, patch and first layout before its
-sign-off, looking for faults between the parts.
+sign-off, looking for faults between the parts. Rows W1 to W8 come from a fresh review
+of the recovery plan of release 1.2 (``runs/recovery_plan.rst``), made on the plan, its
+first trial layout and the intent of the RTL clock gates, before any of it was signed
+off.
 
 Both reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11.
@@ -276,3 +279,73 @@ sizes again.
      - serious
      - The whole sign-off, tile first, by ``make signoff`` from a clean checkout.
      - "Release 1.1 build" record
+   * - W1
+     - On the trial layout of fixes 1 to 6, sign-off read setup +0.468 ns where the flow
+       read +1.13 ns. The worst path, ``u_reg_file.copy[0][74]`` to ``core_rdata[6]``,
+       ran through three weak gates on long wires, at a slew of 2.35 ns against the
+       2.5 ns limit. The flow timed the cuts at the platform's 2 ohms where sign-off takes
+       the technology LEF's 20, and the wire capacitance unscaled where sign-off takes
+       1.12 times it at the slow corner.
+     - serious
+     - The final stages extract with the LEF's cut resistances and time each corner on
+       a copy of the SPEF scaled as sign-off scales it. The top's estimates take the same
+       cuts and scaled capacitance, and repair holds slews to 1 ns.
+     - release sign-off, slack and electrical; flat timing ("Release 1.2 build" record)
+   * - W2
+     - Sign-off's antenna check failed eight nets into the tiles on the trial layout,
+       among them ``net43133`` at ``u_tile2/vx_z[13]`` with a ratio of 523 on Metal3
+       against 200, and four on the first layout with the clock gates. The layout
+       tool's check and the stricter deck passed them.
+     - serious
+     - OpenROAD's antenna check runs on the routed top, the pins that it names get a
+       diode, and those nets are routed again. The same check on the final DEF fails the
+       build on any violation.
+     - release sign-off, antenna; ``make top-antenna-check``; ``make top-antenna-strict``
+   * - W3
+     - The plan expected fix 1 to save 0.5 mW. The trial's top without the tiles took
+       24.05 mW against release 1.1's 23.87 mW, because the flops now drive the wires
+       that the removed buffers drove. Only the clock gates could save the 2.48 mW, by
+       the review's estimate with 0.1 mW to spare.
+     - serious
+     - The clock gates were measured by sign-off's power check before the release run
+       (19.52 mW at the top without the tiles), and ``power_mw`` is a goal of the top's
+       configuration.
+     - release sign-off, power and goals
+   * - W4
+     - Hold at the fast corner on the trial was +0.016 ns at sign-off
+       (``cl_data[110]`` to ``u_in_stage.cl_word_q[99]``), against +0.05 ns in the flow,
+       because the clock reached the flops later at sign-off.
+     - serious
+     - As W1: the flow's final timing reads sign-off's parasitics, and repair sees them.
+     - release sign-off, slack
+   * - W5
+     - The hand-off Liberty took sign-off's scale on capacitance but kept the flow's
+       extraction with cuts ten times below sign-off's, so the views stayed faster than
+       sign-off's reading of the same block.
+     - serious
+     - As W1: the views are written from the extraction with the LEF's cut resistances.
+     - release sign-off, rebuilt; view figures in the "Release 1.2 build" record
+   * - W6
+     - The plan's accounting was off in places: the register table summed to 902 flops,
+       not 1,126; the scan-enable tree's least size is 542, not 546; all ties fell to
+       467, not by 650; 500 more logic cells and 68 more port buffers were not explained.
+     - minor
+     - The plan's figures were corrected and the two growths explained.
+     - the recovery plan
+   * - W7
+     - The trial named the layout tool's own command in ``flow/``, and its global route
+       stage kept an unused diode procedure.
+     - minor
+     - The command is a hook in ``tools/``, and the procedure is gone.
+     - documents
+   * - W8
+     - The clock gates' RTL drives ``written`` from 32 blocks under a lint waiver, the
+       bench cannot see the bank gate's enable inverted (the bank code equals the one
+       written in the cycle before), sign-off's RTL comparison rests on random cycles
+       for 11 ``bank_din`` points, and capture with ``test_mode`` high leaves the
+       enables untested.
+     - minor
+     - None in the design. A proof of the netlists with and without the gates, register
+       by register with ``scan_en`` and ``test_mode`` at 0, fails on the inverted enable.
+       The weaknesses are listed in the integration notes.
+     - the proof, a run of the RTL change ("Release 1.2 build" record)

@@ -54,8 +54,9 @@ Placed cells by cause
        placement buffered through 480 of the buffers above, and one low tie.
    * - Scan enable tree
      - 546
-     - 3,777 scan-enable pins under the kit's fanout limit of 8 need 473, 60, 8 and 1
-       buffers. The tree is at its least size and stays.
+     - 3,777 scan-enable pins under the kit's fanout limit of 8 need at least 473, 60, 8
+       and 1 buffers, 542 in all. The tree gives each lane strip a branch of its own,
+       which costs four more. It stays.
 
 The 6,383 repair buffers sit on these nets:
 
@@ -155,7 +156,7 @@ Power by group
 The register power is the flops' clock pins: a flop clocked every cycle takes 4.4 to
 5.6 uW whatever its data does, and one behind a shut clock gate 0.7 to 2 uW. 1,126 of the
 top's flops are enabled registers that synthesis builds as a flop with a multiplexer
-that holds its value, clocked every cycle. They take 5.1 mW:
+that holds its value, clocked every cycle. They take 5.1 mW, these groups 4.26 mW of it:
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +190,10 @@ that holds its value, clocked every cycle. They take 5.1 mW:
      - 84
      - 0.42
      - on each result, one cycle in three
+   * - the rest (bridge, addresses, ready flags, side word)
+     - 224
+     - 0.85
+     - 
 
 The 540 flops of the register map's three copies (2.58 mW) reload the voted value every
 cycle so that an upset in one copy is corrected at the next edge, and stay as they are.
@@ -230,7 +235,9 @@ The trials were judged at global routing, and the last one routed.
      - Tie cells of the SRAMs' constant pins shared, up to eight pins in a 40 um bin,
        after the last repair, which would split them again.
      - about 650 cells
-     - 826 ties became 168; 17,080 cells at global routing
+     - 826 SRAM ties became 168; 17,080 cells at global routing. All ties went from 828
+       to 467, because the reset pins of the flops without a reset now take about 226
+       ties of their own in place of release 1.1's one tie and 480 buffers
    * - 5
      - ``test_mode``, which ``buffer_ports`` leaves out because of its case analysis,
        gets its port buffer by hand, since placement no longer puts one there.
@@ -260,6 +267,12 @@ corner and hold +0.053 ns at the fast one by the flow's own timing, so the recov
 spends no setup slack at the top (release 1.1: +1.187 and +0.069 ns by the same timing).
 Fix 7 removes the multiplexers that hold the gated registers, which takes the count
 further below the bound of 17,500.
+
+Two kinds grow with fix 1, and the table above does not show them. Synthesis's own 473
+buffers stay in the netlist, where timing-driven placement used to take them out and
+build its own, so logic grows by about 500 cells. And ``buffer_ports`` gives 330 inputs
+a buffer in place of 262, because in release 1.1 placement's repair had already put a
+single buffer behind 69 input ports, which the table counts as repair buffers.
 
 Not attempted: moving the top's logic along the data flow. The buffers that remain after
 fixes 1 and 2 sit mostly on nets of 300 um and more between the lane strips, the
