@@ -322,9 +322,10 @@ module reg_file
   end
 
   // read data of the access
+  // Both gates below stay open while the core reset is held, as the flag gates of xing_ctrl.
   clock_gate u_rdata_gate (
     .clk        (clk),
-    .enable     (core_req),
+    .enable     (core_req | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (rdata_clk)
   );
@@ -341,7 +342,7 @@ module reg_file
   // whose own check bits show an upset.
   clock_gate u_readback_gate (
     .clk        (clk),
-    .enable     (table_busy & tbl_done & (tbl_op == OP_READ)),
+    .enable     ((table_busy & tbl_done & (tbl_op == OP_READ)) | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (readback_clk)
   );

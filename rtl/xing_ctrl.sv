@@ -211,9 +211,12 @@ module xing_ctrl
       flag_next[flag_addr[FLAG_BITS-1:0]] = bank_write;
     end
 
+    // The gate stays open while the core reset is held, so that the reset also acts at
+    // clock edges there, as in the ungated registers; a simulation that starts with the
+    // reset already low sees no falling edge of it.
     clock_gate u_flag_gate (
       .clk        (clk),
-      .enable     (flag_update & (flag_addr[XING_W-1:FLAG_BITS] == GROUP_W'(g))),
+      .enable     ((flag_update & (flag_addr[XING_W-1:FLAG_BITS] == GROUP_W'(g))) | ~rst_n),
       .test_enable(test_enable),
       .gated_clk  (flag_clk)
     );
