@@ -10,7 +10,7 @@ UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcel
 UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_top.json"))["files"]))')
 
 .PHONY: unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
-  unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault
+  unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
 unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing
 
@@ -63,7 +63,7 @@ unit-veto-timing:
 # the veto taken one cycle late through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
-unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault
+unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
@@ -93,3 +93,11 @@ unit-veto-timing-fault:
 	grep -v expected $(UNIT_FAULTS)/veto_timing.txt
 	grep -m 6 'expected' $(UNIT_FAULTS)/veto_timing.txt || true
 	grep -q '^VETO TIMING FAIL' $(UNIT_OUT)/veto_timing_fault.log
+
+unit-sram-enable-fault:
+	mkdir -p $(UNIT_FAULTS)/enable
+	python3 tests/unit/patch_rtl.py table_read_always rtl/lane_mem.sv $(UNIT_FAULTS)/enable/lane_mem.sv
+	( $(call unit_run,sram_enable_fault,sram_reset_tb,$(subst rtl/lane_mem.sv,$(UNIT_FAULTS)/enable/lane_mem.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E 'misused|SRAM RESET' $(UNIT_OUT)/sram_enable_fault.log | tee $(UNIT_FAULTS)/sram_enable.txt
+	grep -q '^SRAM RESET FAIL' $(UNIT_OUT)/sram_enable_fault.log

@@ -47,7 +47,16 @@ def late_veto(text):
     return text.replace(old, new)
 
 
-PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "late_veto": late_veto}
+def table_read_always(text):
+    # The table's read enable held at 1 whatever the access, as a stuck scrub read would.
+    old = "    table_ren <= lookup_now | access_read | scrub_read_now;\n"
+    if old not in text:
+        raise ValueError(old)
+    return text.replace(old, "    table_ren <= 1'b1;\n")
+
+
+PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "late_veto": late_veto,
+           "table_read_always": table_read_always}
 
 
 def main():

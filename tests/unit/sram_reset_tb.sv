@@ -15,6 +15,7 @@ package sram_pin_pkg;
   int writes [$];
   int changes [$];
   int outside [$];
+  int misused [$];
   int shown = 0;
 
   function automatic int enroll(input string name);
@@ -23,12 +24,19 @@ package sram_pin_pkg;
     writes.push_back(0);
     changes.push_back(0);
     outside.push_back(0);
+    misused.push_back(0);
     return names.size() - 1;
   endfunction
 
   function automatic int total_outside();
     int total = 0;
     foreach (outside[id]) total += outside[id];
+    return total;
+  endfunction
+
+  function automatic int total_misused();
+    int total = 0;
+    foreach (misused[id]) total += misused[id];
     return total;
   endfunction
 endpackage
@@ -56,11 +64,19 @@ module sram_pin_check #(
     last_pins = {men, wen, ren, addr, din, bm};
   end
 
+  // A single-port access either reads or writes, and neither enable rises without A_MEN.
   always @(posedge clk) begin
     last_edge = $realtime;
     if (men === 1'b1) begin
       sram_pin_pkg::accesses[id]++;
       if (wen === 1'b1) sram_pin_pkg::writes[id]++;
+    end
+    if ((wen === 1'b1 && ren === 1'b1) || ((wen === 1'b1 || ren === 1'b1) && men !== 1'b1)) begin
+      sram_pin_pkg::misused[id]++;
+      if (sram_pin_pkg::shown < sram_pin_pkg::SHOWN) begin
+        $display("%m: A_MEN %b A_WEN %b A_REN %b at the edge at %.3f ns", men, wen, ren, $realtime);
+        sram_pin_pkg::shown++;
+      end
     end
   end
 
@@ -475,12 +491,13 @@ module sram_reset_tb;
       errors++;
     end
     foreach (sram_pin_pkg::names[id]) begin
-      $display("pins %s: %0d accesses (%0d writes), %0d input changes, %0d outside %.3f ns after A_CLK",
+      $display("pins %s: %0d accesses (%0d writes), %0d input changes, %0d outside %.3f ns after A_CLK, %0d edges with enables misused",
                sram_pin_pkg::names[id], sram_pin_pkg::accesses[id], sram_pin_pkg::writes[id],
-               sram_pin_pkg::changes[id], sram_pin_pkg::outside[id], sram_pin_pkg::WINDOW);
+               sram_pin_pkg::changes[id], sram_pin_pkg::outside[id], sram_pin_pkg::WINDOW,
+               sram_pin_pkg::misused[id]);
       if (sram_pin_pkg::accesses[id] == 0) errors++;
     end
-    errors += sram_pin_pkg::total_outside();
+    errors += sram_pin_pkg::total_outside() + sram_pin_pkg::total_misused();
     $display("tables: %0d words compared after the resets, %0d mismatches", compared, mismatches);
     errors += mismatches + host.timeouts;
 
