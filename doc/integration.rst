@@ -29,19 +29,31 @@ Releases
      - 8087a90
      - the macro as first signed off
    * - 1.1
-     - see the release notes
+     - 45112ba
      - release 1.0's layout with the delayed veto (CTRL[2]) added in metal only, on
        spare cells of the top. The tile, the SRAMs, the outline, the pins and every
        cell and its place are those of release 1.0.
+   * - 1.2
+     - see the release notes
+     - release 1.1's function with the top laid out again: the delayed veto synthesized
+       with the rest, clock gates on seldom-loaded registers, and about a quarter fewer
+       placed cells. The tile's layout is release 1.0's, and the Liberty views of both
+       levels are written at sign-off's corner parasitics.
 
-With CTRL[2] at its reset value 0, release 1.1 behaves exactly as release 1.0. With it
-set, every lane's delayed bit of a result whose status bit 0 (framing disagreement) is
-set reads 0. A result that leaves after ``reg_ack`` of the CTRL write rose uses the new
-value. ID is 0x544F4612 in both releases, so software tells them apart by CTRL[2]. It
-reads CTRL, writes the same run and scrub bits back with bit 2 set, reads CTRL again and
-restores the first value. Release 1.1 returns bit 2 as written, and release 1.0 returns
-0, because its unused bits read 0. Writing bits 0 and 1 unchanged keeps the run and scrub
-enables on during the probe.
+Release 1.2 replaces release 1.1 as a drop-in. Its outline, ports, pins (place, layer,
+order) and the pins of its LEF abstract equal release 1.1's, and its function at the
+ports is the same, CTRL[2] resetting to 0 and ID reading 0x544F4612. What changes for
+the chip is in the views: the Liberty timing (see Views and corners and Clocks), the
+obstructions and antenna data of the LEF, and the GDS.
+
+With CTRL[2] at its reset value 0, releases 1.1 and 1.2 behave exactly as release 1.0.
+With it set, every lane's delayed bit of a result whose status bit 0 (framing
+disagreement) is set reads 0. A result that leaves after ``reg_ack`` of the CTRL write
+rose uses the new value. ID is 0x544F4612 in every release, so software tells release
+1.0 from the others by CTRL[2]. It reads CTRL, writes the same run and scrub bits back
+with bit 2 set, reads CTRL again and restores the first value. Releases 1.1 and 1.2
+return bit 2 as written, and release 1.0 returns 0, because its unused bits read 0.
+Writing bits 0 and 1 unchanged keeps the run and scrub enables on during the probe.
 
 Outline and pins
 ----------------
@@ -80,7 +92,7 @@ Release 1.0's floorplan placed the pins by these edge rules. Since then every pi
 placed from a committed assignment (``flow/top/tof_top.pins``, with the tile's in
 ``flow/tof_tile.pins``) taken from that layout, which gives each pin's edge, order,
 layer, centre and shape, and the floorplan check fails on any pin that differs from it.
-Release 1.1 has the same pins. The flow also writes the order as a view
+Releases 1.1 and 1.2 have the same pins. The flow also writes the order as a view
 (``tof_top_pins.txt``). The stream inputs lie on the west edge between 731.2 um and 1042.0 um
 from the south corner, the results on the east edge between 834.5 um and 979.0 um, the
 register port on the north edge between 860.6 um and 1028.6 um from the west corner, and
@@ -142,15 +154,18 @@ transitions. The SDC views keep the drivers and loads of the constraints, which 
 given with the port budgets below.
 
 The kit has one extraction rule set, that of the flow platform. The SPEF is that one
-extraction, unscaled, and the Liberty and SDC views are timed with it and with the
-constraints' on-chip variation derates of 5%, early and late, on both cell and net
-delays (0.95 and 1.05). The SG13G2 Process Specification
-(Rev. 1.2, sections 2.13 and 2.17) gives the spread of each metal's sheet resistance and
-plate capacitance on test structures, but no interconnect corners to extract with, so no
-scale factor is applied to the delivered SPEF. The sign-off command times the macro at
-its own corners instead, where it scales the capacitance of the same extraction by 1.12
-at the slow corner and by 0.88 at the fast corner. The release figures below are
-sign-off's reading, with that scaling.
+extraction, unscaled, with the cut resistances of the technology LEF (20 ohms for Via1
+to Via4). The SG13G2 Process Specification (Rev. 1.2, sections 2.13 and 2.17) gives the
+spread of each metal's sheet resistance and plate capacitance on test structures, but
+no interconnect corners to extract with, so no scale factor is applied to the delivered
+SPEF. The sign-off command times the macro at its own corners, where it scales the
+capacitance of the same extraction by 1.12 at the slow corner and by 0.88 at the fast
+corner. From release 1.2 the Liberty views are written at those parasitics: the slow
+view from the extraction with its capacitance times 1.12, the fast view times 0.88 and
+the typical view unscaled, each with the constraints' on-chip variation derates of 5%,
+early and late, on both cell and net delays. In release 1.1 all three were written from
+the unscaled extraction with cuts of 2 ohms. The SDC views are read on the unscaled
+extraction. The release figures below are sign-off's reading.
 
 Supply
 ------
@@ -429,7 +444,7 @@ register port in this order:
 4. Read STATUS. Bits 4 and 5 show a rejected OFFSET value or table command. Write
    0xFF to clear it.
 5. Write 3 to CTRL to set the run and scrub enables, or 7 to set the delayed veto as
-   well (release 1.1).
+   well (from release 1.1).
 
 The streams may run at any time. Crossings are buffered only while the run enable is
 set, and results are valid once the paired crossings have been buffered. During the run
@@ -451,17 +466,18 @@ chain mixes clocks.
      - Flops
    * - 0 to 3
      - ``clk``
-     - 2,831 or 2,832 each: 921 or 922 of the top's flops, picked by location, then
+     - 2,832 or 2,833 each: 922 or 923 of the top's flops, picked by location, then
        the 1,910 flops of tile t
    * - 4
      - ``cfg_clk``
      - 88, the register port's flops
 
-The spare flops are in no chain, the three copies of CTRL[2] among them.
+The three copies of CTRL[2] are on the chains from release 1.2 on. The spare flops are
+in no chain.
 
 During shift ``scan_en`` and ``test_mode`` are 1, both resets are held high and both
 clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so that the tester
-controls the resets from the pins, and enables every clock gate. In functional
+controls the resets from the pins, and enables every clock gate, as ``scan_en`` does. In functional
 operation ``scan_en`` and ``test_mode`` are tied to 0, and ``scan_out`` is then
 undefined, because the last flop of a chain has no reset.
 
@@ -484,8 +500,9 @@ folder ``eco/NAME`` and a sign-off configuration ``signoff/eco/NAME.toml``.
      - Content
    * - ``settings.mk``
      - the level (``ECO_LEVEL``, ``tile`` or ``top``), the kind (``ECO_KIND``,
-       ``metal-only`` or ``cells``), and the macros and design file that the changed
-       RTL is built with (``ECO_SYNTH_DEFINES``, ``ECO_DESIGN``)
+       ``metal-only`` or ``cells``), optionally the macros and design file that the
+       changed RTL is built with (``ECO_SYNTH_DEFINES``, ``ECO_DESIGN``) and the
+       groups that its sign-off runs (``ECO_SIGNOFF_FLAGS``)
    * - ``edits.tcl``
      - the netlist edits on the database, written from the new synthesis, because no
        tool derives them. Each spare is named with its cell and place (``eco_spare``),
@@ -503,15 +520,14 @@ again. The level's own final stage and GDS merge then write ``build/eco/NAME/fin
 and ``make eco-signoff ECO=NAME`` runs the sign-off command on them, whose ``[frozen]``
 table compares the result with the released DEF.
 
-Release 1.1 is the change ``eco/delayed_veto`` on the top. Its RTL is the committed RTL
-without ``TOF_RELEASE_1_0``, the macro that the top's flow builds release 1.0 with, and
-``make signoff`` signs it off as the released top. It uses 14 of the top's 216 spares,
-listed with their places in the specification: three flops for the voted copies, three
-gates for the vote, a multiplexer for the write, an AOI21 and an inverter for the read,
-a buffer towards the output register and an inverter and an AOI21 for each lane. It
-reads the write select and address decode of CTRL, the held copy of ``reg_wdata[2]``,
-two buffers of the core reset tree and the result register, and touches 32 nets. The
-base keeps every cell, place, pin and supply shape, and the clock tree.
+Release 1.1 was the change ``eco/delayed_veto`` on release 1.0's top, which used 14 of
+the top's 216 spares (``runs/release_1_1_change.rst``). Release 1.2 builds the veto in
+its netlist, so every spare of both levels is free again. The stage is drilled on each
+release build by ``eco/spare_pair``, which puts two spare inverters of a spine group in
+series in front of one data input of the register map. ``make signoff`` builds the drill
+on the routed top and signs it off on the frozen layout, equivalence, routing, antennas,
+timing and the bench, and a copy with one of its spares moved by a site must fail the
+frozen check. The drill is not part of any release.
 
 Both levels carry spare gates and scan flops for metal-only changes, added after
 placement and before the clock tree, at about 1.5% of each level's synthesized cells.
@@ -570,9 +586,7 @@ The gates and tie cells are protected from repair and resizing in the flow.
 
 A spare that a change uses drives its net, and every other spare keeps its inputs on its
 tie net. The floorplan check holds both, taking the used spares from the change's
-``edits.tcl``. The spare flops of release 1.1 stay outside the scan chains, so the
-delayed veto's copies and vote are not covered by a scan test (see the weaknesses
-below).
+``edits.tcl``. On the released top every spare is tied.
 
 What the chip provides
 ----------------------
@@ -625,22 +639,23 @@ Known weaknesses and open items
   detection by injecting errors into the SRAM model arrays. On silicon it shows only as
   ERR_UNCORR counts.
 * The parasitics come from one extraction. The kit has one rule set and no interconnect
-  corners, so the delivered SPEF and every hand-off view use it unscaled.
-* The hand-off Liberty at nominal RC is optimistic against sign-off's slow corner, which
-  scales the capacitance by 1.12. The slow Liberty gives a minimum period of 7.009 ns
-  for ``clk``, and the same view written from the extraction scaled by 1.12 gave
-  7.315 ns, about 0.3 ns more. Both lie inside the 8.316 ns period.
+  corners, so the delivered SPEF is that extraction, and the Liberty views take sign-off's
+  scale of its capacitance (1.12 slow, 0.88 fast), not corners of their own.
 * ``N_LANES`` is 2, so the result is 84 bits wide and the macro holds four SRAMs. The
   requirements ask for 120 bits and six SRAMs.
 * The register access time of about 500 ns is an estimate from the handshake's
   synchronizers and has not been measured.
-* The delayed veto's three flops are spare flops outside the scan chains. A stuck-at
-  fault on one copy, its reset or the vote's first stage is seen by no test, because the
-  copies always agree in operation, and it removes the upset protection of CTRL[2]. A
-  fault simulation of the change's 14 cells saw 54 of their 86 single stuck-at faults
-  with a functional test of CTRL[2], and none of the other 32 (row V1 of the design
-  review).
-* The bench checks the delayed veto's take-effect from the pins, where a write is seen
-  only between ``reg_req`` and ``reg_ack``. A veto that took effect up to about 12
-  cycles late would still pass it. The specification's C+2 comes from the RTL and the
-  equivalence of the changed netlist with it.
+* The testbench sees a CTRL[2] write only between ``reg_req`` and ``reg_ack``. The unit
+  test ``make unit-veto-timing`` checks the take-effect cycle C+2 inside the macro, on
+  the RTL only.
+* The clock gates of release 1.2 open on ``scan_en`` or ``test_mode``, so a scan test
+  captures their registers every cycle and does not test the gates' enables. The bench
+  cannot see the bank gate's enable inverted, because the bank code in the cycle before
+  a write equals the one written; a proof of the gated netlist against the ungated one
+  does (row W8 of the design review). Sign-off's comparison of the netlist with the RTL
+  rests on random cycles for 11 bits of ``bank_din``.
+* The layout tool's antenna check passes some nets into the tiles that OpenROAD's, which
+  sign-off runs, fails. The flow runs OpenROAD's check on the routed top and puts a
+  diode at each pin it names.
+* The ``clk`` insertion delay of the views grew against release 1.1 (see Clocks), so a
+  chip that balanced its tree against release 1.1's views must balance it again.

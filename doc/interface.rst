@@ -505,7 +505,7 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
      - RW
      - 0x00000000
      - [0] run enable, [1] scrub enable, [2] delayed veto on framing disagreement
-       (release 1.1; reads 0 and ignores writes in release 1.0)
+       (from release 1.1; reads 0 and ignores writes in release 1.0)
    * - 0x02
      - WEIGHTS
      - RW
@@ -619,10 +619,11 @@ the previous one. A result between the two uses one of them for both lanes. In c
 cycles, a write that the core performs in cycle C applies from the result at the pins in
 cycle C+2 on.
 
-Software tells the releases apart by CTRL[2], since ID is 0x544F4612 in both. It reads
-CTRL, writes it back with the same run and scrub bits and bit 2 set, reads it again, and
-then writes the first value back. The second read gives bit 2 = 1 in release 1.1 and 0
-in release 1.0. Because bits 0 and 1 are written unchanged, the probe can run during
+Software tells release 1.0 from the later ones by CTRL[2], since ID is 0x544F4612 in all
+of them. It reads CTRL, writes it back with the same run and scrub bits and bit 2 set,
+reads it again, and then writes the first value back. The second read gives bit 2 = 1
+in releases 1.1 and 1.2 and 0 in release 1.0. Releases 1.1 and 1.2 have the same
+function at the ports and no register tells them apart. Because bits 0 and 1 are written unchanged, the probe can run during
 traffic, and only results that leave while the veto is set can lose delayed bits.
 
 Table commands
@@ -805,8 +806,8 @@ Scan
 
 The macro has five scan chains. Chains 0 to 3 hold ``clk`` flops, each passing through
 a share of the top's flops and then through one tile, and chain 4 holds the
-``cfg_clk`` flops, so no chain mixes clocks. The three flops of the delayed veto
-(release 1.1) are in no chain. Shifting takes ``scan_en`` at 1, both
+``cfg_clk`` flops, so no chain mixes clocks. The three flops of the delayed veto are on
+the chains from release 1.2 on (in release 1.1 they are in no chain). Shifting takes ``scan_en`` at 1, both
 resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
 synchronizers and enables every clock gate. In functional operation ``scan_en`` and
 ``test_mode`` must be 0. With ``test_mode`` at 1 and ``scan_en`` at 0 the macro has no

@@ -644,9 +644,12 @@ The RTL was frozen at commit e7a3b49, the last change to ``rtl/``, which every l
 commit leaves unchanged. At the freeze the testbench runs cover 100% of the lines and
 97.7% of the branches of the macro's RTL, by the coverage check of the sign-off
 command. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test. The one
-change since, the delayed veto of release 1.1, came with bench checks that failed on
-the frozen RTL, and it leaves release 1.0's netlist unchanged under ``TOF_RELEASE_1_0``.
+on, an RTL change needs a reason from a report, a review or a failing test. Two changes
+came since. The delayed veto of release 1.1 came with bench checks that failed on the
+frozen RTL. The clock gates of release 1.2 on seldom-loaded registers of the top came
+from the power breakdown of release 1.1 (``runs/recovery_plan.rst``). Each gated
+register loads exactly when it loaded before, and the netlists with and without the
+gates were proved equal register by register with ``scan_en`` and ``test_mode`` at 0.
 
 The freeze also fixes both outlines.
 
@@ -713,6 +716,41 @@ bits, slot tags, running bests, the slot-0 residual, framing counters and the
 triplicated registers are never gated, because each of them must load a new value in
 every crossing even when no data arrive.
 
+Release 1.2 gates the top's enabled registers that load seldom, each group behind one
+gate whose enable is exactly its load condition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Registers
+     - Gate
+     - Enable
+   * - ``reduce`` gather registers (210 flops)
+     - ``u_gather_gate``
+     - ``pr_valid[0]``
+   * - ``reduce`` side word (14)
+     - ``u_side_gate``
+     - last stage of the side pipe valid
+   * - ``lane_mem`` ``bank_din`` (64 a lane)
+     - ``u_bank_gate``
+     - ``bank_write``
+   * - ``lane_mem`` ``table_din`` (64 a lane)
+     - ``u_table_gate``
+     - a table write or a scrub write-back
+   * - ``xing_ctrl`` ``written`` (256, eight a gate)
+     - ``g_flag_group[g].u_flag_gate``
+     - a flag update in group g
+   * - ``reg_file`` ``core_rdata`` (32)
+     - ``u_rdata_gate``
+     - ``core_req``
+   * - ``reg_file`` table read-back (64)
+     - ``u_readback_gate``
+     - a table read done
+
+The result register ``res_data`` stays ungated, because it drives the east pins and a
+gate would put its clock later than that of the other registers on port paths.
+
 Power
 -----
 
@@ -770,12 +808,13 @@ All flops are scan flops, the SRAM-facing flops included, and scan is inserted a
 synthesis and stitched by location. A tile has one chain of all its 1,910 flops from
 ``scan_in`` to ``scan_out``, which runs up and down an even number of columns about
 40 um wide. Chain t (0 to 3) of the top runs from ``scan_in[t]`` through about a
-quarter of the top's ``clk`` flops, picked by location (921 or 922 in the top
-placement run), and then through tile t's chain to ``scan_out[t]``. Chain 4 holds the
-88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. The spare flops are in no chain, the three that release 1.1 uses among
-them. In ``test_mode`` both reset synchronizers are bypassed, so the reset
-trees follow their pins, and all clock gates are enabled.
+quarter of the top's ``clk`` flops, picked by location (922 or 923 in release 1.2's
+build), and then through tile t's chain to ``scan_out[t]``. Chain 4 holds the 88
+``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. The three copies of CTRL[2] are ordinary flops on the chains since
+release 1.2. The spare flops are in no chain. In ``test_mode`` both reset synchronizers
+are bypassed, so the reset trees follow their pins, and all clock gates are enabled.
+During shift ``scan_en`` opens every clock gate as well.
 
 Spare cells
 -----------
@@ -845,10 +884,10 @@ ties, open outputs and keep-outs, and the distance from every logic cell to the
 nearest spare of each kind (at most 200 um in the tile and 850 um at the top, port
 buffers aside).
 
-Release 1.1: the delayed veto
------------------------------
+The delayed veto
+----------------
 
-Release 1.1 adds one control bit, CTRL[2], the delayed veto on framing disagreement.
+Release 1.1 added one control bit, CTRL[2], the delayed veto on framing disagreement.
 The global-trigger formatter asked for it because a result with status bit 0 set may
 pair photons and vertices of different crossings, and a delayed flag there is more
 often a pairing artefact than a delayed photon. With the bit set, every lane's delayed
@@ -856,10 +895,9 @@ bit of such a result reads 0, and every other field, the status bits, STATUS and
 error counters stay as they were. With the bit at its reset value 0 the macro behaves
 exactly as release 1.0.
 
-The change is metal-only. Release 1.0's routed top keeps its cells, their places and
-the fill, and the new logic is made of spare cells of the spine, which lose their tie
-connections and are wired into the design. The tile, the SRAMs, the outline, the pins
-and the pin order do not change.
+Release 1.1 built the bit as a metal-only change on spare cells of release 1.0's
+routed top (``runs/release_1_1_change.rst``). Release 1.2 synthesizes it with the rest
+of the top, so its copies are ordinary scan flops on the chains.
 
 Logic
 ~~~~~
@@ -877,108 +915,32 @@ output register at the end of cycle R-1 with the voted value of that cycle, so t
 new value applies from the result at the pins in cycle C+2 on. Both lanes of a result
 always see the same value. The register port acknowledges a write at least 12 cycles
 after the core performed it, so every result that leaves after ``reg_ack`` rose uses
-the new value, and a result that left before ``reg_req`` rose uses the old one.
+the new value, and a result that left before ``reg_req`` rose uses the old one. The
+unit test ``make unit-veto-timing`` checks that the first result to carry a new value
+is the one at the pins in cycle C+2, after writes of each value, and it fails on a copy
+of the RTL that delays the veto by one cycle.
 
-The RTL selects the change with the parameter ``DELAYED_VETO`` of ``tof_top``, passed
-to ``reg_file`` and ``out_stage``. Its default is 1 unless the macro
-``TOF_RELEASE_1_0`` is defined, which builds release 1.0. The top's flow synthesizes
-the base with that macro, and the netlist is then byte for byte the one of release 1.0,
-so the base layout rebuilds from the committed files. The ECO stage synthesizes the
-RTL without it, and that netlist is the reference of the change's equivalence check.
-
-Spares used
-~~~~~~~~~~~
-
-The register, its vote, its write select and its read term use the spine group east
-of the register file, one flop comes from the group below it, and each lane's gate
-uses the group nearest the output register. The cells of the base that the change
-reads are the write select of CTRL (low for a write to address 0x01), the decode of
-address 0x01, the bridge's held copy of ``reg_wdata[2]``, two buffers of the core
-reset tree, and the result register's bits 34, 70 and 80.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 20 36
-
-   * - Spare
-     - Cell
-     - Place (um)
-     - Function
-   * - ``spare_sdff_32``
-     - ``sg13g2_sdfrbp_1``
-     - 1654.56, 945.00
-     - copy 0 of CTRL[2]
-   * - ``spare_sdff_33``
-     - ``sg13g2_sdfrbp_1``
-     - 1672.80, 945.00
-     - copy 1
-   * - ``spare_sdff_26``
-     - ``sg13g2_sdfrbp_1``
-     - 1654.08, 820.26
-     - copy 2
-   * - ``spare_oai21_16``
-     - ``sg13g2_o21ai_1``
-     - 1643.04, 945.00
-     - vote, (copy 0 or copy 1) and copy 2, inverted
-   * - ``spare_nand2_32``
-     - ``sg13g2_nand2_1``
-     - 1631.04, 945.00
-     - vote, copy 0 and copy 1, inverted
-   * - ``spare_nand2_33``
-     - ``sg13g2_nand2_1``
-     - 1632.96, 945.00
-     - vote, majority of the three copies
-   * - ``spare_mux2_16``
-     - ``sg13g2_mux2_1``
-     - 1647.36, 945.00
-     - next value, write data on a write to CTRL, else the vote
-   * - ``spare_aoi21_16``
-     - ``sg13g2_a21oi_1``
-     - 1636.80, 945.00
-     - read term of CTRL[2] joined to bit 2's read term, inverted
-   * - ``spare_inv_32``
-     - ``sg13g2_inv_2``
-     - 1627.20, 945.00
-     - read term to the ``core_rdata[2]`` select
-   * - ``spare_buf_16``
-     - ``sg13g2_buf_2``
-     - 1652.16, 948.78
-     - the vote east to the output register, about 400 um
-   * - ``spare_inv_34``, ``spare_aoi21_17``
-     - ``sg13g2_inv_2``, ``sg13g2_a21oi_1``
-     - 2033.28, 945.00 and 2048.64, 948.78
-     - lane 0's delayed bit, cleared on veto and status bit 0
-   * - ``spare_inv_28``, ``spare_aoi21_14``
-     - ``sg13g2_inv_2``, ``sg13g2_a21oi_1``
-     - 2039.04, 820.26 and 2048.64, 820.26
-     - lane 1's delayed bit, the same
-
-The scan chains stay as release 1.0 has them. The spare flops keep their scan pins tied
-low and are in no chain, so scan neither loads nor observes the three copies, and the
-veto's value is unknown to a scan test. Because the copies always agree in operation, a
-stuck-at fault on one copy, on its reset, or in the vote's first stage (``spare_oai21_16``
-and ``spare_nand2_32``) changes nothing that any test can see until an upset hits another
-copy. A fault simulation of the 14 cells cut out of the changed netlist, with a test that
-writes, reads and uses CTRL[2] over every combination of bits 34, 70 and 80, saw 54 of
-the 86 single stuck-at faults on their pins and none of the other 32, which sit on those
-cells (row V1 of the design review). Such a fault removes the upset protection of CTRL[2]
-and is not screened. The
-other faults of the change, the buffer east, the read term and the lane gates among them,
-are seen only by a functional test with traffic. The gates on the delayed bits sit ahead
-of the output register's hold multiplexer, while the chain still takes bits 34 and 70
-from the result register, so shift is unchanged.
+The parameter ``DELAYED_VETO`` of ``tof_top``, passed to ``reg_file`` and ``out_stage``,
+selects the bit. Its default is 1 unless the macro ``TOF_RELEASE_1_0`` is defined,
+which gives release 1.0's function and which the testbench also reads. No build of
+release 1.2 defines it.
 
 The ECO stage
-~~~~~~~~~~~~~
+-------------
 
-``make eco ECO=delayed_veto`` copies the routed base, checks every spare's cell and
-place and every base connection that the change reads or cuts, moves the spares'
-pins off their tie nets onto the new nets, removes the wires of every touched net, and
-routes those nets again by incremental global and detailed routing. The top's final
-stage then checks and extracts the changed layout, and the GDS is merged as for the
-base. The sign-off configuration of the change holds the base's ports, pins, pin order,
-outline, placement, cells and fill, the clock tree and the TopMetal layers equal to
-the base, with no cell added or moved.
+A later change on the routed top uses its spares. ``make eco ECO=NAME`` copies the
+routed top, checks every spare's cell and place and every connection that the change
+reads or cuts, moves the spares' pins off their tie nets onto the new nets, removes the
+wires of every touched net, and routes those nets again by incremental global and
+detailed routing. The top's final stage then checks and extracts the changed layout,
+and the GDS is merged as for the base. The sign-off configuration of a change holds the
+base's ports, pins, pin order, outline, placement, cells and fill, the clock tree and
+the TopMetal layers equal to the base, with no cell added or moved.
+
+The stage is drilled on every release build by ``eco/spare_pair``: two spare inverters
+of a spine group in series in front of one data input of the register map, which leaves
+the function as it is. ``make signoff`` signs the drill off on what a metal-only change
+can break, and a copy with one used spare moved by a site must fail its frozen check.
 
 Layout
 ------
@@ -999,24 +961,34 @@ reads.
        ``sg13g2_slgcp_1`` (except where instantiated), ``sg13g2_sighold``, three-state
        cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
    * - Placement
-     - Every switching port gets a buffer of its own at the edge.
+     - Every switching port gets a buffer of its own at the edge. At the top, timing-
+       driven placement weights nets but leaves the netlist alone, and repair holds
+       slews to 1 ns, under Liberty's 2.5 ns.
    * - Spare cells
      - The spare groups above are added and legalized after placement, before the
        clock tree.
    * - Clock tree and repair
      - Timing is repaired at the slow and fast corners in one session after the tree
-       and again after global routing, with 0.05 ns of setup and hold margin. The top
-       adds antenna diodes at the tile ports before global routing.
+       and again after global routing, with 0.05 ns of setup and hold margin. The top's
+       estimates take the technology LEF's cut resistances and sign-off's scale of the
+       wire capacitance at each corner (1.12 slow, 0.88 fast). The SRAMs' constant pins
+       share tie cells, up to eight pins within 40 um, after the last repair.
    * - Global routing
      - The tile keeps 35% of the Metal2 tracks and 85% of those on Metal3 and Metal4.
        The top keeps 50% on Metal2, 70% on Metal3 and 85% on Metal4 and Metal5.
+   * - Antennas
+     - Antenna repair after global and detailed routing. At the top, OpenROAD's antenna
+       check, which sign-off runs, then reads the routed top, and each pin that it names
+       gets a diode and its net is routed again.
    * - Fill
      - ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, never decoupling cells.
    * - Views
      - The tile's abstract closes Metal1 to Metal4 but for a 2 um band along its
        edges, where the real shapes are kept for pin access, and its ``VDD`` and
-       ``VSS`` pins are the Metal5 straps. Its Liberty views are written one corner a
-       session, with propagated clocks and no port drivers.
+       ``VSS`` pins are the Metal5 straps. Both levels' Liberty views are written one
+       corner a session, with propagated clocks and no port drivers, from the final
+       extraction (the technology LEF's cut resistances) with its capacitance scaled as
+       sign-off scales it at that corner. The SPEF handed off is the extraction itself.
 
 Timing budgets
 --------------
@@ -1158,12 +1130,14 @@ never releases the reset), and each copy must make its check fail.
    * - SRAM-reset unit test (``make unit-sram-reset``)
      - with core resets placed from 0.1 to 8.2 ns before and after bank writes, bank
        reads, lookups, scrub reads, write-backs and register-port table writes, no
-       SRAM input changes except within 50 ps after ``A_CLK``, and no table word is
-       wrong
+       SRAM input changes except within 50 ps after ``A_CLK``, no rising ``A_CLK``
+       finds ``A_WEN`` and ``A_REN`` both high or either without ``A_MEN``, and no table
+       word is wrong
    * - scan shift (``make scan-shift``)
      - on every chain of length L, from cycle L on every output bit equals the input
        bit L cycles earlier with no X, and the single one and the single zero come
-       out after exactly L cycles
+       out after exactly L cycles. At the top the three copies of CTRL[2] must be
+       among the own scan flops.
    * - four-state reset (``make reset-x``)
      - ID reads 0x544F4612, and ``res_valid``, ``reg_ack`` and every tile's
        ``pr_valid`` and ``pr_hit`` are 0 or 1 at every falling ``clk`` edge from the
@@ -1173,8 +1147,7 @@ never releases the reset), and each copy must make its check fail.
    * - floorplan (``make top-check-floorplan``)
      - the placed and routed top keep the targets for utilization, keep-outs, pin
        sides, macro orientation, scan chains and routing layers, every signal pin
-       equals the committed pin assignment, the spares that the released change names
-       drive a net and every other spare is still tied
+       equals the committed pin assignment, and every spare is still tied
    * - electromigration (``make em-check``)
      - every segment and via of both supply grids is within the limits of the power
        section
@@ -1188,6 +1161,14 @@ never releases the reset), and each copy must make its check fail.
    * - stricter antenna deck (``make top-antenna-strict``)
      - the kit's antenna deck, reading only real diodes, finds no marker on the macro's
        GDS with the tiles merged in
+   * - OpenROAD's antenna check (``make top-antenna-check``)
+     - no net of the final top breaks an antenna rule, read as sign-off reads it
+   * - placed cells (``make signoff-cells``)
+     - the top has at most 17,500 placed cells, fill apart, counted by kind
+       (``scripts/cell_kinds.py``)
+   * - take-effect of CTRL[2] (``make unit-veto-timing``)
+     - the first result at the pins that carries a new CTRL[2] is the one in cycle C+2,
+       after writes of 1 and of 0, with results at both C+1 and C+2
    * - sustained-run targets
      - latency at most 23 cycles, latency spread 0 and at most 3 cycles per decision,
        taken from ``test=workload``, with the latency of every crossing listed by
@@ -1214,8 +1195,8 @@ slow corner is 1.08 V and 125 C for cells and SRAMs alike. The fast corner is 1.
 and -40 C for the cells, with the SRAMs at -55 C, because the kit ships the SRAMs'
 fast view only at that temperature.
 
-The own checks of the top read the released top, release 1.0's layout with the change
-of release 1.1. The floorplan check compares each pin's edge, order along the edge,
+The own checks of the top read the released top, the flow's routed top. The floorplan
+check compares each pin's edge, order along the edge,
 layer, status, centre and shape with the assignment file.
 
 The floorplan check takes a pin to be on a side when it lies within 1 um of that die

@@ -118,3 +118,23 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 0
      - 0
      - 268,279 / 402,528
+   * - recovery_plan
+     - b480021
+     - top
+     - accounting of release 1.1, trial layouts to global route
+     - +1.19 to +1.29 (trials, flow)
+     - 0
+     - +0.05 to +0.09 (fast, flow)
+     - n/a
+     - n/a
+     - n/a
+   * - release_1_2
+     - a479514
+     - tile, top
+     - sign-off, recording runs
+     - +0.373 / +1.175
+     - 0
+     - +0.057 / +0.066 (fast)
+     - 2 tracks (top)
+     - 0
+     - 268,279 / 369,189

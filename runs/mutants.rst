@@ -272,3 +272,38 @@ The late veto passes because the pins show a write only between ``reg_req`` and
 ``reg_ack``, about 13 core cycles apart, and the bench lets each result in that window
 use either value. The C+2 of the specification rests on the RTL and on the equivalence
 of the changed netlist with it.
+
+Release 1.2
+-----------
+
+The clock gates changed the top's RTL, so the sign-off command drew anew. The recording
+run of release 1.2 (``build/signoff_top_full``, layouts of commit a479514) caught 90% of
+all top mutants (27 of 30) and 70% of the control mutants (14 of 20), both at or above
+their bars; the tile's draw did not move (96.7% and 90%).
+
+=====  =======  ==========================================  ==================================================
+No.    Group    Change                                      After
+=====  =======  ==========================================  ==================================================
+9      all      first stage of copy 0 of the core reset     masked by the vote of three copies by design; the
+                synchronizer stuck at 1                     reset-upset unit test checks that no single copy
+                                                            resets or holds the core
+20     all      clock of a lane memory stage gate inverted  as release 1.1's mutant 20 (see "The inverted gate
+                                                            clock of lane_mem stage 6")
+25     all      ``test_mode`` stuck at 1 in a tile gate's   changes nothing while ``scan_en`` and
+                test enable                                 ``test_mode`` are 0, as the interface requires
+90     control  double-error flag of the bank decode        reached only by the bank-upset unit test
+                stuck at 0                                  (``make unit-bank-upset``)
+93     control  scrub read stuck at 1 in the table's read   the SRAM-reset unit test now checks the SRAM
+                enable                                      enables at every edge and fails on this change
+                                                            (``make unit-sram-enable-fault``)
+104,   control  ``vx_first`` stuck at 1 as the load         as release 1.1's 105 and 109: the photon registers'
+108             condition of tile 1's photon registers      clock gate already has ``vx_first`` in its enable,
+                                                            so nothing changes while the gates are not forced
+                                                            open
+111,   control  ``scan_en`` or ``test_mode`` stuck in the   as 25
+115             test enable of tile gates
+=====  =======  ==========================================  ==================================================
+
+Mutant 93 is the only one that got a new test. No mutant fell on the new gates' enables;
+a copy with the bank gate's enable inverted passes the bench and fails the proof of the
+gated netlist against the ungated one (row W8 of the design review).
