@@ -34,7 +34,7 @@ Releases
        spare cells of the top. The tile, the SRAMs, the outline, the pins and every
        cell and its place are those of release 1.0.
    * - 1.2
-     - see the release notes
+     - 84090d4
      - release 1.1's function with the top laid out again: the delayed veto synthesized
        with the rest, clock gates on seldom-loaded registers, and about a quarter fewer
        placed cells. The tile's layout is release 1.0's, and the Liberty views of both
@@ -345,17 +345,17 @@ samples and launches on the rising edge of each clock.
      - south
      - Metal4
      - x = 1644.0 um
-     - 81.7, 81.9, 82.1 fF
+     - 71.9, 67.0, 62.4 fF
    * - ``cfg_clk``
      - north
      - Metal2
      - x = 934.56 um
-     - 19.5, 20.6, 21.9 fF
+     - 14.6, 14.4, 14.4 fF
 
 The chip balances its clock tree against the insertion delay in the Liberty views. The
 views give the earliest and latest path from each clock pin to the macro's registers as
-a table over the input transition. For a rising clock with 0.097 ns of input
-transition they read:
+a table over the input transition. At 0.0966 ns of input transition, the earlier and
+later of the rise and fall arcs (``scripts/view_figures.py``), release 1.2's read:
 
 .. list-table::
    :header-rows: 1
@@ -366,19 +366,23 @@ transition they read:
      - Typical (min, max)
      - Fast (min, max)
    * - ``clk``
-     - 0.92, 1.71 ns
-     - 0.62, 1.12 ns
-     - 0.44, 0.78 ns
+     - 0.98, 1.83 ns
+     - 0.63, 1.15 ns
+     - 0.43, 0.77 ns
    * - ``cfg_clk``
-     - 0.64, 0.65 ns
-     - 0.43, 0.44 ns
-     - 0.30, 0.31 ns
+     - 0.78, 0.84 ns
+     - 0.51, 0.53 ns
+     - 0.34, 0.36 ns
+
+Release 1.1's slow view gave 0.87 and 1.71 ns for ``clk``, read the same way. Release
+1.2's views add sign-off's 12% of wire capacitance at the slow corner and the clock
+gates' branches.
 
 The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
 about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of
 the flops of their lane strips, because the SRAM inputs need about 1.05 ns of hold at
-the slow corner. The routed top of the release run gives these figures, with the early
-and late derates applied:
+the slow corner. The routed top of release 1.2's release run gives these figures at the
+slow corner, with the early and late derates applied:
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +391,13 @@ and late derates applied:
    * - Figure
      - Release layout
    * - ``clk`` network latency from the pin, earliest and latest
-     - 0.35 ns (a tile clock pin) to 1.92 ns (a flop of lane 1's memory logic)
+     - 0.36 ns (a tile clock pin) to 2.02 ns (a flop of lane 1's memory logic)
    * - ``clk`` arrival at the tile clock pins, latest
-     - 0.905 ns at each of the four tiles
+     - 0.970 to 0.978 ns
    * - SRAM clock lead over the lane strip's mean arrival
-     - 0.700 ns in lane 0 and 0.764 ns in lane 1, the same for bank and table
+     - 0.720 ns in lane 0 and 0.736 ns in lane 1, the same for bank and table
    * - ``cfg_clk`` network latency, earliest and latest
-     - 0.27 ns to 0.69 ns
+     - 0.30 ns to 0.87 ns
 
 These are figures of the layout of the release run and move with any new layout.
 
@@ -611,25 +615,32 @@ Release figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
+     - Release 1.2
      - Release 1.1
    * - Worst setup slack at the slow corner, 8.316 ns period (ns)
+     - +1.175 (tile +0.373)
      - +1.002 (tile +0.373)
    * - Worst hold slack at the fast corner (ns)
+     - +0.066 (tile +0.057)
      - +0.081 (tile +0.057)
    * - Static IR drop per rail, from the ring feed points
+     - 0.248% (tile 0.047%)
      - 0.249% (tile 0.047%)
+   * - Power, sustained workload
+     - 44.86 mW (tiles 25.41 mW)
+     - 49.28 mW
    * - Cells
-     - 91,571 placed without fill (tile 17,422 each, top 21,883)
-   * - Change against release 1.0
-     - 0 cells added or moved, 33 nets rerouted, 14 spares used
+     - 86,138 placed without fill (tile 17,422 each, top 16,450)
+     - 91,571 (top 21,883)
    * - Commit
+     - 84090d4
      - 45112ba
 
-The figures come from the release run of release 1.1, which is recorded in ``runs/``
-with its commit. Release 1.0's were the same but for the change.
+The figures come from each release's release run, which is recorded in ``runs/`` with
+its commit.
 
 Known weaknesses and open items
 -------------------------------

@@ -1,6 +1,138 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 of the Amboseli-TOF macro is commit 84090d4. It has release 1.1's
+function and replaces it as a drop-in: the outline, the ports, the pin assignment
+(place, layer, order), the pins of the LEF abstract and the function at the ports are
+release 1.1's, CTRL[2] resets to 0 and ID reads 0x544F4612. The top is laid out again on
+all layers with the delayed veto synthesized in, clock gates on seven groups of
+seldom-loaded registers and about a quarter fewer placed cells. The tile's layout is
+release 1.0's, and its views were written again.
+
+A clean checkout of that commit rebuilds both levels with ``make -j3 signoff
+SIGNOFF_FLAGS=--release``, which ran from an empty build folder in 25 minutes 53 seconds, beside a run of the test command and gave
+SIGNOFF PASS for the tile and the top with the release bars. The run is recorded in
+``runs/release_1_2.rst``, and the plan that led to it in ``runs/recovery_plan.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Function
+     - none at the ports. The delayed veto's three copies are ordinary scan flops
+       on the chains.
+   * - RTL
+     - clock gates on the gather registers, the SRAM data registers, the written flags,
+       the register read data and the table read-back, each enabled by its registers'
+       load condition, and kept open while the core reset is held
+   * - Layout
+     - the top's placement, repair, ties, diodes and clock trees (``runs/release_1_2.rst``);
+       16,450 placed cells at the top against 21,883
+   * - Views
+     - the Liberty of both levels at sign-off's corner parasitics (capacitance times
+       1.12 at slow and 0.88 at fast, the technology LEF's cut resistances); the SPEF
+       unscaled. The top's ``clk`` insertion delay grew (slow 0.977 to 1.826 ns against
+       0.866 to 1.709 ns), so a chip balanced against release 1.1's views must balance
+       again. The LEF's pins and the pin order equal release 1.1's; its obstructions and
+       antenna areas changed.
+   * - Test
+     - five scan chains of 2,832, 2,832, 2,832, 2,833 and 88 flops, the veto's copies
+       among them; every spare is free
+
+Figures
+~~~~~~~
+
+All figures come from the release run of commit 84090d4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tof_tile``
+     - ``tof_top`` (release 1.2)
+     - ``tof_top`` (release 1.1)
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 34 checks
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.373 ns
+     - +1.175 ns
+     - +1.002 ns
+   * - Hold slack, fast corner
+     - +0.057 ns
+     - +0.066 ns
+     - +0.081 ns
+   * - Static IR drop, worst rail
+     - 0.047%
+     - 0.248%
+     - 0.249%
+   * - Power, sustained workload (veto off)
+     - 6.35 mW
+     - 44.86 mW (bar 46.8 mW)
+     - 49.28 mW
+   * - Synthesized / placed cells
+     - 15,300 / 17,422
+     - 10,886 / 16,450 (bar 17,500)
+     - 12,313 / 21,883
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+     - the same
+   * - Mutants caught, all / control
+     - 96.7% / 90%
+     - 93.3% / 70%
+     - 96.7% / 75%
+
+The own checks passed on the same layouts: scan shift through all six chains, with the
+veto's copies named among the top's scan flops, the four-state reset runs, the unit
+tests and their fault runs, current density at both levels, flat timing of every group
+at both corners, floorplan, pin, scan and spare targets (216 spares tied), OpenROAD's
+antenna check of the final top (0 violations), the stricter antenna deck (31 rules, 0
+markers), the cell bound and the latency list. The ECO drill (``eco/spare_pair``) passed
+its 14 groups, its planted fault included.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as
+``scripts/view_checksums.py`` printed them after the release run. A build of the same
+flow in the working checkout gave the same eight checksums. The tile's GDS and netlists
+equal release 1.1's; its SPEF differs, because the extraction now takes the technology
+LEF's cut resistances.
+
+::
+
+   182642595b2a8b0764fd32e8e89edef727c76a009be5e3de408c201330ab219e  build/handoff/tof_tile/tof_tile.gds
+   562ebc89166511023e55e186719d69e86d2368659e6865c94d1f14a82562c724  build/handoff/tof_tile/tof_tile.v
+   65cd149388ebb5a908ca547bd3e3a9042e90d4094afd72a5e630790b741b851c  build/handoff/tof_tile/tof_tile_physical.v
+   5bced4f0fcf93288e255a3314e25bd359ae4d24a3eb710c7a2e256c543bdd2c4  build/handoff/tof_tile/tof_tile.spef
+   a9eda826cfff116845a01186986ff02063370e0e32e127b3148c99878cfa4d3d  build/handoff/tof_top.gds
+   2118de976058e55b260c3ced55704d6404a85370e8dca0cef8fabf9d649a927d  build/handoff/tof_top.v
+   30154996bbdc92fa5dbcaabedf7628d7205166bb2aad17bd4ca1575c6c844c2b  build/handoff/tof_top_physical.v
+   c4c1d8e3ec4999725a36b8c0d9283625906a7a331b086ddff2197c8380ff6c56  build/handoff/tof_top.spef
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock gates' enables are not tested by scan capture, and the bench cannot see the
+  bank gate's enable inverted (design review row W8).
+* The top's ``clk`` insertion delay in the views grew against release 1.1.
+* Eight top mutants survive in the release run's draw, with their reasons in
+  ``runs/mutants.rst``; one of them, 93, is now caught by a unit test that sign-off does
+  not count.
+* The points of release 1.1 below still hold, but for the veto's flops, which are now on
+  the scan chains, and the take-effect cycle, which a unit test now checks.
+
 Release 1.1
 -----------
 

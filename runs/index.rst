@@ -129,9 +129,9 @@ unless a column says otherwise; area is standard-cell area without macros.
      - n/a
      - n/a
    * - release_1_2
-     - a479514
+     - 84090d4
      - tile, top
-     - sign-off, recording runs
+     - sign-off, release bars
      - +0.373 / +1.175
      - 0
      - +0.057 / +0.066 (fast)

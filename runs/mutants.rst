@@ -276,10 +276,12 @@ of the changed netlist with it.
 Release 1.2
 -----------
 
-The clock gates changed the top's RTL, so the sign-off command drew anew. The recording
-run of release 1.2 (``build/signoff_top_full``, layouts of commit a479514) caught 90% of
-all top mutants (27 of 30) and 70% of the control mutants (14 of 20), both at or above
-their bars; the tile's draw did not move (96.7% and 90%).
+The clock gates changed the top's RTL, so the sign-off command drew anew. The release
+run of commit 84090d4 caught 93.3% of all top mutants (28 of 30) and 70% of the control
+mutants (14 of 20), both at or above their bars, with survivors 20, 25, 90, 93, 104,
+108, 111 and 115. The recording run before it, on the same RTL, also left mutant 9
+alive (90%, 27 of 30). The tile's draw did not move (96.7% and 90%, survivors 9, 92
+and 109 as in release 1.1).
 
 =====  =======  ==========================================  ==================================================
 No.    Group    Change                                      After

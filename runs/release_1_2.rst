@@ -9,22 +9,39 @@ Liberty now comes from sign-off's corner parasitics, so it was signed off again 
 ``runs/recovery_plan.rst`` gives the causes and the plan, and rows W1 to W8 of the design
 review its review.
 
-The figures below come from the recording runs on the layouts that the flow builds from
-commit a479514 (RTL and flow as released): ``make signoff-top SIGNOFF_FLAGS=--record``,
-which signed off the tile (``build/signoff_tile_full``) and then the top
-(``build/signoff_top_full``), and the own checks run on the same layouts.
+Release 1.2 is commit 84090d4. We cloned it into an empty checkout, with ``build/`` an
+empty folder, and ran::
+
+   make -j3 signoff SIGNOFF_FLAGS=--release
+
+which builds both levels from the RTL to GDS at 4 threads a stage, runs the sign-off
+command on the tile and then on the top with the release bars, signs off the ECO drill,
+and runs the stricter antenna deck and the project's own checks. It ended with exit 0
+after 25 minutes 53 seconds of wall time, while a run of the test command from another
+clean checkout shared the machine. Afterwards the checkout had no change against the
+commit, so the latency list, the pictures and the committed views came out equal to the
+committed ones, and the record check found every main figure within 2% of
+``runs/signoff.csv``. The view checksums equal those of a build of the same flow in the
+working checkout.
+
+The record's other figures come from the recording runs before it, on the layouts that
+the flow builds from commit a479514, whose RTL and flow the release commit keeps
+(``make signoff-top SIGNOFF_FLAGS=--record``); every sign-off figure of both runs is the
+same.
 
 Sign-off
 --------
 
-From the runs' summaries::
+From the release run's summaries::
 
-   SIGNOFF PASS tof_tile: 29 passed; not applicable: frozen, macros, levels, faults, record
-   SIGNOFF PASS tof_top: 31 passed; not applicable: frozen, faults, record
-   PASS  power        4 of 4 items passed, 298 s
-   figures: ... power_mw=44.864 period_ns=8.316 setup_slack_ns=1.1749 hold_slack_ns=0.066264
+   SIGNOFF PASS tof_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS tof_top: 32 passed; not applicable: frozen, faults
+   SIGNOFF PARTIAL tof_top-spare-pair (not signed off): 14 passed; not run: ...
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 513 s
 
-The record check was not applicable because those runs wrote ``runs/signoff.csv``.
+The top's figures: ``power_mw=44.8635``, ``setup_slack_ns=1.1749``,
+``hold_slack_ns=0.0663``, ``ir_drop_pct=0.2476``, ``placed_cells=16450``.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +272,7 @@ Own checks
 
 On the same layouts:
 
+* the stricter antenna deck on the top's GDS: 31 rules run, 0 markers;
 * scan shift through the tile's chain and the top's five chains (2,832, 2,832, 2,832,
   2,833 and 88 flops), with ``u_reg_file.g_veto.veto_copy[0..2]`` listed as own scan
   flops: ``SCAN SHIFT PASS``;
@@ -270,8 +288,9 @@ On the same layouts:
 * placed cells: 16,450 against the bound of 17,500.
 
 The ECO drill, ``make eco-signoff ECO=spare_pair``, touched four nets, added and moved no
-cell, and its sign-off passed the frozen layout, equivalence, routing, antenna and
-timing groups; its fault, a used spare moved by a site, failed the frozen check.
+cell, and its sign-off passed its 14 groups (lock, bench, frozen, equivalence, RTL,
+structure, placement, routing, antenna, parasitics, slack, electrical, goals and
+faults); its fault, a used spare moved by a site, failed the frozen check as it must.
 
 Found on the way
 ----------------

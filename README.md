@@ -25,9 +25,10 @@ the same outline, pins, pin order and function. The tile's layout is release 1.0
 
 ## Targets and results
 
-Release 1.2 is the commit that the release notes name. The figures below come from
-the sign-off runs of its layouts recorded in `runs/release_1_2.rst`, unless a row names
-another run; release 1.1's are those of its release run (`runs/release_1_1.rst`).
+Release 1.2 is commit 84090d4. Every figure below comes from one `make -j3 signoff
+SIGNOFF_FLAGS=--release` run of that commit from a clean checkout, recorded in
+`runs/release_1_2.rst`, unless its row names another run; release 1.1's (commit
+45112ba) are those of its release run (`runs/release_1_1.rst`).
 
 | Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
@@ -45,9 +46,9 @@ another run; release 1.1's are those of its release run (`runs/release_1_1.rst`)
 | Flat timing, every group | setup and hold met at both corners | met; top group +1.317 ns setup slow, input group +0.078 ns hold fast | met |
 | Scan | every flop on a chain but the spares | 3,777 top flops on five chains, the three copies of CTRL[2] among them | copies outside |
 | Spare cells | about 1 to 2% of each level's cells | tile 192, top 216, all tied | 14 of the top's used |
-| Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck: see `runs/release_1_2.rst` | 0 markers |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | PASS |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | PASS (as `tof_top-delayed-veto`) |
+| Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | 0 markers |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | PASS, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | PASS, 34 checks (as `tof_top-delayed-veto`) |
 
 The recovery spent no setup slack: the top's worst setup slack rose from +1.002 to
 +1.175 ns, and the tile is unchanged. Hold at the fast corner fell from +0.081 to
@@ -109,22 +110,28 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels.
+levels. It took 12.9 minutes (776 s) from a clean checkout of commit 84090d4 with an
+empty environment, with the release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, signs off the ECO drill, runs the stricter antenna deck
 and the project's own checks, and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--release` judges both levels by the release bars, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff-all` builds the
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
+release 1.2. `make handoff-all` builds the
 hand-off views of both levels (`handoff/README.rst`), `make top-causes` traces the top's
 repair buffers, diodes and ties to their causes, and `make eco ECO=NAME` and
 `make eco-signoff ECO=NAME` make and sign off a change (`doc/integration.rst`).
 
-Releases 1.0 and 1.1 rebuild from their tags: `git checkout release-1.0` (or
-`release-1.1`) in a clean checkout, then `make -j3 signoff SIGNOFF_FLAGS=--release`. Release
-1.1's build applies its change by the ECO stage on release 1.0's top, which that commit
-still holds. The GDS checksums in release 1.0's notes carried the date of the merge and
-cannot be repeated; from release 1.1 on the GDS is written without dates.
+Releases 1.0 and 1.1 rebuild from their commits: check out 8087a90 (release 1.0) or
+45112ba (release 1.1) into a clean checkout with an empty `build/`, then run
+`make -j3 signoff SIGNOFF_FLAGS=--release`. Release 1.1's build applies its change by
+the ECO stage on release 1.0's top, which that commit still holds. Release 1.1's bench
+equals the locked one. Release 1.0's bench predates the checks of CTRL[2], so its
+`tof_ref_pkg.sv` and `tof_bench_pkg.sv` differ from the locked copies and its lock check
+fails against today's lock. The GDS checksums in release 1.0's notes carried the date of
+the merge and cannot be repeated; from release 1.1 on the GDS is written without dates.
+Neither older release was rebuilt for release 1.2.
 
 The project needs the sign-off command `signoff` (1.6d), which alone decides what is
 signed off, and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout,
