@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-DESIGN ?= tof_tile
+DESIGN ?= tof3_tile
 OUT ?= build/$(DESIGN)
 STAMPS := $(OUT)/stamps
 REPORTS := $(OUT)/reports
@@ -54,8 +54,8 @@ export NETLIST := $(OUT)/synth.v
 export STAGES := $(OUT)/synth_stages
 
 # The released top is the flow's routed top. Its sign-off, hand-off views and own checks read it.
-RELEASE_TOP := build/tof_top
-RELEASE_SIGNOFF := signoff/tof_top.toml
+RELEASE_TOP := build/tof3_top
+RELEASE_SIGNOFF := signoff/tof3_top.toml
 
 include tools/tools.mk
 include checks.mk
@@ -94,10 +94,14 @@ $(NETLIST): $(STAMPS)/synth.sha | $(REPORTS) $(LOGS)
 
 # floorplan
 floorplan: $(OUT)/floorplan.odb
-# The pins come from the committed assignment of release 1.0.
+# The pins come from the committed assignment.
+# PINS_BY_RULE=1 places them by the settings' edge rule instead, to write a new assignment.
 PIN_ASSIGNMENT := flow/$(DESIGN).pins
+export PINS_BY_RULE ?= 0
+$(STAMPS)/floorplan.sha: private STAMP_EXTRA := pins_by_rule=$(PINS_BY_RULE)
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl flow/pin_assignment.tcl $(PIN_ASSIGNMENT) $(STAGE_COMMON))
+	$(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl flow/outline.tcl flow/pin_assignment.tcl \
+	  $(if $(filter 1,$(PINS_BY_RULE)),,$(PIN_ASSIGNMENT)) $(STAGE_COMMON))
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
@@ -225,8 +229,8 @@ $(REPORTS)/check_%.txt: $(STAMPS)/check.sha
 
 # floorplan and scan targets, from the placed DEF and the flow's settings
 check-floorplan: $(REPORTS)/floorplan_check.txt
-# Every logic cell must have a spare of each kind within SPARE_REACH um, Manhattan. The 4 x 4 grid
-# of groups leaves at most about 165 um from a cell to the centre of its grid square.
+# Every logic cell must have a spare of each kind within SPARE_REACH um, Manhattan. The 5 x 5 grid
+# of groups leaves at most about 160 um from a cell to the centre of its grid square.
 SPARE_REACH := 200
 $(STAMPS)/floorplan_check.sha: $(OUT)/spares.odb FORCE
 	$(call stamp,floorplan_check,$(OUT)/place.odb $(OUT)/spares.odb scripts/check_floorplan.py scripts/pin_assignment.py \

@@ -11,8 +11,8 @@ CHECK_SRAMS = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x6
 
 # RTL of the top, with and without the tile's own units
 check_design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-CHECK_TOP_RTL = $(call check_design_files,tof_top)
-CHECK_TOP_OWN_RTL = $(filter-out $(filter-out rtl/tof_pkg.sv rtl/clock_gate.sv,$(call check_design_files,tof_tile)),$(CHECK_TOP_RTL))
+CHECK_TOP_RTL = $(call check_design_files,tof3_top)
+CHECK_TOP_OWN_RTL = $(filter-out $(filter-out rtl/tof_pkg.sv rtl/clock_gate.sv,$(call check_design_files,tof3_tile)),$(CHECK_TOP_RTL))
 
 .PHONY: scan-shift scan-shift-faults reset-x reset-x-faults checks-force
 checks-force:
@@ -22,29 +22,29 @@ checks-force:
 # chains are stitched (make scan-shift SCAN_LEVEL=top).
 SCAN_LEVEL ?= tile
 ifeq ($(SCAN_LEVEL),top)
-SCAN_TOP ?= tof_top
-SCAN_NETLIST ?= build/tof_top/place.v
+SCAN_TOP ?= tof3_top
+SCAN_NETLIST ?= build/tof3_top/place.v
 SCAN_CHAINS ?= 5
-SCAN_REPORT ?= build/tof_top/logs/place.log
-SCAN_TILE_NETLIST ?= build/tof_tile/place.v
-SCAN_MACROS ?= tof_tile=$(SCAN_TILE_NETLIST)
+SCAN_REPORT ?= build/tof3_top/logs/place.log
+SCAN_TILE_NETLIST ?= build/tof3_tile/place.v
+SCAN_MACROS ?= tof3_tile=$(SCAN_TILE_NETLIST)
 SCAN_CLOCKS ?= 4=cfg_clk
 SCAN_MODELS ?= $(CHECK_SRAMS) $(SCAN_TILE_NETLIST)
 SCAN_WRAPPER ?= tests/scan_dut_top.sv
 # the delayed veto's copies, on the chains since release 1.2
 SCAN_NAMED ?= u_reg_file.g_veto.veto_copy*
 else
-SCAN_TOP ?= tof_tile
-SCAN_NETLIST ?= build/tof_tile/place.v
+SCAN_TOP ?= tof3_tile
+SCAN_NETLIST ?= build/tof3_tile/place.v
 SCAN_CHAINS ?= 1
-SCAN_REPORT ?= build/tof_tile/logs/scan.log
+SCAN_REPORT ?= build/tof3_tile/logs/scan.log
 SCAN_MACROS ?=
 SCAN_CLOCKS ?= 0=clk
 SCAN_MODELS ?=
 SCAN_WRAPPER ?= tests/scan_dut_tile.sv
 endif
 SCAN_OUT = $(CHECKS_OUT)/scan_$(SCAN_LEVEL)_$(basename $(notdir $(SCAN_NETLIST)))
-# The check reads the netlist as it is. SCAN_STAGE=build/tof_tile/place.odb makes it
+# The check reads the netlist as it is. SCAN_STAGE=build/tof3_tile/place.odb makes it
 # rebuild the layout first.
 SCAN_STAGE ?= $(SCAN_NETLIST)
 SCAN_FAULTS := cut invert skip extra open
@@ -84,12 +84,12 @@ RESET_X_FAULT_RUNS ?= rtl tile_synth
 RESET_X_BENCHES := reset_x_tb reset_x_data_tb
 RESET_X_OUT := $(CHECKS_OUT)/reset_x
 reset_x_files_rtl = $(CHECK_TOP_RTL)
-reset_x_files_tile_synth = $(CHECK_TOP_OWN_RTL) build/tof_tile/synth.v
-reset_x_files_tile_place = $(CHECK_TOP_OWN_RTL) build/tof_tile/place.v
-reset_x_files_tile_final = $(CHECK_TOP_OWN_RTL) build/tof_tile/final.v
-reset_x_files_top_synth = rtl/tof_pkg.sv build/tof_top/synth.v build/tof_tile/synth.v
-reset_x_files_top_place = rtl/tof_pkg.sv build/tof_top/place.v build/tof_tile/place.v
-reset_x_files_top_final = rtl/tof_pkg.sv $(RELEASE_TOP)/final.v build/tof_tile/final.v
+reset_x_files_tile_synth = $(CHECK_TOP_OWN_RTL) build/tof3_tile/synth.v
+reset_x_files_tile_place = $(CHECK_TOP_OWN_RTL) build/tof3_tile/place.v
+reset_x_files_tile_final = $(CHECK_TOP_OWN_RTL) build/tof3_tile/final.v
+reset_x_files_top_synth = rtl/tof_pkg.sv build/tof3_top/synth.v build/tof3_tile/synth.v
+reset_x_files_top_place = rtl/tof_pkg.sv build/tof3_top/place.v build/tof3_tile/place.v
+reset_x_files_top_final = rtl/tof_pkg.sv $(RELEASE_TOP)/final.v build/tof3_tile/final.v
 
 # $(call reset_x_list,RUN) and $(call reset_x_bench,RUN,BENCH)
 reset_x_list = mkdir -p $(RESET_X_OUT) && ls $(reset_x_files_$(1)) > /dev/null && \
@@ -136,9 +136,9 @@ $(ANTENNA_OUT)/summary.txt: $(ANTENNA_GDS) scripts/antenna_report.py
 	mkdir -p $(ANTENNA_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	rm -f $(ANTENNA_OUT)/tof_top.lyrdb
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=tof_top \
-	  -rd report=$(abspath $(ANTENNA_OUT))/tof_top.lyrdb -rd threads=4 > $(ANTENNA_OUT)/klayout.log 2>&1 \
+	rm -f $(ANTENNA_OUT)/tof3_top.lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=tof3_top \
+	  -rd report=$(abspath $(ANTENNA_OUT))/tof3_top.lyrdb -rd threads=4 > $(ANTENNA_OUT)/klayout.log 2>&1 \
 	  || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
-	python3 scripts/antenna_report.py $(ANTENNA_OUT)/tof_top.lyrdb | tee $@.new
+	python3 scripts/antenna_report.py $(ANTENNA_OUT)/tof3_top.lyrdb | tee $@.new
 	mv $@.new $@

@@ -13,7 +13,7 @@ ci-model:
 
 # bench, coverage and mutants of each level on the RTL
 ci-function:
-	signoff run signoff/tof_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
+	signoff run signoff/tof3_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
 	signoff run $(RELEASE_SIGNOFF) --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
 
 # tile through global placement, its checks and the equivalence proof
@@ -26,5 +26,5 @@ ci-top: ci-tile
 
 # constraints and taps of each level before routing
 ci-early: ci-tile ci-top
-	signoff run signoff/tof_tile.toml --early build/tof_tile/place.def --out $(CI_OUT)/tile_early
-	signoff run signoff/tof_top.toml --early build/tof_top/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/tof3_tile.toml --early build/tof3_tile/place.def --out $(CI_OUT)/tile_early
+	signoff run signoff/tof3_top.toml --early build/tof3_top/synth.v --out $(CI_OUT)/top_early

@@ -18,7 +18,7 @@ include $(ECO_DIR)/settings.mk
 # The start is the level's routed database, which make rebuilds from the frozen RTL and
 # scripts. ECO_START may name a copy instead, with its netlist beside it, and the sign-off
 # run then needs ECO_SIGNOFF_FLAGS='-D base=FOLDER' to compare with that copy.
-ECO_START_tile := build/tof_tile/final.odb
+ECO_START_tile := build/tof3_tile/final.odb
 ECO_START_top := $(TOP_OUT)/final.odb
 ECO_START ?= $(ECO_START_$(ECO_LEVEL))
 ECO_BASE_NETLIST := $(dir $(ECO_START))synth.v
@@ -28,16 +28,16 @@ ECO_ENV_tile :=
 ECO_ENV_top = $(top_env)
 ECO_RTL_tile = $(RTL_FILES)
 ECO_RTL_top = $(TOP_SYNTH_RTL)
-ECO_DESIGN_tile := designs/tof_tile.json
-ECO_DESIGN_top := designs/tof_top.json
+ECO_DESIGN_tile := designs/tof3_tile.json
+ECO_DESIGN_top := designs/tof3_top.json
 ECO_DEFINES_tile :=
 ECO_DEFINES_top :=
 ECO_FINAL_tile := flow/final.tcl
 ECO_FINAL_top := flow/top/final.tcl
 ECO_COMMON_tile = $(ROUTE_COMMON)
 ECO_COMMON_top = $(TOP_ROUTE_COMMON)
-ECO_TOP_tile := tof_tile
-ECO_TOP_top := tof_top
+ECO_TOP_tile := tof3_tile
+ECO_TOP_top := tof3_top
 ECO_GDS_SCRIPT_tile := flow/gds.py
 ECO_GDS_SCRIPT_top := flow/top/gds.py
 ECO_GDS_LEFS_tile = $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)

@@ -7,10 +7,10 @@ FLAT_OUT := build/flat
 # floorplan and scan targets of the top
 # TOP_CHECK_DEF may name final.def instead of the placed one. The routed DEF gives the signal wires.
 # TOP_CHECK_SPARE_CHANGES names the edits of a change whose spares are in use.
-TOP_CHECK_DEF ?= build/tof_top/place.def
+TOP_CHECK_DEF ?= build/tof3_top/place.def
 TOP_CHECK_ROUTED ?= $(RELEASE_TOP)/final.def
 TOP_CHECK_SPARE_CHANGES ?=
-TOP_CHECK_TILE_LEF ?= build/tof_tile/handoff/tof_tile.lef
+TOP_CHECK_TILE_LEF ?= build/tof3_tile/handoff/tof3_tile.lef
 TOP_CHECK_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_CHECK_TABLE := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -18,16 +18,16 @@ TOP_CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 TOP_CHECK_SETTINGS := flow/top/floorplan.tcl flow/top/scan.tcl flow/top/place.tcl flow/top/spares.tcl
 TOP_PIN_SIDES := cl_*=west vx_*=west res_*=east reg_*=north cfg_clk=north cfg_rst_n=north \
   clk=south rst_n=south scan_*=south test_mode=south
-TOP_CHECK_RULES := --chains 5 --scan-through tof_tile --never-last '*stage1*' \
+TOP_CHECK_RULES := --chains 5 --scan-through tof3_tile --never-last '*stage1*' \
   $(foreach rule,$(TOP_PIN_SIDES),--pin-side '$(rule)') \
   --orientation $(TOP_CHECK_BANK)=R0 --pins-facing $(TOP_CHECK_BANK)=south \
   --orientation $(TOP_CHECK_TABLE)=MX --pins-facing $(TOP_CHECK_TABLE)=north \
-  --tiles tof_tile --max-channel 40 --aspect 1.3
+  --tiles tof3_tile --max-channel 40 --aspect 1.3
 
 # The top's spares lie in its logic regions. The plain channel between the south tiles and the
-# register port's corner hold only repeaters and port buffers, about 800 um from the nearest group,
-# so the bound is 850 um, Manhattan.
-TOP_SPARE_REACH := 850
+# register port's corner hold only repeaters and port buffers, up to about 960 um from the nearest
+# group below the three-lane tiles' 858 um, so the bound is 1,000 um, Manhattan.
+TOP_SPARE_REACH := 1000
 
 top-check-floorplan:
 	mkdir -p $(FLAT_OUT)
@@ -35,10 +35,10 @@ top-check-floorplan:
 	  $(if $(TOP_CHECK_ROUTED),--routed $(TOP_CHECK_ROUTED) --spares $(TOP_CHECK_ROUTED) --spare-reach $(TOP_SPARE_REACH)) \
 	  $(foreach edits,$(TOP_CHECK_SPARE_CHANGES),--spare-changes $(edits)) \
 	  $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef)) $(foreach file,$(TOP_CHECK_SETTINGS),--settings $(file)) \
-	  --limits signoff/tof_top.limits.toml $(TOP_CHECK_RULES) --pins $(TOP_PIN_ASSIGNMENT) | tee $(FLAT_OUT)/floorplan_check.txt
+	  --limits signoff/tof3_top.limits.toml $(TOP_CHECK_RULES) --pins $(TOP_PIN_ASSIGNMENT) | tee $(FLAT_OUT)/floorplan_check.txt
 
 # the tile's targets again, with the routed tile's signal wires
-TILE_CHECK_ROUTED ?= build/tof_tile/final.def
+TILE_CHECK_ROUTED ?= build/tof3_tile/final.def
 
 tile-check-floorplan-routed:
 	mkdir -p $(FLAT_OUT)
@@ -62,12 +62,12 @@ FLAT_BLOCK_NETLIST ?=
 FLAT_BLOCK_SPEF ?=
 ifeq ($(FLAT_LEVEL),tile)
 FLAT_TIMING_OUT ?= $(FLAT_OUT)/tile
-flat_design = FLAT_DESIGN=tof_tile FLAT_BLOCKS= FLAT_RUN=$(FLAT_TILE_RUN) FLAT_SDC=constraints/tof_tile.func.sdc
+flat_design = FLAT_DESIGN=tof3_tile FLAT_BLOCKS= FLAT_RUN=$(FLAT_TILE_RUN) FLAT_SDC=constraints/tof3_tile.func.sdc
 else
 FLAT_TIMING_OUT ?= $(FLAT_OUT)
 FLAT_TOP_RUN ?= $(SIGNOFF_TOP_RUN)
-FLAT_SDC ?= constraints/tof_top.func.sdc
-flat_design = FLAT_DESIGN=tof_top FLAT_RUN=$(FLAT_TOP_RUN) FLAT_BLOCK_RUN=$(FLAT_TILE_RUN) FLAT_SDC=$(FLAT_SDC)
+FLAT_SDC ?= constraints/tof3_top.func.sdc
+flat_design = FLAT_DESIGN=tof3_top FLAT_RUN=$(FLAT_TOP_RUN) FLAT_BLOCK_RUN=$(FLAT_TILE_RUN) FLAT_SDC=$(FLAT_SDC)
 endif
 
 flat-timing:

@@ -6,7 +6,7 @@ SIGNOFF_TOP_RUN := build/signoff_top_full
 
 # The top's current reaches into the SRAMs' and the tile's supply pins, which are
 # held to those pins' own widths.
-TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) build/tof_tile/handoff/tof_tile.lef
+TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) build/tof3_tile/handoff/tof3_tile.lef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and SIGNOFF_FLAGS=--release
 # judges both levels by the release bars.
@@ -21,7 +21,7 @@ signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
-	signoff run signoff/tof_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_RUN)
+	signoff run signoff/tof3_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_RUN)
 
 release-top: top-routed
 
@@ -34,20 +34,21 @@ top-antenna-strict: release-top
 signoff-latency: signoff-top
 	python3 scripts/latency_list.py $(SIGNOFF_TOP_RUN)/bench/run.test=workload.log
 
-# placed cells of each level by kind, the top's held to release 1.2's bound
+# placed cells of each level by kind, the top's held to release 1.2's ratio of placed to synthesized
+# cells (16,450 to 10,884 by this count, 1.5114)
 CELLS_OUT := build/cells
-TOP_CELL_BOUND := 17500
+TOP_CELL_RATIO := 1.512
 signoff-cells: gds release-top
 	mkdir -p $(CELLS_OUT)
-	python3 scripts/cell_kinds.py build/tof_tile/final.def | tee $(CELLS_OUT)/tof_tile.txt
-	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def --max $(TOP_CELL_BOUND) > $(CELLS_OUT)/tof_top.txt; \
-	  status=$$?; cat $(CELLS_OUT)/tof_top.txt; exit $$status
+	python3 scripts/cell_kinds.py build/tof3_tile/final.def --synthesized build/tof3_tile/synth.v | tee $(CELLS_OUT)/tof3_tile.txt
+	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def --synthesized $(RELEASE_TOP)/synth.v \
+	  --max-ratio $(TOP_CELL_RATIO) > $(CELLS_OUT)/tof3_top.txt; status=$$?; cat $(CELLS_OUT)/tof3_top.txt; exit $$status
 
 # scan chains, known control outputs, directed unit tests, current density and
 # flat timing
 signoff-checks: signoff-top
-	$(MAKE) scan-shift SCAN_NETLIST=build/tof_tile/final.v
-	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof_tile/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=build/tof3_tile/final.v
+	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 	$(MAKE) reset-x
 	$(MAKE) unit
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TILE_RUN)

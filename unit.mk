@@ -1,4 +1,4 @@
-# Directed unit tests that reach inside tof_top. Outputs go to build/unit.
+# Directed unit tests that reach inside tof3_top. Outputs go to build/unit.
 
 UNIT_OUT := build/unit
 UNIT_TIMEOUT := 300
@@ -7,7 +7,7 @@ UNIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcell.v \
   $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_core_behavioral_bm_bist,$(UNIT_SRAM_MODELS)/$(name).v)
-UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_top.json"))["files"]))')
+UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof3_top.json"))["files"]))')
 
 .PHONY: unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
@@ -44,12 +44,12 @@ unit-bank-upset:
 	grep -q '^BENCH PASS' $(UNIT_OUT)/bank_upset.log
 
 # the tile alone at its own ports, every output checked every cycle
-UNIT_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof_tile.json"))["files"]))')
+UNIT_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof3_tile.json"))["files"]))')
 unit-tile:
 	mkdir -p $(UNIT_OUT)
 	printf '%s\n' $(UNIT_TILE_RTL) $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcell.v tb/tof_ref_pkg.sv \
-	  tests/unit/tof_tile_tb.sv +seed=1 > $(UNIT_OUT)/tile.f
-	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/tile.f,tof_tile_tb,1,$(UNIT_OUT)/tile.log)
+	  tests/unit/tof3_tile_tb.sv +seed=1 > $(UNIT_OUT)/tile.f
+	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/tile.f,tof3_tile_tb,1,$(UNIT_OUT)/tile.log)
 	grep -q '^BENCH PASS' $(UNIT_OUT)/tile.log
 
 # the delayed veto's first result at the pins, against the core's CTRL write

@@ -1,7 +1,7 @@
 Amboseli-TOF interface
 ======================
 
-The macro ``tof_top`` has two clock domains. The core domain (``clk``, 8.316 ns)
+The macro ``tof3_top`` has two clock domains. The core domain (``clk``, 8.316 ns)
 takes the cluster and vertex streams at the west edge and sends one result per bunch
 crossing at the east edge. The configuration domain (``cfg_clk``, 50 ns, asynchronous
 to ``clk``) serves the register port at the north edge. Each input and output is
@@ -78,7 +78,7 @@ Ports
      - high for one cycle per vertex crossing
    * - ``res_data``
      - out
-     - 84
+     - 120
      - clk
      - east
      - result word, held until the next result
@@ -155,9 +155,13 @@ Ports
      - south
      - chains 0 to 3 on ``clk``, chain 4 on ``cfg_clk``
 
-The width of ``res_data`` follows ``N_LANES``, the number of photon lanes, which is 2
-in this design. ``res_data`` is ``36*N_LANES+12`` = 84 bits wide.
-Port timing budgets are given in the specification's timing section.
+The width of ``res_data`` follows ``N_LANES``, the number of photon lanes, which is 3
+in this design (release 2.0). ``res_data`` is ``36*N_LANES+12`` = 120 bits wide. Port
+timing budgets are given in the specification's timing section.
+
+Releases 1.0 to 1.2, the macro ``tof_top``, have two lanes and follow this page with
+``N_LANES`` = 2. Each of their crossings keeps two clusters, their ``res_data`` is
+84 bits wide, their ID reads 0x544F4612 and their TBL_SEL accepts lanes 0 and 1.
 
 Input words
 -----------
@@ -248,13 +252,13 @@ and 6 are not written.
 Clusters, pairing and the buffer offset
 ---------------------------------------
 
-The cluster words of a crossing are merged into two photon lanes. Of the valid words
-of the crossing's three cycles, lane 0 takes the one of highest energy and lane 1 the
-next, and the others are dropped. Equal energies go to the earlier cycle and then to
-the lower word index. For example, with energies 900 (cycle 0, word 2), 900 (cycle 1,
-word 0) and 900 (cycle 2, word 0), lane 0 takes the first, lane 1 the second and the
-third is dropped. A lane with no cluster is invalid. The merge follows the phase
-counter, never the raw ``cl_first`` input.
+The cluster words of a crossing are merged into three photon lanes. Of the valid words
+of the crossing's three cycles, lane 0 takes the one of highest energy, lane 1 the next
+and lane 2 the third, and the others are dropped. Equal energies go to the earlier
+cycle and then to the lower word index. For example, with energies 900 (cycle 0,
+word 2), 900 (cycle 1, word 0), 900 (cycle 2, word 0) and 900 (cycle 2, word 1), lanes
+0, 1 and 2 take the first three and the fourth is dropped. A lane with no cluster is
+invalid. The merge follows the phase counter, never the raw ``cl_first`` input.
 
 Cluster crossing c is written to the buffer if all three of its cycles were framed,
 the run enable (CTRL[0]) is 1 in cluster phase 2 of crossing c+1, and no re-alignment
@@ -312,20 +316,20 @@ same for all crossings and framing offsets. The specification's limit is 23.
    * - Bits
      - Field
    * - [36l+35:36l]
-     - lane l (l = 0, 1), see the next table
-   * - [79:72]
+     - lane l (l = 0, 1, 2), see the next table
+   * - [115:108]
      - cluster crossing number m used for this result
-   * - [80]
+   * - [116]
      - status 0, framing disagreement. Either stream disagreed in a cycle from this
        vertex crossing's phase 0 up to the next vertex phase 0, or the crossing was cut
        short by a vertex re-alignment or precedes one.
-   * - [81]
+   * - [117]
      - status 1, a single-bit error was corrected in a bank or table word read for
        this result
-   * - [82]
+   * - [118]
      - status 2, a double-bit error was found in a bank or table word read for this
        result (that lane is invalid)
-   * - [83]
+   * - [119]
      - status 3, not written (every lane invalid)
 
 .. list-table:: Lane field (36 bits)
@@ -354,7 +358,7 @@ same for all crossings and framing offsets. The specification's limit is 23.
 
 An invalid lane reads valid 0, delayed 0, index 15, chi2 0xFFFF and residual -8192, so
 its 36 bits are ``0x3FFFFE000``. A result sent as not written for crossing m = 0xAB is
-therefore ``0x8AB3FFFFE0003FFFFE000``. A photon is valid when its crossing was
+therefore ``0x8AB3FFFFE0003FFFFE0003FFFFE000``. A photon is valid when its crossing was
 written, its bank word holds a cluster (lane valid bit 1), and neither its bank word
 nor its table word has a double-bit error.
 
@@ -498,7 +502,7 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
    * - 0x00
      - ID
      - RO
-     - 0x544F4612
+     - 0x544F4613
      - [31:8] 0x544F46, [7:4] version 1, [3:0] ``N_LANES``
    * - 0x01
      - CTRL
@@ -610,21 +614,23 @@ result sent as not written counts nothing.
 Delayed veto
 ~~~~~~~~~~~~
 
-While the delayed veto (CTRL[2], release 1.1) is 1, a result whose status bit 0 is set
-has the delayed bit of every lane (``res_data[34]`` and ``res_data[70]``) at 0. All other
-bits of the result, ``res_valid``, STATUS and the error counters are the same as with the
-veto at 0. A result whose ``res_valid`` is high after ``reg_ack`` of a CTRL write rose
-uses the written value, and a result that left before ``reg_req`` of the write rose uses
-the previous one. A result between the two uses one of them for both lanes. In core
-cycles, a write that the core performs in cycle C applies from the result at the pins in
-cycle C+2 on.
+While the delayed veto (CTRL[2], from release 1.1) is 1, a result whose status bit 0
+is set has the delayed bit of every lane (``res_data[34]``, ``res_data[70]`` and
+``res_data[106]``) at 0. All other bits of the result, ``res_valid``, STATUS and the
+error counters are the same as with the veto at 0. A result whose ``res_valid`` is high
+after ``reg_ack`` of a CTRL write rose uses the written value, and a result that left
+before ``reg_req`` of the write rose uses the previous one. A result between the two
+uses one of them for all its lanes. In core cycles, a write that the core performs in
+cycle C applies from the result at the pins in cycle C+2 on.
 
-Software tells release 1.0 from the later ones by CTRL[2], since ID is 0x544F4612 in all
-of them. It reads CTRL, writes it back with the same run and scrub bits and bit 2 set,
-reads it again, and then writes the first value back. The second read gives bit 2 = 1
-in releases 1.1 and 1.2 and 0 in release 1.0. Releases 1.1 and 1.2 have the same
-function at the ports and no register tells them apart. Because bits 0 and 1 are written unchanged, the probe can run during
-traffic, and only results that leave while the veto is set can lose delayed bits.
+Release 2.0 always has the bit, and its ID (0x544F4613) tells it from the two-lane
+releases. These all read ID 0x544F4612, so software tells release 1.0 from releases 1.1
+and 1.2 by CTRL[2]. It reads CTRL, writes it back with the same run and scrub bits and
+bit 2 set, reads it again, and then writes the first value back. The second read gives
+bit 2 = 1 in releases 1.1 and 1.2 and 0 in release 1.0. Releases 1.1 and 1.2 have the
+same function at the ports and no register tells them apart. Because bits 0 and 1 are
+written unchanged, the probe can run during traffic, and only results that leave while
+the veto is set can lose delayed bits.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -640,7 +646,7 @@ registers that change. TBL_CMD takes exactly one of its bits [2:0].
   TBL_RDATA0 and TBL_RDATA1.
 
 ``reg_ack`` of a TBL_CMD write comes after the table operation is complete. A command
-is rejected when it names a lane of 2 (``N_LANES``) or more, when its staging
+is rejected when it names a lane of 3 (``N_LANES``) or more, when its staging
 registers have not each been written since the last core reset (all four for a write
 or raw write, TBL_SEL and TBL_ADDR for a read back), or when TBL_CMD has more than one
 of bits [2:0] set. A rejected command touches no table and no TBL_RDATA register, sets
@@ -697,10 +703,10 @@ and accepts none until the core is out of reset. A request accepted in those two
 cycles waits and is performed after the core reset ends. A table command performed
 that way is rejected, because the staging was forgotten. The same happens to a write
 or raw write command (TBL_CMD 1 or 2) whose table write was already made before the
-reset. It is performed again after the reset and rejected, so it is acknowledged with STATUS[5] set although the table
-word was written, and software reads such a word back rather than trust STATUS[5]. The core reset also erases
-the core's record of an access in progress, so for a write the outcome depends on
-when ``reg_ack`` rises.
+reset. It is performed again after the reset and rejected, so it is acknowledged with
+STATUS[5] set although the table word was written, and software reads such a word back
+rather than trust STATUS[5]. The core reset also erases the core's record of an access
+in progress, so for a write the outcome depends on when ``reg_ack`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -786,9 +792,9 @@ Requests that meet
    * - Write of CTRL during traffic
      - The run enable counts when the write of a crossing is formed, as given under
        clusters and pairing above. Cluster crossings that begin at the pins after
-       ``reg_ack`` rose use the new value. The delayed veto (release 1.1) follows its
-       own rule under Delayed veto: each result uses one value for both lanes, the new
-       one after ``reg_ack`` rose.
+       ``reg_ack`` rose use the new value. The delayed veto follows its own rule under
+       Delayed veto: each result uses one value for all its lanes, the new one after
+       ``reg_ack`` rose.
    * - Table command after a core reset, staging not written again
      - Rejected, STATUS[5] set, acknowledged.
    * - Register request and core reset
@@ -807,8 +813,8 @@ Scan
 The macro has five scan chains. Chains 0 to 3 hold ``clk`` flops, each passing through
 a share of the top's flops and then through one tile, and chain 4 holds the
 ``cfg_clk`` flops, so no chain mixes clocks. The three flops of the delayed veto are on
-the chains from release 1.2 on (in release 1.1 they are in no chain). Shifting takes ``scan_en`` at 1, both
-resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
+the chains from release 1.2 on (in release 1.1 they are in no chain). Shifting takes
+``scan_en`` at 1, both resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
 synchronizers and enables every clock gate. In functional operation ``scan_en`` and
 ``test_mode`` must be 0. With ``test_mode`` at 1 and ``scan_en`` at 0 the macro has no
 defined function. ``scan_out`` has no defined value in functional operation, because

@@ -5,9 +5,9 @@ Amboseli-TOF is a hard macro in IHP SG13G2 for the Level-1 trigger ASIC of the
 detector's precision timing layer. Each ASIC serves one sector, and 36 of them cover
 the layer. The macro matches the sector's photon clusters to the vertices found by the
 track trigger and flags photons that arrive later than a flight from the primary vertex
-allows. For each bunch crossing it keeps the two most energetic clusters, holds them
+allows. For each bunch crossing it keeps the three most energetic clusters, holds them
 until that crossing's vertices arrive, tests each photon against each of up to twelve
-vertices by time of flight, and sends one 84-bit result east. The core clock runs at
+vertices by time of flight, and sends one 120-bit result east. The core clock runs at
 120.24 MHz, three cycles per 40.08 MHz crossing, and the configuration clock at 20 MHz.
 
 The ports, word formats, register map and the rules seen from outside are in the
@@ -22,25 +22,31 @@ brings up to nine 64-bit clusters per crossing, three per cycle, and the vertex 
 up to twelve 32-bit vertices, four per cycle. The vertex stream arrives long after the
 cluster stream, up to 160 crossings later, so the clusters wait in a buffer.
 
-In the top level the input stage registers both streams. A merge network keeps the
-two most energetic clusters of a crossing, one per photon lane, and each lane writes
-its cluster into its own 256-word bank. When a crossing's vertices start to arrive, each
-lane reads the paired crossing back from its bank, looks the cluster's cell up in its
-own 512-word geometry table, and presents the photon to the broadcast. The broadcast
-sends the two photons to four evaluator tiles. Tile t owns vertex word t of each
-cycle, so it sees vertices t, t+4 and t+8 of a crossing, one per cycle, and runs one
-evaluator per lane. That gives four hypotheses per lane per cycle and one full
-decision per crossing. Each tile keeps the best vertex of each lane over its three
-cycles, and a central reduction picks the best of the four tiles, applies the delayed
-test and sends the result to the east pins.
+In the top level (``tof3_top``) the input stage registers both streams. A merge network
+keeps the three most energetic clusters of a crossing, one per photon lane, and each
+lane writes its cluster into its own 256-word bank. When a crossing's vertices start to
+arrive, each lane reads the paired crossing back from its bank, looks the cluster's
+cell up in its own 512-word geometry table, and presents the photon to the broadcast.
+The broadcast sends the three photons to four evaluator tiles (``tof3_tile``). Tile t
+owns vertex word t of each cycle, so it sees vertices t, t+4 and t+8 of a crossing, one
+per cycle, and runs one evaluator per lane, twelve evaluators in all. That gives four
+hypotheses per lane per cycle and one full decision per crossing. Each tile keeps the
+best vertex of each lane over its three cycles, and a central reduction picks the best
+of the four tiles, applies the delayed test and sends the result to the east pins.
 
 The number of photon lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane count ``N_LANES`` is a constant of the package ``tof_pkg`` and is 2. The
-design accepts 2 to 4 lanes, and the count was chosen at the first synthesis as the
-one that brings the four tiles and the top nearest the 76,000 cells planned for the
-block. The first-synthesis run counted these cells.
+The lane count ``N_LANES`` is a literal in the package ``tof_pkg`` and is 3, which is
+the planned configuration. The requirements accept 2 to 4 lanes, and at three the
+block has six SRAMs, three evaluators in each tile and the 120-bit result that the
+requirements name. The reference model reads the same literal, so the model and the RTL
+cannot disagree on the count.
+
+Releases 1.0 to 1.2 (``tof_tile`` and ``tof_top``) had two lanes. For them the count was
+set at the first synthesis to the value that brings the four tiles and the top nearest
+the 76,000 cells planned for the block, and the first-synthesis run counted these
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +64,12 @@ block. The first-synthesis run counted these cells.
      - 15,975
      - 108,283
 
-Two lanes come nearest, so the block holds four SRAMs (a 256x64 bank and a 512x64
-table in each lane), each tile runs two evaluators, and the result word is
-36 x 2 + 12 = 84 bits. Four lanes would be larger still.
+Two lanes came nearest, so those releases held four SRAMs, ran two evaluators in each
+tile and sent an 84-bit result. Release 2.0 returns to the planned three lanes and
+accepts the larger block. It holds six SRAMs (a 256x64 bank and a 512x64 table in each
+lane), and its result word is 36 x 3 + 12 = 120 bits. Synthesis now gives 22,895 cells
+a tile (2,839 flops) and 13,930 cells at the top (4,722 flops), as counted in the
+"Three-lane floorplan" record.
 
 One crossing, worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,7 +80,7 @@ Take cluster crossing 41 with D = 8, WEIGHTS = 0x00040210 (``w_t`` 16, ``w_z`` 2
 1. In the crossing's first cycle the cluster words carry energies 300 and 1200 (cell
    37, time 540, pointing z 30), and in its second cycle 650 and another 1200. The
    merge puts the first 1200 in lane 0, because an energy tie goes to the earlier
-   cycle, and the second 1200 in lane 1. The 650 and the 300 are dropped.
+   cycle, the second 1200 in lane 1 and the 650 in lane 2. The 300 is dropped.
 2. In phase 0 of crossing 43 each lane writes its cluster, with the lane valid bit and
    its SECDED code, to address 41 of its bank.
 3. The vertex crossing whose phase 0 falls in cluster crossing 49 is paired with
@@ -140,7 +149,7 @@ whose photons cannot arrive in time is sent as not written.
 Units
 -----
 
-.. list-table:: Top level (``tof_top``)
+.. list-table:: Top level (``tof3_top``)
    :header-rows: 1
    :widths: 18 82
 
@@ -153,7 +162,7 @@ Units
        framing checks and re-alignment, written flags of the 256 bank addresses,
        pairing and the buffer offset in use
    * - ``merge``
-     - keeps the two most energetic clusters of a crossing, over two stages if
+     - keeps the three most energetic clusters of a crossing, over two stages if
        timing asks for it
    * - ``lane_mem``
      - one per lane. The bank and the table with their SECDED encoders and decoders,
@@ -173,7 +182,7 @@ Units
      - one reset synchronizer for each clock, each made of three two-flop
        synchronizers and a majority vote
 
-.. list-table:: Tile (``tof_tile``, instances ``u_tile0`` to ``u_tile3``)
+.. list-table:: Tile (``tof3_tile``, instances ``u_tile0`` to ``u_tile3``)
    :header-rows: 1
    :widths: 18 82
 
@@ -182,7 +191,7 @@ Units
    * - ``tile_in``
      - the tile's input registers
    * - ``evaluator``
-     - two, one per lane, stages E1 to E11 with the running best
+     - three, one per lane, stages E1 to E11 with the running best
    * - ``tile_best``
      - the best chi2 and slot of each lane over the tile's three vertices and the
        slot-0 residual, registered at the tile outputs
@@ -221,23 +230,23 @@ Lane l of a bus occupies bits [W*l+W-1 : W*l], with W the field width.
      - the tile's scan chain, inserted after synthesis
    * - ``bc_valid``
      - in
-     - 2
+     - 3
      - photon valid
    * - ``bc_tcl``
      - in
-     - 15 x 2
+     - 15 x 3
      - cluster time minus the cell's time offset, signed
    * - ``bc_r2``
      - in
-     - 24 x 2
+     - 24 x 3
      - radius squared
    * - ``bc_zcell``
      - in
-     - 14 x 2
+     - 14 x 3
      - cell z
    * - ``bc_zpnt``
      - in
-     - 14 x 2
+     - 14 x 3
      - pointing z
    * - ``vx_first``
      - in
@@ -265,25 +274,27 @@ Lane l of a bus occupies bits [W*l+W-1 : W*l], with W the field width.
      - the partial results of one crossing, for one cycle
    * - ``pr_hit``
      - out
-     - 2
+     - 3
      - the lane had a valid hypothesis in this tile
    * - ``pr_chi2``
      - out
-     - 16 x 2
+     - 16 x 3
      - best chi2, 0xFFFF without a hit
    * - ``pr_slot``
      - out
-     - 2 x 2
+     - 2 x 3
      - slot of the best, ties to the lower slot, 3 without a hit
    * - ``pr_resid``
      - out
-     - 14 x 2
+     - 14 x 3
      - slot-0 residual, saturated, -8192 if the slot-0 hypothesis is invalid
 
 The tile captures the broadcast photons in the cycle in which ``vx_first`` is
 presented, so the ``bc_`` inputs need to be valid in that cycle only. A photon takes
-68 bits a lane on the broadcast, and a tile returns 66 bits of partial results
-besides ``pr_valid``. If the tile samples ``vx_first`` at edge k,
+68 bits a lane on the broadcast (204 bits), and a tile returns 33 bits a lane of
+partial results (99 bits) besides ``pr_valid``. With the 30 vertex bits, the 21 weight
+bits, ``pr_valid``, the clock, the reset and the four scan and test ports, the tile has
+361 signal pins. If the tile samples ``vx_first`` at edge k,
 the ``pr_`` flops load at edge k+14 and the top's gather register samples them at
 edge k+15, which is the top's edge 17. After reset the ``pr_`` outputs read valid 0,
 hit 0, chi2 0xFFFF, slot 3 and residual 0x2000. A vertex crossing cut short by a
@@ -295,11 +306,10 @@ Memories and their schedule
 ---------------------------
 
 Each lane has one bank (``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind ``sram_256x64``) and
-one table (``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``), four SRAMs in
-all. The SRAM
-samples its inputs at the rising clock edge, and its output changes after it. The
-slow-corner Liberty gives a clock-to-output of about 5.2 ns for the bank and 6.4 to
-6.6 ns for the table at the loads and slews expected here, out of 8.07 ns that the
+one table (``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``), six SRAMs in
+all. The SRAM samples its inputs at the rising clock edge, and its output changes after
+it. The slow-corner Liberty gives a clock-to-output of about 5.2 ns for the bank and
+6.4 to 6.6 ns for the table at the loads and slews expected here, out of 8.07 ns that the
 period leaves after the setup uncertainty. We therefore capture each SRAM output in
 a flop placed beside the pin, with no logic before it, and drive each SRAM input
 straight from a flop. Those SRAM-facing flops have no reset. They load every cycle
@@ -404,8 +414,10 @@ the 8.316 ns period. Each root bit compares a remainder that is one bit wider th
 last, so the early bits are cheap and the late ones dear. The fifteen bits are
 therefore spread as 5, 3, 2, 2 and 2 over E3 to E7, and the last bit has no register
 of its own but feeds the subtraction of E8. The latency is the same as with three
-bits a stage. In the tile placement run every stage met the period at the slow corner,
-the tightest being the E10 weighted tree with +0.38 ns, so no stage was split and the
+bits a stage. In the two-lane tile placement run every stage met the period at the slow
+corner, the tightest being the E10 weighted tree with +0.38 ns. The three-lane tile
+runs the same evaluator three times, and its routed layout read +0.223 ns of setup
+slack in the flow (the "Three-lane floorplan" record). No stage was split, and the
 three spare cycles of the latency budget are still unused.
 
 A crossing whose ``vx_first`` the tile samples at edge k uses the ``w_t``, ``w_z``
@@ -483,17 +495,20 @@ An upset in the datapath registers can spoil the crossings in flight and no more
 Floorplan
 ---------
 
-The floorplan follows the data flow, which runs west to east. The outline below is
-that of the top placement run. The places are those of the top sign-off run, which
-kept that outline.
+The floorplan follows the data flow, which runs west to east. The outline and the
+places below are those of the three-lane floorplan runs (the "Three-lane floorplan"
+record). Both levels' floorplans derive the outline from the figures in
+``flow/outline.tcl``.
 
 ::
 
              north: reg_*, cfg_clk, cfg_rst_n (above the channel)
     +--+-----------------------+---------+-----------+--+-----------+--+
-    |  | (no cells)            |         |           |  |           |  |
-    |  | bank 1 (R0)           |         |  u_tile0  |  |  u_tile1  |  |
-    |  | lane 1 strip          | channel |   (R0)    |  |   (R0)    |  |
+    |  | bank 2 (R0)           |         |           |  |           |  |
+    |  | lane 2 strip          |         |           |  |           |  |
+    |  | table 2 (MX)          |         |  u_tile0  |  |  u_tile1  |  |
+    |  | bank 1 (R0)           | channel |   (R0)    |  |   (R0)    |  |
+    |  | lane 1 strip          |         |           |  |           |  |
     |  | table 1 (MX)          |         |           |  |           |  |
     |  | input section:        |---------+-----------+--+-----------+--|
   W |  | in_stage, merge,      |  spine: bcast, reduce, out_stage      | E
@@ -505,40 +520,45 @@ kept that outline.
     +--+-----------------------+---------+-----------+--+-----------+--+
              south: clk, rst_n, scan_en, test_mode, scan_in, scan_out
 
-The west column holds the four SRAMs, one lane above the spine and one below it. Each
-SRAM has all its pins on one 784.48 um edge, the bottom edge in R0. In each lane the
-bank (R0, pins down) stands above its table (MX, pins up), and the lane strip between
-them holds the lane's capture flops, codes and schedule. Lane 1's table sits right
-above the input section and lane 0's bank right below it. Metal1 to Metal4 are closed
-over every SRAM and tile except 1 um along its pin edge, and Metal5 runs east to west,
-so every wire of a strip leaves through its east end into the channel east of the
-column. A 40 um gap west of the column lets the wires of the strips' west ends go round
-it, which the margin alone was too narrow for.
+The west column holds the six SRAMs, lanes 2 and 1 above the spine and lane 0 below
+it. Each SRAM has all its pins on one 784.48 um edge, the bottom edge in R0. In each
+lane the bank (R0, pins down) stands above its table (MX, pins up), and the lane strip
+between them holds the lane's capture flops, codes and schedule. Lane 1's table sits
+right above the input section and lane 0's bank right below it. The two upper lanes
+fill the column beside the north tiles to within 6 um of the core's top edge, and the
+423.36 um of column below lane 0 hold no cells. One trial put lane 0 on the core's
+bottom edge instead, so that the input section would take the spare height. The placer
+then spread the input logic south, the strips' wires went farther and the overflow
+doubled, so lane 0 stays against the input section.
 
-The input section between the two lanes holds the input stage, the merge, the register
+Metal1 to Metal4 are closed over every SRAM and tile except 1 um along its pin edge,
+and Metal5 runs east to west, so every wire of a strip leaves through its east end into
+the channel east of the column. The gap west of the column lets the wires of the
+strips' west halves go round the tables.
+
+The input section between lanes 1 and 0 holds the input stage, the merge, the register
 file and the bridge, beside the west pins. The plan put the register file and bridge
-below lane 0, but there they sent about 290 more wires through lane 0's band (the top
-placement run), so they moved into the input section, and the column above and below
-the lanes is now a placement blockage. The input section reaches 30 um past the spine
-at both ends, and no cell is placed in a 70 by 70 um square at each of its east
-corners. The strips' wires to the input stage, merge and register file must turn round
-the banks' east ends, and at the spine's height they turned on top of the section's own
-traffic east and overflowed the global route there (19 tracks in the top placement
-run). With the longer section, the free corners and wider strips, the top's global
-route has no overflow (the top sign-off run).
+below lane 0, but in the two-lane top placement run they sent about 290 more wires
+through lane 0's band from there, so they moved into the input section, and the
+column above and below the lanes is a placement blockage. The input section reaches
+30 um past the spine at both ends, and no cell is placed in a 70 by 70 um square at
+each of its east corners. The strips' wires to the input stage, merge and register file
+must turn round the banks' east ends. With a section only as high as the spine, they
+turned on top of the section's own traffic east and overflowed the global route there.
 
 The four tiles form a 2 by 2 quad east of the channel. The spine runs west to east at
 mid-height between the tile rows. It holds the broadcast and the reduction, and the
 output stage at its east end. The north tiles are placed R0 and the south tiles MX, so
 the signal pins of all four tiles face the spine, and the broadcast and the gather
 never run between SRAM strips. The spine carries the vertices (29 bits for each tile
-and ``vx_first``), the broadcast (136 bits), the gather (66 bits from each tile and
-``pr_valid`` of tile 0) and the result (85 bits). Outside the spine, the channel, the
-gap between the tiles and the strip east of the quad are soft placement blockages, so
-only repair buffers land there. The rows stop 4 um short of every macro on each side,
-which keeps the strips' capture flops close to the SRAM pins. A row only 2 um above or
-below an SRAM, when flipped, brings its n-well within 1.8 um of the SRAM's own well,
-which the kit's rule NW.b1 forbids.
+and ``vx_first``), the broadcast (204 bits), the gather (99 bits from each tile and
+``pr_valid`` of tile 0) and the result (121 bits). Above and below the spine, the
+channel, the gap between the tiles and the strip east of the quad are soft placement
+blockages, and so is the west gap beside the lanes, so only repair buffers land there.
+The rows stop 4 um short of every macro on each side, which keeps the strips' capture
+flops close to the SRAM pins. A row only 2 um above or below an SRAM, when flipped,
+brings its n-well within 1.8 um of the SRAM's own well, which the kit's rule NW.b1
+forbids.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -554,36 +574,35 @@ which the kit's rule NW.b1 forbids.
      - 784.48 x 191.34 um
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, from the kit's LEF
    * - Lane strip
-     - 86 um
-     - The plan asked for about 70 um, where 263 scan flops and the SECDED logic fill
-       about 57% of the rows before hold cells. Every wire of a strip leaves through
-       its east end, and at 72 um that end overflowed once the clock tree was in, so
-       the strips were widened to 86 um. On the row grid the table then lies
-       88.38 um below its bank.
+     - 92 um
+     - Every wire of a strip leaves through its east end. In the two-lane layout that
+       end overflowed at 72 um once the clock tree was in, and releases 1.0 to 1.2
+       used 86 um. At three lanes the east end of lane 1's strip was the last place
+       that overflowed, and 92 um brought the global route from 20 to 7 tracks of
+       overflow. On the row grid the table then lies 92.16 um below its bank.
    * - Lane
-     - 398.50 um high
-     - 118.78 + 88.38 + 191.34 um
+     - 402.28 um high
+     - 118.78 + 92.16 + 191.34 um
    * - Input section
-     - 321.06 um high
-     - the spine, 30 um below it and 37.8 um above it, where lane 1's table lands on
+     - 370.20 um high
+     - the spine, 30 um below it and 37.80 um above it, where lane 1's table lands on
        the row grid
    * - West gap
-     - 40 um
-     - room for the wires of the strips' west ends
-   * - East channel
-     - 179.2 um
-     - the width that the rest leaves, at least 150 um. About 250 strip signals (54
-       bits from the merge and 68 photon bits to the broadcast in each lane, and a
-       few controls) and the 77 register-port wires run on the vertical Metal2 and
-       Metal4, which offer 746 tracks at a 0.48 um pitch, so 44% are used before
-       power.
+     - 80 um
+     - Lane 1's strip sends the wires of its west half round its table here. At 40 um,
+       the two-lane width, the gap beside lane 1's table and the input section's
+       corners stayed hot, and 80 um brought the overflow from 730 to 20 tracks.
+   * - Vertical channel
+     - 235.20 um
+     - the width that the rest leaves, at least 230 um. With two lanes above the spine
+       the channel carries the wires of both upper strips. At 150 um it ran full
+       beside lane 1 with 1,042 tracks of overflow, and 230 um cleared it. About 370
+       strip signals (54 bits from the merge and 68 photon bits to the broadcast in
+       each lane, and a few controls) and the 77 register-port wires run on the
+       vertical Metal2 and Metal4, which offer 980 tracks at a 0.48 um pitch.
    * - Tile
-     - 600.00 x 725.76 um
-     - the tile's flow sizes its core at 58% of the synthesized cell area with every
-       flop counted as a scan flop (247,909 um2), which asks for 427,430 um2. At a
-       height 1.2 times the width that is 190 rows of 1240 sites (595.20 x
-       718.20 um). The tile adds 3.78 um at the top and bottom and 2.4 um at each
-       side.
+     - 756.00 x 858.06 um
+     - 58% starting utilization, derived below
    * - Channel between tiles
      - 20.16 um
      - 20 um on the site grid, a plain channel within the specification's 40 um
@@ -591,30 +610,93 @@ which the kit's rule NW.b1 forbids.
      - 10.08 um
      - 10 um on the site grid, east of the quad
    * - Spine
-     - 253.26 um high
-     - the core height less two tile rows, at least 250 um. Metal3 and Metal5 give
-       1206 horizontal tracks at 0.42 um. The cut east of the reduction carries the
-       broadcast to the east tiles (136), their vertices, ``vx_first``, weights and
-       reset (81), their partial results (132) and the result (85), about 434
-       signals or 36% of the tracks, before logic and power.
+     - 302.40 um high
+     - the core height less two tile rows, at least 300 um. Counted across the spine
+       at the quad's west edge and at the gap between the tiles
+       (``flow/top/congestion.py --cut``), the global routes use 70% and 59% of the
+       horizontal tracks left after the router's adjustments, where release 1.2's
+       253.26 um spine used 60% and 75%. A 350 um spine would add tracks that the
+       routes do not need and 0.10 mm2 of die.
+       The cut east of the reduction carries the broadcast to the east tiles (204),
+       their vertices, ``vx_first``, weights and reset (81), their partial results
+       (198) and the result (121), about 604 signals or 42% of the 1,440 horizontal
+       Metal3 and Metal5 tracks, before logic and power.
    * - Margin
      - 30.24 um
-     - eight rows, for the power ring and pin access on each side
+     - eight rows, for the power ring and pin access on each side. The east margin is
+       30.54 um, because the core width is rounded down to whole sites.
    * - Die
-     - 2294.84 x 1765.26 um
-     - 1.300:1, 4.051 mm2, derived below
+     - 2702.70 x 2079.00 um
+     - 1.300:1, 5.619 mm2, derived below
 
-The height is set by the tiles and the spine. Two tile rows of 725.76 um and a spine
-of at least 250 um need 1701.52 um, which rounds up to 451 rows of 3.78 um
-(1704.78 um, so the spine is 253.26 um), and the two margins of 30.24 um make the die
-1765.26 um high.
+The tile and the top are sized together. The top is 1.3 times as wide as it is high.
+Its height is two margins, two tiles and the spine, and its width is two margins, the
+west gap, the column, the channel, two tiles with their gap and the east strip. When
+both sides bind at once, the figures of ``flow/outline.tcl`` give, for a tile W wide
+and H high,
 
-The width is 1.3 times the height, 2294.84 um. From west to east it holds the 30.24 um
-margin, the 40 um gap, the 784.48 um column, the 179.2 um channel, two tiles of
-600.00 um with 20.16 um between them, the 10.08 um strip and a 30.68 um margin, where
-the core width is rounded down to whole sites of 0.48 um. The blocks with the least
-channel of 150 um would need about 2265 um, so the aspect ratio sets the width and the
-channel takes the rest.
+::
+
+   2 x 30.24 + 80 + 784.48 + 230 + 2 W + 20 + 10 = 1.3 x (2 x 30.24 + 2 H + 300)
+                                               W = 1.3 H - 358.17 um
+
+The tile's floorplan sizes its core at 58% of the synthesized cell area with every
+flop counted as a scan flop. The 370,430 um2 of cells ask for 638,672 um2 of core, and
+the floorplan finds by bisection the core height at which the width from the formula,
+less the 2.4 um side margins, gives that area. That height is 849.78 um, which rounds
+up to 225 rows of 3.78 um (850.50 um). The width is then 1565 sites of 0.48 um
+(751.20 um), within the 752.51 um that the formula allows at that height. With 3.78 um
+at the top and bottom and 2.4 um at each side, the tile is 756.00 x 858.06 um.
+
+The top's floorplan reads the tile's real size. Two tile rows of 858.06 um and a spine
+of at least 300 um need 2016.12 um, which rounds up to 534 rows (2018.52 um, so the
+spine is 302.40 um), and the two margins make the die 2079.00 um high. The width alone
+would ask for a core 2014.10 um high, so the height binds. The 2 um between the two come
+from the tile, which is 1.31 um narrower than the formula allows at its height, because
+its width is rounded to sites. The die is 1.3 times as wide, 2702.70 um, and covers
+5.619 mm2. From west to east it holds the 30.24 um margin, the 80 um gap, the
+784.48 um column, the 235.20 um channel, two tiles of 756.00 um with 20.16 um between
+them, the 10.08 um strip and the 30.54 um margin. The channel takes what the core
+width leaves once it is rounded down to sites.
+
+The top's area by region is below (``scripts/area_regions.py`` on each routed top).
+The empty share is almost all the column below lane 0, and it is smaller than in
+release 1.2, because the two upper lanes fill the column above the input section.
+
+.. list-table:: Area by region
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Region
+     - Release 2.0 (mm2)
+     - Release 1.2 (mm2)
+   * - SRAMs
+     - 0.730
+     - 0.487
+   * - tiles
+     - 2.595
+     - 1.742
+   * - lane strips and input section
+     - 0.518
+     - 0.393
+   * - spine
+     - 0.537
+     - 0.357
+   * - channels
+     - 0.617
+     - 0.373
+   * - empty column above and below the lanes
+     - 0.336 (6.0%)
+     - 0.457 (11.3%)
+   * - margins
+     - 0.286
+     - 0.243
+   * - die
+     - 5.619
+     - 4.051
+   * - top logic, cell area
+     - 0.484
+     - 0.369
 
 The spine is not a plain channel, because it holds the broadcast and reduction logic.
 A plain channel is a gap between two tiles whose facing edges are not both pin edges,
@@ -624,54 +706,59 @@ Pins
 ~~~~
 
 Cluster and vertex inputs (329 pins) are on the west edge within the height of the
-input section, next to ``in_stage``. Results (85 pins) are on the east edge within the
+input section, next to ``in_stage``. Results (121 pins) are on the east edge within the
 spine. The register port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are on the north edge
-above the east channel. ``clk`` is on the south edge at the middle of the quad
-(x = 1644.0 um, on Metal4), and ``rst_n``, ``scan_en``, ``test_mode`` and the scan
-ports lie within 150 um of it. Release 1.0's floorplan placed the pins by these
-rules, horizontal pins on Metal3 and Metal5 and vertical pins on Metal2 and Metal4.
-Each level's pins are now placed from a committed assignment taken from that layout
-(``flow/top/tof_top.pins`` and ``flow/tof_tile.pins``, written by
-``scripts/pin_assignment.py``), so a rebuild or a later release keeps every pin where
-release 1.0 has it. A tile has all its signal pins on its bottom edge in R0, on
-Metal2 and Metal4. Tile signals route on Metal2 to Metal4 and the top's on Metal2 to
-Metal5, on tracks of 0.48 um in x and 0.42 um in y from Metal1 to Metal5.
+above the channel. ``clk`` is on the south edge at the middle of the quad
+(x = 1896.0 um, on Metal4), and ``rst_n``, ``scan_en``, ``test_mode`` and the scan
+ports lie within 150 um of it. Horizontal pins are on Metal3 and Metal5 and vertical
+pins on Metal2 and Metal4. A tile has all its 361 signal pins on its bottom edge in
+R0, on Metal2 and Metal4. Tile signals route on Metal2 to Metal4 and the top's on
+Metal2 to Metal5, on tracks of 0.48 um in x and 0.42 um in y from Metal1 to Metal5.
+
+The three-lane floorplan runs placed both levels' pins by these rules
+(``PINS_BY_RULE=1``). The assignments written from those layouts by
+``scripts/pin_assignment.py`` (``flow/top/tof3_top.pins`` and ``flow/tof3_tile.pins``)
+now place every pin, so a rebuild keeps each pin where it is. Routed from the
+assignments, both levels gave final DEFs equal byte for byte to the layouts placed by
+rule. Releases 1.0 to 1.2 kept release 1.0's pins in the same way.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit e7a3b49, the last change to ``rtl/``, which every later
-commit leaves unchanged. At the freeze the testbench runs cover 100% of the lines and
-97.7% of the branches of the macro's RTL, by the coverage check of the sign-off
-command. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test. Two changes
-came since. The delayed veto of release 1.1 came with bench checks that failed on the
+The RTL of the two-lane releases was frozen at commit e7a3b49. At the freeze the
+testbench runs covered 100% of the lines and 97.7% of the branches of the macro's RTL,
+by the coverage check of the sign-off command. From the freeze on, an RTL change needs
+a reason from a report, a review or a failing test. Two changes came in the two-lane
+releases. The delayed veto of release 1.1 came with bench checks that failed on the
 frozen RTL. The clock gates of release 1.2 on seldom-loaded registers of the top came
-from the power breakdown of release 1.1 (``runs/recovery_plan.rst``). Each gated
-register loads exactly when it loaded before, and the netlists with and without the
-gates were proved equal register by register with ``scan_en`` and ``test_mode`` at 0.
+from the power breakdown of release 1.1 (the "Release 1.2 recovery plan" record). Each
+gated register loads exactly when it loaded before, and the netlists with and without
+the gates were proved equal register by register with ``scan_en`` and ``test_mode``
+at 0.
 
-The freeze also fixes both outlines.
+Release 2.0 changes the RTL in two ways only. ``N_LANES`` is 3, and the two levels are
+renamed ``tof3_tile`` and ``tof3_top``. Every unit takes the lane count from
+``tof_pkg``. At three lanes the testbench runs cover 100% of the lines of both levels,
+98.4% of the top's branches and 92.3% of the tile's (the "Three-lane testbench"
+record).
 
-.. list-table::
+.. list-table:: Outlines
    :header-rows: 1
-   :widths: 12 50 38
+   :widths: 12 44 44
 
    * - Level
-     - Outline
-     - Run
+     - Release 2.0
+     - Releases 1.0 to 1.2
    * - top
-     - 2294.84 x 1765.26 um, 4.051 mm2, 1.300:1, core 30.24 um inside the die
-     - the top placement run
+     - 2702.70 x 2079.00 um, 5.619 mm2, 1.300:1, core 30.24 um inside the die
+       (30.54 um on the east side)
+     - 2294.84 x 1765.26 um, 4.051 mm2, 1.300:1
    * - tile
+     - 756.00 x 858.06 um, 58% starting utilization
      - 600.00 x 725.76 um, 58% starting utilization
-     - the tile sign-off run
 
-The tile die was 601.44 um wide in the tile placement run (248,464 um2 of cells with
-scan flops). It moved to 600.00 um when every stage of the tile's flow took the flow
-platform's copy of the kit, which sign-off reads, because synthesis against that copy's
-Liberty gives a slightly smaller netlist. The top's outline did not move, because the
-tile's height sets it.
+The sign-off limits of the two-lane releases held each level's die area to its frozen
+outline. Those of release 2.0 hold no die area yet.
 
 Clocks
 ------
@@ -691,20 +778,19 @@ Clocks
      - asynchronous to ``clk``, 40 ns in scan shift
 
 Inside a tile the ``clk`` tree starts at the tile's clock pin. Its leaves drive at most
-8 sinks and the skew is held to 150 ps. The tile sign-off run gives a latency of
-1.06 ns at the slow corner and a skew of 83 ps.
+8 sinks and the skew is held to 150 ps.
 
 The top's ``clk`` tree starts at the south pin and feeds the four tile clock pins, the
 top's flops and the SRAMs, with leaves of at most 8 sinks. It balances the tiles'
 internal flops against the top's flops, so the tile clock pins are reached earlier by
-the latency of the tile's timing view (about 1.0 ns). The SRAM inputs need about
-1.05 ns of hold at the slow corner and 0.41 ns at the fast corner. The tree builder
-would balance the SRAM clock pins against their strip's flops, so they are taken off
-the tree while it is built and hung on a branch of their own, aimed 0.7 ns ahead of
-the strip's flops at the slow corner. That also gives the SRAM read path the same time.
-In the top sign-off run the SRAM clocks lead by 0.705 ns in lane 0 and 0.743 ns in
-lane 1. Hold repair covers the rest, with a margin of 0.1 ns above the usual one at the
-SRAM pins, because their hold time is over a nanosecond and moves with their branch.
+the latency of the tile's timing view. The SRAM inputs need about 1.05 ns of hold at
+the slow corner and 0.41 ns at the fast corner. The tree builder would balance the SRAM
+clock pins against their strip's flops, so they are taken off the tree while it is
+built and hung on a branch of their own for each lane, aimed ahead of the strip's flops
+at the slow corner (by 0.7 ns in releases 1.0 to 1.2). That also gives the SRAM read
+path the same time. Hold repair covers the rest, with a margin of 0.1 ns above the
+usual one at the SRAM pins, because their hold time is over a nanosecond and moves with
+their branch.
 ``cfg_clk`` enters at the north edge and has a small tree of its own over its 88
 flops. ``scan_en`` holds still in both modes, so only its loads and slews count,
 and it is built as a buffer tree by location with a branch for each lane strip.
@@ -716,8 +802,9 @@ bits, slot tags, running bests, the slot-0 residual, framing counters and the
 triplicated registers are never gated, because each of them must load a new value in
 every crossing even when no data arrive.
 
-Release 1.2 gates the top's enabled registers that load seldom, each group behind one
-gate whose enable is exactly its load condition:
+Since release 1.2 the top also gates its enabled registers that load seldom, each
+group behind one gate whose enable is exactly its load condition. The widths below are
+those of three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -726,10 +813,10 @@ gate whose enable is exactly its load condition:
    * - Registers
      - Gate
      - Enable
-   * - ``reduce`` gather registers (210 flops)
+   * - ``reduce`` gather registers (300 flops)
      - ``u_gather_gate``
      - ``pr_valid[0]``
-   * - ``reduce`` side word (14)
+   * - ``reduce`` side word (15)
      - ``u_side_gate``
      - last stage of the side pipe valid
    * - ``lane_mem`` ``bank_din`` (64 a lane)
@@ -770,8 +857,7 @@ vias.
 The static drop limit of 3% per rail is shared between the levels, because their drops
 add. A tile may drop 1% (12 mV at 1.2 V) from its pins, and the top 2% (24 mV) from its
 ring to the tile pins and its own cells. The top is judged with its feed points on the
-ring. The currents come from the activity of the sustained testbench run. The tile
-sign-off run gives 6.29 mW and a drop of 0.054%.
+ring. The currents come from the activity of the sustained testbench run.
 
 Our electromigration check holds the average current of every supply segment and via,
 taken from the static IR analysis at the workload power, to the DC limits of the
@@ -805,16 +891,17 @@ Scan
 ----
 
 All flops are scan flops, the SRAM-facing flops included, and scan is inserted after
-synthesis and stitched by location. A tile has one chain of all its 1,910 flops from
+synthesis and stitched by location. A tile has one chain of all its 2,839 flops from
 ``scan_in`` to ``scan_out``, which runs up and down an even number of columns about
-40 um wide. Chain t (0 to 3) of the top runs from ``scan_in[t]`` through about a
-quarter of the top's ``clk`` flops, picked by location (922 or 923 in release 1.2's
-build), and then through tile t's chain to ``scan_out[t]``. Chain 4 holds the 88
-``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. The three copies of CTRL[2] are ordinary flops on the chains since
-release 1.2. The spare flops are in no chain. In ``test_mode`` both reset synchronizers
-are bypassed, so the reset trees follow their pins, and all clock gates are enabled.
-During shift ``scan_en`` opens every clock gate as well.
+40 um wide. The top has 4,722 flops of its own. Chain t (0 to 3) of the top runs from
+``scan_in[t]`` through a quarter of the top's 4,634 ``clk`` flops, picked by location,
+and then through tile t's chain to ``scan_out[t]``. Chains 0 and 3 take 1,159 top flops
+and chains 1 and 2 take 1,158, so the chains hold 3,998 and 3,997 flops. Chain 4 holds
+the 88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage
+of a synchronizer. The three copies of CTRL[2] are ordinary flops on the chains, as they
+have been since release 1.2. The spare flops are in no chain. In ``test_mode`` both
+reset synchronizers are bypassed, so the reset trees follow their pins, and all clock
+gates are enabled. During shift ``scan_en`` opens every clock gate as well.
 
 Spare cells
 -----------
@@ -822,9 +909,10 @@ Spare cells
 A change after release should need new metal only, so both levels carry spare gates
 and scan flops, placed and routed to tie cells before the clock tree. We size them at
 about 1.5% of each level's synthesized cells and take the mix from what synthesis made
-of the logic. The tile is mostly adder logic (NAND2, NOR2, AOI21, OAI21, XOR2 and XNOR2
-are 68% of its cells, flops 12%), so a tile group is mostly gates. The top is 30% flops,
-15% inverters and 12% AND-OR selects, so a top group has two flops.
+of the logic. The tile is mostly adder logic, and only 12% of its cells are flops
+(2,839 of 22,895), so a tile group is mostly gates. A third of the top's cells are flops
+(4,722 of 13,930), with many inverters and AND-OR selects, so a top group has two
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -861,12 +949,12 @@ are 68% of its cells, flops 12%), so a tile group is mostly gates. The top is 30
      - 1
      - 2
    * - Groups
-     - 16, on a 4 x 4 grid over the core
-     - 18: three in each lane strip, four in the input section, six in the spine,
+     - 25, on a 5 x 5 grid over the core
+     - 21: three in each lane strip, four in the input section, six in the spine,
        two in the channel
    * - Spare cells
-     - 192 (1.25% of 15,300)
-     - 216 (1.7% of 12,510)
+     - 300 (1.3% of 22,895)
+     - 252 (1.8% of 13,930)
 
 Each group is placed as one row from its grid point and legalized among the placed
 logic. Every gate and flop input is tied low through a ``sg13g2_tielo`` of its own
@@ -881,8 +969,10 @@ Spare cells are named ``spare_<kind>_<index>`` and their tie cells
 ``spare_tielo_<index>`` on nets ``spare_tie_<index>``, so that an ECO script finds
 them by name, kind and place. The floorplan check counts them by kind and holds their
 ties, open outputs and keep-outs, and the distance from every logic cell to the
-nearest spare of each kind (at most 200 um in the tile and 850 um at the top, port
-buffers aside).
+nearest spare of each kind (at most 200 um in the tile and 1,000 um at the top, port
+buffers aside). At the top the farthest cells are the repeaters and port buffers in the
+plain channel between the south tiles and at the register port's corner, up to about
+960 um from the nearest group.
 
 The delayed veto
 ----------------
@@ -896,8 +986,8 @@ error counters stay as they were. With the bit at its reset value 0 the macro be
 exactly as release 1.0.
 
 Release 1.1 built the bit as a metal-only change on spare cells of release 1.0's
-routed top (``runs/release_1_1_change.rst``). Release 1.2 synthesizes it with the rest
-of the top, so its copies are ordinary scan flops on the chains.
+routed top (the "Release 1.1 change" record). Since release 1.2 it is synthesized with
+the rest of the top, so its copies are ordinary scan flops on the chains.
 
 Logic
 ~~~~~
@@ -906,13 +996,13 @@ Logic
 loading the voted value every cycle. A write to CTRL loads ``reg_wdata[2]`` of the
 bridge's held copy, and a read of CTRL returns the voted value in bit 2. The copies
 are reset to 0 by the core reset. ``out_stage`` clears each lane's delayed bit (bits
-34 and 70) on its way into the output register when the voted bit is 1 and bit 80 of
-the same result, status bit 0, is 1.
+34, 70 and 106) on its way into the output register when the voted bit is 1 and bit 116
+of the same result, status bit 0, is 1.
 
 A write that the core performs in cycle C loads the copies at the end of cycle C.
 A result whose ``res_valid`` is high at the east pins in cycle R was taken into the
 output register at the end of cycle R-1 with the voted value of that cycle, so the
-new value applies from the result at the pins in cycle C+2 on. Both lanes of a result
+new value applies from the result at the pins in cycle C+2 on. All lanes of a result
 always see the same value. The register port acknowledges a write at least 12 cycles
 after the core performed it, so every result that leaves after ``reg_ack`` rose uses
 the new value, and a result that left before ``reg_req`` rose uses the old one. The
@@ -920,10 +1010,10 @@ unit test ``make unit-veto-timing`` checks that the first result to carry a new 
 is the one at the pins in cycle C+2, after writes of each value, and it fails on a copy
 of the RTL that delays the veto by one cycle.
 
-The parameter ``DELAYED_VETO`` of ``tof_top``, passed to ``reg_file`` and ``out_stage``,
-selects the bit. Its default is 1 unless the macro ``TOF_RELEASE_1_0`` is defined,
-which gives release 1.0's function and which the testbench also reads. No build of
-release 1.2 defines it.
+The parameter ``DELAYED_VETO`` of ``tof3_top``, passed to ``reg_file`` and
+``out_stage``, selects the bit. Its default is 1 unless the macro ``TOF_RELEASE_1_0`` is
+defined, which gives release 1.0's function and which the testbench also reads. No
+build of release 1.2 or 2.0 defines it.
 
 The ECO stage
 -------------
@@ -1097,8 +1187,11 @@ each crossing.
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, and
        requests during the core reset
+   * - ``test=saturate``
+     - both error counters driven to 0xFFFF by lookups of damaged table words in every
+       lane, held there, cleared by a write and counting again
 
-The first six runs use vectors from the model. The other five are directed runs of
+The first six runs use vectors from the model. The other six are directed runs of
 the testbench. In every access that meets the acceptance rule of the interface
 document, the testbench changes ``reg_we``, ``reg_addr`` and ``reg_wdata`` right after
 the request is accepted, and it checks that ``reg_rdata`` is 0 with the acknowledge of
@@ -1107,7 +1200,7 @@ every write.
 Sign-off runs the testbench on the RTL and on the netlists, measures coverage and
 mutants, checks equivalence and clock-domain crossings, and does the timing, layout
 and power checks. The gate-level runs start from unknown SRAM contents, so each run
-loads every table cell that its clusters use, in both lanes. In CI the equivalence
+loads every table cell that its clusters use, in every lane. In CI the equivalence
 checker also proves the last netlist of the flow equal to the RTL.
 
 Checks of our own
@@ -1139,7 +1232,7 @@ never releases the reset), and each copy must make its check fail.
        out after exactly L cycles. At the top the three copies of CTRL[2] must be
        among the own scan flops.
    * - four-state reset (``make reset-x``)
-     - ID reads 0x544F4612, and ``res_valid``, ``reg_ack`` and every tile's
+     - ID reads 0x544F4613, and ``res_valid``, ``reg_ack`` and every tile's
        ``pr_valid`` and ``pr_hit`` are 0 or 1 at every falling ``clk`` edge from the
        first after the release
    * - flat timing (``make flat-timing``)
@@ -1164,7 +1257,8 @@ never releases the reset), and each copy must make its check fail.
    * - OpenROAD's antenna check (``make top-antenna-check``)
      - no net of the final top breaks an antenna rule, read as sign-off reads it
    * - placed cells (``make signoff-cells``)
-     - the top has at most 17,500 placed cells, fill apart, counted by kind
+     - the top has at most 1.512 placed cells, fill apart, for each synthesized cell,
+       which is release 1.2's ratio (16,450 to 10,884), counted by kind
        (``scripts/cell_kinds.py``)
    * - take-effect of CTRL[2] (``make unit-veto-timing``)
      - the first result at the pins that carries a new CTRL[2] is the one in cycle C+2,
@@ -1204,4 +1298,6 @@ edge, and holds the die's width over its height to 1.3 within 0.1%. A chain is w
 when it runs from ``scan_in[k]`` to ``scan_out[k]``, the tile chains counting as part
 of it, and every scan flop but the spares must be on exactly one whole chain.
 
-Each run's figures are recorded in ``runs/``.
+Each run's figures are recorded in ``runs/``. The figures that a release is signed off
+with, among them the slack, the clock latency and skew, the power and the IR drop, are
+given in the README and the release notes.

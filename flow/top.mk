@@ -1,18 +1,18 @@
 # Top level: synthesis with the tiles and SRAMs as black boxes, then floorplan, power grid,
 # placement with scan, clock trees, routing, fill, final checks and the GDS
 
-TOP_OUT := build/tof_top
+TOP_OUT := build/tof3_top
 TOP_STAMPS := $(TOP_OUT)/stamps
 TOP_REPORTS := $(TOP_OUT)/reports
 TOP_LOGS := $(TOP_OUT)/logs
 TOP_NETLIST := $(TOP_OUT)/synth.v
-TOP_FLOW_SDC := constraints/tof_top.flow.sdc
-TOP_SDC_FILES := $(TOP_FLOW_SDC) constraints/tof_top.func.sdc constraints/tof_top.shift.sdc constraints/tof_top.common.sdc
+TOP_FLOW_SDC := constraints/tof3_top.flow.sdc
+TOP_SDC_FILES := $(TOP_FLOW_SDC) constraints/tof3_top.func.sdc constraints/tof3_top.shift.sdc constraints/tof3_top.common.sdc
 
 # RTL of the top without the tile's own units, which come in as the tile's views
 json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
-TOP_RTL := $(call json_files,designs/tof_top.json)
-TILE_RTL := $(call json_files,designs/tof_tile.json)
+TOP_RTL := $(call json_files,designs/tof3_top.json)
+TILE_RTL := $(call json_files,designs/tof3_tile.json)
 TOP_SHARED_RTL := rtl/tof_pkg.sv rtl/clock_gate.sv
 TOP_SYNTH_RTL := $(filter-out $(filter-out $(TOP_SHARED_RTL),$(TILE_RTL)),$(TOP_RTL))
 
@@ -27,11 +27,11 @@ TOP_STDCELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # The tile's views are named by their full path, so that the top can read another tile's views
 # (TILE_VIEWS). The top's synthesis waits for the tile's hand-off, which make -j needs.
 SRAM_NAMES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-TILE_VIEWS ?= $(CURDIR)/build/tof_tile/handoff
-TILE_LEF := $(TILE_VIEWS)/tof_tile.lef
-TILE_LIB_slow := $(TILE_VIEWS)/tof_tile_slow.lib
-TILE_LIB_fast := $(TILE_VIEWS)/tof_tile_fast.lib
-TILE_GDS := $(TILE_VIEWS)/tof_tile.gds
+TILE_VIEWS ?= $(CURDIR)/build/tof3_tile/handoff
+TILE_LEF := $(TILE_VIEWS)/tof3_tile.lef
+TILE_LIB_slow := $(TILE_VIEWS)/tof3_tile_slow.lib
+TILE_LIB_fast := $(TILE_VIEWS)/tof3_tile_fast.lib
+TILE_GDS := $(TILE_VIEWS)/tof3_tile.gds
 $(TILE_LEF) $(TILE_LIB_slow) $(TILE_LIB_fast) $(TILE_GDS): handoff
 TOP_MACRO_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(TILE_LEF)
 TOP_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_slow_1p08V_125C.lib) $(TILE_LIB_slow)
@@ -39,7 +39,7 @@ TOP_MACRO_LIBS_FAST := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_
 TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(name).gds) $(TILE_GDS)
 
 # Settings that every top stage gets in its environment, in place of the tile's.
-top_env = OUT=$(TOP_OUT) TOP=tof_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) \
+top_env = OUT=$(TOP_OUT) TOP=tof3_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) \
   REPORTS=$(TOP_REPORTS) STAGES=$(TOP_OUT)/synth_stages \
   TECH_LEF=$(TOP_TECH_LEF) STDCELL_LEF=$(TOP_STDCELL_LEF) STDCELL_LIB=$(TOP_STDCELL_LIB) \
   MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
@@ -72,11 +72,13 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha | $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_OUT)/synth_stages
 	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' $(call synthesize,$(TOP_LOGS)/synth.log)
 
-# floorplan: macros, rows, blockages and the pins of release 1.0
+# floorplan: macros, rows, blockages and pins
 top-floorplan: $(TOP_OUT)/floorplan.odb
-TOP_PIN_ASSIGNMENT := flow/top/tof_top.pins
+TOP_PIN_ASSIGNMENT := flow/top/tof3_top.pins
+$(TOP_STAMPS)/floorplan.sha: private STAMP_EXTRA := pins_by_rule=$(PINS_BY_RULE)
 $(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) FORCE
-	$(call stamp,floorplan,$(TOP_NETLIST) flow/top/floorplan.tcl flow/pin_assignment.tcl $(TOP_PIN_ASSIGNMENT) $(TOP_STAGE_COMMON))
+	$(call stamp,floorplan,$(TOP_NETLIST) flow/top/floorplan.tcl flow/outline.tcl flow/pin_assignment.tcl \
+	  $(if $(filter 1,$(PINS_BY_RULE)),,$(TOP_PIN_ASSIGNMENT)) $(TOP_STAGE_COMMON))
 $(TOP_OUT)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(top_env) $(call layout_stage,flow/top/floorplan.tcl,$(TOP_LOGS)/floorplan.log)
 
@@ -144,26 +146,26 @@ $(TOP_STAMPS)/gds.sha: $(TOP_OUT)/final.odb FORCE
 	$(call stamp,gds,$(TOP_OUT)/final.def flow/top/gds.py $(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_MACRO_LEFS) \
 	  $(TOP_GDS_CELLS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map)
 $(TOP_OUT)/final.gds: $(TOP_STAMPS)/gds.sha
-	klayout -b -zz -r flow/top/gds.py -rd source=$(TOP_OUT)/final.def -rd gds=$@ -rd top=tof_top \
+	klayout -b -zz -r flow/top/gds.py -rd source=$(TOP_OUT)/final.def -rd gds=$@ -rd top=tof3_top \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(TOP_TECH_LEF) $(TOP_STDCELL_LEF) $(TOP_MACRO_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { grep -v 'No mapping' $(TOP_LOGS)/gds.log | tail -30; exit 1; }
 
 # pictures of the routed top and of its global routes' congestion, with copies for the documents
 DOC_IMAGES := doc/images
-top-picture: $(TOP_OUT)/tof_top.png $(TOP_OUT)/congestion.png
+top-picture: $(TOP_OUT)/tof3_top.png $(TOP_OUT)/congestion.png
 $(TOP_STAMPS)/picture.sha: $(TOP_OUT)/final.odb FORCE
 	$(call stamp,picture,$(TOP_OUT)/final.def $(TOP_OUT)/groute.guide flow/top/picture.tcl flow/top/congestion.py)
-$(TOP_OUT)/tof_top.png: $(TOP_STAMPS)/picture.sha
+$(TOP_OUT)/tof3_top.png: $(TOP_STAMPS)/picture.sha
 	mkdir -p $(DOC_IMAGES)
-	$(top_env) DOC_IMAGE=$(DOC_IMAGES)/tof_top.png QT_QPA_PLATFORM=offscreen \
+	$(top_env) DOC_IMAGE=$(DOC_IMAGES)/tof3_top.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 $(TOP_OUT)/congestion.png: $(TOP_STAMPS)/picture.sha
 	mkdir -p $(DOC_IMAGES)
 	python3 flow/top/congestion.py --guides $(TOP_OUT)/groute.guide --floorplan $(TOP_REPORTS)/floorplan.txt \
 	  --die $(TOP_OUT)/final.def -o $@ > $(TOP_LOGS)/congestion.log
 	python3 flow/top/congestion.py --guides $(TOP_OUT)/groute.guide --floorplan $(TOP_REPORTS)/floorplan.txt \
-	  --die $(TOP_OUT)/final.def --scale 2 -o $(DOC_IMAGES)/tof_top_congestion.png >> $(TOP_LOGS)/congestion.log
+	  --die $(TOP_OUT)/final.def --scale 2 -o $(DOC_IMAGES)/tof3_top_congestion.png >> $(TOP_LOGS)/congestion.log
 
 # OpenROAD's antenna check of the final top, which must find nothing
 top-antenna-check: $(TOP_REPORTS)/antenna_openroad_final.txt

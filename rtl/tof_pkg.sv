@@ -1,9 +1,9 @@
 // Sizes and formats shared by every unit
 package tof_pkg;
 
-  // Photon lanes, 2 to 4 accepted. Two lanes come nearest the planned 76,000
-  // cells in all, as counted in the first-synthesis record in runs/.
-  localparam int N_LANES = 2;
+  // Photon lanes: three, the planned configuration (six SRAMs, three evaluators
+  // in each tile, the 120-bit result). The model reads this literal.
+  localparam int N_LANES = 3;
 
   // words per cycle on the input streams
   localparam int CL_WORDS = 3;

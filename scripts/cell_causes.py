@@ -78,7 +78,7 @@ class Layout:
             if master.startswith("RM_") and "DOUT" in pin:
                 return inst, pin
         for inst, pin in self.nets.get(net, []):
-            if self.master(inst) == "tof_tile":
+            if self.master(inst) == "tof3_tile":
                 return inst, pin
         return None, None
 
@@ -115,7 +115,7 @@ def end_class(layout, inst, pin):
     master = layout.master(inst)
     if master.startswith("RM_"):
         return "SRAM"
-    if master == "tof_tile":
+    if master == "tof3_tile":
         return "tile"
     if master in ("sg13g2_tiehi", "sg13g2_tielo"):
         return "tie"

@@ -8,7 +8,7 @@ import sys
 # kind, then a test on instance name and master, first match wins
 KINDS = [
     ("fill and decap", lambda name, master: re.match(r"sg13g2_(fill|decap)", master)),
-    ("macros", lambda name, master: master.startswith("RM_") or master == "tof_tile"),
+    ("macros", lambda name, master: master.startswith("RM_") or master == "tof3_tile"),
     ("spares and their ties", lambda name, master: name.startswith("spare_")),
     ("antenna diodes", lambda name, master: master == "sg13g2_antennanp"),
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|cts)", name)),
@@ -32,11 +32,22 @@ def components(path):
             yield words[1], words[2]
 
 
+def netlist_cells(path):
+    """Cell instances of a flat synthesized netlist, macros included."""
+    pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+|tof3_tile)\s+\S+\s*\(", re.M)
+    return len(pattern.findall(open(path).read()))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF")
     parser.add_argument("--max", type=int, metavar="N", help="fail if the placed cells, fill apart, exceed N")
+    parser.add_argument("--synthesized", metavar="NETLIST", help="synthesized netlist of the same level")
+    parser.add_argument("--max-ratio", type=float, metavar="R",
+                        help="fail if the placed cells, fill apart, exceed R times the synthesized cells")
     options = parser.parse_args()
+    if options.max_ratio is not None and not options.synthesized:
+        parser.error("--max-ratio needs --synthesized")
 
     counts = {kind: 0 for kind, _ in KINDS}
     unknown = []
@@ -54,6 +65,19 @@ def main():
     for kind, count in counts.items():
         print(f"{kind:26s} {count:8d}")
     print(f"{'placed cells, fill apart':26s} {placed:8d}")
+    if options.synthesized:
+        synthesized = netlist_cells(options.synthesized)
+        if synthesized == 0:
+            print(f"FAIL no cells in the synthesized netlist {options.synthesized}")
+            return 1
+        print(f"{'synthesized cells':26s} {synthesized:8d}")
+        print(f"{'placed over synthesized':26s} {placed / synthesized:8.3f}")
+        if options.max_ratio is not None:
+            bound = int(options.max_ratio * synthesized)
+            if placed > bound:
+                print(f"FAIL {placed} placed cells, over {options.max_ratio} times the {synthesized} synthesized ({bound})")
+                return 1
+            print(f"PASS {placed} placed cells, within {options.max_ratio} times the {synthesized} synthesized ({bound})")
     if options.max is not None:
         if placed > options.max:
             print(f"FAIL {placed} placed cells, over the bound of {options.max}")

@@ -6,7 +6,7 @@ proc setting {name default} {
 }
 
 set corner [setting FLAT_CORNER slow]
-set design [setting FLAT_DESIGN tof_top]
+set design [setting FLAT_DESIGN tof3_top]
 set run [setting FLAT_RUN build/signoff_top_full]
 # A run of the tile alone sets FLAT_BLOCKS to nothing.
 set blocks [expr {[info exists ::env(FLAT_BLOCKS)] ? $::env(FLAT_BLOCKS) : {u_tile0 u_tile1 u_tile2 u_tile3}}]

@@ -14,7 +14,7 @@ import sys
 
 GROUPS = [
     ("SRAMs", lambda name, cell: cell.startswith("RM_")),
-    ("tiles", lambda name, cell: cell == "tof_tile"),
+    ("tiles", lambda name, cell: cell == "tof3_tile"),
     ("clock network", lambda name, cell: re.match(r"(clkbuf|clkload|cts|sram_clock)", name)
      or cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp"))),
     ("spare cells", lambda name, cell: name.startswith("spare_")),

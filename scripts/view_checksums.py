@@ -20,11 +20,11 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="build/handoff", help="folder of the top's views")
-    parser.add_argument("--tile", default="build/handoff/tof_tile", help="folder of the tile's views")
+    parser.add_argument("--tile", default="build/handoff/tof3_tile", help="folder of the tile's views")
     args = parser.parse_args()
 
     files = [Path(folder) / view.format(name=name)
-             for name, folder in (("tof_tile", args.tile), ("tof_top", args.top))
+             for name, folder in (("tof3_tile", args.tile), ("tof3_top", args.top))
              for view in VIEWS]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:

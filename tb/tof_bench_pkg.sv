@@ -1009,6 +1009,21 @@ package tof_bench_pkg;
       $display("%s", text);
     endfunction
 
+    // Errors of the results matched so far, by lane. Each lane named in a mask
+    // must have met its kind of error, so a run cannot pass on some lanes alone.
+    function void require_lane_errors(bit [LANES-1:0] corrected, bit [LANES-1:0] uncorrectable, string what);
+      string text;
+      text = $sformatf("%s: errors by lane, corrected / uncorrectable:", what);
+      for (int l = 0; l < LANES; l++) begin
+        text = {text, $sformatf(" lane %0d %0d / %0d", l, model.lane_corrected[l], model.lane_uncorrectable[l])};
+        if (corrected[l] && model.lane_corrected[l] == 0)
+          fail($sformatf("%s: no corrected word in lane %0d", what, l));
+        if (uncorrectable[l] && model.lane_uncorrectable[l] == 0)
+          fail($sformatf("%s: no uncorrectable word in lane %0d", what, l));
+      end
+      $display("%s", text);
+    endfunction
+
     // raw table writes, scrub and error counters
     task run_ecc();
       bit [56:0] d;
@@ -1059,7 +1074,9 @@ package tof_bench_pkg;
       table_write_raw(LANES - 1, 2, c ^ 64'h1 ^ (64'h1 << 7));
       expect_table(0, 1, "raw write, one flipped bit");
       expect_table(1, 1, "raw write, overall parity flipped");
+      expect_table(LANES - 1, 1, "raw write, one flipped bit");
       expect_table(0, 2, "raw write, two flipped bits");
+      expect_table(LANES - 1, 2, "raw write, two flipped bits");
 
       // photons on the damaged cells, scrub off
       cells = '{1, 2, 6};
@@ -1070,6 +1087,7 @@ package tof_bench_pkg;
       expect_status(8'hff, "lookups of damaged words");
       if (model.corrected_count == 0 || model.uncorrectable_count == 0)
         fail("the damaged cells were not looked up");
+      require_lane_errors('1, LANES'(1) | (LANES'(1) << (LANES - 1)), "lookups of damaged words");
 
       // counters clear on any write, STATUS on writing ones
       reg_write(ADDR_ERR_CORR, 32'h0);
@@ -1200,6 +1218,7 @@ package tof_bench_pkg;
     task run_bank_upset();
       int lane_of[$];
       bit [63:0] mask_of[$];
+      bit [7:0] address;
       int corrected_before;
       int uncorrectable_before;
 
@@ -1213,20 +1232,23 @@ package tof_bench_pkg;
       expect_counters(0, 0, "clean traffic");
       expect_status(8'hff, "clean traffic");
 
-      lane_of = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
       mask_of = '{64'h1 << 13, 64'h1, 64'h1 << 32, 64'h1 << 63,
                   (64'h1 << 5) | (64'h1 << 60), (64'h1 << 5) | (64'h1 << 60),
                   64'h3, (64'h1 << 16) | (64'h1 << 40),
                   (64'h1 << 53) | (64'h1 << 54), 64'h1 << 61,
                   64'h1 << 2, (64'h1 << 1) | (64'h1 << 33)};
+      foreach (mask_of[i])
+        lane_of.push_back(i % LANES);
       foreach (lane_of[i]) begin
         @(negedge pins.clk);
-        upset(lane_of[i], model.cc - 8'd4, mask_of[i]);
-        // both lanes of one crossing too
-        if (i % 4 == 3) begin
-          @(negedge pins.clk);
-          upset(1 - lane_of[i], model.cc - 8'd4, mask_of[i - 1]);
-        end
+        address = model.cc - 8'd4;
+        upset(lane_of[i], address, mask_of[i]);
+        // The next lane of the same crossing too, and at the end every lane of one crossing.
+        if (i % 4 == 3)
+          for (int k = 1; k < ((i == lane_of.size() - 1) ? LANES : 2); k++) begin
+            @(negedge pins.clk);
+            upset((lane_of[i] + k) % LANES, address, mask_of[i - k]);
+          end
         wait_crossings(2);
       end
       wait_crossings(40);
@@ -1236,6 +1258,7 @@ package tof_bench_pkg;
         fail($sformatf("%0d of %0d bank upsets applied", upsets_done, upset_serial));
       if (model.corrected_count == 0 || model.uncorrectable_count == 0)
         fail("no upset bank word was read");
+      require_lane_errors('1, '1, "bank upsets");
 
       // nothing more is counted once every upset word has been read
       corrected_before = model.corrected_count;
@@ -1251,7 +1274,7 @@ package tof_bench_pkg;
     endtask
 
     // Both error counters driven to 0xFFFF by lookups of damaged table words,
-    // first single errors in both lanes, then double errors. Each counter must
+    // first single errors in every lane, then double errors. Each counter must
     // hold at its maximum, clear on a write and count again from 0.
     task run_saturate();
       int single_cells[$];
@@ -1292,6 +1315,7 @@ package tof_bench_pkg;
       wait_crossings(20);
       expect_read(ADDR_ERR_CORR, COUNT_MAX, "ERR_CORR held");
       expect_read(ADDR_ERR_UNCORR, 32'h0, "ERR_UNCORR with single errors only");
+      require_lane_errors('1, '0, "single errors");
       expect_status(8'hff, "ERR_CORR saturated");
       reg_write(ADDR_STATUS, 32'h40);
       expect_status(8'hff, "STATUS[6] set again by the next corrected word");
@@ -1309,6 +1333,7 @@ package tof_bench_pkg;
       wait_crossings(20);
       expect_read(ADDR_ERR_UNCORR, COUNT_MAX, "ERR_UNCORR held");
       expect_read(ADDR_ERR_CORR, 32'h0, "ERR_CORR with double errors only");
+      require_lane_errors('1, '1, "single and double errors");
       expect_status(8'hff, "ERR_UNCORR saturated");
       reg_write(ADDR_ERR_UNCORR, 32'h0);
       wait_crossings(4);

@@ -1,4 +1,4 @@
-// Pins of tof_top, shared by the testbench module and its procedures
+// Pins of tof3_top, shared by the testbench module and its procedures
 `timescale 1ns/1ps
 
 interface tof_pins;

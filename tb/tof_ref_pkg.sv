@@ -258,6 +258,12 @@ package tof_ref_pkg;
     int        unknown_cells;
     int        checked;
 
+    // errors by lane: of the last result() call, and of every result matched
+    int        result_corrected[LANES];
+    int        result_uncorrectable[LANES];
+    int        lane_corrected[LANES];
+    int        lane_uncorrectable[LANES];
+
     // delayed veto: CTRL[2] values allowed for the result being checked, and
     // counts of the results that the veto decides, by the value in use
     bit        veto_allowed[2];
@@ -642,8 +648,11 @@ package tof_ref_pkg;
       corrected = 0;
       uncorrectable = 0;
       unknown = 1'b0;
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
         lanes[l] = invalid_lane();
+        result_corrected[l] = 0;
+        result_uncorrectable[l] = 0;
+      end
 
       if (r.forced)
         status = 4'b1001;
@@ -657,11 +666,13 @@ package tof_ref_pkg;
             if (verdict == 2) begin
               status[2] = 1'b1;
               uncorrectable++;
+              result_uncorrectable[l]++;
               continue;
             end
             if (verdict == 1) begin
               status[1] = 1'b1;
               corrected++;
+              result_corrected[l]++;
             end
           end
           if (!bank_lane_valid[address][l])
@@ -674,11 +685,13 @@ package tof_ref_pkg;
           if (verdict == 2) begin
             status[2] = 1'b1;
             uncorrectable++;
+            result_uncorrectable[l]++;
             continue;
           end
           if (verdict == 1) begin
             status[1] = 1'b1;
             corrected++;
+            result_corrected[l]++;
           end
           p.valid = 1'b1;
           p.tcl = sext14(word[38:25]) - sext14(geometry[51:38]);
@@ -796,6 +809,10 @@ package tof_ref_pkg;
             found = 1'b1;
             corrected_count += corrected;
             uncorrectable_count += uncorrectable;
+            for (int l = 0; l < LANES; l++) begin
+              lane_corrected[l] += result_corrected[l];
+              lane_uncorrectable[l] += result_uncorrectable[l];
+            end
             if (corrected > 0)
               sticky[6] = 1'b1;
             if (uncorrectable > 0)

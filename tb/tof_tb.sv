@@ -6,7 +6,7 @@ module tof_tb;
 
   tof_pins pins ();
 
-  tof_top dut (
+  tof3_top dut (
     .clk       (pins.clk),
     .rst_n     (pins.rst_n),
     .cl_valid  (pins.cl_valid),

@@ -37,7 +37,7 @@ module reset_x_tb;
   logic [REG_DATA_W-1:0] reg_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  tof_top dut (
+  tof3_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .cl_valid  ('0),

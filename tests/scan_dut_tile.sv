@@ -8,7 +8,7 @@ module scan_dut (
   output logic [0:0] scan_out
 );
 
-  tof_tile u_tile (
+  tof3_tile u_tile (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

@@ -9,7 +9,7 @@ module scan_dut (
 );
 
   // Both clocks shift at the same 40 ns, and no chain mixes them.
-  tof_top u_top (
+  tof3_top u_top (
     .clk       (clk),
     .rst_n     (rst_n),
     .cl_valid  ('0),

@@ -6,7 +6,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "antenna_pins.py"
 
 REPORT = """Net: net7
-  Pin:   u_tile1/bc_r2[0] (tof_tile)
+  Pin:   u_tile1/bc_r2[0] (tof3_tile)
     Layer: Metal2
       Partial area ratio:   71.50
       Required ratio:    0.00 (Gate area) 

@@ -22,7 +22,7 @@ def run(path, *options):
 
 
 CELLS = [("_1_", "sg13g2_nand2_1"), ("rebuffer7", "sg13g2_buf_2"), ("hold3", "sg13g2_dlygate4sd3_1"),
-         ("q$_DFF_P_", "sg13g2_sdfrbpq_1"), ("FILLER_1", "sg13g2_fill_1"), ("u_tile0", "tof_tile")]
+         ("q$_DFF_P_", "sg13g2_sdfrbpq_1"), ("FILLER_1", "sg13g2_fill_1"), ("u_tile0", "tof3_tile")]
 
 
 def test_within_bound(tmp_path):
@@ -41,3 +41,24 @@ def test_cell_of_no_kind_fails(tmp_path):
     result = run(layout(tmp_path, CELLS + [("pad0", "IOPAD")]))
     assert result.returncode == 1
     assert "of no kind" in result.stdout
+
+
+def netlist(tmp_path, count):
+    lines = ["module block (a);", "  input a;"]
+    lines += [f"  sg13g2_inv_1 _{index}_ (.A(a), .Y());" for index in range(count)]
+    lines += ["  tof3_tile u_tile0 (.clk(a));", "endmodule"]
+    path = tmp_path / "synth.v"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_ratio_within_bound(tmp_path):
+    result = run(layout(tmp_path, CELLS), "--synthesized", str(netlist(tmp_path, 2)), "--max-ratio", "1.34")
+    assert result.returncode == 0
+    assert "PASS 4 placed cells, within 1.34 times the 3 synthesized (4)" in result.stdout
+
+
+def test_ratio_over_bound_fails(tmp_path):
+    result = run(layout(tmp_path, CELLS), "--synthesized", str(netlist(tmp_path, 2)), "--max-ratio", "1.3")
+    assert result.returncode == 1
+    assert "FAIL 4 placed cells, over 1.3 times the 3 synthesized (3)" in result.stdout

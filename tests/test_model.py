@@ -135,17 +135,27 @@ def test_delayed_at_chi2_threshold():
 # merge
 
 def test_energy_tie():
-    # arrival order: c0w1 500, c0w2 900, c1w0 900, c2w0 900
-    # lanes: c0w2 (900, earliest), c1w0 (900, next); c2w0 ties them and is dropped
-    words = [tm.cluster_word(500, 1, 0, 0), tm.cluster_word(900, 2, 0, 0),
-             tm.cluster_word(900, 3, 0, 0), tm.cluster_word(900, 4, 0, 0)]
-    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [2, 3]
+    # arrival order: c0w1 500, c0w2 900, c1w0 900, c2w0 900, c2w1 900
+    # lanes: c0w2 (900, earliest), c1w0, c2w0; c2w1 ties them and is dropped, and so is 500
+    words = [tm.cluster_word(500, 1, 0, 0), tm.cluster_word(900, 2, 0, 0), tm.cluster_word(900, 3, 0, 0),
+             tm.cluster_word(900, 4, 0, 0), tm.cluster_word(900, 5, 0, 0)]
+    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [2, 3, 4]
 
 
 def test_energy_tie_for_lane_1():
-    # arrival order: c0w0 700, c1w1 300, c1w2 300: lane 1 goes to c1w1, c1w2 is dropped
-    words = [tm.cluster_word(700, 5, 0, 0), tm.cluster_word(300, 6, 0, 0), tm.cluster_word(300, 7, 0, 0)]
-    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [5, 6]
+    # arrival order: c0w0 700, c1w1 300, c1w2 300, c2w0 300: lanes 1 and 2 go to c1w1
+    # and c1w2, c2w0 is dropped
+    words = [tm.cluster_word(700, 5, 0, 0), tm.cluster_word(300, 6, 0, 0), tm.cluster_word(300, 7, 0, 0),
+             tm.cluster_word(300, 8, 0, 0)]
+    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [5, 6, 7]
+
+
+def test_energy_tie_for_lane_2():
+    # arrival order: c0w0 200, c0w1 700, c1w0 200, c1w2 500: lane 2 goes to c0w0,
+    # the later c1w0 is dropped
+    words = [tm.cluster_word(200, 9, 0, 0), tm.cluster_word(700, 10, 0, 0), tm.cluster_word(200, 11, 0, 0),
+             tm.cluster_word(500, 12, 0, 0)]
+    assert [tm.field_of(word, 16, 9) for word in tm.merge(words)] == [10, 12, 9]
 
 
 # SECDED
@@ -191,12 +201,17 @@ def test_lane_count_from_package():
 
 
 def test_result_word_layout():
-    # two lanes: 36 * 2 + 12 = 84 bits, status [83:80] = 8, crossing [79:72] = 0xAB,
-    # then two invalid lanes of 9 digits each
-    assert tm.N_LANES == 2 and tm.RESULT_BITS == 84
-    word = tm.pack_result([INVALID_LANE] * 2, 0xAB, tm.STATUS_NOT_WRITTEN)
-    assert word >> 80 == 8 and word >> 72 & 0xFF == 0xAB
-    assert tm.hex_line(word, tm.RESULT_BITS) == "8ab" + "3ffffe000" * 2
+    # three lanes: 36 * 3 + 12 = 120 bits, status [119:116] = 8, crossing [115:108] = 0xAB,
+    # then three invalid lanes of 9 digits each
+    assert tm.N_LANES == 3 and tm.RESULT_BITS == 120
+    word = tm.pack_result([INVALID_LANE] * 3, 0xAB, tm.STATUS_NOT_WRITTEN)
+    assert word >> 116 == 8 and word >> 108 & 0xFF == 0xAB
+    assert tm.hex_line(word, tm.RESULT_BITS) == "8ab" + "3ffffe000" * 3
+
+    # lane 0 in [35:0], lane 1 in [71:36], lane 2 in [107:72]
+    word = tm.pack_result([0x000000001, 0x000000002, 0x800000003], 0x01, tm.STATUS_CORRECTED)
+    assert tm.hex_line(word, tm.RESULT_BITS) == "201" + "800000003" + "000000002" + "000000001"
+    assert [tm.unpack_result(word)["lanes"][lane]["residual"] for lane in range(3)] == [1, 2, 3]
 
 
 def test_stimulus_layout():
@@ -251,7 +266,7 @@ def summary(results):
 
 
 def test_crossing_without_clusters():
-    # crossing 0: nine clusters k = 0..8 with energy 100 (k + 1), the top two are k = 8, 7
+    # crossing 0: nine clusters k = 0..8 with energy 100 (k + 1), the top three are k = 8, 7, 6
     # crossing 1: none, with junk in the invalid words; crossing 2: one cluster k = 3
     clusters = {0: [cluster(0, 100), cluster(1, 200), cluster(2, 300)],
                 1: [cluster(3, 400), cluster(4, 500), cluster(5, 600)],
@@ -262,15 +277,15 @@ def test_crossing_without_clusters():
     results = tm.run(cycles, tm.Config(offset=5), cell_tables())
 
     # vertex crossing at 15 is in cluster crossing 5 and uses crossing 0
-    lanes = [tm.unpack_lane(tm.field_of(results[0], 36 * lane, 36)) for lane in range(2)]
-    assert [lane["residual"] for lane in lanes] == [8, 7]
-    assert [lane["chi2"] for lane in lanes] == [64, 49]
+    lanes = [tm.unpack_lane(tm.field_of(results[0], 36 * lane, 36)) for lane in range(3)]
+    assert [lane["residual"] for lane in lanes] == [8, 7, 6]
+    assert [lane["chi2"] for lane in lanes] == [64, 49, 36]
 
-    # crossing 1 was written empty: two invalid lanes, status 0
-    assert tm.hex_line(results[1], 84) == "001" + "3ffffe000" * 2
+    # crossing 1 was written empty: three invalid lanes, status 0
+    assert tm.hex_line(results[1], 120) == "001" + "3ffffe000" * 3
 
     # crossing 2: lane 0 has dt 3, chi2 9 = 0x24000 >> 14, valid at bit 35
-    assert tm.hex_line(results[2], 84) == "002" + "3ffffe000" + "800024003"
+    assert tm.hex_line(results[2], 120) == "002" + "3ffffe000" * 2 + "800024003"
 
 
 def test_single_missing_first():
@@ -352,58 +367,81 @@ def test_vertex_realignment():
 
 def test_memory_error_status():
     # lane 0's table word has c[0] flipped (corrected, status bit 1); lane 1's has
-    # c[0] and c[63] flipped (uncorrectable, lane invalid, status bit 2)
-    clusters = {0: [cluster(4, 300), cluster(5, 200)], 3: [cluster(7)]}
+    # c[0] and c[63] flipped (uncorrectable, lane invalid, status bit 2); lane 2's is clean
+    clusters = {0: [cluster(4, 300), cluster(5, 200), cluster(6, 100)], 3: [cluster(7)]}
     tables = cell_tables({(0, 1): 1, (1, 1): 1 | 1 << 63})
     results = tm.run(stimulus(21, range(0, 21, 3), clusters, [15, 18]), tm.Config(offset=5), tables)
     first = tm.unpack_result(results[0])
     assert first["status"] == 0b0110
-    assert [lane["valid"] for lane in first["lanes"]] == [1, 0]
-    assert first["lanes"][0]["residual"] == 4
-    # crossing 1 has one cluster in lane 0 only, lane 1's table is not read: corrected again
+    assert [lane["valid"] for lane in first["lanes"]] == [1, 0, 1]
+    assert [first["lanes"][lane]["residual"] for lane in (0, 2)] == [4, 6]
+    # crossing 1 has one cluster in lane 0 only, lanes 1 and 2 are not read: corrected again
     assert tm.unpack_result(results[1])["status"] == 0b0010
 
 
-def two_lane_run(veto):
-    # Every cluster crossing n holds k = n + 1 in lane 0 and k = n + 2 in lane 1, so
-    # with both thresholds at 0 every lane with vertex 0 is delayed. cl_first is
-    # missing at line 21, which marks the vertex crossing at 21 (cluster crossing 7,
-    # paired with 2) alone.
+def test_memory_error_status_lane_2():
+    # only lane 2's table word is damaged: c[5] and c[6] flipped, uncorrectable
+    clusters = {0: [cluster(4, 300), cluster(5, 200), cluster(6, 100)], 3: [cluster(7), cluster(8, 900)]}
+    tables = cell_tables({(2, 1): 1 << 5 | 1 << 6})
+    results = tm.run(stimulus(21, range(0, 21, 3), clusters, [15, 18]), tm.Config(offset=5), tables)
+    first = tm.unpack_result(results[0])
+    assert first["status"] == 0b0100
+    assert [lane["valid"] for lane in first["lanes"]] == [1, 1, 0]
+    assert [first["lanes"][lane]["residual"] for lane in (0, 1)] == [4, 5]
+    # crossing 1 fills lanes 0 and 1 only, so lane 2's table is not read
+    second = tm.unpack_result(results[1])
+    assert second["status"] == 0 and [lane["valid"] for lane in second["lanes"]] == [1, 1, 0]
+
+
+def three_lane_run(veto):
+    # Every cluster crossing n holds k = n + 1 in lane 0, k = n + 2 in lane 1 and
+    # k = n + 3 in lane 2, so with both thresholds at 0 every lane with vertex 0 is
+    # delayed. cl_first is missing at line 21, which marks the vertex crossing at 21
+    # (cluster crossing 7, paired with 2) alone.
     cl_firsts = [line for line in range(0, 33, 3) if line != 21]
-    clusters = {line: [cluster(line // 3 + 1, 1000), cluster(line // 3 + 2, 900)] for line in range(0, 33, 3)}
+    clusters = {line: [cluster(line // 3 + 1, 1000), cluster(line // 3 + 2, 900), cluster(line // 3 + 3, 800)]
+                for line in range(0, 33, 3)}
     config = tm.Config(offset=5, thr_chi2=0, thr_dt=0, veto=veto)
     return tm.run(stimulus(33, cl_firsts, clusters, range(15, 33, 3)), config, cell_tables())
 
 
 def test_veto_off_keeps_delayed():
-    results = [tm.unpack_result(word) for word in two_lane_run(False)]
+    results = [tm.unpack_result(word) for word in three_lane_run(False)]
     assert [fields["status"] for fields in results] == [0, 0, 1, 0, 0, 0]
+    assert all(len(fields["lanes"]) == 3 for fields in results)
     assert all(lane["delayed"] for fields in results for lane in fields["lanes"])
 
 
 def test_veto_clears_delayed_on_framing_only():
-    plain, vetoed = two_lane_run(False), two_lane_run(True)
-    # result 2: dt 3 and 4 in the lanes, status 1; bits 34 and 70 cleared, nothing else
-    assert [a ^ b for a, b in zip(plain, vetoed)] == [0, 0, 1 << 34 | 1 << 70, 0, 0, 0]
+    plain, vetoed = three_lane_run(False), three_lane_run(True)
+    # result 2: dt 3, 4 and 5 in the lanes, status 1; bits 34, 70 and 106 cleared, nothing else
+    assert [a ^ b for a, b in zip(plain, vetoed)] == [0, 0, 1 << 34 | 1 << 70 | 1 << 106, 0, 0, 0]
     fields = tm.unpack_result(vetoed[2])
     assert fields["status"] == tm.STATUS_FRAMING and fields["crossing"] == 2
-    assert [(lane["valid"], lane["delayed"], lane["residual"]) for lane in fields["lanes"]] == [(1, 0, 3), (1, 0, 4)]
+    assert [(lane["valid"], lane["delayed"], lane["residual"]) for lane in fields["lanes"]] == [
+        (1, 0, 3), (1, 0, 4), (1, 0, 5)]
 
 
 @pytest.mark.parametrize("status", range(16))
 def test_apply_veto_by_status(status):
-    # both lanes valid and delayed
+    # all three lanes valid and delayed
     lane = tm.pack_lane(True, True, 2, 500, 30)
-    word = tm.pack_result([lane] * tm.N_LANES, 0x5A, status)
+    word = tm.pack_result([lane] * 3, 0x5A, status)
     assert tm.apply_veto(word, False) == word
-    expected = word & ~(1 << 34 | 1 << 70) if status & tm.STATUS_FRAMING else word
+    expected = word & ~(1 << 34 | 1 << 70 | 1 << 106) if status & tm.STATUS_FRAMING else word
     assert tm.apply_veto(word, True) == expected
 
 
 def test_apply_veto_leaves_undelayed_lanes():
-    lanes = [tm.pack_lane(True, False, 1, 20, -4), tm.pack_lane(True, True, 3, 900, 44)]
+    lanes = [tm.pack_lane(True, False, 1, 20, -4), tm.pack_lane(True, True, 3, 900, 44),
+             tm.pack_lane(True, False, 0, 70, 9)]
     word = tm.pack_result(lanes, 7, tm.STATUS_FRAMING | tm.STATUS_CORRECTED)
-    assert tm.apply_veto(word, True) == tm.pack_result([lanes[0], lanes[1] & ~(1 << 34)], 7, 3)
+    assert tm.apply_veto(word, True) == tm.pack_result([lanes[0], lanes[1] & ~(1 << 34), lanes[2]], 7, 3)
+
+    # lane 2 alone delayed
+    lanes = [lanes[0], lanes[1] & ~(1 << 34), tm.pack_lane(True, True, 11, 4000, 120)]
+    word = tm.pack_result(lanes, 8, tm.STATUS_FRAMING)
+    assert tm.apply_veto(word, True) == word & ~(1 << 106)
 
 
 def test_ctrl_read_back():

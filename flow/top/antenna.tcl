@@ -1,4 +1,4 @@
-# tof_top antenna repair on the global routes
+# tof3_top antenna repair on the global routes
 
 set stage_input $::env(OUT)/groute.odb
 source flow/top/corners.tcl

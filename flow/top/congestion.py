@@ -1,4 +1,4 @@
-"""Congestion map of tof_top's global routes: guide demand over nominal tracks in each routing cell.
+"""Congestion map of tof3_top's global routes: guide demand over nominal tracks in each routing cell.
 
 The guides are wider than the routes, so the map shows where wires crowd, not the router's own
 overflow count. Macros are drawn grey."""
@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the floorplan stage's figures")
     parser.add_argument("--die", required=True, help="a DEF of the design")
     parser.add_argument("--scale", type=int, default=3, help="pixels per routing cell")
+    parser.add_argument("--cut", type=float, action="append", default=[], metavar="X",
+                        help="also give the spine's horizontal demand and tracks across the cut at X um")
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
 
@@ -124,6 +126,18 @@ def main():
     write_png(options.output, pixels, columns * options.scale, rows * options.scale)
     print("routing cells %d x %d, highest guide demand %.0f%% of nominal tracks outside the macros, %d cells above them"
           % (columns, rows, 100 * worst, over))
+
+    # wires across the spine at a cut, against its horizontal tracks
+    spine = [line.split()[1:3] for line in open(options.floorplan) if line.startswith("spine_um ")]
+    if options.cut and not spine:
+        raise SystemExit("congestion: the floorplan figures give no spine")
+    for cut in options.cut:
+        bottom, top = (float(value) - y0 / dbu for value in spine[0])
+        column = int((cut - x0 / dbu) / GCELL)
+        band = range(int(bottom / GCELL), min(rows, int(top / GCELL)))
+        wires = sum(demand["H"][row][column] for row in band)
+        tracks = sum(GCELL / pitch * (1.0 - HELD[layer]) for layer, pitch in PITCH.items() if layer in HORIZONTAL) * len(band)
+        print("spine cut at x %.0f um: %d wires on %.0f horizontal tracks, %.0f%%" % (cut, wires, tracks, 100 * wires / tracks))
 
 
 if __name__ == "__main__":

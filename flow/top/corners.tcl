@@ -1,4 +1,4 @@
-# Views at the slow and fast corners and the saved stage of tof_top, for the stages after placement
+# Views at the slow and fast corners and the saved stage of tof3_top, for the stages after placement
 
 set out $::env(OUT)
 set reports $out/reports

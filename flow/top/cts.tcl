@@ -1,4 +1,4 @@
-# tof_top clock trees, scan enable tree, then setup and hold repair at both corners
+# tof3_top clock trees, scan enable tree, then setup and hold repair at both corners
 
 set stage_input $::env(OUT)/spares.odb
 source flow/top/corners.tcl
@@ -26,12 +26,13 @@ foreach iterm $::sram_pins {
 }
 build_clock_tree 8 0.15 1
 
-# Each lane's SRAMs are clocked 0.7 ns (slow corner) ahead of the strip's flops, for their input
-# hold of 1.05 ns. This also gives the read path that time.
+# Each lane's SRAMs are clocked 1.0 ns (slow corner) ahead of the strip's flops, which covers most
+# of their input hold of 1.05 ns and gives the read path that time. With the 0.7 ns of the two-lane
+# top, the three lanes' SRAM inputs took about 430 hold buffers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-foreach line [hang_sram_clocks clk 0.7 0.05] {
+foreach line [hang_sram_clocks clk 1.0 0.05] {
     puts "sram clock branch, $line"
 }
 

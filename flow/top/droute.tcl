@@ -1,4 +1,4 @@
-# tof_top detailed route on the global guides
+# tof3_top detailed route on the global guides
 
 set stage_input $::env(OUT)/antenna.odb
 source flow/top/corners.tcl

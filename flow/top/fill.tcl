@@ -1,4 +1,4 @@
-# tof_top filler cells in every gap of the rows
+# tof3_top filler cells in every gap of the rows
 
 set stage_input $::env(OUT)/route_fixed.odb
 source flow/top/corners.tcl

@@ -1,4 +1,4 @@
-# tof_top final checks, then timing on extracted parasitics at both corners
+# tof3_top final checks, then timing on extracted parasitics at both corners
 
 set stage_input $::env(OUT)/fill.odb
 source flow/top/corners.tcl

@@ -1,4 +1,4 @@
-# tof_top floorplan: memory column, vertical channel, tile quad and spine
+# tof3_top floorplan: memory column, vertical channel, tile quad and spine
 
 source flow/top/load.tcl
 read_constraints
@@ -51,19 +51,19 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # outline
-# The quad sets both sides: its height with the least spine, and its width with the memory column,
-# the channels on either side of the column and a narrow strip east of the quad. The rectangle is
-# 1.3 times as wide as it is high, so the side that does not bind grows. Extra width goes to the
-# east channel, which carries most wires between the lane strips and the spine, and extra height
-# to the spine. The west gap lets the wires of the lanes' west ends go round the column, which the
-# margin alone was too narrow for.
-set margin 30.24
-set least_spine 250.0
-set least_channel 150.0
-set west_gap 40.0
-set tile_gap 20.0
-set east_room 10.0
-set aspect 1.3
+# The quad sets both sides: its height with the spine, and its width with the memory column, the
+# channels on either side of the column and a narrow strip east of the quad (flow/outline.tcl). The
+# tile's aspect makes both bind, so rounding alone decides which side grows. Extra width goes to
+# the east channel, which carries most wires between the lane strips and the spine, and extra
+# height to the spine. The west gap lets the wires of the lanes' west ends go round the column.
+source flow/outline.tcl
+set margin $outline_margin
+set least_spine $outline_spine
+set least_channel $outline_channel
+set west_gap $outline_west_gap
+set tile_gap $outline_tile_gap
+set east_room $outline_east_room
+set aspect $outline_aspect
 set quad_width [expr {2 * $tile_width + $tile_gap}]
 set least_height [expr {2 * $tile_height + $least_spine}]
 set least_width [expr {$west_gap + $column_width + $least_channel + $quad_width + $east_room}]
@@ -115,7 +115,7 @@ set quad_right [expr {$east_left + $tile_width}]
 # spare above and below the lanes.
 set input_extra 30.0
 # Every wire of a strip leaves through its east end, which at 72 um overflowed once the tree was in.
-set strip 86.0
+set strip 92.0
 set lane_gap [expr {2 * $row_height}]
 set lane_height [expr {$bank_height + $strip + $table_height}]
 proc place_lane {lane top} {
@@ -178,7 +178,9 @@ foreach name [concat $banks $tables $tiles] {
 # The column above and below the lanes stays empty. Logic spread there by the placer would put
 # its wires through the lanes' bands, which only the channels can cross.
 odb::dbBlockage_create $block [to_dbu $core_left] [to_dbu $upper_top] [to_dbu $column_right] [to_dbu $core_top]
-odb::dbBlockage_create $block [to_dbu $core_left] [to_dbu $core_bottom] [to_dbu $column_right] [to_dbu $lower_bottom]
+if {$lower_bottom > $core_bottom} {
+    odb::dbBlockage_create $block [to_dbu $core_left] [to_dbu $core_bottom] [to_dbu $column_right] [to_dbu $lower_bottom]
+}
 
 # The channels beside the column and the gaps between tiles are for wires. The placer keeps logic
 # out of them, but repair may still put buffers there. The channels stay open where the spine
@@ -206,13 +208,33 @@ foreach {y1 y2} [list $input_bottom [expr {$input_bottom + $corner_bay}] [expr {
 }
 
 # pins
-# Release 1.0 placed them by edge rules. Inputs enter the west edge between the lanes, where the
-# input stage sits, and results leave the east edge at the spine. The register port comes down the
-# east channel from the north edge. Clock, resets and scan are on the south edge below the centre
-# of the quad, with clk in the middle. The macro has shipped, so the pins now come from the
-# assignment taken from that layout and must stay where they are.
-source flow/pin_assignment.tcl
-place_assigned_pins flow/top/tof_top.pins
+# Inputs enter the west edge between the lanes, where the input stage sits, and results leave the
+# east edge at the spine. The register port comes down the east channel from the north edge. Clock,
+# resets and scan are on the south edge below the centre of the quad, with clk in the middle. Once
+# the outline is fixed, the pins come from the assignment taken from a layout and must stay where
+# they are. PINS_BY_RULE places them by these rules again, to write a new assignment.
+if {[info exists ::env(PINS_BY_RULE)] && $::env(PINS_BY_RULE)} {
+    set pin_clearance 5.0
+    set west_pins [get_ports {cl_valid[*] cl_data[*] cl_first vx_valid[*] vx_data[*] vx_first}]
+    set east_pins [get_ports {res_valid res_data[*]}]
+    set north_pins [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] cfg_clk cfg_rst_n}]
+    set south_pins [get_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+    proc port_names {ports} { lmap port $ports { get_full_name $port } }
+    set quad_middle [expr {($quad_left + $quad_right) / 2}]
+    set_io_pin_constraint -pin_names [port_names $west_pins] \
+        -region left:[expr {$input_bottom + $pin_clearance}]-[expr {$input_top - $pin_clearance}]
+    set_io_pin_constraint -pin_names [port_names $east_pins] \
+        -region right:[expr {$spine_bottom + $pin_clearance}]-[expr {$spine_top - $pin_clearance}]
+    set_io_pin_constraint -pin_names [port_names $north_pins] \
+        -region top:[expr {$column_right + $pin_clearance}]-[expr {$quad_left - $pin_clearance}]
+    set_io_pin_constraint -pin_names [port_names $south_pins] \
+        -region bottom:[expr {$quad_middle - 150.0}]-[expr {$quad_middle + 150.0}]
+    place_pin -pin_name clk -layer Metal4 -location [list $quad_middle 0.5] -pin_size {0.4 1.0} -force_to_die_boundary
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
+} else {
+    source flow/pin_assignment.tcl
+    place_assigned_pins flow/top/tof3_top.pins
+}
 
 # figures for the floorplan record
 set figures [open $reports/floorplan.txt w]

@@ -1,4 +1,4 @@
-# GDS of the routed tof_top: the DEF's wires and pins merged with the layouts of the kit's cells,
+# GDS of the routed tof3_top: the DEF's wires and pins merged with the layouts of the kit's cells,
 # the SRAMs and the tile
 import os
 import sys

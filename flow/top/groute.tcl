@@ -1,4 +1,4 @@
-# tof_top global route, then repair on the routes
+# tof3_top global route, then repair on the routes
 
 set stage_input $::env(OUT)/cts.odb
 source flow/top/corners.tcl
@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
 # Hold repair splits shared ties again, so they are shared after it.
-puts "shared tie cells: [share_tie_cells 8 40.0]"
+puts "shared tie cells: [share_tie_cells 8 80.0]"
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Hand-off views of the routed tof_top: abstract, netlists, timing models and constraints
+# Hand-off views of the routed tof3_top: abstract, netlists, timing models and constraints
 
 set out $::env(OUT)
 set handoff $::env(HANDOFF)
@@ -19,8 +19,8 @@ foreach lef $::env(MACRO_LEFS) {
 # supply pins that the chip's grid must reach.
 if {$view eq "lef"} {
     read_db $out/final.odb
-    write_block_abstract $handoff/tof_top.lef 2.0
-    set channel [open $handoff/tof_top.lef]
+    write_block_abstract $handoff/tof3_top.lef 2.0
+    set channel [open $handoff/tof3_top.lef]
     set lines [split [read -nonewline $channel] "\n"]
     close $channel
     set kept {}
@@ -33,7 +33,7 @@ if {$view eq "lef"} {
         if {$section eq "OBS" && [string match TopMetal* $layer]} continue
         lappend kept $line
     }
-    set channel [open $handoff/tof_top.lef w]
+    set channel [open $handoff/tof3_top.lef w]
     puts $channel [join $kept "\n"]
     close $channel
     exit
@@ -54,8 +54,8 @@ if {$view eq "netlist"} {
         }
     }
     puts "physical cells: $physical_masters"
-    write_verilog -remove_cells $physical_masters $handoff/tof_top.v
-    write_verilog -include_pwr_gnd $handoff/tof_top_physical.v
+    write_verilog -remove_cells $physical_masters $handoff/tof3_top.v
+    write_verilog -include_pwr_gnd $handoff/tof3_top_physical.v
     exit
 }
 
@@ -74,9 +74,9 @@ set clock_tree_built 1
 # read before the constraints.
 if {$view in {func shift}} {
     read_spef $out/final.spef
-    read_sdc constraints/tof_top.$view.sdc
-    write_sdc -digits 6 $handoff/tof_top_$view.sdc
-    drop_version_line $handoff/tof_top_$view.sdc
+    read_sdc constraints/tof3_top.$view.sdc
+    write_sdc -digits 6 $handoff/tof3_top_$view.sdc
+    drop_version_line $handoff/tof3_top_$view.sdc
     exit
 }
 
@@ -86,18 +86,18 @@ if {$view in {func shift}} {
 # load set after them is timed wrongly until they are read again.
 set constraints $handoff/constraints_$view
 file mkdir $constraints
-file copy -force constraints/tof_top.flow.sdc $constraints/tof_top.flow.sdc
-set channel [open constraints/tof_top.common.sdc]
+file copy -force constraints/tof3_top.flow.sdc $constraints/tof3_top.flow.sdc
+set channel [open constraints/tof3_top.common.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-    error "handoff: no set_driving_cell line to leave out of constraints/tof_top.common.sdc"
+    error "handoff: no set_driving_cell line to leave out of constraints/tof3_top.common.sdc"
 }
-set channel [open $constraints/tof_top.common.sdc w]
+set channel [open $constraints/tof3_top.common.sdc w]
 puts -nonewline $channel [join $kept "\n"]
 close $channel
-read_sdc $constraints/tof_top.flow.sdc
+read_sdc $constraints/tof3_top.flow.sdc
 file delete -force $constraints
 # Sign-off scales the extracted wire capacitance at each corner (VIEW_CAP_SCALE), so the model
 # reads a copy of the SPEF with that scale in its unit. The SPEF handed off stays the extraction.
@@ -113,5 +113,5 @@ puts -nonewline $channel $parasitics
 close $channel
 read_spef $scaled
 file delete $scaled
-write_timing_model -library_name tof_top_$view $handoff/tof_top_$view.lib
-drop_version_line $handoff/tof_top_$view.lib
+write_timing_model -library_name tof3_top_$view $handoff/tof3_top_$view.lib
+drop_version_line $handoff/tof3_top_$view.lib

@@ -1,4 +1,4 @@
-# Views, netlist or saved stage, and wire values of tof_top
+# Views, netlist or saved stage, and wire values of tof3_top
 
 set out $::env(OUT)
 set reports $out/reports
@@ -19,7 +19,7 @@ if {[info exists stage_input]} {
     read_db $stage_input
 } else {
     read_verilog $::env(NETLIST)
-    link_design tof_top
+    link_design tof3_top
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl

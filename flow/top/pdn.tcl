@@ -1,4 +1,4 @@
-# tof_top power grid
+# tof3_top power grid
 
 set stage_input $::env(OUT)/floorplan.odb
 source flow/top/load.tcl
@@ -36,7 +36,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # tiles
 # A tile's supply pins are its own horizontal Metal5 straps, joined where the TopMetal1 straps
 # cross them.
-define_pdn_grid -name tile -macro -cells tof_tile -grid_over_boundary
+define_pdn_grid -name tile -macro -cells tof3_tile -grid_over_boundary
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 
 pdngen

@@ -1,4 +1,4 @@
-# tof_top placement with scan
+# tof3_top placement with scan
 
 set stage_input $::env(OUT)/pdn.odb
 source flow/top/load.tcl
@@ -17,10 +17,12 @@ aim_at_table_signoff
 
 # first placement, then chains by location
 # Placement weights nets by timing but leaves the netlist alone. The buffers of its own repair
-# rounds would stay where the early spread of the cells put them.
-global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
+# rounds would stay where the early spread of the cells put them. At a density of 0.5 the
+# three-lane top spread the SRAMs' capture flops along the strips, and setup repair after the tree
+# buffered about 400 SRAM outputs.
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 puts "scan chain lengths (chain:flops): [stitch_scan_chains 40.0]"
-global_placement -timing_driven -density 0.5 -incremental -keep_resize_below_overflow 0
+global_placement -timing_driven -density 0.6 -incremental -keep_resize_below_overflow 0
 
 # Every port gets a buffer of its own, which sign-off asks for at each port that switches. Setup
 # repair here and later is kept from taking them out again.

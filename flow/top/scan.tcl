@@ -1,4 +1,4 @@
-# Scan flops and chains of tof_top
+# Scan flops and chains of tof3_top
 #
 # Chains 0 to 3 run from scan_in[t] through a share of the top's clk flops into tile t's own chain,
 # whose end is already wired to scan_out[t]. Chain 4 holds the cfg_clk flops alone.

@@ -1,11 +1,11 @@
-# tof_top spare cells: groups spread over the lane strips, the input section, the spine and the channel
+# tof3_top spare cells: groups spread over the lane strips, the input section, the spine and the channel
 
 set stage_input $::env(OUT)/place.odb
 source flow/top/load.tcl
 source flow/top/regions.tcl
 source flow/spare_cells.tcl
 
-# Eighteen groups of twelve, 216 cells or 1.7% of the top's synthesized cells. The top is mostly
+# Twenty-one groups of twelve, 252 cells or 1.8% of the top's synthesized cells. The top is mostly
 # registers, inverters and AND-OR selects, so a group has two scan flops.
 set spare_kinds {
     {inv sg13g2_inv_2 2}
@@ -23,6 +23,7 @@ set spare_kinds {
 set spare_grids {
     "lane 0 strip" {3 1}
     "lane 1 strip" {3 1}
+    "lane 2 strip" {3 1}
     "input section" {2 2}
     "spine" {3 2}
     "channel" {1 2}

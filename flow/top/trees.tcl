@@ -1,4 +1,4 @@
-# Buffer trees of tof_top built by script: scan enable by place, SRAM clocks by arrival
+# Buffer trees of tof3_top built by script: scan enable by place, SRAM clocks by arrival
 
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

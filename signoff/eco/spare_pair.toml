@@ -1,8 +1,8 @@
 # Drill of the ECO stage: a metal-only change on the spares of the released top, which
 # make eco ECO=spare_pair applies to the routed top
-include = "signoff/tof_top.limits.toml"
-design = "designs/tof_top.json"
-name = "tof_top-spare-pair"
+include = "signoff/tof3_top.limits.toml"
+design = "designs/tof3_top.json"
+name = "tof3_top-spare-pair"
 
 # The top has about 38,000 instances besides the tiles, and its die is over 4 mm2.
 patience = 3
@@ -10,8 +10,8 @@ patience = 3
 # A copy of the base is named with -D base=FOLDER, a trial change with -D build=FOLDER.
 [vars]
 build = "build/eco/spare_pair"
-base = "build/tof_top"
-tile = "build/tof_tile/handoff"
+base = "build/tof3_top"
+tile = "build/tof3_tile/handoff"
 
 [files]
 synth = "$build/synth.v"
@@ -20,11 +20,11 @@ gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tof_top.func.sdc"]
+sdc = ["constraints/tof3_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tof_top.shift.sdc"]
+sdc = ["constraints/tof3_top.shift.sdc"]
 
 # Clocks and raw resets have the same driver as every other input.
 [[timing.port]]
@@ -88,10 +88,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name = "tof_tile"
-lef = "$tile/tof_tile.lef"
-gds = "$tile/tof_tile.gds"
-lib = { slow = "$tile/tof_tile_slow.lib", typical = "$tile/tof_tile_typ.lib", fast = "$tile/tof_tile_fast.lib" }
+name = "tof3_tile"
+lef = "$tile/tof3_tile.lef"
+gds = "$tile/tof3_tile.gds"
+lib = { slow = "$tile/tof3_tile_slow.lib", typical = "$tile/tof3_tile_typ.lib", fast = "$tile/tof3_tile_fast.lib" }
 
 # reserved bits of the input words
 [[allow]]

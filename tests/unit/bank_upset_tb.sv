@@ -1,4 +1,4 @@
-// Bank word upsets in tof_top, written into the kit SRAM model's array
+// Bank word upsets in tof3_top, written into the kit SRAM model's array, and the SRAM enables
 `timescale 1ns/1ps
 
 // Bound into every bank macro, so that it finds the array under the RTL's
@@ -35,6 +35,28 @@ module bank_upset_port (
 endmodule
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist bank_upset_port u_upset (.clk(A_CLK));
+
+// SRAM enables at every edge of every macro, banks and tables. An access either
+// reads or writes, and no enable rises without A_MEN. The run stops at the first
+// misuse, because the bench's own verdict does not see this module.
+module sram_enable_check (
+  input wire clk,
+  input wire men,
+  input wire wen,
+  input wire ren
+);
+  always @(posedge clk)
+    if ((wen === 1'b1 && ren === 1'b1) || ((wen === 1'b1 || ren === 1'b1) && men !== 1'b1))
+      $fatal(1, "%m: A_MEN %b A_WEN %b A_REN %b at %0t", men, wen, ren, $time);
+endmodule
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_enable_check u_enable_check (
+  .clk(A_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN)
+);
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_enable_check u_enable_check (
+  .clk(A_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN)
+);
 
 module bank_upset_tb;
   tof_tb bench ();

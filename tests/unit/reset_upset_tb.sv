@@ -1,4 +1,4 @@
-// Upsets in the voted reset synchronizers of tof_top
+// Upsets in the voted reset synchronizers of tof3_top
 module reset_upset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -39,7 +39,7 @@ module reset_upset_tb;
 
   reg_host host (.cfg_clk(cfg_clk));
 
-  tof_top dut (
+  tof3_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .cl_valid  ('0),

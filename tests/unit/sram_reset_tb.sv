@@ -1,4 +1,4 @@
-// Asynchronous core reset during SRAM traffic in tof_top
+// Asynchronous core reset during SRAM traffic in tof3_top
 
 // pin records of every SRAM macro, filled by the bound checkers
 package sram_pin_pkg;
@@ -164,7 +164,7 @@ module sram_reset_tb;
 
   reg_host host (.cfg_clk(cfg_clk));
 
-  tof_top dut (
+  tof3_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .cl_valid  (cl_valid),

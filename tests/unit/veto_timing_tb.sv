@@ -1,4 +1,4 @@
-// Take-effect cycle of the delayed veto (CTRL[2]) at the result pins of tof_top
+// Take-effect cycle of the delayed veto (CTRL[2]) at the result pins of tof3_top
 module veto_timing_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -8,8 +8,6 @@ module veto_timing_tb;
   localparam realtime CFG_PERIOD = 50ns;
 
   localparam logic [REG_ADDR_W-1:0] ADDR_CTRL = 8'h01;
-  localparam int LANE0_DELAYED = LANE_DELAYED_BIT;
-  localparam int LANE1_DELAYED = LANE_RES_W + LANE_DELAYED_BIT;
 
   // writes per direction in each stream mode, and the window counted around a write
   localparam int ROUNDS = 6;
@@ -31,7 +29,7 @@ module veto_timing_tb;
 
   reg_host host (.cfg_clk(cfg_clk));
 
-  tof_top dut (
+  tof3_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .cl_valid  ('0),
@@ -68,7 +66,7 @@ module veto_timing_tb;
   // result stream
   // The datapath stays idle and the result word is forced at the input of the
   // output register instead. Real traffic gives a result with status bit 0 and
-  // both delayed bits set only now and then, and here we need one on any cycle.
+  // every delayed bit set only now and then, and here we need one on any cycle.
   typedef enum {STREAM_OFF, STREAM_CADENCE, STREAM_BACK_TO_BACK} stream_t;
 
   stream_t stream = STREAM_OFF;
@@ -99,6 +97,13 @@ module veto_timing_tb;
   int at_plus2 [2] = '{0, 0};
   int cadence_plus1 = 0;
   int cadence_plus2 = 0;
+
+  // delayed bits of a result word, lane 0 in bit 0
+  function automatic logic [N_LANES-1:0] delayed_bits(input logic [RES_W-1:0] word);
+    logic [N_LANES-1:0] bits;
+    for (int lane = 0; lane < N_LANES; lane++) bits[lane] = word[LANE_RES_W * lane + LANE_DELAYED_BIT];
+    return bits;
+  endfunction
 
   // veto of the result at the pins, new from C+2 on
   function automatic bit veto_for(input longint pin_cycle);
@@ -134,10 +139,8 @@ module veto_timing_tb;
 
     veto = veto_for(cycle);
     wanted = expected.word;
-    if (veto && wanted[RES_STATUS_LSB]) begin
-      wanted[LANE0_DELAYED] = 1'b0;
-      wanted[LANE1_DELAYED] = 1'b0;
-    end
+    if (veto && wanted[RES_STATUS_LSB])
+      for (int lane = 0; lane < N_LANES; lane++) wanted[LANE_RES_W * lane + LANE_DELAYED_BIT] = 1'b0;
     checked++;
 
     foreach (writes[index]) begin
@@ -155,10 +158,9 @@ module veto_timing_tb;
       end
       label = $sformatf("write %0d of %0d in cycle C = %0d, result at C%s%0d", index, writes[index].value,
                         writes[index].cycle, offset < 0 ? "" : "+", offset);
-      if ({res_data[LANE1_DELAYED], res_data[LANE0_DELAYED]} !== {wanted[LANE1_DELAYED], wanted[LANE0_DELAYED]})
-        fail($sformatf("%s: delayed bits %b, expected %b from the %s value %0d", label,
-                       {res_data[LANE1_DELAYED], res_data[LANE0_DELAYED]},
-                       {wanted[LANE1_DELAYED], wanted[LANE0_DELAYED]}, offset >= 2 ? "new" : "old", veto));
+      if (delayed_bits(res_data) !== delayed_bits(wanted))
+        fail($sformatf("%s: delayed bits %b, expected %b from the %s value %0d", label, delayed_bits(res_data),
+                       delayed_bits(wanted), offset >= 2 ? "new" : "old", veto));
     end
 
     if (res_data !== wanted)
@@ -166,10 +168,10 @@ module veto_timing_tb;
   endtask
 
   function automatic logic [RES_W-1:0] random_word();
-    logic [RES_W-1:0] word = {$urandom, $urandom, $urandom};
+    logic [RES_W-1:0] word;
+    for (int low = 0; low < RES_W; low += 32) word = {32'($urandom), word[RES_W-1:32]};
     word[RES_STATUS_LSB] = 1'b1;
-    word[LANE0_DELAYED] = 1'b1;
-    word[LANE1_DELAYED] = 1'b1;
+    for (int lane = 0; lane < N_LANES; lane++) word[LANE_RES_W * lane + LANE_DELAYED_BIT] = 1'b1;
     return word;
   endfunction
 

@@ -1,5 +1,5 @@
 // Amboseli-TOF photon time-of-flight vertex trigger
-module tof_top
+module tof3_top
   import tof_pkg::*;
 #(
   parameter bit DELAYED_VETO = DELAYED_VETO_DEFAULT
@@ -331,7 +331,7 @@ module tof_top
   logic [N_TILES*N_LANES*SLOT_W-1:0]  pr_slot;
   logic [N_TILES*N_LANES*RESID_W-1:0] pr_resid;
 
-  tof_tile u_tile0 (
+  tof3_tile u_tile0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -357,7 +357,7 @@ module tof_top
     .pr_resid (pr_resid[N_LANES*RESID_W*0 +: N_LANES*RESID_W])
   );
 
-  tof_tile u_tile1 (
+  tof3_tile u_tile1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -383,7 +383,7 @@ module tof_top
     .pr_resid (pr_resid[N_LANES*RESID_W*1 +: N_LANES*RESID_W])
   );
 
-  tof_tile u_tile2 (
+  tof3_tile u_tile2 (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -409,7 +409,7 @@ module tof_top
     .pr_resid (pr_resid[N_LANES*RESID_W*2 +: N_LANES*RESID_W])
   );
 
-  tof_tile u_tile3 (
+  tof3_tile u_tile3 (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),

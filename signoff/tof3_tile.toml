@@ -1,10 +1,10 @@
 # Evaluator tile, as the flow builds it
-include = "signoff/tof_tile.limits.toml"
-design = "designs/tof_tile.json"
+include = "signoff/tof3_tile.limits.toml"
+design = "designs/tof3_tile.json"
 
 # A trial layout is judged with -D build=FOLDER.
 [vars]
-build = "build/tof_tile"
+build = "build/tof3_tile"
 
 [files]
 synth = "$build/synth.v"
@@ -13,11 +13,11 @@ gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tof_tile.func.sdc"]
+sdc = ["constraints/tof3_tile.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tof_tile.shift.sdc"]
+sdc = ["constraints/tof3_tile.shift.sdc"]
 
 # The reset leaves the top 4.5 ns and the tile the rest for its own buffer tree.
 [[timing.port]]
@@ -45,8 +45,8 @@ reason = "flops become scan flops and are stitched into one chain after the floo
 # The tile alone at its own ports, with every output checked every cycle: the top samples the
 # tile's outputs only in their valid cycle, so a few tile faults show only here.
 [[extra_bench]]
-top = "tof_tile_tb"
-files = ["tb/tof_ref_pkg.sv", "tests/unit/tof_tile_tb.sv"]
+top = "tof3_tile_tb"
+files = ["tb/tof_ref_pkg.sv", "tests/unit/tof3_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # The kit's SRAMs stand only in the bench's top level, around the tile.
@@ -62,17 +62,17 @@ workload = "test=workload"
 
 # hand-off views committed under handoff/, as make handoff writes them
 [[rebuilt]]
-committed = "handoff/tof_tile/*.lef"
+committed = "handoff/tof3_tile/*.lef"
 built = "$build/handoff/*.lef"
 
 [[rebuilt]]
-committed = "handoff/tof_tile/*.lib"
+committed = "handoff/tof3_tile/*.lib"
 built = "$build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/tof_tile/*.sdc"
+committed = "handoff/tof3_tile/*.sdc"
 built = "$build/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/tof_tile/*_pins.txt"
+committed = "handoff/tof3_tile/*_pins.txt"
 built = "$build/handoff/*_pins.txt"

@@ -4,7 +4,7 @@
 // evaluator per lane, and reports each lane's best slot and its slot-0 residual
 // once per crossing. Every input is registered at the tile edge and every output
 // comes from a flop.
-module tof_tile
+module tof3_tile
   import tof_pkg::*;
 (
   input  logic                       clk,

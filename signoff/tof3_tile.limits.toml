@@ -1,7 +1,7 @@
-# Evaluator tile, hardened and placed four times in tof_top.
+# Evaluator tile of the three-lane product, three evaluators, hardened and placed four times in tof3_top.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                     # twice the planned 16,000 cells of one tile, as a ceiling
+cells = 32000                     # twice the planned 16,000 cells of a three-evaluator tile, as a ceiling
 
 [limits]
 ir_drop_pct = 1.0                 # the tile's share of the 3% static drop
@@ -21,7 +21,3 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
-
-[[goal]]
-figure = "die_area_um2"           # outline fixed at RTL freeze: 600.00 x 725.76 um, 58% starting utilization
-max = 435460

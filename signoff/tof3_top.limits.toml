@@ -1,4 +1,4 @@
-# Amboseli-TOF macro: the top level, with four tof_tile instances and one bank and one table per photon lane.
+# Amboseli-TOF three-lane macro: the top level, with four tof3_tile instances and one bank and one table per photon lane.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000                     # twice the planned 12,000 top-level cells, as a ceiling
@@ -73,7 +73,3 @@ max = 0
 [[goal]]
 figure = "bench_cycles_per_decision"     # sustained throughput: one full decision per crossing
 max = 3.0
-
-[[goal]]
-figure = "die_area_um2"           # outline fixed at RTL freeze: 2294.84 x 1765.26 um, 1.3:1
-max = 4051000

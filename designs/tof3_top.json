@@ -1,5 +1,5 @@
 {
-  "top": "tof_top",
+  "top": "tof3_top",
   "files": [
     "rtl/tof_pkg.sv",
     "rtl/clock_gate.sv",
@@ -17,7 +17,7 @@
     "rtl/evaluator.sv",
     "rtl/tile_in.sv",
     "rtl/tile_best.sv",
-    "rtl/tof_tile.sv",
+    "rtl/tof3_tile.sv",
     "rtl/reg_bridge.sv",
     "rtl/reg_file.sv",
     "rtl/in_stage.sv",
@@ -27,7 +27,7 @@
     "rtl/bcast.sv",
     "rtl/reduce.sv",
     "rtl/out_stage.sv",
-    "rtl/tof_top.sv"
+    "rtl/tof3_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -87,13 +87,13 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "tof_tile"
+    "tof3_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/tof_top.func.sdc"
+      "constraints/tof3_top.func.sdc"
     ]
   },
   "goal": {

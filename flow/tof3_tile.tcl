@@ -1,12 +1,12 @@
 # Layout settings of the evaluator tile, by stage
 
-set design tof_tile
-set sdc_file constraints/tof_tile.flow.sdc
+set design tof3_tile
+set sdc_file constraints/tof3_tile.flow.sdc
 
 # floorplan
-# The core is sized from the cell area with every flop already a scan flop.
+# The core is sized from the cell area with every flop already a scan flop. Its aspect follows
+# the top's outline (flow/outline.tcl).
 set core_utilization 0.58
-set core_aspect 1.2
 set core_margin {3.78 3.78 2.4 2.4}
 set core_site CoreSite
 set pin_edge bottom
@@ -50,9 +50,9 @@ set dont_use_cells {
 set report_paths 20
 
 # spare cells
-# Sixteen groups of twelve on a 4 x 4 grid over the core, 192 cells or 1.25% of the tile's
+# Twenty-five groups of twelve on a 5 x 5 grid over the core, 300 cells or 1.3% of the tile's
 # synthesized cells, in the tile's own mix of adder gates.
-set spare_grid {4 4}
+set spare_grid {5 5}
 set spare_kinds {
   {inv sg13g2_inv_2 2}
   {nand2 sg13g2_nand2_1 2}

@@ -1,14 +1,14 @@
-# The top, with four tiles and four SRAMs, as the flow builds it
-include = "signoff/tof_top.limits.toml"
-design = "designs/tof_top.json"
+# The three-lane top, with four tiles and six SRAMs, as the flow builds it
+include = "signoff/tof3_top.limits.toml"
+design = "designs/tof3_top.json"
 
-# The top has about 38,000 instances besides the tiles, and its die is over 4 mm2.
+# The top has about 50,000 instances besides the tiles, and its die is over 5.6 mm2.
 patience = 3
 
 # A trial layout is judged with -D build=FOLDER.
 [vars]
-build = "build/tof_top"
-tile = "build/tof_tile/handoff"
+build = "build/tof3_top"
+tile = "build/tof3_tile/handoff"
 
 [files]
 synth = "$build/synth.v"
@@ -17,11 +17,11 @@ gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tof_top.func.sdc"]
+sdc = ["constraints/tof3_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tof_top.shift.sdc"]
+sdc = ["constraints/tof3_top.shift.sdc"]
 
 # Clocks and raw resets have the same driver as every other input.
 [[timing.port]]
@@ -85,10 +85,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name = "tof_tile"
-lef = "$tile/tof_tile.lef"
-gds = "$tile/tof_tile.gds"
-lib = { slow = "$tile/tof_tile_slow.lib", typical = "$tile/tof_tile_typ.lib", fast = "$tile/tof_tile_fast.lib" }
+name = "tof3_tile"
+lef = "$tile/tof3_tile.lef"
+gds = "$tile/tof3_tile.gds"
+lib = { slow = "$tile/tof3_tile_slow.lib", typical = "$tile/tof3_tile_typ.lib", fast = "$tile/tof3_tile_fast.lib" }
 
 # reserved bits of the input words
 [[allow]]
@@ -156,16 +156,16 @@ reason = "outside pins, asserted asynchronously and released through the synchro
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 574.0, 16.24], ["TopMetal2", 1147.0, 16.24], ["TopMetal2", 1721.0, 16.24],
-  ["TopMetal2", 574.0, 1749.02], ["TopMetal2", 1147.0, 1749.02], ["TopMetal2", 1721.0, 1749.02],
-  ["TopMetal1", 16.24, 441.0], ["TopMetal1", 16.24, 883.0], ["TopMetal1", 16.24, 1324.0],
-  ["TopMetal1", 2278.16, 441.0], ["TopMetal1", 2278.16, 883.0], ["TopMetal1", 2278.16, 1324.0],
+  ["TopMetal2", 676.0, 16.24], ["TopMetal2", 1351.0, 16.24], ["TopMetal2", 2027.0, 16.24],
+  ["TopMetal2", 676.0, 2062.76], ["TopMetal2", 1351.0, 2062.76], ["TopMetal2", 2027.0, 2062.76],
+  ["TopMetal1", 16.24, 520.0], ["TopMetal1", 16.24, 1040.0], ["TopMetal1", 16.24, 1559.0],
+  ["TopMetal1", 2686.16, 520.0], ["TopMetal1", 2686.16, 1040.0], ["TopMetal1", 2686.16, 1559.0],
 ]
 sources.VSS = [
-  ["TopMetal2", 574.0, 23.24], ["TopMetal2", 1147.0, 23.24], ["TopMetal2", 1721.0, 23.24],
-  ["TopMetal2", 574.0, 1742.02], ["TopMetal2", 1147.0, 1742.02], ["TopMetal2", 1721.0, 1742.02],
-  ["TopMetal1", 23.24, 441.0], ["TopMetal1", 23.24, 883.0], ["TopMetal1", 23.24, 1324.0],
-  ["TopMetal1", 2271.16, 441.0], ["TopMetal1", 2271.16, 883.0], ["TopMetal1", 2271.16, 1324.0],
+  ["TopMetal2", 676.0, 23.24], ["TopMetal2", 1351.0, 23.24], ["TopMetal2", 2027.0, 23.24],
+  ["TopMetal2", 676.0, 2055.76], ["TopMetal2", 1351.0, 2055.76], ["TopMetal2", 2027.0, 2055.76],
+  ["TopMetal1", 23.24, 520.0], ["TopMetal1", 23.24, 1040.0], ["TopMetal1", 23.24, 1559.0],
+  ["TopMetal1", 2679.16, 520.0], ["TopMetal1", 2679.16, 1040.0], ["TopMetal1", 2679.16, 1559.0],
 ]
 
 # Release 1.2's bar on the macro's power: the sustained workload (CTRL[2] at 0) at the power
@@ -176,17 +176,17 @@ max = 46.8
 
 # hand-off views committed under handoff/, as make top-handoff writes them
 [[rebuilt]]
-committed = "handoff/tof_top/*.lef"
+committed = "handoff/tof3_top/*.lef"
 built = "build/handoff/*.lef"
 
 [[rebuilt]]
-committed = "handoff/tof_top/*.lib"
+committed = "handoff/tof3_top/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/tof_top/*.sdc"
+committed = "handoff/tof3_top/*.sdc"
 built = "build/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/tof_top/*_pins.txt"
+committed = "handoff/tof3_top/*_pins.txt"
 built = "build/handoff/*_pins.txt"

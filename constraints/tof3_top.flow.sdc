@@ -2,7 +2,7 @@
 set top_mode flow
 set core_period 8.316
 set config_period 50.0
-source [file join [file dirname [info script]] tof_top.common.sdc]
+source [file join [file dirname [info script]] tof3_top.common.sdc]
 
 # The SRAM inputs are repaired to 0.15 ns of hold in the flow, three times the rest, because their hold
 # time is over a nanosecond and moves with the clock branch that is built for them.

@@ -3,4 +3,4 @@
 # buffer tree and the shift paths, which the two sign-off modes hold constant.
 set tile_mode flow
 set tile_period 8.316
-source [file join [file dirname [info script]] tof_tile.common.sdc]
+source [file join [file dirname [info script]] tof3_tile.common.sdc]

@@ -1,7 +1,7 @@
 // Bench of the evaluator tile alone, checking its partial results in every cycle
 `timescale 1ns/1ps
 
-module tof_tile_tb;
+module tof3_tile_tb;
   import tof_pkg::*;
   import tof_ref_pkg::*;
 
@@ -29,7 +29,7 @@ module tof_tile_tb;
   logic [RESID_W*N_LANES-1:0] pr_resid;
   logic                       scan_out;
 
-  tof_tile dut (
+  tof3_tile dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (1'b0),

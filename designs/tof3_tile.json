@@ -1,5 +1,5 @@
 {
-  "top": "tof_tile",
+  "top": "tof3_tile",
   "files": [
     "rtl/tof_pkg.sv",
     "rtl/clock_gate.sv",
@@ -11,7 +11,7 @@
     "rtl/evaluator.sv",
     "rtl/tile_in.sv",
     "rtl/tile_best.sv",
-    "rtl/tof_tile.sv"
+    "rtl/tof3_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,7 +44,7 @@
       "rtl/reg_file.sv",
       "rtl/reduce.sv",
       "rtl/out_stage.sv",
-      "rtl/tof_top.sv",
+      "rtl/tof3_top.sv",
       "tb/tof_pins.sv",
       "tb/tof_ref_pkg.sv",
       "tb/tof_bench_pkg.sv",
@@ -78,9 +78,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/tof_tile.tcl",
+    "config": "flow/tof3_tile.tcl",
     "sdc": [
-      "constraints/tof_tile.func.sdc"
+      "constraints/tof3_tile.func.sdc"
     ]
   },
   "goal": {

@@ -1,4 +1,0 @@
-# Tile, functional mode
-set tile_mode func
-set tile_period 8.316
-source [file join [file dirname [info script]] tof_tile.common.sdc]

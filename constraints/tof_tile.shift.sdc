@@ -1,4 +1,0 @@
-# Tile, scan shift mode
-set tile_mode shift
-set tile_period 40.0
-source [file join [file dirname [info script]] tof_tile.common.sdc]
