@@ -4,7 +4,7 @@ include = "signoff/tof3_top.limits.toml"
 design = "designs/tof3_top.json"
 name = "tof3_top-spare-pair"
 
-# The top has about 38,000 instances besides the tiles, and its die is over 4 mm2.
+# The top has about 50,000 instances besides the tiles, and its die is over 5.6 mm2.
 patience = 3
 
 # A copy of the base is named with -D base=FOLDER, a trial change with -D build=FOLDER.
@@ -159,16 +159,16 @@ reason = "outside pins, asserted asynchronously and released through the synchro
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 574.0, 16.24], ["TopMetal2", 1147.0, 16.24], ["TopMetal2", 1721.0, 16.24],
-  ["TopMetal2", 574.0, 1749.02], ["TopMetal2", 1147.0, 1749.02], ["TopMetal2", 1721.0, 1749.02],
-  ["TopMetal1", 16.24, 441.0], ["TopMetal1", 16.24, 883.0], ["TopMetal1", 16.24, 1324.0],
-  ["TopMetal1", 2278.16, 441.0], ["TopMetal1", 2278.16, 883.0], ["TopMetal1", 2278.16, 1324.0],
+  ["TopMetal2", 676.0, 16.24], ["TopMetal2", 1351.0, 16.24], ["TopMetal2", 2027.0, 16.24],
+  ["TopMetal2", 676.0, 2062.76], ["TopMetal2", 1351.0, 2062.76], ["TopMetal2", 2027.0, 2062.76],
+  ["TopMetal1", 16.24, 520.0], ["TopMetal1", 16.24, 1040.0], ["TopMetal1", 16.24, 1559.0],
+  ["TopMetal1", 2686.16, 520.0], ["TopMetal1", 2686.16, 1040.0], ["TopMetal1", 2686.16, 1559.0],
 ]
 sources.VSS = [
-  ["TopMetal2", 574.0, 23.24], ["TopMetal2", 1147.0, 23.24], ["TopMetal2", 1721.0, 23.24],
-  ["TopMetal2", 574.0, 1742.02], ["TopMetal2", 1147.0, 1742.02], ["TopMetal2", 1721.0, 1742.02],
-  ["TopMetal1", 23.24, 441.0], ["TopMetal1", 23.24, 883.0], ["TopMetal1", 23.24, 1324.0],
-  ["TopMetal1", 2271.16, 441.0], ["TopMetal1", 2271.16, 883.0], ["TopMetal1", 2271.16, 1324.0],
+  ["TopMetal2", 676.0, 23.24], ["TopMetal2", 1351.0, 23.24], ["TopMetal2", 2027.0, 23.24],
+  ["TopMetal2", 676.0, 2055.76], ["TopMetal2", 1351.0, 2055.76], ["TopMetal2", 2027.0, 2055.76],
+  ["TopMetal1", 23.24, 520.0], ["TopMetal1", 23.24, 1040.0], ["TopMetal1", 23.24, 1559.0],
+  ["TopMetal1", 2679.16, 520.0], ["TopMetal1", 2679.16, 1040.0], ["TopMetal1", 2679.16, 1559.0],
 ]
 
 # The change keeps the base's cells, places, pins and supply layers, and the clock tree, whose
@@ -194,5 +194,5 @@ max = 4
 # One used spare moved by a site after the change, which [frozen] must catch.
 [[fault]]
 name = "moved_spare"
-build = "python3 scripts/eco_move_cell.py build/eco/spare_pair/final.def spare_inv_14"
+build = "python3 scripts/eco_move_cell.py build/eco/spare_pair/final.def spare_inv_36"
 fails = "frozen"
