@@ -1,65 +1,177 @@
 Amboseli-TOF integration notes
 ==============================
 
-Amboseli-TOF (``tof_top``) is the photon time-of-flight vertex trigger of the sector's
+Amboseli-TOF (``tof3_top``) is the photon time-of-flight vertex trigger of the sector's
 Level-1 trigger ASIC, delivered as a hard macro in IHP SG13G2. In every bunch crossing
-it keeps the two most energetic photon clusters of the sector, holds them until the
+it keeps the three most energetic photon clusters of the sector, holds them until the
 crossing's vertices arrive from the track trigger, tests each photon against up to
-twelve vertices and sends one 84-bit result east. The cluster and vertex streams enter
+twelve vertices and sends one 120-bit result east. The cluster and vertex streams enter
 at the west edge, the results leave at the east edge, and a register port on the north
 edge configures it. It has one supply pair, two clocks and two resets. Inside it holds
-four evaluator tiles (``tof_tile``), four SRAMs and the top-level logic. The ports and
-registers are specified in the Amboseli-TOF interface document, and the design and its
-timing budgets in the Amboseli-TOF specification.
+four evaluator tiles (``tof3_tile``) of three evaluators each, six SRAMs and the
+top-level logic. The ports and registers are specified in the Amboseli-TOF interface
+document, and the design and its timing budgets in the Amboseli-TOF specification.
 
-Figures of the layout in these notes are those of the release run, which is recorded in
-``runs/``.
+Figures of the layout in these notes come from the sign-off runs of the layouts in this
+repository, whose figures are kept in ``runs/signoff.csv``, and from the layout flow's
+own reports of the same layouts, where a row says so.
 
 Releases
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 74
+   :widths: 12 16 72
 
    * - Release
      - Commit
      - Content
    * - 1.0
      - 8087a90
-     - the macro as first signed off
+     - the two-lane macro ``tof_top`` as first signed off
    * - 1.1
      - 45112ba
      - release 1.0's layout with the delayed veto (CTRL[2]) added in metal only, on
-       spare cells of the top. The tile, the SRAMs, the outline, the pins and every
-       cell and its place are those of release 1.0.
+       spare cells of the top
    * - 1.2
      - 84090d4
      - release 1.1's function with the top laid out again: the delayed veto synthesized
-       with the rest, clock gates on seldom-loaded registers, and about a quarter fewer
-       placed cells. The tile's layout is release 1.0's, and the Liberty views of both
-       levels are written at sign-off's corner parasitics.
+       with the rest, clock gates on seldom-loaded registers, about a quarter fewer
+       placed cells, and the Liberty views written at sign-off's corner parasitics
+   * - 2.0
+     - this repository
+     - the three-lane macro in this repository, ``tof3_top`` with the tile
+       ``tof3_tile``
 
-Release 1.2 replaces release 1.1 as a drop-in. Its outline, ports, pins (place, layer,
-order) and the pins of its LEF abstract equal release 1.1's, and its function at the
-ports is the same, CTRL[2] resetting to 0 and ID reading 0x544F4612. What changes for
-the chip is in the views: the Liberty timing (see Views and corners and Clocks), the
-obstructions and antenna data of the LEF, and the GDS.
+Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
+each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
+function is release 1.2's with a third photon lane, including the delayed veto and the
+clock gates.
 
-With CTRL[2] at its reset value 0, releases 1.1 and 1.2 behave exactly as release 1.0.
-With it set, every lane's delayed bit of a result whose status bit 0 (framing
-disagreement) is set reads 0. A result that leaves after ``reg_ack`` of the CTRL write
-rose uses the new value. ID is 0x544F4612 in every release, so software tells release
-1.0 from the others by CTRL[2]. It reads CTRL, writes the same run and scrub bits back
-with bit 2 set, reads CTRL again and restores the first value. Releases 1.1 and 1.2
-return bit 2 as written, and release 1.0 returns 0, because its unused bits read 0.
-Writing bits 0 and 1 unchanged keeps the run and scrub enables on during the probe.
+Changes against release 1.2
+---------------------------
+
+Release 2.0 is not a drop-in for release 1.2. The macro has a new name, a larger
+outline, a wider result and pins in new places, so the chip's floorplan, its netlist
+and the formatter east of the macro must change with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Macro and tile
+     - ``tof_top``, ``tof_tile``
+     - ``tof3_top``, ``tof3_tile``
+   * - Photon lanes (``N_LANES``)
+     - 2
+     - 3
+   * - ``res_data``
+     - 84 bits, crossing number in [79:72], status in [83:80]
+     - 120 bits, crossing number in [115:108], status in [119:116]
+   * - ID register
+     - 0x544F4612
+     - 0x544F4613
+   * - TBL_SEL
+     - lanes 0 and 1
+     - lanes 0 to 2
+   * - SRAMs
+     - four (two banks of 256 x 64, two tables of 512 x 64)
+     - six (three banks, three tables)
+   * - Evaluators
+     - eight, two in each tile
+     - twelve, three in each tile
+   * - Outline
+     - 2294.84 by 1765.26 um (4.051 mm2)
+     - 2702.70 by 2079.00 um (5.619 mm2)
+   * - Signal pins
+     - 505 (west 329, east 85, north 77, south 14)
+     - 541 (west 329, east 121, north 77, south 14)
+   * - Power, sustained workload
+     - 44.86 mW (tiles 25.41 mW)
+     - 54.73 mW (tiles 31.70 mW)
+   * - Scan chains 0 to 3
+     - 2,832 or 2,833 flops each
+     - 3,997 or 3,998 flops each
+   * - View names
+     - ``tof_top.lef``, ``tof_top_slow.lib`` and so on
+     - ``tof3_top.lef``, ``tof3_top_slow.lib`` and so on
+
+Every port keeps its name, direction, clock and budget. Only ``res_data`` grows, by
+the 36 bits of lane 2 (``res_data[107:72]``), which pushes the crossing number and the
+status bits 36 bits up. The delayed bits are ``res_data[34]``, ``res_data[70]`` and
+``res_data[106]``. A result sent as not written for crossing m = 0xAB now reads
+``0x8AB3FFFFE0003FFFFE0003FFFFE000``. Software tells release 2.0 from the two-lane
+releases by ID, and release 1.0 from releases 1.1 and 1.2 by the CTRL[2] probe of the
+interface document.
+
+Every pin has moved. The pins were placed again by the floorplan's edge rules on the
+new outline, so each port group keeps its edge and its pair of layers, but the centres
+and the order along every edge are new (see Outline and pins and the pin order view).
+The ``clk`` pin is at x = 1896.00 um on Metal4, where release 1.2 had it at
+x = 1644.00 um, and ``cfg_clk`` is at x = 991.20 um on Metal4, where release 1.2 had it
+at x = 934.56 um on Metal2.
+
+The views read differently at the clock pins. With the same input transition and
+output load as under Clocks, ``scripts/view_figures.py`` gives these figures for
+release 1.2's views (from commit 84090d4) and those of release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion delay, min and max, release 1.2
+     - 0.98, 1.83
+     - 0.63, 1.15
+     - 0.43, 0.77
+   * - ``clk`` insertion delay, min and max, release 2.0
+     - 0.82, 2.04
+     - 0.57, 1.33
+     - 0.42, 0.91
+   * - ``clk`` to output, release 1.2
+     - 3.97
+     - 2.41
+     - 1.54
+   * - ``clk`` to output, release 2.0
+     - 4.18
+     - 2.54
+     - 1.62
+   * - ``cfg_clk`` insertion delay, min and max, release 1.2
+     - 0.78, 0.84
+     - 0.51, 0.53
+     - 0.34, 0.36
+   * - ``cfg_clk`` insertion delay, min and max, release 2.0
+     - 0.65, 0.69
+     - 0.43, 0.46
+     - 0.30, 0.32
+   * - ``cfg_clk`` to output, release 1.2
+     - 2.33
+     - 1.43
+     - 0.92
+   * - ``cfg_clk`` to output, release 2.0
+     - 2.66
+     - 1.61
+     - 1.02
+
+The latest ``clk`` arrival grew by about 0.2 ns at the slow corner and the earliest fell
+by about 0.15 ns. The SRAMs are now aimed 1.0 ns ahead of their lane strips instead of
+0.7 ns, so the strips' flops are clocked later (a mean of 2.19 to 2.29 ns in the flow's
+final reports, against 1.85 to 1.87 ns for release 1.2's layout). A chip that balanced
+its tree against release 1.2's views must balance it again. The pin capacitance of
+``clk`` about doubled (see Clocks), so its driver must be checked for the new load.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 2294.84 um by 1765.26 um (4.051 mm2, 1.300:1) with the
-long side running west to east. It was fixed at RTL freeze.
+The outline is a rectangle of 2702.70 um by 2079.00 um (5.619 mm2, 1.300:1) with the
+long side running west to east. It is derived from the tile's measured size, the
+spine and the channels, as recorded in ``runs/three_lane_floorplan.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +188,7 @@ long side running west to east. It was fixed at RTL freeze.
      - sector deserializer, track receiver
    * - east
      - ``res_valid``, ``res_data``
-     - 85
+     - 121
      - global-trigger formatter
    * - north
      - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
@@ -88,18 +200,46 @@ long side running west to east. It was fixed at RTL freeze.
      - 14
      - clock and reset distribution, test controller
 
-Release 1.0's floorplan placed the pins by these edge rules. Since then every pin is
-placed from a committed assignment (``flow/top/tof_top.pins``, with the tile's in
-``flow/tof_tile.pins``) taken from that layout, which gives each pin's edge, order,
-layer, centre and shape, and the floorplan check fails on any pin that differs from it.
-Releases 1.1 and 1.2 have the same pins. The flow also writes the order as a view
-(``tof_top_pins.txt``). The stream inputs lie on the west edge between 731.2 um and 1042.0 um
-from the south corner, the results on the east edge between 834.5 um and 979.0 um, the
-register port on the north edge between 860.6 um and 1028.6 um from the west corner, and
-the south pins between 1494.2 um and 1793.8 um. Horizontal pins are on Metal3 and
-Metal5, vertical pins on Metal2 and Metal4. The pin order file lists every signal pin
-with its edge, its order along the edge, its layer and its centre, running south to
-north on the west and east edges and west to east on the north and south edges.
+The pins were placed once by the floorplan's edge rules. The stream inputs enter the
+west edge beside the input section, the results leave the east edge at the spine, the
+register port sits on the north edge between the memory column and the tile quad, and
+the south pins lie around the middle of the quad with ``clk`` at its centre. Every pin
+is now placed from the committed assignment ``flow/top/tof3_top.pins`` (the tile's is
+``flow/tof3_tile.pins``), which gives each pin's edge, order, layer, centre and shape,
+and the floorplan check fails on any pin that differs from it. The flow also writes the
+order as a view (``tof3_top_pins.txt``).
+
+Pin centres along each edge, from that view and the routed DEF (``scripts/pin_order.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Edge
+     - Measured from
+     - Release 2.0 (um)
+     - Release 1.2 (um)
+   * - west
+     - south corner
+     - 863.94 to 1223.46
+     - 731.22 to 1042.02
+   * - east
+     - south corner
+     - 1024.38 to 1161.30
+     - 834.54 to 979.02
+   * - north
+     - west corner
+     - 900.00 to 1075.68
+     - 860.64 to 1028.64
+   * - south
+     - west corner
+     - 1746.72 to 2045.28
+     - 1494.24 to 1793.76
+
+Horizontal pins are on Metal3 and Metal5, vertical pins on Metal2 and Metal4. The pin
+order file lists every signal pin with its edge, its order along the edge, its layer
+and its centre, running south to north on the west and east edges and west to east on
+the north and south edges.
 
 Views and corners
 -----------------
@@ -112,40 +252,40 @@ Views and corners
      - File
      - Content
    * - GDS
-     - ``tof_top.gds``
+     - ``tof3_top.gds``
      - the macro's layout with the tiles' and SRAMs' layouts merged in
    * - LEF abstract
-     - ``tof_top.lef``
+     - ``tof3_top.lef``
      - outline, signal pins with antenna data, supply pins, obstructions
    * - Logical netlist
-     - ``tof_top.v``
+     - ``tof3_top.v``
      - routed gate-level Verilog without fill, decap and antenna cells (tie cells
        stay in)
    * - Physical netlist
-     - ``tof_top_physical.v``
+     - ``tof3_top_physical.v``
      - every cell, with the supply connections
    * - Liberty
-     - ``tof_top_slow.lib``, ``tof_top_typ.lib``, ``tof_top_fast.lib``
+     - ``tof3_top_slow.lib``, ``tof3_top_typ.lib``, ``tof3_top_fast.lib``
      - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C)
    * - SPEF
-     - ``tof_top.spef``
+     - ``tof3_top.spef``
      - parasitics of the routed macro
    * - SDC
-     - ``tof_top_func.sdc``, ``tof_top_shift.sdc``
+     - ``tof3_top_func.sdc``, ``tof3_top_shift.sdc``
      - the functional and scan shift constraints as read on the routed layout
    * - Pin order
-     - ``tof_top_pins.txt``
+     - ``tof3_top_pins.txt``
      - every signal pin with edge, order, layer and centre
 
-The text views (LEF, Liberty, SDC and pin order) are committed in ``handoff/tof_top/``,
-beside the tile's own in ``handoff/tof_tile/``, which are needed only for flat analysis.
-The sign-off of each level rebuilds them and requires them to equal the committed
-copies. The GDS, both netlists and the SPEF are not committed. ``make handoff-all``
-rebuilds them from a clean checkout into ``build/handoff/`` (the tile's into
-``build/handoff/tof_tile/``), and ``scripts/view_checksums.py`` prints their SHA-256.
-The release notes give those checksums, so a rebuilt view can be checked against the
-released one.
+The text views (LEF, Liberty, SDC and pin order) are committed in ``handoff/tof3_top/``,
+beside the tile's own in ``handoff/tof3_tile/``, which are needed only for flat
+analysis. The sign-off of each level rebuilds them and requires them to equal the
+committed copies. The GDS, both netlists and the SPEF are not committed. ``make
+handoff-all`` rebuilds them from a clean checkout into ``build/handoff/`` (the tile's
+into ``build/handoff/tof3_tile/``), and ``scripts/view_checksums.py`` prints their
+SHA-256. The release notes give those checksums, so a rebuilt view can be checked
+against the released one.
 
 Each Liberty view is written in a session of its own with only its corner loaded, with
 propagated clocks, from the layout flow's functional constraints (``scan_en`` left free,
@@ -160,12 +300,12 @@ spread of each metal's sheet resistance and plate capacitance on test structures
 no interconnect corners to extract with, so no scale factor is applied to the delivered
 SPEF. The sign-off command times the macro at its own corners, where it scales the
 capacitance of the same extraction by 1.12 at the slow corner and by 0.88 at the fast
-corner. From release 1.2 the Liberty views are written at those parasitics: the slow
-view from the extraction with its capacitance times 1.12, the fast view times 0.88 and
-the typical view unscaled, each with the constraints' on-chip variation derates of 5%,
-early and late, on both cell and net delays. In release 1.1 all three were written from
-the unscaled extraction with cuts of 2 ohms. The SDC views are read on the unscaled
-extraction. The release figures below are sign-off's reading.
+corner. The Liberty views are written at those parasitics, as they have been since
+release 1.2: the slow view from the extraction with its capacitance times 1.12, the
+fast view times 0.88 and the typical view unscaled, each with the constraints' on-chip
+variation derates of 5%, early and late, on both cell and net delays. The SDC views
+are read on the unscaled extraction. The figures at the end of these notes are
+sign-off's reading.
 
 Supply
 ------
@@ -191,22 +331,25 @@ and TopMetal2 only.
    * - vertical straps
      - TopMetal1
      - 2.2 um wide, 75.6 um pitch for each net, ``VDD`` and ``VSS`` alternating
-       37.8 um apart
+       37.8 um apart, the first ``VSS`` strap at x = 43.84 um and the first ``VDD``
+       strap at x = 81.64 um
    * - horizontal straps
      - TopMetal2
-     - 2.2 um wide, 75.6 um pitch for each net, alternating as above
+     - 2.2 um wide, 75.6 um pitch for each net, alternating as above, the first
+       ``VSS`` strap at y = 43.84 um and the first ``VDD`` strap at y = 81.64 um
    * - short straps between the tile columns
      - TopMetal1
-     - one ``VDD`` and one ``VSS`` strap at x = 1643.06 and 1647.62 um, over each
-       tile row
+     - one ``VSS`` strap at x = 1891.58 um over each tile row, in the 20 um gap
+       between the tile columns, beside the regular ``VDD`` strap at x = 1896.04 um
 
 Below the mesh, Metal5 straps join the SRAMs' Metal4 supply pins, the tiles' Metal5
 straps meet the TopMetal1 straps, and the top's own cells drop from their Metal1 rails
 to the TopMetal1 straps through stacked vias. None of these is a pin.
 
-The static IR figure of the release run is taken with the supplies fed at twelve points
-on the ring for each net, three on each side, as pads would feed them. ``VDD`` is fed on
-its outer ring and ``VSS`` on its inner ring.
+The static IR figure is taken with the supplies fed at twelve points on the ring for
+each net, three on each side, as pads would feed them. ``VDD`` is fed on its outer
+ring and ``VSS`` on its inner ring. These points are those of the power check in
+``signoff/tof3_top.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -218,28 +361,29 @@ its outer ring and ``VSS`` on its inner ring.
      - ``VSS`` feed points (um)
    * - south
      - TopMetal2
-     - y = 16.24, x = 574, 1147, 1721
-     - y = 23.24, x = 574, 1147, 1721
+     - y = 16.24, x = 676, 1351, 2027
+     - y = 23.24, x = 676, 1351, 2027
    * - north
      - TopMetal2
-     - y = 1749.02, x = 574, 1147, 1721
-     - y = 1742.02, x = 574, 1147, 1721
+     - y = 2062.76, x = 676, 1351, 2027
+     - y = 2055.76, x = 676, 1351, 2027
    * - west
      - TopMetal1
-     - x = 16.24, y = 441, 883, 1324
-     - x = 23.24, y = 441, 883, 1324
+     - x = 16.24, y = 520, 1040, 1559
+     - x = 23.24, y = 520, 1040, 1559
    * - east
      - TopMetal1
-     - x = 2278.16, y = 441, 883, 1324
-     - x = 2271.16, y = 441, 883, 1324
+     - x = 2686.16, y = 520, 1040, 1559
+     - x = 2679.16, y = 520, 1040, 1559
 
 The chip may connect to the ring at these points or elsewhere, and to the straps from
 above. The macro's static drop limit is 3% per rail from its ring to the cells, shared
 between its two levels because their drops add. The top may drop 2% from its ring to
 the tile pins and its own cells, and each tile 1% from its own pins. The macro's
-static drop in the release run is at most 0.249% (the worse rail), measured from the feed points above,
-and the tiles' own drop (0.047% in the tile's run) adds to it. The chip must budget the drop of its own grid up to
-the macro's ring separately, within what is left of its limit.
+static drop in the sign-off run is at most 0.287% (``VSS``, the worse rail, with
+0.284% on ``VDD``), measured from the feed points above, and the tiles' own drop
+(0.039% in the tile's run) adds to it. The chip must budget the drop of its own grid
+up to the macro's ring separately, within what is left of its limit.
 
 Layers over the macro
 ---------------------
@@ -268,7 +412,7 @@ balances against the insertion delay of the Liberty views, can read the budgets 
 its own clock edge. Every minimum delay is 0.0 ns. The macro was timed with every
 input, clocks and resets included, driven by ``sg13g2_buf_4``, with 10 fF on every
 output and a fanout limit of 8. The clock uncertainty is 0.25 ns for setup and
-0.05 ns for hold.
+0.05 ns for hold. The budgets are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -344,18 +488,21 @@ samples and launches on the rising edge of each clock.
    * - ``clk``
      - south
      - Metal4
-     - x = 1644.0 um
-     - 71.9, 67.0, 62.4 fF
+     - x = 1896.00 um
+     - 157.9, 143.8, 129.9 fF
    * - ``cfg_clk``
      - north
-     - Metal2
-     - x = 934.56 um
-     - 14.6, 14.4, 14.4 fF
+     - Metal4
+     - x = 991.20 um
+     - 24.3, 24.5, 25.0 fF
+
+Release 1.2's views gave 71.9, 67.0 and 62.4 fF for ``clk`` and 14.6, 14.4 and 14.4 fF
+for ``cfg_clk``.
 
 The chip balances its clock tree against the insertion delay in the Liberty views. The
 views give the earliest and latest path from each clock pin to the macro's registers as
 a table over the input transition. At 0.0966 ns of input transition, the earlier and
-later of the rise and fall arcs (``scripts/view_figures.py``), release 1.2's read:
+later of the rise and fall arcs (``scripts/view_figures.py``), they read:
 
 .. list-table::
    :header-rows: 1
@@ -366,40 +513,39 @@ later of the rise and fall arcs (``scripts/view_figures.py``), release 1.2's rea
      - Typical (min, max)
      - Fast (min, max)
    * - ``clk``
-     - 0.98, 1.83 ns
-     - 0.63, 1.15 ns
-     - 0.43, 0.77 ns
+     - 0.82, 2.04 ns
+     - 0.57, 1.33 ns
+     - 0.42, 0.91 ns
    * - ``cfg_clk``
-     - 0.78, 0.84 ns
-     - 0.51, 0.53 ns
-     - 0.34, 0.36 ns
-
-Release 1.1's slow view gave 0.87 and 1.71 ns for ``clk``, read the same way. Release
-1.2's views add sign-off's 12% of wire capacitance at the slow corner and the clock
-gates' branches.
+     - 0.65, 0.69 ns
+     - 0.43, 0.46 ns
+     - 0.30, 0.32 ns
 
 The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
 about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of
 the flops of their lane strips, because the SRAM inputs need about 1.05 ns of hold at
-the slow corner. The routed top of release 1.2's release run gives these figures at the
-slow corner, with the early and late derates applied:
+the slow corner. Each lane's SRAMs are aimed 1.0 ns ahead of their strip at the slow
+corner, which also gives the SRAM read path that time. The layout flow's final
+reports of the routed top give these figures at the slow corner, with the early and
+late derates applied:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Release layout
+     - Layout in this repository
    * - ``clk`` network latency from the pin, earliest and latest
-     - 0.36 ns (a tile clock pin) to 2.02 ns (a flop of lane 1's memory logic)
+     - 0.34 ns (a tile clock pin) to 2.37 ns (a flop of lane 1's memory logic)
    * - ``clk`` arrival at the tile clock pins, latest
-     - 0.970 to 0.978 ns
+     - 0.958 to 1.025 ns
    * - SRAM clock lead over the lane strip's mean arrival
-     - 0.720 ns in lane 0 and 0.736 ns in lane 1, the same for bank and table
+     - 1.100 ns in lane 0, 1.026 ns in lane 1 and 1.042 ns in lane 2, the same for
+       bank and table
    * - ``cfg_clk`` network latency, earliest and latest
-     - 0.30 ns to 0.87 ns
+     - 0.27 ns to 0.70 ns
 
-These are figures of the layout of the release run and move with any new layout.
+These figures move with any new layout.
 
 Resets and the register port
 ----------------------------
@@ -425,8 +571,8 @@ behaviour of an access around a core reset.
 
 A register access, from raising ``reg_req`` to the port being ready for the next one,
 takes up to about ten ``cfg_clk`` cycles (500 ns), an estimate from the handshake's
-synchronizers. Loading all 512 entries of both tables with four accesses each
-therefore takes about 2 ms.
+synchronizers. Loading the 512 entries of each of the three tables, with four accesses
+an entry, therefore takes about 3 ms.
 
 Software after reset
 --------------------
@@ -434,21 +580,21 @@ Software after reset
 After power-up, or after any core reset, software programs the macro through the
 register port in this order:
 
-1. Read ID to check the port. It reads 0x544F4612, for two photon lanes.
-2. Load each lane's geometry table. For each entry write TBL_SEL (lane), TBL_ADDR
-   (cell), TBL_DATA0 and TBL_DATA1 (the table word), then write 1 to TBL_CMD. The
-   staging registers keep their values, so consecutive entries of one lane need only
-   TBL_ADDR and the data again. A read back (TBL_CMD = 4, then TBL_RDATA0 and
-   TBL_RDATA1) can verify an entry. After a core reset alone the tables are still
-   loaded and this step can be skipped, but all four staging registers must be written
-   before the next table command.
+1. Read ID to check the port. It reads 0x544F4613, for three photon lanes.
+2. Load each lane's geometry table (TBL_SEL 0 to 2). For each entry write TBL_SEL
+   (lane), TBL_ADDR (cell), TBL_DATA0 and TBL_DATA1 (the table word), then write 1 to
+   TBL_CMD. The staging registers keep their values, so consecutive entries of one
+   lane need only TBL_ADDR and the data again. A read back (TBL_CMD = 4, then
+   TBL_RDATA0 and TBL_RDATA1) can verify an entry. After a core reset alone the tables
+   are still loaded and this step can be skipped, but all four staging registers must
+   be written before the next table command.
 3. Write WEIGHTS, THR_CHI2, THR_DT and OFFSET. D is the delay of the vertex stream
    behind the cluster stream in whole crossings, counted from cluster phase 0 to the
    vertex phase 0 that follows it 0 to 2 cycles later. It must lie within 5 to 160.
 4. Read STATUS. Bits 4 and 5 show a rejected OFFSET value or table command. Write
    0xFF to clear it.
 5. Write 3 to CTRL to set the run and scrub enables, or 7 to set the delayed veto as
-   well (from release 1.1).
+   well.
 
 The streams may run at any time. Crossings are buffered only while the run enable is
 set, and results are valid once the paired crossings have been buffered. During the run
@@ -470,14 +616,16 @@ chain mixes clocks.
      - Flops
    * - 0 to 3
      - ``clk``
-     - 2,832 or 2,833 each: 922 or 923 of the top's flops, picked by location, then
-       the 1,910 flops of tile t
+     - 3,997 or 3,998 each: 1,158 or 1,159 of the top's flops, picked by location,
+       then the 2,839 flops of tile t
    * - 4
      - ``cfg_clk``
      - 88, the register port's flops
 
-The three copies of CTRL[2] are on the chains from release 1.2 on. The spare flops are
-in no chain.
+The lengths are those of the scan stitching of the layouts in this repository, and
+the scan shift check of the routed top walked a one and a zero through every chain at
+exactly these lengths. The three copies of CTRL[2] are on the chains. The spare flops
+are in no chain.
 
 During shift ``scan_en`` and ``test_mode`` are 1, both resets are held high and both
 clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so that the tester
@@ -524,17 +672,20 @@ again. The level's own final stage and GDS merge then write ``build/eco/NAME/fin
 and ``make eco-signoff ECO=NAME`` runs the sign-off command on them, whose ``[frozen]``
 table compares the result with the released DEF.
 
-Release 1.1 was the change ``eco/delayed_veto`` on release 1.0's top, which used 14 of
-the top's 216 spares (``runs/release_1_1_change.rst``). Release 1.2 builds the veto in
-its netlist, so every spare of both levels is free again. The stage is drilled on each
-release build by ``eco/spare_pair``, which puts two spare inverters of a spine group in
-series in front of one data input of the register map. ``make signoff`` builds the drill
-on the routed top and signs it off on the frozen layout, equivalence, routing, antennas,
-timing and the bench, and a copy with one of its spares moved by a site must fail the
-frozen check. The drill is not part of any release.
+Every spare of both levels is free in release 2.0. The stage is drilled on each build
+by ``eco/spare_pair``, which puts two spare inverters of a spine group in series in
+front of one data input of the register map. On the layout in this repository these
+are ``spare_inv_36`` at (1367.04, 1111.32) um and ``spare_inv_37`` at (1368.96,
+1111.32) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03143_``).
+The edits name nets and places of one layout, so they are written again for every new
+layout of the top. ``make signoff`` builds the drill on the routed top and signs it off
+on the frozen layout, equivalence, routing, antennas, timing and the bench, and a copy
+with one of its spares moved by a site must fail the frozen check. The drill is not
+part of any release.
 
 Both levels carry spare gates and scan flops for metal-only changes, added after
-placement and before the clock tree, at about 1.5% of each level's synthesized cells.
+placement and before the clock tree, at 1.3% of the tile's and 1.8% of the top's
+synthesized cells.
 
 .. list-table::
    :header-rows: 1
@@ -571,14 +722,14 @@ placement and before the clock tree, at about 1.5% of each level's synthesized c
      - 1
      - 2
    * - Groups
-     - 16, on a 4 x 4 grid over the tile
-     - 18, over the lane strips, the input section, the spine and the channel
+     - 25, on a 5 x 5 grid over the tile
+     - 21, over the three lane strips, the input section, the spine and the channel
    * - Spare cells
-     - 192 in each tile
-     - 216
+     - 300 in each tile
+     - 252
    * - Tie cells (``sg13g2_tielo``)
-     - 64 in each tile
-     - 72
+     - 100 in each tile
+     - 84
 
 Spare cells are named ``spare_<kind>_<index>``, their tie cells
 ``spare_tielo_<index>`` and the tie nets ``spare_tie_<index>``. Every input is tied low
@@ -610,41 +761,63 @@ The macro is delivered without some things that only the chip can do.
 * Test. A controller for ``scan_en``, ``test_mode`` and the five chains, and the
   patterns. The project flushes the chains but generates no ATPG patterns.
 
-Release figures
----------------
+Figures of the layouts
+----------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
+     - Release 2.0
      - Release 1.2
-     - Release 1.1
    * - Worst setup slack at the slow corner, 8.316 ns period (ns)
+     - +0.992 (tile +0.191)
      - +1.175 (tile +0.373)
-     - +1.002 (tile +0.373)
    * - Worst hold slack at the fast corner (ns)
+     - +0.044 (tile +0.070)
      - +0.066 (tile +0.057)
-     - +0.081 (tile +0.057)
    * - Static IR drop per rail, from the ring feed points
+     - 0.287% (tile 0.039%)
      - 0.248% (tile 0.047%)
-     - 0.249% (tile 0.047%)
    * - Power, sustained workload
+     - 54.73 mW (tiles 31.70 mW)
      - 44.86 mW (tiles 25.41 mW)
-     - 49.28 mW
    * - Cells
-     - 86,138 placed without fill (tile 17,422 each, top 16,450)
-     - 91,571 (top 21,883)
+     - 126,321 placed without fill (tile 26,306 each, top 21,097)
+     - 86,138 (tile 17,422 each, top 16,450)
+   * - Mutants caught, all and control
+     - top 93.3% and 75%, tile 96.7% and 100%
+     - top 93.3% and 70%, tile 96.7% and 90%
    * - Commit
+     - this repository
      - 84090d4
-     - 45112ba
 
-The figures come from each release's release run, which is recorded in ``runs/`` with
-its commit.
+Release 2.0's figures come from the sign-off runs of ``signoff/tof3_tile.toml`` and
+``signoff/tof3_top.toml`` on the layouts in this repository, and release 1.2's from its
+release run (``runs/release_1_2.rst``). Both levels passed timing at every corner in
+both modes, power, IR drop, DRC (no markers), LVS, antennas, equivalence, the bench and
+the gate-level simulation. Neither run reads SIGNOFF PASS yet, because the release's
+record-keeping checks (open rows, the recorded figures, the comparison of the committed
+views) were still open in them, and because the top's power is over the goal of its
+configuration (see the last section).
+
+The top's power by group (``scripts/power_groups.py`` on the top's run) is 31.70 mW
+in the four tiles, 13.88 mW in the top's 4,722 registers, 7.15 mW in the clock
+network, 0.69 mW in repair buffers, 0.64 mW in the six SRAMs, 0.42 mW in combinational
+logic and 0.26 mW in spare and port cells. The register map's three copies
+(``u_reg_file.copy``, 540 flops) take the most of any register group, 2.58 mW.
 
 Known weaknesses and open items
 -------------------------------
 
+* The top's power goal is the plan's estimate of about 60 mW for three lanes, which
+  the macro meets at 54.73 mW. It is a bound against growth, not a requirement.
+* The sign-off of the top times the tiles by their Liberty views. Flat timing of the
+  whole macro (``make flat-timing``) covers the paths across the tile edges, and met
+  every group at both corners on the sign-off runs' netlists and parasitics, with a
+  least setup slack of +0.379 ns (tile group, slow) and a least hold slack of
+  +0.044 ns (top group, fast).
 * A double error in a bank word cannot be made through the ports, because the datapath
   writes every bank word with a fresh code. The testbench reaches the double-error
   detection by injecting errors into the SRAM model arrays. On silicon it shows only as
@@ -652,21 +825,18 @@ Known weaknesses and open items
 * The parasitics come from one extraction. The kit has one rule set and no interconnect
   corners, so the delivered SPEF is that extraction, and the Liberty views take sign-off's
   scale of its capacitance (1.12 slow, 0.88 fast), not corners of their own.
-* ``N_LANES`` is 2, so the result is 84 bits wide and the macro holds four SRAMs. The
-  requirements ask for 120 bits and six SRAMs.
 * The register access time of about 500 ns is an estimate from the handshake's
   synchronizers and has not been measured.
 * The testbench sees a CTRL[2] write only between ``reg_req`` and ``reg_ack``. The unit
   test ``make unit-veto-timing`` checks the take-effect cycle C+2 inside the macro, on
   the RTL only.
-* The clock gates of release 1.2 open on ``scan_en`` or ``test_mode``, so a scan test
-  captures their registers every cycle and does not test the gates' enables. The bench
-  cannot see the bank gate's enable inverted, because the bank code in the cycle before
-  a write equals the one written; a proof of the gated netlist against the ungated one
-  does (row W8 of the design review). Sign-off's comparison of the netlist with the RTL
-  rests on random cycles for 11 bits of ``bank_din``.
+* The clock gates open on ``scan_en`` or ``test_mode``, so a scan test captures their
+  registers every cycle and does not test the gates' enables. The bench cannot see the
+  bank gate's enable inverted, because the bank code in the cycle before a write equals
+  the one written. A proof of the gated netlist against the ungated one does (row W8 of
+  the design review). Sign-off's comparison of the netlist with the RTL rests on 64
+  random runs of 20,000 cycles for 18 compare points, bits 0 to 2 of ``bank_din`` and
+  ``table_din`` in each lane.
 * The layout tool's antenna check passes some nets into the tiles that OpenROAD's, which
   sign-off runs, fails. The flow runs OpenROAD's check on the routed top and puts a
   diode at each pin it names.
-* The ``clk`` insertion delay of the views grew against release 1.1 (see Clocks), so a
-  chip that balanced its tree against release 1.1's views must balance it again.

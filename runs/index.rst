@@ -138,3 +138,43 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 2 tracks (top)
      - 0
      - 268,279 / 369,189
+   * - three_lane_bench
+     - b8bec2e
+     - tile, top
+     - RTL: bench, unit tests, mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - three_lane_floorplan
+     - b8bec2e
+     - tile, top
+     - global route (six trials), then routed
+     - +0.630 to +0.833 (trials, flow)
+     - 0
+     - +0.053 to +0.076 (fast, flow)
+     - 1,042 to 2 tracks
+     - 0 (routed, flow)
+     - 404,085 / about 484,000 (top logic)
+   * - three_lane_first_pass
+     - b8bec2e
+     - tile, top
+     - sign-off, every mode (top stopped in DRC)
+     - +0.191 / +0.787 (flow)
+     - 0
+     - +0.070 / +0.047 (fast, flow)
+     - 6 tracks (top)
+     - 0 (tile)
+     - 404,090 / n/a
+   * - three_lane_closure
+     - b8bec2e
+     - top
+     - global route (four trials), then routed
+     - +0.130 to +0.929 (flow)
+     - 0
+     - +0.027 to +0.071 (fast, flow)
+     - 89 to 27,328 tracks; 77 for the chosen flow
+     - 0 (routed, flow)
+     - n/a

@@ -168,11 +168,16 @@ sources.VSS = [
   ["TopMetal1", 2679.16, 520.0], ["TopMetal1", 2679.16, 1040.0], ["TopMetal1", 2679.16, 1559.0],
 ]
 
-# Release 1.2's bar on the macro's power: the sustained workload (CTRL[2] at 0) at the power
-# check's corner, 5% under release 1.1's 49.28 mW.
+# The macro's power on the sustained workload (CTRL[2] at 0) at the power check's corner, held to
+# the plan's estimate of about 60 mW for three lanes.
 [[goal]]
 figure = "power_mw"
-max = 46.8
+max = 60.0
+
+# outline fixed at the RTL freeze of release 2.0: 2702.70 x 2079.00 um, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 5618914
 
 # hand-off views committed under handoff/, as make top-handoff writes them
 [[rebuilt]]
