@@ -39,9 +39,8 @@ Releases
        with the rest, clock gates on seldom-loaded registers, about a quarter fewer
        placed cells, and the Liberty views written at sign-off's corner parasitics
    * - 2.0
-     - this repository
-     - the three-lane macro in this repository, ``tof3_top`` with the tile
-       ``tof3_tile``
+     - 781a84d
+     - the three-lane macro, ``tof3_top`` with the tile ``tof3_tile``
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -534,7 +533,7 @@ late derates applied:
    :widths: 50 50
 
    * - Figure
-     - Layout in this repository
+     - Release 2.0
    * - ``clk`` network latency from the pin, earliest and latest
      - 0.34 ns (a tile clock pin) to 2.37 ns (a flop of lane 1's memory logic)
    * - ``clk`` arrival at the tile clock pins, latest
@@ -622,7 +621,7 @@ chain mixes clocks.
      - ``cfg_clk``
      - 88, the register port's flops
 
-The lengths are those of the scan stitching of the layouts in this repository, and
+The lengths are those of the scan stitching of release 2.0's layouts, and
 the scan shift check of the routed top walked a one and a zero through every chain at
 exactly these lengths. The three copies of CTRL[2] are on the chains. The spare flops
 are in no chain.
@@ -674,7 +673,7 @@ table compares the result with the released DEF.
 
 Every spare of both levels is free in release 2.0. The stage is drilled on each build
 by ``eco/spare_pair``, which puts two spare inverters of a spine group in series in
-front of one data input of the register map. On the layout in this repository these
+front of one data input of the register map. On release 2.0's layout these
 are ``spare_inv_36`` at (1367.04, 1111.32) um and ``spare_inv_37`` at (1368.96,
 1111.32) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03143_``).
 The edits name nets and places of one layout, so they are written again for every new
@@ -786,23 +785,18 @@ Figures of the layouts
    * - Cells
      - 126,321 placed without fill (tile 26,306 each, top 21,097)
      - 86,138 (tile 17,422 each, top 16,450)
-   * - Mutants caught, all and control
-     - top 93.3% and 75%, tile 96.7% and 100%
+   * - Mutants caught with the release bars, all and control
+     - top 96.7% and 75%, tile 93.3% and 90%
      - top 93.3% and 70%, tile 96.7% and 90%
    * - Commit
-     - this repository
+     - 781a84d
      - 84090d4
 
-Release 2.0's figures come from the sign-off runs of ``signoff/tof3_tile.toml`` and
-``signoff/tof3_top.toml`` on the layouts in this repository, and release 1.2's from its
-release run (``runs/release_1_2.rst``). Both levels passed timing at every corner in
-both modes, power, IR drop, DRC (no markers), LVS, antennas, equivalence, the bench and
-the gate-level simulation. Neither run reads SIGNOFF PASS yet, because the release's
-record-keeping checks (open rows, the recorded figures, the comparison of the committed
-views) were still open in them, and because the top's power is over the goal of its
-configuration (see the last section).
+Both releases' figures come from their release runs (``runs/release_2_0.rst`` and
+``runs/release_1_2.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
 
-The top's power by group (``scripts/power_groups.py`` on the top's run) is 31.70 mW
+The top's power by group (``scripts/power_groups.py`` on the top's sign-off run) is 31.70 mW
 in the four tiles, 13.88 mW in the top's 4,722 registers, 7.15 mW in the clock
 network, 0.69 mW in repair buffers, 0.64 mW in the six SRAMs, 0.42 mW in combinational
 logic and 0.26 mW in spare and port cells. The register map's three copies

@@ -1,6 +1,123 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 of the Amboseli-TOF macro is commit 781a84d. It is the three-lane macro
+``tof3_top``, with four tiles ``tof3_tile`` of three evaluators each, six SRAMs and a
+120-bit result, the configuration that the requirements plan. It is a new macro and
+not a drop-in for release 1.2: the name, the outline, the result width, the pins and
+the ID (0x544F4613) change. The function per lane, the clocks, resets, modes, port
+prefixes, the register map and the latency of 20 cycles are release 1.2's.
+
+A clean checkout of that commit rebuilds both levels with ``make -j3 signoff
+SIGNOFF_FLAGS=--release``, which ran from an empty build folder in 38 minutes 36 seconds,
+beside a run of the test command, and gave SIGNOFF PASS for the tile and the top with
+the release bars. The run is recorded in ``runs/release_2_0.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Function
+     - a third photon lane: each crossing keeps its three most energetic clusters, the
+       result carries three lane fields (``res_data`` 120 bits, crossing number at
+       [115:108], status at [119:116]), TBL_SEL accepts lanes 0 to 2, ID reads
+       0x544F4613
+   * - RTL
+     - ``N_LANES = 3`` in ``tof_pkg``, and the levels named ``tof3_tile`` and
+       ``tof3_top``; no other change
+   * - Layout
+     - both outlines derived from the measured tile (``flow/outline.tcl``): tile 756.00
+       by 858.06 um, top 2702.70 by 2079.00 um (5.619 mm2), with the channel, west gap,
+       strips and spine sized by global-route trials; placement density 0.6, the SRAM
+       clocks 1.0 ns ahead of their strips, new pin assignments of both levels
+   * - Views
+     - new names (``tof3_top.*``, ``tof3_tile.*``), written as in release 1.2 at
+       sign-off's corner parasitics, one corner per session
+   * - Test
+     - the bench at three lanes with every lane-touching run reaching lane 2; five scan
+       chains of 3,997 or 3,998 flops on clk (each tile's chain behind the top's) and
+       88 on ``cfg_clk``; every spare is free
+
+Figures
+~~~~~~~
+
+All figures come from the release run of commit 781a84d, and release 1.2's from its
+own release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tof3_tile``
+     - ``tof3_top``
+     - ``tof_top`` (release 1.2)
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.191 ns
+     - +0.992 ns
+     - +1.175 ns
+   * - Hold slack, fast corner
+     - +0.070 ns
+     - +0.044 ns
+     - +0.066 ns
+   * - Static IR drop, worse rail
+     - 0.039%
+     - 0.287%
+     - 0.248%
+   * - Power, sustained workload (veto off)
+     - 7.92 mW
+     - 54.73 mW (goal 60 mW)
+     - 44.86 mW
+   * - Synthesized / placed cells
+     - 22,895 / 26,306
+     - 14,134 / 21,097 (bound 21,370)
+     - 10,886 / 16,450
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+     - the same
+   * - Mutants caught, all / control
+     - 93.3% / 90%
+     - 96.7% / 75%
+     - 93.3% / 70%
+
+The own checks passed on the same layouts: scan shift through all six chains, the
+four-state reset runs, the unit tests and their fault runs, current density at both
+levels, flat timing of every group at both corners, the floorplan, pin, scan and spare
+targets, OpenROAD's antenna check of the final top (0 violations), the stricter antenna
+deck (31 rules, 0 markers), the placed-cell bound and the latency list. The ECO drill
+(``eco/spare_pair``) passed its 14 groups, its planted fault included.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as
+``scripts/view_checksums.py`` printed them after the release run. A build of the same
+flow in the working checkout gave the same eight checksums.
+
+::
+
+   f4b0aa8d721ad52e3a84c450c783e5a3b3fe81ef1a062c1839c39986f92c2719  build/handoff/tof3_tile/tof3_tile.gds
+   e1fe0b69d6849fb94aabfbcb94c0bd27ef9f2bc87117b315ba00e2f7bcaf4716  build/handoff/tof3_tile/tof3_tile.v
+   4743f3979e4c0fb1c553ac3d88cfa7df09d82b6b69597badace6199c0f9d7019  build/handoff/tof3_tile/tof3_tile_physical.v
+   b714fe0e46a8de1b4266b906d3c6505924ef09ad8782e54992b3c0ffb130b755  build/handoff/tof3_tile/tof3_tile.spef
+   f75cc1305d436f7cefbefc2706878114f7d420104da068ccfe73cff2610d0355  build/handoff/tof3_top.gds
+   bf088077202932b9662a6b62c62a9b496b93d1015f9cc8451d27b11483757109  build/handoff/tof3_top.v
+   8e4cc1a67c2b302c6d1920d57a008e4747f89ac671c1ec6318fff6e7790a0a20  build/handoff/tof3_top_physical.v
+   d6b9d6ee66afee0a3269299636e13796a623ccf8b8441c2855178248450680d3  build/handoff/tof3_top.spef
+
 Release 1.2
 -----------
 

@@ -787,8 +787,9 @@ the latency of the tile's timing view. The SRAM inputs need about 1.05 ns of hol
 the slow corner and 0.41 ns at the fast corner. The tree builder would balance the SRAM
 clock pins against their strip's flops, so they are taken off the tree while it is
 built and hung on a branch of their own for each lane, aimed ahead of the strip's flops
-at the slow corner (by 0.7 ns in releases 1.0 to 1.2). That also gives the SRAM read
-path the same time. Hold repair covers the rest, with a margin of 0.1 ns above the
+at the slow corner by 1.0 ns (0.7 ns in releases 1.0 to 1.2, which at three lanes left
+about 430 hold buffers on the SRAM inputs). That also gives the SRAM read path the same
+time. Hold repair covers the rest, with a margin of 0.1 ns above the
 usual one at the SRAM pins, because their hold time is over a nanosecond and moves with
 their branch.
 ``cfg_clk`` enters at the north edge and has a small tree of its own over its 88
@@ -1052,8 +1053,10 @@ reads.
        cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
    * - Placement
      - Every switching port gets a buffer of its own at the edge. At the top, timing-
-       driven placement weights nets but leaves the netlist alone, and repair holds
-       slews to 1 ns, under Liberty's 2.5 ns.
+       driven placement at a target density of 0.6 weights nets but leaves the netlist
+       alone, and repair holds slews to 1 ns, under Liberty's 2.5 ns. At 0.5 the
+       three-lane top spread the SRAMs' capture flops along the strips, and setup repair
+       after the tree buffered about 400 SRAM outputs.
    * - Spare cells
      - The spare groups above are added and legalized after placement, before the
        clock tree.
@@ -1062,7 +1065,7 @@ reads.
        and again after global routing, with 0.05 ns of setup and hold margin. The top's
        estimates take the technology LEF's cut resistances and sign-off's scale of the
        wire capacitance at each corner (1.12 slow, 0.88 fast). The SRAMs' constant pins
-       share tie cells, up to eight pins within 40 um, after the last repair.
+       share tie cells, up to eight pins within 80 um, after the last repair.
    * - Global routing
      - The tile keeps 35% of the Metal2 tracks and 85% of those on Metal3 and Metal4.
        The top keeps 50% on Metal2, 70% on Metal3 and 85% on Metal4 and Metal5.

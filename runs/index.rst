@@ -178,3 +178,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 89 to 27,328 tracks; 77 for the chosen flow
      - 0 (routed, flow)
      - n/a
+   * - release_2_0
+     - 781a84d
+     - tile, top
+     - sign-off, release bars
+     - +0.191 / +0.992
+     - 0
+     - +0.070 / +0.044 (fast)
+     - 77 tracks (top, global route)
+     - 0
+     - 404,090 / 465,450

@@ -309,3 +309,37 @@ No.    Group    Change                                      After
 Mutant 93 is the only one that got a new test. No mutant fell on the new gates' enables;
 a copy with the bank gate's enable inverted passes the bench and fails the proof of the
 gated netlist against the ungated one (row W8 of the design review).
+
+Release 2.0, three lanes
+------------------------
+
+At three lanes the draw changed with the netlist. The release run of commit 781a84d
+(``runs/release_2_0.rst``) judged the tile by the project bench alone, as the release
+bars ask, and the top by the project bench.
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    96.7% 29/30  75% 15/20     25; control 92, 93, 97, 105, 110
+tof3_tile   93.3% 28/30  90% 18/20     9, 28; control 92, 97
+==========  ===========  ============  ============================================
+
+Each survivor, and the test that catches it or the reason that none can:
+
+* Top 25 and tile 9 change only a tile clock gate's test enable (``scan_en |
+  test_mode``), which the bench holds at 0. The scan shift check drives it, but does
+  not capture through the gated registers (a weakness listed in the integration notes).
+* Top 92 stops lane 1's bank decoder from flagging a double error. The datapath writes
+  every bank word with a fresh code, so no port can make one. ``make unit-bank-upset``
+  flips bits in the SRAM model's array and fails on this mutant; it runs in ``make
+  signoff``, not in the sign-off command's draw.
+* Top 97 holds lane 0's table read enable at 1. The SRAM enable check of the bank-upset
+  and SRAM reset unit benches fails on it.
+* Top 93, 105 and 110 let tile 1's photon registers load without ``vx_first``. Their
+  clock gate opens only with ``vx_first``, so the mutated condition changes nothing that
+  a port can see.
+* Tile 28 (lane 2's ``out_slot`` never reset), tile 92 (``pr_valid`` never reset) and
+  tile 97 (lane 2's ``slot_one`` stuck at 1) are caught by the tile's own bench
+  (``tests/unit/tof3_tile_tb.sv``), an extra bench of the tile's configuration, with which
+  the tile's function run catches 96.7% and 100%. The top samples the tile's outputs
+  only in their valid cycles, so the project bench does not see them.
