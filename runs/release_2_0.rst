@@ -56,6 +56,27 @@ scan and spare targets of both levels, OpenROAD's antenna check of the final top
 violations), the stricter antenna deck (31 rules, 0 markers), the placed-cell bound
 (21,097 within 1.512 times 14,134, 21,370) and the latency list.
 
+Cells by kind (``scripts/cell_kinds.py``), synthesized as the floorplan DEF holds them
+and placed in the final DEF, beside the plan's sizes and the first-synthesis trial at
+three lanes (run of commit dfc056f):
+
+============================  ===========  ===========  ===========  ===========
+Kind                          Tile synth.  Tile placed  Top synth.   Top placed
+============================  ===========  ===========  ===========  ===========
+logic                         20,054       19,542       9,410        9,412
+flops                         2,839        2,839        4,722        4,722
+tie cells                     2            2            2            613
+clock tree                                 544                       908
+scan enable tree                           0                         680
+port buffers                               360                       489
+repair and hold buffers                    2,596                     3,871
+antenna diodes                             23                        66
+spares and their ties                      400                       336
+all, fill apart               22,895       26,306       14,134       21,097
+plan                          16,000                    12,000
+three-lane trial              23,077                    15,975
+============================  ===========  ===========  ===========  ===========
+
 Power by group of the top (``scripts/power_groups.py``), beside release 1.2's release
 run (its tile named ``tof3_tile`` in a copy of its table, so that the script reads it):
 
