@@ -394,14 +394,14 @@ a_i*a_i is a_i, which halves their trees.
      - differences ``dz``, ``dzp`` and ``tcl - tvtx``
    * - E2
      - radicand ``r2 + dz*dz``, with ``r2`` entering as one more row of the squarer's
-       tree, and ``dzp*dzp``
+       tree
    * - E3 to E7
      - square root, restoring digit by digit, 5, 3, 2, 2 and 2 root bits
    * - E8
      - the last root bit and ``dt``
    * - E9
-     - ``dt*dt``. Copies ``w_t``, ``w_z`` and ``shift`` as slot 0 of a crossing
-       enters.
+     - ``dt*dt`` and ``dzp*dzp``. Copies ``w_t``, ``w_z`` and ``shift`` as slot 0 of a
+       crossing enters.
    * - E10
      - weighted tree and the low 21 bits of the 42-bit final add. The shift copy
        moves on with slot 0.
@@ -419,6 +419,11 @@ corner, the tightest being the E10 weighted tree with +0.38 ns. The three-lane t
 runs the same evaluator three times, and its routed layout read +0.223 ns of setup
 slack in the flow (the "Three-lane floorplan" record). No stage was split, and the
 three spare cycles of the latency budget are still unused.
+
+``dzp`` waits beside the root from E2 to E8 as its 15-bit difference and is squared in
+E9, next to ``dt*dt``. Carrying the 28-bit square instead, as release 2.0 did, cost
+273 flops a tile, the largest register group of the tile's synthesis (the "Area plan
+of release 2.1" record).
 
 A crossing whose ``vx_first`` the tile samples at edge k uses the ``w_t``, ``w_z``
 and ``shift`` that the tile's input registers held at edge k+8, all three from that

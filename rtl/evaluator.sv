@@ -111,11 +111,10 @@ module evaluator
     r2_e1 <= photon_r2;
   end
 
-  // E2 radicand and dzp^2
+  // E2 radicand
   logic [RAD_W-1:0]   radicand;
-  logic [DZ_SQ_W-1:0] dzp_square;
   logic [RAD_W-1:0]   radicand_e2;
-  logic [DZ_SQ_W-1:0] dzp_square_e2;
+  logic [DZ_W-1:0]    dzp_e2;
   logic [TDIFF_W-1:0] tdiff_e2;
 
   radicand_sum u_radicand (
@@ -124,14 +123,9 @@ module evaluator
     .radicand(radicand)
   );
 
-  square_diff u_dzp_square (
-    .dzp   (dzp_e1),
-    .square(dzp_square)
-  );
-
   always_ff @(posedge stage_clk[2]) begin
     radicand_e2 <= radicand;
-    dzp_square_e2 <= dzp_square;
+    dzp_e2 <= dzp_e1;
     tdiff_e2 <= tdiff_e1;
   end
 
@@ -149,48 +143,49 @@ module evaluator
   logic [TDIFF_W-1:0] tdiff_e5;
   logic [TDIFF_W-1:0] tdiff_e6;
   logic [TDIFF_W-1:0] tdiff_e7;
-  logic [DZ_SQ_W-1:0] dzp_square_e3;
-  logic [DZ_SQ_W-1:0] dzp_square_e4;
-  logic [DZ_SQ_W-1:0] dzp_square_e5;
-  logic [DZ_SQ_W-1:0] dzp_square_e6;
-  logic [DZ_SQ_W-1:0] dzp_square_e7;
+  logic [DZ_W-1:0]    dzp_e3;
+  logic [DZ_W-1:0]    dzp_e4;
+  logic [DZ_W-1:0]    dzp_e5;
+  logic [DZ_W-1:0]    dzp_e6;
+  logic [DZ_W-1:0]    dzp_e7;
 
   always_ff @(posedge stage_clk[3]) begin
     tdiff_e3 <= tdiff_e2;
-    dzp_square_e3 <= dzp_square_e2;
+    dzp_e3 <= dzp_e2;
   end
 
   always_ff @(posedge stage_clk[4]) begin
     tdiff_e4 <= tdiff_e3;
-    dzp_square_e4 <= dzp_square_e3;
+    dzp_e4 <= dzp_e3;
   end
 
   always_ff @(posedge stage_clk[5]) begin
     tdiff_e5 <= tdiff_e4;
-    dzp_square_e5 <= dzp_square_e4;
+    dzp_e5 <= dzp_e4;
   end
 
   always_ff @(posedge stage_clk[6]) begin
     tdiff_e6 <= tdiff_e5;
-    dzp_square_e6 <= dzp_square_e5;
+    dzp_e6 <= dzp_e5;
   end
 
   always_ff @(posedge stage_clk[7]) begin
     tdiff_e7 <= tdiff_e6;
-    dzp_square_e7 <= dzp_square_e6;
+    dzp_e7 <= dzp_e6;
   end
 
   // E8 time residual
   logic signed [DT_W-1:0] dt_e8;
-  logic [DZ_SQ_W-1:0]     dzp_square_e8;
+  logic [DZ_W-1:0]        dzp_e8;
 
   always_ff @(posedge stage_clk[8]) begin
     dt_e8 <= {tdiff_e7[TDIFF_W-1], tdiff_e7} - {2'b00, root};
-    dzp_square_e8 <= dzp_square_e7;
+    dzp_e8 <= dzp_e7;
   end
 
-  // E9 dt^2 and saturated residual
+  // E9 both squares and the saturated residual
   logic [DT_SQ_W-1:0] dt_square;
+  logic [DZ_SQ_W-1:0] dzp_square;
   logic [RESID_W-1:0] resid;
   logic [DT_SQ_W-1:0] dt_square_e9;
   logic [DZ_SQ_W-1:0] dzp_square_e9;
@@ -202,6 +197,11 @@ module evaluator
   square_dt u_dt_square (
     .dt    (dt_e8),
     .square(dt_square)
+  );
+
+  square_diff u_dzp_square (
+    .dzp   (dzp_e8),
+    .square(dzp_square)
   );
 
   always_comb begin
@@ -216,7 +216,7 @@ module evaluator
 
   always_ff @(posedge stage_clk[9]) begin
     dt_square_e9 <= dt_square;
-    dzp_square_e9 <= dzp_square_e8;
+    dzp_square_e9 <= dzp_square;
     resid_e9 <= resid;
   end
 
