@@ -37,28 +37,31 @@ What sets each region
      - 0.518
      - The column's width times the height from the lowest lane to the highest, less
        the SRAMs: three 92 um strips (set at global route by the strips' east ends),
-       lane gaps of two rows, and an input section from 30 um below the spine to
-       30 um above it.
+       lane gaps of two rows plus rounding, and an input section from 30 um below
+       the spine to 37.80 um above it (at least 30 um, the rest is rounding).
    * - spine
      - 0.537
-     - East of the column, the spine's height (300 um) times the width. Its height
-       is the horizontal wire count at the quad's west edge and at the tile gap
-       (70% and 59% of its tracks, the "Three-lane floorplan" record).
+     - East of the column, the spine's height (at least 300 um, 302.40 after
+       rounding) times the width. Its height is the horizontal wire count at the
+       quad's west edge and at the tile gap (70% and 59% of its tracks, the
+       "Three-lane floorplan" record).
    * - channels
      - 0.617
-     - The west gap (80 um, full height), the vertical channel (230 um) and the
+     - The west gap (80 um, full height), the vertical channel (at least 230 um,
+       235.20 after rounding, since extra width goes to it) and the
        tile gap (20 um) and east room (10 um) beside the tiles. Their cell
        utilization is 10%. The channel carries the upper strips' wires to the spine
        and the register port's wires from the north edge.
    * - empty column
      - 0.336 (6.0%)
-     - The column below lane 0. The upper lanes fill down from the core's top
-       edge, and lane 0 stacks down from 30 um below the spine, so what remains
-       is the lower tile's height less lane 0 and the input section's lower reach.
+     - The column below lane 0, and 4.92 um above bank 2. The upper lanes stack up
+       from 30 um above the spine, which leaves them within 6 um of the core's top
+       edge, and lane 0 stacks down from 30 um below the spine, so what remains is
+       the lower tile's height less lane 0 and the input section's lower reach.
    * - margins
      - 0.286
-     - 30.24 um on each side. The TopMetal ring needs 16.5 um outside the core
-       (offset 4.5, two 5 um rings, 2 um apart). The rest is free.
+     - 30.24 um (eight rows) on each side. The TopMetal ring needs 16.5 um outside
+       the core (offset 4.5, two 5 um rings, 2 um apart). The rest is free.
 
 Proposed changes
 ----------------

@@ -114,6 +114,8 @@ set quad_right [expr {$east_left + $tile_width}]
 # round the banks' east ends, and at the spine's height it overflowed there. The column has room to
 # spare above and below the lanes.
 set input_extra 30.0
+# Below the spine it reaches further, so that lane 0 takes up part of the column's spare height.
+set input_extra_below 60.0
 # Every wire of a strip leaves through its east end, which at 72 um overflowed once the tree was in.
 set strip 92.0
 set lane_gap [expr {2 * $row_height}]
@@ -135,12 +137,19 @@ for {set lane [expr {$lanes - 1}]} {$lane >= $upper_first} {incr lane -1} {
     set cursor [expr {[place_lane $lane $cursor] - $lane_gap}]
 }
 set input_top [expr {$cursor + $lane_gap}]
-set input_bottom [expr {$spine_bottom - $input_extra}]
+if {$input_top - $spine_top < $input_extra} {
+    error [format "floorplan: the upper lanes leave the input section %.2f um above the spine, under %.2f" \
+        [expr {$input_top - $spine_top}] $input_extra]
+}
+set input_bottom [expr {$spine_bottom - $input_extra_below}]
 set cursor $input_bottom
 for {set lane [expr {$upper_first - 1}]} {$lane >= 0} {incr lane -1} {
     set cursor [expr {[place_lane $lane $cursor] - $lane_gap}]
 }
 set lower_bottom [expr {$cursor + $lane_gap}]
+if {$lower_bottom < $core_bottom} {
+    error [format "floorplan: lane 0 reaches %.2f um below the core" [expr {$core_bottom - $lower_bottom}]]
+}
 set column_right [expr {$column_left + $column_width}]
 if {$input_top - $input_bottom < 150.0} {
     error "floorplan: only [expr {$input_top - $input_bottom}] um between the lanes for the input stage and merge"
