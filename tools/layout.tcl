@@ -50,3 +50,10 @@ proc drop_version_line {file} {
     close $channel
   }
 }
+
+# Setup repair in laypnr sizes and buffers the whole design for slack in hand once the worst
+# path comes near its aim, even where every path meets. -few_cells keeps it to the paths that
+# fail the margin.
+proc repair_failing_setup {margin} {
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -few_cells
+}
