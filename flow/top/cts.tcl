@@ -26,15 +26,22 @@ foreach iterm $::sram_pins {
 }
 build_clock_tree 8 0.15 1
 
-# Each lane's SRAMs are clocked 1.0 ns (slow corner) ahead of the strip's flops, which covers most
-# of their input hold of 1.05 ns and gives the read path that time. With the 0.7 ns of the two-lane
-# top, the three lanes' SRAM inputs took about 430 hold buffers.
+# Each lane's SRAMs are clocked at least 1.0 ns (slow corner) ahead of the strip's flops, and at
+# most 0.3 ns more, which covers most of their input hold of 1.05 ns and gives the read path that
+# time. With the 0.7 ns of the two-lane top, the three lanes' SRAM inputs took about 430 hold
+# buffers, and a lead 60 ps short cost several hundred at three lanes.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-foreach line [hang_sram_clocks clk 1.0 0.05] {
+foreach line [hang_sram_clocks clk 1.0 0.3] {
     puts "sram clock branch, $line"
 }
+
+# The input stage lies at the west end of the input section, farthest from the clock pin, and
+# its registers came out of the tree up to 0.15 ns (slow corner) after the mean arrival that the
+# input budgets count from, which took several hundred hold buffers on the input pins. Their
+# late leaves take their input one level up.
+puts "input stage clock leaves: [pull_up_late_leaves u_in_stage.* 0.05]"
 
 # The port delays are set again against the mean arrival at the registers.
 read_sdc $::env(SDC)
@@ -44,7 +51,7 @@ write_summary $reports/cts_before_repair.txt [report_corners cts-before-repair]
 
 # repair
 repair_design
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_failing_setup 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,7 @@ write_summary $reports/groute_before_repair.txt [report_corners groute-before-re
 
 # repair, then the routes again for the guides that the detailed router follows
 repair_design
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_failing_setup 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

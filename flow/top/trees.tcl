@@ -161,9 +161,61 @@ proc net_driver {net} {
 # Each lane's two SRAMs get one clock buffer in the strip between their pins. Its input is taken
 # from the tree net whose arrival puts the SRAM pins the given lead ahead of the strip's flops;
 # the choice is timed and made again until it lands within the tolerance.
+proc tune_sram_branch {buffer pins flops lead taps tolerance} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$buffer getLocation] x y
+    set input [$buffer findITerm A]
+
+    # candidates: the taps whose arrival with a first guess of the wire's delay lies nearest the
+    # target, and the earliest taps, which a small buffer can still bring close
+    set target [expr {[average_clock_arrival $flops] - $lead}]
+    set ranked {}
+    foreach net $taps {
+        if {[net_loads $net] >= 8} continue
+        lassign [pin_location [net_driver $net]] dx dy
+        set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+        set guess [expr {[pin_clock_arrival [net_driver $net]] + 0.0004 * $distance}]
+        lappend ranked [list $net $guess [expr {abs($guess - $target)}]]
+    }
+    set candidates {}
+    foreach entry [lrange [lsort -real -index 2 $ranked] 0 7] { lappend candidates [lindex $entry 0] }
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 3] {
+        if {[lsearch -exact $candidates [lindex $entry 0]] < 0} { lappend candidates [lindex $entry 0] }
+    }
+
+    # Each tap and size is timed, and the miss is read against the strip's arrival of the moment,
+    # since a branch near the root moves the strip's flops too. A lead short of the one asked for
+    # costs a hold buffer on most SRAM inputs, so the choice is the smallest lead that is at least
+    # that, up to the tolerance over it, and otherwise the nearest.
+    set best ""
+    set best_short ""
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set miss [expr {[pin_clock_arrival [lindex $pins 0]] - [average_clock_arrival $flops] + $lead}]
+            if {$miss <= 0 && $miss >= -$tolerance && ($best eq "" || $miss > [lindex $best 2])} {
+                set best [list $net $cell $miss]
+            }
+            if {$best_short eq "" || abs($miss) < abs([lindex $best_short 2])} {
+                set best_short [list $net $cell $miss]
+            }
+        }
+    }
+    if {$best eq ""} { set best $best_short }
+    lassign $best net cell miss
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    return "tap [$net getName], $cell, miss [format %.3f $miss] ns"
+}
+
 proc hang_sram_clocks {port lead tolerance} {
     set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
     set taps {}
     foreach entry [clock_tree_nets $port] {
         lassign $entry net inverted
@@ -175,9 +227,10 @@ proc hang_sram_clocks {port lead tolerance} {
     foreach iterm $::sram_pins {
         dict lappend lanes [lane_of [$iterm getInst]] $iterm
     }
-    set results {}
+
+    # one buffer for each lane, in the middle of its SRAMs' clock pins
+    set buffers [dict create]
     dict for {lane pins} $lanes {
-        set target [expr {[average_clock_arrival [strip_flops $lane]] - $lead}]
         set x 0
         set y 0
         foreach iterm $pins {
@@ -185,71 +238,91 @@ proc hang_sram_clocks {port lead tolerance} {
             incr x $px
             incr y $py
         }
-        set x [expr {$x / [llength $pins]}]
-        set y [expr {$y / [llength $pins]}]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_buf$lane]
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
         $buffer setPlacementStatus PLACED
         set branch [odb::dbNet_create $block sram_clock$lane]
         $branch setSigType CLOCK
         [$buffer findITerm X] connect $branch
         foreach iterm $pins { $iterm connect $branch }
-        global_connect
+        dict set buffers $lane $buffer
+    }
+    global_connect
 
-        # candidates in the order of their driver's arrival plus a first guess of the wire's delay
-        set ranked {}
-        foreach net $taps {
-            lassign [pin_location [net_driver $net]] dx dy
-            set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
-            lappend ranked [list $net [expr {[pin_clock_arrival [net_driver $net]] + 0.0004 * $distance}]]
+    # A branch on a net near the root loads the tree that the strips hang on too, so each miss is
+    # read against the strip's arrival of the moment, and the lanes are tuned again with all
+    # branches in place.
+    set results {}
+    foreach pass {1 2} {
+        set results {}
+        dict for {lane pins} $lanes {
+            set result [tune_sram_branch [dict get $buffers $lane] $pins [strip_flops $lane] $lead $taps $tolerance]
+            lappend results "lane $lane, pass $pass: $result"
         }
-        set offset 0.0
-        set input [$buffer findITerm A]
-        set tried {}
-        set best_net ""
-        for {set round 0} {$round < 8} {incr round} {
-            set choice ""
-            foreach entry $ranked {
-                lassign $entry net guess
-                if {[lsearch -exact $tried $net] >= 0 || [net_loads $net] >= 8} continue
-                set error [expr {abs($guess + $offset - $target)}]
-                if {$choice eq "" || $error < $choice_error} {
-                    set choice $net
-                    set choice_guess $guess
-                    set choice_error $error
-                }
-            }
-            $input disconnect
-            if {$choice eq ""} break
-            $input connect $choice
-            estimate_parasitics -placement
-            set arrival [pin_clock_arrival [lindex $pins 0]]
-            set miss [expr {$arrival - $target}]
-            if {$best_net eq "" || abs($miss) < abs($best_miss)} {
-                set best_net $choice
-                set best_miss $miss
-            }
-            lappend tried $choice
-            if {abs($miss) <= $tolerance} break
-            set offset [expr {$arrival - $choice_guess}]
-        }
-        $input disconnect
-        $input connect $best_net
-
-        # the buffer's size takes up what the choice of tap left
-        set best_cell sg13g2_buf_8
-        foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} {
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set miss [expr {[pin_clock_arrival [lindex $pins 0]] - $target}]
-            if {abs($miss) < abs($best_miss)} {
-                set best_cell $cell
-                set best_miss $miss
-            }
-        }
-        $buffer swapMaster [[ord::get_db] findMaster $best_cell]
-        lappend results "lane $lane: tap [$best_net getName], $best_cell, miss [format %.3f $best_miss] ns"
     }
     estimate_parasitics -placement
     return $results
+}
+
+# mean clock arrival at the registers, slow corner, as the port budgets count from it
+proc register_mean_arrival {} {
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set total [expr {$total + [pin_clock_arrival $clock]}]
+        incr count
+    }
+    return [expr {$total / max(1, $count)}]
+}
+
+# Leaves whose registers, mostly of the given pattern, are clocked later than the mean by more
+# than the tolerance take their input one level nearer the root, where that net has room and
+# the move does not overshoot.
+proc pull_up_late_leaves {pattern tolerance} {
+    set block [ord::get_db_block]
+    set mean [register_mean_arrival]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} continue
+        dict lappend leaves [[$clock getNet] getName] $clock
+    }
+    set moved 0
+    dict for {name clocks} $leaves {
+        set net [$block findNet $name]
+        if {[llength $clocks] * 2 < [net_loads $net]} continue
+        set arrival [average_pin_arrival $clocks]
+        if {$arrival - $mean <= $tolerance} continue
+        set leaf_buffer [net_driver $net]
+        if {$leaf_buffer eq "NULL" || ![is_buffer [$leaf_buffer getInst]]} continue
+        set input [[$leaf_buffer getInst] findITerm A]
+        set parent_driver [net_driver [$input getNet]]
+        if {$parent_driver eq "NULL" || ![is_buffer [$parent_driver getInst]]} continue
+        set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+        if {[net_driver $grandparent] eq "NULL" || [net_loads $grandparent] >= 8} continue
+        set parent [$input getNet]
+        $input disconnect
+        $input connect $grandparent
+        estimate_parasitics -placement
+        set after [average_pin_arrival $clocks]
+        if {$after < $mean - $tolerance || $after >= $arrival} {
+            $input disconnect
+            $input connect $parent
+            estimate_parasitics -placement
+            continue
+        }
+        incr moved
+    }
+    return [format "%d of %d leaves moved, mean arrival %.3f ns" $moved [dict size $leaves] $mean]
+}
+
+proc average_pin_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [pin_clock_arrival $iterm]}]
+    }
+    return [expr {$total / max(1, [llength $iterms])}]
 }
