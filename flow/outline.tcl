@@ -4,15 +4,15 @@
 # the west gap, the memory column, the vertical channel, two tiles with their gap and a narrow east
 # strip. The tile's aspect is chosen so that both sides bind at once.
 set outline_aspect 1.3
-set outline_margin 30.24
+set outline_margin 22.68
 set outline_west_gap 80.0
-set outline_channel 230.0
+set outline_channel 210.0
 set outline_tile_gap 20.0
 set outline_east_room 10.0
 
 # The spine carries the broadcast, vertex, gather and result wires west to east. Its height comes
 # from the three-lane global-route trial recorded with the top's placement runs.
-set outline_spine 300.0
+set outline_spine 245.0
 
 # memory column: the widest SRAM of the lanes, read from the kit's abstracts
 set outline_srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}

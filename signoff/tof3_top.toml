@@ -156,16 +156,16 @@ reason = "outside pins, asserted asynchronously and released through the synchro
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 676.0, 16.24], ["TopMetal2", 1351.0, 16.24], ["TopMetal2", 2027.0, 16.24],
-  ["TopMetal2", 676.0, 2062.76], ["TopMetal2", 1351.0, 2062.76], ["TopMetal2", 2027.0, 2062.76],
-  ["TopMetal1", 16.24, 520.0], ["TopMetal1", 16.24, 1040.0], ["TopMetal1", 16.24, 1559.0],
-  ["TopMetal1", 2686.16, 520.0], ["TopMetal1", 2686.16, 1040.0], ["TopMetal1", 2686.16, 1559.0],
+  ["TopMetal2", 650.0, 8.68], ["TopMetal2", 1300.0, 8.68], ["TopMetal2", 1950.0, 8.68],
+  ["TopMetal2", 650.0, 1990.94], ["TopMetal2", 1300.0, 1990.94], ["TopMetal2", 1950.0, 1990.94],
+  ["TopMetal1", 9.04, 500.0], ["TopMetal1", 9.04, 1000.0], ["TopMetal1", 9.04, 1500.0],
+  ["TopMetal1", 2590.64, 500.0], ["TopMetal1", 2590.64, 1000.0], ["TopMetal1", 2590.64, 1500.0],
 ]
 sources.VSS = [
-  ["TopMetal2", 676.0, 23.24], ["TopMetal2", 1351.0, 23.24], ["TopMetal2", 2027.0, 23.24],
-  ["TopMetal2", 676.0, 2055.76], ["TopMetal2", 1351.0, 2055.76], ["TopMetal2", 2027.0, 2055.76],
-  ["TopMetal1", 23.24, 520.0], ["TopMetal1", 23.24, 1040.0], ["TopMetal1", 23.24, 1559.0],
-  ["TopMetal1", 2679.16, 520.0], ["TopMetal1", 2679.16, 1040.0], ["TopMetal1", 2679.16, 1559.0],
+  ["TopMetal2", 650.0, 15.68], ["TopMetal2", 1300.0, 15.68], ["TopMetal2", 1950.0, 15.68],
+  ["TopMetal2", 650.0, 1983.94], ["TopMetal2", 1300.0, 1983.94], ["TopMetal2", 1950.0, 1983.94],
+  ["TopMetal1", 16.04, 500.0], ["TopMetal1", 16.04, 1000.0], ["TopMetal1", 16.04, 1500.0],
+  ["TopMetal1", 2583.64, 500.0], ["TopMetal1", 2583.64, 1000.0], ["TopMetal1", 2583.64, 1500.0],
 ]
 
 # The macro's power on the sustained workload (CTRL[2] at 0) at the power check's corner, held to
