@@ -15,6 +15,9 @@ of the recovery plan of release 1.2 (``runs/recovery_plan.rst``), made on the pl
 first trial layout and the intent of the RTL clock gates, before any of it was signed
 off. Rows D1 to D4 come from a review of the three-lane derivative ``tof3`` (release
 2.0), made on its plan against the requirements and the two-lane design's records.
+Rows D5 to D12 come from a fresh review of the area plan of release 2.1
+(``runs/area_plan_2_1.rst``), given only the requirements, the specification and the
+plan with its outline formula, before any layout trial.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -394,3 +397,80 @@ count that those reviews assumed.
      - The repository holds the three-lane design alone. The two-lane macro is rebuilt
        from its release commit, as releases 1.0 and 1.1 are.
      - CI time from a clean checkout; the README's rebuild steps for release 1.2
+   * - D5
+     - The upper lanes stack two lanes and their gaps (about 823 um) up from 30 um above
+       the spine, within the north tile's height. The evaluator change shrinks the tile
+       from 858.06 to 842.94 um, so bank 2 would end 9.16 um above the core, or, held to
+       the core's top edge, the input section keeps only 22.68 um above the spine. The
+       planned 5.191 mm2 outline cannot be built.
+     - serious
+     - The top floorplan fails where the upper lanes leave the input section under its
+       30 um reach or lane 0 leaves the core, and ``scripts/outline_plan.tcl`` stacks
+       the column and prints the reach. The trials keep the tile at least 854.28 um tall
+       and take the height from the spine (245 um).
+     - trial T1 stopped on the check at 26.46 um; trials T2 to T5 ("Area trials of
+       release 2.1" record)
+   * - D6
+     - The 5.191 mm2 outline holds only while the tile's cell area stays under about
+       353,900 um2, and the next steps of rounding give 5.231 and then 5.270 mm2, so the
+       plan's 1.1% is one tile row, not "a row or two".
+     - moderate
+     - The die area of both levels is a goal of their sign-off configurations from the
+       RTL freeze, which fails any growth past the frozen outline.
+     - the sign-off goals of the full pass
+   * - D7
+     - No fallback of the plan's trial order meets 5.25 mm2: spine 300 and channel 190
+       give 5.270, spine 270 and channel 230 give 5.310; only a 60 um west gap with spine
+       300 and channel 190 passes (5.231), and the plan had set that aside.
+     - moderate
+     - The trials were chosen with the column stack in the formula: spine and channel
+       pairs that keep the tile tall enough, and whole-row margins.
+     - "Area trials of release 2.1" record
+   * - D8
+     - The channel after rounding is 235.20 um at release 2.0 and would be 194.88 um, about
+       82% of its usable tracks for some 447 wires against 68%; release 2.0's last hot spot
+       at lane 1's strip opens into it, and the plan's figure of 2 tracks of overflow had
+       no source.
+     - moderate
+     - The channel stays at least 210 um. Each trial is judged by overflow and the
+       congestion map at lane 1's east end, and the figures name their runs.
+     - trials T2 to T5, congestion maps and spine cuts ("Area trials of release 2.1"
+       record)
+   * - D9
+     - Every pin moves with the outline: ``clk`` from x 1896.00 to about 1823.5 um, the
+       north pins into the new channel, and the tile's 361 pins from 756 to 724 um of
+       edge. Both floorplan checks compare every pin with the committed assignments.
+     - moderate
+     - ``scripts/pin_retarget.py`` moves release 2.0's assignments into the rule's region
+       of each edge on the new outline, keeping names, edges, layers and order, and the
+       integration notes give the new positions.
+     - the script's unit test; the floorplan checks of the full pass
+   * - D10
+     - The input section's lower reach of 60 um moves 23,534 um2 from "empty" to "input
+       section" without saving area, and room south of the input logic once doubled the
+       overflow (lane 0 on the core's edge, release 2.0's trial 3).
+     - moderate
+     - Kept, and the record says the empty share fell by that relabelling alone. The
+       congestion map at the section's south corners shows no hot spot.
+     - area by region and congestion map of the full pass ("Area trials of release 2.1"
+       record)
+   * - D11
+     - The plan froze the outline after global route with "timing near 2.0's", while the
+       empty share, IR drop, fast-corner hold into the SRAMs, DRC and antennas are read
+       only on a routed top, and the outline cannot change after the freeze.
+     - moderate
+     - The outline goals were written only after a routed top with 0 DRC, the cell bound
+       met, the empty share below 6.0%, and sign-off's timing, power and IR checks run on
+       it.
+     - "Area trials of release 2.1" record; the full pass
+   * - D12
+     - Minor points: release 2.0 was described with the unrounded spine and channel and a
+       30 um upper reach (37.80 um); a cut counts wires, so shorter wires do not lower it;
+       the cell ratio binds at 1.512 times the synthesized cells before the absolute
+       21,097; the specification's chain lengths, spine and ``clk`` position change; the
+       evaluator change cannot be proved register by register against release 2.0.
+     - minor
+     - The plan's description was corrected, the specification updated, and the
+       evaluator change is covered by the tile's unit bench, the locked bench and
+       equivalence with the new RTL.
+     - ``make unit-tile``; the locked bench at both levels; sign-off equivalence

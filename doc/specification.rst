@@ -67,9 +67,11 @@ cells.
 Two lanes came nearest, so those releases held four SRAMs, ran two evaluators in each
 tile and sent an 84-bit result. Release 2.0 returns to the planned three lanes and
 accepts the larger block. It holds six SRAMs (a 256x64 bank and a 512x64 table in each
-lane), and its result word is 36 x 3 + 12 = 120 bits. Synthesis now gives 22,895 cells
-a tile (2,839 flops) and 13,930 cells at the top (4,722 flops), as counted in the
-"Three-lane floorplan" record.
+lane), and its result word is 36 x 3 + 12 = 120 bits. Synthesis gave 22,895 cells a
+tile (2,839 flops) and 13,930 cells at the top (4,722 flops) at release 2.0, as counted
+in the "Three-lane floorplan" record. Release 2.1 keeps the function and recovers area.
+Its evaluator carries ``dzp`` instead of its square beside the root, so a tile has
+22,615 cells (2,566 flops), and the top 13,925.
 
 One crossing, worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,8 +548,9 @@ file and the bridge, beside the west pins. The plan put the register file and br
 below lane 0, but in the two-lane top placement run they sent about 290 more wires
 through lane 0's band from there, so they moved into the input section, and the
 column above and below the lanes is a placement blockage. The input section reaches
-30 um past the spine at both ends, and no cell is placed in a 70 by 70 um square at
-each of its east corners. The strips' wires to the input stage, merge and register file
+60 um below the spine and at least 30 um above it, and no cell is placed in a 70 by
+70 um square at each of its east corners. The top floorplan stops where the upper lanes
+would leave less than 30 um above the spine, or lane 0 would leave the core. The strips' wires to the input stage, merge and register file
 must turn round the banks' east ends. With a section only as high as the spine, they
 turned on top of the section's own traffic east and overflowed the global route there.
 
@@ -589,25 +592,28 @@ forbids.
      - 402.28 um high
      - 118.78 + 92.16 + 191.34 um
    * - Input section
-     - 370.20 um high
-     - the spine, 30 um below it and 37.80 um above it, where lane 1's table lands on
-       the row grid
+     - 343.50 um high
+     - the spine, 60 um below it and 37.80 um above it, where lane 1's table lands on
+       the row grid. The lower 60 um (30 um up to release 2.0) leave the input
+       logic's south corners more room and take 30 um from the empty column.
    * - West gap
      - 80 um
      - Lane 1's strip sends the wires of its west half round its table here. At 40 um,
        the two-lane width, the gap beside lane 1's table and the input section's
        corners stayed hot, and 80 um brought the overflow from 730 to 20 tracks.
    * - Vertical channel
-     - 235.20 um
-     - the width that the rest leaves, at least 230 um. With two lanes above the spine
+     - 210.72 um
+     - the width that the rest leaves, at least 210 um. With two lanes above the spine
        the channel carries the wires of both upper strips. At 150 um it ran full
-       beside lane 1 with 1,042 tracks of overflow, and 230 um cleared it. About 370
-       strip signals (54 bits from the merge and 68 photon bits to the broadcast in
-       each lane, and a few controls) and the 77 register-port wires run on the
-       vertical Metal2 and Metal4, which offer 980 tracks at a 0.48 um pitch.
+       beside lane 1 with 1,042 tracks of overflow. Release 2.0 had 235.20 um, and
+       210 um routed with 60 tracks of overflow (the "Area trials of release 2.1"
+       record). About 370 strip signals (54 bits from the merge and 68 photon bits to
+       the broadcast in each lane, and a few controls) and the 77 register-port wires
+       run on the vertical Metal2 and Metal4, which offer 878 tracks at a 0.48 um pitch.
    * - Tile
-     - 756.00 x 858.06 um
-     - 58% starting utilization, derived below
+     - 724.32 x 854.28 um
+     - 58% starting utilization, derived below. It must be at least 854 um high, so
+       that the two upper lanes and the input section's 30 um fit beside it.
    * - Channel between tiles
      - 20.16 um
      - 20 um on the site grid, a plain channel within the specification's 40 um
@@ -615,24 +621,26 @@ forbids.
      - 10.08 um
      - 10 um on the site grid, east of the quad
    * - Spine
-     - 302.40 um high
-     - the core height less two tile rows, at least 300 um. Counted across the spine
+     - 245.70 um high
+     - the core height less two tile rows, at least 245 um. Counted across the spine
        at the quad's west edge and at the gap between the tiles
-       (``flow/top/congestion.py --cut``), the global routes use 70% and 59% of the
-       horizontal tracks left after the router's adjustments, where release 1.2's
-       253.26 um spine used 60% and 75%. A 350 um spine would add tracks that the
-       routes do not need and 0.10 mm2 of die.
+       (``flow/top/congestion.py --cut``), the global routes use 84% and 69% of the
+       horizontal tracks left after the router's adjustments. Release 2.0's 302.40 um
+       spine used 72% and 57%, and a 240 um spine tripled the overflow at the east
+       end of lane 1's strip.
        The cut east of the reduction carries the broadcast to the east tiles (204),
        their vertices, ``vx_first``, weights and reset (81), their partial results
        (198) and the result (121), about 604 signals or 42% of the 1,440 horizontal
        Metal3 and Metal5 tracks, before logic and power.
    * - Margin
-     - 30.24 um
-     - eight rows, for the power ring and pin access on each side. The east margin is
-       30.54 um, because the core width is rounded down to whole sites.
+     - 22.68 um
+     - six rows, for the power ring (16.5 um outside the core) and pin access on each
+       side. The core's west edge lies on a whole site at 23.04 um, and the east
+       margin is 22.39 um, because the core width is rounded down to whole sites. A
+       margin that is not whole rows moves the core up to the next row.
    * - Die
-     - 2702.70 x 2079.00 um
-     - 1.300:1, 5.619 mm2, derived below
+     - 2599.51 x 1999.62 um
+     - 1.300:1, 5.198 mm2, derived below
 
 The tile and the top are sized together. The top is 1.3 times as wide as it is high.
 Its height is two margins, two tiles and the spine, and its width is two margins, the
@@ -642,64 +650,74 @@ and H high,
 
 ::
 
-   2 x 30.24 + 80 + 784.48 + 230 + 2 W + 20 + 10 = 1.3 x (2 x 30.24 + 2 H + 300)
-                                               W = 1.3 H - 358.17 um
+   2 x 22.68 + 80 + 784.48 + 210 + 2 W + 20 + 10 = 1.3 x (2 x 22.68 + 2 H + 245)
+                                               W = 1.3 H - 386.19 um
 
 The tile's floorplan sizes its core at 58% of the synthesized cell area with every
-flop counted as a scan flop. The 370,430 um2 of cells ask for 638,672 um2 of core, and
+flop counted as a scan flop. The 353,222 um2 of cells ask for 609,003 um2 of core, and
 the floorplan finds by bisection the core height at which the width from the formula,
-less the 2.4 um side margins, gives that area. That height is 849.78 um, which rounds
-up to 225 rows of 3.78 um (850.50 um). The width is then 1565 sites of 0.48 um
-(751.20 um), within the 752.51 um that the formula allows at that height. With 3.78 um
-at the top and bottom and 2.4 um at each side, the tile is 756.00 x 858.06 um.
+less the 2.4 um side margins, gives that area. That rounds up to 224 rows of 3.78 um
+(846.72 um), and the width is then 1499 sites of 0.48 um (719.52 um). With 3.78 um at
+the top and bottom and 2.4 um at each side, the tile is 724.32 x 854.28 um.
 
-The top's floorplan reads the tile's real size. Two tile rows of 858.06 um and a spine
-of at least 300 um need 2016.12 um, which rounds up to 534 rows (2018.52 um, so the
-spine is 302.40 um), and the two margins make the die 2079.00 um high. The width alone
-would ask for a core 2014.10 um high, so the height binds. The 2 um between the two come
-from the tile, which is 1.31 um narrower than the formula allows at its height, because
-its width is rounded to sites. The die is 1.3 times as wide, 2702.70 um, and covers
-5.619 mm2. From west to east it holds the 30.24 um margin, the 80 um gap, the
-784.48 um column, the 235.20 um channel, two tiles of 756.00 um with 20.16 um between
-them, the 10.08 um strip and the 30.54 um margin. The channel takes what the core
-width leaves once it is rounded down to sites.
+The top's floorplan reads the tile's real size. Two tile rows of 854.28 um and a spine
+of at least 245 um need 1953.56 um, which rounds up to 517 rows (1954.26 um, so the
+spine is 245.70 um), and the two margins make the die 1999.62 um high. The die is 1.3
+times as wide, 2599.51 um, and covers 5.198 mm2. From west to east it holds the
+23.04 um margin, the 80 um gap, the 784.48 um column, the 210.72 um channel, two tiles
+of 724.32 um with 20.16 um between them, the 10.24 um strip and the 22.39 um margin.
+The channel takes what the core width leaves once it is rounded down to sites.
+``scripts/outline_plan.tcl`` gives these outlines from the tile's cell area, and stacks
+the column as the top floorplan does.
 
 The top's area by region is below (``scripts/area_regions.py`` on each routed top).
-The empty share is almost all the column below lane 0, and it is smaller than in
-release 1.2, because the two upper lanes fill the column above the input section.
+The empty share is almost all the column below lane 0. It is smaller than in release
+1.2, because the two upper lanes fill the column above the input section, and in
+release 2.1 the input section reaches 30 um further south. ``make signoff-cells`` holds
+it below release 2.0's 5.98%.
 
 .. list-table:: Area by region
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Region
+     - Release 2.1 (mm2)
      - Release 2.0 (mm2)
      - Release 1.2 (mm2)
    * - SRAMs
      - 0.730
+     - 0.730
      - 0.487
    * - tiles
+     - 2.475
      - 2.595
      - 1.742
    * - lane strips and input section
+     - 0.497
      - 0.518
      - 0.393
    * - spine
+     - 0.415
      - 0.537
      - 0.357
    * - channels
+     - 0.569
      - 0.617
      - 0.373
    * - empty column above and below the lanes
+     - 0.306 (5.9%)
      - 0.336 (6.0%)
      - 0.457 (11.3%)
    * - margins
+     - 0.207
      - 0.286
      - 0.243
    * - die
+     - 5.198
      - 5.619
      - 4.051
    * - top logic, cell area
+     - 0.493
      - 0.484
      - 0.369
 
@@ -714,18 +732,21 @@ Cluster and vertex inputs (329 pins) are on the west edge within the height of t
 input section, next to ``in_stage``. Results (121 pins) are on the east edge within the
 spine. The register port, ``cfg_clk`` and ``cfg_rst_n`` (77 pins) are on the north edge
 above the channel. ``clk`` is on the south edge at the middle of the quad
-(x = 1896.0 um, on Metal4), and ``rst_n``, ``scan_en``, ``test_mode`` and the scan
+(x = 1832.64 um, on Metal4), and ``rst_n``, ``scan_en``, ``test_mode`` and the scan
 ports lie within 150 um of it. Horizontal pins are on Metal3 and Metal5 and vertical
 pins on Metal2 and Metal4. A tile has all its 361 signal pins on its bottom edge in
 R0, on Metal2 and Metal4. Tile signals route on Metal2 to Metal4 and the top's on
 Metal2 to Metal5, on tracks of 0.48 um in x and 0.42 um in y from Metal1 to Metal5.
 
 The three-lane floorplan runs placed both levels' pins by these rules
-(``PINS_BY_RULE=1``). The assignments written from those layouts by
-``scripts/pin_assignment.py`` (``flow/top/tof3_top.pins`` and ``flow/tof3_tile.pins``)
-now place every pin, so a rebuild keeps each pin where it is. Routed from the
-assignments, both levels gave final DEFs equal byte for byte to the layouts placed by
-rule. Releases 1.0 to 1.2 kept release 1.0's pins in the same way.
+(``PINS_BY_RULE=1``), and release 2.0's assignments were written from those layouts by
+``scripts/pin_assignment.py``. Release 2.1 keeps every pin's name, edge, layer and
+order. ``scripts/pin_retarget.py`` moved release 2.0's assignments into the region that
+the rule gives each edge on the new outline: where an edge's pins fit, they keep their
+spacing and the free room on either side shrinks in proportion, and where they do not
+(the west pins and the tile's), the region is scaled. The assignments
+(``flow/top/tof3_top.pins`` and ``flow/tof3_tile.pins``) place every pin, so a rebuild
+keeps each pin where it is. Releases 1.0 to 1.2 kept release 1.0's pins in the same way.
 
 RTL freeze
 ----------
@@ -747,23 +768,32 @@ renamed ``tof3_tile`` and ``tof3_top``. Every unit takes the lane count from
 98.4% of the top's branches and 92.3% of the tile's (the "Three-lane testbench"
 record).
 
+Release 2.1 changes one thing in the RTL, for a reason from the tile's cell area by
+register group (the "Area plan of release 2.1" record): the evaluator carries ``dzp``
+from E2 to E8 and squares it in E9. The function, latency and throughput are as
+before, and the locked testbench and the tile's unit bench pass on it.
+
 .. list-table:: Outlines
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 10 30 30 30
 
    * - Level
+     - Release 2.1
      - Release 2.0
      - Releases 1.0 to 1.2
    * - top
+     - 2599.51 x 1999.62 um, 5.198 mm2, 1.300:1, core 22.68 um inside the die
+       (23.04 um on the west side, 22.39 um on the east)
      - 2702.70 x 2079.00 um, 5.619 mm2, 1.300:1, core 30.24 um inside the die
        (30.54 um on the east side)
      - 2294.84 x 1765.26 um, 4.051 mm2, 1.300:1
    * - tile
+     - 724.32 x 854.28 um, 58% starting utilization
      - 756.00 x 858.06 um, 58% starting utilization
      - 600.00 x 725.76 um, 58% starting utilization
 
-The sign-off limits of the two-lane releases held each level's die area to its frozen
-outline. Those of release 2.0 hold no die area yet.
+Each level's sign-off configuration holds its die area to the frozen outline of its
+release as a goal.
 
 Clocks
 ------
@@ -897,12 +927,12 @@ Scan
 ----
 
 All flops are scan flops, the SRAM-facing flops included, and scan is inserted after
-synthesis and stitched by location. A tile has one chain of all its 2,839 flops from
+synthesis and stitched by location. A tile has one chain of all its 2,566 flops from
 ``scan_in`` to ``scan_out``, which runs up and down an even number of columns about
 40 um wide. The top has 4,722 flops of its own. Chain t (0 to 3) of the top runs from
 ``scan_in[t]`` through a quarter of the top's 4,634 ``clk`` flops, picked by location,
 and then through tile t's chain to ``scan_out[t]``. Chains 0 and 3 take 1,159 top flops
-and chains 1 and 2 take 1,158, so the chains hold 3,998 and 3,997 flops. Chain 4 holds
+and chains 1 and 2 take 1,158, so the chains hold 3,725 and 3,724 flops. Chain 4 holds
 the 88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage
 of a synchronizer. The three copies of CTRL[2] are ordinary flops on the chains, as they
 have been since release 1.2. The spare flops are in no chain. In ``test_mode`` both
@@ -915,8 +945,8 @@ Spare cells
 A change after release should need new metal only, so both levels carry spare gates
 and scan flops, placed and routed to tie cells before the clock tree. We size them at
 about 1.5% of each level's synthesized cells and take the mix from what synthesis made
-of the logic. The tile is mostly adder logic, and only 12% of its cells are flops
-(2,839 of 22,895), so a tile group is mostly gates. A third of the top's cells are flops
+of the logic. The tile is mostly adder logic, and only 11% of its cells are flops
+(2,566 of 22,615), so a tile group is mostly gates. A third of the top's cells are flops
 (4,722 of 13,930), with many inverters and AND-OR selects, so a top group has two
 flops.
 

@@ -56,10 +56,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# outline fixed at the RTL freeze of release 2.0: 756.00 x 858.06 um, 58% starting utilization
+# outline fixed at the RTL freeze of release 2.1: 724.32 x 854.28 um, 58% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 648694
+max = 618773
 
 # Activity of the tile comes from the project bench's sustained run, through tile 0.
 [power]

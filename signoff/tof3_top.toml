@@ -169,15 +169,15 @@ sources.VSS = [
 ]
 
 # The macro's power on the sustained workload (CTRL[2] at 0) at the power check's corner, held to
-# the plan's estimate of about 60 mW for three lanes.
+# release 2.0's 54.73 mW, which an area recovery must not raise.
 [[goal]]
 figure = "power_mw"
-max = 60.0
+max = 54.73
 
-# outline fixed at the RTL freeze of release 2.0: 2702.70 x 2079.00 um, 1.3:1
+# outline fixed at the RTL freeze of release 2.1: 2599.51 x 1999.62 um, 1.3:1
 [[goal]]
 figure = "die_area_um2"
-max = 5618914
+max = 5198033
 
 # hand-off views committed under handoff/, as make top-handoff writes them
 [[rebuilt]]

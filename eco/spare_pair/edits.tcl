@@ -1,13 +1,13 @@
-# Two spare inverters of the spine group at x = 1367 um, in series in front of the D input of
+# Two spare inverters of the spine group at x = 1321 um, in series in front of the D input of
 # one copy of the register map, which leaves its function as it is
 
-eco_spare spare_inv_36 sg13g2_inv_2 1367.04 1111.32
-eco_spare spare_inv_37 sg13g2_inv_2 1368.96 1111.32
+eco_spare spare_inv_30 sg13g2_inv_2 1321.44 933.66
+eco_spare spare_inv_31 sg13g2_inv_2 1326.72 941.22
 
-eco_expect {u_reg_file.copy\[2\]\[88\]$_DFF_PP0_} D _03143_
+eco_expect {u_reg_file.copy\[2\]\[88\]$_DFF_PP0_} D _03229_
 
-eco_connect spare_inv_36 A _03143_
-eco_connect spare_inv_36 Y pair_inverted
-eco_connect spare_inv_37 A pair_inverted
-eco_connect spare_inv_37 Y pair_restored
+eco_connect spare_inv_30 A _03229_
+eco_connect spare_inv_30 Y pair_inverted
+eco_connect spare_inv_31 A pair_inverted
+eco_connect spare_inv_31 Y pair_restored
 eco_connect {u_reg_file.copy\[2\]\[88\]$_DFF_PP0_} D pair_restored

@@ -194,5 +194,5 @@ max = 4
 # One used spare moved by a site after the change, which [frozen] must catch.
 [[fault]]
 name = "moved_spare"
-build = "python3 scripts/eco_move_cell.py build/eco/spare_pair/final.def spare_inv_36"
+build = "python3 scripts/eco_move_cell.py build/eco/spare_pair/final.def spare_inv_30"
 fails = "frozen"
