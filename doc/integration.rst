@@ -41,14 +41,115 @@ Releases
    * - 2.0
      - 781a84d
      - the three-lane macro, ``tof3_top`` with the tile ``tof3_tile``
+   * - 2.1
+     - (release run pending)
+     - release 2.0's function in a smaller outline, 5.198 mm2 instead of 5.619
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
 function is release 1.2's with a third photon lane, including the delayed veto and the
-clock gates.
+clock gates. Release 2.1 keeps release 2.0's function, names, ports, pin order and
+register map, in a smaller footprint.
 
-Changes against release 1.2
+Changes against release 2.0
 ---------------------------
+
+The function, the register map, the latency of 20 cycles and the throughput are those
+of release 2.0, and the locked testbench passes on both. Inside the tiles, each
+evaluator now carries the 15-bit ``dzp`` beside the root and squares it in E9, instead
+of carrying its 28-bit square (273 fewer flops a tile). The chip sees these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Outline
+     - 2702.70 by 2079.00 um (5.619 mm2)
+     - 2599.51 by 1999.62 um (5.198 mm2)
+   * - Tile outline
+     - 756.00 by 858.06 um
+     - 724.32 by 854.28 um
+   * - Core inside the die
+     - 30.24 um (30.54 um east)
+     - 22.68 um (23.04 um west, 22.39 um east)
+   * - Pins
+     - placed by the floorplan's edge rules
+     - the same names, edges, layers and order, at new centres (see Outline and pins)
+   * - ``clk`` pin
+     - x = 1896.00 um, Metal4
+     - x = 1832.64 um, Metal4
+   * - ``cfg_clk`` pin
+     - x = 991.20 um, Metal4
+     - x = 984.00 um, Metal4
+   * - Supply ring centres, ``VDD`` outer and ``VSS`` inner
+     - 16.24 and 23.24 um inside the west and south edges
+     - 9.04 and 16.04 um inside the west edge, 8.68 and 15.68 um inside the south edge
+   * - Scan chains 0 to 3
+     - 3,997 or 3,998 flops each
+     - 3,724 or 3,725 flops each
+   * - Power, sustained workload
+     - 54.73 mW (tiles 31.70 mW)
+     - 53.06 mW (tiles 29.97 mW)
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 157.9, 143.8, 129.9 fF
+     - 199.3, 180.8, 162.5 fF
+
+The chip's floorplan must take the new footprint and pin centres, and its supply must
+reach the ring at its new place. The views are rebuilt with the same names. They read
+differently at the clock pins (``scripts/view_figures.py``, with the input transition
+and output load of Clocks below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion delay, min and max, release 2.0
+     - 0.82, 2.04
+     - 0.57, 1.33
+     - 0.42, 0.91
+   * - ``clk`` insertion delay, min and max, release 2.1
+     - 0.64, 2.07
+     - 0.45, 1.35
+     - 0.32, 0.95
+   * - ``clk`` to output, release 2.0
+     - 4.18
+     - 2.54
+     - 1.62
+   * - ``clk`` to output, release 2.1
+     - 3.52
+     - 2.19
+     - 1.44
+   * - ``cfg_clk`` insertion delay, min and max, release 2.0
+     - 0.65, 0.69
+     - 0.43, 0.46
+     - 0.30, 0.32
+   * - ``cfg_clk`` insertion delay, min and max, release 2.1
+     - 0.69, 0.72
+     - 0.45, 0.48
+     - 0.31, 0.33
+   * - ``cfg_clk`` to output, release 2.0
+     - 2.66
+     - 1.61
+     - 1.02
+   * - ``cfg_clk`` to output, release 2.1
+     - 1.90
+     - 1.22
+     - 0.83
+
+The earliest ``clk`` arrival fell by about 0.18 ns at the slow corner, because two
+lanes' SRAMs now take their clock from the tree's first net, and the ``clk`` pin's
+load grew with it. A chip that balanced its tree against release 2.0's views must
+balance it again, and check the driver of ``clk`` for the new load.
+
+Changes of release 2.0 against release 1.2
+------------------------------------------
 
 Release 2.0 is not a drop-in for release 1.2. The macro has a new name, a larger
 outline, a wider result and pins in new places, so the chip's floorplan, its netlist
@@ -168,9 +269,10 @@ its tree against release 1.2's views must balance it again. The pin capacitance 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 2702.70 um by 2079.00 um (5.619 mm2, 1.300:1) with the
+The outline is a rectangle of 2599.51 um by 1999.62 um (5.198 mm2, 1.300:1) with the
 long side running west to east. It is derived from the tile's measured size, the
-spine and the channels, as recorded in ``runs/three_lane_floorplan.rst``.
+spine and the channels, as recorded in ``runs/three_lane_floorplan.rst`` and, for
+release 2.1, ``runs/area_trials_2_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +301,8 @@ spine and the channels, as recorded in ``runs/three_lane_floorplan.rst``.
      - 14
      - clock and reset distribution, test controller
 
-The pins were placed once by the floorplan's edge rules. The stream inputs enter the
+The pins were placed once by the floorplan's edge rules on release 2.0's outline, and
+moved in order into the same rules' regions on release 2.1's. The stream inputs enter the
 west edge beside the input section, the results leave the east edge at the spine, the
 register port sits on the north edge between the memory column and the tile quad, and
 the south pins lie around the middle of the quad with ``clk`` at its centre. Every pin
@@ -216,24 +319,24 @@ Pin centres along each edge, from that view and the routed DEF (``scripts/pin_or
 
    * - Edge
      - Measured from
+     - Release 2.1 (um)
      - Release 2.0 (um)
-     - Release 1.2 (um)
    * - west
      - south corner
+     - 822.36 to 1155.42
      - 863.94 to 1223.46
-     - 731.22 to 1042.02
    * - east
      - south corner
+     - 965.16 to 1102.08
      - 1024.38 to 1161.30
-     - 834.54 to 979.02
    * - north
      - west corner
+     - 892.80 to 1068.48
      - 900.00 to 1075.68
-     - 860.64 to 1028.64
    * - south
      - west corner
+     - 1683.36 to 1981.92
      - 1746.72 to 2045.28
-     - 1494.24 to 1793.76
 
 Horizontal pins are on Metal3 and Metal5, vertical pins on Metal2 and Metal4. The pin
 order file lists every signal pin with its edge, its order along the edge, its layer
@@ -330,16 +433,16 @@ and TopMetal2 only.
    * - vertical straps
      - TopMetal1
      - 2.2 um wide, 75.6 um pitch for each net, ``VDD`` and ``VSS`` alternating
-       37.8 um apart, the first ``VSS`` strap at x = 43.84 um and the first ``VDD``
-       strap at x = 81.64 um
+       37.8 um apart, the first ``VSS`` strap at x = 36.64 um and the first ``VDD``
+       strap at x = 74.44 um
    * - horizontal straps
      - TopMetal2
      - 2.2 um wide, 75.6 um pitch for each net, alternating as above, the first
-       ``VSS`` strap at y = 43.84 um and the first ``VDD`` strap at y = 81.64 um
+       ``VSS`` strap at y = 36.28 um and the first ``VDD`` strap at y = 74.08 um
    * - short straps between the tile columns
      - TopMetal1
-     - one ``VSS`` strap at x = 1891.58 um over each tile row, in the 20 um gap
-       between the tile columns, beside the regular ``VDD`` strap at x = 1896.04 um
+     - one ``VDD`` strap at x = 1830.02 um and one ``VSS`` strap at x = 1834.58 um over
+       each tile row, in the 20 um gap between the tile columns
 
 Below the mesh, Metal5 straps join the SRAMs' Metal4 supply pins, the tiles' Metal5
 straps meet the TopMetal1 straps, and the top's own cells drop from their Metal1 rails
@@ -360,28 +463,28 @@ ring and ``VSS`` on its inner ring. These points are those of the power check in
      - ``VSS`` feed points (um)
    * - south
      - TopMetal2
-     - y = 16.24, x = 676, 1351, 2027
-     - y = 23.24, x = 676, 1351, 2027
+     - y = 8.68, x = 650, 1300, 1950
+     - y = 15.68, x = 650, 1300, 1950
    * - north
      - TopMetal2
-     - y = 2062.76, x = 676, 1351, 2027
-     - y = 2055.76, x = 676, 1351, 2027
+     - y = 1990.94, x = 650, 1300, 1950
+     - y = 1983.94, x = 650, 1300, 1950
    * - west
      - TopMetal1
-     - x = 16.24, y = 520, 1040, 1559
-     - x = 23.24, y = 520, 1040, 1559
+     - x = 9.04, y = 500, 1000, 1500
+     - x = 16.04, y = 500, 1000, 1500
    * - east
      - TopMetal1
-     - x = 2686.16, y = 520, 1040, 1559
-     - x = 2679.16, y = 520, 1040, 1559
+     - x = 2590.64, y = 500, 1000, 1500
+     - x = 2583.64, y = 500, 1000, 1500
 
 The chip may connect to the ring at these points or elsewhere, and to the straps from
 above. The macro's static drop limit is 3% per rail from its ring to the cells, shared
 between its two levels because their drops add. The top may drop 2% from its ring to
 the tile pins and its own cells, and each tile 1% from its own pins. The macro's
-static drop in the sign-off run is at most 0.287% (``VSS``, the worse rail, with
-0.284% on ``VDD``), measured from the feed points above, and the tiles' own drop
-(0.039% in the tile's run) adds to it. The chip must budget the drop of its own grid
+static drop in the sign-off run is at most 0.286% (``VDD``, the worse rail, with
+0.277% on ``VSS``), measured from the feed points above, and the tiles' own drop
+(0.043% in the tile's run) adds to it. The chip must budget the drop of its own grid
 up to the macro's ring separately, within what is left of its limit.
 
 Layers over the macro
@@ -487,16 +590,16 @@ samples and launches on the rising edge of each clock.
    * - ``clk``
      - south
      - Metal4
-     - x = 1896.00 um
-     - 157.9, 143.8, 129.9 fF
+     - x = 1832.64 um
+     - 199.3, 180.8, 162.5 fF
    * - ``cfg_clk``
      - north
      - Metal4
-     - x = 991.20 um
-     - 24.3, 24.5, 25.0 fF
+     - x = 984.00 um
+     - 18.9, 19.7, 20.7 fF
 
-Release 1.2's views gave 71.9, 67.0 and 62.4 fF for ``clk`` and 14.6, 14.4 and 14.4 fF
-for ``cfg_clk``.
+Release 2.0's views gave 157.9, 143.8 and 129.9 fF for ``clk`` and 24.3, 24.5 and
+25.0 fF for ``cfg_clk``.
 
 The chip balances its clock tree against the insertion delay in the Liberty views. The
 views give the earliest and latest path from each clock pin to the macro's registers as
@@ -512,19 +615,19 @@ later of the rise and fall arcs (``scripts/view_figures.py``), they read:
      - Typical (min, max)
      - Fast (min, max)
    * - ``clk``
-     - 0.82, 2.04 ns
-     - 0.57, 1.33 ns
-     - 0.42, 0.91 ns
+     - 0.64, 2.07 ns
+     - 0.45, 1.35 ns
+     - 0.32, 0.95 ns
    * - ``cfg_clk``
-     - 0.65, 0.69 ns
-     - 0.43, 0.46 ns
-     - 0.30, 0.32 ns
+     - 0.69, 0.72 ns
+     - 0.45, 0.48 ns
+     - 0.31, 0.33 ns
 
 The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
 about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of
 the flops of their lane strips, because the SRAM inputs need about 1.05 ns of hold at
-the slow corner. Each lane's SRAMs are aimed 1.0 ns ahead of their strip at the slow
-corner, which also gives the SRAM read path that time. The layout flow's final
+the slow corner. Each lane's SRAMs are clocked at least 1.0 ns and at most 1.3 ns
+ahead of their strip at the slow corner, which also gives the SRAM read path that time. The layout flow's final
 reports of the routed top give these figures at the slow corner, with the early and
 late derates applied:
 
@@ -533,16 +636,16 @@ late derates applied:
    :widths: 50 50
 
    * - Figure
-     - Release 2.0
+     - Release 2.1
    * - ``clk`` network latency from the pin, earliest and latest
-     - 0.34 ns (a tile clock pin) to 2.37 ns (a flop of lane 1's memory logic)
+     - 0.37 ns (lane 0's table) to 2.46 ns (a flop of the merge)
    * - ``clk`` arrival at the tile clock pins, latest
-     - 0.958 to 1.025 ns
+     - 1.119 to 1.146 ns
    * - SRAM clock lead over the lane strip's mean arrival
-     - 1.100 ns in lane 0, 1.026 ns in lane 1 and 1.042 ns in lane 2, the same for
+     - 1.280 ns in lane 0, 1.062 ns in lane 1 and 1.173 ns in lane 2, the same for
        bank and table
    * - ``cfg_clk`` network latency, earliest and latest
-     - 0.27 ns to 0.70 ns
+     - 0.28 ns to 0.75 ns
 
 These figures move with any new layout.
 
@@ -615,13 +718,13 @@ chain mixes clocks.
      - Flops
    * - 0 to 3
      - ``clk``
-     - 3,997 or 3,998 each: 1,158 or 1,159 of the top's flops, picked by location,
-       then the 2,839 flops of tile t
+     - 3,724 or 3,725 each: 1,158 or 1,159 of the top's flops, picked by location,
+       then the 2,566 flops of tile t
    * - 4
      - ``cfg_clk``
      - 88, the register port's flops
 
-The lengths are those of the scan stitching of release 2.0's layouts, and
+The lengths are those of the scan stitching of release 2.1's layouts, and
 the scan shift check of the routed top walked a one and a zero through every chain at
 exactly these lengths. The three copies of CTRL[2] are on the chains. The spare flops
 are in no chain.
@@ -671,11 +774,11 @@ again. The level's own final stage and GDS merge then write ``build/eco/NAME/fin
 and ``make eco-signoff ECO=NAME`` runs the sign-off command on them, whose ``[frozen]``
 table compares the result with the released DEF.
 
-Every spare of both levels is free in release 2.0. The stage is drilled on each build
+Every spare of both levels is free in release 2.1. The stage is drilled on each build
 by ``eco/spare_pair``, which puts two spare inverters of a spine group in series in
-front of one data input of the register map. On release 2.0's layout these
-are ``spare_inv_36`` at (1367.04, 1111.32) um and ``spare_inv_37`` at (1368.96,
-1111.32) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03143_``).
+front of one data input of the register map. On release 2.1's layout these
+are ``spare_inv_30`` at (1321.44, 933.66) um and ``spare_inv_31`` at (1326.72,
+941.22) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03229_``).
 The edits name nets and places of one layout, so they are written again for every new
 layout of the top. ``make signoff`` builds the drill on the routed top and signs it off
 on the frozen layout, equivalence, routing, antennas, timing and the bench, and a copy
@@ -768,50 +871,50 @@ Figures of the layouts
    :widths: 40 30 30
 
    * - Figure
+     - Release 2.1
      - Release 2.0
-     - Release 1.2
    * - Worst setup slack at the slow corner, 8.316 ns period (ns)
+     - +0.545 (tile +0.279)
      - +0.992 (tile +0.191)
-     - +1.175 (tile +0.373)
    * - Worst hold slack at the fast corner (ns)
+     - +0.084 (tile +0.073)
      - +0.044 (tile +0.070)
-     - +0.066 (tile +0.057)
    * - Static IR drop per rail, from the ring feed points
+     - 0.286% (tile 0.043%)
      - 0.287% (tile 0.039%)
-     - 0.248% (tile 0.047%)
    * - Power, sustained workload
+     - 53.06 mW (tiles 29.97 mW)
      - 54.73 mW (tiles 31.70 mW)
-     - 44.86 mW (tiles 25.41 mW)
    * - Cells
-     - 126,321 placed without fill (tile 26,306 each, top 21,097)
-     - 86,138 (tile 17,422 each, top 16,450)
+     - 124,122 placed without fill (tile 25,782 each, top 20,994)
+     - 126,321 (tile 26,306 each, top 21,097)
    * - Mutants caught with the release bars, all and control
+     - top 93.3% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
-     - top 93.3% and 70%, tile 96.7% and 90%
    * - Commit
+     - (release run pending)
      - 781a84d
-     - 84090d4
 
-Both releases' figures come from their release runs (``runs/release_2_0.rst`` and
-``runs/release_1_2.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
+Release 2.1's figures come from the sign-off runs with ``--record`` of its layouts and
+release 2.0's from its release run (``runs/release_2_0.rst``), one ``make -j3 signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, which gave SIGNOFF PASS for the tile and
+the top with the release bars.
 
-The top's power by group (``scripts/power_groups.py`` on the top's sign-off run) is 31.70 mW
-in the four tiles, 13.88 mW in the top's 4,722 registers, 7.15 mW in the clock
-network, 0.69 mW in repair buffers, 0.64 mW in the six SRAMs, 0.42 mW in combinational
-logic and 0.26 mW in spare and port cells. The register map's three copies
-(``u_reg_file.copy``, 540 flops) take the most of any register group, 2.58 mW.
+The top's power by group (``scripts/power_groups.py`` on the top's sign-off run) is
+29.97 mW in the four tiles, 13.92 mW in the top's 4,722 registers, 6.94 mW in the clock
+network, 0.92 mW in repair buffers, 0.64 mW in the six SRAMs, 0.40 mW in combinational
+logic and 0.27 mW in spare and port cells.
 
 Known weaknesses and open items
 -------------------------------
 
-* The top's power goal is the plan's estimate of about 60 mW for three lanes, which
-  the macro meets at 54.73 mW. It is a bound against growth, not a requirement.
+* The top's power goal is release 2.0's 54.73 mW, which release 2.1 meets at
+  53.06 mW. It is a bound against growth, not a requirement.
 * The sign-off of the top times the tiles by their Liberty views. Flat timing of the
   whole macro (``make flat-timing``) covers the paths across the tile edges, and met
   every group at both corners on the sign-off runs' netlists and parasitics, with a
-  least setup slack of +0.379 ns (tile group, slow) and a least hold slack of
-  +0.044 ns (top group, fast).
+  least setup slack of +0.410 ns (tile group, slow) and a least hold slack of
+  +0.086 ns (output group, fast).
 * A double error in a bank word cannot be made through the ports, because the datapath
   writes every bank word with a fresh code. The testbench reaches the double-error
   detection by injecting errors into the SRAM model arrays. On silicon it shows only as

@@ -821,10 +821,14 @@ internal flops against the top's flops, so the tile clock pins are reached earli
 the latency of the tile's timing view. The SRAM inputs need about 1.05 ns of hold at
 the slow corner and 0.41 ns at the fast corner. The tree builder would balance the SRAM
 clock pins against their strip's flops, so they are taken off the tree while it is
-built and hung on a branch of their own for each lane, aimed ahead of the strip's flops
-at the slow corner by 1.0 ns (0.7 ns in releases 1.0 to 1.2, which at three lanes left
-about 430 hold buffers on the SRAM inputs). That also gives the SRAM read path the same
-time. Hold repair covers the rest, with a margin of 0.1 ns above the
+built and hung on a branch of their own for each lane, at least 1.0 ns and at most
+1.3 ns ahead of the strip's flops at the slow corner (0.7 ns in releases 1.0 to 1.2,
+which at three lanes left about 430 hold buffers on the SRAM inputs). That also gives
+the SRAM read path the same time. A branch near the root moves the strips too, so each
+choice of tap and buffer is timed against the strips' arrival of the moment, and the
+lanes are tuned twice. The input stage lies farthest from the clock pin, and leaves of
+its registers that the tree clocks more than 0.05 ns after the mean arrival take their
+input one level up, since the input budgets count from that mean. Hold repair covers the rest, with a margin of 0.1 ns above the
 usual one at the SRAM pins, because their hold time is over a nanosecond and moves with
 their branch.
 ``cfg_clk`` enters at the north edge and has a small tree of its own over its 88

@@ -188,3 +188,23 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 77 tracks (top, global route)
      - 0
      - 404,090 / 465,450
+   * - area_plan_2_1
+     - f0833c6
+     - tile
+     - synthesis and floorplan of the evaluator change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 315,922 synthesized (2.0: 329,166)
+   * - area_trials_2_1
+     - 5d4f0ec
+     - tile, top
+     - global route (five outline trials), then routed (three passes)
+     - +0.205 to +0.740 (trials, flow); +0.537 routed (flow)
+     - 0
+     - +0.051 to +0.071 (fast, flow); +0.058 routed
+     - 55 to 291 tracks (trials); 66 for the chosen outline
+     - 0 (routed, flow)
+     - 382,200 (tile) / 493,000 (top logic)

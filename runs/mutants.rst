@@ -343,3 +343,29 @@ Each survivor, and the test that catches it or the reason that none can:
   (``tests/unit/tof3_tile_tb.sv``), an extra bench of the tile's configuration, with which
   the tile's function run catches 96.7% and 100%. The top samples the tile's outputs
   only in their valid cycles, so the project bench does not see them.
+
+Release 2.1
+-----------
+
+The evaluator change moved the tile's squarer into E9 and the draw changed with the RTL.
+The recording run of the release 2.1 layouts (the sign-off runs behind
+``runs/signoff.csv``) judged both levels by the project bench alone, as the release
+bars ask.
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    93.3% 28/30  75% 15/20     9, 25; control 92, 93, 97, 105, 110
+tof3_tile   93.3% 28/30  90% 18/20     9, 28; control 92, 97
+==========  ===========  ============  ============================================
+
+The tile's survivors are those of release 2.0 at the same numbers, and its own bench
+(``tests/unit/tof3_tile_tb.sv``) catches 28, 92 and 97 again. The top's 25, 92, 93, 97,
+105 and 110 are release 2.0's survivors and keep their reasons above. One is new:
+
+* Top 9 holds stage 1 of copy 0 of the core reset's three voted synchronizers at 1.
+  The vote of the other two copies releases and asserts the core reset as before, so
+  no port sees it, which is what the triplication is for. ``make unit-reset-upset``
+  checks that an upset of one copy leaves the vote unchanged, so it is built to pass on
+  such a fault; it was not run on this mutant. Release 1.2's recording run saw the same
+  kind of survivor, which its release run caught.

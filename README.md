@@ -12,66 +12,88 @@ top-level logic.
 
 ![Routed three-lane top: SRAM column west, tile quad east, spine between the tile rows](doc/images/tof3_top.png)
 
-The picture is release 2.0's routed top (`make top-picture`, supply
+The picture is release 2.1's routed top (`make top-picture`, supply
 mesh and fill hidden), `doc/images/tof3_tile.png` one routed tile (`make
 routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global routes.
 The specification, interface, integration notes, review table and release notes are in
 `doc/`, and the run records in `runs/`.
 
-Release 2.0 is commit 781a84d: the three-lane macro, signed off at both levels with the
-release bars. It is a new macro, not a drop-in for the two-lane releases 1.0 to 1.2
-(`tof_top`, 84-bit result, four SRAMs), which stay buildable from their commits.
+The repository holds release 2.0's three-lane macro in a smaller outline, 5.198 mm2
+instead of 5.619 mm2, with the same function, names, ports, pin order and register map,
+which is to become release 2.1. It is not signed off yet by a release run. Release 2.0
+(commit 781a84d) is the last signed-off release, and it and the two-lane releases 1.0
+to 1.2 (`tof_top`, 84-bit result, four SRAMs) stay buildable from their commits.
 
 ## Targets and results
 
-Every three-lane figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit 781a84d from a clean checkout, recorded in `runs/release_2_0.rst`, unless
-its row names another record. Release 1.2's (commit 84090d4) are those of its release
-run (`runs/release_1_2.rst`).
+Every release 2.1 figure below comes from the sign-off runs with `--record` of the
+layouts of this commit (`runs/signoff.csv`) and the project's own checks on the same
+layouts, unless its row names another record. Release 2.0's
+(commit 781a84d) are those of its release run (`runs/release_2_0.rst`).
 
-| Target | Limit | Three lanes (tof3) | Release 1.2 |
+| Target | Limit | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Photon lanes | 3, the planned configuration | 3: six SRAMs, twelve evaluators, 120-bit result, ID 0x544F4613 | 2 |
-| Setup at slow corner with OCV | 8.316 ns | tile +0.191 ns, top +0.992 ns | tile +0.373, top +1.175 ns |
-| Hold at fast corner | 0 ns or more | tile +0.070 ns, top +0.044 ns | +0.057, +0.066 ns |
-| Latency, first vertex word to result | 23 cycles at most, equal every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 |
+| Top die area | 5.25 mm2 at most, rectangle 1.3:1, long side west to east, fixed at RTL freeze | 2599.51 by 1999.62 um, 5.198 mm2; tile 724.32 by 854.28 um at 58% start (`runs/area_trials_2_1.rst`) | 2702.70 by 2079.00 um, 5.619 mm2; tile 756.00 by 858.06 um |
+| Plain channels between tiles | 40 um at most | 20.16 um | 20.16 um |
+| Photon lanes | 3, the planned configuration | 3: six SRAMs, twelve evaluators, 120-bit result, ID 0x544F4613 | the same |
+| Setup at slow corner with OCV | 8.316 ns | tile +0.279 ns, top +0.545 ns | tile +0.191, top +0.992 ns |
+| Hold at fast corner | 0 ns or more | tile +0.073 ns, top +0.084 ns | +0.070, +0.044 ns |
+| Latency, first vertex word to result | exactly 20 cycles every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 |
 | Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | 3.000 |
-| Top placed cells, fill apart | 1.512 times the synthesized cells at most (`scripts/cell_kinds.py --max-ratio`) | 21,097 of 14,134 (1.493) | 16,450 of 10,884 (1.511) |
-| Cells | plan: tile 16,000, top 12,000 | synthesized tile 22,895, top 14,134; placed tile 26,306, top 21,097, 126,321 in all | synthesized 15,300 and 10,886; 86,138 placed |
-| Macro power, sustained workload, CTRL[2] at 0 | 60 mW at most, the plan's estimate (goal) | 54.73 mW, of which the tiles 31.70 mW | 44.86 mW |
-| Outline | rectangle, 1.3:1, long side west to east, fixed at RTL freeze | 2702.70 by 2079.00 um (5.619 mm2); tile 756.00 by 858.06 um at 58% start | 2294.84 by 1765.26 um; tile 600.00 by 725.76 um |
-| Empty share of the top | below release 1.2's | 0.336 of 5.619 mm2 (6.0%, `runs/three_lane_floorplan.rst`) | 0.457 of 4.051 mm2 (11.3%) |
-| Static IR drop | 3% per rail: tile 1%, top 2% | tile 0.039%, top 0.287% | 0.047%, 0.248% |
-| Flat timing, every group | setup and hold met at both corners | met; least setup +0.379 ns (tile group, slow), least hold +0.044 ns (top group, fast) | met |
-| Scan | every flop on a chain but the spares | tile 2,839 flops on one chain; top five chains, shift passes on all six | six chains |
-| Mutants (all / control) | 85% / 70% with the release bars | top 96.7% / 75%, tile 93.3% / 90% (`runs/mutants.rst`) | top 93.3% / 70%, tile 96.7% / 90% |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | PASS, 30 checks |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | PASS, 32 checks |
-| Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | 0 markers |
+| Macro power, sustained workload, CTRL[2] at 0 | release 2.0's 54.73 mW at most (goal) | 53.06 mW, of which the tiles 29.97 mW | 54.73 mW, of which the tiles 31.70 mW |
+| Top placed cells, fill apart | 21,097 at most, and 1.512 times the synthesized cells at most (`make signoff-cells`) | 20,994 of 13,925 (1.508) | 21,097 of 14,134 (1.493) |
+| Tile placed cells, fill apart | 26,306 at most | 25,782 of 22,615 synthesized | 26,306 of 22,895 |
+| Empty share of the top | below release 2.0's 5.98% | 0.306 of 5.198 mm2 (5.89%), by 30 um of the column counted as input section | 0.336 of 5.619 mm2 (5.98%) |
+| Static IR drop | 3% per rail: tile 1%, top 2% | tile 0.043%, top 0.286% | tile 0.039%, top 0.287% |
+| Current density | within the DC limits | both levels, top worst 57.6% of its limit | both levels |
+| Flat timing, every group | setup and hold met at both corners | met; least setup +0.410 ns (tile group, slow), least hold +0.086 ns (output group, fast) | met; +0.379, +0.044 ns |
+| Scan | every flop on a chain but the spares | tile 2,566 flops on one chain; top five chains, shift passes on all six | tile 2,839 flops; six chains |
+| Mutants (all / control) | 85% / 70% with the release bars | top 93.3% / 75%, tile 93.3% / 90% (`runs/mutants.rst`) | top 96.7% / 75%, tile 93.3% / 90% |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks (recording run) | PASS with the release bars, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (recording run) | PASS with the release bars, 32 checks |
+| Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
 | ECO stage | drilled on the routed top | `eco/spare_pair`: 14 groups pass, planted fault caught | the same |
+
+Area by region (`scripts/area_regions.py` on each routed top, `runs/area_trials_2_1.rst`):
+
+| Region | Release 2.1 (mm2) | Release 2.0 (mm2) |
+|---|---|---|
+| SRAMs | 0.730 | 0.730 |
+| tiles | 2.475 | 2.595 |
+| lane strips and input section | 0.497 | 0.518 |
+| spine | 0.415 | 0.537 |
+| channels | 0.569 | 0.617 |
+| empty column above and below the lanes | 0.306 | 0.336 |
+| margins | 0.207 | 0.286 |
+| die | 5.198 | 5.619 |
 
 ## What is closed and what is open
 
-Closed: release 2.0 at commit 781a84d, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
-with the release bars from one clean `make signoff`, and the project's own checks
-passing on the same layouts (scan shift on all six chains, four-state reset, unit tests
-and their faults, current density, flat timing, floorplan, pin, scan and spare targets,
-OpenROAD's antenna check and the stricter deck, the placed-cell bound, the latency
-list); `N_LANES = 3` and the tof3 names throughout; the bench at three lanes with every
-lane-touching run reaching lane 2 (`runs/three_lane_bench.rst`); rows D1 to D4 of the
-design review; both outlines derived by `flow/outline.tcl` and fixed as goals at the RTL
-freeze; committed pin assignments and views of both levels; spare cells at both levels;
-the ECO drill on the three-lane top; the specification, interface, integration and
-release notes for the three-lane macro.
+Closed: release 2.1, with SIGNOFF PASS for `tof3_tile` and `tof3_top` and the project's
+own checks passing on the same layouts (scan shift on all six chains, four-state reset,
+unit tests, current density, flat timing, floorplan, pin, scan and spare targets,
+OpenROAD's antenna check and the stricter deck, the cell and empty-share bounds, the
+latency list); the area plan with its review (rows D5 to D12 of the design review); the
+evaluator change, made for the tile's largest register group; the outline trials at
+global route and the three closure fixes by cause (`runs/area_trials_2_1.rst`); both
+outlines and the power bound as goals from the RTL freeze; pins of both levels moved in
+order to the new outline and held by the pin check; spare cells at both levels; the ECO
+drill rewritten for the new top with the supply sources moved to the new ring; views,
+integration notes and release notes for the new footprint.
 
 Open: mutants survive in both draws, each named in `runs/mutants.rst` with the test
-that catches it or the reason none can; the clock gates' enables are not tested by scan
-capture, and the bench cannot see the bank gate's enable inverted (row W8); sign-off's
-RTL comparison rests on random cycles for 18 `bank_din` and `table_din` points; the
-parasitics come from the kit's one extraction rule set, so the views take sign-off's
-scale of it rather than corners of their own; metal fill and density are left to the
-chip; the locked cell ceilings are twice the plan, which the size check reads as the
-planned size; the top's placed cells rest within their bound by 273 cells.
+that catches it or the reason none can, top 9 (one copy of a voted reset synchronizer)
+new in release 2.1; the empty share fell only because the input section reaches 30 um
+further below the spine, not because area was saved there; the clock gates' enables are
+not tested by scan capture, and the bench cannot see the bank gate's enable inverted
+(row W8); sign-off's RTL comparison rests on random cycles for 18 `bank_din` and
+`table_din` points; the parasitics come from the kit's one extraction rule set, so the
+views take sign-off's scale of it rather than corners of their own; metal fill and
+density are left to the chip; the locked cell ceilings are twice the plan, which the
+size check reads as the planned size; the top's placed cells rest within their bound by
+60 cells, and the flow's repair results move with small changes of placement (the
+trials record shows a 983-buffer swing between two outlines of one size); the macro
+definition `TOF_RELEASE_1_0` of the two-lane era is still in the packages.
 
 ## Building and testing
 
@@ -79,8 +101,8 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 12.7 minutes (762 s) from a clean checkout of commit 781a84d with an
-empty environment, with the release build running beside it.
+levels. It took 12.7 minutes (762 s) from a clean checkout of release 2.0 with an
+empty environment; release 2.1's time is recorded with its release run.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, signs off the ECO drill, runs the stricter antenna deck
@@ -89,20 +111,23 @@ and the project's own checks, and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
 release 1.2 and 38 minutes 36 seconds for release 2.0. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
-`scripts/pin_assignment.py`. `make handoff-all` builds the
+`scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
+outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
+stack from the tile's cell area. `make handoff-all` builds the
 hand-off views of both levels (`handoff/README.rst`), `make top-causes` traces the top's
 repair buffers, diodes and ties to their causes, and `make eco ECO=NAME` and
 `make eco-signoff ECO=NAME` make and sign off a change (`doc/integration.rst`).
 
-Releases 1.0 to 1.2 rebuild from their commits: check out 8087a90 (release 1.0),
-45112ba (release 1.1) or 84090d4 (release 1.2) into a clean checkout with an empty
-`build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. Their limits and bench
-are no longer the locked ones, so each of them fails the lock check against today's
-lock. Release 1.1's build applies its change by
+Releases 1.0 to 2.0 rebuild from their commits: check out 8087a90 (release 1.0),
+45112ba (release 1.1), 84090d4 (release 1.2) or 781a84d (release 2.0) into a clean
+checkout with an empty `build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`.
+The limits and bench of releases 1.0 to 1.2 are no longer the locked ones, so each of
+them fails the lock check against today's lock. Release 2.0's limits and bench equal
+today's lock. Release 1.1's build applies its change by
 the ECO stage on release 1.0's top, which that commit still holds. Release 1.0's bench
 predates the checks of CTRL[2]. The GDS checksums in release 1.0's notes carried the date of
 the merge and cannot be repeated; from release 1.1 on the GDS is written without dates.
-No older release was rebuilt for the three-lane work.
+No older release was rebuilt for release 2.1.
 
 The project needs the sign-off command `signoff` (1.6d), which alone decides what is
 signed off, and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout,
