@@ -42,7 +42,7 @@ Releases
      - 781a84d
      - the three-lane macro, ``tof3_top`` with the tile ``tof3_tile``
    * - 2.1
-     - (release run pending)
+     - 0f90628
      - release 2.0's function in a smaller outline, 5.198 mm2 instead of 5.619
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
@@ -889,16 +889,15 @@ Figures of the layouts
      - 124,122 placed without fill (tile 25,782 each, top 20,994)
      - 126,321 (tile 26,306 each, top 21,097)
    * - Mutants caught with the release bars, all and control
-     - top 93.3% and 75%, tile 93.3% and 90%
+     - top 96.7% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
    * - Commit
-     - (release run pending)
+     - 0f90628
      - 781a84d
 
-Release 2.1's figures come from the sign-off runs with ``--record`` of its layouts and
-release 2.0's from its release run (``runs/release_2_0.rst``), one ``make -j3 signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout, which gave SIGNOFF PASS for the tile and
-the top with the release bars.
+Both releases' figures come from their release runs (``runs/release_2_1.rst`` and
+``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
 
 The top's power by group (``scripts/power_groups.py`` on the top's sign-off run) is
 29.97 mW in the four tiles, 13.92 mW in the top's 4,722 registers, 6.94 mW in the clock

@@ -1,6 +1,130 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 of the Amboseli-TOF macro is commit 0f90628. It is release 2.0's
+three-lane macro ``tof3_top`` in a smaller outline, 2599.51 by 1999.62 um (5.198 mm2,
+release 2.0: 5.619 mm2), with the same function, names, ports, pin order, register map,
+latency of 20 cycles and throughput. It replaces release 2.0 in a chip whose floorplan
+takes the new footprint, pin centres and ring (see the integration notes).
+
+A clean checkout of that commit rebuilds both levels with ``make -j3 signoff
+SIGNOFF_FLAGS=--release``, which ran from an empty build folder in 32 minutes 46 seconds,
+beside a run of the test command, and gave SIGNOFF PASS for the tile and the top with
+the release bars. The run is recorded in ``runs/release_2_1.rst``, the plan in
+``runs/area_plan_2_1.rst`` and the trials in ``runs/area_trials_2_1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - the evaluator carries ``dzp`` from E2 to E8 and squares it in E9, beside
+       ``dt*dt``, instead of carrying its square: 273 fewer flops a tile (2,566), the
+       same results at the same cycle
+   * - Layout
+     - tile 724.32 by 854.28 um at 58%, spine 245.70 um, channel 210.72 um, margins of
+       six rows (22.68 um), lane 0 60 um below the spine; the floorplan now checks the
+       memory column's stack; the SRAM clock branches are tuned against the strips'
+       arrival of the moment to a lead of 1.0 to 1.3 ns, late input-stage clock leaves
+       are pulled up, and setup repair touches only failing paths
+   * - Pins
+     - names, edges, layers and order of release 2.0, moved to the new outline
+       (``clk`` at x = 1832.64 um)
+   * - Views
+     - rebuilt under the same names; the ``clk`` insertion delay and pin capacitance
+       changed (integration notes)
+   * - Sign-off configuration
+     - the outlines and the power bound of 54.73 mW are goals; the supply sources sit
+       on the new ring; ``make signoff-cells`` holds both levels' placed cells and the
+       top's empty share to release 2.0's figures
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tof3_tile``
+     - ``tof3_top``
+     - ``tof3_top`` (release 2.0)
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Die
+     - 724.32 x 854.28 um
+     - 2599.51 x 1999.62 um, 5.198 mm2
+     - 2702.70 x 2079.00 um, 5.619 mm2
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.279 ns
+     - +0.545 ns
+     - +0.992 ns
+   * - Hold slack, fast corner
+     - +0.073 ns
+     - +0.084 ns
+     - +0.044 ns
+   * - Static IR drop, worse rail
+     - 0.043%
+     - 0.286%
+     - 0.287%
+   * - Power, sustained workload (veto off)
+     - 7.49 mW
+     - 53.06 mW (goal 54.73 mW)
+     - 54.73 mW
+   * - Synthesized / placed cells
+     - 22,615 / 25,782
+     - 13,925 / 20,994 (bounds 21,054 and 21,097)
+     - 14,134 / 21,097
+   * - Empty share of the top
+     - n/a
+     - 5.89%
+     - 5.98%
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+     - the same
+   * - Mutants caught, all / control
+     - 93.3% / 90%
+     - 96.7% / 75%
+     - 96.7% / 75%
+
+All figures come from the release run of commit 0f90628, and release 2.0's from its own
+release run. The own checks passed on the same layouts: scan shift through all six
+chains, the four-state reset runs, the unit tests and their fault runs, current density
+at both levels, flat timing of every group at both corners, the floorplan, pin, scan and
+spare targets, OpenROAD's antenna check of the final top (0 violations), the stricter
+antenna deck (31 rules, 0 markers), the cell and empty-share bounds and the latency
+list. The ECO drill (``eco/spare_pair``) passed its 14 groups, its planted fault
+included.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as
+``scripts/view_checksums.py`` printed them after the release run. A build of the same
+flow in the working checkout gave the same eight checksums.
+
+::
+
+   032d102844a44c5e2cc3c117f3c1ece89489554ab8749c174c3065a062a13094  build/handoff/tof3_tile/tof3_tile.gds
+   5cde7d27c1622f6e988a0eb3ff31139afae3b3d69aaddcbe2119d7c117be6c4d  build/handoff/tof3_tile/tof3_tile.v
+   c9c6b71cd662cd748796dfcf7c9188dc8243ce2260554350665d3a5433cde00b  build/handoff/tof3_tile/tof3_tile_physical.v
+   a6430bbd5a48550b843fc0e9c568fd9435570c60baebf3711abb2d615682acb5  build/handoff/tof3_tile/tof3_tile.spef
+   eb4417527fe4c7e43b0524a18a0e27c2bedfb0b3a968d3c1a76cb8ecd62ca933  build/handoff/tof3_top.gds
+   032ed112791b7657eb99c072857e4cb663b40ecf27a6ced4b3bce25b78c8b111  build/handoff/tof3_top.v
+   6e0a14c4501228b7b9f5d61e07f1e6e7371169edea366556b0e9c50437f75a1e  build/handoff/tof3_top_physical.v
+   58a51bf9a13c75bfbdfff759df7908d467d9618e70970448b7f00a517e55713e  build/handoff/tof3_top.spef
+
 Release 2.0
 -----------
 

@@ -148,6 +148,13 @@ die                                     5.198           5.619
 top logic, cell area                    0.493           0.484
 ======================================  ==============  ==============
 
+The last run's global route counted 608 tracks over the router's adjusted capacity
+(all with free tracks, tightest cell 108% at the east end of lane 1's strip), against 66
+in trial T4, whose pins were placed by rule, and 76 in release 2.0's build. The count
+was already 757 at the first global route, before any repair, so it comes from the
+placement of this run rather than from repair buffers. The detailed router finished
+with 0 violations. This was seen only after the freeze and was not traced further.
+
 The empty share is 5.89% against release 2.0's 5.98%. It fell because lane 0 stacks
 down from 60 um below the spine instead of 30 um, which counts 30 um of the column as
 input section: no area was saved there. The tile placed 25,782 cells (2.0: 26,306) and

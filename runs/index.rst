@@ -208,3 +208,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 55 to 291 tracks (trials); 66 for the chosen outline
      - 0 (routed, flow)
      - 382,200 (tile) / 493,000 (top logic)
+   * - release_2_1
+     - 0f90628
+     - tile, top
+     - sign-off, release bars
+     - +0.279 / +0.545
+     - 0
+     - +0.073 / +0.084 (fast)
+     - 608 tracks over the adjusted capacity, all with free tracks (top, global route)
+     - 0
+     - 382,196 / 492,890

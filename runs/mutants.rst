@@ -359,6 +359,9 @@ tof3_top    93.3% 28/30  75% 15/20     9, 25; control 92, 93, 97, 105, 110
 tof3_tile   93.3% 28/30  90% 18/20     9, 28; control 92, 97
 ==========  ===========  ============  ============================================
 
+The release run of commit 0f90628 (``runs/release_2_1.rst``) gave the same draw and the
+same survivors but top 9, which it caught: top 96.7% (29/30) and 75%, tile 93.3% and 90%.
+
 The tile's survivors are those of release 2.0 at the same numbers, and its own bench
 (``tests/unit/tof3_tile_tb.sv``) catches 28, 92 and 97 again. The top's 25, 92, 93, 97,
 105 and 110 are release 2.0's survivors and keep their reasons above. One is new:
@@ -367,5 +370,6 @@ The tile's survivors are those of release 2.0 at the same numbers, and its own b
   The vote of the other two copies releases and asserts the core reset as before, so
   no port sees it, which is what the triplication is for. ``make unit-reset-upset``
   checks that an upset of one copy leaves the vote unchanged, so it is built to pass on
-  such a fault; it was not run on this mutant. Release 1.2's recording run saw the same
-  kind of survivor, which its release run caught.
+  such a fault; it was not run on this mutant. It survived the recording run and was
+  caught in the release run, as release 1.2's mutant 9 was; what the bench sees of it
+  was not traced.

@@ -18,17 +18,18 @@ routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global rout
 The specification, interface, integration notes, review table and release notes are in
 `doc/`, and the run records in `runs/`.
 
-The repository holds release 2.0's three-lane macro in a smaller outline, 5.198 mm2
-instead of 5.619 mm2, with the same function, names, ports, pin order and register map,
-which is to become release 2.1. It is not signed off yet by a release run. Release 2.0
-(commit 781a84d) is the last signed-off release, and it and the two-lane releases 1.0
-to 1.2 (`tof_top`, 84-bit result, four SRAMs) stay buildable from their commits.
+Release 2.1 is commit 0f90628 (this README's figures come from it): release 2.0's
+three-lane macro in a smaller outline, 5.198 mm2 instead of 5.619 mm2, with the same
+function, names, ports, pin order and register map, signed off at both levels with the
+release bars. Release 2.0 (commit 781a84d) and the two-lane releases 1.0 to 1.2
+(`tof_top`, 84-bit result, four SRAMs) stay buildable from their commits.
 
 ## Targets and results
 
-Every release 2.1 figure below comes from the sign-off runs with `--record` of the
-layouts of this commit (`runs/signoff.csv`) and the project's own checks on the same
-layouts, unless its row names another record. Release 2.0's
+Every release 2.1 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
+run of commit 0f90628 from a clean checkout, recorded in `runs/release_2_1.rst`, unless
+its row names another record. The sign-off runs with `--record` of the same layouts
+before it gave the same figures but one mutant. Release 2.0's
 (commit 781a84d) are those of its release run (`runs/release_2_0.rst`).
 
 | Target | Limit | Release 2.1 | Release 2.0 |
@@ -48,9 +49,9 @@ layouts, unless its row names another record. Release 2.0's
 | Current density | within the DC limits | both levels, top worst 57.6% of its limit | both levels |
 | Flat timing, every group | setup and hold met at both corners | met; least setup +0.410 ns (tile group, slow), least hold +0.086 ns (output group, fast) | met; +0.379, +0.044 ns |
 | Scan | every flop on a chain but the spares | tile 2,566 flops on one chain; top five chains, shift passes on all six | tile 2,839 flops; six chains |
-| Mutants (all / control) | 85% / 70% with the release bars | top 93.3% / 75%, tile 93.3% / 90% (`runs/mutants.rst`) | top 96.7% / 75%, tile 93.3% / 90% |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks (recording run) | PASS with the release bars, 30 checks |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (recording run) | PASS with the release bars, 32 checks |
+| Mutants (all / control) | 85% / 70% with the release bars | top 96.7% / 75%, tile 93.3% / 90% (`runs/mutants.rst`; the recording run caught 93.3% at the top) | top 96.7% / 75%, tile 93.3% / 90% |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | PASS with the release bars, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | PASS with the release bars, 32 checks |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
 | ECO stage | drilled on the routed top | `eco/spare_pair`: 14 groups pass, planted fault caught | the same |
 
@@ -69,8 +70,9 @@ Area by region (`scripts/area_regions.py` on each routed top, `runs/area_trials_
 
 ## What is closed and what is open
 
-Closed: release 2.1, with SIGNOFF PASS for `tof3_tile` and `tof3_top` and the project's
-own checks passing on the same layouts (scan shift on all six chains, four-state reset,
+Closed: release 2.1 at commit 0f90628, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+with the release bars from one clean `make signoff`, and the project's own checks
+passing on the same layouts (scan shift on all six chains, four-state reset,
 unit tests, current density, flat timing, floorplan, pin, scan and spare targets,
 OpenROAD's antenna check and the stricter deck, the cell and empty-share bounds, the
 latency list); the area plan with its review (rows D5 to D12 of the design review); the
@@ -82,8 +84,10 @@ drill rewritten for the new top with the supply sources moved to the new ring; v
 integration notes and release notes for the new footprint.
 
 Open: mutants survive in both draws, each named in `runs/mutants.rst` with the test
-that catches it or the reason none can, top 9 (one copy of a voted reset synchronizer)
-new in release 2.1; the empty share fell only because the input section reaches 30 um
+that catches it or the reason none can, and top 9 (one copy of a voted reset
+synchronizer) survived the recording run though the release run caught it; the final
+global route counts 608 tracks over the router's adjusted capacity (all with free
+tracks, 0 DRC after detailed routing), more than the outline trial's 66, untraced; the empty share fell only because the input section reaches 30 um
 further below the spine, not because area was saved there; the clock gates' enables are
 not tested by scan capture, and the bench cannot see the bank gate's enable inverted
 (row W8); sign-off's RTL comparison rests on random cycles for 18 `bank_din` and
@@ -101,15 +105,15 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 12.7 minutes (762 s) from a clean checkout of release 2.0 with an
-empty environment; release 2.1's time is recorded with its release run.
+levels. It took 12 minutes (719 s) from a clean checkout of commit 0f90628 with an
+empty environment, with the release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, signs off the ECO drill, runs the stricter antenna deck
 and the project's own checks, and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--release` judges both levels by the release bars, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
-release 1.2 and 38 minutes 36 seconds for release 2.0. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+release 1.2, 38 minutes 36 seconds for release 2.0 and 32 minutes 46 seconds for release 2.1. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
