@@ -9,7 +9,7 @@ UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcel
   RM_IHPSG13_1P_core_behavioral_bm_bist,$(UNIT_SRAM_MODELS)/$(name).v)
 UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof3_top.json"))["files"]))')
 
-.PHONY: unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
+.PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
 unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing
@@ -42,6 +42,27 @@ unit-bank-upset:
 	printf '%s\n' $(UNIT_RTL) $(UNIT_MODELS) $(UNIT_BENCH) tests/unit/bank_upset_tb.sv +test=bank_upset > $(UNIT_OUT)/bank_upset.f
 	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/bank_upset.f,bank_upset_tb,1,$(UNIT_OUT)/bank_upset.log)
 	grep -q '^BENCH PASS' $(UNIT_OUT)/bank_upset.log
+
+# SRAM accesses of one project-bench run (default the sustained workload), counted at
+# each macro's pins, for the SRAMs' share of the power (scripts/sram_power.py).
+SRAM_ACCESS_RUN ?= workload
+sram-access:
+	mkdir -p $(UNIT_OUT)
+	printf '%s\n' $(UNIT_RTL) $(UNIT_MODELS) $(UNIT_BENCH) tests/unit/sram_access_tb.sv +test=$(SRAM_ACCESS_RUN) \
+	  > $(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).f
+	taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).f,sram_access_tb,1,$(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).log)
+	grep -q '^BENCH PASS' $(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).log
+	grep '^SRAM ACCESS' $(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).log | tee $(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).txt
+	test $$(grep -c '^SRAM ACCESS' $(UNIT_OUT)/sram_access_$(SRAM_ACCESS_RUN).txt) -eq 6
+
+# How the power check weighs the SRAM Liberty's access energies: each SRAM alone in
+# OpenSTA at set enable duties (scripts/sram_when_probe.tcl). Fails unless the figures
+# follow the product of the duties (runs/power_trace_2_1.rst).
+sram-power-probe:
+	mkdir -p $(UNIT_OUT)/probe
+	PROBE_DIR=$(UNIT_OUT)/probe sta -no_init -exit scripts/sram_when_probe.tcl > $(UNIT_OUT)/probe/sta.log 2>&1
+	grep '^PROBE' $(UNIT_OUT)/probe/sta.log > $(UNIT_OUT)/probe/probe.log
+	python3 scripts/sram_power.py - --probe $(UNIT_OUT)/probe/probe.log | tee $(UNIT_OUT)/probe/summary.txt
 
 # the tile alone at its own ports, every output checked every cycle
 UNIT_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof3_tile.json"))["files"]))')

@@ -218,3 +218,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 608 tracks over the adjusted capacity, all with free tracks (top, global route)
      - 0
      - 382,196 / 492,890
+   * - power_trace_2_1
+     - 0f90628 (layouts), this record's commit (configuration)
+     - top
+     - power check of release 2.1's release layouts with the SRAMs' access power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power 57.855 mW (53.058 as signed off)

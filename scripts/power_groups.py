@@ -3,7 +3,9 @@
 
 The table holds every cell of the level with its internal, switching and leakage power on
 the workload. Hardened blocks have no row of their own; their share is the run's power less
-the rows' sum.
+the rows' sum. The power check adds a configuration's [power] macro_mw to each instance of
+the macro named, outside the table; --config reads those entries and puts them into the
+macros' groups, so that they are not taken for the tiles' share.
 """
 
 import argparse
@@ -11,6 +13,7 @@ import csv
 import json
 import re
 import sys
+import tomllib
 
 GROUPS = [
     ("SRAMs", lambda name, cell: cell.startswith("RM_")),
@@ -33,7 +36,11 @@ def main():
     parser.add_argument("run", help="folder of a sign-off run (report.json, power/instances.tsv)")
     parser.add_argument("--registers", type=int, default=0, metavar="N",
                         help="also list the N register groups that take most power, by RTL name")
+    parser.add_argument("--config", help="the run's configuration, for its [power] macro_mw entries")
     options = parser.parse_args()
+    macro_mw = {}
+    if options.config:
+        macro_mw = tomllib.load(open(options.config, "rb")).get("power", {}).get("macro_mw", {})
 
     report = json.load(open(f"{options.run}/report.json"))
     total_mw = report["figures"]["power_mw"]
@@ -48,6 +55,8 @@ def main():
                 entry[1] += float(row["internal_w"]) * 1e3
                 entry[2] += float(row["switching_w"]) * 1e3
                 entry[3] += float(row["leakage_w"]) * 1e3
+                # added power, counted with the internal power
+                entry[1] += macro_mw.get(row["cell"], 0.0)
                 if name == "registers":
                     stem = re.sub(r"\[\d+\]", "", row["instance"].split("$")[0])
                     kind = "enabled" if "$_DFFE" in row["instance"] else "plain"

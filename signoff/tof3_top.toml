@@ -155,6 +155,12 @@ reason = "outside pins, asserted asynchronously and released through the synchro
 # TopMetal ring, VDD outside and VSS inside, at three points on each side as pads would feed them.
 [power]
 workload = "test=workload"
+# The SRAMs' access power, which the power check's reading of the kit's Liberty leaves out
+# (runs/power_trace_2_1.rst): each macro's largest over its instances, from the accesses of
+# the sustained run and the Liberty's energies at the power check's corner, as
+# scripts/sram_power.py --toml gives them.
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.697
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.902
 sources.VDD = [
   ["TopMetal2", 650.0, 8.68], ["TopMetal2", 1300.0, 8.68], ["TopMetal2", 1950.0, 8.68],
   ["TopMetal2", 650.0, 1990.94], ["TopMetal2", 1300.0, 1990.94], ["TopMetal2", 1950.0, 1990.94],
@@ -168,11 +174,12 @@ sources.VSS = [
   ["TopMetal1", 2583.64, 500.0], ["TopMetal1", 2583.64, 1000.0], ["TopMetal1", 2583.64, 1500.0],
 ]
 
-# The macro's power on the sustained workload (CTRL[2] at 0) at the power check's corner, held to
-# release 2.0's 54.73 mW, which an area recovery must not raise.
+# The macro's power on the sustained workload (CTRL[2] at 0, no self-test) at the power check's
+# corner, SRAM access power included: at most 2% above release 2.1's 57.855 mW with that power
+# counted (runs/power_trace_2_1.rst).
 [[goal]]
 figure = "power_mw"
-max = 54.73
+max = 59.01
 
 # outline fixed at the RTL freeze of release 2.1: 2599.51 x 1999.62 um, 1.3:1
 [[goal]]
