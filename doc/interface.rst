@@ -502,8 +502,8 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
    * - 0x00
      - ID
      - RO
-     - 0x544F4613
-     - [31:8] 0x544F46, [7:4] version 1, [3:0] ``N_LANES``
+     - 0x544F4623
+     - [31:8] 0x544F46, [7:4] version 2 (1 up to release 2.1), [3:0] ``N_LANES``
    * - 0x01
      - CTRL
      - RW
@@ -583,6 +583,11 @@ addresses read 0 and ignore writes. Reset values are those set by the core reset
      - RO
      - 0x00000000
      - c[63:32] of the last read back
+   * - 0x18 to 0x1A
+     - BIST_CMD, BIST_STATUS, BIST_FAIL
+     - see Self-test
+     -
+     - from release 2.2
 
 .. list-table:: STATUS bits (sticky, write 1 to clear)
    :header-rows: 1
@@ -652,6 +657,69 @@ or raw write, TBL_SEL and TBL_ADDR for a read back), or when TBL_CMD has more th
 of bits [2:0] set. A rejected command touches no table and no TBL_RDATA register, sets
 STATUS[5] and is still acknowledged. A TBL_CMD write with bits [2:0] all 0 does
 nothing.
+
+Self-test
+~~~~~~~~~
+
+From release 2.2 the macro tests its six SRAMs on command, at speed, with March C- on
+raw 64-bit words (the specification gives the algorithm). The registers are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 16 50
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x18
+     - BIST_CMD
+     - WO, reads 0
+     -
+     - [31:8] key 0x4D4254, [0] start. Only ``0x4D425401`` starts a test, and only
+       while none runs; every other write does nothing.
+   * - 0x19
+     - BIST_STATUS
+     - RO
+     - 0x00000000
+     - [0] busy, [1] done, [2] pass (done and no SRAM failed), [10:8] bank of lane 0,
+       1, 2 failed, [14:12] table of lane 0, 1, 2 failed
+   * - 0x1A
+     - BIST_FAIL
+     - RO
+     - 0x00000000
+     - first failure of the last test: [8:0] address, [13:12] lane, [14] 1 for the
+       table, 0 for the bank, [19:16] step (1 to 5), [31] a failure was recorded
+
+A test runs for 5,140 cycles of ``clk`` (42.8 us) after the core performs the start.
+The start clears BIST_STATUS and BIST_FAIL and sets busy. At the end busy falls, done
+rises, and pass is done with bits [14:8] all 0. The first failure is the first word
+read back that differs from the word expected, with the lowest SRAM first where
+several differ in one cycle (bank before table, lower lane first). A core reset during
+a test ends it and clears all three registers, so the test reports neither done nor
+pass.
+
+While a test runs:
+
+* results keep their cadence; each result whose crossing's bank read falls in the
+  test is sent as not written (every lane invalid, status bit 3), and the crossings in
+  the buffer are marked not written, as after a core reset,
+* the scrub makes no reads and no write-backs, and its address holds,
+* a TBL_CMD write with one of bits [2:0] set is rejected (STATUS[5] set, still
+  acknowledged),
+* the other registers work as usual.
+
+A test leaves every word of the banks and tables at ``0x5555555555555556`` when it
+finishes, and each word that it reached at that word or ``0xAAAAAAAAAAAAAAA9`` when a
+core reset cuts it short. Both are uncorrectable to the SECDED code. The tables are
+undefined after a test, finished or cut short, until software loads them again.
+Lookups and scrubs before the reload count uncorrectable words in ERR_UNCORR and
+STATUS[7].
+
+Software clears CTRL's run and scrub enables, writes ``0x4D425401`` to BIST_CMD,
+polls BIST_STATUS until busy is 0, reads BIST_STATUS and BIST_FAIL, loads every table,
+clears ERR_CORR, ERR_UNCORR and STATUS, and sets CTRL again.
 
 Scrubbing
 ~~~~~~~~~
@@ -815,7 +883,10 @@ a share of the top's flops and then through one tile, and chain 4 holds the
 ``cfg_clk`` flops, so no chain mixes clocks. The three flops of the delayed veto are on
 the chains from release 1.2 on (in release 1.1 they are in no chain). Shifting takes
 ``scan_en`` at 1, both resets held high and both clocks at 40 ns. ``test_mode`` at 1 bypasses both reset
-synchronizers and enables every clock gate. In functional operation ``scan_en`` and
+synchronizers. ``scan_en`` at 1 opens every clock gate; with ``scan_en`` at 0 each gate
+follows its functional enable, also in ``test_mode`` (up to release 2.1 ``test_mode``
+opened every gate too). In capture the 384 flops that take the SRAMs' read data are
+unknown. In functional operation ``scan_en`` and
 ``test_mode`` must be 0. With ``test_mode`` at 1 and ``scan_en`` at 0 the macro has no
 defined function. ``scan_out`` has no defined value in functional operation, because
 the last flop of each chain has no reset.

@@ -940,8 +940,10 @@ and chains 1 and 2 take 1,158, so the chains hold 3,725 and 3,724 flops. Chain 4
 the 88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage
 of a synchronizer. The three copies of CTRL[2] are ordinary flops on the chains, as they
 have been since release 1.2. The spare flops are in no chain. In ``test_mode`` both
-reset synchronizers are bypassed, so the reset trees follow their pins, and all clock
-gates are enabled. During shift ``scan_en`` opens every clock gate as well.
+reset synchronizers are bypassed, so the reset trees follow their pins. During shift
+``scan_en`` opens every clock gate. Up to release 2.1 ``test_mode`` also opened every
+gate, so capture could not see their enables; from release 2.2 it does not (section
+Production test).
 
 Spare cells
 -----------
@@ -1051,9 +1053,180 @@ is the one at the pins in cycle C+2, after writes of each value, and it fails on
 of the RTL that delays the veto by one cycle.
 
 The parameter ``DELAYED_VETO`` of ``tof3_top``, passed to ``reg_file`` and
-``out_stage``, selects the bit. Its default is 1 unless the macro ``TOF_RELEASE_1_0`` is
-defined, which gives release 1.0's function and which the testbench also reads. No
-build of release 1.2 or 2.0 defines it.
+``out_stage``, selects the bit, and its default is 1. Up to release 2.1 the default was 0
+under the macro ``TOF_RELEASE_1_0``, which gave release 1.0's function and which no build
+from release 1.2 on defined; release 2.2 removes the macro from the package and the
+testbench.
+
+Production test (release 2.2)
+-----------------------------
+
+Release 2.2 adds two things for production test: scan capture that sees the clock
+gates' enables, and a self-test of the six SRAMs. The outline, the pins with their
+edges, layers, order and places, the supply pins, the traffic function, the latency
+and the throughput are release 2.1's.
+
+Scan capture
+~~~~~~~~~~~~
+
+Each clock gate's test enable (the ``SCE`` pin of ``sg13g2_slgcp_1``) is ``scan_en``
+alone, at both levels. During shift every gate is open. In capture (``test_mode`` 1,
+``scan_en`` 0) a gate follows its functional enable, so the flops behind it capture
+only where the enable computed from the shifted state is 1, and a fault in the enable's
+logic shows in the unloaded state. ``test_mode`` keeps its other duty, the bypass of
+the two reset synchronizers. No gate is kept open in capture. The gates whose enable
+holds them open during a core reset (the flag gates of ``xing_ctrl`` and the read-data
+and read-back gates of ``reg_file``) follow the ``rst_n`` pin in ``test_mode``, which a
+tester holds high through capture, so they follow their enables as well.
+
+The SRAMs keep their one port and one clock in capture. The flops in front of them
+hold shifted values, so a capture edge may also make an access, and the flops behind
+them (``bank_q`` and ``table_q`` of each lane, 384 flops) capture the SRAM's read data,
+which depends on what the array held. These 384 flops are masked: the capture check
+below does not compare them, and a tester treats them as unknown in capture.
+
+An own check on the final netlist of each level (``make capture-check``) loads random
+patterns into every chain by shift, gives one capture pulse with ``scan_en`` at 0 and
+unloads by shift, once on the fault-free netlist and once with each gate's ``GATE``
+input held at 0 and at 1. A fault is seen when an unloaded bit differs from the
+fault-free unload in some pattern. Bits that are unknown in the fault-free unload are
+masked and counted. Each unseen fault is named with its cause. On release 2.1's
+netlists, where ``SCE`` is ``scan_en | test_mode``, the same check sees none.
+
+Self-test of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~
+
+One controller at the top (``u_mbist``, on ``clk``) tests all six SRAMs at speed, side by
+side, with March C-, on raw 64-bit words. The SECDED encoder and decoder are bypassed:
+the controller writes its words into the SRAMs unchanged and compares the words read
+back bit by bit.
+
+March C- runs six elements over the addresses, up (0 to the last) or down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Step
+     - Order
+     - Operations at each address
+   * - 0
+     - up
+     - write B
+   * - 1
+     - up
+     - read B, write ~B
+   * - 2
+     - up
+     - read ~B, write B
+   * - 3
+     - down
+     - read B, write ~B
+   * - 4
+     - down
+     - read ~B, write B
+   * - 5
+     - up
+     - read B
+
+It finds stuck-at, transition and address-decoder faults, and coupling faults between
+words, neighbouring words included, on each bit position. The address runs over 0 to
+511 in every element. The tables take every address, and the banks only addresses 0
+to 255, so in the up elements a bank is idle in the second half and in the down
+elements in the first. A read and the write after it take one cycle each, so steps 1
+to 4 take 1,024 cycles and steps 0 and 5 take 512.
+
+The background B is ``0x5555555555555556`` and ~B is ``0xAAAAAAAAAAAAAAA9``. Both have
+even weight (32 ones) and syndrome 1, so the SECDED decoder flags each as
+uncorrectable. All zeros and all ones are clean codewords and are not used. A finished
+test leaves B in every word. A test cut short leaves each word at B or ~B, or, in step
+0, words not yet reached as they were. Every word that a test changed therefore reads
+as uncorrectable by a lookup or by the scrub, and is counted.
+
+The controller reaches each SRAM through a select in front of its SRAM-facing flops
+(``bank_men``, ``bank_wen``, ``bank_ren``, ``bank_addr``, ``bank_din`` and the table's
+five). The SRAMs keep one port, one clock pin and today's input timing, and their BIST
+ports stay tied off. The select is the test-running bit below, and the controller's
+enables pass through AND gates with the same bit, so no single controller flop can
+reach an SRAM while no test runs. The gates of ``bank_din`` and ``table_din`` open for a
+controller write as for a functional one. The words read come back through the
+existing capture flops (``bank_q``, ``table_q``), and the controller compares them with
+the word expected.
+
+A read formed in cycle t reaches the SRAM-facing flops at the end of t, the SRAM at the
+end of t+1 and the capture flop at the end of t+2, so the controller compares in cycle
+t+3 with the expected word, address and step carried along by three stages of its own.
+A mismatch sets the SRAM's fail flag, and the first mismatch of a test, lowest SRAM
+first if several meet in one cycle, records the SRAM, the address and the step.
+
+Start, running bit and end
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test starts with a write of ``0x4D425401`` to BIST_CMD (key ``0x4D4254`` in bits
+[31:8], start in bit 0) while no test runs. Any other write to BIST_CMD, and a start
+while a test runs, does nothing. The start sets the test-running bit, which
+``reg_file`` holds in three copies loading the voted value every cycle, like the map.
+Only the keyed write sets it. The controller's end of test and the core reset clear
+it. The controller's own state is single flops; they move only while the voted bit is
+1, and return to idle when it is 0.
+
+The start clears the previous test's results (done, fail flags, first failure). The
+controller then waits 16 cycles before its first access, so that bank reads, lookups,
+table commands and scrub reads in flight at the start finish first. It then runs the
+six steps, and three cycles after its last compare it raises its end, which clears the
+running bit and sets done. The test takes 5,120 cycles of accesses and 16 of waiting, about 5,140 cycles from the
+start in all, or 42.8 us at 8.316 ns; the interface document gives the exact count.
+
+While the running bit is 1:
+
+- no bank read is made for a crossing and every crossing in the buffer is marked not
+  written, so every result whose bank read falls in the test or after it, until
+  crossings are written again after the test, is sent as not written (every lane
+  invalid, status bit 3). Results keep their cadence. Results of crossings whose bank
+  read came before the start are sent as usual. Bank writes of new crossings are not
+  made, and these crossings are not marked written.
+- the scrub is held: it makes no read and no write-back, and its address stays.
+- a TBL_CMD write with one of bits [2:0] set is rejected (STATUS[5] set, acknowledged,
+  no table touched).
+- all other registers are read and written as usual, and reads of the self-test
+  registers give busy 1.
+
+A finished test leaves every bank and table word at B. A test cut short by a core
+reset leaves the words that it reached at B or ~B. In either case the tables are
+undefined until software loads them again, and the crossings in the buffer are not
+written, so traffic resumes with results sent as not written until new crossings have
+been written and read. The core reset clears the running bit, the results and the
+controller, so a test cut short reports neither done nor pass. The SRAM-facing flops
+have no reset: an access formed at the edge before the reset is still made, and after
+it the select takes the functional path, whose enables are 0 in reset, so the SRAMs
+see at most that one access, at a clock edge, as in release 2.1. The kit's rule on an
+access beside a change of its BIST enable does not arise, since that enable is tied
+to 0.
+
+Software runs a test as: clear CTRL's run and scrub enables, write the key, poll
+BIST_STATUS until busy is 0, read BIST_STATUS and BIST_FAIL, load every table, set
+CTRL again. Error counters and STATUS[7] may count words of a test through lookups and
+scrubs made before the reload; software clears them after it.
+
+Timing, cells and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path of the controller and the selects is timed in ``func`` at both corners
+with the clocks, modes and port budgets of release 2.1, and no exception is added.
+The controller and the selects are top cells, in the strips and the input section.
+
+The top's absolute placed bound is release 2.1's 20,994 cells plus 1.512 times the
+synthesized cells of the controller and the selects, which ``make bist-cells``
+synthesizes alone and counts by module. The ratio check of 1.512 stays, and the
+locked ceiling is above both.
+
+The SRAMs' access power enters the power check as ``[power] macro_mw`` from the
+accesses of the sustained run (the power trace of release 2.1 in runs/). The power on
+the sustained run, no test running, may be at most 2% above release 2.1's figure with
+that power counted (57.855 mW), 59.01 mW. Static IR drop and current density are also
+judged at a test's activity, every SRAM accessed each cycle, by a power and IR run of
+the project bench's self-test workload whose ``macro_mw`` is one access each cycle at
+the SRAM's costlier access, and by the current-density check on its currents.
 
 The ECO stage
 -------------
