@@ -17,7 +17,10 @@ off. Rows D1 to D4 come from a review of the three-lane derivative ``tof3`` (rel
 2.0), made on its plan against the requirements and the two-lane design's records.
 Rows D5 to D12 come from a fresh review of the area plan of release 2.1
 (``runs/area_plan_2_1.rst``), given only the requirements, the specification and the
-plan with its outline formula, before any layout trial.
+plan with its outline formula, before any layout trial. Rows P1 to P5 are the plan's
+own review of the production test of release 2.2, and rows T1 to T12 come from a fresh
+review of its specification, interface and test plan (``runs/test_plan_2_2.rst``),
+given only those and the requirements, before any RTL of the release was written.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -474,3 +477,138 @@ count that those reviews assumed.
        evaluator change is covered by the tile's unit bench, the locked bench and
        equivalence with the new RTL.
      - ``make unit-tile``; the locked bench at both levels; sign-off equivalence
+   * - P1
+     - Driving the SRAMs through their BIST port: a core reset during a table write by
+       the controller lets the write be made at the next edge and the BIST enable drop
+       at the one after, which the kit's rule on accesses beside a change of that enable
+       forbids; a start during traffic breaks the same rule.
+     - serious
+     - The controller reaches the SRAMs through a select in front of the SRAM-facing
+       flops; the BIST ports stay tied off, and the SRAMs keep one clock pin and their
+       input hold. The select paths are timed as any other.
+     - ``core_reset`` run (a core reset in each phase of a test); ``make
+       unit-sram-reset``; hold at every SRAM pin in sign-off
+   * - P2
+     - Backgrounds of all zeros and all ones are clean codewords: a test cut short by a
+       core reset leaves all-ones words that lookups take as valid, with no status bit
+       and no count.
+     - serious
+     - Backgrounds 0x5555555555555556 and 0xAAAAAAAAAAAAAAA9, both uncorrectable; a
+       test, finished or cut short, leaves the tables undefined until loaded again.
+     - ``ecc`` run (lookups and scrub after a finished and an aborted test); the
+       model's unit test of the backgrounds
+   * - P3
+     - An upset of a controller or select flop during traffic sends March data into a
+       table, which keeps bad words for the rest of the run.
+     - serious
+     - The select is the three-copy running bit with the controller's active flag; only
+       the keyed write sets the bit.
+     - unit bench with the controller's flops and one running copy forced during
+       traffic: no SRAM word changes
+   * - P4
+     - Release 2.1's power credits the SRAMs with 0.64 mW where their accesses need
+       several milliwatts, so an IR and current-density run at test activity would not
+       see them.
+     - serious
+     - The cause was traced (the power check weighs the Liberty's conditions by the
+       product of the enables' duties); the access power enters by ``macro_mw``; release
+       2.1 restated at 57.855 mW; IR and current density judged at test activity too.
+     - "Power trace of release 2.1" record; the ``selftest_power`` power and IR run
+   * - P5
+     - The selects, compares and controller (about 1,100 synthesized cells) break the
+       top's absolute bound of 21,097 placed cells.
+     - serious
+     - The bound becomes 20,994 plus 1.512 times the cells the release adds to the
+       synthesized top, beside the ratio check.
+     - ``make signoff-cells``, seen to fail with the bound tightened
+   * - T1
+     - With the select on the running bit alone, a bank read formed up to two cycles
+       before the start is made but its lookup three cycles later is not, so one result
+       a start leaves valid with the previous lookup's geometry.
+     - serious
+     - The select also needs the controller's active flag, which rises after the
+       16-cycle wait; reads formed at or before the start and their lookups are made;
+       the interface gives the window at the ports.
+     - start in each cluster phase during traffic (project bench), results against the
+       model
+   * - T2
+     - The tile ports table, the clocks section and the interface's ``test_mode`` entry
+       kept the old test enable; the capture check passed when every unseen fault was
+       only named.
+     - serious
+     - The three statements corrected, the tile's ``test_mode`` stated as unloaded; the
+       check passes only when every fault is seen or on its own list of gates that no
+       pattern can show, with 16 patterns.
+     - ``make capture-check`` at both levels, failing on release 2.1's netlists
+   * - T3
+     - The planted faults were all first seen in steps 1 and 2, so a March with its down
+       elements run upward, without step 5, or without the banks' compares in the down
+       elements passed.
+     - serious
+     - Faults chosen so that each of steps 1 to 5 is the first to see one, both
+       polarities and directions; an access monitor checks the whole sequence at every
+       SRAM pin and the exact length.
+     - the fault bench and the access monitor (``make unit``)
+   * - T4
+     - The SRAM output holds through a write, so a compare a cycle late passed.
+     - moderate
+     - The fault wrapper drives an unknown word in every cycle without a read; a fault
+       first seen in step 5; mutants with the compare moved.
+     - the fault bench; hand-drawn mutants ("Mutants" record)
+   * - T5
+     - One upset in a controller flop during a test could end it early with pass, or
+       hang it with the running bit set for good.
+     - moderate
+     - A cycle count kept apart from the March ends every test at 5,140 cycles; a pass
+       needs the March's end in that cycle (sequence-error bit); the results are in the
+       tripled map.
+     - controller flops forced during a test (unit bench)
+   * - T6
+     - A start accepted just before a core reset is performed after it and wipes tables
+       that software reloaded; reading BIST_CMD back tells nothing.
+     - moderate
+     - The interface lists BIST_CMD among the writes a reset can leave performed before,
+       after or both, and software reads BIST_STATUS after every core reset.
+     - ``core_reset`` run (a start accepted just before the reset)
+   * - T7
+     - Whether the running bit gates a bank write and its written flag when formed or
+       when made was open, so a crossing could be marked written over a word at B; m
+       during a test was undefined.
+     - moderate
+     - Every gated decision is taken in the cycle it is formed from that cycle's voted
+       bit; pairing, m and D go on during a test.
+     - start in each cluster phase and an OFFSET write during a test (project bench)
+   * - T8
+     - A central compare would bring 384 read-data bits out of the strips, whose east
+       ends already bound the overflow.
+     - moderate
+     - Each lane compares its own capture flops and returns one bit an SRAM; 20 wires a
+       strip in all.
+     - placement and global-route trial of release 2.2 (congestion map)
+   * - T9
+     - Stale figures: 5,142 against 5,140 cycles and 42.8 us; the four-state check's ID;
+       scan and flop counts of release 2.1.
+     - minor
+     - The length derived once (busy 5,140 cycles, 42.74 us); the four-state check reads
+       0x544F4623; scan figures from release 2.2's synthesis.
+     - ``make reset-x``; the access monitor's count
+   * - T10
+     - ``make unit-sram-reset`` had no controller accesses; shift can present
+       ``A_WEN`` and ``A_REN`` high together.
+     - minor
+     - Core resets during controller reads and writes added; the specification says
+       the kit's Liberty characterizes the write with a read.
+     - ``make unit-sram-reset``
+   * - T11
+     - A scrub write-back pending at the start was undefined.
+     - minor
+     - Dropped, and its address read again after the test.
+     - ``ecc`` run (start right after a scrub find)
+   * - T12
+     - One wrong key only; the cell bound missed the register fields; the tile bound had
+       no source; the power workload was undefined; the record's order was never tested.
+     - minor
+     - Every single-bit corruption of the key; the bound counts all cells the release
+       adds; the tile's bound is release 2.1's; ``selftest_power`` defined; a run with two
+       faults in one cycle.
+     - ``settings`` run; ``make signoff-cells``; the fault bench

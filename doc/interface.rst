@@ -141,7 +141,8 @@ Ports
      - 1
      -
      - south
-     - bypasses the reset synchronizers and enables every clock gate
+     - bypasses the reset synchronizers (up to release 2.1 it also enabled every clock
+       gate)
    * - ``scan_in``
      - in
      - 5
@@ -662,7 +663,8 @@ Self-test
 ~~~~~~~~~
 
 From release 2.2 the macro tests its six SRAMs on command, at speed, with March C- on
-raw 64-bit words (the specification gives the algorithm). The registers are:
+raw 64-bit words (the specification gives the algorithm). The registers are in the map,
+in three copies like the others:
 
 .. list-table::
    :header-rows: 1
@@ -683,8 +685,9 @@ raw 64-bit words (the specification gives the algorithm). The registers are:
      - BIST_STATUS
      - RO
      - 0x00000000
-     - [0] busy, [1] done, [2] pass (done and no SRAM failed), [10:8] bank of lane 0,
-       1, 2 failed, [14:12] table of lane 0, 1, 2 failed
+     - [0] busy, [1] done, [2] pass (done, no SRAM failed, no sequence error),
+       [3] sequence error, [10:8] bank of lane 0, 1, 2 failed, [14:12] table of lane
+       0, 1, 2 failed
    * - 0x1A
      - BIST_FAIL
      - RO
@@ -692,22 +695,29 @@ raw 64-bit words (the specification gives the algorithm). The registers are:
      - first failure of the last test: [8:0] address, [13:12] lane, [14] 1 for the
        table, 0 for the bank, [19:16] step (1 to 5), [31] a failure was recorded
 
-A test runs for 5,140 cycles of ``clk`` (42.8 us) after the core performs the start.
-The start clears BIST_STATUS and BIST_FAIL and sets busy. At the end busy falls, done
-rises, and pass is done with bits [14:8] all 0. The first failure is the first word
-read back that differs from the word expected, with the lowest SRAM first where
-several differ in one cycle (bank before table, lower lane first). A core reset during
-a test ends it and clears all three registers, so the test reports neither done nor
-pass.
+A test runs for exactly 5,140 cycles of ``clk`` (42.74 us) from the cycle after the core
+performs the start: busy is 1 in those cycles. The start clears BIST_STATUS and
+BIST_FAIL and sets busy. At the end busy falls, done rises, and pass is done with bits
+[14:8] and the sequence error all 0. The first failure is the first word read back that
+differs from the word expected; where several SRAMs differ in that cycle, the first in
+the order bank of lane 0, 1, 2, table of lane 0, 1, 2. The sequence error is set when
+the March's own end does not come in the test's last cycle, which only an upset or a
+fault in the controller gives. A core reset during a test ends it and clears all three
+registers, so the test reports neither done nor pass.
 
 While a test runs:
 
-* results keep their cadence; each result whose crossing's bank read falls in the
-  test is sent as not written (every lane invalid, status bit 3), and the crossings in
-  the buffer are marked not written, as after a core reset,
-* the scrub makes no reads and no write-backs, and its address holds,
+* results keep their cadence. Results of vertex crossings framed at the pins more than
+  24 cycles before ``reg_req`` of the start rose are sent as usual. Those framed after
+  its ``reg_ack`` rose are sent as not written (every lane invalid, status bit 3), and
+  so is each later result until crossings written after the test are read; each one in
+  between is one or the other. The crossing number m is as without a test. In core
+  cycles, a result whose bank read is formed after the start is sent as not written,
+  and the crossings in the buffer are marked not written, as after a core reset.
+* the scrub makes no reads and no write-backs, and its address holds; a write-back
+  found just before the start is dropped and its word read again after the test.
 * a TBL_CMD write with one of bits [2:0] set is rejected (STATUS[5] set, still
-  acknowledged),
+  acknowledged).
 * the other registers work as usual.
 
 A test leaves every word of the banks and tables at ``0x5555555555555556`` when it
@@ -719,7 +729,11 @@ STATUS[7].
 
 Software clears CTRL's run and scrub enables, writes ``0x4D425401`` to BIST_CMD,
 polls BIST_STATUS until busy is 0, reads BIST_STATUS and BIST_FAIL, loads every table,
-clears ERR_CORR, ERR_UNCORR and STATUS, and sets CTRL again.
+clears ERR_CORR, ERR_UNCORR and STATUS, and sets CTRL again. A BIST_CMD write is one of
+the writes that a core reset can leave performed once before it, once after it, or
+both (section Core reset alone), and a start performed after the reset runs a test
+then. Software therefore reads BIST_STATUS after every core reset, and lets a running
+test end before it loads the tables.
 
 Scrubbing
 ~~~~~~~~~
@@ -788,8 +802,8 @@ in progress, so for a write the outcome depends on when ``reg_ack`` rises.
      - Either outcome.
    * - more than two ``cfg_clk`` cycles after the core reset ends
      - The write is in effect. It was performed after the reset and may also have
-       been performed once before it, which matters only for STATUS, the counters
-       and TBL_CMD.
+       been performed once before it, which matters only for STATUS, the counters,
+       TBL_CMD and BIST_CMD.
 
 A write acknowledged before or during a core reset, or within two ``cfg_clk`` cycles
 after it ends, may therefore have been cleared by that reset, so software reads such a
@@ -870,6 +884,19 @@ Requests that meet
        outcome given under the core reset above.
    * - Register request and configuration reset
      - Takes effect fully or not at all.
+   * - Self-test start and traffic in flight
+     - Bank reads formed up to the cycle of the start and their lookups are made and
+       their results sent as usual; later ones are not made (section Self-test). A
+       scrub write-back found just before the start is dropped.
+   * - Self-test start and a table command
+     - None can be in flight at the start. A table command during a test is rejected.
+   * - Self-test start in the last cycle of a test
+     - Does nothing, as any start while a test runs.
+   * - Self-test and a core reset
+     - The reset ends the test; BIST_STATUS and BIST_FAIL read 0. A start accepted
+       before the reset may run after it.
+   * - Self-test and a configuration reset
+     - The test goes on.
    * - STATUS write of 1 and an event on the same bit in one cycle
      - The bit stays set.
    * - Counter clear and a counted word in one cycle

@@ -225,7 +225,9 @@ Lane l of a bus occupies bits [W*l+W-1 : W*l], with W the field width.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - shift enable. The clock gates' test enable is ``scan_en`` or ``test_mode``.
+     - shift enable, and the clock gates' test enable (from release 2.2; up to release
+       2.1 ``scan_en`` or ``test_mode``). ``test_mode`` drives nothing in the tile from
+       release 2.2 and stays for the frozen pins.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 1
@@ -837,14 +839,17 @@ and it is built as a buffer tree by location with a branch for each lane strip.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) switch the evaluators' datapath
 registers when they carry no hypothesis, the photon registers between crossings and
-the merge's data registers. Their test enable is ``scan_en`` or ``test_mode``. Valid
+the merge's data registers. Their test enable is ``scan_en`` (up to release 2.1,
+``scan_en`` or ``test_mode``). Valid
 bits, slot tags, running bests, the slot-0 residual, framing counters and the
 triplicated registers are never gated, because each of them must load a new value in
 every crossing even when no data arrive.
 
 Since release 1.2 the top also gates its enabled registers that load seldom, each
-group behind one gate whose enable is exactly its load condition. The widths below are
-those of three lanes.
+group behind one gate whose enable is its load condition. The gates of registers with a
+reset are also open while the core reset is held, so that the reset acts at clock edges
+as in ungated registers. Release 2.2 opens the din gates for self-test writes and the
+flag gates while a test runs. The widths below are those of three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -861,19 +866,19 @@ those of three lanes.
      - last stage of the side pipe valid
    * - ``lane_mem`` ``bank_din`` (64 a lane)
      - ``u_bank_gate``
-     - ``bank_write``
+     - ``bank_write``, or a self-test write of the bank
    * - ``lane_mem`` ``table_din`` (64 a lane)
      - ``u_table_gate``
-     - a table write or a scrub write-back
+     - a table write or a scrub write-back, or a self-test write of the table
    * - ``xing_ctrl`` ``written`` (256, eight a gate)
      - ``g_flag_group[g].u_flag_gate``
-     - a flag update in group g
+     - a flag update in group g, the core reset held, or a self-test running
    * - ``reg_file`` ``core_rdata`` (32)
      - ``u_rdata_gate``
-     - ``core_req``
+     - ``core_req``, or the core reset held
    * - ``reg_file`` table read-back (64)
      - ``u_readback_gate``
-     - a table read done
+     - a table read done, or the core reset held
 
 The result register ``res_data`` stays ungated, because it drives the east pins and a
 gate would put its clock later than that of the other registers on port paths.
@@ -1074,32 +1079,37 @@ alone, at both levels. During shift every gate is open. In capture (``test_mode`
 ``scan_en`` 0) a gate follows its functional enable, so the flops behind it capture
 only where the enable computed from the shifted state is 1, and a fault in the enable's
 logic shows in the unloaded state. ``test_mode`` keeps its other duty, the bypass of
-the two reset synchronizers. No gate is kept open in capture. The gates whose enable
-holds them open during a core reset (the flag gates of ``xing_ctrl`` and the read-data
-and read-back gates of ``reg_file``) follow the ``rst_n`` pin in ``test_mode``, which a
-tester holds high through capture, so they follow their enables as well.
+the top's two reset synchronizers. In the tile it now drives nothing, and its pin stays
+because the pins are frozen. No gate is kept open in capture. The gates that a held
+core reset opens (the flag gates of ``xing_ctrl`` and the read-data and read-back gates
+of ``reg_file``) follow the ``rst_n`` pin in ``test_mode``, which a tester holds high
+through capture, so they follow their enables as well.
 
 The SRAMs keep their one port and one clock in capture. The flops in front of them
-hold shifted values, so a capture edge may also make an access, and the flops behind
-them (``bank_q`` and ``table_q`` of each lane, 384 flops) capture the SRAM's read data,
-which depends on what the array held. These 384 flops are masked: the capture check
-below does not compare them, and a tester treats them as unknown in capture.
+hold shifted values, so a shift or capture edge may also make an access, with
+``A_WEN`` and ``A_REN`` both high in some cycles, which the kit's Liberty characterizes
+as a write with a read. The flops behind them (``bank_q`` and ``table_q`` of each lane,
+384 flops) capture the SRAM's read data, which depends on what the array held. These
+384 flops are masked: the capture check below does not compare them, and a tester
+treats them as unknown in capture.
 
-An own check on the final netlist of each level (``make capture-check``) loads random
-patterns into every chain by shift, gives one capture pulse with ``scan_en`` at 0 and
-unloads by shift, once on the fault-free netlist and once with each gate's ``GATE``
-input held at 0 and at 1. A fault is seen when an unloaded bit differs from the
+An own check on the final netlist of each level (``make capture-check``) loads 16
+random patterns into every chain by shift, gives one capture pulse with ``scan_en`` at
+0 and unloads by shift, once on the fault-free netlist and once with each gate's
+``GATE`` input held at 0 and at 1. A fault is seen when an unloaded bit differs from the
 fault-free unload in some pattern. Bits that are unknown in the fault-free unload are
-masked and counted. Each unseen fault is named with its cause. On release 2.1's
-netlists, where ``SCE`` is ``scan_en | test_mode``, the same check sees none.
+masked and counted. The check passes only when every fault is seen, or is on the
+check's own list of gates with the reason that no pattern can show it. On release 2.1's
+netlists, where ``SCE`` is ``scan_en | test_mode``, the same check sees no fault and
+fails.
 
 Self-test of the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One controller at the top (``u_mbist``, on ``clk``) tests all six SRAMs at speed, side by
 side, with March C-, on raw 64-bit words. The SECDED encoder and decoder are bypassed:
-the controller writes its words into the SRAMs unchanged and compares the words read
-back bit by bit.
+the controller has its words written into the SRAMs unchanged, and the words read
+back are compared bit by bit.
 
 March C- runs six elements over the addresses, up (0 to the last) or down:
 
@@ -1130,11 +1140,14 @@ March C- runs six elements over the addresses, up (0 to the last) or down:
      - read B
 
 It finds stuck-at, transition and address-decoder faults, and coupling faults between
-words, neighbouring words included, on each bit position. The address runs over 0 to
-511 in every element. The tables take every address, and the banks only addresses 0
-to 255, so in the up elements a bank is idle in the second half and in the down
-elements in the first. A read and the write after it take one cycle each, so steps 1
-to 4 take 1,024 cycles and steps 0 and 5 take 512.
+two words (neighbours included) for every pair of their bits. It does not look for
+coupling inside a word beyond what the alternating background shows, data retention
+(it has no pause), or read disturb; faults in the functional path in front of the
+select and in the SECDED logic are left to scan. The address runs over 0 to 511 in
+every element. The tables take every address and the banks only addresses 0 to 255,
+so in the up elements a bank is idle in the second half and in the down elements in
+the first. A read and the write after it take one cycle each, so steps 1 to 4 take
+1,024 cycles and steps 0 and 5 take 512, 5,120 in all.
 
 The background B is ``0x5555555555555556`` and ~B is ``0xAAAAAAAAAAAAAAA9``. Both have
 even weight (32 ones) and syndrome 1, so the SECDED decoder flags each as
@@ -1146,50 +1159,65 @@ as uncorrectable by a lookup or by the scrub, and is counted.
 The controller reaches each SRAM through a select in front of its SRAM-facing flops
 (``bank_men``, ``bank_wen``, ``bank_ren``, ``bank_addr``, ``bank_din`` and the table's
 five). The SRAMs keep one port, one clock pin and today's input timing, and their BIST
-ports stay tied off. The select is the test-running bit below, and the controller's
-enables pass through AND gates with the same bit, so no single controller flop can
-reach an SRAM while no test runs. The gates of ``bank_din`` and ``table_din`` open for a
-controller write as for a functional one. The words read come back through the
-existing capture flops (``bank_q``, ``table_q``), and the controller compares them with
-the word expected.
+ports stay tied off. The select is the voted test-running bit below and the
+controller's own ``active`` flag, which rises when its wait ends, so no controller flop
+reaches an SRAM while no test runs, and accesses formed before the start are still made.
+The gates of ``bank_din`` and ``table_din`` open for a controller write as for a
+functional one. The controller broadcasts the address, the enables of banks and tables
+and the written word's polarity (B or ~B) to the three lanes, and each lane compares its
+own capture flops (``bank_q``, ``table_q``) with B or ~B when told, and returns one
+mismatch bit for each SRAM. So no read data leave a lane strip; the wires added to each
+strip are 9 of address, 6 of enables, 1 of polarity, 2 of compare and 2 of mismatch.
 
 A read formed in cycle t reaches the SRAM-facing flops at the end of t, the SRAM at the
-end of t+1 and the capture flop at the end of t+2, so the controller compares in cycle
-t+3 with the expected word, address and step carried along by three stages of its own.
-A mismatch sets the SRAM's fail flag, and the first mismatch of a test, lowest SRAM
-first if several meet in one cycle, records the SRAM, the address and the step.
+end of t+1 and the capture flop at the end of t+2, so the lanes compare in cycle t+3
+against the polarity, address and step that the controller carries along three stages
+of its own. A mismatch sets the SRAM's fail flag, and the first mismatch of a test
+records the SRAM, the address and the step. Where several SRAMs mismatch in that cycle,
+the record takes the first in the order bank of lane 0, 1, 2, table of lane 0, 1, 2.
 
 Start, running bit and end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A test starts with a write of ``0x4D425401`` to BIST_CMD (key ``0x4D4254`` in bits
-[31:8], start in bit 0) while no test runs. Any other write to BIST_CMD, and a start
-while a test runs, does nothing. The start sets the test-running bit, which
-``reg_file`` holds in three copies loading the voted value every cycle, like the map.
-Only the keyed write sets it. The controller's end of test and the core reset clear
-it. The controller's own state is single flops; they move only while the voted bit is
-1, and return to idle when it is 0.
+[31:8], start in bit 0) while no test runs. Any other write to BIST_CMD does nothing,
+and so does the keyed write while the voted running bit is 1, which includes the last
+cycle of a test. The start sets the test-running bit, which ``reg_file`` holds in three
+copies loading the voted value every cycle, like the map. Only the keyed write sets
+it; the end of a test and the core reset clear it. BIST_STATUS and BIST_FAIL are
+registers of the map, in three copies too. The controller's own state is single flops,
+which move only while the voted bit is 1 and return to idle when it is 0.
 
-The start clears the previous test's results (done, fail flags, first failure). The
-controller then waits 16 cycles before its first access, so that bank reads, lookups,
-table commands and scrub reads in flight at the start finish first. It then runs the
-six steps, and three cycles after its last compare it raises its end, which clears the
-running bit and sets done. The test takes 5,120 cycles of accesses and 16 of waiting, about 5,140 cycles from the
-start in all, or 42.8 us at 8.316 ns; the interface document gives the exact count.
+Take the start performed by the core in cycle S: the copies load 1 at the end of S, so
+the running bit is 1 from S+1. The start clears the previous test's results. The
+controller waits for 16 cycles (S+1 to S+16), so that the bank reads formed up to S,
+their lookups (by S+4) and scrub reads finish, forms its first access in S+17 and its
+last, the read of step 5 at address 511, in S+5136, which is compared in S+5139. The
+test ends in cycle S+5140: the copies load 0 at its end, done is set, and busy reads 1
+for 5,140 cycles (42.74 us at 8.316 ns).
 
-While the running bit is 1:
+The end comes from a cycle count of the controller's own that is kept apart from its
+address and step: it runs from S+1 and ends the test in S+5140 whatever the March does.
+The March raises its own end flag after its last compare. A test passes only with no
+mismatch and with the March's end in exactly that cycle; an early or missing end of the
+March sets the sequence-error bit. So one upset in a controller flop during a test can
+fail it, or cut a compare, but cannot make it pass early or hang it.
 
-- no bank read is made for a crossing and every crossing in the buffer is marked not
-  written, so every result whose bank read falls in the test or after it, until
-  crossings are written again after the test, is sent as not written (every lane
-  invalid, status bit 3). Results keep their cadence. Results of crossings whose bank
-  read came before the start are sent as usual. Bank writes of new crossings are not
-  made, and these crossings are not marked written.
-- the scrub is held: it makes no read and no write-back, and its address stays.
+Every decision that the running bit gates is taken in the cycle in which it is
+formed, from the voted bit of that cycle: a bank write and its written flag, a bank
+read, a scrub read or write-back, and a table command. While the running bit is 1:
+
+- no bank read is formed for a crossing, and every crossing in the buffer is marked not
+  written, so every result whose bank read is formed from S+1 on, and until crossings
+  are written again after the test, is sent as not written (every lane invalid, status
+  bit 3). Pairing, m and the change of D go on as if the reads were made, and results
+  keep their cadence. Results whose bank read was formed at or before S are sent as
+  usual. No bank write of a new crossing is formed, and no crossing is marked written.
+- the scrub forms no read and no write-back and its address stays, so a write-back
+  pending at the start is dropped and its address read again after the test.
 - a TBL_CMD write with one of bits [2:0] set is rejected (STATUS[5] set, acknowledged,
   no table touched).
-- all other registers are read and written as usual, and reads of the self-test
-  registers give busy 1.
+- all other registers are read and written as usual.
 
 A finished test leaves every bank and table word at B. A test cut short by a core
 reset leaves the words that it reached at B or ~B. In either case the tables are
@@ -1204,29 +1232,35 @@ access beside a change of its BIST enable does not arise, since that enable is t
 to 0.
 
 Software runs a test as: clear CTRL's run and scrub enables, write the key, poll
-BIST_STATUS until busy is 0, read BIST_STATUS and BIST_FAIL, load every table, set
-CTRL again. Error counters and STATUS[7] may count words of a test through lookups and
-scrubs made before the reload; software clears them after it.
+BIST_STATUS until busy is 0, read BIST_STATUS and BIST_FAIL, load every table, clear
+ERR_CORR, ERR_UNCORR and STATUS, and set CTRL again. A start accepted by the register
+port before a core reset can be performed after it (interface, Core reset alone), and
+then runs after the reset; software reads BIST_STATUS after every core reset and lets
+a running test end before it loads the tables.
 
 Timing, cells and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path of the controller and the selects is timed in ``func`` at both corners
 with the clocks, modes and port budgets of release 2.1, and no exception is added.
-The controller and the selects are top cells, in the strips and the input section.
+The controller, the selects and the compares are top cells, in the strips and the
+input section.
 
 The top's absolute placed bound is release 2.1's 20,994 cells plus 1.512 times the
-synthesized cells of the controller and the selects, which ``make bist-cells``
-synthesizes alone and counts by module. The ratio check of 1.512 stays, and the
-locked ceiling is above both.
+cells that release 2.2 adds to the synthesized top (its synthesized cells less release
+2.1's 13,925), which counts the controller, the selects and compares and the new
+register fields. ``make bist-cells`` reports the controller's and the selects' share
+by module. The ratio check of 1.512 stays, the locked ceiling is above both, and the
+tile is held to release 2.1's bound of 26,306 placed cells.
 
 The SRAMs' access power enters the power check as ``[power] macro_mw`` from the
 accesses of the sustained run (the power trace of release 2.1 in runs/). The power on
 the sustained run, no test running, may be at most 2% above release 2.1's figure with
 that power counted (57.855 mW), 59.01 mW. Static IR drop and current density are also
-judged at a test's activity, every SRAM accessed each cycle, by a power and IR run of
-the project bench's self-test workload whose ``macro_mw`` is one access each cycle at
-the SRAM's costlier access, and by the current-density check on its currents.
+judged at a test's activity, by a power and IR run of the project bench's
+``selftest_power`` workload (traffic streaming and tests back to back, no run of the
+twelve), with ``macro_mw`` at one access each cycle at the SRAM's costlier access, and
+by the current-density check on its currents.
 
 The ECO stage
 -------------
@@ -1447,7 +1481,7 @@ never releases the reset), and each copy must make its check fail.
        out after exactly L cycles. At the top the three copies of CTRL[2] must be
        among the own scan flops.
    * - four-state reset (``make reset-x``)
-     - ID reads 0x544F4613, and ``res_valid``, ``reg_ack`` and every tile's
+     - ID reads 0x544F4623 (0x544F4613 up to release 2.1), and ``res_valid``, ``reg_ack`` and every tile's
        ``pr_valid`` and ``pr_hit`` are 0 or 1 at every falling ``clk`` edge from the
        first after the release
    * - flat timing (``make flat-timing``)
