@@ -158,6 +158,9 @@ reason = "outside pins, asserted asynchronously and released through the synchro
 # TopMetal ring, VDD outside and VSS inside, at three points on each side as pads would feed them.
 [power]
 workload = "test=workload"
+# the SRAMs' access power, as in the signed-off configuration (runs/power_trace_2_1.rst)
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.697
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.902
 sources.VDD = [
   ["TopMetal2", 650.0, 8.68], ["TopMetal2", 1300.0, 8.68], ["TopMetal2", 1950.0, 8.68],
   ["TopMetal2", 650.0, 1990.94], ["TopMetal2", 1300.0, 1990.94], ["TopMetal2", 1950.0, 1990.94],
