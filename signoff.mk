@@ -35,19 +35,22 @@ signoff-latency: signoff-top
 	python3 scripts/latency_list.py $(SIGNOFF_TOP_RUN)/bench/run.test=workload.log
 
 # placed cells of each level by kind, the top's held to release 1.2's ratio of placed to synthesized
-# cells (16,450 to 10,884 by this count, 1.5114), and both levels and the top's empty column to
-# release 2.0's figures: 26,306 tile and 21,097 top cells, empty share 5.98%
+# cells (16,450 to 10,884 by this count, 1.5114), the tile and the top's empty column to release
+# 2.0's figures (26,306 tile cells, empty share 5.98%), and the top to release 2.1's 20,994 placed
+# cells plus the same ratio times the cells that release 2.2's self-test adds to its 13,925
+# synthesized cells (controller, selects, compares and register fields)
 CELLS_OUT := build/cells
 TOP_CELL_RATIO := 1.512
 TILE_CELL_MAX := 26306
-TOP_CELL_MAX := 21097
+TOP_BASE_PLACED := 20994
+TOP_BASE_SYNTHESIZED := 13925
 TOP_EMPTY_MAX := 0.0597
 signoff-cells: gds release-top
 	mkdir -p $(CELLS_OUT)
 	python3 scripts/cell_kinds.py build/tof3_tile/final.def --synthesized build/tof3_tile/synth.v \
 	  --max $(TILE_CELL_MAX) > $(CELLS_OUT)/tof3_tile.txt; status=$$?; cat $(CELLS_OUT)/tof3_tile.txt; exit $$status
-	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def --synthesized $(RELEASE_TOP)/synth.v --max $(TOP_CELL_MAX) \
-	  --max-ratio $(TOP_CELL_RATIO) > $(CELLS_OUT)/tof3_top.txt; status=$$?; cat $(CELLS_OUT)/tof3_top.txt; exit $$status
+	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def --synthesized $(RELEASE_TOP)/synth.v --max-ratio $(TOP_CELL_RATIO) \
+	  --max-added $(TOP_BASE_PLACED) $(TOP_BASE_SYNTHESIZED) $(TOP_CELL_RATIO) > $(CELLS_OUT)/tof3_top.txt; status=$$?; cat $(CELLS_OUT)/tof3_top.txt; exit $$status
 	python3 scripts/area_regions.py $(RELEASE_TOP)/reports/floorplan.txt $(RELEASE_TOP)/final.def \
 	  --lef $(STDCELL_LEF) --max-empty $(TOP_EMPTY_MAX) > $(CELLS_OUT)/tof3_top_area.txt; status=$$?; \
 	  cat $(CELLS_OUT)/tof3_top_area.txt; exit $$status

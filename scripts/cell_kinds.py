@@ -45,9 +45,12 @@ def main():
     parser.add_argument("--synthesized", metavar="NETLIST", help="synthesized netlist of the same level")
     parser.add_argument("--max-ratio", type=float, metavar="R",
                         help="fail if the placed cells, fill apart, exceed R times the synthesized cells")
+    parser.add_argument("--max-added", nargs=3, metavar=("PLACED", "SYNTHESIZED", "R"),
+                        help="fail if the placed cells exceed a base's PLACED cells plus R times the cells that "
+                             "the synthesized netlist adds to the base's SYNTHESIZED cells")
     options = parser.parse_args()
-    if options.max_ratio is not None and not options.synthesized:
-        parser.error("--max-ratio needs --synthesized")
+    if (options.max_ratio is not None or options.max_added) and not options.synthesized:
+        parser.error("--max-ratio and --max-added need --synthesized")
 
     counts = {kind: 0 for kind, _ in KINDS}
     unknown = []
@@ -78,6 +81,17 @@ def main():
                 print(f"FAIL {placed} placed cells, over {options.max_ratio} times the {synthesized} synthesized ({bound})")
                 return 1
             print(f"PASS {placed} placed cells, within {options.max_ratio} times the {synthesized} synthesized ({bound})")
+        if options.max_added:
+            base_placed, base_synthesized, ratio = int(options.max_added[0]), int(options.max_added[1]), \
+                float(options.max_added[2])
+            added = synthesized - base_synthesized
+            bound = base_placed + int(ratio * max(added, 0))
+            if placed > bound:
+                print(f"FAIL {placed} placed cells, over the base's {base_placed} plus {ratio} times the {added} "
+                      f"cells added to its {base_synthesized} synthesized ({bound})")
+                return 1
+            print(f"PASS {placed} placed cells, within the base's {base_placed} plus {ratio} times the {added} "
+                  f"cells added to its {base_synthesized} synthesized ({bound})")
     if options.max is not None:
         if placed > options.max:
             print(f"FAIL {placed} placed cells, over the bound of {options.max}")

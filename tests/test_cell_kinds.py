@@ -62,3 +62,19 @@ def test_ratio_over_bound_fails(tmp_path):
     result = run(layout(tmp_path, CELLS), "--synthesized", str(netlist(tmp_path, 2)), "--max-ratio", "1.3")
     assert result.returncode == 1
     assert "FAIL 4 placed cells, over 1.3 times the 3 synthesized (3)" in result.stdout
+
+
+# A base of 2 placed cells over 1 synthesized: the netlist's 3 cells add 2, so the bound
+# is 2 + 1.5 x 2 = 5 placed cells, and 1.0 x 2 gives 4.
+def test_added_within_bound(tmp_path):
+    result = run(layout(tmp_path, CELLS), "--synthesized", str(netlist(tmp_path, 2)), "--max-added", "2", "1", "1.0")
+    assert result.returncode == 0
+    assert "PASS 4 placed cells, within the base's 2 plus 1.0 times the 2 cells added to its 1 synthesized (4)" \
+        in result.stdout
+
+
+def test_added_over_bound_fails(tmp_path):
+    result = run(layout(tmp_path, CELLS), "--synthesized", str(netlist(tmp_path, 2)), "--max-added", "1", "1", "1.0")
+    assert result.returncode == 1
+    assert "FAIL 4 placed cells, over the base's 1 plus 1.0 times the 2 cells added to its 1 synthesized (3)" \
+        in result.stdout
