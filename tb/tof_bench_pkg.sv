@@ -20,7 +20,7 @@ package tof_bench_pkg;
   localparam bit [7:0] ADDR_TBL_CMD = 8'h14;
   localparam bit [7:0] ADDR_TBL_RDATA0 = 8'h15;
   localparam bit [7:0] ADDR_TBL_RDATA1 = 8'h16;
-  localparam bit [31:0] ID_VALUE = {24'h544F46, 4'd1, 4'(LANES)};
+  localparam bit [31:0] ID_VALUE = {24'h544F46, 4'd2, 4'(LANES)};
 
   localparam int STIM_MAX = 16384;
   localparam int EXPECT_MAX = 8192;
