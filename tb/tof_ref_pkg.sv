@@ -13,12 +13,7 @@ package tof_ref_pkg;
   // 17 cycles after the vertex framing).
   localparam int WINDOW_BEFORE = 24;
 
-  // Release 1.0 has no delayed veto, and its CTRL[2] reads 0.
-`ifdef TOF_RELEASE_1_0
-  localparam bit VETO_PRESENT = 1'b0;
-`else
   localparam bit VETO_PRESENT = 1'b1;
-`endif
 
   // bits of the result word
   localparam int DELAYED_BIT = 34;
