@@ -121,6 +121,17 @@ def secded_decode(code):
     return data, state
 
 
+def secded_state(code):
+    """CLEAN, CORRECTED or UNCORRECTABLE for a stored 64-bit word."""
+    return secded_decode(code)[1]
+
+
+# Backgrounds of the SRAM self-test. A test leaves them in the tables, so both must
+# read as uncorrectable.
+BACKGROUND = 0x5555555555555556
+BACKGROUND_INVERSE = BACKGROUND ^ ((1 << 64) - 1)
+
+
 # word formats
 
 def cluster_word(energy, cell, time, zpoint, reserved=0):

@@ -22,10 +22,18 @@ package tof_bench_pkg;
   localparam bit [7:0] ADDR_TBL_RDATA1 = 8'h16;
   localparam bit [31:0] ID_VALUE = {24'h544F46, 4'd2, 4'(LANES)};
 
+  localparam bit [7:0] ADDR_BIST_CMD = 8'h18;
+  localparam bit [7:0] ADDR_BIST_STATUS = 8'h19;
+  localparam bit [7:0] ADDR_BIST_FAIL = 8'h1a;
+
   localparam int STIM_MAX = 16384;
   localparam int EXPECT_MAX = 8192;
   localparam int TABLE_MAX = 1536;
   localparam int COUNT_MAX = 65535;
+
+  // A write acknowledged within two cfg_clk cycles after the core leaves reset
+  // may have been performed before the reset or after it.
+  localparam int RESET_EITHER = 2 + 13;
 
   // Bank word upsets. A harness that reaches the bank SRAM model applies each
   // request and counts it in upsets_done, and the run fails if one is missing.
@@ -158,6 +166,13 @@ package tof_bench_pkg;
       port_random = new(64'h0ac0_e97e_d5ca_3b1e);
       staged_resets = 0;
       forget_staging();
+      bist_active = 1'b0;
+      bist_open = -1;
+      bist_tests = 0;
+      reset_outcome = 0;
+      start_phases = '0;
+      reset_phases = '0;
+      scrub_pending = 1'b0;
     endfunction
 
     // stimulus words
@@ -347,9 +362,12 @@ package tof_bench_pkg;
       if (checking)
         check_results();
 
+      model.selftest_step(pins.cycle);
       if (core_reset_request > 0) begin
         pins.rst_n = 1'b0;
+        bist_active = 1'b0;
         model.core_reset(pins.cycle);
+        core_reset_cycle = pins.cycle;
         core_reset_left = core_reset_request;
         core_reset_request = 0;
         core_resets++;
@@ -444,6 +462,13 @@ package tof_bench_pkg;
       end
     endtask
 
+    // Cycles of the latest access: reg_req rose, the port accepted it. Where a
+    // core reset came during the access, reset_outcome tells when reg_ack rose:
+    // 1 before the reset ended, 2 within two cfg_clk cycles of its end, 3 later.
+    longint request_cycle;
+    longint accept_cycle;
+    int     reset_outcome;
+
     // One four-phase access. A register that sets the trigger up opens an epoch
     // in the model when the request rises and closes it when reg_ack rises.
     task reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata);
@@ -469,6 +494,8 @@ package tof_bench_pkg;
       pins.reg_wdata = data;
       pins.reg_req = 1'b1;
       resets_before = core_resets;
+      request_cycle = pins.cycle;
+      accept_cycle = pins.cycle;
       if (changes)
         epoch = model.push_epoch(s, pins.cycle);
 
@@ -477,7 +504,9 @@ package tof_bench_pkg;
       // after the raise. The access then uses the port's own copies, so we
       // change the fields right after that edge.
       if (known_accept) begin
-        repeat (2) @(negedge pins.cfg_clk);
+        repeat (2) @(posedge pins.cfg_clk);
+        accept_cycle = pins.cycle;
+        @(negedge pins.cfg_clk);
         pins.reg_we = !write;
         pins.reg_addr = 8'(port_random.next());
         pins.reg_wdata = ~data;
@@ -488,6 +517,13 @@ package tof_bench_pkg;
         fail($sformatf("reg_rdata %h with the acknowledge of a write to %h", rdata, address));
       if (changes)
         model.ack_epoch(epoch, pins.ack_cycle);
+      reset_outcome = 0;
+      if (core_resets != resets_before) begin
+        if (pins.rst_n !== 1'b1 || core_reset_left > 0 || pins.ack_cycle <= core_reset_release)
+          reset_outcome = 1;
+        else
+          reset_outcome = (pins.ack_cycle <= core_reset_release + RESET_EITHER) ? 2 : 3;
+      end
       // a request held across a core reset is performed after it
       if (write && core_resets != resets_before) begin
         apply_write(model.latest(), address, data, s, changes);
@@ -571,8 +607,13 @@ package tof_bench_pkg;
           staged[3] = 1'b1;
           shadow[3] = data;
         end
+        ADDR_BIST_CMD:
+          if (data == BIST_START)
+            bist_performed();
         ADDR_TBL_CMD: begin
-          if ($countones(data[2:0]) > 1)
+          if (data[2:0] != 3'b000 && bist_covers_access())
+            model.sticky[5] = 1'b1;
+          else if ($countones(data[2:0]) > 1)
             model.sticky[5] = 1'b1;
           else if (data[0] || data[1]) begin
             if (!(staged[0] && staged[1] && staged[2] && staged[3]) || shadow[0] >= LANES)
@@ -891,6 +932,7 @@ package tof_bench_pkg;
       expect_status(8'h3f, "both streams moved earlier");
       reg_write(ADDR_STATUS, 32'hff);
       veto_traffic();
+      selftest_in_traffic();
       gen_on = 1'b0;
       repeat (LATENCY + 6) @(posedge pins.clk);
       require_veto_cases(8);
@@ -1202,6 +1244,7 @@ package tof_bench_pkg;
       end
       gen_on = 1'b0;
       repeat (LATENCY + 6) @(posedge pins.clk);
+      selftest_ecc();
     endtask
 
     // Bank words upset after their write and before their read. Single errors
@@ -1454,6 +1497,7 @@ package tof_bench_pkg;
         expect_read(unmapped[i], 32'h0, "unmapped address");
       end
       expect_settings("settings after writes to other addresses");
+      selftest_registers();
       wait_crossings(10);
       gen_on = 1'b0;
       repeat (LATENCY + 6) @(posedge pins.clk);
@@ -1573,6 +1617,7 @@ package tof_bench_pkg;
       wait_crossings(10);
       expect_settings("settings after configuration resets");
       expect_status(8'h3f, "status after configuration resets");
+      selftest_cfg_reset();
       gen_on = 1'b0;
       repeat (LATENCY + 6) @(posedge pins.clk);
     endtask
@@ -1672,6 +1717,681 @@ package tof_bench_pkg;
       configure(32'h000b_0520, 32'd25000, 32'h3f90, 32'd5, 32'h3);
       wait_crossings(25);
       expect_settings("settings at the end");
+      selftest_core_resets();
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // self-test of the SRAMs
+    bit     bist_active;
+    int     bist_open;
+    int     bist_tests;
+    longint bist_start_low;
+    longint bist_start_high;
+    longint bist_span;
+    longint length_low;
+    longint length_high;
+    longint run_length_low = 0;
+    longint run_length_high = NEVER;
+    longint core_reset_cycle;
+    // Flags gathered over a loop with timing controls. They are cleared with
+    // the rest of the state, because release 5.046 of sign-off's simulator
+    // takes a flag that the task sets to a constant before such a loop as
+    // that constant after it.
+    bit [2:0] start_phases;
+    bit [8:0] reset_phases;
+    bit     scrub_pending;
+
+    // phase at the pins of the steady cluster framing
+    function int cluster_phase(longint cycle);
+      return int'(((cycle - cl_next) % 3 + 3) % 3);
+    endfunction
+
+    // cycles in which the core may have performed the latest access
+    function longint access_low();
+      return accept_cycle + PORT_TO_CORE;
+    endfunction
+
+    function longint access_high();
+      return pins.ack_cycle - CORE_TO_ACK;
+    endfunction
+
+    // A write of the key as the core performed it
+    function void bist_performed();
+      longint low;
+      longint high;
+      low = access_low();
+      high = access_high();
+      // performed before a core reset, which cleared it
+      if (reset_outcome == 1)
+        return;
+      if (reset_outcome >= 2 && low < core_reset_release + 2)
+        low = core_reset_release + 2;
+      if (bist_active) begin
+        if (high <= bist_start_low + BIST_CYCLES)
+          return;
+        // in the test's last cycle, which starts nothing, or after it
+        if (low <= bist_start_low + BIST_CYCLES)
+          low = bist_start_low + BIST_CYCLES + 1;
+        bist_open = model.selftest_start(request_cycle, pins.ack_cycle, low, high, 1'b1);
+        return;
+      end
+      if (reset_outcome == 2) begin
+        bist_open = model.selftest_start(request_cycle, pins.ack_cycle, low, high, 1'b1);
+        return;
+      end
+      bist_take(model.selftest_start(request_cycle, pins.ack_cycle, low, high, 1'b0));
+    endfunction
+
+    function void bist_take(int index);
+      bist_active = 1'b1;
+      bist_start_low = model.test_start_low[index];
+      bist_start_high = model.test_start_high[index];
+      bist_span = pins.ack_cycle - accept_cycle;
+      length_low = 0;
+      length_high = NEVER;
+      bist_tests++;
+    endfunction
+
+    // Whether the latest access fell inside a running test. The bench places
+    // no access at a test's edges, where the answer would be open.
+    function bit bist_covers_access();
+      if (!bist_active)
+        return 1'b0;
+      if (access_low() > bist_start_high && access_high() <= bist_start_low + BIST_CYCLES)
+        return 1'b1;
+      fail($sformatf("access in cycles %0d to %0d at the edge of the test started in %0d to %0d",
+                     access_low(), access_high(), bist_start_low, bist_start_high));
+      return 1'b1;
+    endfunction
+
+    // A BIST_STATUS read against the running test: busy where the read surely
+    // fell inside it, the end value where surely after, and either between.
+    function void bist_judge(bit [31:0] seen, bit [31:0] at_end, string what);
+      longint low;
+      longint high;
+      low = access_low();
+      high = access_high();
+      if (seen === BIST_RUNNING) begin
+        if (low > bist_start_high + BIST_CYCLES)
+          fail($sformatf("%s: BIST_STATUS busy in cycles %0d to %0d, after the test started in %0d to %0d",
+                         what, low, high, bist_start_low, bist_start_high));
+        if (low - bist_start_high > length_low)
+          length_low = low - bist_start_high;
+      end else begin
+        if (low > bist_start_high && high <= bist_start_low + BIST_CYCLES)
+          fail($sformatf("%s: BIST_STATUS %h in cycles %0d to %0d, busy expected (start in %0d to %0d)",
+                         what, seen, low, high, bist_start_low, bist_start_high));
+        else if (seen !== at_end)
+          fail($sformatf("%s: BIST_STATUS %h at the end, expected %h", what, seen, at_end));
+        if (high - bist_start_low - 1 < length_high)
+          length_high = high - bist_start_low - 1;
+      end
+    endfunction
+
+    // Starts a test and checks it from the first read on.
+    task bist_start(string what);
+      bit [31:0] seen;
+      int tests;
+      tests = bist_tests;
+      reg_write(ADDR_BIST_CMD, BIST_START);
+      if (bist_tests == tests) begin
+        fail($sformatf("%s: the start was not taken", what));
+        return;
+      end
+      reg_read(ADDR_BIST_STATUS, seen);
+      bist_judge(seen, BIST_PASSED, {what, ", read after the start"});
+      expect_read(ADDR_BIST_FAIL, 32'h0, {what, ", BIST_FAIL after the start"});
+      expect_read(ADDR_BIST_CMD, 32'h0, {what, ", BIST_CMD"});
+    endtask
+
+    // Waits for the pin cycle in which a request raised at the next falling
+    // cfg_clk edge is accepted at the latest (before) or at the earliest.
+    task wait_accept(longint cycle, bit by_then);
+      while (pins.cycle + 15 + (by_then ? 6 : 0) <= cycle)
+        @(negedge pins.cfg_clk);
+    endtask
+
+    // Polls BIST_STATUS until busy falls. aim < 0 places the first read to end
+    // just before the earliest end of the test, aim > 0 to begin just after
+    // the latest, and aim 0 polls from now.
+    task bist_wait_end(int aim, bit [31:0] at_end, string what);
+      bit [31:0] seen;
+      int reads;
+      if (aim < 0)
+        wait_accept(bist_start_low + BIST_CYCLES + CORE_TO_ACK - bist_span, 1'b1);
+      else if (aim > 0)
+        wait_accept(bist_start_high + BIST_CYCLES + 1 - PORT_TO_CORE, 1'b0);
+      reads = 0;
+      do begin
+        reg_read(ADDR_BIST_STATUS, seen);
+        bist_judge(seen, at_end, what);
+        reads++;
+      end while (seen === BIST_RUNNING && reads < 400);
+      if (seen === BIST_RUNNING)
+        fail($sformatf("%s: still busy after %0d reads", what, reads));
+      bist_active = 1'b0;
+      if (at_end == BIST_PASSED)
+        expect_read(ADDR_BIST_FAIL, 32'h0, {what, ", BIST_FAIL at the end"});
+      if (length_low > run_length_low)
+        run_length_low = length_low;
+      if (length_high < run_length_high)
+        run_length_high = length_high;
+      $display("%s: start in cycles %0d to %0d, busy for %0d to %0d cycles by the reads",
+               what, bist_start_low, bist_start_high, length_low, length_high);
+    endtask
+
+    // Settles a start that may or may not have been performed.
+    task bist_settle(string what);
+      bit [31:0] seen;
+      int index;
+      if (bist_open < 0)
+        return;
+      index = bist_open;
+      bist_open = -1;
+      reg_read(ADDR_BIST_STATUS, seen);
+      if (seen === BIST_RUNNING) begin
+        if (access_high() - 1 < model.test_start_high[index])
+          model.test_start_high[index] = access_high() - 1;
+        model.selftest_confirm(index);
+        $display("%s: the start was performed", what);
+        bist_take(index);
+        bist_judge(seen, BIST_PASSED, what);
+      end else begin
+        model.selftest_cancel(index);
+        $display("%s: the start did nothing (BIST_STATUS %h)", what, seen);
+        if (bist_active)
+          bist_judge(seen, BIST_PASSED, what);
+        else if (seen !== 32'h0)
+          fail($sformatf("%s: BIST_STATUS %h with no test run", what, seen));
+      end
+    endtask
+
+    // The test's effect on the tables is in the model, so each result and each
+    // read back is checked against it; photons are held off while the traffic's
+    // cells are loaded again, so that no lookup meets a word being rewritten.
+    task reload_cells();
+      int percent;
+      percent = cl_percent;
+      cl_percent = 0;
+      wait_crossings(int'(model.latest().d) + 8);
+      load_cells(cells);
+      cl_percent = percent;
+    endtask
+
+    task expect_word(int lane, int address, string what);
+      bit [63:0] c;
+      table_read(lane, address, c);
+      if (c !== model.table_word[lane][address]
+          && !(model.table_either[lane][address] && c === model.table_alt[lane][address]))
+        fail($sformatf("%s: lane %0d address %0d reads %h, expected %h%s", what, lane, address, c,
+                       model.table_word[lane][address],
+                       model.table_either[lane][address] ? $sformatf(" or %h", model.table_alt[lane][address]) : ""));
+    endtask
+
+    // Holds the core in reset from about the pin cycle given.
+    task core_reset_at(longint cycle, int cycles);
+      while (pins.cycle + 1 < cycle)
+        @(posedge pins.clk);
+      core_reset_request = cycles;
+      wait (core_reset_left == 0 && core_reset_request == 0 && pins.rst_n === 1'b1);
+    endtask
+
+    // Phase of a test that a core reset in cycle X met, for every start in the
+    // test's window: 0 the wait, 1 to 6 steps 0 to 5, 7 the last compares,
+    // 8 after the end, -1 open.
+    function int reset_phase(longint cycle);
+      int low;
+      int high;
+      low = bist_phase(cycle - bist_start_high);
+      high = bist_phase(cycle - bist_start_low);
+      return (low == high) ? low : -1;
+    endfunction
+
+    function int bist_phase(longint offset);
+      longint access;
+      int step;
+      bit write;
+      int address;
+      bit inverse;
+      if (offset <= BIST_WAIT)
+        return 0;
+      if (offset > BIST_CYCLES)
+        return 8;
+      access = offset - BIST_WAIT - 1;
+      if (access >= MARCH_ACCESSES)
+        return 7;
+      march_access(int'(access), step, write, address, inverse);
+      return step + 1;
+    endfunction
+
+    // Writes to BIST_CMD that must start nothing
+    task bist_refused(bit [31:0] word);
+      reg_write(ADDR_BIST_CMD, word);
+      expect_read(ADDR_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS after BIST_CMD %h", word));
+    endtask
+
+    // Registers, refused keys and a full test with its length, in traffic
+    task selftest_registers();
+      bit [31:0] seen;
+      longint target;
+
+      expect_read(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after core reset");
+      expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after core reset");
+      expect_read(ADDR_BIST_CMD, 32'h0, "BIST_CMD");
+      for (int b = 8; b < 32; b++)
+        bist_refused(BIST_START ^ (32'h1 << b));
+      bist_refused(BIST_START | 32'h2);
+      bist_refused(BIST_START & ~32'h1);
+      reg_write(ADDR_BIST_STATUS, 32'hffff_ffff);
+      reg_write(ADDR_BIST_FAIL, 32'hffff_ffff);
+      expect_read(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
+      expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after a write");
+      reg_write(8'h1b, 32'hffff_ffff);
+      expect_read(8'h1b, 32'h0, "address after BIST_FAIL");
+      if (bist_tests != 0)
+        fail("a refused BIST_CMD write was taken as a start");
+
+      // A keyed write while the test runs, the wrong key too, does nothing;
+      // the first read is placed to end just before the test's earliest end.
+      bist_start("first test");
+      wait_crossings(600);
+      reg_write(ADDR_BIST_CMD, BIST_START);
+      reg_write(ADDR_BIST_CMD, BIST_START & ~32'h1);
+      if (bist_open >= 0)
+        fail("a start in mid-test was taken as a new test");
+      bist_wait_end(-1, BIST_PASSED, "first test");
+
+      // the first read placed just after the latest end
+      bist_start("second test");
+      bist_wait_end(1, BIST_PASSED, "second test");
+
+      // A start aimed at the last cycle of a test: there it does nothing, a
+      // cycle later it starts a test, and the status read tells which.
+      bist_start("third test");
+      target = (bist_start_low + bist_start_high) / 2 + BIST_CYCLES - (bist_span - CORE_TO_ACK + PORT_TO_CORE) / 2;
+      wait_accept(target + 3, 1'b1);
+      reg_write(ADDR_BIST_CMD, BIST_START);
+      $display("start aimed at the last cycle: performed in %0d to %0d, the test ends in %0d to %0d",
+               access_low(), access_high(), bist_start_low + BIST_CYCLES, bist_start_high + BIST_CYCLES);
+      bist_settle("start at the end of the third test");
+      if (bist_active)
+        bist_wait_end(0, BIST_PASSED, "test started at the end of the third");
+      $display("busy length bound by the reads of this run: %0d to %0d cycles (BIST_CYCLES %0d)",
+               run_length_low, run_length_high, BIST_CYCLES);
+    endtask
+
+    // Table commands while a test runs are rejected. A command let through in
+    // step 5 would land either on a word that the March has read for the last
+    // time, which then keeps the command's word and shows at read back, or on
+    // a word still to be read, which fails the test.
+    task selftest_table_commands(string what);
+      bit [31:0] low;
+      bit [31:0] high;
+      longint step5;
+      step5 = bist_start_high + BIST_WAIT + 1 + MARCH_ACCESSES - MARCH_ADDRESSES;
+      reg_read(ADDR_TBL_RDATA0, low);
+      reg_read(ADDR_TBL_RDATA1, high);
+      reg_write(ADDR_STATUS, 32'h20);
+      while (pins.cycle < step5 - 260)
+        @(posedge pins.clk);
+      stage(ADDR_TBL_SEL, 0);
+      stage(ADDR_TBL_ADDR, 3);
+      stage(ADDR_TBL_DATA0, 32'h0123_4567);
+      stage(ADDR_TBL_DATA1, 32'h0000_0089);
+      while (pins.cycle < step5 + 20)
+        @(posedge pins.clk);
+      reg_write(ADDR_TBL_CMD, 32'h1);
+      stage(ADDR_TBL_SEL, LANES - 1);
+      stage(ADDR_TBL_ADDR, 500);
+      reg_write(ADDR_TBL_CMD, 32'h2);
+      reg_write(ADDR_TBL_CMD, 32'h4);
+      expect_status(8'h3f, {what, ", table commands in step 5"});
+      expect_read(ADDR_TBL_RDATA0, low, {what, ", TBL_RDATA0 after a read back in a test"});
+      expect_read(ADDR_TBL_RDATA1, high, {what, ", TBL_RDATA1 after a read back in a test"});
+      if (!model.sticky[5])
+        fail({what, ": the bench's table commands missed the test"});
+    endtask
+
+    // Starts in each cluster phase of sustained traffic
+    // The accepting edge is aimed at the cluster phase still missing, and a
+    // start that lands in another phase is counted there.
+    task selftest_in_traffic();
+      int phase;
+      int aim;
+      for (int k = 0; k < 6 && start_phases != 3'b111; k++) begin
+        aim = start_phases[0] ? (start_phases[1] ? 2 : 1) : 0;
+        while (cluster_phase(pins.cycle + 15) != aim)
+          @(negedge pins.cfg_clk);
+        bist_start($sformatf("start %0d", k));
+        phase = cluster_phase(accept_cycle);
+        start_phases = start_phases | (3'b001 << phase);
+        $display("start %0d: accepted in cluster phase %0d, performed in cycles %0d to %0d", k, phase,
+                 bist_start_low, bist_start_high);
+        wait_crossings(400);
+        case (k)
+          0: selftest_table_commands("start in phase 0");
+          1: begin
+            reg_write(ADDR_OFFSET, 32'd20);
+            expect_read(ADDR_OFFSET, 32'd20, "OFFSET written during a test");
+          end
+          default: begin
+            reg_write(ADDR_OFFSET, 32'd6);
+            reg_write(ADDR_WEIGHTS, 32'h000c_0a30);
+          end
+        endcase
+        bist_wait_end(0, BIST_PASSED, $sformatf("start %0d", k));
+        if (k == 0) begin
+          expect_table(0, 3, "word written by a rejected command");
+          expect_table(LANES - 1, 500, "word written by a rejected raw command");
+        end
+        wait_crossings(60);
+        reload_cells();
+        reg_write(ADDR_STATUS, 32'hff);
+        wait_crossings(60);
+      end
+      if (start_phases != 3'b111)
+        fail($sformatf("starts accepted in cluster phases %b only", start_phases));
+      $display("results across the tests: %0d not written, %0d either, %0d written after a test",
+               model.test_results[1], model.test_results[2], model.test_results[3]);
+      if (model.test_results[1] < 3000 || model.test_results[2] < 10 || model.test_results[3] < 1000)
+        fail("too few results on some side of the tests");
+    endtask
+
+    // A core reset in each phase of a test. After it BIST_STATUS and BIST_FAIL
+    // read 0, the words the test reached read back as the model has them, and
+    // traffic on reloaded cells equals the model.
+    task selftest_core_resets();
+      string names[9];
+      longint target;
+      int phase;
+      names = '{"the wait", "step 0", "step 1", "step 2", "step 3", "step 4", "step 5", "the last compares",
+                "after the end"};
+      // the wait last, so that the words it reads back are known
+      for (int i = 0; i < 8; i++) begin
+        int k;
+        k = (i + 1) % 8;
+        if (k == 0) begin
+          // The wait lasts 16 cycles from the start, which reg_ack follows by
+          // 12 or more, so the reset is placed from the accepting edge and held
+          // until reg_ack has risen within it.
+          fork
+            reg_write(ADDR_BIST_CMD, BIST_START);
+            begin
+              wait (pins.reg_req === 1'b1);
+              repeat (2) @(posedge pins.cfg_clk);
+              target = pins.cycle + PORT_TO_CORE + BIST_WAIT - 1;
+              while (pins.cycle + 1 < target)
+                @(posedge pins.clk);
+              core_reset_request = 40;
+            end
+          join
+          wait (core_reset_left == 0 && core_reset_request == 0 && pins.rst_n === 1'b1);
+          phase = (reset_outcome == 1 && core_reset_cycle > access_high()
+                   && core_reset_cycle <= access_low() + BIST_WAIT) ? 0 : -1;
+          if (reset_outcome != 1)
+            fail($sformatf("start before a reset in the wait: reg_ack %0d cycles after the reset ended",
+                           pins.ack_cycle - core_reset_release));
+        end else begin
+          bist_start($sformatf("test cut in %s", names[k]));
+          if (k == 7)
+            target = bist_start_high + BIST_WAIT + 1 + MARCH_ACCESSES;
+          else
+            target = (bist_start_low + bist_start_high) / 2 + BIST_WAIT + 1
+                     + ((k == 1) ? 256 : (k == 6) ? MARCH_ACCESSES - 256 : 512 + 1024 * (k - 2) + 512);
+          core_reset_at(target, 6);
+          phase = reset_phase(core_reset_cycle);
+        end
+        if (phase >= 0)
+          reset_phases[phase] = 1'b1;
+        $display("core reset in cycle %0d, aimed at %s: %s", core_reset_cycle, names[k],
+                 (phase >= 0) ? names[phase] : "open between two phases");
+        bist_active = 1'b0;
+        expect_read(ADDR_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS after a reset in %s", names[k]));
+        expect_read(ADDR_BIST_FAIL, 32'h0, $sformatf("BIST_FAIL after a reset in %s", names[k]));
+        // words that the test reached even when cut in step 0
+        expect_word(1, 0, $sformatf("word after a reset in %s", names[k]));
+        expect_word(LANES - 1, 100, $sformatf("word after a reset in %s", names[k]));
+        expect_word(0, 230, $sformatf("word after a reset in %s", names[k]));
+        reload_cells();
+        configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h3);
+        wait_crossings(40);
+        expect_read(ADDR_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS in traffic after a reset in %s", names[k]));
+      end
+      for (int k = 0; k < 7; k++)
+        if (!reset_phases[k])
+          fail($sformatf("no core reset was certain to fall in %s", names[k]));
+      if (!reset_phases[7])
+        $display("the reset aimed at the last compares may have come after the end, which leaves the same state");
+
+      // A start whose request rose just before a core reset is performed
+      // after it, so a test runs then; software reads BIST_STATUS to find it.
+      fork
+        reg_write(ADDR_BIST_CMD, BIST_START);
+        begin
+          wait (pins.reg_req === 1'b1);
+          @(posedge pins.clk);
+          core_reset_request = 12;
+        end
+      join
+      bist_settle("start requested just before a core reset");
+      if (!bist_active)
+        fail("no test ran after a start requested just before a core reset");
+      else
+        bist_wait_end(0, BIST_PASSED, "test started across a core reset");
+      reload_cells();
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h3);
+      wait_crossings(40);
+    endtask
+
+    // Counters within bounds of scrub finds on top of the model's lookups
+    task expect_counters_within(int corrected_low, int corrected_high, int uncorrectable_low,
+                                int uncorrectable_high, string what);
+      int at_request;
+      int at_ack;
+      bit [31:0] seen;
+      at_request = model.corrected_count;
+      reg_read(ADDR_ERR_CORR, seen);
+      at_ack = model.corrected_count;
+      if (seen < saturated(at_request + corrected_low) || seen > saturated(at_ack + corrected_high))
+        fail($sformatf("%s: ERR_CORR %0d, expected %0d to %0d", what, seen, at_request + corrected_low,
+                       at_ack + corrected_high));
+      at_request = model.uncorrectable_count;
+      reg_read(ADDR_ERR_UNCORR, seen);
+      at_ack = model.uncorrectable_count;
+      if (seen < saturated(at_request + uncorrectable_low) || seen > saturated(at_ack + uncorrectable_high))
+        fail($sformatf("%s: ERR_UNCORR %0d, expected %0d to %0d", what, seen, at_request + uncorrectable_low,
+                       at_ack + uncorrectable_high));
+    endtask
+
+    // Lookups and scrub after a finished and after a cut test, before reload,
+    // and a start right after the scrub found a single error.
+    task selftest_ecc();
+      bit [63:0] c;
+      bit [63:0] fixed;
+      bit [63:0] seen;
+      bit [56:0] d;
+      bit [31:0] word;
+      int finds;
+      int clean;
+      int following;
+      int held;
+      int written_back;
+      longint enable_low;
+      longint enable_high;
+      int reads_low;
+      int reads_high;
+      longint target;
+
+      c = secded_encode(57'h0_0f0f_1234_5678) ^ (64'h1 << 21);
+      void'(secded_decode(c, d));
+      fixed = secded_encode(d);
+      for (int l = 0; l < LANES; l++) begin
+        model.lane_corrected[l] = 0;
+        model.lane_uncorrectable[l] = 0;
+      end
+      for (int attempt = 0; attempt < 4 && !scrub_pending; attempt++) begin
+        // Lane 0 holds single errors, so the scrub spends a crossing finding
+        // each and one writing it back. The port's accesses keep nearly the
+        // same spacing in crossings, since cfg_clk's period is close to two of
+        // them, so the attempts shift the errors by a clean word at address 0
+        // and the cluster framing by a cycle instead.
+        gen_on = 1'b0;
+        core_reset(6);
+        repeat (attempt / 2) @(posedge pins.clk);
+        start_traffic(0);
+        configure(32'h0008_0610, 32'd12000, 32'h3f80, 32'd5, 32'h0);
+        clean = attempt % 2;
+        for (int a = 0; a < 24; a++)
+          if (a < clean)
+            table_write_raw(0, a, fixed);
+          else
+            table_write_raw(0, a, c);
+        reg_write(ADDR_CTRL, 32'h2);
+        bist_start($sformatf("start after a scrub find, attempt %0d", attempt));
+        reg_read(ADDR_ERR_CORR, word);
+        finds = int'(word);
+        reg_read(ADDR_ERR_UNCORR, word);
+        reg_write(ADDR_CTRL, 32'h0);
+        wait_crossings(300);
+        expect_read(ADDR_ERR_CORR, finds, "ERR_CORR while the test runs");
+        expect_read(ADDR_ERR_UNCORR, word, "ERR_UNCORR while the test runs");
+        bist_wait_end(0, BIST_PASSED, $sformatf("start after a scrub find, attempt %0d", attempt));
+        if (finds < 3 || finds > 20) begin
+          fail($sformatf("%0d single errors found before the start", finds));
+          break;
+        end
+        following = clean + finds;
+
+        // Every word reads B, the dropped write-back's address included.
+        for (int a = following - 2; a <= following + 1; a++)
+          expect_table(0, a, "word after a finished test");
+        expect_table(1, 0, "word after a finished test");
+        expect_table(LANES - 1, 511, "word after a finished test");
+
+        // The scrub goes on from its held address. Lane 0 gets single errors at
+        // four addresses around it; the lowest one written back is where it went on.
+        for (int a = following - 2; a <= following + 1; a++)
+          table_write_raw(0, a, c);
+        reg_write(ADDR_ERR_CORR, 32'h0);
+        reg_write(ADDR_CTRL, 32'h2);
+        reg_write(ADDR_CTRL, 32'h0);
+        held = -1;
+        written_back = 0;
+        for (int a = following - 2; a <= following + 1; a++) begin
+          table_read(0, a, seen);
+          if (seen === fixed) begin
+            written_back++;
+            if (held < 0)
+              held = a;
+          end else if (seen !== c)
+            fail($sformatf("lane 0 address %0d holds %h after the scrub", a, seen));
+          model.table_write(0, a, seen);
+        end
+        expect_read(ADDR_ERR_CORR, written_back, "ERR_CORR of the scrub after the test");
+        if (held != following - 1 && held != following)
+          fail($sformatf("%0d finds from address %0d before the start, the scrub went on at address %0d", finds, clean, held));
+        if (written_back != following + 2 - held)
+          fail($sformatf("scrub after the test wrote back %0d words from address %0d", written_back, held));
+        scrub_pending = (held == following - 1);
+        $display("attempt %0d: %0d finds from address %0d before the start, the scrub went on at address %0d%s", attempt, finds, clean,
+                 held, scrub_pending ? ", so the pending write-back was dropped and its address read again" : "");
+      end
+      if (!scrub_pending)
+        fail("no start met a pending scrub write-back");
+
+      // lookups of the words a finished test left
+      reg_write(ADDR_ERR_CORR, 32'h0);
+      reg_write(ADDR_ERR_UNCORR, 32'h0);
+      reg_write(ADDR_STATUS, 32'hff);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_crossings(30);
+      expect_counters(0, 0, "lookups after a finished test");
+      expect_status(8'hff, "lookups after a finished test");
+      if (model.uncorrectable_count == 0)
+        fail("no lookup after the finished test");
+      require_lane_errors('0, '1, "lookups after a finished test");
+
+      // a test cut short in step 3
+      reg_write(ADDR_CTRL, 32'h0);
+      bist_start("test cut in step 3");
+      target = bist_start_high + BIST_WAIT + 1 + 2560 + 600;
+      core_reset_at(target, 6);
+      if (reset_phase(core_reset_cycle) != 4)
+        fail($sformatf("core reset in cycle %0d missed step 3", core_reset_cycle));
+      bist_active = 1'b0;
+      expect_read(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a reset in step 3");
+      expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after a reset in step 3");
+      for (int a = 0; a < MARCH_ADDRESSES; a += 73)
+        expect_word(a % LANES, a, "word after a test cut short");
+      for (int a = 203; a < 220; a += 2)
+        expect_word(0, a, "word near the March at the reset");
+      configure(32'h0008_0610, 32'd12000, 32'h3f80, 32'd5, 32'h1);
+      for (int l = 0; l < LANES; l++) begin
+        model.lane_corrected[l] = 0;
+        model.lane_uncorrectable[l] = 0;
+      end
+      wait_crossings(30);
+      expect_counters(0, 0, "lookups after a test cut short");
+      expect_status(8'hff, "lookups after a test cut short");
+      require_lane_errors('0, '1, "lookups after a test cut short");
+
+      // The scrub finds every word uncorrectable, one address a crossing in
+      // every lane, from the first crossing after its enable to the last one before.
+      reg_write(ADDR_CTRL, 32'h3);
+      enable_low = access_low();
+      enable_high = access_high();
+      reg_write(ADDR_CTRL, 32'h1);
+      reads_low = int'((access_low() - enable_high) / 3) - 2;
+      reads_high = int'((access_high() - enable_low) / 3) + 2;
+      model.sticky[7] = 1'b1;
+      expect_counters_within(0, 0, LANES * reads_low, LANES * reads_high, "scrub after a test cut short");
+      expect_status(8'hff, "scrub after a test cut short");
+
+      // reload, clear, and traffic as before the tests
+      reload_cells();
+      reg_write(ADDR_ERR_CORR, 32'h0);
+      reg_write(ADDR_ERR_UNCORR, 32'h0);
+      reg_write(ADDR_STATUS, 32'hff);
+      wait_crossings(30);
+      expect_counters(0, 0, "traffic after the reload");
+      expect_status(8'hff, "traffic after the reload");
+      gen_on = 1'b0;
+      repeat (LATENCY + 6) @(posedge pins.clk);
+    endtask
+
+    // A configuration reset during a test: the test goes on.
+    task selftest_cfg_reset();
+      bist_start("test across configuration resets");
+      wait_crossings(300);
+      cfg_reset_pulse();
+      expect_read(ADDR_BIST_STATUS, BIST_RUNNING, "BIST_STATUS after a configuration reset");
+      wait_crossings(300);
+      @(negedge pins.cfg_clk);
+      pins.reg_we = 1'b0;
+      pins.reg_addr = ADDR_BIST_STATUS;
+      pins.reg_req = 1'b1;
+      repeat (2) @(negedge pins.cfg_clk);
+      cfg_reset_pulse();
+      bist_wait_end(0, BIST_PASSED, "test across configuration resets");
+      reload_cells();
+      wait_crossings(40);
+    endtask
+
+    // Tests back to back in traffic, for the power and IR run
+    task run_selftest_power();
+      longint first;
+      cells = '{7, 70, 140, 210, 280, 350, 420, 490};
+      load_cells(cells);
+      configure(32'h0009_0714, 32'd20000, 32'h3f9c, 32'd6, 32'h3);
+      start_traffic(0);
+      wait_crossings(30);
+      first = pins.cycle;
+      while (real'(pins.cycle - first) * period_ns < 100000.0) begin
+        bist_start("back to back");
+        bist_wait_end(0, BIST_PASSED, "back to back");
+      end
+      $display("%0d tests in %0.1f us", bist_tests, real'(pins.cycle - first) * period_ns / 1000.0);
       gen_on = 1'b0;
       repeat (LATENCY + 6) @(posedge pins.clk);
     endtask
@@ -1722,6 +2442,7 @@ package tof_bench_pkg;
         "settings": run_settings();
         "cfg_reset": run_cfg_reset();
         "core_reset": run_core_reset();
+        "selftest_power": run_selftest_power();
         default: fail({"unknown test ", test_name});
       endcase
 

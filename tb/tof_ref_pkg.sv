@@ -24,6 +24,28 @@ package tof_ref_pkg;
   // change are counted as reaching the edge of the write's window.
   localparam int VETO_EDGE = 6;
 
+  // self-test of the SRAMs
+  localparam bit [31:0] BIST_START = 32'h4D42_5401;
+  localparam int BIST_CYCLES = 5140;
+  localparam int BIST_WAIT = 16;
+  localparam int MARCH_ADDRESSES = 512;
+  localparam int MARCH_ACCESSES = 5120;
+  localparam int BANK_WORDS = 256;
+  localparam bit [63:0] BACKGROUND = 64'h5555_5555_5555_5556;
+  localparam bit [31:0] BIST_RUNNING = 32'h0000_0001;
+  localparam bit [31:0] BIST_PASSED = 32'h0000_0006;
+
+  // Register port timing in clk cycles. The core performs an access no earlier
+  // than two clk edges after the cfg_clk edge that accepted it (the request's
+  // synchronizer), and reg_ack rises at least 12 cycles after the access (the
+  // acknowledge's synchronizer and the pin's flop, two cfg_clk periods).
+  localparam int PORT_TO_CORE = 2;
+  localparam int CORE_TO_ACK = 12;
+
+  // The core decides a bank write within this many cycles of the pin cycle at
+  // which the model writes the crossing.
+  localparam int WRITE_SLACK = 4;
+
   typedef struct packed {
     bit        run;
     bit        scrub;
@@ -159,6 +181,54 @@ package tof_ref_pkg;
     return r;
   endfunction
 
+  // Access i of the March (0 to 5119), formed BIST_WAIT + 1 + i cycles after
+  // the start. inverse tells ~B from B, for the word written or expected.
+  function automatic void march_access(int i, output int step, output bit write, output int address,
+                                       output bit inverse);
+    int j;
+    if (i < MARCH_ADDRESSES) begin
+      step = 0;
+      write = 1'b1;
+      address = i;
+      inverse = 1'b0;
+    end else if (i >= MARCH_ACCESSES - MARCH_ADDRESSES) begin
+      step = 5;
+      write = 1'b0;
+      address = i - (MARCH_ACCESSES - MARCH_ADDRESSES);
+      inverse = 1'b0;
+    end else begin
+      j = i - MARCH_ADDRESSES;
+      step = 1 + j / (2 * MARCH_ADDRESSES);
+      j = j % (2 * MARCH_ADDRESSES);
+      address = (step <= 2) ? j / 2 : MARCH_ADDRESSES - 1 - j / 2;
+      write = j[0];
+      inverse = (step % 2 == 1) ? write : !write;
+    end
+  endfunction
+
+  function automatic bit [63:0] march_word(bit inverse);
+    return inverse ? ~BACKGROUND : BACKGROUND;
+  endfunction
+
+  // Index of the write of step k (0 to 4) at an address
+  function automatic int march_write_index(int k, int address);
+    if (k == 0)
+      return address;
+    if (k <= 2)
+      return MARCH_ADDRESSES * (2 * k - 1) + 2 * address + 1;
+    return MARCH_ADDRESSES * (2 * k - 1) + 2 * (MARCH_ADDRESSES - 1 - address) + 1;
+  endfunction
+
+  // Word at an address once the first n accesses are made: 0 not reached, 1 B, 2 ~B
+  function automatic int march_state(int n, int address);
+    int state;
+    state = 0;
+    for (int k = 0; k < 5; k++)
+      if (march_write_index(k, address) < n)
+        state = (k % 2 == 0) ? 1 : 2;
+    return state;
+  endfunction
+
   function automatic int delayed_lanes(bit [RES_W-1:0] r);
     int count;
     count = 0;
@@ -237,6 +307,21 @@ package tof_ref_pkg;
     bit [63:0] bank_flip[256][LANES];
     bit [63:0] table_word[LANES][512];
     bit        table_known[LANES][512];
+    bit [63:0] table_alt[LANES][512];
+    bit        table_either[LANES][512];
+    longint    bank_cycle[256];
+
+    // Self-tests. The core performed the start in a cycle from start_low to
+    // start_high; a core reset in cycle stop cut it short. A test that may or
+    // may not have started leaves every result it touches open until resolved.
+    longint    test_request[$];
+    longint    test_ack[$];
+    longint    test_start_low[$];
+    longint    test_start_high[$];
+    longint    test_stop[$];
+    bit        test_maybe[$];
+    bit        test_done[$];
+    int        test_results[4];
 
     // vertex stream
     bit        vx_framed;
@@ -273,7 +358,11 @@ package tof_ref_pkg;
         for (int a = 0; a < 512; a++) begin
           table_word[l][a] = '0;
           table_known[l][a] = 1'b0;
+          table_alt[l][a] = '0;
+          table_either[l][a] = 1'b0;
         end
+      for (int i = 0; i < 4; i++)
+        test_results[i] = 0;
       epoch_settings.push_back(reset_settings());
       epoch_request.push_back(-NEVER);
       epoch_ack.push_back(-NEVER);
@@ -299,6 +388,7 @@ package tof_ref_pkg;
       for (int a = 0; a < 256; a++) begin
         crossing_live[a] = 1'b0;
         bank_flag[a] = 0;
+        bank_cycle[a] = -NEVER;
         for (int l = 0; l < LANES; l++) begin
           crossing_lane_valid[a][l] = 1'b0;
           crossing_word[a][l] = '0;
@@ -314,6 +404,7 @@ package tof_ref_pkg;
     endfunction
 
     function void core_reset(longint cycle);
+      selftest_cut(cycle);
       while (pending.size() > 0 && pending[pending.size() - 1].due > cycle)
         void'(pending.pop_back());
       clear(cycle);
@@ -423,6 +514,129 @@ package tof_ref_pkg;
     function void table_write(int lane, int address, bit [63:0] codeword);
       table_word[lane][address] = codeword;
       table_known[lane][address] = 1'b1;
+      table_either[lane][address] = 1'b0;
+    endfunction
+
+    // self-tests
+    function int selftest_start(longint request, longint ack, longint start_low, longint start_high,
+                                bit maybe);
+      test_request.push_back(request);
+      test_ack.push_back(ack);
+      test_start_low.push_back(start_low);
+      test_start_high.push_back(start_high);
+      test_stop.push_back(NEVER);
+      test_maybe.push_back(maybe);
+      test_done.push_back(1'b0);
+      return test_request.size() - 1;
+    endfunction
+
+    // A test that did not start after all touches nothing.
+    function void selftest_cancel(int t);
+      test_request[t] = NEVER;
+      test_maybe[t] = 1'b0;
+      test_done[t] = 1'b1;
+    endfunction
+
+    function void selftest_confirm(int t);
+      test_maybe[t] = 1'b0;
+    endfunction
+
+    // Called every cycle. A test that ran to its end leaves B in every word,
+    // and no lookup can come between its earliest end and then.
+    function void selftest_step(longint cycle);
+      for (int t = 0; t < test_request.size(); t++)
+        if (!test_done[t] && !test_maybe[t] && test_stop[t] == NEVER
+            && cycle >= test_start_low[t] + BIST_CYCLES - WRITE_SLACK) begin
+          test_done[t] = 1'b1;
+          for (int l = 0; l < LANES; l++)
+            for (int a = 0; a < MARCH_ADDRESSES; a++)
+              table_write(l, a, BACKGROUND);
+        end
+    endfunction
+
+    // A core reset in cycle X cuts a running test short. Accesses formed up to
+    // cycle X-1 are made, so from X - S - 18 to X - S - 16 of them with the
+    // start S in its window, and a word in reach of that spread may hold
+    // either of two values.
+    function void selftest_cut(longint cycle);
+      int low;
+      int high;
+      int state;
+      int other;
+      bit [63:0] old;
+      for (int t = 0; t < test_request.size(); t++) begin
+        if (test_stop[t] != NEVER || test_request[t] == NEVER
+            || cycle >= test_start_high[t] + BIST_CYCLES + 1 + WRITE_SLACK)
+          continue;
+        test_stop[t] = cycle;
+        if (test_done[t] || test_maybe[t]) begin
+          test_done[t] = 1'b1;
+          continue;
+        end
+        test_done[t] = 1'b1;
+        low = int'(cycle - test_start_high[t]) - BIST_WAIT - 2;
+        high = int'(cycle - test_start_low[t]) - BIST_WAIT;
+        low = (low < 0) ? 0 : (low > MARCH_ACCESSES) ? MARCH_ACCESSES : low;
+        high = (high < 0) ? 0 : (high > MARCH_ACCESSES) ? MARCH_ACCESSES : high;
+        for (int a = 0; a < MARCH_ADDRESSES; a++) begin
+          state = march_state(low, a);
+          other = state;
+          for (int k = 0; k < 5; k++)
+            if (march_write_index(k, a) >= low && march_write_index(k, a) < high
+                && ((k % 2 == 0) ? 1 : 2) != state)
+              other = (k % 2 == 0) ? 1 : 2;
+          for (int l = 0; l < LANES; l++) begin
+            old = table_word[l][a];
+            if (state != 0)
+              table_word[l][a] = march_word(state == 2);
+            table_either[l][a] = (other != state);
+            table_alt[l][a] = (other == 0) ? old : march_word(other == 2);
+            if (state != 0 && other != 0)
+              table_known[l][a] = 1'b1;
+          end
+        end
+      end
+    endfunction
+
+    // Written flag of the crossing at a bank address as a result reads it,
+    // self-tests included: 0 not written, 1 written, 2 either. seen_by_test
+    // sorts the result for the run's counts: 1 not written by a test, 2 either,
+    // 3 written after a test.
+    function int written_flag(vertex_crossing r, bit [7:0] address, output int seen_by_test);
+      int flag;
+      int by_test;
+      longint end_low;
+      longint end_high;
+      flag = bank_flag[address];
+      by_test = 1;
+      seen_by_test = 0;
+      for (int t = 0; t < test_request.size(); t++) begin
+        if (test_request[t] == NEVER)
+          continue;
+        if (r.start < test_request[t] - WINDOW_BEFORE)
+          continue;
+        if (test_stop[t] != NEVER) begin
+          end_low = test_stop[t];
+          end_high = test_stop[t];
+        end else begin
+          end_low = test_start_low[t] + BIST_CYCLES + 1 - WRITE_SLACK;
+          end_high = test_start_high[t] + BIST_CYCLES + 1 + WRITE_SLACK;
+        end
+        if (bank_cycle[address] >= end_high) begin
+          if (seen_by_test == 0)
+            seen_by_test = 3;
+          continue;
+        end
+        if (bank_cycle[address] >= end_low || r.start <= test_ack[t] || test_maybe[t]) begin
+          if (by_test != 0)
+            by_test = 2;
+        end else
+          by_test = 0;
+        seen_by_test = (by_test == 0) ? 1 : 2;
+      end
+      if (flag == 0 || by_test == 0)
+        return 0;
+      return (flag == 2 || by_test == 2) ? 2 : 1;
     endfunction
 
     // cluster stream, one pin cycle
@@ -532,6 +746,7 @@ package tof_ref_pkg;
         return;
       end
       bank_flag[crossing] = any_off ? 2 : 1;
+      bank_cycle[crossing] = cycle;
       for (int l = 0; l < LANES; l++) begin
         bank_lane_valid[crossing][l] = crossing_lane_valid[crossing][l];
         bank_word[crossing][l] = crossing_word[crossing][l];
@@ -626,6 +841,7 @@ package tof_ref_pkg;
       bit [35:0] lanes[LANES];
       photon_t p;
       bit [56:0] geometry;
+      bit [56:0] alt_geometry;
       bit [52:0] word;
       int verdict;
       int cell_index;
@@ -677,6 +893,10 @@ package tof_ref_pkg;
           if (!table_known[l][cell_index])
             unknown = 1'b1;
           verdict = secded_decode(table_word[l][cell_index], geometry);
+          if (table_either[l][cell_index] && verdict != 2)
+            unknown = 1'b1;
+          if (table_either[l][cell_index] && secded_decode(table_alt[l][cell_index], alt_geometry) != 2)
+            unknown = 1'b1;
           if (verdict == 2) begin
             status[2] = 1'b1;
             uncorrectable++;
@@ -743,9 +963,12 @@ package tof_ref_pkg;
       bit found;
       bit have_expected;
       longint read_cycle;
+      int by_test;
+      int test_kind;
 
       low = epoch_low(r.start);
       high = epoch_high(r.start);
+      test_kind = 0;
       first_j = (low > epoch_used) ? low : epoch_used;
       if (high < first_j)
         high = first_j;
@@ -785,7 +1008,7 @@ package tof_ref_pkg;
         end
         allow_nw = !d_known || (d_before != epoch_settings[j].d);
         allow_normal = !d_known || (d_before == epoch_settings[j].d);
-        flag = bank_flag[8'(r.cluster_crossing - epoch_settings[j].d)];
+        flag = written_flag(r, 8'(r.cluster_crossing - epoch_settings[j].d), by_test);
 
         for (int variant = 0; variant < 3 && !found; variant++) begin
           if (variant == 0 && !allow_normal)
@@ -820,11 +1043,13 @@ package tof_ref_pkg;
           if (found) begin
             epoch_used = j;
             last_d = epoch_settings[j].d;
+            test_kind = by_test;
           end
         end
       end
       last_serial = r.cluster_serial;
       checked++;
+      test_results[test_kind]++;
       return found;
     endfunction
 

@@ -188,6 +188,28 @@ def test_secded_clean():
     assert tm.secded_decode(0x8000000100010117) == (1 << 56, tm.CLEAN)
 
 
+def test_self_test_backgrounds():
+    # B sets c[1], c[2] and the even positions 4 to 62, ~B sets c[0] and the odd
+    # positions 3 to 63: 32 ones each (P = 0) and syndrome 1
+    assert tm.secded_state(tm.BACKGROUND) == tm.UNCORRECTABLE
+    assert tm.secded_state(tm.BACKGROUND_INVERSE) == tm.UNCORRECTABLE
+    assert tm.secded_syndrome(tm.BACKGROUND) == (1, 0)
+    assert tm.secded_syndrome(tm.BACKGROUND_INVERSE) == (1, 0)
+    assert (tm.BACKGROUND, tm.BACKGROUND_INVERSE) == (0x5555555555555556, 0xAAAAAAAAAAAAAAA9)
+
+
+def test_plain_backgrounds_are_clean():
+    # All zeros is the codeword of d = 0; all ones has 64 ones and the XOR of 1 to 63 is 0.
+    assert tm.secded_state(0) == tm.CLEAN
+    assert tm.secded_state((1 << 64) - 1) == tm.CLEAN
+
+
+def test_secded_state_by_kind():
+    assert tm.secded_state(0xF) == tm.CLEAN
+    assert tm.secded_state(0xF ^ 1 << 40) == tm.CORRECTED
+    assert tm.secded_state(0xF ^ 1 << 40 ^ 1 << 7) == tm.UNCORRECTABLE
+
+
 # formats
 
 def test_lane_count_from_package():
