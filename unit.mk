@@ -12,7 +12,7 @@ UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
-unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -122,3 +122,83 @@ unit-sram-enable-fault:
 	  > /dev/null || true
 	grep -E 'misused|SRAM RESET' $(UNIT_OUT)/sram_enable_fault.log | tee $(UNIT_FAULTS)/sram_enable.txt
 	grep -q '^SRAM RESET FAIL' $(UNIT_OUT)/sram_enable_fault.log
+
+# SRAM self-test through the register port: a fault-free test, upset words and a core reset
+.PHONY: unit-bist-smoke unit-bist-smoke-fault
+unit-bist-smoke:
+	$(call unit_run,bist_smoke,bist_smoke_tb,$(UNIT_RTL))
+	grep -E '^(fault-free|table upset|bank and table|core reset|BIST SMOKE)|reads' $(UNIT_OUT)/bist_smoke.log \
+	  | tee $(UNIT_OUT)/bist_smoke.txt
+	grep -q '^BIST SMOKE PASS' $(UNIT_OUT)/bist_smoke.log
+
+# The same test on a copy of the RTL whose selects write B in every step must fail.
+unit-bist-smoke-fault:
+	mkdir -p $(UNIT_FAULTS)/bist
+	sed 's/(polarity ? BACKGROUND_INVERSE : BACKGROUND)/BACKGROUND/' rtl/sram_select.sv > $(UNIT_FAULTS)/bist/sram_select.sv
+	! cmp -s rtl/sram_select.sv $(UNIT_FAULTS)/bist/sram_select.sv
+	( $(call unit_run,bist_smoke_fault,bist_smoke_tb,$(subst rtl/sram_select.sv,$(UNIT_FAULTS)/bist/sram_select.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E '^(fault-free|table upset|bank and table|core reset|BIST SMOKE)|reads' $(UNIT_OUT)/bist_smoke_fault.log \
+	  | tee $(UNIT_FAULTS)/bist_smoke.txt
+	grep -q '^BIST SMOKE FAIL' $(UNIT_OUT)/bist_smoke_fault.log
+
+# Self-test against planted SRAM faults, tests/unit/sram_fault.sv standing in for the RTL's two
+# SRAM wrappers: one run a fault, each SRAM with one fault of every class, one run with two
+# faults that the March meets in the same access, and a fault-free run with the access monitor.
+# FAULT is SRAM:CLASS:ADDRESS:BIT:OTHER:VALUE (tests/unit/sram_fault.sv).
+BIST_RTL = $(filter-out %/sram_256x64.sv %/sram_512x64.sv,$(UNIT_RTL)) tb/tof_ref_pkg.sv tests/unit/sram_fault.sv
+BIST_DIR = $(UNIT_OUT)/bist
+BIST_FAULT_clean :=
+BIST_FAULT_bank0_stuck := bank0:stuck:37:4:0:0
+BIST_FAULT_bank0_rise := bank0:rise:100:5:0:0
+BIST_FAULT_bank0_decoder := bank0:decoder:200:0:150:0
+BIST_FAULT_bank0_invert := bank0:invert:60:4:61:0
+BIST_FAULT_bank1_stuck := bank1:stuck:5:4:0:1
+BIST_FAULT_bank1_fall := bank1:fall:129:5:0:0
+BIST_FAULT_bank1_decoder := bank1:decoder:17:0:230:0
+BIST_FAULT_bank1_set := bank1:set:222:4:223:0
+BIST_FAULT_bank2_stuck := bank2:stuck:254:5:0:1
+BIST_FAULT_bank2_rise := bank2:rise:77:4:0:0
+BIST_FAULT_bank2_decoder := bank2:decoder:140:0:3:0
+BIST_FAULT_bank2_set := bank2:set:201:4:200:1
+BIST_FAULT_table0_stuck := table0:stuck:300:5:0:0
+BIST_FAULT_table0_fall := table0:fall:411:4:0:0
+BIST_FAULT_table0_decoder := table0:decoder:9:0:450:0
+BIST_FAULT_table0_invert := table0:invert:256:5:255:0
+BIST_FAULT_table1_stuck := table1:stuck:510:4:0:0
+BIST_FAULT_table1_fall := table1:fall:33:5:0:0
+BIST_FAULT_table1_decoder := table1:decoder:480:0:100:0
+BIST_FAULT_table1_set := table1:set:350:5:351:0
+BIST_FAULT_table2_stuck := table2:stuck:128:4:0:1
+BIST_FAULT_table2_rise := table2:rise:257:5:0:0
+BIST_FAULT_table2_decoder := table2:decoder:64:0:300:0
+BIST_FAULT_table2_set := table2:set:400:5:399:1
+BIST_FAULT_double := bank2:stuck:37:4:0:0 table0:stuck:37:4:0:0
+BIST_RUNS := $(patsubst BIST_FAULT_%,%,$(filter BIST_FAULT_%,$(.VARIABLES)))
+
+# $(call bist_run,NAME,PLUSARGS)
+bist_run = mkdir -p $(BIST_DIR) && \
+  { printf '%s\n' $(BIST_RTL) $(UNIT_MODELS) tests/unit/bist_fault_tb.sv; \
+    n=0; for fault in $(BIST_FAULT_$(1)); do echo "+fault$$n=$$fault"; n=$$((n + 1)); done; \
+    printf '%s\n' $(2); } > $(BIST_DIR)/$(1).f && \
+  ( taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(BIST_DIR)/$(1).f,bist_fault_tb,1,$(BIST_DIR)/$(1).log) ) \
+  > /dev/null || true
+
+.PHONY: unit-bist-faults unit-bist-monitor-fault
+unit-bist-faults:
+	rm -rf $(BIST_DIR)
+	$(foreach run,$(BIST_RUNS),$(call bist_run,$(run)) && ) true
+	grep -h -e 'first seen by access' -e '^test started' -e '^monitor:' -e '^busy length' $(BIST_DIR)/*.log \
+	  | tee $(BIST_DIR)/summary.txt
+	for run in $(BIST_RUNS); do grep -q '^BIST FAULT PASS' $(BIST_DIR)/$$run.log \
+	  || { echo "$$run failed:"; grep -m 8 -e ERROR -e MONITOR -e FATAL -e error $(BIST_DIR)/$$run.log; exit 1; }; done
+	for step in 1 2 3 4 5; do grep -q "step $$step address" $(BIST_DIR)/summary.txt \
+	  || { echo "no fault is first seen in step $$step"; exit 1; }; done
+	echo "$(words $(BIST_RUNS)) runs passed"
+
+# The fault-free run's bench, told nothing of a decoder fault in table 1, must fail at the monitor.
+unit-bist-monitor-fault:
+	rm -f $(BIST_DIR)/monitor_fault.log
+	$(call bist_run,monitor_fault,+fault0=table1:decoder:480:0:100:0 +expect_clean)
+	grep -m 4 '^MONITOR' $(BIST_DIR)/monitor_fault.log
+	grep -q '^BIST FAULT FAIL' $(BIST_DIR)/monitor_fault.log

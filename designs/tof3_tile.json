@@ -35,7 +35,9 @@
       "rtl/sram_512x64.sv",
       "rtl/secded_encode.sv",
       "rtl/secded_decode.sv",
+      "rtl/sram_select.sv",
       "rtl/lane_mem.sv",
+      "rtl/mbist.sv",
       "rtl/in_stage.sv",
       "rtl/xing_ctrl.sv",
       "rtl/merge.sv",

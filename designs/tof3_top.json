@@ -23,7 +23,9 @@
     "rtl/in_stage.sv",
     "rtl/xing_ctrl.sv",
     "rtl/merge.sv",
+    "rtl/sram_select.sv",
     "rtl/lane_mem.sv",
+    "rtl/mbist.sv",
     "rtl/bcast.sv",
     "rtl/reduce.sv",
     "rtl/out_stage.sv",

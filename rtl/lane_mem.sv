@@ -5,7 +5,8 @@
 // through a fixed pipeline (bank word corrected, cell looked up in the table,
 // table word corrected, photon formed) in 8 cycles. The table serves the register
 // port in phase 0 and the scrub in phase 2, and the lookup takes any cycle they
-// share.
+// share. While the self-test controller holds the select, its accesses take the
+// SRAM-facing flops of both memories, and the lane compares its own read data.
 module lane_mem
   import tof_pkg::*;
 (
@@ -47,7 +48,23 @@ module lane_mem
 
   // scrub events
   output logic                     scrub_corr,
-  output logic                     scrub_uncorr
+  output logic                     scrub_uncorr,
+
+  // self-test
+  input  logic                     test_select,
+  input  logic [TABLE_ADDR_W-1:0]  test_addr,
+  input  logic                     test_bank_men,
+  input  logic                     test_bank_wen,
+  input  logic                     test_bank_ren,
+  input  logic                     test_table_men,
+  input  logic                     test_table_wen,
+  input  logic                     test_table_ren,
+  input  logic                     test_polarity,
+  input  logic                     test_bank_compare,
+  input  logic                     test_table_compare,
+  input  logic                     test_expect,
+  output logic                     bank_mismatch,
+  output logic                     table_mismatch
 );
 
   localparam logic [1:0] OP_RAW = 2'd2;
@@ -65,6 +82,7 @@ module lane_mem
   logic                   bank_ren;
   logic [BANK_ADDR_W-1:0] bank_addr;
   logic [ECC_CODE_W-1:0]  bank_din;
+  logic [ECC_CODE_W-1:0]  bank_din_next;
   logic                   bank_clk;
   logic [ECC_CODE_W-1:0]  bank_dout;
   logic [ECC_CODE_W-1:0]  bank_q;
@@ -86,17 +104,25 @@ module lane_mem
     if (bank_write | bank_read_enable) begin
       bank_addr <= bank_write ? bank_write_addr : bank_read_addr;
     end
+
+    // self-test access
+    if (test_select) begin
+      bank_men <= test_bank_men;
+      bank_wen <= test_bank_wen;
+      bank_ren <= test_bank_ren;
+      bank_addr <= test_addr[BANK_ADDR_W-1:0];
+    end
   end
 
   clock_gate u_bank_gate (
     .clk        (clk),
-    .enable     (bank_write),
+    .enable     (bank_write | (test_select & test_bank_wen)),
     .test_enable(test_enable),
     .gated_clk  (bank_clk)
   );
 
   always_ff @(posedge bank_clk) begin
-    bank_din <= bank_code;
+    bank_din <= bank_din_next;
   end
 
   sram_256x64 u_bank (
@@ -112,6 +138,17 @@ module lane_mem
   always_ff @(posedge clk) begin
     bank_q <= bank_dout;
   end
+
+  sram_select u_bank_select (
+    .select      (test_select),
+    .polarity    (test_polarity),
+    .function_din(bank_code),
+    .din         (bank_din_next),
+    .compare     (test_bank_compare),
+    .expected    (test_expect),
+    .q           (bank_q),
+    .mismatch    (bank_mismatch)
+  );
 
   // bank read in flight
   logic [3:1] read_live;
@@ -207,7 +244,9 @@ module lane_mem
   logic                    table_wen;
   logic                    table_ren;
   logic [TABLE_ADDR_W-1:0] table_addr;
+  logic [ECC_CODE_W-1:0]   table_write_code;
   logic [ECC_CODE_W-1:0]   table_din;
+  logic [ECC_CODE_W-1:0]   table_din_next;
   logic                    table_clk;
   logic [ECC_CODE_W-1:0]   table_dout;
   logic [ECC_CODE_W-1:0]   table_q;
@@ -281,8 +320,12 @@ module lane_mem
     table_men <= lookup_now | access_now | writeback_now | scrub_read_now;
     table_wen <= access_write | writeback_now;
     table_ren <= lookup_now | access_read | scrub_read_now;
+
+    // No lookup is formed while a test runs, so the select need not come first.
     if (lookup_now) begin
       table_addr <= cell_index;
+    end else if (test_select) begin
+      table_addr <= test_addr;
     end else if (access_now) begin
       table_addr <= tbl_addr;
     end else if (writeback_now) begin
@@ -290,21 +333,26 @@ module lane_mem
     end else if (scrub_read_now) begin
       table_addr <= scrub_read_addr;
     end
+
+    // self-test access
+    if (test_select) begin
+      table_men <= test_table_men;
+      table_wen <= test_table_wen;
+      table_ren <= test_table_ren;
+    end
   end
 
   clock_gate u_table_gate (
     .clk        (clk),
-    .enable     (access_write | writeback_now),
+    .enable     (access_write | writeback_now | (test_select & test_table_wen)),
     .test_enable(test_enable),
     .gated_clk  (table_clk)
   );
 
+  assign table_write_code = access_write ? ((tbl_op == OP_RAW) ? tbl_wdata : access_code) : table_corrected;
+
   always_ff @(posedge table_clk) begin
-    if (access_write) begin
-      table_din <= (tbl_op == OP_RAW) ? tbl_wdata : access_code;
-    end else begin
-      table_din <= table_corrected;
-    end
+    table_din <= table_din_next;
   end
 
   sram_512x64 u_table (
@@ -320,6 +368,17 @@ module lane_mem
   always_ff @(posedge clk) begin
     table_q <= table_dout;
   end
+
+  sram_select u_table_select (
+    .select      (test_select),
+    .polarity    (test_polarity),
+    .function_din(table_write_code),
+    .din         (table_din_next),
+    .compare     (test_table_compare),
+    .expected    (test_expect),
+    .q           (table_q),
+    .mismatch    (table_mismatch)
+  );
 
   // register-port request
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,7 +5,8 @@
 // lane memories and answered once they report it done. The registers of the map
 // are held in three copies that load the voted next value every cycle, so an
 // upset in one copy is corrected at the next edge, and the configuration outputs
-// are the voted values.
+// are the voted values. The SRAM self-test's running bit, results and first
+// failure are fields of the same copies.
 module reg_file
   import tof_pkg::*;
 #(
@@ -46,7 +47,16 @@ module reg_file
   input  logic                    ev_cl_realign,
   input  logic                    ev_vx_realign,
   input  logic [3:0]              ev_corr_n,
-  input  logic [3:0]              ev_uncorr_n
+  input  logic [3:0]              ev_uncorr_n,
+
+  // self-test
+  output logic                    bist_run,
+  input  logic                    bist_test_end,
+  input  logic                    bist_march_end,
+  input  logic [N_LANES-1:0]      bank_mismatch,
+  input  logic [N_LANES-1:0]      table_mismatch,
+  input  logic [TABLE_ADDR_W-1:0] compare_addr,
+  input  logic [BIST_STEP_W-1:0]  compare_step
 );
 
   // register map
@@ -66,9 +76,14 @@ module reg_file
   localparam logic [REG_ADDR_W-1:0] ADDR_TBL_CMD = 8'h14;
   localparam logic [REG_ADDR_W-1:0] ADDR_TBL_RDATA0 = 8'h15;
   localparam logic [REG_ADDR_W-1:0] ADDR_TBL_RDATA1 = 8'h16;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BIST_CMD = 8'h18;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BIST_STATUS = 8'h19;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BIST_FAIL = 8'h1A;
 
   localparam logic [23:0] ID_NAME = 24'h544F46;
-  localparam logic [3:0] ID_VERSION = 4'd1;
+  localparam logic [3:0] ID_VERSION = 4'd2;
+
+  localparam logic [REG_DATA_W-1:0] BIST_START = 32'h4D425401;
 
   // table operations
   localparam logic [1:0] OP_WRITE = 2'd1;
@@ -77,7 +92,19 @@ module reg_file
 
   localparam int COUNT_W = 16;
 
+  // The self-test fields come first, so that every older field keeps its bit
+  // index in the copies.
   typedef struct packed {
+    logic                    bist_run;
+    logic                    bist_done;
+    logic                    bist_sequence_error;
+    logic [N_LANES-1:0]      bank_failed;
+    logic [N_LANES-1:0]      table_failed;
+    logic                    fail_recorded;
+    logic [1:0]              fail_lane;
+    logic                    fail_table;
+    logic [TABLE_ADDR_W-1:0] fail_addr;
+    logic [BIST_STEP_W-1:0]  fail_step;
     logic                    run;
     logic                    scrub;
     logic [W_W-1:0]          wt;
@@ -135,6 +162,12 @@ module reg_file
   logic [31:0]           readback1;
   logic                  rdata_clk;
   logic                  readback_clk;
+  logic                  bist_start;
+  logic [2*N_LANES-1:0]  mismatch;
+  logic [1:0]            first_lane;
+  logic                  first_table;
+  logic [REG_DATA_W-1:0] bist_status;
+  logic [REG_DATA_W-1:0] bist_fail;
 
   // triplicated registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,9 +218,24 @@ module reg_file
   assign lane_ok = 32'(voted.table_lane) < N_LANES;
   assign staged = lane_ok & voted.lane_written & voted.addr_written & (command[2] | (voted.data0_written & voted.data1_written));
   assign table_command = write & (core_addr == ADDR_TBL_CMD) & (command != 3'b000);
-  assign table_start = table_command & command_single & staged;
+  assign table_start = table_command & command_single & staged & ~voted.bist_run;
   assign table_rejected = table_command & ~table_start;
   assign offset_rejected = write & (core_addr == ADDR_OFFSET) & ((core_wdata[7:0] < 8'(D_MIN)) | (core_wdata[7:0] > 8'(D_MAX)));
+
+  // self-test start and first failure, bank of lane 0 to 2 before table of lane 0 to 2
+  assign bist_start = write & (core_addr == ADDR_BIST_CMD) & (core_wdata == BIST_START) & ~voted.bist_run;
+  assign mismatch = {table_mismatch, bank_mismatch};
+
+  always_comb begin
+    first_lane = '0;
+    first_table = 1'b0;
+    for (int i = 2*N_LANES-1; i >= 0; i--) begin
+      if (mismatch[i]) begin
+        first_lane = 2'(i % N_LANES);
+        first_table = i >= N_LANES;
+      end
+    end
+  end
 
   // sticky status, set wins over clear
   assign status_set = {
@@ -267,6 +315,40 @@ module reg_file
     next.status = (voted.status & ~status_clear) | status_set;
     next.corr_count = corr_sum[COUNT_W] ? '1 : corr_sum[COUNT_W-1:0];
     next.uncorr_count = uncorr_sum[COUNT_W] ? '1 : uncorr_sum[COUNT_W-1:0];
+
+    // self-test
+    if (bist_start) begin
+      next.bist_run = 1'b1;
+      next.bist_done = 1'b0;
+      next.bist_sequence_error = 1'b0;
+      next.bank_failed = '0;
+      next.table_failed = '0;
+      next.fail_recorded = 1'b0;
+      next.fail_lane = '0;
+      next.fail_table = 1'b0;
+      next.fail_addr = '0;
+      next.fail_step = '0;
+    end else begin
+      if (bist_test_end) begin
+        next.bist_run = 1'b0;
+        next.bist_done = 1'b1;
+      end
+
+      // The March must end in the last cycle of the test, and only there.
+      if (bist_march_end != bist_test_end) begin
+        next.bist_sequence_error = 1'b1;
+      end
+
+      next.bank_failed = voted.bank_failed | bank_mismatch;
+      next.table_failed = voted.table_failed | table_mismatch;
+      if (!voted.fail_recorded && (mismatch != '0)) begin
+        next.fail_recorded = 1'b1;
+        next.fail_lane = first_lane;
+        next.fail_table = first_table;
+        next.fail_addr = compare_addr;
+        next.fail_step = compare_step;
+      end
+    end
   end
 
   // configuration outputs
@@ -278,6 +360,25 @@ module reg_file
   assign cfg_shift = voted.shift;
   assign cfg_thr_chi2 = voted.thr_chi2;
   assign cfg_thr_dt = voted.thr_dt;
+  assign bist_run = voted.bist_run;
+
+  // self-test registers
+  always_comb begin
+    bist_status = '0;
+    bist_status[0] = voted.bist_run;
+    bist_status[1] = voted.bist_done;
+    bist_status[2] = voted.bist_done & ~voted.bist_sequence_error & (voted.bank_failed == '0) & (voted.table_failed == '0);
+    bist_status[3] = voted.bist_sequence_error;
+    bist_status[8 +: N_LANES] = voted.bank_failed;
+    bist_status[12 +: N_LANES] = voted.table_failed;
+
+    bist_fail = '0;
+    bist_fail[0 +: TABLE_ADDR_W] = voted.fail_addr;
+    bist_fail[13:12] = voted.fail_lane;
+    bist_fail[14] = voted.fail_table;
+    bist_fail[16 +: BIST_STEP_W] = voted.fail_step;
+    bist_fail[31] = voted.fail_recorded;
+  end
 
   // read data
   always_comb begin
@@ -297,6 +398,8 @@ module reg_file
       ADDR_TBL_DATA1:  read_value = voted.table_data1;
       ADDR_TBL_RDATA0: read_value = readback0;
       ADDR_TBL_RDATA1: read_value = readback1;
+      ADDR_BIST_STATUS: read_value = bist_status;
+      ADDR_BIST_FAIL:  read_value = bist_fail;
       default:         read_value = '0;
     endcase
   end

@@ -11,7 +11,10 @@ module tof3_tile
   input  logic                       rst_n,
 
   input  logic                       scan_en,
+  // kept for the frozen pins, unread since the clock gates open for shift only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                       test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   // The chain is stitched after synthesis, so scan_in has no load in the RTL.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                       scan_in,
@@ -42,7 +45,7 @@ module tof3_tile
 
   logic test_enable;
 
-  assign test_enable = scan_en | test_mode;
+  assign test_enable = scan_en;
   assign scan_out = 1'b0;
 
   // input registers

@@ -36,9 +36,10 @@ module tof3_top
   output logic [SCAN_CHAINS-1:0]       scan_out
 );
 
+  // Clock gates open for shift only, so that capture sees their enables.
   logic test_enable;
 
-  assign test_enable = scan_en | test_mode;
+  assign test_enable = scan_en;
 
   // resets
   logic core_rst_n;
@@ -108,6 +109,14 @@ module tof3_top
   logic [3:0]              ev_corr_n;
   logic [3:0]              ev_uncorr_n;
 
+  logic                    bist_run;
+  logic                    bist_test_end;
+  logic                    bist_march_end;
+  logic [N_LANES-1:0]      bank_mismatch;
+  logic [N_LANES-1:0]      table_mismatch;
+  logic [TABLE_ADDR_W-1:0] bist_compare_addr;
+  logic [BIST_STEP_W-1:0]  bist_compare_step;
+
   reg_file #(
     .DELAYED_VETO(DELAYED_VETO)
   ) u_reg_file (
@@ -141,7 +150,50 @@ module tof3_top
     .ev_cl_realign (ev_cl_realign),
     .ev_vx_realign (ev_vx_realign),
     .ev_corr_n     (ev_corr_n),
-    .ev_uncorr_n   (ev_uncorr_n)
+    .ev_uncorr_n   (ev_uncorr_n),
+    .bist_run      (bist_run),
+    .bist_test_end (bist_test_end),
+    .bist_march_end(bist_march_end),
+    .bank_mismatch (bank_mismatch),
+    .table_mismatch(table_mismatch),
+    .compare_addr  (bist_compare_addr),
+    .compare_step  (bist_compare_step)
+  );
+
+  // SRAM self-test
+  logic                    test_select;
+  logic [TABLE_ADDR_W-1:0] test_addr;
+  logic                    test_bank_men;
+  logic                    test_bank_wen;
+  logic                    test_bank_ren;
+  logic                    test_table_men;
+  logic                    test_table_wen;
+  logic                    test_table_ren;
+  logic                    test_polarity;
+  logic                    test_bank_compare;
+  logic                    test_table_compare;
+  logic                    test_expect;
+
+  mbist u_mbist (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .bist_run          (bist_run),
+    .test_select       (test_select),
+    .test_addr         (test_addr),
+    .test_bank_men     (test_bank_men),
+    .test_bank_wen     (test_bank_wen),
+    .test_bank_ren     (test_bank_ren),
+    .test_table_men    (test_table_men),
+    .test_table_wen    (test_table_wen),
+    .test_table_ren    (test_table_ren),
+    .test_polarity     (test_polarity),
+    .test_bank_compare (test_bank_compare),
+    .test_table_compare(test_table_compare),
+    .test_expect       (test_expect),
+    .compare_addr      (bist_compare_addr),
+    .compare_step      (bist_compare_step),
+    .march_end         (bist_march_end),
+    .test_end          (bist_test_end)
   );
 
   // input registers
@@ -208,6 +260,7 @@ module tof3_top
     .cfg_run            (cfg_run),
     .cfg_scrub          (cfg_scrub),
     .cfg_d              (cfg_d),
+    .bist_run           (bist_run),
     .cl_restart         (cl_restart),
     .bank_write         (bank_write),
     .bank_write_addr    (bank_write_addr),
@@ -286,7 +339,21 @@ module tof3_top
       .photon_table_corr  (photon_table_corr[l]),
       .photon_table_uncorr(photon_table_uncorr[l]),
       .scrub_corr         (scrub_corr[l]),
-      .scrub_uncorr       (scrub_uncorr[l])
+      .scrub_uncorr       (scrub_uncorr[l]),
+      .test_select        (test_select),
+      .test_addr          (test_addr),
+      .test_bank_men      (test_bank_men),
+      .test_bank_wen      (test_bank_wen),
+      .test_bank_ren      (test_bank_ren),
+      .test_table_men     (test_table_men),
+      .test_table_wen     (test_table_wen),
+      .test_table_ren     (test_table_ren),
+      .test_polarity      (test_polarity),
+      .test_bank_compare  (test_bank_compare),
+      .test_table_compare (test_table_compare),
+      .test_expect        (test_expect),
+      .bank_mismatch      (bank_mismatch[l]),
+      .table_mismatch     (table_mismatch[l])
     );
   end
 

@@ -75,13 +75,8 @@ package tof_pkg;
   localparam int LANE_DELAYED_BIT = 34;
   localparam int RES_STATUS_LSB = LANE_RES_W * N_LANES + XING_W;
 
-  // Release 1.1 adds the delayed veto (CTRL[2]) as a metal-only change of release 1.0.
-  // TOF_RELEASE_1_0 builds the release 1.0 design, which is the base of that change.
-`ifdef TOF_RELEASE_1_0
-  localparam bit DELAYED_VETO_DEFAULT = 1'b0;
-`else
+  // delayed veto (CTRL[2]), present since release 1.1
   localparam bit DELAYED_VETO_DEFAULT = 1'b1;
-`endif
 
   // photon as broadcast to the tiles
   localparam int PHOTON_W = 1 + TCL_W + R2_W + Z_W + Z_W;
@@ -95,5 +90,17 @@ package tof_pkg;
 
   // latency from vertex word 0 at the pins to res_valid at the pins
   localparam int LATENCY = 20;
+
+  // SRAM self-test
+  // Both backgrounds have even weight and syndrome 1, so the SECDED decoder
+  // takes every word that a test leaves behind as uncorrectable.
+  localparam logic [ECC_CODE_W-1:0] BACKGROUND = 64'h5555555555555556;
+  localparam logic [ECC_CODE_W-1:0] BACKGROUND_INVERSE = 64'hAAAAAAAAAAAAAAA9;
+  localparam int BIST_STEP_W = 3;
+  localparam int BIST_WAIT = 16;
+  // steps 0 and 5 take one cycle an address, steps 1 to 4 two
+  localparam int BIST_ACCESSES = 10 * TABLE_DEPTH;
+  // busy cycles: the wait, the accesses, three to the last compare and the end
+  localparam int BIST_CYCLES = BIST_WAIT + BIST_ACCESSES + 4;
 
 endpackage

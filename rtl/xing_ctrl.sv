@@ -6,7 +6,8 @@
 // outside phase 0 twice, three cycles apart. The cluster phase places the bank
 // write, the bank read three crossings ahead and the table slots, and each vertex
 // crossing sends its crossing number and status to the reduction 6 cycles after
-// its photons reach the tiles.
+// its photons reach the tiles. While a self-test runs, no bank write, bank read
+// or scrub is formed and every written flag is cleared.
 module xing_ctrl
   import tof_pkg::*;
 (
@@ -20,6 +21,7 @@ module xing_ctrl
   input  logic                    cfg_run,
   input  logic                    cfg_scrub,
   input  logic [BANK_ADDR_W-1:0]  cfg_d,
+  input  logic                    bist_run,
 
   // merge
   output logic                    cl_restart,
@@ -170,7 +172,7 @@ module xing_ctrl
   assign cl_restart = cl_phase_now == 2'd0;
   assign tile_vx_first = vx_framed_now & (vx_phase_now == 2'd0);
   assign table_access_slot = cl_phase_now == 2'd2;
-  assign scrub_slot = cfg_scrub & (cl_phase_now == 2'd1);
+  assign scrub_slot = cfg_scrub & (cl_phase_now == 2'd1) & ~bist_run;
 
   // crossings framed from their phase 0
   logic current_whole;
@@ -199,16 +201,20 @@ module xing_ctrl
   // happens and its stale flag is cleared instead.
   assign flag_addr = cc - 1'b1;
   assign flag_update = (cl_phase_now == 2'd2) | cl_realign;
-  assign bank_write = (cl_phase_now == 2'd2) & prior_whole & cfg_run;
+  assign bank_write = (cl_phase_now == 2'd2) & prior_whole & cfg_run & ~bist_run;
   assign bank_write_addr = flag_addr;
 
   for (genvar g = 0; g < FLAG_GROUPS; g++) begin : g_flag_group
     logic                  flag_clk;
     logic [FLAG_GROUP-1:0] flag_next;
 
+    // A self-test clears every flag, as the core reset does.
     always_comb begin
       flag_next = written[FLAG_GROUP*g +: FLAG_GROUP];
       flag_next[flag_addr[FLAG_BITS-1:0]] = bank_write;
+      if (bist_run) begin
+        flag_next = '0;
+      end
     end
 
     // The gate stays open while the core reset is held, so that the reset also acts at
@@ -216,7 +222,7 @@ module xing_ctrl
     // reset already low sees no falling edge of it.
     clock_gate u_flag_gate (
       .clk        (clk),
-      .enable     ((flag_update & (flag_addr[XING_W-1:FLAG_BITS] == GROUP_W'(g))) | ~rst_n),
+      .enable     ((flag_update & (flag_addr[XING_W-1:FLAG_BITS] == GROUP_W'(g))) | ~rst_n | bist_run),
       .test_enable(test_enable),
       .gated_clk  (flag_clk)
     );
@@ -241,7 +247,7 @@ module xing_ctrl
 
   // At D = 5 a re-aligning cycle reads the crossing whose flag it clears.
   assign read_written = written[bank_read_addr] & ~(cl_realign & (bank_read_addr == flag_addr));
-  assign bank_read_valid = read_written & ~new_d;
+  assign bank_read_valid = read_written & ~new_d & ~bist_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

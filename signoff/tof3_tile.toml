@@ -81,3 +81,10 @@ built = "$build/handoff/*.sdc"
 [[rebuilt]]
 committed = "handoff/tof3_tile/*_pins.txt"
 built = "$build/handoff/*_pins.txt"
+
+# From release 2.2 the clock gates' test enable is scan_en alone; the tile has no reset
+# synchronizer, so test_mode drives nothing there. Its pin stays, since the pins are frozen.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only bypassed the gates' enables in the tile, which release 2.2 leaves to scan_en; the pin stays for the frozen pin assignment"

@@ -19,7 +19,7 @@ module reset_x_tb;
   // be known from the first clk edge after release on.
   localparam int KNOWN_FROM = 0;
 
-  localparam logic [REG_DATA_W-1:0] ID = {24'h544F46, 4'd1, 4'(N_LANES)};
+  localparam logic [REG_DATA_W-1:0] ID = {24'h544F46, 4'd2, 4'(N_LANES)};
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;

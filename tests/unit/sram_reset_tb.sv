@@ -1,4 +1,4 @@
-// Asynchronous core reset during SRAM traffic in tof3_top
+// Asynchronous core reset during SRAM traffic and self-tests in tof3_top
 
 // pin records of every SRAM macro, filled by the bound checkers
 package sram_pin_pkg;
@@ -136,12 +136,23 @@ module sram_reset_tb;
   localparam logic [REG_ADDR_W-1:0] ADDR_TBL_CMD = 8'h14;
   localparam logic [REG_ADDR_W-1:0] ADDR_TBL_RDATA0 = 8'h15;
   localparam logic [REG_ADDR_W-1:0] ADDR_TBL_RDATA1 = 8'h16;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BIST_CMD = 8'h18;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BIST_STATUS = 8'h19;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BIST_FAIL = 8'h1A;
 
   // SRAM accesses that a reset is placed against
   typedef enum int {BANK_WRITE, BANK_READ, LOOKUP, SCRUB_READ, WRITE_BACK, PORT_WRITE} kind_t;
   localparam int KINDS = 6;
   localparam string KIND_NAME [KINDS] = '{"bank write", "bank read", "table lookup", "scrub read",
                                           "scrub write-back", "port table write"};
+
+  // Self-test accesses: a reset at eight of the offsets, against a read and a write
+  // of every step that has them, a few accesses into the step.
+  localparam int STEPS = 6;
+  localparam int TEST_OFFSETS = 8;
+  localparam int TEST_OFFSET_INDEX [TEST_OFFSETS] = '{0, 5, 11, 17, 22, 28, 34, 39};
+  localparam int TEST_TIMEOUT = 6000;
+  localparam int TEST_SKIP = 63;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -256,6 +267,11 @@ module sram_reset_tb;
     end
   end
 
+  // accesses that the self-test controller forms in this cycle
+  wire       test_read_now = dut.u_mbist.test_select & dut.u_mbist.march_read;
+  wire       test_write_now = dut.u_mbist.test_select & dut.u_mbist.march_write;
+  wire [2:0] test_step = dut.u_mbist.step;
+
   function automatic bit kind_now(input kind_t kind, input int lane);
     case (kind)
       BANK_WRITE: return bank_write_now[lane] === 1'b1;
@@ -293,6 +309,11 @@ module sram_reset_tb;
   int rejected = 0;
   int kept [KINDS];
   int missed [KINDS];
+  int test_resets [STEPS][2][2];
+  int test_missed = 0;
+  int test_words [3];
+  int test_status_wrong = 0;
+  int test_total = 0;
 
   task automatic compare_tables(input string label);
     int shown = 0;
@@ -317,6 +338,34 @@ module sram_reset_tb;
           expected[lane][address] = word;
           maybe[lane][address] = 1'b0;
         end
+      end
+    end
+  endtask
+
+  // After a reset in a self-test every table word holds its old value, B or ~B.
+  task automatic compare_test_tables(input string label);
+    int shown = 0;
+    ->copy_tables;
+    #0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      for (int address = 0; address < TABLE_DEPTH; address++) begin
+        logic [63:0] word = image[lane][address];
+        compared++;
+        if (word === BACKGROUND) begin
+          test_words[1]++;
+        end else if (word === BACKGROUND_INVERSE) begin
+          test_words[2]++;
+        end else if (word === expected[lane][address] || (maybe[lane][address] && word === alternative[lane][address])) begin
+          test_words[0]++;
+        end else begin
+          mismatches++;
+          if (shown++ < 4)
+            $display("%s: lane %0d table word %0d holds %016h, expected %016h, B or ~B", label, lane, address, word,
+                     expected[lane][address]);
+        end
+        expected[lane][address] = word;
+        maybe[lane][address] = 1'b0;
+        error_word[lane][address] = 1'b0;
       end
     end
   endtask
@@ -406,6 +455,50 @@ module sram_reset_tb;
     end
   endtask
 
+  // One reset placed against one self-test access, as against the traffic's.
+  task automatic reset_in_test(input int step, input bit write, input int offset_index, input bit after);
+    realtime offset = (offset_index + 0.5) * CLK_PERIOD / OFFSETS;
+    string label = $sformatf("self-test %s in step %0d, %.3f ns %s the access edge", write ? "write" : "read", step,
+                             after ? offset : CLK_PERIOD - offset, after ? "after" : "before");
+    int waited = 0;
+    int skip = $urandom_range(TEST_SKIP);
+    logic [31:0] status;
+    logic [31:0] fail;
+
+    host.write(ADDR_BIST_CMD, 32'h4D425401);
+    while (waited < TEST_TIMEOUT) begin
+      @(negedge clk);
+      if (test_step == 3'(step) && (write ? test_write_now : test_read_now) === 1'b1) begin
+        if (skip == 0) break;
+        skip--;
+      end
+      waited++;
+    end
+    if (waited == TEST_TIMEOUT) begin
+      $display("%s: access never seen", label);
+      test_missed++;
+      errors++;
+    end
+
+    @(posedge clk);
+    #(after ? CLK_PERIOD + offset : offset);
+    rst_n = 1'b0;
+    test_resets[step][write][after]++;
+    test_total++;
+    repeat (RESET_CYCLES) @(posedge clk);
+    compare_test_tables(label);
+    release_reset();
+
+    // The reset ends the test and clears its results.
+    host.read(ADDR_BIST_STATUS, status);
+    host.read(ADDR_BIST_FAIL, fail);
+    if (status !== 32'd0 || fail !== 32'd0) begin
+      $display("%s: BIST_STATUS %08h and BIST_FAIL %08h after the reset", label, status, fail);
+      test_status_wrong++;
+      errors++;
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 12);
 
@@ -458,6 +551,24 @@ module sram_reset_tb;
     $display("reset offsets: %0d across the %.3f ns period, %.3f to %.3f ns from the edge", OFFSETS, CLK_PERIOD,
              0.5 * CLK_PERIOD / OFFSETS, (OFFSETS - 0.5) * CLK_PERIOD / OFFSETS);
 
+    // resets against the self-test's reads and writes in every step
+    for (int step = 0; step < STEPS; step++) begin
+      for (int write = 0; write < 2; write++) begin
+        if ((step == 0 && !write) || (step == STEPS - 1 && write)) continue;
+        for (int index = 0; index < TEST_OFFSETS; index++) begin
+          for (int after = 0; after < 2; after++) begin
+            reset_in_test(step, write, TEST_OFFSET_INDEX[index], after);
+          end
+        end
+      end
+    end
+    for (int step = 0; step < STEPS; step++) begin
+      $display("reset against self-test step %0d: reads %0d before and %0d after, writes %0d before and %0d after the access edge",
+               step, test_resets[step][0][0], test_resets[step][0][1], test_resets[step][1][0], test_resets[step][1][1]);
+    end
+    $display("reset in self-tests: %0d accesses not seen, %0d tests not cleared; table words then old %0d, B %0d, ~B %0d",
+             test_missed, test_status_wrong, test_words[0], test_words[1], test_words[2]);
+
     // read back of a few words through the port
     repeat (4) @(posedge cfg_clk);
     begin
@@ -505,7 +616,7 @@ module sram_reset_tb;
       $display("SRAM RESET FAIL (%0d errors)", errors);
       $fatal(1, "SRAM reset check failed");
     end
-    $display("SRAM RESET PASS (%0d resets)", OFFSETS * KINDS * 2);
+    $display("SRAM RESET PASS (%0d resets in traffic, %0d in self-tests)", OFFSETS * KINDS * 2, test_total);
     $finish;
   end
 
