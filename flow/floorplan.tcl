@@ -40,6 +40,13 @@ for {set step 0} {$step < 60} {incr step} {
 }
 set rows [expr {int(ceil($high / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# A level whose outline is frozen keeps its rows and sites, whatever the cell area asks.
+if {[info exists core_rows]} {
+  puts [format "floorplan: the cell area asks for %d rows of %d sites; the frozen outline keeps %d of %d, %.1f%% used" \
+    $rows $sites $core_rows $core_sites [expr {100.0 * $area / ($core_rows * $row_height * $core_sites * $site_width)}]]
+  set rows $core_rows
+  set sites $core_sites
+}
 if {$sites * $site_width > [core_width_for [expr {$rows * $row_height}]] + $site_width} {
   error "floorplan: $sites sites are wider than the top's outline allows"
 }

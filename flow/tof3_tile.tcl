@@ -7,6 +7,10 @@ set sdc_file constraints/tof3_tile.flow.sdc
 # The core is sized from the cell area with every flop already a scan flop. Its aspect follows
 # the top's outline (flow/outline.tcl).
 set core_utilization 0.58
+# Outline frozen at release 2.1 (724.32 x 854.28 um): 224 rows of 1,499 sites. Release 2.2's scan
+# capture change adds about 1,200 um2 of cells, which alone would ask for 225 rows of 1,497.
+set core_rows 224
+set core_sites 1499
 set core_margin {3.78 3.78 2.4 2.4}
 set core_site CoreSite
 set pin_edge bottom
