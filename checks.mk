@@ -142,3 +142,81 @@ $(ANTENNA_OUT)/summary.txt: $(ANTENNA_GDS) scripts/antenna_report.py
 	  || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
 	python3 scripts/antenna_report.py $(ANTENNA_OUT)/tof3_top.lyrdb | tee $@.new
 	mv $@.new $@
+
+# scan capture through the clock gates
+# The same settings as the scan shift pick the level and the netlist. Every clock gate's
+# enable is held at 0 and then at 1 over one capture pulse, and the unload must differ from
+# the fault-free one. The lane memories' read registers are masked, because the SRAM models
+# give no read data of the chip's in capture. capture-check-patched runs a copy in which every
+# gate's SCE comes from scan_en alone, and capture-check-faults a copy in which every SCE is
+# tied high, where no fault may be seen.
+.PHONY: capture-check capture-check-patched capture-check-faults
+CAPTURE_PATTERNS ?= 64
+CAPTURE_ALONE ?= 8
+CAPTURE_GATES ?=
+CAPTURE_TIMEOUT ?= $(CHECK_TIMEOUT)
+ifeq ($(SCAN_LEVEL),top)
+CAPTURE_MASK ?= *u_lane_mem.bank_q* *u_lane_mem.table_q*
+CAPTURE_SCOPE ?= dut.u_top
+else
+CAPTURE_MASK ?=
+CAPTURE_SCOPE ?= dut.u_tile
+endif
+CAPTURE_OUT = $(CHECKS_OUT)/capture_$(SCAN_LEVEL)_$(basename $(notdir $(SCAN_NETLIST)))
+
+# $(call capture_macros,FOLDER) and $(call capture_models,FOLDER): the macros as copies in FOLDER
+capture_module = $(firstword $(subst =, ,$(1)))
+capture_macros = $(foreach macro,$(SCAN_MACROS),$(call capture_module,$(macro))=$(1)/$(call capture_module,$(macro)).v)
+capture_models = $(filter-out $(foreach macro,$(SCAN_MACROS),$(lastword $(subst =, ,$(macro)))),$(SCAN_MODELS)) \
+  $(foreach macro,$(SCAN_MACROS),$(1)/$(call capture_module,$(macro)).v)
+
+# $(call capture_copy,FOLDER,OPTIONS): the netlist and its macros through capture_patch.py
+define capture_copy
+mkdir -p $(1)
+python3 scripts/capture_patch.py $(SCAN_NETLIST) --top $(SCAN_TOP) $(2) --output $(1)/$(SCAN_TOP).v | tee $(1)/patch.txt
+$(foreach macro,$(SCAN_MACROS),python3 scripts/capture_patch.py $(lastword $(subst =, ,$(macro))) \
+  --top $(call capture_module,$(macro)) $(2) --output $(1)/$(call capture_module,$(macro)).v | tee -a $(1)/patch.txt ;) true
+endef
+
+# $(call capture_run,FOLDER,NETLIST,MACROS,MODELS)
+# The simulation's own exit is not trusted alone: the summary must be in the log.
+define capture_run
+mkdir -p $(1)
+rm -f $(1)/capture.log $(1)/summary.txt
+python3 scripts/capture_faults.py $(2) --top $(SCAN_TOP) --chains $(SCAN_CHAINS) --report $(SCAN_REPORT) \
+  $(foreach macro,$(3),--macro $(macro)) $(foreach pattern,$(CAPTURE_MASK),--mask '$(pattern)') \
+  $(foreach pattern,$(CAPTURE_GATES),--gates '$(pattern)') --scope $(CAPTURE_SCOPE) \
+  --patterns $(CAPTURE_PATTERNS) --alone $(CAPTURE_ALONE) \
+  --include $(1)/capture_faults.svh --map $(1)/chains.txt > $(1)/gates.txt
+printf '%s\n' +incdir+$(1) $(CHECK_CELLS) $(4) $(2) $(SCAN_WRAPPER) tests/capture_tb.sv > $(1)/capture.f
+start=$$(date +%s); ( timeout $(CAPTURE_TIMEOUT) $(call simulate_models,$(1)/capture.f,capture_tb,1,$(1)/capture.log) ) \
+  > /dev/null || true; echo "simulation: $$(( $$(date +%s) - start )) s" > $(1)/time.txt
+grep -E '^(chain [0-9]+:|patterns|masked|unknown|unseen|disagree|gates|faults|CAPTURE CHECK)' $(1)/capture.log \
+  > $(1)/summary.txt || true
+cat $(1)/time.txt $(1)/summary.txt
+grep -q '^CAPTURE CHECK' $(1)/summary.txt || { echo "capture check: no summary in $(1)/capture.log"; \
+  tail -5 $(1)/capture.log; exit 1; }
+endef
+
+# Unseen faults pass only when each is on the level's list, with its reason.
+CAPTURE_ACCEPTED ?= tests/capture_accepted_$(SCAN_LEVEL).txt
+capture-check: $(SCAN_STAGE)
+	$(call capture_run,$(CAPTURE_OUT),$(SCAN_NETLIST),$(SCAN_MACROS),$(SCAN_MODELS))
+	python3 scripts/capture_accept.py $(CAPTURE_OUT)/summary.txt $(CAPTURE_ACCEPTED) | tee $(CAPTURE_OUT)/accepted.txt
+
+capture-check-patched: $(SCAN_STAGE)
+	$(call capture_copy,$(CAPTURE_OUT)_patched,)
+	$(call capture_run,$(CAPTURE_OUT)_patched,$(CAPTURE_OUT)_patched/$(SCAN_TOP).v,$(call \
+	  capture_macros,$(CAPTURE_OUT)_patched),$(call capture_models,$(CAPTURE_OUT)_patched))
+	grep -q '^CAPTURE CHECK PASS' $(CAPTURE_OUT)_patched/summary.txt
+
+# Every gate open through SCE must leave every fault unseen, and the check must say so.
+capture-check-faults: $(SCAN_STAGE)
+	$(call capture_copy,$(CAPTURE_OUT)_open,--open)
+	$(call capture_run,$(CAPTURE_OUT)_open,$(CAPTURE_OUT)_open/$(SCAN_TOP).v,$(call \
+	  capture_macros,$(CAPTURE_OUT)_open),$(call capture_models,$(CAPTURE_OUT)_open))
+	faults=$$(sed -n 's/^gates [0-9]*, faults \([0-9]*\),.*/\1/p' $(CAPTURE_OUT)_open/summary.txt); \
+	  through=$$(grep -c '^unseen: .*gate open through SCE in every pattern' $(CAPTURE_OUT)_open/summary.txt); \
+	  echo "capture check on SCE tied high: $$through of $$faults faults unseen through SCE"; \
+	  grep -q "^CAPTURE CHECK FAIL ($$faults unseen, 0 disagree, 0 stray)" $(CAPTURE_OUT)_open/summary.txt && \
+	  test "$$through" -eq "$$faults"
