@@ -10,6 +10,6 @@ name = "tof3_top-selftest"
 # gives it; the Liberty's own share, weighed by the product of the enables' duties, comes on top,
 # so the SRAMs' current is overstated rather than short (runs/power_trace_2_1.rst).
 [power]
-workload = "test=selftest_power"
+workload = "+test=selftest_power"
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 7.628
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.622
