@@ -228,3 +228,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - n/a
      - n/a
      - power 57.855 mW (53.058 as signed off)
+   * - release_2_2_first_pass
+     - b9d881c
+     - tile, top
+     - sign-off without the release bars (not signed off)
+     - +0.442 / +0.954
+     - 0
+     - +0.036 / -0.017 (fast, 3 top input endpoints)
+     - 1,085 tracks over the adjusted capacity, all with free tracks (top, global route)
+     - 0
+     - 384,243 / 513,067

@@ -12,7 +12,7 @@ top-level logic.
 
 ![Routed three-lane top: SRAM column west, tile quad east, spine between the tile rows](doc/images/tof3_top.png)
 
-The picture is release 2.1's routed top (`make top-picture`, supply
+The picture is release 2.2's first routed top (commit b9d881c, not signed off) (`make top-picture`, supply
 mesh and fill hidden), `doc/images/tof3_tile.png` one routed tile (`make
 routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global routes.
 The specification, interface, integration notes, review table and release notes are in
@@ -23,6 +23,44 @@ three-lane macro in a smaller outline, 5.198 mm2 instead of 5.619 mm2, with the 
 function, names, ports, pin order and register map, signed off at both levels with the
 release bars. Release 2.0 (commit 781a84d) and the two-lane releases 1.0 to 1.2
 (`tof_top`, 84-bit result, four SRAMs) stay buildable from their commits.
+
+## Release 2.2 in progress: production test (not signed off)
+
+Release 2.2 adds scan capture through the clock gates' enables (their test enable is
+`scan_en` alone at both levels) and a March C- self-test of the six SRAMs behind the
+SRAM-facing flops, started by a keyed write to BIST_CMD (0x18) and reported in
+BIST_STATUS and BIST_FAIL (specification, section Production test; interface, section
+Self-test; test plan `runs/test_plan_2_2.rst`; review rows P1 to P5 and T1 to T12). The RTL,
+bench, unit benches and capture check have landed; release 2.2 is **not signed off**. The
+figures of its first full pass (commit b9d881c, `runs/release_2_2_first_pass.rst`):
+
+- Closed on that pass: outline and pins of release 2.1 (tile kept at 224 rows of 1,499
+  sites), top 22,180 placed cells within 20,994 + 1.512 x 1,131 added synthesized cells =
+  22,704 and within 1.512 x 15,056, tile 26,092 within 26,306; bench (16 items), gatesim,
+  equivalence, crossings, mutants, coverage, DRC, routing, IR (top 0.217%, tile 0.037%);
+  setup +0.954 ns top, +0.442 ns tile; capture check at both levels with every unseen fault
+  listed with its reason (tile 73 of 86 seen, top 125 of 126; release 2.1's netlists 0 seen).
+- Open: top hold -0.017 ns at the fast corner on 3 input-port endpoints of `u_in_stage`
+  (sign-off reads 0.076 ns less than the flow there); the tile run's `rebuilt` (run before the
+  views were committed) and with it the top's `lvs` and `levels`; the record of release 2.2's
+  figures; the power figure (29.31 mW without the tiles, about 58.90 mW with the tile run's
+  7.399 mW each, bound 59.01 mW); the power and IR run at self-test activity
+  (`signoff/tof3_top.selftest.toml`, not yet run on this layout); scan shift, four-state
+  reset, EM, flat timing, the ECO drill's sign-off and the strict antenna deck on this
+  layout; the release run; `make bist-cells` (the controller's and selects' cells by module,
+  221 and 192 each in a standalone synthesis, not yet a make target); the `clk` pin
+  (197.7 fF, the wire from the pin to the tree's root buffer at the spine; traced, not
+  changed); the global route's 1,085 tracks over the adjusted capacity (located over lane
+  1's strip, routed clean, not removed); the capture check's written-flag groups are seen
+  only because 64 random patterns happen to open them (listed in
+  `tests/capture_accepted_top.txt`).
+- Power trace of release 2.1 (`runs/power_trace_2_1.rst`): the power check weighs the SRAM
+  Liberty's access energies by the product of the enables' duties (probe within 0.21%), so
+  4.80 mW of SRAM access power was missing; with `[power] macro_mw` from the counted
+  accesses release 2.1 reads 57.855 mW (53.058 as signed off), and the power goal is now
+  59.01 mW.
+
+Release 2.1 below stays the signed-off release.
 
 ## Targets and results
 
@@ -97,7 +135,8 @@ density are left to the chip; the locked cell ceilings are twice the plan, which
 size check reads as the planned size; the top's placed cells rest within their bound by
 60 cells, and the flow's repair results move with small changes of placement (the
 trials record shows a 983-buffer swing between two outlines of one size); the macro
-definition `TOF_RELEASE_1_0` of the two-lane era is still in the packages.
+definition `TOF_RELEASE_1_0` of the two-lane era was in the packages up to release 2.1 and
+leaves them in release 2.2.
 
 ## Building and testing
 
