@@ -55,13 +55,31 @@ signoff-cells: gds release-top
 	  --lef $(STDCELL_LEF) --max-empty $(TOP_EMPTY_MAX) > $(CELLS_OUT)/tof3_top_area.txt; status=$$?; \
 	  cat $(CELLS_OUT)/tof3_top_area.txt; exit $$status
 
-# scan chains, known control outputs, directed unit tests, current density and
-# flat timing
+# The self-test's cells by module: the controller and one SRAM's select, each synthesized alone
+# with the top's settings and a clock-only constraint. The top is synthesized flat, so its own
+# count has no modules; this is the figure that the cell bound's added cells are read against.
+BIST_CELLS_OUT := build/bist_cells
+BIST_CELL_MODULES := mbist sram_select
+.PHONY: bist-cells
+bist-cells:
+	$(foreach module,$(BIST_CELL_MODULES),mkdir -p $(BIST_CELLS_OUT)/$(module) && \
+	  TOP=$(module) RTL_FILES='rtl/tof_pkg.sv rtl/$(module).sv' SDC=constraints/bist_cells.sdc MACRO_LIBS= MACRO_LEFS= \
+	  BLACKBOXES= SYNTH_DEFINES= REPORTS=$(BIST_CELLS_OUT)/$(module) NETLIST=$(BIST_CELLS_OUT)/$(module)/synth.v \
+	  STAGES=$(BIST_CELLS_OUT)/$(module)/stages $(call synthesize,$(BIST_CELLS_OUT)/$(module)/synth.log) && ) true
+	for module in $(BIST_CELL_MODULES); do awk -v module=$$module '$$3 == "cells" { printf "%s: %d cells, %.1f um2\n", \
+	  module, $$1, $$2; found = 1; exit } END { if (!found) { print module ": no cell total in the report"; exit 1 } }' \
+	  $(BIST_CELLS_OUT)/$$module/synth_cells.txt; done | tee $(BIST_CELLS_OUT)/cells.txt
+
+# scan chains, capture through the clock-gate enables, known control outputs, directed unit
+# tests, the self-test's cells, current density and flat timing
 signoff-checks: signoff-top
 	$(MAKE) scan-shift SCAN_NETLIST=build/tof3_tile/final.v
 	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
+	$(MAKE) capture-check SCAN_NETLIST=build/tof3_tile/final.v
+	$(MAKE) capture-check SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 	$(MAKE) reset-x
 	$(MAKE) unit
+	$(MAKE) bist-cells
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TILE_RUN)
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
 	$(MAKE) flat-timing

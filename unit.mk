@@ -12,7 +12,7 @@ UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
-unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke unit-bist-faults
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -84,7 +84,8 @@ unit-veto-timing:
 # the veto taken one cycle late through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
-unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
+unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
+  unit-bist-smoke-fault unit-bist-monitor-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
