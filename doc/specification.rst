@@ -71,7 +71,8 @@ lane), and its result word is 36 x 3 + 12 = 120 bits. Synthesis gave 22,895 cell
 tile (2,839 flops) and 13,930 cells at the top (4,722 flops) at release 2.0, as counted
 in the "Three-lane floorplan" record. Release 2.1 keeps the function and recovers area.
 Its evaluator carries ``dzp`` instead of its square beside the root, so a tile has
-22,615 cells (2,566 flops), and the top 13,925.
+22,615 cells (2,566 flops), and the top 13,925. Release 2.2 adds the self-test, so the
+top has 15,056 cells (4,864 flops).
 
 One crossing, worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -938,11 +939,11 @@ Scan
 All flops are scan flops, the SRAM-facing flops included, and scan is inserted after
 synthesis and stitched by location. A tile has one chain of all its 2,566 flops from
 ``scan_in`` to ``scan_out``, which runs up and down an even number of columns about
-40 um wide. The top has 4,722 flops of its own. Chain t (0 to 3) of the top runs from
-``scan_in[t]`` through a quarter of the top's 4,634 ``clk`` flops, picked by location,
-and then through tile t's chain to ``scan_out[t]``. Chains 0 and 3 take 1,159 top flops
-and chains 1 and 2 take 1,158, so the chains hold 3,725 and 3,724 flops. Chain 4 holds
-the 88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage
+40 um wide. The top has 4,864 flops of its own in release 2.2 (4,722 in release 2.1),
+the self-test's among them. Chain t (0 to 3) of the top runs from ``scan_in[t]``
+through a quarter of the top's 4,776 ``clk`` flops, 1,194 picked by location, and then
+through tile t's chain to ``scan_out[t]``, so each of these chains holds 3,760 flops
+(3,724 or 3,725 in release 2.1). Chain 4 holds the 88 ``cfg_clk`` flops. No chain mixes clocks, and no chain ends on the first stage
 of a synchronizer. The three copies of CTRL[2] are ordinary flops on the chains, as they
 have been since release 1.2. The spare flops are in no chain. In ``test_mode`` both
 reset synchronizers are bypassed, so the reset trees follow their pins. During shift
@@ -1093,10 +1094,12 @@ as a write with a read. The flops behind them (``bank_q`` and ``table_q`` of eac
 384 flops are masked: the capture check below does not compare them, and a tester
 treats them as unknown in capture.
 
-An own check on the final netlist of each level (``make capture-check``) loads 16
+An own check on the final netlist of each level (``make capture-check``) loads 64
 random patterns into every chain by shift, gives one capture pulse with ``scan_en`` at
 0 and unloads by shift, once on the fault-free netlist and once with each gate's
-``GATE`` input held at 0 and at 1. A fault is seen when an unloaded bit differs from the
+``GATE`` input held at 0 and at 1. Faults whose gates drive disjoint flops are
+simulated together in one capture, and eight faults spread over the list are also run
+alone on the first 8 patterns; the check fails where the two verdicts disagree. A fault is seen when an unloaded bit differs from the
 fault-free unload in some pattern. Bits that are unknown in the fault-free unload are
 masked and counted. The check passes only when every fault is seen, or is on the
 check's own list of gates with the reason that no pattern can show it. On release 2.1's

@@ -76,7 +76,8 @@ Own checks on netlists
 ----------------------
 
 - Capture check (``make capture-check``) on the final netlists of the tile and of the
-  top: 16 patterns, every gate's enable stuck at 0 and at 1 seen, or on the check's own
+  top: 16 patterns in this plan, 64 in the check as built, every gate's enable stuck at 0
+  and at 1 seen, or on the check's own
   list with the reason no pattern can show it. On release 2.1's netlists it must fail
   (gates open through ``test_mode``).
 - Self-test on the final top netlist: the bench's full test on fault-free SRAMs run on
