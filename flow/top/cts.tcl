@@ -26,6 +26,9 @@ foreach iterm $::sram_pins {
 }
 build_clock_tree 8 0.15 1
 
+# The pin drives one buffer beside it, and that buffer the tree (buffer_clock_pin).
+puts "clock pin: [buffer_clock_pin clk sg13g2_buf_8 clkbuf_pin_clk]"
+
 # Each lane's SRAMs are clocked at least 1.0 ns (slow corner) ahead of the strip's flops, and at
 # most 0.3 ns more, which covers most of their input hold of 1.05 ns and gives the read path that
 # time. With the 0.7 ns of the two-lane top, the three lanes' SRAM inputs took about 430 hold

@@ -326,3 +326,36 @@ proc average_pin_arrival {iterms} {
     }
     return [expr {$total / max(1, [llength $iterms])}]
 }
+
+# A buffer beside a clock pin, driving the tree's root net in place of the pin. The net from the
+# pin to the tree's root buffer at the spine is over a millimetre of non-default-rule wire, which
+# the chip's clock driver would otherwise see as the pin's load. The new net keeps the root's rule.
+proc buffer_clock_pin {port cell name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax], $y))}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set tree [odb::dbNet_create $block ${name}_net]
+    $tree setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $tree setNonDefaultRule [$net getNonDefaultRule] }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tree
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $tree
+    return [format "%s at (%.2f, %.2f) um drives %d loads of %s" $name \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $loads] $port]
+}
