@@ -12,12 +12,24 @@ TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(na
 # judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency release-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency signoff-selftest release-top
 
 # The macro's sign-off, the stricter antenna deck and the own checks read only finished
 # layouts, so make -j3 signoff runs them side by side.
 signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
-  routed-picture top-picture
+  signoff-selftest routed-picture top-picture
+
+# Power and IR drop of the signed-off top at a self-test's activity, every SRAM accessed each
+# cycle, then the current-density check on that run's currents. A run with --only ends PARTIAL,
+# so each of its two checks must say pass in the report.
+SIGNOFF_SELFTEST_RUN := build/signoff_top_selftest
+signoff-selftest: signoff-top
+	signoff run signoff/tof3_top.selftest.toml --only power,ir --out $(SIGNOFF_SELFTEST_RUN)
+	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	  bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
+	  print("self-test activity: power and ir", "fail: " + " ".join(bad) if bad else "pass"); sys.exit(1 if bad else 0)' \
+	  $(SIGNOFF_SELFTEST_RUN)/report.json
+	$(MAKE) em-check EM_RUN=$(SIGNOFF_SELFTEST_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
