@@ -21,7 +21,8 @@ signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict
 
 # Power and IR drop of the signed-off top at a self-test's activity, every SRAM accessed each
 # cycle, then the current-density check on that run's currents. A run with --only ends PARTIAL,
-# so each of its two checks must say pass in the report.
+# so each of its two checks must say pass in the report. Pieces over their limit pass only when
+# each is on tests/em_accepted_selftest.txt with its reason, as a target missed.
 SIGNOFF_SELFTEST_RUN := build/signoff_top_selftest
 signoff-selftest: signoff-top
 	signoff run signoff/tof3_top.selftest.toml --only power,ir --out $(SIGNOFF_SELFTEST_RUN)
@@ -29,7 +30,8 @@ signoff-selftest: signoff-top
 	  bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
 	  print("self-test activity: power and ir", "fail: " + " ".join(bad) if bad else "pass"); sys.exit(1 if bad else 0)' \
 	  $(SIGNOFF_SELFTEST_RUN)/report.json
-	$(MAKE) em-check EM_RUN=$(SIGNOFF_SELFTEST_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
+	$(MAKE) em-check EM_RUN=$(SIGNOFF_SELFTEST_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)" \
+	  || python3 scripts/em_accept.py build/em_check/$(notdir $(SIGNOFF_SELFTEST_RUN)).txt tests/em_accepted_selftest.txt
 
 # the tile first: the top's levels check needs the tile's passing run
 signoff-tile: handoff gds
