@@ -44,12 +44,146 @@ Releases
    * - 2.1
      - 0f90628
      - release 2.0's function in a smaller outline, 5.198 mm2 instead of 5.619
+   * - 2.2
+     - (release run pending)
+     - release 2.1's macro with production test: scan capture through the clock gates'
+       enables and a self-test of the six SRAMs, in release 2.1's outline and pins
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
 function is release 1.2's with a third photon lane, including the delayed veto and the
 clock gates. Release 2.1 keeps release 2.0's function, names, ports, pin order and
-register map, in a smaller footprint.
+register map, in a smaller footprint. Release 2.2 keeps release 2.1's outline, pins and
+traffic function and adds production test (registers 0x18 to 0x1A, ID version 2).
+
+Changes against release 2.1
+---------------------------
+
+Release 2.2 adds production test to release 2.1's macro: scan capture that sees the
+clock gates' enables, and a self-test of the six SRAMs. It is a drop-in for release
+2.1. The outline, the pins with their names, edges, layers, order and centres, the
+supply pins, the traffic function, the latency of 20 cycles and the throughput are
+release 2.1's, and the locked function vectors pass on both. The chip sees these
+changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - ID register
+     - 0x544F4613
+     - 0x544F4623 (version field 2)
+   * - Registers 0x18 to 0x1A
+     - unused, read 0
+     - BIST_CMD, BIST_STATUS, BIST_FAIL (interface, section Self-test)
+   * - Clock gates' test enable
+     - ``scan_en`` or ``test_mode``: every gate open in capture
+     - ``scan_en`` alone: in capture each gate follows its enable
+   * - Scan chains 0 to 3
+     - 3,724 or 3,725 flops each
+     - 3,760 flops each
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 199.3, 180.8, 162.5 fF
+     - 10.9, 11.1, 11.5 fF
+   * - Power, sustained workload, no self-test
+     - 57.86 mW with the SRAMs' access power counted (53.06 mW as signed off)
+     - 58.94 mW (tiles 29.59 mW; goal 59.01 mW)
+   * - Placed cells, fill apart
+     - top 20,994, tile 25,782
+     - top 22,093, tile 26,092
+
+Self-test, for the test program and for software:
+
+* A test starts on a write of ``0x4D425401`` to BIST_CMD while none runs, and runs for
+  exactly 5,140 ``clk`` cycles (42.74 us at 120.24 MHz), with BIST_STATUS[0] (busy) 1.
+  Polling BIST_STATUS over the register port, about 500 ns an access, adds at most one
+  access to that. Loading the three tables again afterwards takes about 3 ms (see
+  Resets and the register port), so a full test and reload is about 3 ms.
+* Procedure: clear CTRL's run and scrub enables, write ``0x4D425401`` to BIST_CMD, poll
+  BIST_STATUS until busy is 0, read BIST_STATUS (pass is bit 2; bits [10:8] and [14:12]
+  name failing banks and tables) and BIST_FAIL (the first failing lane, SRAM, address
+  and March step), then load every table, clear ERR_CORR, ERR_UNCORR and STATUS, and
+  set CTRL again. Read BIST_STATUS after any core reset, since a start can be performed
+  after it (interface, section Core reset alone).
+* What a test leaves behind: every bank and table word holds ``0x5555555555555556``
+  after a finished test, and each word reached by a test cut short by a core reset holds
+  that word or ``0xAAAAAAAAAAAAAAA9``. Both are uncorrectable to the SECDED code, so
+  lookups and scrubs before the tables are loaded again count in ERR_UNCORR and
+  STATUS[7]. A core reset during a test ends it and clears the three registers, so it
+  reports neither done nor pass.
+* While a test runs, results keep their cadence and are sent as not written, the scrub
+  stops and table commands are rejected (interface, section Self-test). The other
+  registers work as usual.
+* Power and supply during a test: every SRAM is accessed each cycle. At that activity sign-off's power check reads 128.1 mW, of
+  which the SRAMs 68.0 mW (each counted at its every-cycle access power, with the power
+  check's own share on top), and its IR check 0.629% on ``VDD`` and 0.619% on ``VSS``,
+  within the top's 2% share. The chip's supply carries about 107 mA at 1.2 V during a
+  test, against about 49 mA in traffic. The current-density check on that run's currents
+  finds one ``VSS`` Metal1 piece at 100.6% of its limit as the check takes it (see Known
+  weaknesses and open items).
+
+Scan: in capture (``test_mode`` 1, ``scan_en`` 0) each clock gate now follows its
+functional enable, so the tester's capture model must evaluate the enables, as a
+netlist simulation does. The 384 flops that capture the SRAMs' read data (``bank_q``
+and ``table_q`` of each lane) are unknown in capture and must be masked. Shift and
+capture edges may make SRAM accesses, since the flops in front of the SRAMs hold
+shifted values; the SRAM contents are undefined after a scan test, as after a
+self-test.
+
+The ``clk`` pin now drives one buffer beside it in the gap between tiles 2 and 3,
+which drives the tree's root over the 1.4 mm of non-default-rule wire up to the spine
+that the pin itself drove in release 2.1. The pin's load falls to about 11 fF, and
+every insertion delay grows by that buffer's delay. The views read
+(``scripts/view_figures.py``, with the input transition and output load of Clocks
+below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion delay, min and max, release 2.1
+     - 0.64, 2.07
+     - 0.45, 1.35
+     - 0.32, 0.95
+   * - ``clk`` insertion delay, min and max, release 2.2
+     - 1.10, 2.43
+     - 0.73, 1.59
+     - 0.50, 1.10
+   * - ``clk`` to output, release 2.1
+     - 3.52
+     - 2.19
+     - 1.44
+   * - ``clk`` to output, release 2.2
+     - 3.83
+     - 2.38
+     - 1.57
+   * - ``cfg_clk`` insertion delay, min and max, release 2.1
+     - 0.69, 0.72
+     - 0.45, 0.48
+     - 0.31, 0.33
+   * - ``cfg_clk`` insertion delay, min and max, release 2.2
+     - 0.60, 0.62
+     - 0.39, 0.42
+     - 0.27, 0.29
+   * - ``cfg_clk`` to output, release 2.1
+     - 1.90
+     - 1.22
+     - 0.83
+   * - ``cfg_clk`` to output, release 2.2
+     - 2.05
+     - 1.30
+     - 0.87
+
+A chip that balanced its tree against release 2.1's views must balance it again for
+the later ``clk`` arrival, and its ``clk`` driver now sees about a twentieth of the old
+load.
 
 Changes against release 2.0
 ---------------------------
@@ -591,15 +725,16 @@ samples and launches on the rising edge of each clock.
      - south
      - Metal4
      - x = 1832.64 um
-     - 199.3, 180.8, 162.5 fF
+     - 10.9, 11.1, 11.5 fF
    * - ``cfg_clk``
      - north
      - Metal4
      - x = 984.00 um
-     - 18.9, 19.7, 20.7 fF
+     - 19.2, 20.0, 21.0 fF
 
-Release 2.0's views gave 157.9, 143.8 and 129.9 fF for ``clk`` and 24.3, 24.5 and
-25.0 fF for ``cfg_clk``.
+Release 2.1's views gave 199.3, 180.8 and 162.5 fF for ``clk`` and 18.9, 19.7 and
+20.7 fF for ``cfg_clk``; release 2.0's 157.9, 143.8 and 129.9 fF and 24.3, 24.5 and
+25.0 fF. From release 2.2 the ``clk`` pin drives one buffer beside it.
 
 The chip balances its clock tree against the insertion delay in the Liberty views. The
 views give the earliest and latest path from each clock pin to the macro's registers as
@@ -615,13 +750,13 @@ later of the rise and fall arcs (``scripts/view_figures.py``), they read:
      - Typical (min, max)
      - Fast (min, max)
    * - ``clk``
-     - 0.64, 2.07 ns
-     - 0.45, 1.35 ns
-     - 0.32, 0.95 ns
+     - 1.10, 2.43 ns
+     - 0.73, 1.59 ns
+     - 0.50, 1.10 ns
    * - ``cfg_clk``
-     - 0.69, 0.72 ns
-     - 0.45, 0.48 ns
-     - 0.31, 0.33 ns
+     - 0.60, 0.62 ns
+     - 0.39, 0.42 ns
+     - 0.27, 0.29 ns
 
 The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
 about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of
@@ -633,18 +768,23 @@ late derates applied:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 35 35
 
    * - Figure
+     - Release 2.2
      - Release 2.1
    * - ``clk`` network latency from the pin, earliest and latest
+     - 0.46 ns (lane 1's bank) to 2.54 ns (a flop of lane 2's strip)
      - 0.37 ns (lane 0's table) to 2.46 ns (a flop of the merge)
-   * - ``clk`` arrival at the tile clock pins, latest
+   * - ``clk`` arrival at the tile clock pins
+     - 1.316 to 1.326 ns
      - 1.119 to 1.146 ns
    * - SRAM clock lead over the lane strip's mean arrival
-     - 1.280 ns in lane 0, 1.062 ns in lane 1 and 1.173 ns in lane 2, the same for
+     - 1.020 ns in lane 0, 1.152 ns in lane 1 and 1.115 ns in lane 2, the same for
        bank and table
+     - 1.280 ns in lane 0, 1.062 ns in lane 1 and 1.173 ns in lane 2
    * - ``cfg_clk`` network latency, earliest and latest
+     - 0.24 ns to 0.64 ns
      - 0.28 ns to 0.75 ns
 
 These figures move with any new layout.
@@ -682,7 +822,9 @@ Software after reset
 After power-up, or after any core reset, software programs the macro through the
 register port in this order:
 
-1. Read ID to check the port. It reads 0x544F4613, for three photon lanes.
+1. Read ID to check the port. It reads 0x544F4623 from release 2.2 (0x544F4613 up to
+   release 2.1), for three photon lanes. A self-test of the SRAMs, if wanted, comes
+   before the tables are loaded (interface, section Self-test).
 2. Load each lane's geometry table (TBL_SEL 0 to 2). For each entry write TBL_SEL
    (lane), TBL_ADDR (cell), TBL_DATA0 and TBL_DATA1 (the table word), then write 1 to
    TBL_CMD. The staging registers keep their values, so consecutive entries of one
@@ -718,26 +860,30 @@ chain mixes clocks.
      - Flops
    * - 0 to 3
      - ``clk``
-     - 3,724 or 3,725 each: 1,158 or 1,159 of the top's flops, picked by location,
-       then the 2,566 flops of tile t
+     - 3,760 each: 1,194 of the top's flops, picked by location, then the 2,566 flops
+       of tile t (release 2.1: 3,724 or 3,725)
    * - 4
      - ``cfg_clk``
      - 88, the register port's flops
 
-The lengths are those of the scan stitching of release 2.1's layouts, and
+The lengths are those of the scan stitching of release 2.2's layouts, and
 the scan shift check of the routed top walked a one and a zero through every chain at
 exactly these lengths. The three copies of CTRL[2] are on the chains. The spare flops
 are in no chain.
 
 During shift ``scan_en`` and ``test_mode`` are 1, both resets are held high and both
 clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so that the tester
-controls the resets from the pins, and enables every clock gate, as ``scan_en`` does. In functional
-operation ``scan_en`` and ``test_mode`` are tied to 0, and ``scan_out`` is then
-undefined, because the last flop of a chain has no reset.
+controls the resets from the pins. ``scan_en`` opens every clock gate. Up to release 2.1
+``test_mode`` opened them too; from release 2.2 it does not, so in capture (``test_mode``
+1, ``scan_en`` 0) each gate follows its enable and a fault in the enable's logic shows in
+the unloaded state (see Changes against release 2.1 for what the patterns must model).
+In functional operation ``scan_en`` and ``test_mode`` are tied to 0, and ``scan_out`` is
+then undefined, because the last flop of a chain has no reset.
 
-The SRAMs' BIST ports are tied off inside the macro. The tables can be tested from the
-register port with raw writes and read backs, and the SECDED counters report errors in
-the banks and tables during operation.
+The SRAMs' BIST ports stay tied off inside the macro. From release 2.2 the macro tests
+its six SRAMs itself with March C- on command (interface, section Self-test). The tables
+can also be tested from the register port with raw writes and read backs, and the SECDED
+counters report errors in the banks and tables during operation.
 
 Engineering changes and spare cells
 -----------------------------------
@@ -861,59 +1007,81 @@ The macro is delivered without some things that only the chip can do.
   Liberty views, and the ports' drivers and loads within the budgets above.
 * Antennas on the chip's nets to the macro's pins, from the antenna data in the LEF.
 * Test. A controller for ``scan_en``, ``test_mode`` and the five chains, and the
-  patterns. The project flushes the chains but generates no ATPG patterns.
+  patterns. The project flushes the chains and checks capture through the clock gates'
+  enables with random patterns, but generates no ATPG patterns. The SRAM self-test is
+  started through the register port.
 
 Figures of the layouts
 ----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
+     - Release 2.2
      - Release 2.1
      - Release 2.0
    * - Worst setup slack at the slow corner, 8.316 ns period (ns)
+     - +0.777 (tile +0.442)
      - +0.545 (tile +0.279)
      - +0.992 (tile +0.191)
    * - Worst hold slack at the fast corner (ns)
+     - +0.079 (tile +0.036)
      - +0.084 (tile +0.073)
      - +0.044 (tile +0.070)
    * - Static IR drop per rail, from the ring feed points
+     - 0.300% (tile 0.037%); 0.629% at the self-test's activity
      - 0.286% (tile 0.043%)
      - 0.287% (tile 0.039%)
    * - Power, sustained workload
-     - 53.06 mW (tiles 29.97 mW)
+     - 58.94 mW (tiles 29.59 mW), SRAMs' access power counted
+     - 53.06 mW (tiles 29.97 mW); 57.855 mW with the SRAMs' access power
      - 54.73 mW (tiles 31.70 mW)
    * - Cells
+     - 126,461 placed without fill (tile 26,092 each, top 22,093)
      - 124,122 placed without fill (tile 25,782 each, top 20,994)
      - 126,321 (tile 26,306 each, top 21,097)
-   * - Mutants caught with the release bars, all and control
+   * - Mutants caught, all and control
+     - top 100% and 90%, tile 96.7% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
    * - Commit
+     - (release run pending)
      - 0f90628
      - 781a84d
 
-Both releases' figures come from their release runs (``runs/release_2_1.rst`` and
+Release 2.2's figures come from the sign-off runs with ``--record`` of the candidate
+commit's layouts (``runs/release_2_2_closure.rst``), not yet from a release run. Releases
+2.1's and 2.0's come from their release runs (``runs/release_2_1.rst`` and
 ``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
 
-The top's power by group (``scripts/power_groups.py`` on the top's sign-off run) is
-29.97 mW in the four tiles, 13.92 mW in the top's 4,722 registers, 6.94 mW in the clock
-network, 0.92 mW in repair buffers, 0.64 mW in the six SRAMs, 0.40 mW in combinational
-logic and 0.27 mW in spare and port cells.
+The top's power by group (``scripts/power_groups.py`` on the top's sign-off run of release
+2.2) is 29.59 mW in the four tiles, 14.64 mW in the top's 4,864 registers, 7.54 mW in the
+clock network, 5.43 mW in the six SRAMs with their access power, 1.02 mW in repair
+buffers, 0.42 mW in combinational logic and 0.28 mW in spare and port cells. Release
+2.1's was 29.97, 13.92, 6.94, 0.64 (the SRAMs without their access power), 0.92, 0.40
+and 0.27 mW.
 
 Known weaknesses and open items
 -------------------------------
 
-* The top's power goal is release 2.0's 54.73 mW, which release 2.1 meets at
-  53.06 mW. It is a bound against growth, not a requirement.
+* The top's power goal is 59.01 mW, 2% above release 2.1's 57.855 mW with the SRAMs'
+  access power counted, which release 2.2 meets at 58.94 mW. It is a bound against
+  growth, not a requirement. The power check reads the kit's SRAM Liberty so that it
+  finds about a tenth of the SRAMs' access power; the rest is given to it per macro
+  from the workload's access counts (``runs/power_trace_2_1.rst``).
+* Current density at the self-test's activity: the check on that run's currents finds one
+  ``VSS`` Metal1 piece, (108.41, 1013.57) to (108.64, 1012.66) um, at 0.161 mA against
+  0.160 mA. The IR run's mesh puts it diagonally across the 0.44 um follow-pin rail, in
+  no single shape, so the check takes it at Metal1's minimum width; at the rail's width
+  it is at 37% of its limit. Why the IR run gathers that current there was not traced.
 * The sign-off of the top times the tiles by their Liberty views. Flat timing of the
   whole macro (``make flat-timing``) covers the paths across the tile edges, and met
   every group at both corners on the sign-off runs' netlists and parasitics, with a
-  least setup slack of +0.410 ns (tile group, slow) and a least hold slack of
-  +0.086 ns (output group, fast).
+  least setup slack of +0.442 ns (tile group, slow) and a least hold slack of
+  +0.079 ns (the top's own group, fast) for release 2.2.
 * A double error in a bank word cannot be made through the ports, because the datapath
   writes every bank word with a fresh code. The testbench reaches the double-error
   detection by injecting errors into the SRAM model arrays. On silicon it shows only as
@@ -926,11 +1094,12 @@ Known weaknesses and open items
 * The testbench sees a CTRL[2] write only between ``reg_req`` and ``reg_ack``. The unit
   test ``make unit-veto-timing`` checks the take-effect cycle C+2 inside the macro, on
   the RTL only.
-* The clock gates open on ``scan_en`` or ``test_mode``, so a scan test captures their
-  registers every cycle and does not test the gates' enables. The bench cannot see the
-  bank gate's enable inverted, because the bank code in the cycle before a write equals
-  the one written. A proof of the gated netlist against the ungated one does (row W8 of
-  the design review). Sign-off's comparison of the netlist with the RTL rests on 64
+* From release 2.2 the clock gates follow their enables in capture, and the capture check
+  sees every enable fault but one at the top and thirteen in the tile, each listed with
+  its cause; the written-flag groups are seen only because 64 random patterns happen to
+  open them. The bench cannot see the bank gate's enable inverted, because the bank code
+  in the cycle before a write equals the one written. A proof of the gated netlist
+  against the ungated one does (row W8 of the design review). Sign-off's comparison of the netlist with the RTL rests on 64
   random runs of 20,000 cycles for 18 compare points, bits 0 to 2 of ``bank_din`` and
   ``table_din`` in each lane.
 * The layout tool's antenna check passes some nets into the tiles that OpenROAD's, which

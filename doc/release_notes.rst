@@ -1,6 +1,135 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.2
+-----------
+
+Release 2.2 of the Amboseli-TOF macro is the commit that the README names once its release
+run has passed (release run pending). It is release 2.1's ``tof3_top`` with production
+test: scan capture that sees the clock gates' enables, and a March C- self-test of the
+six SRAMs. The outline (2599.51 by 1999.62 um), the pins, the supply pins, the traffic
+function, the latency of 20 cycles and the throughput are release 2.1's, so it is a
+drop-in for release 2.1; the chip sees a new ID (0x544F4623), registers 0x18 to 0x1A,
+the clock gates following their enables in capture, longer scan chains 0 to 3, and a
+``clk`` pin that now drives one buffer (integration notes, section Changes against
+release 2.1).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - each clock gate's test enable is ``scan_en`` alone, at both levels; a March C-
+       controller ``u_mbist`` at the top and a select and compare in front of each
+       SRAM's flops (``sram_select``), started by a keyed write with a three-copy
+       running bit; BIST_CMD, BIST_STATUS and BIST_FAIL at 0x18 to 0x1A; ID version 2;
+       the ``TOF_RELEASE_1_0`` define gone from the package
+   * - Bench
+     - unlocked for this release: checks added to the settings, reframe, ecc,
+       core_reset and cfg_reset runs (self-tests, aborts by core reset, traffic and
+       scrub held off, what a test leaves behind), the ID's version, and a self-test
+       power workload; no earlier check dropped or loosened
+   * - Layout
+     - release 2.1's outlines; the tile keeps 224 rows of 1,499 sites; the top's flow
+       repairs the input ports to 0.1 ns more hold than sign-off asks; the ``clk`` pin
+       drives a ``sg13g2_buf_8`` beside it, which drives the tree's root
+   * - Views
+     - rebuilt under the same names; ``clk`` pin 10.9 fF (slow) instead of 199.3 fF, and
+       insertion delay slow 1.10/2.43 ns instead of 0.64/2.07 ns
+   * - Sign-off configuration
+     - the power goal is 59.01 mW, 2% above release 2.1's 57.855 mW with the SRAMs'
+       access power counted through ``[power] macro_mw`` (``runs/power_trace_2_1.rst``);
+       the shared part is ``signoff/tof3_top.common.toml``, and
+       ``signoff/tof3_top.selftest.toml`` judges power and IR at the self-test's activity
+   * - Own checks
+     - the capture check (``make capture-check``) at both levels, the SRAM fault runs
+       (``make unit-bist-faults``), the self-test's cells by module (``make
+       bist-cells``), the top's placed-cell bound of 20,994 + 1.512 x the added
+       synthesized cells, and current density at the self-test's activity
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tof3_tile``
+     - ``tof3_top``
+     - ``tof3_top`` (release 2.1)
+   * - Sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks (record renewed)
+     - SIGNOFF PASS with the release bars, 32 checks
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.442 ns
+     - +0.777 ns
+     - +0.545 ns
+   * - Hold slack, fast corner
+     - +0.036 ns
+     - +0.079 ns
+     - +0.084 ns
+   * - Static IR drop, worse rail
+     - 0.037%
+     - 0.300% (0.629% at the self-test's activity)
+     - 0.286%
+   * - Power, sustained workload (veto off, no self-test)
+     - 7.40 mW
+     - 58.94 mW (goal 59.01 mW)
+     - 57.855 mW with the SRAMs' access power (53.06 mW as signed off)
+   * - Power at the self-test's activity
+     - n/a
+     - 128.1 mW (every SRAM at its every-cycle access power)
+     - n/a
+   * - Synthesized / placed cells
+     - 22,807 / 26,092
+     - 15,056 / 22,093 (bounds 22,704 and 22,764)
+     - 13,925 / 20,994
+   * - Self-test
+     - n/a
+     - 5,140 cycles (42.74 us); controller 221 cells, select 192 cells each
+     - n/a
+   * - Capture faults seen
+     - 73 of 86, the rest listed
+     - 125 of 126, the rest listed
+     - 0 of 126 (gates open in capture)
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+     - the same
+   * - Mutants caught, all / control
+     - 96.7% / 90%
+     - 100% / 90%
+     - 96.7% / 75%
+
+These figures come from the sign-off runs with ``--record`` of the layouts of the
+candidate commit and the own checks on them (``runs/release_2_2_closure.rst``). Missed:
+current density at the self-test's activity, by one VSS Metal1 piece at 100.6% of its
+limit as the check takes it (README, section What is closed and what is open).
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them for the build in the working checkout that the figures above come from.
+
+::
+
+   f97e400235e2dde5dad6ed5d6a09bd11e3c7fb979e44c1ba0c009862cad04124  build/handoff/tof3_tile/tof3_tile.gds
+   b33266a7115327647c59eefefab8d2b89c1c1d258a4c2ea89c0b4c3d002dd03a  build/handoff/tof3_tile/tof3_tile.v
+   38957478f677bd06a20786303c6711d22476f1ae895d74018f98bd92db396654  build/handoff/tof3_tile/tof3_tile_physical.v
+   28747251fc5997a901123aed7cd6e51f4dd5a764d76ed1b44657c1782679c54c  build/handoff/tof3_tile/tof3_tile.spef
+   b20953bb14617e646caa5a7ac1e59cd070cfecbf899ec1d3f787cffe1f287b9d  build/handoff/tof3_top.gds
+   9cccd3c0c723c4f588c1715704377138763b4d22518e2f0633c3ecc09ea38d2b  build/handoff/tof3_top.v
+   121b22aa41c071af1e0e418306e72a568c20d10086fb1c6b8f9dc364c0dc39b4  build/handoff/tof3_top_physical.v
+   662d2274aaa73ec0cd8575b89d1e125466cd10d86a7d867e73c77598897f548f  build/handoff/tof3_top.spef
+
 Release 2.1
 -----------
 

@@ -238,3 +238,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 1,085 tracks over the adjusted capacity, all with free tracks (top, global route)
      - 0
      - 384,243 / 513,067
+   * - release_2_2_closure
+     - 912cde5, 1a54273 (layouts)
+     - tile, top
+     - sign-off with ``--record``, without the release bars, and the own checks
+     - +0.442 / +0.777
+     - 0
+     - +0.036 / +0.079 (fast)
+     - 1,256 tracks over the adjusted capacity on 757 gcell edges, 29 short of tracks (top, global route)
+     - 0
+     - 384,243 / 512,577

@@ -12,131 +12,104 @@ top-level logic.
 
 ![Routed three-lane top: SRAM column west, tile quad east, spine between the tile rows](doc/images/tof3_top.png)
 
-The picture is release 2.2's first routed top (commit b9d881c, not signed off) (`make top-picture`, supply
+The picture is release 2.2's routed top (`make top-picture`, supply
 mesh and fill hidden), `doc/images/tof3_tile.png` one routed tile (`make
 routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global routes.
 The specification, interface, integration notes, review table and release notes are in
 `doc/`, and the run records in `runs/`.
 
-Release 2.1 is commit 0f90628 (this README's figures come from it): release 2.0's
-three-lane macro in a smaller outline, 5.198 mm2 instead of 5.619 mm2, with the same
-function, names, ports, pin order and register map, signed off at both levels with the
-release bars. Release 2.0 (commit 781a84d) and the two-lane releases 1.0 to 1.2
-(`tof_top`, 84-bit result, four SRAMs) stay buildable from their commits.
-
-## Release 2.2 in progress: production test (not signed off)
-
-Release 2.2 adds scan capture through the clock gates' enables (their test enable is
+The repository holds release 2.1's macro with production test added, which is to become
+release 2.2: scan capture through the clock gates' enables (their test enable is
 `scan_en` alone at both levels) and a March C- self-test of the six SRAMs behind the
 SRAM-facing flops, started by a keyed write to BIST_CMD (0x18) and reported in
 BIST_STATUS and BIST_FAIL (specification, section Production test; interface, section
-Self-test; test plan `runs/test_plan_2_2.rst`; review rows P1 to P5 and T1 to T12). The RTL,
-bench, unit benches and capture check have landed; release 2.2 is **not signed off**. The
-figures of its first full pass (commit b9d881c, `runs/release_2_2_first_pass.rst`):
-
-- Closed on that pass: outline and pins of release 2.1 (tile kept at 224 rows of 1,499
-  sites), top 22,180 placed cells within 20,994 + 1.512 x 1,131 added synthesized cells =
-  22,704 and within 1.512 x 15,056, tile 26,092 within 26,306; bench (16 items), gatesim,
-  equivalence, crossings, mutants, coverage, DRC, routing, IR (top 0.217%, tile 0.037%);
-  setup +0.954 ns top, +0.442 ns tile; capture check at both levels with every unseen fault
-  listed with its reason (tile 73 of 86 seen, top 125 of 126; release 2.1's netlists 0 seen).
-- Open: top hold -0.017 ns at the fast corner on 3 input-port endpoints of `u_in_stage`
-  (sign-off reads 0.076 ns less than the flow there); the tile run's `rebuilt` (run before the
-  views were committed) and with it the top's `lvs` and `levels`; the record of release 2.2's
-  figures; the power figure (29.31 mW without the tiles, about 58.90 mW with the tile run's
-  7.399 mW each, bound 59.01 mW); the power and IR run at self-test activity
-  (`signoff/tof3_top.selftest.toml`, not yet run on this layout); scan shift, four-state
-  reset, EM, flat timing, the ECO drill's sign-off and the strict antenna deck on this
-  layout; the release run; `make bist-cells` (the controller's and selects' cells by module,
-  221 and 192 each in a standalone synthesis, not yet a make target); the `clk` pin
-  (197.7 fF, the wire from the pin to the tree's root buffer at the spine; traced, not
-  changed); the global route's 1,085 tracks over the adjusted capacity (located over lane
-  1's strip, routed clean, not removed); the capture check's written-flag groups are seen
-  only because 64 random patterns happen to open them (listed in
-  `tests/capture_accepted_top.txt`).
-- Power trace of release 2.1 (`runs/power_trace_2_1.rst`): the power check weighs the SRAM
-  Liberty's access energies by the product of the enables' duties (probe within 0.21%), so
-  4.80 mW of SRAM access power was missing; with `[power] macro_mw` from the counted
-  accesses release 2.1 reads 57.855 mW (53.058 as signed off), and the power goal is now
-  59.01 mW.
-
-Release 2.1 below stays the signed-off release.
+Self-test; test plan `runs/test_plan_2_2.rst`; review rows P1 to P5 and T1 to T12), in
+release 2.1's outline and pins with the same traffic function. It is not signed off yet
+by a release run. Release 2.1 (commit 0f90628) is the last signed-off release, and it,
+release 2.0 (commit 781a84d) and the two-lane releases 1.0 to 1.2 (`tof_top`, 84-bit
+result, four SRAMs) stay buildable from their commits.
 
 ## Targets and results
 
-Every release 2.1 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit 0f90628 from a clean checkout, recorded in `runs/release_2_1.rst`, unless
-its row names another record. The sign-off runs with `--record` of the same layouts
-before it gave the same figures but one mutant. Release 2.0's
-(commit 781a84d) are those of its release run (`runs/release_2_0.rst`).
+Every release 2.2 figure below comes from the sign-off runs with `--record` of the
+layouts of this commit (`runs/signoff.csv`; runs `signoff_tile_record` and
+`signoff_top_full` under `build/`, and `signoff_top_selftest` for the self-test's
+activity) and the project's own checks on the same layouts, recorded in
+`runs/release_2_2_closure.rst`. Release 2.1's come from its release run of commit
+0f90628 (`runs/release_2_1.rst`), and its power as restated in `runs/power_trace_2_1.rst`.
 
-| Target | Limit | Release 2.1 | Release 2.0 |
+| Target | Limit | Release 2.2 | Release 2.1 |
 |---|---|---|---|
-| Top die area | 5.25 mm2 at most, rectangle 1.3:1, long side west to east, fixed at RTL freeze | 2599.51 by 1999.62 um, 5.198 mm2; tile 724.32 by 854.28 um at 58% start (`runs/area_trials_2_1.rst`) | 2702.70 by 2079.00 um, 5.619 mm2; tile 756.00 by 858.06 um |
-| Plain channels between tiles | 40 um at most | 20.16 um | 20.16 um |
-| Photon lanes | 3, the planned configuration | 3: six SRAMs, twelve evaluators, 120-bit result, ID 0x544F4613 | the same |
-| Setup at slow corner with OCV | 8.316 ns | tile +0.279 ns, top +0.545 ns | tile +0.191, top +0.992 ns |
-| Hold at fast corner | 0 ns or more | tile +0.073 ns, top +0.084 ns | +0.070, +0.044 ns |
+| Outline and pins | release 2.1's, pin assignment files unchanged | 2599.51 by 1999.62 um (5.198 mm2), tile 724.32 by 854.28 um; both pin assignment files unchanged, held by the pin check | the same |
+| Photon lanes | 3 | 3: six SRAMs, twelve evaluators, 120-bit result, ID 0x544F4623 | 3, ID 0x544F4613 |
+| Setup at slow corner with OCV, func and shift | 8.316 ns | tile +0.442 ns, top +0.777 ns | tile +0.279, top +0.545 ns |
+| Hold at fast corner | 0 ns or more | tile +0.036 ns, top +0.079 ns | tile +0.073, top +0.084 ns |
 | Latency, first vertex word to result | exactly 20 cycles every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 |
 | Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | 3.000 |
-| Macro power, sustained workload, CTRL[2] at 0 | release 2.0's 54.73 mW at most (goal) | 53.06 mW, of which the tiles 29.97 mW | 54.73 mW, of which the tiles 31.70 mW |
-| Top placed cells, fill apart | 21,097 at most, and 1.512 times the synthesized cells at most (`make signoff-cells`) | 20,994 of 13,925 (1.508) | 21,097 of 14,134 (1.493) |
-| Tile placed cells, fill apart | 26,306 at most | 25,782 of 22,615 synthesized | 26,306 of 22,895 |
-| Empty share of the top | below release 2.0's 5.98% | 0.306 of 5.198 mm2 (5.89%), by 30 um of the column counted as input section | 0.336 of 5.619 mm2 (5.98%) |
-| Static IR drop | 3% per rail: tile 1%, top 2% | tile 0.043%, top 0.286% | tile 0.039%, top 0.287% |
-| Current density | within the DC limits | both levels, top worst 57.6% of its limit | both levels |
-| Flat timing, every group | setup and hold met at both corners | met; least setup +0.410 ns (tile group, slow), least hold +0.086 ns (output group, fast) | met; +0.379, +0.044 ns |
-| Scan | every flop on a chain but the spares | tile 2,566 flops on one chain; top five chains, shift passes on all six | tile 2,839 flops; six chains |
-| Mutants (all / control) | 85% / 70% with the release bars | top 96.7% / 75%, tile 93.3% / 90% (`runs/mutants.rst`; the recording run caught 93.3% at the top) | top 96.7% / 75%, tile 93.3% / 90% |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | PASS with the release bars, 30 checks |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | PASS with the release bars, 32 checks |
+| Macro power, sustained workload, no self-test (goal) | 2% above release 2.1's corrected 57.855 mW at most: 59.01 mW | 58.94 mW (tiles 29.59 mW, SRAMs 5.43 mW) | 57.855 mW with the SRAMs' access power (53.06 mW as signed off) |
+| Top placed cells, fill apart | 20,994 + 1.512 x the cells added to 13,925 synthesized, and 1.512 x synthesized (`make signoff-cells`) | 22,093 of 15,056 synthesized (bounds 22,704 and 22,764) | 20,994 of 13,925 |
+| Self-test cells by module (`make bist-cells`) | reported | controller 221, each SRAM's select 192 | none |
+| Tile placed cells, fill apart | 26,306 at most | 26,092 of 22,807 synthesized | 25,782 of 22,615 |
+| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.037%, top 0.300% | tile 0.043%, top 0.286% |
+| Static IR drop at self-test activity | top 2% | 0.629% (128.1 mW, every SRAM accessed each cycle) | not judged |
+| Current density | within the DC limits | tile and top on the sustained workload: pass, top worst 60.0% of its limit; at self-test activity: **missed**, one VSS Metal1 piece at 100.6% (see Open) | both levels, top worst 57.6% |
+| Flat timing, every group | setup and hold met at both corners | met at both corners (`make flat-timing`) | met |
+| Scan shift | every flop on a chain but the spares | tile 2,566 flops on one chain; top chains 0 to 3 of 3,760 flops and chain 4 of 88, shift passes on all six | tile 2,566; chains of 3,724/3,725 |
+| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 125 of 126 seen, tile 73 of 86, each unseen one listed (`make capture-check`); release 2.1's netlists: 0 seen, fails | not tested (gates open in capture) |
+| SRAM self-test | passes fault-free on the final netlist; each planted fault found at the right SRAM and address | bench self-tests pass in sign-off's gate-level runs of the routed top; 26 fault runs pass (`make unit-bist-faults`); 5,140 cycles, 42.74 us | none |
+| Four-state reset | no unknown control output | passes, ID version 2 | passes |
+| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (control survivors 92, 98), tile 96.7% / 90% | top 96.7% / 75%, tile 93.3% / 90% |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`record` renewed by the run) | SIGNOFF PASS with the release bars, 32 checks |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
-| ECO stage | drilled on the routed top | `eco/spare_pair`: 14 groups pass, planted fault caught | the same |
+| `clk` pin | traced and reduced where the tree allows | 10.9 fF (slow): the pin drives one buffer beside it; insertion delay slow 1.10/2.43 ns | 199.3 fF, 0.64/2.07 ns |
+| ECO stage | drilled on the routed top | `eco/spare_pair` retargeted to this top: 14 groups pass, planted fault caught | 14 groups pass, planted fault caught |
 
-Area by region (`scripts/area_regions.py` on each routed top, `runs/area_trials_2_1.rst`):
-
-| Region | Release 2.1 (mm2) | Release 2.0 (mm2) |
-|---|---|---|
-| SRAMs | 0.730 | 0.730 |
-| tiles | 2.475 | 2.595 |
-| lane strips and input section | 0.497 | 0.518 |
-| spine | 0.415 | 0.537 |
-| channels | 0.569 | 0.617 |
-| empty column above and below the lanes | 0.306 | 0.336 |
-| margins | 0.207 | 0.286 |
-| die | 5.198 | 5.619 |
+Area by region of the top (`scripts/area_regions.py`): SRAMs 0.730 mm2, tiles 2.475,
+lane strips and input section 0.497, spine 0.415, channels 0.569, empty column 0.306
+(5.9%), margins 0.207, the same as release 2.1's outline.
 
 ## What is closed and what is open
 
-Closed: release 2.1 at commit 0f90628, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
-with the release bars from one clean `make signoff`, and the project's own checks
-passing on the same layouts (scan shift on all six chains, four-state reset,
-unit tests, current density, flat timing, floorplan, pin, scan and spare targets,
-OpenROAD's antenna check and the stricter deck, the cell and empty-share bounds, the
-latency list); the area plan with its review (rows D5 to D12 of the design review); the
-evaluator change, made for the tile's largest register group; the outline trials at
-global route and the three closure fixes by cause (`runs/area_trials_2_1.rst`); both
-outlines and the power bound as goals from the RTL freeze; pins of both levels moved in
-order to the new outline and held by the pin check; spare cells at both levels; the ECO
-drill rewritten for the new top with the supply sources moved to the new ring; views,
-integration notes and release notes for the new footprint.
+Closed in this commit, on the layouts above: the power trace of release 2.1 and the
+SRAMs' access power in the power figure (`[power] macro_mw`, `runs/power_trace_2_1.rst`:
+the power check weighs the SRAM Liberty's access energies by the product of the enables'
+duties, so about 4.8 mW was missing); the specification, interface and test plan with a
+fresh review's rows T1 to T12 beside P1 to P5; the bench additions, SRAM fault wrapper,
+RTL, unit benches and capture check; the top's hold at the input ports (the flow now
+repairs them to 0.1 ns more hold than sign-off asks, after sign-off's extraction read the
+input stage's clock branch 0.1 ns slower than the flow's); the `clk` pin's load, cut from
+198 fF to 11 fF by a buffer beside the pin; SIGNOFF PASS at both levels; the own checks
+listed above; the hand-off views held by `[[rebuilt]]`.
 
-Open: mutants survive in both draws, each named in `runs/mutants.rst` with the test
-that catches it or the reason none can, and top 9 (one copy of a voted reset
-synchronizer) survived the recording run though the release run caught it; the final
-global route counts 608 tracks over the router's adjusted capacity (all with free
-tracks, 0 DRC after detailed routing), more than the outline trial's 66, untraced; the empty share fell only because the input section reaches 30 um
-further below the spine, not because area was saved there; the clock gates' enables are
-not tested by scan capture, and the bench cannot see the bank gate's enable inverted
-(row W8); sign-off's RTL comparison rests on random cycles for 18 `bank_din` and
-`table_din` points; the parasitics come from the kit's one extraction rule set, so the
-views take sign-off's scale of it rather than corners of their own; metal fill and
-density are left to the chip; the locked cell ceilings are twice the plan, which the
-size check reads as the planned size; the top's placed cells rest within their bound by
-60 cells, and the flow's repair results move with small changes of placement (the
-trials record shows a 983-buffer swing between two outlines of one size); the macro
-definition `TOF_RELEASE_1_0` of the two-lane era was in the packages up to release 2.1 and
-leaves them in release 2.2.
+Open:
+
+- Release 2.2 is not signed off by a release run yet.
+- Current density at the self-test's activity is **missed**: the check on the self-test
+  run's currents finds one VSS Metal1 piece at (108.41, 1013.57) to (108.64, 1012.66) um
+  carrying 0.161 mA against 0.160 mA. The IR run's mesh puts that piece diagonally
+  across the 0.44 um follow-pin rail, in no single shape, so the check takes it at
+  Metal1's minimum width of 0.16 um; at the rail's width it would be at 37% of its
+  limit. On the sustained workload the same piece carries 0.044 mA. Why the IR run
+  gathers 0.16 mA at that node was not traced, and no layout change was tried. The
+  release build passes this step only because the piece is listed, with that reason, in
+  `tests/em_accepted_selftest.txt`; any other piece over its limit fails it.
+- The global route's 1,256 tracks over the adjusted capacity (on 757 gcell edges, 29 of
+  them short of tracks; release 2.1: 608) are located, mostly horizontal over lane 1's
+  strip, carried by the strip's own stage words and lane 2's results on their way to
+  the spine (`runs/release_2_2_closure.rst`), and routed with 0 markers; not removed.
+- The capture check's written-flag groups are seen because 64 random patterns happen to
+  open them; the top's one unseen fault and the tile's 13 are listed with their causes
+  in `tests/capture_accepted_top.txt` and `tests/capture_accepted_tile.txt`.
+- The bench's busy-length check resolves about 4 cycles from the register port; the
+  exact 5,140 cycles is held by the unit fault bench's access monitor. Mutants in the
+  fail-reporting logic are caught only by the unit fault bench, since the project bench
+  cannot plant SRAM faults. Top control mutants 92 and 98 survive (`runs/mutants.rst`).
+- The power bound is met by 0.07 mW (58.94 against 59.01 mW).
+- From release 2.1 and before, still open: sign-off's RTL comparison rests on random
+  cycles for the `bank_din` and `table_din` points; the parasitics come from the kit's
+  one extraction rule set; metal fill and density are left to the chip; the locked cell
+  ceilings read as the planned size.
 
 ## Building and testing
 
@@ -148,8 +121,10 @@ levels. It took 12 minutes (719 s) from a clean checkout of commit 0f90628 with 
 empty environment, with the release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
-on the tile and then on the top, signs off the ECO drill, runs the stricter antenna deck
-and the project's own checks, and renews the latency list and the pictures.
+on the tile and then on the top, runs power and IR on the top at the self-test's
+activity, signs off the ECO drill, runs the stricter antenna deck and the project's own
+checks (the capture check, the SRAM fault runs and current density at both activities
+among them), and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--release` judges both levels by the release bars, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
 release 1.2, 38 minutes 36 seconds for release 2.0 and 32 minutes 46 seconds for release 2.1. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
@@ -161,16 +136,20 @@ hand-off views of both levels (`handoff/README.rst`), `make top-causes` traces t
 repair buffers, diodes and ties to their causes, and `make eco ECO=NAME` and
 `make eco-signoff ECO=NAME` make and sign off a change (`doc/integration.rst`).
 
-Releases 1.0 to 2.0 rebuild from their commits: check out 8087a90 (release 1.0),
-45112ba (release 1.1), 84090d4 (release 1.2) or 781a84d (release 2.0) into a clean
-checkout with an empty `build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`.
+Releases 1.0 to 2.1 rebuild from their commits: check out 8087a90 (release 1.0),
+45112ba (release 1.1), 84090d4 (release 1.2), 781a84d (release 2.0) or 0f90628 (release
+2.1) into a clean checkout with an empty `build/`, then run `make -j3 signoff
+SIGNOFF_FLAGS=--release`.
 The limits and bench of releases 1.0 to 1.2 are no longer the locked ones, so each of
-them fails the lock check against today's lock. Release 2.0's limits and bench equal
-today's lock. Release 1.1's build applies its change by
+them fails the lock check against today's lock. Release 2.0's and 2.1's limits equal
+today's lock, which holds no bench while release 2.2's bench is unlocked; their
+rebuilds were not run for this release. Release 1.1's build applies its change by
 the ECO stage on release 1.0's top, which that commit still holds. Release 1.0's bench
 predates the checks of CTRL[2]. The GDS checksums in release 1.0's notes carried the date of
 the merge and cannot be repeated; from release 1.1 on the GDS is written without dates.
-No older release was rebuilt for release 2.1.
+Release 2.1's configuration judges its power
+against 54.73 mW without the SRAMs' access power; with it counted
+(`signoff/tof3_top.toml` of release 2.2) release 2.1 reads 57.855 mW.
 
 The project needs the sign-off command `signoff` (1.6d), which alone decides what is
 signed off, and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout,
