@@ -45,7 +45,7 @@ Releases
      - 0f90628
      - release 2.0's function in a smaller outline, 5.198 mm2 instead of 5.619
    * - 2.2
-     - (release run pending)
+     - 33ee500
      - release 2.1's macro with production test: scan capture through the clock gates'
        enables and a self-test of the six SRAMs, in release 2.1's outline and pins
 
@@ -1047,14 +1047,12 @@ Figures of the layouts
      - top 96.7% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
    * - Commit
-     - (release run pending)
+     - 33ee500
      - 0f90628
      - 781a84d
 
-Release 2.2's figures come from the sign-off runs with ``--record`` of the candidate
-commit's layouts (``runs/release_2_2_closure.rst``), not yet from a release run. Releases
-2.1's and 2.0's come from their release runs (``runs/release_2_1.rst`` and
-``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
+All three releases' figures come from their release runs (``runs/release_2_2.rst``,
+``runs/release_2_1.rst`` and ``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
 
 The top's power by group (``scripts/power_groups.py`` on the top's sign-off run of release

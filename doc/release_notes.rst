@@ -4,8 +4,7 @@ Amboseli-TOF release notes
 Release 2.2
 -----------
 
-Release 2.2 of the Amboseli-TOF macro is the commit that the README names once its release
-run has passed (release run pending). It is release 2.1's ``tof3_top`` with production
+Release 2.2 of the Amboseli-TOF macro is commit 33ee500. It is release 2.1's ``tof3_top`` with production
 test: scan capture that sees the clock gates' enables, and a March C- self-test of the
 six SRAMs. The outline (2599.51 by 1999.62 um), the pins, the supply pins, the traffic
 function, the latency of 20 cycles and the throughput are release 2.1's, so it is a
@@ -13,6 +12,10 @@ drop-in for release 2.1; the chip sees a new ID (0x544F4623), registers 0x18 to 
 the clock gates following their enables in capture, longer scan chains 0 to 3, and a
 ``clk`` pin that now drives one buffer (integration notes, section Changes against
 release 2.1).
+
+A clean checkout of that commit rebuilds both levels with ``make -j3 signoff
+SIGNOFF_FLAGS=--release``, which ran from an empty build folder in 36 minutes 3 seconds
+and gave SIGNOFF PASS for the tile and the top with the release bars.
 
 What changed
 ~~~~~~~~~~~~
@@ -63,10 +66,10 @@ Figures
      - ``tof3_tile``
      - ``tof3_top``
      - ``tof3_top`` (release 2.1)
-   * - Sign-off
+   * - Sign-off with the release bars
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 31 checks (record renewed)
-     - SIGNOFF PASS with the release bars, 32 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
    * - Setup slack, slow corner, 8.316 ns
      - +0.442 ns
      - +0.777 ns
@@ -108,8 +111,11 @@ Figures
      - 100% / 90%
      - 96.7% / 75%
 
-These figures come from the sign-off runs with ``--record`` of the layouts of the
-candidate commit and the own checks on them (``runs/release_2_2_closure.rst``). Missed:
+All figures come from the release run of commit 33ee500 (``runs/release_2_2.rst``),
+which equal those of the recording runs before it (``runs/release_2_2_closure.rst``), and
+release 2.1's from its own release run. The own checks passed on the same layouts, the
+capture check and the SRAM fault runs among them, and the ECO drill (``eco/spare_pair``)
+passed its 14 groups, its planted fault included. Missed:
 current density at the self-test's activity, by one VSS Metal1 piece at 100.6% of its
 limit as the check takes it (README, section What is closed and what is open).
 
@@ -117,7 +123,8 @@ Checksums of the rebuilt views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
-printed them for the build in the working checkout that the figures above come from.
+printed them after the release run. A build of the same flow in the working checkout gave
+the same eight checksums.
 
 ::
 

@@ -373,3 +373,39 @@ The tile's survivors are those of release 2.0 at the same numbers, and its own b
   such a fault; it was not run on this mutant. It survived the recording run and was
   caught in the release run, as release 1.2's mutant 9 was; what the bench sees of it
   was not traced.
+
+Release 2.2
+-----------
+
+The self-test and the scan-capture change moved the RTL of both levels, and the draws
+changed with it. The release run of release 2.2 (``runs/release_2_2.rst``) and the
+recording runs before it (``runs/release_2_2_closure.rst``) gave the same draws and
+survivors, both levels judged by the project bench alone:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   90% 18/20     control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     27; control 92, 97
+==========  ===========  ============  ============================================
+
+The command set aside top control mutants 93, 102, 110 and 114 by its own rule (each
+changes only an SRAM's idle pins, unused reads, the order of words or scan mode) and
+drew others in their place.
+
+* Top 92 stops lane 1's bank decoder from flagging a double error, as release 2.0's 92:
+  no port can make a double error in a bank word, and ``make unit-bank-upset`` flips
+  bits in the SRAM model's array and catches it.
+* Top 98 holds lane 0's ``scrub_read_now`` at 1 in the table's read enable, so the
+  table is read in every cycle. ``make unit-sram-enable-fault`` plants the same change
+  (the table's read enable held at 1, in every lane) and the SRAM reset bench's check of
+  the enables at every edge fails on it; it ran and failed as expected on this release's
+  RTL. The bench does not see it, since a read with no use changes no port.
+* Tile 27 (lane 2's ``out_slot`` never reset), 92 (``pr_valid`` never reset) and 97
+  (lane 2's ``slot_one`` stuck at 1) are release 2.1's tile survivors 28, 92 and 97
+  under the new draw's numbers, with the same descriptions; the tile's own bench
+  (``tests/unit/tof3_tile_tb.sv``) was built to catch them and was not run on this draw.
+
+No mutant of the self-test's new logic survived at the top. Mutants in the fail-reporting
+logic can be caught only by the unit fault bench (``make unit-bist-faults``), since the
+project bench cannot plant SRAM faults.

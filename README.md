@@ -18,24 +18,25 @@ routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global rout
 The specification, interface, integration notes, review table and release notes are in
 `doc/`, and the run records in `runs/`.
 
-The repository holds release 2.1's macro with production test added, which is to become
-release 2.2: scan capture through the clock gates' enables (their test enable is
+Release 2.2 is commit 33ee500 (this README's figures come from its release run, recorded in
+`runs/release_2_2.rst`): release 2.1's macro with production test added, scan capture through the clock gates' enables (their test enable is
 `scan_en` alone at both levels) and a March C- self-test of the six SRAMs behind the
 SRAM-facing flops, started by a keyed write to BIST_CMD (0x18) and reported in
 BIST_STATUS and BIST_FAIL (specification, section Production test; interface, section
 Self-test; test plan `runs/test_plan_2_2.rst`; review rows P1 to P5 and T1 to T12), in
-release 2.1's outline and pins with the same traffic function. It is not signed off yet
-by a release run. Release 2.1 (commit 0f90628) is the last signed-off release, and it,
-release 2.0 (commit 781a84d) and the two-lane releases 1.0 to 1.2 (`tof_top`, 84-bit
-result, four SRAMs) stay buildable from their commits.
+release 2.1's outline and pins with the same traffic function, signed off at both levels
+with the release bars. Release 2.1 (commit 0f90628), release 2.0 (commit 781a84d) and the
+two-lane releases 1.0 to 1.2 (`tof_top`, 84-bit result, four SRAMs) stay buildable from
+their commits.
 
 ## Targets and results
 
-Every release 2.2 figure below comes from the sign-off runs with `--record` of the
-layouts of this commit (`runs/signoff.csv`; runs `signoff_tile_record` and
-`signoff_top_full` under `build/`, and `signoff_top_selftest` for the self-test's
-activity) and the project's own checks on the same layouts, recorded in
-`runs/release_2_2_closure.rst`. Release 2.1's come from its release run of commit
+Every release 2.2 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
+run of commit 33ee500 from a clean checkout (`runs/release_2_2.rst`): the sign-off runs
+`signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the self-test's
+activity) and the project's own checks on the same layouts. The sign-off runs with
+`--record` of the same layouts before it (`runs/release_2_2_closure.rst`) gave the same
+figures. Release 2.1's come from its release run of commit
 0f90628 (`runs/release_2_1.rst`), and its power as restated in `runs/power_trace_2_1.rst`.
 
 | Target | Limit | Release 2.2 | Release 2.1 |
@@ -59,8 +60,8 @@ activity) and the project's own checks on the same layouts, recorded in
 | SRAM self-test | passes fault-free on the final netlist; each planted fault found at the right SRAM and address | bench self-tests pass in sign-off's gate-level runs of the routed top; 26 fault runs pass (`make unit-bist-faults`); 5,140 cycles, 42.74 us | none |
 | Four-state reset | no unknown control output | passes, ID version 2 | passes |
 | Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (control survivors 92, 98), tile 96.7% / 90% | top 96.7% / 75%, tile 93.3% / 90% |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 30 checks |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`record` renewed by the run) | SIGNOFF PASS with the release bars, 32 checks |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | SIGNOFF PASS with the release bars, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | SIGNOFF PASS with the release bars, 32 checks |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
 | `clk` pin | traced and reduced where the tree allows | 10.9 fF (slow): the pin drives one buffer beside it; insertion delay slow 1.10/2.43 ns | 199.3 fF, 0.64/2.07 ns |
 | ECO stage | drilled on the routed top | `eco/spare_pair` retargeted to this top: 14 groups pass, planted fault caught | 14 groups pass, planted fault caught |
@@ -71,7 +72,9 @@ lane strips and input section 0.497, spine 0.415, channels 0.569, empty column 0
 
 ## What is closed and what is open
 
-Closed in this commit, on the layouts above: the power trace of release 2.1 and the
+Closed: release 2.2 at commit 33ee500, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+with the release bars from one clean `make signoff`, and the project's own checks passing
+on the same layouts but the one listed miss below; the power trace of release 2.1 and the
 SRAMs' access power in the power figure (`[power] macro_mw`, `runs/power_trace_2_1.rst`:
 the power check weighs the SRAM Liberty's access energies by the product of the enables'
 duties, so about 4.8 mW was missing); the specification, interface and test plan with a
@@ -84,7 +87,6 @@ listed above; the hand-off views held by `[[rebuilt]]`.
 
 Open:
 
-- Release 2.2 is not signed off by a release run yet.
 - Current density at the self-test's activity is **missed**: the check on the self-test
   run's currents finds one VSS Metal1 piece at (108.41, 1013.57) to (108.64, 1012.66) um
   carrying 0.161 mA against 0.160 mA. The IR run's mesh puts that piece diagonally
@@ -117,8 +119,8 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 12 minutes (719 s) from a clean checkout of commit 0f90628 with an
-empty environment, with the release build running beside it.
+levels. It took 15 minutes 39 seconds (939 s) from a clean checkout of commit 33ee500 with an
+empty environment, with a release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, runs power and IR on the top at the self-test's
@@ -127,7 +129,7 @@ checks (the capture check, the SRAM fault runs and current density at both activ
 among them), and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--release` judges both levels by the release bars, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
-release 1.2, 38 minutes 36 seconds for release 2.0 and 32 minutes 46 seconds for release 2.1. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for release 2.1 and 36 minutes 3 seconds for release 2.2. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
