@@ -1074,7 +1074,7 @@ Known weaknesses and open items
   ``VSS`` Metal1 piece, (108.41, 1013.57) to (108.64, 1012.66) um, at 0.161 mA against
   0.160 mA. The IR run's mesh puts it diagonally across the 0.44 um follow-pin rail, in
   no single shape, so the check takes it at Metal1's minimum width; at the rail's width
-  it is at 37% of its limit. Why the IR run gathers that current there was not traced.
+  it is at 37% of its limit. Along that rail the IR run carries 0.15 to 0.18 mA between x = 75 and 126 um (41% of the rail's limit at most); where that current comes from was not traced.
 * The sign-off of the top times the tiles by their Liberty views. Flat timing of the
   whole macro (``make flat-timing``) covers the paths across the tile edges, and met
   every group at both corners on the sign-off runs' netlists and parasitics, with a

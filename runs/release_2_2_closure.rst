@@ -75,7 +75,8 @@ Own checks on the same layouts
   run's mesh puts it diagonally across the 0.44 um follow-pin rail at y = 1013.04 um, in no
   single shape, and the check takes such a piece at Metal1's minimum width of 0.16 um; the
   rail's width would give 37% of the limit. On the sustained workload the same piece carries
-  0.044 mA. Why the IR run gathers 0.16 mA at that node was not traced and no layout change
+  0.044 mA. Along the rail the IR run carries 0.15 to 0.18 mA between x = 75 and
+  126 um (41% of the rail's limit at most); where that current comes from was not traced and no layout change
   was tried. The piece is listed with this reason in ``tests/em_accepted_selftest.txt``, which
   ``scripts/em_accept.py`` requires of every piece over its limit; the target is missed.
 - ECO drill (``make eco-signoff ECO=spare_pair``, 10 minutes): the 14 groups that the drill's

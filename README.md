@@ -92,8 +92,8 @@ Open:
   carrying 0.161 mA against 0.160 mA. The IR run's mesh puts that piece diagonally
   across the 0.44 um follow-pin rail, in no single shape, so the check takes it at
   Metal1's minimum width of 0.16 um; at the rail's width it would be at 37% of its
-  limit. On the sustained workload the same piece carries 0.044 mA. Why the IR run
-  gathers 0.16 mA at that node was not traced, and no layout change was tried. The
+  limit. On the sustained workload the same piece carries 0.044 mA. Along the rail the IR run carries 0.15 to 0.18 mA between x = 75 and
+  126 um (41% of the rail's limit at most); where that current comes from was not traced, and no layout change was tried. The
   release build passes this step only because the piece is listed, with that reason, in
   `tests/em_accepted_selftest.txt`; any other piece over its limit fails it.
 - The global route's 1,256 tracks over the adjusted capacity (on 757 gcell edges, 29 of
