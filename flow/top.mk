@@ -137,7 +137,7 @@ $(TOP_OUT)/route_fixed.odb: $(TOP_STAMPS)/antfix.sha
 	python3 scripts/antenna_pins.py $(TOP_REPORTS)/antenna_openroad_route.txt -o $(TOP_OUT)/antenna_pins.txt
 	$(top_env) ANTENNA_PINS=$(TOP_OUT)/antenna_pins.txt $(call layout_stage,flow/top/antenna_fix.tcl,$(TOP_LOGS)/antfix.log)
 
-$(eval $(call top_route_stage,fill,route_fixed,flow/top/fill.tcl,fill))
+$(eval $(call top_route_stage,fill,route_fixed,flow/top/fill.tcl,fill,flow/top/rails.tcl))
 $(eval $(call top_route_stage,final,fill,flow/top/final.tcl,final,flow/extraction.tcl))
 
 # GDS: the routed DEF merged with the layouts of the cells, the SRAMs and the tile

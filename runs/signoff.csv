@@ -26,7 +26,7 @@ tof3_top,hold_slack_ns,0.078805
 tof3_top,max_delays_ns,8.316
 tof3_top,period_ns,8.316
 tof3_top,power_mw,58.9355
-tof3_top,setup_slack_ns,0.777291
+tof3_top,setup_slack_ns,0.777283
 tof3_top,synth_cells,15056
 tof3_top,timed_endpoints,24575
 tof3_top,wire_length_um,3.08954e+06
