@@ -94,6 +94,10 @@ changes:
    * - Placed cells, fill apart
      - top 20,994, tile 25,782
      - top 22,093, tile 26,092
+   * - Top's Metal1 rails at the core ring
+     - every rail joined to the ring by a via stack at its ends
+     - joined to the ring only where the rail meets no TopMetal1 strap (228 stacks a
+       net); the other rails reach the supply through the straps alone
 
 Self-test, for the test program and for software:
 
@@ -117,13 +121,13 @@ Self-test, for the test program and for software:
 * While a test runs, results keep their cadence and are sent as not written, the scrub
   stops and table commands are rejected (interface, section Self-test). The other
   registers work as usual.
-* Power and supply during a test: every SRAM is accessed each cycle. At that activity sign-off's power check reads 128.1 mW, of
-  which the SRAMs 68.0 mW (each counted at its every-cycle access power, with the power
-  check's own share on top), and its IR check 0.629% on ``VDD`` and 0.619% on ``VSS``,
-  within the top's 2% share. The chip's supply carries about 107 mA at 1.2 V during a
-  test, against about 49 mA in traffic. The current-density check on that run's currents
-  finds one ``VSS`` Metal1 piece at 100.6% of its limit as the check takes it (see Known
-  weaknesses and open items).
+* Power and supply during a test: every SRAM is accessed each cycle. At that activity
+  sign-off's power check reads 128.1 mW, of which the SRAMs 68.0 mW (each counted at its
+  every-cycle access power, with the power check's own share on top), and its IR check
+  0.689% on ``VDD`` and 0.681% on ``VSS``, within the top's 2% share. The chip's supply
+  carries about 107 mA at 1.2 V during a test, against about 49 mA in traffic. The
+  current-density check on that run's currents passes, worst piece 50.6% of its limit
+  (``runs/release_2_2_rails.rst``).
 
 Scan: in capture (``test_mode`` 1, ``scan_en`` 0) each clock gate now follows its
 functional enable, so the tester's capture model must evaluate the enables, as a
@@ -580,7 +584,10 @@ and TopMetal2 only.
 
 Below the mesh, Metal5 straps join the SRAMs' Metal4 supply pins, the tiles' Metal5
 straps meet the TopMetal1 straps, and the top's own cells drop from their Metal1 rails
-to the TopMetal1 straps through stacked vias. None of these is a pin.
+to the TopMetal1 straps through stacked vias. A rail joins the ring by a stack at its
+ends only where it meets no TopMetal1 strap (in the gaps beside the SRAMs and tiles), so
+that the rails do not carry the straps' current into the ring's feed points. None of these
+is a pin.
 
 The static IR figure is taken with the supplies fed at twelve points on the ring for
 each net, three on each side, as pads would feed them. ``VDD`` is fed on its outer
@@ -1031,7 +1038,7 @@ Figures of the layouts
      - +0.084 (tile +0.073)
      - +0.044 (tile +0.070)
    * - Static IR drop per rail, from the ring feed points
-     - 0.300% (tile 0.037%); 0.629% at the self-test's activity
+     - 0.315% (tile 0.037%); 0.689% at the self-test's activity
      - 0.286% (tile 0.043%)
      - 0.287% (tile 0.039%)
    * - Power, sustained workload
@@ -1047,13 +1054,18 @@ Figures of the layouts
      - top 96.7% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
    * - Commit
-     - 33ee500
+     - this release (33ee500 for its first release run)
      - 0f90628
      - 781a84d
 
-All three releases' figures come from their release runs (``runs/release_2_2.rst``,
-``runs/release_2_1.rst`` and ``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
+Release 2.1's and 2.0's figures come from their release runs (``runs/release_2_1.rst`` and
+``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
+Release 2.2's come from the sign-off runs with ``--record`` of its layouts
+(``runs/release_2_2_rails.rst``; its release run is pending) and, for the mutants, from the
+release run of commit 33ee500 (``runs/release_2_2.rst``), whose layouts differ only in the
+top's supply stacks at the ring and gave the same figures but the IR drop (0.300%, 0.629% at
+the self-test's activity).
 
 The top's power by group (``scripts/power_groups.py`` on the top's sign-off run of release
 2.2) is 29.59 mW in the four tiles, 14.64 mW in the top's 4,864 registers, 7.54 mW in the
@@ -1070,11 +1082,6 @@ Known weaknesses and open items
   growth, not a requirement. The power check reads the kit's SRAM Liberty so that it
   finds about a tenth of the SRAMs' access power; the rest is given to it per macro
   from the workload's access counts (``runs/power_trace_2_1.rst``).
-* Current density at the self-test's activity: the check on that run's currents finds one
-  ``VSS`` Metal1 piece, (108.41, 1013.57) to (108.64, 1012.66) um, at 0.161 mA against
-  0.160 mA. The IR run's mesh puts it diagonally across the 0.44 um follow-pin rail, in
-  no single shape, so the check takes it at Metal1's minimum width; at the rail's width
-  it is at 37% of its limit. Along that rail the IR run carries 0.15 to 0.18 mA between x = 75 and 126 um (41% of the rail's limit at most); where that current comes from was not traced.
 * The sign-off of the top times the tiles by their Liberty views. Flat timing of the
   whole macro (``make flat-timing``) covers the paths across the tile edges, and met
   every group at both corners on the sign-off runs' netlists and parasitics, with a

@@ -4,7 +4,8 @@ Amboseli-TOF release notes
 Release 2.2
 -----------
 
-Release 2.2 of the Amboseli-TOF macro is commit 33ee500. It is release 2.1's ``tof3_top`` with production
+Release 2.2 of the Amboseli-TOF macro is the commit that the README names once its release
+run has passed (release run pending). It is release 2.1's ``tof3_top`` with production
 test: scan capture that sees the clock gates' enables, and a March C- self-test of the
 six SRAMs. The outline (2599.51 by 1999.62 um), the pins, the supply pins, the traffic
 function, the latency of 20 cycles and the throughput are release 2.1's, so it is a
@@ -13,9 +14,13 @@ the clock gates following their enables in capture, longer scan chains 0 to 3, a
 ``clk`` pin that now drives one buffer (integration notes, section Changes against
 release 2.1).
 
-A clean checkout of that commit rebuilds both levels with ``make -j3 signoff
-SIGNOFF_FLAGS=--release``, which ran from an empty build folder in 36 minutes 3 seconds
-and gave SIGNOFF PASS for the tile and the top with the release bars.
+Commit 33ee500 was released as release 2.2 first: a clean checkout of it rebuilt both
+levels with ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 36 minutes 3 seconds and gave
+SIGNOFF PASS for the tile and the top with the release bars, but current density at the
+self-test's activity was missed by one VSS Metal1 piece at 100.6% of its limit. This
+release supersedes it: the top's Metal1 rails no longer join the supply ring where they
+also drop to a strap, and the miss is gone (``runs/release_2_2_rails.rst``). Nothing else of
+the layouts changed; the top's GDS, SPEF and Liberty views are rebuilt.
 
 What changed
 ~~~~~~~~~~~~
@@ -40,10 +45,14 @@ What changed
    * - Layout
      - release 2.1's outlines; the tile keeps 224 rows of 1,499 sites; the top's flow
        repairs the input ports to 0.1 ns more hold than sign-off asks; the ``clk`` pin
-       drives a ``sg13g2_buf_8`` beside it, which drives the tree's root
+       drives a ``sg13g2_buf_8`` beside it, which drives the tree's root; the fill
+       stage takes the Metal1 rails' via stacks off the core ring on every rail that also
+       drops to a TopMetal1 strap (290 a net, ``flow/top/rails.tcl``)
    * - Views
      - rebuilt under the same names; ``clk`` pin 10.9 fF (slow) instead of 199.3 fF, and
-       insertion delay slow 1.10/2.43 ns instead of 0.64/2.07 ns
+       insertion delay slow 1.10/2.43 ns instead of 0.64/2.07 ns; 202 of the top's 541
+       pins 0.1 to 0.6 fF less than in commit 33ee500's views (the stacks taken off beside
+       the ring)
    * - Sign-off configuration
      - the power goal is 59.01 mW, 2% above release 2.1's 57.855 mW with the SRAMs'
        access power counted through ``[power] macro_mw`` (``runs/power_trace_2_1.rst``);
@@ -80,7 +89,7 @@ Figures
      - +0.084 ns
    * - Static IR drop, worse rail
      - 0.037%
-     - 0.300% (0.629% at the self-test's activity)
+     - 0.315% (0.689% at the self-test's activity)
      - 0.286%
    * - Power, sustained workload (veto off, no self-test)
      - 7.40 mW
@@ -90,6 +99,10 @@ Figures
      - n/a
      - 128.1 mW (every SRAM at its every-cycle access power)
      - n/a
+   * - Current density, worst piece against its limit
+     - 9.7%
+     - 35.5% (50.6% at the self-test's activity)
+     - 57.6%
    * - Synthesized / placed cells
      - 22,807 / 26,092
      - 15,056 / 22,093 (bounds 22,704 and 22,764)
@@ -111,20 +124,24 @@ Figures
      - 100% / 90%
      - 96.7% / 75%
 
-All figures come from the release run of commit 33ee500 (``runs/release_2_2.rst``),
-which equal those of the recording runs before it (``runs/release_2_2_closure.rst``), and
-release 2.1's from its own release run. The own checks passed on the same layouts, the
-capture check and the SRAM fault runs among them, and the ECO drill (``eco/spare_pair``)
-passed its 14 groups, its planted fault included. Missed:
-current density at the self-test's activity, by one VSS Metal1 piece at 100.6% of its
-limit as the check takes it (README, section What is closed and what is open).
+All release 2.2 figures come from the sign-off runs with ``--record`` of this release's
+layouts and the own checks on them (``runs/release_2_2_rails.rst``), without the release
+bars; the mutant figures and the sign-off check counts are those of commit 33ee500's release
+run with the release bars (``runs/release_2_2.rst``), whose other figures equal these but
+the IR drop (0.300% and 0.629%) and current density (60.0%; at the self-test's activity one
+piece at 100.6%, missed). Release 2.1's come from its own release run. The own checks passed
+on the same layouts, the capture check, the SRAM fault runs and current density at both
+activities among them, and the ECO drill (``eco/spare_pair``) passed its 14 groups, its
+planted fault included.
 
 Checksums of the rebuilt views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
-printed them after the release run. A build of the same flow in the working checkout gave
-the same eight checksums.
+printed them after the build of this release's flow in the working checkout
+(``runs/release_2_2_rails.rst``); the release run is pending. The tile's four and the top's
+two netlists equal commit 33ee500's release run's; the top's GDS (was b20953bb...) and SPEF
+(was 662d2274...) are new.
 
 ::
 
@@ -132,10 +149,10 @@ the same eight checksums.
    b33266a7115327647c59eefefab8d2b89c1c1d258a4c2ea89c0b4c3d002dd03a  build/handoff/tof3_tile/tof3_tile.v
    38957478f677bd06a20786303c6711d22476f1ae895d74018f98bd92db396654  build/handoff/tof3_tile/tof3_tile_physical.v
    28747251fc5997a901123aed7cd6e51f4dd5a764d76ed1b44657c1782679c54c  build/handoff/tof3_tile/tof3_tile.spef
-   b20953bb14617e646caa5a7ac1e59cd070cfecbf899ec1d3f787cffe1f287b9d  build/handoff/tof3_top.gds
+   733f5de998a165602306b3e9d3c84cdf82a793b0bf164da952e8107f1241eeae  build/handoff/tof3_top.gds
    9cccd3c0c723c4f588c1715704377138763b4d22518e2f0633c3ecc09ea38d2b  build/handoff/tof3_top.v
    121b22aa41c071af1e0e418306e72a568c20d10086fb1c6b8f9dc364c0dc39b4  build/handoff/tof3_top_physical.v
-   662d2274aaa73ec0cd8575b89d1e125466cd10d86a7d867e73c77598897f548f  build/handoff/tof3_top.spef
+   95f43890ebfc50e451373b8bc5da42af6baf1161c76a0f930c9849f77f1eb221  build/handoff/tof3_top.spef
 
 Release 2.1
 -----------

@@ -258,3 +258,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_2_closure
      - 0
      - 384,243 / 512,577
+   * - release_2_2_rails
+     - 60b2610
+     - tile, top
+     - sign-off with ``--record``, without the release bars, and the own checks; current density at the self-test's activity 50.6% (was 100.6%)
+     - +0.442 / +0.777
+     - 0
+     - +0.036 / +0.079 (fast)
+     - as release_2_2_closure (global route unchanged)
+     - 0
+     - 384,243 / 512,577

@@ -1,6 +1,11 @@
 Release 2.2 build
 =================
 
+This is the release run of commit 33ee500, the first commit released as release 2.2. Its
+one miss, current density at the self-test's activity, was removed afterwards by taking
+the top's Metal1 rails' stacks off the supply ring (``runs/release_2_2_rails.rst``), and the
+commit with that change supersedes 33ee500 as release 2.2.
+
 Release 2.2 is commit 33ee500: release 2.1's macro with production test (scan capture
 through the clock gates' enables, a March C- self-test of the six SRAMs) in release 2.1's
 outline and pins. We cloned it into an empty checkout, with ``build/`` an empty folder,

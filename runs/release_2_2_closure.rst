@@ -79,6 +79,8 @@ Own checks on the same layouts
   126 um (41% of the rail's limit at most); where that current comes from was not traced and no layout change
   was tried. The piece is listed with this reason in ``tests/em_accepted_selftest.txt``, which
   ``scripts/em_accept.py`` requires of every piece over its limit; the target is missed.
+  (Traced afterwards to the rails' stacks on the supply ring and removed by taking them off:
+  ``runs/release_2_2_rails.rst``.)
 - ECO drill (``make eco-signoff ECO=spare_pair``, 10 minutes): the 14 groups that the drill's
   sign-off runs all pass (SIGNOFF PARTIAL, since the others are not run), ``frozen`` among
   them, and its planted fault is caught (``faults``).

@@ -65,7 +65,7 @@ LEF, the constraints and the netlists do not change.
 Sign-off of the changed layout
 ------------------------------
 
-Runs on the working checkout's build of this change (``make -j3 signoff
+Runs on the working checkout's build of this change, commit 60b2610 (``make -j3 signoff
 SIGNOFF_FLAGS=--record``, 26 minutes; without the release bars): ``build/signoff_tile_full``,
 ``build/signoff_top_full``, ``build/signoff_top_selftest`` and the own checks on the same
 layouts. A first such run stopped at the top's ``rebuilt`` check (30 passed, failed:

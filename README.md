@@ -18,25 +18,32 @@ routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global rout
 The specification, interface, integration notes, review table and release notes are in
 `doc/`, and the run records in `runs/`.
 
-Release 2.2 is commit 33ee500 (this README's figures come from its release run, recorded in
-`runs/release_2_2.rst`): release 2.1's macro with production test added, scan capture through the clock gates' enables (their test enable is
+The repository holds release 2.2 as it is to be released once its release run has passed
+(release run pending; this README's release 2.2 figures come from the sign-off runs with
+`--record` of this commit's layouts, recorded in `runs/release_2_2_rails.rst`): release
+2.1's macro with production test added, scan capture through the clock gates' enables (their test enable is
 `scan_en` alone at both levels) and a March C- self-test of the six SRAMs behind the
 SRAM-facing flops, started by a keyed write to BIST_CMD (0x18) and reported in
 BIST_STATUS and BIST_FAIL (specification, section Production test; interface, section
 Self-test; test plan `runs/test_plan_2_2.rst`; review rows P1 to P5 and T1 to T12), in
-release 2.1's outline and pins with the same traffic function, signed off at both levels
-with the release bars. Release 2.1 (commit 0f90628), release 2.0 (commit 781a84d) and the
+release 2.1's outline and pins with the same traffic function. Commit 33ee500 was
+signed off at both levels with the release bars as release 2.2 but missed current density
+at the self-test's activity by one piece; this commit removes that miss by taking the
+Metal1 rails' stacks off the supply ring (`runs/release_2_2_rails.rst`) and supersedes it.
+Release 2.1 (commit 0f90628), release 2.0 (commit 781a84d) and the
 two-lane releases 1.0 to 1.2 (`tof_top`, 84-bit result, four SRAMs) stay buildable from
 their commits.
 
 ## Targets and results
 
-Every release 2.2 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit 33ee500 from a clean checkout (`runs/release_2_2.rst`): the sign-off runs
-`signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the self-test's
-activity) and the project's own checks on the same layouts. The sign-off runs with
-`--record` of the same layouts before it (`runs/release_2_2_closure.rst`) gave the same
-figures. Release 2.1's come from its release run of commit
+Every release 2.2 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--record`
+run of this commit's flow in the working checkout (`runs/release_2_2_rails.rst`): the
+sign-off runs `signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the
+self-test's activity, power and IR only) under `build/`, without the release bars, and the
+project's own checks on the same layouts. The layouts differ from those of commit 33ee500's
+release run (`runs/release_2_2.rst`) only in the top's supply stacks at the ring, and every
+figure not named below as changed equals that run's; the mutant figures are that release
+run's, with the release bars. Release 2.1's come from its release run of commit
 0f90628 (`runs/release_2_1.rst`), and its power as restated in `runs/power_trace_2_1.rst`.
 
 | Target | Limit | Release 2.2 | Release 2.1 |
@@ -51,17 +58,17 @@ figures. Release 2.1's come from its release run of commit
 | Top placed cells, fill apart | 20,994 + 1.512 x the cells added to 13,925 synthesized, and 1.512 x synthesized (`make signoff-cells`) | 22,093 of 15,056 synthesized (bounds 22,704 and 22,764) | 20,994 of 13,925 |
 | Self-test cells by module (`make bist-cells`) | reported | controller 221, each SRAM's select 192 | none |
 | Tile placed cells, fill apart | 26,306 at most | 26,092 of 22,807 synthesized | 25,782 of 22,615 |
-| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.037%, top 0.300% | tile 0.043%, top 0.286% |
-| Static IR drop at self-test activity | top 2% | 0.629% (128.1 mW, every SRAM accessed each cycle) | not judged |
-| Current density | within the DC limits | tile and top on the sustained workload: pass, top worst 60.0% of its limit; at self-test activity: **missed**, one VSS Metal1 piece at 100.6% (see Open) | both levels, top worst 57.6% |
+| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.037%, top 0.315% (0.300% at commit 33ee500) | tile 0.043%, top 0.286% |
+| Static IR drop at self-test activity | top 2% | 0.689% (128.1 mW, every SRAM accessed each cycle; 0.629% at commit 33ee500) | not judged |
+| Current density | within the DC limits | pass: tile worst 9.7% of its limit; top worst 35.5% on the sustained workload and 50.6% at self-test activity (commit 33ee500: 60.0%, and at self-test activity one VSS Metal1 piece at 100.6%, missed) | both levels, top worst 57.6% |
 | Flat timing, every group | setup and hold met at both corners | met at both corners (`make flat-timing`) | met |
 | Scan shift | every flop on a chain but the spares | tile 2,566 flops on one chain; top chains 0 to 3 of 3,760 flops and chain 4 of 88, shift passes on all six | tile 2,566; chains of 3,724/3,725 |
 | Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 125 of 126 seen, tile 73 of 86, each unseen one listed (`make capture-check`); release 2.1's netlists: 0 seen, fails | not tested (gates open in capture) |
 | SRAM self-test | passes fault-free on the final netlist; each planted fault found at the right SRAM and address | bench self-tests pass in sign-off's gate-level runs of the routed top; 26 fault runs pass (`make unit-bist-faults`); 5,140 cycles, 42.74 us | none |
 | Four-state reset | no unknown control output | passes, ID version 2 | passes |
 | Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (control survivors 92, 98), tile 96.7% / 90% | top 96.7% / 75%, tile 93.3% / 90% |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | SIGNOFF PASS with the release bars, 30 checks |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | SIGNOFF PASS with the release bars, 32 checks |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written, not compared; 30 with the release bars at commit 33ee500) | SIGNOFF PASS with the release bars, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (record written, not compared; 32 with the release bars at commit 33ee500) | SIGNOFF PASS with the release bars, 32 checks |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
 | `clk` pin | traced and reduced where the tree allows | 10.9 fF (slow): the pin drives one buffer beside it; insertion delay slow 1.10/2.43 ns | 199.3 fF, 0.64/2.07 ns |
 | ECO stage | drilled on the routed top | `eco/spare_pair` retargeted to this top: 14 groups pass, planted fault caught | 14 groups pass, planted fault caught |
@@ -72,9 +79,10 @@ lane strips and input section 0.497, spine 0.415, channels 0.569, empty column 0
 
 ## What is closed and what is open
 
-Closed: release 2.2 at commit 33ee500, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
-with the release bars from one clean `make signoff`, and the project's own checks passing
-on the same layouts but the one listed miss below; the power trace of release 2.1 and the
+Closed: release 2.2's layouts with SIGNOFF PASS for `tof3_tile` and `tof3_top` and the
+project's own checks passing on the same layouts, current density at the self-test's
+activity among them (the rails' stacks taken off the ring, `runs/release_2_2_rails.rst`);
+commit 33ee500's release run with the release bars; the power trace of release 2.1 and the
 SRAMs' access power in the power figure (`[power] macro_mw`, `runs/power_trace_2_1.rst`:
 the power check weighs the SRAM Liberty's access energies by the product of the enables'
 duties, so about 4.8 mW was missing); the specification, interface and test plan with a
@@ -87,15 +95,10 @@ listed above; the hand-off views held by `[[rebuilt]]`.
 
 Open:
 
-- Current density at the self-test's activity is **missed**: the check on the self-test
-  run's currents finds one VSS Metal1 piece at (108.41, 1013.57) to (108.64, 1012.66) um
-  carrying 0.161 mA against 0.160 mA. The IR run's mesh puts that piece diagonally
-  across the 0.44 um follow-pin rail, in no single shape, so the check takes it at
-  Metal1's minimum width of 0.16 um; at the rail's width it would be at 37% of its
-  limit. On the sustained workload the same piece carries 0.044 mA. Along the rail the IR run carries 0.15 to 0.18 mA between x = 75 and
-  126 um (41% of the rail's limit at most); where that current comes from was not traced, and no layout change was tried. The
-  release build passes this step only because the piece is listed, with that reason, in
-  `tests/em_accepted_selftest.txt`; any other piece over its limit fails it.
+- The release run of this commit (`make -j3 signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout) is pending; until it passes, the signed-off build with the release bars is
+  commit 33ee500, whose one miss (current density at the self-test's activity, one VSS
+  Metal1 piece at 100.6%) this commit removes.
 - The global route's 1,256 tracks over the adjusted capacity (on 757 gcell edges, 29 of
   them short of tracks; release 2.1: 608) are located, mostly horizontal over lane 1's
   strip, carried by the strip's own stage words and lane 2's results on their way to
