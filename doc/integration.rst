@@ -45,7 +45,8 @@ Releases
      - 0f90628
      - release 2.0's function in a smaller outline, 5.198 mm2 instead of 5.619
    * - 2.2
-     - 33ee500
+     - 092445c (first released at 33ee500, which missed current density at the
+       self-test's activity)
      - release 2.1's macro with production test: scan capture through the clock gates'
        enables and a self-test of the six SRAMs, in release 2.1's outline and pins
 
@@ -1054,18 +1055,17 @@ Figures of the layouts
      - top 96.7% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
    * - Commit
-     - this release (33ee500 for its first release run)
+     - 092445c (33ee500 before the rails' change)
      - 0f90628
      - 781a84d
 
 Release 2.1's and 2.0's figures come from their release runs (``runs/release_2_1.rst`` and
 ``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
-Release 2.2's come from the sign-off runs with ``--record`` of its layouts
-(``runs/release_2_2_rails.rst``; its release run is pending) and, for the mutants, from the
-release run of commit 33ee500 (``runs/release_2_2.rst``), whose layouts differ only in the
-top's supply stacks at the ring and gave the same figures but the IR drop (0.300%, 0.629% at
-the self-test's activity).
+Release 2.2's come from the release run of commit 092445c (``runs/release_2_2.rst``), made
+the same way; commit 33ee500's release run, whose layouts differ only in the top's supply
+stacks at the ring, gave the same figures but the IR drop (0.300%, 0.629% at the
+self-test's activity).
 
 The top's power by group (``scripts/power_groups.py`` on the top's sign-off run of release
 2.2) is 29.59 mW in the four tiles, 14.64 mW in the top's 4,864 registers, 7.54 mW in the

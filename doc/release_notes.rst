@@ -4,8 +4,7 @@ Amboseli-TOF release notes
 Release 2.2
 -----------
 
-Release 2.2 of the Amboseli-TOF macro is the commit that the README names once its release
-run has passed (release run pending). It is release 2.1's ``tof3_top`` with production
+Release 2.2 of the Amboseli-TOF macro is commit 092445c. It is release 2.1's ``tof3_top`` with production
 test: scan capture that sees the clock gates' enables, and a March C- self-test of the
 six SRAMs. The outline (2599.51 by 1999.62 um), the pins, the supply pins, the traffic
 function, the latency of 20 cycles and the throughput are release 2.1's, so it is a
@@ -17,8 +16,9 @@ release 2.1).
 Commit 33ee500 was released as release 2.2 first: a clean checkout of it rebuilt both
 levels with ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 36 minutes 3 seconds and gave
 SIGNOFF PASS for the tile and the top with the release bars, but current density at the
-self-test's activity was missed by one VSS Metal1 piece at 100.6% of its limit. This
-release supersedes it: the top's Metal1 rails no longer join the supply ring where they
+self-test's activity was missed by one VSS Metal1 piece at 100.6% of its limit. A clean checkout of
+commit 092445c rebuilt both levels with the same command in 22 minutes 5 seconds and gave
+SIGNOFF PASS for the tile and the top with the release bars, and it supersedes 33ee500: the top's Metal1 rails no longer join the supply ring where they
 also drop to a strap, and the miss is gone (``runs/release_2_2_rails.rst``). Nothing else of
 the layouts changed; the top's GDS, SPEF and Liberty views are rebuilt.
 
@@ -124,10 +124,9 @@ Figures
      - 100% / 90%
      - 96.7% / 75%
 
-All release 2.2 figures come from the sign-off runs with ``--record`` of this release's
-layouts and the own checks on them (``runs/release_2_2_rails.rst``), without the release
-bars; the mutant figures and the sign-off check counts are those of commit 33ee500's release
-run with the release bars (``runs/release_2_2.rst``), whose other figures equal these but
+All release 2.2 figures come from the release run of commit 092445c
+(``runs/release_2_2.rst``), which equal those of the recording runs before it
+(``runs/release_2_2_rails.rst``); commit 33ee500's release run gave the same figures but
 the IR drop (0.300% and 0.629%) and current density (60.0%; at the self-test's activity one
 piece at 100.6%, missed). Release 2.1's come from its own release run. The own checks passed
 on the same layouts, the capture check, the SRAM fault runs and current density at both
@@ -138,9 +137,9 @@ Checksums of the rebuilt views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
-printed them after the build of this release's flow in the working checkout
-(``runs/release_2_2_rails.rst``); the release run is pending. The tile's four and the top's
-two netlists equal commit 33ee500's release run's; the top's GDS (was b20953bb...) and SPEF
+printed them after the release run of commit 092445c; a build of the same flow in the
+working checkout (``runs/release_2_2_rails.rst``) gave the same eight checksums. The tile's
+four and the top's two netlists equal commit 33ee500's release run's; the top's GDS (was b20953bb...) and SPEF
 (was 662d2274...) are new.
 
 ::

@@ -248,7 +248,7 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 1,256 tracks over the adjusted capacity on 757 gcell edges, 29 short of tracks (top, global route)
      - 0
      - 384,243 / 512,577
-   * - release_2_2
+   * - release_2_2_first
      - 33ee500
      - tile, top
      - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout: SIGNOFF PASS at both levels
@@ -266,5 +266,15 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 0
      - +0.036 / +0.079 (fast)
      - as release_2_2_closure (global route unchanged)
+     - 0
+     - 384,243 / 512,577
+   * - release_2_2
+     - 092445c
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout: SIGNOFF PASS at both levels, the own checks passing with no listed miss
+     - +0.442 / +0.777
+     - 0
+     - +0.036 / +0.079 (fast)
+     - as release_2_2_closure
      - 0
      - 384,243 / 512,577

@@ -1,15 +1,80 @@
 Release 2.2 build
 =================
 
-This is the release run of commit 33ee500, the first commit released as release 2.2. Its
-one miss, current density at the self-test's activity, was removed afterwards by taking
-the top's Metal1 rails' stacks off the supply ring (``runs/release_2_2_rails.rst``), and the
-commit with that change supersedes 33ee500 as release 2.2.
-
-Release 2.2 is commit 33ee500: release 2.1's macro with production test (scan capture
+Release 2.2 is commit 092445c: release 2.1's macro with production test (scan capture
 through the clock gates' enables, a March C- self-test of the six SRAMs) in release 2.1's
-outline and pins. We cloned it into an empty checkout, with ``build/`` an empty folder,
-and ran::
+outline and pins, with the top's Metal1 rails taken off the supply ring where they also drop
+to a strap (``runs/release_2_2_rails.rst``). It supersedes commit 33ee500, the first commit
+released as release 2.2, whose release run is recorded below under Earlier release run.
+
+Release run of commit 092445c
+-----------------------------
+
+The commit was cloned into an empty checkout under the project's folder, with ``build/`` a
+link to an empty folder, and the run was::
+
+   make -j3 signoff SIGNOFF_FLAGS=--release
+
+It finished with exit code 0 in 22 minutes 5 seconds (1,325 s), with a run of ``.ci/run``
+from another clean checkout of the same commit beside it (exit 0, 583 s). The checkout came
+out with no file changed. The run rebuilt both levels from the RTL to GDS, the views of both
+levels, the ECO drill and the pictures, and then the sign-off command and the project's own
+checks on those layouts::
+
+   SIGNOFF PASS tof3_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS tof3_top: 32 passed; not applicable: frozen, faults
+   SIGNOFF PARTIAL tof3_top-spare-pair (not signed off): 14 passed; not run: design, ...
+   SIGNOFF PARTIAL tof3_top-selftest (not signed off): 2 passed; not run: lock, ...
+
+The ECO drill runs only the groups that a metal-only change can break, and the self-test
+activity's run only power and IR, so PARTIAL is their expected verdict; ``make signoff``
+requires both of the latter's checks to say pass in its report.
+
+Figures
+-------
+
+===========================================  =====================  ========================
+Figure                                       ``tof3_tile``          ``tof3_top``
+===========================================  =====================  ========================
+Setup slack, slow corner, 8.316 ns           +0.442 ns              +0.777 ns
+Hold slack, fast corner                      +0.036 ns              +0.079 ns
+Static IR drop, worse rail                   0.037% (limit 1%)      0.315% (limit 2%)
+IR drop at the self-test's activity          n/a                    0.689% (limit 2%)
+Current density, worst piece                 9.7% of the limit      35.5%; 50.6% at the self-test's activity
+Power, sustained workload, typical corner    7.40 mW                58.94 mW (goal 59.01)
+Power at the self-test's activity            n/a                    128.1 mW
+Synthesized / placed cells, fill apart       22,807 / 26,092        15,056 / 22,093
+Die                                          724.32 x 854.28 um     2599.51 x 1999.62 um
+Mutants caught, all / control                96.7% / 90%            100% / 90%
+===========================================  =====================  ========================
+
+These equal the figures of the recording runs of commit 60b2610's layouts
+(``runs/release_2_2_rails.rst``), and ``record`` passed at both levels. Against commit
+33ee500's release run below, only the top's IR drop (0.300% and 0.629%) and current density
+(60.0%; at the self-test's activity one VSS piece at 100.6%) differ. The SHA-256 of the
+eight rebuilt views (``scripts/view_checksums.py``) equal those of the build in the working
+checkout, given in the release notes.
+
+The own checks on the same layouts passed: scan shift through all six chains; the capture
+check at both levels (top 125 of 126 faults seen, tile 73 of 86, each unseen one on its
+level's list with the reason); the four-state reset runs; the unit tests, the 26 SRAM
+fault runs among them; ``make bist-cells`` (controller 221 cells, select 192); current
+density of the tile, of the top on the sustained workload and of the top at the
+self-test's activity, each with no piece over its limit (the accepted list is empty);
+flat timing of every group at both corners; the floorplan checks of both levels; OpenROAD's
+antenna check and the stricter antenna deck (31 rules, 0 markers); the cell bounds (top
+22,093 within 22,704 and 22,764; tile 26,092 within 26,306); and the latency list (20 cycles
+on all 1,024 crossings). The mutant survivors are those of the earlier run (top control 92
+and 98; tile 27 and control 92 and 97), in ``runs/mutants.rst`` with the test that catches
+each.
+
+Earlier release run: commit 33ee500
+-----------------------------------
+
+Commit 33ee500 was release 2.1's macro with production test (scan capture
+through the clock gates' enables, a March C- self-test of the six SRAMs) in release 2.1's
+outline and pins. It was cloned into an empty checkout, with ``build/`` an empty folder,
+and the run was::
 
    make -j3 signoff SIGNOFF_FLAGS=--release
 
@@ -34,8 +99,8 @@ The ECO drill runs only the groups that a metal-only change can break, and the s
 activity's run only power and IR, so PARTIAL is their expected verdict; ``make
 signoff`` requires both of the latter's checks to say pass in its report.
 
-Figures
--------
+Figures of that run
+~~~~~~~~~~~~~~~~~~~
 
 ===========================================  =====================  ========================
 Figure                                       ``tof3_tile``          ``tof3_top``

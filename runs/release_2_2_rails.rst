@@ -91,3 +91,6 @@ were committed again from that build and the run repeated.
 So the miss is removed: ``tests/em_accepted_selftest.txt`` lists no piece, and any piece
 over its limit fails the step. The IR drop at the self-test's activity grows by 0.06 points
 and stays at about a third of the top's 2% share.
+
+The release run of commit 092445c, which carries this change, gave the same figures with
+the release bars (``runs/release_2_2.rst``).

@@ -18,32 +18,30 @@ routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global rout
 The specification, interface, integration notes, review table and release notes are in
 `doc/`, and the run records in `runs/`.
 
-The repository holds release 2.2 as it is to be released once its release run has passed
-(release run pending; this README's release 2.2 figures come from the sign-off runs with
-`--record` of this commit's layouts, recorded in `runs/release_2_2_rails.rst`): release
-2.1's macro with production test added, scan capture through the clock gates' enables (their test enable is
+Release 2.2 is commit 092445c (this README's release 2.2 figures come from its release
+run, recorded in `runs/release_2_2.rst`): release 2.1's macro with production test added, scan capture through the clock gates' enables (their test enable is
 `scan_en` alone at both levels) and a March C- self-test of the six SRAMs behind the
 SRAM-facing flops, started by a keyed write to BIST_CMD (0x18) and reported in
 BIST_STATUS and BIST_FAIL (specification, section Production test; interface, section
 Self-test; test plan `runs/test_plan_2_2.rst`; review rows P1 to P5 and T1 to T12), in
-release 2.1's outline and pins with the same traffic function. Commit 33ee500 was
-signed off at both levels with the release bars as release 2.2 but missed current density
-at the self-test's activity by one piece; this commit removes that miss by taking the
-Metal1 rails' stacks off the supply ring (`runs/release_2_2_rails.rst`) and supersedes it.
+release 2.1's outline and pins with the same traffic function, signed off at both levels
+with the release bars. Commit 33ee500 was signed off the same way as release 2.2 first but
+missed current density at the self-test's activity by one piece; commit 092445c removes
+that miss by taking the Metal1 rails' stacks off the supply ring
+(`runs/release_2_2_rails.rst`) and supersedes it.
 Release 2.1 (commit 0f90628), release 2.0 (commit 781a84d) and the
 two-lane releases 1.0 to 1.2 (`tof_top`, 84-bit result, four SRAMs) stay buildable from
 their commits.
 
 ## Targets and results
 
-Every release 2.2 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--record`
-run of this commit's flow in the working checkout (`runs/release_2_2_rails.rst`): the
-sign-off runs `signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the
-self-test's activity, power and IR only) under `build/`, without the release bars, and the
-project's own checks on the same layouts. The layouts differ from those of commit 33ee500's
-release run (`runs/release_2_2.rst`) only in the top's supply stacks at the ring, and every
-figure not named below as changed equals that run's; the mutant figures are that release
-run's, with the release bars. Release 2.1's come from its release run of commit
+Every release 2.2 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
+run of commit 092445c from a clean checkout (`runs/release_2_2.rst`): the sign-off runs
+`signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the self-test's
+activity, power and IR only) and the project's own checks on the same layouts. The
+sign-off runs with `--record` of the same layouts before it (`runs/release_2_2_rails.rst`)
+gave the same figures. Where a figure of commit 33ee500's release run differs, it is given
+beside. Release 2.1's come from its release run of commit
 0f90628 (`runs/release_2_1.rst`), and its power as restated in `runs/power_trace_2_1.rst`.
 
 | Target | Limit | Release 2.2 | Release 2.1 |
@@ -67,8 +65,8 @@ run's, with the release bars. Release 2.1's come from its release run of commit
 | SRAM self-test | passes fault-free on the final netlist; each planted fault found at the right SRAM and address | bench self-tests pass in sign-off's gate-level runs of the routed top; 26 fault runs pass (`make unit-bist-faults`); 5,140 cycles, 42.74 us | none |
 | Four-state reset | no unknown control output | passes, ID version 2 | passes |
 | Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (control survivors 92, 98), tile 96.7% / 90% | top 96.7% / 75%, tile 93.3% / 90% |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written, not compared; 30 with the release bars at commit 33ee500) | SIGNOFF PASS with the release bars, 30 checks |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (record written, not compared; 32 with the release bars at commit 33ee500) | SIGNOFF PASS with the release bars, 32 checks |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | SIGNOFF PASS with the release bars, 30 checks |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | SIGNOFF PASS with the release bars, 32 checks |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
 | `clk` pin | traced and reduced where the tree allows | 10.9 fF (slow): the pin drives one buffer beside it; insertion delay slow 1.10/2.43 ns | 199.3 fF, 0.64/2.07 ns |
 | ECO stage | drilled on the routed top | `eco/spare_pair` retargeted to this top: 14 groups pass, planted fault caught | 14 groups pass, planted fault caught |
@@ -79,10 +77,11 @@ lane strips and input section 0.497, spine 0.415, channels 0.569, empty column 0
 
 ## What is closed and what is open
 
-Closed: release 2.2's layouts with SIGNOFF PASS for `tof3_tile` and `tof3_top` and the
-project's own checks passing on the same layouts, current density at the self-test's
-activity among them (the rails' stacks taken off the ring, `runs/release_2_2_rails.rst`);
-commit 33ee500's release run with the release bars; the power trace of release 2.1 and the
+Closed: release 2.2 at commit 092445c, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+with the release bars from one clean `make signoff`, and the project's own checks passing
+on the same layouts, current density at the self-test's activity among them (the rails'
+stacks taken off the ring, `runs/release_2_2_rails.rst`, which removed commit 33ee500's one
+miss); the power trace of release 2.1 and the
 SRAMs' access power in the power figure (`[power] macro_mw`, `runs/power_trace_2_1.rst`:
 the power check weighs the SRAM Liberty's access energies by the product of the enables'
 duties, so about 4.8 mW was missing); the specification, interface and test plan with a
@@ -95,10 +94,6 @@ listed above; the hand-off views held by `[[rebuilt]]`.
 
 Open:
 
-- The release run of this commit (`make -j3 signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout) is pending; until it passes, the signed-off build with the release bars is
-  commit 33ee500, whose one miss (current density at the self-test's activity, one VSS
-  Metal1 piece at 100.6%) this commit removes.
 - The global route's 1,256 tracks over the adjusted capacity (on 757 gcell edges, 29 of
   them short of tracks; release 2.1: 608) are located, mostly horizontal over lane 1's
   strip, carried by the strip's own stage words and lane 2's results on their way to
@@ -122,7 +117,7 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 15 minutes 39 seconds (939 s) from a clean checkout of commit 33ee500 with an
+levels. It took 9 minutes 43 seconds (583 s) from a clean checkout of commit 092445c with an
 empty environment, with a release build running beside it.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
@@ -132,7 +127,8 @@ checks (the capture check, the SRAM fault runs and current density at both activ
 among them), and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--release` judges both levels by the release bars, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
-release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for release 2.1 and 36 minutes 3 seconds for release 2.2. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for release 2.1, 36 minutes 3 seconds for commit 33ee500 and
+22 minutes 5 seconds for release 2.2 (commit 092445c). `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
