@@ -193,3 +193,18 @@ top-causes:
 	  CAUSES_SLACK=$(CAUSES_OUT)/repair_slack.tsv $(call layout_stage,flow/top/causes.tcl,$(CAUSES_OUT)/causes.log)
 	python3 scripts/cell_causes.py $(CAUSES_FINAL)/final.def $(CAUSES_STAGES) --slack $(CAUSES_OUT)/repair_slack.tsv \
 	  | tee $(CAUSES_OUT)/causes.txt
+
+# The flow's own power estimate of each saved stage, at the typical corner, with the activity of a
+# sign-off run of the top, so that a change can be judged at placement. The tiles and the SRAMs'
+# access power are added by scripts/power_estimates.py from the tile's run and the configuration.
+POWER_RUN ?= build/signoff_top_full
+POWER_STAGES ?= place cts groute final
+POWER_OUT := $(TOP_OUT)/power
+TOP_TYPICAL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TOP_TYPICAL_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(name)_typ_1p20V_25C.lib) $(TILE_VIEWS)/tof3_tile_typ.lib
+.PHONY: top-power-estimates
+top-power-estimates:
+	mkdir -p $(POWER_OUT)
+	$(foreach stage,$(POWER_STAGES),$(top_env) POWER_STAGE=$(stage) POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+	  POWER_REPORT=$(POWER_OUT)/$(stage).txt TYPICAL_LIB=$(TOP_TYPICAL_LIB) TYPICAL_MACRO_LIBS='$(TOP_TYPICAL_MACRO_LIBS)' \
+	  $(call layout_stage,flow/top/power.tcl,$(TOP_LOGS)/power_$(stage).log) &&) true
