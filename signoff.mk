@@ -93,6 +93,7 @@ signoff-checks: signoff-top
 	$(MAKE) capture-check SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 	$(MAKE) reset-x
 	$(MAKE) unit
+	$(MAKE) unit-gates-fault
 	$(MAKE) bist-cells
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TILE_RUN)
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"

@@ -12,7 +12,7 @@ UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
-unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke unit-bist-faults
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke unit-bist-faults unit-gates
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -85,7 +85,7 @@ unit-veto-timing:
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
 unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-bist-smoke-fault unit-bist-monitor-fault
+  unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
@@ -203,3 +203,84 @@ unit-bist-monitor-fault:
 	$(call bist_run,monitor_fault,+fault0=table1:decoder:480:0:100:0 +expect_clean)
 	grep -m 4 '^MONITOR' $(BIST_DIR)/monitor_fault.log
 	grep -q '^BIST FAULT FAIL' $(BIST_DIR)/monitor_fault.log
+
+# Clock gates of release 2.3 against ungated copies of their registers (tests/unit/gate_shadow_top.sv):
+# the project bench in its sustained workload and in the tests of table accesses and scrub,
+# re-alignment and core reset. The last three run the self-test and must show its compares.
+# The SRAMs are the fault wrapper without a fault, whose read data is X outside the cycle after
+# a read, so a capture register that loads without a read takes X. Their words start at zero,
+# because the workload's scrub reads words never written and would otherwise turn X itself.
+GATES_OUT := $(UNIT_OUT)/gates
+GATES_TESTS := workload ecc reframe core_reset
+GATES_SELFTEST_TESTS := ecc reframe core_reset
+GATES_RTL = $(filter-out %/sram_256x64.sv %/sram_512x64.sv,$(UNIT_RTL))
+
+# $(call gates_run,NAME,TEST,RTL)
+gates_run = mkdir -p $(GATES_OUT) && ls $(3) > /dev/null && \
+  printf '%s\n' $(3) $(UNIT_MODELS) $(UNIT_BENCH) tests/unit/sram_fault.sv tests/unit/gate_shadow_top.sv +test=$(2) +sram_zero \
+  $(if $(filter $(2),$(GATES_SELFTEST_TESTS)),+selftest) > $(GATES_OUT)/$(1).f && \
+  taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) $(call simulate_models,$(GATES_OUT)/$(1).f,gate_shadow_top,1,$(GATES_OUT)/$(1).log)
+
+.PHONY: unit-gates unit-gates-fault
+GATES_RUNS := $(GATES_TESTS:%=top_%)
+unit-gates:
+	rm -f $(GATES_OUT)/*.log
+	$(foreach test,$(GATES_TESTS),( $(call gates_run,top_$(test),$(test),$(GATES_RTL)) ) || true; )
+	for run in $(GATES_RUNS); do echo "$$run:"; grep -E '^(gate |hold |compare |GATE SHADOW|BENCH)' $(GATES_OUT)/$$run.log; done \
+	  | tee $(GATES_OUT)/summary.txt
+	failed=; for run in $(GATES_RUNS); do grep -q '^BENCH PASS' $(GATES_OUT)/$$run.log \
+	  && grep -q '^GATE SHADOW PASS' $(GATES_OUT)/$$run.log && continue; failed="$$failed $$run"; echo "$$run failed:"; \
+	  grep -m 8 -E 'GATE (MISMATCH|HOLD)|COMPARE OUT|FATAL|BENCH FAIL|^compare .*: 0 lanes' \
+	  $(GATES_OUT)/$$run.log; done; test -z "$$failed"
+	# The best-of-four and result registers see a new D without a load only inside a core reset, so
+	# each group's hold check must have had something to catch in one of the runs, not in each.
+	cat $(GATES_RUNS:%=$(GATES_OUT)/%.log) | awk '/^hold / { name = $$2; sub(":", "", name); \
+	  for (i = 1; i <= NF; i++) if ($$i == "with" && $$(i + 1) == "D") chances[name] += $$(i - 1); seen[name] = 1 } \
+	  END { for (name in seen) { print "hold " name ": " chances[name] " edges with D unlike Q in all runs"; \
+	  if (chances[name] == 0) bad = 1 } if (length(seen) == 0) { print "no hold lines"; bad = 1 } exit bad }' \
+	  | tee -a $(GATES_OUT)/summary.txt
+
+# Each fault is a patched copy of one RTL file that the checks must catch: a gate's enable
+# a cycle off or missing a case (gate line), a gate's enable tied to 1 (hold line), and the
+# self-test's compare a cycle early or late (compare line). A fault is the patch, the RTL
+# file, the test and the report line whose count must be nonzero. The enables tied to 1 run
+# the core reset test, the only one in which the best-of-four and result registers see a new
+# D input with their enable off.
+GATES_FAULT_DIR := $(GATES_OUT)/faults
+GATES_FAULT_bank_q := bank_q_same_cycle lane_mem workload gate lane_mem.bank_q
+GATES_FAULT_table_q := table_q_same_cycle lane_mem workload gate lane_mem.table_q
+GATES_FAULT_side_pipe := side_pipe_late reduce workload gate reduce.side_pipe
+GATES_FAULT_best := best_late reduce workload gate reduce.best
+GATES_FAULT_result := result_late reduce workload gate reduce.result_data
+GATES_FAULT_read_tags := read_tags_late xing_ctrl workload gate xing_ctrl.read_tags
+GATES_FAULT_side_entry := side_entry_late xing_ctrl workload gate xing_ctrl.side_entry
+GATES_FAULT_bank_q_on := bank_q_always_on lane_mem core_reset hold lane_mem.bank_q
+GATES_FAULT_table_q_on := table_q_always_on lane_mem core_reset hold lane_mem.table_q
+GATES_FAULT_side_pipe_on := side_pipe_always_on reduce core_reset hold reduce.side_pipe
+GATES_FAULT_best_on := best_always_on reduce core_reset hold reduce.best
+GATES_FAULT_result_on := result_always_on reduce core_reset hold reduce.result_data
+GATES_FAULT_read_tags_on := read_tags_always_on xing_ctrl core_reset hold xing_ctrl.read_tags
+GATES_FAULT_side_entry_on := side_entry_always_on xing_ctrl core_reset hold xing_ctrl.side_entry
+GATES_FAULT_compare_early := compare_early mbist ecc compare lane_mem.self_test
+GATES_FAULT_compare_late := compare_late mbist ecc compare lane_mem.self_test
+GATES_FAULTS := bank_q table_q side_pipe best result read_tags side_entry \
+  bank_q_on table_q_on side_pipe_on best_on result_on read_tags_on side_entry_on compare_early compare_late
+GATES_FAULT_TARGETS := $(GATES_FAULTS:%=unit-gates-fault-%)
+
+.PHONY: $(GATES_FAULT_TARGETS)
+unit-gates-fault: $(GATES_FAULT_TARGETS)
+	echo "$(words $(GATES_FAULTS)) gate faults caught"
+
+$(GATES_FAULT_TARGETS): unit-gates-fault-%:
+	mkdir -p $(GATES_FAULT_DIR)/$*
+	rm -f $(GATES_OUT)/fault_$*.log
+	python3 tests/unit/patch_rtl.py $(word 1,$(GATES_FAULT_$*)) rtl/$(word 2,$(GATES_FAULT_$*)).sv \
+	  $(GATES_FAULT_DIR)/$*/$(word 2,$(GATES_FAULT_$*)).sv
+	( $(call gates_run,fault_$*,$(word 3,$(GATES_FAULT_$*)),$(subst rtl/$(word 2,$(GATES_FAULT_$*)).sv,$(GATES_FAULT_DIR)/$*/$(word 2,$(GATES_FAULT_$*)).sv,$(GATES_RTL))) ) \
+	  > /dev/null || true
+	grep -E '^($(word 4,$(GATES_FAULT_$*)) $(word 5,$(GATES_FAULT_$*)):|GATE SHADOW|BENCH)' $(GATES_OUT)/fault_$*.log \
+	  | tee $(GATES_FAULT_DIR)/$*/summary.txt
+	grep -m 2 -E 'GATE (MISMATCH|HOLD)|COMPARE OUT' $(GATES_OUT)/fault_$*.log || true
+	grep -q '^GATE SHADOW FAIL' $(GATES_OUT)/fault_$*.log
+	grep -qE '^$(word 4,$(GATES_FAULT_$*)) $(word 5,$(GATES_FAULT_$*)): .*, [1-9][0-9]* (mismatches|out of step)$$' \
+	  $(GATES_OUT)/fault_$*.log

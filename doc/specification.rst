@@ -844,7 +844,14 @@ the merge's data registers. Their test enable is ``scan_en`` (up to release 2.1,
 ``scan_en`` or ``test_mode``). Valid
 bits, slot tags, running bests, the slot-0 residual, framing counters and the
 triplicated registers are never gated, because each of them must load a new value in
-every crossing even when no data arrive.
+every crossing even when no data arrive. The input registers of ``in_stage`` and the
+result register ``res_data`` are not gated either, because they drive or take the pins and
+a gate would put their clock later than that of the registers that the port budgets count
+from.
+
+Release 2.3 gates six more groups of the top that used to load in every cycle, each by
+the condition under which its value is read (the last rows of the table below), so the
+macro's outputs are the same cycle for cycle as release 2.2's. The tile is release 2.2's.
 
 Since release 1.2 the top also gates its enabled registers that load seldom, each
 group behind one gate whose enable is its load condition. The gates of registers with a
@@ -880,9 +887,25 @@ flag gates while a test runs. The widths below are those of three lanes.
    * - ``reg_file`` table read-back (64)
      - ``u_readback_gate``
      - a table read done, or the core reset held
-
-The result register ``res_data`` stays ungated, because it drives the east pins and a
-gate would put its clock later than that of the other registers on port paths.
+   * - ``lane_mem`` ``bank_q`` and ``table_q`` (64 each a lane)
+     - ``u_bank_q_gate``, ``u_table_q_gate``
+     - a read of the SRAM at the edge before, since its output changes only then
+   * - ``reduce`` side pipe stage i (15 each, 9 stages)
+     - ``g_side[i].u_gate``
+     - ``side_valid`` for stage 0, ``side_valid_pipe[i-1]`` after it
+   * - ``reduce`` best of four (136)
+     - ``u_best_gate``
+     - ``gather_valid``
+   * - ``reduce`` result word (120)
+     - ``u_result_gate``
+     - ``best_valid``
+   * - ``xing_ctrl`` read tags stage s (16 each, 8 stages)
+     - ``g_read_stage[s].u_gate``
+     - ``bank_read`` for stage 1, ``read_valid[s-1]`` after it, or the core reset held
+   * - ``xing_ctrl`` side entry fields stage s (19 each, 6 stages)
+     - ``g_side_stage[s].u_gate``
+     - ``tile_vx_first`` for stage 1, ``side_entry_valid[s-1]`` after it, or the core
+       reset held
 
 Power
 -----

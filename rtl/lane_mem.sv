@@ -135,7 +135,23 @@ module lane_mem
     .dout(bank_dout)
   );
 
+  // The macro's output changes only after a read, so its capture register is
+  // clocked only in the cycle after one.
+  logic bank_dout_new;
+  logic bank_q_clk;
+
   always_ff @(posedge clk) begin
+    bank_dout_new <= bank_men & bank_ren;
+  end
+
+  clock_gate u_bank_q_gate (
+    .clk        (clk),
+    .enable     (bank_dout_new),
+    .test_enable(test_enable),
+    .gated_clk  (bank_q_clk)
+  );
+
+  always_ff @(posedge bank_q_clk) begin
     bank_q <= bank_dout;
   end
 
@@ -365,7 +381,21 @@ module lane_mem
     .dout(table_dout)
   );
 
+  logic table_dout_new;
+  logic table_q_clk;
+
   always_ff @(posedge clk) begin
+    table_dout_new <= table_men & table_ren;
+  end
+
+  clock_gate u_table_q_gate (
+    .clk        (clk),
+    .enable     (table_dout_new),
+    .test_enable(test_enable),
+    .gated_clk  (table_q_clk)
+  );
+
+  always_ff @(posedge table_q_clk) begin
     table_q <= table_dout;
   end
 

@@ -51,8 +51,12 @@ module reduce
   } side_t;
 
   // side information delay
+  // Each stage of the side word has a clock of its own, so the stages are one
+  // packed vector and never form a memory.
   logic [SIDE_DELAY-1:0] side_valid_pipe;
-  side_t                 side_pipe [SIDE_DELAY];
+  /* verilator lint_off MULTIDRIVEN */
+  side_t [SIDE_DELAY-1:0] side_pipe;
+  /* verilator lint_on MULTIDRIVEN */
 
   // gather register, edge 17
   logic                              gather_valid;
@@ -98,10 +102,25 @@ module reduce
     end
   end
 
-  always_ff @(posedge clk) begin
-    side_pipe[0] <= '{xing: side_xing, status: side_status, lane_valid: side_lane_valid};
-    for (int i = 1; i < SIDE_DELAY; i++) begin
-      side_pipe[i] <= side_pipe[i-1];
+  // Each stage of the side word loads only when the entry moving into it is valid.
+  for (genvar i = 0; i < SIDE_DELAY; i++) begin : g_side
+    logic side_stage_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((i == 0) ? side_valid : side_valid_pipe[i-1]),
+      .test_enable(test_enable),
+      .gated_clk  (side_stage_clk)
+    );
+
+    if (i == 0) begin : g_first
+      always_ff @(posedge side_stage_clk) begin
+        side_pipe[0] <= '{xing: side_xing, status: side_status, lane_valid: side_lane_valid};
+      end
+    end else begin : g_next
+      always_ff @(posedge side_stage_clk) begin
+        side_pipe[i] <= side_pipe[i-1];
+      end
     end
   end
 
@@ -170,7 +189,16 @@ module reduce
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk        (clk),
+    .enable     (gather_valid),
+    .test_enable(test_enable),
+    .gated_clk  (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     for (int l = 0; l < N_LANES; l++) begin
       best_chi2[l] <= any_hit[l] ? winner[l][IDX_W +: CHI2_W] : NO_CHI2;
       best_index[l] <= any_hit[l] ? winner[l][IDX_W-1:0] : NO_INDEX;
@@ -205,7 +233,16 @@ module reduce
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (best_valid),
+    .test_enable(test_enable),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_data[RES_W-1 -: STATUS_W] <= best_status;
     result_data[LANE_RES_W*N_LANES +: XING_W] <= best_xing;
     for (int l = 0; l < N_LANES; l++) begin

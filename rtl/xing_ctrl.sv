@@ -269,22 +269,37 @@ module xing_ctrl
     if (!rst_n) begin
       read_valid <= '0;
       read_not_written <= '0;
-      for (int s = 1; s <= READ_STAGES; s++) begin
-        read_target[s] <= '0;
-        read_d[s] <= BANK_ADDR_W'(D_RESET);
-      end
     end else begin
       read_valid[1] <= bank_read;
       read_not_written[1] <= ~bank_read_valid;
-      read_target[1] <= cc_start + XING_W'(READ_AHEAD);
-      read_d[1] <= cfg_d;
       read_valid[2] <= read_valid[1];
       read_not_written[2] <= read_not_written[1] | (cl_phase_now == 2'd0);
-      read_target[2] <= read_target[1];
-      read_d[2] <= read_d[1];
       for (int s = 3; s <= READ_STAGES; s++) begin
         read_valid[s] <= read_valid[s-1];
         read_not_written[s] <= read_not_written[s-1];
+      end
+    end
+  end
+
+  // The tags of a stage load only when a read moves into it.
+  for (genvar s = 1; s <= READ_STAGES; s++) begin : g_read_stage
+    logic read_stage_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (((s == 1) ? bank_read : read_valid[s-1]) | ~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (read_stage_clk)
+    );
+
+    always_ff @(posedge read_stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_target[s] <= '0;
+        read_d[s] <= BANK_ADDR_W'(D_RESET);
+      end else if (s == 1) begin
+        read_target[s] <= cc_start + XING_W'(READ_AHEAD);
+        read_d[s] <= cfg_d;
+      end else begin
         read_target[s] <= read_target[s-1];
         read_d[s] <= read_d[s-1];
       end
@@ -344,25 +359,44 @@ module xing_ctrl
         side_entry_not_written[s] <= 1'b0;
         side_entry_killed[s] <= 1'b0;
         side_entry_framing[s] <= 1'b0;
-        side_entry_xing[s] <= '0;
-        side_entry_lane_valid[s] <= '0;
-        side_entry_corr_n[s] <= '0;
-        side_entry_uncorr_n[s] <= '0;
       end
     end else begin
       side_entry_valid[1] <= tile_vx_first;
       side_entry_not_written[1] <= ~ready_valid | ready_not_written | (ready_target != cc_now);
       side_entry_killed[1] <= 1'b0;
       side_entry_framing[1] <= framing_now;
-      side_entry_xing[1] <= cc_now - ready_d;
-      side_entry_lane_valid[1] <= ready_lane_valid;
-      side_entry_corr_n[1] <= ready_corr_n;
-      side_entry_uncorr_n[1] <= ready_uncorr_n;
       for (int s = 2; s <= SIDE_STAGES; s++) begin
         side_entry_valid[s] <= side_entry_valid[s-1];
         side_entry_not_written[s] <= side_entry_not_written[s-1];
         side_entry_killed[s] <= side_entry_killed[s-1] | vx_realign;
         side_entry_framing[s] <= side_entry_framing[s-1] | ((s <= 3) & framing_now);
+      end
+    end
+  end
+
+  // The fields of a stage load only when an entry moves into it.
+  for (genvar s = 1; s <= SIDE_STAGES; s++) begin : g_side_stage
+    logic side_stage_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (((s == 1) ? tile_vx_first : side_entry_valid[s-1]) | ~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (side_stage_clk)
+    );
+
+    always_ff @(posedge side_stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        side_entry_xing[s] <= '0;
+        side_entry_lane_valid[s] <= '0;
+        side_entry_corr_n[s] <= '0;
+        side_entry_uncorr_n[s] <= '0;
+      end else if (s == 1) begin
+        side_entry_xing[s] <= cc_now - ready_d;
+        side_entry_lane_valid[s] <= ready_lane_valid;
+        side_entry_corr_n[s] <= ready_corr_n;
+        side_entry_uncorr_n[s] <= ready_uncorr_n;
+      end else begin
         side_entry_xing[s] <= side_entry_xing[s-1];
         side_entry_lane_valid[s] <= side_entry_lane_valid[s-1];
         side_entry_corr_n[s] <= side_entry_corr_n[s-1];

@@ -2,6 +2,7 @@
 """Write a deliberately broken copy of an RTL file for the unit tests' fault runs."""
 
 import argparse
+import functools
 import sys
 
 
@@ -55,8 +56,78 @@ def table_read_always(text):
     return text.replace(old, "    table_ren <= 1'b1;\n")
 
 
+def replace_once(text, old, new):
+    if text.count(old) != 1:
+        raise ValueError(old)
+    return text.replace(old, new)
+
+
+def bank_q_same_cycle(text):
+    # The bank capture register clocked by the read enable of the same cycle, one
+    # edge before the macro's new word is out.
+    return replace_once(text, "    .enable     (bank_dout_new),\n", "    .enable     (bank_men & bank_ren),\n")
+
+
+def table_q_same_cycle(text):
+    return replace_once(text, "    .enable     (table_dout_new),\n", "    .enable     (table_men & table_ren),\n")
+
+
+def side_pipe_late(text):
+    # Each later stage of the side delay clocked once its own entry is valid, a cycle late.
+    return replace_once(text, ": side_valid_pipe[i-1]),\n", ": side_valid_pipe[i]),\n")
+
+
+def best_late(text):
+    return replace_once(text, "    .enable     (gather_valid),\n", "    .enable     (best_valid),\n")
+
+
+def result_late(text):
+    return replace_once(text, "    .enable     (best_valid),\n", "    .enable     (result_valid),\n")
+
+
+def read_tags_late(text):
+    return replace_once(text, ": read_valid[s-1]) | ~rst_n),\n", ": read_valid[s]) | ~rst_n),\n")
+
+
+def side_entry_late(text):
+    return replace_once(text, ": side_entry_valid[s-1]) | ~rst_n),\n", ": side_entry_valid[s]) | ~rst_n),\n")
+
+
+# Each clock gate's enable as written in the RTL, for the faults that tie it to 1
+GATE_ENABLES = {
+    "bank_q": "bank_dout_new",
+    "table_q": "table_dout_new",
+    "side_pipe": "(i == 0) ? side_valid : side_valid_pipe[i-1]",
+    "best": "gather_valid",
+    "result": "best_valid",
+    "read_tags": "((s == 1) ? bank_read : read_valid[s-1]) | ~rst_n",
+    "side_entry": "((s == 1) ? tile_vx_first : side_entry_valid[s-1]) | ~rst_n",
+}
+
+
+def gate_always_on(text, group):
+    return replace_once(text, f".enable     ({GATE_ENABLES[group]}),\n", ".enable     (1'b1),\n")
+
+
+def compare_stages(text, stages):
+    # The compare's address and step move with it, so only the compare's timing is wrong.
+    return replace_once(text, "  localparam int COMPARE_STAGES = 3;\n", f"  localparam int COMPARE_STAGES = {stages};\n")
+
+
+def compare_early(text):
+    return compare_stages(text, 2)
+
+
+def compare_late(text):
+    return compare_stages(text, 4)
+
+
 PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "late_veto": late_veto,
-           "table_read_always": table_read_always}
+           "table_read_always": table_read_always, "bank_q_same_cycle": bank_q_same_cycle,
+           "table_q_same_cycle": table_q_same_cycle, "side_pipe_late": side_pipe_late, "best_late": best_late,
+           "result_late": result_late, "read_tags_late": read_tags_late, "side_entry_late": side_entry_late,
+           "compare_early": compare_early, "compare_late": compare_late}
+PATCHES.update({f"{group}_always_on": functools.partial(gate_always_on, group=group) for group in GATE_ENABLES})
 
 
 def main():

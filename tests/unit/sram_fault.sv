@@ -154,7 +154,8 @@ endpackage
 // One SRAM with its fault. The fault's effect on the array is made at the
 // falling edge after the write, past the model's own update at the rising
 // edge, and the words a fault involves are cleared at time 0 so that its
-// first detection does not depend on power-up contents.
+// first detection does not depend on power-up contents. +sram_zero clears
+// every word at time 0.
 module sram_fault_wrap #(
   parameter int ADDR_W = 8
 ) (
@@ -205,6 +206,9 @@ module sram_fault_wrap #(
     if (lane < 0)
       $fatal(1, "no lane in the instance path %s", path);
     armed = 1'b0;
+    if ($test$plusargs("sram_zero"))
+      for (int a = 0; a < 2 ** ADDR_W; a++)
+        g_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a] = '0;
     void'(planted(list));
     foreach (list[i])
       if (list[i].is_table == (ADDR_W == 9) && list[i].lane == lane) begin
