@@ -21,6 +21,10 @@ plan with its outline formula, before any layout trial. Rows P1 to P5 are the pl
 own review of the production test of release 2.2, and rows T1 to T12 come from a fresh
 review of its specification, interface and test plan (``runs/test_plan_2_2.rst``),
 given only those and the requirements, before any RTL of the release was written.
+Rows PR1 to PR5 come from a fresh review of the power plan of release 2.3
+(``runs/power_plan_2_3.rst``), given only the requirements, the specification, release
+2.2's records and RTL, and the plan. The review came after the plan's first trial, P1,
+and before every other trial.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -612,3 +616,47 @@ count that those reviews assumed.
        adds; the tile's bound is release 2.1's; ``selftest_power`` defined; a run with two
        faults in one cycle.
      - ``settings`` run; ``make signoff-cells``; the fault bench
+   * - PR1
+     - The tile's gates (PW5) cost more than the plan showed: trial P1 left 4 cells under
+       the tile's bound (repair and hold buffers +394 against 184 fewer synthesized
+       cells), gated the flops that drive the ``pr_`` pins, for the reason the plan gives
+       against gating the top's port registers, and are not needed, since P1's top alone
+       gives 4 x 7.399 + 5.434 + 17.83 = 52.86 mW.
+     - major
+     - PW5 dropped. The tile is release 2.2's RTL and layout, and its views stay.
+     - Trial P2; the release run's tile view checksums against release 2.2's
+   * - PR2
+     - The six gates of ``bank_q`` and ``table_q`` clock only flops that take the SRAMs'
+       outputs, which the capture check cannot see, so their 12 stuck-at faults stay
+       unseen; the six new flops lengthen the top's chains to 3,761 or 3,762 flops.
+     - minor
+     - The faults are listed with their cause in the capture check's accepted list:
+       stuck-at-0 fails the self-test's compares of the other polarity, stuck-at-1 is
+       release 2.2's circuit. The chain lengths are given in the integration notes.
+     - ``make capture-check``; ``make scan-shift``; ``make unit-bist-faults``
+   * - PR3
+     - Nothing proved release 2.3's pins equal to release 2.2's. The gated registers no
+       longer match release 2.2's register for register (761 flops hold where release
+       2.2 loaded unused values), so the bench's 16 runs were the only evidence.
+     - major
+     - A bounded equivalence check of release 2.2's RTL against release 2.3's, at the
+       boundaries where the held values are not read.
+     - ``make formal-gates`` and ``make formal-gates-fault``
+   * - PR4
+     - With ``bank_q`` and ``table_q`` holding their last read, a self-test compare one
+       cycle early or late no longer sees the fault wrapper's unknown output between
+       reads, so a mistimed compare can pass (worked case: an early compare after a run
+       cut short by a core reset).
+     - minor
+     - An assertion that every compare of the self-test takes a word captured at the edge
+       before, with a fault run where the compare is a cycle off.
+     - ``make unit-gates`` and ``make unit-gates-fault``
+   * - PR5
+     - A mutant that forces a new gate's enable to 1 is release 2.2's circuit and changes
+       no output, so no run of the project bench catches it.
+     - minor
+     - The gate benches compute each group's load condition from the design's own tags
+       and fail when a gated register changes outside it, with a fault run per gate with
+       its enable at 1. Survivors of sign-off's draw are listed in ``runs/mutants.rst``
+       with the test that catches each.
+     - ``make unit-gates-fault``; sign-off's mutant group
