@@ -10,8 +10,9 @@ set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
 
 # The core's input ports are timed for hold against the register at the mean clock arrival, in
 # another branch of the tree than the input stage, so the tree's delays do not cancel on them.
-# On release 2.2's first full pass, sign-off's extraction put the input stage's leaf 0.098 ns
-# later and the reference register 0.022 ns later than the flow's did at the fast corner
-# (u_in_stage.cl_word_q[67]: flow +0.059 ns, sign-off -0.017 ns). The flow repairs these inputs
-# to 0.1 ns more hold than sign-off asks; their setup budget leaves several nanoseconds.
+# The repair stages estimate the vias above Via1 at the platform's resistance, so they see the
+# input stage's leaf about 0.1 ns earlier than the routed extraction and sign-off do (0.098 ns
+# on release 2.2's u_in_stage.cl_word_q[67], runs/clock_correlation_2_3.rst). The flow repairs
+# these inputs to 0.1 ns more hold than sign-off asks; their setup budget leaves several
+# nanoseconds.
 set_input_delay {*}$core_outside -min -0.1 [concat $cluster_inputs $vertex_inputs $core_scan_inputs]

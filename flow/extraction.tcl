@@ -4,20 +4,44 @@
 # database keeps that. The technology LEF gives them 20 (Via1 to Via4), 22 (Cont), 4 (TopVia1)
 # and 2.2 (TopVia2), which sign-off's extraction uses, so they are read from it again here.
 
+# The LEF is read line by line. A pattern from LAYER to "END name" ran on to the vias named after
+# the layer (END Via1_DC2R), so Via2 to TopVia2 kept the platform's 2 ohms and less.
 proc kit_cut_resistances {} {
-    set channel [open $::env(TECH_LEF)]
-    set text [read $channel]
-    close $channel
     set cuts {}
-    foreach {match name body} [regexp -all -inline {LAYER (\S+)\s+TYPE\s+CUT ;(.*?)END \1} $text] {
-        if {[regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
-            dict set cuts $name $ohms
+    set layer ""
+    set channel [open $::env(TECH_LEF)]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer eq ""} {
+            continue
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+            dict set cuts $layer ""
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
         }
     }
+    close $channel
     if {[dict size $cuts] == 0} {
-        error "extraction: no cut layer with a resistance in $::env(TECH_LEF)"
+        error "extraction: no cut layer in $::env(TECH_LEF)"
+    }
+    dict for {name ohms} $cuts {
+        if {$ohms eq ""} { error "extraction: cut layer $name has no resistance in $::env(TECH_LEF)" }
     }
     return $cuts
+}
+
+# The wire estimates of placement, trees and global routing take the LEF's resistance for the
+# contacts and Via1 only and keep the platform's for the cuts above. With the LEF's 20 ohms on
+# Via2 to Via4, the global-route estimates read the top's hold 0.37 ns worse than at placement
+# and took 1,017 more hold buffers than the routed layout needs (trial P3 in
+# runs/release_2_3.rst). The routed extraction takes every cut from the LEF, as sign-off does.
+proc estimate_cut_resistances {} {
+    return [dict filter [kit_cut_resistances] key Cont Via1]
 }
 
 proc extract_routed {rules spef} {

@@ -24,10 +24,10 @@ if {[info exists stage_input]} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The estimates take the cuts' resistance from the technology LEF, as sign-off's extraction does,
-# in place of the platform's 2 ohms, and the slow corner's wire capacitance as sign-off scales it.
+# The estimates take the contacts' and Via1's resistance from the technology LEF in place of the
+# platform's 2 ohms, and the slow corner's wire capacitance as sign-off scales it.
 source flow/extraction.tcl
-dict for {name ohms} [kit_cut_resistances] {
+dict for {name ohms} [estimate_cut_resistances] {
     set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
 }
 scale_estimates {"" 1.12}

@@ -18,7 +18,7 @@ read_sdc constraints/tof3_top.func.sdc
 # parasitics as the stage has them
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/extraction.tcl
-dict for {name ohms} [kit_cut_resistances] {
+dict for {name ohms} [estimate_cut_resistances] {
     set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
 }
 switch $stage {
