@@ -59,12 +59,14 @@ TILE_CELL_MAX := 26306
 TOP_BASE_PLACED := 20994
 TOP_BASE_SYNTHESIZED := 13925
 TOP_EMPTY_MAX := 0.0597
+# release 2.2's bound by the rule above, which release 2.3 keeps
+TOP_CELL_MAX := 22704
 signoff-cells: gds release-top
 	mkdir -p $(CELLS_OUT)
 	python3 scripts/cell_kinds.py build/tof3_tile/final.def --synthesized build/tof3_tile/synth.v \
 	  --max $(TILE_CELL_MAX) > $(CELLS_OUT)/tof3_tile.txt; status=$$?; cat $(CELLS_OUT)/tof3_tile.txt; exit $$status
 	python3 scripts/cell_kinds.py $(RELEASE_TOP)/final.def --synthesized $(RELEASE_TOP)/synth.v --max-ratio $(TOP_CELL_RATIO) \
-	  --max-added $(TOP_BASE_PLACED) $(TOP_BASE_SYNTHESIZED) $(TOP_CELL_RATIO) > $(CELLS_OUT)/tof3_top.txt; status=$$?; cat $(CELLS_OUT)/tof3_top.txt; exit $$status
+	  --max-added $(TOP_BASE_PLACED) $(TOP_BASE_SYNTHESIZED) $(TOP_CELL_RATIO) --max $(TOP_CELL_MAX) > $(CELLS_OUT)/tof3_top.txt; status=$$?; cat $(CELLS_OUT)/tof3_top.txt; exit $$status
 	python3 scripts/area_regions.py $(RELEASE_TOP)/reports/floorplan.txt $(RELEASE_TOP)/final.def \
 	  --lef $(STDCELL_LEF) --max-empty $(TOP_EMPTY_MAX) > $(CELLS_OUT)/tof3_top_area.txt; status=$$?; \
 	  cat $(CELLS_OUT)/tof3_top_area.txt; exit $$status
