@@ -64,6 +64,7 @@ include unit.mk
 include flat.mk
 include signoff.mk
 include ci.mk
+include formal.mk
 
 STAGE_COMMON := flow/load.tcl $(FLOW_CONFIG) $(SDC_FILES) $(KIT_FILES) tools/tools.mk
 

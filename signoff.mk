@@ -17,7 +17,7 @@ SIGNOFF_FLAGS ?=
 # The macro's sign-off, the stricter antenna deck and the own checks read only finished
 # layouts, so make -j3 signoff runs them side by side.
 signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
-  signoff-selftest routed-picture top-picture
+  signoff-selftest routed-picture top-picture formal-gates
 
 # Power and IR drop of the signed-off top at a self-test's activity, every SRAM accessed each
 # cycle, then the current-density check on that run's currents. A run with --only ends PARTIAL,
