@@ -409,3 +409,26 @@ drew others in their place.
 No mutant of the self-test's new logic survived at the top. Mutants in the fail-reporting
 logic can be caught only by the unit fault bench (``make unit-bist-faults``), since the
 project bench cannot plant SRAM faults.
+
+Release 2.3
+-----------
+
+The top's RTL gained the clock gates of the power plan (rows PW1 to PW4); the tile's is
+release 2.2's. The first top run of the new RTL (trial P1's, with the side pipe as an
+unpacked array behind nine clocks) caught only 12 or 13 of 20 control mutants: the
+command's prover could not model the array, which synthesis kept as a memory with
+several write clocks, so it proved no survivor equivalent and set none aside. With the
+side pipe as one packed vector the prover runs again, and the record run of release
+2.3's commit draws and judges as release 2.2 did, by the project bench alone:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   90% 18/20     control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     27; control 92, 97
+==========  ===========  ============  ============================================
+
+The survivors are release 2.2's and are answered as above. None of the draw falls on a
+new gate. A mutant that holds a new gate's enable at 1 would be release 2.2's circuit and
+change no output; ``make unit-gates-fault`` plants that change for each of the seven
+gate groups and the gate benches' hold check fails on each.

@@ -17,16 +17,16 @@ tof3_tile,wire_length_um,776954
 tof3_top,bench_cycles_per_decision,3
 tof3_top,bench_latency_cycles,20
 tof3_top,bench_latency_spread_cycles,0
-tof3_top,cell_area_um2,512577
+tof3_top,cell_area_um2,513551
 tof3_top,core_area_um2,4.9904e+06
 tof3_top,die_area_um2,5.19803e+06
 tof3_top,excepted_endpoints,2792
 tof3_top,exceptions,12
-tof3_top,hold_slack_ns,0.078805
+tof3_top,hold_slack_ns,0.066908
 tof3_top,max_delays_ns,8.316
 tof3_top,period_ns,8.316
-tof3_top,power_mw,58.9355
-tof3_top,setup_slack_ns,0.777283
-tof3_top,synth_cells,15056
-tof3_top,timed_endpoints,24575
-tof3_top,wire_length_um,3.08954e+06
+tof3_top,power_mw,52.6094
+tof3_top,setup_slack_ns,0.908026
+tof3_top,synth_cells,15127
+tof3_top,timed_endpoints,24661
+tof3_top,wire_length_um,3.03653e+06
