@@ -154,7 +154,9 @@ $(ANTENNA_OUT)/summary.txt: $(ANTENNA_GDS) scripts/antenna_report.py
 CAPTURE_PATTERNS ?= 64
 CAPTURE_ALONE ?= 8
 CAPTURE_GATES ?=
-CAPTURE_TIMEOUT ?= $(CHECK_TIMEOUT)
+# The top's capture run took 467 s on an idle machine and ran past 900 s beside a release
+# build and a CI run, so it gets twice the other checks' limit.
+CAPTURE_TIMEOUT ?= 1800
 ifeq ($(SCAN_LEVEL),top)
 CAPTURE_MASK ?= *u_lane_mem.bank_q* *u_lane_mem.table_q*
 CAPTURE_SCOPE ?= dut.u_top

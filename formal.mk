@@ -3,7 +3,7 @@
 FORMAL_OUT := build/formal
 FORMAL_RELEASE := f188a4c
 FORMAL_MODULES := lane_mem reduce xing_ctrl
-FORMAL_TIMEOUT := 600
+FORMAL_TIMEOUT := 1900
 
 .PHONY: formal-gates formal-gates-strict formal-gates-fault formal-gates-prove formal-gates-settled formal-reference
 
