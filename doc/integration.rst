@@ -49,6 +49,10 @@ Releases
        self-test's activity)
      - release 2.1's macro with production test: scan capture through the clock gates'
        enables and a self-test of the six SRAMs, in release 2.1's outline and pins
+   * - 2.3
+     - 67db899
+     - release 2.2's macro with six more groups of the top's registers clock gated,
+       52.61 mW instead of 58.94 mW, in release 2.2's outline, pins and tile
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -56,6 +60,59 @@ function is release 1.2's with a third photon lane, including the delayed veto a
 clock gates. Release 2.1 keeps release 2.0's function, names, ports, pin order and
 register map, in a smaller footprint. Release 2.2 keeps release 2.1's outline, pins and
 traffic function and adds production test (registers 0x18 to 0x1A, ID version 2).
+Release 2.3 keeps all of release 2.2 at its pins and draws less power.
+
+Changes against release 2.2
+---------------------------
+
+Release 2.3 is a drop-in for release 2.2. The outline, the pins with their names,
+edges, layers, order and centres, the supply pins and feed points, the register map and
+ID, the traffic function, the latency of 20 cycles, the throughput and the tile's layout
+are release 2.2's, and the locked bench passes on both unchanged. Inside the top, six
+groups of registers that loaded in every cycle are clock gated, so their values between
+loads differ from release 2.2's but are never read there. The chip sees these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - Power, sustained workload, no self-test
+     - 58.94 mW (top cells 23.91 mW)
+     - 52.61 mW (top cells 17.58 mW; goal 56.0 mW)
+   * - Power at the self-test's activity
+     - 128.1 mW
+     - 123.4 mW
+   * - Static IR drop, sustained / self-test activity
+     - 0.315% / 0.689%
+     - 0.287% / 0.670%
+   * - Scan chains 0 to 3
+     - 3,760 flops each
+     - 3,762, 3,761, 3,761 and 3,762 flops (six new flops of the SRAM capture gates)
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 10.9, 11.1, 11.5 fF
+     - 10.7, 11.0, 11.4 fF
+   * - ``clk`` insertion delay, min and max (slow, typical, fast), ns
+     - 1.10/2.43, 0.73/1.59, 0.50/1.10
+     - 1.13/2.41, 0.75/1.59, 0.52/1.10
+   * - ``clk`` to output (slow, typical, fast), ns
+     - 3.83, 2.38, 1.57
+     - 3.84, 2.42, 1.62
+   * - ``cfg_clk`` to output (slow, typical, fast), ns
+     - 2.05, 1.30, 0.87
+     - 1.85, 1.21, 0.83
+   * - Placed cells, fill apart
+     - top 22,093, tile 26,092
+     - top 22,193, tile 26,092
+
+The timing views of both levels are now written from an extraction that takes every
+via's resistance from the technology LEF, as sign-off's does
+(``runs/clock_correlation_2_3.rst``), so the tile's Liberty views change although its
+layout does not, and the top's views read slightly slower clock branches. The capture
+model is as in release 2.2: the 384 flops that capture the SRAMs' read data are masked,
+and their six new clock gates are therefore not seen by capture patterns.
 
 Changes against release 2.1
 ---------------------------
@@ -868,13 +925,14 @@ chain mixes clocks.
      - Flops
    * - 0 to 3
      - ``clk``
-     - 3,760 each: 1,194 of the top's flops, picked by location, then the 2,566 flops
-       of tile t (release 2.1: 3,724 or 3,725)
+     - 3,762, 3,761, 3,761 and 3,762: 1,196, 1,195, 1,195 and 1,196 of the top's flops,
+       picked by location, then the 2,566 flops
+       of tile t (release 2.2: 3,760; release 2.1: 3,724 or 3,725)
    * - 4
      - ``cfg_clk``
      - 88, the register port's flops
 
-The lengths are those of the scan stitching of release 2.2's layouts, and
+The lengths are those of the scan stitching of release 2.3's layouts, and
 the scan shift check of the routed top walked a one and a zero through every chain at
 exactly these lengths. The three copies of CTRL[2] are on the chains. The spare flops
 are in no chain.
@@ -1024,42 +1082,51 @@ Figures of the layouts
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 28 18 18 18 18
 
    * - Figure
+     - Release 2.3
      - Release 2.2
      - Release 2.1
      - Release 2.0
    * - Worst setup slack at the slow corner, 8.316 ns period (ns)
+     - +0.908 (tile +0.442)
      - +0.777 (tile +0.442)
      - +0.545 (tile +0.279)
      - +0.992 (tile +0.191)
    * - Worst hold slack at the fast corner (ns)
+     - +0.067 (tile +0.036)
      - +0.079 (tile +0.036)
      - +0.084 (tile +0.073)
      - +0.044 (tile +0.070)
    * - Static IR drop per rail, from the ring feed points
+     - 0.287% (tile 0.037%); 0.670% at the self-test's activity
      - 0.315% (tile 0.037%); 0.689% at the self-test's activity
      - 0.286% (tile 0.043%)
      - 0.287% (tile 0.039%)
    * - Power, sustained workload
+     - 52.61 mW (tiles 29.59 mW), SRAMs' access power counted
      - 58.94 mW (tiles 29.59 mW), SRAMs' access power counted
      - 53.06 mW (tiles 29.97 mW); 57.855 mW with the SRAMs' access power
      - 54.73 mW (tiles 31.70 mW)
    * - Cells
+     - 126,561 placed without fill (tile 26,092 each, top 22,193)
      - 126,461 placed without fill (tile 26,092 each, top 22,093)
      - 124,122 placed without fill (tile 25,782 each, top 20,994)
      - 126,321 (tile 26,306 each, top 21,097)
    * - Mutants caught, all and control
      - top 100% and 90%, tile 96.7% and 90%
+     - top 100% and 90%, tile 96.7% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
      - top 96.7% and 75%, tile 93.3% and 90%
    * - Commit
+     - 67db899
      - 092445c (33ee500 before the rails' change)
      - 0f90628
      - 781a84d
 
-Release 2.1's and 2.0's figures come from their release runs (``runs/release_2_1.rst`` and
+Release 2.3's figures come from the release run of commit 67db899
+(``runs/release_2_3.rst``). Release 2.1's and 2.0's figures come from their release runs (``runs/release_2_1.rst`` and
 ``runs/release_2_0.rst``), each one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, which gave SIGNOFF PASS for the tile and the top with the release bars.
 Release 2.2's come from the release run of commit 092445c (``runs/release_2_2.rst``), made
@@ -1073,6 +1140,12 @@ clock network, 5.43 mW in the six SRAMs with their access power, 1.02 mW in repa
 buffers, 0.42 mW in combinational logic and 0.28 mW in spare and port cells. Release
 2.1's was 29.97, 13.92, 6.94, 0.64 (the SRAMs without their access power), 0.92, 0.40
 and 0.27 mW.
+
+In release 2.3 the top's own cells draw 17.58 mW against release 2.2's 23.91 mW: 10.20 mW
+in registers (14.64), 5.70 mW in the clock network (7.54) and 1.48 mW in logic and
+buffers (1.51), by ``scripts/power_regions.py`` on the top's sign-off run. The reduction
+fell from 2.13 to 0.36 mW, the lane strips from 3.62 to 1.92 mW and the schedule from
+2.05 to 1.10 mW (``runs/release_2_3.rst``).
 
 Known weaknesses and open items
 -------------------------------

@@ -1,6 +1,135 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.3
+-----------
+
+Release 2.3 of the Amboseli-TOF macro is commit 67db899. It is release 2.2's
+``tof3_top`` with less power: six groups of the top's registers that loaded in every
+cycle now sit behind clock gates that open only in the cycles in which their value is
+read. On the sustained workload the macro draws 52.61 mW against release 2.2's 58.94 mW
+and the goal of 56.0 mW. The outline, the pins, the supply pins, the tile's layout, the
+traffic function, the register map, the latency of 20 cycles and the throughput are
+release 2.2's, so it is a drop-in for release 2.2 (integration notes, section Changes
+against release 2.2). A clean checkout of the commit rebuilt both levels with
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in 36 minutes 37 seconds and gave SIGNOFF PASS for the
+tile and the top with the release bars.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - clock gates in front of ``bank_q`` and ``table_q`` of each lane (open in the cycle
+       after a read of the SRAM), each stage of ``reduce``'s side pipe, its best-of-four
+       registers and result word, and each stage of ``xing_ctrl``'s read tags and side
+       entry fields; 31 gates and 6 flops in all (``runs/power_plan_2_3.rst``, rows PW1
+       to PW4); the tile's RTL is release 2.2's
+   * - Layout
+     - the routed extraction of both levels takes every cut's resistance from the
+       technology LEF (Via2 to TopVia2 were read at the platform's values), so the flow's
+       final timing agrees with sign-off's; the estimates and the input ports' 0.1 ns hold
+       margin are kept (``runs/clock_correlation_2_3.rst``); the tile's layout is release
+       2.2's
+   * - Views
+     - the top's views rebuilt from its new layout, ``clk`` pin 10.7 fF (slow), insertion
+       delay slow 1.126/2.410 ns; the tile's Liberty and SDC views written again from the
+       same layout with the corrected via resistance, its LEF, pins, GDS and netlists
+       unchanged
+   * - Sign-off configuration
+     - the power goal is 56.0 mW; the SRAMs' ``macro_mw`` are unchanged, since the new
+       layout's counted accesses are the same; the top's placed cells are also held to
+       release 2.2's bound of 22,704
+   * - Own checks
+     - the clock gates' unit benches (``make unit-gates``, ``make unit-gates-fault``),
+       the bounded equivalence against release 2.2 (``make formal-gates``), the flow's
+       power estimates (``make top-power-estimates``)
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tof3_tile``
+     - ``tof3_top``
+     - ``tof3_top`` (release 2.2)
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Setup slack, slow corner, 8.316 ns
+     - +0.442 ns
+     - +0.908 ns
+     - +0.777 ns
+   * - Hold slack, fast corner
+     - +0.036 ns
+     - +0.067 ns
+     - +0.079 ns
+   * - Static IR drop, worse rail
+     - 0.037%
+     - 0.287% (0.670% at the self-test's activity)
+     - 0.315% (0.689%)
+   * - Power, sustained workload (veto off, no self-test)
+     - 7.40 mW
+     - 52.61 mW (goal 56.0 mW)
+     - 58.94 mW
+   * - Power at the self-test's activity
+     - n/a
+     - 123.4 mW
+     - 128.1 mW
+   * - Current density, worst piece against its limit
+     - 9.7%
+     - 27.9% (54.8% at the self-test's activity)
+     - 35.5% (50.6%)
+   * - Synthesized / placed cells
+     - 22,807 / 26,092
+     - 15,127 / 22,193 (bound 22,704)
+     - 15,056 / 22,093
+   * - Capture faults seen
+     - 73 of 86, the rest listed
+     - 175 of 188, the rest listed
+     - 125 of 126
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+     - the same
+   * - Mutants caught, all / control
+     - 96.7% / 90%
+     - 100% / 90%
+     - 100% / 90%
+
+All release 2.3 figures come from the release run of commit 67db899
+(``runs/release_2_3.rst``), which equal those of the recording runs before it. The own
+checks passed on the same layouts, and the ECO drill (``eco/spare_pair``, written again
+for this top) passed its 14 groups, its planted fault included. ``make
+formal-gates-strict`` fails, as a listed miss (``tests/formal/README.rst``).
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit 67db899. The tile's GDS and two netlists
+equal release 2.2's; its SPEF is new, with the corrected via resistance.
+
+::
+
+   f97e400235e2dde5dad6ed5d6a09bd11e3c7fb979e44c1ba0c009862cad04124  build/handoff/tof3_tile/tof3_tile.gds
+   b33266a7115327647c59eefefab8d2b89c1c1d258a4c2ea89c0b4c3d002dd03a  build/handoff/tof3_tile/tof3_tile.v
+   38957478f677bd06a20786303c6711d22476f1ae895d74018f98bd92db396654  build/handoff/tof3_tile/tof3_tile_physical.v
+   7c7f6d2778d5261d2e08be72d39ad6d59fda2a48cd8a1817ed7e73a33b0340ce  build/handoff/tof3_tile/tof3_tile.spef
+   bcc21f94a1d03d2166991e43cb96e0ad68642faa465dd50416bc5cd1e8b5e248  build/handoff/tof3_top.gds
+   a73f555b1fdbecc3f4079cbbc5441a61308f947756c796f3c1b172b37fc7d3da  build/handoff/tof3_top.v
+   c544450ff1d4773f258d913758509884ba7e60a542e9a99d90a229c79f4a3588  build/handoff/tof3_top_physical.v
+   627a349ef311861b11b6a88295057093778d904f380dd3981a28e89f1094ce11  build/handoff/tof3_top.spef
+
 Release 2.2
 -----------
 

@@ -278,3 +278,73 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_2_closure
      - 0
      - 384,243 / 512,577
+   * - power_plan_2_3 (run r22)
+     - f188a4c
+     - tile, top
+     - release run of release 2.2's content on this machine: SIGNOFF PASS at both levels, 58.935 mW, the power plan's source
+     - +0.442 / +0.777
+     - 0
+     - +0.036 / +0.079 (fast)
+     - as release_2_2_closure
+     - 0
+     - 384,243 / 512,577
+   * - release_2_3 (trial P1)
+     - 7a383ee and uncommitted RTL
+     - tile, top
+     - routed, ``signoff run --only power``: 49.39 mW with the tile's gates, tile 4 cells under its bound
+     - +0.260 / +0.795 (flow)
+     - 0
+     - +0.064 / +0.058 (flow, fast)
+     - n/a
+     - 0
+     - n/a
+   * - release_2_3 (trial P2)
+     - 2d17586
+     - tile, top
+     - routed, ``signoff run --only power``: 52.83 mW, the top's gates only
+     - +0.346 / +0.373 (flow)
+     - 0
+     - +0.036 / +0.048 (flow, fast)
+     - n/a
+     - 0
+     - n/a
+   * - release_2_3 (trial P3)
+     - f7d3162 before its estimate rule
+     - top
+     - routed; every cut's resistance in the estimates and the input margin removed: 23,290 placed cells, over the bound
+     - +0.629 (flow)
+     - 0
+     - +0.091 (flow, fast)
+     - 1,059 tracks (top, global route)
+     - 0
+     - n/a
+   * - release_2_3_record
+     - 1aaf2b2 (trial P4's layouts), recorded in 02d2f6e
+     - tile, top
+     - sign-off with ``--record`` and the own checks: SIGNOFF PASS at both levels, 52.609 mW
+     - +0.442 / +0.908
+     - 0
+     - +0.036 / +0.067 (fast)
+     - 918 tracks over the adjusted capacity on 718 gcell edges, 17 short of tracks (top, global route)
+     - 0
+     - 384,243 / 513,551
+   * - release_2_3_first
+     - 02d2f6e
+     - tile, top
+     - release run from a clean checkout, stopped: the top's capture run and two bounded equivalence tasks passed their time limits beside a CI run
+     - +0.442 / +0.908
+     - 0
+     - +0.036 / +0.067 (fast)
+     - as release_2_3_record
+     - 0
+     - 384,243 / 513,551
+   * - release_2_3
+     - 67db899
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 2,197 s: SIGNOFF PASS at both levels, 52.609 mW, the own checks passing
+     - +0.442 / +0.908
+     - 0
+     - +0.036 / +0.067 (fast)
+     - as release_2_3_record
+     - 0
+     - 384,243 / 513,551

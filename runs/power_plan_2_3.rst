@@ -302,3 +302,11 @@ tile's repair and hold buffers are the next thing to read.
 Not checked here: the SRAMs' access counts of the new RTL (they come from the same
 schedule, and ``make sram-access`` must show the same counts), IR drop and current
 density, the capture check and mutants.
+
+Outcome
+-------
+
+The review of this plan (design review rows PR1 to PR5) dropped PW5, so release 2.3 gates
+the top only (rows PW1 to PW4) and keeps release 2.2's tile. Its trials, full pass and
+sign-off are in ``runs/release_2_3.rst``: 52.61 mW on the sustained workload, top cells
+17.58 mW.
