@@ -21,3 +21,8 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+[[goal]]
+figure = "setup_slack_func_slow_ns"      # faster speed grade: setup met at 132.26 MHz (7.560 ns),
+min = 0.756                              # 10% above the operating clock; the port budgets are absolute,
+                                         # so this is a slack of 0.756 ns at 8.316 ns

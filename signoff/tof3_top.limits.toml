@@ -73,3 +73,8 @@ max = 0
 [[goal]]
 figure = "bench_cycles_per_decision"     # sustained throughput: one full decision per crossing
 max = 3.0
+
+[[goal]]
+figure = "setup_slack_func_slow_ns"      # faster speed grade: setup met at 132.26 MHz (7.560 ns),
+min = 0.756                              # 10% above the operating clock; the port budgets are absolute,
+                                         # so this is a slack of 0.756 ns at 8.316 ns
