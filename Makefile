@@ -176,6 +176,20 @@ $(eval $(call route_stage,droute,antenna,flow/droute.tcl,route))
 $(eval $(call route_stage,fill,route,flow/fill.tcl,fill))
 $(eval $(call route_stage,final,fill,flow/final.tcl,final,flow/extraction.tcl))
 
+# The flow's own setup estimate of chosen endpoints at each stage, beside sign-off's (runs/speed_plan_2_4.rst).
+# SLACK_ENDPOINTS is a file of endpoint pins, one a line; the table goes to $(REPORTS)/stage_slack.tsv.
+SLACK_ENDPOINTS ?=
+SLACK_STAGES := place cts groute final
+.PHONY: stage-slack
+stage-slack:
+	test -s "$(SLACK_ENDPOINTS)"
+	for stage in $(SLACK_STAGES); do \
+	  STAGE=$$stage ENDPOINTS=$(SLACK_ENDPOINTS) SLACK_OUT=$(REPORTS)/stage_slack_$$stage.tsv \
+	    $(call layout_stage,flow/stage_slack.tcl,$(LOGS)/stage_slack_$$stage.log); \
+	done
+	python3 scripts/stage_slack.py $(foreach stage,$(SLACK_STAGES),$(stage)=$(REPORTS)/stage_slack_$(stage).tsv) > $(REPORTS)/stage_slack.tsv
+	cat $(REPORTS)/stage_slack.tsv
+
 # GDS: the routed DEF merged with the kit's cell layouts
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS ?=
