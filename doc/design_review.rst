@@ -25,6 +25,9 @@ Rows PR1 to PR5 come from a fresh review of the power plan of release 2.3
 (``runs/power_plan_2_3.rst``), given only the requirements, the specification, release
 2.2's records and RTL, and the plan. The review came after the plan's first trial, P1,
 and before every other trial.
+Rows SP1 to SP8 come from a fresh review of the timing plan of release 2.4
+(``runs/speed_plan_2_4.rst``), given only the requirements, the specification and the
+plan, before any trial.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -660,3 +663,72 @@ count that those reviews assumed.
        its enable at 1. Survivors of sign-off's draw are listed in ``runs/mutants.rst``
        with the test that catches each.
      - ``make unit-gates-fault``; sign-off's mutant group
+   * - SP1
+     - At the grade a tile data input has 8.316 - 6.0 - 0.25 - 0.756 = 1.310 ns. A
+       three-level tree closes with about 0.15 ns spare, but ``vx_first`` loads all 204
+       photon bits of the three lanes (68 a lane), not only the 114 endpoints under the
+       grade, so the tree needs about 31 buffers, not 18.
+     - minor
+     - The plan counts the tree over all 204 loads and the trials read every
+       ``vx_first`` endpoint.
+     - Tile sign-off setup on the ``vx_first`` endpoints; ``make signoff-cells``
+   * - SP2
+     - The plan says hold is unchanged, but the stages sit behind different clock gates,
+       so the zero-logic links between stages (``dzp`` from E2 to E8, 270 links a tile)
+       and the scan links are timed again against the tile's +0.036 ns of hold. One
+       delay cell on each ``dzp`` link alone would spend the cell headroom that S1
+       leaves.
+     - major
+     - Hold at the fast corner in both modes and the hold buffers are read in every
+       trial's record, and counted in the cell budget.
+     - Tile and top sign-off hold; flat timing hold; ``make signoff-cells``
+   * - SP3
+     - The -0.11 ns between stages is the 5% derate on about 1.16 ns of clock path below
+       the common point of launch and capture, not tree skew. A tighter skew bound (S3)
+       does not remove it, and as tree skew it would gain 0.036 ns, not 0.07 ns.
+     - minor
+     - S3 gets no credit and is dropped from the closure sums.
+     - Tile sign-off setup of E2, E9 and E10 with the clock paths
+   * - SP4
+     - S1 at about 1,044 cells leaves 261 of the tile's 1,305 cells of headroom. S4's
+       count is wrong (three evaluators a tile, not twelve), and the first carry-save
+       level of E2 registers 67 to 91 more flops an evaluator, so S1 with S4 reaches
+       27,337 to 27,409 cells against 27,397 before clock and hold cells.
+     - major
+     - S4 is recounted before it is taken and budgeted with S1 and S2, including clock and
+       hold cells. A narrower cut is registered if it does not fit.
+     - Synthesis flop count; ``make signoff-cells``
+   * - SP5
+     - The core is 229 um2 away from a 225th row at 58% of the synthesized area, and S1
+       adds about 14,100 um2 of cells. Sized by utilization, the tile would grow about
+       four rows and move the top's outline and pins.
+     - major
+     - The tile's outline has been frozen since release 2.1 at 224 rows of 1,499 sites
+       and is not sized again. The placed utilization rises and is recorded. The 58% is
+       the starting figure that the outline came from, not a bound.
+     - ``make check-floorplan``; the top's floorplan check; sign-off's outline
+   * - SP6
+     - Four tiles at 0.8 mW more leave 0.19 mW of the 3.39 mW margin for a top laid out
+       again. At the tile's mean of 0.28 uW a cell, S1's 1,044 cells cost 0.30 mW before
+       any upsizing.
+     - minor
+     - The margin is split before the trials, 0.7 mW a tile and 0.59 mW for the top, and
+       each trial that meets timing gets a power run.
+     - Sign-off power on the sustained workload and at the self-test's activity
+   * - SP7
+     - The 0.36 ns behind S1's 7.2 ns clock has no support. The ideal-clock column reads
+       up to 0.458 ns above sign-off (root step +1.116 against +0.658), and the tree
+       column is not within 0.03 ns either (root +0.285, E9 -0.135).
+     - major
+     - The correlation text is corrected. The synthesis clock is tried at 7.2 ns and
+       taken to 7.1 ns if the root steps stay under +0.85 ns at global route. Every trial
+       records each class by stage.
+     - ``make stage-slack`` in every trial record; tile sign-off setup
+   * - SP8
+     - S4 removes the ``dz`` register, so a register-by-register proof has nothing to
+       match, and an inductive proof fails without the invariant that the registered rows
+       sum to ``r2 + dz*dz``.
+     - minor
+     - If S4 is taken, the cut is proved first as a combinational check of E2's radicand,
+       then the rest register by register.
+     - The cut proof and ``make formal-gates``; the bench's latency on every crossing

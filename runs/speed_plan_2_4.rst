@@ -9,7 +9,8 @@ absolute times, so the two statements are the same. The function, latency (20 cy
 outline, pins and hand-off SDC stay release 2.3's. The grade is a margin for dose and aging
 that the kit's corners do not model. We make no claim of how much dose slows the cells.
 
-This plan was written from release 2.3's routed layouts before any change.
+This plan was written from release 2.3's routed layouts before any change, and corrected
+after its review (rows SP1 to SP8 of the design review) before the first trial.
 
 What was run
 ------------
@@ -51,7 +52,7 @@ is the capture clock's arrival less the launch clock's.
    * - Input port ``vx_first``
      - 114
      - +0.451
-     - 8 (7)
+     - 8 (7, with the port buffer)
      - 1.165 / 0.030
      - port
    * - E10 weighted tree and low half of the final adder
@@ -84,15 +85,16 @@ which synthesis mapped as a carry chain of ``a21o``, ``a21oi`` and ``nor2`` cell
 E2 path, about 27 such cells from 3.4 ns to 8.2 ns). Every cell on these paths has drive 1.
 Synthesis was given the operating period, which the chain meets, so it had no reason to
 build a faster adder. The flow's setup repair saw +0.35 ns against its 0.05 ns margin and
-did nothing. The gated branches add 0.106 to 0.118 ns of skew against every datapath
-stage, because each stage's launch registers sit behind a different clock gate from its
-capture registers, and the tree builder was bounded at 0.15 ns of skew.
+did nothing. Each datapath stage also loses 0.106 to 0.118 ns to the clock. Its launch registers sit
+behind a different clock gate from its capture registers, so about 1.16 ns of clock path
+lies below their common point, and the 5% derate on each side of it gives that figure.
+It is not the tree's skew, which is bounded at 0.15 ns.
 
-``vx_first`` is the load enable of 114 photon registers in ``tile_in`` (three lanes). Its
-net was repaired as a string of seven buffers (``rebuffer1553``, ``rebuffer1521``,
-``rebuffer1545``, ``fanout3033``, ``rebuffer1516``, ``rebuffer1527``, ``rebuffer1525``,
-``rebuffer1526``, most of them ``buf_1`` and ``buf_2``) rather than a tree. A fanout-8
-tree over 114 loads has three levels, about 0.45 ns. The 6.0 ns budget of the top's wire
+``vx_first`` is the load enable of the 204 photon register bits in ``tile_in`` (68 a lane),
+114 of them under the grade. Its path is the port buffer (``buf_8``), five more levels of
+inverters and buffers of drive 4 and 2 (0.81 ns), and the register's enable mux
+(``a22oi_1`` and ``inv_1``, 0.26 ns). A fanout-8 tree over 204 loads needs three levels
+and about 31 buffers, about 0.45 ns. The 6.0 ns budget of the top's wire
 is kept (see below), so the fix is inside the tile.
 
 Top, by path class
@@ -202,10 +204,11 @@ The flow's estimate beside sign-off
      - +0.821
      - +0.796
 
-At the tree and on the routed layout the flow's figures are within 0.03 ns of sign-off's.
-Global route reads 0.05 to 0.2 ns worse, and placement, on the ideal clock, up to 0.23 ns
-better. A trial is therefore judged at global route, and a class at +0.85 ns there should
-land at +0.756 ns or more at sign-off.
+On the routed layout the flow's figures are within 0.03 ns of sign-off's. After the tree
+they stray both ways (root step +0.285 ns, E9 -0.135 ns), and global route reads 0.05 to
+0.17 ns worse than sign-off on every class. Placement, on the ideal clock, reads up to
+0.458 ns better (the root step). A trial is therefore judged at global route, where a
+class at +0.756 ns or more should keep it at sign-off.
 
 Fixes
 -----
@@ -220,13 +223,15 @@ Fixes
      - Cost
    * - S1
      - E2, E9, E10, root, E11
-     - Synthesize the tile against the grade. Synthesis gets a clock of its own, 7.2 ns
-       (the grade's 7.56 ns less the 0.36 ns that the flow's estimate at global route
-       may read low), so that the final adders become parallel-prefix adders. The mode
-       SDCs and the hand-off SDC stay at 8.316 ns.
+     - Synthesize the tile against the grade. Synthesis gets a clock of its own, first
+       7.2 ns, and 7.1 ns if the root steps stay under the grade at global route (the
+       ideal clock reads up to 0.46 ns better than sign-off), so that the final adders
+       become parallel-prefix adders. The mode SDCs and the hand-off SDC stay at
+       8.316 ns.
      - 0.5 to 1.0 ns on the datapath classes
-     - Up to 4% more cells (about 1,000), 0.1 to 0.3 mW a tile. Hold unchanged: the hold
-       paths are short register-to-register paths in the same branches.
+     - Up to 4% more cells (about 1,000), 0.1 to 0.3 mW a tile. Hold is timed again on
+       the links between stages, which cross clock gates, and its buffers count in the
+       cell budget.
    * - S2
      - All, ``vx_first`` above all
      - Setup repair after the tree and at global route aims at +0.85 ns in place of
@@ -236,10 +241,10 @@ Fixes
      - Sizing adds few cells, some area and power. Hold repair runs after it, as now.
    * - S3
      - Datapath classes
-     - The tree's skew bound falls from 0.15 to 0.08 ns, only if S1 and S2 leave less than
-       0.1 ns over the grade.
-     - Up to 0.07 ns
-     - Clock buffers (tens), clock power
+     - A tighter skew bound of the tree. Dropped after the review: the loss between stages
+       is derate below the common point, which the bound does not touch.
+     - None counted
+     - 
    * - S4
      - E2 (fallback)
      - Move part of E2 into E1, which has +2.717 ns: register the folded partial-product
@@ -247,7 +252,8 @@ Fixes
        evaluator's outputs by a bounded and inductive proof, as ``make formal-gates`` does.
        Only if S1 and S2 leave E2 under the grade.
      - About 1 ns on E2
-     - About 30 flops an evaluator (360 a tile), and their scan and clock power
+     - 67 to 91 flops an evaluator, 201 to 273 a tile, and their clock and scan cells.
+       With S1 this can pass the cell bound, so it is recounted before it is taken.
    * - S5
      - Top
      - None planned. If the new tile views take a top class under +0.756 ns, the top's
@@ -256,8 +262,8 @@ Fixes
      - 
 
 The trials take S1 and S2 together first, since they act on different cells (structure
-and drive), then S3 or S4 only where a class is still short. No RTL change is needed for
-S1 to S3. If S4 is taken, the latency stays 20 cycles and the bench's vectors must pass
+and drive), then S4 only where E2 is still short. No RTL change is needed for
+S1 and S2. If S4 is taken, the latency stays 20 cycles and the bench's vectors must pass
 unchanged.
 
 Targets held
@@ -266,7 +272,8 @@ Targets held
 - Cells: tile at most 27,397 placed (5% over release 2.3's 26,092), top at most 23,303,
   within the locked ceilings (32,000 and 24,000). S1 is the largest cost.
 - Power: at most 56.0 mW on the sustained workload (release 2.3: 52.61 mW, of which the
-  tiles are 29.59 mW). A tile may grow by up to 0.8 mW before the macro's margin is gone.
+  tiles are 29.59 mW). The 3.39 mW margin is split as 0.7 mW a tile and 0.59 mW for the
+  top, and every trial that meets timing gets a power run.
   Self-test activity at most 128.1 mW (release 2.3: 123.4 mW).
 - Hold at least 0 at the fast corner at both levels (release 2.3: tile +0.036 ns, top
   +0.067 ns). S2's sizing may shorten hold paths, and hold repair follows it.
