@@ -3,11 +3,16 @@
 # The tree builder spends skew on data paths unless -max_skew bounds it. With buffers_only, it
 # builds of buffers alone, so that a clock port keeps a buffer for its first cell, and it copies
 # no gate of the clock network.
-proc build_clock_tree {leaf_size max_skew {buffers_only 0}} {
+# A list of cells, where given, is all that the tree may be built of.
+proc build_clock_tree {leaf_size max_skew {buffers_only 0} {cells {}}} {
+  set cell_option {}
+  if {[llength $cells]} {
+    set cell_option [list -buf_list $cells]
+  }
   if {$buffers_only} {
-    clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew -no_inverters -no_gate_clones
+    clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew -no_inverters -no_gate_clones {*}$cell_option
   } else {
-    clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew
+    clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $max_skew {*}$cell_option
   }
 }
 
