@@ -17,7 +17,8 @@ TOP ?= $(DESIGN)
 RTL_FILES ?= $(call design_key,["files"])
 FLOW_SDC := constraints/$(DESIGN).flow.sdc
 MODE_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-SDC_FILES := $(FLOW_SDC) $(MODE_SDC) constraints/$(DESIGN).common.sdc
+SYNTH_SDC := constraints/$(DESIGN).synth.sdc
+SDC_FILES := $(FLOW_SDC) $(SYNTH_SDC) $(MODE_SDC) constraints/$(DESIGN).common.sdc
 export TOP RTL_FILES OUT MODE_SDC
 export FLOW_CONFIG := flow/$(DESIGN).tcl
 
@@ -48,7 +49,7 @@ SCAN_CONSTANTS := scan_en=0
 # gates only by instantiation, and no latch, three-state or delay cell is wanted.
 export DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_antennanp
-export SDC := $(FLOW_SDC)
+export SDC := $(SYNTH_SDC)
 export REPORTS
 export NETLIST := $(OUT)/synth.v
 export STAGES := $(OUT)/synth_stages

@@ -5,7 +5,7 @@ source flow/load_corners.tcl
 set reports $out/reports
 
 estimate_parasitics -placement
-build_clock_tree $cts_leaf_size $cts_max_skew
+build_clock_tree $cts_leaf_size $cts_max_skew 0 $cts_cells
 
 # The port delays are set again against the mean arrival at the registers.
 set ::clock_tree_built 1

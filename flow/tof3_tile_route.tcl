@@ -6,9 +6,12 @@ set cts_leaf_size 8
 # Registers on port paths must arrive close to the mean of the tree, so its skew is
 # held well under 2% of the period.
 set cts_max_skew 0.15
+# Inverters only: a tree of buffers came out 0.1 ns later, and the top clocks every other sink
+# that much later to match the tiles, which cost it about 1,000 hold buffers.
+set cts_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 # timing repair after the tree and at global route
-set setup_margin 0.05
+set setup_margin 0.8
 set hold_margin 0.05
 
 # global route
