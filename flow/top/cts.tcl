@@ -53,8 +53,11 @@ report_sram_clocks $reports/cts_sram_clocks_before_repair.txt
 write_summary $reports/cts_before_repair.txt [report_corners cts-before-repair]
 
 # repair
+# Setup is repaired to the speed grade's 0.756 ns and a little more here, where the estimate
+# reads within 0.15 ns of sign-off. Global route reads up to 0.6 ns low on the spine's long
+# wires, so repair there only mends what fails.
 repair_design
-repair_failing_setup 0.05
+repair_failing_setup 0.85
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
