@@ -54,6 +54,9 @@ tile-check-floorplan-routed:
 # run is missing. FLAT_LEVEL=tile times the tile alone against its own constraints, which must give
 # the tile's sign-off slack.
 FLAT_CORNERS := slow fast
+# The speed grade: setup met at 7.560 ns, 0.756 ns of slack at the operating period, at the slow corner.
+FLAT_SETUP_LEAST_slow ?= 0.756
+FLAT_SETUP_LEAST_fast ?= 0
 FLAT_LEVEL ?= top
 FLAT_TILE_RUN ?= build/signoff_tile_full
 FLAT_NETLIST ?=
@@ -75,7 +78,8 @@ flat-timing:
 	rm -f $(FLAT_TIMING_OUT)/summary.txt $(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING_OUT)/$(corner)/summary.txt)
 	failed=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  ( FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_TIMING_OUT) $(flat_design) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) \
+	  setup_least=$(FLAT_SETUP_LEAST_slow); [ $$corner = slow ] || setup_least=$(FLAT_SETUP_LEAST_fast); \
+	  ( FLAT_CORNER=$$corner FLAT_SETUP_LEAST=$$setup_least FLAT_OUT=$(FLAT_TIMING_OUT) $(flat_design) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) \
 	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_stage,scripts/flat_timing.tcl,$(FLAT_TIMING_OUT)/logs/$$corner.log) ) \
 	    || failed=1; \

@@ -49,18 +49,18 @@ signoff-latency: signoff-top
 	python3 scripts/latency_list.py $(SIGNOFF_TOP_RUN)/bench/run.test=workload.log
 
 # placed cells of each level by kind, the top's held to release 1.2's ratio of placed to synthesized
-# cells (16,450 to 10,884 by this count, 1.5114), the tile and the top's empty column to release
-# 2.0's figures (26,306 tile cells, empty share 5.98%), and the top to release 2.1's 20,994 placed
+# cells (16,450 to 10,884 by this count, 1.5114), the top's empty column to release 2.0's share
+# (5.98%), and the top to release 2.1's 20,994 placed
 # cells plus the same ratio times the cells that release 2.2's self-test adds to its 13,925
 # synthesized cells (controller, selects, compares and register fields)
 CELLS_OUT := build/cells
 TOP_CELL_RATIO := 1.512
-TILE_CELL_MAX := 26306
+# release 2.4's bounds: 5% above release 2.3's placed cells (tile 26,092, top 22,193)
+TILE_CELL_MAX := 27397
 TOP_BASE_PLACED := 20994
 TOP_BASE_SYNTHESIZED := 13925
 TOP_EMPTY_MAX := 0.0597
-# release 2.2's bound by the rule above, which release 2.3 keeps
-TOP_CELL_MAX := 22704
+TOP_CELL_MAX := 23303
 signoff-cells: gds release-top
 	mkdir -p $(CELLS_OUT)
 	python3 scripts/cell_kinds.py build/tof3_tile/final.def --synthesized build/tof3_tile/synth.v \

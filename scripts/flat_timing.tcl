@@ -217,6 +217,11 @@ foreach {name ends} $groups {
 set setup_only {reset}
 
 # slack by group
+# FLAT_SETUP_LEAST is the least setup slack that every group must keep, 0 where unset.
+set setup_least 0
+if {[info exists ::env(FLAT_SETUP_LEAST)] && $::env(FLAT_SETUP_LEAST) ne ""} {
+    set setup_least $::env(FLAT_SETUP_LEAST)
+}
 set names [concat [dict keys $groups] [lsort [lmap group [sta::path_group_names] {
     if {[dict exists $groups $group] || $group eq "unconstrained"} continue; set group
 }]]]
@@ -239,6 +244,9 @@ foreach group $names {
         set worst [expr {$worst * 1e9}]
         lappend figures [format "%s %+.3f ns %d endpoints" $check $worst [llength $ends]]
         if {$worst < 0} { lappend failures [format "group %s: %s slack %.3f ns" $group $check $worst] }
+        if {$check eq "setup" && $worst < $setup_least} {
+            lappend failures [format "group %s: setup slack %.3f ns under %.3f ns" $group $worst $setup_least]
+        }
         report_checks -path_delay $side -path_group [list $group] -group_path_count 5 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 3 > $out/[string map {" " _} $group]_$check.rpt
     }
