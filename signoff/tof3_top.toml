@@ -8,7 +8,7 @@ workload = "test=workload"
 # The SRAMs' access power, which the power check's reading of the kit's Liberty leaves out
 # (runs/power_trace_2_1.rst): each macro's largest over its instances, from the accesses of
 # the sustained run and the Liberty's energies at the power check's corner, as
-# scripts/sram_power.py --toml gives them. Release 2.3's layout gives the same accesses and values.
+# scripts/sram_power.py --toml gives them. Release 2.4's layout gives the same accesses and values.
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.697
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.902
 
