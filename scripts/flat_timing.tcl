@@ -18,8 +18,8 @@ set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2]
 # corner views
 # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
 set views {
-    slow {cells slow_1p08V_125C memories slow_1p08V_125C parasitics slow_1p08V_125C}
-    fast {cells fast_1p32V_m40C memories fast_1p32V_m55C parasitics fast_1p32V_m40C}
+    slow {cells slow_1p08V_125C memories slow_1p08V_125C parasitics slow}
+    fast {cells fast_1p32V_m40C memories fast_1p32V_m55C parasitics fast}
 }
 if {![dict exists $views $corner]} {
     puts "$corner FAIL no such corner, only [dict keys $views]"

@@ -1,5 +1,5 @@
 # Evaluator tile, as the flow builds it
-include = "signoff/tof3_tile.limits.toml"
+include = ["signoff/tof3_tile.limits.toml", "signoff/corners.toml"]
 design = "designs/tof3_tile.json"
 
 # A trial layout is judged with -D build=FOLDER.

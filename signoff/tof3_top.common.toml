@@ -1,6 +1,6 @@
 # The three-lane top, with four tiles and six SRAMs, as the flow builds it: all that the sustained
 # run's configuration (tof3_top.toml) and the self-test activity's (tof3_top.selftest.toml) share
-include = "signoff/tof3_top.limits.toml"
+include = ["signoff/tof3_top.limits.toml", "signoff/corners.toml"]
 design = "designs/tof3_top.json"
 
 # The top has about 50,000 instances besides the tiles, and its die is over 5.6 mm2.

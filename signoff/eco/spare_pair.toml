@@ -1,6 +1,6 @@
 # Drill of the ECO stage: a metal-only change on the spares of the released top, which
 # make eco ECO=spare_pair applies to the routed top
-include = "signoff/tof3_top.limits.toml"
+include = ["signoff/tof3_top.limits.toml", "signoff/corners.toml"]
 design = "designs/tof3_top.json"
 name = "tof3_top-spare-pair"
 
