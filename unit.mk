@@ -10,7 +10,7 @@ UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcel
 UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof3_top.json"))["files"]))')
 
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
-  unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
+  unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
 
 unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke unit-bist-faults unit-gates
 
@@ -84,7 +84,7 @@ unit-veto-timing:
 # the veto taken one cycle late through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
-unit-faults: unit-reset-upset-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
+unit-faults: unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
   unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
 
 unit-reset-upset-fault:
@@ -94,6 +94,18 @@ unit-reset-upset-fault:
 	  > /dev/null || true
 	grep -E 'WRONG|reads 0x|RESET UPSET' $(UNIT_OUT)/reset_upset_fault.log | tee $(UNIT_FAULTS)/reset_upset.txt
 	grep -q '^RESET UPSET FAIL' $(UNIT_OUT)/reset_upset_fault.log
+
+# The first stage of the core's copy 0 held at 1 (top mutant 9 of release 2.4's draw), which
+# the vote hides at the pins: the copy's output must no longer fall when that stage is struck.
+unit-reset-upset-stuck-fault:
+	printf '%s\n' $(UNIT_RTL) $(UNIT_MODELS) tests/unit/reg_host.sv tests/unit/reset_upset_tb.sv +stuck_copy0 \
+	  > $(UNIT_OUT)/reset_upset_stuck.f
+	( taskset -c $(UNIT_CORES) timeout $(UNIT_TIMEOUT) \
+	  $(call simulate_models,$(UNIT_OUT)/reset_upset_stuck.f,reset_upset_tb,1,$(UNIT_OUT)/reset_upset_stuck.log) ) \
+	  > /dev/null || true
+	grep -E 'upset not applied|RESET UPSET' $(UNIT_OUT)/reset_upset_stuck.log | tee $(UNIT_OUT)/reset_upset_stuck.txt
+	grep -q '^RESET UPSET FAIL' $(UNIT_OUT)/reset_upset_stuck.log
+	grep -q 'copy 0 stage1: copy outputs seen low 000' $(UNIT_OUT)/reset_upset_stuck.log
 
 unit-sram-reset-fault:
 	mkdir -p $(UNIT_FAULTS)

@@ -89,13 +89,23 @@ module reset_upset_tb;
 
   always @(negedge cfg_clk) if (watching) cfg_copies_low |= ~cfg_released;
 
+  // Fault run: +stuck_copy0 holds the first stage of the core's copy 0 at 1 from the
+  // start, as the sign-off mutant of that flop does. A stuck flop cannot be struck, so the
+  // upsets leave it alone, and the vote still hides it at the outputs.
+  bit stuck_copy0;
+  initial begin
+    stuck_copy0 = $test$plusargs("stuck_copy0");
+    if (stuck_copy0) force dut.u_core_reset.g_copy[0].u_sync.stage1 = 1'b1;
+  end
+
   // Flop f of copy c is bit 2c+f of a mask, f = 0 for the first stage and 1 for
   // the output flop.
   task automatic hold_flops(input bit cfg_unit, input logic [5:0] mask, input bit on);
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
       if (mask[bit_index]) begin
         case ({cfg_unit, 3'(bit_index)})
-          4'd0: if (on) force dut.u_core_reset.g_copy[0].u_sync.stage1 = 1'b0;
+          4'd0: if (stuck_copy0) ;
+                else if (on) force dut.u_core_reset.g_copy[0].u_sync.stage1 = 1'b0;
                 else release dut.u_core_reset.g_copy[0].u_sync.stage1;
           4'd1: if (on) force dut.u_core_reset.g_copy[0].u_sync.q = 1'b0;
                 else release dut.u_core_reset.g_copy[0].u_sync.q;
