@@ -1276,8 +1276,9 @@ The top's absolute placed bound is release 2.1's 20,994 cells plus 1.512 times t
 cells that release 2.2 adds to the synthesized top (its synthesized cells less release
 2.1's 13,925), which counts the controller, the selects and compares and the new
 register fields. ``make bist-cells`` reports the controller's and the selects' share
-by module. The ratio check of 1.512 stays, the locked ceiling is above both, and the
-tile is held to release 2.1's bound of 26,306 placed cells.
+by module. The ratio check of 1.512 stays and the locked ceiling is above both. Release 2.4
+holds the placed cells to 5% above release 2.3's, 27,397 in the tile and 23,303 in the
+top.
 
 The SRAMs' access power enters the power check as ``[power] macro_mw`` from the
 accesses of the sustained run (the power trace of release 2.1 in runs/). The power on
@@ -1320,7 +1321,8 @@ reads.
      - Settings
    * - Synthesis
      - Every register keeps its own name and polarity, and the instantiated clock
-       gates are kept. Scan flops, ``sg13g2_dfrbp_2``, ``sg13g2_lgcp_1``,
+       gates are kept. The tile is synthesized against a clock of 7.2 ns, so that its
+       datapath is built for the speed grade with room for the layout. Scan flops, ``sg13g2_dfrbp_2``, ``sg13g2_lgcp_1``,
        ``sg13g2_slgcp_1`` (except where instantiated), ``sg13g2_sighold``, three-state
        cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
    * - Placement
@@ -1334,7 +1336,12 @@ reads.
        clock tree.
    * - Clock tree and repair
      - Timing is repaired at the slow and fast corners in one session after the tree
-       and again after global routing, with 0.05 ns of setup and hold margin. The top's
+       and again after global routing, with 0.05 ns of hold margin. The tile's setup
+       repair aims at 0.8 ns at both stages. The top's aims at 0.85 ns after the tree,
+       where its estimate reads within 0.15 ns of sign-off, and mends only failing paths
+       (0.05 ns) after global routing, where it reads up to 0.6 ns low on the spine's
+       wires. The tile's tree is built of inverters alone, which keeps its latency, and
+       with it the top's balance, near release 2.3's. The top's
        estimates take the technology LEF's cut resistances and sign-off's scale of the
        wire capacitance at each corner (1.12 slow, 0.88 fast). The SRAMs' constant pins
        share tie cells, up to eight pins within 80 um, after the last repair.
@@ -1398,6 +1405,16 @@ the tile's own buffer tree, so it leaves the top 4.5 ns and the tile 3.57 ns for
 tree and the recovery check. The tile keeps the same delays in shift mode at 40 ns.
 The top is timed against the tiles' timing views, and the broadcast and gather paths
 must also meet setup and hold in the flat run with the tiles expanded.
+
+Release 2.4 closes both levels at a speed grade 10% above the operating clock: setup is
+met at 132.26 MHz (7.560 ns) at the slow corner with the same uncertainty, OCV and port
+budgets, which is a setup slack of at least 0.756 ns at 8.316 ns on every path, in
+sign-off at both levels and in the flat run. The grade is a margin for the slow-down of
+the cells by total ionizing dose and aging, which the kit's corners do not model, and we
+make no claim of how much that is. The clock, the constraints and the views stay at
+8.316 ns. At the grade a tile data input keeps 8.316 - 6.0 - 0.25 - 0.756 = 1.31 ns for
+its port buffer, wire and flop, and ``vx_first``, the load enable of the 204 photon
+register bits of ``tile_in``, needs a three-level buffer tree to fit in it.
 
 The raw resets reach only the clear pins of their synchronizers. They are bounded by
 one ``clk`` period (8.316 ns) and have no hold check, because they are asserted

@@ -348,3 +348,43 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_3_record
      - 0
      - 384,243 / 513,551
+   * - speed_plan_2_4
+     - 67db899 (release 2.3's release run, read again)
+     - tile, top
+     - sign-off's paths grouped by class for the speed grade: 141 tile endpoints under +0.756 ns, none at the top
+     - +0.442 / +0.908
+     - 0
+     - +0.036 / +0.067 (fast)
+     - as release_2_3_record
+     - 0
+     - 384,243 / 513,551
+   * - speed_trials_2_4 (T1)
+     - 30cbd5e with ab77b92's settings but the tree, uncommitted
+     - tile, top
+     - routed, ``signoff run --only slack``: tile at the grade; the top on its views over the overflow bound and the cell ratio
+     - +0.822 / n/a
+     - 0
+     - +0.055 / n/a (fast)
+     - 1,512 tracks (top, global route)
+     - 0
+     - n/a
+   * - speed_trials_2_4 (T2)
+     - ab77b92
+     - tile, top
+     - routed, ``signoff run --only slack``: the tile's tree of inverters; the top 0.020 ns over the grade
+     - +0.815 / +0.776
+     - 0
+     - +0.062 / +0.089 (fast)
+     - 316 tracks (top, global route)
+     - 0
+     - 391,001 / n/a
+   * - speed_trials_2_4 (T3)
+     - b6feeb6
+     - top
+     - routed, ``signoff run --only slack`` and power: the top's repair after the tree aimed at the grade
+     - +0.815 / +0.880
+     - 0
+     - +0.062 / +0.100 (fast)
+     - 292 tracks (top, global route)
+     - 0
+     - 391,001 / n/a

@@ -432,3 +432,27 @@ The survivors are release 2.2's and are answered as above. None of the draw fall
 new gate. A mutant that holds a new gate's enable at 1 would be release 2.2's circuit and
 change no output; ``make unit-gates-fault`` plants that change for each of the seven
 gate groups and the gate benches' hold check fails on each.
+
+Release 2.4
+-----------
+
+The RTL and the bench are release 2.3's. The recording run of release 2.4's layouts
+(``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit ab6a938 with its views) drew and
+judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    96.7% 29/30  90% 18/20     9; control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     by the project bench alone, as release 2.3
+==========  ===========  ============  ============================================
+
+Control mutants 93, 102, 110 and 114 were set aside by the command's rule and redrawn.
+Top 92 and 98 are release 2.3's survivors and are answered as above. Top 9 is new in this
+draw: the first stage of copy 0 of the core's reset synchronizer stuck at 1. That copy
+then releases one edge early and cannot be cleared by an upset, and the vote of the other
+two copies hides both at the pins, which is what the triple vote is for. The reset-upset
+bench catches it: ``make unit-reset-upset-stuck-fault`` holds that stage at 1 by force, as
+the mutant does, and the bench fails where it strikes that stage (``held core copy 0
+stage1: copy outputs seen low 000, upset copies 001 (upset not applied)``, 34 errors in
+48 cases), while ``make unit-reset-upset`` passes on the design.
