@@ -53,6 +53,10 @@ Releases
      - 67db899
      - release 2.2's macro with six more groups of the top's registers clock gated,
        52.61 mW instead of 58.94 mW, in release 2.2's outline, pins and tile
+   * - 2.4
+     - f33e639
+     - release 2.3's macro closed at a speed grade 10% above the operating clock, setup
+       met at 7.560 ns at both levels, in release 2.3's outline and pins
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -60,7 +64,78 @@ function is release 1.2's with a third photon lane, including the delayed veto a
 clock gates. Release 2.1 keeps release 2.0's function, names, ports, pin order and
 register map, in a smaller footprint. Release 2.2 keeps release 2.1's outline, pins and
 traffic function and adds production test (registers 0x18 to 0x1A, ID version 2).
-Release 2.3 keeps all of release 2.2 at its pins and draws less power.
+Release 2.3 keeps all of release 2.2 at its pins and draws less power. Release 2.4
+keeps all of release 2.3 at its pins and at the operating clock, with setup margin for a
+clock 10% faster.
+
+Changes against release 2.3
+---------------------------
+
+Release 2.4 is a drop-in for release 2.3. The RTL, the outline, the pins with their
+names, edges, layers, order and centres, the supply pins and feed points, the register
+map and ID, the traffic function, the latency of 20 cycles and the throughput are release
+2.3's, and the locked bench passes unchanged. Both levels were laid out again so that
+setup is met at 132.26 MHz (7.560 ns) at the slow corner with the same OCV, uncertainty
+and port budgets, a setup slack of at least 0.756 ns at 8.316 ns.
+
+The grade is a margin inside the macro, for the slow-down of the cells by total ionizing
+dose and by aging over the years in the detector, which the kit's corners do not model.
+We make no claim of how much that slow-down is, and the grade is not a faster operating
+point. The chip still runs ``clk`` at 120.24 MHz. The hand-off SDC, the timing views and
+the port budgets stay at 8.316 ns, so the chip's own timing of the macro's ports is
+unchanged in kind. A chip that wants the same margin outside the macro must close its own
+paths to and from the ports at 7.560 ns with the macro's views as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.3
+     - Release 2.4
+   * - Setup slack at 8.316 ns, slow corner (tile, top)
+     - +0.442 ns, +0.908 ns
+     - +0.815 ns, +0.880 ns (grade: +0.756 ns)
+   * - Hold slack, fast corner (tile, top)
+     - +0.036 ns, +0.067 ns
+     - +0.062 ns, +0.100 ns
+   * - Power, sustained workload, no self-test
+     - 52.61 mW (top cells 17.58 mW)
+     - 52.80 mW (top cells 18.08 mW, tiles 7.32 mW each; goal 56.0 mW)
+   * - Power at the self-test's activity
+     - 123.4 mW
+     - 123.4 mW
+   * - Static IR drop, sustained / self-test activity
+     - 0.287% / 0.670%
+     - 0.294% / 0.674%
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 10.7, 11.0, 11.4 fF
+     - 10.8, 11.1, 11.5 fF
+   * - ``clk`` insertion delay, min and max (slow, typical, fast), ns
+     - 1.13/2.41, 0.75/1.59, 0.52/1.10
+     - 1.11/2.53, 0.76/1.67, 0.54/1.17
+   * - ``clk`` to ``res_data`` (slow, typical, fast), ns
+     - 3.35, 2.14, 1.45
+     - 3.27, 2.07, 1.39
+   * - ``clk`` and ``cfg_clk`` to ``scan_out`` (slow), ns
+     - 3.84, 1.85
+     - 4.13, 2.64
+   * - Placed cells, fill apart
+     - top 22,193, tile 26,092
+     - top 22,340, tile 26,516
+   * - Scan chains
+     - 3,762, 3,761, 3,761, 3,762 and 88 flops
+     - the same
+
+The figures of the views are read by ``scripts/view_figures.py`` at an input transition
+of 0.0966 ns and a load of 10 fF. The latest ``clk`` arrival inside the macro grew by
+0.12 ns at the slow corner. The tile's own tree, now of inverters, arrives 80 ps before
+release 2.3's, and the top's tree was built again around it; which branch gives the later
+arrival was not traced. A chip that balanced its tree against release 2.3's views must
+balance it again.
+The scan outputs come later, within their 2.0 ns budget at the 40 ns shift clock. The
+capture model and the list of unseen capture faults are release 2.3's.
+
 
 Changes against release 2.2
 ---------------------------

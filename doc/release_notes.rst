@@ -1,6 +1,135 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.4
+-----------
+
+Release 2.4 of the Amboseli-TOF macro is commit f33e639. It is release 2.3's
+``tof3_top`` closed at a speed grade 10% above its operating clock: setup is met at
+132.26 MHz (7.560 ns) at the slow corner with 5% OCV and 250 ps of setup uncertainty, in
+functional mode, at both levels and in the flat timing run. The grade is a margin for
+the slow-down of the cells by dose and aging, which the kit's corners do not model, and
+no claim is made of its size. The operating clock of 120.24 MHz, the hand-off SDC
+(8.316 ns), the RTL, the traffic function, the register map, the latency of 20 cycles, the
+throughput, the outline and the pins are release 2.3's, so it is a drop-in for release
+2.3 (integration notes, section Changes against release 2.3). A clean checkout of the
+commit rebuilt both levels with ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 30 minutes 58 seconds
+and gave SIGNOFF PASS for the tile and the top with the release bars and the locked
+speed-grade goal met.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - none
+   * - Layout
+     - the tile is synthesized against a clock of 7.2 ns of its own
+       (``constraints/tof3_tile.synth.sdc``), its setup repair after the tree and at
+       global route aims at +0.8 ns, and its clock tree is built of inverters alone; the
+       top's setup repair after its tree aims at +0.85 ns (``runs/speed_plan_2_4.rst``,
+       ``runs/speed_trials_2_4.rst``)
+   * - Views
+     - both levels' views rebuilt from the new layouts; ``clk`` pin 10.8 fF (slow),
+       insertion delay slow 1.113/2.530 ns; the pins and outlines unchanged
+   * - Sign-off configuration
+     - the locked goal ``setup_slack_func_slow_ns`` of at least 0.756 ns at both levels;
+       the corners named by role (``signoff/corners.toml``) so that the goal's figure is
+       measured; placed cells held to 27,397 in the tile and 23,303 in the top
+   * - Own checks
+     - flat timing holds every group to +0.756 ns at the slow corner; the reset-upset
+       bench has a fault run for top mutant 9 (``make unit-reset-upset-stuck-fault``);
+       ``scripts/speed_paths.py`` and ``make stage-slack`` read paths by class and the
+       flow's estimate by stage
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tof3_tile``
+     - ``tof3_top``
+     - ``tof3_top`` (release 2.3)
+   * - Sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack, slow corner, 8.316 ns (grade +0.756 ns)
+     - +0.815 ns
+     - +0.880 ns
+     - +0.908 ns (tile +0.442 ns)
+   * - Hold slack, fast corner
+     - +0.062 ns
+     - +0.100 ns
+     - +0.067 ns
+   * - Static IR drop, worse rail
+     - 0.035%
+     - 0.294% (0.674% at the self-test's activity)
+     - 0.287% (0.670%)
+   * - Power, sustained workload (veto off, no self-test)
+     - 7.32 mW
+     - 52.80 mW (goal 56.0 mW)
+     - 52.61 mW
+   * - Power at the self-test's activity
+     - n/a
+     - 123.4 mW
+     - 123.4 mW
+   * - Current density, worst piece against its limit
+     - 9.0%
+     - 33.2% (52.2% at the self-test's activity)
+     - 27.9% (54.8%)
+   * - Synthesized / placed cells
+     - 22,651 / 26,516 (bound 27,397)
+     - 15,400 / 22,340 (bound 23,303)
+     - 15,127 / 22,193
+   * - Global route, tracks over adjusted capacity
+     - n/a
+     - 292
+     - 918
+   * - Capture faults seen
+     - 73 of 86, the rest listed
+     - 175 of 188, the rest listed
+     - the same
+   * - Latency of the sustained run
+     - n/a
+     - 20 cycles on all 1,024 crossings
+     - the same
+   * - Mutants caught, all / control
+     - 96.7% / 90%
+     - 96.7% / 90%
+     - 100% / 90%
+
+All release 2.4 figures come from the release run of commit f33e639
+(``runs/release_2_4.rst``), which equal those of the recording run before it. The own
+checks passed on the same layouts, and the ECO drill (``eco/spare_pair``, written again
+for this top) passed its 14 groups, its planted fault included. ``make
+formal-gates-strict`` fails, as in release 2.3 (``tests/formal/README.rst``).
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit f33e639.
+
+::
+
+   709bae1df0a6105137445a6ca6d210efa841851a3d1f5fd96e7aad0d5b0e7a78  build/handoff/tof3_tile/tof3_tile.gds
+   46bc87fdc7e68de4e1b4ae7a0ea581f560d9ffd89ba5d4e374ffb750511f136e  build/handoff/tof3_tile/tof3_tile.v
+   b9196f5751da5c1d671f4cd06eb8df4c0a33603a405fa5b39e9b813771a5bd33  build/handoff/tof3_tile/tof3_tile_physical.v
+   6c69d32b4bfa27334c89c35ad77e00767bdd0d832658c62bf0ddcec8ae5c84aa  build/handoff/tof3_tile/tof3_tile.spef
+   b8448a27d9616b4230cbcbec60a29c6b179d777021ea53a425f2eb7b952da60a  build/handoff/tof3_top.gds
+   d54d8bbcf7c5cdc01670eeb75c92928e778b86f4a185dd082e1e738fad2d6bd4  build/handoff/tof3_top.v
+   37d56a9edef4ca8ad295c8b5cd986e5e4eb6eb50050517a7486be12053297e3e  build/handoff/tof3_top_physical.v
+   20ede83856f6d95d58b366a654a37f2c3496f3480100385fb23fc0786abe8f63  build/handoff/tof3_top.spef
+
 Release 2.3
 -----------
 

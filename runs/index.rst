@@ -388,3 +388,33 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 292 tracks (top, global route)
      - 0
      - 391,001 / n/a
+   * - release_2_4_record (first)
+     - d6f0b6b (trial T3's layouts with their views)
+     - tile
+     - sign-off with ``--record``, stopped: the tile's goals check found no figure ``setup_slack_func_slow_ns`` under the kit's corner names
+     - +0.815 / n/a
+     - 0
+     - +0.062 / n/a (fast)
+     - as trial T3
+     - 0
+     - 391,001 / n/a
+   * - release_2_4_record
+     - ab6a938, recorded in f33e639
+     - tile, top
+     - sign-off with ``--record`` and the own checks: SIGNOFF PASS at both levels, the grade met, 52.804 mW
+     - +0.815 / +0.880
+     - 0
+     - +0.062 / +0.100 (fast)
+     - 292 tracks over the adjusted capacity on 203 gcell edges, none short of tracks (top, global route)
+     - 0
+     - 391,001 / 490,474
+   * - release_2_4
+     - f33e639
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 1,858 s: SIGNOFF PASS at both levels, the grade met, 52.804 mW, the own checks passing
+     - +0.815 / +0.880
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4_record
+     - 0
+     - 391,001 / 490,474
