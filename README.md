@@ -118,7 +118,8 @@ bench, mutants, coverage) on both levels, the tile's flow through placement with
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
 levels. It took 13 minutes 57 seconds (837 s) from a clean checkout of commit ab6a938
 (release 2.4's flow and configuration, before its records) with an empty environment,
-with a recording sign-off run beside it.
+with a recording sign-off run beside it, and 8 minutes 4 seconds (484 s) from a clean
+checkout of commit 0fc56f9 (release 2.4's record) on an otherwise idle machine.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, runs power and IR on the top at the self-test's
