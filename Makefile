@@ -163,19 +163,24 @@ $(OUT)/$(4).odb: $(STAMPS)/$(1).sha
 	$$(call layout_stage,$(3),$(LOGS)/$(1).log)
 endef
 
-.PHONY: cts groute antenna droute fill final gds handoff routed
+.PHONY: cts groute antenna droute fill metal-fill final gds handoff routed
 cts: $(OUT)/cts.odb
 groute: $(OUT)/groute.odb
 antenna: $(OUT)/antenna.odb
 droute: $(OUT)/route.odb
 fill: $(OUT)/fill.odb
+metal-fill: $(OUT)/metal_fill.odb
 final: $(OUT)/final.odb
 $(eval $(call route_stage,cts,spares,flow/cts.tcl,cts))
 $(eval $(call route_stage,groute,cts,flow/groute.tcl,groute))
 $(eval $(call route_stage,antenna,groute,flow/antenna.tcl,antenna))
 $(eval $(call route_stage,droute,antenna,flow/droute.tcl,route))
 $(eval $(call route_stage,fill,route,flow/fill.tcl,fill))
-$(eval $(call route_stage,final,fill,flow/final.tcl,final,flow/extraction.tcl))
+# metal fill (runs/fill_plan_2_5.rst): Metal1 to Metal5 on the merged layout, TopMetal in bands
+METAL_FILL_FILES := flow/extraction.tcl flow/metal_fill_lib.tcl flow/fill_shapes.py flow/fill_rules_tile.json \
+  flow/tile_fill_lanes.tcl $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
+$(eval $(call route_stage,metal_fill,fill,flow/metal_fill.tcl,metal_fill,$(METAL_FILL_FILES)))
+$(eval $(call route_stage,final,metal_fill,flow/final.tcl,final,flow/extraction.tcl))
 
 # The flow's own setup estimate of chosen endpoints at each stage, beside sign-off's (runs/speed_plan_2_4.rst).
 # SLACK_ENDPOINTS is a file of endpoint pins, one a line; the table goes to $(REPORTS)/stage_slack.tsv.

@@ -1,5 +1,5 @@
 # Final checks of the routed design, then timing on extracted parasitics at both corners
-set stage_input $::env(OUT)/fill.odb
+set stage_input $::env(OUT)/metal_fill.odb
 source flow/load_corners.tcl
 set reports $out/reports
 set failures {}

@@ -29,3 +29,20 @@ set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # hand-off views
 set abstract_edge 2.0
+
+# metal fill (runs/fill_plan_2_5.rst)
+# Metal1 to Metal5 by flow/fill_shapes.py with this rules file: 5 um cells 0.45 um apart and
+# 0.45 um from drawn metal on Metal1 to Metal3, sparser on Metal4 and Metal5, which need less.
+set fill_rules flow/fill_rules_tile.json
+# Clock nets: no fill within 1.5 um on their own layer, nor over or under them within 0.5 um.
+set fill_clock_space 1.0
+set fill_clock_adjacent 0.0
+# Nets of the paths under 1.2 ns of setup slack at the slow corner in the flow's extraction (the
+# speed grade's bound is 0.756 ns at the operating clock): the same keep-out.
+set fill_critical_slack 1.2
+set fill_critical_skip {scan_en}
+set fill_critical_space 1.0
+set fill_critical_adjacent 0.0
+# TopMetal fill stays 1.6 um inside the outline, so that the top's fill 3.05 um outside the tile's
+# outline is 4.65 um from it.
+set fill_tm_outline 1.6
