@@ -89,8 +89,14 @@ for name, rule in chosen.items():
     half = least // 2
     pieces = (room & grid).sized(-half).sized(half)
     pieces.merge()
-    # pieces that break the filler width or spacing within themselves are left out
+    # where a piece breaks the filler width or spacing within itself, that part is cut away and
+    # the rest opened again; a piece that still breaks either is left out
     bad = pieces.width_check(least).polygons() + pieces.space_check(space).polygons()
+    if not bad.is_empty():
+        cut = db.Region([polygon.bbox() for polygon in bad.each()])
+        pieces = (pieces - cut.sized(half)).sized(-half).sized(half)
+        pieces.merge()
+        bad = pieces.width_check(least).polygons() + pieces.space_check(space).polygons()
     left_out = pieces.interacting(bad) if not bad.is_empty() else db.Region()
     pieces -= left_out
     rectangles = 0

@@ -30,6 +30,12 @@ save_stage final
 write_verilog $out/final.v
 
 # timing on extracted parasitics
+# The metal fill leaves the session first. The flow's timing and the views then see the layout as
+# sign-off's extraction does, which leaves the fill out, and the level's views stay those of the
+# routed layout. make fill-timing measures what the fill adds (runs/fill_plan_2_5.rst).
+foreach fill [[ord::get_db_block] getFills] {
+  odb::dbFill_destroy $fill
+}
 source flow/extraction.tcl
 extract_routed $rcx_rules $out/final.spef
 read_corner_parasitics $out/final.spef {slow 1.12 fast 0.88}

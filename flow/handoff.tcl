@@ -18,21 +18,21 @@ foreach lef $::env(MACRO_LEFS) {
 # routes across it, and keeps the real shapes in a band along the edge, where the
 # pins are reached. The Metal5 straps stay as they are and are the supply pins, so
 # the top can route between them.
-# The abstract leaves out the TopMetal fill. The top lays its TopMetal supply straps over the tile
-# in lanes that the fill keeps clear (flow/tile_fill_lanes.tcl, held to the top's grid by
-# scripts/fill_lanes.py in the top's fill stage), and routes no signal above Metal5. An
-# obstruction over the fill would make the top's grid generator cut those straps at the tile,
-# which then has no supply.
+# The abstract leaves out the fill. Metal1 to Metal5 fill lies 2.5 um or more inside the outline,
+# under the obstructions that close the block beyond the 2 um edge band, so the abstract is that of
+# the routed layout. The top lays its TopMetal supply straps over the tile in lanes that the
+# TopMetal fill keeps clear (flow/tile_fill_lanes.tcl, held to the top's grid by
+# scripts/fill_lanes.py in the top's fill stage), and routes no signal above Metal5. An obstruction
+# over the TopMetal fill would make the top's grid generator cut those straps at the tile, which
+# then has no supply.
 if {$view eq "lef"} {
   read_db $out/final.odb
   set removed 0
   foreach fill [[ord::get_db_block] getFills] {
-    if {[[$fill getTechLayer] getName] in {TopMetal1 TopMetal2}} {
-      odb::dbFill_destroy $fill
-      incr removed
-    }
+    odb::dbFill_destroy $fill
+    incr removed
   }
-  puts "handoff: $removed TopMetal fill shapes left out of the abstract"
+  puts "handoff: $removed fill shapes left out of the abstract"
   write_block_abstract $handoff/$design.lef $abstract_edge
   drop_version_line $handoff/$design.lef
   exit

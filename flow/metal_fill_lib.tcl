@@ -16,6 +16,7 @@
 
 proc fill_keepout_begin {file} {
   set ::fill_keepout_channel [open $file w]
+  set ::fill_topmetal_obstacles {}
   set ::fill_keepout_count 0
 }
 
@@ -41,8 +42,8 @@ proc fill_routing_layers {} {
 
 # Keep-out around every wire segment of a net: on the wire's own layer the box is the segment
 # grown by $same um on each side, on the routing layers just below and above it the segment
-# grown by $adjacent um, so that no fill lies over or under the wire. Only Metal1 to Metal5 take
-# keep-outs: the TopMetal fill keeps to its bands.
+# grown by $adjacent um, so that no fill lies over or under the wire. The Metal5 segments are kept
+# for the TopMetal1 fill as obstacles with that clearance.
 proc fill_keepout_net {net same adjacent} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
@@ -63,6 +64,10 @@ proc fill_keepout_net {net same adjacent} {
     set y2 [$shape yMax]
     fill_keepout_box $layer [expr {$x1 - $grow_same}] [expr {$y1 - $grow_same}] \
       [expr {$x2 + $grow_same}] [expr {$y2 + $grow_same}]
+    if {[$layer getName] eq "Metal5"} {
+      lappend ::fill_topmetal_obstacles [list [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
+        [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] $adjacent]
+    }
     set index [lsearch -exact $layers $layer]
     foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
       if {$neighbour < 0 || $neighbour >= [llength $layers]} continue
@@ -161,8 +166,8 @@ proc fill_report {file} {
 # axis: x where the straps run upright (bands are x ranges), y where they run level.
 # blocked: sorted {low high} ranges in um across the bands where fill may not come (the straps).
 # region: {x1 y1 x2 y2} in um that the fill stays inside.
-# obstacles: {x1 y1 x2 y2} boxes in um on the layer; a fill square that comes within the
-# clearance of one is left out.
+# obstacles: {x1 y1 x2 y2} boxes in um on the layer, or {x1 y1 x2 y2 clearance}; a fill square
+# that comes within the clearance of one (by default the fill distance) is left out.
 set tm_fill_min 5.0
 set tm_fill_max 10.0
 set tm_fill_space 3.05
@@ -195,6 +200,19 @@ proc tm_band_fill {layer_name axis blocked region obstacles} {
     lappend pieces [list $along [expr {$along + $length}]]
     set along [expr {$along + $length + $space}]
   }
+  # obstacles by 50 um bins, each with its clearance
+  set bin 50.0
+  set bins {}
+  foreach obstacle $obstacles {
+    lassign $obstacle ox1 oy1 ox2 oy2 clearance
+    if {$clearance eq ""} { set clearance $space }
+    set box [list [expr {$ox1 - $clearance}] [expr {$oy1 - $clearance}] [expr {$ox2 + $clearance}] [expr {$oy2 + $clearance}]]
+    for {set bx [expr {int(floor([lindex $box 0] / $bin))}]} {$bx <= int(floor([lindex $box 2] / $bin))} {incr bx} {
+      for {set by [expr {int(floor([lindex $box 1] / $bin))}]} {$by <= int(floor([lindex $box 3] / $bin))} {incr by} {
+        dict lappend bins "$bx,$by" $box
+      }
+    }
+  }
   set grid 0.005
   set made 0
   set dropped 0
@@ -221,11 +239,16 @@ proc tm_band_fill {layer_name axis blocked region obstacles} {
         }
         lassign $box x1 y1 x2 y2
         set hit 0
-        foreach obstacle $obstacles {
-          lassign $obstacle ox1 oy1 ox2 oy2
-          if {$x1 < $ox2 + $space && $x2 > $ox1 - $space && $y1 < $oy2 + $space && $y2 > $oy1 - $space} {
-            set hit 1
-            break
+        for {set bx [expr {int(floor($x1 / $bin))}]} {!$hit && $bx <= int(floor($x2 / $bin))} {incr bx} {
+          for {set by [expr {int(floor($y1 / $bin))}]} {!$hit && $by <= int(floor($y2 / $bin))} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach obstacle [dict get $bins "$bx,$by"] {
+              lassign $obstacle ox1 oy1 ox2 oy2
+              if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+                set hit 1
+                break
+              }
+            }
           }
         }
         if {$hit} { incr dropped; continue }
@@ -240,26 +263,34 @@ proc tm_band_fill {layer_name axis blocked region obstacles} {
   return $made
 }
 
-# Metal1 to Metal5 fill by flow/fill_shapes.py, one KLayout run a layer side by side, on the DEF
-# of the stage's input and the keep-out file; the rectangles are added to the database.
+# Metal1 to Metal5 fill by flow/fill_shapes.py, one KLayout run a layer, as many side by side as
+# the stage has threads, on the DEF of the stage's input and the keep-out file; the rectangles are
+# added to the database.
 proc fill_metal_layers {def rules keepout cells} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set channel [open $rules]
-  set layers [regexp -all -inline {"(Metal[1-5])"\s*:} [read $channel]]
+  set layers [lmap {match layer} [regexp -all -inline {"(Metal[1-5])"\s*:} [read $channel]] { set layer }]
   close $channel
+  set waiting $layers
+  set running {}
   set runs {}
-  foreach {match layer} $layers {
-    set output $::out/metal_fill_$layer.txt
-    set log $::out/logs/metal_fill_$layer.log
-    set command [list klayout -b -zz -r flow/fill_shapes.py -rd source=$def \
-                   -rd tech=$::env(PLATFORM_DIR)/sg13g2.lyt -rd map=$::env(PLATFORM_DIR)/sg13g2.map \
-                   -rd lefs=[join [concat $::env(TECH_LEF) $::env(STDCELL_LEF) $::env(MACRO_LEFS)]] \
-                   -rd cells=[join $cells] -rd rules=$rules -rd only=$layer -rd keepout=$keepout \
-                   -rd output=$output 2>@1]
-    lappend runs $layer [open "|$command" r] $output $log
-  }
-  foreach {layer pipe output log} $runs {
+  while {[llength $waiting] || [llength $running]} {
+    if {[llength $waiting] && [llength $running] < max(1, $::env(THREADS))} {
+      set layer [lindex $waiting 0]
+      set waiting [lrange $waiting 1 end]
+      set output $::out/metal_fill_$layer.txt
+      set log $::out/logs/metal_fill_$layer.log
+      set command [list klayout -b -zz -r flow/fill_shapes.py -rd source=$def \
+                     -rd tech=$::env(PLATFORM_DIR)/sg13g2.lyt -rd map=$::env(PLATFORM_DIR)/sg13g2.map \
+                     -rd lefs=[join [concat $::env(TECH_LEF) $::env(STDCELL_LEF) $::env(MACRO_LEFS)]] \
+                     -rd cells=[join $cells] -rd rules=$rules -rd only=$layer -rd keepout=$keepout \
+                     -rd output=$output 2>@1]
+      lappend running [list $layer [open "|$command" r] $output $log]
+      continue
+    }
+    lassign [lindex $running 0] layer pipe output log
+    set running [lrange $running 1 end]
     set text [read $pipe]
     set failed [catch {close $pipe} message]
     set channel [open $log w]
@@ -268,6 +299,7 @@ proc fill_metal_layers {def rules keepout cells} {
     if {$failed} {
       error "metal fill: fill_shapes.py failed on $layer (see $log): $message"
     }
+    lappend runs $layer $pipe $output $log
   }
   foreach {layer pipe output log} $runs {
     set layer_object [$tech findLayer $layer]

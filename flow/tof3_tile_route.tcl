@@ -31,14 +31,14 @@ set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set abstract_edge 2.0
 
 # metal fill (runs/fill_plan_2_5.rst)
-# Metal1 to Metal5 by flow/fill_shapes.py with this rules file: 5 um cells 0.45 um apart and
-# 0.45 um from drawn metal on Metal1 to Metal3, sparser on Metal4 and Metal5, which need less.
+# Metal1 to Metal5 as flow/fill_rules_tile.json gives them: on Metal1 to Metal3, 5 um cells at the
+# filler rules' 0.42 um, since Metal2 needs almost all of its room to reach 35%.
 set fill_rules flow/fill_rules_tile.json
-# Clock nets: no fill within 1.5 um on their own layer, nor over or under them within 0.5 um.
+# Clock nets and the nets of the paths under 1.2 ns of setup slack at the slow corner in the flow's
+# extraction (the speed grade's bound is 0.756 ns): no fill within 1 um on their own layer, none
+# right over or under them.
 set fill_clock_space 1.0
 set fill_clock_adjacent 0.0
-# Nets of the paths under 1.2 ns of setup slack at the slow corner in the flow's extraction (the
-# speed grade's bound is 0.756 ns at the operating clock): the same keep-out.
 set fill_critical_slack 1.2
 set fill_critical_skip {scan_en}
 set fill_critical_space 1.0
