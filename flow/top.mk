@@ -49,16 +49,16 @@ TOP_STAGE_COMMON := flow/top/load.tcl flow/extraction.tcl $(TOP_SDC_FILES) $(TOP
 TOP_ROUTE_COMMON := flow/top/corners.tcl flow/top/regions.tcl flow/top/ties.tcl flow/extraction.tcl $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
   $(TOP_STDCELL_LIB_FAST) $(TOP_MACRO_LIBS_FAST) $(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_HOOKS) tools/tools.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-antfix top-fill \
+.PHONY: top-synth top-floorplan top-pdn top-place top-spares top-cts top-groute top-antenna top-droute top-antfix top-fill top-metal-fill \
   top-final top-gds top-picture top-antenna-check top-routed top-clean
 
 # The stamps follow the tile's scheme in a folder of their own. The setting is private, so the
 # tile's views, which these stages need, keep their own stamps.
-TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place spares cts groute antenna droute antfix fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
+TOP_STAMP_FILES := $(foreach stage,synth floorplan pdn place spares cts groute antenna droute antfix fill metal_fill final gds picture,$(TOP_STAMPS)/$(stage).sha)
 $(TOP_STAMP_FILES): private STAMPS := $(TOP_STAMPS)
 
 # Every top stage runs on four threads, whatever the tile's stages are given.
-TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place spares cts groute antenna route route_fixed fill final,$(TOP_OUT)/$(stage).odb)
+TOP_STAGE_OUTPUTS := $(foreach stage,synth floorplan pdn place spares cts groute antenna route route_fixed fill metal_fill final,$(TOP_OUT)/$(stage).odb)
 $(TOP_STAMP_FILES) $(TOP_STAGE_OUTPUTS) $(TOP_NETLIST): private THREADS := 4
 
 $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
@@ -117,6 +117,7 @@ top-groute: $(TOP_OUT)/groute.odb
 top-antenna: $(TOP_OUT)/antenna.odb
 top-droute: $(TOP_OUT)/route.odb
 top-fill: $(TOP_OUT)/fill.odb
+top-metal-fill: $(TOP_OUT)/metal_fill.odb
 top-final: $(TOP_OUT)/final.odb
 $(eval $(call top_route_stage,cts,spares,flow/top/cts.tcl,cts,flow/top/trees.tcl))
 $(eval $(call top_route_stage,groute,cts,flow/top/groute.tcl,groute))
@@ -138,7 +139,12 @@ $(TOP_OUT)/route_fixed.odb: $(TOP_STAMPS)/antfix.sha
 	$(top_env) ANTENNA_PINS=$(TOP_OUT)/antenna_pins.txt $(call layout_stage,flow/top/antenna_fix.tcl,$(TOP_LOGS)/antfix.log)
 
 $(eval $(call top_route_stage,fill,route_fixed,flow/top/fill.tcl,fill,flow/top/rails.tcl))
-$(eval $(call top_route_stage,final,fill,flow/top/final.tcl,final,flow/extraction.tcl))
+# metal fill (runs/fill_plan_2_5.rst): Metal1 to Metal5 on the merged layout, TopMetal in bands
+TOP_METAL_FILL_FILES := flow/top/metal_fill.tcl flow/metal_fill_lib.tcl flow/fill_shapes.py flow/top/fill_rules.json \
+  flow/tile_fill_lanes.tcl scripts/fill_lanes.py $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+  $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(name).gds) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
+$(eval $(call top_route_stage,metal_fill,fill,flow/top/metal_fill.tcl,metal_fill,$(TOP_METAL_FILL_FILES)))
+$(eval $(call top_route_stage,final,metal_fill,flow/top/final.tcl,final,flow/extraction.tcl))
 
 # GDS: the routed DEF merged with the layouts of the cells, the SRAMs and the tile
 top-gds: $(TOP_OUT)/final.gds

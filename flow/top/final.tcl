@@ -1,6 +1,6 @@
 # tof3_top final checks, then timing on extracted parasitics at both corners
 
-set stage_input $::env(OUT)/fill.odb
+set stage_input $::env(OUT)/metal_fill.odb
 source flow/top/corners.tcl
 read_constraints
 set failures {}
@@ -48,6 +48,12 @@ write_verilog -remove_cells $fillers $out/final.v
 write_verilog -include_pwr_gnd -remove_cells $fillers $out/final_pg.v
 
 # timing on extracted parasitics
+# The metal fill leaves the session first. The flow's timing and the views then see the layout as
+# sign-off's extraction does, which leaves the fill out, and the level's views stay those of the
+# routed layout. make fill-timing measures what the fill adds (runs/fill_plan_2_5.rst).
+foreach fill [[ord::get_db_block] getFills] {
+    odb::dbFill_destroy $fill
+}
 source flow/extraction.tcl
 extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules $out/final.spef
 read_corner_parasitics $out/final.spef {slow 1.12 fast 0.88}

@@ -14,11 +14,46 @@ foreach lef $::env(MACRO_LEFS) {
 
 # abstract
 # Metal1 to Metal5 are closed over the macro but for a band of 2 um along the edge, where the pins
-# are reached. TopMetal1 and TopMetal2 hold nothing but the supply ring and mesh, which are the VDD
-# and VSS pins, so their obstructions are dropped again: closed over the die, they would cover the
-# supply pins that the chip's grid must reach.
+# are reached. TopMetal1 and TopMetal2 hold the supply ring and mesh, which are the VDD and VSS
+# pins, and the fill between them. The writer's TopMetal obstructions are dropped, since closed
+# over the die they would cover the supply pins, and each column of TopMetal fill stands in their
+# place from its first square to its last, over the tiles between too, whose own TopMetal fill
+# lies in the same bands. The chip routes no TopMetal over the macro but to the pins.
 if {$view eq "lef"} {
     read_db $out/final.odb
+    set columns {}
+    foreach fill [[ord::get_db_block] getFills] {
+        set layer [[$fill getTechLayer] getName]
+        if {$layer ni {TopMetal1 TopMetal2}} continue
+        set rect [$fill getRect]
+        if {$layer eq "TopMetal1"} {
+            set key [list $layer [$rect xMin] [$rect xMax]]
+            set span [list [$rect yMin] [$rect yMax]]
+        } else {
+            set key [list $layer [$rect yMin] [$rect yMax]]
+            set span [list [$rect xMin] [$rect xMax]]
+        }
+        if {[dict exists $columns $key]} {
+            lassign [dict get $columns $key] low high
+            set span [list [expr {min($low, [lindex $span 0])}] [expr {max($high, [lindex $span 1])}]]
+        }
+        dict set columns $key $span
+    }
+    set obstructions {}
+    foreach layer {TopMetal1 TopMetal2} {
+        set rects {}
+        dict for {key span} $columns {
+            lassign $key name a b
+            if {$name ne $layer} continue
+            lassign $span low high
+            lappend rects [expr {$layer eq "TopMetal1" ? [list $a $low $b $high] : [list $low $a $high $b]}]
+        }
+        if {![llength $rects]} { error "handoff: no $layer fill in $out/final.odb" }
+        lappend obstructions "    LAYER $layer ;"
+        foreach rect [lsort -integer -index 1 [lsort -integer -index 0 $rects]] {
+            lappend obstructions [format "     RECT  %s %s %s %s ;" {*}[lmap value $rect { ord::dbu_to_microns $value }]]
+        }
+    }
     write_block_abstract $handoff/tof3_top.lef 2.0
     set channel [open $handoff/tof3_top.lef]
     set lines [split [read -nonewline $channel] "\n"]
@@ -32,6 +67,7 @@ if {$view eq "lef"} {
         if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
         if {$section eq "OBS" && [string match TopMetal* $layer]} continue
         lappend kept $line
+        if {[regexp {^\s*OBS\s*$} $line]} { lappend kept {*}$obstructions }
     }
     set channel [open $handoff/tof3_top.lef w]
     puts $channel [join $kept "\n"]
