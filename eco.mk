@@ -32,6 +32,10 @@ ECO_DESIGN_tile := designs/tof3_tile.json
 ECO_DESIGN_top := designs/tof3_top.json
 ECO_DEFINES_tile :=
 ECO_DEFINES_top :=
+ECO_METAL_FILL_tile := flow/metal_fill.tcl
+ECO_METAL_FILL_top := flow/top/metal_fill.tcl
+ECO_METAL_FILL_FILES_tile = $(METAL_FILL_FILES)
+ECO_METAL_FILL_FILES_top = $(TOP_METAL_FILL_FILES)
 ECO_FINAL_tile := flow/final.tcl
 ECO_FINAL_top := flow/top/final.tcl
 ECO_COMMON_tile = $(ROUTE_COMMON)
@@ -88,15 +92,17 @@ $(ECO_OUT)/synth.v: $(ECO_OUT)/changed_rtl.txt $(ECO_BASE_NETLIST)
 	  cp $(ECO_BASE_NETLIST) $@; \
 	fi
 
-# layout: the change on a copy of the routed database, then the level's final stage
+# layout: the change on a copy of the routed database, then the level's metal fill and final stages
 $(ECO_OUT)/stamps/layout.sha: $(ECO_START) FORCE
 	$(call stamp,layout,$(ECO_START) $(ECO_DIR)/settings.mk $(wildcard $(ECO_DIR)/edits.tcl) \
-	  flow/eco/eco.tcl flow/eco/edits.tcl $(ECO_FINAL_$(ECO_LEVEL)) flow/extraction.tcl $(ECO_COMMON_$(ECO_LEVEL)))
+	  flow/eco/eco.tcl flow/eco/edits.tcl $(ECO_METAL_FILL_$(ECO_LEVEL)) $(ECO_METAL_FILL_FILES_$(ECO_LEVEL)) \
+	  $(ECO_FINAL_$(ECO_LEVEL)) flow/extraction.tcl $(ECO_COMMON_$(ECO_LEVEL)))
 $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/layout.sha
 	mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	cp $(ECO_START) $(ECO_OUT)/start.odb
 	$(eco_env) ECO_LEVEL=$(ECO_LEVEL) ECO_KIND=$(ECO_KIND) ECO_EDITS=$(ECO_DIR)/edits.tcl \
 	  $(call layout_stage,flow/eco/eco.tcl,$(ECO_OUT)/logs/eco.log)
+	$(eco_env) $(call layout_stage,$(ECO_METAL_FILL_$(ECO_LEVEL)),$(ECO_OUT)/logs/metal_fill.log)
 	$(eco_env) $(call layout_stage,$(ECO_FINAL_$(ECO_LEVEL)),$(ECO_OUT)/logs/final.log)
 
 # GDS, merged as the level's own

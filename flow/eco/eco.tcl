@@ -19,6 +19,15 @@ source flow/eco/edits.tcl
 set block [ord::get_db_block]
 set start_cells [eco_cell_record]
 
+# The metal fill comes out before the change is routed, and the level's own fill stage lays it
+# again after it, with the same rules and keep-outs, so that it keeps its distance from the new
+# wires. Fill that no new wire comes near comes back in the same place.
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+puts "ECO: [llength $fills] fill shapes taken out"
+
 # Every start cell is locked while the new ones are legalized, so only those move.
 if {$eco_kind eq "cells"} {
   remove_fillers
@@ -82,5 +91,5 @@ foreach net $eco_touched {
 }
 close $summary
 
-# The level's own final stage reads fill.odb.
+# The level's own metal fill stage reads fill.odb, and its final stage the fill stage's output.
 save_stage fill
