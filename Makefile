@@ -63,6 +63,7 @@ include checks.mk
 include em.mk
 include unit.mk
 include flat.mk
+include fill.mk
 include signoff.mk
 include ci.mk
 include formal.mk

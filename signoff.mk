@@ -100,5 +100,6 @@ signoff-checks: signoff-top
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TILE_RUN)
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
 	$(MAKE) flat-timing
+	$(MAKE) fill-timing
 	$(MAKE) check-floorplan tile-check-floorplan-routed
 	$(MAKE) top-check-floorplan
