@@ -11,6 +11,10 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# the kit's density rules on the filled layout (runs/fill_plan_2_5.rst)
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tof3_tile.func.sdc"]
