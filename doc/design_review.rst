@@ -28,6 +28,11 @@ and before every other trial.
 Rows SP1 to SP8 come from a fresh review of the timing plan of release 2.4
 (``runs/speed_plan_2_4.rst``), given only the requirements, the specification and the
 plan, before any trial.
+Rows FL1 to FL12 come from a fresh review of the fill plan of release 2.5
+(``runs/fill_plan_2_5.rst``), given the plan, the fill stages and their settings, the
+kit's density and filler decks, sign-off's help and the density runs of release 2.4,
+before the first full pass. A first trial of the top was running while it read, so some
+rows quote that trial.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -732,3 +737,93 @@ count that those reviews assumed.
      - If S4 is taken, the cut is proved first as a combinational check of E2's radicand,
        then the rest register by register.
      - The cut proof and ``make formal-gates``; the bench's latency on every crossing
+   * - FL1
+     - The top's GDS writer counted the cell that holds the DEF's fill as taken, and that
+       cell spans the die, so it drew no Activ fill ("0 pieces") and still exited 0. Activ
+       stayed at 31.12% against 35%, and the windows at (0, 0) and (400, 0) under 25%.
+     - serious
+     - The fill and via cells are left out of the taken area, and the writer fails when it
+       finds no room for Activ fill.
+     - Sign-off's density deck on the top (AFil.g, AFil.g2)
+   * - FL2
+     - The top's abstract dropped every TopMetal obstruction, so a chip could route
+       TopMetal over the macro's fill, and the integration notes still invited it. TopMetal
+       fill 1.6 um inside the die breaks the 3 um filler spacing against chip TopMetal at
+       the outline.
+     - serious
+     - Each column of TopMetal fill stands in the top's abstract as an obstruction, over the
+       tiles too. The top's TopMetal fill stays 3.05 um inside the die. The integration
+       notes say where the chip may route and which markers keep its fill out.
+     - ``[[rebuilt]]`` on the top's LEF; doc/integration.rst
+   * - FL3
+     - The tile's views changed with its fill (obstructions from 1.0 um, Liberty from the
+       fill-counting extraction), so the top was synthesized and laid out again, and the new
+       top read +0.468 ns on ``u_xing_ctrl.cc_copy[2][0]`` to
+       ``g_lane[1].u_lane_mem.bank_addr[5]`` in the flow's own timing, under the grade.
+     - serious
+     - The tile's fill keeps 2.5 um inside its outline, under the abstract's closed part,
+       and the final extraction and the views are made without the fill. The tile's views
+       equal release 2.4's, so the top is built as before.
+     - ``[[rebuilt]]`` on the tile's views against release 2.4's; sign-off slack
+   * - FL4
+     - A cells ECO at the top could fill the empty memory column with filler cells again
+       and take the Activ room away.
+     - minor
+     - The filler placement leaves the rows under hard blockages empty at both the fill stage
+       and the ECO (no instance there in either), so no removal is needed. The GDS writer
+       fails without Activ room.
+     - The ECO drill's GDS; sign-off's density deck
+   * - FL5
+     - The keep-out stopped at Metal5, and 65.5 mm of the top's 149.5 mm of clock wire is on
+       Metal5, under TopMetal1 fill.
+     - major
+     - The Metal5 segments of the clock and critical nets are obstacles for the TopMetal1
+       fill, which leaves out every square right over one.
+     - ``make fill-timing`` on the top
+   * - FL6
+     - The keep-outs cost the tile 5.4 points of Metal2, not 1.6, and 3.9 points of pieces
+       were dropped for width or spacing, leaving Metal2 at 35.89%.
+     - major
+     - A piece that breaks the filler width or spacing loses only the offending part. Metal2
+       fill is 28.5% of the tile, 37.7% with the drawn metal.
+     - Sign-off's density deck on the tile
+   * - FL7
+     - Grounded fill bounds setup but not hold on clock branches, and sign-off's clock
+       checks run on fill-blind parasitics.
+     - major
+     - Hold is judged on both parasitics: the flat timing check on sign-off's and
+       ``make fill-timing`` on the grounded ones. Clock skew and the port registers' spread
+       with fill are not judged (listed in the README).
+     - ``make flat-timing``, ``make fill-timing``
+   * - FL8
+     - Power and drop are signed off on fill-blind parasitics, with 3.2 mW to the 56.0 mW goal.
+     - major
+     - The fill's power is measured on the grounded parasitics with sign-off's activity and
+       recorded beside the figure (runs/release_2_5.rst).
+     - The release record's power table
+   * - FL9
+     - The tile's fill came 1.0 um from its outline, inside the abstract's 2 um edge band,
+       where the top's router holds wires only 0.21 um from an obstruction.
+     - minor
+     - The tile's Metal1 to Metal5 fill keeps 2.5 um inside the outline.
+     - The tile's LEF equal to release 2.4's
+   * - FL10
+     - The fill settings' comments gave 0.45 um, 1.5 um and 0.5 um, where the stage used
+       0.42, 1.0 and 0.0 um.
+     - minor
+     - The comments give the values in use.
+     - Reading of ``flow/tof3_tile_route.tcl``
+   * - FL11
+     - Run times were quoted for the unfilled layouts, and the fill stage started five
+       KLayout runs whatever the stage's threads.
+     - minor
+     - At most THREADS fill runs at once. The filled times are recorded with the release
+       run.
+     - runs/release_2_5.rst
+   * - FL12
+     - The lane check took only straps over a tile, but a strap up to 1.45 um outside one
+       breaks the 3 um TopMetal filler spacing against the tile's fill.
+     - minor
+     - Straps within 3.05 um outside a tile count as lanes. The check fails when a lane is
+       left out of the file.
+     - The top's metal fill stage (``scripts/fill_lanes.py --check``)
