@@ -56,6 +56,10 @@ if unknown:
     raise RuntimeError("keep-out boxes on layers that the rules do not fill: %s" % " ".join(sorted(unknown)))
 
 
+# the kit's drawing grid, 5 nm, in database units
+GRID = 5
+
+
 def to_dbu(value):
     return int(round(value / dbu))
 
@@ -93,12 +97,21 @@ for name, rule in chosen.items():
     # the rest opened again; a piece that still breaks either is left out
     bad = pieces.width_check(least).polygons() + pieces.space_check(space).polygons()
     if not bad.is_empty():
-        cut = db.Region([polygon.bbox() for polygon in bad.each()])
+        # the markers' corners need not lie on the drawing grid, so each cut is widened to it
+        cut = db.Region()
+        for polygon in bad.each():
+            box = polygon.bbox()
+            cut.insert(db.Box(GRID * (box.left // GRID), GRID * (box.bottom // GRID),
+                              -GRID * (-box.right // GRID), -GRID * (-box.top // GRID)))
         pieces = (pieces - cut.sized(half)).sized(-half).sized(half)
         pieces.merge()
         bad = pieces.width_check(least).polygons() + pieces.space_check(space).polygons()
     left_out = pieces.interacting(bad) if not bad.is_empty() else db.Region()
     pieces -= left_out
+    off_grid = pieces.grid_check(GRID, GRID)
+    if not off_grid.is_empty():
+        raise RuntimeError("%s: %d fill corners off the %d nm grid, the first at %s"
+                           % (name, off_grid.count(), GRID, off_grid[0].first.p1))
     rectangles = 0
     for polygon in pieces.each():
         for trapezoid in polygon.decompose_trapezoids(1):
