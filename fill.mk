@@ -42,5 +42,13 @@ fill-timing:
 	  --with $(FILL_TIMING_OUT)/flat_tile/summary.txt > $(FILL_TIMING_OUT)/effect.txt || failed=1; \
 	python3 scripts/fill_effect.py --level top --without $(FILL_TIMING_OUT)/flat_top_without/summary.txt \
 	  --with $(FILL_TIMING_OUT)/flat_top/summary.txt >> $(FILL_TIMING_OUT)/effect.txt || failed=1; \
+	for level in tile top; do \
+	  run=$(SIGNOFF_TILE_RUN); [ $$level = tile ] || run=$(SIGNOFF_TOP_RUN); \
+	  awk -v level=$$level '/^\*D_NET/ { total[FILENAME] += $$3 } \
+	    END { for (f in total) if (f ~ /fill_timing/) with = total[f]; else without = total[f]; \
+	          printf "%s: wire capacitance %.3f pF at sign-off, %.3f pF with the fill as ground (%+.1f%%)\n", \
+	            level, without, with, 100 * (with - without) / without }' \
+	    $$run/parasitics/typ.spef $(FILL_TIMING_OUT)/$$level/fill.spef >> $(FILL_TIMING_OUT)/effect.txt || failed=1; \
+	done; \
 	cat $(FILL_TIMING_OUT)/effect.txt; \
 	exit $$failed
