@@ -159,13 +159,22 @@ $(TOP_OUT)/final.gds: $(TOP_STAMPS)/gds.sha
 
 # pictures of the routed top and of its global routes' congestion, with copies for the documents
 DOC_IMAGES := doc/images
-top-picture: $(TOP_OUT)/tof3_top.png $(TOP_OUT)/congestion.png
+top-picture: $(TOP_OUT)/tof3_top.png $(TOP_OUT)/congestion.png $(TOP_OUT)/tof3_top_fill.png
 $(TOP_STAMPS)/picture.sha: $(TOP_OUT)/final.odb FORCE
 	$(call stamp,picture,$(TOP_OUT)/final.def $(TOP_OUT)/groute.guide flow/top/picture.tcl flow/top/congestion.py)
 $(TOP_OUT)/tof3_top.png: $(TOP_STAMPS)/picture.sha
 	mkdir -p $(DOC_IMAGES)
 	$(top_env) DOC_IMAGE=$(DOC_IMAGES)/tof3_top.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+# the filled top from its GDS, whole and at the corner of tile 2, lane 0's table and the empty column
+$(TOP_OUT)/tof3_top_fill.png: $(TOP_OUT)/final.gds flow/top/fill_picture.py
+	mkdir -p $(DOC_IMAGES)
+	QT_QPA_PLATFORM=offscreen klayout -b -zz -r flow/top/fill_picture.py -rd gds=$(TOP_OUT)/final.gds -rd whole=$@ \
+	  -rd crop=$(TOP_OUT)/tof3_top_fill_crop.png -rd box="840 380 960 470" -rd width=1200 > $(TOP_LOGS)/fill_picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/fill_picture.log; exit 1; }
+	cp $@ $(DOC_IMAGES)/tof3_top_fill.png
+	cp $(TOP_OUT)/tof3_top_fill_crop.png $(DOC_IMAGES)/tof3_top_fill_crop.png
+
 $(TOP_OUT)/congestion.png: $(TOP_STAMPS)/picture.sha
 	mkdir -p $(DOC_IMAGES)
 	python3 flow/top/congestion.py --guides $(TOP_OUT)/groute.guide --floorplan $(TOP_REPORTS)/floorplan.txt \
