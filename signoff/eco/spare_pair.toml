@@ -189,10 +189,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The four nets that the change touches. Any further reroute must be looked at.
+# The four nets that the change touches, and the metal fill, which the ECO stage lays again
+# around the new wires and [frozen] counts as one more. Any further reroute must be looked at.
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
 
 # One used spare moved by a site after the change, which [frozen] must catch.
 [[fault]]
