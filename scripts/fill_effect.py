@@ -12,7 +12,8 @@ import argparse
 import re
 import sys
 
-GROUP = re.compile(r"^(\S+)\s+(\S+)\s+setup ([+-]\d+\.\d+) ns \d+ endpoints, hold ([+-]\d+\.\d+) ns \d+ endpoints$")
+SLACK = r"(?:([+-]\d+\.\d+) ns \d+ endpoints|none)"
+GROUP = re.compile(r"^(\S+)\s+(\S+)\s+setup %s, hold %s$" % (SLACK, SLACK))
 VERDICT = re.compile(r"^(\S+) (PASS|FAIL.*)$")
 
 
@@ -26,7 +27,7 @@ def read(path):
             match = GROUP.match(line)
             if match:
                 corner, group, setup, hold = match.groups()
-                groups[(corner, group)] = (float(setup), float(hold))
+                groups[(corner, group)] = tuple(None if value is None else float(value) for value in (setup, hold))
                 continue
             match = VERDICT.match(line)
             if match:
@@ -50,11 +51,16 @@ def main():
         print("fill_effect: %s: the groups differ: %s" % (args.level, sorted(set(before) ^ set(after))))
         return 1
     print("%s: flat timing without and with the fill's parasitics (ns)" % args.level)
-    print("%-6s %-12s %8s %8s %7s %8s %8s %7s" % ("corner", "group", "setup", "filled", "change", "hold", "filled", "change"))
+    print("%-6s %-17s %8s %8s %7s %8s %8s %7s" % ("corner", "group", "setup", "filled", "change", "hold", "filled", "change"))
+    def cells(value, filled):
+        if value is None or filled is None:
+            if (value is None) != (filled is None):
+                raise SystemExit("fill_effect: %s: %s %s has paths on one side only" % (args.level, *key))
+            return "%8s %8s %7s" % ("none", "none", "")
+        return "%+8.3f %+8.3f %+7.3f" % (value, filled, filled - value)
     for key in sorted(before):
         (setup, hold), (setup_fill, hold_fill) = before[key], after[key]
-        print("%-6s %-12s %+8.3f %+8.3f %+7.3f %+8.3f %+8.3f %+7.3f" % (key[0], key[1], setup, setup_fill, setup_fill - setup,
-                                                                    hold, hold_fill, hold_fill - hold))
+        print("%-6s %-17s %s %s" % (key[0], key[1], cells(setup, setup_fill), cells(hold, hold_fill)))
     failed = [corner for corner, verdict in verdicts.items() if verdict != "PASS"]
     for corner in sorted(verdicts):
         print("%s with fill: %s" % (corner, verdicts[corner]))
