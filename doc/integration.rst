@@ -57,6 +57,10 @@ Releases
      - f33e639
      - release 2.3's macro closed at a speed grade 10% above the operating clock, setup
        met at 7.560 ns at both levels, in release 2.3's outline and pins
+   * - 2.5
+     - see the README
+     - release 2.4's macro delivered filled, clean against the kit's density rules at both
+       levels, in release 2.4's outline, pins and views
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -66,7 +70,49 @@ register map, in a smaller footprint. Release 2.2 keeps release 2.1's outline, p
 traffic function and adds production test (registers 0x18 to 0x1A, ID version 2).
 Release 2.3 keeps all of release 2.2 at its pins and draws less power. Release 2.4
 keeps all of release 2.3 at its pins and at the operating clock, with setup margin for a
-clock 10% faster.
+clock 10% faster. Release 2.5 keeps all of release 2.4 and adds the fill.
+
+Changes against release 2.4
+---------------------------
+
+Release 2.5 is release 2.4 delivered filled, and a drop-in for it. The RTL, the function,
+the latency, the outline, the pins, the supply pins and feed points, the operating clock and
+the speed grade are release 2.4's, and both levels are laid out exactly as in release 2.4 up
+to the fill: the tile's views are unchanged, so the top comes out of synthesis, placement,
+the trees and routing as before. Each level then gets metal fill on Metal1 to TopMetal2, and
+the top gets Activ fill, so that the macro meets the kit's density rules on its own (see
+Metal fill and density).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.4
+     - Release 2.5
+   * - Fill and density
+     - none; density left to the chip
+     - metal fill at both levels, Activ fill at the top; the kit's density rules pass at
+       both levels
+   * - LEF of ``tof3_top``
+     - no obstruction on TopMetal1 and TopMetal2
+     - each column of TopMetal fill closed; pins unchanged
+   * - Timing views, SDC, pins
+     - release 2.4's
+     - unchanged, byte for byte
+   * - Chip routing over the macro
+     - TopMetal1 and TopMetal2 between the straps
+     - no TopMetal but to the supply pins
+   * - Markers for the chip's fill
+     - none
+     - NoMetFiller (160/0) and Activ.nofill (1/23) over the outline
+   * - Setup slack with the fill as ground, slow (tile input, macro top group)
+     - (not measured)
+     - +0.803 ns, +0.858 ns (grade +0.756 ns; +0.815 and +0.880 without fill)
+   * - ``clk`` pin capacitance and insertion delay
+     - 10.8 fF; 1.113/2.530 ns slow
+     - the same (the views are unchanged); the fill's load on the tree is in the own
+       check above, not in the views
 
 Changes against release 2.3
 ---------------------------
@@ -770,14 +816,159 @@ band along the edges the LEF keeps the real shapes of the pins and their wires, 
 chip's router can reach every pin. The chip must not route on Metal1 to Metal5 over the
 macro.
 
-TopMetal1 and TopMetal2 carry the macro's supply ring and mesh and have no obstruction.
-Only the ring and strap shapes of the ``VDD`` and ``VSS`` pins occupy them, so the gaps
-between the straps (about 35.6 um between neighbouring straps on each layer) and the
-area outside the ring are open. The chip may route its own supply and signals over the
-macro on TopMetal1 and TopMetal2 in those gaps, keeping the kit's spacing to the straps.
-No via can be dropped from TopMetal1 into the macro, because Metal5 is closed. Note that
-the macro's timing was analysed with nothing above Metal5 but its own mesh, so coupling
-from chip signals routed over it is not covered by the hand-off views.
+TopMetal1 and TopMetal2 carry the macro's supply ring and mesh, and the metal fill
+between them. The LEF closes each column of TopMetal fill, from its first square to its
+last, over the tiles as well, and leaves the ring and the straps of the ``VDD`` and
+``VSS`` pins open. The chip must route no TopMetal over the macro but to those pins, and
+its own TopMetal may come up to the outline, since the macro's TopMetal fill stays
+3.05 um inside it. Before release 2.5 the gaps between the straps were open to the chip's
+routing.
+
+Metal fill and density
+----------------------
+
+The macro is delivered filled and meets the kit's density rules on its own, the global
+ones and those of every 800 x 800 um window (IHP SG13G2 layout rules, sections 5.6, 5.9
+and 5.16 to 5.26). Sign-off runs the kit's density deck on both levels. Each level fills
+itself in a stage of its flow after the filler cells:
+
+- Metal1 to Metal5: floating fill on the filler datatype, 1 to 5 um pieces 0.42 um apart
+  and from drawn metal, kept 1 um from clock wires and from the nets of the paths nearest
+  the speed grade, and not over or under them. The tile keeps its fill 2.5 um inside its
+  outline. The top fills around the tiles and, on Metal1 to Metal4, around the SRAMs,
+  whose own layouts are dense there.
+- TopMetal1 and TopMetal2: squares up to 10 um in the bands between the supply straps,
+  3.05 um from them. The tile leaves lanes for the top's straps, which cross it.
+- Activ: only the top needs it, in its die margin and in the empty memory column below
+  lane 0, where no cell lies.
+- GatPoly needs no fill.
+
+.. list-table:: Density of each layer, release 2.5 (``scripts/density_windows.py`` on the release GDS; the kit's deck judges)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Layer
+     - Rule, global (window)
+     - Tile, global
+     - Tile, of it fill
+     - Top, global
+     - Top, of it fill
+     - Top, windows
+   * - Activ
+     - 35 to 55% (25 to 65%)
+     - 36.70%
+     - 0
+     - 37.98%
+     - 6.85%
+     - 34.98 to 49.68%
+   * - GatPoly
+     - 15% or more
+     - 21.51%
+     - 0
+     - 20.26%
+     - 0
+     - 10.58 to 23.93%
+   * - Metal1
+     - 35 to 60% (25 to 75%)
+     - 45.84%
+     - 15.84%
+     - 49.82%
+     - 23.36%
+     - 46.59 to 55.43%
+   * - Metal2
+     - 35 to 60% (25 to 75%)
+     - 37.72%
+     - 28.48%
+     - 46.55%
+     - 34.79%
+     - 38.84 to 66.28%
+   * - Metal3
+     - 35 to 60% (25 to 75%)
+     - 39.57%
+     - 28.92%
+     - 46.77%
+     - 32.23%
+     - 35.88 to 65.97%
+   * - Metal4
+     - 35 to 60% (25 to 75%)
+     - 40.80%
+     - 27.82%
+     - 43.24%
+     - 27.98%
+     - 32.46 to 55.78%
+   * - Metal5
+     - 35 to 60% (25 to 75%)
+     - 41.83%
+     - 36.17%
+     - 38.61%
+     - 29.09%
+     - 32.27 to 41.96%
+   * - TopMetal1
+     - 25 to 70%
+     - 29.79%
+     - 29.79%
+     - 39.44%
+     - 32.82%
+     - 32.57 to 50.81%
+   * - TopMetal2
+     - 25 to 70%
+     - 44.92%
+     - 44.92%
+     - 51.16%
+     - 44.47%
+     - 49.13 to 53.04%
+
+The top's figures count the tiles' and the SRAMs' own shapes, since its GDS holds their
+layouts. The tile is narrower than a window, so the kit's deck judges it on the global rules
+alone. The windows are 800 x 800 um, 400 um apart, with the last row and column flush with
+the outline; the GatPoly windows have no bound.
+
+The macro's GDS carries two of the kit's markers over its whole outline, in its top cell:
+NoMetFiller (160/0), which keeps the kit's metal and TopMetal fill out, and Activ.nofill
+(1/23). The kit allows no GatPoly.nofill larger than 400 x 400 um (GFil.i), so the chip's
+own fill step must keep its GatPoly fill outside the macro's outline.
+
+Timing, power and drop with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction leaves the fill out, so its slack, power and drop figures, and the
+hand-off views, are those of the layout without fill. The fill is measured by the project's
+own check ``make fill-timing``: both levels are extracted again with every fill shape taken
+as ground, which couples more than floating fill does, and the flat timing check runs on
+those parasitics at the slow and fast corners against the same bounds. The wire capacitance
+rises 14.5% in the tile and 8.1% in the top.
+
+.. list-table:: Least slack by group, without and with the fill as ground (ns)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Setup, slow
+     - Hold, fast
+     - Bound
+   * - Tile alone, input (``vx_first`` into ``tile_in``)
+     - +0.815, +0.803
+     - +0.062, +0.063
+     - +0.756 setup, 0 hold
+   * - Macro, top group (the reduction)
+     - +0.880, +0.858
+     - +0.100, +0.100
+     - the same
+   * - Macro, tile group
+     - +0.989, +0.933
+     - +0.116, +0.115
+     - the same
+   * - Macro, least of all groups
+     - +0.880, +0.858 (top)
+     - +0.091, +0.100 (input)
+     - the same
+
+Every group stays within its bounds with the fill counted; the tile's input class keeps
+0.047 ns over the grade. The fill's power is bounded by the switching power times the rise
+of the wire capacitance: 0.33 mW a tile and 0.35 mW for the top's own cells, 1.7 mW in all,
+which would take the sustained workload's 52.80 mW to 54.5 mW against the 56.0 mW goal. The
+drop was not judged again with that power. Clock skew and the spread of the port registers'
+arrival were not judged with the fill counted.
 
 Port budgets
 ------------
@@ -1054,23 +1245,27 @@ folder ``eco/NAME`` and a sign-off configuration ``signoff/eco/NAME.toml``.
        ``build/eco/NAME/src``
 
 ``make eco ECO=NAME`` synthesizes the changed RTL, copies the level's routed database,
-applies the edits and routes the touched nets again by incremental global and detailed
-routing. A metal-only change reconnects spare cells and leaves every cell where it was. A
-change of kind ``cells`` places its new cells among the locked ones and fills the rows
-again. The level's own final stage and GDS merge then write ``build/eco/NAME/final.*``,
+takes out the metal fill, applies the edits and routes the touched nets again by
+incremental global and detailed routing. A metal-only change reconnects spare cells and
+leaves every cell where it was. A change of kind ``cells`` places its new cells among the
+locked ones and fills the rows again. The level's own metal fill stage then lays the fill
+again with the same rules and keep-outs, so the fill moves only beside the new wires, and
+the level's final stage and GDS merge write ``build/eco/NAME/final.*``,
 and ``make eco-signoff ECO=NAME`` runs the sign-off command on them, whose ``[frozen]``
 table compares the result with the released DEF.
 
 Every spare of both levels is free in release 2.1. The stage is drilled on each build
 by ``eco/spare_pair``, which puts two spare inverters of a spine group in series in
-front of one data input of the register map. On release 2.1's layout these
-are ``spare_inv_30`` at (1321.44, 933.66) um and ``spare_inv_31`` at (1326.72,
-941.22) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03229_``).
+front of one data input of the register map. On the layout of releases 2.4 and 2.5
+these are ``spare_inv_30`` at (1324.80, 933.66) um and ``spare_inv_31`` at (1326.72,
+933.66) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03460_``).
 The edits name nets and places of one layout, so they are written again for every new
 layout of the top. ``make signoff`` builds the drill on the routed top and signs it off
 on the frozen layout, equivalence, routing, antennas, timing and the bench, and a copy
 with one of its spares moved by a site must fail the frozen check. The drill is not
-part of any release.
+part of any release. On the filled top of release 2.5 the drill's four nets routed with
+no marker, the fill came back with 18 fewer shapes beside them and the TopMetal fill
+unchanged, and the frozen comparison counts the fill as a fifth rerouted net.
 
 Both levels carry spare gates and scan flops for metal-only changes, added after
 placement and before the clock tree, at 1.3% of the tile's and 1.8% of the top's
@@ -1137,11 +1332,9 @@ What the chip provides
 
 The macro is delivered without some things that only the chip can do.
 
-* Metal fill. The macro carries no metal fill on any layer, and the density rules of
-  Metal1 to TopMetal2 were not checked on the macro alone (the sign-off reports density
-  as not checked at the top). The chip's fill must bring every layer over the macro to
-  the kit's density, keeping the kit's spacing to the macro's shapes. The hand-off views
-  were timed without fill, so the coupling that fill adds is not in them.
+* Fill around the macro. The macro is filled and carries the markers NoMetFiller and
+  Activ.nofill over its outline (see Metal fill and density). The chip's own fill must keep
+  the kit's spacing to the macro's outline, and its GatPoly fill must stay outside it.
 * Supply. The pads or bumps and the chip's grid up to the macro's ring, within what is
   left of the 3% drop limit (see Supply).
 * Clocks. A tree to ``clk`` and ``cfg_clk`` balanced against the insertion delay of the
@@ -1225,6 +1418,17 @@ fell from 2.13 to 0.36 mW, the lane strips from 3.62 to 1.92 mW and the schedule
 Known weaknesses and open items
 -------------------------------
 
+* Sign-off's extraction leaves the metal fill out, so its slack, power and drop, and the
+  hand-off views, are figures of the layout without fill. ``make fill-timing`` times both
+  levels with the fill taken as ground, an upper bound of its coupling, and met every bound
+  (see Metal fill and density). Floating fill's own coupling, clock skew and the port
+  registers' spread with fill, and the drop at the fill's added power were not judged.
+* The tile's Metal2 reaches 37.72% against the kit's 35%, with about 5 points of room given
+  to the keep-outs around clock and critical nets. A change that routes more Metal2 or
+  protects more nets can take it under 35%.
+* The tile's TopMetal fill leaves lanes for the top's straps at the offsets of both tile
+  columns (``flow/tile_fill_lanes.tcl``). A change of the top's strap pitch or of the tiles'
+  places needs the lanes written again; the top's fill stage fails until then.
 * The top's power goal is 59.01 mW, 2% above release 2.1's 57.855 mW with the SRAMs'
   access power counted, which release 2.2 meets at 58.94 mW. It is a bound against
   growth, not a requirement. The power check reads the kit's SRAM Liberty so that it

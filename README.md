@@ -12,24 +12,35 @@ top-level logic.
 
 ![Routed three-lane top: SRAM column west, tile quad east, spine between the tile rows](doc/images/tof3_top.png)
 
-The picture is release 2.4's routed top (`make top-picture`, supply
-mesh and fill hidden), `doc/images/tof3_tile.png` one routed tile (`make
-routed-picture`), and `doc/images/tof3_top_congestion.png` the top's global routes.
-The specification, interface, integration notes, review table and release notes are in
-`doc/`, and the run records in `runs/`.
+The picture is the routed top (`make top-picture`, supply mesh and fill hidden),
+`doc/images/tof3_top_fill.png` the filled top from its GDS with a crop at the corner of tile
+2, lane 0's table and the empty memory column in `doc/images/tof3_top_fill_crop.png` (Metal2
+fill pink, Activ fill green, TopMetal1 straps and fill as outlines), `doc/images/tof3_tile.png`
+one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png` the top's
+global routes. The specification, interface, integration notes, review table and release
+notes are in `doc/`, and the run records in `runs/`.
 
-Release 2.4 is commit f33e639 (figures from its release run, recorded in
-`runs/release_2_4.rst`): release 2.3's macro closed at a speed grade 10% above the
-operating clock. Setup is met at 132.26 MHz (7.560 ns) at the slow corner with 5% OCV and
-the 250 ps setup uncertainty, at both levels and in the flat run, which is a setup slack
-of at least 0.756 ns at the operating period of 8.316 ns. The grade is a margin for the
-slow-down of the cells by total ionizing dose and aging, which the kit's corners do not
-model. We make no claim of how much that slow-down is. The operating clock, the hand-off
-SDC (8.316 ns), the RTL, the function, the latency, the outline and the pins are release
-2.3's, so it is a drop-in for release 2.3. The tile is synthesized against a clock of
-its own, repaired to the grade and clocked by a tree of inverters, and the top's repair
-after its tree aims at the grade (timing plan `runs/speed_plan_2_4.rst`, review rows
-SP1 to SP8, trials `runs/speed_trials_2_4.rst`).
+Release 2.5 is release 2.4's macro delivered filled: both levels meet the kit's density
+rules on their own, global and in every 800 um window, and sign-off runs the kit's density
+deck on both (fill plan `runs/fill_plan_2_5.rst`, review rows FL1 to FL12, trials
+`runs/fill_trials_2_5.rst`). Each level fills itself in a stage of its flow after the filler
+cells: Metal1 to Metal5 from the merged layout's room for fill, kept 1 um from clock wires
+and from the nets of the paths nearest the speed grade and off them above and below,
+TopMetal1 and TopMetal2 in columns between the supply straps, and Activ in the top's empty
+memory column and die margin. The RTL, the function, the latency, the outline, the pins,
+the views, the operating clock and the speed grade are release 2.4's, and the layout is
+release 2.4's up to the fill, so it is a drop-in for release 2.4; the top's LEF closes
+TopMetal over its fill. Sign-off's extraction leaves the fill out, so its timing, power and
+drop figures are those of the layout without fill; `make fill-timing` times both levels
+with the fill taken as ground and meets every bound (`doc/integration.rst`, section Metal
+fill and density).
+
+Release 2.4 is commit f33e639 (`runs/release_2_4.rst`): release 2.3's macro closed at a
+speed grade 10% above the operating clock. Setup is met at 132.26 MHz (7.560 ns) at the slow
+corner with 5% OCV and the 250 ps setup uncertainty, at both levels and in the flat run,
+which is a setup slack of at least 0.756 ns at the operating period of 8.316 ns. The grade
+is a margin for the slow-down of the cells by total ionizing dose and aging, which the kit's
+corners do not model. We make no claim of how much that slow-down is.
 Release 2.3 (commit 67db899), release 2.2 (commit 092445c), release 2.1 (commit 0f90628),
 release 2.0 (commit 781a84d) and the two-lane releases 1.0 to 1.2 (`tof_top`, 84-bit
 result, four SRAMs) stay buildable from their commits.
@@ -107,7 +118,7 @@ Open:
   4 cycles from the register port; the flag groups of the capture check are seen by
   random patterns; sign-off's RTL comparison rests on random cycles for the `bank_din`
   and `table_din` points; the parasitics come from the kit's one extraction rule set;
-  metal fill and density are left to the chip; the locked cell ceilings read as the
+  the locked cell ceilings read as the
   planned size.
 
 ## Building and testing
