@@ -58,7 +58,7 @@ Releases
      - release 2.3's macro closed at a speed grade 10% above the operating clock, setup
        met at 7.560 ns at both levels, in release 2.3's outline and pins
    * - 2.5
-     - see the README
+     - f8f4436
      - release 2.4's macro delivered filled, clean against the kit's density rules at both
        levels, in release 2.4's outline, pins and views
 

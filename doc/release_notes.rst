@@ -1,6 +1,79 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.5
+-----------
+
+Release 2.5 of the Amboseli-TOF macro is commit f8f4436. It is release
+2.4's ``tof3_top`` delivered filled: both levels meet the kit's density rules on their own,
+global and in every 800 um window, and sign-off runs the kit's density deck on both. The
+RTL, the function, the latency, the outline, the pins, the timing views, the operating clock
+and the speed grade are release 2.4's, and the layout is release 2.4's up to the fill, so it
+is a drop-in for release 2.4 (integration notes, sections Changes against release 2.4 and
+Metal fill and density). The top's LEF now closes TopMetal1 and TopMetal2 over its fill. A
+clean checkout of the commit rebuilt both levels with ``make -j3 signoff
+SIGNOFF_FLAGS=--release`` in 62 minutes 10 seconds and gave SIGNOFF PASS for the tile and
+the top with the release bars, the density rules on and the speed-grade goal met.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - none
+   * - Layout
+     - a metal fill stage at both levels after the filler cells (``flow/metal_fill.tcl``,
+       ``flow/top/metal_fill.tcl``): Metal1 to Metal5 from the merged layout's room for
+       fill (``flow/fill_shapes.py``), kept 1 um from clock wires and from the nets of the
+       paths under 1.2 ns of slack and off them above and below; TopMetal1 and TopMetal2 in
+       columns between the straps, leaving lanes in the tile for the top's straps
+       (``flow/tile_fill_lanes.tcl``); Activ fill in the top's GDS where no cell lies;
+       the markers NoMetFiller and Activ.nofill over the top's outline
+   * - Views
+     - the tile's views and the top's Liberty, SDC and pins unchanged; the top's LEF closes
+       each column of TopMetal fill; the GDS of both levels filled
+   * - Sign-off configuration
+     - ``decks.density = true`` at both levels; the ECO drill allows five rerouted nets,
+       its four and the fill laid again
+   * - Own checks
+     - ``make fill-timing``: both levels extracted with the fill as ground and timed flat at
+       both corners against the grade and hold; ``scripts/density_windows.py`` reports the
+       density by layer and window; the ECO stage takes the fill out and lays it again
+
+Figures
+~~~~~~~
+
+Sign-off's timing, power and drop figures are release 2.4's, since its extraction leaves the
+fill out. With the fill counted as ground, the tile's input class keeps +0.803 ns and the
+macro's top group +0.858 ns at the slow corner against the grade's +0.756 ns, and hold stays
+at +0.063 ns in the tile and +0.100 ns in the macro. The fill's power is bounded at 1.7 mW,
+54.5 mW on the sustained workload against the goal of 56.0 mW. The density of each layer is
+in the integration notes; the lowest global figure is the tile's TopMetal1 at 29.79%
+against 25%, and among the metal layers the tile's Metal2 at 37.72% against 35%.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit f8f4436. The netlists and SPEF equal release
+2.4's; the GDS are filled.
+
+::
+
+   a5ba19223d0f65645eb98bcce9373b2d0ded71ad0913173deeb2415b12bc6216  build/handoff/tof3_tile/tof3_tile.gds
+   46bc87fdc7e68de4e1b4ae7a0ea581f560d9ffd89ba5d4e374ffb750511f136e  build/handoff/tof3_tile/tof3_tile.v
+   b9196f5751da5c1d671f4cd06eb8df4c0a33603a405fa5b39e9b813771a5bd33  build/handoff/tof3_tile/tof3_tile_physical.v
+   6c69d32b4bfa27334c89c35ad77e00767bdd0d832658c62bf0ddcec8ae5c84aa  build/handoff/tof3_tile/tof3_tile.spef
+   ef4a780a15e0a35b6e02312cd9f78fcf8b6502ee68638286930d476f9508006a  build/handoff/tof3_top.gds
+   d54d8bbcf7c5cdc01670eeb75c92928e778b86f4a185dd082e1e738fad2d6bd4  build/handoff/tof3_top.v
+   37d56a9edef4ca8ad295c8b5cd986e5e4eb6eb50050517a7486be12053297e3e  build/handoff/tof3_top_physical.v
+   20ede83856f6d95d58b366a654a37f2c3496f3480100385fb23fc0786abe8f63  build/handoff/tof3_top.spef
+
 Release 2.4
 -----------
 

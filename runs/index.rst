@@ -418,3 +418,53 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_4_record
      - 0
      - 391,001 / 490,474
+   * - fill_plan_2_5 (tile24, top24)
+     - a226522 (release 2.4's layouts)
+     - tile, top
+     - ``signoff --only drc`` with ``decks.density = true``: tile fails M1.j to M5.j, TM1.c, TM2.c; top also AFil.g, AFil.g2 and 93 metal windows
+     - +0.815 / +0.880
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4
+     - density only
+     - 391,001 / 490,474
+   * - fill_trials_2_5 (F3, tile_t1, tile_slack1)
+     - 9249de1
+     - tile
+     - filled tile: DRC with density, routing and LVS pass; sign-off slack equal to release 2.4's to the picosecond
+     - +0.815 / n/a
+     - 0
+     - +0.062 / n/a (fast)
+     - as release_2_4
+     - 0
+     - 391,001 / n/a
+   * - fill_trials_2_5 (first top)
+     - 9249de1
+     - top
+     - top laid out again on the tile's changed views: +0.468 ns in the flow's own timing with fill (+0.519 without), PDN-0233 with TopMetal obstructions in the tile's LEF, no Activ fill
+     - flow +0.468 (top)
+     - 0
+     - flow +0.036 (fast)
+     - not read
+     - not run
+     - n/a
+   * - release_2_5_full
+     - 22ad108's flow (working build)
+     - tile, top
+     - ``make -j3 signoff``: SIGNOFF PASS at both levels with density on; stopped on the ECO drill's rerouted-net bound (the fill counted as a fifth net), bound raised to five
+     - +0.815 / +0.880 (with fill as ground +0.803 / +0.858)
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4
+     - 0
+     - 391,001 / 490,474
+   * - release_2_5
+     - f8f4436
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 3,730 s: SIGNOFF PASS at both levels with the density rules, the grade met, fill timing met, 52.804 mW, the own checks passing
+     - +0.815 / +0.880 (with fill as ground +0.803 / +0.858)
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4
+     - 0
+     - 391,001 / 490,474

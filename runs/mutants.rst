@@ -456,3 +456,21 @@ bench catches it: ``make unit-reset-upset-stuck-fault`` holds that stage at 1 by
 the mutant does, and the bench fails where it strikes that stage (``held core copy 0
 stage1: copy outputs seen low 000, upset copies 001 (upset not applied)``, 34 errors in
 48 cases), while ``make unit-reset-upset`` passes on the design.
+
+Release 2.5
+-----------
+
+The RTL, the bench and the netlists are release 2.4's; only the fill changed. The release
+run of commit f8f4436 drew and judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   90% 18/20     control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     by the project bench alone, as release 2.4
+==========  ===========  ============  ============================================
+
+Top mutant 9 (copy 0 of the core reset synchronizer's first stage stuck at 1), which
+survived release 2.4's draw, was judged equivalent in this one, as the vote hides it at the
+pins; the reset-upset bench's fault run for it stays in ``make unit-faults``. Control mutants 92 and 98 survive as before and are caught by
+``unit-bank-upset`` and ``unit-sram-enable-fault``.
