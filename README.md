@@ -142,10 +142,9 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 13 minutes 57 seconds (837 s) from a clean checkout of commit ab6a938
-(release 2.4's flow and configuration, before its records) with an empty environment,
-with a recording sign-off run beside it, and 8 minutes 4 seconds (484 s) from a clean
-checkout of commit 0fc56f9 (release 2.4's record) on an otherwise idle machine.
+levels. It took 11 minutes 58 seconds (718 s) from a clean checkout of commit 718b28c
+(release 2.5's record, whose tile flow now includes the metal fill stage) with an empty
+environment, on an otherwise idle machine; release 2.4's record took 484 s.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, runs power and IR on the top at the self-test's
