@@ -7,6 +7,9 @@ limits, bench and vectors stay release 2.5's. A change to any of them needs a fa
 its reason, and that run goes into the record. Every figure below that is given for release
 2.5 comes from its release run (runs/release_2_5.rst).
 
+The plan was read by a fresh reviewer before the first new test. Rows CL1 to CL12 of the
+design review are that review, and the corrections it led to are listed at the end.
+
 Every new check is a make target. It runs inside ``make signoff``, beside the sign-off runs
 where its inputs allow, and fails on a missing input, a missing summary line, a crash or a
 time-out. Each one is first run on a bad input and seen to fail, and that run is named in
@@ -146,3 +149,39 @@ Records
 * README and release notes with release 2.6 beside release 2.5 and the open list rewritten
   from what was run; CI at most 20 minutes; the ``make signoff`` time beside release 2.5's
   62 min 10 s.
+
+Corrections after the review
+----------------------------
+
+* The top's ``power/instances.tsv`` gives the tiles no power and the SRAMs only their
+  leakage and pin power (18.7 mW in all). The drop at the bound gives each tile its own
+  sign-off power plus the tile's bound, and each SRAM its access power, and fails unless the
+  solved total matches the stated figure (CL1).
+* Every faulted simulation records a witness that the force acted, the forced pin's value
+  and the gated clock's pulses, and a stuck-at-1 run whose force misses must fail (CL2).
+  A stuck-at-0 fault is seen only when BIST_STATUS and BIST_FAIL name exactly its lane and
+  SRAM (CL12).
+* Release 2.5's capture check already sees every flag group's stuck-at-0, through the
+  ``~rst_n`` and ``bist_run`` terms of the enable, so the row on the accepted list matched
+  nothing. The directed pattern of each group holds the self-test off and the core out of
+  reset, sets the framing flops, and is judged alone, so that the address decode is the
+  only open term (CL3).
+* The lane miter takes as assumptions what the top guarantees (no functional access while
+  the self-test holds the select, ``tbl_op`` held through an access), each proved on the
+  unit that guarantees it, and qualifies ``tbl_rdata`` by the access that read (CL4).
+* The stuck-at-1 rows stay on the accepted list, naming the simulation and the proofs. A
+  third task compares the lane with both capture enables tied high against the fault-free
+  lane at the consumers. The rows count as redundant only where both proofs are complete
+  (CL5, CL8).
+* The floating-fill bound reads each node's capacitance to the fill from an extraction in
+  which the fill pieces are nets of their own, and adds it (k - 1) times to the grounded
+  parasitics, with k = 3 for an aggressor faster than the victim (CL6).
+* The clock figures are judged against the Liberty views' insertion delays and against the
+  ports' own margins, per clock and per level (CL7).
+* The fault copies of the lane miter fail at a qualified point (CL9), the drop's bad input
+  exceeds a limit with valid data, and the self-test case takes the larger of the two
+  bounds (CL10).
+* The carry-chain trace names the synthesis run it reads and traces both the synthesis
+  worst path and ``vx_first`` into ``tile_in`` (CL11).
+* The own figures on sign-off's parasitics stand beside sign-off's figures and are never
+  judged against them (CL12).
