@@ -35,6 +35,18 @@ simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $
 simulate_models = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -DFUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
   || { tail -30 $(4); exit 1; }
 
+# Runs of one bench on the kit's models, one a line of ROWS (plusargs only), JOBS at a time,
+# each limited to SECONDS. The module DUT starts from a random two-state state, which the bench
+# draws again from its own seed with `POWER_UP_DRAW(seed). Run N prints to FOLDER/N.log, and
+# the files it writes under FOLDER land there. FOLDER must start empty.
+# $(call simulate_models_rows,FILELIST,TOP,DUT,ROWS,FOLDER,JOBS,SECONDS,LOG)
+simulate_models_rows = $(SIMULATOR) batch --plain --threads 1 --build-threads $(6) -j $(6) \
+  --timeout $(7) -DFUNCTIONAL -nospecify --two-state=random --two-state-untimed --two-state-module $(3) \
+  '-DPOWER_UP_DRAW=$$poppy_redraw' -f $(1) --top $(2) --seed 1 --lanes $(4) --out $(5)/rows.out > $(8) 2>&1 \
+  || { tail -30 $(8); exit 1; }; \
+  for row in $(5)/rows.out/rows/*; do cat $$row/stdout $$row/stderr > $(5)/$$(basename $$row).log; \
+    written=$$row/root$$(realpath $(5)); if [ -d $$written ]; then cp -r $$written/. $(5)/; fi; done
+
 # equivalence of the last layout netlist against the RTL
 # $(call equivalence,FOLDER,REFERENCE,NETLIST,CLOCK,REMOVED_PORTS,CONSTANTS,LOG)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(TOP) $(4) '$(5)' '$(6)' $(STDCELL_LIB) $(MACRO_LIBS) > $(7) 2>&1 \
