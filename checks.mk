@@ -149,20 +149,24 @@ $(ANTENNA_OUT)/summary.txt: $(ANTENNA_GDS) scripts/antenna_report.py
 # the fault-free one. The lane memories' read registers are masked, because the SRAM models
 # give no read data of the chip's in capture. capture-check-patched runs a copy in which every
 # gate's SCE comes from scan_en alone, and capture-check-faults a copy in which every SCE is
-# tied high, where no fault may be seen.
-.PHONY: capture-check capture-check-patched capture-check-faults
+# tied high, where no fault may be seen. At the top each written-flag group also gets a
+# directed pattern that updates one of its flags.
+.PHONY: capture-check capture-check-patched capture-check-faults capture-check-directed-fault
 CAPTURE_PATTERNS ?= 64
 CAPTURE_ALONE ?= 8
 CAPTURE_GATES ?=
 # The top's capture run took 467 s on an idle machine and ran past 900 s beside a release
 # build and a CI run, so it gets twice the other checks' limit.
 CAPTURE_TIMEOUT ?= 1800
+CAPTURE_DIRECTED_OFFSET ?= 0
 ifeq ($(SCAN_LEVEL),top)
 CAPTURE_MASK ?= *u_lane_mem.bank_q* *u_lane_mem.table_q*
 CAPTURE_SCOPE ?= dut.u_top
+CAPTURE_DIRECTED ?= u_xing_ctrl.g_flag_group[*].u_flag_gate.u_cell
 else
 CAPTURE_MASK ?=
 CAPTURE_SCOPE ?= dut.u_tile
+CAPTURE_DIRECTED ?=
 endif
 CAPTURE_OUT = $(CHECKS_OUT)/capture_$(SCAN_LEVEL)_$(basename $(notdir $(SCAN_NETLIST)))
 
@@ -189,22 +193,26 @@ python3 scripts/capture_faults.py $(2) --top $(SCAN_TOP) --chains $(SCAN_CHAINS)
   $(foreach macro,$(3),--macro $(macro)) $(foreach pattern,$(CAPTURE_MASK),--mask '$(pattern)') \
   $(foreach pattern,$(CAPTURE_GATES),--gates '$(pattern)') --scope $(CAPTURE_SCOPE) \
   --patterns $(CAPTURE_PATTERNS) --alone $(CAPTURE_ALONE) \
+  $(foreach pattern,$(CAPTURE_DIRECTED),--directed '$(pattern)') --directed-offset $(CAPTURE_DIRECTED_OFFSET) \
   --include $(1)/capture_faults.svh --map $(1)/chains.txt > $(1)/gates.txt
 printf '%s\n' +incdir+$(1) $(CHECK_CELLS) $(4) $(2) $(SCAN_WRAPPER) tests/capture_tb.sv > $(1)/capture.f
 start=$$(date +%s); ( timeout $(CAPTURE_TIMEOUT) $(call simulate_models,$(1)/capture.f,capture_tb,1,$(1)/capture.log) ) \
   > /dev/null || true; echo "simulation: $$(( $$(date +%s) - start )) s" > $(1)/time.txt
-grep -E '^(chain [0-9]+:|patterns|masked|unknown|unseen|disagree|gates|faults|CAPTURE CHECK)' $(1)/capture.log \
+grep -E '^(chain [0-9]+:|patterns|masked|unknown|unseen|disagree|directed|gates|faults|CAPTURE CHECK)' $(1)/capture.log \
   > $(1)/summary.txt || true
 cat $(1)/time.txt $(1)/summary.txt
 grep -q '^CAPTURE CHECK' $(1)/summary.txt || { echo "capture check: no summary in $(1)/capture.log"; \
   tail -5 $(1)/capture.log; exit 1; }
 endef
 
-# Unseen faults pass only when each is on the level's list, with its reason.
+# Unseen faults pass only when each is on the level's list, with its reason. The list says
+# nothing of the directed patterns, so every one of them must be on target as well.
 CAPTURE_ACCEPTED ?= tests/capture_accepted_$(SCAN_LEVEL).txt
 capture-check: $(SCAN_STAGE)
 	$(call capture_run,$(CAPTURE_OUT),$(SCAN_NETLIST),$(SCAN_MACROS),$(SCAN_MODELS))
 	python3 scripts/capture_accept.py $(CAPTURE_OUT)/summary.txt $(CAPTURE_ACCEPTED) | tee $(CAPTURE_OUT)/accepted.txt
+	grep -qE '^directed patterns ([0-9]+), on target \1, off target 0$$' $(CAPTURE_OUT)/summary.txt \
+	  || { echo "capture check: directed patterns off target or not run"; exit 1; }
 
 capture-check-patched: $(SCAN_STAGE)
 	$(call capture_copy,$(CAPTURE_OUT)_patched,)
@@ -222,3 +230,20 @@ capture-check-faults: $(SCAN_STAGE)
 	  echo "capture check on SCE tied high: $$through of $$faults faults unseen through SCE"; \
 	  grep -q "^CAPTURE CHECK FAIL ($$faults unseen, 0 disagree, 0 stray)" $(CAPTURE_OUT)_open/summary.txt && \
 	  test "$$through" -eq "$$faults"
+
+# Directed patterns aimed one group off must each be reported off target. The run takes only
+# the flag-group gates and four random patterns, which is enough to show the failure.
+capture-check-directed-fault: CAPTURE_DIRECTED_OFFSET = 1
+capture-check-directed-fault: CAPTURE_GATES = u_xing_ctrl.g_flag_group*.u_flag_gate.u_cell
+capture-check-directed-fault: CAPTURE_PATTERNS = 4
+capture-check-directed-fault: CAPTURE_ALONE = 0
+capture-check-directed-fault: $(SCAN_STAGE)
+	test -n '$(CAPTURE_DIRECTED)' || { echo "capture check: no directed patterns at level $(SCAN_LEVEL)"; exit 1; }
+	$(call capture_run,$(CAPTURE_OUT)_directed_off,$(SCAN_NETLIST),$(SCAN_MACROS),$(SCAN_MODELS))
+	directed=$$(sed -n 's/^directed patterns \([0-9]*\), .*/\1/p' $(CAPTURE_OUT)_directed_off/summary.txt); \
+	  closed=$$(grep -c '^directed [0-9]*: .*, enable 0, flags changed 0, other flag gates open 1, stuck at 0 unseen, OFF TARGET$$' \
+	    $(CAPTURE_OUT)_directed_off/summary.txt); \
+	  echo "capture check with the directed patterns one group off: $$closed of $$directed patterns leave their gate closed"; \
+	  test "$$directed" -gt 0 && test "$$closed" -eq "$$directed" && \
+	  grep -q "^directed patterns $$directed, on target 0, off target $$directed$$" $(CAPTURE_OUT)_directed_off/summary.txt && \
+	  grep -q "^CAPTURE CHECK FAIL (.*), $$directed directed patterns off target$$" $(CAPTURE_OUT)_directed_off/summary.txt

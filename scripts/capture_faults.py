@@ -7,10 +7,16 @@ disjoint are therefore injected together in one capture, and each difference in 
 put down to the gate behind which its flop sits. The testbench fails on a difference at a flop
 that no faulted gate of the capture clocks. Faults given with --alone also run one at a time
 on the same patterns, and the testbench fails where the two verdicts disagree.
+
+Random loads seldom make the crossing controller update a written flag, so each flag-group
+gate given with --directed also gets a load of its own, in which the controller's flops are
+set to update a flag behind that gate with a new value. That pattern runs fault-free and with
+the gate's enable stuck at 0 alone.
 """
 
 import argparse
 import fnmatch
+import re
 import sys
 
 import netlist
@@ -21,6 +27,24 @@ SRAM_OUTPUT = "A_DOUT"
 CHAIN_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 DATA_CELLS = ("sg13g2_buf_", "sg13g2_dlygate")
 CLOCK_CELLS = ("sg13g2_buf_", "sg13g2_inv_")
+
+# flag-update patterns of the crossing controller
+FLAG_GATE = re.compile(r".*\bg_flag_group\[(\d+)\]\..*")
+FLAG_FLOP = re.compile(r"u_xing_ctrl\.written\[(\d+)\]")
+COUNTER_FLOP = re.compile(r"u_xing_ctrl\.cc_copy\[\d+\]\[(\d+)\]")
+COPIES = 3
+REGISTER_COPIES = "u_reg_file.copy["
+# Phase 2 of a framed crossing with no first input (so no re-alignment), the whole crossing
+# before it and the core out of reset, so that the capture writes flag cc - 1
+UPDATE_STATE = (
+    (r"u_xing_ctrl\.cl_phase_copy\[\d+\]\[1\]", 1, 3),
+    (r"u_xing_ctrl\.cl_phase_copy\[\d+\]\[0\]", 0, 3),
+    (r"u_xing_ctrl\.cl_framed_copy\[\d+\]", 1, 3),
+    (r"u_xing_ctrl\.cl_first_history\[2\]", 0, 1),
+    (r"u_in_stage\.cl_first_q", 0, 1),
+    (r"u_xing_ctrl\.prior_whole", 1, 1),
+    (r"u_core_reset\.g_copy\[\d+\]\.u_sync/q", 1, 3),
+)
 
 
 def bus_nets(connection):
@@ -126,6 +150,73 @@ def unit_of(flop):
     return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
 
 
+def register_name(flop):
+    """A flop's name without the cell suffix that synthesis appends."""
+    return flop.split("$", 1)[0]
+
+
+def matching(names, pattern, count):
+    found = [flop for name, flop in names if re.fullmatch(pattern, name)]
+    if len(found) != count:
+        sys.exit(f"capture_faults: {len(found)} flops match {pattern}, not {count}")
+    return found
+
+
+def flag_updates(module, driven, gates, targets, cones, flops_behind, position, offset):
+    """One load per target gate that updates a flag behind the gate aimed at.
+
+    The aimed gate is the target itself, or the one offset groups on. Each load is a dict of
+    flop name to value, and the flops it leaves out stay random.
+    """
+    if not targets:
+        return []
+    names = [(register_name(flop), flop) for flop in position]
+    state = {}
+    for pattern, value, count in UPDATE_STATE:
+        state.update((flop, value) for flop in matching(names, pattern, count))
+    counter = {}
+    for name, flop in names:
+        match = COUNTER_FLOP.fullmatch(name)
+        if match:
+            counter[flop] = int(match.group(1))
+    width = max(counter.values(), default=-1) + 1
+    if not width or len(counter) != COPIES * width:
+        sys.exit(f"capture_faults: {len(counter)} crossing counter flops, not {COPIES} copies of a count")
+    instance = {plain(name): name for name in module.instances}
+
+    # The register file keeps its fields in three packed copies, so bist_run and run are
+    # found by the cones they feed, not by a bit index.
+    loads = []
+    for number, target in enumerate(targets):
+        aimed = targets[(number + offset) % len(targets)]
+        flags = sorted((int(FLAG_FLOP.fullmatch(register_name(flop)).group(1)), flop)
+                       for flop in flops_behind[aimed] if FLAG_FLOP.fullmatch(register_name(flop)))
+        if not flags:
+            sys.exit(f"capture_faults: no written flag behind {plain(gates[aimed])}")
+        address, flag = flags[number % len(flags)]
+        load = dict(state)
+        load.update((flop, ((address + 1) >> bit) & 1) for flop, bit in counter.items())
+        load[flag] = 0
+
+        enable = {plain(flop) for flop in cones[target][0]}
+        data, _ = enable_cone(module, driven, module.instances[instance[flag]][1]["D"])
+        data = {plain(flop) for flop in data}
+        self_test = sorted(flop for flop in enable if flop.startswith(REGISTER_COPIES))
+        run = sorted(flop for flop in data - enable if flop.startswith(REGISTER_COPIES))
+        if len(self_test) != COPIES or len(run) != COPIES:
+            sys.exit(f"capture_faults: {len(self_test)} register flops in the enable of {plain(gates[target])}"
+                     f" and {len(run)} more at the flag {flag}, not {COPIES} of each")
+        load.update((flop, 0) for flop in self_test)
+        load.update((flop, 1) for flop in run)
+
+        left = sorted((enable | data) - set(load))
+        if left:
+            sys.exit(f"capture_faults: the pattern for {plain(gates[target])} leaves {len(left)} flops"
+                     f" of its cones random, such as {left[0]}")
+        loads.append((target, address, load))
+    return loads
+
+
 def groups_of(faults, flops_behind, alone):
     """Faults in captures of disjoint flop sets, then the faults run alone."""
     groups = []
@@ -141,6 +232,7 @@ def groups_of(faults, flops_behind, alone):
 
 
 def sv_list(values):
+    values = list(values) or [0]
     lines, line = [], []
     for value in values:
         line.append(str(value))
@@ -180,6 +272,10 @@ def main():
     parser.add_argument("--alone-patterns", type=int, default=8, help="patterns of the faults run alone")
     parser.add_argument("--include", required=True, help="SystemVerilog include for the testbench")
     parser.add_argument("--map", help="text file of every chain position")
+    parser.add_argument("--directed", action="append", default=[], metavar="PATTERN",
+                        help="flag-group gates, by name, each with a pattern that updates one of its flags")
+    parser.add_argument("--directed-offset", type=int, default=0,
+                        help="aim each directed pattern this many groups on, for a failing run")
     args = parser.parse_args()
 
     # macros and their own chains
@@ -270,6 +366,24 @@ def main():
     print(f"{len(faults)} faults in {sum(1 for _, kind in groups if kind == 0)} captures of disjoint"
           f" flop sets, {len(alone)} faults also alone")
 
+    # directed flag updates, each with its gate's stuck-at-0 fault alone
+    targets = [index for index, gate in enumerate(gates)
+               if any(fnmatch.fnmatchcase(plain(gate), pattern.replace("[", "[[]")) for pattern in args.directed)]
+    if args.directed and not targets:
+        sys.exit(f"capture_faults: no clock gate matches {' '.join(args.directed)}")
+    for index in targets:
+        if not FLAG_GATE.fullmatch(plain(gates[index])):
+            sys.exit(f"capture_faults: {plain(gates[index])} is no flag-group gate")
+        if 2 * index not in faults:
+            sys.exit(f"capture_faults: {plain(gates[index])} stuck at 0 is not among the faults")
+    targets.sort(key=lambda index: int(FLAG_GATE.fullmatch(plain(gates[index])).group(1)))
+    updates = flag_updates(module, driven, gates, targets, cones, flops_behind, position, args.directed_offset)
+    directed_groups = []
+    for target, address, load in updates:
+        directed_groups.append(len(groups))
+        groups.append(([2 * target], 2))
+        print(f"directed: {plain(gates[target])}, flag address {address}, {len(load)} flops set")
+
     # per-bit tables in the testbench's order
     lengths = [len(order) for order in orders]
     offsets = [sum(lengths[:chain]) for chain in range(len(orders))]
@@ -285,6 +399,14 @@ def main():
                     gate = gate_of.get(flop)
                     text.write(f"{chain} {index} {flop} {plain(gates[gate]) if gate is not None else '-'}"
                                f"{' masked' if flop in mask_set else ''}\n")
+
+    directed_bits = [[(offsets[position[flop][0]] + position[flop][1], value) for flop, value in sorted(load.items())]
+                     for _, _, load in updates]
+    directed_first = [0]
+    for bits in directed_bits:
+        directed_first.append(directed_first[-1] + len(bits))
+    rows = max(1, len(updates))
+    directed_first += [directed_first[-1]] * (rows + 1 - len(directed_first))
 
     members = [fault for group, _ in groups for fault in group]
     firsts = [0]
@@ -314,7 +436,18 @@ def main():
         out.write(f"localparam int GROUPS = {len(groups)};\n")
         out.write(f"localparam int GROUP_FIRST [GROUPS + 1] = {sv_list(firsts)};\n")
         out.write(f"localparam int GROUP_FAULT [{len(members)}] = {sv_list(members)};\n")
-        out.write(f"localparam bit GROUP_ALONE [GROUPS] = {sv_list(kind for _, kind in groups)};\n\n")
+        out.write(f"localparam int GROUP_KIND [GROUPS] = {sv_list(kind for _, kind in groups)};\n")
+        out.write(f"localparam int DIRECTED = {len(updates)};\n")
+        out.write(f"localparam int DIRECTED_ROWS = {rows};\n")
+        out.write(f"localparam int DIRECTED_GATE [DIRECTED_ROWS] = {sv_list(target for target, _, _ in updates)};\n")
+        out.write(f"localparam int DIRECTED_ADDRESS [DIRECTED_ROWS] = "
+                  f"{sv_list(address for _, address, _ in updates)};\n")
+        out.write(f"localparam int DIRECTED_GROUP [DIRECTED_ROWS] = {sv_list(directed_groups)};\n")
+        out.write(f"localparam int DIRECTED_FIRST [DIRECTED_ROWS + 1] = {sv_list(directed_first)};\n")
+        out.write(f"localparam int DIRECTED_BIT [{max(1, directed_first[-1])}] = "
+                  f"{sv_list(bit for bits in directed_bits for bit, _ in bits)};\n")
+        out.write(f"localparam bit DIRECTED_VALUE [{max(1, directed_first[-1])}] = "
+                  f"{sv_list(value for bits in directed_bits for _, value in bits)};\n\n")
 
         # A force on the GATE pin holds the whole enable net in the simulator, so the enable's
         # other loads would see the fault too. The force goes on the model's own copy of the pin.

@@ -7,6 +7,7 @@ module capture_tb;
 
   localparam time PERIOD = 40ns;
   localparam int FAULTS = 2 * GATES;
+  localparam int ALL_PATTERNS = PATTERNS + DIRECTED;
   localparam int REPORTED = 5;
 
   function automatic int longest();
@@ -35,9 +36,14 @@ module capture_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
+  // directed loads, -1 where the bit stays random
+  byte directed_load [DIRECTED_ROWS][BITS];
+
   // The load of a pattern is a hash of its position, so it is the same for every capture.
   function automatic bit load_bit(int pattern, int position);
     logic [31:0] state = 32'(pattern) * 32'h9E37_79B9 + 32'(position) + 32'h2468_ACE1;
+    if (pattern >= PATTERNS && directed_load[pattern - PATTERNS][position] >= 0)
+      return directed_load[pattern - PATTERNS][position][0];
     state ^= state >> 16;
     state *= 32'h7FEB_352D;
     state ^= state >> 15;
@@ -50,17 +56,17 @@ module capture_tb;
   logic good [BITS];
 
   // fault-free captures
-  logic enable_at [PATTERNS][GATES];
-  logic test_enable_at [PATTERNS][GATES];
-  bit changed_at [PATTERNS][GATES];
+  logic enable_at [ALL_PATTERNS][GATES];
+  logic test_enable_at [ALL_PATTERNS][GATES];
+  bit changed_at [ALL_PATTERNS][GATES];
   int unknown_bits;
   int unknown_by_unit [UNITS];
   int masked_bits;
 
-  // faulty captures: [0] in a group, [1] alone
-  bit tried [2][FAULTS];
-  bit seen_at [2][FAULTS][PATTERNS];
-  bit unknown_at [2][FAULTS][PATTERNS];
+  // faulty captures: [0] in a group, [1] alone, [2] directed
+  bit tried [3][FAULTS];
+  bit seen_at [3][FAULTS][ALL_PATTERNS];
+  bit unknown_at [3][FAULTS][ALL_PATTERNS];
   int stray;
   int fault_of_gate [GATES];
 
@@ -93,29 +99,41 @@ module capture_tb;
           $display("pattern %0d group %0d: bit %0d differs behind no faulted clock gate", pattern, group, position);
         stray++;
       end else if ($isunknown(unload[position])) begin
-        unknown_at[GROUP_ALONE[group]][fault][pattern] = 1'b1;
+        unknown_at[GROUP_KIND[group]][fault][pattern] = 1'b1;
       end else begin
-        seen_at[GROUP_ALONE[group]][fault][pattern] = 1'b1;
+        seen_at[GROUP_KIND[group]][fault][pattern] = 1'b1;
       end
     end
     for (int member = GROUP_FIRST[group]; member < GROUP_FIRST[group + 1]; member++)
-      tried[GROUP_ALONE[group]][GROUP_FAULT[member]] = 1'b1;
+      tried[GROUP_KIND[group]][GROUP_FAULT[member]] = 1'b1;
   endtask
 
   // Each frame unloads the previous capture while it loads the next pattern. Inputs change
   // and outputs are sampled at the falling edge, so position p of a chain leaves in shift
   // cycle p and a bit sent in cycle c comes to rest SHIFT - 1 - c positions before scan_in.
-  // The faults run alone take only the first ALONE_PATTERNS patterns.
+  // The faults run alone take only the first ALONE_PATTERNS patterns, and a directed pattern
+  // runs only fault-free and with its own fault.
   int frame_pattern [$];
   int frame_group [$];
 
   initial begin
+    foreach (directed_load[row, position]) directed_load[row][position] = -1;
+    for (int pattern = 0; pattern < DIRECTED; pattern++)
+      for (int entry = DIRECTED_FIRST[pattern]; entry < DIRECTED_FIRST[pattern + 1]; entry++)
+        directed_load[pattern][DIRECTED_BIT[entry]] = byte'(DIRECTED_VALUE[entry]);
+
     for (int pattern = 0; pattern < PATTERNS; pattern++)
       for (int group = -1; group < GROUPS; group++)
-        if (group < 0 || !GROUP_ALONE[group] || pattern < ALONE_PATTERNS) begin
+        if (group < 0 || GROUP_KIND[group] == 0 || (GROUP_KIND[group] == 1 && pattern < ALONE_PATTERNS)) begin
           frame_pattern.push_back(pattern);
           frame_group.push_back(group);
         end
+    for (int pattern = 0; pattern < DIRECTED; pattern++) begin
+      frame_pattern.push_back(PATTERNS + pattern);
+      frame_group.push_back(-1);
+      frame_pattern.push_back(PATTERNS + pattern);
+      frame_group.push_back(DIRECTED_GROUP[pattern]);
+    end
 
     for (int frame = 0; frame <= frame_group.size(); frame++) begin
       automatic bit last = frame == frame_group.size();
@@ -153,6 +171,12 @@ module capture_tb;
     end
     summary(frame_group.size());
   end
+
+  function automatic int directed_at(int fault);
+    for (int pattern = 0; pattern < DIRECTED; pattern++)
+      if (2 * DIRECTED_GATE[pattern] == fault) return pattern;
+    return -1;
+  endfunction
 
   function automatic string cause(int fault);
     automatic int gate = fault / 2;
@@ -194,10 +218,12 @@ module capture_tb;
     automatic int disagree = 0;
     automatic int alone = 0;
     automatic int listed = 0;
+    automatic int on_target = 0;
     automatic int errors;
     for (int chain = 0; chain < CHAINS; chain++)
       $display("chain %0d: length %0d", chain, LENGTH[chain]);
-    $display("patterns %0d, captures %0d, shift %0d cycles of 40 ns each", PATTERNS, captures, SHIFT);
+    $display("patterns %0d and %0d directed, captures %0d, shift %0d cycles of 40 ns each",
+             PATTERNS, DIRECTED, captures, SHIFT);
     $display("masked by name (SRAM read data): %0d bits", masked_bits);
     $display("unknown in the fault-free unloads: %0d bits", unknown_bits);
     for (int unit = 0; unit < UNITS; unit++)
@@ -224,6 +250,9 @@ module capture_tb;
         hit |= seen_at[kind][fault][pattern];
         hit_alone |= seen_at[1][fault][pattern];
       end
+      // A flag gate's enable also opens through the self-test and the reset, so its stuck-at-0
+      // counts as seen only on its own directed pattern, where the address decode alone opens it.
+      if (directed_at(fault) >= 0) hit = seen_at[2][fault][PATTERNS + directed_at(fault)];
       if (tried[0][fault] && tried[1][fault]) begin
         automatic int differ = 0;
         automatic bit hit_group = 1'b0;
@@ -243,22 +272,48 @@ module capture_tb;
       listed++;
       if (hit) begin
         seen++;
+      end else if (directed_at(fault) >= 0 && test_enable_at[PATTERNS + directed_at(fault)][fault / 2] !== 1'b1) begin
+        $display("unseen: %s stuck at %0d: not seen on its directed pattern %0d", GATE_NAME[fault / 2], fault % 2,
+                 directed_at(fault));
+        unseen++;
       end else begin
         $display("unseen: %s stuck at %0d: %s", GATE_NAME[fault / 2], fault % 2, cause(fault));
         unseen++;
       end
     end
 
+    // A directed pattern must open its own flag gate and no other, change a flag behind it
+    // and show the gate's enable stuck at 0.
+    for (int pattern = 0; pattern < DIRECTED; pattern++) begin
+      automatic int at = PATTERNS + pattern;
+      automatic int gate = DIRECTED_GATE[pattern];
+      automatic int others = 0;
+      automatic bit hit = seen_at[2][2 * gate][at];
+      automatic bit good;
+      for (int other = 0; other < DIRECTED; other++)
+        if (DIRECTED_GATE[other] != gate && enable_at[at][DIRECTED_GATE[other]] !== 1'b0) others++;
+      good = enable_at[at][gate] === 1'b1 && changed_at[at][gate] && others == 0 && hit;
+      on_target += good;
+      $display("directed %0d: %s, flag address %0d, enable %b, flags changed %0d, %s, stuck at 0 %s%s",
+               pattern, GATE_NAME[gate], DIRECTED_ADDRESS[pattern], enable_at[at][gate], changed_at[at][gate],
+               $sformatf("other flag gates open %0d", others), hit ? "seen" : "unseen", good ? "" : ", OFF TARGET");
+    end
+
     if (listed != LISTED) $fatal(1, "%0d faults tried, %0d listed", listed, LISTED);
     $display("gates %0d, faults %0d, seen %0d, unseen %0d", GATES, listed, seen, unseen);
     $display("faults also run alone %0d, verdicts that disagree %0d, differences behind no faulted gate %0d",
              alone, disagree, stray);
-    errors = unseen + disagree + stray;
+    $display("directed patterns %0d, on target %0d, off target %0d", DIRECTED, on_target, DIRECTED - on_target);
+    errors = unseen + disagree + stray + DIRECTED - on_target;
     if (errors != 0) begin
-      $display("CAPTURE CHECK FAIL (%0d unseen, %0d disagree, %0d stray)", unseen, disagree, stray);
+      if (on_target == DIRECTED)
+        $display("CAPTURE CHECK FAIL (%0d unseen, %0d disagree, %0d stray)", unseen, disagree, stray);
+      else
+        $display("CAPTURE CHECK FAIL (%0d unseen, %0d disagree, %0d stray), %0d directed patterns off target",
+                 unseen, disagree, stray, DIRECTED - on_target);
       $fatal(1, "capture check failed");
     end
-    $display("CAPTURE CHECK PASS (%0d faults seen in %0d patterns)", seen, PATTERNS);
+    $display("CAPTURE CHECK PASS (%0d faults seen in %0d patterns and %0d directed)", seen, PATTERNS, DIRECTED);
     $finish;
   endtask
 
