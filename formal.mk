@@ -85,3 +85,75 @@ formal-gates-fault: formal-reference
 	$(call formal_run,core,fault)
 	cat $(FORMAL_OUT)/summary.txt
 	$(call formal_expect,core,fault,FAIL)
+
+# Lane memory at its consumers, from any power-up state. Summary lines read
+# "<sby> <task>: <status> (proof|bounded N steps)".
+CONSUMER_OUT := $(FORMAL_OUT)/consumer
+CONSUMER_SUMMARY := $(FORMAL_OUT)/consumer_summary.txt
+CONSUMER_FAULT_SUMMARY := $(FORMAL_OUT)/consumer_fault_summary.txt
+CONSUMER_UNITS := xing regfile bridge
+CONSUMER_PROOFS := consumer stuck1 stuck1_consumer
+
+.PHONY: formal-gates-consumer formal-gates-consumer-fault formal-consumer-copies
+
+# $(call consumer_run,SBY,TASK,SUMMARY)
+consumer_run = rm -rf $(CONSUMER_OUT)/$(1)_$(2); \
+  timeout $(FORMAL_TIMEOUT) sby -f tests/formal/$(1).sby -d $(CONSUMER_OUT)/$(1)_$(2) $(2) \
+  > $(CONSUMER_OUT)/$(1)_$(2).log 2>&1 || true; \
+  tail -n 3 $(CONSUMER_OUT)/$(1)_$(2).log; \
+  status="$$(cut -d' ' -f1 $(CONSUMER_OUT)/$(1)_$(2)/status 2>/dev/null || echo 'no status')"; \
+  if grep -q '^mode bmc' $(CONSUMER_OUT)/$(1)_$(2)/config.sby 2>/dev/null; then \
+    kind="bounded $$(awk '$$1 == "depth" {print $$2}' $(CONSUMER_OUT)/$(1)_$(2)/config.sby) steps"; \
+  else kind=proof; fi; \
+  echo "$(1) $(2): $$status ($$kind)" >> $(3)
+
+consumer_expect = grep -qx '$(1) $(2): $(3)' $(CONSUMER_SUMMARY)
+
+# Lane copies made at run time: both capture enables tied high, the table capture skipped
+# after register-port reads, and the table capture skipped while the self-test holds the
+# select. Each sed must change exactly the lines it names.
+formal-consumer-copies: formal-reference
+	mkdir -p $(CONSUMER_OUT)
+	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck/' \
+	  -e 's/\.enable     \((bank|table)_dout_new\),/.enable     (1'"'"'b1),/' \
+	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_stuck.sv
+	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_stuck.sv | grep -c '^>')" = 3 ]
+	[ "$$(grep -c "\.enable     (1'b1)," $(CONSUMER_OUT)/lane_mem_stuck.sv)" = 2 ]
+	sed -E -e 's/^module lane_mem\b/module lane_mem_late/' \
+	  -e 's/\.enable     \(table_dout_new\),/.enable     (table_dout_new \& ~table_access[2]),/' \
+	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_late.sv
+	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_late.sv | grep -c '^>')" = 2 ]
+	grep -q 'table_dout_new & ~table_access\[2\]' $(CONSUMER_OUT)/lane_mem_late.sv
+	sed -E -e 's/^module lane_mem\b/module lane_mem_stale/' \
+	  -e 's/\.enable     \(table_dout_new\),/.enable     (table_dout_new \& ~test_select),/' \
+	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_stale.sv
+	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_stale.sv | grep -c '^>')" = 2 ]
+	grep -q 'table_dout_new & ~test_select' $(CONSUMER_OUT)/lane_mem_stale.sv
+	sed 's/\blane_mem_miter\./lane_consumer_miter./g' tests/formal/sram_model.sv > $(CONSUMER_OUT)/sram_model.sv
+	[ "$$(grep -c 'lane_consumer_miter\.' $(CONSUMER_OUT)/sram_model.sv)" = 1 ]
+	! grep -q 'lane_mem_miter\.' $(CONSUMER_OUT)/sram_model.sv
+
+# The units' guarantees, then each lane proof. A proof that does not pass is followed by
+# its bounded run, whose depth is recorded, and the target still fails.
+formal-gates-consumer: formal-consumer-copies
+	rm -f $(CONSUMER_SUMMARY)
+	$(foreach task,$(CONSUMER_UNITS),$(call consumer_run,lane_consumer_units,$(task),$(CONSUMER_SUMMARY));)
+	$(foreach task,$(CONSUMER_PROOFS),$(call consumer_run,lane_consumer,$(task),$(CONSUMER_SUMMARY)); \
+	  $(call consumer_expect,lane_consumer,$(task),PASS (proof)) \
+	    || { $(call consumer_run,lane_consumer,$(task)_bmc,$(CONSUMER_SUMMARY)); };)
+	cat $(CONSUMER_SUMMARY)
+	$(foreach task,$(CONSUMER_UNITS),$(call consumer_expect,lane_consumer_units,$(task),PASS (proof)) \
+	  || { echo "lane_consumer_units $(task) is not proved"; exit 1; };)
+	$(foreach task,$(CONSUMER_PROOFS),$(call consumer_expect,lane_consumer,$(task),PASS (proof)) \
+	  || { echo "lane_consumer $(task) is not proved"; exit 1; };)
+
+# Both fault copies must fail, each on the assertion at its own qualified point.
+formal-gates-consumer-fault: formal-consumer-copies
+	rm -f $(CONSUMER_FAULT_SUMMARY)
+	$(call consumer_run,lane_consumer,fault_read,$(CONSUMER_FAULT_SUMMARY))
+	$(call consumer_run,lane_consumer,fault_stale,$(CONSUMER_FAULT_SUMMARY))
+	cat $(CONSUMER_FAULT_SUMMARY)
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_read/status
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_stale/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_read.log | grep -q 'tbl_rdata_at_read'
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_stale.log | grep -q 'table_mismatch_equal'
