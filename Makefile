@@ -64,6 +64,9 @@ include em.mk
 include unit.mk
 include flat.mk
 include fill.mk
+include fill_clocks.mk
+include fill_ir.mk
+include sram_gates.mk
 include signoff.mk
 include ci.mk
 include formal.mk

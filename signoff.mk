@@ -12,12 +12,13 @@ TOP_EM_CELLS = $(EM_CELLS) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(na
 # judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency signoff-selftest release-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-cells signoff-latency signoff-selftest release-top \
+  signoff-sram-gates signoff-gate-faults
 
 # The macro's sign-off, the stricter antenna deck and the own checks read only finished
 # layouts, so make -j3 signoff runs them side by side.
 signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
-  signoff-selftest routed-picture top-picture formal-gates
+  signoff-selftest routed-picture top-picture formal-gates signoff-gate-faults
 
 # Power and IR drop of the signed-off top at a self-test's activity, every SRAM accessed each
 # cycle, then the current-density check on that run's currents. A run with --only ends PARTIAL,
@@ -86,9 +87,18 @@ bist-cells:
 	  module, $$1, $$2; found = 1; exit } END { if (!found) { print module ": no cell total in the report"; exit 1 } }' \
 	  $(BIST_CELLS_OUT)/$$module/synth_cells.txt; done | tee $(BIST_CELLS_OUT)/cells.txt
 
+# The SRAM capture gates' faults on the final netlists, which the top's capture check reads
+signoff-sram-gates: release-top gds
+	$(MAKE) sram-gates
+
+# the new checks of release 2.6 on bad inputs, beside the sign-off runs
+signoff-gate-faults: release-top gds
+	$(MAKE) sram-gates-fault
+	$(MAKE) capture-check-directed-fault SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
+
 # scan chains, capture through the clock-gate enables, known control outputs, directed unit
-# tests, the self-test's cells, current density and flat timing
-signoff-checks: signoff-top
+# tests, the self-test's cells, current density, flat timing and the fill's effects
+signoff-checks: signoff-top signoff-sram-gates
 	$(MAKE) scan-shift SCAN_NETLIST=build/tof3_tile/final.v
 	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 	$(MAKE) capture-check SCAN_NETLIST=build/tof3_tile/final.v
@@ -101,5 +111,9 @@ signoff-checks: signoff-top
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
 	$(MAKE) flat-timing
 	$(MAKE) fill-timing
+	$(MAKE) fill-clocks
+	$(MAKE) fill-clocks-fault
+	$(MAKE) fill-ir
+	$(MAKE) fill-ir-fault
 	$(MAKE) check-floorplan tile-check-floorplan-routed
 	$(MAKE) top-check-floorplan
