@@ -33,6 +33,9 @@ Rows FL1 to FL12 come from a fresh review of the fill plan of release 2.5
 kit's density and filler decks, sign-off's help and the density runs of release 2.4,
 before the first full pass. A first trial of the top was running while it read, so some
 rows quote that trial.
+Rows CL1 to CL12 come from a fresh review of the close-out plan of release 2.6
+(``runs/closeout_plan_2_6.rst``) against the README's open items, the interface description
+and the integration notes, before the first new test. Rows CX1 to CX5 close the plan's items.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -827,3 +830,131 @@ count that those reviews assumed.
      - Straps within 3.05 um outside a tile count as lanes. The check fails when a lane is
        left out of the file.
      - The top's metal fill stage (``scripts/fill_lanes.py --check``)
+   * - CL1
+     - The top's ``power/instances.tsv`` gives the four tiles 0 W and the SRAMs only 0.64
+       mW, 18.7 mW in all against the run's 52.80 mW, so a drop solved from it alone would
+       run at about a third of the power.
+     - serious
+     - Each tile draws the tile run's 7.322 mW plus its own bound and each SRAM its access
+       power from the configuration. The check fails unless each total is within 0.5% of
+       its stated figure.
+     - ``make fill-ir``
+   * - CL2
+     - A stuck-at-1 run counted as covered when its trace equalled the fault-free one,
+       which is also what a force that never reaches the cell gives.
+     - serious
+     - Every faulted run records the forced pin's value and the gated clock's pulses, and
+       a run without that witness fails. A stuck-at-1 force moved to the other gate must
+       be reported unforced.
+     - ``make sram-gates``, ``make sram-gates-fault``
+   * - CL3
+     - Release 2.5's capture run already saw every flag group's enable stuck at 0, through
+       the ``~rst_n`` and ``bist_run`` terms, so the accepted row matched nothing and the
+       planned bad input could not fail.
+     - serious
+     - Each group's directed pattern holds every ``bist_run`` copy at 0 and the core out
+       of reset, sets the framing flops, and is judged alone. The stale row left the list.
+     - ``make capture-check`` (top), ``make capture-check-directed-fault``
+   * - CL4
+     - In the lane miter, functional accesses could coincide with the self-test's select
+       and ``tbl_op`` could change mid-access, both of which the top prevents, so the
+       miter would fail on its own free inputs.
+     - major
+     - The top's guarantees are assumptions of the miter, each proved on its unit, and
+       ``tbl_rdata`` is compared where the register file loads it after a read. The
+       bridge's proof fails on a configuration reset, so the item stays open.
+     - ``make formal-gates-consumer`` (fails)
+   * - CL5
+     - The ``stuck1`` task compared with release 2.2's lane, which loads its capture
+       registers in every cycle too, so it says little against the fault-free lane.
+     - major
+     - A ``stuck1_consumer`` task compares with the current lane at the consumers. The
+       stuck-at-1 rows count as redundant only where both proofs are complete, and stay
+       listed misses now.
+     - ``tests/capture_accepted_top.txt``
+   * - CL6
+     - Doubling each node's rise from the grounded fill undercounts the fill's
+       capacitance, because grounded fill shields part of the neighbours' coupling, and a
+       switch factor of 2 does not bound a faster aggressor.
+     - major
+     - The bound adds the estimated capacitance to the fill (rise plus shielded coupling)
+       at k = 2 and k = 3, and judges k = 3. An extraction of the fill as nets of its own
+       returned no wire-to-fill coupling, so the item stays listed.
+     - ``make fill-clocks``
+   * - CL7
+     - The clock check had no pass bound for insertion delay and did not split the spread
+       by clock.
+     - major
+     - The arrivals are judged against the Liberty views' insertion delays and the port
+       registers' shift against the ports' slack, per clock and level. The excursions past
+       the views are listed misses.
+     - ``make fill-clocks``, ``make fill-clocks-fault``
+   * - CL8
+     - Removing the SRAM gates' rows from the accepted list would break ``make signoff``,
+       since the capture check masks those registers.
+     - major
+     - The twelve rows stay, each naming the run summary that covers it, and the
+       acceptance script checks that summary.
+     - ``tests/test_capture_accept.py``
+   * - CL9
+     - The lane miter's fault copy fails on outputs compared in every cycle, so it never
+       shows that the qualified comparisons can fail.
+     - minor
+     - Two fault copies differ only at a qualified point (no table capture after register-
+       port reads, a stale word at a self-test compare), each to fail on its named
+       assertion. They were not run.
+     - ``make formal-gates-consumer-fault`` (not run)
+   * - CL10
+     - The drop's bad input tested a solver error, the self-test case took another bound
+       than the sustained one, and the tile's self-test case was undefined.
+     - minor
+     - The bad input gives one instance a power over the limit. The self-test case takes
+       the larger of the two bounds per instance. The tile's sustained case covers its
+       self-test case, because the top's self-test run reuses the tile's sustained power.
+     - ``make fill-ir-fault``
+   * - CL11
+     - The carry-chain trace named reports that are not in the build, and the synthesis's
+       own worst path was not the tile's worst path.
+     - minor
+     - A rerun of the tile's synthesis gave a netlist equal to the build's byte for byte,
+       and the record traces both paths.
+     - ``runs/carry_chains_2_6.rst``
+   * - CL12
+     - The own drop and skew figures must not judge agreement with sign-off's, and the
+       stuck-at-0 criterion should require exactly the gate's own failure bits.
+     - minor
+     - Our figures on sign-off's parasitics stand beside sign-off's for comparison only. A
+       stuck-at-0 fault is seen only when BIST_STATUS and BIST_FAIL name exactly its lane
+       and SRAM.
+     - ``make sram-gates``, ``make fill-ir``
+   * - CX1
+     - The SRAM capture gates' twelve faults rested on reasoning.
+     - major
+     - All twelve run on the final netlist. The stuck-at-0 faults are seen by the self-
+       test, the stuck-at-1 traces are equal, and those six rows stay listed misses until
+       the proofs are complete.
+     - ``make sram-gates``
+   * - CX2
+     - The flag groups' decode was never exercised by the capture check.
+     - minor
+     - A directed pattern per group, judged alone.
+     - ``make capture-check`` (top)
+   * - CX3
+     - Clock skew, insertion delay and the port registers' spread with the fill were not
+       judged.
+     - major
+     - Measured at both levels and three corners. The spread passes. The latest arrival
+       runs up to 69 ps past the views, a listed miss.
+     - ``make fill-clocks``
+   * - CX4
+     - The drop and current density at the fill's power bound were not judged.
+     - major
+     - Solved at both levels, sustained and at the self-test's activity, all within the
+       limits.
+     - ``make fill-ir``
+   * - CX5
+     - Synthesis at 7.2 ns kept carry chains, untraced.
+     - minor
+     - Traced. The tile's worst path holds no adder, so no change pays, and nothing was
+       changed.
+     - ``runs/carry_chains_2_6.rst``

@@ -966,9 +966,41 @@ rises 14.5% in the tile and 8.1% in the top.
 Every group stays within its bounds with the fill counted; the tile's input class keeps
 0.047 ns over the grade. The fill's power is bounded by the switching power times the rise
 of the wire capacitance: 0.33 mW a tile and 0.35 mW for the top's own cells, 1.7 mW in all,
-which would take the sustained workload's 52.80 mW to 54.5 mW against the 56.0 mW goal. The
-drop was not judged again with that power. Clock skew and the spread of the port registers'
-arrival were not judged with the fill counted.
+which would take the sustained workload's 52.80 mW to 54.5 mW against the 56.0 mW goal.
+
+From release 2.6, ``make fill-clocks`` and ``make fill-ir`` judge the clocks and the supply
+with the fill as ground (``runs/closeout_2_6.rst``). The port registers' spread with the
+fill is 0.067 ns in the tile and 0.150 ns (``clk``) and 0.003 ns (``cfg_clk``) at the top,
+at the slow corner. The fill delays the clocks by 10 to 53 ps on the mean, and that shift
+stays within the ports' slack. The latest arrival, however, runs past the Liberty views'
+insertion delay at every corner:
+
+.. list-table:: Latest clock arrival from the pin with the fill as ground, ns
+   :header-rows: 1
+
+   * - Level, clock
+     - Slow, with fill / views
+     - Typical
+     - Fast
+   * - tile ``clk``
+     - 0.960 / 0.941
+     - 0.608 / 0.600
+     - 0.412 / 0.410
+   * - top ``clk``
+     - 2.569 / 2.500
+     - 1.680 / 1.633
+     - 1.176 / 1.139
+   * - top ``cfg_clk``
+     - 0.583 / 0.583
+     - within
+     - within
+
+A chip that balances its tree against the views should add up to 70 ps to the latest
+insertion of ``clk`` at the slow corner, and its hold checks into the macro should allow the
+same. With every instance at its power with the fill's bound (54.49 mW sustained, 125.34 mW
+at the self-test's activity), the static drop is 0.038% in the tile and 0.324% and 0.776%
+at the top, against 1% and 2%, and the supply grid's current density reaches at most 55.3%
+of the DC limit.
 
 Port budgets
 ------------
@@ -1420,9 +1452,11 @@ Known weaknesses and open items
 
 * Sign-off's extraction leaves the metal fill out, so its slack, power and drop, and the
   hand-off views, are figures of the layout without fill. ``make fill-timing`` times both
-  levels with the fill taken as ground, an upper bound of its coupling, and met every bound
-  (see Metal fill and density). Floating fill's own coupling, clock skew and the port
-  registers' spread with fill, and the drop at the fill's added power were not judged.
+  levels with the fill taken as ground, and met every bound (see Metal fill and density).
+  ``make fill-clocks`` and ``make fill-ir`` judge the clocks and the supply with the fill.
+  The latest clock arrival runs up to 69 ps past the views (listed), and floating fill's
+  own coupling is measured only by an estimate, on which the tile's internal class reads
+  +0.723 ns at a switch factor of 3.
 * The tile's Metal2 reaches 37.72% against the kit's 35%, with about 5 points of room given
   to the keep-outs around clock and critical nets. A change that routes more Metal2 or
   protects more nets can take it under 35%.
