@@ -900,10 +900,11 @@ count that those reviews assumed.
      - The lane miter's fault copy fails on outputs compared in every cycle, so it never
        shows that the qualified comparisons can fail.
      - minor
-     - Two fault copies differ only at a qualified point (no table capture after register-
-       port reads, a stale word at a self-test compare), each to fail on its named
-       assertion. They were not run.
-     - ``make formal-gates-consumer-fault`` (not run)
+     - Two fault copies differ only at a qualified point (no table capture after
+       register-port reads, a stale word at a self-test compare), each to fail on its named
+       assertion. ``fault_read`` fails at step 6 on a helper invariant instead, and
+       ``fault_stale`` was not run.
+     - ``make formal-gates-consumer-fault`` (not met)
    * - CL10
      - The drop's bad input tested a solver error, the self-test case took another bound
        than the sustained one, and the tile's self-test case was undefined.

@@ -180,7 +180,12 @@ The item is not complete:
   steps 6, 4 and 7 when it was stopped after about 11 minutes. That is a bounded result of a
   few cycles, not a proof. The self-test's first compare comes about 530 cycles after its
   start, so no bounded run of practical depth reaches the qualified mismatch comparisons.
-* The fault copies (``formal-gates-consumer-fault``) were written and not run.
+* The fault copy ``fault_read`` (no table capture after register-port reads) was run
+  alone: bounded model checking fails at step 6 after about 6 minutes, but on the miter's
+  invariant that the capture registers agree once their SRAM has been read, not on the
+  qualified ``tbl_rdata`` comparison. The target's own condition, that the qualified
+  assertion fails, is therefore not met. ``fault_stale`` was not run, since its difference
+  lies about 535 steps deep.
 
 ``make formal-gates-strict`` stays a listed miss. ``make formal-gates-consumer`` fails and is
 not part of ``make signoff``. The lane from any power-up state is covered only by
