@@ -1,6 +1,68 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.6
+-----------
+
+Release 2.6 of the Amboseli-TOF macro is commit 55e9774. It is release 2.5 with the items
+that release 2.5 listed as reasoned but not run either run or shown by a named run to stay
+open. The RTL, netlists, layouts, pins, views, limits and bench are release 2.5's, so it is a
+drop-in for release 2.5. A clean checkout of the commit rebuilt both levels with
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in 74 minutes 48 seconds and gave SIGNOFF PASS for the tile
+and the top with the release bars, the density rules on and the speed-grade goal met.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL, layout, views, configuration
+     - none
+   * - Own checks in ``make signoff``
+     - ``make sram-gates`` runs the SRAM capture gates' twelve stuck-at faults on the final
+       netlist through the self-test; the top's capture check adds a directed pattern for
+       each of the 32 flag groups; ``make fill-clocks`` judges insertion delay, skew and the
+       port registers' spread with the fill, and a floating-fill estimate on the tile;
+       ``make fill-ir`` judges the drop and current density at the fill's power bound. Each
+       is also run on a bad input, which must fail.
+   * - Capture check's accepted list
+     - the flag-group row is gone; each SRAM gate's row names the run that covers it
+   * - Not in ``make signoff``
+     - ``make formal-gates-consumer``, the lane memory at its consumers, written and failing
+
+Figures
+~~~~~~~
+
+Sign-off's figures equal release 2.5's. With the fill as ground, the port registers' spread
+stays within sign-off's limits and its shift within the ports' slack, while the latest clock
+arrival runs up to 19 ps (tile) and 69 ps (top ``clk``, slow) past the Liberty views'
+insertion delay. A chip that balances its tree against the views must allow for that. The
+drop at the fill's power bound is 0.038% in the tile, 0.324% at the top on the sustained
+workload (54.49 mW) and 0.776% at the self-test's activity (125.34 mW), and the current
+density reaches at most 55.3% of the limit. Every SRAM capture gate stuck at 0 fails the
+self-test on its own lane and SRAM. Open items are listed in the README with their runs.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit 55e9774. All eight equal release 2.5's.
+
+::
+
+   a5ba19223d0f65645eb98bcce9373b2d0ded71ad0913173deeb2415b12bc6216  build/handoff/tof3_tile/tof3_tile.gds
+   46bc87fdc7e68de4e1b4ae7a0ea581f560d9ffd89ba5d4e374ffb750511f136e  build/handoff/tof3_tile/tof3_tile.v
+   b9196f5751da5c1d671f4cd06eb8df4c0a33603a405fa5b39e9b813771a5bd33  build/handoff/tof3_tile/tof3_tile_physical.v
+   6c69d32b4bfa27334c89c35ad77e00767bdd0d832658c62bf0ddcec8ae5c84aa  build/handoff/tof3_tile/tof3_tile.spef
+   ef4a780a15e0a35b6e02312cd9f78fcf8b6502ee68638286930d476f9508006a  build/handoff/tof3_top.gds
+   d54d8bbcf7c5cdc01670eeb75c92928e778b86f4a185dd082e1e738fad2d6bd4  build/handoff/tof3_top.v
+   37d56a9edef4ca8ad295c8b5cd986e5e4eb6eb50050517a7486be12053297e3e  build/handoff/tof3_top_physical.v
+   20ede83856f6d95d58b366a654a37f2c3496f3480100385fb23fc0786abe8f63  build/handoff/tof3_top.spef
+
 Release 2.5
 -----------
 

@@ -468,3 +468,23 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_4
      - 0
      - 391,001 / 490,474
+   * - closeout_2_6
+     - f8f4436's build
+     - tile, top
+     - the close-out checks on release 2.5's layouts: SRAM capture gates' faults (6 seen, 6 equal), 32 directed flag-group patterns, clocks with the fill (latest arrival up to 69 ps past the views, listed), drop with the fill's bound (0.324% / 0.776%), floating-fill estimate (+0.776 ns input class at k = 3)
+     - +0.815 / +0.880 (with fill as ground +0.803 / +0.858)
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4
+     - 0
+     - 391,001 / 490,474
+   * - release_2_6
+     - 55e9774
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 4,488 s: SIGNOFF PASS at both levels with the density rules, the grade met, the own checks passing with the new ones (SRAM capture gates, 32 directed flag-group patterns, clocks and drop with the fill), view checksums equal release 2.5's
+     - +0.815 / +0.880 (with fill as ground +0.803 / +0.858)
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4
+     - 0
+     - 391,001 / 490,474

@@ -474,3 +474,20 @@ Top mutant 9 (copy 0 of the core reset synchronizer's first stage stuck at 1), w
 survived release 2.4's draw, was judged equivalent in this one, as the vote hides it at the
 pins; the reset-upset bench's fault run for it stays in ``make unit-faults``. Control mutants 92 and 98 survive as before and are caught by
 ``unit-bank-upset`` and ``unit-sram-enable-fault``.
+
+Release 2.6
+-----------
+
+The RTL, the bench and the netlists are release 2.5's. The release run of commit 55e9774
+drew and judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    96.7% 29/30  90% 18/20     all 9, control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     by the project bench alone, as release 2.5
+==========  ===========  ============  ============================================
+
+Top mutant 9 survived, as in release 2.4's draw, where release 2.5's judged it equivalent.
+The reset-upset bench catches it (``make unit-reset-upset-stuck-fault``), and control
+mutants 92 and 98 are caught by ``unit-bank-upset`` and ``unit-sram-enable-fault``.

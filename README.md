@@ -22,6 +22,17 @@ one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png
 global routes. The specification, interface, integration notes, review table and release
 notes are in `doc/`, and the run records in `runs/`.
 
+Release 2.6 is commit 55e9774 (figures from its release run, recorded in
+`runs/release_2_6.rst`): release 2.5's macro with the items that release 2.5 listed as
+reasoned but not run either run or shown by a named run to stay open (plan
+`runs/closeout_plan_2_6.rst`, review rows CL1 to CL12, record `runs/closeout_2_6.rst`).
+The RTL, netlists, layouts, pins, views, limits and bench are release 2.5's, so it is a
+drop-in for release 2.5. New own checks in `make signoff`: the SRAM capture gates' faults
+on the final netlist through the self-test (`make sram-gates`), a directed capture pattern
+for each flag group, clock insertion, skew and the port registers' spread with the fill
+(`make fill-clocks`), and the drop and current density at the fill's power bound
+(`make fill-ir`), each also run on a bad input.
+
 Release 2.5 is commit f8f4436 (figures from its release run, recorded in
 `runs/release_2_5.rst`): release 2.4's macro delivered filled. Both levels meet the kit's density
 rules on their own, global and in every 800 um window, and sign-off runs the kit's density
@@ -50,91 +61,120 @@ result, four SRAMs) stay buildable from their commits.
 
 ## Targets and results
 
-Every release 2.5 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit f8f4436 from a clean checkout (`runs/release_2_5.rst`): the sign-off runs
+Every release 2.6 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
+run of commit 55e9774 from a clean checkout (`runs/release_2_6.rst`). Every release 2.5
+figure comes from its run of commit f8f4436 (`runs/release_2_5.rst`): the sign-off runs
 `signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the self-test's
 activity, power and IR only), the project's own checks on the same layouts, and
-`make fill-timing` for the timing with the fill counted. The full pass before it gave the
-same figures. Release 2.4's come from its release run of commit f33e639
-(`runs/release_2_4.rst`). Sign-off's extraction leaves the fill out, so its timing, power,
+`make fill-timing` for the timing with the fill counted. Sign-off's extraction leaves the fill out, so its timing, power,
 drop and current density are figures of the layout without fill; the rows marked "with
 fill" come from the own check.
 
-| Target | Limit | Release 2.5 | Release 2.4 |
+| Target | Limit | Release 2.6 | Release 2.5 |
 |---|---|---|---|
-| Density, kit's deck (global and 800 um windows) | Activ 35 to 55%, GatPoly 15%+, Metal1 to Metal5 35 to 60% (windows 25 to 75%), TopMetal 25 to 70% | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 37.98%, top Metal5 38.61%; top windows 32.3 to 66.3% on the metals | not run; the top at 31.12% Activ and 6.6% TopMetal, 95 failing windows |
-| Speed grade: setup at 7.560 ns, slow corner, func (goal `setup_slack_func_slow_ns`) | +0.756 ns or more at 8.316 ns at each level | tile +0.815 ns, top +0.880 ns; with fill tile input +0.803 ns, macro top group +0.858 ns | tile +0.815 ns, top +0.880 ns |
-| Hold at fast corner | 0 ns or more | tile +0.062 ns, top +0.100 ns; with fill +0.063 ns, +0.100 ns | the same without fill |
-| Flat timing, every group | setup and hold met at both corners, setup +0.756 ns or more on every group at the slow corner | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.880 / +0.858 ns (top group), least hold +0.091 / +0.100 ns | met; least setup +0.880 ns |
-| Macro power, sustained workload, no self-test (goal) | 56.0 mW at most | 52.80 mW; the fill adds at most 1.7 mW by the switching bound, 54.5 mW | 52.80 mW |
-| Power at the self-test's activity | no higher than release 2.2's 128.1 mW | 123.4 mW (without fill) | 123.4 mW |
-| Outline and pins | release 2.4's, pin assignment files unchanged | unchanged, held by the pin check; the top's LEF adds TopMetal obstructions over its fill | release 2.3's |
-| Latency, first vertex word to result | exactly 20 cycles every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 |
-| Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | 3.000 |
-| Tile placed cells, fill apart | 27,397 at most | 26,516 of 22,651 synthesized | the same |
-| Top placed cells, fill apart | 23,303 at most, and 1.512 x synthesized (`make signoff-cells`) | 22,340 of 15,400 synthesized (ratio bound 23,284) | the same |
-| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.035%, top 0.294% (without fill) | the same |
-| Static IR drop at self-test activity | top 2% | 0.674% (without fill) | 0.674% |
-| Current density | within the DC limits at both activities | pass: tile 9.0%, top 33.2% and 52.2% (without fill) | the same |
-| Global route, tracks over adjusted capacity | release 2.2's 1,256 at most | 292 (the routing is release 2.4's) | 292 |
-| Scan shift | every flop on a chain but the spares | tile 2,566; top 3,762, 3,761, 3,761, 3,762 and 88; shift passes on all six | the same |
-| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 175 of 188, tile 73 of 86, the rest listed | the same |
-| SRAM self-test | passes fault-free on the final netlist; each planted fault found | passes; 26 fault runs pass | the same |
+| Density, kit's deck (global and 800 um windows) | Activ 35 to 55%, GatPoly 15%+, Metal1 to Metal5 35 to 60% (windows 25 to 75%), TopMetal 25 to 70% | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 37.98%, top Metal5 38.61%; top windows 32.3 to 66.3% on the metals | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 37.98%, top Metal5 38.61%; top windows 32.3 to 66.3% on the metals |
+| Speed grade: setup at 7.560 ns, slow corner, func (goal `setup_slack_func_slow_ns`) | +0.756 ns or more at 8.316 ns at each level | tile +0.815 ns, top +0.880 ns; with fill tile input +0.803 ns, macro top group +0.858 ns | tile +0.815 ns, top +0.880 ns; with fill tile input +0.803 ns, macro top group +0.858 ns |
+| Hold at fast corner | 0 ns or more | tile +0.062 ns, top +0.100 ns; with fill +0.063 ns, +0.100 ns | tile +0.062 ns, top +0.100 ns; with fill +0.063 ns, +0.100 ns |
+| Flat timing, every group | setup and hold met at both corners, setup +0.756 ns or more on every group at the slow corner | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.880 / +0.858 ns (top group), least hold +0.091 / +0.100 ns | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.880 / +0.858 ns (top group), least hold +0.091 / +0.100 ns |
+| Macro power, sustained workload, no self-test (goal) | 56.0 mW at most | 52.80 mW; the fill adds at most 1.7 mW by the switching bound, 54.5 mW | 52.80 mW; the fill adds at most 1.7 mW by the switching bound, 54.5 mW |
+| Power at the self-test's activity | no higher than release 2.2's 128.1 mW | 123.4 mW (without fill) | 123.4 mW (without fill) |
+| Outline and pins | release 2.4's, pin assignment files unchanged | unchanged, held by the pin check; the top's LEF adds TopMetal obstructions over its fill | unchanged, held by the pin check; the top's LEF adds TopMetal obstructions over its fill |
+| Latency, first vertex word to result | exactly 20 cycles every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 cycles on all 1,024 crossings of the sustained run |
+| Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | 3.000 cycles per decision |
+| Tile placed cells, fill apart | 27,397 at most | 26,516 of 22,651 synthesized | 26,516 of 22,651 synthesized |
+| Top placed cells, fill apart | 23,303 at most, and 1.512 x synthesized (`make signoff-cells`) | 22,340 of 15,400 synthesized (ratio bound 23,284) | 22,340 of 15,400 synthesized (ratio bound 23,284) |
+| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.035%, top 0.294% (without fill) | tile 0.035%, top 0.294% (without fill) |
+| Static IR drop at self-test activity | top 2% | 0.674% (without fill) | 0.674% (without fill) |
+| Current density | within the DC limits at both activities | pass: tile 9.0%, top 33.2% and 52.2% (without fill) | pass: tile 9.0%, top 33.2% and 52.2% (without fill) |
+| Global route, tracks over adjusted capacity | release 2.2's 1,256 at most | 292 (the routing is release 2.4's) | 292 (the routing is release 2.4's) |
+| Scan shift | every flop on a chain but the spares | tile 2,566; top 3,762, 3,761, 3,761, 3,762 and 88; shift passes on all six | tile 2,566; top 3,762, 3,761, 3,761, 3,762 and 88; shift passes on all six |
+| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 175 of 188, tile 73 of 86, the rest listed; each of the 32 flag groups seen on its own directed pattern | top 175 of 188, tile 73 of 86, the rest listed |
+| SRAM self-test | passes fault-free on the final netlist; each planted fault found | passes; 26 fault runs pass; each SRAM capture gate stuck at 0 reported on its own lane and SRAM (`make sram-gates`) | passes; 26 fault runs pass |
 | Four-state reset | no unknown control output | passes | passes |
-| Outputs against release 2.4 | unchanged on the locked bench | the RTL and netlists are release 2.4's; the locked bench passes unchanged | against release 2.3 |
-| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (top mutant 9 judged equivalent in this draw), tile 96.7% / 90% | top 96.7% / 90%, tile 96.7% / 90% |
-| Sign-off of the tile and the top | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars and the density rules | SIGNOFF PASS without the density rules |
-| Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | the same |
-| `clk` pin and insertion delay (slow) | beside release 2.4's | 10.8 fF; 1.113/2.530 ns (views unchanged) | 10.8 fF; 1.113/2.530 ns |
-| ECO stage | drilled on the routed top | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught | 14 groups pass |
+| Outputs against the previous release | unchanged on the locked bench | the RTL and netlists are release 2.5's; the locked bench passes unchanged | the RTL and netlists are release 2.4's; the locked bench passes unchanged |
+| Mutants (all / control) | 85% / 70% with the release bars | top 96.7% / 90% (mutant 9 survived this draw; the reset-upset bench catches it), tile 96.7% / 90% | top 100% / 90% (top mutant 9 judged equivalent in that draw), tile 96.7% / 90% |
+| Sign-off of the tile and the top | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars and the density rules | SIGNOFF PASS at both levels with the release bars and the density rules |
+| Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers |
+| `clk` pin and insertion delay (slow) | beside release 2.4's | 10.8 fF; 1.113/2.530 ns (views unchanged) | 10.8 fF; 1.113/2.530 ns (views unchanged) |
+| ECO stage | drilled on the routed top | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught |
+| SRAM capture gates' twelve stuck-at faults, final netlist | stuck at 0 reported by the self-test, stuck at 1 no output changed | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; the stuck-at-1 rows stay listed misses, their proofs incomplete | reasoned, not run |
+| Clocks with the fill as ground (`make fill-clocks`) | port registers' spread within sign-off's limits, their shift within the ports' slack, arrivals within the views | spread tile 0.067 ns, top 0.150 / 0.003 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 69 ps past the views, listed misses | not judged |
+| Drop and current density at the fill's power bound (`make fill-ir`) | tile 1%, top 2%; DC limits | tile 0.038%, top 0.324% at 54.49 mW, 0.776% at 125.34 mW (self-test); EM at most 55.3% | not judged |
+| Floating fill on the tile's worst path | input class at the grade | +0.776 ns on an estimate at switch factor 3; the sound ceiling fails, so listed | not judged |
+| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | not complete: the bridge's unit proof fails, the lane tasks undecided; not in `make signoff` | not run |
 
 ## What is closed and what is open
 
-Closed: release 2.5 at commit f8f4436, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+Closed: release 2.6 at commit 55e9774, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
 with the release bars and the kit's density rules on, the locked speed-grade goal met at
-both levels, and the project's own checks passing on the same layouts, fill timing among
-them; the fill plan with release 2.4's density by the kit's deck, the fresh review's rows
-FL1 to FL12 with their fixes, the fill trials F1 to F4 and the first top trial; the ECO
-stage with fill, drilled on the filled top. Release 2.4 (f33e639) stays buildable.
+both levels, and the project's own checks passing on the same layouts, the new ones among
+them (`runs/release_2_6.rst`). From release 2.5's open list these were run and closed: the
+SRAM capture gates' stuck-at-0 faults (each fails the self-test on its own lane and SRAM),
+the flag groups' decode in the capture check (32 of 32 seen on directed patterns; the
+accepted row had matched nothing since the groups were already seen through the self-test
+and reset terms), the port registers' spread and its shift with the fill, the drop and
+current density at the fill's power bound at both levels and both activities, and the
+trace of the tile's carry chains (`runs/carry_chains_2_6.rst`: the worst path holds no
+adder, so no adder change pays). The fresh review's rows CL1 to CL12 have their fixes.
+Release 2.5 (f8f4436) stays buildable.
 
-Open:
+Open, each with the run that shows it (`runs/closeout_2_6.rst`):
 
+- `make formal-gates-consumer` (the lane memory at its consumers from any power-up state)
+  is written and fails; `make signoff` does not run it. Its unit proof of the register
+  bridge fails at step 17: a configuration reset that clears a request the core has already
+  caught lets a new request in while that access is open, so `tbl_op` can change in the
+  middle of a table command. The trace uses a raw reset and free clocks, so whether the
+  macro can reach it is open. The lane tasks' induction fails at depth 10 and their base
+  case had reached only steps 4 to 7. The fault copy `fault_read` fails at step 6 on a
+  helper invariant rather than on the qualified comparison, and `fault_stale` was not run.
+- The six stuck-at-1 faults of the SRAM capture gates stay listed misses on the capture
+  check's list: `make sram-gates` shows every output unchanged in every cycle, but only over
+  the self-test and register-port stimulus, and the proofs that would make them redundant
+  are the incomplete ones above.
+- The latest clock arrival with the fill as ground runs past the Liberty views' insertion
+  delay at every corner, by up to 19 ps in the tile and 69 ps on the top's `clk` (slow),
+  listed misses in `tests/fill_clocks_accepted.txt`. A chip that balances its tree against
+  the views must allow for it. The views stay release 2.5's.
+- Coupling through floating fill is measured only by an estimate: an extraction with the
+  fill pieces as nets of their own gave no wire-to-fill coupling. On the estimate at switch
+  factor 3 the tile's input class keeps +0.776 ns and its internal class reads +0.723 ns,
+  under the grade; the sound ceiling (each node's whole grounded capacitance) fails every
+  class.
 - Sign-off's extraction leaves the metal fill out, so its timing, power, drop and current
-  density are those of the layout without fill; no pending row is listed, since sign-off
-  judges the layout it sees and passes. `make fill-timing` (own check, fill as ground, an
-  upper bound of its coupling) stands in for timing: every group meets the grade and hold.
-  The fill's power is a bound (1.7 mW), not a measurement; the drop and current density at
-  that power, clock skew and the port registers' spread with the fill, and floating fill's
-  own coupling were not judged.
+  density are those of the layout without fill, and no pending row is listed, since
+  sign-off judges the layout it sees and passes. The own checks `make fill-timing`,
+  `make fill-clocks` and `make fill-ir` stand in. Our drop at the top reads 7% (sustained)
+  and 14% (self-test) above sign-off's on the same power, unexplained; the switching of the
+  top's nets driven by the tiles is counted by neither.
 - The tile keeps 0.047 ns over the grade with the fill counted (0.059 ns without), on
   `vx_first` into the photon registers of `tile_in`.
 - The tile's Metal2 is 37.72% against 35%, and the keep-outs take about 5 points of its
-  room; a change that routes more Metal2 or protects more nets can take it under.
+  room.
 - The tile's TopMetal fill leaves lanes at the offsets of both tile columns against the
   top's strap grid (`flow/tile_fill_lanes.tcl`); a change of the top's strap pitch or the
-  tiles' places needs them written again, and the top's fill stage fails until then.
-- The tile's abstract leaves out its TopMetal fill, since an obstruction there stops the
-  top's grid at the tiles; the top's abstract closes TopMetal over the tiles' columns too.
-- The chip must keep its own GatPoly fill out of the macro: the kit limits GatPoly.nofill
-  to 400 x 400 um, so the macro carries no GatPoly marker.
-- The release run took 62 minutes 10 seconds against release 2.4's 30 minutes 58 seconds,
-  most of the difference the top's density deck (1,297 s on one thread) inside its drc
-  check (1,969 s).
+  tiles' places needs them written again.
+- The tile's abstract leaves out its TopMetal fill, and the top's closes TopMetal over the
+  tiles' columns. The chip must keep its own GatPoly fill out of the macro.
+- The release run took 74 minutes 48 seconds against release 2.5's 62 minutes 10 seconds,
+  with the new checks and a CI run beside it for its first 16 minutes.
+- `make capture-check-faults` at the top (every gate's SCE tied high) fails: it counts 176
+  of 188 faults unseen through SCE, because the twelve SRAM gates' faults are labelled by
+  their masked registers first. It is not part of `make signoff`.
+- The flag groups' directed patterns exercise the phase-2 update of one flag per group,
+  stuck at 0 only, and not the re-alignment.
 - The locked goal names its figure `setup_slack_func_slow_ns`, which sign-off measures
   only where the slow corner is named `slow`; both configurations name the corners by role
   (`signoff/corners.toml`).
-- Top control mutants 92 and 98 survive as in release 2.4 (`runs/mutants.rst`); top
-  mutant 9, which survived release 2.4's draw, was judged equivalent in this one, since the
-  vote hides it at the pins; the reset-upset bench catches it.
-- `make formal-gates-strict` fails, as in releases 2.3 and 2.4 (`tests/formal/README.rst`).
-- The SRAM capture gates' twelve stuck-at faults are not seen by the capture check and are
-  listed with their cause (`tests/capture_accepted_top.txt`).
-- From releases 2.4 and before, still open: synthesis at 7.2 ns kept carry chains
-  (untraced); the input ports' 0.1 ns hold margin in the flow; the bench's busy-length
-  check resolves about 4 cycles; the capture check's flag groups are seen by random
-  patterns; sign-off's RTL comparison rests on random cycles for the `bank_din` and
-  `table_din` points; the parasitics come from the kit's one extraction rule set; the
-  locked cell ceilings read as the planned size.
+- Top mutant 9 (copy 0 of the core reset synchronizer's first stage stuck at 1) survived
+  this draw, as in release 2.4's, and control mutants 92 and 98 survive as before
+  (`runs/mutants.rst`); the unit benches catch all three.
+- `make formal-gates-strict` fails, as in releases 2.3 to 2.5 (`tests/formal/README.rst`).
+- From releases 2.5 and before, still open: the input ports' 0.1 ns hold margin in the
+  flow; the bench's busy-length check resolves about 4 cycles; sign-off's RTL comparison
+  rests on random cycles for the `bank_din` and `table_din` points, which is also the
+  link from the lane proofs to the netlist; the parasitics come from the kit's one
+  extraction rule set; the locked cell ceilings read as the planned size.
 
 ## Building and testing
 
@@ -142,9 +182,9 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 11 minutes 58 seconds (718 s) from a clean checkout of commit 718b28c
-(release 2.5's record, whose tile flow now includes the metal fill stage) with an empty
-environment, on an otherwise idle machine; release 2.4's record took 484 s.
+levels. It took 15 minutes 47 seconds (947 s) from a clean checkout of commit 55e9774
+(release 2.6) with an empty environment, run beside that commit's release run; release
+2.5's record took 718 s on an otherwise idle machine.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, runs power and IR on the top at the self-test's
@@ -156,7 +196,8 @@ them), and renews the latency list and the pictures.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
 release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for release 2.1, 36 minutes 3 seconds for commit 33ee500 and
 22 minutes 5 seconds for release 2.2 (commit 092445c), 36 minutes 37 seconds for release 2.3, 30 minutes 58 seconds for release 2.4 and 62 minutes
-10 seconds for release 2.5, whose top density deck alone takes about 22 minutes. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+10 seconds for release 2.5, whose top density deck alone takes about 22 minutes, and
+74 minutes 48 seconds for release 2.6. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
@@ -169,21 +210,26 @@ with a sign-off run's activity, and `scripts/power_regions.py` splits a sign-off
 power of the top by unit, region and kind (`runs/power_plan_2_3.rst`).
 `make fill-timing` times both levels with the metal fill taken as ground against the flat
 timing bounds, and `scripts/density_windows.py` reports a GDS's density by layer and
-800 um window (`runs/fill_plan_2_5.rst`).
+800 um window (`runs/fill_plan_2_5.rst`). `make fill-clocks` and `make fill-ir` give the
+clock figures and the drop and current density with the fill, `make sram-gates` runs the
+SRAM capture gates' faults on the final netlist, and `make formal-gates-consumer` is the
+lane memory's formal check at its consumers (`runs/closeout_2_6.rst`); each check has a
+`-fault` target that runs it on a bad input.
 `scripts/speed_paths.py --timing RUN/timing/MODE/CORNER` groups a sign-off run's setup
 paths under a bound by class, and `make stage-slack SLACK_ENDPOINTS=FILE` gives the flow's
 own estimate of chosen tile endpoints at placement, after the tree, at global route and on
 the routed layout (`runs/speed_plan_2_4.rst`).
 
-Releases 1.0 to 2.4 rebuild from their commits: check out 8087a90 (release 1.0),
+Releases 1.0 to 2.5 rebuild from their commits: check out 8087a90 (release 1.0),
 45112ba (release 1.1), 84090d4 (release 1.2), 781a84d (release 2.0), 0f90628 (release
-2.1), 092445c (release 2.2), 67db899 (release 2.3) or f33e639 (release 2.4) into a clean checkout with an empty
+2.1), 092445c (release 2.2), 67db899 (release 2.3), f33e639 (release 2.4) or f8f4436
+(release 2.5) into a clean checkout with an empty
 `build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. The lock now holds release
 2.4's limits files, with the speed-grade goal, and release 2.2's bench, so every earlier
 release fails the lock check against today's lock on the limits (releases 1.0 to 2.1 on
 the bench too), and release 2.3's tile misses the grade. The lock has not changed since
 release 2.4, whose configuration runs without the density rules. None of them was run for
-this release; release 2.4's figures above come from its own release run. Release 1.1's build
+this release; release 2.5's figures above come from its own release run. Release 1.1's build
 applies its change by the ECO stage on release 1.0's top, which that commit still holds.
 Release 1.0's bench predates the checks of CTRL[2]. The GDS checksums in release 1.0's
 notes carried the date of the merge and cannot be repeated; from release 1.1 on the GDS is
