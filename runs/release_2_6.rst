@@ -1,5 +1,5 @@
 Release 2.6: the close-out of release 2.5's open items
-=====================================================
+======================================================
 
 Release 2.6 is release 2.5's macro with the items that release 2.5 listed as reasoned but
 not run either run or shown to stay open (``runs/closeout_plan_2_6.rst``, record
