@@ -51,7 +51,8 @@ formal-gates: formal-reference
 # registers follow the SRAM's output from the first clock, release 2.3's keep their own
 # power-up value until the first read, and tbl_rdata and the mismatch flags show it. Both
 # values are power-up contents that the register file and the self-test never take before a
-# read; that this holds at the macro's pins is not proved. Kept as a listed miss.
+# read, which formal-gates-consumer proves at the lane's consumers on the RTL. Kept as a
+# listed miss, since it compares in every cycle.
 formal-gates-strict: formal-reference
 	rm -f $(FORMAL_OUT)/summary.txt
 	$(call formal_run,lane_mem,bmc)
@@ -86,13 +87,13 @@ formal-gates-fault: formal-reference
 	cat $(FORMAL_OUT)/summary.txt
 	$(call formal_expect,core,fault,FAIL)
 
-# Lane memory at its consumers, from any power-up state. Summary lines read
-# "<sby> <task>: <status> (proof|bounded N steps)".
+# Lane memory at its consumers, from any power-up state, with the units' guarantees that it
+# assumes. Summary lines read "<sby> <task>: <status> (proof|bounded N steps)".
 CONSUMER_OUT := $(FORMAL_OUT)/consumer
 CONSUMER_SUMMARY := $(FORMAL_OUT)/consumer_summary.txt
 CONSUMER_FAULT_SUMMARY := $(FORMAL_OUT)/consumer_fault_summary.txt
 CONSUMER_UNITS := xing regfile bridge
-CONSUMER_PROOFS := consumer stuck1 stuck1_consumer
+CONSUMER_PROOFS := consumer stuck1 stuck1_consumer stuck1_bank_consumer stuck1_table_consumer
 
 .PHONY: formal-gates-consumer formal-gates-consumer-fault formal-consumer-copies
 
@@ -109,9 +110,11 @@ consumer_run = rm -rf $(CONSUMER_OUT)/$(1)_$(2); \
 
 consumer_expect = grep -qx '$(1) $(2): $(3)' $(CONSUMER_SUMMARY)
 
-# Lane copies made at run time: both capture enables tied high, the table capture skipped
-# after register-port reads, and the table capture skipped while the self-test holds the
-# select. Each sed must change exactly the lines it names.
+# Copies made at run time: lanes with both capture enables tied high or one of them, with the
+# table capture skipped after register-port reads, and with the table capture skipped while
+# the self-test holds the select, a bridge that accepts a request without seeing the core
+# idle, and the consumer's own copy of release 2.2's lane. Each sed must change exactly the
+# lines it names.
 formal-consumer-copies: formal-reference
 	mkdir -p $(CONSUMER_OUT)
 	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck/' \
@@ -119,6 +122,17 @@ formal-consumer-copies: formal-reference
 	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_stuck.sv
 	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_stuck.sv | grep -c '^>')" = 3 ]
 	[ "$$(grep -c "\.enable     (1'b1)," $(CONSUMER_OUT)/lane_mem_stuck.sv)" = 2 ]
+	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck_bank/' \
+	  -e 's/\.enable     \(bank_dout_new\),/.enable     (1'"'"'b1),/' \
+	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_stuck_bank.sv
+	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_stuck_bank.sv | grep -c '^>')" = 2 ]
+	grep -q "^    .enable     (1'b1),$$" $(CONSUMER_OUT)/lane_mem_stuck_bank.sv
+	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck_table/' \
+	  -e 's/\.enable     \(table_dout_new\),/.enable     (1'"'"'b1),/' \
+	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_stuck_table.sv
+	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_stuck_table.sv | grep -c '^>')" = 2 ]
+	grep -q "^    .enable     (1'b1),$$" $(CONSUMER_OUT)/lane_mem_stuck_table.sv
+	cp $(FORMAL_OUT)/reference/lane_mem_r22.sv $(CONSUMER_OUT)/lane_mem_r22.sv
 	sed -E -e 's/^module lane_mem\b/module lane_mem_late/' \
 	  -e 's/\.enable     \(table_dout_new\),/.enable     (table_dout_new \& ~table_access[2]),/' \
 	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_late.sv
@@ -129,6 +143,10 @@ formal-consumer-copies: formal-reference
 	  rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_stale.sv
 	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_stale.sv | grep -c '^>')" = 2 ]
 	grep -q 'table_dout_new & ~test_select' $(CONSUMER_OUT)/lane_mem_stale.sv
+	sed -e 's/assign accept = req_pin & ~request & ~reg_ack & idle_seen & core_ready;/assign accept = req_pin \& ~request \& ~reg_ack \& core_ready;/' \
+	  rtl/reg_bridge.sv > $(CONSUMER_OUT)/reg_bridge_early.sv
+	[ "$$(diff rtl/reg_bridge.sv $(CONSUMER_OUT)/reg_bridge_early.sv | grep -c '^>')" = 1 ]
+	grep -q 'assign accept = req_pin & ~request & ~reg_ack & core_ready;' $(CONSUMER_OUT)/reg_bridge_early.sv
 	sed 's/\blane_mem_miter\./lane_consumer_miter./g' tests/formal/sram_model.sv > $(CONSUMER_OUT)/sram_model.sv
 	[ "$$(grep -c 'lane_consumer_miter\.' $(CONSUMER_OUT)/sram_model.sv)" = 1 ]
 	! grep -q 'lane_mem_miter\.' $(CONSUMER_OUT)/sram_model.sv
@@ -147,13 +165,23 @@ formal-gates-consumer: formal-consumer-copies
 	$(foreach task,$(CONSUMER_PROOFS),$(call consumer_expect,lane_consumer,$(task),PASS (proof)) \
 	  || { echo "lane_consumer $(task) is not proved"; exit 1; };)
 
-# Both fault copies must fail, each on the assertion at its own qualified point.
+# Each fault copy must fail on the assertion at its own point: the lane that skips the capture
+# after a register-port read at the qualified tbl_rdata comparison, the lane that skips it
+# during the self-test at the table compare, and the bridge that accepts without seeing the
+# core idle at its one-access guarantee. The self-test's runs hold bist_run high from the
+# first cycle after reset, and the current lane under the same inputs must pass to the same
+# depth, so the stale copy's failure comes from its fault.
 formal-gates-consumer-fault: formal-consumer-copies
 	rm -f $(CONSUMER_FAULT_SUMMARY)
+	$(call consumer_run,lane_consumer_units,bridge_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_read,$(CONSUMER_FAULT_SUMMARY))
+	$(call consumer_run,lane_consumer,stale_control,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_stale,$(CONSUMER_FAULT_SUMMARY))
 	cat $(CONSUMER_FAULT_SUMMARY)
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault.log | grep -q 'one_access'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_read/status
-	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_stale/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_read.log | grep -q 'tbl_rdata_at_read'
+	grep -qx 'lane_consumer stale_control: PASS (bounded 560 steps)' $(CONSUMER_FAULT_SUMMARY)
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_stale/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_stale.log | grep -q 'table_mismatch_equal'

@@ -278,6 +278,7 @@ module lane_consumer_miter
     assume (!(bist_run & scrub_slot));
   end
 
+
   // register-port reads of this lane, recorded at the access
   logic [3:1] read_issued;
 
@@ -339,6 +340,9 @@ module lane_consumer_miter
   end
 
   // Invariants for the induction
+  // With OUTPUTS_ONLY (the fault copies) only the outputs and SRAM pins above are checked, so
+  // a fault run fails on an output, not on one of these.
+`ifndef OUTPUTS_ONLY
   // Every register that both lanes share holds the same value in both, except the capture
   // registers, which agree once their SRAM has been read after power-up.
   logic bank_read_last = 1'b0;
@@ -353,6 +357,18 @@ module lane_consumer_miter
     table_read_seen <= table_read_seen | table_read_last;
   end
 
+  // A capture register, gated or not, holds its SRAM's output once a read has been captured
+  // and no read is on its way out of the SRAM. A gated copy's load enable is the read of the
+  // cycle before.
+`define CAPTURE_HOLDS(lane) \
+    assert (!(started & bank_read_seen & ~bank_read_last) \
+            || lane.bank_q == lane.u_bank.u_core.read_data); \
+    assert (!(started & table_read_seen & ~table_read_last) \
+            || lane.table_q == lane.u_table.u_core.read_data);
+`define CAPTURE_ENABLE(lane) \
+    assert (!started || lane.bank_dout_new == bank_read_last); \
+    assert (!started || lane.table_dout_new == table_read_last);
+
   always_comb begin
     assert (u_design.u_bank.u_core.read_data == u_reference.u_bank.u_core.read_data);
     assert (u_design.u_table.u_core.read_data == u_reference.u_table.u_core.read_data);
@@ -362,6 +378,14 @@ module lane_consumer_miter
 `else
     assert (!bank_read_seen || u_design.bank_q == u_reference.bank_q);
     assert (!table_read_seen || u_design.table_q == u_reference.table_q);
+    `CAPTURE_HOLDS(u_design)
+    `CAPTURE_HOLDS(u_reference)
+`ifdef DESIGN_GATED
+    `CAPTURE_ENABLE(u_design)
+`endif
+`ifdef REFERENCE_GATED
+    `CAPTURE_ENABLE(u_reference)
+`endif
 `endif
     assert (u_design.read_live == u_reference.read_live);
     assert (u_design.stage_ok == u_reference.stage_ok);
@@ -386,11 +410,114 @@ module lane_consumer_miter
     assert (u_design.g_stage[6].zpnt_q == u_reference.g_stage[6].zpnt_q);
     assert (u_design.g_stage[7].time_q == u_reference.g_stage[7].time_q);
     assert (u_design.g_stage[7].zpnt_q == u_reference.g_stage[7].zpnt_q);
-`ifndef EVERY_CYCLE
-    // an access of this lane is one the register file waits for
-    assert (!((tbl_req | u_design.access_pending | (|u_design.table_access)) & ~(table_busy & port_here)));
-    assert (!(table_busy & bist_run));
-`endif
   end
 
+`ifndef EVERY_CYCLE
+  // consecutive cycles of bist_run, up to three
+  logic [1:0] run_count = 2'd0;
+
+  always_ff @(posedge clk) begin
+    run_count <= !bist_run ? 2'd0 : (run_count == 2'd3) ? 2'd3 : run_count + 2'd1;
+  end
+
+  localparam logic [TABLE_ADDR_W-1:0] WAIT_ADDR = TABLE_ADDR_W'(TABLE_DEPTH - BIST_WAIT);
+  localparam int MSB = TABLE_ADDR_W - 1;
+
+  always_comb begin
+    // an access of this lane is one the register file waits for, one at a time
+    assert (!((tbl_req | u_design.access_pending | (|u_design.table_access)) & ~(table_busy & port_here)));
+    assert (!(table_busy & bist_run));
+    assert (!port_req || table_busy);
+    assert ((32'(tbl_req) + 32'(u_design.access_pending) + 32'(u_design.table_access[1])
+             + 32'(u_design.table_access[2]) + 32'(u_design.table_access[3])) <= 32'd1);
+    assert (read_issued == (u_design.table_access & {3{tbl_op == OP_READ}}));
+
+    // The self-test takes the SRAMs 16 cycles after bist_run rises, by which time no bank
+    // read of the schedule is left in the lane.
+    assert (u_mbist.active || u_mbist.address >= WAIT_ADDR);
+    assert (!u_mbist.active || run_count == 2'd3);
+    assert (!(~u_mbist.active & (u_mbist.address >= WAIT_ADDR + 1)) || run_count >= 2'd1);
+    assert (!(~u_mbist.active & (u_mbist.address >= WAIT_ADDR + 2)) || run_count >= 2'd2);
+    assert (!(~u_mbist.active & (u_mbist.address >= WAIT_ADDR + 3)) || run_count == 2'd3);
+    assert (!u_design.read_live[1] || run_count < 2'd1);
+    assert (!u_design.read_live[2] || run_count < 2'd2);
+    assert (!u_design.read_live[3] || run_count < 2'd3);
+
+    // every read on its way to a use of the capture register was made
+    assert (!u_design.read_live[1] || (u_design.bank_men & u_design.bank_ren));
+    assert (!u_design.read_live[2] || bank_read_last);
+    assert (!u_design.read_live[3] || bank_read_seen);
+    assert (!(u_design.table_lookup[1] | u_design.table_scrub[1] | read_issued[1])
+            || (u_design.table_men & u_design.table_ren));
+    assert (!(u_design.table_lookup[2] | u_design.table_scrub[2] | read_issued[2])
+            || table_read_last);
+    assert (!(u_design.table_lookup[3] | u_design.table_scrub[3] | read_issued[3])
+            || table_read_seen);
+    assert (!u_mbist.read_live[1] || (u_design.table_men & u_design.table_ren
+            & (u_mbist.read_addr[1][MSB] | (u_design.bank_men & u_design.bank_ren))));
+    assert (!u_mbist.read_live[2] || (table_read_last
+            & (u_mbist.read_addr[2][MSB] | bank_read_last)));
+    assert (!u_mbist.read_live[3] || (table_read_seen
+            & (u_mbist.read_addr[3][MSB] | bank_read_seen)));
+  end
+`endif
+`endif
+
 endmodule
+
+`ifdef TEST_ONLY
+// Runs of the self-test's compares: after the reset cycle the self-test runs, the core stays
+// out of reset, every other input is 0 and every SRAM read returns 0, so a run reaches the
+// first compare, about 530 cycles on, in reasonable time. Only the power-up state is free.
+// This narrows the inputs and is used only to find a failure, beside a control run.
+module lane_consumer_test
+  import tof_pkg::*;
+(
+  input logic clk
+);
+
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  lane_consumer_miter u_miter (
+    .clk,
+    .rst_n                  (started),
+    .bank_write             (1'b0),
+    .bank_write_addr        ('0),
+    .write_valid            (1'b0),
+    .write_word             ('0),
+    .bank_read              (1'b0),
+    .bank_read_valid        (1'b0),
+    .bank_read_addr         ('0),
+    .table_access_slot      (1'b0),
+    .scrub_slot             (1'b0),
+    .tbl_addr               ('0),
+    .tbl_wdata              ('0),
+    .table_start            (1'b0),
+    .start_op               ('0),
+    .start_here             (1'b0),
+    .other_done             (1'b0),
+    .bist_run               (started),
+    .free_tbl_req           (1'b0),
+    .free_tbl_op            ('0),
+    .free_test_select       (1'b0),
+    .free_test_addr         ('0),
+    .free_test_bank_men     (1'b0),
+    .free_test_bank_wen     (1'b0),
+    .free_test_bank_ren     (1'b0),
+    .free_test_table_men    (1'b0),
+    .free_test_table_wen    (1'b0),
+    .free_test_table_ren    (1'b0),
+    .free_test_polarity     (1'b0),
+    .free_test_bank_compare (1'b0),
+    .free_test_table_compare(1'b0),
+    .free_test_expect       (1'b0),
+    .bank_word              ('0),
+    .table_word             ('0)
+  );
+
+endmodule
+`endif

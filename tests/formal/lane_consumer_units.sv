@@ -137,7 +137,11 @@ module reg_file_guard
 
 endmodule
 
-// The bridge starts no access in the core while its last one is unanswered.
+// The bridge starts no access in the core while its last one is unanswered. Both resets
+// enter through the top's reset synchronizers, as tof3_top wires them with test_mode low,
+// and the raw reset pins are free. With CLOCK_RATIO, cfg_clk rises only after at least
+// CLOCK_RATIO rising edges of clk since its last rise; the interface's clocks (8.316 ns and
+// 50 ns) give six. The two clocks have any phase.
 module reg_bridge_guard
   import tof_pkg::*;
 (
@@ -154,11 +158,27 @@ module reg_bridge_guard
 );
 
   logic core_req;
+  logic core_rst_n;
+  logic cfg_core_rst_n;
+
+  reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .rst_n_sync(core_rst_n)
+  );
+
+  reset_sync u_cfg_reset (
+    .clk       (cfg_clk),
+    .rst_n     (cfg_rst_n),
+    .test_mode (1'b0),
+    .rst_n_sync(cfg_core_rst_n)
+  );
 
   reg_bridge u_reg_bridge (
-    .cfg_clk, .cfg_rst_n, .reg_req, .reg_we, .reg_addr, .reg_wdata,
+    .cfg_clk, .cfg_rst_n(cfg_core_rst_n), .reg_req, .reg_we, .reg_addr, .reg_wdata,
     .reg_ack(), .reg_rdata(),
-    .clk, .rst_n, .core_req, .core_we(), .core_addr(), .core_wdata(),
+    .clk, .rst_n(core_rst_n), .core_req, .core_we(), .core_addr(), .core_wdata(),
     .core_done, .core_rdata
   );
 
@@ -173,6 +193,22 @@ module reg_bridge_guard
     if (!started) begin
       assume (!cfg_rst_n & !rst_n);
     end
+  end
+
+`ifdef CLOCK_RATIO
+  clock_ratio u_clock_ratio (
+    .fast_clk(clk),
+    .slow_clk(cfg_clk)
+  );
+`endif
+
+  // The host keeps the four-phase handshake of the interface's register port: once the
+  // macro has taken reg_req in, the host holds it until reg_ack rises, and it raises it again
+  // only once reg_ack is low. A configuration reset clears the registered request, after
+  // which the host may drop it.
+  always_comb begin
+    assume (!(u_reg_bridge.req_pin & ~reg_req & ~u_reg_bridge.reg_ack));
+    assume (!(~u_reg_bridge.req_pin & reg_req & u_reg_bridge.reg_ack));
   end
 
   always_comb begin
