@@ -18,7 +18,8 @@ SIGNOFF_FLAGS ?=
 # The macro's sign-off, the stricter antenna deck and the own checks read only finished
 # layouts, so make -j3 signoff runs them side by side.
 signoff: signoff-tile signoff-top signoff-checks signoff-ecos top-antenna-strict signoff-cells signoff-latency \
-  signoff-selftest routed-picture top-picture formal-gates signoff-gate-faults
+  signoff-selftest routed-picture top-picture formal-gates formal-gates-consumer formal-gates-consumer-fault \
+  signoff-gate-faults
 
 # Power and IR drop of the signed-off top at a self-test's activity, every SRAM accessed each
 # cycle, then the current-density check on that run's currents. A run with --only ends PARTIAL,
@@ -97,8 +98,9 @@ signoff-gate-faults: release-top gds
 	$(MAKE) capture-check-directed-fault SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 
 # scan chains, capture through the clock-gate enables, known control outputs, directed unit
-# tests, the self-test's cells, current density, flat timing and the fill's effects
-signoff-checks: signoff-top signoff-sram-gates
+# tests, the self-test's cells, current density, flat timing and the fill's effects. The top's
+# capture check reads the SRAM gates' runs and the consumer proofs that its list names.
+signoff-checks: signoff-top signoff-sram-gates formal-gates-consumer
 	$(MAKE) scan-shift SCAN_NETLIST=build/tof3_tile/final.v
 	$(MAKE) scan-shift SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 	$(MAKE) capture-check SCAN_NETLIST=build/tof3_tile/final.v
