@@ -186,7 +186,11 @@ module capture_tb;
     automatic int flips = 0;
     automatic int changed = 0;
     automatic int unknown_only = 0;
+    for (int pattern = 0; pattern < PATTERNS; pattern++)
+      if (test_enable_at[pattern][gate] === 1'b1) through_test++;
+    if (through_test == PATTERNS) return "gate open through SCE in every pattern";
     if (GATE_FLOPS[gate] == 0) return "no compared flop behind the gate";
+    through_test = 0;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       if (test_enable_at[pattern][gate] === 1'b1) through_test++;
       else if ($isunknown(enable_at[pattern][gate]) || $isunknown(test_enable_at[pattern][gate])) unknown++;
@@ -196,7 +200,6 @@ module capture_tb;
         unknown_only += unknown_at[0][fault][pattern] | unknown_at[1][fault][pattern];
       end
     end
-    if (through_test == PATTERNS) return "gate open through SCE in every pattern";
     if (flips == 0 && unknown == 0)
       return $sformatf("enable is %0d in every pattern%s, %s", value,
                        through_test ? $sformatf(" with SCE low (%0d open through SCE)", through_test) : "",
