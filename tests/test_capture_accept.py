@@ -33,10 +33,11 @@ def run_summary(words=None, verdict="PASS"):
     return "\n".join(lines) + "\n"
 
 
-def proof_summary(stuck1="PASS (proof)", consumer="PASS (proof)"):
+def proof_summary(stuck1="PASS (proof)", consumer="PASS (proof)", single="PASS (proof)"):
     units = "".join(f"lane_consumer_units {task}: PASS (proof)\n" for task in ("xing", "regfile", "bridge"))
     return units + f"lane_consumer consumer: PASS (proof)\nlane_consumer stuck1: {stuck1}\n" \
-        f"lane_consumer stuck1_consumer: {consumer}\n"
+        f"lane_consumer stuck1_consumer: {consumer}\n" \
+        f"lane_consumer stuck1_bank_consumer: {single}\nlane_consumer stuck1_table_consumer: {single}\n"
 
 
 def write(folder, name, text):
@@ -52,8 +53,8 @@ def accept(folder, summary, listing, *options):
     return result.returncode, result.stdout
 
 
-# The project's list names no proof while the lane proofs are incomplete. These rows name them,
-# as the list will once they are proved.
+# Rows that name several proofs each, to exercise the proof field beside the project's list,
+# which names one single-enable proof per row.
 PROOF_ROW = ("run=build/checks/sram_gates/summary.txt:equal "
              "proof=build/formal/consumer_summary.txt:stuck1,stuck1_consumer,xing,regfile,bridge "
              "outputs equal in every cycle, and proved")
@@ -101,9 +102,21 @@ def test_project_list_with_runs_and_proofs(tmp_path):
 
 
 def test_project_list_as_committed(tmp_path):
-    code, out = project(tmp_path, run_summary(), None, proofs_listed=False)
+    code, out = project(tmp_path, run_summary(), proof_summary(), proofs_listed=False)
     assert code == 0, out
-    assert out.count("listed miss: outputs equal") == 6
+    assert "CAPTURE ACCEPT PASS: 13 unseen faults" in out
+    assert out.count("redundant, stuck1_bank_consumer proved") == 3
+    assert out.count("redundant, stuck1_table_consumer proved") == 3
+
+
+def test_project_list_as_committed_needs_its_proofs(tmp_path):
+    code, out = project(tmp_path, run_summary(), None, proofs_listed=False)
+    assert code == 1
+    assert "CAPTURE ACCEPT FAIL: 6 unseen faults not on the list" in out
+    unproved = proof_summary(single="UNKNOWN (proof)")
+    code, out = project(tmp_path, run_summary(), unproved, proofs_listed=False)
+    assert code == 1
+    assert "task stuck1_bank_consumer is neither proved nor passed bounded" in out
 
 
 def test_project_list_without_run_summary_fails(tmp_path):
