@@ -35,7 +35,7 @@ before the first full pass. A first trial of the top was running while it read, 
 rows quote that trial.
 Rows CL1 to CL12 come from a fresh review of the close-out plan of release 2.6
 (``runs/closeout_plan_2_6.rst``) against the README's open items, the interface description
-and the integration notes, before the first new test. Rows CX1 to CX5 close the plan's items.
+and the integration notes, before the first new test. Rows CX1 to CX7 close the plan's items and what the runs found beside them.
 
 Both first reviews worked their cases with the three photon lanes of the plan. The first
 synthesis then set ``N_LANES`` to 2, which lowers the signal counts of R10 and R11, and
@@ -902,7 +902,7 @@ count that those reviews assumed.
      - minor
      - Two fault copies differ only at a qualified point (no table capture after
        register-port reads, a stale word at a self-test compare), each to fail on its named
-       assertion. ``fault_read`` fails at step 6 on a helper invariant instead, and
+       assertion. ``fault_read`` fails at step 6 on a auxiliary invariant instead, and
        ``fault_stale`` was not run.
      - ``make formal-gates-consumer-fault`` (not met)
    * - CL10
@@ -932,9 +932,10 @@ count that those reviews assumed.
      - The SRAM capture gates' twelve faults rested on reasoning.
      - major
      - All twelve run on the final netlist. The stuck-at-0 faults are seen by the self-
-       test, the stuck-at-1 traces are equal, and those six rows stay listed misses until
-       the proofs are complete.
-     - ``make sram-gates``
+       test and the stuck-at-1 traces are equal. The stuck-at-1 faults are proved on the
+       RTL to change no output where it is used, so those six rows read redundant and name
+       the proofs.
+     - ``make sram-gates``, ``make formal-gates-consumer``
    * - CX2
      - The flag groups' decode was never exercised by the capture check.
      - minor
@@ -959,3 +960,22 @@ count that those reviews assumed.
      - Traced. The tile's worst path holds no adder, so no change pays, and nothing was
        changed.
      - ``runs/carry_chains_2_6.rst``
+   * - CX6
+     - The lane memory's difference from release 2.2 at power-up was argued to stay inside
+       the lane, and the first consumer proof did not decide: the bridge's unit proof
+       failed with raw resets, free clocks and a free host, and the lane tasks'
+       induction failed at depth 10.
+     - major
+     - The SRAMs return a free word shared by the copies, the miter's invariants say where
+       each capture register's value comes from, and the bridge's proof takes the top's
+       reset synchronizers, the port's handshake and at least two ``clk`` edges per
+       ``cfg_clk`` period. Every task proves; each fault copy fails on its own assertion.
+       The design is unchanged.
+     - ``make formal-gates-consumer``, ``make formal-gates-consumer-fault``
+   * - CX7
+     - ``make capture-check-faults`` at the top failed, counting 176 of 188 faults unseen
+       through SCE.
+     - minor
+     - The bench labels a gate open through SCE in every pattern before its flops; 188 of
+       188.
+     - ``make capture-check-faults`` (top)

@@ -61,6 +61,10 @@ Releases
      - f8f4436
      - release 2.4's macro delivered filled, clean against the kit's density rules at both
        levels, in release 2.4's outline, pins and views
+   * - 2.6
+     - cfbe161
+     - release 2.5's macro with its reasoned items run: the same RTL, layout, pins and
+       views, with further own checks
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -70,7 +74,11 @@ register map, in a smaller footprint. Release 2.2 keeps release 2.1's outline, p
 traffic function and adds production test (registers 0x18 to 0x1A, ID version 2).
 Release 2.3 keeps all of release 2.2 at its pins and draws less power. Release 2.4
 keeps all of release 2.3 at its pins and at the operating clock, with setup margin for a
-clock 10% faster. Release 2.5 keeps all of release 2.4 and adds the fill.
+clock 10% faster. Release 2.5 keeps all of release 2.4 and adds the fill. Release 2.6 is
+release 2.5, unchanged at every view; its proof that the register bridge never overlaps two
+accesses in the core assumes the host's four-phase handshake and a ``cfg_clk`` period of at
+least two ``clk`` periods (the interface's 50 ns gives six), and fails with ``cfg_clk`` as
+fast as ``clk`` (``tests/formal/README.rst``).
 
 Changes against release 2.4
 ---------------------------

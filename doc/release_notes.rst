@@ -4,12 +4,14 @@ Amboseli-TOF release notes
 Release 2.6
 -----------
 
-Release 2.6 of the Amboseli-TOF macro is commit 55e9774. It is release 2.5 with the items
+Release 2.6 of the Amboseli-TOF macro is commit cfbe161. It is release 2.5 with the items
 that release 2.5 listed as reasoned but not run either run or shown by a named run to stay
 open. The RTL, netlists, layouts, pins, views, limits and bench are release 2.5's, so it is a
 drop-in for release 2.5. A clean checkout of the commit rebuilt both levels with
-``make -j3 signoff SIGNOFF_FLAGS=--release`` in 74 minutes 48 seconds and gave SIGNOFF PASS for the tile
-and the top with the release bars, the density rules on and the speed-grade goal met.
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in 69 minutes 48 seconds and gave SIGNOFF PASS for the tile
+and the top with the release bars, the density rules on and the speed-grade goal met. A
+first release run of commit 55e9774 (74 minutes 48 seconds) passed the same way without the
+formal check at the lane's consumers, which did not yet prove.
 
 What changed
 ~~~~~~~~~~~~
@@ -27,12 +29,16 @@ What changed
        netlist through the self-test; the top's capture check adds a directed pattern for
        each of the 32 flag groups; ``make fill-clocks`` judges insertion delay, skew and the
        port registers' spread with the fill, and a floating-fill estimate on the tile;
-       ``make fill-ir`` judges the drop and current density at the fill's power bound. Each
-       is also run on a bad input, which must fail.
+       ``make fill-ir`` judges the drop and current density at the fill's power bound;
+       ``make formal-gates-consumer`` proves the lane memory at its consumers from any
+       power-up state, with the top's guarantees on their units. Each is also run on a bad
+       input, which must fail.
    * - Capture check's accepted list
-     - the flag-group row is gone; each SRAM gate's row names the run that covers it
-   * - Not in ``make signoff``
-     - ``make formal-gates-consumer``, the lane memory at its consumers, written and failing
+     - the flag-group row is gone; each SRAM gate's row names the run that covers it, and
+       each stuck-at-1 row the proof that makes it redundant
+   * - Capture check's bench
+     - a gate open through SCE in every pattern is labelled so first, so ``make
+       capture-check-faults`` at the top passes
 
 Figures
 ~~~~~~~
@@ -44,13 +50,17 @@ insertion delay. A chip that balances its tree against the views must allow for 
 drop at the fill's power bound is 0.038% in the tile, 0.324% at the top on the sustained
 workload (54.49 mW) and 0.776% at the self-test's activity (125.34 mW), and the current
 density reaches at most 55.3% of the limit. Every SRAM capture gate stuck at 0 fails the
-self-test on its own lane and SRAM. Open items are listed in the README with their runs.
+self-test on its own lane and SRAM, and stuck at 1 is proved on the RTL to change no output
+where it is used. The lane memory's power-up difference from release 2.2 is proved not to
+reach the register file's read-back or the self-test's compares, given the register port's
+handshake and at least two ``clk`` edges per ``cfg_clk`` period. Open items are listed in
+the README with their runs.
 
 Checksums of the rebuilt views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
-printed them after the release run of commit 55e9774. All eight equal release 2.5's.
+printed them after the release run of commit cfbe161. All eight equal release 2.5's.
 
 ::
 

@@ -17,15 +17,18 @@ repeated each check from a clean clone.
      - Result
    * - SRAM capture gates
      - ``make sram-gates``
-     - Six stuck-at-0 faults seen by the self-test, six stuck-at-1 traces equal. The
-       stuck-at-1 rows stay listed misses, because the proofs are not complete.
+     - Six stuck-at-0 faults seen by the self-test, six stuck-at-1 traces equal, and the
+       six stuck-at-1 faults proved to change no output where it is used, so their rows
+       read redundant.
    * - Flag-group gates
      - ``make capture-check`` (top)
      - All 32 enables stuck at 0 seen on their own directed patterns. The stale row left
        the accepted list.
    * - Clock-gate formal at the consumer
      - ``make formal-gates-consumer``
-     - Written, not complete. It fails, and is not part of ``make signoff``.
+     - Proved: the lane tasks by k-induction at depth 3, the units' guarantees by induction
+       and reachability. Each fault copy fails on its own assertion. Part of ``make
+       signoff`` from commit cfbe161.
    * - Clocks with the fill
      - ``make fill-clocks``
      - Spread and port shift pass. The latest arrival runs 2 to 69 ps past the Liberty
@@ -94,8 +97,12 @@ The capture check masks these registers, so the twelve rows stay on its accepted
 each row now names the summary of ``make sram-gates`` with the result it claims. The
 acceptance script fails a row whose summary is missing or says otherwise. The stuck-at-1 run
 covers only the self-test and the register port, with no cluster or vertex traffic. The
-proofs that would make those six rows redundant (``stuck1`` and ``stuck1_consumer`` below)
-are not complete, so the rows stay listed misses.
+proofs ``stuck1_bank_consumer`` and ``stuck1_table_consumer`` of ``make
+formal-gates-consumer`` (below) show on the RTL, from any power-up state and for any input
+the top can give, that a lane with one capture enable tied high agrees with the current lane
+wherever its outputs are used. The six stuck-at-1 rows name them and read redundant; the
+acceptance fails a row whose proof is missing or undecided. The first release run of
+release 2.6 (commit 55e9774) still held them as listed misses.
 
 ``make sram-gates-fault`` shows the check failing. A stuck-at-0 run with the force left off
 passed the self-test (BIST_STATUS 0x00000006) and was reported unseen. A stuck-at-1 force
@@ -163,33 +170,92 @@ drives both lanes), and every other output and SRAM pin in every cycle. Its assu
 access, one access at a time from the bridge) are proved on the units that give them
 (``tests/formal/lane_consumer_units.sby``).
 
-The item is not complete:
+The first version, in release 2.6's first release run (commit 55e9774), did not prove: the
+bridge's unit proof failed at step 17, the lane tasks' induction failed at depth 10, and
+the fault copy ``fault_read`` failed on a auxiliary invariant instead of the qualified
+comparison. Reading its counterexamples gave three causes, each fixed in the check, none in
+the design:
 
-* ``xing`` (no bank read or scrub slot while the self-test runs) and ``regfile`` (a table
-  command starts only when none is open and no self-test runs, and ``tbl_op`` is held) are
-  proved by k-induction in about 1 s each.
-* ``bridge`` fails at step 17. A configuration reset that clears a request the core's
-  synchronizer has already caught lets the bridge accept a new request while that access is
-  still open in the core, and for a table command ``tbl_op`` can then change in the middle
-  of an access. The trace drives ``cfg_rst_n`` raw with free clocks, without the top's reset
-  synchronizer and without the clocks' ratio, so whether the macro can reach it is open. The
-  interface description, section Configuration reset alone, says that such an access takes
-  effect fully or not at all.
-* ``consumer``, ``stuck1`` and ``stuck1_consumer``: the induction step fails at depth 10 (the
-  miter's invariants are not inductive), and the base case had found no difference up to
-  steps 6, 4 and 7 when it was stopped after about 11 minutes. That is a bounded result of a
-  few cycles, not a proof. The self-test's first compare comes about 530 cycles after its
-  start, so no bounded run of practical depth reaches the qualified mismatch comparisons.
-* The fault copy ``fault_read`` (no table capture after register-port reads) was run
-  alone: bounded model checking fails at step 6 after about 6 minutes, but on the miter's
-  invariant that the capture registers agree once their SRAM has been read, not on the
-  qualified ``tbl_rdata`` comparison. The target's own condition, that the qualified
-  assertion fails, is therefore not met. ``fault_stale`` was not run, since its difference
-  lies about 535 steps deep.
+* The lane tasks modelled both SRAM arrays, 48 kbit per copy, which the induction could
+  not relate between the copies. Both SRAMs now return one free word shared by the copies
+  at every read (``ANY_READ``, as the ``lane_mem`` miter already did), which covers every
+  content.
+* The invariants did not say where each capture register's value comes from. They now say
+  that a capture register, gated or not, holds its SRAM's output once a read has been
+  captured and no read is on its way out, that a gated copy's enable is the read of the
+  cycle before, that every read on its way to a use of a capture register was made (the
+  bank pipeline, the table's lookups, scrubs and register-port reads, and the self-test's
+  reads), that the self-test takes the SRAMs only after three cycles of ``bist_run``, when
+  no scheduled bank read is left, and that one register-port access is in flight at a time.
+  With them each lane task is proved by k-induction at depth 3.
+* The bridge's unit proof drove its resets raw, with free clocks and a free host. It now
+  takes both resets through the top's reset synchronizers from free pins, the host keeps
+  the register port's four-phase handshake (interface description, section Register port),
+  and ``cfg_clk`` rises only after at least two rising edges of ``clk`` since its last rise,
+  in any phase (``tests/formal/clock_ratio.v``); the interface's clocks give six. Without
+  the handshake every ratio from one to six fails. With it a ratio of one still fails, in a
+  trace where a core reset pulse during an access lets a stale acknowledge complete the
+  request, the core performs it again after its reset, and the next request is accepted on
+  an idle flag sampled before the repeat. That takes ``cfg_clk`` as fast as ``clk``, which
+  the interface rules out; ratios of two to six pass.
 
-``make formal-gates-strict`` stays a listed miss. ``make formal-gates-consumer`` fails and is
-not part of ``make signoff``. The lane from any power-up state is covered only by
-``formal-gates-settled`` (20 steps from a settled start) and by the simulations above.
+Two tasks were added: ``stuck1_bank_consumer`` and ``stuck1_table_consumer`` compare the
+current lane with a copy that has one capture enable tied high, at the consumers. They are
+the single stuck-at-1 faults of ``u_bank_q_gate`` and ``u_table_q_gate``, so the six
+stuck-at-1 rows of the capture check's list now name them and read "redundant".
+
+.. list-table:: ``make formal-gates-consumer`` and its fault target (runs of the check files of commit d0e05f5, repeated by the release run)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Task
+     - Result
+     - What it shows
+   * - ``xing``, ``regfile``
+     - PASS (proof)
+     - the units' guarantees that the miter assumes, by k-induction
+   * - ``bridge``
+     - PASS (proof)
+     - one access at a time from the bridge, by property-directed reachability, at two or
+       more ``clk`` edges per ``cfg_clk`` period
+   * - ``consumer``
+     - PASS (proof)
+     - the current lane agrees with release 2.2's at every consumer, from any power-up state
+   * - ``stuck1``
+     - PASS (proof)
+     - the lane with both capture enables tied high equals release 2.2's in every cycle
+   * - ``stuck1_consumer``, ``stuck1_bank_consumer``, ``stuck1_table_consumer``
+     - PASS (proof)
+     - the lane with both, or one, capture enables tied high agrees with the current lane
+       at every consumer
+   * - ``bridge_fault``
+     - FAIL, step 46 (47 in the release run)
+     - ``one_access`` fails when the bridge accepts without seeing the core idle
+   * - ``fault_read``
+     - FAIL, step 6
+     - ``tbl_rdata_at_read`` fails when the table capture skips register-port reads
+   * - ``stale_control``
+     - PASS, bounded 560 steps
+     - the current lane under the self-test run's inputs
+   * - ``fault_stale``
+     - FAIL, step 532
+     - ``table_mismatch_equal`` fails at the self-test's first compare when the table
+       capture skips the self-test's reads
+
+The fault runs leave the miter's invariants out (``OUTPUTS_ONLY``), so that they fail on an
+output. ``fault_stale``'s difference lies at the self-test's first compare, about 530
+cycles after reset, so its run (``lane_consumer_test``) holds ``bist_run`` high and every
+other input at 0 after the reset cycle and returns 0 from every read, with only the
+power-up state free. ``stale_control`` is the current lane under the same inputs and
+passes to the same depth, so the stale copy's failure comes from its fault.
+
+All of it is on the RTL with the ideal clock gate. It reaches the netlist through the
+equivalence of the netlist with the RTL, whose sign-off comparison rests on random cycles
+for the ``bank_din`` and ``table_din`` points. ``make formal-gates-strict`` stays a listed
+miss: it compares in every cycle, and the capture registers' power-up values differ by
+design until the first read. ``make signoff`` now runs ``formal-gates-consumer`` and
+``formal-gates-consumer-fault``, and the top's capture check reads the proofs that its
+list names.
 
 Clocks with the fill
 --------------------
@@ -406,6 +472,19 @@ so it had no reason to widen the networks further. The tile's worst path, ``vx_f
 ``tile_in``, is a port fan-out into register enables and holds no adder, so a faster adder
 would not move it. A prefix final adder would give E2 and E9 about 1.5 to 2 ns more, which
 they do not need, for 580 to 2,090 cells. Nothing was changed.
+
+Capture check with every gate open through SCE
+----------------------------------------------
+
+``make capture-check-faults`` at the top ties every clock gate's SCE high, so every fault
+must be unseen through SCE, and the check must say so. It failed through release 2.6's
+first release run: 176 of 188 faults were labelled so, because the bench labelled the
+twelve SRAM capture gates' faults by their masked registers first. The bench
+(``tests/capture_tb.sv``) now labels a gate open through SCE in every pattern before it
+looks at the flops behind it. In the development build of release 2.5's top the target then
+counted 188 of 188 and passed (590 s). In the ordinary capture check no gate is open
+through SCE in every pattern, so its labels do not change. The target is not part of
+``make signoff``.
 
 Review
 ------

@@ -488,3 +488,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_4
      - 0
      - 391,001 / 490,474
+   * - release_2_6_consumer
+     - cfbe161
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 4,188 s: SIGNOFF PASS at both levels with the density rules, the grade met, the own checks passing with the lane memory's formal check at its consumers (eight proofs, four fault runs as required), view checksums equal release 2.5's
+     - +0.815 / +0.880 (with fill as ground +0.803 / +0.858)
+     - 0
+     - +0.062 / +0.100 (fast)
+     - as release_2_4
+     - 0
+     - 391,001 / 490,474

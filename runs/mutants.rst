@@ -491,3 +491,16 @@ tof3_tile   96.7% 29/30  90% 18/20     by the project bench alone, as release 2.
 Top mutant 9 survived, as in release 2.4's draw, where release 2.5's judged it equivalent.
 The reset-upset bench catches it (``make unit-reset-upset-stuck-fault``), and control
 mutants 92 and 98 are caught by ``unit-bank-upset`` and ``unit-sram-enable-fault``.
+
+The release run of commit cfbe161, whose RTL, bench and netlists are the same, drew and
+judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   90% 18/20     control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     by the project bench alone, as release 2.5
+==========  ===========  ============  ============================================
+
+Top mutant 9 was judged equivalent in this draw, as in release 2.5's. Control mutants 92 and
+98 survive as before and are caught by ``unit-bank-upset`` and ``unit-sram-enable-fault``.

@@ -22,16 +22,19 @@ one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png
 global routes. The specification, interface, integration notes, review table and release
 notes are in `doc/`, and the run records in `runs/`.
 
-Release 2.6 is commit 55e9774 (figures from its release run, recorded in
+Release 2.6 is commit cfbe161 (figures from its release run, recorded in
 `runs/release_2_6.rst`): release 2.5's macro with the items that release 2.5 listed as
 reasoned but not run either run or shown by a named run to stay open (plan
-`runs/closeout_plan_2_6.rst`, review rows CL1 to CL12, record `runs/closeout_2_6.rst`).
-The RTL, netlists, layouts, pins, views, limits and bench are release 2.5's, so it is a
-drop-in for release 2.5. New own checks in `make signoff`: the SRAM capture gates' faults
-on the final netlist through the self-test (`make sram-gates`), a directed capture pattern
-for each flag group, clock insertion, skew and the port registers' spread with the fill
-(`make fill-clocks`), and the drop and current density at the fill's power bound
-(`make fill-ir`), each also run on a bad input.
+`runs/closeout_plan_2_6.rst`, review rows CL1 to CL12 and CX1 to CX7, record
+`runs/closeout_2_6.rst`). The RTL, netlists, layouts, pins, views, limits and bench are
+release 2.5's, so it is a drop-in for release 2.5. New own checks in `make signoff`: the
+SRAM capture gates' faults on the final netlist through the self-test (`make sram-gates`),
+a directed capture pattern for each flag group, clock insertion, skew and the port
+registers' spread with the fill (`make fill-clocks`), the drop and current density at the
+fill's power bound (`make fill-ir`), and the lane memory's formal check at its consumers
+from any power-up state (`make formal-gates-consumer`), each also run on a bad input. A
+first release run of commit 55e9774 passed everything but the formal check, which did not
+yet prove and was not in `make signoff`.
 
 Release 2.5 is commit f8f4436 (figures from its release run, recorded in
 `runs/release_2_5.rst`): release 2.4's macro delivered filled. Both levels meet the kit's density
@@ -62,7 +65,7 @@ result, four SRAMs) stay buildable from their commits.
 ## Targets and results
 
 Every release 2.6 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit 55e9774 from a clean checkout (`runs/release_2_6.rst`). Every release 2.5
+run of commit cfbe161 from a clean checkout (`runs/release_2_6.rst`). Every release 2.5
 figure comes from its run of commit f8f4436 (`runs/release_2_5.rst`): the sign-off runs
 `signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the self-test's
 activity, power and IR only), the project's own checks on the same layouts, and
@@ -92,46 +95,47 @@ fill" come from the own check.
 | SRAM self-test | passes fault-free on the final netlist; each planted fault found | passes; 26 fault runs pass; each SRAM capture gate stuck at 0 reported on its own lane and SRAM (`make sram-gates`) | passes; 26 fault runs pass |
 | Four-state reset | no unknown control output | passes | passes |
 | Outputs against the previous release | unchanged on the locked bench | the RTL and netlists are release 2.5's; the locked bench passes unchanged | the RTL and netlists are release 2.4's; the locked bench passes unchanged |
-| Mutants (all / control) | 85% / 70% with the release bars | top 96.7% / 90% (mutant 9 survived this draw; the reset-upset bench catches it), tile 96.7% / 90% | top 100% / 90% (top mutant 9 judged equivalent in that draw), tile 96.7% / 90% |
+| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (mutant 9 judged equivalent in this draw; the first release run's draw left it surviving, and the reset-upset bench catches it), tile 96.7% / 90% | top 100% / 90% (top mutant 9 judged equivalent in that draw), tile 96.7% / 90% |
 | Sign-off of the tile and the top | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars and the density rules | SIGNOFF PASS at both levels with the release bars and the density rules |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers |
 | `clk` pin and insertion delay (slow) | beside release 2.4's | 10.8 fF; 1.113/2.530 ns (views unchanged) | 10.8 fF; 1.113/2.530 ns (views unchanged) |
 | ECO stage | drilled on the routed top | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught |
-| SRAM capture gates' twelve stuck-at faults, final netlist | stuck at 0 reported by the self-test, stuck at 1 no output changed | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; the stuck-at-1 rows stay listed misses, their proofs incomplete | reasoned, not run |
+| SRAM capture gates' twelve stuck-at faults, final netlist | stuck at 0 reported by the self-test, stuck at 1 no output changed | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; stuck at 1 proved on the RTL to change no output where it is used (`make formal-gates-consumer`) | reasoned, not run |
 | Clocks with the fill as ground (`make fill-clocks`) | port registers' spread within sign-off's limits, their shift within the ports' slack, arrivals within the views | spread tile 0.067 ns, top 0.150 / 0.003 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 69 ps past the views, listed misses | not judged |
 | Drop and current density at the fill's power bound (`make fill-ir`) | tile 1%, top 2%; DC limits | tile 0.038%, top 0.324% at 54.49 mW, 0.776% at 125.34 mW (self-test); EM at most 55.3% | not judged |
 | Floating fill on the tile's worst path | input class at the grade | +0.776 ns on an estimate at switch factor 3; the sound ceiling fails, so listed | not judged |
-| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | not complete: the bridge's unit proof fails, the lane tasks undecided; not in `make signoff` | not run |
+| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | proved: five lane tasks by k-induction at depth 3, the units' guarantees by induction and reachability; each fault copy fails on its own assertion | not run |
 
 ## What is closed and what is open
 
-Closed: release 2.6 at commit 55e9774, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+Closed: release 2.6 at commit cfbe161, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
 with the release bars and the kit's density rules on, the locked speed-grade goal met at
 both levels, and the project's own checks passing on the same layouts, the new ones among
 them (`runs/release_2_6.rst`). From release 2.5's open list these were run and closed: the
-SRAM capture gates' stuck-at-0 faults (each fails the self-test on its own lane and SRAM),
-the flag groups' decode in the capture check (32 of 32 seen on directed patterns; the
-accepted row had matched nothing since the groups were already seen through the self-test
-and reset terms), the port registers' spread and its shift with the fill, the drop and
-current density at the fill's power bound at both levels and both activities, and the
-trace of the tile's carry chains (`runs/carry_chains_2_6.rst`: the worst path holds no
-adder, so no adder change pays). The fresh review's rows CL1 to CL12 have their fixes.
-Release 2.5 (f8f4436) stays buildable.
+SRAM capture gates' stuck-at-0 faults (each fails the self-test on its own lane and SRAM)
+and their stuck-at-1 faults (proved on the RTL to change no output where it is used), the
+flag groups' decode in the capture check (32 of 32 seen on directed patterns; the accepted
+row had matched nothing since the groups were already seen through the self-test and reset
+terms), the lane memory at its consumers from any power-up state (`make
+formal-gates-consumer`: the register file's read-back, the self-test's compares and every
+other output agree with release 2.2's lane, with the top's guarantees proved on their
+units), the port registers' spread and its shift with the fill, the drop and current
+density at the fill's power bound at both levels and both activities, and the trace of the
+tile's carry chains (`runs/carry_chains_2_6.rst`: the worst path holds no adder, so no
+adder change pays). `make capture-check-faults` at the top passes again (188 of 188). The
+fresh review's rows CL1 to CL12 have their fixes. Release 2.5 (f8f4436) stays buildable.
 
 Open, each with the run that shows it (`runs/closeout_2_6.rst`):
 
-- `make formal-gates-consumer` (the lane memory at its consumers from any power-up state)
-  is written and fails; `make signoff` does not run it. Its unit proof of the register
-  bridge fails at step 17: a configuration reset that clears a request the core has already
-  caught lets a new request in while that access is open, so `tbl_op` can change in the
-  middle of a table command. The trace uses a raw reset and free clocks, so whether the
-  macro can reach it is open. The lane tasks' induction fails at depth 10 and their base
-  case had reached only steps 4 to 7. The fault copy `fault_read` fails at step 6 on a
-  helper invariant rather than on the qualified comparison, and `fault_stale` was not run.
-- The six stuck-at-1 faults of the SRAM capture gates stay listed misses on the capture
-  check's list: `make sram-gates` shows every output unchanged in every cycle, but only over
-  the self-test and register-port stimulus, and the proofs that would make them redundant
-  are the incomplete ones above.
+- The consumer proof rests on assumptions written down in `tests/formal/README.rst`: the
+  register host keeps the four-phase handshake, and `cfg_clk` rises only after at least
+  two rising edges of `clk` (the interface's clocks give six). With `cfg_clk` as fast as
+  `clk` the bridge's unit proof fails: a core reset pulse during an access lets a stale
+  acknowledge complete the request while the core repeats it, and the next request can
+  overlap the repeat. It is on the RTL with an ideal clock gate, and reaches the netlist
+  only through the equivalence of the netlist with the RTL. The self-test's fault copy
+  fails only under narrowed inputs (the self-test running from reset, every other input
+  at 0), beside a control run of the current lane under the same inputs.
 - The latest clock arrival with the fill as ground runs past the Liberty views' insertion
   delay at every corner, by up to 19 ps in the tile and 69 ps on the top's `clk` (slow),
   listed misses in `tests/fill_clocks_accepted.txt`. A chip that balances its tree against
@@ -156,20 +160,22 @@ Open, each with the run that shows it (`runs/closeout_2_6.rst`):
   tiles' places needs them written again.
 - The tile's abstract leaves out its TopMetal fill, and the top's closes TopMetal over the
   tiles' columns. The chip must keep its own GatPoly fill out of the macro.
-- The release run took 74 minutes 48 seconds against release 2.5's 62 minutes 10 seconds,
-  with the new checks and a CI run beside it for its first 16 minutes.
-- `make capture-check-faults` at the top (every gate's SCE tied high) fails: it counts 176
-  of 188 faults unseen through SCE, because the twelve SRAM gates' faults are labelled by
-  their masked registers first. It is not part of `make signoff`.
+- The release run took 69 minutes 48 seconds against release 2.5's 62 minutes 10 seconds,
+  with the new checks and a CI run beside it for its first 13 minutes; the first release
+  run of commit 55e9774 took 74 minutes 48 seconds.
 - The flag groups' directed patterns exercise the phase-2 update of one flag per group,
   stuck at 0 only, and not the re-alignment.
 - The locked goal names its figure `setup_slack_func_slow_ns`, which sign-off measures
   only where the slow corner is named `slow`; both configurations name the corners by role
   (`signoff/corners.toml`).
-- Top mutant 9 (copy 0 of the core reset synchronizer's first stage stuck at 1) survived
-  this draw, as in release 2.4's, and control mutants 92 and 98 survive as before
-  (`runs/mutants.rst`); the unit benches catch all three.
-- `make formal-gates-strict` fails, as in releases 2.3 to 2.5 (`tests/formal/README.rst`).
+- Top mutant 9 (copy 0 of the core reset synchronizer's first stage stuck at 1) was judged
+  equivalent in the release run's draw but survived the first release run's, as in release
+  2.4's, and control mutants 92 and 98 survive as before (`runs/mutants.rst`); the unit
+  benches catch all three.
+- `make formal-gates-strict` fails, as in releases 2.3 to 2.5 (`tests/formal/README.rst`):
+  it compares the lane with release 2.2's in every cycle, and the capture registers' power-up
+  values differ by design until the first read. The consumer proof covers where they are
+  used.
 - From releases 2.5 and before, still open: the input ports' 0.1 ns hold margin in the
   flow; the bench's busy-length check resolves about 4 cycles; sign-off's RTL comparison
   rests on random cycles for the `bank_din` and `table_din` points, which is also the
@@ -182,7 +188,7 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the tile's flow through placement with its
 checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 15 minutes 47 seconds (947 s) from a clean checkout of commit 55e9774
+levels. It took 12 minutes 26 seconds (746 s) from a clean checkout of commit cfbe161
 (release 2.6) with an empty environment, run beside that commit's release run; release
 2.5's record took 718 s on an otherwise idle machine.
 
@@ -190,14 +196,15 @@ levels. It took 15 minutes 47 seconds (947 s) from a clean checkout of commit 55
 on the tile and then on the top, runs power and IR on the top at the self-test's
 activity, signs off the ECO drill, runs the stricter antenna deck and the project's own
 checks (the capture check, the SRAM fault runs, the clock gates' unit benches, the
-bounded equivalence against release 2.2 and current density at both activities among
-them), and renews the latency list and the pictures.
+bounded equivalence against release 2.2, the lane memory's proofs at its consumers and
+current density at both activities among them), and renews the latency list and the
+pictures.
 `SIGNOFF_FLAGS=--release` judges both levels by the release bars, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 25 minutes 53 seconds for
 release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for release 2.1, 36 minutes 3 seconds for commit 33ee500 and
 22 minutes 5 seconds for release 2.2 (commit 092445c), 36 minutes 37 seconds for release 2.3, 30 minutes 58 seconds for release 2.4 and 62 minutes
 10 seconds for release 2.5, whose top density deck alone takes about 22 minutes, and
-74 minutes 48 seconds for release 2.6. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+69 minutes 48 seconds for release 2.6 (74 minutes 48 seconds for its first release run). `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
