@@ -83,10 +83,11 @@ if {$top_mode ne "shift"} {
 }
 
 # register bridge, cfg_clk to clk
-# The request enters the core through a two-flop synchronizer, and the held write enable, address
-# and data are sampled only after the synchronized request rises, two clk edges later. One core
-# period bounds all of them, and hold is meaningless between the asynchronous clocks.
-set request_sync [get_cells {u_reg_bridge.u_request_sync.stage1*}]
+# The request enters the core through two two-flop synchronizers, one cleared by the core reset and
+# one outside it, and the held write enable, address and data are sampled only after the first
+# synchronized request rises, two clk edges later. One core period bounds all of them, and hold is
+# meaningless between the asynchronous clocks.
+set request_sync [get_cells {u_reg_bridge.u_request_sync.stage1* u_reg_bridge.u_request_held_sync.stage1*}]
 set held_request [get_cells {u_reg_bridge.held_*}]
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks cfg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
@@ -95,8 +96,10 @@ set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # register bridge, clk to cfg_clk
 # The acknowledge, the idle flag and the core's reset state enter the configuration side through
-# two-flop synchronizers. The read data is held from the core's completion and copied to reg_rdata
-# only after the acknowledge has been synchronized. The same bound of one core period applies.
+# two-flop synchronizers. The read data is loaded at the core's first completion of a request and
+# held, through a core reset too, until the synchronizer outside the core reset sees the request
+# dropped, which is after reg_rdata has copied it at the edge where the synchronized acknowledge
+# completes the request. The same bound of one core period applies.
 set answer_sync [get_cells {u_reg_bridge.u_ack_sync.stage1* u_reg_bridge.u_idle_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set held_answer [get_cells {u_reg_bridge.read_data*}]
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks clk] -to $answer_sync

@@ -6,7 +6,10 @@
 // a synchronizer, and its rise starts exactly one access there. The core's
 // acknowledge brings its held read data back to the port, and its idle flag gates
 // the next acceptance, so an access cut short by the configuration reset never
-// overlaps a new one.
+// overlaps a new one. The read data is loaded at the core's first completion of a
+// request and held until the configuration side has dropped that request, through
+// flops outside the core reset, so a core reset that makes the core repeat the
+// access never changes the word that the configuration side copies.
 module reg_bridge
   import tof_pkg::*;
 (
@@ -48,6 +51,8 @@ module reg_bridge
   logic                  busy;
   logic                  ack;
   logic                  idle;
+  logic                  request_held;
+  logic                  answered;
   logic [REG_DATA_W-1:0] read_data;
 
   // configuration side
@@ -171,10 +176,33 @@ module reg_bridge
     end
   end
 
-  // No reset here either, because cfg_clk may be copying it when the core
-  // reset asserts.
+  // A second synchronizer of the request, outside the core reset, tells the core
+  // side when the configuration side has taken the answer and dropped the request.
+  // Its clear is tied off; the request is 0 while the configuration reset is
+  // asserted and for two cfg_clk edges after, so it reads 0 from then on.
+  sync_2ff u_request_held_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_held)
+  );
+
+  // Set at the core's first completion of a request and cleared once the request
+  // is seen dropped. It has no reset: a core reset between the completion and the
+  // copy must not let the repeated access reload the read data. The set comes
+  // first, since the two synchronizers of the request may resolve a cycle apart.
   always_ff @(posedge clk) begin
     if (core_done) begin
+      answered <= 1'b1;
+    end else if (!request_held) begin
+      answered <= 1'b0;
+    end
+  end
+
+  // No reset here either, because cfg_clk may be copying it when the core
+  // reset asserts. It is loaded once per request.
+  always_ff @(posedge clk) begin
+    if (core_done && !answered) begin
       read_data <= core_rdata;
     end
   end

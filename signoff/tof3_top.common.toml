@@ -121,8 +121,8 @@ reason = "flops become scan flops after the floorplan and are stitched into the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bridge.request"]
-to = ["u_reg_bridge.u_request_sync.stage1"]
-reason = "the request of the four-phase handshake, a level held until the core answers"
+to = ["u_reg_bridge.u_request_sync.stage1", "u_reg_bridge.u_request_held_sync.stage1"]
+reason = "the request of the four-phase handshake, a level held until the core answers and then until the answer is taken"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -145,7 +145,7 @@ reason = "held from acceptance until the core has answered; the core samples the
 scheme = "qualified"
 from = ["u_reg_bridge.read_data"]
 to = ["u_reg_bridge.reg_rdata"]
-reason = "held from the core's completion; copied to reg_rdata only once the synchronized acknowledge is seen"
+reason = "loaded at the core's first completion of a request and held, through a core reset too, until the request is seen dropped; copied to reg_rdata only at the edge where the synchronized acknowledge completes the request, before it drops"
 
 # resets
 [[crossing]]
