@@ -10,9 +10,11 @@ UNIT_MODELS = $(UNIT_CELL_MODELS)/sg13g2_udp.v $(UNIT_CELL_MODELS)/sg13g2_stdcel
 UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tof3_top.json"))["files"]))')
 
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
-  unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault
+  unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
+  unit-reg-reset-read unit-reg-reset-read-fault
 
-unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-bist-smoke unit-bist-faults unit-gates
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-reg-reset-read unit-bist-smoke \
+  unit-bist-faults unit-gates
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -79,13 +81,20 @@ unit-veto-timing:
 	grep -E '^(writes|results|VETO TIMING)' $(UNIT_OUT)/veto_timing.log | tee $(UNIT_OUT)/veto_timing.txt
 	grep -q '^VETO TIMING PASS' $(UNIT_OUT)/veto_timing.log
 
+# register reads through the bridge with a core reset 0 to 100 ns after the core's acknowledge
+REG_RESET_READ_LINES := ^(reads|returned|repeats|copies|phases|errors|REG RESET READ)
+unit-reg-reset-read:
+	$(call unit_run,reg_reset_read,reg_reset_read_tb,$(UNIT_RTL))
+	grep -E '$(REG_RESET_READ_LINES)' $(UNIT_OUT)/reg_reset_read.log | tee $(UNIT_OUT)/reg_reset_read.txt
+	grep -q '^REG RESET READ PASS' $(UNIT_OUT)/reg_reset_read.log
+
 # Each test must fail on a patched copy of the RTL: the vote replaced by copy 0
 # alone, the table address flop of lane_mem given an asynchronous reset, and
 # the veto taken one cycle late through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
 unit-faults: unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
+  unit-reg-reset-read-fault unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
@@ -135,6 +144,20 @@ unit-sram-enable-fault:
 	  > /dev/null || true
 	grep -E 'misused|SRAM RESET' $(UNIT_OUT)/sram_enable_fault.log | tee $(UNIT_FAULTS)/sram_enable.txt
 	grep -q '^SRAM RESET FAIL' $(UNIT_OUT)/sram_enable_fault.log
+
+# The bridge reloading its read data at every core completion, as in release 2.6, must fail
+# on read_data changing within a clk period before the edge that copies it.
+unit-reg-reset-read-fault:
+	mkdir -p $(UNIT_FAULTS)/bridge
+	rm -f $(UNIT_OUT)/reg_reset_read_fault.log
+	python3 tests/unit/patch_rtl.py read_data_every_done rtl/reg_bridge.sv $(UNIT_FAULTS)/bridge/reg_bridge.sv
+	( $(call unit_run,reg_reset_read_fault,reg_reset_read_tb,$(subst rtl/reg_bridge.sv,$(UNIT_FAULTS)/bridge/reg_bridge.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E '$(REG_RESET_READ_LINES)|changed' $(UNIT_OUT)/reg_reset_read_fault.log > $(UNIT_FAULTS)/reg_reset_read.txt || true
+	grep -v changed $(UNIT_FAULTS)/reg_reset_read.txt
+	grep -m 6 changed $(UNIT_FAULTS)/reg_reset_read.txt || true
+	grep -q '^REG RESET READ FAIL' $(UNIT_OUT)/reg_reset_read_fault.log
+	grep -qE '^copies: .*, [1-9][0-9]* within ' $(UNIT_OUT)/reg_reset_read_fault.log
 
 # SRAM self-test through the register port: a fault-free test, upset words and a core reset
 .PHONY: unit-bist-smoke unit-bist-smoke-fault

@@ -93,6 +93,18 @@ def side_entry_late(text):
     return replace_once(text, ": side_entry_valid[s-1]) | ~rst_n),\n", ": side_entry_valid[s]) | ~rst_n),\n")
 
 
+def read_data_every_done(text):
+    # The read data reloaded at every core completion, so the access that a core
+    # reset repeats loads it again. Only the load's condition may change, and the
+    # answered flag stays in place with nothing reading it.
+    old = "    if (core_done && !answered) begin\n      read_data <= core_rdata;\n"
+    patched = replace_once(text, old, "    if (core_done) begin\n      read_data <= core_rdata;\n")
+    changed = [line for line, other in zip(text.splitlines(), patched.splitlines()) if line != other]
+    if changed != ["    if (core_done && !answered) begin"] or patched.count("answered") != text.count("answered") - 1:
+        raise ValueError(old)
+    return patched
+
+
 # Each clock gate's enable as written in the RTL, for the faults that tie it to 1
 GATE_ENABLES = {
     "bank_q": "bank_dout_new",
@@ -126,7 +138,8 @@ PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "la
            "table_read_always": table_read_always, "bank_q_same_cycle": bank_q_same_cycle,
            "table_q_same_cycle": table_q_same_cycle, "side_pipe_late": side_pipe_late, "best_late": best_late,
            "result_late": result_late, "read_tags_late": read_tags_late, "side_entry_late": side_entry_late,
-           "compare_early": compare_early, "compare_late": compare_late}
+           "compare_early": compare_early, "compare_late": compare_late,
+           "read_data_every_done": read_data_every_done}
 PATCHES.update({f"{group}_always_on": functools.partial(gate_always_on, group=group) for group in GATE_ENABLES})
 
 
