@@ -81,8 +81,9 @@ unit-veto-timing:
 	grep -E '^(writes|results|VETO TIMING)' $(UNIT_OUT)/veto_timing.log | tee $(UNIT_OUT)/veto_timing.txt
 	grep -q '^VETO TIMING PASS' $(UNIT_OUT)/veto_timing.log
 
-# register reads through the bridge with a core reset 0 to 100 ns after the core's acknowledge
-REG_RESET_READ_LINES := ^(reads|returned|repeats|copies|phases|errors|REG RESET READ)
+# register reads through the bridge with a core reset 0 to 100 ns after the core's acknowledge or 0 to 40 ns
+# after acceptance
+REG_RESET_READ_LINES := ^(reads|resets|returned|repeats|copies|phases|errors|REG RESET READ)
 unit-reg-reset-read:
 	$(call unit_run,reg_reset_read,reg_reset_read_tb,$(UNIT_RTL))
 	grep -E '$(REG_RESET_READ_LINES)' $(UNIT_OUT)/reg_reset_read.log | tee $(UNIT_OUT)/reg_reset_read.txt

@@ -1,4 +1,4 @@
-// Register reads through the bridge of tof3_top with a core reset after the core's acknowledge
+// Register reads through the bridge of tof3_top with a core reset before or after the core's acknowledge
 module reg_reset_read_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -16,6 +16,9 @@ module reg_reset_read_tb;
   // reset delays 0 to 100 ns after the acknowledge, and a read without a reset after every tenth
   localparam int DELAY_STEPS = 1000;
   localparam realtime DELAY_STEP = 0.1ns;
+
+  // reset delays 0 to 40 ns after acceptance, across the acknowledge's rise 25 to 34 ns after it
+  localparam int ACCEPT_STEPS = 400;
   localparam int CONTROL_EVERY = 10;
   localparam realtime PHASE_BIN = 0.1ns;
   localparam int PHASE_BINS = 84;
@@ -116,26 +119,46 @@ module reg_reset_read_tb;
     end
   end
 
-  // one read, with a core reset DELAY after the core's acknowledge rises
+  // one read, with a core reset DELAY after the core's acknowledge rises, or after the bridge
+  // accepts the request
+  // The read must return the register's value from before the reset if the core acknowledged
+  // it before the reset, and its reset value otherwise. A reset in the same time step as the
+  // acknowledge allows either.
   bit read_done = 1'b0;
   int resets = 0;
   int repeats = 0;
+  realtime ack_rose = -1.0e6;
 
-  task automatic read_across_reset(input logic [REG_ADDR_W-1:0] address, input bit pulse, input realtime delay,
-                                   output logic [REG_DATA_W-1:0] data);
+  always @(posedge dut.u_reg_bridge.ack) ack_rose = $realtime;
+
+  typedef enum {NO_RESET, AFTER_ACK, AFTER_ACCEPT} reset_kind_t;
+  typedef enum {EXPECT_OLD, EXPECT_RESET, EXPECT_EITHER} expect_t;
+
+  task automatic read_across_reset(input logic [REG_ADDR_W-1:0] address, input reset_kind_t kind,
+                                   input realtime delay, output logic [REG_DATA_W-1:0] data, output expect_t expected);
     int accesses_before = accesses;
+    realtime accepted = $realtime;
     read_done = 1'b0;
+    expected = EXPECT_OLD;
     fork
       begin
         host.read(address, data);
         read_done = 1'b1;
       end
-      if (pulse) begin
-        @(posedge dut.u_reg_bridge.ack or posedge read_done);
+      if (kind != NO_RESET) begin
+        if (kind == AFTER_ACK) begin
+          @(posedge dut.u_reg_bridge.ack or posedge read_done);
+        end else begin
+          @(posedge dut.u_reg_bridge.request or posedge read_done);
+          accepted = $realtime;
+        end
         if (read_done) begin
-          fail($sformatf("read of 0x%02h ended before the core acknowledged it", address));
+          fail($sformatf("read of 0x%02h ended before the core %s it", address,
+                         kind == AFTER_ACK ? "acknowledged" : "accepted"));
         end else begin
           #(delay);
+          if (ack_rose == $realtime) expected = EXPECT_EITHER;
+          else if (ack_rose < accepted) expected = EXPECT_RESET;
           rst_n = 1'b0;
           #(RESET_WIDTH / 2);
           if (dut.u_reg_bridge.rst_n !== 1'b0) fail("core reset not seen by the bridge");
@@ -158,6 +181,7 @@ module reg_reset_read_tb;
     automatic int controls = 0;
     automatic int old_values = 0;
     automatic int reset_values = 0;
+    automatic int before_ack = 0;
     automatic int phases = 0;
     $timeformat(-9, 3, " ns", 12);
 
@@ -167,28 +191,34 @@ module reg_reset_read_tb;
     cfg_rst_n = 1'b1;
     repeat (10) @(posedge cfg_clk);
 
-    // reads
-    for (int step = 0; step <= DELAY_STEPS; step++) begin
+    // reads, first with the reset after the acknowledge, then after acceptance
+    for (int step = 0; step <= DELAY_STEPS + 1 + ACCEPT_STEPS; step++) begin
+      automatic bit sweep_ack = step <= DELAY_STEPS;
+      automatic realtime delay = (sweep_ack ? step : step - DELAY_STEPS - 1) * DELAY_STEP;
       for (int control = 0; control < ((step % CONTROL_EVERY == 0) ? 2 : 1); control++) begin
         automatic logic [REG_ADDR_W-1:0] address = (reads % 2) ? ADDR_OFFSET : ADDR_THR_DT;
         automatic logic [REG_DATA_W-1:0] reset_value = (address == ADDR_OFFSET) ? RESET_OFFSET : RESET_THR_DT;
         automatic logic [REG_DATA_W-1:0] written = new_value(address);
         automatic logic [REG_DATA_W-1:0] data;
+        automatic expect_t expected;
+        automatic reset_kind_t kind = control ? NO_RESET : sweep_ack ? AFTER_ACK : AFTER_ACCEPT;
 
         host.write(address, written);
-        read_across_reset(address, control == 0, step * DELAY_STEP, data);
+        read_across_reset(address, kind, delay, data, expected);
         reads++;
         controls += control;
+        before_ack += expected == EXPECT_RESET;
 
-        if (data === written) begin
+        if (data === written && expected != EXPECT_RESET) begin
           old_values++;
-        end else if (data === reset_value && control == 0) begin
+        end else if (data === reset_value && expected != EXPECT_OLD) begin
           reset_values++;
         end else begin
-          automatic string when = control ? "without a reset"
-                                          : $sformatf("with a reset %.1f ns after ack", step * DELAY_STEP);
-          fail($sformatf("read of 0x%02h %s: 0x%08h, written 0x%08h, reset value 0x%08h", address, when, data,
-                         written, reset_value));
+          automatic string when = kind == NO_RESET ? "without a reset"
+                                : $sformatf("with a reset %.1f ns after %s", delay, sweep_ack ? "ack" : "acceptance");
+          fail($sformatf("read of 0x%02h %s: 0x%08h, written 0x%08h, reset value 0x%08h, %s expected", address,
+                         when, data, written, reset_value,
+                         expected == EXPECT_OLD ? "old value" : expected == EXPECT_RESET ? "reset value" : "either"));
         end
       end
     end
@@ -196,15 +226,19 @@ module reg_reset_read_tb;
     // summary
     repeat (4) @(posedge cfg_clk);
     foreach (phase_seen[bin]) phases += phase_seen[bin];
-    if (resets != DELAY_STEPS + 1) fail($sformatf("%0d core resets made, %0d planned", resets, DELAY_STEPS + 1));
+    if (resets != DELAY_STEPS + ACCEPT_STEPS + 2) begin
+      fail($sformatf("%0d core resets made, %0d planned", resets, DELAY_STEPS + ACCEPT_STEPS + 2));
+    end
+    if (before_ack == 0 || before_ack == ACCEPT_STEPS + 1) fail("the sweep after acceptance missed the acknowledge");
     if (copies < 2 * reads) fail($sformatf("%0d copies at complete edges for %0d reads and writes", copies, 2 * reads));
     if (repeats == 0 || stale_copies == 0) fail("no read had its access repeated or its stale acknowledge copied");
     if (phases < PHASE_BINS) fail($sformatf("clk phase at acceptance reached %0d of %0d bins", phases, PHASE_BINS));
     errors += host.timeouts;
 
-    $display("reads: %0d, %0d with a core reset 0 to %.0f ns after ack, %0d without", reads, resets,
-             DELAY_STEPS * DELAY_STEP, controls);
-    $display("returned: %0d old values, %0d reset values, %0d other words", old_values, reset_values,
+    $display("reads: %0d, %0d with a core reset 0 to %.0f ns after ack or 0 to %.0f ns after acceptance, %0d without",
+             reads, resets, DELAY_STEPS * DELAY_STEP, ACCEPT_STEPS * DELAY_STEP, controls);
+    $display("resets before ack: %0d, reset value due", before_ack);
+    $display("returned: %0d old values, %0d reset values, %0d words other than the one due", old_values, reset_values,
              reads - old_values - reset_values);
     $display("repeats: %0d reads with the core access repeated after the reset, %0d copies on a cleared acknowledge",
              repeats, stale_copies);
