@@ -3,6 +3,9 @@
 FORMAL_OUT := build/formal
 FORMAL_RELEASE := f188a4c
 FORMAL_MODULES := lane_mem reduce xing_ctrl
+# changed since release 2.2 outside the lane and read by none of its comparisons; the bridge's
+# own guarantees are proved in formal-gates-consumer
+FORMAL_UNIT_CHANGES := reg_bridge
 FORMAL_TIMEOUT := 1900
 
 .PHONY: formal-gates formal-gates-strict formal-gates-fault formal-gates-prove formal-gates-settled formal-reference
@@ -19,12 +22,12 @@ formal_expect = grep -q '^$(3)' $(FORMAL_OUT)/$(1)_$(2)/status
 
 # release 2.2 sources, with the changed modules renamed
 # The check covers only the modules listed, so any other RTL file changed since the
-# release stops the run.
+# release, except the units proved on their own, stops the run.
 formal-reference:
 	git cat-file -e '$(FORMAL_RELEASE)^{commit}' 2>/dev/null \
 	  || { echo "commit $(FORMAL_RELEASE) is not in the history"; exit 1; }
 	changed="$$({ git diff --name-only $(FORMAL_RELEASE) -- rtl/; git ls-files --others --exclude-standard rtl/; } | sort | tr '\n' ' ')"; \
-	expected="$$(printf 'rtl/%s.sv\n' $(FORMAL_MODULES) | sort | tr '\n' ' ')"; \
+	expected="$$(printf 'rtl/%s.sv\n' $(FORMAL_MODULES) $(FORMAL_UNIT_CHANGES) | sort | tr '\n' ' ')"; \
 	[ "$$changed" = "$$expected" ] || { echo "RTL changed since $(FORMAL_RELEASE): $$changed"; exit 1; }
 	rm -rf $(FORMAL_OUT)/reference
 	mkdir -p $(FORMAL_OUT)/reference
@@ -92,7 +95,7 @@ formal-gates-fault: formal-reference
 CONSUMER_OUT := $(FORMAL_OUT)/consumer
 CONSUMER_SUMMARY := $(FORMAL_OUT)/consumer_summary.txt
 CONSUMER_FAULT_SUMMARY := $(FORMAL_OUT)/consumer_fault_summary.txt
-CONSUMER_UNITS := xing regfile bridge
+CONSUMER_UNITS := xing regfile bridge bridge_answer
 CONSUMER_PROOFS := consumer stuck1 stuck1_consumer stuck1_bank_consumer stuck1_table_consumer
 
 .PHONY: formal-gates-consumer formal-gates-consumer-fault formal-consumer-copies
@@ -113,8 +116,8 @@ consumer_expect = grep -qx '$(1) $(2): $(3)' $(CONSUMER_SUMMARY)
 # Copies made at run time: lanes with both capture enables tied high or one of them, with the
 # table capture skipped after register-port reads, and with the table capture skipped while
 # the self-test holds the select, a bridge that accepts a request without seeing the core
-# idle, and the consumer's own copy of release 2.2's lane. Each sed must change exactly the
-# lines it names.
+# idle, a bridge that reloads its read data at every completion, and the consumer's own copy
+# of release 2.2's lane. Each sed must change exactly the lines it names.
 formal-consumer-copies: formal-reference
 	mkdir -p $(CONSUMER_OUT)
 	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck/' \
@@ -147,6 +150,10 @@ formal-consumer-copies: formal-reference
 	  rtl/reg_bridge.sv > $(CONSUMER_OUT)/reg_bridge_early.sv
 	[ "$$(diff rtl/reg_bridge.sv $(CONSUMER_OUT)/reg_bridge_early.sv | grep -c '^>')" = 1 ]
 	grep -q 'assign accept = req_pin & ~request & ~reg_ack & core_ready;' $(CONSUMER_OUT)/reg_bridge_early.sv
+	sed -e 's/^    if (core_done \&\& !answered) begin$$/    if (core_done) begin/' \
+	  rtl/reg_bridge.sv > $(CONSUMER_OUT)/reg_bridge_reload.sv
+	[ "$$(diff rtl/reg_bridge.sv $(CONSUMER_OUT)/reg_bridge_reload.sv | grep -c '^>')" = 1 ]
+	grep -qx '    if (core_done) begin' $(CONSUMER_OUT)/reg_bridge_reload.sv
 	sed 's/\blane_mem_miter\./lane_consumer_miter./g' tests/formal/sram_model.sv > $(CONSUMER_OUT)/sram_model.sv
 	[ "$$(grep -c 'lane_consumer_miter\.' $(CONSUMER_OUT)/sram_model.sv)" = 1 ]
 	! grep -q 'lane_mem_miter\.' $(CONSUMER_OUT)/sram_model.sv
@@ -167,19 +174,24 @@ formal-gates-consumer: formal-consumer-copies
 
 # Each fault copy must fail on the assertion at its own point: the lane that skips the capture
 # after a register-port read at the qualified tbl_rdata comparison, the lane that skips it
-# during the self-test at the table compare, and the bridge that accepts without seeing the
-# core idle at its one-access guarantee. The self-test's runs hold bist_run high from the
+# during the self-test at the table compare, the bridge that accepts without seeing the
+# core idle at its one-access guarantee, and the bridge that reloads its read data at every
+# completion at the read data's steadiness, with the register file answering only after a
+# request. The self-test's runs hold bist_run high from the
 # first cycle after reset, and the current lane under the same inputs must pass to the same
 # depth, so the stale copy's failure comes from its fault.
 formal-gates-consumer-fault: formal-consumer-copies
 	rm -f $(CONSUMER_FAULT_SUMMARY)
 	$(call consumer_run,lane_consumer_units,bridge_fault,$(CONSUMER_FAULT_SUMMARY))
+	$(call consumer_run,lane_consumer_units,bridge_answer_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_read,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,stale_control,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_stale,$(CONSUMER_FAULT_SUMMARY))
 	cat $(CONSUMER_FAULT_SUMMARY)
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault.log | grep -q 'one_access'
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_answer_fault/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_answer_fault.log | grep -q 'answer_steady'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_read/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_read.log | grep -q 'tbl_rdata_at_read'
 	grep -qx 'lane_consumer stale_control: PASS (bounded 560 steps)' $(CONSUMER_FAULT_SUMMARY)

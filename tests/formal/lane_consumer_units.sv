@@ -141,7 +141,8 @@ endmodule
 // enter through the top's reset synchronizers, as tof3_top wires them with test_mode low,
 // and the raw reset pins are free. With CLOCK_RATIO, cfg_clk rises only after at least
 // CLOCK_RATIO rising edges of clk since its last rise; the interface's clocks (8.316 ns and
-// 50 ns) give six. The two clocks have any phase.
+// 50 ns) give six. The two clocks have any phase. With ANSWER_CHECK the guarantee checked is
+// instead that the read data never changes while a completion is on its way to reg_rdata.
 module reg_bridge_guard
   import tof_pkg::*;
 (
@@ -158,6 +159,7 @@ module reg_bridge_guard
 );
 
   logic core_req;
+  logic answer_done;
   logic core_rst_n;
   logic cfg_core_rst_n;
 
@@ -179,8 +181,28 @@ module reg_bridge_guard
     .cfg_clk, .cfg_rst_n(cfg_core_rst_n), .reg_req, .reg_we, .reg_addr, .reg_wdata,
     .reg_ack(), .reg_rdata(),
     .clk, .rst_n(core_rst_n), .core_req, .core_we(), .core_addr(), .core_wdata(),
-    .core_done, .core_rdata
+    .core_done(answer_done), .core_rdata
   );
+
+  // With DONE_AFTER_REQUEST the register file's answer comes at a clk edge after it took the
+  // request, at any later edge, and a core reset forgets the request. Otherwise core_done is free.
+`ifdef DONE_AFTER_REQUEST
+  logic asked;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      asked <= 1'b0;
+    end else if (core_req) begin
+      asked <= 1'b1;
+    end else if (answer_done) begin
+      asked <= 1'b0;
+    end
+  end
+
+  assign answer_done = core_done & asked;
+`else
+  assign answer_done = core_done;
+`endif
 
   // both resets held at power-up, up to the first configuration clock
   logic started = 1'b0;
@@ -211,8 +233,17 @@ module reg_bridge_guard
     assume (!(~u_reg_bridge.req_pin & reg_req & u_reg_bridge.reg_ack));
   end
 
+`ifdef ANSWER_CHECK
+  // a completion is in flight from the acknowledge's first synchronizer stage until the
+  // configuration side drops the request
+  answer_steady u_answer_steady (
+    .read_data (u_reg_bridge.read_data),
+    .in_flight (u_reg_bridge.request & (u_reg_bridge.u_ack_sync.stage1 | u_reg_bridge.ack_seen))
+  );
+`else
   always_comb begin
     one_access: assert (!(core_req & u_reg_bridge.busy));
   end
+`endif
 
 endmodule
