@@ -75,10 +75,10 @@ traffic function and adds production test (registers 0x18 to 0x1A, ID version 2)
 Release 2.3 keeps all of release 2.2 at its pins and draws less power. Release 2.4
 keeps all of release 2.3 at its pins and at the operating clock, with setup margin for a
 clock 10% faster. Release 2.5 keeps all of release 2.4 and adds the fill. Release 2.6 is
-release 2.5, unchanged at every view; its proof that the register bridge never overlaps two
-accesses in the core assumes the host's four-phase handshake and a ``cfg_clk`` period of at
-least two ``clk`` periods (the interface's 50 ns gives six), and fails with ``cfg_clk`` as
-fast as ``clk`` (``tests/formal/README.rst``).
+release 2.5, unchanged at every view. The register bridge's proofs assume the host's
+four-phase handshake and rising ``cfg_clk`` edges at least two ``clk`` edges apart, and fail
+with ``cfg_clk`` as fast as ``clk`` (``tests/formal/README.rst``). That bound belongs to the
+proofs and is not a rating. ``cfg_clk`` is rated at 50 ns or slower, which gives six.
 
 Changes against release 2.4
 ---------------------------
@@ -1079,8 +1079,8 @@ Clocks
 ------
 
 ``clk`` runs at 120.24 MHz (8.316 ns), three cycles per bunch crossing, and its crossing
-phase is set by the streams, not by the clock. ``cfg_clk`` runs at 20 MHz (50 ns) and
-needs no phase relation to ``clk``. Both run at 25 MHz (40 ns) in scan shift. The macro
+phase is set by the streams, not by the clock. ``cfg_clk`` runs at 20 MHz (50 ns) or
+slower and needs no phase relation to ``clk``. Both run at 25 MHz (40 ns) in scan shift. The macro
 samples and launches on the rising edge of each clock.
 
 .. list-table::

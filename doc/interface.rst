@@ -3,8 +3,8 @@ Amboseli-TOF interface
 
 The macro ``tof3_top`` has two clock domains. The core domain (``clk``, 8.316 ns)
 takes the cluster and vertex streams at the west edge and sends one result per bunch
-crossing at the east edge. The configuration domain (``cfg_clk``, 50 ns, asynchronous
-to ``clk``) serves the register port at the north edge. Each input and output is
+crossing at the east edge. The configuration domain (``cfg_clk``, 50 ns or slower,
+asynchronous to ``clk``) serves the register port at the north edge. Each input and output is
 registered right at its pin, except clocks, resets, scan and ``test_mode``. All flops
 use the rising edge. This page gives everything that can be seen at the ports and
 registers. The specification describes how the design produces it.
@@ -280,9 +280,10 @@ D = 6, the vertex crossings in cluster crossings 0 to 2 carry m = 250, 251 and 2
 The result is sent as not written (every lane invalid, status bit 3) in three cases:
 
 * crossing m was not written,
-* it is the first result read with a new D, that is, a D that differs from the D of
-  the previous bank read, which a core reset sets to 160 (so an accepted OFFSET write
-  of the value already in use is not a new D),
+* its bank read has a new D, that is, a D that differs from the D of the previous bank
+  read, which a core reset sets to 160 (so an accepted OFFSET write of the value already
+  in use is not a new D). Where a vertex re-alignment gives that bank read two results,
+  both are sent as not written,
 * its bank read was not made in time. The read for a vertex crossing whose phase 0 is
   cycle T of cluster crossing n is made in phase 1 of crossing n-3, and it must come
   at least 8 cycles before T. Put another way, the cluster crossing in progress at
@@ -346,7 +347,7 @@ same for all crossings and framing offsets. The specification's limit is 23.
        The code -8192 (0x2000) means that the photon or vertex 0 is invalid.
    * - [29:14]
      - chi2
-     - best chi2, unsigned
+     - best chi2, unsigned, 0xFFFF if the photon has no valid vertex
    * - [33:30]
      - index
      - vertex index of the best chi2, 15 if the photon has no valid vertex
@@ -481,7 +482,7 @@ waits.
 
 The bridge copies ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the ``cfg_clk`` edge at
 which it accepts the request, and the access uses only these copies. A request raised
-after the previous access has completed, with ``rst_n`` and ``cfg_rst_n`` high for more
+after ``reg_ack`` of the previous access has fallen, with ``rst_n`` and ``cfg_rst_n`` high for more
 than four ``cfg_clk`` cycles, is accepted at the second rising ``cfg_clk`` edge at which
 ``reg_req`` is high. This holds also when ``rst_n`` falls after ``reg_req`` has risen,
 and the access is then performed after the core reset. From that edge on the host may
@@ -739,7 +740,7 @@ Scrubbing
 ~~~~~~~~~
 
 While the scrub enable (CTRL[1]) is 1, each lane's table is scrubbed at one address per
-cluster crossing. The scrub address starts at 0 after a core reset, steps through 0 to
+cluster crossing, whether or not the cluster stream is framed. The scrub address starts at 0 after a core reset, steps through 0 to
 511 and wraps, and holds while the scrub enable is 0. The address advances once its
 word is found clean or uncorrectable. If a scrub read finds a single-bit error, the
 next crossing writes the corrected word back to that address instead of reading the
@@ -787,7 +788,9 @@ that way is rejected, because the staging was forgotten. The same happens to a w
 or raw write command (TBL_CMD 1 or 2) whose table write was already made before the
 reset. It is performed again after the reset and rejected, so it is acknowledged with
 STATUS[5] set although the table word was written, and software reads such a word back
-rather than trust STATUS[5]. The core reset also erases the core's record of an access
+rather than trust STATUS[5]. A read that meets a core reset returns one whole word, the
+register's value from before the reset if the core answered the read before the reset,
+and its value after the reset otherwise. The core reset also erases the core's record of an access
 in progress, so for a write the outcome depends on when ``reg_ack`` rises.
 
 .. list-table::

@@ -1424,13 +1424,17 @@ would reach the clear pins directly.
 The two clocks are asynchronous, and the bridge's crossings each get a maximum delay of
 one ``clk`` period (8.316 ns) with no hold check instead of a false path:
 
-* the request into its synchronizer on ``clk``,
+* the request into its two synchronizers on ``clk``, one cleared by the core reset and
+  one outside it,
 * the acknowledge, the idle flag and the core reset into their synchronizers on
   ``cfg_clk``,
 * the held write enable, address and data into the core, which samples them two
   ``clk`` edges after the synchronized request rises,
 * the held read data into ``reg_rdata``, which copies it only after the synchronized
-  acknowledge.
+  acknowledge. The bridge loads the read data at the core's first completion of a
+  request and holds it, through a core reset too, until the synchronizer outside the
+  core reset sees the request dropped. A core reset that makes the core repeat the
+  access therefore cannot change the word while ``reg_rdata`` may copy it.
 
 Verification
 ------------
