@@ -116,8 +116,9 @@ consumer_expect = grep -qx '$(1) $(2): $(3)' $(CONSUMER_SUMMARY)
 # Copies made at run time: lanes with both capture enables tied high or one of them, with the
 # table capture skipped after register-port reads, and with the table capture skipped while
 # the self-test holds the select, a bridge that accepts a request without seeing the core
-# idle, a bridge that reloads its read data at every completion, and the consumer's own copy
-# of release 2.2's lane. Each sed must change exactly the lines it names.
+# idle, a bridge that reloads its read data at every completion, a bridge that copies the
+# request's fields at every cfg_clk edge of a request, and the consumer's own copy of release
+# 2.2's lane. Each sed must change exactly the lines it names.
 formal-consumer-copies: formal-reference
 	mkdir -p $(CONSUMER_OUT)
 	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck/' \
@@ -154,6 +155,9 @@ formal-consumer-copies: formal-reference
 	  rtl/reg_bridge.sv > $(CONSUMER_OUT)/reg_bridge_reload.sv
 	[ "$$(diff rtl/reg_bridge.sv $(CONSUMER_OUT)/reg_bridge_reload.sv | grep -c '^>')" = 1 ]
 	grep -qx '    if (core_done) begin' $(CONSUMER_OUT)/reg_bridge_reload.sv
+	sed -e 's/^    if (accept) begin$$/    if (req_pin) begin/' rtl/reg_bridge.sv > $(CONSUMER_OUT)/reg_bridge_follow.sv
+	[ "$$(diff rtl/reg_bridge.sv $(CONSUMER_OUT)/reg_bridge_follow.sv | grep -c '^>')" = 1 ]
+	grep -qx '    if (req_pin) begin' $(CONSUMER_OUT)/reg_bridge_follow.sv
 	sed 's/\blane_mem_miter\./lane_consumer_miter./g' tests/formal/sram_model.sv > $(CONSUMER_OUT)/sram_model.sv
 	[ "$$(grep -c 'lane_consumer_miter\.' $(CONSUMER_OUT)/sram_model.sv)" = 1 ]
 	! grep -q 'lane_mem_miter\.' $(CONSUMER_OUT)/sram_model.sv
@@ -175,15 +179,16 @@ formal-gates-consumer: formal-consumer-copies
 # Each fault copy must fail on the assertion at its own point: the lane that skips the capture
 # after a register-port read at the qualified tbl_rdata comparison, the lane that skips it
 # during the self-test at the table compare, the bridge that accepts without seeing the
-# core idle at its one-access guarantee, and the bridge that reloads its read data at every
+# core idle at its one-access guarantee, the bridge that reloads its read data at every
 # completion at the read data's steadiness, with the register file answering only after a
-# request. The self-test's runs hold bist_run high from the
+# request, and the bridge that copies the fields at every edge of a request at theirs. The self-test's runs hold bist_run high from the
 # first cycle after reset, and the current lane under the same inputs must pass to the same
 # depth, so the stale copy's failure comes from its fault.
 formal-gates-consumer-fault: formal-consumer-copies
 	rm -f $(CONSUMER_FAULT_SUMMARY)
 	$(call consumer_run,lane_consumer_units,bridge_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer_units,bridge_answer_fault,$(CONSUMER_FAULT_SUMMARY))
+	$(call consumer_run,lane_consumer_units,bridge_held_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_read,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,stale_control,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_stale,$(CONSUMER_FAULT_SUMMARY))
@@ -191,7 +196,9 @@ formal-gates-consumer-fault: formal-consumer-copies
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault.log | grep -q 'one_access'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_answer_fault/status
-	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_answer_fault.log | grep -q 'answer_steady'
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_answer_fault.log | grep -q 'u_answer_steady\.steady'
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_held_fault/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_held_fault.log | grep -q 'u_held_steady\.steady'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_read/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_read.log | grep -q 'tbl_rdata_at_read'
 	grep -qx 'lane_consumer stale_control: PASS (bounded 560 steps)' $(CONSUMER_FAULT_SUMMARY)

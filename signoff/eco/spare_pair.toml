@@ -137,7 +137,7 @@ reason = "the core's synchronized reset, taken as data so that no request is acc
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.held_we", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
-reason = "held from acceptance until the core has answered; the core samples them once, at the rise of the synchronized request"
+reason = "held from acceptance until the request is dropped; the core samples them at the rise of the synchronized request, and once more after a core reset that meets the access"
 
 [[crossing]]
 scheme = "qualified"

@@ -141,8 +141,9 @@ endmodule
 // enter through the top's reset synchronizers, as tof3_top wires them with test_mode low,
 // and the raw reset pins are free. With CLOCK_RATIO, cfg_clk rises only after at least
 // CLOCK_RATIO rising edges of clk since its last rise; the interface's clocks (8.316 ns and
-// 50 ns) give six. The two clocks have any phase. With ANSWER_CHECK the guarantee checked is
-// instead that the read data never changes while a completion is on its way to reg_rdata.
+// 50 ns) give six. The two clocks have any phase. With ANSWER_CHECK the guarantees checked are
+// instead that the read data never changes while a completion is on its way to reg_rdata, and
+// the held fields never while the core may sample them.
 module reg_bridge_guard
   import tof_pkg::*;
 (
@@ -234,11 +235,18 @@ module reg_bridge_guard
   end
 
 `ifdef ANSWER_CHECK
-  // a completion is in flight from the acknowledge's first synchronizer stage until the
-  // configuration side drops the request
-  answer_steady u_answer_steady (
-    .read_data (u_reg_bridge.read_data),
-    .in_flight (u_reg_bridge.request & (u_reg_bridge.u_ack_sync.stage1 | u_reg_bridge.ack_seen))
+  // A completion is on its way to reg_rdata from the acknowledge's first synchronizer stage
+  // until the configuration side drops the request. The core samples the held fields at the
+  // rise of the synchronized request, which may come from the request's first stage on.
+  // The checker is read apart from this file, so its width stays at 64 and values are widened.
+  steady_while u_answer_steady (
+    .value (64'(u_reg_bridge.read_data)),
+    .taken (u_reg_bridge.request & (u_reg_bridge.u_ack_sync.stage1 | u_reg_bridge.ack_seen))
+  );
+
+  steady_while u_held_steady (
+    .value (64'({u_reg_bridge.held_we, u_reg_bridge.held_addr, u_reg_bridge.held_wdata})),
+    .taken (u_reg_bridge.u_request_sync.stage1 | u_reg_bridge.request_seen)
   );
 `else
   always_comb begin
