@@ -59,6 +59,14 @@ proc drop_version_line {file} {
 # Setup repair in laypnr sizes and buffers the whole design for slack in hand once the worst
 # path comes near its aim, even where every path meets. -few_cells keeps it to the paths that
 # fail the margin.
-proc repair_failing_setup {margin} {
+# It weighs area against period, 1.2 % of area for 1 % of period by default, and stops where a
+# step costs more (RSZ-9933). A weight, where given, holds for this repair alone.
+proc repair_failing_setup {margin {area_per_period {}}} {
+  if {$area_per_period ne ""} {
+    set_opt_config -area_per_period $area_per_period
+  }
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -few_cells
+  if {$area_per_period ne ""} {
+    set_opt_config -area_per_period 1.2
+  }
 }
