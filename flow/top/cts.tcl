@@ -16,6 +16,14 @@ foreach box [region_boxes] {
 }
 puts "scan enable tree: [build_buffer_tree scan_en scan_enable] buffers"
 
+# core reset
+# Placement's repair buffered the voted core reset, about 1,700 pins, as chains of up to twenty
+# slow buffers across the core, and its recovery paths came within 0.06 ns of the speed grade. It
+# gets a tree of its own in the same way.
+set core_reset [main_reset_driver]
+puts "core reset: [[$core_reset getInst] getName] drives the most reset pins"
+puts "core reset tree: [build_buffer_tree $core_reset core_reset] buffers"
+
 # clock trees
 # The SRAMs must be clocked well ahead of their strips' flops, which the tree builder would balance
 # them against, so their clock pins are taken off the tree while it is built. The tiles' clock pins
@@ -52,12 +60,32 @@ estimate_parasitics -placement
 report_sram_clocks $reports/cts_sram_clocks_before_repair.txt
 write_summary $reports/cts_before_repair.txt [report_corners cts-before-repair]
 
+# registers
+# Repair leaves the registers' sizes. The weakest scan flops with more than 60 fF on their output
+# in this estimate, mostly the lanes' SRAM capture and write registers at the ends of their code
+# trees, had 0.8 ns from clock to output. They get the next drive.
+set loaded_corner [sta::find_corner slow]
+set loaded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    if {[[sta::find_net [$net getName]] capacitance $loaded_corner max] > 60e-15} {
+        replace_cell [$inst getName] sg13g2_sdfrbpq_2
+        incr loaded
+    }
+}
+puts "registers given the next drive: $loaded"
+
 # repair
 # Setup is repaired to the speed grade's 0.756 ns and a little more here, where the estimate
 # reads within 0.15 ns of sign-off. Global route reads up to 0.6 ns low on the spine's long
 # wires, so repair there only mends what fails.
+# Repair by its default weight of area stopped about 0.1 ns short of the aim, with the SRAM
+# capture registers' paths left worst. The top's core has more room than its cells take, so area
+# is weighed at 10 % for 1 % of the period.
 repair_design
-repair_failing_setup 0.85
+repair_failing_setup 0.85 10
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -78,18 +78,26 @@ proc buffer_level {pins cell prefix} {
     return $inputs
 }
 
+# The net of a port, or of a cell's output pin
+proc driven_net {driver} {
+    set bterm [[ord::get_db_block] findBTerm $driver]
+    if {$bterm ne "NULL"} { return [$bterm getNet] }
+    return [$driver getNet]
+}
+
 # The net's repair buffers give way to a tree of levels of at most eight loads. Each lane strip has
-# its own branch, so that no wire of the tree goes round a bank.
-proc build_buffer_tree {port prefix} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $port] getNet]
+# its own branch, so that no wire of the tree goes round a bank. The driver is a port or an output
+# pin.
+proc build_buffer_tree {driver prefix} {
+    set net [driven_net $driver]
     lassign [tree_of $net] buffers sinks
     if {[llength $buffers]} {
         remove_buffers {*}[lmap inst $buffers { $inst getName }]
     }
-    set net [[$block findBTerm $port] getNet]
+    set net [driven_net $driver]
     set groups [dict create]
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         lassign [pin_location $iterm] x y
         dict lappend groups [region_of $x $y] $iterm
     }
@@ -104,7 +112,30 @@ proc build_buffer_tree {port prefix} {
         set tops [buffer_level $tops sg13g2_buf_8 ${prefix}_]
     }
     buffer_level $tops sg13g2_buf_8 ${prefix}_port
-    return [llength [lindex [tree_of [[$block findBTerm $port] getNet]] 0]]
+    return [llength [lindex [tree_of [driven_net $driver]] 0]]
+}
+
+# Output pin that drives, through buffers, the reset pins of the most flops
+proc main_reset_driver {} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver [$iterm getNet]]
+        while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+            set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+        }
+        if {$driver ne "NULL"} { dict incr counts $driver }
+    }
+    set best NULL
+    set most 0
+    dict for {driver count} $counts {
+        if {$count > $most} {
+            set best $driver
+            set most $count
+        }
+    }
+    return $best
 }
 
 # lane strip that holds a place, or the rest of the core
