@@ -1296,11 +1296,12 @@ table compares the result with the released DEF.
 
 Every spare of both levels is free in release 2.1. The stage is drilled on each build
 by ``eco/spare_pair``, which puts two spare inverters of a spine group in series in
-front of one data input of the register map. On the layout of releases 2.4 and 2.5
-these are ``spare_inv_30`` at (1324.80, 933.66) um and ``spare_inv_31`` at (1326.72,
-933.66) um, in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03460_``).
-The edits name nets and places of one layout, so they are written again for every new
-layout of the top. ``make signoff`` builds the drill on the routed top and signs it off
+front of one data input of the register map. On the layout of release 2.7 these are
+``spare_inv_30`` at (1323.84, 937.44) um and ``spare_inv_31`` at (1325.76, 937.44) um,
+in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03440_``). The edits name
+nets and places of one layout, so they are written again for every new layout of the
+top. Those of releases 2.4 to 2.6 are kept in ``eco/spare_pair_2_4.tcl``, outside the
+build, and run as ``eco/spare_pair/edits.tcl`` at commit cfbe161. ``make signoff`` builds the drill on the routed top and signs it off
 on the frozen layout, equivalence, routing, antennas, timing and the bench, and a copy
 with one of its spares moved by a site must fail the frozen check. The drill is not
 part of any release. On the filled top of release 2.5 the drill's four nets routed with
