@@ -4,8 +4,8 @@
 CI_OUT := build/ci
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-function ci-tile ci-top ci-early
-ci: ci-model ci-function ci-tile ci-top ci-early
+.PHONY: ci ci-model ci-function ci-unit ci-tile ci-top ci-early
+ci: ci-model ci-function ci-unit ci-tile ci-top ci-early
 
 # reference model and the project's own scripts
 ci-model:
@@ -15,6 +15,10 @@ ci-model:
 ci-function:
 	signoff run signoff/tof3_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
 	signoff run $(RELEASE_SIGNOFF) --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
+
+# the register bridge's reads across a core reset, and its fault copy
+ci-unit:
+	$(MAKE) unit-reg-reset-read unit-reg-reset-read-fault
 
 # tile through global placement, its checks and the equivalence proof
 ci-tile: ci-flow
