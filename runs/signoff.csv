@@ -17,16 +17,16 @@ tof3_tile,wire_length_um,766410
 tof3_top,bench_cycles_per_decision,3
 tof3_top,bench_latency_cycles,20
 tof3_top,bench_latency_spread_cycles,0
-tof3_top,cell_area_um2,490474
+tof3_top,cell_area_um2,518029
 tof3_top,core_area_um2,4.9904e+06
 tof3_top,die_area_um2,5.19803e+06
-tof3_top,excepted_endpoints,2792
+tof3_top,excepted_endpoints,2796
 tof3_top,exceptions,12
-tof3_top,hold_slack_ns,0.100318
+tof3_top,hold_slack_ns,0.075989
 tof3_top,max_delays_ns,8.316
 tof3_top,period_ns,8.316
-tof3_top,power_mw,52.8045
-tof3_top,setup_slack_ns,0.880423
-tof3_top,synth_cells,15400
-tof3_top,timed_endpoints,24661
-tof3_top,wire_length_um,3.02368e+06
+tof3_top,power_mw,52.3967
+tof3_top,setup_slack_ns,1.03931
+tof3_top,synth_cells,15355
+tof3_top,timed_endpoints,24673
+tof3_top,wire_length_um,3.08253e+06

@@ -81,7 +81,7 @@ puts "registers given the next drive: $loaded"
 # Setup is repaired to the speed grade's 0.756 ns and a little more here, where the estimate
 # reads within 0.15 ns of sign-off. Global route reads up to 0.6 ns low on the spine's long
 # wires, so repair there only mends what fails.
-# Repair by its default weight of area stopped about 0.1 ns short of the aim, with the SRAM
+# Repair by its default weight of area stopped at +0.72 ns against the aim, with the SRAM
 # capture registers' paths left worst. The top's core has more room than its cells take, so area
 # is weighed at 10 % for 1 % of the period.
 repair_design
