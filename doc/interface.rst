@@ -4,9 +4,9 @@ Amboseli-TOF interface
 The macro ``tof3_top`` has two clock domains. The core domain (``clk``, 8.316 ns)
 takes the cluster and vertex streams at the west edge and sends one result per bunch
 crossing at the east edge. The configuration domain (``cfg_clk``, 50 ns or slower,
-asynchronous to ``clk``) serves the register port at the north edge. Each input and output is
-registered right at its pin, except clocks, resets, scan and ``test_mode``. All flops
-use the rising edge. This page gives everything that can be seen at the ports and
+asynchronous to ``clk``) serves the register port at the north edge. Each input and
+output is registered right at its pin, except clocks, resets, scan and ``test_mode``. All
+flops use the rising edge. This page gives everything that can be seen at the ports and
 registers. The specification describes how the design produces it.
 
 Ports
@@ -482,9 +482,9 @@ waits.
 
 The bridge copies ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the ``cfg_clk`` edge at
 which it accepts the request, and the access uses only these copies. A request raised
-after ``reg_ack`` of the previous access has fallen, with ``rst_n`` and ``cfg_rst_n`` high for more
-than four ``cfg_clk`` cycles, is accepted at the second rising ``cfg_clk`` edge at which
-``reg_req`` is high. This holds also when ``rst_n`` falls after ``reg_req`` has risen,
+after ``reg_ack`` of the previous access has fallen, with ``rst_n`` and ``cfg_rst_n``
+high for more than four ``cfg_clk`` cycles, is accepted at the second rising ``cfg_clk``
+edge at which ``reg_req`` is high. This holds also when ``rst_n`` falls after ``reg_req`` has risen,
 and the access is then performed after the core reset. From that edge on the host may
 change the three fields without changing the access. A host that cannot tell when its
 request was accepted holds them until ``reg_ack`` rises.
@@ -740,8 +740,9 @@ Scrubbing
 ~~~~~~~~~
 
 While the scrub enable (CTRL[1]) is 1, each lane's table is scrubbed at one address per
-cluster crossing, whether or not the cluster stream is framed. The scrub address starts at 0 after a core reset, steps through 0 to
-511 and wraps, and holds while the scrub enable is 0. The address advances once its
+cluster crossing, whether or not the cluster stream is framed. The scrub address starts
+at 0 after a core reset, steps through 0 to 511 and wraps, and holds while the scrub
+enable is 0. The address advances once its
 word is found clean or uncorrectable. If a scrub read finds a single-bit error, the
 next crossing writes the corrected word back to that address instead of reading the
 next one, and the address advances with the write-back. A double-bit error is counted
@@ -790,8 +791,8 @@ reset. It is performed again after the reset and rejected, so it is acknowledged
 STATUS[5] set although the table word was written, and software reads such a word back
 rather than trust STATUS[5]. A read that meets a core reset returns one whole word, the
 register's value from before the reset if the core answered the read before the reset,
-and its value after the reset otherwise. The core reset also erases the core's record of an access
-in progress, so for a write the outcome depends on when ``reg_ack`` rises.
+and its value after the reset otherwise. The core reset also erases the core's record of
+an access in progress, so for a write the outcome depends on when ``reg_ack`` rises.
 
 .. list-table::
    :header-rows: 1

@@ -836,7 +836,10 @@ usual one at the SRAM pins, because their hold time is over a nanosecond and mov
 their branch.
 ``cfg_clk`` enters at the north edge and has a small tree of its own over its 88
 flops. ``scan_en`` holds still in both modes, so only its loads and slews count,
-and it is built as a buffer tree by location with a branch for each lane strip.
+and it is built as a buffer tree by location with a branch for each lane strip. The
+voted core reset, about 1,700 pins, is built the same way, since its release must reach
+every flop within one ``clk`` period and the repair's chains of slew buffers took up to
+6.3 ns.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) switch the evaluators' datapath
 registers when they carry no hypothesis, the photon registers between crossings and
@@ -1338,9 +1341,11 @@ reads.
      - Timing is repaired at the slow and fast corners in one session after the tree
        and again after global routing, with 0.05 ns of hold margin. The tile's setup
        repair aims at 0.8 ns at both stages. The top's aims at 0.85 ns after the tree,
-       where its estimate reads within 0.15 ns of sign-off, and mends only failing paths
-       (0.05 ns) after global routing, where it reads up to 0.6 ns low on the spine's
-       wires. The tile's tree is built of inverters alone, which keeps its latency, and
+       where its estimate reads within 0.15 ns of sign-off, weighing area at 10% for 1%
+       of the period, and mends only failing paths (0.05 ns) after global routing, where
+       it reads up to 0.6 ns low on the spine's wires. Before that repair the top's
+       weakest scan flops with more than 60 fF on their output get the next drive, and
+       the voted core reset gets a placed buffer tree like ``scan_en``'s. The tile's tree is built of inverters alone, which keeps its latency, and
        with it the top's balance, near release 2.3's. The top's
        estimates take the technology LEF's cut resistances and sign-off's scale of the
        wire capacitance at each corner (1.12 slow, 0.88 fast). The SRAMs' constant pins
