@@ -65,6 +65,10 @@ Releases
      - cfbe161
      - release 2.5's macro with its reasoned items run: the same RTL, layout, pins and
        views, with further own checks
+   * - 2.7
+     - 4cf1ab1
+     - release 2.6's macro with the register bridge's read data held through a core reset,
+       the top laid out again, in release 2.6's outline, pins and tile
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -75,10 +79,82 @@ traffic function and adds production test (registers 0x18 to 0x1A, ID version 2)
 Release 2.3 keeps all of release 2.2 at its pins and draws less power. Release 2.4
 keeps all of release 2.3 at its pins and at the operating clock, with setup margin for a
 clock 10% faster. Release 2.5 keeps all of release 2.4 and adds the fill. Release 2.6 is
-release 2.5, unchanged at every view. The register bridge's proofs assume the host's
+release 2.5, unchanged at every view. Release 2.7 keeps release 2.6 at its pins but for a
+register read that meets a core reset, with new views of the top. The register bridge's
+proofs assume the host's
 four-phase handshake and rising ``cfg_clk`` edges at least two ``clk`` edges apart, and fail
 with ``cfg_clk`` as fast as ``clk`` (``tests/formal/README.rst``). That bound belongs to the
 proofs and is not a rating. ``cfg_clk`` is rated at 50 ns or slower, which gives six.
+
+Changes against release 2.6
+---------------------------
+
+Release 2.7 replaces release 2.6 at the same outline and pins. The register map and ID, the
+traffic function, the latency of 20 cycles, the throughput and the tile are release 2.6's,
+and the locked bench passes unchanged. One behaviour at the ports changed: a register read
+that meets a core reset now returns one whole word, the register's value from before the
+reset if the core answered the read before it and its value after the reset otherwise
+(interface, section Core reset alone). Before, the core's repeated read could reload the
+bridge's read data while ``reg_rdata`` copied it. The bridge gained three flops for this,
+and the top was laid out again with a placed tree for the core reset and the weakest
+capture registers of the SRAMs given the next drive (``runs/bridge_read_2_7.rst``), so its
+timing views and LEF are new and the chip must take them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.6
+     - Release 2.7
+   * - Setup slack at 8.316 ns, slow corner (tile, top)
+     - +0.815 ns, +0.880 ns
+     - +0.815 ns, +1.039 ns (grade: +0.756 ns)
+   * - Hold slack, fast corner (tile, top)
+     - +0.062 ns, +0.100 ns
+     - +0.062 ns, +0.076 ns
+   * - Power, sustained workload, no self-test
+     - 52.80 mW
+     - 52.40 mW (top cells 17.67 mW; goal 56.0 mW)
+   * - Power at the self-test's activity
+     - 123.4 mW
+     - 123.3 mW
+   * - Static IR drop, sustained / self-test activity
+     - 0.294% / 0.674%
+     - 0.294% / 0.670%
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 10.8, 11.1, 11.5 fF
+     - 10.6, 10.9, 11.3 fF
+   * - ``clk`` insertion delay, min and max (slow, typical, fast), ns
+     - 1.11/2.53, 0.76/1.67, 0.54/1.17
+     - 1.04/2.39, 0.70/1.59, 0.50/1.11
+   * - ``clk`` to ``res_data`` (slow, typical, fast), ns
+     - 3.27, 2.07, 1.39
+     - 2.79, 1.77, 1.18
+   * - ``clk`` and ``cfg_clk`` to ``scan_out`` (slow), ns
+     - 4.13, 2.64
+     - 3.75, 2.02
+   * - ``cfg_clk`` pin capacitance (slow, typical, fast)
+     - 19.1, 19.9, 20.9 fF
+     - 25.0, 25.2, 25.5 fF
+   * - ``cfg_clk`` insertion delay, min and max (slow), ns
+     - 0.58/0.61
+     - 0.62/0.63
+   * - Placed cells, fill apart
+     - top 22,340, tile 26,516
+     - top 22,694, tile 26,516
+   * - Scan chains
+     - 3,762, 3,761, 3,761, 3,762 and 88 flops
+     - 3,762, 3,762, 3,762, 3,763 and 88 flops
+   * - ``cfg_clk`` rating
+     - 50 ns
+     - 50 ns or slower
+
+The figures of the views are read by ``scripts/view_figures.py`` at an input transition
+of 0.0966 ns and a load of 10 fF. The ``clk`` tree of the top arrives earlier, so a chip
+that balanced its tree against release 2.6's views must balance it again. The ``cfg_clk``
+pin now reaches its first buffer on Metal5 and loads 6 fF more. The ECO drill's edits name
+the new layout's nets and places.
 
 Changes against release 2.4
 ---------------------------
@@ -944,7 +1020,7 @@ hand-off views, are those of the layout without fill. The fill is measured by th
 own check ``make fill-timing``: both levels are extracted again with every fill shape taken
 as ground, which couples more than floating fill does, and the flat timing check runs on
 those parasitics at the slow and fast corners against the same bounds. The wire capacitance
-rises 14.5% in the tile and 8.1% in the top.
+rises 14.5% in the tile and 7.2% in the top.
 
 .. list-table:: Least slack by group, without and with the fill as ground (ns)
    :header-rows: 1
@@ -959,29 +1035,29 @@ rises 14.5% in the tile and 8.1% in the top.
      - +0.062, +0.063
      - +0.756 setup, 0 hold
    * - Macro, top group (the reduction)
-     - +0.880, +0.858
-     - +0.100, +0.100
+     - +1.039, +1.018
+     - +0.076, +0.075
      - the same
    * - Macro, tile group
      - +0.989, +0.933
      - +0.116, +0.115
      - the same
    * - Macro, least of all groups
-     - +0.880, +0.858 (top)
-     - +0.091, +0.100 (input)
+     - +0.989, +0.933 (tile)
+     - +0.076, +0.075 (top)
      - the same
 
 Every group stays within its bounds with the fill counted; the tile's input class keeps
 0.047 ns over the grade. The fill's power is bounded by the switching power times the rise
-of the wire capacitance: 0.33 mW a tile and 0.35 mW for the top's own cells, 1.7 mW in all,
-which would take the sustained workload's 52.80 mW to 54.5 mW against the 56.0 mW goal.
+of the wire capacitance: 0.33 mW a tile and 0.32 mW for the top's own cells, 1.65 mW in all,
+which would take the sustained workload's 52.40 mW to 54.05 mW against the 56.0 mW goal.
 
 From release 2.6, ``make fill-clocks`` and ``make fill-ir`` judge the clocks and the supply
 with the fill as ground (``runs/closeout_2_6.rst``). The port registers' spread with the
-fill is 0.067 ns in the tile and 0.150 ns (``clk``) and 0.003 ns (``cfg_clk``) at the top,
-at the slow corner. The fill delays the clocks by 10 to 53 ps on the mean, and that shift
+fill is 0.067 ns in the tile and 0.154 ns (``clk``) and 0.004 ns (``cfg_clk``) at the top,
+at the slow corner. The fill delays the clocks by 6 to 54 ps on the mean, and that shift
 stays within the ports' slack. The latest arrival, however, runs past the Liberty views'
-insertion delay at every corner:
+insertion delay on ``clk`` at every corner:
 
 .. list-table:: Latest clock arrival from the pin with the fill as ground, ns
    :header-rows: 1
@@ -995,19 +1071,19 @@ insertion delay at every corner:
      - 0.608 / 0.600
      - 0.412 / 0.410
    * - top ``clk``
-     - 2.569 / 2.500
-     - 1.680 / 1.633
-     - 1.176 / 1.139
+     - 2.426 / 2.357
+     - 1.599 / 1.552
+     - 1.113 / 1.083
    * - top ``cfg_clk``
-     - 0.583 / 0.583
+     - within
      - within
      - within
 
 A chip that balances its tree against the views should add up to 70 ps to the latest
 insertion of ``clk`` at the slow corner, and its hold checks into the macro should allow the
-same. With every instance at its power with the fill's bound (54.49 mW sustained, 125.34 mW
-at the self-test's activity), the static drop is 0.038% in the tile and 0.324% and 0.776%
-at the top, against 1% and 2%, and the supply grid's current density reaches at most 55.3%
+same. With every instance at its power with the fill's bound (54.05 mW sustained, 125.17 mW
+at the self-test's activity), the static drop is 0.038% in the tile and 0.324% and 0.774%
+at the top, against 1% and 2%, and the supply grid's current density reaches at most 47.5%
 of the DC limit.
 
 Port budgets
@@ -1096,21 +1172,23 @@ samples and launches on the rising edge of each clock.
      - south
      - Metal4
      - x = 1832.64 um
-     - 10.9, 11.1, 11.5 fF
+     - 10.6, 10.9, 11.3 fF
    * - ``cfg_clk``
      - north
      - Metal4
      - x = 984.00 um
-     - 19.2, 20.0, 21.0 fF
+     - 25.0, 25.2, 25.5 fF
 
-Release 2.1's views gave 199.3, 180.8 and 162.5 fF for ``clk`` and 18.9, 19.7 and
-20.7 fF for ``cfg_clk``; release 2.0's 157.9, 143.8 and 129.9 fF and 24.3, 24.5 and
-25.0 fF. From release 2.2 the ``clk`` pin drives one buffer beside it.
+These are release 2.7's views. Release 2.6's gave 10.8, 11.1 and 11.5 fF for ``clk`` and
+19.1, 19.9 and 20.9 fF for ``cfg_clk``, release 2.1's 199.3, 180.8 and 162.5 fF for
+``clk`` and 18.9, 19.7 and 20.7 fF for ``cfg_clk``, and release 2.0's 157.9, 143.8 and
+129.9 fF and 24.3, 24.5 and 25.0 fF. From release 2.2 the ``clk`` pin drives one buffer
+beside it.
 
 The chip balances its clock tree against the insertion delay in the Liberty views. The
 views give the earliest and latest path from each clock pin to the macro's registers as
 a table over the input transition. At 0.0966 ns of input transition, the earlier and
-later of the rise and fall arcs (``scripts/view_figures.py``), they read:
+later of the rise and fall arcs (``scripts/view_figures.py``), release 2.7's read:
 
 .. list-table::
    :header-rows: 1
@@ -1121,13 +1199,13 @@ later of the rise and fall arcs (``scripts/view_figures.py``), they read:
      - Typical (min, max)
      - Fast (min, max)
    * - ``clk``
-     - 1.10, 2.43 ns
-     - 0.73, 1.59 ns
-     - 0.50, 1.10 ns
+     - 1.04, 2.39 ns
+     - 0.70, 1.59 ns
+     - 0.50, 1.11 ns
    * - ``cfg_clk``
-     - 0.60, 0.62 ns
-     - 0.39, 0.42 ns
-     - 0.27, 0.29 ns
+     - 0.62, 0.63 ns
+     - 0.41, 0.43 ns
+     - 0.29, 0.30 ns
 
 The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
 about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of

@@ -1,6 +1,80 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.7
+-----------
+
+Release 2.7 of the Amboseli-TOF macro is commit 4cf1ab1. It is release 2.6 with the
+register bridge mended: a register read that meets a core reset returns one whole word,
+the register's value from before the reset if the core answered the read before it and its
+value after the reset otherwise. In release 2.6 the core's repeated read after the reset
+could reload the bridge's read data while ``reg_rdata`` copied it. The top is laid out
+again. The tile, the outline, the pins, the register map, the latency and the operating
+clock are release 2.6's, and the top's timing views and LEF are new. A clean checkout of the
+commit rebuilt both levels with ``make -j3 signoff SIGNOFF_FLAGS=--release`` in
+43 minutes 4 seconds and gave SIGNOFF PASS for the tile and the top with the release bars, the
+density rules on and the speed-grade goal met.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - ``reg_bridge`` loads its read data at the core's first completion of a request and
+       holds it, through a core reset too, until a synchronizer outside the core reset sees
+       the request dropped (three flops)
+   * - Interface
+     - what a read that meets a core reset returns; ``cfg_clk`` rated at 50 ns or slower;
+       both results of a bank read with a new D sent as not written; a request raised after
+       ``reg_ack`` has fallen; chi2 0xFFFF for a photon with no valid vertex; the scrub runs
+       whether or not the cluster stream is framed
+   * - Constraints and sign-off configuration
+     - the request's second synchronizer under the same bound; the read data's and the held
+       fields' entries say what holds
+   * - Top layout
+     - laid out again, with a placed buffer tree for the core reset, the weakest scan flops
+       with over 60 fF on their output given the next drive, and the repair after the tree
+       weighing area at 10% for 1% of the period
+   * - Views
+     - the top's timing views, SDC and LEF rebuilt; the tile's unchanged
+   * - Own checks
+     - ``make unit-reg-reset-read`` and its fault run, in ``make signoff`` and in CI; the
+       bridge's unit proof proves its read data and held fields steady, with two fault
+       copies; the ECO drill written again for the new top
+
+Figures
+~~~~~~~
+
+The top's setup slack at the slow corner is +1.039 ns (release 2.6: +0.880 ns) and its hold
+slack at the fast corner +0.076 ns (+0.100 ns). The sustained power is 52.40 mW and 123.3 mW
+at the self-test's activity. The ``clk`` pin loads 10.6 fF and its latest insertion delay at
+the slow corner is 2.39 ns (2.53 ns), so a chip that balanced its tree against release 2.6's
+views must balance it again. The ``cfg_clk`` pin loads 25.0 fF (19.1 fF). The top's global
+route ends 1,139 tracks over capacity, within release 2.2's 1,256, and its cell area is 5.6%
+larger. Open items are listed in the README with their runs.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit 4cf1ab1. The tile's four equal release 2.6's.
+
+::
+
+   a5ba19223d0f65645eb98bcce9373b2d0ded71ad0913173deeb2415b12bc6216  build/handoff/tof3_tile/tof3_tile.gds
+   46bc87fdc7e68de4e1b4ae7a0ea581f560d9ffd89ba5d4e374ffb750511f136e  build/handoff/tof3_tile/tof3_tile.v
+   b9196f5751da5c1d671f4cd06eb8df4c0a33603a405fa5b39e9b813771a5bd33  build/handoff/tof3_tile/tof3_tile_physical.v
+   6c69d32b4bfa27334c89c35ad77e00767bdd0d832658c62bf0ddcec8ae5c84aa  build/handoff/tof3_tile/tof3_tile.spef
+   c0665dd716ca7bcbe13bb890a3b22fc25f0e68fde21dfa0347362f0ba81c71d1  build/handoff/tof3_top.gds
+   341529e8f99082fa6c34a140565423f325fe0a3f007a3bd7b015a07fcf268b58  build/handoff/tof3_top.v
+   3831753c439ff24e8625925b0b77c8ded66be001ccd7544e2d17040ee65fe0dc  build/handoff/tof3_top_physical.v
+   8500bdcebdd32456da39bbfa077f3074d5f3a2904fb3c8bd426dea8f25768413  build/handoff/tof3_top.spef
+
 Release 2.6
 -----------
 

@@ -77,8 +77,12 @@ judges the timing of the change against the copy edge. A read's first acknowledg
 25 to 34 ns after acceptance, so it never comes just before a ``cfg_clk`` edge. A core reset
 asserted while ``core_done`` is high but before the edge that would take it clears
 ``core_done``, and the read then returns the value after the reset. The bench does not reach
-that case. ``answered`` and its synchronizer have no reset and read 0 two ``clk`` edges after
-the configuration reset asserts, which relies on ``clk`` running during that reset.
+that case. ``answered`` and its synchronizer have no reset and clear once ``clk`` has run
+three edges with the request dropped. ``clk`` may stop only while ``rst_n`` is asserted, and
+then the bridge sees the core in reset two ``cfg_clk`` edges later and accepts nothing until
+the core has left reset, which takes ``clk`` edges. A request accepted in those two edges
+needs a completed handshake of at least three ``cfg_clk`` edges before it. We reasoned this
+and did not run it, since the proofs and the bench keep ``clk`` running.
 
 Layout
 ------

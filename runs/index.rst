@@ -498,3 +498,43 @@ unless a column says otherwise; area is standard-cell area without macros.
      - as release_2_4
      - 0
      - 391,001 / 490,474
+   * - bridge_read_2_7 (first run)
+     - 4d95a13
+     - top
+     - the bridge change through release 2.6's flow: SIGNOFF FAIL on the new views and the record only, grade met by 23 ps, ``make fill-timing`` failing the top group with the fill (+0.724 ns); core reset chains and weak capture registers found
+     - +0.779 (with fill as ground +0.724)
+     - 0
+     - +0.058 (fast)
+     - 1,061
+     - 0
+     - 517,040
+   * - bridge_read_2_7 (second run)
+     - 9c38350
+     - top
+     - core reset tree, 94 capture and write registers given the next drive, repair weighing area at 10%: the flow's final setup +0.951 ns, sign-off ``--only slack,electrical`` passing
+     - +1.039
+     - 0
+     - +0.076 (fast)
+     - 1,139
+     - 0
+     - 518,029
+   * - bridge_read_2_7 (record run)
+     - adaf8be
+     - tile, top
+     - ``make -k -j3 signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at both levels, the own checks passing after the fill-clocks list and the fill's power bound were set from this layout
+     - +0.815 / +1.039 (with fill as ground +0.803 / +1.018)
+     - 0
+     - +0.062 / +0.076 (fast)
+     - 1,139
+     - 0
+     - 391,001 / 518,029
+   * - release_2_7
+     - 4cf1ab1
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 2,584 s: SIGNOFF PASS at both levels with the density rules, the grade met, the own checks passing with the bridge's read bench and proofs
+     - +0.815 / +1.039 (with fill as ground +0.803 / +1.018)
+     - 0
+     - +0.062 / +0.076 (fast)
+     - 1,139
+     - 0
+     - 391,001 / 518,029

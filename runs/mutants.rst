@@ -504,3 +504,21 @@ tof3_tile   96.7% 29/30  90% 18/20     by the project bench alone, as release 2.
 
 Top mutant 9 was judged equivalent in this draw, as in release 2.5's. Control mutants 92 and
 98 survive as before and are caught by ``unit-bank-upset`` and ``unit-sram-enable-fault``.
+
+Release 2.7
+-----------
+
+The top's RTL gained the register bridge's three flops; the tile's and the bench are
+release 2.6's. The release run of commit 4cf1ab1 drew and judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   90% 18/20     control 92, 98
+tof3_tile   96.7% 29/30  90% 18/20     27; control 92, 97
+==========  ===========  ============  ============================================
+
+The top's draw has one mutant in the bridge's held address (mutant 0, caught) and none in
+its new flops. Top mutant 9 was judged equivalent again, and the survivors are release
+2.6's, answered as above. The record run before it, on the same RTL and without the release
+bars, also counted the tile's own bench and judged the tile's draw at 100% and 100%.

@@ -22,19 +22,25 @@ one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png
 global routes. The specification, interface, integration notes, review table and release
 notes are in `doc/`, and the run records in `runs/`.
 
-Release 2.6 is commit cfbe161 (figures from its release run, recorded in
-`runs/release_2_6.rst`): release 2.5's macro with the items that release 2.5 listed as
-reasoned but not run either run or shown by a named run to stay open (plan
-`runs/closeout_plan_2_6.rst`, review rows CL1 to CL12 and CX1 to CX7, record
-`runs/closeout_2_6.rst`). The RTL, netlists, layouts, pins, views, limits and bench are
-release 2.5's, so it is a drop-in for release 2.5. New own checks in `make signoff`: the
-SRAM capture gates' faults on the final netlist through the self-test (`make sram-gates`),
-a directed capture pattern for each flag group, clock insertion, skew and the port
-registers' spread with the fill (`make fill-clocks`), the drop and current density at the
-fill's power bound (`make fill-ir`), and the lane memory's formal check at its consumers
-from any power-up state (`make formal-gates-consumer`), each also run on a bad input. A
-first release run of commit 55e9774 passed everything but the formal check, which did not
-yet prove and was not in `make signoff`.
+Release 2.7 is commit 4cf1ab1 (figures from its release run, recorded in
+`runs/release_2_7.rst`): release 2.6's macro with the register bridge mended, so that a
+read that meets a core reset returns one whole word, the register's value from before the
+reset if the core answered the read before it and its value after the reset otherwise
+(`runs/bridge_read_2_7.rst`). The bridge loads its read data at the core's first completion
+of a request and holds it, through a core reset too, until the configuration side has
+dropped the request. The top is laid out again with a placed tree for the core
+reset and the weakest capture registers given the next drive, and its timing views and LEF
+are new. The tile, the outline, the pins, the latency, the operating clock and the speed
+grade are release 2.6's, so it replaces release 2.6 at the same pins once the chip takes the
+top's new views. The interface now settles five rules that a reader had to guess, among
+them that `cfg_clk` runs at 50 ns or slower.
+
+Release 2.6 is commit cfbe161 (`runs/release_2_6.rst`): release 2.5's macro with the items
+that release 2.5 listed as reasoned but not run either run or shown by a named run to stay
+open (record `runs/closeout_2_6.rst`). Its own checks are all in `make signoff`: the SRAM
+capture gates' faults on the final netlist (`make sram-gates`), a directed capture pattern
+for each flag group, the clocks and the drop with the fill (`make fill-clocks`, `make
+fill-ir`) and the lane memory's formal check at its consumers (`make formal-gates-consumer`).
 
 Release 2.5 is commit f8f4436 (figures from its release run, recorded in
 `runs/release_2_5.rst`): release 2.4's macro delivered filled. Both levels meet the kit's density
@@ -64,82 +70,93 @@ result, four SRAMs) stay buildable from their commits.
 
 ## Targets and results
 
-Every release 2.6 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit cfbe161 from a clean checkout (`runs/release_2_6.rst`). Every release 2.5
-figure comes from its run of commit f8f4436 (`runs/release_2_5.rst`): the sign-off runs
+Every release 2.7 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
+run of commit 4cf1ab1 from a clean checkout (`runs/release_2_7.rst`). Every release 2.6
+figure comes from its run of commit cfbe161 (`runs/release_2_6.rst`): the sign-off runs
 `signoff_tile_full`, `signoff_top_full` and `signoff_top_selftest` (the self-test's
 activity, power and IR only), the project's own checks on the same layouts, and
 `make fill-timing` for the timing with the fill counted. Sign-off's extraction leaves the fill out, so its timing, power,
 drop and current density are figures of the layout without fill; the rows marked "with
 fill" come from the own check.
 
-| Target | Limit | Release 2.6 | Release 2.5 |
+| Target | Limit | Release 2.7 | Release 2.6 |
 |---|---|---|---|
-| Density, kit's deck (global and 800 um windows) | Activ 35 to 55%, GatPoly 15%+, Metal1 to Metal5 35 to 60% (windows 25 to 75%), TopMetal 25 to 70% | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 37.98%, top Metal5 38.61%; top windows 32.3 to 66.3% on the metals | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 37.98%, top Metal5 38.61%; top windows 32.3 to 66.3% on the metals |
-| Speed grade: setup at 7.560 ns, slow corner, func (goal `setup_slack_func_slow_ns`) | +0.756 ns or more at 8.316 ns at each level | tile +0.815 ns, top +0.880 ns; with fill tile input +0.803 ns, macro top group +0.858 ns | tile +0.815 ns, top +0.880 ns; with fill tile input +0.803 ns, macro top group +0.858 ns |
-| Hold at fast corner | 0 ns or more | tile +0.062 ns, top +0.100 ns; with fill +0.063 ns, +0.100 ns | tile +0.062 ns, top +0.100 ns; with fill +0.063 ns, +0.100 ns |
-| Flat timing, every group | setup and hold met at both corners, setup +0.756 ns or more on every group at the slow corner | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.880 / +0.858 ns (top group), least hold +0.091 / +0.100 ns | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.880 / +0.858 ns (top group), least hold +0.091 / +0.100 ns |
-| Macro power, sustained workload, no self-test (goal) | 56.0 mW at most | 52.80 mW; the fill adds at most 1.7 mW by the switching bound, 54.5 mW | 52.80 mW; the fill adds at most 1.7 mW by the switching bound, 54.5 mW |
-| Power at the self-test's activity | no higher than release 2.2's 128.1 mW | 123.4 mW (without fill) | 123.4 mW (without fill) |
-| Outline and pins | release 2.4's, pin assignment files unchanged | unchanged, held by the pin check; the top's LEF adds TopMetal obstructions over its fill | unchanged, held by the pin check; the top's LEF adds TopMetal obstructions over its fill |
+| Density, kit's deck (global and 800 um windows) | Activ 35 to 55%, GatPoly 15%+, Metal1 to Metal5 35 to 60% (windows 25 to 75%), TopMetal 25 to 70% | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 38.12%, top Metal5 38.87%; top windows 32.9 to 66.2% on Metal1 to Metal5 | passes at both levels; least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 37.98%, top Metal5 38.61%; top windows 32.3 to 66.3% on the metals |
+| Speed grade: setup at 7.560 ns, slow corner, func (goal `setup_slack_func_slow_ns`) | +0.756 ns or more at 8.316 ns at each level | tile +0.815 ns, top +1.039 ns; with fill tile input +0.803 ns, macro top group +1.018 ns | tile +0.815 ns, top +0.880 ns; with fill tile input +0.803 ns, macro top group +0.858 ns |
+| Hold at fast corner | 0 ns or more | tile +0.062 ns, top +0.076 ns; with fill +0.063 ns, +0.075 ns | tile +0.062 ns, top +0.100 ns; with fill +0.063 ns, +0.100 ns |
+| Flat timing, every group | setup and hold met at both corners, setup +0.756 ns or more on every group at the slow corner | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.989 / +0.933 ns (tiles' group), least hold +0.076 / +0.075 ns (top group) | met without and with the fill; least setup +0.880 / +0.858 ns (top group), least hold +0.091 / +0.100 ns |
+| Macro power, sustained workload, no self-test (goal) | 56.0 mW at most | 52.40 mW; the fill adds at most 1.65 mW by the switching bound, 54.05 mW | 52.80 mW; the fill adds at most 1.7 mW by the switching bound, 54.5 mW |
+| Power at the self-test's activity | no higher than release 2.2's 128.1 mW | 123.3 mW (without fill) | 123.4 mW (without fill) |
+| Outline and pins | release 2.4's, pin assignment files unchanged | unchanged, held by the pin check; the top's LEF is new (antenna figures of the pins, TopMetal obstructions over its fill) | unchanged, held by the pin check; the top's LEF adds TopMetal obstructions over its fill |
 | Latency, first vertex word to result | exactly 20 cycles every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 cycles on all 1,024 crossings of the sustained run |
 | Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | 3.000 cycles per decision |
-| Tile placed cells, fill apart | 27,397 at most | 26,516 of 22,651 synthesized | 26,516 of 22,651 synthesized |
-| Top placed cells, fill apart | 23,303 at most, and 1.512 x synthesized (`make signoff-cells`) | 22,340 of 15,400 synthesized (ratio bound 23,284) | 22,340 of 15,400 synthesized (ratio bound 23,284) |
+| Tile placed cells, fill apart | 27,397 at most | 26,516 of 22,651 synthesized (tile unchanged) | 26,516 of 22,651 synthesized |
+| Top placed cells, fill apart | 23,303 at most, and 1.512 x synthesized (`make signoff-cells`) | 22,694 of 15,355 synthesized (ratio bound 23,216, added-cells bound 23,156) | 22,340 of 15,400 synthesized (ratio bound 23,284) |
 | Static IR drop, sustained workload | tile 1%, top 2% | tile 0.035%, top 0.294% (without fill) | tile 0.035%, top 0.294% (without fill) |
-| Static IR drop at self-test activity | top 2% | 0.674% (without fill) | 0.674% (without fill) |
-| Current density | within the DC limits at both activities | pass: tile 9.0%, top 33.2% and 52.2% (without fill) | pass: tile 9.0%, top 33.2% and 52.2% (without fill) |
-| Global route, tracks over adjusted capacity | release 2.2's 1,256 at most | 292 (the routing is release 2.4's) | 292 (the routing is release 2.4's) |
-| Scan shift | every flop on a chain but the spares | tile 2,566; top 3,762, 3,761, 3,761, 3,762 and 88; shift passes on all six | tile 2,566; top 3,762, 3,761, 3,761, 3,762 and 88; shift passes on all six |
-| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 175 of 188, tile 73 of 86, the rest listed; each of the 32 flag groups seen on its own directed pattern | top 175 of 188, tile 73 of 86, the rest listed |
-| SRAM self-test | passes fault-free on the final netlist; each planted fault found | passes; 26 fault runs pass; each SRAM capture gate stuck at 0 reported on its own lane and SRAM (`make sram-gates`) | passes; 26 fault runs pass |
+| Static IR drop at self-test activity | top 2% | 0.670% (without fill) | 0.674% (without fill) |
+| Current density | within the DC limits at both activities | pass: tile 9.0%, top 24.0% and 43.4% (without fill) | pass: tile 9.0%, top 33.2% and 52.2% (without fill) |
+| Global route, tracks over adjusted capacity | release 2.2's 1,256 at most | 1,139 (Metal2 666), detailed routing with no marker | 292 (the routing is release 2.4's) |
+| Scan shift | every flop on a chain but the spares | tile 2,566; top 3,762, 3,762, 3,762, 3,763 and 88; shift passes on all six | tile 2,566; top 3,762, 3,761, 3,761, 3,762 and 88; shift passes on all six |
+| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 175 of 188, tile 73 of 86, the rest listed; each of the 32 flag groups seen on its own directed pattern | top 175 of 188, tile 73 of 86, the rest listed; each flag group seen on its own directed pattern |
+| SRAM self-test | passes fault-free on the final netlist; each planted fault found | passes; 26 fault runs pass; each SRAM capture gate stuck at 0 reported on its own lane and SRAM (`make sram-gates`) | the same |
 | Four-state reset | no unknown control output | passes | passes |
-| Outputs against the previous release | unchanged on the locked bench | the RTL and netlists are release 2.5's; the locked bench passes unchanged | the RTL and netlists are release 2.4's; the locked bench passes unchanged |
-| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (mutant 9 judged equivalent in this draw; the first release run's draw left it surviving, and the reset-upset bench catches it), tile 96.7% / 90% | top 100% / 90% (top mutant 9 judged equivalent in that draw), tile 96.7% / 90% |
+| Outputs against the previous release | unchanged on the locked bench | the locked bench passes unchanged; only a read that meets a core reset returns otherwise, as the interface now states | the RTL and netlists are release 2.5's; the locked bench passes unchanged |
+| Register read across a core reset (`make unit-reg-reset-read`) | one whole word, never changing within a `clk` period of the copy | 1,543 reads, 1,402 with a core reset: 0 copies within 8.316 ns of a change, every word the one due; release 2.6's bridge fails (82 copies, 674 words) | not run; the hazard was present |
+| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 90% (mutant 9 judged equivalent in this draw), tile 96.7% / 90% | top 100% / 90%, tile 96.7% / 90% |
 | Sign-off of the tile and the top | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars and the density rules | SIGNOFF PASS at both levels with the release bars and the density rules |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers |
-| `clk` pin and insertion delay (slow) | beside release 2.4's | 10.8 fF; 1.113/2.530 ns (views unchanged) | 10.8 fF; 1.113/2.530 ns (views unchanged) |
-| ECO stage | drilled on the routed top | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught | `eco/spare_pair` on the filled top: fill taken out and laid again, four nets routed with no marker, 14 groups pass, planted fault caught |
-| SRAM capture gates' twelve stuck-at faults, final netlist | stuck at 0 reported by the self-test, stuck at 1 no output changed | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; stuck at 1 proved on the RTL to change no output where it is used (`make formal-gates-consumer`) | reasoned, not run |
-| Clocks with the fill as ground (`make fill-clocks`) | port registers' spread within sign-off's limits, their shift within the ports' slack, arrivals within the views | spread tile 0.067 ns, top 0.150 / 0.003 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 69 ps past the views, listed misses | not judged |
-| Drop and current density at the fill's power bound (`make fill-ir`) | tile 1%, top 2%; DC limits | tile 0.038%, top 0.324% at 54.49 mW, 0.776% at 125.34 mW (self-test); EM at most 55.3% | not judged |
-| Floating fill on the tile's worst path | input class at the grade | +0.776 ns on an estimate at switch factor 3; the sound ceiling fails, so listed | not judged |
-| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | proved: five lane tasks by k-induction at depth 3, the units' guarantees by induction and reachability; each fault copy fails on its own assertion | not run |
+| `clk` pin and insertion delay (slow) | beside release 2.6's | 10.6 fF; 1.038/2.388 ns | 10.8 fF; 1.113/2.530 ns |
+| ECO stage | drilled on the routed top | `eco/spare_pair` written again for the new top, on the filled top: 14 groups pass, planted fault caught | `eco/spare_pair` on the filled top: 14 groups pass, planted fault caught |
+| SRAM capture gates' twelve stuck-at faults, final netlist | stuck at 0 reported by the self-test, stuck at 1 no output changed | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; stuck at 1 proved on the RTL to change no output where it is used | the same |
+| Clocks with the fill as ground (`make fill-clocks`) | port registers' spread within sign-off's limits, their shift within the ports' slack, arrivals within the views | spread tile 0.067 ns, top 0.154 / 0.004 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 69 ps past the views on `clk`, listed misses; `cfg_clk` within them | spread tile 0.067 ns, top 0.150 / 0.003 ns; latest arrival 2 to 69 ps past the views, listed misses |
+| Drop and current density at the fill's power bound (`make fill-ir`) | tile 1%, top 2%; DC limits | tile 0.038%, top 0.324% at 54.05 mW, 0.774% at 125.17 mW (self-test); EM at most 47.5% | tile 0.038%, top 0.324% at 54.49 mW, 0.776% at 125.34 mW; EM at most 55.3% |
+| Floating fill on the tile's worst path | input class at the grade | +0.776 ns on an estimate at switch factor 3; the sound ceiling fails, so listed (tile unchanged) | the same |
+| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | proved, with the bridge's read data and held fields proved steady while the other clock may take them; each fault copy fails on its own assertion | proved; each fault copy fails on its own assertion |
 
 ## What is closed and what is open
 
-Closed: release 2.6 at commit cfbe161, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+Closed: release 2.7 at commit 4cf1ab1, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
 with the release bars and the kit's density rules on, the locked speed-grade goal met at
-both levels, and the project's own checks passing on the same layouts, the new ones among
-them (`runs/release_2_6.rst`). From release 2.5's open list these were run and closed: the
-SRAM capture gates' stuck-at-0 faults (each fails the self-test on its own lane and SRAM)
-and their stuck-at-1 faults (proved on the RTL to change no output where it is used), the
-flag groups' decode in the capture check (32 of 32 seen on directed patterns; the accepted
-row had matched nothing since the groups were already seen through the self-test and reset
-terms), the lane memory at its consumers from any power-up state (`make
-formal-gates-consumer`: the register file's read-back, the self-test's compares and every
-other output agree with release 2.2's lane, with the top's guarantees proved on their
-units), the port registers' spread and its shift with the fill, the drop and current
-density at the fill's power bound at both levels and both activities, and the trace of the
-tile's carry chains (`runs/carry_chains_2_6.rst`: the worst path holds no adder, so no
-adder change pays). `make capture-check-faults` at the top passes again (188 of 188). The
-fresh review's rows CL1 to CL12 have their fixes. Release 2.5 (f8f4436) stays buildable.
+both levels, and the project's own checks passing on the same layouts
+(`runs/release_2_7.rst`). The register bridge's read across a core reset is mended and has
+its own tests, each of which fails on release 2.6's bridge: a bench of reads with a core
+reset swept across them at the rated clocks (`make unit-reg-reset-read`, also in CI), and
+two guarantees in the bridge's unit proof, the read data steady while a completion is on
+its way to `reg_rdata` and the held fields steady while the core may sample them. The
+bridge's crossing exceptions and their sign-off entries say what holds. The interface
+states what such a read returns, rates `cfg_clk` at 50 ns or slower, and settles the
+second result of a bank read with a new D, the request after `reg_ack` has fallen, the
+chi2 of a photon with no valid vertex and the scrub with the cluster stream unframed.
+Release 2.6 (cfbe161) stays buildable.
 
-Open, each with the run that shows it (`runs/closeout_2_6.rst`):
+Open, each with the run that shows it (`runs/bridge_read_2_7.rst`, `runs/release_2_7.rst`,
+`runs/closeout_2_6.rst`):
 
-- The consumer proof rests on assumptions written down in `tests/formal/README.rst`: the
-  register host keeps the four-phase handshake, and `cfg_clk` rises only after at least
-  two rising edges of `clk` (the interface's clocks give six). With `cfg_clk` as fast as
-  `clk` the bridge's unit proof fails: a core reset pulse during an access lets a stale
-  acknowledge complete the request while the core repeats it, and the next request can
-  overlap the repeat. It is on the RTL with an ideal clock gate, and reaches the netlist
-  only through the equivalence of the netlist with the RTL. The self-test's fault copy
-  fails only under narrowed inputs (the self-test running from reset, every other input
-  at 0), beside a control run of the current lane under the same inputs.
+- The bridge's proofs take the host's four-phase handshake and rising `cfg_clk` edges at
+  least two `clk` edges apart, a bound of the proofs and not a rating (the rated 50 ns
+  gives six). With `cfg_clk` as fast as `clk` both the one-access guarantee and the read
+  data's fail. The bench cannot show a torn word in RTL simulation, so it judges the time
+  of a change against the copy edge; a read's first acknowledge comes 25 to 34 ns after
+  acceptance and so never just before a `cfg_clk` edge; and a core reset that clears
+  `core_done` before the edge that would take it, whose read then returns the value after
+  the reset, is not reached. The bridge's new flag and its synchronizer have no reset and
+  clear once `clk` has run three edges with the request dropped. By reasoning, the
+  interface's reset rules (`clk` may stop only while `rst_n` is asserted) give those edges
+  before the next request is accepted; the proofs and the bench keep `clk` running, so a
+  stopped `clk` is not run.
+- The lane memory's consumer proof rests on the same assumptions and on an ideal clock
+  gate, reaches the netlist only through the equivalence of the netlist with the RTL, and
+  its self-test fault copy fails only under narrowed inputs, beside a control run of the
+  current lane under the same inputs (`tests/formal/README.rst`).
+- The top's global route ends 1,139 tracks over adjusted capacity, within release 2.2's
+  1,256 but against 292 in release 2.6, mostly on Metal2 in the lane strips between the
+  SRAMs. Detailed routing ends with no marker. The cause is the placement's repair, which
+  resized 3,893 cells of the new netlist in one step (release 2.6's resized none), so the
+  top's cell area is also 5.6% larger.
 - The latest clock arrival with the fill as ground runs past the Liberty views' insertion
   delay at every corner, by up to 19 ps in the tile and 69 ps on the top's `clk` (slow),
   listed misses in `tests/fill_clocks_accepted.txt`. A chip that balances its tree against
-  the views must allow for it. The views stay release 2.5's.
+  the views must allow for it. The top's `cfg_clk` is now within its views.
 - Coupling through floating fill is measured only by an estimate: an extraction with the
   fill pieces as nets of their own gave no wire-to-fill coupling. On the estimate at switch
   factor 3 the tile's input class keeps +0.776 ns and its internal class reads +0.723 ns,
@@ -148,7 +165,7 @@ Open, each with the run that shows it (`runs/closeout_2_6.rst`):
 - Sign-off's extraction leaves the metal fill out, so its timing, power, drop and current
   density are those of the layout without fill, and no pending row is listed, since
   sign-off judges the layout it sees and passes. The own checks `make fill-timing`,
-  `make fill-clocks` and `make fill-ir` stand in. Our drop at the top reads 7% (sustained)
+  `make fill-clocks` and `make fill-ir` stand in. Our drop at the top reads 8% (sustained)
   and 14% (self-test) above sign-off's on the same power, unexplained; the switching of the
   top's nets driven by the tiles is counted by neither.
 - The tile keeps 0.047 ns over the grade with the fill counted (0.059 ns without), on
@@ -160,18 +177,18 @@ Open, each with the run that shows it (`runs/closeout_2_6.rst`):
   tiles' places needs them written again.
 - The tile's abstract leaves out its TopMetal fill, and the top's closes TopMetal over the
   tiles' columns. The chip must keep its own GatPoly fill out of the macro.
-- The release run took 69 minutes 48 seconds against release 2.5's 62 minutes 10 seconds,
-  with the new checks and a CI run beside it for its first 13 minutes; the first release
-  run of commit 55e9774 took 74 minutes 48 seconds.
+- The release run took 43 minutes 4 seconds against release 2.6's 69 minutes 48 seconds on
+  that release's machine, with a CI run beside it for its first 9 minutes. The two runs
+  were not made on one machine, so the times do not compare the checks.
 - The flag groups' directed patterns exercise the phase-2 update of one flag per group,
   stuck at 0 only, and not the re-alignment.
 - The locked goal names its figure `setup_slack_func_slow_ns`, which sign-off measures
   only where the slow corner is named `slow`; both configurations name the corners by role
   (`signoff/corners.toml`).
 - Top mutant 9 (copy 0 of the core reset synchronizer's first stage stuck at 1) was judged
-  equivalent in the release run's draw but survived the first release run's, as in release
-  2.4's, and control mutants 92 and 98 survive as before (`runs/mutants.rst`); the unit
-  benches catch all three.
+  equivalent in the release run's draw, as in release 2.6's but not in every draw, and
+  control mutants 92 and 98 survive as before (`runs/mutants.rst`); the unit benches catch
+  all three. The tile's mutant 27 and control mutants 92 and 97 survive as in release 2.6.
 - `make formal-gates-strict` fails, as in releases 2.3 to 2.5 (`tests/formal/README.rst`):
   it compares the lane with release 2.2's in every cycle, and the capture registers' power-up
   values differ by design until the first read. The consumer proof covers where they are
@@ -186,11 +203,11 @@ Open, each with the run that shows it (`runs/closeout_2_6.rst`):
 
 The test command is `make ci`, which `.ci/run` calls from a clean checkout. It runs
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
-bench, mutants, coverage) on both levels, the tile's flow through placement with its
-checks and the equivalence proof, the top's synthesis, and the early sign-off of both
-levels. It took 12 minutes 26 seconds (746 s) from a clean checkout of commit cfbe161
-(release 2.6) with an empty environment, run beside that commit's release run; release
-2.5's record took 718 s on an otherwise idle machine.
+bench, mutants, coverage) on both levels, the register bridge's read bench across a core
+reset with its fault run, the tile's flow through placement with its checks and the
+equivalence proof, the top's synthesis, and the early sign-off of both levels. It took
+8 minutes 34 seconds (514 s) from a clean checkout of commit 4cf1ab1 (release 2.7) with an
+empty environment, run beside that commit's release run; release 2.6's took 746 s.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, runs power and IR on the top at the self-test's
@@ -204,7 +221,8 @@ pictures.
 release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for release 2.1, 36 minutes 3 seconds for commit 33ee500 and
 22 minutes 5 seconds for release 2.2 (commit 092445c), 36 minutes 37 seconds for release 2.3, 30 minutes 58 seconds for release 2.4 and 62 minutes
 10 seconds for release 2.5, whose top density deck alone takes about 22 minutes, and
-69 minutes 48 seconds for release 2.6 (74 minutes 48 seconds for its first release run). `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+69 minutes 48 seconds for release 2.6 (74 minutes 48 seconds for its first release run) and
+43 minutes 4 seconds for release 2.7. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
@@ -220,23 +238,29 @@ timing bounds, and `scripts/density_windows.py` reports a GDS's density by layer
 800 um window (`runs/fill_plan_2_5.rst`). `make fill-clocks` and `make fill-ir` give the
 clock figures and the drop and current density with the fill, `make sram-gates` runs the
 SRAM capture gates' faults on the final netlist, and `make formal-gates-consumer` is the
-lane memory's formal check at its consumers (`runs/closeout_2_6.rst`); each check has a
-`-fault` target that runs it on a bad input.
+lane memory's formal check at its consumers with the register bridge's guarantees
+(`runs/closeout_2_6.rst`, `tests/formal/README.rst`), and `make unit-reg-reset-read` the
+bridge's reads across a core reset (`runs/bridge_read_2_7.rst`); each check has a `-fault`
+target that runs it on a bad input.
 `scripts/speed_paths.py --timing RUN/timing/MODE/CORNER` groups a sign-off run's setup
 paths under a bound by class, and `make stage-slack SLACK_ENDPOINTS=FILE` gives the flow's
 own estimate of chosen tile endpoints at placement, after the tree, at global route and on
 the routed layout (`runs/speed_plan_2_4.rst`).
 
-Releases 1.0 to 2.5 rebuild from their commits: check out 8087a90 (release 1.0),
+Releases 1.0 to 2.6 rebuild from their commits: check out 8087a90 (release 1.0),
 45112ba (release 1.1), 84090d4 (release 1.2), 781a84d (release 2.0), 0f90628 (release
-2.1), 092445c (release 2.2), 67db899 (release 2.3), f33e639 (release 2.4) or f8f4436
-(release 2.5) into a clean checkout with an empty
+2.1), 092445c (release 2.2), 67db899 (release 2.3), f33e639 (release 2.4), f8f4436
+(release 2.5) or cfbe161 (release 2.6) into a clean checkout with an empty
 `build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. The lock now holds release
 2.4's limits files, with the speed-grade goal, and release 2.2's bench, so every earlier
 release fails the lock check against today's lock on the limits (releases 1.0 to 2.1 on
 the bench too), and release 2.3's tile misses the grade. The lock has not changed since
-release 2.4, whose configuration runs without the density rules. None of them was run for
-this release; release 2.5's figures above come from its own release run. Release 1.1's build
+release 2.4, whose configuration runs without the density rules. None of them was run
+whole for this release; release 2.6's figures above come from its own release run, and
+its top was rebuilt through routing from its sources for the comparison in
+`runs/bridge_read_2_7.rst`, with release 2.6's 22,340 placed cells. The ECO drill's edits
+for the top of releases 2.4 to 2.6 are kept in `eco/spare_pair_2_4.tcl`, outside the build
+and CI; they run as `eco/spare_pair/edits.tcl` at commit cfbe161. Release 1.1's build
 applies its change by the ECO stage on release 1.0's top, which that commit still holds.
 Release 1.0's bench predates the checks of CTRL[2]. The GDS checksums in release 1.0's
 notes carried the date of the merge and cannot be repeated; from release 1.1 on the GDS is
