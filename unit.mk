@@ -11,10 +11,10 @@ UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-reg-reset-read unit-reg-reset-read-fault
+  unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-tear unit-reg-reset-tear-fault
 
-unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-reg-reset-read unit-bist-smoke \
-  unit-bist-faults unit-gates
+unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-reg-reset-read unit-reg-reset-tear \
+  unit-bist-smoke unit-bist-faults unit-gates
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -81,7 +81,7 @@ unit-veto-timing:
 	grep -E '^(writes|results|VETO TIMING)' $(UNIT_OUT)/veto_timing.log | tee $(UNIT_OUT)/veto_timing.txt
 	grep -q '^VETO TIMING PASS' $(UNIT_OUT)/veto_timing.log
 
-# register reads through the bridge with a core reset 0 to 100 ns after the core's acknowledge or 0 to 40 ns
+# register reads through the bridge with a core reset 0 to 100 ns after the core's acknowledge or 0 to 60 ns
 # after acceptance
 REG_RESET_READ_LINES := ^(reads|resets|returned|repeats|copies|phases|errors|REG RESET READ)
 unit-reg-reset-read:
@@ -89,13 +89,22 @@ unit-reg-reset-read:
 	grep -E '$(REG_RESET_READ_LINES)' $(UNIT_OUT)/reg_reset_read.log | tee $(UNIT_OUT)/reg_reset_read.txt
 	grep -q '^REG RESET READ PASS' $(UNIT_OUT)/reg_reset_read.log
 
+# register reads through the bridge alone, the core reset's fall reaching the bridge, core_done
+# and each core_rdata bit at its own time, 10 ns before to 3 ns after the edge that loads the word
+REG_RESET_TEAR_RTL := rtl/tof_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/reg_bridge.sv
+REG_RESET_TEAR_LINES := ^(reads|torn loads|returned|errors|REG RESET TEAR)
+unit-reg-reset-tear:
+	$(call unit_run,reg_reset_tear,reg_reset_tear_tb,$(REG_RESET_TEAR_RTL))
+	grep -E '$(REG_RESET_TEAR_LINES)' $(UNIT_OUT)/reg_reset_tear.log | tee $(UNIT_OUT)/reg_reset_tear.txt
+	grep -q '^REG RESET TEAR PASS' $(UNIT_OUT)/reg_reset_tear.log
+
 # Each test must fail on a patched copy of the RTL: the vote replaced by copy 0
 # alone, the table address flop of lane_mem given an asynchronous reset, and
 # the veto taken one cycle late through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
 unit-faults: unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-reg-reset-read-fault unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
+  unit-reg-reset-read-fault unit-reg-reset-tear-fault unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
@@ -159,6 +168,20 @@ unit-reg-reset-read-fault:
 	grep -m 6 changed $(UNIT_FAULTS)/reg_reset_read.txt || true
 	grep -q '^REG RESET READ FAIL' $(UNIT_OUT)/reg_reset_read_fault.log
 	grep -qE '^copies: .*, [1-9][0-9]* within ' $(UNIT_OUT)/reg_reset_read_fault.log
+
+# The bridge keeping a load without looking at the core reset, as release 2.7 did in effect,
+# must return a torn word.
+unit-reg-reset-tear-fault:
+	mkdir -p $(UNIT_FAULTS)/tear
+	rm -f $(UNIT_OUT)/reg_reset_tear_fault.log
+	python3 tests/unit/patch_rtl.py keep_unchecked rtl/reg_bridge.sv $(UNIT_FAULTS)/tear/reg_bridge.sv
+	( $(call unit_run,reg_reset_tear_fault,reg_reset_tear_tb,$(subst rtl/reg_bridge.sv,$(UNIT_FAULTS)/tear/reg_bridge.sv,$(REG_RESET_TEAR_RTL))) ) \
+	  > /dev/null || true
+	grep -E '$(REG_RESET_TEAR_LINES)|returned 0x' $(UNIT_OUT)/reg_reset_tear_fault.log > $(UNIT_FAULTS)/reg_reset_tear.txt || true
+	grep -v 'returned 0x' $(UNIT_FAULTS)/reg_reset_tear.txt
+	grep -m 6 'returned 0x' $(UNIT_FAULTS)/reg_reset_tear.txt || true
+	grep -q '^REG RESET TEAR FAIL' $(UNIT_OUT)/reg_reset_tear_fault.log
+	grep -qE '^returned: .*, [1-9][0-9]* other words' $(UNIT_OUT)/reg_reset_tear_fault.log
 
 # SRAM self-test through the register port: a fault-free test, upset words and a core reset
 .PHONY: unit-bist-smoke unit-bist-smoke-fault

@@ -96,10 +96,11 @@ set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # register bridge, clk to cfg_clk
 # The acknowledge, the idle flag and the core's reset state enter the configuration side through
-# two-flop synchronizers. The read data is loaded at the core's first completion of a request and
-# held, through a core reset too, until the synchronizer outside the core reset sees the request
-# dropped, which is after reg_rdata has copied it at the edge where the synchronized acknowledge
-# completes the request. The same bound of one core period applies.
+# two-flop synchronizers. The read data is loaded at the core's completion of a request, and the
+# acknowledge rises only once that load is kept. A kept word is held, through a core reset too,
+# until the synchronizer outside the core reset sees the request dropped, which is after reg_rdata
+# has copied it at the edge where the synchronized acknowledge completes the request. The same
+# bound of one core period applies.
 set answer_sync [get_cells {u_reg_bridge.u_ack_sync.stage1* u_reg_bridge.u_idle_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set held_answer [get_cells {u_reg_bridge.read_data*}]
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks clk] -to $answer_sync

@@ -6,10 +6,11 @@
 // a synchronizer, and its rise starts exactly one access there. The core's
 // acknowledge brings its held read data back to the port, and its idle flag gates
 // the next acceptance, so an access cut short by the configuration reset never
-// overlaps a new one. The read data is loaded at the core's first completion of a
-// request and held until the configuration side has dropped that request, through
-// flops outside the core reset, so a core reset that makes the core repeat the
-// access never changes the word that the configuration side copies.
+// overlaps a new one. The read data is loaded at the core's completion of a request
+// and kept, through flops outside the core reset, once the core reset is seen to have
+// stayed high at the edge after the load. The acknowledge waits for that check, and
+// a core reset that makes the core repeat the access reloads an unchecked word but
+// never changes a kept one, which the configuration side copies.
 module reg_bridge
   import tof_pkg::*;
 (
@@ -52,6 +53,10 @@ module reg_bridge
   logic                  ack;
   logic                  idle;
   logic                  request_held;
+  logic                  loaded;
+  logic                  loaded_last;
+  logic                  core_running;
+  logic                  kept;
   logic                  answered;
   logic [REG_DATA_W-1:0] read_data;
 
@@ -163,7 +168,7 @@ module reg_bridge
       ack <= 1'b0;
     end else if (!request_seen) begin
       ack <= 1'b0;
-    end else if (core_done) begin
+    end else if (kept | (core_done & answered)) begin
       ack <= 1'b1;
     end
   end
@@ -172,7 +177,7 @@ module reg_bridge
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= ~(request_seen | busy | ack);
+      idle <= ~(request_seen | busy | ack | loaded | loaded_last | kept);
     end
   end
 
@@ -187,20 +192,33 @@ module reg_bridge
     .q     (request_held)
   );
 
-  // Set at the core's first completion of a request and cleared once the request
-  // is seen dropped. It has no reset: a core reset between the completion and the
-  // copy must not let the repeated access reload the read data. The set comes
-  // first, since the two synchronizers of the request may resolve a cycle apart.
+  // The core reset clears core_done and core_rdata asynchronously, and its clear
+  // reaches their loads here at different times, so a load in the cycle of its fall
+  // can mix old and cleared bits. A load is therefore kept only if the core reset is
+  // still seen high at the next edge. Any clear that reached a load in time is seen
+  // there, because the path from the reset synchronizers to core_running is timed
+  // like any other, and the decision waits one more edge to settle.
   always_ff @(posedge clk) begin
-    if (core_done) begin
+    loaded <= core_done & ~answered;
+    loaded_last <= loaded;
+    core_running <= rst_n;
+    kept <= loaded_last & core_running;
+  end
+
+  // Set when a load is kept and cleared once the request is seen dropped. It has no
+  // reset: a core reset between the acknowledge and the copy must not let the
+  // repeated access reload the read data. The set comes first, since the two
+  // synchronizers of the request may resolve a cycle apart.
+  always_ff @(posedge clk) begin
+    if (kept) begin
       answered <= 1'b1;
     end else if (!request_held) begin
       answered <= 1'b0;
     end
   end
 
-  // No reset here either, because cfg_clk may be copying it when the core
-  // reset asserts. It is loaded once per request.
+  // No reset here either, because cfg_clk may be copying it when the core reset
+  // asserts. Once kept, it holds until the request is dropped.
   always_ff @(posedge clk) begin
     if (core_done && !answered) begin
       read_data <= core_rdata;

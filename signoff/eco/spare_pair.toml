@@ -143,7 +143,7 @@ reason = "held from acceptance until the request is dropped; the core samples th
 scheme = "qualified"
 from = ["u_reg_bridge.read_data"]
 to = ["u_reg_bridge.reg_rdata"]
-reason = "loaded at the core's first completion of a request and held, through a core reset too, until the request is seen dropped; copied to reg_rdata only at the edge where the synchronized acknowledge completes the request, before it drops"
+reason = "loaded at the core's completion of a request, and acknowledged only once the load is kept; a kept word is held, through a core reset too, until the request is seen dropped, and copied to reg_rdata only at the edge where the synchronized acknowledge completes the request, before it drops"
 
 # resets
 [[crossing]]

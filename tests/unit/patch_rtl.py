@@ -105,6 +105,17 @@ def read_data_every_done(text):
     return patched
 
 
+def keep_unchecked(text):
+    # Every load kept, whatever the core reset did by the next edge, which is what release
+    # 2.7 did in effect. core_running stays in place with nothing reading it.
+    old = "    kept <= loaded_last & core_running;\n"
+    patched = replace_once(text, old, "    kept <= loaded_last;\n")
+    changed = [line for line, other in zip(text.splitlines(), patched.splitlines()) if line != other]
+    if changed != [old.rstrip("\n")] or patched.count("core_running") != text.count("core_running") - 1:
+        raise ValueError(old)
+    return patched
+
+
 # Each clock gate's enable as written in the RTL, for the faults that tie it to 1
 GATE_ENABLES = {
     "bank_q": "bank_dout_new",
@@ -139,7 +150,7 @@ PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "la
            "table_q_same_cycle": table_q_same_cycle, "side_pipe_late": side_pipe_late, "best_late": best_late,
            "result_late": result_late, "read_tags_late": read_tags_late, "side_entry_late": side_entry_late,
            "compare_early": compare_early, "compare_late": compare_late,
-           "read_data_every_done": read_data_every_done}
+           "read_data_every_done": read_data_every_done, "keep_unchecked": keep_unchecked}
 PATCHES.update({f"{group}_always_on": functools.partial(gate_always_on, group=group) for group in GATE_ENABLES})
 
 

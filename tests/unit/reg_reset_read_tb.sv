@@ -17,8 +17,9 @@ module reg_reset_read_tb;
   localparam int DELAY_STEPS = 1000;
   localparam realtime DELAY_STEP = 0.1ns;
 
-  // reset delays 0 to 40 ns after acceptance, across the acknowledge's rise 25 to 34 ns after it
-  localparam int ACCEPT_STEPS = 400;
+  // reset delays 0 to 60 ns after acceptance, across the load 25 to 34 ns after it, the edge
+  // that checks it and the acknowledge's rise three edges after the load
+  localparam int ACCEPT_STEPS = 600;
   localparam int CONTROL_EVERY = 10;
   localparam realtime PHASE_BIN = 0.1ns;
   localparam int PHASE_BINS = 84;
@@ -121,15 +122,16 @@ module reg_reset_read_tb;
 
   // one read, with a core reset DELAY after the core's acknowledge rises, or after the bridge
   // accepts the request
-  // The read must return the register's value from before the reset if the core acknowledged
-  // it before the reset, and its reset value otherwise. A reset in the same time step as the
-  // acknowledge allows either.
+  // The read must return the register's value from before the reset if the bridge kept the
+  // core's answer, which it does when the core reset is still high at the clk edge after the
+  // answer is loaded, and its reset value otherwise. A reset in the same time step as that
+  // edge allows either.
   bit read_done = 1'b0;
   int resets = 0;
   int repeats = 0;
-  realtime ack_rose = -1.0e6;
+  realtime loaded_rose = -1.0e6;
 
-  always @(posedge dut.u_reg_bridge.ack) ack_rose = $realtime;
+  always @(posedge dut.u_reg_bridge.loaded) loaded_rose = $realtime;
 
   typedef enum {NO_RESET, AFTER_ACK, AFTER_ACCEPT} reset_kind_t;
   typedef enum {EXPECT_OLD, EXPECT_RESET, EXPECT_EITHER} expect_t;
@@ -157,8 +159,9 @@ module reg_reset_read_tb;
                          kind == AFTER_ACK ? "acknowledged" : "accepted"));
         end else begin
           #(delay);
-          if (ack_rose == $realtime) expected = EXPECT_EITHER;
-          else if (ack_rose < accepted) expected = EXPECT_RESET;
+          if (loaded_rose < accepted) expected = EXPECT_RESET;
+          else if ($realtime - loaded_rose - CLK_PERIOD < -0.5ps) expected = EXPECT_RESET;
+          else if ($realtime - loaded_rose - CLK_PERIOD < 0.5ps) expected = EXPECT_EITHER;
           rst_n = 1'b0;
           #(RESET_WIDTH / 2);
           if (dut.u_reg_bridge.rst_n !== 1'b0) fail("core reset not seen by the bridge");
@@ -181,7 +184,7 @@ module reg_reset_read_tb;
     automatic int controls = 0;
     automatic int old_values = 0;
     automatic int reset_values = 0;
-    automatic int before_ack = 0;
+    automatic int before_check = 0;
     automatic int phases = 0;
     $timeformat(-9, 3, " ns", 12);
 
@@ -207,7 +210,7 @@ module reg_reset_read_tb;
         read_across_reset(address, kind, delay, data, expected);
         reads++;
         controls += control;
-        before_ack += expected == EXPECT_RESET;
+        before_check += expected == EXPECT_RESET;
 
         if (data === written && expected != EXPECT_RESET) begin
           old_values++;
@@ -229,7 +232,7 @@ module reg_reset_read_tb;
     if (resets != DELAY_STEPS + ACCEPT_STEPS + 2) begin
       fail($sformatf("%0d core resets made, %0d planned", resets, DELAY_STEPS + ACCEPT_STEPS + 2));
     end
-    if (before_ack == 0 || before_ack == ACCEPT_STEPS + 1) fail("the sweep after acceptance missed the acknowledge");
+    if (before_check == 0 || before_check == ACCEPT_STEPS + 1) fail("the sweep after acceptance missed the check edge");
     if (copies < 2 * reads) fail($sformatf("%0d copies at complete edges for %0d reads and writes", copies, 2 * reads));
     if (repeats == 0 || stale_copies == 0) fail("no read had its access repeated or its stale acknowledge copied");
     if (phases < PHASE_BINS) fail($sformatf("clk phase at acceptance reached %0d of %0d bins", phases, PHASE_BINS));
@@ -237,7 +240,7 @@ module reg_reset_read_tb;
 
     $display("reads: %0d, %0d with a core reset 0 to %.0f ns after ack or 0 to %.0f ns after acceptance, %0d without",
              reads, resets, DELAY_STEPS * DELAY_STEP, ACCEPT_STEPS * DELAY_STEP, controls);
-    $display("resets before ack: %0d, reset value due", before_ack);
+    $display("resets before the check edge: %0d, reset value due", before_check);
     $display("returned: %0d old values, %0d reset values, %0d words other than the one due", old_values, reset_values,
              reads - old_values - reset_values);
     $display("repeats: %0d reads with the core access repeated after the reset, %0d copies on a cleared acknowledge",
