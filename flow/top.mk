@@ -65,12 +65,19 @@ $(TOP_OUT) $(TOP_REPORTS) $(TOP_LOGS):
 	mkdir -p $@
 
 # synthesis
+# The netlist is synthesized with release 2.7's register bridge and then edited to the current
+# one, so that the rest of the top keeps release 2.7's mapping (flow/top/bridge_edit.py).
+# Sign-off's equivalence check compares the edited netlist with the RTL.
+TOP_BRIDGE_BASE := flow/top/reg_bridge_base.sv
+TOP_SYNTH_BASE_RTL := $(subst rtl/reg_bridge.sv,$(TOP_BRIDGE_BASE),$(TOP_SYNTH_RTL))
 top-synth: $(TOP_NETLIST)
 $(TOP_STAMPS)/synth.sha: $(TILE_LEF) $(TILE_LIB_slow) FORCE
-	$(call stamp,synth,$(TOP_SYNTH_RTL) $(TOP_SDC_FILES) $(TOP_KIT_FILES) tools/synth.tcl tools/tools.mk)
+	$(call stamp,synth,$(TOP_SYNTH_BASE_RTL) flow/top/bridge_edit.py $(TOP_SDC_FILES) $(TOP_KIT_FILES) \
+	  tools/synth.tcl tools/tools.mk)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha | $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_OUT)/synth_stages
-	$(top_env) RTL_FILES='$(TOP_SYNTH_RTL)' $(call synthesize,$(TOP_LOGS)/synth.log)
+	$(top_env) RTL_FILES='$(TOP_SYNTH_BASE_RTL)' NETLIST=$(TOP_OUT)/synth_base.v $(call synthesize,$(TOP_LOGS)/synth.log)
+	python3 flow/top/bridge_edit.py $(TOP_OUT)/synth_base.v $@
 
 # floorplan: macros, rows, blockages and pins
 top-floorplan: $(TOP_OUT)/floorplan.odb
