@@ -1,8 +1,8 @@
-# Two spare inverters of the spine group at x = 1324 um, in series in front of the D input of
+# Two spare inverters of the spine group at x = 1323 and 1327 um, in series in front of the D input of
 # one copy of the register map, which leaves its function as it is
 
-eco_spare spare_inv_30 sg13g2_inv_2 1323.84 937.44
-eco_spare spare_inv_31 sg13g2_inv_2 1325.76 937.44
+eco_spare spare_inv_30 sg13g2_inv_2 1322.88 929.88
+eco_spare spare_inv_31 sg13g2_inv_2 1326.72 945
 
 eco_expect {u_reg_file.copy\[2\]\[88\]$_DFF_PP0_} D _03440_
 
