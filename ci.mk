@@ -18,7 +18,7 @@ ci-function:
 
 # the register bridge's reads across a core reset, and their fault copies
 ci-unit:
-	$(MAKE) unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-tear unit-reg-reset-tear-fault
+	$(MAKE) unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear unit-reg-reset-tear-fault
 
 # tile through global placement, its checks and the equivalence proof
 ci-tile: ci-flow

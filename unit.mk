@@ -11,7 +11,7 @@ UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 
 .PHONY: sram-access sram-power-probe unit unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-faults \
   unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-tear unit-reg-reset-tear-fault
+  unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear unit-reg-reset-tear-fault
 
 unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-reg-reset-read unit-reg-reset-tear \
   unit-bist-smoke unit-bist-faults unit-gates
@@ -83,7 +83,7 @@ unit-veto-timing:
 
 # register reads through the bridge with a core reset 0 to 100 ns after the core's acknowledge or 0 to 60 ns
 # after acceptance
-REG_RESET_READ_LINES := ^(reads|resets|returned|repeats|copies|phases|errors|REG RESET READ)
+REG_RESET_READ_LINES := ^(reads|resets|returned|repeats|copies|phases|acks|errors|REG RESET READ)
 unit-reg-reset-read:
 	$(call unit_run,reg_reset_read,reg_reset_read_tb,$(UNIT_RTL))
 	grep -E '$(REG_RESET_READ_LINES)' $(UNIT_OUT)/reg_reset_read.log | tee $(UNIT_OUT)/reg_reset_read.txt
@@ -104,7 +104,7 @@ unit-reg-reset-tear:
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
 unit-faults: unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-reg-reset-read-fault unit-reg-reset-tear-fault unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
+  unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear-fault unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)
@@ -168,6 +168,17 @@ unit-reg-reset-read-fault:
 	grep -m 6 changed $(UNIT_FAULTS)/reg_reset_read.txt || true
 	grep -q '^REG RESET READ FAIL' $(UNIT_OUT)/reg_reset_read_fault.log
 	grep -qE '^copies: .*, [1-9][0-9]* within ' $(UNIT_OUT)/reg_reset_read_fault.log
+
+# The acknowledge of a repeated access set before the core's answer must be seen.
+unit-reg-reset-read-ack-fault:
+	mkdir -p $(UNIT_FAULTS)/ack
+	rm -f $(UNIT_OUT)/reg_reset_read_ack_fault.log
+	python3 tests/unit/patch_rtl.py ack_before_answer rtl/reg_bridge.sv $(UNIT_FAULTS)/ack/reg_bridge.sv
+	( $(call unit_run,reg_reset_read_ack_fault,reg_reset_read_tb,$(subst rtl/reg_bridge.sv,$(UNIT_FAULTS)/ack/reg_bridge.sv,$(UNIT_RTL))) ) \
+	  > /dev/null || true
+	grep -E '$(REG_RESET_READ_LINES)' $(UNIT_OUT)/reg_reset_read_ack_fault.log | tee $(UNIT_FAULTS)/reg_reset_read_ack.txt
+	grep -q '^REG RESET READ FAIL' $(UNIT_OUT)/reg_reset_read_ack_fault.log
+	grep -qE '^acks: .*, [1-9][0-9]* before ' $(UNIT_OUT)/reg_reset_read_ack_fault.log
 
 # The bridge keeping a load without looking at the core reset, as release 2.7 did in effect,
 # must return a torn word.

@@ -165,6 +165,7 @@ module sram_gates_tb;
   };
 
   // witness counts, from the release of the core reset to the end of the run
+  // The window opens and closes at a falling clk edge, so that it holds whole cycles.
   bit     counting = 1'b0;
   longint cycles = 0;
   longint cell_ones [GATES];
@@ -318,6 +319,7 @@ module sram_gates_tb;
     // tables loaded after the test, two words in two lanes
     load_and_read(0, 7, CMD_WRITE, 64'h0000_0042_1234_5678);
     load_and_read(2, 300, CMD_RAW, 64'hA5C3_0F96_7E81_1DB4);
+    @(negedge clk);
     counting = 1'b0;
     repeat (4) @(negedge cfg_clk);
 

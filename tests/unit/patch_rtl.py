@@ -116,6 +116,18 @@ def keep_unchecked(text):
     return patched
 
 
+def ack_before_answer(text):
+    # core_done inverted in the acknowledge's set over an answered request (top control
+    # mutant 102 of the release 2.8 draw), so a repeated access is acknowledged before the
+    # core answers it.
+    old = "    end else if (kept | (core_done & answered)) begin\n"
+    patched = replace_once(text, old, "    end else if (kept | (~core_done & answered)) begin\n")
+    changed = [line for line, other in zip(text.splitlines(), patched.splitlines()) if line != other]
+    if changed != [old.rstrip("\n")]:
+        raise ValueError(old)
+    return patched
+
+
 # Each clock gate's enable as written in the RTL, for the faults that tie it to 1
 GATE_ENABLES = {
     "bank_q": "bank_dout_new",
@@ -150,7 +162,8 @@ PATCHES = {"single_vote": single_vote, "reset_table_addr": reset_table_addr, "la
            "table_q_same_cycle": table_q_same_cycle, "side_pipe_late": side_pipe_late, "best_late": best_late,
            "result_late": result_late, "read_tags_late": read_tags_late, "side_entry_late": side_entry_late,
            "compare_early": compare_early, "compare_late": compare_late,
-           "read_data_every_done": read_data_every_done, "keep_unchecked": keep_unchecked}
+           "read_data_every_done": read_data_every_done, "keep_unchecked": keep_unchecked,
+           "ack_before_answer": ack_before_answer}
 PATCHES.update({f"{group}_always_on": functools.partial(gate_always_on, group=group) for group in GATE_ENABLES})
 
 

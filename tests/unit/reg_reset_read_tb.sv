@@ -103,6 +103,25 @@ module reg_reset_read_tb;
     end
   end
 
+  // The acknowledge answers the core's access, so it rises only after core_done has risen
+  // since the synchronized request last rose, and never at the same edge.
+  realtime request_seen_rose = -1.0e6;
+  realtime done_rose = -1.0e6;
+  int acks = 0;
+  int early_acks = 0;
+
+  always @(posedge dut.u_reg_bridge.request_seen) request_seen_rose = $realtime;
+  always @(posedge dut.u_reg_file.core_done) done_rose = $realtime;
+
+  always @(posedge dut.u_reg_bridge.ack) begin
+    acks++;
+    if (!(done_rose > request_seen_rose && done_rose < $realtime)) begin
+      early_acks++;
+      fail($sformatf("ack rose with no earlier core_done since the request was seen (request %.3f ns, core_done %.3f ns)",
+                     request_seen_rose, done_rose));
+    end
+  end
+
   // core accesses, and the clk phase at each acceptance
   realtime clk_rose = 0.0;
   int accesses = 0;
@@ -248,6 +267,7 @@ module reg_reset_read_tb;
     $display("copies: %0d at complete edges, closest read_data change %.3f ns before one, %0d within %.3f ns",
              copies, closest, late_changes, CLK_PERIOD);
     $display("phases: clk at acceptance in %0d of %0d bins of %.1f ns", phases, PHASE_BINS, PHASE_BIN);
+    $display("acks: %0d in the core, %0d before the core's answer", acks, early_acks);
     $display("errors: %0d, timeouts %0d", errors, host.timeouts);
     if (errors != 0) begin
       $error("register reads across a core reset wrong");
