@@ -7,7 +7,7 @@
 FILL_IR_OUT := build/fill_ir
 FILL_IR_SUPPLY := 1.2
 FILL_IR_THREADS := 3
-FILL_IR_BOUND_MW := 54.05
+FILL_IR_BOUND_MW := 52.87
 FILL_IR_TILE_DEF := build/tof3_tile/final.def
 FILL_IR_TOP_DEF := $(RELEASE_TOP)/final.def
 FILL_IR_TILE_LEFS := $(TECH_LEF) $(STDCELL_LEF)

@@ -69,6 +69,10 @@ Releases
      - 4cf1ab1
      - release 2.6's macro with the register bridge's read data held through a core reset,
        the top laid out again, in release 2.6's outline, pins and tile
+   * - 2.8
+     - RELCOMMIT
+     - release 2.7's macro with the register bridge's load kept only if the core reset
+       stayed high, the top laid out again, in release 2.7's outline, pins and tile
 
 Releases 1.0 to 1.2 are two-lane macros of one outline and one pin assignment, and
 each of them replaced the one before as a drop-in. Release 2.0 is a new macro. Its
@@ -80,11 +84,83 @@ Release 2.3 keeps all of release 2.2 at its pins and draws less power. Release 2
 keeps all of release 2.3 at its pins and at the operating clock, with setup margin for a
 clock 10% faster. Release 2.5 keeps all of release 2.4 and adds the fill. Release 2.6 is
 release 2.5, unchanged at every view. Release 2.7 keeps release 2.6 at its pins but for a
-register read that meets a core reset, with new views of the top. The register bridge's
-proofs assume the host's
+register read that meets a core reset, with new views of the top. Release 2.8 keeps
+release 2.7 at its pins but for the same case, a register read whose completion a core
+reset cuts, and for a register acknowledge three ``clk`` edges later, with new views of the
+top. The register bridge's proofs assume the host's
 four-phase handshake and rising ``cfg_clk`` edges at least two ``clk`` edges apart, and fail
 with ``cfg_clk`` as fast as ``clk`` (``tests/formal/README.rst``). That bound belongs to the
 proofs and is not a rating. ``cfg_clk`` is rated at 50 ns or slower, which gives six.
+
+Changes against release 2.7
+---------------------------
+
+Release 2.8 replaces release 2.7 at the same outline and pins. The register map and ID, the
+traffic function, the latency of 20 cycles, the throughput and the tile are release 2.7's,
+and the locked bench passes unchanged. Two behaviours at the ports changed. A register read
+whose completion a core reset cuts now returns one whole word: the register's value from
+before the reset if the core answered at least one ``clk`` cycle before ``rst_n`` fell, its
+value after the reset if ``rst_n`` fell before the answer, and either of the two in between
+(interface, section Core reset alone). Before, a reset falling a few ns before the bridge's
+loading edge could leave a word of old and cleared bits. And the acknowledge of every access
+rises three ``clk`` edges (25 ns) later, since the bridge keeps a load only once it has seen
+the core reset high at the next edge. The top's netlist is release 2.7's with the bridge's
+four flops and six gates edited in, and the top was laid out again with release 2.7's flow
+(``runs/bridge_keep_2_8.rst``), so its timing views and LEF are new and the chip must take
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.7
+     - Release 2.8
+   * - Setup slack at 8.316 ns, slow corner (tile, top)
+     - +0.815 ns, +1.039 ns
+     - +0.815 ns, +0.975 ns (grade: +0.756 ns)
+   * - Hold slack, fast corner (tile, top)
+     - +0.062 ns, +0.076 ns
+     - +0.062 ns, +0.093 ns
+   * - Power, sustained workload, no self-test
+     - 52.40 mW
+     - 51.29 mW (goal 56.0 mW)
+   * - Power at the self-test's activity
+     - 123.3 mW
+     - 121.6 mW
+   * - Static IR drop, sustained / self-test activity
+     - 0.294% / 0.670%
+     - 0.290% / 0.665%
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 10.6, 10.9, 11.3 fF
+     - 11.3, 11.5, 11.8 fF
+   * - ``clk`` insertion delay, min and max (slow, typical, fast), ns
+     - 1.04/2.39, 0.70/1.59, 0.50/1.11
+     - 1.12/2.45, 0.75/1.64, 0.53/1.15
+   * - ``clk`` to ``res_data`` (slow, typical, fast), ns
+     - 2.79, 1.77, 1.18
+     - 3.41, 2.17, 1.46
+   * - ``clk`` and ``cfg_clk`` to ``scan_out`` (slow), ns
+     - 3.75, 2.02
+     - 3.76, 1.92
+   * - ``cfg_clk`` pin capacitance (slow, typical, fast)
+     - 25.0, 25.2, 25.5 fF
+     - 19.2, 20.0, 21.0 fF
+   * - ``cfg_clk`` insertion delay, min and max (slow), ns
+     - 0.62/0.63
+     - 0.62/0.65
+   * - Placed cells, fill apart
+     - top 22,694, tile 26,516
+     - top 22,758, tile 26,516
+   * - Scan chains
+     - 3,762, 3,762, 3,762, 3,763 and 88 flops
+     - 3,763, 3,763, 3,763, 3,764 and 88 flops
+
+The figures of the views are read by ``scripts/view_figures.py`` at an input transition
+of 0.0966 ns and a load of 10 fF. The result bus leaves the macro 0.62 ns later at the slow
+corner than in release 2.7, within the port budgets that sign-off checks, so a chip that
+timed its result path against release 2.7's views must time it again; the ``clk`` tree
+arrives up to 0.07 ns later. The ECO drill's spares are new for the new layout.
 
 Changes against release 2.6
 ---------------------------
@@ -1172,14 +1248,15 @@ samples and launches on the rising edge of each clock.
      - south
      - Metal4
      - x = 1832.64 um
-     - 10.6, 10.9, 11.3 fF
+     - 11.3, 11.5, 11.8 fF
    * - ``cfg_clk``
      - north
      - Metal4
      - x = 984.00 um
-     - 25.0, 25.2, 25.5 fF
+     - 19.2, 20.0, 21.0 fF
 
-These are release 2.7's views. Release 2.6's gave 10.8, 11.1 and 11.5 fF for ``clk`` and
+These are release 2.8's views. Release 2.7's gave 10.6, 10.9 and 11.3 fF for ``clk`` and
+25.0, 25.2 and 25.5 fF for ``cfg_clk``, release 2.6's 10.8, 11.1 and 11.5 fF for ``clk`` and
 19.1, 19.9 and 20.9 fF for ``cfg_clk``, release 2.1's 199.3, 180.8 and 162.5 fF for
 ``clk`` and 18.9, 19.7 and 20.7 fF for ``cfg_clk``, and release 2.0's 157.9, 143.8 and
 129.9 fF and 24.3, 24.5 and 25.0 fF. From release 2.2 the ``clk`` pin drives one buffer
@@ -1188,7 +1265,7 @@ beside it.
 The chip balances its clock tree against the insertion delay in the Liberty views. The
 views give the earliest and latest path from each clock pin to the macro's registers as
 a table over the input transition. At 0.0966 ns of input transition, the earlier and
-later of the rise and fall arcs (``scripts/view_figures.py``), release 2.7's read:
+later of the rise and fall arcs (``scripts/view_figures.py``), release 2.8's read:
 
 .. list-table::
    :header-rows: 1
@@ -1199,13 +1276,13 @@ later of the rise and fall arcs (``scripts/view_figures.py``), release 2.7's rea
      - Typical (min, max)
      - Fast (min, max)
    * - ``clk``
-     - 1.04, 2.39 ns
-     - 0.70, 1.59 ns
-     - 0.50, 1.11 ns
+     - 1.12, 2.45 ns
+     - 0.75, 1.64 ns
+     - 0.53, 1.15 ns
    * - ``cfg_clk``
-     - 0.62, 0.63 ns
-     - 0.41, 0.43 ns
-     - 0.29, 0.30 ns
+     - 0.62, 0.65 ns
+     - 0.41, 0.44 ns
+     - 0.28, 0.32 ns
 
 The spread of ``clk`` is mostly deliberate. The tree reaches the four tile clock pins
 about 1 ns early, by the latency of the tile's own tree, and reaches the SRAMs ahead of
@@ -1374,12 +1451,13 @@ table compares the result with the released DEF.
 
 Every spare of both levels is free in release 2.1. The stage is drilled on each build
 by ``eco/spare_pair``, which puts two spare inverters of a spine group in series in
-front of one data input of the register map. On the layout of release 2.7 these are
-``spare_inv_30`` at (1323.84, 937.44) um and ``spare_inv_31`` at (1325.76, 937.44) um,
+front of one data input of the register map. On the layout of release 2.8 these are
+``spare_inv_30`` at (1322.88, 929.88) um and ``spare_inv_31`` at (1326.72, 945.00) um,
 in front of the D input of ``u_reg_file.copy[2][88]`` (net ``_03440_``). The edits name
 nets and places of one layout, so they are written again for every new layout of the
-top. Those of releases 2.4 to 2.6 are kept in ``eco/spare_pair_2_4.tcl``, outside the
-build, and run as ``eco/spare_pair/edits.tcl`` at commit cfbe161. ``make signoff`` builds the drill on the routed top and signs it off
+top. Those of releases 2.4 to 2.6 are kept in ``eco/spare_pair_2_4.tcl`` and run as
+``eco/spare_pair/edits.tcl`` at commit cfbe161, and those of release 2.7 are kept in
+``eco/spare_pair_2_7.tcl`` and run at commit 4cf1ab1, both outside the build. ``make signoff`` builds the drill on the routed top and signs it off
 on the frozen layout, equivalence, routing, antennas, timing and the bench, and a copy
 with one of its spares moved by a site must fail the frozen check. The drill is not
 part of any release. On the filled top of release 2.5 the drill's four nets routed with

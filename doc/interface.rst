@@ -772,11 +772,15 @@ the core, so the core leaves reset after the second rising ``clk`` edge at which
   discards the crossings in flight, so ``res_valid`` stays low until the vertex stream
   is framed again.
 
-It keeps the contents of the banks and tables and never changes an SRAM input except
-at a ``clk`` edge, so a reset during an access cannot corrupt a table word. An SRAM
-access formed at the ``clk`` edge before ``rst_n`` falls is still made at the next
-edge, so a table write or scrub write-back formed there is completed during the reset.
-It does not touch the configuration domain.
+It keeps the contents of the banks and tables and changes an SRAM input only at a ``clk``
+edge. An SRAM access formed at the ``clk`` edge before ``rst_n`` falls is still made at
+the next edge, so a table write or scrub write-back formed there is completed during the
+reset. A table write or scrub write-back formed at the first ``clk`` edge after ``rst_n``
+falls is not protected. The reset clears the flops that form it at slightly different
+times, so it can write a wrong word, or write to an address that no command named, and a
+table read command can turn into a write. After a core reset asserted with the scrub
+enabled or with a table command under way, software must therefore load the tables again.
+The core reset does not touch the configuration domain.
 
 The streams are ignored while the core is in reset. The first input cycle that counts
 is the one sampled at the first rising ``clk`` edge after the core leaves reset.
@@ -789,10 +793,11 @@ that way is rejected, because the staging was forgotten. The same happens to a w
 or raw write command (TBL_CMD 1 or 2) whose table write was already made before the
 reset. It is performed again after the reset and rejected, so it is acknowledged with
 STATUS[5] set although the table word was written, and software reads such a word back
-rather than trust STATUS[5]. A read that meets a core reset returns one whole word, the
-register's value from before the reset if the core answered the read before the reset,
-and its value after the reset otherwise. The core reset also erases the core's record of
-an access in progress, so for a write the outcome depends on when ``reg_ack`` rises.
+rather than trust STATUS[5]. A read that meets a core reset returns one whole word. It is
+the register's value from before the reset if the core answered the read at least one
+``clk`` cycle before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before
+the answer, and either of the two in between. The core reset also erases the core's record
+of an access in progress, so for a write the outcome depends on when ``reg_ack`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -814,7 +819,8 @@ after it ends, may therefore have been cleared by that reset, so software reads 
 register back.
 
 After a core reset, software must set WEIGHTS, THR_CHI2, THR_DT and OFFSET again if
-they differ from the reset values, and then set CTRL. The tables keep their contents.
+they differ from the reset values, and then set CTRL. The tables keep their contents,
+except after a reset that meets a table write as described above.
 
 Configuration reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

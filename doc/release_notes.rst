@@ -1,6 +1,77 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.8
+-----------
+
+Release 2.8 of the Amboseli-TOF macro is commit RELCOMMIT. It is release 2.7 with the
+register bridge's load checked against the core reset. Release 2.7's bridge set its
+``answered`` flag and loaded its read data at one ``clk`` edge from the register file's
+``core_done`` and ``core_rdata``, which the core reset clears asynchronously, so a reset
+falling a few ns before that edge could leave a word of old and cleared bits that the read
+repeated after the reset returned. Release 2.8 keeps a load only if the core reset is still
+high at the next ``clk`` edge. A read that meets a core reset returns one whole word, the
+register's value from before the reset if the core answered at least one ``clk`` cycle
+before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before the answer, and
+either of the two in between. The top is laid out again. The tile, the outline, the pins,
+the register map, the latency and the operating clock are release 2.7's, and the top's
+timing views and LEF are new. A clean checkout of the commit rebuilt both levels with
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in RELTIME and gave SIGNOFF PASS for the tile
+and the top with the release bars, the density rules on and the speed-grade goal met.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - ``reg_bridge`` records each load of its read data and keeps it only if the core
+       reset, sampled as data, is still high at the next ``clk`` edge (four flops); the
+       acknowledge and ``answered`` rise from a kept load, three ``clk`` edges after it
+   * - Interface
+     - what a read that meets a core reset returns, with the two bounds of time; a table
+       write or scrub write-back that a core reset meets at its first ``clk`` edge is not
+       protected, and software loads the tables again after such a reset
+   * - Constraints and sign-off configuration
+     - the read data's comment and waivers say what holds; no bound changed
+   * - Top synthesis and layout
+     - synthesized with release 2.7's bridge and edited to the current one by
+       ``flow/top/bridge_edit.py``; laid out again with release 2.7's flow
+   * - Views
+     - the top's timing views, SDC and LEF rebuilt; the tile's unchanged
+   * - Own checks
+     - ``make unit-reg-reset-tear`` and its fault run; ``make unit-reg-reset-read`` turns
+       its expectation at the checking edge, sweeps to 60 ns and checks that every
+       acknowledge follows the core's answer, with a second fault run; the SRAM gates'
+       witness window holds whole ``clk`` cycles; the fill-clocks list and the fill's
+       power bound measured on the new layout; the ECO drill's spares moved for the new
+       top
+
+Figures
+~~~~~~~
+
+The top's setup slack at the slow corner is +0.975 ns (release 2.7: +1.039 ns) and its hold
+slack at the fast corner +0.093 ns (+0.076 ns). The sustained power is 51.29 mW and 121.6 mW
+at the self-test's activity. The ``clk`` pin loads 11.3 fF and its latest insertion delay at
+the slow corner is 2.45 ns (2.39 ns); the ``cfg_clk`` pin loads 19.2 fF (25.0 fF). The
+latest ``clk`` to ``res_data`` at the slow corner is 3.41 ns (2.79 ns), so a chip must time
+the result bus against the new views. The top's global route ends 770 tracks over capacity.
+Open items are listed in the README with their runs.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit RELCOMMIT.
+
+::
+
+RELCHECKSUMS
+
 Release 2.7
 -----------
 

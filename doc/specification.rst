@@ -319,7 +319,13 @@ period leaves after the setup uncertainty. We therefore capture each SRAM output
 a flop placed beside the pin, with no logic before it, and drive each SRAM input
 straight from a flop. Those SRAM-facing flops have no reset. They load every cycle
 from logic that is reset, so an asynchronous core reset changes an SRAM input only at
-a clock edge and cannot disturb an access.
+a clock edge and never in the middle of an access. The access formed at the first edge
+after the reset falls is not protected, though. The reset's clear reaches the flops that
+form it at different times, so a table write formed there can take a partly cleared
+address or word, and a read command can become a write, because the command's operation
+resets to a write. We have not mended this, since the fix needs another slot in the
+crossing's schedule, and the interface asks software to load the tables again after such
+a reset.
 
 The three cycles of a cluster crossing are shared out as follows.
 
@@ -1324,7 +1330,13 @@ reads.
      - Settings
    * - Synthesis
      - Every register keeps its own name and polarity, and the instantiated clock
-       gates are kept. The tile is synthesized against a clock of 7.2 ns, so that its
+       gates are kept. The top is synthesized with release 2.7's register bridge
+       (``flow/top/reg_bridge_base.sv``), which gives release 2.7's netlist exactly, and
+       ``flow/top/bridge_edit.py`` then adds the bridge's load check (four flops and six
+       gates). A synthesis of the whole top with the new bridge mapped about 250 cells of
+       other units differently and its layout lost 0.8 ns of setup to a deeper clock
+       tree. Sign-off's equivalence and register checks compare the edited netlist with
+       the RTL. The tile is synthesized against a clock of 7.2 ns, so that its
        datapath is built for the speed grade with room for the layout. Scan flops, ``sg13g2_dfrbp_2``, ``sg13g2_lgcp_1``,
        ``sg13g2_slgcp_1`` (except where instantiated), ``sg13g2_sighold``, three-state
        cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
@@ -1436,10 +1448,17 @@ one ``clk`` period (8.316 ns) with no hold check instead of a false path:
 * the held write enable, address and data into the core, which samples them two
   ``clk`` edges after the synchronized request rises,
 * the held read data into ``reg_rdata``, which copies it only after the synchronized
-  acknowledge. The bridge loads the read data at the core's first completion of a
-  request and holds it, through a core reset too, until the synchronizer outside the
-  core reset sees the request dropped. A core reset that makes the core repeat the
-  access therefore cannot change the word while ``reg_rdata`` may copy it.
+  acknowledge. The bridge loads the read data at the core's completion of a request
+  and keeps it only if the core reset is still high at the next ``clk`` edge, as it
+  samples it there as data (``core_running``). The acknowledge rises from a kept load,
+  three edges after the completion, and a kept word is held, through a core reset too,
+  until the synchronizer outside the core reset sees the request dropped. A core reset
+  that makes the core repeat the access therefore cannot change the word while
+  ``reg_rdata`` may copy it, and a load that the reset's clear reached in part is never
+  kept but loaded again by the repeated access. This rests on two bounds that timing
+  closure gives: the path from the reset synchronizers to ``core_running`` is an ordinary
+  ``clk`` path, so it is shorter than a period less setup, and a clear takes longer to
+  reach a load than the clock skew plus hold between the two flops.
 
 Verification
 ------------

@@ -22,18 +22,26 @@ one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png
 global routes. The specification, interface, integration notes, review table and release
 notes are in `doc/`, and the run records in `runs/`.
 
-Release 2.7 is commit 4cf1ab1 (figures from its release run, recorded in
-`runs/release_2_7.rst`): release 2.6's macro with the register bridge mended, so that a
-read that meets a core reset returns one whole word, the register's value from before the
-reset if the core answered the read before it and its value after the reset otherwise
-(`runs/bridge_read_2_7.rst`). The bridge loads its read data at the core's first completion
-of a request and holds it, through a core reset too, until the configuration side has
-dropped the request. The top is laid out again with a placed tree for the core
-reset and the weakest capture registers given the next drive, and its timing views and LEF
-are new. The tile, the outline, the pins, the latency, the operating clock and the speed
-grade are release 2.6's, so it replaces release 2.6 at the same pins once the chip takes the
-top's new views. The interface now settles five rules that a reader had to guess, among
-them that `cfg_clk` runs at 50 ns or slower.
+Release 2.8 is commit RELCOMMIT (figures from its release run, recorded in
+`runs/release_2_8.rst`): release 2.7's macro with the register bridge's load checked
+against the core reset (`runs/bridge_keep_2_8.rst`). The bridge loads its read data at the
+core's completion of a request and keeps the word only if the core reset is still high at
+the next `clk` edge, so a load that the reset's clear reached in part is thrown away and
+loaded again by the read that the core repeats after the reset. A read that meets a core
+reset returns one whole word: the register's value from before the reset if the core
+answered at least one `clk` cycle before `rst_n` fell, its value after the reset if `rst_n`
+fell before the answer, and either of the two in between. The acknowledge rises three `clk`
+edges later than in release 2.7. The top's netlist is release 2.7's with the bridge's check
+edited in by `flow/top/bridge_edit.py`, and the top is laid out again, so its timing views
+and LEF are new. The tile, the outline, the pins, the latency, the operating clock and the
+speed grade are release 2.7's, so it replaces release 2.7 at the same pins once the chip
+takes the top's new views. A table write that a core reset meets at the first `clk` edge
+after `rst_n` falls is not protected, and the interface asks software to load the tables
+again after such a reset (open, below).
+
+Release 2.7 is commit 4cf1ab1 (`runs/release_2_7.rst`): release 2.6's macro with the
+register bridge's read data held through a core reset (`runs/bridge_read_2_7.rst`), the top
+laid out again with a placed tree for the core reset, and `cfg_clk` rated at 50 ns or slower.
 
 Release 2.6 is commit cfbe161 (`runs/release_2_6.rst`): release 2.5's macro with the items
 that release 2.5 listed as reasoned but not run either run or shown by a named run to stay
@@ -115,35 +123,57 @@ fill" come from the own check.
 
 ## What is closed and what is open
 
-Closed: release 2.7 at commit 4cf1ab1, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+Closed: release 2.8 at commit RELCOMMIT, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
 with the release bars and the kit's density rules on, the locked speed-grade goal met at
 both levels, and the project's own checks passing on the same layouts
-(`runs/release_2_7.rst`). The register bridge's read across a core reset is mended and has
-its own tests, each of which fails on release 2.6's bridge: a bench of reads with a core
-reset swept across them at the rated clocks (`make unit-reg-reset-read`, also in CI), and
-two guarantees in the bridge's unit proof, the read data steady while a completion is on
-its way to `reg_rdata` and the held fields steady while the core may sample them. The
-bridge's crossing exceptions and their sign-off entries say what holds. The interface
-states what such a read returns, rates `cfg_clk` at 50 ns or slower, and settles the
-second result of a bank read with a new D, the request after `reg_ack` has fallen, the
-chi2 of a photon with no valid vertex and the scrub with the cluster stream unframed.
-Release 2.6 (cfbe161) stays buildable.
+(`runs/release_2_8.rst`). The register bridge no longer keeps a load that the core reset's
+clear reached in part, and has a test that fails on release 2.7's bridge: `make
+unit-reg-reset-tear` runs the bridge with the register file's `core_done` and each
+`core_rdata` bit as a flop with a clear of its own, at the routed top's delays and at random
+delays within the two bounds below, sweeps the reset's fall across the loading edge, and
+fails on any word other than the two due (1,700 reads, 131 torn loads reached, none
+returned; release 2.7's bridge and a copy without the check each return 131). `make
+unit-reg-reset-read` now turns its expectation at the checking edge, sweeps the reset to
+60 ns after acceptance, and checks that every acknowledge follows the core's answer to the
+request (a fault copy that acknowledges early fails). Both are in CI and `make signoff`.
+The interface, the specification, the bridge's comments, the constraints' comment and the
+sign-off waivers say what holds. Release 2.7 (4cf1ab1) stays buildable.
 
-Open, each with the run that shows it (`runs/bridge_read_2_7.rst`, `runs/release_2_7.rst`,
-`runs/closeout_2_6.rst`):
+Open, each with the run that shows it (`runs/bridge_keep_2_8.rst`, `runs/release_2_8.rst`,
+`runs/bridge_read_2_7.rst`, `runs/closeout_2_6.rst`):
 
+- A table write or scrub write-back formed at the first `clk` edge after `rst_n` falls is
+  not protected. The core reset clears the flops that form it (`access_pending`, `tbl_op`,
+  `tbl_addr`, `tbl_wdata`, the scrub address, the slot flags) at different times, so the
+  lane's table SRAM can take a partly cleared word or address at the next edge, and a
+  table read command can become a write, since `tbl_op` resets to a write. A scratch bench
+  of `lane_mem` with the clears 1 to 2 ns apart wrote a table cell both ways. The mend
+  needs the bridge's kind of check, which here needs a slot of its own in the crossing's
+  three-cycle schedule, and was not made. The interface asks software to load the tables
+  again after a core reset asserted with the scrub enabled or a table command under way.
+  The bank SRAMs' inputs tear the same way, but the reset marks every buffered crossing
+  not written, so no torn bank word is read; the other flops kept across the core reset
+  were read and found harmless (`runs/bridge_keep_2_8.rst`).
+- The bridge's check rests on two bounds that timing closure gives and that no sign-off
+  check names: the path from the reset synchronizers to `core_running` is an ordinary `clk`
+  path, shorter than a period less setup, and a clear reaches a load later than the clock
+  skew plus hold between the two flops. The tear bench models the clears as delays; the
+  bridge's proofs do not model clears that arrive apart.
+- The top's netlist is synthesized with release 2.7's bridge and edited to the current one
+  by `flow/top/bridge_edit.py`, because a synthesis of the whole top with the new bridge
+  mapped about 250 cells of other units differently and its layout lost about 0.8 ns of
+  setup to a deeper clock tree (flow's final setup +0.143 ns against the grade's +0.756 ns).
+  The cause of the deeper tree was not found, and the next change of the top's RTL meets it
+  again. Sign-off's equivalence and register checks compare the edited netlist with the RTL.
 - The bridge's proofs take the host's four-phase handshake and rising `cfg_clk` edges at
   least two `clk` edges apart, a bound of the proofs and not a rating (the rated 50 ns
   gives six). With `cfg_clk` as fast as `clk` both the one-access guarantee and the read
-  data's fail. The bench cannot show a torn word in RTL simulation, so it judges the time
-  of a change against the copy edge; a read's first acknowledge comes 25 to 34 ns after
-  acceptance and so never just before a `cfg_clk` edge; and a core reset that clears
-  `core_done` before the edge that would take it, whose read then returns the value after
-  the reset, is not reached. The bridge's new flag and its synchronizer have no reset and
-  clear once `clk` has run three edges with the request dropped. By reasoning, the
-  interface's reset rules (`clk` may stop only while `rst_n` is asserted) give those edges
-  before the next request is accepted; the proofs and the bench keep `clk` running, so a
-  stopped `clk` is not run.
+  data's fail. The read bench cannot show a torn word in RTL simulation, so it judges the
+  time of each change of `read_data` against the copy edge. The bridge's flags and the
+  request's second synchronizer have no reset and clear once `clk` has run three edges
+  with the request dropped. By reasoning, the interface's reset rules (`clk` may stop only
+  while `rst_n` is asserted) give those edges before the next request is accepted; the
+  proofs and the benches keep `clk` running, so a stopped `clk` is not run.
 - The lane memory's consumer proof rests on the same assumptions and on an ideal clock
   gate, reaches the netlist only through the equivalence of the netlist with the RTL, and
   its self-test fault copy fails only under narrowed inputs, beside a control run of the
