@@ -234,7 +234,7 @@ Open, each with the run that shows it (`runs/bridge_keep_2_8.rst`, `runs/release
 The test command is `make ci`, which `.ci/run` calls from a clean checkout. It runs
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the register bridge's read bench across a core
-reset with its fault run, the tile's flow through placement with its checks and the
+reset and the bridge's tear bench with their fault runs, the tile's flow through placement with its checks and the
 equivalence proof, the top's synthesis, and the early sign-off of both levels. It took
 8 minutes 34 seconds (514 s) from a clean checkout of commit 4cf1ab1 (release 2.7) with an
 empty environment, run beside that commit's release run; release 2.6's took 746 s.
@@ -269,18 +269,20 @@ timing bounds, and `scripts/density_windows.py` reports a GDS's density by layer
 clock figures and the drop and current density with the fill, `make sram-gates` runs the
 SRAM capture gates' faults on the final netlist, and `make formal-gates-consumer` is the
 lane memory's formal check at its consumers with the register bridge's guarantees
-(`runs/closeout_2_6.rst`, `tests/formal/README.rst`), and `make unit-reg-reset-read` the
-bridge's reads across a core reset (`runs/bridge_read_2_7.rst`); each check has a `-fault`
+(`runs/closeout_2_6.rst`, `tests/formal/README.rst`), `make unit-reg-reset-read` the
+bridge's reads across a core reset (`runs/bridge_read_2_7.rst`), and `make
+unit-reg-reset-tear` the bridge's load with the core reset's clears arriving apart
+(`runs/bridge_keep_2_8.rst`); each check has a `-fault`
 target that runs it on a bad input.
 `scripts/speed_paths.py --timing RUN/timing/MODE/CORNER` groups a sign-off run's setup
 paths under a bound by class, and `make stage-slack SLACK_ENDPOINTS=FILE` gives the flow's
 own estimate of chosen tile endpoints at placement, after the tree, at global route and on
 the routed layout (`runs/speed_plan_2_4.rst`).
 
-Releases 1.0 to 2.6 rebuild from their commits: check out 8087a90 (release 1.0),
+Releases 1.0 to 2.7 rebuild from their commits: check out 8087a90 (release 1.0),
 45112ba (release 1.1), 84090d4 (release 1.2), 781a84d (release 2.0), 0f90628 (release
 2.1), 092445c (release 2.2), 67db899 (release 2.3), f33e639 (release 2.4), f8f4436
-(release 2.5) or cfbe161 (release 2.6) into a clean checkout with an empty
+(release 2.5), cfbe161 (release 2.6) or 4cf1ab1 (release 2.7) into a clean checkout with an empty
 `build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. The lock now holds release
 2.4's limits files, with the speed-grade goal, and release 2.2's bench, so every earlier
 release fails the lock check against today's lock on the limits (releases 1.0 to 2.1 on
@@ -290,7 +292,8 @@ whole for this release; release 2.6's figures above come from its own release ru
 its top was rebuilt through routing from its sources for the comparison in
 `runs/bridge_read_2_7.rst`, with release 2.6's 22,340 placed cells. The ECO drill's edits
 for the top of releases 2.4 to 2.6 are kept in `eco/spare_pair_2_4.tcl`, outside the build
-and CI; they run as `eco/spare_pair/edits.tcl` at commit cfbe161. Release 1.1's build
+and CI; they run as `eco/spare_pair/edits.tcl` at commit cfbe161. Those for release 2.7's top are
+kept in `eco/spare_pair_2_7.tcl` and run at commit 4cf1ab1. Release 1.1's build
 applies its change by the ECO stage on release 1.0's top, which that commit still holds.
 Release 1.0's bench predates the checks of CTRL[2]. The GDS checksums in release 1.0's
 notes carried the date of the merge and cannot be repeated; from release 1.1 on the GDS is
