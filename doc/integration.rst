@@ -70,7 +70,7 @@ Releases
      - release 2.6's macro with the register bridge's read data held through a core reset,
        the top laid out again, in release 2.6's outline, pins and tile
    * - 2.8
-     - RELCOMMIT
+     - b11fe82
      - release 2.7's macro with the register bridge's load kept only if the core reset
        stayed high, the top laid out again, in release 2.7's outline, pins and tile
 
@@ -1096,7 +1096,7 @@ hand-off views, are those of the layout without fill. The fill is measured by th
 own check ``make fill-timing``: both levels are extracted again with every fill shape taken
 as ground, which couples more than floating fill does, and the flat timing check runs on
 those parasitics at the slow and fast corners against the same bounds. The wire capacitance
-rises 14.5% in the tile and 7.2% in the top.
+rises 14.5% in the tile and 7.1% in the top.
 
 .. list-table:: Least slack by group, without and with the fill as ground (ns)
    :header-rows: 1
@@ -1110,30 +1110,30 @@ rises 14.5% in the tile and 7.2% in the top.
      - +0.815, +0.803
      - +0.062, +0.063
      - +0.756 setup, 0 hold
-   * - Macro, top group (the reduction)
-     - +1.039, +1.018
-     - +0.076, +0.075
+   * - Macro, top group
+     - +0.975, +0.955
+     - +0.094, +0.100
      - the same
    * - Macro, tile group
      - +0.989, +0.933
      - +0.116, +0.115
      - the same
    * - Macro, least of all groups
-     - +0.989, +0.933 (tile)
-     - +0.076, +0.075 (top)
+     - +0.975 (top), +0.933 (tile)
+     - +0.094, +0.100 (top)
      - the same
 
 Every group stays within its bounds with the fill counted; the tile's input class keeps
 0.047 ns over the grade. The fill's power is bounded by the switching power times the rise
-of the wire capacitance: 0.33 mW a tile and 0.32 mW for the top's own cells, 1.65 mW in all,
-which would take the sustained workload's 52.40 mW to 54.05 mW against the 56.0 mW goal.
+of the wire capacitance: 0.32 mW a tile and 0.31 mW for the top's own cells, 1.59 mW in all,
+which would take the sustained workload's 51.29 mW to 52.87 mW against the 56.0 mW goal.
 
 From release 2.6, ``make fill-clocks`` and ``make fill-ir`` judge the clocks and the supply
 with the fill as ground (``runs/closeout_2_6.rst``). The port registers' spread with the
-fill is 0.067 ns in the tile and 0.154 ns (``clk``) and 0.004 ns (``cfg_clk``) at the top,
-at the slow corner. The fill delays the clocks by 6 to 54 ps on the mean, and that shift
+fill is 0.067 ns in the tile and 0.108 ns (``clk``) and 0.018 ns (``cfg_clk``) at the top,
+at the slow corner. The fill delays the clocks by 8 to 52 ps on the mean, and that shift
 stays within the ports' slack. The latest arrival, however, runs past the Liberty views'
-insertion delay on ``clk`` at every corner:
+insertion delay on ``clk`` at every corner, and on ``cfg_clk`` at the slow corner:
 
 .. list-table:: Latest clock arrival from the pin with the fill as ground, ns
    :header-rows: 1
@@ -1147,19 +1147,19 @@ insertion delay on ``clk`` at every corner:
      - 0.608 / 0.600
      - 0.412 / 0.410
    * - top ``clk``
-     - 2.426 / 2.357
-     - 1.599 / 1.552
-     - 1.113 / 1.083
+     - 2.503 / 2.424
+     - 1.649 / 1.601
+     - 1.159 / 1.124
    * - top ``cfg_clk``
-     - within
+     - 0.633 / 0.626
      - within
      - within
 
-A chip that balances its tree against the views should add up to 70 ps to the latest
-insertion of ``clk`` at the slow corner, and its hold checks into the macro should allow the
-same. With every instance at its power with the fill's bound (54.05 mW sustained, 125.17 mW
-at the self-test's activity), the static drop is 0.038% in the tile and 0.324% and 0.774%
-at the top, against 1% and 2%, and the supply grid's current density reaches at most 47.5%
+A chip that balances its tree against the views should add up to 80 ps to the latest
+insertion of ``clk`` and 10 ps to that of ``cfg_clk`` at the slow corner, and its hold checks into the macro should allow the
+same. With every instance at its power with the fill's bound (52.87 mW sustained, 123.48 mW
+at the self-test's activity), the static drop is 0.037% in the tile and 0.319% and 0.767%
+at the top, against 1% and 2%, and the supply grid's current density reaches at most 49.7%
 of the DC limit.
 
 Port budgets
@@ -1619,7 +1619,8 @@ Known weaknesses and open items
   hand-off views, are figures of the layout without fill. ``make fill-timing`` times both
   levels with the fill taken as ground, and met every bound (see Metal fill and density).
   ``make fill-clocks`` and ``make fill-ir`` judge the clocks and the supply with the fill.
-  The latest clock arrival runs up to 69 ps past the views (listed), and floating fill's
+  The latest clock arrival runs up to 79 ps past the views on ``clk`` and 8 ps on
+  ``cfg_clk`` (listed), and floating fill's
   own coupling is measured only by an estimate, on which the tile's internal class reads
   +0.723 ns at a switch factor of 3.
 * The tile's Metal2 reaches 37.72% against the kit's 35%, with about 5 points of room given

@@ -4,7 +4,7 @@ Amboseli-TOF release notes
 Release 2.8
 -----------
 
-Release 2.8 of the Amboseli-TOF macro is commit RELCOMMIT. It is release 2.7 with the
+Release 2.8 of the Amboseli-TOF macro is commit b11fe82. It is release 2.7 with the
 register bridge's load checked against the core reset. Release 2.7's bridge set its
 ``answered`` flag and loaded its read data at one ``clk`` edge from the register file's
 ``core_done`` and ``core_rdata``, which the core reset clears asynchronously, so a reset
@@ -16,8 +16,9 @@ before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before the an
 either of the two in between. The top is laid out again. The tile, the outline, the pins,
 the register map, the latency and the operating clock are release 2.7's, and the top's
 timing views and LEF are new. A clean checkout of the commit rebuilt both levels with
-``make -j3 signoff SIGNOFF_FLAGS=--release`` in RELTIME and gave SIGNOFF PASS for the tile
-and the top with the release bars, the density rules on and the speed-grade goal met.
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in 96 minutes 3 seconds, beside other runs on
+the same machine, and gave SIGNOFF PASS for the tile and the top with the release bars, the
+density rules on and the speed-grade goal met.
 
 What changed
 ~~~~~~~~~~~~
@@ -66,11 +67,18 @@ Checksums of the rebuilt views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
-printed them after the release run of commit RELCOMMIT.
+printed them after the release run of commit b11fe82. The tile's four equal release 2.7's.
 
 ::
 
-RELCHECKSUMS
+   a5ba19223d0f65645eb98bcce9373b2d0ded71ad0913173deeb2415b12bc6216  build/handoff/tof3_tile/tof3_tile.gds
+   46bc87fdc7e68de4e1b4ae7a0ea581f560d9ffd89ba5d4e374ffb750511f136e  build/handoff/tof3_tile/tof3_tile.v
+   b9196f5751da5c1d671f4cd06eb8df4c0a33603a405fa5b39e9b813771a5bd33  build/handoff/tof3_tile/tof3_tile_physical.v
+   6c69d32b4bfa27334c89c35ad77e00767bdd0d832658c62bf0ddcec8ae5c84aa  build/handoff/tof3_tile/tof3_tile.spef
+   fa364d19bc46abd392b2406b5cf65b3bf917fd859787ed844784db97a8629d0e  build/handoff/tof3_top.gds
+   4121d8b215695349c8951f29a179a5be012ea0991e0b0e78cd91058944dfed4d  build/handoff/tof3_top.v
+   10be35825ea5e4c298e414e69ff5bcdc8f73db2fca409fccaa927ad1e48a9476  build/handoff/tof3_top_physical.v
+   c29e7fd5534889f422b536f136a103ada2c0bf083d9a119482953310cbff6367  build/handoff/tof3_top.spef
 
 Release 2.7
 -----------

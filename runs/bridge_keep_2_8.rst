@@ -166,3 +166,21 @@ f4b8e1d). Sign-off's equivalence and register checks pass on the result.
      - 770
      - +0.876
      - +0.081
+
+The figures of the three runs above are the flow's own, from the machine of those runs.
+The record run on the machine that replaced it gave the same flow figures for the edited
+netlist (+0.330 ns at global route, +0.876 ns and +0.081 ns final, 770 tracks over capacity
+after the repair's routes, router markers 0).
+
+Sign-off
+--------
+
+The record run (commit 7eb15cd) and the release run of commit b11fe82
+(``runs/release_2_8.rst``) gave SIGNOFF PASS at both levels with the release bars and the
+density rules, the grade met: top +0.975 ns setup and +0.093 ns hold, 51.29 mW, 121.6 mW at
+the self-test's activity; with the fill as ground +0.955 ns and +0.100 ns on the top group.
+Sign-off's equivalence and register checks passed on the edited netlist. The latest ``clk``
+to ``res_data`` at the slow corner rose from 2.79 to 3.41 ns in the new views, within the
+port budgets. The release run's own checks passed; the fill-clocks list and the fill's power
+bound were set from this layout before the release (up to 80 ps past the views on ``clk``
+and 8 ps on ``cfg_clk`` at the slow corner, 52.87 mW).

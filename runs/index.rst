@@ -538,3 +538,43 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 1,139
      - 0
      - 391,001 / 518,029
+   * - bridge_keep_2_8 (fresh synthesis)
+     - 324426f
+     - top
+     - the whole top synthesized with the bridge's load check and laid out with release 2.7's flow: a clock tree of 9 to 18 levels, the flow's final setup +0.143 ns against the grade; dropped
+     - +0.143 (flow)
+     - 0
+     - +0.059 (fast, flow)
+     - 1,291
+     - not judged
+     - not recorded
+   * - bridge_keep_2_8 (edited netlist)
+     - f4b8e1d
+     - top
+     - release 2.7's netlist with the check edited in by ``flow/top/bridge_edit.py``: a tree of 4 to 11 levels, the flow's final setup +0.876 ns, router markers 0
+     - +0.876 (flow)
+     - 0
+     - +0.081 (fast, flow)
+     - 770
+     - 0
+     - 523,228
+   * - bridge_keep_2_8 (record run)
+     - 7eb15cd
+     - tile, top
+     - ``make -k -j3 signoff SIGNOFF_FLAGS=--record`` on the replaced machine: SIGNOFF PASS at both levels, ``runs/signoff.csv`` written again with the figures of the earlier machine's record run; the run ended without an exit status during its own checks, cause not found; the rest were run one by one on the same build and passed, but for the top's capture acceptance, which read a proof summary that a restarted target had emptied; the release run made them all in full
+     - +0.815 / +0.975
+     - 0
+     - +0.062 / +0.093 (fast)
+     - 770
+     - 0
+     - 391,001 / 523,228
+   * - release_2_8
+     - b11fe82
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 5,763 s beside other runs: SIGNOFF PASS at both levels with the density rules, the grade met, the own checks passing with the bridge's tear bench and read bench
+     - +0.815 / +0.975 (with fill as ground +0.803 / +0.955)
+     - 0
+     - +0.062 / +0.093 (fast)
+     - 770
+     - 0
+     - 391,001 / 523,228

@@ -522,3 +522,26 @@ The top's draw has one mutant in the bridge's held address (mutant 0, caught) an
 its new flops. Top mutant 9 was judged equivalent again, and the survivors are release
 2.6's, answered as above. The record run before it, on the same RTL and without the release
 bars, also counted the tile's own bench and judged the tile's draw at 100% and 100%.
+
+Release 2.8
+-----------
+
+The top's RTL gained the register bridge's load check (four flops); the tile's and the
+bench are release 2.7's. The release run of commit b11fe82 drew and judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   85% 17/20     control 92, 98, 102
+tof3_tile   96.7% 29/30  90% 18/20     27; control 92, 97
+==========  ===========  ============  ============================================
+
+Control mutant 102 is new: ``rtl/reg_bridge.sv`` line 171, ``core_done`` inverted in
+``core_done & answered``, the acknowledge's set over an access that the core repeats with
+the word already kept. By reading the bridge, the change matters only while ``answered``
+is set and ``ack`` is low with the request still up, which happens only after a core reset
+that cut an acknowledged access, and the locked bench does not reach that case. ``make
+unit-reg-reset-read-ack-fault`` runs the bridge with that change: its read bench checks that
+every acknowledge follows the core's answer to the request, and fails with 1,198
+acknowledges before the answer. Top mutant 9 was judged equivalent again, and 92 and 98 are
+answered as above. The record run before it on the same layout judged the same draw.
