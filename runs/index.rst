@@ -578,3 +578,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 770
      - 0
      - 391,001 / 523,228
+   * - release_2_8 (second release run)
+     - b11fe82
+     - tile, top
+     - the same command from another clean checkout, exit 0 in 5,237 s, beside the first for 35 minutes: SIGNOFF PASS at both levels, view checksums and own-check reports equal to the first run's
+     - +0.815 / +0.975 (with fill as ground +0.803 / +0.955)
+     - 0
+     - +0.062 / +0.093 (fast)
+     - 770
+     - 0
+     - 391,001 / 523,228

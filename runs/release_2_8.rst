@@ -16,6 +16,9 @@ then its last own checks until its 57th minute, a CI run of the same commit from
 clean clone for 16 minutes, a density script for 22 minutes, and a second release run of the
 same commit from a third clone from its 61st minute on. Its time therefore does not compare
 with release 2.7's 43 min 4 s. The CI run (``.ci/run``, empty environment) passed in 965 s.
+The second release run, from its own clean clone, exited 0 in 87 min 17 s (5,237 s), beside
+the first for its first 35 minutes, with SIGNOFF PASS at both levels, the same view
+checksums and the same fill, clock, drop and bench reports.
 
 ::
 

@@ -214,7 +214,8 @@ Open, each with the run that shows it (`runs/bridge_keep_2_8.rst`, `runs/release
 - The release run took 96 minutes 3 seconds against release 2.7's 43 minutes 4 seconds. It
   ran on a replaced machine beside the record run's last checks, a CI run, a density
   script and a second release run of the same commit, so the times do not compare
-  the checks. The record run before it ended without an exit status during its own checks,
+  the checks. The second release run passed too, in 87 minutes 17 seconds, with the same
+  view checksums. The record run before it ended without an exit status during its own checks,
   for a cause not found (`runs/index.rst`).
 - The tile's sign-off power reads 6.995 mW against release 2.7's 7.322 mW, with the tile's
   layout, bench and view checksums unchanged; the cause was not traced.
