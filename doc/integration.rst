@@ -99,7 +99,7 @@ Release 2.8 replaces release 2.7 at the same outline and pins. The register map 
 traffic function, the latency of 20 cycles, the throughput and the tile are release 2.7's,
 and the locked bench passes unchanged. Two behaviours at the ports changed. A register read
 whose completion a core reset cuts now returns one whole word: the register's value from
-before the reset if the core answered at least one ``clk`` cycle before ``rst_n`` fell, its
+before the reset if the core answered at least two ``clk`` cycles before ``rst_n`` fell, its
 value after the reset if ``rst_n`` fell before the answer, and either of the two in between
 (interface, section Core reset alone). Before, a reset falling a few ns before the bridge's
 loading edge could leave a word of old and cleared bits. And the acknowledge of every access

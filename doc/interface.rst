@@ -794,8 +794,8 @@ or raw write command (TBL_CMD 1 or 2) whose table write was already made before 
 reset. It is performed again after the reset and rejected, so it is acknowledged with
 STATUS[5] set although the table word was written, and software reads such a word back
 rather than trust STATUS[5]. A read that meets a core reset returns one whole word. It is
-the register's value from before the reset if the core answered the read at least one
-``clk`` cycle before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before
+the register's value from before the reset if the core answered the read at least two
+``clk`` cycles before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before
 the answer, and either of the two in between. The core reset also erases the core's record
 of an access in progress, so for a write the outcome depends on when ``reg_ack`` rises.
 

@@ -11,7 +11,7 @@ register bridge's load checked against the core reset. Release 2.7's bridge set 
 falling a few ns before that edge could leave a word of old and cleared bits that the read
 repeated after the reset returned. Release 2.8 keeps a load only if the core reset is still
 high at the next ``clk`` edge. A read that meets a core reset returns one whole word, the
-register's value from before the reset if the core answered at least one ``clk`` cycle
+register's value from before the reset if the core answered at least two ``clk`` cycles
 before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before the answer, and
 either of the two in between. The top is laid out again. The tile, the outline, the pins,
 the register map, the latency and the operating clock are release 2.7's, and the top's

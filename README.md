@@ -29,7 +29,7 @@ core's completion of a request and keeps the word only if the core reset is stil
 the next `clk` edge, so a load that the reset's clear reached in part is thrown away and
 loaded again by the read that the core repeats after the reset. A read that meets a core
 reset returns one whole word: the register's value from before the reset if the core
-answered at least one `clk` cycle before `rst_n` fell, its value after the reset if `rst_n`
+answered at least two `clk` cycles before `rst_n` fell, its value after the reset if `rst_n`
 fell before the answer, and either of the two in between. The acknowledge rises three `clk`
 edges later than in release 2.7. The top's netlist is release 2.7's with the bridge's check
 edited in by `flow/top/bridge_edit.py`, and the top is laid out again, so its timing views
