@@ -62,6 +62,7 @@ include tools/tools.mk
 include checks.mk
 include em.mk
 include unit.mk
+include lane_tear.mk
 include flat.mk
 include fill.mk
 include fill_clocks.mk

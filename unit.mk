@@ -14,7 +14,7 @@ UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
   unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear unit-reg-reset-tear-fault
 
 unit: unit-reset-upset unit-sram-reset unit-bank-upset unit-tile unit-veto-timing unit-reg-reset-read unit-reg-reset-tear \
-  unit-bist-smoke unit-bist-faults unit-gates
+  unit-lane-reset-tear unit-bist-smoke unit-bist-faults unit-gates
 
 # $(call unit_run,NAME,BENCH,RTL)
 # The file list names the RTL given, so a fault run swaps in its patched copy.
@@ -99,12 +99,14 @@ unit-reg-reset-tear:
 	grep -q '^REG RESET TEAR PASS' $(UNIT_OUT)/reg_reset_tear.log
 
 # Each test must fail on a patched copy of the RTL: the vote replaced by copy 0
-# alone, the table address flop of lane_mem given an asynchronous reset, and
-# the veto taken one cycle late through an extra flop.
+# alone, the two table address flops of lane_mem that drive the SRAM's address
+# (read and write) given an asynchronous reset, and the veto taken one cycle late
+# through an extra flop.
 UNIT_FAULTS := $(UNIT_OUT)/faults
 
 unit-faults: unit-reset-upset-fault unit-reset-upset-stuck-fault unit-sram-reset-fault unit-veto-timing-fault unit-sram-enable-fault \
-  unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear-fault unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
+  unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear-fault unit-lane-reset-tear-fault \
+  unit-bist-smoke-fault unit-bist-monitor-fault unit-gates-fault
 
 unit-reset-upset-fault:
 	mkdir -p $(UNIT_FAULTS)

@@ -7,6 +7,15 @@
 // port in phase 0 and the scrub in phase 2, and the lookup takes any cycle they
 // share. While the self-test controller holds the select, its accesses take the
 // SRAM-facing flops of both memories, and the lane compares its own read data.
+//
+// The core reset clears the lane's flags asynchronously, and its clear reaches the
+// inputs of the SRAM-facing flops at different times, so the table access formed at the
+// edge where it arrives may see some flags cleared and others not. A table write
+// therefore takes its address and word only from flops that the reset cannot change at
+// that edge, chosen by the slot's phase from a flop without reset, and the SRAM's address
+// is the write address whenever the write enable is set. The cleared flags can only drop
+// an access whole: a read cannot become a write, and a write goes to the address and
+// with the word that its command or write-back asked for, or does not happen.
 module lane_mem
   import tof_pkg::*;
 (
@@ -26,8 +35,9 @@ module lane_mem
   // table schedule
   input  logic                     table_access_slot,
   input  logic                     scrub_slot,
+  input  logic                     port_phase,
 
-  // register port
+  // register port, steady from the request to the next
   input  logic                     tbl_req,
   input  logic [1:0]               tbl_op,
   input  logic [TABLE_ADDR_W-1:0]  tbl_addr,
@@ -72,8 +82,9 @@ module lane_mem
   localparam int FIRST_STAGE = 4;
   localparam int LAST_STAGE = 7;
 
-  // The SRAM inputs come straight from flops without reset, so an asynchronous
-  // core reset changes them only at a clock edge, never inside the hold window.
+  // The SRAM inputs come from flops without reset, the table's address through a
+  // multiplexer of two of them, so an asynchronous core reset changes them only at a
+  // clock edge, never inside the hold window.
   logic                   bank_read_enable;
   logic [ECC_DATA_W-1:0]  bank_data;
   logic [ECC_CODE_W-1:0]  bank_code;
@@ -248,6 +259,7 @@ module lane_mem
 
   // table port
   logic                    access_pending;
+  logic                    pending_copy;
   logic                    lookup_now;
   logic                    access_now;
   logic                    access_write;
@@ -260,6 +272,9 @@ module lane_mem
   logic                    table_wen;
   logic                    table_ren;
   logic [TABLE_ADDR_W-1:0] table_addr;
+  logic [TABLE_ADDR_W-1:0] table_write_addr;
+  logic [TABLE_ADDR_W-1:0] table_pin_addr;
+  logic                    table_write_load;
   logic [ECC_CODE_W-1:0]   table_write_code;
   logic [ECC_CODE_W-1:0]   table_din;
   logic [ECC_CODE_W-1:0]   table_din_next;
@@ -269,7 +284,8 @@ module lane_mem
 
   logic [TABLE_ADDR_W-1:0] scrub_addr;
   logic [TABLE_ADDR_W-1:0] scrub_read_addr;
-  logic                    scrub_cancel;
+  logic [TABLE_ADDR_W-1:0] scrub_word_addr;
+  logic                    scrub_intact;
   logic                    scrub_hit;
   logic                    scrub_found;
   logic                    scrub_done;
@@ -307,18 +323,19 @@ module lane_mem
     end
   end
 
-  // slot use, the lookup first
+  // slot use, the lookup first; the register port's slot lies in the port phase and
+  // the scrub's outside it
   assign lookup_now = cluster_ok;
-  assign access_now = access_pending & table_access_slot & ~lookup_now;
+  assign access_now = access_pending & table_access_slot & port_phase & ~lookup_now;
   assign access_write = access_now & (tbl_op != OP_READ);
   assign access_read = access_now & (tbl_op == OP_READ);
-  assign scrub_now = scrub_slot & ~lookup_now;
+  assign scrub_now = scrub_slot & ~port_phase & ~lookup_now;
 
   // The scrub address steps on once its word is found clean or uncorrectable, or
-  // once the corrected word goes back. A register-port write to the address
-  // while its scrub read is in flight cancels the write-back.
+  // once the corrected word goes back. A register-port write to the address while
+  // its scrub read is in flight cancels the write-back.
   assign scrub_hit = access_write & (tbl_addr == scrub_addr);
-  assign scrub_found = table_scrub[3] & table_single & ~scrub_cancel & ~scrub_hit;
+  assign scrub_found = table_scrub[3] & table_single & scrub_intact & ~scrub_hit;
   assign writeback_now = scrub_now & scrub_found;
   assign scrub_done = (table_scrub[3] & ~scrub_found) | writeback_now;
   assign scrub_read_addr = scrub_done ? scrub_addr + 1'b1 : scrub_addr;
@@ -337,7 +354,8 @@ module lane_mem
     table_wen <= access_write | writeback_now;
     table_ren <= lookup_now | access_read | scrub_read_now;
 
-    // No lookup is formed while a test runs, so the select need not come first.
+    // No lookup is formed while a test runs, so the select need not come first. A
+    // write's address is also loaded below, and the SRAM takes that one.
     if (lookup_now) begin
       table_addr <= cell_index;
     end else if (test_select) begin
@@ -358,25 +376,35 @@ module lane_mem
     end
   end
 
+  // A table write's address and word, loaded from flops that the core reset cannot
+  // change at the edge that forms the write: the staged command in the port phase, the
+  // scrubbed word's address and the corrected capture register outside it. They load
+  // in every cycle in which a write can be formed, the pending copy standing in for the
+  // flag that the reset clears, and the SRAM takes the address whenever its write
+  // enable is set.
+  assign table_write_load = (test_select & test_table_wen) | (port_phase ? pending_copy : table_single);
+  assign table_write_code = port_phase ? ((tbl_op == OP_RAW) ? tbl_wdata : access_code) : table_corrected;
+
   clock_gate u_table_gate (
     .clk        (clk),
-    .enable     (access_write | writeback_now | (test_select & test_table_wen)),
+    .enable     (table_write_load),
     .test_enable(test_enable),
     .gated_clk  (table_clk)
   );
 
-  assign table_write_code = access_write ? ((tbl_op == OP_RAW) ? tbl_wdata : access_code) : table_corrected;
-
   always_ff @(posedge table_clk) begin
     table_din <= table_din_next;
+    table_write_addr <= test_select ? test_addr : (port_phase ? tbl_addr : scrub_word_addr);
   end
+
+  assign table_pin_addr = table_wen ? table_write_addr : table_addr;
 
   sram_512x64 u_table (
     .clk (clk),
     .men (table_men),
     .wen (table_wen),
     .ren (table_ren),
-    .addr(table_addr),
+    .addr(table_pin_addr),
     .din (table_din),
     .dout(table_dout)
   );
@@ -421,6 +449,19 @@ module lane_mem
     end
   end
 
+  // The request's flag again, without reset, for the write's load enable: it equals
+  // access_pending until a core reset, and is cleared at the first edge inside one.
+  always_ff @(posedge clk) begin
+    pending_copy <= tbl_req | (access_pending & ~access_now);
+  end
+
+  // address of the scrub read in flight, for its write-back
+  always_ff @(posedge clk) begin
+    if (scrub_read_now) begin
+      scrub_word_addr <= scrub_read_addr;
+    end
+  end
+
   assign tbl_done = table_access[3];
   assign tbl_rdata = table_q;
 
@@ -428,15 +469,15 @@ module lane_mem
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_addr <= '0;
-      scrub_cancel <= 1'b0;
+      scrub_intact <= 1'b0;
       scrub_corr <= 1'b0;
       scrub_uncorr <= 1'b0;
     end else begin
       scrub_addr <= scrub_read_addr;
       if (scrub_read_now) begin
-        scrub_cancel <= 1'b0;
+        scrub_intact <= 1'b1;
       end else if (scrub_hit) begin
-        scrub_cancel <= 1'b1;
+        scrub_intact <= 1'b0;
       end
       scrub_corr <= table_scrub[3] & table_single;
       scrub_uncorr <= table_scrub[3] & table_double;

@@ -158,6 +158,8 @@ module reg_file
   logic [COUNT_W:0]      uncorr_sum;
   logic [REG_DATA_W-1:0] read_value;
   logic                  table_busy;
+  logic [1:0]            table_op;
+  logic                  stage_clk;
   logic [31:0]           readback0;
   logic [31:0]           readback1;
   logic                  rdata_clk;
@@ -409,14 +411,14 @@ module reg_file
     if (!rst_n) begin
       core_done <= 1'b0;
       tbl_req <= 1'b0;
-      tbl_op <= OP_WRITE;
+      table_op <= OP_WRITE;
       table_busy <= 1'b0;
     end else begin
       core_done <= (core_req & ~table_start) | (table_busy & tbl_done);
       tbl_req <= table_start;
 
       if (table_start) begin
-        tbl_op <= command_op;
+        table_op <= command_op;
         table_busy <= 1'b1;
       end else if (tbl_done) begin
         table_busy <= 1'b0;
@@ -445,7 +447,7 @@ module reg_file
   // whose own check bits show an upset.
   clock_gate u_readback_gate (
     .clk        (clk),
-    .enable     ((table_busy & tbl_done & (tbl_op == OP_READ)) | ~rst_n),
+    .enable     ((table_busy & tbl_done & (table_op == OP_READ)) | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (readback_clk)
   );
@@ -461,8 +463,24 @@ module reg_file
   end
 
   // table access
+  // A lane forms its table access at a clk edge that the core reset's clear may reach at
+  // different times along different paths. The command's operation, address and word
+  // therefore come from flops without reset, loaded when the command starts and steady
+  // until the next one starts, so that the clear cannot change them at that edge. The
+  // lane's own flags, which the reset clears, can then only drop the whole access.
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (table_start),
+    .test_enable(test_enable),
+    .gated_clk  (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    tbl_op <= command_op;
+    tbl_addr <= voted.table_addr;
+    tbl_wdata <= (command_op == OP_WRITE) ? {7'd0, voted.table_data1[24:0], voted.table_data0} : {voted.table_data1, voted.table_data0};
+  end
+
   assign tbl_lane = voted.table_lane;
-  assign tbl_addr = voted.table_addr;
-  assign tbl_wdata = (tbl_op == OP_WRITE) ? {7'd0, voted.table_data1[24:0], voted.table_data0} : {voted.table_data1, voted.table_data0};
 
 endmodule

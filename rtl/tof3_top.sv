@@ -232,6 +232,7 @@ module tof3_top
   logic [BANK_ADDR_W-1:0] bank_read_addr;
   logic                   table_access_slot;
   logic                   scrub_slot;
+  logic                   port_phase;
   logic                   photon_load;
   logic                   tile_vx_first;
   logic                   side_valid;
@@ -269,6 +270,7 @@ module tof3_top
     .bank_read_addr     (bank_read_addr),
     .table_access_slot  (table_access_slot),
     .scrub_slot         (scrub_slot),
+    .port_phase         (port_phase),
     .photon_load        (photon_load),
     .photon_valid       (photon_valid),
     .photon_bank_corr   (photon_bank_corr),
@@ -323,6 +325,7 @@ module tof3_top
       .bank_read_addr     (bank_read_addr),
       .table_access_slot  (table_access_slot),
       .scrub_slot         (scrub_slot),
+      .port_phase         (port_phase),
       .tbl_req            (tbl_req & (tbl_lane == 2'(l))),
       .tbl_op             (tbl_op),
       .tbl_addr           (tbl_addr),

@@ -36,6 +36,7 @@ module xing_ctrl
   // tables
   output logic                    table_access_slot,
   output logic                    scrub_slot,
+  output logic                    port_phase,
 
   // photons of a read, as the lanes deliver them
   output logic                    photon_load,
@@ -173,6 +174,13 @@ module xing_ctrl
   assign tile_vx_first = vx_framed_now & (vx_phase_now == 2'd0);
   assign table_access_slot = cl_phase_now == 2'd2;
   assign scrub_slot = cfg_scrub & (cl_phase_now == 2'd1) & ~bist_run;
+
+  // 1 in each cycle whose phase copies hold 2, so in every register-port table slot and in
+  // no scrub slot, from a flop without reset: the lanes choose a table write's address and
+  // word by it, and the core reset's clear cannot change it at the edge that forms the write.
+  always_ff @(posedge clk) begin
+    port_phase <= cl_phase_now == 2'd1;
+  end
 
   // crossings framed from their phase 0
   logic current_whole;

@@ -12,22 +12,39 @@ def single_vote(text):
     return text[:start] + "  assign voted = released[0];\n" + text[end:]
 
 
+def reset_block(clock, name, lines):
+    return (f"  always_ff @(posedge {clock} or negedge rst_n) begin\n"
+            "    if (!rst_n) begin\n"
+            f"      {name} <= '0;\n"
+            "    end else begin\n"
+            + "".join("  " + line + "\n" for line in lines.splitlines())
+            + "    end\n"
+            "  end\n\n")
+
+
 def reset_table_addr(text):
-    # Move the table address out of the SRAM input block into a flop of its own
-    # that the core reset clears at once.
+    # Both flops behind the table SRAM's address pin, the read address and the write
+    # address, moved out of their blocks into flops of their own that the core reset
+    # clears at once. The SRAM takes the write address whenever table_wen is set, so
+    # clearing only the read address would leave every write untouched.
     start = text.index("    if (lookup_now) begin\n      table_addr <= cell_index;\n")
     tail = "      table_addr <= scrub_read_addr;\n    end\n"
     end = text.index(tail, start) + len(tail)
     chain = text[start:end]
     text = text[:start] + text[end:]
-    block = ("  always_ff @(posedge clk or negedge rst_n) begin\n"
-             "    if (!rst_n) begin\n"
-             "      table_addr <= '0;\n"
-             "    end else begin\n"
-             + "".join("  " + line + "\n" for line in chain.splitlines())
-             + "    end\n"
-             "  end\n\n")
+
+    write_line = "    table_write_addr <= "
+    if text.count(write_line) != 1:
+        raise ValueError(write_line)
+    start = text.index(write_line)
+    end = text.index(";\n", start) + 2
+    if not text[:start].endswith("  always_ff @(posedge table_clk) begin\n    table_din <= table_din_next;\n"):
+        raise ValueError(write_line)
+    write = text[start:end]
+    text = text[:start] + text[end:]
+
     anchor = text.index("  sram_512x64 u_table (")
+    block = reset_block("clk", "table_addr", chain) + reset_block("table_clk", "table_write_addr", write)
     return text[:anchor] + block + text[anchor:]
 
 
