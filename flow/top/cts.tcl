@@ -19,10 +19,12 @@ puts "scan enable tree: [build_buffer_tree scan_en scan_enable] buffers"
 # core reset
 # Placement's repair buffered the voted core reset, about 1,700 pins, as chains of up to twenty
 # slow buffers across the core, and its recovery paths came within 0.06 ns of the speed grade. It
-# gets a tree of its own in the same way.
+# gets a tree of its own in the same way. The tiles' reset pins hang on its top level: each is a
+# synchronous input with 1.2 ns of setup in the tile's view, and as leaves of their regions they
+# kept 0.03 ns over the speed grade at sign-off and fell under it with the metal fill counted.
 set core_reset [main_reset_driver]
 puts "core reset: [[$core_reset getInst] getName] drives the most reset pins"
-puts "core reset tree: [build_buffer_tree $core_reset core_reset] buffers"
+puts "core reset tree: [build_buffer_tree $core_reset core_reset tof3_tile] buffers"
 
 # clock trees
 # The SRAMs must be clocked well ahead of their strips' flops, which the tree builder would balance

@@ -22,9 +22,12 @@ estimate_parasitics -global_routing
 write_summary $reports/groute_before_repair.txt [report_corners groute-before-repair]
 
 # repair, then the routes again for the guides that the detailed router follows
+# Hold repair keeps 0.8 ns of setup in hand on these routes. Without it, delay cells on the D
+# inputs of a lane's table and scrub address flops, met by 0.5 ns of routed hold, took their
+# paths from the bank's capture register 0.1 ns under the speed grade.
 repair_design
 repair_failing_setup 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.8
 detailed_placement
 check_placement -verbose
 global_connect
@@ -33,7 +36,7 @@ global_route -verbose -congestion_report_file $reports/groute_congestion.rpt
 # Hold is mended once more on the new routes, which move the short paths into the SRAMs most.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.8
 # Hold repair splits shared ties again, so they are shared after it.
 puts "shared tie cells: [share_tie_cells 8 80.0]"
 detailed_placement

@@ -88,7 +88,7 @@ proc driven_net {driver} {
 # The net's repair buffers give way to a tree of levels of at most eight loads. Each lane strip has
 # its own branch, so that no wire of the tree goes round a bank. The driver is a port or an output
 # pin.
-proc build_buffer_tree {driver prefix} {
+proc build_buffer_tree {driver prefix {direct_masters {}}} {
     set net [driven_net $driver]
     lassign [tree_of $net] buffers sinks
     if {[llength $buffers]} {
@@ -96,12 +96,16 @@ proc build_buffer_tree {driver prefix} {
     }
     set net [driven_net $driver]
     set groups [dict create]
+    set tops {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] in $direct_masters} {
+            lappend tops $iterm
+            continue
+        }
         lassign [pin_location $iterm] x y
         dict lappend groups [region_of $x $y] $iterm
     }
-    set tops {}
     dict for {region pins} $groups {
         while {[llength $pins] > 8} {
             set pins [buffer_level $pins sg13g2_buf_4 ${prefix}_]
