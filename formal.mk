@@ -4,8 +4,10 @@ FORMAL_OUT := build/formal
 FORMAL_RELEASE := f188a4c
 FORMAL_MODULES := lane_mem reduce xing_ctrl
 # changed since release 2.2 outside the lane and read by none of its comparisons; the bridge's
-# own guarantees are proved in formal-gates-consumer
-FORMAL_UNIT_CHANGES := reg_bridge
+# and the register file's guarantees to the lanes are proved in formal-gates-consumer
+FORMAL_UNIT_CHANGES := reg_bridge reg_file
+# changed only in the lines that carry port_phase from xing_ctrl to the lanes
+FORMAL_WIRING_CHANGES := tof3_top
 FORMAL_TIMEOUT := 1900
 
 .PHONY: formal-gates formal-gates-strict formal-gates-fault formal-gates-prove formal-gates-settled formal-reference
@@ -27,10 +29,15 @@ formal-reference:
 	git cat-file -e '$(FORMAL_RELEASE)^{commit}' 2>/dev/null \
 	  || { echo "commit $(FORMAL_RELEASE) is not in the history"; exit 1; }
 	changed="$$({ git diff --name-only $(FORMAL_RELEASE) -- rtl/; git ls-files --others --exclude-standard rtl/; } | sort | tr '\n' ' ')"; \
-	expected="$$(printf 'rtl/%s.sv\n' $(FORMAL_MODULES) $(FORMAL_UNIT_CHANGES) | sort | tr '\n' ' ')"; \
+	expected="$$(printf 'rtl/%s.sv\n' $(FORMAL_MODULES) $(FORMAL_UNIT_CHANGES) $(FORMAL_WIRING_CHANGES) | sort | tr '\n' ' ')"; \
 	[ "$$changed" = "$$expected" ] || { echo "RTL changed since $(FORMAL_RELEASE): $$changed"; exit 1; }
 	rm -rf $(FORMAL_OUT)/reference
 	mkdir -p $(FORMAL_OUT)/reference
+	for name in $(FORMAL_WIRING_CHANGES); do \
+	  git show $(FORMAL_RELEASE):rtl/$$name.sv > $(FORMAL_OUT)/reference/$$name.sv; \
+	  grep -vw port_phase rtl/$$name.sv | cmp -s - $(FORMAL_OUT)/reference/$$name.sv \
+	    || { echo "rtl/$$name.sv changed since $(FORMAL_RELEASE) in more than port_phase"; exit 1; }; \
+	done
 	for name in $(FORMAL_MODULES); do \
 	  git show $(FORMAL_RELEASE):rtl/$$name.sv > $(FORMAL_OUT)/reference/$$name.sv; \
 	  sed -E "s/^module $$name\b/module $${name}_r22/" $(FORMAL_OUT)/reference/$$name.sv > $(FORMAL_OUT)/reference/$${name}_r22.sv; \
@@ -114,11 +121,13 @@ consumer_run = rm -rf $(CONSUMER_OUT)/$(1)_$(2); \
 consumer_expect = grep -qx '$(1) $(2): $(3)' $(CONSUMER_SUMMARY)
 
 # Copies made at run time: lanes with both capture enables tied high or one of them, with the
-# table capture skipped after register-port reads, and with the table capture skipped while
-# the self-test holds the select, a bridge that accepts a request without seeing the core
-# idle, a bridge that reloads its read data at every completion, a bridge that copies the
-# request's fields at every cfg_clk edge of a request, and the consumer's own copy of release
-# 2.2's lane. Each sed must change exactly the lines it names.
+# table capture skipped after register-port reads, with the table capture skipped while
+# the self-test holds the select, and with the scrubbed word written back uncorrected, a bridge
+# that accepts a request without seeing the core idle, a bridge that reloads its read data at
+# every completion, a bridge that copies the request's fields at every cfg_clk edge of a
+# request, a crossing control whose port_phase comes one cycle late, a register file that
+# loads its staged command in every cycle, and the consumer's own copy of release 2.2's lane.
+# Each sed must change exactly the lines it names.
 formal-consumer-copies: formal-reference
 	mkdir -p $(CONSUMER_OUT)
 	sed -E -e 's/^module lane_mem\b/module lane_mem_stuck/' \
@@ -158,6 +167,16 @@ formal-consumer-copies: formal-reference
 	sed -e 's/^    if (accept) begin$$/    if (req_pin) begin/' rtl/reg_bridge.sv > $(CONSUMER_OUT)/reg_bridge_follow.sv
 	[ "$$(diff rtl/reg_bridge.sv $(CONSUMER_OUT)/reg_bridge_follow.sv | grep -c '^>')" = 1 ]
 	grep -qx '    if (req_pin) begin' $(CONSUMER_OUT)/reg_bridge_follow.sv
+	sed -E 's/^(    port_phase <= cl_phase_now == 2.d)1;$$/\12;/' rtl/xing_ctrl.sv > $(CONSUMER_OUT)/xing_ctrl_late.sv
+	[ "$$(diff rtl/xing_ctrl.sv $(CONSUMER_OUT)/xing_ctrl_late.sv | grep -c '^>')" = 1 ]
+	grep -qx "    port_phase <= cl_phase_now == 2'd2;" $(CONSUMER_OUT)/xing_ctrl_late.sv
+	sed -e 's/^    \.enable     (table_start),$$/    .enable     (1'"'"'b1),/' rtl/reg_file.sv > $(CONSUMER_OUT)/reg_file_unstaged.sv
+	[ "$$(diff rtl/reg_file.sv $(CONSUMER_OUT)/reg_file_unstaged.sv | grep -c '^>')" = 1 ]
+	grep -qx "    .enable     (1'b1)," $(CONSUMER_OUT)/reg_file_unstaged.sv
+	sed -e 's/^\(  assign table_write_code = .*\) : table_corrected;$$/\1 : table_q;/' \
+	  -e 's/^module lane_mem\b/module lane_mem_uncorrected/' rtl/lane_mem.sv > $(CONSUMER_OUT)/lane_mem_uncorrected.sv
+	[ "$$(diff rtl/lane_mem.sv $(CONSUMER_OUT)/lane_mem_uncorrected.sv | grep -c '^>')" = 2 ]
+	grep -q '^  assign table_write_code = .* : table_q;$$' $(CONSUMER_OUT)/lane_mem_uncorrected.sv
 	sed 's/\blane_mem_miter\./lane_consumer_miter./g' tests/formal/sram_model.sv > $(CONSUMER_OUT)/sram_model.sv
 	[ "$$(grep -c 'lane_consumer_miter\.' $(CONSUMER_OUT)/sram_model.sv)" = 1 ]
 	! grep -q 'lane_mem_miter\.' $(CONSUMER_OUT)/sram_model.sv
@@ -178,21 +197,31 @@ formal-gates-consumer: formal-consumer-copies
 
 # Each fault copy must fail on the assertion at its own point: the lane that skips the capture
 # after a register-port read at the qualified tbl_rdata comparison, the lane that skips it
-# during the self-test at the table compare, the bridge that accepts without seeing the
+# during the self-test at the table compare, the lane that writes back the uncorrected word
+# at the table's data pin during a write, the bridge that accepts without seeing the
 # core idle at its one-access guarantee, the bridge that reloads its read data at every
 # completion at the read data's steadiness, with the register file answering only after a
-# request, and the bridge that copies the fields at every edge of a request at theirs. The self-test's runs hold bist_run high from the
+# request, the bridge that copies the fields at every edge of a request at theirs, the late
+# port_phase at the register port's slot, and the register file that does not hold its
+# staged command at that guarantee. The self-test's runs hold bist_run high from the
 # first cycle after reset, and the current lane under the same inputs must pass to the same
 # depth, so the stale copy's failure comes from its fault.
 formal-gates-consumer-fault: formal-consumer-copies
 	rm -f $(CONSUMER_FAULT_SUMMARY)
+	$(call consumer_run,lane_consumer_units,xing_fault,$(CONSUMER_FAULT_SUMMARY))
+	$(call consumer_run,lane_consumer_units,regfile_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer_units,bridge_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer_units,bridge_answer_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer_units,bridge_held_fault,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_read,$(CONSUMER_FAULT_SUMMARY))
+	$(call consumer_run,lane_consumer,fault_writeback,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,stale_control,$(CONSUMER_FAULT_SUMMARY))
 	$(call consumer_run,lane_consumer,fault_stale,$(CONSUMER_FAULT_SUMMARY))
 	cat $(CONSUMER_FAULT_SUMMARY)
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_xing_fault/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_xing_fault.log | grep -q 'access_in_port_phase'
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_regfile_fault/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_regfile_fault.log | grep -q 'command_held'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_fault.log | grep -q 'one_access'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_units_bridge_answer_fault/status
@@ -201,6 +230,8 @@ formal-gates-consumer-fault: formal-consumer-copies
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_units_bridge_held_fault.log | grep -q 'u_held_steady\.steady'
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_read/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_read.log | grep -q 'tbl_rdata_at_read'
+	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_writeback/status
+	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_writeback.log | grep -q 'table_din_equal'
 	grep -qx 'lane_consumer stale_control: PASS (bounded 560 steps)' $(CONSUMER_FAULT_SUMMARY)
 	grep -q '^FAIL' $(CONSUMER_OUT)/lane_consumer_fault_stale/status
 	grep 'failed assertion' $(CONSUMER_OUT)/lane_consumer_fault_stale.log | grep -q 'table_mismatch_equal'

@@ -118,6 +118,8 @@ module core_miter
   );
 
   // current
+  // Release 2.2 has no port_phase, so it is left open here. What the lanes take from it is
+  // proved on xing_ctrl alone, by the xing unit task of the consumer checks.
   xing_ctrl u_current_xing (
     .clk, .rst_n, .test_enable(1'b0),
     .cl_first_q, .vx_first_q, .cfg_run, .cfg_scrub, .cfg_d, .bist_run,
@@ -129,6 +131,7 @@ module core_miter
     .bank_read_addr     (current.control.bank_read_addr),
     .table_access_slot  (current.control.table_access_slot),
     .scrub_slot         (current.control.scrub_slot),
+    .port_phase         (),
     .photon_load        (current.control.photon_load),
     .photon_valid, .photon_bank_corr, .photon_bank_uncorr,
     .photon_table_corr, .photon_table_uncorr, .scrub_corr, .scrub_uncorr,

@@ -1,10 +1,11 @@
 // Two lane memories compared where their outputs are used
 //
 // REFERENCE_LANE and DESIGN_LANE name the two lane modules, both fed the same inputs. In the
-// consumer modes the register-port handshake of reg_file and one self-test controller drive
-// both lanes, as tof3_top wires them, and tbl_rdata is compared only where the register file
-// loads it. With EVERY_CYCLE the lane inputs are all free and every output is compared in
-// every cycle.
+// consumer modes the register-port handshake of reg_file, its staged command and one self-test
+// controller drive both lanes, as tof3_top wires them, and tbl_rdata is compared only where the
+// register file loads it. With EVERY_CYCLE the lane inputs are all free and every output is
+// compared in every cycle. REFERENCE_CURRENT says that the reference lane is the current one,
+// with port_phase, rather than release 2.2's.
 module lane_consumer_miter
   import tof_pkg::*;
 (
@@ -20,12 +21,13 @@ module lane_consumer_miter
   input  logic [BANK_ADDR_W-1:0]   bank_read_addr,
   input  logic                     table_access_slot,
   input  logic                     scrub_slot,
-  input  logic [TABLE_ADDR_W-1:0]  tbl_addr,
-  input  logic [ECC_CODE_W-1:0]    tbl_wdata,
+  input  logic                     port_phase,
 
   // register file and self-test run bit
   input  logic                     table_start,
   input  logic [1:0]               start_op,
+  input  logic [TABLE_ADDR_W-1:0]  start_addr,
+  input  logic [ECC_CODE_W-1:0]    start_wdata,
   input  logic                     start_here,
   input  logic                     other_done,
   input  logic                     bist_run,
@@ -33,6 +35,8 @@ module lane_consumer_miter
   // lane inputs that the environment drives in the consumer modes
   input  logic                     free_tbl_req,
   input  logic [1:0]               free_tbl_op,
+  input  logic [TABLE_ADDR_W-1:0]  free_tbl_addr,
+  input  logic [ECC_CODE_W-1:0]    free_tbl_wdata,
   input  logic                     free_test_select,
   input  logic [TABLE_ADDR_W-1:0]  free_test_addr,
   input  logic                     free_test_bank_men,
@@ -51,7 +55,6 @@ module lane_consumer_miter
   input  logic [ECC_CODE_W-1:0]    table_word
 );
 
-  localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [1:0] OP_READ = 2'd3;
 
   typedef struct packed {
@@ -77,6 +80,8 @@ module lane_consumer_miter
 
   logic                    tbl_req;
   logic [1:0]              tbl_op;
+  logic [TABLE_ADDR_W-1:0] tbl_addr;
+  logic [ECC_CODE_W-1:0]   tbl_wdata;
   logic                    test_select;
   logic [TABLE_ADDR_W-1:0] test_addr;
   logic                    test_bank_men;
@@ -93,6 +98,8 @@ module lane_consumer_miter
 `ifdef EVERY_CYCLE
   assign tbl_req = free_tbl_req;
   assign tbl_op = free_tbl_op;
+  assign tbl_addr = free_tbl_addr;
+  assign tbl_wdata = free_tbl_wdata;
   assign test_select = free_test_select;
   assign test_addr = free_test_addr;
   assign test_bank_men = free_test_bank_men;
@@ -119,19 +126,26 @@ module lane_consumer_miter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_req <= 1'b0;
-      tbl_op <= OP_WRITE;
       table_busy <= 1'b0;
       port_here <= 1'b0;
     end else begin
       port_req <= table_start;
 
       if (table_start) begin
-        tbl_op <= start_op;
         table_busy <= 1'b1;
         port_here <= start_here;
       end else if (port_done) begin
         table_busy <= 1'b0;
       end
+    end
+  end
+
+  // staged command, without reset
+  always_ff @(posedge clk) begin
+    if (table_start) begin
+      tbl_op <= start_op;
+      tbl_addr <= start_addr;
+      tbl_wdata <= start_wdata;
     end
   end
 
@@ -165,6 +179,9 @@ module lane_consumer_miter
     .bank_write, .bank_write_addr, .write_valid, .write_word,
     .bank_read, .bank_read_valid, .bank_read_addr,
     .table_access_slot, .scrub_slot,
+`ifdef REFERENCE_CURRENT
+    .port_phase,
+`endif
     .tbl_req, .tbl_op, .tbl_addr, .tbl_wdata,
     .tbl_done           (reference.tbl_done),
     .tbl_rdata          (reference.tbl_rdata),
@@ -191,7 +208,7 @@ module lane_consumer_miter
     .clk, .rst_n, .test_enable(1'b0),
     .bank_write, .bank_write_addr, .write_valid, .write_word,
     .bank_read, .bank_read_valid, .bank_read_addr,
-    .table_access_slot, .scrub_slot,
+    .table_access_slot, .scrub_slot, .port_phase,
     .tbl_req, .tbl_op, .tbl_addr, .tbl_wdata,
     .tbl_done           (candidate.tbl_done),
     .tbl_rdata          (candidate.tbl_rdata),
@@ -222,7 +239,10 @@ module lane_consumer_miter
   end
 
   // Registers without reset that both lanes share start from one free value. The capture
-  // flags bank_dout_new and table_dout_new start free in each lane that has them.
+  // flags bank_dout_new and table_dout_new start free in each lane that has them, and so do
+  // pending_copy and scrub_word_addr against release 2.2's lane. The write address starts at
+  // release 2.2's table address, so a write that the power-up state makes goes to one address
+  // in both.
   always_comb begin
     if (!started) begin
       assume (!rst_n);
@@ -256,8 +276,30 @@ module lane_consumer_miter
       assume (u_reference.g_stage[6].zpnt_q == u_design.g_stage[6].zpnt_q);
       assume (u_reference.g_stage[7].time_q == u_design.g_stage[7].time_q);
       assume (u_reference.g_stage[7].zpnt_q == u_design.g_stage[7].zpnt_q);
+`ifdef REFERENCE_CURRENT
+      assume (u_reference.pending_copy == u_design.pending_copy);
+      assume (u_reference.scrub_word_addr == u_design.scrub_word_addr);
+      assume (u_reference.table_write_addr == u_design.table_write_addr);
+`else
+      assume (u_design.table_write_addr == u_reference.table_addr);
+`endif
     end
   end
+
+  // xing_ctrl's table slots, the register port's in the port phase and the scrub's outside it
+  always_comb begin
+    assume (!(table_access_slot & ~port_phase));
+    assume (!(scrub_slot & port_phase));
+  end
+
+`ifdef EVERY_CYCLE
+  // A self-test write in a cycle with a lookup goes to the lookup's address in release 2.2 and
+  // to the test's in the current lane. The consumer modes prove that the self-test takes the
+  // table only once no lookup can be formed.
+  always_comb begin
+    assume (!(test_select & test_table_wen & (u_reference.lookup_now | u_design.lookup_now)));
+  end
+`endif
 
 `ifndef EVERY_CYCLE
   // What tof3_top guarantees the lanes. Each line is proved on its own unit by the tasks of
@@ -290,7 +332,8 @@ module lane_consumer_miter
     end
   end
 
-  // reg_file's load enable of the read-back registers
+  // reg_file's load enable of the read-back registers, whose own operation flag equals the
+  // staged tbl_op while a command is open
   logic readback_load;
 
   assign readback_load = table_busy & port_done & (tbl_op == OP_READ);
@@ -325,18 +368,35 @@ module lane_consumer_miter
     table_mismatch_equal: assert (candidate.table_mismatch == reference.table_mismatch);
   end
 
-  // SRAM pins
+  // bank SRAM pins
   always_comb begin
     assert (u_design.bank_men == u_reference.bank_men);
     assert (u_design.bank_wen == u_reference.bank_wen);
     assert (u_design.bank_ren == u_reference.bank_ren);
     assert (u_design.bank_addr == u_reference.bank_addr);
     assert (u_design.bank_din == u_reference.bank_din);
-    assert (u_design.table_men == u_reference.table_men);
-    assert (u_design.table_wen == u_reference.table_wen);
-    assert (u_design.table_ren == u_reference.table_ren);
-    assert (u_design.table_addr == u_reference.table_addr);
-    assert (u_design.table_din == u_reference.table_din);
+  end
+
+  // The current lane loads table_din and its write address in cycles without a write too, so
+  // the table's pins are compared where the SRAM takes them.
+  logic [TABLE_ADDR_W-1:0] reference_pin_addr;
+
+`ifdef REFERENCE_CURRENT
+  assign reference_pin_addr = u_reference.table_pin_addr;
+`else
+  assign reference_pin_addr = u_reference.table_addr;
+`endif
+
+  always_comb begin
+    table_men_equal: assert (u_design.table_men == u_reference.table_men);
+    if (u_reference.table_men) begin
+      table_wen_equal: assert (u_design.table_wen == u_reference.table_wen);
+      table_ren_equal: assert (u_design.table_ren == u_reference.table_ren);
+      table_addr_equal: assert (u_design.table_pin_addr == reference_pin_addr);
+      if (u_reference.table_wen) begin
+        table_din_equal: assert (u_design.table_din == u_reference.table_din);
+      end
+    end
   end
 
   // Invariants for the induction
@@ -369,6 +429,12 @@ module lane_consumer_miter
     assert (!started || lane.bank_dout_new == bank_read_last); \
     assert (!started || lane.table_dout_new == table_read_last);
 
+  // A register-port write finds its load enable set, and a write-back finds the address of its
+  // own scrub read.
+`define WRITE_SOURCES(lane) \
+    assert (!lane.access_pending || lane.pending_copy); \
+    assert (!(|lane.table_scrub) || lane.scrub_word_addr == lane.scrub_addr);
+
   always_comb begin
     assert (u_design.u_bank.u_core.read_data == u_reference.u_bank.u_core.read_data);
     assert (u_design.u_table.u_core.read_data == u_reference.u_table.u_core.read_data);
@@ -396,7 +462,15 @@ module lane_consumer_miter
     assert (u_design.table_scrub == u_reference.table_scrub);
     assert (u_design.access_pending == u_reference.access_pending);
     assert (u_design.scrub_addr == u_reference.scrub_addr);
-    assert (u_design.scrub_cancel == u_reference.scrub_cancel);
+`ifdef REFERENCE_CURRENT
+    assert (u_design.scrub_intact == u_reference.scrub_intact);
+    `WRITE_SOURCES(u_reference)
+`else
+    // Release 2.2's flag has the opposite sense and resets to the other value, so the two
+    // agree from a scrub read to the next reset, and while a scrub read is in flight.
+    assert (!(|u_design.table_scrub) || u_design.scrub_intact == ~u_reference.scrub_cancel);
+`endif
+    `WRITE_SOURCES(u_design)
     assert (u_design.geometry_corr == u_reference.geometry_corr);
     assert (u_design.geometry_uncorr == u_reference.geometry_uncorr);
     assert (u_design.geometry_r2 == u_reference.geometry_r2);
@@ -494,15 +568,18 @@ module lane_consumer_test
     .bank_read_addr         ('0),
     .table_access_slot      (1'b0),
     .scrub_slot             (1'b0),
-    .tbl_addr               ('0),
-    .tbl_wdata              ('0),
+    .port_phase             (1'b0),
     .table_start            (1'b0),
     .start_op               ('0),
+    .start_addr             ('0),
+    .start_wdata            ('0),
     .start_here             (1'b0),
     .other_done             (1'b0),
     .bist_run               (started),
     .free_tbl_req           (1'b0),
     .free_tbl_op            ('0),
+    .free_tbl_addr          ('0),
+    .free_tbl_wdata         ('0),
     .free_test_select       (1'b0),
     .free_test_addr         ('0),
     .free_test_bank_men     (1'b0),

@@ -1,6 +1,7 @@
 // The lane inputs that tof3_top guarantees, each proved on the unit that drives them
 
-// The schedule makes no bank read and no scrub slot while the self-test runs.
+// The schedule makes no bank read and no scrub slot while the self-test runs. The register
+// port's table slot lies in the port phase and the scrub slot outside it.
 module xing_ctrl_guard
   import tof_pkg::*;
 (
@@ -23,14 +24,16 @@ module xing_ctrl_guard
 
   logic bank_read;
   logic bank_read_valid;
+  logic table_access_slot;
   logic scrub_slot;
+  logic port_phase;
 
   xing_ctrl u_xing_ctrl (
     .clk, .rst_n, .test_enable(1'b0),
     .cl_first_q, .vx_first_q, .cfg_run, .cfg_scrub, .cfg_d, .bist_run,
     .cl_restart(), .bank_write(), .bank_write_addr(),
     .bank_read, .bank_read_valid, .bank_read_addr(),
-    .table_access_slot(), .scrub_slot, .photon_load(),
+    .table_access_slot, .scrub_slot, .port_phase, .photon_load(),
     .photon_valid, .photon_bank_corr, .photon_bank_uncorr,
     .photon_table_corr, .photon_table_uncorr, .scrub_corr, .scrub_uncorr,
     .tile_vx_first(), .side_valid(), .side_xing(), .side_status(), .side_lane_valid(),
@@ -43,12 +46,29 @@ module xing_ctrl_guard
     no_scrub_in_test: assert (!(bist_run & scrub_slot));
   end
 
+  // port_phase has no reset and holds its power-up value in the first cycle, in which the
+  // miters hold the core reset and the slots are low.
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (started || !rst_n) begin
+      access_in_port_phase: assert (!(table_access_slot & ~port_phase));
+      scrub_outside_port_phase: assert (!(scrub_slot & port_phase));
+    end
+  end
+
 endmodule
 
 // A table command starts only while no other one is open and no self-test runs, and the
-// self-test starts only while no table command is open. tbl_op and tbl_req follow the
-// command as the lane miter's copy of the handshake has them. The bridge passes one
-// access at a time (reg_bridge_guard), which is this proof's assumption.
+// self-test starts only while no table command is open. tbl_req follows the command as the
+// lane miter's copy of the handshake has it, and tbl_op, tbl_addr and tbl_wdata change only at
+// the edge after a command starts, through a core reset too. The read-back takes the staged
+// operation while a command is open. The bridge passes one access at a time
+// (reg_bridge_guard), which is this proof's assumption.
 module reg_file_guard
   import tof_pkg::*;
 (
@@ -77,6 +97,8 @@ module reg_file_guard
   logic                    core_done;
   logic                    tbl_req;
   logic [1:0]              tbl_op;
+  logic [TABLE_ADDR_W-1:0] tbl_addr;
+  logic [ECC_CODE_W-1:0]   tbl_wdata;
   logic                    bist_run;
 
   reg_file u_reg_file (
@@ -84,7 +106,7 @@ module reg_file_guard
     .core_req, .core_we, .core_addr, .core_wdata, .core_done, .core_rdata(),
     .cfg_run(), .cfg_scrub(), .cfg_veto(), .cfg_d(), .cfg_wt(), .cfg_wz(), .cfg_shift(),
     .cfg_thr_chi2(), .cfg_thr_dt(),
-    .tbl_req, .tbl_op, .tbl_lane(), .tbl_addr(), .tbl_wdata(), .tbl_done, .tbl_rdata,
+    .tbl_req, .tbl_op, .tbl_lane(), .tbl_addr, .tbl_wdata, .tbl_done, .tbl_rdata,
     .ev_cl_disagree, .ev_vx_disagree, .ev_cl_realign, .ev_vx_realign, .ev_corr_n, .ev_uncorr_n,
     .bist_run, .bist_test_end, .bist_march_end, .bank_mismatch, .table_mismatch,
     .compare_addr, .compare_step
@@ -107,16 +129,20 @@ module reg_file_guard
     assume (!(core_req & open));
   end
 
-  logic       started = 1'b0;
-  logic       bist_run_last;
-  logic       table_start_last;
-  logic [1:0] tbl_op_last;
+  logic                    started = 1'b0;
+  logic                    bist_run_last;
+  logic                    table_start_last;
+  logic [1:0]              tbl_op_last;
+  logic [TABLE_ADDR_W-1:0] tbl_addr_last;
+  logic [ECC_CODE_W-1:0]   tbl_wdata_last;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
     bist_run_last <= bist_run;
     table_start_last <= u_reg_file.table_start;
     tbl_op_last <= tbl_op;
+    tbl_addr_last <= tbl_addr;
+    tbl_wdata_last <= tbl_wdata;
   end
 
   always_comb begin
@@ -128,8 +154,10 @@ module reg_file_guard
   always_comb begin
     start_when_free: assert (!(u_reg_file.table_start & (u_reg_file.table_busy | bist_run)));
     test_when_free: assert (!(started & bist_run & ~bist_run_last & u_reg_file.table_busy));
-    op_held: assert (!(started & rst_n & (tbl_op != tbl_op_last) & ~table_start_last));
+    command_held: assert (!(started & ~table_start_last
+                            & ({tbl_op, tbl_addr, tbl_wdata} != {tbl_op_last, tbl_addr_last, tbl_wdata_last})));
     request_follows_start: assert (!(started & rst_n & (tbl_req != table_start_last)));
+    readback_op: assert (!(u_reg_file.table_busy & (u_reg_file.table_op != tbl_op)));
 
     // induction
     assert (!(u_reg_file.table_busy & ~open));

@@ -14,6 +14,7 @@ module lane_mem_miter
   input  logic [BANK_ADDR_W-1:0]   bank_read_addr,
   input  logic                     table_access_slot,
   input  logic                     scrub_slot,
+  input  logic                     port_phase,
   input  logic                     tbl_req,
   input  logic [1:0]               tbl_op,
   input  logic [TABLE_ADDR_W-1:0]  tbl_addr,
@@ -88,7 +89,7 @@ module lane_mem_miter
     .clk, .rst_n, .test_enable(1'b0),
     .bank_write, .bank_write_addr, .write_valid, .write_word,
     .bank_read, .bank_read_valid, .bank_read_addr,
-    .table_access_slot, .scrub_slot,
+    .table_access_slot, .scrub_slot, .port_phase,
     .tbl_req, .tbl_op, .tbl_addr, .tbl_wdata,
     .tbl_done           (current.tbl_done),
     .tbl_rdata          (current.tbl_rdata),
@@ -119,12 +120,15 @@ module lane_mem_miter
   end
 
   // Registers without reset that both releases share start from one free value.
-  // bank_dout_new and table_dout_new exist only in the current copy and start free.
+  // bank_dout_new and table_dout_new exist only in the current copy and start free, as do
+  // pending_copy and scrub_word_addr. The current copy's write address starts at release
+  // 2.2's table address, so a write that the power-up state makes goes to one address in both.
   // SETTLED also starts each capture register equal to its SRAM's output, the state
   // release 2.2 reaches after one clock, so that the check looks past power-up.
   always_comb begin
     if (!started) begin
       assume (!rst_n);
+      assume (u_current.table_write_addr == u_reference.table_addr);
 
       assume (u_reference.bank_men == u_current.bank_men);
       assume (u_reference.bank_wen == u_current.bank_wen);
@@ -162,6 +166,16 @@ module lane_mem_miter
     end
   end
 
+  // table slots and self-test, as the core drives them
+  // A self-test write in a cycle with a lookup goes to the lookup's address in release 2.2 and
+  // to the test's in the current copy. The self-test takes the table only once no lookup can
+  // be formed, which the consumer miter proves with the self-test controller.
+  always_comb begin
+    assume (!(table_access_slot & ~port_phase));
+    assume (!(scrub_slot & port_phase));
+    assume (!(test_select & test_table_wen & (u_reference.lookup_now | u_current.lookup_now)));
+  end
+
   // outputs
   always_comb begin
     assert (current.tbl_done == reference.tbl_done);
@@ -181,18 +195,27 @@ module lane_mem_miter
     assert (current.table_mismatch == reference.table_mismatch);
   end
 
-  // SRAM pins
+  // bank SRAM pins
   always_comb begin
     assert (u_current.bank_men == u_reference.bank_men);
     assert (u_current.bank_wen == u_reference.bank_wen);
     assert (u_current.bank_ren == u_reference.bank_ren);
     assert (u_current.bank_addr == u_reference.bank_addr);
     assert (u_current.bank_din == u_reference.bank_din);
-    assert (u_current.table_men == u_reference.table_men);
-    assert (u_current.table_wen == u_reference.table_wen);
-    assert (u_current.table_ren == u_reference.table_ren);
-    assert (u_current.table_addr == u_reference.table_addr);
-    assert (u_current.table_din == u_reference.table_din);
+  end
+
+  // The current copy loads table_din and its write address in cycles without a write too,
+  // so the table's pins are compared where the SRAM takes them.
+  always_comb begin
+    table_men_equal: assert (u_current.table_men == u_reference.table_men);
+    if (u_reference.table_men) begin
+      table_wen_equal: assert (u_current.table_wen == u_reference.table_wen);
+      table_ren_equal: assert (u_current.table_ren == u_reference.table_ren);
+      table_addr_equal: assert (u_current.table_pin_addr == u_reference.table_addr);
+      if (u_reference.table_wen) begin
+        table_din_equal: assert (u_current.table_din == u_reference.table_din);
+      end
+    end
   end
 
 endmodule
