@@ -40,3 +40,30 @@ unit-lane-reset-tear-fault:
 	grep -q '^LANE RESET TEAR FAIL' $(UNIT_OUT)/lane_reset_tear_fault.log
 	grep -qE '^sweep read back, slow: .*, [1-9][0-9]* wrong$$' $(UNIT_OUT)/lane_reset_tear_fault.log
 	grep -q 'read back, slow delays, .* holds 0x' $(UNIT_OUT)/lane_reset_tear_fault.log
+
+# The core reset's clear at the flops that form the lanes' table accesses, on the signed-off top
+# at both corners: the latest arrival less the earliest, each against its register's clock, must
+# stay under the period less 1 ns (the flops' setup and hold and the clock uncertainty with room),
+# so that every flag reads cleared at the edge after the first that sees any clear. The fault run
+# judges the same arrivals with 7 ns kept from the period.
+LANE_SPREAD_OUT := build/lane_reset_spread
+LANE_SPREAD_MARGIN := 1.0
+LANE_SPREAD_FAULT_MARGIN := 7.0
+LANE_SPREAD_FILES := $(LANE_SPREAD_OUT)/slow.tsv $(LANE_SPREAD_OUT)/fast.tsv
+
+.PHONY: lane-reset-spread lane-reset-spread-fault
+lane-reset-spread:
+	mkdir -p $(LANE_SPREAD_OUT)
+	rm -f $(LANE_SPREAD_FILES)
+	for corner in slow fast; do \
+	  RESET_CORNER=$$corner RESET_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
+	  RESET_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/$$corner.spef RESET_TILE_LIB=build/tof3_tile/handoff/tof3_tile_$$corner.lib \
+	  RESET_SDC=constraints/tof3_top.func.sdc RESET_OUT=$(LANE_SPREAD_OUT)/$$corner.tsv \
+	  $(call layout_stage,scripts/reset_spread.tcl,$(LANE_SPREAD_OUT)/$$corner.log); \
+	done
+	python3 scripts/reset_spread.py --margin $(LANE_SPREAD_MARGIN) $(LANE_SPREAD_FILES) | tee $(LANE_SPREAD_OUT)/summary.txt
+
+lane-reset-spread-fault: lane-reset-spread
+	if python3 scripts/reset_spread.py --margin $(LANE_SPREAD_FAULT_MARGIN) $(LANE_SPREAD_FILES) > $(LANE_SPREAD_OUT)/fault.txt; then \
+	  cat $(LANE_SPREAD_OUT)/fault.txt; echo "lane-reset-spread-fault: the check passed with $(LANE_SPREAD_FAULT_MARGIN) ns kept"; exit 1; fi
+	grep FAIL $(LANE_SPREAD_OUT)/fault.txt

@@ -109,6 +109,7 @@ signoff-checks: signoff-top signoff-sram-gates formal-gates-consumer
 	$(MAKE) unit
 	$(MAKE) unit-gates-fault
 	$(MAKE) unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear-fault unit-lane-reset-tear-fault
+	$(MAKE) lane-reset-spread-fault
 	$(MAKE) bist-cells
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TILE_RUN)
 	$(MAKE) em-check EM_RUN=$(SIGNOFF_TOP_RUN) EM_DEF=$(RELEASE_TOP)/final.def EM_CELLS="$(TOP_EM_CELLS)"
