@@ -15,7 +15,7 @@ import sys
 # endpoint groups and their counts in the three-lane top
 GROUPS = {
     "table_men": 3, "table_wen": 3, "table_ren": 3, "table_addr": 27, "table_din": 192,
-    "table_write_addr": 27, "pending_copy": 3, "scrub_word_addr": 27, "u_table_gate": 3,
+    "table_write_addr": 27, "access_pending": 3, "pending_copy": 3, "scrub_word_addr": 27, "u_table_gate": 3,
     "tbl_op": 2, "tbl_addr": 9, "tbl_wdata": 64, "u_stage_gate": 1, "port_phase": 1,
 }
 

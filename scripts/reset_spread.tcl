@@ -34,9 +34,10 @@ read_verilog $netlist
 link_design tof3_top
 read_spef $parasitics
 
-# endpoints: the table's SRAM-facing flops, the lanes' write registers and request copies, the
-# register file's staged command, the port phase, and the enables of the gates in front of them
-set flop_names {^g_lane\[[0-9]\]\.u_lane_mem\.(table_(men|wen|ren|addr|din|write_addr)|pending_copy|scrub_word_addr)(\[[0-9]+\])?\$}
+# endpoints: the table's SRAM-facing flops, the lanes' write registers, request flags and their
+# copies, the register file's staged command, the port phase, and the enables of the gates in
+# front of them. A request flag's D input takes the register file's lane select.
+set flop_names {^g_lane\[[0-9]\]\.u_lane_mem\.(table_(men|wen|ren|addr|din|write_addr)|access_pending|pending_copy|scrub_word_addr)(\[[0-9]+\])?\$}
 append flop_names {|^u_reg_file\.(tbl_op|tbl_addr|tbl_wdata)(\[[0-9]+\])?\$|^u_xing_ctrl\.port_phase\$}
 set gate_names {^(g_lane\[[0-9]\]\.u_lane_mem\.u_table_gate|u_reg_file\.u_stage_gate)\.}
 proc cell_pin {cell port} {
