@@ -21,16 +21,25 @@ unit-lane-reset-tear:
 # Release 2.8's register file, crossing control and lane memory form a table write from flops
 # that the core reset clears, so the same bench must find wrong words, in a read back among
 # others at the slow corner's delays. It runs with every error shown, for the words it prints.
+# The copies are committed, so that the check needs no history of the repository;
+# make lane-tear-copies writes them again from commit b11fe82.
 LANE_TEAR_RELEASE := b11fe82
 LANE_TEAR_UNITS := reg_file xing_ctrl lane_mem
-LANE_TEAR_FAULT_DIR = $(UNIT_FAULTS)/lane_tear
+LANE_TEAR_COPIES := tests/unit/lane_tear_2_8
 LANE_TEAR_FAULT_RTL = $(foreach file,$(LANE_TEAR_RTL),$(if $(filter $(basename $(notdir $(file))),$(LANE_TEAR_UNITS)),\
-  $(LANE_TEAR_FAULT_DIR)/$(notdir $(file)),$(file)))
+  $(LANE_TEAR_COPIES)/$(notdir $(file)),$(file)))
+LANE_TEAR_FAULT_DIR = $(UNIT_FAULTS)/lane_tear
+
+.PHONY: lane-tear-copies
+lane-tear-copies:
+	for unit in $(LANE_TEAR_UNITS); do \
+	  { echo "// Release 2.8's $$unit (commit $(LANE_TEAR_RELEASE)), the fault copy of the lanes' tear bench; make lane-tear-copies writes it"; \
+	    git show $(LANE_TEAR_RELEASE):rtl/$$unit.sv; } > $(LANE_TEAR_COPIES)/$$unit.sv.new || exit 1; \
+	  mv $(LANE_TEAR_COPIES)/$$unit.sv.new $(LANE_TEAR_COPIES)/$$unit.sv; done
 
 unit-lane-reset-tear-fault:
 	mkdir -p $(LANE_TEAR_FAULT_DIR)
 	rm -f $(UNIT_OUT)/lane_reset_tear_fault.log
-	for unit in $(LANE_TEAR_UNITS); do git show $(LANE_TEAR_RELEASE):rtl/$$unit.sv > $(LANE_TEAR_FAULT_DIR)/$$unit.sv || exit 1; done
 	( $(call lane_tear_run,lane_reset_tear_fault,$(LANE_TEAR_FAULT_RTL),+define+RELEASE_2_8 +shown=2000) ) \
 	  > /dev/null || true
 	grep -E '$(LANE_TEAR_LINES)|holds 0x' $(UNIT_OUT)/lane_reset_tear_fault.log > $(LANE_TEAR_FAULT_DIR)/summary.txt || true
