@@ -7,7 +7,9 @@
 FILL_IR_OUT := build/fill_ir
 FILL_IR_SUPPLY := 1.2
 FILL_IR_THREADS := 3
-FILL_IR_BOUND_MW := 52.87
+# The sustained run's power with the fill's switching added, which the instance powers must sum
+# to within 0.5%: sign-off's 51.78 mW and 1.64 mW for the fill on the released top.
+FILL_IR_BOUND_MW := 53.42
 FILL_IR_TILE_DEF := build/tof3_tile/final.def
 FILL_IR_TOP_DEF := $(RELEASE_TOP)/final.def
 FILL_IR_TILE_LEFS := $(TECH_LEF) $(STDCELL_LEF)
