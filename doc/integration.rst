@@ -92,6 +92,77 @@ four-phase handshake and rising ``cfg_clk`` edges at least two ``clk`` edges apa
 with ``cfg_clk`` as fast as ``clk`` (``tests/formal/README.rst``). That bound belongs to the
 proofs and is not a rating. ``cfg_clk`` is rated at 50 ns or slower, which gives six.
 
+Changes against release 2.8
+---------------------------
+
+Release 2.9 replaces release 2.8 at the same outline and pins. The register map and ID, the
+traffic function, the latency of 20 cycles, the throughput, the acknowledge timing and the
+tile are release 2.8's, and the locked bench passes unchanged. One behaviour changed. A
+table access that the core reset meets at the edge where its clear arrives is now made
+whole or dropped: a table write goes to the address that its command or the scrub named,
+with the whole word, or not at all, and a read never turns into a write (interface,
+section Core reset alone). Before, such an access could mix cleared and uncleared values,
+so a read back could write the staged word over the word read, and software had to load
+the tables again after a core reset. The register file stages the command in flops without
+reset, the crossing control marks the register port's phase, and each lane writes from a
+register of its own (``runs/table_keep_2_9.rst``). The top was laid out again, so its
+timing views and LEF are new and the chip must take them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.8
+     - Release 2.9
+   * - Setup slack at 8.316 ns, slow corner (tile, top)
+     - +0.815 ns, +0.975 ns
+     - +0.815 ns, +0.918 ns (grade: +0.756 ns)
+   * - Hold slack, fast corner (tile, top)
+     - +0.062 ns, +0.093 ns
+     - +0.062 ns, +0.076 ns
+   * - Power, sustained workload, no self-test
+     - 51.29 mW
+     - 51.78 mW (goal 56.0 mW)
+   * - Power at the self-test's activity
+     - 121.6 mW
+     - 121.5 mW
+   * - Static IR drop, sustained / self-test activity
+     - 0.290% / 0.665%
+     - 0.288% / 0.667%
+   * - ``clk`` pin capacitance (slow, typical, fast)
+     - 11.3, 11.5, 11.8 fF
+     - 10.7, 11.0, 11.4 fF
+   * - ``clk`` insertion delay, min and max (slow, typical, fast), ns
+     - 1.12/2.45, 0.75/1.64, 0.53/1.15
+     - 1.10/2.41, 0.73/1.61, 0.52/1.14
+   * - ``clk`` to ``res_data`` (slow, typical, fast), ns
+     - 3.41, 2.17, 1.46
+     - 3.69, 2.31, 1.54
+   * - ``clk`` and ``cfg_clk`` to ``scan_out`` (slow), ns
+     - 3.76, 1.92
+     - 4.34, 3.12
+   * - ``cfg_clk`` pin capacitance (slow, typical, fast)
+     - 19.2, 20.0, 21.0 fF
+     - 29.7, 29.4, 29.2 fF
+   * - ``cfg_clk`` insertion delay, min and max (slow), ns
+     - 0.62/0.65
+     - 0.62/0.68
+   * - Placed cells, fill apart
+     - top 22,758, tile 26,516
+     - top 23,082, tile 26,516
+   * - Scan chains
+     - 3,763, 3,763, 3,763, 3,764 and 88 flops
+     - 3,797, 3,796, 3,796, 3,797 and 88 flops
+
+The slacks, powers, drops and cell counts are the record run's of commit 57d3b60
+(``runs/table_keep_2_9.rst``), and the view figures are read from the committed views by
+``scripts/view_figures.py`` at an input transition of 0.0966 ns and a load of 10 fF. The
+result bus leaves the macro 0.28 ns later at the slow corner than in release 2.8, and the
+scan outputs up to 1.2 ns later, within the port budgets that sign-off checks, so a chip
+that timed against release 2.8's views must time them again. The ECO drill's spares are
+new for the new layout.
+
 Changes against release 2.7
 ---------------------------
 

@@ -723,7 +723,9 @@ While a test runs:
 
 A test leaves every word of the banks and tables at ``0x5555555555555556`` when it
 finishes, and each word that it reached at that word or ``0xAAAAAAAAAAAAAAA9`` when a
-core reset cuts it short. Both are uncorrectable to the SECDED code. The tables are
+core reset cuts it short. Both are uncorrectable to the SECDED code. A core reset that
+falls as a test write is formed can also leave one word of each SRAM holding a mix of the
+two words, at an address that mixes the one written with another. The tables are
 undefined after a test, finished or cut short, until software loads them again.
 Lookups and scrubs before the reload count uncorrectable words in ERR_UNCORR and
 STATUS[7].
@@ -772,15 +774,14 @@ the core, so the core leaves reset after the second rising ``clk`` edge at which
   discards the crossings in flight, so ``res_valid`` stays low until the vertex stream
   is framed again.
 
-It keeps the contents of the banks and tables and changes an SRAM input only at a ``clk``
-edge. An SRAM access formed at the ``clk`` edge before ``rst_n`` falls is still made at
-the next edge, so a table write or scrub write-back formed there is completed during the
-reset. A table write or scrub write-back formed at the first ``clk`` edge after ``rst_n``
-falls is not protected. The reset clears the flops that form it at slightly different
-times, so it can write a wrong word, or write to an address that no command named, and a
-table read command can turn into a write. After a core reset asserted with the scrub
-enabled or with a table command under way, software must therefore load the tables again.
-The core reset does not touch the configuration domain.
+It keeps the contents of the banks and tables and never changes an SRAM input except at a
+``clk`` edge, so a reset during an access cannot corrupt a table word. An SRAM access
+formed at the ``clk`` edge before ``rst_n`` falls is still made at the next edge, so a
+table write or scrub write-back formed there is completed during the reset. The access
+formed at the edge where the reset's clear arrives is made whole or not at all: a table
+write goes to the address that its command or the scrub named, with the whole word asked
+for, or is dropped, and a read never turns into a write. The core reset does not touch
+the configuration domain.
 
 The streams are ignored while the core is in reset. The first input cycle that counts
 is the one sampled at the first rising ``clk`` edge after the core leaves reset.
@@ -790,10 +791,10 @@ so it stops accepting requests at most two ``cfg_clk`` cycles after ``rst_n`` fa
 and accepts none until the core is out of reset. A request accepted in those two
 cycles waits and is performed after the core reset ends. A table command performed
 that way is rejected, because the staging was forgotten. The same happens to a write
-or raw write command (TBL_CMD 1 or 2) whose table write was already made before the
-reset. It is performed again after the reset and rejected, so it is acknowledged with
-STATUS[5] set although the table word was written, and software reads such a word back
-rather than trust STATUS[5]. A read that meets a core reset returns one whole word. It is
+or raw write command (TBL_CMD 1 or 2) whose table write the reset met. It is performed
+again after the reset and rejected, so it is acknowledged with STATUS[5] set whether or
+not the table word was written, and software reads such a word back rather than trust
+STATUS[5]. A read that meets a core reset returns one whole word. It is
 the register's value from before the reset if the core answered the read at least two
 ``clk`` cycles before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before
 the answer, and either of the two in between. The core reset also erases the core's record

@@ -317,15 +317,31 @@ it. The slow-corner Liberty gives a clock-to-output of about 5.2 ns for the bank
 6.4 to 6.6 ns for the table at the loads and slews expected here, out of 8.07 ns that the
 period leaves after the setup uncertainty. We therefore capture each SRAM output in
 a flop placed beside the pin, with no logic before it, and drive each SRAM input
-straight from a flop. Those SRAM-facing flops have no reset. They load every cycle
+straight from a flop, except the table's address, which a multiplexer selects from two
+flops (below). Those SRAM-facing flops have no reset. They load every cycle
 from logic that is reset, so an asynchronous core reset changes an SRAM input only at
-a clock edge and never in the middle of an access. The access formed at the first edge
-after the reset falls is not protected, though. The reset's clear reaches the flops that
-form it at different times, so a table write formed there can take a partly cleared
-address or word, and a read command can become a write, because the command's operation
-resets to a write. We have not mended this, since the fix needs another slot in the
-crossing's schedule, and the interface asks software to load the tables again after such
-a reset.
+a clock edge and never in the middle of an access.
+
+The reset's clear reaches the flops that form an access at slightly different times, so
+the access formed at the edge where it arrives can see some flags cleared and others
+not. A table write therefore takes its operation, address and word only from flops
+without reset. The register file stages a table command's operation, address and word
+when the command starts and holds them until the next one. The lane keeps the address
+of the scrub read in flight, and the corrected word comes from the capture register. A
+flop without reset in the crossing control marks the cycles of the register port's
+slot (``port_phase``), and the lane takes the staged command in those cycles and the
+scrub's word outside them. The write's address and word load into a register of their
+own whenever a write can be formed, and the table's address pin takes that register
+whenever the write enable is set. The flags that the reset clears (the pending request,
+the slots, the lookup and scrub pipelines) can then only drop the access whole, and a
+read can never become a write. This rests on the clear reaching all of these flops
+within one ``clk`` period of each other, so that at the next edge every flag reads
+cleared. No sign-off check names that bound, and ``make lane-reset-spread`` times it on
+the signed-off top against the period less 1 ns. The bank's
+inputs can still tear at that edge, but the reset marks every buffered crossing as not
+written, so a bank word written there is never read. A self-test write formed at that
+edge can also tear, and the tables are undefined after a test that a reset cuts short
+until software loads them again.
 
 The three cycles of a cluster crossing are shared out as follows.
 
@@ -884,9 +900,13 @@ flag gates while a test runs. The widths below are those of three lanes.
    * - ``lane_mem`` ``bank_din`` (64 a lane)
      - ``u_bank_gate``
      - ``bank_write``, or a self-test write of the bank
-   * - ``lane_mem`` ``table_din`` (64 a lane)
+   * - ``lane_mem`` ``table_din`` and ``table_write_addr`` (73 a lane)
      - ``u_table_gate``
-     - a table write or a scrub write-back, or a self-test write of the table
+     - in the register port's phase a pending command, outside it a single-bit error in
+       ``table_q``, or a self-test write of the table
+   * - ``reg_file`` ``tbl_op``, ``tbl_addr`` and ``tbl_wdata`` (75)
+     - ``u_stage_gate``
+     - a table command's start
    * - ``xing_ctrl`` ``written`` (256, eight a gate)
      - ``g_flag_group[g].u_flag_gate``
      - a flag update in group g, the core reset held, or a self-test running
@@ -1331,12 +1351,12 @@ reads.
    * - Synthesis
      - Every register keeps its own name and polarity, and the instantiated clock
        gates are kept. The top is synthesized with release 2.7's register bridge
-       (``flow/top/reg_bridge_base.sv``), which gives release 2.7's netlist exactly, and
-       ``flow/top/bridge_edit.py`` then adds the bridge's load check (four flops and six
-       gates). A synthesis of the whole top with the new bridge mapped about 250 cells of
-       other units differently and its layout lost 0.8 ns of setup to a deeper clock
-       tree. Sign-off's equivalence and register checks compare the edited netlist with
-       the RTL. The tile is synthesized against a clock of 7.2 ns, so that its
+       (``flow/top/reg_bridge_base.sv``), and ``flow/top/bridge_edit.py`` then adds the
+       bridge's load check (four flops and six gates), finding its anchors from the
+       bridge's named flops. A synthesis of the whole top with release 2.8's bridge
+       mapped about 250 cells of other units differently and its layout lost 0.8 ns of
+       setup to a deeper clock tree. Sign-off's equivalence and register checks compare
+       the edited netlist with the RTL. The tile is synthesized against a clock of 7.2 ns, so that its
        datapath is built for the speed grade with room for the layout. Scan flops, ``sg13g2_dfrbp_2``, ``sg13g2_lgcp_1``,
        ``sg13g2_slgcp_1`` (except where instantiated), ``sg13g2_sighold``, three-state
        cells, latches, delay cells and ``sg13g2_antennanp`` are not used.
@@ -1355,9 +1375,12 @@ reads.
        repair aims at 0.8 ns at both stages. The top's aims at 0.85 ns after the tree,
        where its estimate reads within 0.15 ns of sign-off, weighing area at 10% for 1%
        of the period, and mends only failing paths (0.05 ns) after global routing, where
-       it reads up to 0.6 ns low on the spine's wires. Before that repair the top's
-       weakest scan flops with more than 60 fF on their output get the next drive, and
-       the voted core reset gets a placed buffer tree like ``scan_en``'s. The tile's tree is built of inverters alone, which keeps its latency, and
+       it reads up to 0.6 ns low on the spine's wires. There the top's hold repair keeps
+       0.8 ns of setup in hand, so that no delay cell takes a path under the grade. Before
+       that repair the top's weakest scan flops with more than 60 fF on their output get
+       the next drive, and the voted core reset gets a placed buffer tree like
+       ``scan_en``'s, with the tiles' reset pins on its top level, since each is a
+       synchronous input with 1.2 ns of setup in the tile's view. The tile's tree is built of inverters alone, which keeps its latency, and
        with it the top's balance, near release 2.3's. The top's
        estimates take the technology LEF's cut resistances and sign-off's scale of the
        wire capacitance at each corner (1.12 slow, 0.88 fast). The SRAMs' constant pins

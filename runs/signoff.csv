@@ -17,16 +17,16 @@ tof3_tile,wire_length_um,766410
 tof3_top,bench_cycles_per_decision,3
 tof3_top,bench_latency_cycles,20
 tof3_top,bench_latency_spread_cycles,0
-tof3_top,cell_area_um2,523228
+tof3_top,cell_area_um2,502398
 tof3_top,core_area_um2,4.9904e+06
 tof3_top,die_area_um2,5.19803e+06
-tof3_top,excepted_endpoints,2796
+tof3_top,excepted_endpoints,2836
 tof3_top,exceptions,12
-tof3_top,hold_slack_ns,0.093304
+tof3_top,hold_slack_ns,0.075656
 tof3_top,max_delays_ns,8.316
 tof3_top,period_ns,8.316
-tof3_top,power_mw,51.2851
-tof3_top,setup_slack_ns,0.97515
-tof3_top,synth_cells,15361
-tof3_top,timed_endpoints,24688
-tof3_top,wire_length_um,3.06785e+06
+tof3_top,power_mw,51.78
+tof3_top,setup_slack_ns,0.918082
+tof3_top,synth_cells,15624
+tof3_top,timed_endpoints,25222
+tof3_top,wire_length_um,3.03301e+06

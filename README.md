@@ -22,22 +22,25 @@ one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png
 global routes. The specification, interface, integration notes, review table and release
 notes are in `doc/`, and the run records in `runs/`.
 
-Release 2.8 is commit b11fe82 (figures from its release run, recorded in
-`runs/release_2_8.rst`): release 2.7's macro with the register bridge's load checked
-against the core reset (`runs/bridge_keep_2_8.rst`). The bridge loads its read data at the
-core's completion of a request and keeps the word only if the core reset is still high at
-the next `clk` edge, so a load that the reset's clear reached in part is thrown away and
-loaded again by the read that the core repeats after the reset. A read that meets a core
-reset returns one whole word: the register's value from before the reset if the core
-answered at least two `clk` cycles before `rst_n` fell, its value after the reset if `rst_n`
-fell before the answer, and either of the two in between. The acknowledge rises three `clk`
-edges later than in release 2.7. The top's netlist is release 2.7's with the bridge's check
-edited in by `flow/top/bridge_edit.py`, and the top is laid out again, so its timing views
-and LEF are new. The tile, the outline, the pins, the latency, the operating clock and the
-speed grade are release 2.7's, so it replaces release 2.7 at the same pins once the chip
-takes the top's new views. A table write that a core reset meets at the first `clk` edge
-after `rst_n` falls is not protected, and the interface asks software to load the tables
-again after such a reset (open, below).
+Release 2.9 (figures from the record run of commit 57d3b60 in `runs/table_keep_2_9.rst`; the
+release run's record follows it) is release 2.8's macro with every table access that a core reset's
+clear meets made whole or dropped (`runs/table_keep_2_9.rst`). The register file stages a
+table command's operation, address and word in flops without reset, the crossing control
+marks the register port's phase from a flop without reset, and each lane forms a table
+write from a register of its own, whose address the SRAM takes whenever its write enable is
+set. A table write goes to the address that its command or the scrub named, with the whole
+word, or not at all, and a read never turns into a write, so software no longer loads the
+tables again after a core reset. The top is synthesized with release 2.7's bridge and
+edited to the current one by `flow/top/bridge_edit.py`, which now finds its anchors in any
+base netlist, and laid out again, so its timing views and LEF are new. The tile, the
+outline, the pins, the register map, the latency, the acknowledge timing, the operating
+clock and the speed grade are release 2.8's, so it replaces release 2.8 at the same pins
+once the chip takes the top's new views.
+
+Release 2.8 is commit b11fe82 (`runs/release_2_8.rst`): release 2.7's macro with the
+register bridge's load checked against the core reset (`runs/bridge_keep_2_8.rst`). A read
+that meets a core reset returns one whole word, and the acknowledge rises three `clk` edges
+later than in release 2.7.
 
 Release 2.7 is commit 4cf1ab1 (`runs/release_2_7.rst`): release 2.6's macro with the
 register bridge's read data held through a core reset (`runs/bridge_read_2_7.rst`), the top
@@ -125,48 +128,53 @@ fill" come from the own check.
 
 ## What is closed and what is open
 
-Closed: release 2.8 at commit b11fe82, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
-with the release bars and the kit's density rules on, the locked speed-grade goal met at
-both levels, and the project's own checks passing on the same layouts
-(`runs/release_2_8.rst`). The register bridge no longer keeps a load that the core reset's
-clear reached in part, and has a test that fails on release 2.7's bridge: `make
-unit-reg-reset-tear` runs the bridge with the register file's `core_done` and each
-`core_rdata` bit as a flop with a clear of its own, at the routed top's delays and at random
-delays within the two bounds below, sweeps the reset's fall across the loading edge, and
-fails on any word other than the two due (1,700 reads, 131 torn loads reached, none
-returned; release 2.7's bridge and a copy without the check each return 131). `make
-unit-reg-reset-read` now turns its expectation at the checking edge, sweeps the reset to
-60 ns after acceptance, and checks that every acknowledge follows the core's answer to the
-request (a fault copy that acknowledges early fails). Both are in CI and `make signoff`.
-The interface, the specification, the bridge's comments, the constraints' comment and the
-sign-off waivers say what holds. Release 2.7 (4cf1ab1) stays buildable.
+Closed: the record run of commit 57d3b60, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+with the kit's density rules on and the locked speed-grade goal met at both levels, and the
+project's own checks on the same layouts as that record lists them (`runs/table_keep_2_9.rst`). A table
+access that a core reset's clear meets is made whole or dropped, and has a test that fails
+on release 2.8's units: `make unit-lane-reset-tear` runs the register file, the crossing
+control and the three lanes with each unit and six flop groups of each lane clearing at
+their own times (release 2.8's routed delays at both corners and random ones), sweeps the
+reset's fall across the edge that forms a read back, a write, a raw write and a scrub
+write-back, and fails on any table word other than its old one or the whole word named
+(2,608 fall times, none wrong; release 2.8's register file, crossing control and lane
+memory write 381 wrong words, among them the staged word over the word read back). It is
+in CI and `make signoff`. The formal checks compare the table SRAM's pins where the SRAM
+takes them and prove the two properties of `port_phase` and the staged command that the
+lanes rely on (`tests/formal/README.rst`). The register bridge's load check of release 2.8
+stands, with its tear bench and read bench.
 
-Open, each with the run that shows it (`runs/bridge_keep_2_8.rst`, `runs/release_2_8.rst`,
-`runs/bridge_read_2_7.rst`, `runs/closeout_2_6.rst`):
+Open, each with the run that shows it (`runs/table_keep_2_9.rst`, `runs/release_2_9.rst`,
+`runs/bridge_keep_2_8.rst`, `runs/bridge_read_2_7.rst`, `runs/closeout_2_6.rst`):
 
-- A table write or scrub write-back formed at the first `clk` edge after `rst_n` falls is
-  not protected. The core reset clears the flops that form it (`access_pending`, `tbl_op`,
-  `tbl_addr`, `tbl_wdata`, the scrub address, the slot flags) at different times, so the
-  lane's table SRAM can take a partly cleared word or address at the next edge, and a
-  table read command can become a write, since `tbl_op` resets to a write. A scratch bench
-  of `lane_mem` with the clears 1 to 2 ns apart wrote a table cell both ways. The mend
-  needs the bridge's kind of check, which here needs a slot of its own in the crossing's
-  three-cycle schedule, and was not made. The interface asks software to load the tables
-  again after a core reset asserted with the scrub enabled or a table command under way.
-  The bank SRAMs' inputs tear the same way, but the reset marks every buffered crossing
-  not written, so no torn bank word is read; the other flops kept across the core reset
-  were read and found harmless (`runs/bridge_keep_2_8.rst`).
+- The lanes' table writes rest on a bound that no sign-off check names: the core reset's
+  clear reaches every flop that forms a table access within one `clk` period of the others.
+  `make lane-reset-spread` times it on each signed-off top by static timing through the clear
+  arcs, against the period less 1 ns, which bounds rather than simulates the arrivals. The
+  tear bench models the clears as delays of each unit and of six flop groups in each lane,
+  not a clear that reaches two loads of one flop at different times, and it runs no lookups
+  or self-test.
+- A self-test write formed at the edge where the reset's clear arrives can still leave one
+  word of each SRAM holding a mix of the test's two words, at an address that mixes the one
+  written with another. The tables are undefined after a test that a reset cuts short until
+  software loads them again, as the interface says. At that edge a command write or scrub
+  write-back whose slot a lookup had taken, or a write-back found just before a self-test's
+  start, can also be made, whole and to the address named.
+- The bank SRAMs' inputs can tear at that edge, but the reset marks every buffered crossing
+  not written, so no torn bank word is read; the other flops without reset were read and
+  found harmless (`runs/table_keep_2_9.rst`).
 - The bridge's check rests on two bounds that timing closure gives and that no sign-off
   check names: the path from the reset synchronizers to `core_running` is an ordinary `clk`
   path, shorter than a period less setup, and a clear reaches a load later than the clock
   skew plus hold between the two flops. The tear bench models the clears as delays; the
   bridge's proofs do not model clears that arrive apart.
 - The top's netlist is synthesized with release 2.7's bridge and edited to the current one
-  by `flow/top/bridge_edit.py`, because a synthesis of the whole top with the new bridge
-  mapped about 250 cells of other units differently and its layout lost about 0.8 ns of
-  setup to a deeper clock tree (flow's final setup +0.143 ns against the grade's +0.756 ns).
-  The cause of the deeper tree was not found, and the next change of the top's RTL meets it
-  again. Sign-off's equivalence and register checks compare the edited netlist with the RTL.
+  by `flow/top/bridge_edit.py`. A synthesis of the whole top with release 2.8's bridge lost
+  about 0.8 ns of setup to a deeper clock tree, and one with this release's RTL gave flow
+  setup +0.65 ns, its worst path from the core reset's synchronizers into a tile's reset pin.
+  The cause of the first was not found, and the second was laid out only before the reset
+  tree's change. Sign-off's equivalence and register checks compare the edited netlist with
+  the RTL.
 - The bridge's proofs take the host's four-phase handshake and rising `cfg_clk` edges at
   least two `clk` edges apart, a bound of the proofs and not a rating (the rated 50 ns
   gives six). With `cfg_clk` as fast as `clk` both the one-access guarantee and the read
@@ -248,7 +256,8 @@ Open, each with the run that shows it (`runs/bridge_keep_2_8.rst`, `runs/release
 The test command is `make ci`, which `.ci/run` calls from a clean checkout. It runs
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the register bridge's read bench across a core
-reset and the bridge's tear bench with their fault runs, the tile's flow through placement
+reset and the bridge's tear bench with their fault runs, the lanes' table tear bench and its
+fault run, the tile's flow through placement
 with its checks and the equivalence proof, the top's synthesis, and the early sign-off of
 both levels. It took 16 minutes 5 seconds (965 s) from a clean checkout of commit b11fe82
 (release 2.8) with an empty environment, run beside that commit's release run and other
@@ -286,10 +295,11 @@ clock figures and the drop and current density with the fill, `make sram-gates` 
 SRAM capture gates' faults on the final netlist, and `make formal-gates-consumer` is the
 lane memory's formal check at its consumers with the register bridge's guarantees
 (`runs/closeout_2_6.rst`, `tests/formal/README.rst`), `make unit-reg-reset-read` the
-bridge's reads across a core reset (`runs/bridge_read_2_7.rst`), and `make
+bridge's reads across a core reset (`runs/bridge_read_2_7.rst`), `make
 unit-reg-reset-tear` the bridge's load with the core reset's clears arriving apart
-(`runs/bridge_keep_2_8.rst`); each check has a `-fault`
-target that runs it on a bad input.
+(`runs/bridge_keep_2_8.rst`), `make unit-lane-reset-tear` the lanes' table accesses with the
+clears arriving apart and `make lane-reset-spread` the clear's arrivals at the flops that form
+them (`runs/table_keep_2_9.rst`); each check has a `-fault` target that runs it on a bad input.
 `scripts/speed_paths.py --timing RUN/timing/MODE/CORNER` groups a sign-off run's setup
 paths under a bound by class, and `make stage-slack SLACK_ENDPOINTS=FILE` gives the flow's
 own estimate of chosen tile endpoints at placement, after the tree, at global route and on
