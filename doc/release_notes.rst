@@ -1,6 +1,87 @@
 Amboseli-TOF release notes
 ==========================
 
+Release 2.9
+-----------
+
+Release 2.9 of the Amboseli-TOF macro is commit 417c0b2. It is release 2.8 with every
+table access that the core reset's clear meets made whole or dropped. Release 2.8's lanes
+formed a table access at each ``clk`` edge from flops that the core reset clears, so the
+access formed at the edge where the clear arrived could mix cleared and uncleared values:
+a read back could write the staged word over the word read, and a write or scrub write-back
+could take a partly cleared address or word. Release 2.9 forms each table write from flops
+that the reset cannot change at that edge, so a table write goes to the address that its
+command or the scrub named, with the whole word, or not at all, and a read never turns
+into a write. Software no longer loads the tables again after a core reset. The top is laid
+out again. The tile, the outline, the pins, the register map, the latency, the acknowledge
+timing and the operating clock are release 2.8's, and the top's timing views and LEF are
+new. A clean checkout of the commit rebuilt both levels with ``make -j3 signoff
+SIGNOFF_FLAGS=--release`` in 86 minutes 53 seconds and gave SIGNOFF PASS for the tile and
+the top with the release bars, the density rules on and the speed-grade goal met.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - ``reg_file`` stages a table command's operation, address and word in flops without
+       reset (75 flops and a clock gate); ``xing_ctrl`` gives ``port_phase`` from a flop
+       without reset; each ``lane_mem`` writes its table from a register of its own (9 address
+       flops beside ``table_din``), keeps the scrub read's address and a copy of its request
+       flag without reset, and drives the table's address from the write register whenever
+       its write enable is set
+   * - Interface
+     - a table access that a core reset meets is made whole or dropped, so software no longer
+       loads the tables after a core reset; a self-test cut short by a reset can also leave
+       one mixed word in each SRAM
+   * - Top synthesis and layout
+     - synthesized with release 2.7's bridge and edited to the current one by
+       ``flow/top/bridge_edit.py``, which now finds its anchors from the bridge's named
+       flops; the tiles' reset pins hang on the top level of the core reset's tree; hold
+       repair after global routing keeps 0.8 ns of setup in hand
+   * - Views
+     - the top's timing views, SDC and LEF rebuilt; the tile's unchanged
+   * - Own checks
+     - ``make unit-lane-reset-tear`` and its fault run on release 2.8's units;
+       ``make lane-reset-spread`` and its fault run; the formal checks compare the table
+       SRAM's pins where the SRAM takes them and prove ``port_phase`` and the staged
+       command; the fill-clocks list measured on the new layout; the ECO drill's spares
+       moved for the new top
+
+Figures
+~~~~~~~
+
+The top's setup slack at the slow corner is +0.918 ns (release 2.8: +0.975 ns) and its hold
+slack at the fast corner +0.076 ns (+0.093 ns). The sustained power is 51.78 mW and 121.5 mW
+at the self-test's activity. The ``clk`` pin loads 10.7 fF and its latest insertion delay at
+the slow corner is 2.41 ns (2.45 ns); the ``cfg_clk`` pin loads 29.7 fF (19.2 fF). The latest
+``clk`` to ``res_data`` at the slow corner is 3.69 ns (3.41 ns) and to ``scan_out`` 4.34 ns
+(3.76 ns), so a chip must time the result bus and the scan outputs against the new views. The
+top's global route ends 947 tracks over capacity after the repair's routes. Open items are
+listed in the README with their runs.
+
+Checksums of the rebuilt views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the views that are rebuilt and not committed, as ``scripts/view_checksums.py``
+printed them after the release run of commit 417c0b2. The tile's four equal release 2.8's.
+
+::
+
+   a5ba19223d0f65645eb98bcce9373b2d0ded71ad0913173deeb2415b12bc6216  build/handoff/tof3_tile/tof3_tile.gds
+   46bc87fdc7e68de4e1b4ae7a0ea581f560d9ffd89ba5d4e374ffb750511f136e  build/handoff/tof3_tile/tof3_tile.v
+   b9196f5751da5c1d671f4cd06eb8df4c0a33603a405fa5b39e9b813771a5bd33  build/handoff/tof3_tile/tof3_tile_physical.v
+   6c69d32b4bfa27334c89c35ad77e00767bdd0d832658c62bf0ddcec8ae5c84aa  build/handoff/tof3_tile/tof3_tile.spef
+   2d3182f5aa19508bc9f76c46c85e603029fbd378e3b28753bff31b031e7012e1  build/handoff/tof3_top.gds
+   1d3bc584dc24b5cf1b1e9fd6f363653f3432832788652f0825acc5731c53798e  build/handoff/tof3_top.v
+   48e7f46ed7fe767472da7427f1312505c9881bb96388a68a3d812b60577b402f  build/handoff/tof3_top_physical.v
+   71c9f3610bef51a23e56f65b80c1949115fe5e8dc3ab443c156ae170b10f7ed5  build/handoff/tof3_top.spef
+
 Release 2.8
 -----------
 

@@ -588,3 +588,63 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 770
      - 0
      - 391,001 / 523,228
+   * - table_keep_2_9 (whole top synthesized)
+     - working tree after 533e6f0
+     - top
+     - the whole top synthesized with the lane change and the current bridge: worst path from the core reset's synchronizers into a tile's reset pin; dropped
+     - +0.65 (flow)
+     - 0
+     - +0.03 (fast, flow)
+     - not recorded
+     - not judged
+     - not recorded
+   * - table_keep_2_9 (edited netlist)
+     - working tree after 533e6f0
+     - top
+     - release 2.7's bridge, the lane change and the edit: sign-off setup +0.787 ns on a tile's reset pin, +0.703 ns in the tile input group with the fill counted, under the grade; dropped
+     - +0.76 (flow), +0.787 (sign-off)
+     - 0
+     - +0.080 (fast, sign-off)
+     - not recorded
+     - not judged
+     - not recorded
+   * - table_keep_2_9 (tiles' reset pins on the tree's top)
+     - working tree after 533e6f0
+     - top
+     - the reset path mended, but hold repair's delay cells on lane 1's address flops took their paths to +0.651 ns at sign-off; dropped
+     - +0.53 (flow), +0.651 (sign-off)
+     - 0
+     - +0.084 (fast, sign-off)
+     - not recorded
+     - not judged
+     - not recorded
+   * - table_keep_2_9 (hold repair keeps 0.8 ns of setup)
+     - 602a7c0
+     - top
+     - the layout of release 2.9: sign-off setup +0.918 ns, the fill's timing, clocks and the reset spread checked on it
+     - +0.84 (flow), +0.918 (sign-off)
+     - 0
+     - +0.076 (fast, sign-off)
+     - 947
+     - 0
+     - 502,398
+   * - table_keep_2_9 (record run)
+     - 57d3b60
+     - tile, top
+     - ``make -k -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout, 75 min 25 s: SIGNOFF PASS at both levels, ``runs/signoff.csv`` written again; its own checks stopped at the top's capture check on the new stage gate (since listed, c7efba3), and the rest passed one by one on the same build
+     - +0.815 / +0.918
+     - 0
+     - +0.062 / +0.076 (fast)
+     - 947
+     - 0
+     - 391,001 / 502,398
+   * - release_2_9
+     - 417c0b2
+     - tile, top
+     - release run, ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean checkout, exit 0 in 5,213 s: SIGNOFF PASS at both levels with the density rules, the grade met, every own check passing with the lanes' tear bench and the reset spread check; the top's GDS equal to the record run's
+     - +0.815 / +0.918 (with fill as ground +0.803 / +0.895)
+     - 0
+     - +0.062 / +0.076 (fast)
+     - 947
+     - 0
+     - 391,001 / 502,398

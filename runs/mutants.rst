@@ -523,6 +523,29 @@ its new flops. Top mutant 9 was judged equivalent again, and the survivors are r
 2.6's, answered as above. The record run before it, on the same RTL and without the release
 bars, also counted the tile's own bench and judged the tile's draw at 100% and 100%.
 
+Release 2.9
+-----------
+
+The top's RTL gained the lanes' table write registers, the register file's staged command
+and the crossing control's port phase; the tile's and the bench are release 2.8's. The
+release run of commit 417c0b2 drew and judged:
+
+==========  ===========  ============  ============================================
+Level       All          Control       Survivors
+==========  ===========  ============  ============================================
+tof3_top    100% 30/30   85% 17/20     control 92, 98, 101
+tof3_tile   96.7% 29/30  90% 18/20     27; control 92, 97
+==========  ===========  ============  ============================================
+
+The top's three survivors are release 2.8's under new numbers or lines: 92 (``syndrome !=
+'0`` stuck at 0 in lane 1's bank decoder), 98 (``scrub_read_now`` stuck at 1 in
+``table_ren``, now at ``rtl/lane_mem.sv`` line 355) and 101 (release 2.8's 102, ``core_done``
+inverted in the bridge's acknowledge). ``make unit-bank-upset``, ``make unit-sram-enable-fault``
+and ``make unit-reg-reset-read-ack-fault`` catch them as before. Control mutants 93, 102, 111
+and 114 were set aside by sign-off's rule and drawn again. The tile's survivors are release
+2.8's. The record run of commit 57d3b60 drew the same at the top, but its tile draw caught
+30 of 30 and 20 of 20, so the record and release runs draw the tile differently.
+
 Release 2.8
 -----------
 

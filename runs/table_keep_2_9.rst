@@ -241,7 +241,8 @@ density rules, the grade met, and ``runs/signoff.csv`` was written again: top se
 +0.918 ns (release 2.8: +0.975 ns) and hold +0.076 ns (+0.093 ns), 51.78 mW (51.29 mW) and
 121.5 mW at the self-test's activity (121.6 mW), IR drop 0.288% and 0.667%, 23,082 placed
 cells of 15,624 synthesized. Top mutants 100% and control 85% (survivors 92, 98 and 101,
-the same three as in release 2.8's draw); tile 100% and 100%. The stricter antenna deck ran
+the same three as in release 2.8's draw); this run's draw of the tile caught all 30 and
+20 it drew. The stricter antenna deck ran
 31 rules with 0 markers, the ECO drill's 14 groups passed with its planted fault caught,
 ``make sram-gates`` saw 6 and kept 6 equal of its 12 faults, and the lane memory's proofs
 and fault runs passed.

@@ -22,8 +22,8 @@ one routed tile (`make routed-picture`), and `doc/images/tof3_top_congestion.png
 global routes. The specification, interface, integration notes, review table and release
 notes are in `doc/`, and the run records in `runs/`.
 
-Release 2.9 (figures from the record run of commit 57d3b60 in `runs/table_keep_2_9.rst`; the
-release run's record follows it) is release 2.8's macro with every table access that a core reset's
+Release 2.9 is commit 417c0b2 (figures from its release run, recorded in
+`runs/release_2_9.rst`): release 2.8's macro with every table access that a core reset's
 clear meets made whole or dropped (`runs/table_keep_2_9.rst`). The register file stages a
 table command's operation, address and word in flops without reset, the crossing control
 marks the register port's phase from a flop without reset, and each lane forms a table
@@ -81,9 +81,9 @@ result, four SRAMs) stay buildable from their commits.
 
 ## Targets and results
 
-Every release 2.8 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit b11fe82 from a clean checkout (`runs/release_2_8.rst`), and every release
-2.7 figure from the same command's run of commit 4cf1ab1 (`runs/release_2_7.rst`). In each
+Every release 2.9 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
+run of commit 417c0b2 from a clean checkout (`runs/release_2_9.rst`), and every release
+2.8 figure from the same command's run of commit b11fe82 (`runs/release_2_8.rst`). In each
 run they come from the sign-off runs `signoff_tile_full`, `signoff_top_full` and
 `signoff_top_selftest` (the self-test's activity, power and IR only), the project's own
 checks on the same layouts, and `make fill-timing` for the timing with the fill counted.
@@ -91,46 +91,49 @@ Sign-off's extraction leaves the fill out, so its timing, power,
 drop and current density are figures of the layout without fill; the rows marked "with
 fill" come from the own check.
 
-| Target | Limit | Release 2.8 | Release 2.7 |
+| Target | Limit | Release 2.9 | Release 2.8 |
 |---|---|---|---|
-| Density, kit's deck (global and 800 um windows) | Activ 35 to 55%, GatPoly 15%+, Metal1 to Metal5 35 to 60% (windows 25 to 75%), TopMetal 25 to 70% | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72% (tile unchanged), top Activ 38.14%, top Metal5 38.91%; top windows 33.2 to 66.3% on Metal1 to Metal5 | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72%, top Activ 38.12%, top Metal5 38.87%; top windows 32.9 to 66.2% on Metal1 to Metal5 |
-| Speed grade: setup at 7.560 ns, slow corner, func (goal `setup_slack_func_slow_ns`) | +0.756 ns or more at 8.316 ns at each level | tile +0.815 ns, top +0.975 ns; with fill tile input +0.803 ns, macro top group +0.955 ns | tile +0.815 ns, top +1.039 ns; with fill tile input +0.803 ns, macro top group +1.018 ns |
-| Hold at fast corner | 0 ns or more | tile +0.062 ns, top +0.093 ns; with fill +0.063 ns, +0.100 ns | tile +0.062 ns, top +0.076 ns; with fill +0.063 ns, +0.075 ns |
-| Flat timing, every group | setup and hold met at both corners, setup +0.756 ns or more on every group at the slow corner | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.975 ns (top group) / +0.933 ns (tiles' group), least hold +0.094 / +0.100 ns (top group) | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.989 / +0.933 ns (tiles' group), least hold +0.076 / +0.075 ns (top group) |
-| Macro power, sustained workload, no self-test (goal) | 56.0 mW at most | 51.29 mW; the fill adds at most 1.59 mW by the switching bound, 52.87 mW | 52.40 mW; the fill adds at most 1.65 mW by the switching bound, 54.05 mW |
-| Power at the self-test's activity | no higher than release 2.2's 128.1 mW | 121.6 mW (without fill) | 123.3 mW (without fill) |
+| Density, kit's deck (global and 800 um windows) | Activ 35 to 55%, GatPoly 15%+, Metal1 to Metal5 35 to 60% (windows 25 to 75%), TopMetal 25 to 70% | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72% (tile unchanged), top Activ 38.00%, top Metal5 38.69%; top windows 32.8 to 66.3% on Metal1 to Metal5 | passes at both levels (sign-off drc with `decks.density`); least global: tile TopMetal1 29.79%, tile Metal2 37.72% (tile unchanged), top Activ 38.14%, top Metal5 38.91%; top windows 33.2 to 66.3% on Metal1 to Metal5 |
+| Speed grade: setup at 7.560 ns, slow corner, func (goal `setup_slack_func_slow_ns`) | +0.756 ns or more at 8.316 ns at each level | tile +0.815 ns, top +0.918 ns; with fill tile input +0.803 ns, macro top group +0.895 ns | tile +0.815 ns, top +0.975 ns; with fill tile input +0.803 ns, macro top group +0.955 ns |
+| Hold at fast corner | 0 ns or more | tile +0.062 ns, top +0.076 ns; with fill +0.063 ns, +0.080 ns | tile +0.062 ns, top +0.093 ns; with fill +0.063 ns, +0.100 ns |
+| Flat timing, every group | setup and hold met at both corners, setup +0.756 ns or more on every group at the slow corner | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.918 / +0.895 ns (top group), least hold +0.076 / +0.080 ns (top group) | met without and with the fill (`make flat-timing`, `make fill-timing`); least setup +0.975 ns (top group) / +0.933 ns (tiles' group), least hold +0.094 / +0.100 ns (top group) |
+| Macro power, sustained workload, no self-test (goal) | 56.0 mW at most | 51.78 mW; the fill adds at most 1.64 mW by the switching bound, 53.42 mW | 51.29 mW; the fill adds at most 1.59 mW by the switching bound, 52.87 mW |
+| Power at the self-test's activity | no higher than release 2.2's 128.1 mW | 121.5 mW (without fill) | 121.6 mW (without fill) |
 | Outline and pins | release 2.4's, pin assignment files unchanged | unchanged, held by the pin check; the top's LEF is new (antenna figures of the pins, TopMetal obstructions over its fill) | unchanged, held by the pin check; the top's LEF is new (antenna figures of the pins, TopMetal obstructions over its fill) |
 | Latency, first vertex word to result | exactly 20 cycles every crossing | 20 cycles on all 1,024 crossings of the sustained run | 20 cycles on all 1,024 crossings of the sustained run |
 | Throughput | one decision per crossing (3 cycles) | 3.000 cycles per decision | 3.000 cycles per decision |
 | Tile placed cells, fill apart | 27,397 at most | 26,516 of 22,651 synthesized (tile unchanged) | 26,516 of 22,651 synthesized (tile unchanged) |
-| Top placed cells, fill apart | 23,303 at most, and 1.512 x synthesized (`make signoff-cells`) | 22,758 of 15,361 synthesized (ratio bound 23,225, added-cells bound 23,165) | 22,694 of 15,355 synthesized (ratio bound 23,216, added-cells bound 23,156) |
-| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.035%, top 0.290% (without fill) | tile 0.035%, top 0.294% (without fill) |
-| Static IR drop at self-test activity | top 2% | 0.665% (without fill) | 0.670% (without fill) |
-| Current density | within the DC limits at both activities | pass: tile 9.0%, top 23.7% and 43.9% (without fill) | pass: tile 9.0%, top 24.0% and 43.4% (without fill) |
-| Global route, tracks over adjusted capacity | release 2.2's 1,256 at most | 770, detailed routing with no marker | 1,139 (Metal2 666), detailed routing with no marker |
-| Scan shift | every flop on a chain but the spares | tile 2,566; top 3,763, 3,763, 3,763, 3,764 and 88; shift passes on all six | tile 2,566; top 3,762, 3,762, 3,762, 3,763 and 88; shift passes on all six |
-| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 175 of 188, tile 73 of 86, the rest listed; each of the 32 flag groups seen on its own directed pattern | top 175 of 188, tile 73 of 86, the rest listed; each of the 32 flag groups seen on its own directed pattern |
+| Top placed cells, fill apart | 23,303 at most, and 1.512 x synthesized (`make signoff-cells`) | 23,082 of 15,624 synthesized (ratio bound 23,623, added-cells bound 23,562) | 22,758 of 15,361 synthesized (ratio bound 23,225, added-cells bound 23,165) |
+| Static IR drop, sustained workload | tile 1%, top 2% | tile 0.035%, top 0.288% (without fill) | tile 0.035%, top 0.290% (without fill) |
+| Static IR drop at self-test activity | top 2% | 0.667% (without fill) | 0.665% (without fill) |
+| Current density | within the DC limits at both activities | pass: tile 9.0%, top 27.7% and 44.7% (without fill) | pass: tile 9.0%, top 23.7% and 43.9% (without fill) |
+| Global route, tracks over adjusted capacity | release 2.2's 1,256 at most | 947 after the repair's routes, detailed routing with no marker | 770, detailed routing with no marker |
+| Scan shift | every flop on a chain but the spares | tile 2,566; top 3,797, 3,796, 3,796, 3,797 and 88; shift passes on all six | tile 2,566; top 3,763, 3,763, 3,763, 3,764 and 88; shift passes on all six |
+| Scan capture through the clock-gate enables | every enable stuck at 0 and 1 seen, or named with its cause | top 176 of 190, tile 73 of 86, the rest listed (the register file's new stage gate stuck at 0 among them); each of the 32 flag groups seen on its own directed pattern | top 175 of 188, tile 73 of 86, the rest listed; each of the 32 flag groups seen on its own directed pattern |
 | SRAM self-test | passes fault-free on the final netlist; each planted fault found | passes; 26 fault runs pass; each SRAM capture gate stuck at 0 reported on its own lane and SRAM (`make sram-gates`) | passes; 26 fault runs pass; each SRAM capture gate stuck at 0 reported on its own lane and SRAM (`make sram-gates`) |
 | Four-state reset | no unknown control output | passes | passes |
-| Outputs against the previous release | unchanged on the locked bench | the locked bench passes unchanged; a read whose completion a core reset cuts returns the whole word, and the acknowledge rises three `clk` edges later, as the interface states | the locked bench passes unchanged; only a read that meets a core reset returns otherwise, as the interface now states |
-| Register read across a core reset (`make unit-reg-reset-read`) | one whole word, never changing within a `clk` period of the copy | 1,763 reads, 1,602 with a core reset: 0 copies within 8.316 ns of a change, every word the one due, no acknowledge before the core's answer; release 2.6's bridge fails (76 copies, 1,004 words) and an early acknowledge fails (1,198) | 1,543 reads, 1,402 with a core reset: 0 copies within 8.316 ns of a change, every word the one due; release 2.6's bridge fails (82 copies, 674 words) |
-| Register load that a core reset tears (`make unit-reg-reset-tear`) | one whole word at every time of the reset's fall, the clears arriving apart | 1,700 reads, 131 torn loads reached, none returned; a copy that keeps every load unchecked returns 131 (release 2.7's bridge returned 131 in `runs/bridge_keep_2_8.rst`) | not run; the hazard was present |
-| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 85% (control 92, 98 and 102 survive; each caught by a unit bench), tile 96.7% / 90% | top 100% / 90% (mutant 9 judged equivalent in this draw), tile 96.7% / 90% |
+| Outputs against the previous release | unchanged on the locked bench | the locked bench passes unchanged; a table access that a core reset meets is made whole or dropped, as the interface states | the locked bench passes unchanged; a read whose completion a core reset cuts returns the whole word, and the acknowledge rises three `clk` edges later, as the interface states |
+| Register read across a core reset (`make unit-reg-reset-read`) | one whole word, never changing within a `clk` period of the copy | bridge and bench unchanged: passes; release 2.6's bridge fails (1,080 errors) and an early acknowledge fails (1,198) | 1,763 reads, 1,602 with a core reset: 0 copies within 8.316 ns of a change, every word the one due, no acknowledge before the core's answer; release 2.6's bridge fails (76 copies, 1,004 words) and an early acknowledge fails (1,198) |
+| Register load that a core reset tears (`make unit-reg-reset-tear`) | one whole word at every time of the reset's fall, the clears arriving apart | bridge and bench unchanged: passes; a copy that keeps every load unchecked fails (131) | 1,700 reads, 131 torn loads reached, none returned; a copy that keeps every load unchecked returns 131 (release 2.7's bridge returned 131 in `runs/bridge_keep_2_8.rst`) |
+| Table access that a core reset tears (`make unit-lane-reset-tear`) | every table word its old one or the whole word named, at every time of the reset's fall, the clears arriving apart | 2,608 fall times, 0 wrong; release 2.8's register file, crossing control and lane memory write 381 wrong words | not run; the hazard was present |
+| Spread of the core reset's clear at the flops that form a table access (`make lane-reset-spread`) | under the period less 1 ns (7.316 ns), each arrival against its register's clock | slow 6.059 ns, fast 2.410 ns | not run |
+| Mutants (all / control) | 85% / 70% with the release bars | top 100% / 85% (control 92, 98 and 101 survive; each caught by a unit bench), tile 96.7% / 90% (27 and control 92 and 97 survive, as in release 2.8) | top 100% / 85% (control 92, 98 and 102 survive; each caught by a unit bench), tile 96.7% / 90% |
 | Sign-off of the tile and the top | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars and the density rules | SIGNOFF PASS at both levels with the release bars and the density rules |
 | Antennas | none over the kit's limit | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers | OpenROAD's check 0 violations; stricter deck 31 rules, 0 markers |
-| `clk` pin and insertion delay (slow) | beside the previous release's | 11.3 fF; 1.124/2.454 ns | 10.6 fF; 1.038/2.388 ns |
-| ECO stage | drilled on the routed top | `eco/spare_pair` with spares of the new top, on the filled top: 14 groups pass, planted fault caught | `eco/spare_pair` written again for the new top, on the filled top: 14 groups pass, planted fault caught |
+| `clk` pin and insertion delay (slow) | beside the previous release's | 10.7 fF; 1.100/2.406 ns | 11.3 fF; 1.124/2.454 ns |
+| ECO stage | drilled on the routed top | `eco/spare_pair` with spares of the new top, on the filled top: 14 groups pass, planted fault caught | `eco/spare_pair` with spares of the new top, on the filled top: 14 groups pass, planted fault caught |
 | SRAM capture gates' twelve stuck-at faults, final netlist | stuck at 0 reported by the self-test, stuck at 1 no output changed | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; stuck at 1 proved on the RTL to change no output where it is used | 6 of 6 seen, 6 of 6 traces equal over 3 power-up states each; stuck at 1 proved on the RTL to change no output where it is used |
-| Clocks with the fill as ground (`make fill-clocks`) | port registers' spread within sign-off's limits, their shift within the ports' slack, arrivals within the views | spread tile 0.067 ns, top 0.108 / 0.018 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 79 ps past the views on `clk` and 8 ps on `cfg_clk` (slow), listed misses | spread tile 0.067 ns, top 0.154 / 0.004 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 69 ps past the views on `clk`, listed misses; `cfg_clk` within them |
-| Drop and current density at the fill's power bound (`make fill-ir`) | tile 1%, top 2%; DC limits | tile 0.037%, top 0.319% at 52.87 mW, 0.767% at 123.48 mW (self-test); EM at most 49.7% | tile 0.038%, top 0.324% at 54.05 mW, 0.774% at 125.17 mW (self-test); EM at most 47.5% |
+| Clocks with the fill as ground (`make fill-clocks`) | port registers' spread within sign-off's limits, their shift within the ports' slack, arrivals within the views | spread tile 0.067 ns, top 0.098 / 0.014 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 32 ps past the views on `clk` and 1 to 9 ps on `cfg_clk`, listed misses | spread tile 0.067 ns, top 0.108 / 0.018 ns (`clk` / `cfg_clk`, slow); shift within slack; latest arrival 2 to 79 ps past the views on `clk` and 8 ps on `cfg_clk` (slow), listed misses |
+| Drop and current density at the fill's power bound (`make fill-ir`) | tile 1%, top 2%; DC limits | tile 0.037%, top 0.317% at 53.42 mW, 0.770% at 123.43 mW (self-test); EM at most 48.1% | tile 0.037%, top 0.319% at 52.87 mW, 0.767% at 123.48 mW (self-test); EM at most 49.7% |
 | Floating fill on the tile's worst path | input class at the grade | +0.776 ns on an estimate at switch factor 3; the sound ceiling fails, so listed (tile unchanged) | +0.776 ns on an estimate at switch factor 3; the sound ceiling fails, so listed (tile unchanged) |
-| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | proved, with the bridge's read data and held fields proved steady while the other clock may take them; each fault copy fails on its own assertion | proved, with the bridge's read data and held fields proved steady while the other clock may take them; each fault copy fails on its own assertion |
+| Lane memory at its consumers, from any power-up state (`make formal-gates-consumer`) | a proof | proved, with `port_phase` and the register file's staged command proved on their units and the table SRAM's pins compared where the SRAM takes them; each fault copy fails on its own assertion | proved, with the bridge's read data and held fields proved steady while the other clock may take them; each fault copy fails on its own assertion |
 
 ## What is closed and what is open
 
-Closed: the record run of commit 57d3b60, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
-with the kit's density rules on and the locked speed-grade goal met at both levels, and the
-project's own checks on the same layouts as that record lists them (`runs/table_keep_2_9.rst`). A table
+Closed: release 2.9 at commit 417c0b2, with SIGNOFF PASS for `tof3_tile` and `tof3_top`
+with the release bars and the kit's density rules on, the locked speed-grade goal met at
+both levels, and the project's own checks passing on the same layouts
+(`runs/release_2_9.rst`). A table
 access that a core reset's clear meets is made whole or dropped, and has a test that fails
 on release 2.8's units: `make unit-lane-reset-tear` runs the register file, the crossing
 control and the three lanes with each unit and six flop groups of each lane clearing at
@@ -188,17 +191,15 @@ Open, each with the run that shows it (`runs/table_keep_2_9.rst`, `runs/release_
   gate, reaches the netlist only through the equivalence of the netlist with the RTL, and
   its self-test fault copy fails only under narrowed inputs, beside a control run of the
   current lane under the same inputs (`tests/formal/README.rst`).
-- The top's global route ends 770 tracks over adjusted capacity, within release 2.2's 1,256
-  (release 2.7: 1,139; release 2.6: 292). 573 of them lie in the standard-cell field west
-  of tile 0, at x = 800 to 900 um and y = 1,200 to 1,600 um (the flow's congestion report
-  of the release run). Detailed routing ends with no marker. The rise from release 2.6 came
-  with release 2.7's layout, whose placement repair resized 3,893 cells in one step, and
-  was not taken further.
+- The top's global route ends 947 tracks over adjusted capacity after the repair's routes,
+  within release 2.2's 1,256 (release 2.8: 770; release 2.6: 292), and the incremental
+  routes after the last hold repair end 248 over. Detailed routing ends with no marker. The
+  rise from release 2.6 came with release 2.7's layout, whose placement repair resized 3,893
+  cells in one step, and was not taken further.
 - The latest clock arrival with the fill as ground runs past the Liberty views' insertion
-  delay at every corner, by up to 19 ps in the tile and 79 ps on the top's `clk` (slow),
-  and by 8 ps on the top's `cfg_clk` at the slow corner, listed misses in
-  `tests/fill_clocks_accepted.txt`. A chip that balances its tree against the views must
-  allow for it.
+  delay at every corner, by up to 19 ps in the tile and 32 ps on the top's `clk` (slow),
+  and by 1 to 9 ps on the top's `cfg_clk`, listed misses in `tests/fill_clocks_accepted.txt`.
+  A chip that balances its tree against the views must allow for it.
 - Coupling through floating fill is measured only by an estimate: an extraction with the
   fill pieces as nets of their own gave no wire-to-fill coupling. On the estimate at switch
   factor 3 the tile's input class keeps +0.776 ns and its internal class reads +0.723 ns,
@@ -219,12 +220,11 @@ Open, each with the run that shows it (`runs/table_keep_2_9.rst`, `runs/release_
   tiles' places needs them written again.
 - The tile's abstract leaves out its TopMetal fill, and the top's closes TopMetal over the
   tiles' columns. The chip must keep its own GatPoly fill out of the macro.
-- The release run took 96 minutes 3 seconds against release 2.7's 43 minutes 4 seconds. It
-  ran on a replaced machine beside the record run's last checks, a CI run, a density
-  script and a second release run of the same commit, so the times do not compare
-  the checks. The second release run passed too, in 87 minutes 17 seconds, with the same
-  view checksums. The record run before it ended without an exit status during its own checks,
-  for a cause not found (`runs/index.rst`).
+- The release run took 86 minutes 53 seconds, beside the record run's last own checks and a
+  density script for its first 14 minutes (release 2.8: 96 minutes 3 seconds beside other
+  runs; release 2.7: 43 minutes 4 seconds). The record run before it stopped its own checks
+  at the top's capture check on the new stage gate, since listed; the rest passed one by one
+  on the same build (`runs/table_keep_2_9.rst`).
 - The tile's sign-off power reads 6.995 mW against release 2.7's 7.322 mW, with the tile's
   layout, bench and view checksums unchanged; the cause was not traced.
 - The flag groups' directed patterns exercise the phase-2 update of one flag per group,
@@ -232,15 +232,18 @@ Open, each with the run that shows it (`runs/table_keep_2_9.rst`, `runs/release_
 - The locked goal names its figure `setup_slack_func_slow_ns`, which sign-off measures
   only where the slow corner is named `slow`; both configurations name the corners by role
   (`signoff/corners.toml`).
-- Top control mutants 92, 98 and 102 survive the release run's draw (`runs/mutants.rst`).
-  Mutant 102 inverts `core_done` in the acknowledge's set over an answered request. By
-  reading the bridge, it matters only after a core reset that cuts an acknowledged access,
-  which the locked bench does not reach; `make unit-reg-reset-read-ack-fault` runs that
-  mutant and fails on 1,198 early acknowledges. `unit-bank-upset` and
-  `unit-sram-enable-fault` catch 92 and 98. Top mutant 9 (copy 0 of the core reset
-  synchronizer's first stage stuck at 1) was judged equivalent in this draw, as in release
-  2.7's but not in every draw. The tile's mutant 27 and control mutants 92 and 97 survive
-  the project bench as in release 2.7.
+- Top control mutants 92, 98 and 101 survive the release run's draw (`runs/mutants.rst`).
+  Mutant 101 (release 2.8's 102) inverts `core_done` in the acknowledge's set over an
+  answered request. By reading the bridge, it matters only after a core reset that cuts an
+  acknowledged access, which the locked bench does not reach; `make
+  unit-reg-reset-read-ack-fault` runs that mutant and fails on 1,198 early acknowledges.
+  `unit-bank-upset` and `unit-sram-enable-fault` catch 92 and 98. The tile's mutant 27 and
+  control mutants 92 and 97 survive the project bench as in release 2.8; the record run's
+  draw of the tile caught all it drew, so the record and release runs draw differently.
+- The register file's new stage gate stuck at 0 is unseen by the top's capture check, whose
+  patterns never start a table command; it is listed as a miss. On a copy of the RTL with
+  that gate held closed, `make unit-lane-reset-tear` wrote 845 wrong table words; no run of
+  the netlist covers it.
 - `make formal-gates-strict` fails, as in releases 2.3 to 2.5 (`tests/formal/README.rst`):
   it compares the lane with release 2.2's in every cycle, and the capture registers' power-up
   values differ by design until the first read. The consumer proof covers where they are
@@ -259,9 +262,9 @@ bench, mutants, coverage) on both levels, the register bridge's read bench acros
 reset and the bridge's tear bench with their fault runs, the lanes' table tear bench and its
 fault run, the tile's flow through placement
 with its checks and the equivalence proof, the top's synthesis, and the early sign-off of
-both levels. It took 16 minutes 5 seconds (965 s) from a clean checkout of commit b11fe82
-(release 2.8) with an empty environment, run beside that commit's release run and other
-runs; release 2.7's took 514 s beside its release run.
+both levels. It took 11 minutes 14 seconds (673 s) from a clean checkout of commit 579f881 with an
+empty environment, beside the record run's sign-off of the top; release 2.8's took 965 s
+beside its release run and other runs.
 
 `make -j3 signoff` rebuilds both levels from the RTL to GDS, runs the sign-off command
 on the tile and then on the top, runs power and IR on the top at the self-test's
@@ -276,8 +279,8 @@ release 1.2, 38 minutes 36 seconds for release 2.0, 32 minutes 46 seconds for re
 22 minutes 5 seconds for release 2.2 (commit 092445c), 36 minutes 37 seconds for release 2.3, 30 minutes 58 seconds for release 2.4 and 62 minutes
 10 seconds for release 2.5, whose top density deck alone takes about 22 minutes, and
 69 minutes 48 seconds for release 2.6 (74 minutes 48 seconds for its first release run),
-43 minutes 4 seconds for release 2.7 and 96 minutes 3 seconds for release 2.8, beside other
-runs. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
+43 minutes 4 seconds for release 2.7, 96 minutes 3 seconds for release 2.8, beside other
+runs, and 86 minutes 53 seconds for release 2.9. `PINS_BY_RULE=1` places the pins of either level by the floorplan's edge
 rules instead of the committed assignment, to write a new one with
 `scripts/pin_assignment.py`; `scripts/pin_retarget.py` moves an assignment to a new
 outline in order, and `scripts/outline_plan.tcl` gives both outlines and the column
@@ -305,22 +308,23 @@ paths under a bound by class, and `make stage-slack SLACK_ENDPOINTS=FILE` gives 
 own estimate of chosen tile endpoints at placement, after the tree, at global route and on
 the routed layout (`runs/speed_plan_2_4.rst`).
 
-Releases 1.0 to 2.7 rebuild from their commits: check out 8087a90 (release 1.0),
+Releases 1.0 to 2.8 rebuild from their commits: check out 8087a90 (release 1.0),
 45112ba (release 1.1), 84090d4 (release 1.2), 781a84d (release 2.0), 0f90628 (release
 2.1), 092445c (release 2.2), 67db899 (release 2.3), f33e639 (release 2.4), f8f4436
-(release 2.5), cfbe161 (release 2.6) or 4cf1ab1 (release 2.7) into a clean checkout with an empty
+(release 2.5), cfbe161 (release 2.6), 4cf1ab1 (release 2.7) or b11fe82 (release 2.8) into a clean checkout with an empty
 `build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. The lock now holds release
 2.4's limits files, with the speed-grade goal, and release 2.2's bench, so every earlier
 release fails the lock check against today's lock on the limits (releases 1.0 to 2.1 on
 the bench too), and release 2.3's tile misses the grade. The lock has not changed since
 release 2.4, whose configuration runs without the density rules. None of them was run
-whole for this release; release 2.7's figures above come from its own release run, and
-its top was rebuilt through routing from its sources for the comparison in
-`runs/bridge_keep_2_8.rst`, where the flow's final setup read +0.951 ns as in that
-release's layout. The ECO drill's edits
+whole for this release; release 2.8's figures above come from its own release run. The
+bridge edit of release 2.8 (`flow/top/bridge_edit.py`) named that netlist's nets; today's
+finds its anchors from the bridge's flops.
+The ECO drill's edits
 for the top of releases 2.4 to 2.6 are kept in `eco/spare_pair_2_4.tcl`, outside the build
 and CI; they run as `eco/spare_pair/edits.tcl` at commit cfbe161. Those for release 2.7's top are
-kept in `eco/spare_pair_2_7.tcl` and run at commit 4cf1ab1. Release 1.1's build
+kept in `eco/spare_pair_2_7.tcl` and run at commit 4cf1ab1, and those for release 2.8's in
+`eco/spare_pair_2_8.tcl`, run at commit b11fe82. Release 1.1's build
 applies its change by the ECO stage on release 1.0's top, which that commit still holds.
 Release 1.0's bench predates the checks of CTRL[2]. The GDS checksums in release 1.0's
 notes carried the date of the merge and cannot be repeated; from release 1.1 on the GDS is
