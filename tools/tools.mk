@@ -38,14 +38,20 @@ simulate_models = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREAD
 # Runs of one bench on the kit's models, one a line of ROWS (plusargs only), JOBS at a time,
 # each limited to SECONDS. The module DUT starts from a random two-state state, which the bench
 # draws again from its own seed with `POWER_UP_DRAW(seed). Run N prints to FOLDER/N.log, and
-# the files it writes under FOLDER land there. FOLDER must start empty.
+# the files it writes under FOLDER land there. FOLDER must start empty. The batch keeps a row's
+# writes below the working folder in the row's files/, by their path from that folder, and
+# all others in its root/, by their full path, a path through a link counting where it leads;
+# FOLDER's files are copied back from whichever of the two holds them, so that FOLDER may lie
+# in the checkout or, through a link such as build/, outside it.
 # $(call simulate_models_rows,FILELIST,TOP,DUT,ROWS,FOLDER,JOBS,SECONDS,LOG)
 simulate_models_rows = $(SIMULATOR) batch --plain --threads 1 --build-threads $(6) -j $(6) \
   --timeout $(7) -DFUNCTIONAL -nospecify --two-state=random --two-state-untimed --two-state-module $(3) \
   '-DPOWER_UP_DRAW=$$poppy_redraw' -f $(1) --top $(2) --seed 1 --lanes $(4) --out $(5)/rows.out > $(8) 2>&1 \
   || { tail -30 $(8); exit 1; }; \
+  folder=$$(realpath $(5)); below=$$(realpath --relative-base=. $(5)); \
   for row in $(5)/rows.out/rows/*; do cat $$row/stdout $$row/stderr > $(5)/$$(basename $$row).log; \
-    written=$$row/root$$(realpath $(5)); if [ -d $$written ]; then cp -r $$written/. $(5)/; fi; done
+    for written in $$row/root$$folder $$([ "$$below" = "$$folder" ] || echo $$row/files/$$below); do \
+      if [ -d $$written ]; then cp -r $$written/. $(5)/; fi; done; done
 
 # equivalence of the last layout netlist against the RTL
 # $(call equivalence,FOLDER,REFERENCE,NETLIST,CLOCK,REMOVED_PORTS,CONSTANTS,LOG)
