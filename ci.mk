@@ -16,10 +16,12 @@ ci-function:
 	signoff run signoff/tof3_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/tile_function
 	signoff run $(RELEASE_SIGNOFF) --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
 
-# the register bridge's reads and the lanes' table accesses across a core reset, and their fault copies
+# the register bridge's reads and the lanes' table accesses across a core reset, and their fault
+# copies, and the row batch's copy-back that the SRAM capture gates' runs use, with its fault run
 ci-unit:
 	$(MAKE) unit-reg-reset-read unit-reg-reset-read-fault unit-reg-reset-read-ack-fault unit-reg-reset-tear unit-reg-reset-tear-fault \
 	  unit-lane-reset-tear unit-lane-reset-tear-fault
+	$(MAKE) sram-rows-copy sram-rows-copy-fault
 
 # tile through global placement, its checks and the equivalence proof
 ci-tile: ci-flow

@@ -88,12 +88,16 @@ bist-cells:
 	  module, $$1, $$2; found = 1; exit } END { if (!found) { print module ": no cell total in the report"; exit 1 } }' \
 	  $(BIST_CELLS_OUT)/$$module/synth_cells.txt; done | tee $(BIST_CELLS_OUT)/cells.txt
 
-# The SRAM capture gates' faults on the final netlists, which the top's capture check reads
+# The SRAM capture gates' faults on the final netlists, which the top's capture check reads,
+# after the row batch's copy-back that their traces rely on
 signoff-sram-gates: release-top gds
+	$(MAKE) sram-rows-copy
 	$(MAKE) sram-gates
 
-# the new checks of release 2.6 on bad inputs, beside the sign-off runs
+# fault runs of the row batch's copy-back, the SRAM gates' checker and the directed capture
+# pattern, beside the sign-off runs
 signoff-gate-faults: release-top gds
+	$(MAKE) sram-rows-copy-fault
 	$(MAKE) sram-gates-fault
 	$(MAKE) capture-check-directed-fault SCAN_LEVEL=top SCAN_NETLIST=$(RELEASE_TOP)/final.v SCAN_TILE_NETLIST=build/tof3_tile/final.v
 

@@ -74,6 +74,47 @@ for fault in $(2); do \
 done
 endef
 
+# The row batch's copy-back, on which the traces above rely: two rows of a small bench, run
+# into FOLDER, each writing its file into WRITTEN; the check passes when both rows ended and
+# both files landed in FOLDER.
+# $(call sram_rows_copy,FOLDER,WRITTEN)
+define sram_rows_copy
+printf '%s\n' tests/rows_copy_tb.sv > $(1)/files.f; \
+printf '+out=%s\n' $(2)/row0.txt $(2)/row1.txt > $(1)/rows.txt; \
+$(call simulate_models_rows,$(1)/files.f,rows_copy_tb,rows_copy_dut,$(1)/rows.txt,$(1),2,120,$(1)/simulation.log); \
+for n in 0 1; do grep -q '^ROWS COPY RUN END' $(1)/$$n.log || { echo "$(1): row $$n did not end"; exit 1; }; \
+  [ -s $(1)/row$$n.txt ] || { echo "$(1): row $$n's file did not land"; exit 1; }; done; \
+echo "$(1): both rows' files landed"
+endef
+
+ROWS_COPY_OUT := $(CHECKS_OUT)/rows_copy
+ROWS_COPY_FAULT_OUT := $(CHECKS_OUT)/rows_copy_fault
+
+# The copy-back into a folder below build/ and into one reached through a link from build/
+# to a new folder outside the checkout. From a clean checkout, where build/ is a folder, the
+# first is below the working folder and the second outside it; where build/ is itself such a
+# link, both are outside it.
+.PHONY: sram-rows-copy sram-rows-copy-fault
+sram-rows-copy:
+	rm -rf $(ROWS_COPY_OUT)
+	mkdir -p $(ROWS_COPY_OUT)/below
+	outside=$$(mktemp -d /tmp/rows_copy.XXXXXX) && ln -s $$outside $(ROWS_COPY_OUT)/linked
+	$(call sram_rows_copy,$(ROWS_COPY_OUT)/below,$(abspath $(ROWS_COPY_OUT))/below)
+	$(call sram_rows_copy,$(ROWS_COPY_OUT)/linked,$(abspath $(ROWS_COPY_OUT))/linked)
+	rm -rf "$$(realpath $(ROWS_COPY_OUT)/linked)" $(ROWS_COPY_OUT)/linked
+
+# The same check on rows that write their files into another folder, which must find them
+# missing.
+sram-rows-copy-fault:
+	rm -rf $(ROWS_COPY_FAULT_OUT)
+	mkdir -p $(ROWS_COPY_FAULT_OUT)/run $(ROWS_COPY_FAULT_OUT)/elsewhere
+	( $(call sram_rows_copy,$(ROWS_COPY_FAULT_OUT)/run,$(abspath $(ROWS_COPY_FAULT_OUT))/elsewhere) ) \
+	  > $(ROWS_COPY_FAULT_OUT)/check.txt 2>&1 && { cat $(ROWS_COPY_FAULT_OUT)/check.txt; \
+	  echo "sram-rows-copy-fault: files written elsewhere were taken as landed"; exit 1; } || true
+	cat $(ROWS_COPY_FAULT_OUT)/check.txt
+	grep -qx "$(ROWS_COPY_FAULT_OUT)/run: row 0's file did not land" $(ROWS_COPY_FAULT_OUT)/check.txt
+	echo "sram-rows-copy-fault: the check found the files missing, as it must"
+
 # Faults that end neither seen nor equal pass only when the accepted list names this run for them.
 .PHONY: sram-gates sram-gates-fault
 sram-gates:
