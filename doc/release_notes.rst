@@ -15,9 +15,12 @@ command or the scrub named, with the whole word, or not at all, and a read never
 into a write. Software no longer loads the tables again after a core reset. The top is laid
 out again. The tile, the outline, the pins, the register map, the latency, the acknowledge
 timing and the operating clock are release 2.8's, and the top's timing views and LEF are
-new. A clean checkout of the commit rebuilt both levels with ``make -j3 signoff
-SIGNOFF_FLAGS=--release`` in 86 minutes 53 seconds and gave SIGNOFF PASS for the tile and
-the top with the release bars, the density rules on and the speed-grade goal met.
+new. A clean checkout of the commit, whose ``build/`` was a link to an empty folder outside
+it, rebuilt both levels with ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 86 minutes 53
+seconds and gave SIGNOFF PASS for the tile and the top with the release bars, the density
+rules on and the speed-grade goal met. With ``build/`` a folder of the checkout the same
+command stops at the SRAM capture gates' check, which then finds no trace of its stuck-at-1
+runs; the README's rebuild steps say so for releases 2.6 to 2.9.
 
 What changed
 ~~~~~~~~~~~~
@@ -96,7 +99,8 @@ register's value from before the reset if the core answered at least two ``clk``
 before ``rst_n`` fell, its value after the reset if ``rst_n`` fell before the answer, and
 either of the two in between. The top is laid out again. The tile, the outline, the pins,
 the register map, the latency and the operating clock are release 2.7's, and the top's
-timing views and LEF are new. A clean checkout of the commit rebuilt both levels with
+timing views and LEF are new. A clean checkout of the commit, whose ``build/`` was a link to
+an empty folder outside it, rebuilt both levels with
 ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 96 minutes 3 seconds, beside other runs on
 the same machine, and gave SIGNOFF PASS for the tile and the top with the release bars, the
 density rules on and the speed-grade goal met.
@@ -171,7 +175,8 @@ value after the reset otherwise. In release 2.6 the core's repeated read after t
 could reload the bridge's read data while ``reg_rdata`` copied it. The top is laid out
 again. The tile, the outline, the pins, the register map, the latency and the operating
 clock are release 2.6's, and the top's timing views and LEF are new. A clean checkout of the
-commit rebuilt both levels with ``make -j3 signoff SIGNOFF_FLAGS=--release`` in
+commit, whose ``build/`` was a link to an empty folder outside it, rebuilt both levels with
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in
 43 minutes 4 seconds and gave SIGNOFF PASS for the tile and the top with the release bars, the
 density rules on and the speed-grade goal met.
 
@@ -241,7 +246,8 @@ Release 2.6
 Release 2.6 of the Amboseli-TOF macro is commit cfbe161. It is release 2.5 with the items
 that release 2.5 listed as reasoned but not run either run or shown by a named run to stay
 open. The RTL, netlists, layouts, pins, views, limits and bench are release 2.5's, so it is a
-drop-in for release 2.5. A clean checkout of the commit rebuilt both levels with
+drop-in for release 2.5. A clean checkout of the commit, whose ``build/`` was a link to an
+empty folder outside it, rebuilt both levels with
 ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 69 minutes 48 seconds and gave SIGNOFF PASS for the tile
 and the top with the release bars, the density rules on and the speed-grade goal met. A
 first release run of commit 55e9774 (74 minutes 48 seconds) passed the same way without the

@@ -648,3 +648,23 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 947
      - 0
      - 391,001 / 502,398
+   * - clean_build_2_9 (build/ a folder)
+     - 9e4addb
+     - tile, top
+     - ``make -j3 signoff`` from a clean clone with ``build/`` a folder of its own, empty environment: exit 2 after 1,437 s at ``make sram-gates`` (six stuck-at-1 runs "no trace"), before the top's sign-off; the simulator batch's copy-back read only writes outside the checkout
+     - +0.815 (tile)
+     - 0
+     - +0.062 (tile, fast)
+     - not reached
+     - 0 (tile)
+     - 391,001 (tile)
+   * - clean_build_2_9 (copy-back from both)
+     - b91f880
+     - tile, top
+     - the same command and setting: exit 0 in 2,932 s, SIGNOFF PASS at both levels, every own check passing, views' checksums equal release 2.9's
+     - +0.815 / +0.918
+     - 0
+     - +0.062 / +0.076 (fast)
+     - 947
+     - 0
+     - 391,001 / 502,398

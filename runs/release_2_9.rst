@@ -10,7 +10,7 @@ out again; the tile is release 2.8's. This record gives the release run of commi
 Release run
 -----------
 
-A clean clone of commit 417c0b2 with an empty ``build/`` ran ``make -j3 signoff
+A clean clone of commit 417c0b2 with an empty ``build/`` (a link to an empty folder outside the clone) ran ``make -j3 signoff
 SIGNOFF_FLAGS=--release``, which exited 0 in 86 min 53 s (5,213 s). It ran beside the last own checks of the record
 run and a density script for its first 14 minutes, and alone after them. The top's GDS
 equals the record run's byte for byte.

@@ -82,7 +82,8 @@ result, four SRAMs) stay buildable from their commits.
 ## Targets and results
 
 Every release 2.9 figure below comes from one `make -j3 signoff SIGNOFF_FLAGS=--release`
-run of commit 417c0b2 from a clean checkout (`runs/release_2_9.rst`), and every release
+run of commit 417c0b2 from a clean checkout whose `build/` was a link to an empty folder
+outside it (`runs/release_2_9.rst`), and every release
 2.8 figure from the same command's run of commit b11fe82 (`runs/release_2_8.rst`). In each
 run they come from the sign-off runs `signoff_tile_full`, `signoff_top_full` and
 `signoff_top_selftest` (the self-test's activity, power and IR only), the project's own
@@ -146,6 +147,17 @@ in CI and `make signoff`. The formal checks compare the table SRAM's pins where 
 takes them and prove the two properties of `port_phase` and the staged command that the
 lanes rely on (`tests/formal/README.rst`). The register bridge's load check of release 2.8
 stands, with its tear bench and read bench.
+
+Closed: `make -j3 signoff` runs whole from a clean checkout whose `build/` is a folder of
+its own, as well as with `build/` a link to a folder elsewhere. The simulator batch that
+runs the SRAM capture gates' faults keeps a row's writes below the working folder apart
+from the others, and its macro copies the traces back from both (commit b91f880); `make
+sram-rows-copy` checks that in both places and has a fault run, both in CI and `make
+signoff` (commit 43e8f0d). A clean clone of commit b91f880 with `build/` a folder ran `make -j3
+signoff` in an empty environment to exit 0 in 48 minutes 52 seconds, SIGNOFF PASS at both
+levels and every own check passing, with the eight view checksums of release 2.9
+(`runs/clean_build_2_9.rst`). Releases 2.6 to 2.9 themselves still need `build/` to be such
+a link (section Building and testing).
 
 Open, each with the run that shows it (`runs/table_keep_2_9.rst`, `runs/release_2_9.rst`,
 `runs/bridge_keep_2_8.rst`, `runs/bridge_read_2_7.rst`, `runs/closeout_2_6.rst`):
@@ -260,7 +272,8 @@ The test command is `make ci`, which `.ci/run` calls from a clean checkout. It r
 the model's and scripts' tests, the sign-off command's function groups (lock, design,
 bench, mutants, coverage) on both levels, the register bridge's read bench across a core
 reset and the bridge's tear bench with their fault runs, the lanes' table tear bench and its
-fault run, the tile's flow through placement
+fault run, the simulator batch's copy-back of the files its rows write (`make
+sram-rows-copy`) and its fault run, the tile's flow through placement
 with its checks and the equivalence proof, the top's synthesis, and the early sign-off of
 both levels. It took 11 minutes 14 seconds (673 s) from a clean checkout of commit 579f881 with an
 empty environment, beside the record run's sign-off of the top; release 2.8's took 965 s
@@ -312,7 +325,12 @@ Releases 1.0 to 2.8 rebuild from their commits: check out 8087a90 (release 1.0),
 45112ba (release 1.1), 84090d4 (release 1.2), 781a84d (release 2.0), 0f90628 (release
 2.1), 092445c (release 2.2), 67db899 (release 2.3), f33e639 (release 2.4), f8f4436
 (release 2.5), cfbe161 (release 2.6), 4cf1ab1 (release 2.7) or b11fe82 (release 2.8) into a clean checkout with an empty
-`build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. The lock now holds release
+`build/`, then run `make -j3 signoff SIGNOFF_FLAGS=--release`. For releases 2.6 to 2.8, and for release 2.9
+(commit 417c0b2), `build/` must be a link to an empty folder outside the checkout: their simulator macro
+copies the SRAM capture gates' traces back only from outside the working folder, so with
+`build/` a folder of the checkout `make sram-gates` finds no trace of its stuck-at-1 runs
+and the run stops (seen on commit 9e4addb, which holds release 2.9's files; releases 2.6
+to 2.8 hold the same macro and were not run so). The lock now holds release
 2.4's limits files, with the speed-grade goal, and release 2.2's bench, so every earlier
 release fails the lock check against today's lock on the limits (releases 1.0 to 2.1 on
 the bench too), and release 2.3's tile misses the grade. The lock has not changed since
