@@ -54,5 +54,9 @@ Passing runs
   passed``, ``SIGNOFF PASS tof3_top: 32 passed``, ``SRAM GATES PASS (6 seen, 6 equal of 12
   faults)``; the top's setup +0.918 ns (slow), hold +0.076 ns (fast), 51.78 mW. The eight
   checksums of ``scripts/view_checksums.py`` equal release 2.9's in the release notes.
+- Commit 43e8f0d, build/ a folder: exit 0 in 51 min 33 s (3,093 s). ``SIGNOFF PASS
+  tof3_tile: 30 passed``, ``SIGNOFF PASS tof3_top: 32 passed``, both rows' files landed in
+  ``make sram-rows-copy``, its fault run found them missing, every own check passed; the
+  eight view checksums equal release 2.9's.
 - CI (``.ci/run``) of commit 43e8f0d from a clean clone in an empty environment: exit 0 in
   498 s, ``make sram-rows-copy`` and its fault run among its steps.

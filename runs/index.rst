@@ -668,3 +668,13 @@ unless a column says otherwise; area is standard-cell area without macros.
      - 947
      - 0
      - 391,001 / 502,398
+   * - clean_build_2_9 (with the copy-back check)
+     - 43e8f0d
+     - tile, top
+     - the same command and setting: exit 0 in 3,093 s, SIGNOFF PASS at both levels, ``make sram-rows-copy`` and its fault run passing with every other own check, views' checksums equal release 2.9's
+     - +0.815 / +0.918
+     - 0
+     - +0.062 / +0.076 (fast)
+     - 947
+     - 0
+     - 391,001 / 502,398

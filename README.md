@@ -155,8 +155,8 @@ from the others, and its macro copies the traces back from both (commit b91f880)
 sram-rows-copy` checks that in both places and has a fault run, both in CI and `make
 signoff` (commit 43e8f0d). A clean clone of commit b91f880 with `build/` a folder ran `make -j3
 signoff` in an empty environment to exit 0 in 48 minutes 52 seconds, SIGNOFF PASS at both
-levels and every own check passing, with the eight view checksums of release 2.9
-(`runs/clean_build_2_9.rst`). Releases 2.6 to 2.9 themselves still need `build/` to be such
+levels and every own check passing, with the eight view checksums of release 2.9; commit
+43e8f0d, with the check, did the same in 51 minutes 33 seconds (`runs/clean_build_2_9.rst`). Releases 2.6 to 2.9 themselves still need `build/` to be such
 a link (section Building and testing).
 
 Open, each with the run that shows it (`runs/table_keep_2_9.rst`, `runs/release_2_9.rst`,
